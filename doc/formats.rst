@@ -24,10 +24,10 @@ Frame streams
 
 The receive stream (``stream32_t``) carries one frame without preamble, SFD
 and FCS, 32 bits a word, with the first byte of the frame in ``data[31:24]``.
-``bytes`` gives the valid bytes of the last word (0 means 4), and ``error`` on
-the last word marks a frame with a bad FCS, a length outside 64 to 1518 bytes
-with FCS, or a receive FIFO overrun. The stream has a valid and ready
-handshake.
+``bytes`` gives the valid bytes of the last word (0 means 4), and ``status``
+on the last word is good, FCS error, length error (outside 64 to 1518 bytes
+with FCS) or overrun (cut by a full receive FIFO). The stream has a valid and
+ready handshake.
 
 The egress write stream (``stream64_t``) carries 64 bits a word, first byte in
 ``data[63:56]``. ``length`` (bytes, without FCS) and ``source`` (tap number)
@@ -149,6 +149,16 @@ sequence number.
 The response gives a disposition (direct, pending, fallback, discard), the
 analyzer for direct and fallback, and the pending queue for pending.
 
+Register bus
+------------
+
+The host port turns each SPI transaction into one ``reg_request_t`` on the
+core clock, a single-cycle ``valid`` with the address, direction and write
+data. Every unit that owns registers decodes its own blocks, applies a write
+on that clock, and drives ``reg_rdata`` from a register loaded on that clock,
+zero for any address outside its blocks. The host port samples the OR of all
+``reg_rdata`` on the second clock after the request.
+
 SPI frame
 ---------
 
@@ -167,3 +177,36 @@ Bits     Contents
 
 A write takes effect when its 64th bit is received. A transaction that ends
 before its 64th bit has no effect.
+
+Core boundary
+-------------
+
+The shell instantiates ``npb_core`` with parameter ``ANALYZERS`` (4 or 6,
+``TAPS = 8 - ANALYZERS``). Every port of the core is on ``core_clk``.
+
+=====================  =========  ============================================
+Port                   Direction  Meaning
+=====================  =========  ============================================
+clk                    in         core_clk
+reset                  in         core domain reset, active high, synchronous
+rx_data[TAPS]          in         ``stream32_t`` from each tap's receive FIFO
+rx_valid[TAPS]         in
+rx_ready[TAPS]         out
+tx_data[ANALYZERS]     out        ``stream32_t`` to each analyzer's transmit
+                                  FIFO, status always good
+tx_valid[ANALYZERS]    out
+tx_ready[ANALYZERS]    in
+analyzer_link          in         PHY link of each analyzer port, synchronized
+sram_request[3]        out        ``sram_req_t``: 0 table engine, 1 pending
+                                  queue manager, 2 scrubber
+sram_request_valid[3]  out
+sram_request_ready[3]  in
+sram_response[3]       in         ``sram_rsp_t``
+sram_response_valid[3] in         no backpressure
+sram_restart           in         one-clock pulse when the SRAM domain leaves
+                                  reset; outstanding requests are reissued
+reg_request            in         ``reg_request_t``
+reg_rdata              out        32 bits
+irq_events             out        [1] table full, [3] pending overflow, one
+                                  clock each
+=====================  =========  ============================================

@@ -5,12 +5,19 @@ package npb_pkg;
   localparam int MAX_TAPS      = 4;
   localparam int MAX_ANALYZERS = 6;
 
+  typedef enum logic [1:0] {
+    FRAME_GOOD    = 2'd0,
+    FRAME_FCS     = 2'd1,
+    FRAME_LENGTH  = 2'd2,
+    FRAME_OVERRUN = 2'd3
+  } frame_status_t;
+
   // frame stream, 32 bits, first byte of the frame in data[31:24]
   typedef struct packed {
     logic [31:0] data;
     logic        last;
     logic [1:0]  bytes;     // valid bytes on the last word, 0 means 4
-    logic        error;     // on the last word: FCS, length or overrun
+    frame_status_t status;  // on the last word
   } stream32_t;
 
   // egress write stream, 64 bits, first byte in data[63:56]
@@ -107,7 +114,7 @@ package npb_pkg;
     logic [10:0] length;      // frame bytes without FCS
     logic [18:0] next;        // pair offset of the next record of the queue
     logic        has_next;
-    logic [15:0] queue;
+    logic [15:0] queue_number;
     logic [2:0]  source;      // tap number
     logic [15:0] arrival;     // arrival time in 1 us ticks
     logic [3:0]  spare;
@@ -160,8 +167,16 @@ package npb_pkg;
     logic [3:0]   frame;
     disposition_t disposition;
     logic [2:0]   analyzer;
-    logic [15:0]  queue;
+    logic [15:0]  queue_number;
   } engine_response_t;
+
+  // register bus, core clock; each unit answers on the next clock and holds
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+  } reg_request_t;
 
   // weights and virtual load cost
   function automatic logic [3:0] weight_cost(input logic [3:0] weight);
