@@ -1,0 +1,385 @@
+module sram_controller #(
+  parameter int CLIENTS = 3
+) (
+  input  logic core_clk,
+  input  logic core_reset,
+  input  logic sram_clk,
+  input  logic sram_forward_clk,
+  input  logic sram_reset,
+
+  input  npb_pkg::sram_req_t [CLIENTS-1:0] request,
+  input  logic [CLIENTS-1:0]               request_valid,
+  output logic [CLIENTS-1:0]               request_ready,
+  output npb_pkg::sram_rsp_t [CLIENTS-1:0] response,
+  output logic [CLIENTS-1:0]               response_valid,
+  output logic                             restart,
+
+  // PARITY_ERRORS is read-only, so the write data are never used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  npb_pkg::reg_request_t reg_request,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]           reg_rdata,
+  output logic                  parity_event,
+
+  output logic        pad_clk,
+  output logic [20:0] pad_address,
+  inout  wire  [35:0] pad_dq,
+  output logic        pad_ce_n,
+  output logic        pad_we_n,
+  output logic        pad_adv_ld,
+  output logic        pad_oe_n,
+  output logic        pad_cen_n,
+  output logic        pad_zz,
+  output logic [3:0]  pad_bw_n
+);
+
+  import npb_pkg::*;
+
+  localparam int CLIENT_BITS = (CLIENTS > 1) ? $clog2(CLIENTS) : 1;
+  localparam int QUEUE_BITS = 4;
+  localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
+
+  // Read data of a command registered at edge n is captured at edge
+  // n + CAPTURE_CYCLE, and a write may follow a read only after TURNAROUND
+  // idle cycles. Both figures come from the SRAM timing budget.
+  localparam int CAPTURE_CYCLE = 4;
+  localparam int TURNAROUND = 2;
+
+  localparam logic [15:0] PARITY_ERRORS_ADDRESS = 16'h000B;
+
+  typedef struct packed {
+    logic [CLIENT_BITS-1:0] client;
+    sram_req_t              request;
+  } command_t;
+
+  typedef struct packed {
+    logic [CLIENT_BITS-1:0] client;
+    sram_rsp_t              response;
+  } reply_t;
+
+  typedef struct packed {
+    logic                   valid;
+    logic                   odd;
+    logic [CLIENT_BITS-1:0] client;
+    logic [5:0]             tag;
+  } read_track_t;
+
+  // reset handshake
+  logic core_held, core_clear, sram_reset_seen;
+  logic sram_held, sram_clear;
+
+  sram_reset_bridge bridge (
+    .a_clk          (core_clk),
+    .a_reset        (core_reset),
+    .a_held         (core_held),
+    .a_clear        (core_clear),
+    .a_partner_reset(sram_reset_seen),
+    .b_clk          (sram_clk),
+    .b_reset        (sram_reset),
+    .b_held         (sram_held),
+    .b_clear        (sram_clear)
+  );
+
+  // client arbitration
+  logic                   command_full;
+  logic [QUEUE_BITS:0]    reads_outstanding;
+  logic                   read_credit;
+  logic [CLIENTS-1:0]     eligible;
+  logic                   command_push;
+  command_t               command_in;
+
+  assign read_credit = reads_outstanding < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++)
+      eligible[c] = request_valid[c] && (request[c].write || read_credit);
+  end
+
+  // The lowest eligible client is served, so a table engine read waiting
+  // for a credit does not block a write of another client.
+  always_comb begin
+    logic blocked;
+    blocked = core_held || command_full;
+    for (int c = 0; c < CLIENTS; c++) begin
+      request_ready[c] = !blocked && (request[c].write || read_credit);
+      blocked = blocked || eligible[c];
+    end
+  end
+
+  always_comb begin
+    command_push = 1'b0;
+    command_in = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (request_valid[c] && request_ready[c]) begin
+        command_push = 1'b1;
+        command_in.client = CLIENT_BITS'(c);
+        command_in.request = request[c];
+      end
+    end
+  end
+
+  // crossing fifos
+  command_t command;
+  logic     command_valid, command_take;
+  reply_t   reply_in, reply;
+  logic     reply_push, reply_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic     reply_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  sram_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_BITS(QUEUE_BITS)) command_queue (
+    .write_clk   (core_clk),
+    .write_clear (core_clear),
+    .write_enable(command_push),
+    .write_data  (command_in),
+    .write_full  (command_full),
+    .read_clk    (sram_clk),
+    .read_clear  (sram_clear),
+    .read_enable (command_take),
+    .read_valid  (command_valid),
+    .read_data   (command)
+  );
+
+  // Reply space is reserved by the read credit in the core domain, so the
+  // write side never sees a full queue and its full flag is not used.
+  sram_async_fifo #(.WIDTH($bits(reply_t)), .DEPTH_BITS(QUEUE_BITS)) reply_queue (
+    .write_clk   (sram_clk),
+    .write_clear (sram_clear),
+    .write_enable(reply_push),
+    .write_data  (reply_in),
+    .write_full  (reply_full),
+    .read_clk    (core_clk),
+    .read_clear  (core_clear),
+    .read_enable (reply_valid && !core_held),
+    .read_valid  (reply_valid),
+    .read_data   (reply)
+  );
+
+  // responses and read credits
+  logic deliver;
+  assign deliver = reply_valid && !core_held;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear)
+      reads_outstanding <= '0;
+    else
+      reads_outstanding <= reads_outstanding
+                           + (QUEUE_BITS + 1)'(command_push && !command_in.request.write)
+                           - (QUEUE_BITS + 1)'(deliver);
+  end
+
+  sram_rsp_t response_q;
+
+  always_ff @(posedge core_clk) begin
+    response_valid <= '0;
+    if (deliver)
+      response_valid[reply.client] <= 1'b1;
+    response_q <= reply.response;
+  end
+
+  always_comb
+    for (int c = 0; c < CLIENTS; c++)
+      response[c] = response_q;
+
+  // parity errors
+  logic [31:0] parity_errors;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      parity_errors <= '0;
+      parity_event  <= 1'b0;
+      reg_rdata     <= '0;
+    end else begin
+      parity_event <= deliver && (reply.response.parity_error != 2'b00);
+      if (deliver)
+        parity_errors <= parity_errors + 32'(reply.response.parity_error[1])
+                                       + 32'(reply.response.parity_error[0]);
+      if (reg_request.valid)
+        reg_rdata <= (!reg_request.write && reg_request.address == PARITY_ERRORS_ADDRESS)
+                     ? parity_errors : 32'd0;
+    end
+  end
+
+  // restart after an sram domain reset
+  logic core_held_last, sram_was_reset;
+
+  always_ff @(posedge core_clk) begin
+    core_held_last <= core_held;
+    if (core_reset)
+      sram_was_reset <= 1'b0;
+    else if (sram_reset_seen)
+      sram_was_reset <= 1'b1;
+    else if (restart)
+      sram_was_reset <= 1'b0;
+  end
+
+  assign restart = core_held_last && !core_held && sram_was_reset;
+
+  // command sequencer, even word then odd word
+  command_t     current;
+  logic         second_word, start, issue, issue_write;
+  logic [1:0]   read_gap;
+  logic [20:0]  issue_address;
+  logic [34:0]  issue_data;
+
+  // The sequencer follows the hold one clock late to keep the reset
+  // handshake off the command path. The crossing is cleared only after the
+  // core side has answered, several clocks later. The register starts at
+  // zero from configuration, so CE# is never unknown.
+  /* verilator lint_off PROCASSINIT */
+  logic sram_run = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sram_clk)
+    sram_run <= !sram_held;
+
+  assign start = sram_run && !second_word && command_valid
+                 && !(command.request.write && read_gap != 2'd0);
+  assign command_take = start;
+  assign issue = start || (second_word && sram_run);
+  assign issue_write = start ? command.request.write : current.request.write;
+  assign issue_address = start ? {command.request.pair, 1'b0} : {current.request.pair, 1'b1};
+  assign issue_data = start ? command.request.wdata[69:35] : current.request.wdata[34:0];
+
+  always_ff @(posedge sram_clk) begin
+    if (!sram_run) begin
+      second_word <= 1'b0;
+      read_gap    <= 2'(TURNAROUND);
+    end else begin
+      second_word <= start;
+      if (issue && !issue_write)
+        read_gap <= 2'(TURNAROUND);
+      else if (read_gap != 2'd0)
+        read_gap <= read_gap - 2'd1;
+    end
+    if (start)
+      current <= command;
+  end
+
+  // one register stage in the fabric, so that only routing lies between it
+  // and the i/o cells along the top edge
+  typedef struct packed {
+    logic                   issue;
+    logic                   write;
+    logic                   read;
+    logic [20:0]            address;
+    logic [34:0]            data;
+    logic                   odd;
+    logic [CLIENT_BITS-1:0] client;
+    logic [5:0]             tag;
+  } stage_t;
+
+  stage_t stage;
+
+  always_ff @(posedge sram_clk) begin
+    stage.issue   <= issue;
+    stage.write   <= issue && issue_write;
+    stage.read    <= issue && !issue_write;
+    stage.address <= issue_address;
+    stage.data    <= issue_data;
+    stage.odd     <= second_word;
+    stage.client  <= start ? command.client : current.client;
+    stage.tag     <= start ? command.request.tag : current.request.tag;
+  end
+
+  // write data two cycles behind the command
+  logic [34:0] write_word_1;
+  logic [35:0] write_word_2;
+  logic        drive_1, drive_2;
+
+  always_ff @(posedge sram_clk) begin
+    write_word_1 <= stage.data;
+    write_word_2 <= {^write_word_1, write_word_1};
+    drive_1      <= stage.write;
+    drive_2      <= drive_1;
+  end
+
+  // CEN# and OE# follow the domain reset five clocks late, so that a write
+  // issued just before the reset still gets its data edge. CEN# high would
+  // otherwise stall that write in the SRAM and complete it from a floating
+  // bus when the reset ends.
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] reset_late = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sram_clk)
+    reset_late <= {reset_late[3:0], sram_reset};
+
+  // i/o cell registers
+  // Every register below must be packed into the I/O cell. The keep on each
+  // block stops synthesis from merging registers with equal inputs, which
+  // would leave one register driving several pads.
+  (* syn_useioff *) logic [20:0] address_q;
+  (* syn_useioff *) logic        ce_n_q;
+  (* syn_useioff *) logic        we_n_q;
+  (* syn_useioff *) logic        oe_n_q;
+  (* syn_useioff *) logic        cen_n_q;
+  (* syn_useioff *) logic [35:0] dq_out_q;
+  (* syn_useioff *) logic [35:0] dq_hiz_q;
+  (* syn_useioff *) logic [35:0] dq_in_q;
+
+  (* keep *) always_ff @(posedge sram_clk) address_q <= stage.address;
+  (* keep *) always_ff @(posedge sram_clk) ce_n_q <= !stage.issue;
+  (* keep *) always_ff @(posedge sram_clk) we_n_q <= !stage.write;
+  (* keep *) always_ff @(posedge sram_clk) oe_n_q <= reset_late[4];
+  (* keep *) always_ff @(posedge sram_clk) cen_n_q <= reset_late[4];
+  (* keep *) always_ff @(posedge sram_clk) dq_in_q <= pad_dq;
+
+  for (genvar i = 0; i < 36; i++) begin : data_pad
+    (* keep *) always_ff @(posedge sram_clk) dq_out_q[i] <= write_word_2[i];
+    (* keep *) always_ff @(posedge sram_clk) dq_hiz_q[i] <= !drive_2;
+    assign pad_dq[i] = dq_hiz_q[i] ? 1'bz : dq_out_q[i];
+  end
+
+  assign pad_address = address_q;
+  assign pad_ce_n    = ce_n_q;
+  assign pad_we_n    = we_n_q;
+  assign pad_oe_n    = oe_n_q;
+  assign pad_cen_n   = cen_n_q;
+
+  // static pins
+  assign pad_adv_ld = 1'b0;
+  assign pad_bw_n   = 4'b0000;
+  assign pad_zz     = 1'b0;
+
+  // forwarded clock
+`ifdef SYNTHESIS
+  ODDRX1F clock_out (
+    .SCLK(sram_forward_clk),
+    .RST (1'b0),
+    .D0  (1'b1),
+    .D1  (1'b0),
+    .Q   (pad_clk)
+  );
+`else
+  assign pad_clk = sram_forward_clk;
+`endif
+
+  // read capture
+  read_track_t [CAPTURE_CYCLE:0] track;
+  logic [35:0] even_word;
+
+  always_ff @(posedge sram_clk) begin
+    if (!sram_run) begin
+      track <= '0;
+    end else begin
+      track[0].valid  <= stage.read;
+      track[0].odd    <= stage.odd;
+      track[0].client <= stage.client;
+      track[0].tag    <= stage.tag;
+      for (int s = 1; s <= CAPTURE_CYCLE; s++)
+        track[s] <= track[s-1];
+    end
+  end
+
+  always_ff @(posedge sram_clk) begin
+    if (track[CAPTURE_CYCLE].valid && !track[CAPTURE_CYCLE].odd)
+      even_word <= dq_in_q;
+    reply_in.client                <= track[CAPTURE_CYCLE].client;
+    reply_in.response.rdata        <= {even_word[34:0], dq_in_q[34:0]};
+    reply_in.response.parity_error <= {^even_word, ^dq_in_q};
+    reply_in.response.tag          <= track[CAPTURE_CYCLE].tag;
+    reply_push <= sram_run && track[CAPTURE_CYCLE].valid && track[CAPTURE_CYCLE].odd;
+  end
+
+endmodule

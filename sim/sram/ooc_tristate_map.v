@@ -1,0 +1,4 @@
+// out-of-context runs have no pads, so each DQ tristate becomes a gate
+module \$_TBUF_ (input A, input E, output Y);
+  LUT4 #(.INIT(16'h8888)) gate (.A(A), .B(E), .C(1'b0), .D(1'b0), .Z(Y));
+endmodule
