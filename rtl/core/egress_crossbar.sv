@@ -1,0 +1,233 @@
+module egress_crossbar
+  import npb_pkg::*;
+#(
+  parameter int TAPS      = 4,
+  parameter int ANALYZERS = 4
+) (
+  input  logic               clk,
+  input  logic               reset,
+
+  input  logic [ANALYZERS:0] egress_want         [TAPS],
+  output logic [ANALYZERS:0] egress_grant        [TAPS],
+  input  stream64_t          egress_data         [TAPS],
+  input  logic               egress_valid        [TAPS],
+  output logic               egress_ready        [TAPS],
+  input  logic [15:0]        egress_queue_number [TAPS],
+
+  input  stream64_t          release_data,
+  input  logic               release_valid,
+  output logic               release_ready,
+  input  logic [2:0]         release_analyzer,
+
+  output stream64_t          pending_data,
+  output logic               pending_valid,
+  input  logic               pending_ready,
+  output logic [15:0]        pending_queue_number,
+
+  output stream64_t          queue_data          [ANALYZERS],
+  output logic               queue_valid         [ANALYZERS],
+  input  logic               queue_ready         [ANALYZERS],
+  input  logic               queue_space_ok      [ANALYZERS]
+);
+
+  localparam int DESTINATIONS = ANALYZERS + 1;
+  localparam int SOURCES      = TAPS + 1;
+  localparam int RELEASE      = TAPS;
+  localparam int PENDING      = ANALYZERS;
+
+  // owner[d] is one-hot over the lanes and, for an egress queue, the release
+  // source; it stays set from the grant until the last word is accepted
+  logic [SOURCES-1:0]      owner        [DESTINATIONS];
+  logic [SOURCES-1:0]      source_mask  [DESTINATIONS];
+  logic [DESTINATIONS-1:0] lane_mask    [TAPS];
+  logic [TAPS-1:0]         lane_rest;
+
+  // destination side
+  logic [DESTINATIONS-1:0] destination_ready;
+  logic [DESTINATIONS-1:0] destination_last;
+  stream64_t               destination_data [DESTINATIONS];
+  logic [DESTINATIONS-1:0] destination_valid;
+  logic [15:0]             destination_number;
+
+  always_comb begin
+    destination_number = '0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      destination_data[d]  = '0;
+      destination_valid[d] = 1'b0;
+      for (int s = 0; s < TAPS; s++) begin
+        if (owner[d][s]) begin
+          destination_data[d]  = destination_data[d] | egress_data[s];
+          destination_valid[d] = destination_valid[d] | egress_valid[s];
+        end
+      end
+      if (d < ANALYZERS && owner[d][RELEASE]) begin
+        destination_data[d]  = destination_data[d] | release_data;
+        destination_valid[d] = destination_valid[d] | release_valid;
+      end
+    end
+    for (int s = 0; s < TAPS; s++)
+      if (owner[PENDING][s])
+        destination_number = destination_number | egress_queue_number[s];
+  end
+
+  always_comb begin
+    for (int d = 0; d < ANALYZERS; d++)
+      destination_ready[d] = queue_ready[d];
+    destination_ready[PENDING] = pending_ready;
+    for (int d = 0; d < DESTINATIONS; d++)
+      destination_last[d] = destination_valid[d] && destination_ready[d] && destination_data[d].last;
+  end
+
+  always_comb begin
+    for (int d = 0; d < ANALYZERS; d++) begin
+      queue_data[d]    = destination_data[d];
+      queue_valid[d]   = !reset && destination_valid[d] && (owner[d] != '0);
+    end
+    pending_data         = destination_data[PENDING];
+    pending_valid        = !reset && destination_valid[PENDING] && (owner[PENDING] != '0);
+    pending_queue_number = destination_number;
+  end
+
+  // source side
+  always_comb begin
+    for (int s = 0; s < TAPS; s++) begin
+      egress_ready[s] = 1'b0;
+      for (int d = 0; d < DESTINATIONS; d++)
+        if (owner[d][s])
+          egress_ready[s] = egress_ready[s] | destination_ready[d];
+      egress_ready[s] = egress_ready[s] && !reset;
+    end
+    release_ready = 1'b0;
+    for (int d = 0; d < ANALYZERS; d++)
+      if (owner[d][RELEASE])
+        release_ready = release_ready | destination_ready[d];
+    release_ready = release_ready && !reset;
+  end
+
+  always_comb begin
+    for (int s = 0; s < TAPS; s++)
+      for (int d = 0; d < DESTINATIONS; d++)
+        egress_grant[s][d] = owner[d][s];
+  end
+
+  // two registered steps keep the grant loop short. An idle lane names one
+  // idle destination it has a frame for, then that destination grants one of
+  // the lanes naming it. A choice made stale by a grant elsewhere is masked
+  // and made again.
+  logic [TAPS-1:0]         lane_busy;
+  logic [DESTINATIONS-1:0] destination_busy;
+  logic                    release_busy;
+  logic [DESTINATIONS-1:0] choice      [TAPS];
+  logic [DESTINATIONS-1:0] choice_next [TAPS];
+  logic [ANALYZERS-1:0]    release_choice;
+  logic [ANALYZERS-1:0]    release_choice_next;
+  logic [ANALYZERS-1:0]    release_target;
+  logic [SOURCES-1:0]      request     [DESTINATIONS];
+  logic [SOURCES-1:0]      pick        [DESTINATIONS];
+
+  always_comb begin
+    for (int s = 0; s < TAPS; s++) begin
+      logic [DESTINATIONS-1:0] candidates;
+      logic [DESTINATIONS-1:0] masked;
+      logic                    found;
+      candidates = egress_want[s] & ~destination_busy;
+      masked     = candidates & lane_mask[s];
+      if (masked == '0)
+        masked = candidates;
+      choice_next[s] = '0;
+      found = 1'b0;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (masked[d] && !found && !lane_busy[s]) begin
+          choice_next[s][d] = 1'b1;
+          found = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the release source names its analyzer through a register as well, so
+  // that it meets the lanes in the same round-robin at every frame boundary
+  always_comb begin
+    for (int d = 0; d < ANALYZERS; d++) begin
+      release_target[d]      = release_valid && release_data.first && (32'(release_analyzer) == d);
+      release_choice_next[d] = release_target[d] && !release_busy && !destination_busy[d]
+                               && queue_space_ok[d];
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      logic [SOURCES-1:0] masked;
+      logic               found;
+      request[d] = '0;
+      for (int s = 0; s < TAPS; s++)
+        request[d][s] = choice[s][d] && !lane_busy[s];
+      if (d < ANALYZERS)
+        request[d][RELEASE] = release_choice[d] && release_target[d] && !release_busy;
+      masked = request[d] & source_mask[d];
+      if (masked == '0)
+        masked = request[d];
+      pick[d] = '0;
+      found = 1'b0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (masked[s] && !found && !destination_busy[d]) begin
+          pick[d][s] = 1'b1;
+          found = 1'b1;
+        end
+      end
+    end
+  end
+
+  // grant and release; a lane stays busy for one clock after its last word,
+  // because its want bits are updated on that clock
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        owner[d]       <= '0;
+        source_mask[d] <= '1;
+      end
+      for (int s = 0; s < TAPS; s++) begin
+        choice[s]    <= '0;
+        lane_mask[s] <= '1;
+      end
+      release_choice   <= '0;
+      lane_busy        <= '0;
+      lane_rest        <= '0;
+      destination_busy <= '0;
+      release_busy     <= 1'b0;
+    end else begin
+      choice         <= choice_next;
+      release_choice <= release_choice_next;
+
+      lane_rest <= '0;
+      for (int s = 0; s < TAPS; s++)
+        if (lane_rest[s])
+          lane_busy[s] <= 1'b0;
+
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (destination_last[d]) begin
+          owner[d]            <= '0;
+          destination_busy[d] <= 1'b0;
+          for (int s = 0; s < TAPS; s++)
+            if (owner[d][s])
+              lane_rest[s] <= 1'b1;
+          if (d < ANALYZERS && owner[d][RELEASE])
+            release_busy <= 1'b0;
+        end else if (pick[d] != '0) begin
+          owner[d]            <= pick[d];
+          destination_busy[d] <= 1'b1;
+          source_mask[d]      <= ~((pick[d] << 1) - 1'b1);
+          for (int s = 0; s < TAPS; s++) begin
+            if (pick[d][s]) begin
+              lane_busy[s] <= 1'b1;
+              lane_mask[s] <= ~((DESTINATIONS'(1) << (d + 1)) - 1'b1);
+            end
+          end
+          if (d < ANALYZERS && pick[d][RELEASE])
+            release_busy <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,221 @@
+module npb_core
+  import npb_pkg::*;
+#(
+  parameter int ANALYZERS = 4,
+  parameter int TAPS      = 8 - ANALYZERS
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  stream32_t            rx_data              [TAPS],
+  input  logic                 rx_valid             [TAPS],
+  output logic                 rx_ready             [TAPS],
+
+  output stream32_t            tx_data              [ANALYZERS],
+  output logic                 tx_valid             [ANALYZERS],
+  input  logic                 tx_ready             [ANALYZERS],
+
+  input  logic [ANALYZERS-1:0] analyzer_link,
+
+  output sram_req_t            sram_request         [3],
+  output logic                 sram_request_valid   [3],
+  input  logic                 sram_request_ready   [3],
+  input  sram_rsp_t            sram_response        [3],
+  input  logic                 sram_response_valid  [3],
+  input  logic                 sram_restart,
+
+  input  reg_request_t         reg_request,
+  output logic [31:0]          reg_rdata,
+  output logic [3:0]           irq_events
+);
+
+  localparam int SRAM_TABLE   = 0;
+  localparam int SRAM_PENDING = 1;
+  localparam int SRAM_SCRUB   = 2;
+
+  // lanes to table engine
+  engine_request_t [TAPS-1:0] engine_request;
+  logic            [TAPS-1:0] engine_request_valid;
+  logic            [TAPS-1:0] engine_request_ready;
+  engine_response_t engine_response;
+  logic             engine_response_valid;
+
+  // lanes to crossbar
+  logic [ANALYZERS:0] egress_want         [TAPS];
+  logic [ANALYZERS:0] egress_grant        [TAPS];
+  stream64_t          egress_data         [TAPS];
+  logic               egress_valid        [TAPS];
+  logic               egress_ready        [TAPS];
+  logic [15:0]        egress_queue_number [TAPS];
+
+  logic [31:0] lane_rdata   [TAPS];
+  logic [31:0] queue_rdata  [ANALYZERS];
+  logic [31:0] engine_rdata;
+
+  // parser lanes
+  for (genvar lane = 0; lane < TAPS; lane++) begin : lanes
+    parser_lane #(
+      .ANALYZERS (ANALYZERS),
+      .LANE      (lane)
+    ) parser (
+      .clk                 (clk),
+      .reset               (reset),
+      .rx_data             (rx_data[lane]),
+      .rx_valid            (rx_valid[lane]),
+      .rx_ready            (rx_ready[lane]),
+      .request             (engine_request[lane]),
+      .request_valid       (engine_request_valid[lane]),
+      .request_ready       (engine_request_ready[lane]),
+      .response            (engine_response),
+      .response_valid      (engine_response_valid),
+      .egress_want         (egress_want[lane]),
+      .egress_grant        (egress_grant[lane]),
+      .egress_data         (egress_data[lane]),
+      .egress_valid        (egress_valid[lane]),
+      .egress_ready        (egress_ready[lane]),
+      .egress_queue_number (egress_queue_number[lane]),
+      .reg_request         (reg_request),
+      .reg_rdata           (lane_rdata[lane])
+    );
+  end
+
+  // table engine; the live mask and accept order are for the pending queue
+  // manager, which is not yet present
+  logic                 irq_table_full;
+  logic                 irq_link_change;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ANALYZERS-1:0] analyzer_live;
+  logic                 accept_valid;
+  logic [2:0]           accept_lane;
+  logic [3:0]           accept_frame;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  table_engine #(
+    .TAPS      (TAPS),
+    .ANALYZERS (ANALYZERS)
+  ) engine (
+    .clk                       (clk),
+    .reset                     (reset),
+    .request                   (engine_request),
+    .request_valid             (engine_request_valid),
+    .request_ready             (engine_request_ready),
+    .response                  (engine_response),
+    .response_valid            (engine_response_valid),
+    .table_sram_request        (sram_request[SRAM_TABLE]),
+    .table_sram_request_valid  (sram_request_valid[SRAM_TABLE]),
+    .table_sram_request_ready  (sram_request_ready[SRAM_TABLE]),
+    .table_sram_response       (sram_response[SRAM_TABLE]),
+    .table_sram_response_valid (sram_response_valid[SRAM_TABLE]),
+    .scrub_sram_request        (sram_request[SRAM_SCRUB]),
+    .scrub_sram_request_valid  (sram_request_valid[SRAM_SCRUB]),
+    .scrub_sram_request_ready  (sram_request_ready[SRAM_SCRUB]),
+    .scrub_sram_response       (sram_response[SRAM_SCRUB]),
+    .scrub_sram_response_valid (sram_response_valid[SRAM_SCRUB]),
+    .sram_restart              (sram_restart),
+    .analyzer_link             (analyzer_link),
+    .analyzer_live             (analyzer_live),
+    .reg_request               (reg_request),
+    .reg_rdata                 (engine_rdata),
+    .irq_table_full            (irq_table_full),
+    .irq_link_change           (irq_link_change),
+    .accept_valid              (accept_valid),
+    .accept_lane               (accept_lane),
+    .accept_frame              (accept_frame)
+  );
+
+  // pending queue manager not yet present: its SRAM client, release source,
+  // write port and record drop counts are held idle. The pending destination
+  // is never granted, so a lane keeps its pending frames and goes on copying
+  // frames for the egress queues instead of stalling in mid-copy.
+  logic [ANALYZERS:0] crossbar_want [TAPS];
+
+  always_comb
+    for (int lane = 0; lane < TAPS; lane++)
+      crossbar_want[lane] = egress_want[lane] & (ANALYZERS + 1)'({ANALYZERS{1'b1}});
+
+  stream64_t   release_data;
+  logic        release_valid;
+  logic [2:0]  release_analyzer;
+  logic        pending_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        release_ready;
+  stream64_t   pending_data;
+  logic        pending_valid;
+  logic [15:0] pending_queue_number;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [ANALYZERS-1:0] record_drop;
+
+  assign record_drop      = '0;
+  assign release_data     = '0;
+  assign release_valid    = 1'b0;
+  assign release_analyzer = '0;
+  assign pending_ready    = 1'b0;
+
+  assign sram_request[SRAM_PENDING]       = '0;
+  assign sram_request_valid[SRAM_PENDING] = 1'b0;
+
+  // crossbar and egress queues
+  stream64_t queue_data     [ANALYZERS];
+  logic      queue_valid    [ANALYZERS];
+  logic      queue_ready    [ANALYZERS];
+  logic      queue_space_ok [ANALYZERS];
+
+  egress_crossbar #(
+    .TAPS      (TAPS),
+    .ANALYZERS (ANALYZERS)
+  ) crossbar (
+    .clk                  (clk),
+    .reset                (reset),
+    .egress_want          (crossbar_want),
+    .egress_grant         (egress_grant),
+    .egress_data          (egress_data),
+    .egress_valid         (egress_valid),
+    .egress_ready         (egress_ready),
+    .egress_queue_number  (egress_queue_number),
+    .release_data         (release_data),
+    .release_valid        (release_valid),
+    .release_ready        (release_ready),
+    .release_analyzer     (release_analyzer),
+    .pending_data         (pending_data),
+    .pending_valid        (pending_valid),
+    .pending_ready        (pending_ready),
+    .pending_queue_number (pending_queue_number),
+    .queue_data           (queue_data),
+    .queue_valid          (queue_valid),
+    .queue_ready          (queue_ready),
+    .queue_space_ok       (queue_space_ok)
+  );
+
+  for (genvar analyzer = 0; analyzer < ANALYZERS; analyzer++) begin : queues
+    egress_queue #(
+      .ANALYZER (analyzer)
+    ) queue (
+      .clk              (clk),
+      .reset            (reset),
+      .write_data       (queue_data[analyzer]),
+      .write_valid      (queue_valid[analyzer]),
+      .write_ready      (queue_ready[analyzer]),
+      .release_space_ok (queue_space_ok[analyzer]),
+      .record_drop      (record_drop[analyzer]),
+      .tx_data          (tx_data[analyzer]),
+      .tx_valid         (tx_valid[analyzer]),
+      .tx_ready         (tx_ready[analyzer]),
+      .reg_request      (reg_request),
+      .reg_rdata        (queue_rdata[analyzer])
+    );
+  end
+
+  // register read data
+  always_comb begin
+    reg_rdata = engine_rdata;
+    for (int lane = 0; lane < TAPS; lane++)
+      reg_rdata = reg_rdata | lane_rdata[lane];
+    for (int analyzer = 0; analyzer < ANALYZERS; analyzer++)
+      reg_rdata = reg_rdata | queue_rdata[analyzer];
+  end
+
+  // interrupts
+  assign irq_events = {1'b0, 1'b0, irq_table_full, irq_link_change};
+
+endmodule
