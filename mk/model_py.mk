@@ -10,15 +10,12 @@ MODEL_SPAN_idle-together := --length 1514 --direct-rate 0.0 --duration-ms 150 --
 MODEL_SPAN_r1            := --length 1514 --pending-rate 0.05 --direct-rate 0.9 --streams 1 --share 1 \
                             --timeout-us 20000 --key-life-ms 60 --duration-ms 60
 
-# churn at full load with the specified table, then with the candidate fixes
-MODEL_CHURN_CASES := random stash64 depth2 depth2-stash64 return count combined
-MODEL_CHURN_random         :=
-MODEL_CHURN_stash64        := --stash 64
-MODEL_CHURN_depth2         := --depth 2
-MODEL_CHURN_depth2-stash64 := --depth 2 --stash 64
-MODEL_CHURN_return         := --stash-return
-MODEL_CHURN_count          := --overflow-bits 2
-MODEL_CHURN_combined       := --depth 2 --stash-return --overflow-bits 2
+# churn at full load with the specified table, without the scrubber's returns, then with candidate changes
+MODEL_CHURN_CASES := random no-return stash64 depth2
+MODEL_CHURN_random    :=
+MODEL_CHURN_no-return := --scrub-rate 0
+MODEL_CHURN_stash64   := --stash 64
+MODEL_CHURN_depth2    := --depth 2
 
 .PHONY: model-figures model-selftest model-hash-check
 

@@ -1,21 +1,25 @@
 import heapq
 from collections import deque
 
-from .egress import Egress
+from .egress import CYCLE, Egress
 from .frames import BINDING_MESSAGES, imsi_key, parse_frame
 from .hashing import choose_live, key_unmix
 from .layout import GTP, NPB, REGISTERS, VARIANTS, register_address, register_field, register_limit, register_reset
 from .pending import DESCRIPTOR_PAIR_BASE, LOG_PAIRS, UNIT_PAIRS, Log, Queue
 from .sessions import CONNECTIONS_MAX, EPOCH_COUNTER, GENERATIONS, IDLE_MAX, SESSIONS, Analyzer, SessionMap
 from .sram import Sram
-from .table import BUCKETS, Table, empty_slot
+from .table import BUCKETS, Table, movable
 
-CYCLE = 100
 MICROSECOND = 9000
 SECOND = 1_000_000 * MICROSECOND
 LINK_FILTER = NPB.LINK_FILTER_US * MICROSECOND
 TIMEOUT_TICK = NPB.TIMEOUT_TICK_US * MICROSECOND
 CORE_RESET_CYCLES = 16
+# one table pair written a clock
+FLUSH_TIME = 2 * BUCKETS * CYCLE
+GTP_KINDS = (NPB.REQ_GTPU, NPB.REQ_GTPC, NPB.REQ_GTPC0)
+DELETE_KEY_STATE = NPB.SLOT_SPARE
+BEARER_BITS = 4
 TIMEOUT_MAX = register_limit("PENDING_TIMEOUT")
 WRITE_MASKS = {name: (1 << register_field(register, meaning)) - 1 for name, register, meaning in (
     ("timeout", "PENDING_TIMEOUT", "timeout"), ("age_limit", "AGE_LIMIT", "sweeps"),
@@ -31,8 +35,18 @@ class ModelError(Exception):
     pass
 
 
-def connection_key(handle, bearer):
-    return CONNECTION_BASE | handle, bearer
+def node_tag(address):
+    return (address & 0xFFF) ^ (address >> 12 & 0xFFF) ^ (address >> 24 & 0xFF)
+
+
+# node tag and EBI of one PDN connection, as the connection key's TEID and the delete key's handle field
+def connection_held(address, bearer):
+    node = 0 if address is None else node_tag(address)
+    return node << BEARER_BITS | bearer & ((1 << BEARER_BITS) - 1)
+
+
+def connection_key(handle, held):
+    return CONNECTION_BASE | handle, held
 
 
 def delete_key(handle, sequence):
@@ -54,7 +68,7 @@ def fragment_index(identifier):
 
 
 class Model:
-    def __init__(self, variant="4x4", links=None, control_rate=False, origin=0):
+    def __init__(self, variant="4x4", links=None, control_rate=False, origin=0, flush=False):
         if variant not in VARIANTS:
             raise ModelError(f"unknown variant {variant}")
         self.variant = variant
@@ -71,7 +85,7 @@ class Model:
         self.table = Table(self.sram, self.session_live)
         self.analyzers = [Analyzer(number, link=up, live_link=up) for number, up in enumerate(links)]
         self.sessions = SessionMap(self.analyzers)
-        self.egress = [Egress(number, len(self.tap_ports)) for number in range(count)]
+        self.egress = [Egress(number) for number in range(count)]
         self.log = Log(self.sram)
 
         self.queues = {}
@@ -96,6 +110,7 @@ class Model:
         self.pass_next = 0
         self.scrub_bucket_visits = 0
         self.fragments = [None] * NPB.FRAGMENT_ENTRIES
+        self.flush_end = origin + FLUSH_TIME if flush else origin
 
         self.counters = {}
         self.output = []
@@ -118,7 +133,7 @@ class Model:
         if slot["state"] == NPB.SLOT_PENDING:
             queue = self.queues.get(slot["handle"])
             return queue is not None and queue.key == tuple(key)
-        if slot["state"] != NPB.SLOT_BOUND:
+        if slot["state"] == NPB.SLOT_EMPTY:
             return False
         handle = key[0] & (SESSIONS - 1) if special_key(key) else slot["handle"]
         if handle < NPB.RESERVED_SESSIONS:
@@ -230,13 +245,13 @@ class Model:
         if drop == "full":
             self.count("lane", "FULL", tap)
             return
-        frame = {"id": ident, "tap": tap, "data": bytes(data), "time": time}
-        request = parse_frame(data)
-        if drop == "control" or (self.control_rate and request.kind in (NPB.REQ_GTPC, NPB.REQ_GTPC0)
-                                 and not self.take_token(time)):
+        if drop == "control":
+            # an older trace's drop at the lane, before the engine
             self.count("table", "CONTROL_DROPS")
             self.emit({"type": "lane_drop", "id": ident, "tap": tap, "time": time, "reason": "control"})
             return
+        frame = {"id": ident, "tap": tap, "data": bytes(data), "time": time}
+        request = parse_frame(data)
         self.count("lane", "FRAMES", tap)
         frame["key"] = list(request.key) if request.kind in (NPB.REQ_GTPU, NPB.REQ_GTPC) else None
 
@@ -250,6 +265,17 @@ class Model:
             self.count("lane", "OTHER", tap)
         if request.fteid_overflow:
             self.count("lane", "FTEID_OVERFLOW", tap)
+
+        if self.control_rate and request.kind in (NPB.REQ_GTPC, NPB.REQ_GTPC0) and not self.take_token(time):
+            self.count("table", "CONTROL_DROPS")
+            self.decide(frame, "discard", None)
+            self.emit({"type": "lane_drop", "id": ident, "tap": tap, "time": time, "reason": "control"})
+            self.release()
+            return
+        if self.flushing():
+            self.flush_steer(frame, request)
+            self.release()
+            return
 
         if request.fragment == NPB.FRAG_LATER:
             self.later_fragment(frame, request)
@@ -267,6 +293,17 @@ class Model:
                 decision = ("analyzer", frame.get("analyzer"), None)
             self.fragments[fragment_index(request.fragment_id)] = (request.fragment_id, decision)
         self.release()
+
+    def flushing(self):
+        return self.now < self.flush_end
+
+    # while the table is cleared nothing is looked up or bound
+    def flush_steer(self, frame, request):
+        analyzer = choose_live(request.flow_hash, self.sessions.live_analyzers())
+        if request.kind in GTP_KINDS and request.fragment != NPB.FRAG_LATER:
+            self.send(frame, analyzer, "fallback")
+        else:
+            self.send(frame, analyzer, "direct")
 
     def take_token(self, time):
         ticks = (time - self.origin // CYCLE) // NPB.CONTROL_TOKEN_CLOCKS
@@ -294,12 +331,12 @@ class Model:
         elif address == register_address("global", "HOLD_TIME"):
             self.hold_us = max(data & WRITE_MASKS["hold"], NPB.HOLD_TIME_MIN)
         elif address == register_address("global", "AGE_PERIOD"):
-            self.age_period = max(data & WRITE_MASKS["age_period"], 1)
+            self.age_period = data & WRITE_MASKS["age_period"]
         elif address == register_address("global", "RESET") and data & 1:
             self.core_reset()
         elif address == register_address("global", "CONTROL"):
             self.scrubber = bool(data & 2)
-            if data & 1:
+            if data & 1 and not self.flushing():
                 self.flush()
         elif analyzers["base"] <= address < analyzers["base"] + analyzers["stride"] * len(self.analyzers):
             number, offset = divmod(address - analyzers["base"], analyzers["stride"])
@@ -410,6 +447,7 @@ class Model:
             handle = found.slot["handle"]
             if handle >= NPB.RESERVED_SESSIONS:
                 self.sessions.idle[handle] = 0
+                self.sessions.resolve(handle)
                 return handle
         return None
 
@@ -450,9 +488,11 @@ class Model:
             for key in request.fteids:
                 self.bind(key, handle)
         if message == GTP.GTPC_CREATE_SESSION_RESPONSE and request.accepted:
-            self.add_connection(handle, request.bearer)
+            sender = request.fteids[0][0] if request.has_sender else None
+            self.add_connection(handle, connection_held(sender, request.bearer))
         elif message == GTP.GTPC_DELETE_SESSION_REQUEST:
-            self.bind(delete_key(handle, request.sequence_number), handle, stored=request.bearer)
+            self.bind(delete_key(handle, request.sequence_number), handle,
+                      stored=connection_held(request.key[0], request.bearer), state=DELETE_KEY_STATE)
         elif message == GTP.GTPC_DELETE_SESSION_RESPONSE and request.accepted:
             analyzer = self.session_analyzer(handle)
             self.remove_connection(handle, request.sequence_number)
@@ -460,7 +500,7 @@ class Model:
             return
         self.send(frame, self.session_analyzer(handle), "direct")
 
-    def bind(self, key, handle, stored=None):
+    def bind(self, key, handle, stored=None, state=NPB.SLOT_BOUND):
         generation = self.sessions.generation[handle]
         value = handle if stored is None else stored
         found, probe = self.find(key)
@@ -471,15 +511,15 @@ class Model:
                 queue.timed_out = False
                 self.start_drain(queue, handle)
                 return True
-            if slot["handle"] == value and slot["generation"] == generation:
+            if slot["handle"] == value and slot["generation"] == generation and slot["state"] == state:
                 return True
             if not special_key(key):
                 self.count("table", "KEYS_MOVED")
-        placed = self.store(found, probe, handle=value, generation=generation, state=NPB.SLOT_BOUND)
+        placed = self.store(found, probe, handle=value, generation=generation, state=state)
         return placed is not None
 
-    def add_connection(self, handle, bearer):
-        key = connection_key(handle, bearer)
+    def add_connection(self, handle, held):
+        key = connection_key(handle, held)
         found, probe = self.find(key)
         if self.live(found):
             return
@@ -493,9 +533,9 @@ class Model:
         found, _ = self.find(delete_key(handle, sequence))
         if not self.live(found):
             return
-        bearer = found.slot["handle"]
+        held = found.slot["handle"]
         self.table.remove(found)
-        found, _ = self.find(connection_key(handle, bearer))
+        found, _ = self.find(connection_key(handle, held))
         if not self.live(found):
             return
         self.table.remove(found)
@@ -711,7 +751,7 @@ class Model:
     def age_sweep(self):
         seconds = (self.next_age_sweep - self.origin) // SECOND
         self.next_age_sweep += SECOND
-        if seconds % self.age_period:
+        if not self.age_period or seconds % self.age_period:
             return
         sessions = self.sessions
         for handle in range(NPB.RESERVED_SESSIONS, SESSIONS):
@@ -727,38 +767,42 @@ class Model:
         words = self.sram.words
         if 2 * pair not in words and 2 * pair + 2 not in words:
             return
-        slots = self.table.read_bucket(bucket)
-        self.table.bucket_reads -= 1
-        for index, slot in enumerate(slots):
-            if slot["state"] != NPB.SLOT_BOUND:
+        table = self.table
+        for index in (0, 1):
+            slot = table.peek(bucket)[index]
+            if not movable(slot):
                 continue
-            key = self.table.slot_key(bucket, slot)
-            changed = self.scrub_slot(key, slot)
+            changed = self.scrub_slot(table.slot_key(bucket, slot), slot)
+            if changed == "clear":
+                table.clear(bucket, index)
+                continue
             if changed is not None:
-                changed["overflow"] = slot["overflow"] if index == 0 else 0
-                self.table.write_slot(bucket, index, changed)
+                table.write_slot(bucket, index, changed)
+            if slot["alternate"]:
+                table.return_home(bucket, index)
 
     def scrub_slot(self, key, slot):
         if not self.slot_live(key, slot):
-            return empty_slot()
+            return "clear"
         if special_key(key) or slot["handle"] >= NPB.RESERVED_SESSIONS:
             return None
         idle = min(slot["generation"] + 1, GENERATIONS - 1)
         if self.age_limit and idle >= self.age_limit:
-            return empty_slot()
+            return "clear"
         return dict(slot, generation=idle)
 
     def scrub_stash(self):
-        for index, entry in enumerate(self.table.stash):
-            if entry is None or entry[1]["state"] != NPB.SLOT_BOUND:
+        stash = self.table.stash
+        for index, entry in enumerate(stash):
+            if entry is None or not movable(entry[1]):
                 continue
             changed = self.scrub_slot(key_unmix(entry[0]), entry[1])
-            if changed is None:
+            if changed == "clear":
+                stash[index] = None
                 continue
-            if changed["state"] == NPB.SLOT_EMPTY:
-                self.table.stash[index] = None
-            else:
+            if changed is not None:
                 entry[1].update(changed)
+            self.table.return_stash(index)
 
     # core soft reset
     def core_reset(self):
@@ -773,7 +817,7 @@ class Model:
                            "tap": record.frame["tap"], "time": self.now // CYCLE, "reason": "reset"})
         links = [analyzer.link for analyzer in self.analyzers]
         output, tx_index, now = self.output, self.tx_index, self.now
-        self.__init__(self.variant, links, self.control_rate, origin=now + CORE_RESET_CYCLES * CYCLE)
+        self.__init__(self.variant, links, self.control_rate, origin=now + CORE_RESET_CYCLES * CYCLE, flush=True)
         self.output, self.tx_index = output, tx_index
 
     # flush
@@ -786,15 +830,16 @@ class Model:
         self.table.flush()
         self.sessions.flush()
         self.fragments = [None] * NPB.FRAGMENT_ENTRIES
+        self.flush_end = self.now + FLUSH_TIME
 
     # registers
     def registers(self):
         values = dict(self.counters)
         for number, analyzer in enumerate(self.analyzers):
-            live = analyzer.live_link and analyzer.hold_until is None
+            in_service = analyzer.live_link and analyzer.hold_until is None
             values[register_address("analyzer", "STATE", number)] = (
-                int(analyzer.link) | int(live) << 1 | int(analyzer.hold_until is not None) << 2
-                | analyzer.epoch << 4)
+                int(analyzer.link) | int(analyzer.usable) << 1 | int(analyzer.hold_until is not None) << 2
+                | int(in_service) << 3 | analyzer.epoch << 4)
             values[register_address("analyzer", "SESSIONS", number)] = analyzer.sessions
             values[register_address("analyzer", "VIRTUAL_LOAD", number)] = analyzer.load
         table = {"RELOCATIONS": self.table.relocations, "STASH": self.table.stash_used(),

@@ -4,9 +4,11 @@ from .layout import NPB
 
 WORD_BYTES = 8
 QUEUE_WORDS = NPB.EGRESS_QUEUE_WORDS
+RELEASE_LIMIT = 2 * NPB.MAX_FRAME_WORDS
 MIN_FRAME = 60
 WIRE_OVERHEAD = 24
 BYTE_TIME = 72
+CYCLE = 100
 
 
 def words(length):
@@ -14,9 +16,8 @@ def words(length):
 
 
 class Egress:
-    def __init__(self, number, lanes):
+    def __init__(self, number):
         self.number = number
-        self.reserve = (lanes + 1) * NPB.MAX_FRAME_WORDS
         self.used = 0
         self.frames = deque()
         self.link_free = 0
@@ -29,8 +30,9 @@ class Egress:
     def fits(self, length):
         return words(length) <= self.free
 
+    # a release starts a record only while the queue holds at most two maximum frames
     def release_fits(self, length):
-        return self.free - words(length) >= self.reserve
+        return self.used <= RELEASE_LIMIT and words(length) <= self.free
 
     def push(self, entry, length, now):
         start = max(now, self.link_free)
@@ -38,7 +40,8 @@ class Egress:
         self.link_free = end
         self.used += words(length)
         self.peak = max(self.peak, self.used)
-        self.frames.append((end, words(length), entry))
+        # space comes free on the first clock after the last byte has left
+        self.frames.append(((end // CYCLE + 1) * CYCLE, words(length), entry))
 
     def next_end(self):
         return self.frames[0][0] if self.frames else None

@@ -1,3 +1,4 @@
+import json
 import random
 import sys
 import tempfile
@@ -5,13 +6,15 @@ import traceback
 from pathlib import Path
 
 from . import build
-from .core import CYCLE, MICROSECOND, SECOND, Model
+from .core import CYCLE, FLUSH_TIME, MICROSECOND, SECOND, Model, ModelError
 from .frames import parse_frame
 from .hashing import alternate_bucket, choose_live, crc32, ip_hash, key_mix, key_unmix, split_mix
 from .layout import GTP, NPB, register_address
+from .sessions import SESSIONS, Analyzer, SessionMap
 from .sram import Sram, parity
+from .stimulus import run
 from .sv import PackageError, parse_package
-from .table import Table
+from .table import Table, overflow_count
 
 CYCLES_PER_US = MICROSECOND // CYCLE
 SGW = "10.2.0.2"
@@ -173,12 +176,42 @@ def test_table_overflow():
     for number, key in enumerate(keys):
         found, _ = table.lookup(key)
         assert found is not None and found.slot["handle"] == number + 100
-    assert table.read_bucket(bucket)[0]["overflow"] == 1
+    assert overflow_count(table.read_bucket(bucket)) == 2
     assert table.stash_used() == 4 and table.relocations == 0
     for address, word in table.sram.words.items():
         assert parity(word) == 0, hex(address)
     mix = key_mix(*keys[2])
     assert split_mix(mix)[0] == bucket and alternate_bucket(bucket, split_mix(mix)[1]) != bucket
+
+
+def test_scrubber_return():
+    model = Model("4x4")
+    bucket, step = 4321, 0x1F0F
+    keys = []
+    for high in range(1, 6):
+        tag = (high << NPB.BUCKET_BITS) | (high ^ step)
+        keys.append(key_unmix((tag << NPB.BUCKET_BITS) | bucket))
+    other = alternate_bucket(bucket, split_mix(key_mix(*keys[0]))[1])
+    handles = [model.sessions.allocate() for _ in keys]
+    for key, handle in zip(keys, handles):
+        _, probe = model.table.lookup(key)
+        model.table.insert(probe, handle, model.sessions.generation[handle], NPB.SLOT_BOUND)
+    assert overflow_count(model.table.peek(bucket)) == 2 and model.table.stash_used() == 1
+
+    # a stale primary slot is free, so the first alternate slot returns into it
+    model.sessions.free(handles[0])
+    model.scrub_bucket(other)
+    primary, alternate = model.table.peek(bucket), model.table.peek(other)
+    assert primary[0]["tag"] == split_mix(key_mix(*keys[2]))[1] and primary[0]["alternate"] == 0
+    assert alternate[0]["state"] == NPB.SLOT_EMPTY and overflow_count(primary) == 1
+
+    # the stash entry goes to its alternate bucket once a slot there is free
+    model.scrub_stash()
+    assert model.table.stash_used() == 0 and overflow_count(model.table.peek(bucket)) == 2
+    for key, handle in zip(keys[1:], handles[1:]):
+        found, _ = model.table.lookup(key, model.slot_live)
+        assert found is not None and found.slot["handle"] == handle
+    assert model.table.returns == 2 and model.table.relocations == 0
 
 
 def test_fragments():
@@ -246,12 +279,62 @@ def test_core_reset():
     model.frame(300, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "before")
     model.frame(400, 0, build.gtpu_frame("10.1.0.1", SGW, 0x300), "waiting")
     model.write(500, register_address("global", "RESET"), 1)
-    model.frame(1000, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "after")
+    model.frame(1000, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "flushing")
+    model.frame(1000 + FLUSH_TIME // CYCLE, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "after")
     model.run_out()
     assert register(model, "table", "SESSIONS_ALLOCATED") == 0
     assert register(model, "pending", "ENQUEUED") == 1
-    assert [record["id"] for record in sent(model)][-1] == "after"
-    assert sent(model)[-1]["path"] == "timeout"
+    assert [(record["id"], record["path"]) for record in sent(model)][-2:] == [("flushing", "fallback"),
+                                                                               ("after", "timeout")]
+
+
+def test_allocation_laps():
+    analyzers = [Analyzer(0)]
+    sessions = SessionMap(analyzers)
+    ring = SESSIONS - NPB.RESERVED_SESSIONS
+    for number in range(NPB.ALLOCATION_LAPS * ring):
+        handle = sessions.allocate()
+        assert handle == NPB.RESERVED_SESSIONS + number % ring, (number, handle)
+        sessions.free(handle)
+    assert sessions.laps == NPB.ALLOCATION_LAPS
+    assert sessions.allocate() is None and sessions.full == 1
+    sessions.laps = 0
+    assert sessions.allocate() == NPB.RESERVED_SESSIONS
+
+    # the search that makes the seventh wrap still allocates
+    sessions.laps = NPB.ALLOCATION_LAPS - 1
+    sessions.next_handle = SESSIONS - 1
+    sessions.valid[SESSIONS - 1] = 1
+    assert sessions.allocate() == NPB.RESERVED_SESSIONS + 1
+    assert sessions.laps == NPB.ALLOCATION_LAPS and sessions.allocate() is None
+
+
+def test_stimulus():
+    gpdu = build.gtpu_frame("10.1.0.1", SGW, 0x900).hex()
+    lines = [json.dumps({"type": "config", "variant": "4x4", "start": 5000}),
+             json.dumps({"type": "frame", "time": 6000, "tap": 0, "id": "flushing", "data": gpdu}),
+             json.dumps({"type": "frame", "time": 5000 + FLUSH_TIME // CYCLE, "tap": 0, "id": "after", "data": gpdu})]
+    lines += [json.dumps({"type": "frame", "time": 600_000 + number, "tap": 1, "id": f"control{number}",
+                          "data": create_request(number, f"0010101234{number:05d}", 0x40 + number,
+                                                 0x900 + number).hex()})
+              for number in range(NPB.CONTROL_TOKEN_DEPTH + 3)]
+    output = run(lines)
+    decisions = {record["id"]: record["disposition"] for record in output if record["type"] == "decision"}
+    assert decisions["flushing"] == "fallback" and decisions["after"] == "pending"
+    assert [decisions[f"control{number}"] for number in range(NPB.CONTROL_TOKEN_DEPTH - 1, NPB.CONTROL_TOKEN_DEPTH + 3)] \
+        == ["direct", "discard", "discard", "discard"]
+    values = output[-2]["values"]
+    assert values[f"0x{register_address('table', 'CONTROL_DROPS'):04X}"] == 3
+    assert values[f"0x{register_address('lane', 'FRAMES', 1):04X}"] == NPB.CONTROL_TOKEN_DEPTH + 3
+    output = run([json.dumps({"type": "config", "flush": False}), lines[1]])
+    assert [record["disposition"] for record in output if record["type"] == "decision"] == ["pending"]
+    for bad in ([lines[0], json.dumps({"type": "frame", "time": 4999, "tap": 0, "data": gpdu})],
+                [json.dumps({"type": "config", "flush": 1})], ["{"]):
+        try:
+            run(bad)
+        except ModelError:
+            continue
+        raise AssertionError(f"accepted {bad}")
 
 
 def random_traffic(seed, variant, events):

@@ -88,6 +88,10 @@ class SessionMap:
         analyzer = self.least_loaded()
         if analyzer is None:
             return None
+        # once the pointer has wrapped seven times since the last scrubber pass ended, nothing is allocated
+        if self.laps >= NPB.ALLOCATION_LAPS:
+            self.full += 1
+            return None
         handle = self.next_handle
         laps = self.laps
         for _ in range(SESSIONS - FIRST_HANDLE):
@@ -98,10 +102,6 @@ class SessionMap:
                 handle = FIRST_HANDLE
                 laps += 1
         else:
-            self.full += 1
-            return None
-        # the pointer may not start an eighth lap within one scrubber pass
-        if laps >= NPB.ALLOCATION_LAPS:
             self.full += 1
             return None
         self.laps = laps

@@ -58,9 +58,18 @@ def run(lines, arrival=False):
     for record in records:
         if record["type"] == "config":
             raise ModelError(f"line {record['_line']}: config must be the first record")
-    model = Model(config.get("variant", "4x4"), config.get("links"), control_rate=arrival)
+    start = config.get("start", 0)
+    if not isinstance(start, int) or isinstance(start, bool) or start < 0:
+        raise ModelError(f"line {config['_line']}: start must be a non-negative integer")
+    flush = config.get("flush", True)
+    if not isinstance(flush, bool):
+        raise ModelError(f"line {config['_line']}: flush must be true or false")
+    model = Model(config.get("variant", "4x4"), config.get("links"), control_rate=True, origin=start * CYCLE,
+                  flush=flush)
     end = None
     for record in order(records, arrival):
+        if record.get("time", start) < start:
+            raise ModelError(f"line {record['_line']}: time before the start of the run")
         kind = record["type"]
         if kind == "frame":
             need(record, "time", "tap", "data")

@@ -6,6 +6,7 @@ from .layout import NPB
 SLOT_FIELDS = NPB.layout("slot_t")
 BUCKETS = 1 << NPB.BUCKET_BITS
 TABLE_PAIR = NPB.TABLE_BASE // 2
+OVERFLOW_MAX = 3
 
 
 def unpack_slot(value):
@@ -18,6 +19,16 @@ def pack_slot(slot):
 
 def empty_slot(overflow=0):
     return {"tag": 0, "handle": 0, "generation": 0, "state": NPB.SLOT_EMPTY, "alternate": 0, "overflow": overflow}
+
+
+# pending slots stay, because a pending queue records the bucket of its slot
+def movable(slot):
+    return slot["state"] not in (NPB.SLOT_EMPTY, NPB.SLOT_PENDING)
+
+
+# slot 0 holds the low bit of the bucket's overflow count, slot 1 the high bit
+def overflow_count(slots):
+    return slots[0]["overflow"] | slots[1]["overflow"] << 1
 
 
 @dataclass
@@ -38,14 +49,11 @@ class Found:
 
 
 class Table:
-    def __init__(self, sram, live=None, stash_size=NPB.STASH_SIZE, depth=1, overflow_bits=0, stash_return=False):
-        # every argument after live is for measurements of alternatives only
+    def __init__(self, sram, live=None, stash_size=NPB.STASH_SIZE, depth=1):
+        # stash_size and depth differ from the specification only for measurements
         self.sram = sram
         self.live = live
         self.depth = depth
-        self.overflow_limit = (1 << overflow_bits) - 1
-        self.overflow_counts = {}
-        self.stash_return = stash_return
         self.stash = [None] * stash_size
         self.lookups = 0
         self.bucket_reads = 0
@@ -53,10 +61,15 @@ class Table:
         self.inserts = 0
         self.insert_fails = 0
         self.relocations = 0
+        self.returns = 0
         self.parity_errors = 0
 
     def read_bucket(self, bucket):
         self.bucket_reads += 1
+        return self.peek(bucket)
+
+    # a read that the lookup statistics do not see (scrubber, count updates)
+    def peek(self, bucket):
         slots = []
         for index in (0, 1):
             value, errors = self.sram.read_pair(TABLE_PAIR + 2 * bucket + index)
@@ -71,15 +84,27 @@ class Table:
             slots[index] = dict(slot)
 
     def slot_key(self, bucket, slot):
+        return key_unmix(self.slot_mix(bucket, slot))
+
+    def slot_mix(self, bucket, slot):
         primary = alternate_bucket(bucket, slot["tag"]) if slot["alternate"] else bucket
-        return key_unmix((slot["tag"] << NPB.BUCKET_BITS) | primary)
+        return (slot["tag"] << NPB.BUCKET_BITS) | primary
 
     def free(self, slot):
         if slot["state"] == NPB.SLOT_EMPTY:
             return True
+        # a slot away from its primary must go through the overflow count, so only an empty one is free
+        if slot["alternate"]:
+            return False
+        return self.stale_bound(slot)
+
+    def stale_bound(self, slot):
         if slot["state"] != NPB.SLOT_BOUND or slot["handle"] < NPB.RESERVED_SESSIONS or self.live is None:
             return False
         return not self.live(slot["handle"], slot["generation"])
+
+    def stash_free(self, entry):
+        return entry is None or self.stale_bound(entry[1])
 
     # a matching slot that is no longer live counts as a miss
     def lookup(self, key, live=None):
@@ -92,7 +117,7 @@ class Table:
             if slot["state"] != NPB.SLOT_EMPTY and not slot["alternate"] and slot["tag"] == tag:
                 if live is None or live(key, slot):
                     return Found(key, ("bucket", bucket, index), slot), probe
-        if self.overflowed(bucket, probe.primary):
+        if overflow_count(probe.primary):
             self.alternate_reads += 1
             other = alternate_bucket(bucket, tag)
             probe.alternate = self.read_bucket(other)
@@ -112,7 +137,7 @@ class Table:
         bucket, tag = probe.bucket, probe.tag
         new = {"tag": tag, "handle": handle, "generation": generation, "state": state, "alternate": 0, "overflow": 0}
         primary = probe.primary
-        index = self.free_index(bucket, primary)
+        index = self.free_index(primary)
         if index is not None:
             return self.place(bucket, index, new, primary, alternate=0)
 
@@ -120,28 +145,27 @@ class Table:
         if probe.alternate is None:
             probe.alternate = self.read_bucket(other)
         secondary = probe.alternate
-        index = self.free_index(other, secondary)
+        index = self.free_index(secondary)
         if index is not None:
-            self.set_overflow(bucket, primary)
+            self.raise_count(bucket, primary)
             return self.place(other, index, new, secondary, alternate=1)
 
         # move one resident to its own alternate bucket
         for home, slots in ((bucket, primary), (other, secondary)):
             for index in (0, 1):
                 resident = slots[index]
-                if resident["alternate"] or resident["state"] != NPB.SLOT_BOUND:
+                if resident["alternate"] or not movable(resident):
                     continue
                 target = alternate_bucket(home, resident["tag"])
                 target_slots = self.read_bucket(target)
-                free = self.free_index(target, target_slots)
+                free = self.free_index(target_slots)
                 if free is None:
                     continue
-                moved = dict(resident)
-                self.place(target, free, moved, target_slots, alternate=1)
-                self.set_overflow(home, slots)
+                self.place(target, free, dict(resident), target_slots, alternate=1)
+                self.raise_count(home, slots)
                 self.relocations += 1
                 if home != bucket:
-                    self.set_overflow(bucket, primary)
+                    self.raise_count(bucket, primary)
                 return self.place(home, index, new, slots, alternate=int(home != bucket))
 
         if self.depth > 1:
@@ -150,7 +174,7 @@ class Table:
                 return placed
 
         for index, entry in enumerate(self.stash):
-            if entry is None or self.free(entry[1]):
+            if self.stash_free(entry):
                 slot = dict(new)
                 self.stash[index] = (probe.mix, slot)
                 return Found(probe.key, ("stash", index), slot)
@@ -163,57 +187,65 @@ class Table:
         for home, slots in homes:
             for index in (0, 1):
                 resident = slots[index]
-                if resident["alternate"] or resident["state"] != NPB.SLOT_BOUND:
+                if resident["alternate"] or not movable(resident):
                     continue
                 target = alternate_bucket(home, resident["tag"])
                 target_slots = self.read_bucket(target)
                 for inner in (0, 1):
                     second = target_slots[inner]
-                    if second["alternate"] or second["state"] != NPB.SLOT_BOUND:
+                    if second["alternate"] or not movable(second):
                         continue
                     far = alternate_bucket(target, second["tag"])
                     far_slots = self.read_bucket(far)
-                    free = self.free_index(far, far_slots)
+                    free = self.free_index(far_slots)
                     if free is None:
                         continue
                     self.place(far, free, dict(second), far_slots, alternate=1)
-                    self.set_overflow(target, target_slots)
+                    self.raise_count(target, target_slots)
                     self.place(target, inner, dict(resident), target_slots, alternate=1)
-                    self.set_overflow(home, slots)
+                    self.raise_count(home, slots)
                     self.relocations += 2
                     if home != bucket:
-                        self.set_overflow(bucket, probe.primary)
+                        self.raise_count(bucket, probe.primary)
                     return self.place(home, index, new, slots, alternate=int(home != bucket))
         return None
 
-    def free_index(self, bucket, slots):
+    def free_index(self, slots):
         for index, slot in enumerate(slots):
             if self.free(slot):
                 return index
         return None
 
+    # a slot written into a bucket keeps the overflow bit already in its place
     def place(self, bucket, index, slot, slots, alternate):
         slot = dict(slot)
         slot["alternate"] = alternate
-        slot["overflow"] = slots[0]["overflow"] if index == 0 else 0
+        slot["overflow"] = self.peek(bucket)[index]["overflow"]
         self.write_slot(bucket, index, slot, slots)
         key = self.slot_key(bucket, slot)
         return Found(key, ("bucket", bucket, index), slots[index])
 
     def overflowed(self, bucket, slots):
-        if self.overflow_limit:
-            return self.overflow_counts.get(bucket, 0) > 0
-        return slots[0]["overflow"]
+        return overflow_count(slots) != 0
 
-    def set_overflow(self, bucket, slots):
-        if self.overflow_limit:
-            count = self.overflow_counts.get(bucket, 0)
-            self.overflow_counts[bucket] = min(count + 1, self.overflow_limit)
-            return
-        if not slots[0]["overflow"]:
-            slot = dict(slots[0])
-            slot["overflow"] = 1
-            self.write_slot(bucket, 0, slot, slots)
+    def raise_count(self, bucket, slots=None):
+        count = overflow_count(self.peek(bucket))
+        self.set_count(bucket, min(count + 1, OVERFLOW_MAX), slots)
+
+    # a saturated count stays, since it no longer knows how many keys are away
+    def lower_count(self, bucket, slots=None):
+        count = overflow_count(self.peek(bucket))
+        if 0 < count < OVERFLOW_MAX:
+            self.set_count(bucket, count - 1, slots)
+
+    def set_count(self, bucket, count, slots=None):
+        current = self.peek(bucket)
+        for index in (0, 1):
+            bit = count >> index & 1
+            if current[index]["overflow"] != bit:
+                self.write_slot(bucket, index, dict(current[index], overflow=bit))
+            if slots is not None:
+                slots[index] = dict(slots[index], overflow=bit)
 
     # update and removal
     def update(self, found, **changes):
@@ -232,31 +264,48 @@ class Table:
             self.stash[found.place[1]] = None
             return
         _, bucket, index = found.place
-        value, _ = self.sram.read_pair(TABLE_PAIR + 2 * bucket + index)
-        slot = unpack_slot(value)
-        if self.overflow_limit and slot["alternate"]:
-            # a saturated count stays, since it no longer knows how many keys are away
-            primary = alternate_bucket(bucket, slot["tag"])
-            count = self.overflow_counts.get(primary, 0)
-            if 0 < count < self.overflow_limit:
-                self.overflow_counts[primary] = count - 1
-        self.write_slot(bucket, index, empty_slot(slot["overflow"] if index == 0 else 0))
-        if self.stash_return:
-            self.return_from_stash(bucket, index)
+        self.clear(bucket, index)
 
-    def return_from_stash(self, bucket, index):
-        for number, entry in enumerate(self.stash):
-            if entry is None or entry[1]["state"] != NPB.SLOT_BOUND:
-                continue
-            primary, tag = split_mix(entry[0])
-            if bucket not in (primary, alternate_bucket(primary, tag)):
-                continue
-            slots = self.read_bucket(bucket)
-            if bucket != primary:
-                self.set_overflow(primary, self.read_bucket(primary))
-            self.place(bucket, index, dict(entry[1]), slots, alternate=int(bucket != primary))
-            self.stash[number] = None
-            return
+    # emptying a slot away from its primary lowers the primary's count
+    def clear(self, bucket, index):
+        slot = self.peek(bucket)[index]
+        self.write_slot(bucket, index, empty_slot(slot["overflow"]))
+        if slot["state"] != NPB.SLOT_EMPTY and slot["alternate"]:
+            self.lower_count(alternate_bucket(bucket, slot["tag"]))
+
+    # scrubber return of a live slot from its alternate bucket, when its primary has a free slot
+    def return_home(self, bucket, index):
+        slot = self.peek(bucket)[index]
+        primary = alternate_bucket(bucket, slot["tag"])
+        slots = self.peek(primary)
+        free = self.free_index(slots)
+        if free is None:
+            return False
+        self.place(primary, free, slot, slots, alternate=0)
+        self.write_slot(bucket, index, empty_slot(slot["overflow"]))
+        self.lower_count(primary)
+        self.returns += 1
+        return True
+
+    # scrubber return of a stash entry to its primary, else to its alternate bucket
+    def return_stash(self, number):
+        mix, slot = self.stash[number]
+        primary, tag = split_mix(mix)
+        slots = self.peek(primary)
+        free = self.free_index(slots)
+        if free is not None:
+            self.place(primary, free, slot, slots, alternate=0)
+        else:
+            other = alternate_bucket(primary, tag)
+            others = self.peek(other)
+            free = self.free_index(others)
+            if free is None:
+                return False
+            self.place(other, free, slot, others, alternate=1)
+            self.raise_count(primary)
+        self.stash[number] = None
+        self.returns += 1
+        return True
 
     def stash_used(self):
         return sum(entry is not None for entry in self.stash)

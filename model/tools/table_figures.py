@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from npbmodel.layout import NPB  # noqa: E402
 from npbmodel.sram import Sram  # noqa: E402
-from npbmodel.table import BUCKETS, Table  # noqa: E402
+from npbmodel.table import BUCKETS, Table, movable  # noqa: E402
 
 
 def random_keys(count, generator):
@@ -27,8 +27,7 @@ def sequential_keys(count, generator):
 
 
 def measure(keys, absent, checkpoints, args):
-    table = Table(Sram(), stash_size=args.stash, depth=args.depth, overflow_bits=args.overflow_bits,
-                  stash_return=args.stash_return)
+    table = Table(Sram(), stash_size=args.stash, depth=args.depth)
     rows = []
     failed = 0
     inserted = []
@@ -50,10 +49,11 @@ def insert(table, key, number):
     return table.insert(probe, handle=number & 0xFFFF, generation=0, state=NPB.SLOT_BOUND) is not None
 
 
-def churn(table, inserted, absent, failed, rounds, generator, marks):
+def churn(table, inserted, absent, failed, rounds, generator, marks, scrub_rate):
     # remove a random resident and insert a fresh key, keeping the table full
     rows = []
     present = set(inserted)
+    scrubber = Scrubber(table, BUCKETS / scrub_rate if scrub_rate else 0)
     for number in range(1, rounds + 1):
         index = generator.randrange(len(inserted))
         inserted[index], inserted[-1] = inserted[-1], inserted[index]
@@ -72,11 +72,38 @@ def churn(table, inserted, absent, failed, rounds, generator, marks):
             present.add(key)
         else:
             failed += 1
+        scrubber.step()
         if number in marks:
             row = snapshot(table, inserted, absent, len(inserted), failed)
             row["churn"] = number
             rows.append(row)
     return rows
+
+
+class Scrubber:
+    """Returns of keys from their alternate bucket and from the stash, at a fixed number of buckets a round."""
+
+    def __init__(self, table, buckets_per_round):
+        self.table = table
+        self.rate = buckets_per_round
+        self.position = 0.0
+        self.bucket = 0
+
+    def step(self):
+        if not self.rate:
+            return
+        self.position += self.rate
+        while self.bucket < self.position:
+            bucket = self.bucket % BUCKETS
+            for index in (0, 1):
+                slot = self.table.peek(bucket)[index]
+                if movable(slot) and slot["alternate"]:
+                    self.table.return_home(bucket, index)
+            if bucket == BUCKETS - 1:
+                for number, entry in enumerate(self.table.stash):
+                    if entry is not None:
+                        self.table.return_stash(number)
+            self.bucket += 1
 
 
 def snapshot(table, inserted, absent, count, failed):
@@ -96,14 +123,14 @@ def snapshot(table, inserted, absent, count, failed):
             raise SystemExit(f"table_figures: absent key {key} found")
     miss_reads = (table.bucket_reads - reads) / len(absent)
     overflow = 0
+    words = table.sram.words
     for bucket in range(BUCKETS):
-        word = table.sram.words.get(4 * bucket, None)
-        if word is not None and table.overflowed(bucket, table.read_bucket(bucket)):
+        if (4 * bucket in words or 4 * bucket + 2 in words) and table.overflowed(bucket, table.peek(bucket)):
             overflow += 1
-    table.bucket_reads -= BUCKETS
     return {
         "keys": count, "load": round(count / (2 * BUCKETS), 4), "insert_fails": failed,
-        "lost_keys": misses, "relocations": table.relocations, "stash": table.stash_used(),
+        "lost_keys": misses, "relocations": table.relocations, "returns": table.returns,
+        "stash": table.stash_used(),
         "hit_reads": round(hit_reads, 4), "hit_alternate": round(hit_alternate, 4),
         "miss_reads": round(miss_reads, 4), "overflow_buckets": round(overflow / BUCKETS, 4),
     }
@@ -119,10 +146,8 @@ def main():
     parser.add_argument("--stash", type=int, default=NPB.STASH_SIZE, help="stash entries, for comparison only")
     parser.add_argument("--depth", type=int, choices=(1, 2), default=1,
                         help="relocation steps, for comparison only")
-    parser.add_argument("--overflow-bits", type=int, default=0,
-                        help="a saturating count of keys away per bucket in place of the sticky bit, for comparison only")
-    parser.add_argument("--stash-return", action="store_true",
-                        help="move a stash entry into a bucket slot as it frees, for comparison only")
+    parser.add_argument("--scrub-rate", type=int, default=150000,
+                        help="churn rounds a second against the scrubber's one pass a second, 0 for no returns")
     parser.add_argument("--json", help="write the rows to this file")
     args = parser.parse_args()
 
@@ -137,19 +162,19 @@ def main():
     table, inserted, failed, rows = measure(keys, absent, checkpoints, args)
     if args.churn:
         marks = {args.churn // 4, args.churn // 2, 3 * args.churn // 4, args.churn}
-        rows += churn(table, inserted, absent, failed, args.churn, random.Random(args.seed + 2), marks)
-    header = ("churn", "keys", "load", "insert_fails", "lost_keys", "relocations", "stash",
+        rows += churn(table, inserted, absent, failed, args.churn, random.Random(args.seed + 2), marks,
+                      args.scrub_rate)
+    header = ("churn", "keys", "load", "insert_fails", "lost_keys", "relocations", "returns", "stash",
               "hit_reads", "hit_alternate", "miss_reads", "overflow_buckets")
-    print(f"pattern {args.pattern}, seed {args.seed}, stash {args.stash}, depth {args.depth}, "
-          f"overflow bits {args.overflow_bits or 'sticky'}, stash return {'on' if args.stash_return else 'off'}, "
+    scrub = f"{args.scrub_rate} churn rounds to a scrubber pass" if args.churn and args.scrub_rate else "no scrubber"
+    print(f"pattern {args.pattern}, seed {args.seed}, stash {args.stash}, depth {args.depth}, {scrub}, "
           f"{len(absent)} absent keys, {time.time() - started:.0f} s")
     print(" ".join(f"{name:>16}" for name in header))
     for row in rows:
         print(" ".join(f"{row.get(name, 0):>16}" for name in header))
     if args.json:
         Path(args.json).write_text(json.dumps({"pattern": args.pattern, "seed": args.seed, "stash": args.stash,
-                                               "depth": args.depth, "overflow_bits": args.overflow_bits,
-                                               "stash_return": args.stash_return,
+                                               "depth": args.depth, "scrub_rate": args.scrub_rate,
                                                "rows": rows}, indent=1))
     if any(row["lost_keys"] for row in rows):
         print("table_figures: inserted keys were not found again", file=sys.stderr)

@@ -279,9 +279,6 @@ def test_r6_sgw_relocation_session_follows(harness):
     assert allocated == 2
 
 
-@pytest.mark.xfail(strict=True, reason="specification fault: the old SGW's delete session response removes the "
-                                        "connection key that the new SGW's response found live, so the "
-                                        "subscriber's session is freed and its new keys go pending")
 def test_r6_sgw_relocation_traffic_stays(harness):
     """Design review R6: after an SGW relocation the subscriber's traffic stays on its analyzer."""
     run = harness("4x4")

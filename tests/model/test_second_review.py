@@ -49,8 +49,6 @@ def test_c1_imsi_key_across_s11_and_s5(harness):
     assert run.counter("table", "SESSIONS_ALLOCATED") == 2
 
 
-@pytest.mark.xfail(strict=True, reason="model starts a release while the egress queue leaves (lanes + 1) maximum "
-                                        "frames free, the specification only while it holds at most 380 words")
 def test_c2_release_waits_for_two_frames(harness):
     """Specification, Release: a record starts only while the egress queue holds at most 380 words."""
     run = harness("4x4")
@@ -127,7 +125,7 @@ def test_c5_retransmitted_delete_response(harness):
     run.frame(20, 1, subscriber.created(ebi=5), "created")
     run.frame(30, 0, m.create_request(90, subscriber.mme_control, [(6, (m.SGW_USER, 0x7777))],
                                       teid=subscriber.sgw_control[1]))
-    run.frame(40, 1, m.create_response(90, subscriber.mme_control[1], None, [(6, (m.SGW_USER, 0x7777))]))
+    run.frame(40, 1, m.create_response(90, subscriber.mme_control[1], subscriber.sgw_control, [(6, (m.SGW_USER, 0x7777))]))
     run.frame(50, 0, m.delete_request(91, subscriber.sgw_control[1], 6))
     run.frame(60, 1, m.delete_response(91, subscriber.mme_control[1]), "deleted")
     handle = run.live_sessions()[0]

@@ -78,9 +78,9 @@ def test_connection_counting_and_repeated_delete_response(harness):
     run.frame(20, 1, subscriber.created(ebi=5), "created5")
     run.frame(30, 0, m.create_request(40, subscriber.mme_control, [(6, (m.SGW_USER, 0x7006))],
                                       teid=subscriber.sgw_control[1]), "create6")
-    run.frame(40, 1, m.create_response(40, subscriber.mme_control[1], None, [(6, (m.SGW_USER, 0x7006))]),
+    run.frame(40, 1, m.create_response(40, subscriber.mme_control[1], subscriber.sgw_control, [(6, (m.SGW_USER, 0x7006))]),
               "created6")
-    run.frame(41, 1, m.create_response(40, subscriber.mme_control[1], None, [(6, (m.SGW_USER, 0x7006))]),
+    run.frame(41, 1, m.create_response(40, subscriber.mme_control[1], subscriber.sgw_control, [(6, (m.SGW_USER, 0x7006))]),
               "created6-again")
     handle = run.live_sessions()[0]
     entry = ref.unpack(ref.SESSION_FIELDS, run.session_word(handle))
@@ -131,8 +131,6 @@ def test_ageing_frees_idle_sessions(harness):
     assert sum(run.counter("analyzer", "SESSIONS", a) for a in range(4)) == 0
 
 
-@pytest.mark.xfail(strict=True, reason="model takes an AGE_PERIOD of 0 as 1, the register map says 0 stops "
-                                        "the sweeps")
 def test_age_period_zero_stops_sweeps(harness):
     """Register map, AGE_PERIOD: 0 stops the sweeps."""
     run = harness("4x4")

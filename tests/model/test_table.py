@@ -50,8 +50,6 @@ def test_primary_then_alternate_and_lookups(harness):
     assert [run.decision(f"user{n}")["analyzer"] for n in range(3)] == [0, 1, 2]
 
 
-@pytest.mark.xfail(strict=True, reason="model keeps the overflow count as one sticky bit in slot 0, "
-                                        "the specification as a 2-bit count over slots 0 and 1")
 def test_overflow_count_two_bits(harness):
     """Specification, Lookup: the overflow bits of slots 0 and 1 are the low and high bit of the count."""
     keys, _ = ref.keys_in(BUCKET, STEP_C, 4)
@@ -178,8 +176,6 @@ def test_pending_slots_are_never_moved(harness):
     assert run.counter("table", "STASH") == 1
 
 
-@pytest.mark.xfail(strict=True, reason="model never lowers the overflow count when the scrubber clears a key "
-                                        "in its alternate bucket")
 def test_overflow_count_falls_when_scrubber_clears(harness):
     """Specification, Insert and Scrubber: clearing a slot with alternate set lowers its primary's count."""
     keys, _ = ref.keys_in(BUCKET, STEP_C, 3)
@@ -195,7 +191,6 @@ def test_overflow_count_falls_when_scrubber_clears(harness):
     assert ref.overflow_count(*slots(run, BUCKET)) == 0
 
 
-@pytest.mark.xfail(strict=True, reason="model takes a stale slot in its alternate bucket as free for an insert")
 def test_stale_alternate_slot_is_not_reused(harness):
     """Specification, Table layout: a slot in its alternate bucket is free only once empty."""
     far = 200000
