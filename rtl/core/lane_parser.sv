@@ -1,0 +1,746 @@
+module lane_parser
+  import npb_pkg::*;
+  import gtp_pkg::*;
+  import lane_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            start,
+  input  logic            abort,
+  input  logic [31:0]     in_data,
+  input  logic [2:0]      in_count,
+  input  logic            in_last,
+  input  logic            in_valid,
+  output logic            in_ready,
+
+  output logic            idle,
+  output logic            result_valid,
+  input  logic            result_take,
+  output engine_request_t result,
+  output frame_class_t    result_class,
+  output logic            result_overflow
+);
+
+  typedef enum logic [4:0] {
+    S_IDLE, S_DESTINATION, S_SOURCE, S_TYPE, S_TAG,
+    S_IPV4_A, S_IPV4_B, S_IPV4_C, S_IPV6_A, S_IPV6_ADDRESS,
+    S_PORTS, S_UDP, S_GTPU, S_GTPC, S_GTPC_SEQUENCE,
+    S_ELEMENT, S_DISPATCH, S_FTEID_V4, S_FTEID_V6,
+    S_SKIP, S_DONE, S_FINISH, S_LOAD, S_HASH, S_RESULT
+  } state_t;
+
+  typedef enum logic [2:0] {
+    COMMIT_NONE, COMMIT_IMSI, COMMIT_CAUSE, COMMIT_EBI, COMMIT_FTEID
+  } commit_t;
+
+  // 224.0.0.0/3 holds connection and imsi keys and is never a gtp node
+  localparam logic [2:0] RESERVED_TOP = 3'b111;
+
+  state_t state;
+
+  // byte queue, head is the first unread byte
+  // the queue is kept in flip-flops, because a lookup-table RAM read would add
+  // its delay to the view
+  (* ram_style = "logic" *) logic [31:0] queue [4];
+  logic [1:0]  write_word;
+  logic [3:0]  head;
+  logic [4:0]  available;
+  logic        ended;
+  logic        parsing;
+  logic        queue_write;
+  logic        room;
+  logic [4:0]  available_next;
+
+  assign parsing      = state >= S_DESTINATION && state <= S_DONE;
+  assign in_ready     = parsing && !ended && room;
+  assign queue_write  = in_valid && in_ready;
+  assign idle         = state == S_IDLE;
+  assign result_valid = state == S_RESULT;
+
+  // view of the next eight bytes: three words by head[3:2], then a byte shift
+  logic [95:0] window;
+  logic [7:0]  view [8];
+
+  assign window = {queue[head[3:2]], queue[head[3:2] + 2'd1], queue[head[3:2] + 2'd2]};
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      view[i] = window[95 - 8 * (i + int'(head[1:0])) -: 8];
+
+  logic [15:0] view16_0, view16_2, view16_4;
+  logic [31:0] view32_0, view32_4;
+  logic [13:0] fragment_field;
+  assign view16_0 = {view[0], view[1]};
+  assign view16_2 = {view[2], view[3]};
+  assign view16_4 = {view[4], view[5]};
+  assign view32_0 = {view[0], view[1], view[2], view[3]};
+  assign view32_4 = {view[4], view[5], view[6], view[7]};
+  assign fragment_field = {view[6][5:0], view[7]};
+
+  // bytes left before the ip or gtp limit and before the bearer context end,
+  // both counted from the head and negative once the head is past them
+  logic signed [17:0] limit_left, bearer_left, message_left;
+
+  // layer 2 and 3 fields
+  logic [47:0] destination_mac, source_mac;
+  logic [15:0] ethertype;
+  logic [1:0]  tags;
+  logic        ipv4_seen;
+  logic [3:0]  header_words;
+  logic [15:0] identification;
+  logic [13:0] fragment_word;
+  logic        fragment_later;
+  logic [7:0]  protocol;
+  logic [31:0] source_address, destination_address;
+  logic [15:0] source_port, destination_port;
+  logic [1:0]  address_chunk;
+  logic        skip_to_ports;
+  fragment_kind_t fragment;
+  hash_select_t   base_hash;
+  frame_class_t   frame_class;
+
+  // gtp header
+  logic        gtpu_found;
+  logic        gtpc_header;
+  logic        teid_flag;
+  logic [7:0]  message, pending_message;
+  logic [31:0] header_teid;
+  logic [23:0] sequence_number;
+
+  // information elements
+  logic [7:0]  element_type;
+  logic [15:0] element_length;
+  logic [3:0]  element_instance;
+  logic [16:0] remaining;
+  commit_t     commit;
+  logic        in_bearer;
+  logic        first_context;
+  key_t        capture_key;
+  logic        capture_valid;
+  logic        capture_usable;
+  logic [59:0] capture_imsi;
+  logic [7:0]  capture_byte;
+  logic        top_fteid_seen;
+  logic        commit_pending;
+
+  // message results
+  logic        has_imsi;
+  logic [59:0] imsi;
+  logic        cause_seen;
+  logic        accepted;
+  logic        top_ebi_seen, bearer_ebi_seen;
+  logic [3:0]  top_ebi, bearer_ebi;
+  key_t [MAX_FTEIDS-1:0] fteid;
+  logic [2:0]  top_count, key_count;
+  logic        overflow;
+  logic        has_sender;
+
+  // bearer context snapshot, undone when the frame ends inside the context
+  logic [2:0]  saved_key_count;
+  logic        saved_overflow;
+  logic        saved_bearer_ebi_seen;
+
+  // final fields
+  request_kind_t kind;
+  key_t        key;
+  logic [3:0]  bearer;
+  hash_select_t hash_select;
+  logic [111:0] hash_data;
+  logic [3:0]  hash_count;
+  logic [31:0] crc;
+
+  logic        ported;
+  logic signed [17:0] bound_left;
+  logic        limit_4, limit_8, bound_4;
+
+  // element decode, registered with the element header
+  logic [15:0] next_length;
+  logic [3:0]  next_imsi_need;
+  logic [3:0]  imsi_need;
+  logic        element_fits;
+  logic        take_imsi, take_cause, take_ebi, take_fteid;
+  logic        next_take_imsi, next_take_cause, next_take_ebi, next_take_fteid;
+  logic [4:0]  next_need, dispatch_need;
+  logic        fteid_short;
+  logic signed [17:0] value_left;
+
+  assign ported         = protocol == PROTOCOL_TCP || protocol == PROTOCOL_UDP || protocol == PROTOCOL_SCTP;
+  assign capture_usable = capture_valid && capture_key.address[31:29] != RESERVED_TOP;
+  assign fragment_later = fragment_word[12:0] != 13'd0;
+  assign bound_left     = in_bearer ? bearer_left : limit_left;
+  assign next_length    = {view[1], view[2]};
+  assign next_imsi_need = (next_length < 16'(IMSI_MAX_BYTES)) ? next_length[3:0] : 4'(IMSI_MAX_BYTES);
+
+  assign next_take_fteid = view[0] == IE_FTEID;
+  assign next_take_imsi  = !in_bearer && view[0] == IE_IMSI && !has_imsi
+                           && message == GTPC_CREATE_SESSION_REQUEST
+                           && !(commit_pending && commit == COMMIT_IMSI);
+  assign next_take_cause = !in_bearer && view[0] == IE_CAUSE && !cause_seen && next_length != 16'd0
+                           && !(commit_pending && commit == COMMIT_CAUSE);
+  assign next_take_ebi   = view[0] == IE_EBI && next_length != 16'd0
+                           && (in_bearer ? (first_context && !bearer_ebi_seen) : !top_ebi_seen)
+                           && !(commit_pending && commit == COMMIT_EBI);
+  assign next_need = next_take_fteid ? ((next_length < 16'(FTEID_ADDR_OFFSET)) ? 5'd0 : 5'(FTEID_ADDR_OFFSET)) :
+                     next_take_imsi ? {1'b0, next_imsi_need} :
+                     (next_take_cause || next_take_ebi) ? 5'd1 : 5'd0;
+
+  // bytes left in the bound after the element header
+  // the element length has 16 bits, so a larger bound always fits it
+  assign value_left = bound_left - 18'(IE_HEADER_BYTES);
+
+  // limit tests on the sign and high bits, kept off the carry chains
+  assign limit_4 = !limit_left[17] && limit_left[16:2] != 15'd0;
+  assign limit_8 = !limit_left[17] && limit_left[16:3] != 14'd0;
+  assign bound_4 = !bound_left[17] && bound_left[16:2] != 15'd0;
+
+  request_kind_t final_kind;
+  hash_select_t  final_select;
+
+  always_comb begin
+    final_kind = REQ_HASH;
+    final_select = base_hash;
+    if (destination_address[31:29] == RESERVED_TOP) begin
+      final_kind = REQ_HASH;
+    end else if (gtpu_found) begin
+      final_kind = REQ_GTPU;
+      final_select = HASH_KEY;
+    end else if (gtpc_header && teid_flag && header_teid != 32'd0) begin
+      final_kind = REQ_GTPC;
+      final_select = HASH_KEY;
+    end else if (gtpc_header && teid_flag && message == GTPC_CREATE_SESSION_REQUEST) begin
+      final_kind = REQ_GTPC0;
+      if (has_sender)
+        final_select = HASH_SENDER;
+    end
+  end
+
+  logic       go;
+  logic       starved;
+  logic       skip_done;
+  logic       dispatch_go;
+
+  // have[k] is available >= k, decoded in lookup tables rather than on a
+  // carry chain. Each state tests its own bytes, and go is used only to end a
+  // parse whose bytes will never come.
+  logic [15:0] have;
+  logic [15:0] have_mask;
+
+  assign have_mask = 16'hFFFE << available;
+  assign have = ~have_mask;
+
+  always_comb begin
+    go = 1'b0;
+    case (state)
+      S_DESTINATION, S_SOURCE: go = have[6];
+      S_IPV4_C, S_UDP, S_FTEID_V4: go = have[4];
+      S_TYPE, S_TAG:   go = have[2];
+      S_IPV4_A, S_IPV4_B, S_IPV6_A, S_IPV6_ADDRESS, S_FTEID_V6: go = have[8];
+      S_PORTS:         go = !(ported && limit_4) || have[4];
+      S_GTPU, S_GTPC:  go = !limit_8 || have[8];
+      S_GTPC_SEQUENCE: go = !teid_flag || have[3];
+      S_ELEMENT:       go = !bound_4 || have[4];
+      S_DISPATCH:      go = dispatch_go;
+      S_SKIP, S_DONE:  go = 1'b1;
+      default:         go = 1'b0;
+    endcase
+  end
+
+  assign dispatch_go = !element_fits || have[dispatch_need[3:0]];
+  assign skip_done = remaining[16:5] == 12'd0 && remaining[4:0] <= available;
+  assign starved = parsing && ended && ((state == S_SKIP) ? !skip_done : !go);
+
+  // bytes taken from the queue this clock
+  logic [4:0] consume;
+
+  always_comb begin
+    consume = 5'd0;
+    case (state)
+      S_DESTINATION, S_SOURCE: consume = have[6] ? 5'd6 : 5'd0;
+      S_TYPE, S_TAG:   consume = have[2] ? 5'd2 : 5'd0;
+      S_IPV4_A, S_IPV4_B, S_IPV6_A, S_IPV6_ADDRESS, S_FTEID_V6: consume = have[8] ? 5'd8 : 5'd0;
+      S_IPV4_C, S_UDP, S_FTEID_V4: consume = have[4] ? 5'd4 : 5'd0;
+      S_PORTS:         consume = (ported && limit_4 && have[4]) ? 5'd4 : 5'd0;
+      S_GTPC:          consume = (limit_8 && have[8]) ? 5'd8 : 5'd0;
+      S_GTPC_SEQUENCE: consume = !teid_flag ? 5'd0 : have[4] ? 5'd4 : have[3] ? 5'd3 : 5'd0;
+      S_ELEMENT:       consume = (bound_4 && have[4]) ? 5'd4 : 5'd0;
+      S_DISPATCH:      consume = (element_fits && have[dispatch_need[3:0]]) ? dispatch_need : 5'd0;
+      S_SKIP:          consume = skip_done ? remaining[4:0] : available;
+      S_DONE:          consume = available;
+      default:         consume = 5'd0;
+    endcase
+  end
+
+  // a word is taken while at most eight bytes wait, so the queue never holds
+  // more than twelve and the test is a register
+  assign available_next = available - consume + (queue_write ? {2'd0, in_count} : 5'd0);
+
+  always_ff @(posedge clk) begin
+    // byte queue
+    if (queue_write) begin
+      queue[write_word] <= in_data;
+      write_word <= write_word + 2'd1;
+      if (in_last)
+        ended <= 1'b1;
+    end
+    head <= head + consume[3:0];
+    available <= available_next;
+    room <= available_next <= 5'd8;
+    limit_left <= limit_left - 18'(consume);
+    bearer_left <= bearer_left - 18'(consume);
+
+    // plain captures are loaded on every clock of their state, so they are
+    // right on the clock it advances and no byte test sits on their enables
+    case (state)
+      S_DESTINATION: destination_mac <= {view[0], view[1], view[2], view[3], view[4], view[5]};
+      S_SOURCE:      source_mac <= {view[0], view[1], view[2], view[3], view[4], view[5]};
+      S_TYPE:        ethertype <= view16_0;
+      S_IPV4_A: begin
+        header_words   <= view[0][3:0];
+        identification <= view16_4;
+        fragment_word  <= fragment_field;
+      end
+      S_IPV4_B: begin
+        protocol <= view[1];
+        source_address <= view32_4;
+      end
+      S_IPV4_C:      destination_address <= view32_0;
+      S_IPV6_A: begin
+        protocol <= view[6];
+        source_address <= 32'd0;
+        destination_address <= 32'd0;
+        address_chunk <= 2'd0;
+      end
+      S_GTPU:        header_teid <= view32_4;
+      S_GTPC: begin
+        teid_flag <= view[0][3];
+        message_left <= $signed({2'b00, view16_2}) - 18'sd4;
+        pending_message <= view[1];
+        header_teid <= view32_4;
+      end
+      S_ELEMENT: begin
+        element_type <= view[0];
+        element_length <= next_length;
+        element_instance <= view[3][3:0];
+        imsi_need <= next_imsi_need;
+        element_fits <= !value_left[17] && (value_left[16] || next_length <= value_left[15:0]);
+        take_fteid <= next_take_fteid;
+        take_imsi <= next_take_imsi;
+        take_cause <= next_take_cause;
+        take_ebi <= next_take_ebi;
+        dispatch_need <= next_need;
+        fteid_short <= next_length < 16'(FTEID_ADDR_OFFSET);
+      end
+      S_DISPATCH: begin
+        capture_key.teid <= {view[FTEID_TEID_OFFSET], view[FTEID_TEID_OFFSET + 1],
+                             view[FTEID_TEID_OFFSET + 2], view[FTEID_TEID_OFFSET + 3]};
+        for (int i = 0; i < IMSI_MAX_BYTES - 1; i++)
+          capture_imsi[59 - 8 * i -: 8] <= (4'(i) < imsi_need) ? view[i] : 8'hFF;
+        capture_imsi[3:0] <= (imsi_need == 4'(IMSI_MAX_BYTES)) ? view[7][3:0] : 4'hF;
+        capture_byte <= view[0];
+      end
+      S_FTEID_V4:    capture_key.address <= view32_0;
+      default: ;
+    endcase
+
+    case (state)
+      // ethernet and vlan tags
+      S_DESTINATION: if (have[6]) state <= S_SOURCE;
+      S_SOURCE:      if (have[6]) state <= S_TYPE;
+      // a tag is taken two bytes at a time, so that no consumed count
+      // depends on the view
+      S_TYPE: if (have[2])
+        if ((view16_0 == TPID_CUSTOMER || view16_0 == TPID_SERVICE) && tags < 2'(MAX_VLAN_TAGS)) begin
+          tags <= tags + 2'd1;
+          state <= S_TAG;
+        end else begin
+          base_hash <= HASH_MAC;
+          if (view16_0 == ETHERTYPE_IPV4)
+            state <= S_IPV4_A;
+          else if (view16_0 == ETHERTYPE_IPV6)
+            state <= S_IPV6_A;
+          else
+            state <= S_DONE;
+        end
+
+      S_TAG: if (have[2])
+        state <= S_TYPE;
+
+      // ipv4, an ihl below five is not parsed
+      S_IPV4_A: if (have[8])
+        if (view[0][7:4] != 4'd4 || view[0][3:0] < 4'd5) begin
+          state <= S_DONE;
+        end else begin
+          limit_left <= $signed({2'b00, view16_2}) - 18'sd8;
+          state <= S_IPV4_B;
+        end
+      S_IPV4_B: if (have[8]) state <= S_IPV4_C;
+      S_IPV4_C: if (have[4]) begin
+        ipv4_seen <= 1'b1;
+        base_hash <= HASH_IP;
+        if (fragment_later)
+          fragment <= FRAG_LATER;
+        else if (fragment_word[13])
+          fragment <= FRAG_FIRST;
+        if (fragment_later) begin
+          frame_class <= CLASS_FRAGMENT;
+          state <= S_DONE;
+        end else if ({header_words, 2'b00} != 6'(IPV4_HEADER_BYTES)) begin
+          remaining <= 17'({header_words, 2'b00} - 6'(IPV4_HEADER_BYTES));
+          skip_to_ports <= 1'b1;
+          commit <= COMMIT_NONE;
+          state <= S_SKIP;
+        end else begin
+          state <= S_PORTS;
+        end
+      end
+
+      // ipv6 fixed header, extension headers are not followed
+      S_IPV6_A: if (have[8])
+        if (view[0][7:4] != 4'd6) begin
+          state <= S_DONE;
+        end else begin
+          limit_left <= $signed({2'b00, view16_4}) + 18'(IPV6_HEADER_BYTES - 8);
+          state <= S_IPV6_ADDRESS;
+        end
+      S_IPV6_ADDRESS: if (have[8]) begin
+        if (!address_chunk[1])
+          source_address <= source_address ^ view32_0 ^ view32_4;
+        else
+          destination_address <= destination_address ^ view32_0 ^ view32_4;
+        address_chunk <= address_chunk + 2'd1;
+        if (address_chunk == 2'd3) begin
+          base_hash <= HASH_IP;
+          state <= S_PORTS;
+        end
+      end
+
+      // transport
+      S_PORTS: if (!(ported && limit_4) || have[4])
+        if (ported && limit_4) begin
+          source_port <= view16_0;
+          destination_port <= view16_2;
+          if (protocol == PROTOCOL_UDP && limit_8)
+            state <= S_UDP;
+          else
+            state <= S_DONE;
+        end else begin
+          state <= S_DONE;
+        end
+      S_UDP: if (have[4])
+        if (destination_port == UDP_PORT_GTPU)
+          state <= S_GTPU;
+        else if (destination_port == UDP_PORT_GTPC || source_port == UDP_PORT_GTPC)
+          state <= S_GTPC;
+        else
+          state <= S_DONE;
+
+      // gtp-u header
+      S_GTPU: if (!limit_8 || have[8]) begin
+        if (limit_8 && view[0][7:5] == GTPU_VERSION && view[0][4]
+            && (view[1] == GTPU_G_PDU || view[1] == GTPU_END_MARKER)) begin
+          gtpu_found <= 1'b1;
+          message <= view[1];
+          frame_class <= CLASS_GTPU;
+        end
+        state <= S_DONE;
+      end
+
+      // gtpv2-c header
+      S_GTPC: if (!limit_8 || have[8])
+        if (limit_8 && view[0][7:5] == GTPC_VERSION) begin
+          frame_class <= CLASS_GTPC;
+          state <= S_GTPC_SEQUENCE;
+          if (!view[0][3]) begin
+            message <= view[1];
+            sequence_number <= {view[4], view[5], view[6]};
+            gtpc_header <= 1'b1;
+          end
+        end else begin
+          state <= S_DONE;
+        end
+      // the message length limit is applied one clock late to keep the
+      // view multiplexer out of the limit comparison
+      S_GTPC_SEQUENCE: if (!teid_flag || have[3]) begin
+        if (message_left < limit_left)
+          limit_left <= message_left - (!teid_flag ? 18'd0 : have[4] ? 18'd4 : 18'd3);
+        if (teid_flag) begin
+          message <= pending_message;
+          sequence_number <= {view[0], view[1], view[2]};
+          gtpc_header <= 1'b1;
+        end
+        if (!teid_flag || have[4])
+          state <= S_ELEMENT;
+        else
+          state <= S_DONE;
+      end
+
+      // element header, top level or inside a bearer context
+      S_ELEMENT: if (!bound_4 || have[4])
+        if (in_bearer && bearer_left == 18'sd0) begin
+          in_bearer <= 1'b0;
+          first_context <= 1'b0;
+        end else if (in_bearer && !bound_4) begin
+          remaining <= 17'(bearer_left);
+          commit <= COMMIT_NONE;
+          state <= S_SKIP;
+        end else if (!bound_4) begin
+          state <= S_DONE;
+        end else begin
+          state <= S_DISPATCH;
+        end
+
+      // element value: first capture, or a whole bearer context entered
+      S_DISPATCH: if (dispatch_go) begin
+        remaining <= {1'b0, element_length} - 17'(element_fits ? dispatch_need : 5'd0);
+        commit <= COMMIT_NONE;
+        state <= S_SKIP;
+        if (!element_fits) begin
+          if (in_bearer)
+            remaining <= 17'(bearer_left);
+          else
+            state <= S_DONE;
+        end else if (take_fteid) begin
+          commit <= COMMIT_FTEID;
+          capture_valid <= 1'b0;
+          if (!fteid_short) begin
+            if (view[0][FTEID_FLAG_V4] && element_length >= 16'(FTEID_ADDR_OFFSET + 4))
+              state <= S_FTEID_V4;
+            else if (!view[0][FTEID_FLAG_V4] && view[0][FTEID_FLAG_V6]
+                     && element_length >= 16'(FTEID_ADDR_OFFSET + 16)) begin
+              address_chunk <= 2'd0;
+              state <= S_FTEID_V6;
+            end
+          end
+        end else if (take_imsi) begin
+          commit <= COMMIT_IMSI;
+        end else if (take_cause || take_ebi) begin
+          if (take_cause)
+            commit <= COMMIT_CAUSE;
+          else
+            commit <= COMMIT_EBI;
+        end else if (!in_bearer && element_type == IE_BEARER_CONTEXT) begin
+          in_bearer <= 1'b1;
+          bearer_left <= $signed({2'b00, element_length});
+          saved_key_count <= key_count;
+          saved_overflow <= overflow;
+          saved_bearer_ebi_seen <= bearer_ebi_seen;
+          state <= S_ELEMENT;
+        end
+      end
+
+      // f-teid address, ipv4 first when both are present
+      S_FTEID_V4: if (have[4]) begin
+        capture_valid <= 1'b1;
+        remaining <= remaining - 17'd4;
+        state <= S_SKIP;
+      end
+      S_FTEID_V6: if (have[8]) begin
+        capture_key.address <= (address_chunk[0] ? capture_key.address : 32'd0) ^ view32_0 ^ view32_4;
+        remaining <= remaining - 17'd8;
+        address_chunk <= address_chunk + 2'd1;
+        if (address_chunk[0]) begin
+          capture_valid <= 1'b1;
+          state <= S_SKIP;
+        end
+      end
+
+      // skip to the end of an element or of the ipv4 options, then commit
+      S_SKIP:
+        if (skip_done) begin
+          remaining <= 17'd0;
+          if (skip_to_ports)
+            state <= S_PORTS;
+          else
+            state <= S_ELEMENT;
+          skip_to_ports <= 1'b0;
+          commit_pending <= commit != COMMIT_NONE;
+        end else begin
+          remaining <= remaining - {12'd0, available};
+        end
+
+      S_DONE:
+        if (ended)
+          state <= S_FINISH;
+
+      default: ;
+    endcase
+
+    // an element is committed on the clock after its last byte, while
+    // in_bearer and the captures still hold its values
+    if (commit_pending) begin
+      commit_pending <= 1'b0;
+      case (commit)
+        COMMIT_IMSI: begin
+          has_imsi <= 1'b1;
+          imsi <= capture_imsi;
+        end
+        COMMIT_CAUSE: begin
+          cause_seen <= 1'b1;
+          accepted <= capture_byte >= CAUSE_ACCEPTED_FIRST && capture_byte <= CAUSE_ACCEPTED_LAST;
+        end
+        COMMIT_EBI:
+          if (in_bearer) begin
+            bearer_ebi_seen <= 1'b1;
+            bearer_ebi <= capture_byte[3:0];
+          end else begin
+            top_ebi_seen <= 1'b1;
+            top_ebi <= capture_byte[3:0];
+          end
+        COMMIT_FTEID: begin
+          if (!in_bearer && !top_fteid_seen) begin
+            top_fteid_seen <= 1'b1;
+            has_sender <= element_instance == 4'd0 && capture_usable;
+          end
+          if (capture_usable && in_bearer) begin
+            if (key_count < 3'(MAX_FTEIDS)) begin
+              fteid[key_count[1:0]] <= capture_key;
+              key_count <= key_count + 3'd1;
+            end else begin
+              overflow <= 1'b1;
+            end
+          end else if (capture_usable && top_count < 3'(MAX_FTEIDS)) begin
+            for (int i = 1; i < MAX_FTEIDS; i++)
+              if (3'(i) > top_count)
+                fteid[i] <= fteid[i - 1];
+            fteid[top_count[1:0]] <= capture_key;
+            top_count <= top_count + 3'd1;
+            if (key_count == 3'(MAX_FTEIDS))
+              overflow <= 1'b1;
+            else
+              key_count <= key_count + 3'd1;
+          end else if (capture_usable) begin
+            overflow <= 1'b1;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // a state whose bytes will never come ends the parse, written after the
+    // case so that it wins over the state set there
+    if (starved) begin
+      state <= S_FINISH;
+      if (in_bearer) begin
+        key_count       <= saved_key_count;
+        overflow        <= saved_overflow;
+        bearer_ebi_seen <= saved_bearer_ebi_seen;
+      end
+    end
+
+    // request kind, key and hash string
+    if (state == S_FINISH) begin
+      kind <= final_kind;
+      hash_select <= final_select;
+      state <= S_LOAD;
+    end
+
+    if (state == S_LOAD) begin
+      key <= (hash_select == HASH_KEY) ? {destination_address, header_teid} : '0;
+      bearer <= (message == GTPC_CREATE_SESSION_RESPONSE && bearer_ebi_seen) ? bearer_ebi :
+                (message == GTPC_DELETE_SESSION_REQUEST && top_ebi_seen) ? top_ebi : 4'd0;
+      crc <= 32'hFFFF_FFFF;
+      case (hash_select)
+        HASH_MAC: begin
+          hash_data <= (destination_mac < source_mac) ? {destination_mac, source_mac, ethertype}
+                                                      : {source_mac, destination_mac, ethertype};
+          hash_count <= 4'd14;
+        end
+        HASH_IP: begin
+          hash_data <= ({destination_address, destination_port} < {source_address, source_port})
+                       ? {destination_address, source_address, protocol, destination_port, source_port, 8'd0}
+                       : {source_address, destination_address, protocol, source_port, destination_port, 8'd0};
+          hash_count <= 4'd13;
+        end
+        HASH_KEY: begin
+          hash_data <= {destination_address, header_teid, 48'd0};
+          hash_count <= 4'd8;
+        end
+        HASH_SENDER: begin
+          hash_data <= {fteid[0], 48'd0};
+          hash_count <= 4'd8;
+        end
+        default: hash_count <= 4'd0;
+      endcase
+      state <= S_HASH;
+    end
+
+    if (state == S_HASH) begin
+      if (hash_count == 4'd0) begin
+        state <= S_RESULT;
+      end else begin
+        crc <= crc32_byte(crc, hash_data[111:104]);
+        hash_data <= {hash_data[103:0], 8'd0};
+        hash_count <= hash_count - 4'd1;
+      end
+    end
+
+    if (state == S_RESULT && result_take)
+      state <= S_IDLE;
+
+    // new frame
+    if (start) begin
+      state <= S_DESTINATION;
+      write_word <= '0;
+      head <= '0;
+      available <= '0;
+      room <= 1'b1;
+      ended <= 1'b0;
+      limit_left <= 18'h1_FFFF;
+      bearer_left <= '0;
+      tags <= '0;
+      ipv4_seen <= 1'b0;
+      fragment <= FRAG_NONE;
+      base_hash <= HASH_NONE;
+      frame_class <= CLASS_OTHER;
+      source_port <= '0;
+      destination_port <= '0;
+      skip_to_ports <= 1'b0;
+      gtpu_found <= 1'b0;
+      gtpc_header <= 1'b0;
+      teid_flag <= 1'b0;
+      message <= '0;
+      sequence_number <= '0;
+      in_bearer <= 1'b0;
+      first_context <= 1'b1;
+      has_imsi <= 1'b0;
+      imsi <= '0;
+      cause_seen <= 1'b0;
+      accepted <= 1'b0;
+      top_ebi_seen <= 1'b0;
+      bearer_ebi_seen <= 1'b0;
+      top_count <= '0;
+      key_count <= '0;
+      overflow <= 1'b0;
+      has_sender <= 1'b0;
+      top_fteid_seen <= 1'b0;
+      commit_pending <= 1'b0;
+    end
+
+    if (reset || abort)
+      state <= S_IDLE;
+  end
+
+  // result, fixed while in S_RESULT
+  always_comb begin
+    result = '0;
+    result.kind            = kind;
+    result.key             = key;
+    result.flow_hash       = (hash_select == HASH_NONE) ? 32'd0 : ~crc;
+    result.message         = message;
+    result.accepted        = accepted;
+    result.fteid_count     = key_count;
+    result.fteid           = fteid;
+    result.has_sender      = has_sender;
+    result.has_imsi        = has_imsi;
+    result.imsi            = imsi;
+    result.bearer          = bearer;
+    result.sequence_number = sequence_number;
+    result.fragment        = fragment;
+    result.fragment_id     = ipv4_seen ? {source_address, destination_address, identification} : 80'd0;
+  end
+
+  assign result_class    = frame_class;
+  assign result_overflow = overflow;
+
+endmodule

@@ -1,0 +1,414 @@
+/* verilator lint_off DECLFILENAME */
+module parser_lane
+  import npb_pkg::*;
+  import lane_pkg::*;
+#(
+  parameter int ANALYZERS = 4,
+  parameter int LANE = 0
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  input  stream32_t            rx_data,
+  input  logic                 rx_valid,
+  output logic                 rx_ready,
+
+  output engine_request_t      request,
+  output logic                 request_valid,
+  input  logic                 request_ready,
+
+  input  engine_response_t     response,
+  input  logic                 response_valid,
+
+  output logic [ANALYZERS:0]   egress_want,
+  input  logic [ANALYZERS:0]   egress_grant,
+  output stream64_t            egress_data,
+  output logic                 egress_valid,
+  input  logic                 egress_ready,
+  output logic [15:0]          egress_queue_number,
+
+  input  reg_request_t         reg_request,
+  output logic [31:0]          reg_rdata
+);
+
+  localparam int DESTINATIONS    = ANALYZERS + 1;
+  localparam int SLOTS           = 16;
+  localparam int MAX_FRAME_BYTES = 2047;
+  localparam logic [15:0] BLOCK  = 16'h0300 + 16'(16 * LANE);
+
+  // slot ring, frames in arrival order
+  logic [4:0]  head, order, tail;
+  logic [4:0]  slots_used;
+  logic        slots_full;
+  logic [11:0] slot_start [SLOTS];
+  logic [10:0] slot_length [SLOTS];
+  logic [SLOTS-1:0] slot_decided, slot_done;
+  disposition_t slot_disposition [SLOTS];
+  logic [2:0]  slot_analyzer [SLOTS];
+  logic [15:0] slot_queue [SLOTS];
+
+  assign slots_used = tail - head;
+
+  // ingress
+  typedef enum logic [1:0] {INGRESS_IDLE, INGRESS_STORE, INGRESS_DROP} ingress_t;
+  ingress_t    ingress;
+  logic [11:0] write_pointer, frame_base, free_pointer, buffer_used;
+  logic        buffer_full;
+  logic [11:0] frame_bytes, next_bytes;
+  logic [2:0]  word_count;
+  logic        rx_fire, frame_bad, store_fire, store_overflow, store_write;
+  logic        count_bad, count_full;
+
+  logic            parser_start, parser_abort, parser_in_ready, parser_idle;
+  logic            parser_result_valid, result_take, parser_overflow;
+  engine_request_t parser_result;
+  frame_class_t    parser_class;
+  logic [3:0]      parser_frame;
+
+  assign free_pointer   = (slots_used != 5'd0) ? slot_start[head[3:0]] : frame_base;
+  // the fill is registered, so it lags one write and the test keeps one word spare
+  assign buffer_full    = buffer_used >= 12'h7FF;
+  assign rx_fire        = rx_valid && rx_ready;
+  assign word_count     = (rx_data.last && rx_data.bytes != 2'd0) ? {1'b0, rx_data.bytes} : 3'd4;
+  assign next_bytes     = frame_bytes + {9'd0, word_count};
+  assign frame_bad      = rx_data.status != FRAME_GOOD;
+  assign store_fire     = ingress == INGRESS_STORE && rx_fire;
+  assign store_overflow = buffer_full || frame_bytes > 12'(MAX_FRAME_BYTES - 4);
+  assign store_write    = store_fire && !store_overflow;
+
+  // slots_full lags the ring by a clock, which is safe because the parser is
+  // busy for more than ten clocks after every frame that takes a slot
+  assign parser_start = !reset && ingress == INGRESS_IDLE && rx_valid && parser_idle && !slots_full;
+  assign parser_abort = store_fire && (store_overflow || (rx_data.last && frame_bad));
+
+  always_comb begin
+    rx_ready = 1'b0;
+    if (!reset)
+      case (ingress)
+        INGRESS_STORE: rx_ready = parser_in_ready;
+        INGRESS_DROP:  rx_ready = 1'b1;
+        default:       rx_ready = 1'b0;
+      endcase
+  end
+
+  // a frame is dropped whole when there is no slot, or when the parser still
+  // holds a result that the engine has not taken
+  always_ff @(posedge clk) begin
+    buffer_used <= write_pointer - free_pointer;
+    slots_full <= slots_used == 5'(SLOTS);
+    count_bad  <= 1'b0;
+    count_full <= 1'b0;
+    case (ingress)
+      INGRESS_IDLE:
+        if (parser_start) begin
+          ingress <= INGRESS_STORE;
+          frame_bytes <= '0;
+        end else if (rx_valid && (parser_idle || (parser_result_valid && !result_take))) begin
+          ingress <= INGRESS_DROP;
+        end
+
+      INGRESS_STORE:
+        if (rx_fire) begin
+          if (store_overflow) begin
+            write_pointer <= frame_base;
+            if (rx_data.last) begin
+              count_bad  <= frame_bad;
+              count_full <= !frame_bad;
+              ingress <= INGRESS_IDLE;
+            end else begin
+              ingress <= INGRESS_DROP;
+            end
+          end else begin
+            write_pointer <= write_pointer + 12'd1;
+            frame_bytes <= next_bytes;
+            if (rx_data.last) begin
+              ingress <= INGRESS_IDLE;
+              if (frame_bad) begin
+                write_pointer <= frame_base;
+                count_bad <= 1'b1;
+              end else begin
+                // frames start on a 64-bit word
+                write_pointer <= write_pointer + 12'd1 + {11'd0, ~write_pointer[0]};
+                frame_base    <= write_pointer + 12'd1 + {11'd0, ~write_pointer[0]};
+                tail <= tail + 5'd1;
+                parser_frame <= tail[3:0];
+              end
+            end
+          end
+        end
+
+      INGRESS_DROP:
+        if (rx_fire && rx_data.last) begin
+          count_bad  <= frame_bad;
+          count_full <= !frame_bad;
+          ingress <= INGRESS_IDLE;
+        end
+
+      default: ingress <= INGRESS_IDLE;
+    endcase
+
+    if (store_write && rx_data.last && !frame_bad) begin
+      slot_start[tail[3:0]]  <= frame_base;
+      slot_length[tail[3:0]] <= next_bytes[10:0];
+    end
+
+    if (reset) begin
+      ingress <= INGRESS_IDLE;
+      write_pointer <= '0;
+      frame_base <= '0;
+      tail <= '0;
+      count_bad <= 1'b0;
+      count_full <= 1'b0;
+    end
+  end
+
+  lane_parser parser (
+    .clk             (clk),
+    .reset           (reset),
+    .start           (parser_start),
+    .abort           (parser_abort),
+    .in_data         (rx_data.data),
+    .in_count        (word_count),
+    .in_last         (rx_data.last),
+    .in_valid        (store_write),
+    .in_ready        (parser_in_ready),
+    .idle            (parser_idle),
+    .result_valid    (parser_result_valid),
+    .result_take     (result_take),
+    .result          (parser_result),
+    .result_class    (parser_class),
+    .result_overflow (parser_overflow)
+  );
+
+  // engine request
+  assign result_take = parser_result_valid && (!request_valid || request_ready);
+
+  always_ff @(posedge clk) begin
+    if (result_take) begin
+      request <= parser_result;
+      request.lane <= 3'(LANE);
+      request.frame <= parser_frame;
+      request_valid <= 1'b1;
+    end else if (request_ready) begin
+      request_valid <= 1'b0;
+    end
+    if (reset)
+      request_valid <= 1'b0;
+  end
+
+  // engine response, placed in order per destination
+  logic        order_ready, order_drop;
+  logic [3:0]  order_slot;
+  logic [2:0]  order_destination;
+
+  assign order_slot        = order[3:0];
+  assign order_ready       = order != tail && slot_decided[order_slot];
+  assign order_destination = (slot_disposition[order_slot] == DISP_PENDING) ? 3'(ANALYZERS)
+                                                                           : slot_analyzer[order_slot];
+  assign order_drop        = slot_disposition[order_slot] == DISP_DISCARD
+                             || (slot_disposition[order_slot] != DISP_PENDING
+                                 && slot_analyzer[order_slot] >= 3'(ANALYZERS));
+
+  logic [4:0] queue_write [DESTINATIONS];
+  logic [4:0] queue_read [DESTINATIONS];
+
+
+  // egress copy
+  typedef enum logic [1:0] {EGRESS_IDLE, EGRESS_LOAD, EGRESS_SEND, EGRESS_GAP} egress_t;
+  egress_t     egress;
+  logic [DESTINATIONS-1:0] grant_hit;
+  logic [2:0]  grant_index;
+  logic [3:0]  grant_slot;
+  logic [3:0]  egress_slot;
+  logic [10:0] egress_length;
+  logic [8:0]  issue_left;
+  logic [9:0]  read_pointer;
+  logic        read_issue, read_pending, read_first, read_last;
+  logic [63:0] read_data;
+  logic        issued_first;
+  logic [63:0] out_data [2];
+  logic [1:0]  out_first, out_last;
+  logic        out_head, out_tail;
+  logic [1:0]  out_count;
+  logic        out_pop;
+
+  lane_buffer buffer (
+    .clk           (clk),
+    .write_enable  (store_write),
+    .write_address (write_pointer[10:0]),
+    .write_data    (rx_data.data),
+    .read_enable   (read_issue),
+    .read_address  (read_pointer),
+    .read_data     (read_data)
+  );
+
+  assign grant_hit = egress_grant & egress_want;
+
+  // want and the head of each queue are registered, so a grant selects among
+  // registers; both lag a push or a pop by one clock
+  logic [3:0] head_slot [DESTINATIONS];
+
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : destination
+    logic [3:0] queue_slot [SLOTS];
+
+    always_ff @(posedge clk) begin
+      if (order_ready && !order_drop && order_destination == 3'(d))
+        queue_slot[queue_write[d][3:0]] <= order_slot;
+      head_slot[d] <= queue_slot[queue_read[d][3:0]];
+      egress_want[d] <= queue_write[d] != queue_read[d] && !(egress == EGRESS_IDLE && grant_hit[d]);
+      if (reset)
+        egress_want[d] <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    grant_index = '0;
+    for (int d = DESTINATIONS - 1; d >= 0; d--)
+      if (grant_hit[d])
+        grant_index = 3'(d);
+  end
+
+  assign grant_slot   = head_slot[grant_index];
+  assign egress_valid = egress == EGRESS_SEND && out_count != 2'd0;
+  assign out_pop      = egress_valid && egress_ready;
+  assign read_issue   = egress == EGRESS_SEND && issue_left != 9'd0
+                        && ({1'b0, out_count} + {2'd0, read_pending} - {2'd0, out_pop}) < 3'd2;
+
+  always_comb begin
+    egress_data        = '0;
+    egress_data.data   = out_data[out_head];
+    egress_data.first  = out_first[out_head];
+    egress_data.last   = out_last[out_head];
+    egress_data.bytes  = egress_length[2:0];
+    egress_data.length = egress_length;
+    egress_data.source = 3'(LANE);
+  end
+
+  always_ff @(posedge clk) begin
+    read_pending <= read_issue;
+    if (read_issue) begin
+      read_pointer <= read_pointer + 10'd1;
+      issue_left <= issue_left - 9'd1;
+      read_first <= issued_first;
+      read_last <= issue_left == 9'd1;
+      issued_first <= 1'b0;
+    end
+
+    if (read_pending) begin
+      out_data[out_tail] <= read_data;
+      out_first[out_tail] <= read_first;
+      out_last[out_tail] <= read_last;
+      out_tail <= !out_tail;
+    end
+    if (out_pop)
+      out_head <= !out_head;
+    out_count <= out_count + {1'b0, read_pending} - {1'b0, out_pop};
+
+    case (egress)
+      EGRESS_IDLE:
+        if (grant_hit != '0) begin
+          egress_slot <= grant_slot;
+          egress <= EGRESS_LOAD;
+        end
+      EGRESS_LOAD: begin
+        egress_length <= slot_length[egress_slot];
+        egress_queue_number <= slot_queue[egress_slot];
+        read_pointer <= slot_start[egress_slot][10:1];
+        issue_left <= 9'((slot_length[egress_slot] + 11'd7) >> 3);
+        issued_first <= 1'b1;
+        egress <= EGRESS_SEND;
+      end
+      EGRESS_SEND:
+        if (out_pop && out_last[out_head])
+          egress <= EGRESS_GAP;
+      default:
+        egress <= EGRESS_IDLE;
+    endcase
+
+    if (reset) begin
+      egress <= EGRESS_IDLE;
+      read_pending <= 1'b0;
+      issue_left <= '0;
+      out_head <= 1'b0;
+      out_tail <= 1'b0;
+      out_count <= '0;
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (response_valid && response.lane == 3'(LANE)) begin
+      slot_decided[response.frame] <= 1'b1;
+      slot_disposition[response.frame] <= response.disposition;
+      slot_analyzer[response.frame] <= response.analyzer;
+      slot_queue[response.frame] <= response.queue_number;
+    end
+
+    if (order_ready) begin
+      order <= order + 5'd1;
+      if (order_drop)
+        slot_done[order_slot] <= 1'b1;
+      else
+        queue_write[order_destination] <= queue_write[order_destination] + 5'd1;
+    end
+
+    if (egress == EGRESS_IDLE && grant_hit != '0)
+      queue_read[grant_index] <= queue_read[grant_index] + 5'd1;
+
+    if (out_pop && out_last[out_head])
+      slot_done[egress_slot] <= 1'b1;
+
+    if (head != order && slot_done[head[3:0]]) begin
+      slot_done[head[3:0]] <= 1'b0;
+      slot_decided[head[3:0]] <= 1'b0;
+      head <= head + 5'd1;
+    end
+
+    if (reset) begin
+      head <= '0;
+      order <= '0;
+      slot_decided <= '0;
+      slot_done <= '0;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        queue_write[d] <= '0;
+        queue_read[d] <= '0;
+      end
+    end
+  end
+
+  // counters
+  localparam int COUNTERS = 8;
+  logic [31:0] counter [COUNTERS];
+  logic [COUNTERS-1:0] count_event;
+
+  assign count_event = {
+    result_take && parser_overflow,
+    result_take && parser_class == CLASS_FRAGMENT,
+    result_take && parser_class == CLASS_OTHER,
+    result_take && parser_class == CLASS_GTPC,
+    result_take && parser_class == CLASS_GTPU,
+    count_full,
+    count_bad,
+    result_take
+  };
+
+  logic unused_register_bits;
+  assign unused_register_bits = ^{reg_request.write, reg_request.wdata};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++)
+      if (count_event[i])
+        counter[i] <= counter[i] + 32'd1;
+
+    if (reg_request.valid)
+      reg_rdata <= (reg_request.address[15:4] == BLOCK[15:4] && reg_request.address[3:0] < 4'(COUNTERS))
+                   ? counter[reg_request.address[2:0]] : 32'd0;
+
+    if (reset) begin
+      for (int i = 0; i < COUNTERS; i++)
+        counter[i] <= '0;
+      reg_rdata <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+# Parser lane testbench
+
+The testbench runs one `parser_lane` under Verilator with a stub table engine
+and a stub crossbar. `make lane-test` builds it for both variants (4x4 as
+lane 2 with four analyzers, 2x6 as lane 1 with six), writes the stimulus,
+runs it and checks the log. The last line of each check is
+`N passed, N failed`, and the target fails when any check fails.
+
+| File | Contents |
+|---|---|
+| `lane_frames.py` | frame builders; each returns the frame and the request it must produce |
+| `lane_cases.py` | the stimulus and `expected.json`, in segments |
+| `lane_tb.sv` | receive driver, stub engine, stub crossbar, egress monitor, counter reads |
+| `lane_check.py` | compares the log with `expected.json` |
+| `lane_model_check.py` | compares `expected.json` with the Python model's frame parser |
+| `lint.vlt` | waives unused parameters of the shared packages |
+
+Expected requests are computed from how each frame was built, never by
+parsing it back. Message codes and element layouts come from `gtp_pkg` through
+the model's package reader, so the builders restate none of those codes.
+
+## Segments
+
+| Segment | Settings | What it shows |
+|---|---|---|
+| directed | no stalls | hand-built cases: sender F-TEID rules, top-level F-TEIDs after a bearer context, more than four F-TEIDs, Cause range, IMSI forms, reserved addresses, length limits that cut an element or a bearer context, length fields far beyond the frame, a frame that ends inside a bearer context, GTP-U options and IPv6, fragments, IPv4 options, an IPv4 header length below 5, three tags, largest frames |
+| random | input 60%, engine delay 30 and ready 70%, egress ready 70%, foreign responses | 300 random frames of every kind |
+| back to back | no stalls | 60 minimum G-PDUs, then 20 control messages |
+| bad | | FCS, length and overrun status; no request, no copy, BAD counted |
+| overtake | analyzer 1 never granted | a frame for analyzer 0 leaves before three older frames for analyzer 1 |
+| full buffer | no destination granted | eight 1514-byte frames and 24 more fill the buffer; the rest are dropped whole |
+| engine stopped | request_ready low | the request path fills; later frames are dropped whole |
+| after | mixed stalls | 40 frames, everything works again |
+
+The stub engine answers from the flow hash: bits 5:4 select direct, fallback,
+pending or (with bit 6) discard, bits 10:8 modulo the analyzer count give the
+analyzer, and bits 31:16 the queue number. The checker applies the same rule.
+
+## Checks
+
+Every request field is compared for every frame that was not dropped
+(`fteid` entries up to `fteid_count`). Frames may be missing only in the two
+drop segments, each of which must drop at least one frame, and the number
+missing must equal FULL. Every copy must be the whole frame, once, at the
+destination and queue the engine gave, with `first`, `last`, `bytes`,
+`length` and `source` right, and frames for one destination must leave in
+arrival order. Discarded frames must not leave. All eight counters are read
+over the register bus and compared, and a read of another lane's block must
+return zero.
+
+`make lane-test-wrong` corrupts one expected flow hash and passes only if the
+checker then fails. `make lane-test` ends by comparing every expected request
+with the Python model's frame parser (`lane_model_check.py`), so the lane and
+the model cannot drift apart unnoticed. `make lane-model-check` runs that
+comparison alone.
