@@ -7,7 +7,7 @@ module lane_parser
   input  logic            reset,
 
   input  logic            start,
-  input  logic            abort,
+  input  logic            cancel,
   input  logic [31:0]     in_data,
   input  logic [2:0]      in_count,
   input  logic            in_last,
@@ -48,12 +48,13 @@ module lane_parser
   logic [4:0]  available;
   logic        ended;
   logic        parsing;
+  logic        accepting;
   logic        queue_write;
   logic        room;
   logic [4:0]  available_next;
 
   assign parsing      = state >= S_DESTINATION && state <= S_DONE;
-  assign in_ready     = parsing && !ended && room;
+  assign in_ready     = accepting && room;
   assign queue_write  = in_valid && in_ready;
   assign idle         = state == S_IDLE;
   assign result_valid = state == S_RESULT;
@@ -150,7 +151,9 @@ module lane_parser
   logic [3:0]  hash_count;
   logic [31:0] crc;
 
-  logic        ported;
+  logic        ported, protocol_udp;
+  logic [15:0] ip_length;
+  logic        limit_load;
   logic signed [17:0] bound_left;
   logic        limit_4, limit_8, bound_4;
 
@@ -165,7 +168,6 @@ module lane_parser
   logic        fteid_short;
   logic signed [17:0] value_left;
 
-  assign ported         = protocol == PROTOCOL_TCP || protocol == PROTOCOL_UDP || protocol == PROTOCOL_SCTP;
   assign capture_usable = capture_valid && capture_key.address[31:29] != RESERVED_TOP;
   assign fragment_later = fragment_word[12:0] != 13'd0;
   assign bound_left     = in_bearer ? bearer_left : limit_left;
@@ -247,7 +249,24 @@ module lane_parser
   end
 
   assign dispatch_go = !element_fits || have[dispatch_need[3:0]];
-  assign skip_done = remaining[16:5] == 12'd0 && remaining[4:0] <= available;
+  // skip_done is registered for the next skip clock. The bytes taken this
+  // clock come off the skip length and the queue alike, so the test uses the
+  // length the current state hands to the skip and the queue before them.
+  logic [16:0] skip_length;
+  logic        skip_short, skip_within, skip_within_word;
+
+  always_comb
+    case (state)
+      S_DISPATCH: skip_length = element_fits ? {1'b0, element_length} : 17'(bearer_left);
+      S_ELEMENT:  skip_length = 17'(bearer_left);
+      S_IPV4_C:   skip_length = 17'({header_words, 2'b00}) - 17'(IPV4_HEADER_BYTES - 4);
+      default:    skip_length = remaining;
+    endcase
+
+  // both outcomes are formed before the write enable picks one
+  assign skip_short       = skip_length[16:6] == 11'd0;
+  assign skip_within      = skip_length[5:0] <= {1'b0, available};
+  assign skip_within_word = skip_length[5:0] <= {1'b0, available} + {3'd0, in_count};
   assign starved = parsing && ended && ((state == S_SKIP) ? !skip_done : !go);
 
   // bytes taken from the queue this clock
@@ -271,6 +290,12 @@ module lane_parser
     endcase
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!reset && parsing && consume > available)
+      $error("lane_parser: %0d bytes taken with %0d queued", consume, available);
+`endif
+
   // a word is taken while at most eight bytes wait, so the queue never holds
   // more than twelve and the test is a register
   assign available_next = available - consume + (queue_write ? {2'd0, in_count} : 5'd0);
@@ -280,14 +305,22 @@ module lane_parser
     if (queue_write) begin
       queue[write_word] <= in_data;
       write_word <= write_word + 2'd1;
-      if (in_last)
+      if (in_last) begin
         ended <= 1'b1;
+        accepting <= 1'b0;
+      end
     end
     head <= head + consume[3:0];
     available <= available_next;
     room <= available_next <= 5'd8;
+    skip_done <= skip_short && (queue_write ? skip_within_word : skip_within);
     limit_left <= limit_left - 18'(consume);
     bearer_left <= bearer_left - 18'(consume);
+    limit_load <= 1'b0;
+
+    // the protocol is held for at least a clock before the ports are read
+    ported <= protocol == PROTOCOL_TCP || protocol == PROTOCOL_UDP || protocol == PROTOCOL_SCTP;
+    protocol_udp <= protocol == PROTOCOL_UDP;
 
     // plain captures are loaded on every clock of their state, so they are
     // right on the clock it advances and no byte test sits on their enables
@@ -297,6 +330,7 @@ module lane_parser
       S_TYPE:        ethertype <= view16_0;
       S_IPV4_A: begin
         header_words   <= view[0][3:0];
+        ip_length      <= view16_2;
         identification <= view16_4;
         fragment_word  <= fragment_field;
       end
@@ -306,12 +340,16 @@ module lane_parser
       end
       S_IPV4_C:      destination_address <= view32_0;
       S_IPV6_A: begin
+        ip_length <= view16_4;
         protocol <= view[6];
         source_address <= 32'd0;
         destination_address <= 32'd0;
         address_chunk <= 2'd0;
       end
-      S_GTPU:        header_teid <= view32_4;
+      S_GTPU: begin
+        pending_message <= view[1];
+        header_teid <= view32_4;
+      end
       S_GTPC: begin
         teid_flag <= view[0][3];
         message_left <= $signed({2'b00, view16_2}) - 18'sd4;
@@ -371,10 +409,18 @@ module lane_parser
         if (view[0][7:4] != 4'd4 || view[0][3:0] < 4'd5) begin
           state <= S_DONE;
         end else begin
-          limit_left <= $signed({2'b00, view16_2}) - 18'sd8;
+          limit_load <= 1'b1;
           state <= S_IPV4_B;
         end
-      S_IPV4_B: if (have[8]) state <= S_IPV4_C;
+
+      // the ip limit is loaded from the registered length on the next clock,
+      // to keep the view multiplexer off the limit counter
+      S_IPV4_B: begin
+        if (limit_load)
+          limit_left <= $signed({2'b00, ip_length}) - (have[8] ? 18'sd16 : 18'sd8);
+        if (have[8])
+          state <= S_IPV4_C;
+      end
       S_IPV4_C: if (have[4]) begin
         ipv4_seen <= 1'b1;
         base_hash <= HASH_IP;
@@ -400,18 +446,23 @@ module lane_parser
         if (view[0][7:4] != 4'd6) begin
           state <= S_DONE;
         end else begin
-          limit_left <= $signed({2'b00, view16_4}) + 18'(IPV6_HEADER_BYTES - 8);
+          limit_load <= 1'b1;
           state <= S_IPV6_ADDRESS;
         end
-      S_IPV6_ADDRESS: if (have[8]) begin
-        if (!address_chunk[1])
-          source_address <= source_address ^ view32_0 ^ view32_4;
-        else
-          destination_address <= destination_address ^ view32_0 ^ view32_4;
-        address_chunk <= address_chunk + 2'd1;
-        if (address_chunk == 2'd3) begin
-          base_hash <= HASH_IP;
-          state <= S_PORTS;
+      S_IPV6_ADDRESS: begin
+        if (limit_load)
+          limit_left <= $signed({2'b00, ip_length})
+                        + (have[8] ? 18'(IPV6_HEADER_BYTES - 16) : 18'(IPV6_HEADER_BYTES - 8));
+        if (have[8]) begin
+          if (!address_chunk[1])
+            source_address <= source_address ^ view32_0 ^ view32_4;
+          else
+            destination_address <= destination_address ^ view32_0 ^ view32_4;
+          address_chunk <= address_chunk + 2'd1;
+          if (address_chunk == 2'd3) begin
+            base_hash <= HASH_IP;
+            state <= S_PORTS;
+          end
         end
       end
 
@@ -420,7 +471,7 @@ module lane_parser
         if (ported && limit_4) begin
           source_port <= view16_0;
           destination_port <= view16_2;
-          if (protocol == PROTOCOL_UDP && limit_8)
+          if (protocol_udp && limit_8)
             state <= S_UDP;
           else
             state <= S_DONE;
@@ -440,7 +491,6 @@ module lane_parser
         if (limit_8 && view[0][7:5] == GTPU_VERSION && view[0][4]
             && (view[1] == GTPU_G_PDU || view[1] == GTPU_END_MARKER)) begin
           gtpu_found <= 1'b1;
-          message <= view[1];
           frame_class <= CLASS_GTPU;
         end
         state <= S_DONE;
@@ -451,11 +501,6 @@ module lane_parser
         if (limit_8 && view[0][7:5] == GTPC_VERSION) begin
           frame_class <= CLASS_GTPC;
           state <= S_GTPC_SEQUENCE;
-          if (!view[0][3]) begin
-            message <= view[1];
-            sequence_number <= {view[4], view[5], view[6]};
-            gtpc_header <= 1'b1;
-          end
         end else begin
           state <= S_DONE;
         end
@@ -464,11 +509,10 @@ module lane_parser
       S_GTPC_SEQUENCE: if (!teid_flag || have[3]) begin
         if (message_left < limit_left)
           limit_left <= message_left - (!teid_flag ? 18'd0 : have[4] ? 18'd4 : 18'd3);
-        if (teid_flag) begin
-          message <= pending_message;
-          sequence_number <= {view[0], view[1], view[2]};
-          gtpc_header <= 1'b1;
-        end
+        // without the t flag the sequence number was read with the teid word
+        message <= pending_message;
+        sequence_number <= teid_flag ? {view[0], view[1], view[2]} : header_teid[31:8];
+        gtpc_header <= 1'b1;
         if (!teid_flag || have[4])
           state <= S_ELEMENT;
         else
@@ -630,6 +674,8 @@ module lane_parser
 
     // request kind, key and hash string
     if (state == S_FINISH) begin
+      if (gtpu_found)
+        message <= pending_message;
       kind <= final_kind;
       hash_select <= final_select;
       state <= S_LOAD;
@@ -686,13 +732,14 @@ module lane_parser
       available <= '0;
       room <= 1'b1;
       ended <= 1'b0;
+      accepting <= 1'b1;
       limit_left <= 18'h1_FFFF;
       bearer_left <= '0;
       tags <= '0;
       ipv4_seen <= 1'b0;
       fragment <= FRAG_NONE;
       base_hash <= HASH_NONE;
-      frame_class <= CLASS_OTHER;
+      frame_class <= CLASS_NONE;
       source_port <= '0;
       destination_port <= '0;
       skip_to_ports <= 1'b0;
@@ -717,9 +764,18 @@ module lane_parser
       commit_pending <= 1'b0;
     end
 
-    if (reset || abort)
+    if (reset || cancel) begin
       state <= S_IDLE;
+      accepting <= 1'b0;
+    end
   end
+
+  // entries past the count are zero, so the request depends on its frame only
+  key_t [MAX_FTEIDS-1:0] fteid_kept;
+
+  always_comb
+    for (int i = 0; i < MAX_FTEIDS; i++)
+      fteid_kept[i] = (3'(i) < key_count) ? fteid[i] : '0;
 
   // result, fixed while in S_RESULT
   always_comb begin
@@ -730,7 +786,7 @@ module lane_parser
     result.message         = message;
     result.accepted        = accepted;
     result.fteid_count     = key_count;
-    result.fteid           = fteid;
+    result.fteid           = fteid_kept;
     result.has_sender      = has_sender;
     result.has_imsi        = has_imsi;
     result.imsi            = imsi;

@@ -1,8 +1,8 @@
 package lane_pkg;
 
-  // counter class of a parsed frame
+  // gtp header class of a parsed frame, or a later fragment
   typedef enum logic [1:0] {
-    CLASS_OTHER    = 2'd0,
+    CLASS_NONE     = 2'd0,
     CLASS_GTPU     = 2'd1,
     CLASS_GTPC     = 2'd2,
     CLASS_FRAGMENT = 2'd3

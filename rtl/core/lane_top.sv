@@ -52,34 +52,33 @@ module parser_lane
   // ingress
   typedef enum logic [1:0] {INGRESS_IDLE, INGRESS_STORE, INGRESS_DROP} ingress_t;
   ingress_t    ingress;
-  logic [11:0] write_pointer, frame_base, free_pointer, buffer_used;
-  logic        buffer_full;
+  logic [11:0] write_pointer, frame_base, free_pointer;
+  logic        buffer_full, frame_long;
   logic [11:0] frame_bytes, next_bytes;
   logic [2:0]  word_count;
   logic        rx_fire, frame_bad, store_fire, store_overflow, store_write;
   logic        count_bad, count_full;
 
-  logic            parser_start, parser_abort, parser_in_ready, parser_idle;
+  logic            parser_start, parser_cancel, parser_in_ready, parser_idle;
   logic            parser_result_valid, result_take, parser_overflow;
+  logic            finished_valid, finished_take, path_full;
   engine_request_t parser_result;
   frame_class_t    parser_class;
   logic [3:0]      parser_frame;
 
   assign free_pointer   = (slots_used != 5'd0) ? slot_start[head[3:0]] : frame_base;
-  // the fill is registered, so it lags one write and the test keeps one word spare
-  assign buffer_full    = buffer_used >= 12'h7FF;
   assign rx_fire        = rx_valid && rx_ready;
   assign word_count     = (rx_data.last && rx_data.bytes != 2'd0) ? {1'b0, rx_data.bytes} : 3'd4;
   assign next_bytes     = frame_bytes + {9'd0, word_count};
   assign frame_bad      = rx_data.status != FRAME_GOOD;
-  assign store_fire     = ingress == INGRESS_STORE && rx_fire;
-  assign store_overflow = buffer_full || frame_bytes > 12'(MAX_FRAME_BYTES - 4);
+  assign store_fire     = ingress == INGRESS_STORE && rx_valid && parser_in_ready;
+  assign store_overflow = buffer_full || frame_long;
   assign store_write    = store_fire && !store_overflow;
 
   // slots_full lags the ring by a clock, which is safe because the parser is
   // busy for more than ten clocks after every frame that takes a slot
   assign parser_start = !reset && ingress == INGRESS_IDLE && rx_valid && parser_idle && !slots_full;
-  assign parser_abort = store_fire && (store_overflow || (rx_data.last && frame_bad));
+  assign parser_cancel = store_fire && (store_overflow || (rx_data.last && (frame_bad || path_full)));
 
   always_comb begin
     rx_ready = 1'b0;
@@ -91,10 +90,11 @@ module parser_lane
       endcase
   end
 
-  // a frame is dropped whole when there is no slot, or when the parser still
-  // holds a result that the engine has not taken
+  // a frame is dropped whole when it finds no slot, or when it ends while the
+  // request and the finished parse are both held
   always_ff @(posedge clk) begin
-    buffer_used <= write_pointer - free_pointer;
+    // the fill test lags two writes, so it stops two words short of the buffer size
+    buffer_full <= write_pointer - free_pointer >= 12'h7FE;
     slots_full <= slots_used == 5'(SLOTS);
     count_bad  <= 1'b0;
     count_full <= 1'b0;
@@ -103,7 +103,8 @@ module parser_lane
         if (parser_start) begin
           ingress <= INGRESS_STORE;
           frame_bytes <= '0;
-        end else if (rx_valid && (parser_idle || (parser_result_valid && !result_take))) begin
+          frame_long <= 1'b0;
+        end else if (rx_valid && parser_idle) begin
           ingress <= INGRESS_DROP;
         end
 
@@ -121,11 +122,14 @@ module parser_lane
           end else begin
             write_pointer <= write_pointer + 12'd1;
             frame_bytes <= next_bytes;
+            // every word but the last adds four bytes
+            frame_long <= frame_bytes > 12'(MAX_FRAME_BYTES - 8);
             if (rx_data.last) begin
               ingress <= INGRESS_IDLE;
-              if (frame_bad) begin
+              if (frame_bad || path_full) begin
                 write_pointer <= frame_base;
-                count_bad <= 1'b1;
+                count_bad  <= frame_bad;
+                count_full <= !frame_bad;
               end else begin
                 // frames start on a 64-bit word
                 write_pointer <= write_pointer + 12'd1 + {11'd0, ~write_pointer[0]};
@@ -147,7 +151,7 @@ module parser_lane
       default: ingress <= INGRESS_IDLE;
     endcase
 
-    if (store_write && rx_data.last && !frame_bad) begin
+    if (store_write && rx_data.last && !frame_bad && !path_full) begin
       slot_start[tail[3:0]]  <= frame_base;
       slot_length[tail[3:0]] <= next_bytes[10:0];
     end
@@ -166,7 +170,7 @@ module parser_lane
     .clk             (clk),
     .reset           (reset),
     .start           (parser_start),
-    .abort           (parser_abort),
+    .cancel          (parser_cancel),
     .in_data         (rx_data.data),
     .in_count        (word_count),
     .in_last         (rx_data.last),
@@ -180,20 +184,36 @@ module parser_lane
     .result_overflow (parser_overflow)
   );
 
-  // engine request
-  assign result_take = parser_result_valid && (!request_valid || request_ready);
+  // engine request and the finished parse behind it
+  engine_request_t finished;
+
+  // both are judged from the registers, so a request taken on the clock of a
+  // last word does not save that frame; this keeps request_ready off ingress
+  assign path_full     = request_valid && finished_valid;
+  assign finished_take = finished_valid && (!request_valid || request_ready);
+  assign result_take   = parser_result_valid && (!finished_valid || finished_take);
 
   always_ff @(posedge clk) begin
     if (result_take) begin
-      request <= parser_result;
-      request.lane <= 3'(LANE);
-      request.frame <= parser_frame;
+      finished <= parser_result;
+      finished.lane <= 3'(LANE);
+      finished.frame <= parser_frame;
+      finished_valid <= 1'b1;
+    end else if (finished_take) begin
+      finished_valid <= 1'b0;
+    end
+
+    if (finished_take) begin
+      request <= finished;
       request_valid <= 1'b1;
     end else if (request_ready) begin
       request_valid <= 1'b0;
     end
-    if (reset)
+
+    if (reset) begin
+      finished_valid <= 1'b0;
       request_valid <= 1'b0;
+    end
   end
 
   // engine response, placed in order per destination
@@ -384,7 +404,7 @@ module parser_lane
   assign count_event = {
     result_take && parser_overflow,
     result_take && parser_class == CLASS_FRAGMENT,
-    result_take && parser_class == CLASS_OTHER,
+    result_take && parser_result.kind == REQ_HASH && parser_result.fragment != FRAG_LATER,
     result_take && parser_class == CLASS_GTPC,
     result_take && parser_class == CLASS_GTPU,
     count_full,

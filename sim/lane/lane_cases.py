@@ -27,6 +27,7 @@ class Script:
         self.lines = []
         self.frames = []
         self.overtakes = []
+        self.snapshots = []
         self.segment = "basic"
         self.may_drop = False
 
@@ -46,6 +47,11 @@ class Script:
         })
         self.command(f"frame {index} {status} {len(frame.data)} " + " ".join(f"{b:02x}" for b in frame.data))
         return index
+
+    def counters(self):
+        """Read every counter once the lane is quiet."""
+        self.command("counters")
+        self.snapshots.append(len(self.frames))
 
 
 def ipv6_address(seed):
@@ -96,7 +102,8 @@ def random_frame(builder, rng):
         return builder.ipv4(protocol, rng.getrandbits(32), rng.getrandbits(32),
                             (rng.getrandbits(16), rng.getrandbits(16)),
                             payload=bytes(rng.randint(0, 200)), vlans=rng.choice([0, 1, 2]),
-                            identification=rng.getrandbits(16), more=rng.random() < 0.2)
+                            identification=rng.getrandbits(16), more=rng.random() < 0.2,
+                            options=bytes(4 * rng.choice([0, 0, 0, 1, 2, 3, 5, 10])))
     if choice == 2:
         return builder.ipv4(UDP, rng.getrandbits(32), rng.getrandbits(32), payload=bytes(30),
                             identification=rng.getrandbits(16), more=rng.randint(0, 1),
@@ -239,6 +246,27 @@ def directed_frames(builder):
     return frames
 
 
+def counter_frames(builder):
+    """One frame for each counting rule. GTP frames that are REQ_HASH count in OTHER as well."""
+    sender = fteid_value(0x11111111, ipv4=0x0A0A0A01, interface=10)
+    return [
+        builder.gtpc(GTP.GTPC_ECHO_REQUEST, None, [element(3, bytes([1]))]),
+        builder.gtpc(GTP.GTPC_ECHO_REQUEST, None, [element(3, bytes([2]))], ipv6=True, reverse_ports=True),
+        builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0, [element(GTP.IE_FTEID, sender, 0)]),
+        builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0x2468, [element(GTP.IE_FTEID, sender, 0)],
+                     destination=0xE0000010),
+        builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0x2468, [element(GTP.IE_FTEID, sender, 0)]),
+        builder.gtpc(GTP.GTPC_CREATE_SESSION_REQUEST, 0, [element(GTP.IE_FTEID, sender, 0)]),
+        builder.gtpu(0x13572468, 0x0A141E28),
+        builder.gtpu(0x13572469, 0xE0000020),
+        builder.gtpu(0x1357246A, 0x0A141E28, message=GTP.GTPU_ECHO_REQUEST),
+        builder.gtpu(0x1357246B, 0x0A141E28, payload_length=600, more=1),
+        builder.ipv4(UDP, 0xC0A80001, 0x0A141E28, payload=bytes(40), identification=77, offset=75),
+        builder.ipv4(UDP, 0xC0A80001, 0x0A141E28, payload=bytes(40), identification=78, more=1),
+        builder.other(),
+    ]
+
+
 def frame_for(builder, rng, analyzers, destination, length=200):
     """A direct UDP frame that the stub engine sends to one analyzer."""
     while True:
@@ -259,7 +287,13 @@ def build(analyzers, seed):
     script.command("config 100 4 100 100 0")
     for frame in directed_frames(builder):
         script.add(frame)
-    script.command("quiet")
+    script.counters()
+
+    # counting rules, read before and after
+    script.segment = "counters"
+    for frame in counter_frames(builder):
+        script.add(frame)
+    script.counters()
 
     # random mix with engine delay, stalls and foreign responses
     script.segment = "random"
@@ -296,6 +330,28 @@ def build(analyzers, seed):
     script.command("busy 0")
     script.command("quiet")
     script.overtakes += [[passing, index] for index in held]
+
+    # a frame is dropped only when it ends while the request and the finished
+    # parse behind it are both held
+    script.segment = "request path"
+    script.command("config 100 4 100 100 0")
+    script.command("pause 1")
+    script.add(builder.other())
+    script.add(builder.other())
+    script.command("wait 100")
+    script.add(builder.other(length=1514))
+    script.command("pause 0")
+    script.command("quiet")
+    script.command("pause 1")
+    script.add(builder.other())
+    script.add(builder.other())
+    script.command("wait 100")
+    script.may_drop = True
+    script.add(builder.other())
+    script.command("wait 100")
+    script.may_drop = False
+    script.command("pause 0")
+    script.command("quiet")
 
     # full lane buffer: every queue busy, so decided frames stay in the buffer
     script.segment = "full buffer"
@@ -346,6 +402,7 @@ def main():
     (arguments.out / "stimulus.txt").write_text("\n".join(script.lines) + "\n")
     (arguments.out / "expected.json").write_text(json.dumps({
         "analyzers": arguments.analyzers, "frames": script.frames, "overtakes": script.overtakes,
+        "snapshots": script.snapshots,
     }, indent=1))
     print(f"{len(script.frames)} frames written to {arguments.out}")
 

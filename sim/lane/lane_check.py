@@ -6,11 +6,13 @@ import json
 import sys
 from pathlib import Path
 
+from lane_frames import NPB
+
 REQUEST_FIELDS = (["kind", "key_address", "key_teid", "flow_hash", "message", "accepted", "fteid_count"]
                   + [f"fteid{i}_{part}" for i in range(4) for part in ("address", "teid")]
                   + ["has_sender", "has_imsi", "imsi", "bearer", "sequence_number", "fragment", "fragment_id"])
 COUNTERS = ["FRAMES", "BAD", "FULL", "GTPU", "GTPC", "OTHER", "FRAGMENTS", "FTEID_OVERFLOW"]
-CLASS_COUNTER = {0: "OTHER", 1: "GTPU", 2: "GTPC", 3: "FRAGMENTS"}
+CLASS_COUNTER = {1: "GTPU", 2: "GTPC", 3: "FRAGMENTS"}
 
 
 class Results:
@@ -27,7 +29,8 @@ class Results:
 
 
 def read_log(path):
-    log = {"requests": [], "egress": [], "counters": {}, "errors": [], "done": None, "outside": None}
+    log = {"requests": [], "egress": [], "counters": {}, "snapshots": [], "errors": [], "done": None,
+           "outside": None}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         parts = line.split()
         if not parts:
@@ -47,6 +50,11 @@ def read_log(path):
                                       "length": length, "source": source, "data": data})
             elif tag == "counter":
                 log["counters"][COUNTERS[int(parts[1])]] = int(parts[2])
+            elif tag == "snapshot":
+                values = [int(v) for v in parts[1:]]
+                if len(values) != 1 + len(COUNTERS):
+                    raise ValueError("field count")
+                log["snapshots"].append(dict(zip(["frames"] + COUNTERS, values)))
             elif tag == "outside":
                 log["outside"] = int(parts[1])
             elif tag == "error":
@@ -58,6 +66,25 @@ def read_log(path):
         except (ValueError, IndexError) as error:
             raise SystemExit(f"{path}:{number}: cannot parse ({error}): {line[:80]}")
     return log
+
+
+def expected_counts(frames, delivered, dropped, before=None):
+    """Counter values after the frames with an index below before."""
+    def included(frame):
+        return before is None or frame["index"] < before
+
+    counts = {name: 0 for name in COUNTERS}
+    counts["BAD"] = sum(1 for f in frames if f["status"] != 0 and included(f))
+    counts["FULL"] = sum(1 for f in dropped if included(f))
+    for frame in filter(included, delivered):
+        counts["FRAMES"] += 1
+        if frame["class"] in CLASS_COUNTER:
+            counts[CLASS_COUNTER[frame["class"]]] += 1
+        request = frame["expected"]
+        if request["kind"] == NPB.REQ_HASH and request["fragment"] != NPB.FRAG_LATER:
+            counts["OTHER"] += 1
+        counts["FTEID_OVERFLOW"] += frame["overflow"]
+    return counts
 
 
 def main():
@@ -146,16 +173,18 @@ def main():
                       f"frame {passing} for a free queue did not overtake frame {held}")
 
     # counters
-    counts = {name: 0 for name in COUNTERS}
-    counts["FRAMES"] = len(delivered)
-    counts["BAD"] = sum(1 for f in frames if f["status"] != 0)
-    counts["FULL"] = len(dropped)
-    for frame in delivered:
-        counts[CLASS_COUNTER[frame["class"]]] += 1
-        counts["FTEID_OVERFLOW"] += frame["overflow"]
+    counts = expected_counts(frames, delivered, dropped)
     for name in COUNTERS:
         results.check(log["counters"].get(name) == counts[name],
                       f"counter {name} is {log['counters'].get(name)}, expected {counts[name]}")
+    results.check(len(log["snapshots"]) == len(expected["snapshots"]),
+                  f"{len(log['snapshots'])} counter snapshots, expected {len(expected['snapshots'])}")
+    for snapshot, before in zip(log["snapshots"], expected["snapshots"]):
+        results.check(snapshot["frames"] == before, f"snapshot after {snapshot['frames']} frames, expected {before}")
+        counts = expected_counts(frames, delivered, dropped, before)
+        for name in COUNTERS:
+            results.check(snapshot[name] == counts[name],
+                          f"counter {name} after {before} frames is {snapshot[name]}, expected {counts[name]}")
     results.check(log["outside"] == 0, f"read outside the lane block gave {log['outside']}")
     drop_segments = {f["segment"] for f in frames if f["may_drop"]}
     for segment in sorted(drop_segments):

@@ -69,13 +69,15 @@ class Expected:
     overflow: int = 0
 
     def fields(self):
-        keys = self.fteids[:NPB.MAX_FTEIDS]
+        # entries past the count are zero
+        count = min(len(self.fteids), NPB.MAX_FTEIDS)
+        keys = self.fteids[:count] + [(0, 0)] * (NPB.MAX_FTEIDS - count)
         return {
             "kind": self.kind, "key_address": self.key[0], "key_teid": self.key[1],
             "flow_hash": self.flow_hash, "message": self.message, "accepted": self.accepted,
-            "fteid_count": len(keys),
-            **{f"fteid{i}_address": keys[i][0] for i in range(len(keys))},
-            **{f"fteid{i}_teid": keys[i][1] for i in range(len(keys))},
+            "fteid_count": count,
+            **{f"fteid{i}_address": keys[i][0] for i in range(NPB.MAX_FTEIDS)},
+            **{f"fteid{i}_teid": keys[i][1] for i in range(NPB.MAX_FTEIDS)},
             "has_sender": self.has_sender, "has_imsi": self.has_imsi,
             "imsi": self.imsi, "bearer": self.bearer,
             "sequence_number": self.sequence_number, "fragment": self.fragment,

@@ -9,6 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from npbmodel.frames import parse_frame  # noqa: E402
+from npbmodel.layout import NPB  # noqa: E402
 
 CLASSES = {"other": 0, "gtpu": 1, "gtpc": 2, "fragment": 3}
 
@@ -22,7 +23,9 @@ def model_fields(request):
         "sequence_number": request.sequence_number, "fragment": request.fragment,
         "fragment_id": request.fragment_id[0] << 48 | request.fragment_id[1] << 16 | request.fragment_id[2],
     }
-    for i, key in enumerate(request.fteids):
+    # entries past the count are zero
+    keys = list(request.fteids) + [(0, 0)] * (NPB.MAX_FTEIDS - len(request.fteids))
+    for i, key in enumerate(keys):
         fields[f"fteid{i}_address"], fields[f"fteid{i}_teid"] = key
     return fields
 

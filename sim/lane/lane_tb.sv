@@ -235,6 +235,7 @@ module lane_tb;
   initial begin
     string stimulus_path, log_path, command;
     int stimulus, index, status, length, value;
+    int frames_sent = 0;
     logic [31:0] register_value;
 
     if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("log=%s", log_path))
@@ -277,6 +278,15 @@ module lane_tb;
           repeat (value) @(negedge clk);
         end
         "quiet": wait_quiet();
+        "counters": begin
+          wait_quiet();
+          $fwrite(log_file, "snapshot %0d", frames_sent);
+          for (int i = 0; i < 8; i++) begin
+            read_register(16'h0300 + 16'(16 * LANE + i), register_value);
+            $fwrite(log_file, " %0d", register_value);
+          end
+          $fwrite(log_file, "\n");
+        end
         "frame": begin
           byte unsigned frame[$];
           void'($fscanf(stimulus, "%d %d %d", index, status, length));
@@ -287,6 +297,7 @@ module lane_tb;
             frame.push_back(8'(value));
           end
           $fwrite(log_file, "sent %0d %0d\n", cycle, index);
+          frames_sent++;
           for (int i = 0; i < length; i += 4) begin
             word_t w;
             w.data = 32'd0;

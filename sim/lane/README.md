@@ -24,10 +24,12 @@ the model's package reader, so the builders restate none of those codes.
 | Segment | Settings | What it shows |
 |---|---|---|
 | directed | no stalls | hand-built cases: sender F-TEID rules, top-level F-TEIDs after a bearer context, more than four F-TEIDs, Cause range, IMSI forms, reserved addresses, length limits that cut an element or a bearer context, length fields far beyond the frame, a frame that ends inside a bearer context, GTP-U options and IPv6, fragments, IPv4 options, an IPv4 header length below 5, three tags, largest frames |
+| counters | no stalls | one frame per counting rule: GTPv2-C without the T flag, with a zero TEID or to a reserved address (GTPC and OTHER), GTP-U to a reserved address (GTPU and OTHER), GTP-U echo, first and later fragments |
 | random | input 60%, engine delay 30 and ready 70%, egress ready 70%, foreign responses | 300 random frames of every kind |
 | back to back | no stalls | 60 minimum G-PDUs, then 20 control messages |
 | bad | | FCS, length and overrun status; no request, no copy, BAD counted |
 | overtake | analyzer 1 never granted | a frame for analyzer 0 leaves before three older frames for analyzer 1 |
+| request path | engine paused, then resumed | with a request and a finished parse held, a 1514-byte frame that ends after the engine resumes is kept, and a frame that ends while both are still held is dropped |
 | full buffer | no destination granted | eight 1514-byte frames and 24 more fill the buffer; the rest are dropped whole |
 | engine stopped | request_ready low | the request path fills; later frames are dropped whole |
 | after | mixed stalls | 40 frames, everything works again |
@@ -38,15 +40,19 @@ analyzer, and bits 31:16 the queue number. The checker applies the same rule.
 
 ## Checks
 
-Every request field is compared for every frame that was not dropped
-(`fteid` entries up to `fteid_count`). Frames may be missing only in the two
-drop segments, each of which must drop at least one frame, and the number
-missing must equal FULL. Every copy must be the whole frame, once, at the
+Every request field is compared for every frame that was not dropped,
+including the `fteid` entries past `fteid_count`, which must be zero. Frames
+may be missing only in the two drop segments and at the last frame of the
+request path segment, each of these must drop at least one frame, and the
+number missing must equal FULL. Every copy must be the whole frame, once, at the
 destination and queue the engine gave, with `first`, `last`, `bytes`,
 `length` and `source` right, and frames for one destination must leave in
 arrival order. Discarded frames must not leave. All eight counters are read
-over the register bus and compared, and a read of another lane's block must
-return zero.
+over the register bus and compared at the end and after the directed and
+counters segments, and a read of another lane's block must return zero.
+GTPU and GTPC count the header class, FRAGMENTS later fragments, and OTHER
+every expected REQ_HASH request that is not a later fragment, so a GTP frame
+steered by hash counts twice.
 
 `make lane-test-wrong` corrupts one expected flow hash and passes only if the
 checker then fails. `make lane-test` ends by comparing every expected request
