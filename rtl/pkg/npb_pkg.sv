@@ -191,4 +191,34 @@ package npb_pkg;
     endcase
   endfunction
 
+  // pending region: log below, queue descriptors at the top
+  localparam int          LOG_PAIRS        = 479232;
+  localparam int          LOG_UNIT_WORDS   = 4;
+  localparam logic [20:0] DESCRIPTOR_BASE  = 21'h1E_A000;
+  localparam int          ACTIVE_QUEUES    = 64;
+
+  // one word pair per pending queue
+  typedef struct packed {
+    logic [17:0] head;        // 4-word unit of the oldest record not yet released
+    logic [17:0] tail;        // 4-word unit of the newest record
+    logic [15:0] session;     // reserved session flow_hash[5:0] until bound
+    logic [17:0] bucket;      // bucket holding the pending slot
+  } queue_descriptor_t;
+
+  // PDN connection and delete keys, 224.0.0.0/4
+  localparam logic [31:0] CONNECTION_BASE  = 32'hE000_0000;
+  localparam logic [31:0] DELETE_FLAG      = 32'h0100_0000;
+
+  // limits of the specification
+  localparam int FRAGMENT_ENTRIES      = 64;
+  localparam int LANE_FRAMES           = 16;
+  localparam int EGRESS_QUEUE_WORDS    = 3072;
+  localparam int MAX_FRAME_WORDS       = 190;
+  localparam int CONTROL_TOKEN_CLOCKS  = 600;
+  localparam int CONTROL_TOKEN_DEPTH   = 64;
+  localparam int HOLD_TIME_MIN         = 1000;
+  localparam int LINK_FILTER_US        = 10;
+  localparam int TIMEOUT_TICK_US       = 8;
+  localparam int ALLOCATION_LAPS       = 7;
+
 endpackage

@@ -1,0 +1,85 @@
+# pending queue manager: lint, unit testbench and out-of-context timing
+PENDING_BUILD := $(BUILD)/pending
+PENDING_RTL   := rtl/pkg/npb_pkg.sv rtl/core/pending_sram_port.sv rtl/core/pending_copy.sv \
+                 rtl/core/pending_manager.sv
+PENDING_TB    := sim/pending/tb_pending.sv
+PENDING_CASES := $(PENDING_BUILD)/murphi_cases.svh
+PENDING_JOBS  ?= 3
+PENDING_LINT  := verilator --lint-only -Wall sim/pending/lint.vlt --top-module pending_manager
+PENDING_VERILATE := verilator --binary --timing -O2 -j $(PENDING_JOBS) -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
+                    -Wno-CASEINCOMPLETE --top-module tb_pending -I$(PENDING_BUILD)
+
+# the 4x4 build has a small pool and log so that both can be filled; the
+# 2x6 build has the full sizes
+PENDING_SMALL := -GTAPS=4 -GANALYZERS=4 -GQUEUES=64 -GLOG_SIZE=4096
+PENDING_FULL  := -GTAPS=2 -GANALYZERS=6
+PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer murphi
+PENDING_RESTART_SEEDS := 2 3 4 5
+PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush no_analyzer murphi
+PENDING_OOC_SEEDS ?= 1 2 3
+
+.PHONY: pending-lint pending-test pending-test-wrong pending-ooc
+
+lint: pending-lint
+test: pending-test
+
+pending-lint:
+	$(PENDING_LINT) -GTAPS=4 -GANALYZERS=4 $(PENDING_RTL)
+	$(PENDING_LINT) -GTAPS=2 -GANALYZERS=6 $(PENDING_RTL)
+
+$(PENDING_CASES): sim/pending/murphi_cases.py $(wildcard tests/cases/murphi/*.json)
+	@mkdir -p $(@D)
+	$(PYTHON) sim/pending/murphi_cases.py tests/cases/murphi $@
+
+$(PENDING_BUILD)/small/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PENDING_VERILATE) $(PENDING_SMALL) -Mdir $(@D) $(PENDING_RTL) $(PENDING_TB) > $(@D)/verilator.log 2>&1 \
+	  || { tail -30 $(@D)/verilator.log; exit 1; }
+
+$(PENDING_BUILD)/full/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PENDING_VERILATE) $(PENDING_FULL) -Mdir $(@D) $(PENDING_RTL) $(PENDING_TB) > $(@D)/verilator.log 2>&1 \
+	  || { tail -30 $(@D)/verilator.log; exit 1; }
+
+# one test a process, so that a crash names its test
+pending-test: $(PENDING_BUILD)/small/Vtb_pending $(PENDING_BUILD)/full/Vtb_pending pending-test-wrong
+	@status=0; \
+	for run in $(foreach t,$(PENDING_SMALL_TESTS),small:$(t):1) $(foreach s,$(PENDING_RESTART_SEEDS),small:restart:$(s)) \
+	           $(foreach t,$(PENDING_FULL_TESTS),full:$(t):1); do \
+	  build=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; \
+	  log=$(PENDING_BUILD)/$$build/$$test-$$seed.log; \
+	  timeout 1200 $(PENDING_BUILD)/$$build/Vtb_pending +only=$$test +verilator+seed+$$seed > $$log 2>&1; rc=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	  printf '%-5s %-14s seed %s: %s\n' $$build $$test $$seed "$${result:-no result} (exit $$rc)"; \
+	  if [ $$rc -ne 0 ] || ! echo "$$result" | grep -q ' passed, 0 failed'; then \
+	    grep '^FAIL' $$log | head -5; status=1; fi; \
+	done; exit $$status
+
+# a testbench that expects the reverse order must fail
+pending-test-wrong: $(PENDING_BUILD)/small/Vtb_pending
+	@if timeout 600 $(PENDING_BUILD)/small/Vtb_pending +only=basic +break > $(PENDING_BUILD)/small/break.log 2>&1 \
+	    || ! grep -q '^FAIL' $(PENDING_BUILD)/small/break.log; \
+	then echo "reversed order expectation not caught"; exit 1; else echo "reversed order expectation caught"; fi
+
+# out-of-context place and route at 120 MHz, a third above the core clock
+$(PENDING_BUILD)/ooc/pending_manager.json: $(PENDING_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log \
+	  -p 'read_slang $(PENDING_RTL) --top pending_manager; synth_ecp5 -top pending_manager -json $@; tee -o $(@D)/stat.txt stat'
+
+pending-ooc: $(PENDING_BUILD)/ooc/pending_manager.json
+	@status=0; \
+	for seed in $(PENDING_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --out-of-context --freq 120 \
+	    --seed $$seed --threads 1 --report $(PENDING_BUILD)/ooc/report-$$seed.json \
+	    > $(PENDING_BUILD)/ooc/pnr-$$seed.log 2>&1 & \
+	done; wait; \
+	for seed in $(PENDING_OOC_SEEDS); do \
+	  line=$$(grep -E "Max frequency for clock" $(PENDING_BUILD)/ooc/pnr-$$seed.log | tail -1); \
+	  echo "seed $$seed: $${line:-no timing report}"; \
+	  echo "$$line" | grep -q 'PASS at' || status=1; \
+	done; \
+	grep -E "Total LUT4s|Total DFFs|DP16KD" $(PENDING_BUILD)/ooc/pnr-1.log | head -4; \
+	exit $$status

@@ -1,0 +1,175 @@
+module pending_copy
+  import npb_pkg::*;
+#(
+  parameter int ANALYZERS = 4
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // record set up by the sequencer, in release order
+  input  logic                 load_valid,
+  input  logic [10:0]          load_length,
+  input  logic [2:0]           load_source,
+  input  logic [2:0]           load_analyzer,
+  input  logic                 load_fallback,
+  input  logic [5:0]           load_entry,
+  input  logic [15:0]          load_queue,
+  output logic                 load_ready,
+  output logic                 load_buffer,
+
+  // data pairs from the SRAM, in order for each buffer
+  input  logic                 fill_valid,
+  input  logic                 fill_buffer,
+  input  logic [63:0]          fill_data,
+
+  output stream64_t            release_data,
+  output logic                 release_valid,
+  input  logic                 release_ready,
+  output logic [2:0]           release_analyzer,
+  input  logic [ANALYZERS-1:0] release_space_ok,
+
+  output logic                 started,
+  output logic [5:0]           started_entry,
+  output logic [15:0]          started_queue,
+  output logic [2:0]           started_analyzer,
+  output logic                 started_fallback
+);
+
+  typedef struct packed {
+    logic [10:0] length;
+    logic [2:0]  source;
+    logic [2:0]  analyzer;
+    logic        fallback;
+    logic [5:0]  entry;
+    logic [15:0] queue_number;
+    logic [7:0]  words;
+  } record_t;
+
+  logic [63:0] buffer [512];
+  record_t     record [2];
+  logic [1:0]  loaded;
+  logic [7:0]  filled [2];
+  logic        load_pointer;
+  logic        copy_pointer;
+
+  assign load_ready  = !loaded[load_pointer];
+  assign load_buffer = load_pointer;
+
+  // fill
+  always_ff @(posedge clk) begin
+    if (fill_valid)
+      buffer[{fill_buffer, filled[fill_buffer]}] <= fill_data;
+  end
+
+  // copy state
+  typedef enum logic [1:0] {C_IDLE, C_OFFER, C_SEND} copy_state_t;
+  copy_state_t copy_state;
+  record_t     current;
+  logic [7:0]  read_index;
+  logic [7:0]  sent_index;
+  logic        copy_ready;
+
+  logic [7:0] space_ok;
+
+  assign space_ok   = 8'(release_space_ok);
+  assign current    = record[copy_pointer];
+  assign copy_ready = loaded[copy_pointer] && filled[copy_pointer] == current.words
+                      && space_ok[current.analyzer];
+
+  // prefetch of up to three words ahead of the crossbar
+  logic [63:0] ahead [4];
+  logic [1:0]  ahead_head;
+  logic [1:0]  ahead_tail;
+  logic [2:0]  ahead_count;
+  logic        read_issue;
+  logic        read_back;
+  logic [63:0] read_word;
+  logic        take_word;
+
+  assign take_word  = release_valid && release_ready;
+  assign read_issue = copy_state != C_IDLE && read_index != current.words
+                      && (ahead_count + 3'(read_back) - 3'(take_word)) < 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (read_issue)
+      read_word <= buffer[{copy_pointer, read_index}];
+    if (read_back)
+      ahead[ahead_tail] <= read_word;
+  end
+
+  always_comb begin
+    release_data        = '0;
+    release_data.data   = ahead[ahead_head];
+    release_data.first  = sent_index == '0;
+    release_data.last   = sent_index == current.words - 8'd1;
+    release_data.bytes  = current.length[2:0];
+    release_data.length = current.length;
+    release_data.source = current.source;
+    release_valid       = !reset && copy_state != C_IDLE && ahead_count != '0;
+    release_analyzer    = current.analyzer;
+  end
+
+  assign started          = take_word && sent_index == '0;
+  assign started_entry    = current.entry;
+  assign started_queue    = current.queue_number;
+  assign started_analyzer = current.analyzer;
+  assign started_fallback = current.fallback;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loaded       <= '0;
+      filled[0]    <= '0;
+      filled[1]    <= '0;
+      load_pointer <= 1'b0;
+      copy_pointer <= 1'b0;
+      copy_state   <= C_IDLE;
+      read_index   <= '0;
+      sent_index   <= '0;
+      ahead_head   <= '0;
+      ahead_tail   <= '0;
+      ahead_count  <= '0;
+      read_back    <= 1'b0;
+    end else begin
+      if (load_valid && load_ready) begin
+        record[load_pointer] <= '{length: load_length, source: load_source, analyzer: load_analyzer,
+                                  fallback: load_fallback, entry: load_entry, queue_number: load_queue,
+                                  words: 8'((12'(load_length) + 12'd7) >> 3)};
+        loaded[load_pointer]  <= 1'b1;
+        filled[load_pointer]  <= '0;
+        load_pointer          <= !load_pointer;
+      end
+      if (fill_valid)
+        filled[fill_buffer] <= filled[fill_buffer] + 8'd1;
+
+      read_back <= read_issue;
+      if (read_issue)
+        read_index <= read_index + 8'd1;
+      if (read_back)
+        ahead_tail <= ahead_tail + 2'd1;
+      if (take_word) begin
+        ahead_head <= ahead_head + 2'd1;
+        sent_index <= sent_index + 8'd1;
+      end
+      ahead_count <= ahead_count + 3'(read_back) - 3'(take_word);
+
+      case (copy_state)
+        C_IDLE:
+          if (copy_ready) begin
+            copy_state <= C_OFFER;
+            read_index <= '0;
+            sent_index <= '0;
+          end
+        C_OFFER:
+          if (take_word)
+            copy_state <= C_SEND;
+        default: ;
+      endcase
+      if (take_word && release_data.last) begin
+        copy_state           <= C_IDLE;
+        loaded[copy_pointer] <= 1'b0;
+        copy_pointer         <= !copy_pointer;
+      end
+    end
+  end
+
+endmodule

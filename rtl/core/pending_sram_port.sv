@@ -1,0 +1,158 @@
+module pending_sram_port
+  import npb_pkg::*;
+(
+  input  logic      clk,
+  input  logic      reset,
+
+  input  sram_req_t stream_request,
+  input  logic      stream_valid,
+  output logic      stream_ready,
+
+  input  sram_req_t sequence_request,
+  input  logic      sequence_valid,
+  output logic      sequence_ready,
+
+  output sram_req_t sram_request,
+  output logic      sram_request_valid,
+  input  logic      sram_request_ready,
+  input  logic      sram_response_valid,
+  input  logic      sram_restart
+);
+
+  // the journal keeps the last 64 requests. A restart replays the reads that
+  // have no response and the writes among the last 32 requests, in their
+  // original order, so new requests stop while a read is 60 requests old.
+  localparam int JOURNAL    = 64;
+  localparam int WRITE_SPAN = 32;
+
+  logic [7:0]  issue_sequence;
+  logic [5:0]  issued_total;
+  (* ram_style = "distributed" *)
+  sram_req_t   journal [JOURNAL];
+
+  logic [7:0]  read_sequence [JOURNAL];
+  logic [5:0]  read_head;
+  logic [5:0]  read_tail;
+  logic [6:0]  reads_out;
+  logic [7:0]  oldest_read;
+  logic [7:0]  read_span;
+
+  assign oldest_read = read_sequence[read_head];
+  assign read_span   = (reads_out == '0) ? 8'd0 : issue_sequence - oldest_read;
+
+  // replay state
+  logic       replaying;
+  logic [7:0] replay_sequence;
+  logic [7:0] replay_start;
+  logic [7:0] write_span;
+  sram_req_t  replay_request;
+  logic       replay_wanted;
+  logic       replay_phase;
+  sram_req_t  replay_held;
+  logic       replay_keep;
+
+  assign write_span     = (issued_total >= 6'(WRITE_SPAN)) ? 8'(WRITE_SPAN) : {2'b00, issued_total};
+  assign replay_start   = issue_sequence - ((read_span > write_span) ? read_span : write_span);
+  assign replay_request = journal[replay_sequence[5:0]];
+
+  always_comb begin
+    logic [7:0] back;
+    back = issue_sequence - replay_sequence;
+    if (replay_request.write)
+      replay_wanted = back <= 8'(WRITE_SPAN);
+    else
+      replay_wanted = back <= read_span && reads_out != '0;
+  end
+
+  // arbitration: replay, then the record stream, then the sequencer
+  logic window_ok;
+  logic take_stream;
+  logic take_sequence;
+
+  // the window is registered, so it closes eight requests early. Nothing is
+  // offered in the clock of a restart, since the replay that starts then
+  // covers only what was issued before it.
+  logic window_open;
+
+  always_ff @(posedge clk)
+    window_open <= read_span < 8'(JOURNAL - 8);
+
+  assign window_ok     = window_open && !sram_restart;
+  assign stream_ready  = !reset && !replaying && window_ok && sram_request_ready;
+  assign take_stream   = stream_ready && stream_valid;
+  assign sequence_ready = !reset && !replaying && window_ok && sram_request_ready && !stream_valid;
+  assign take_sequence = sequence_ready && sequence_valid;
+
+  always_comb begin
+    if (replaying) begin
+      sram_request       = replay_held;
+      sram_request_valid = !reset && !sram_restart && replay_phase && replay_keep;
+    end else if (stream_valid) begin
+      sram_request       = stream_request;
+      sram_request_valid = !reset && window_ok;
+    end else begin
+      sram_request       = sequence_request;
+      sram_request_valid = !reset && window_ok && sequence_valid;
+    end
+  end
+
+  logic      issue;
+  sram_req_t issue_request;
+
+  assign issue         = take_stream || take_sequence;
+  assign issue_request = take_stream ? stream_request : sequence_request;
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      journal[issue_sequence[5:0]] <= issue_request;
+    if (issue && !issue_request.write)
+      read_sequence[read_tail] <= issue_sequence;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_sequence  <= '0;
+      issued_total    <= '0;
+      read_head       <= '0;
+      read_tail       <= '0;
+      reads_out       <= '0;
+      replaying       <= 1'b0;
+      replay_phase    <= 1'b0;
+      replay_keep     <= 1'b0;
+      replay_sequence <= '0;
+    end else begin
+      if (issue) begin
+        issue_sequence <= issue_sequence + 8'd1;
+        if (issued_total != 6'(WRITE_SPAN))
+          issued_total <= issued_total + 6'd1;
+        if (!issue_request.write)
+          read_tail <= read_tail + 6'd1;
+      end
+      if (sram_response_valid)
+        read_head <= read_head + 6'd1;
+      reads_out <= reads_out + 7'(issue && !issue_request.write) - 7'(sram_response_valid);
+
+      // a replay takes two clocks an entry: the journal read and the offer.
+      // A restart during a replay starts it again from the same point.
+      if (sram_restart) begin
+        replaying       <= 1'b1;
+        replay_phase    <= 1'b0;
+        replay_sequence <= replay_start;
+      end else if (replaying) begin
+        if (!replay_phase) begin
+          if (replay_sequence == issue_sequence)
+            replaying <= 1'b0;
+          else begin
+            replay_held  <= replay_request;
+            replay_keep  <= replay_wanted;
+            replay_phase <= 1'b1;
+          end
+        end else if (!replay_keep || sram_request_ready) begin
+          replay_sequence <= replay_sequence + 8'd1;
+          replay_phase    <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1190 @@
+module tb_pending;
+  import npb_pkg::*;
+
+  parameter int TAPS          = 4;
+  parameter int ANALYZERS     = 4;
+  parameter int QUEUES        = 64;
+  parameter int LOG_SIZE      = 4096;
+  parameter int CYCLES_PER_US = 90;
+
+  localparam int KEYS = 128;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  longint now = 0;
+
+  always #5 clk = ~clk;
+  always @(posedge clk) now <= now + 1;
+
+  // device under test
+  stream64_t            pending_data;
+  logic                 pending_valid;
+  logic                 pending_ready;
+  logic [15:0]          pending_queue_number;
+  stream64_t            release_data;
+  logic                 release_valid;
+  logic                 release_ready;
+  logic [2:0]           release_analyzer;
+  logic [ANALYZERS-1:0] release_space_ok;
+  logic [ANALYZERS-1:0] record_drop;
+  logic                 pending_next_valid;
+  logic [15:0]          pending_next_queue;
+  logic [1:0]           pending_next_state;
+  logic                 pending_open_valid;
+  logic [17:0]          pending_open_bucket;
+  logic [5:0]           pending_open_reserved;
+  logic                 pending_early_timeout_valid;
+  logic                 pending_bind_valid;
+  logic [15:0]          pending_bind_queue;
+  logic [15:0]          pending_bind_session;
+  logic                 pending_bind_ready;
+  logic                 pending_report_valid;
+  logic                 pending_report_drain;
+  logic [2:0]           pending_report_lane;
+  logic [15:0]          pending_report_queue;
+  logic [15:0]          pending_report_session;
+  logic [17:0]          pending_report_bucket;
+  logic                 pending_report_ready;
+  logic                 pending_drain_answer_valid;
+  logic [15:0]          pending_drain_answer_queue;
+  logic                 pending_drain_answer_done;
+  logic                 pending_resolve_valid;
+  logic [15:0]          pending_resolve_session;
+  logic                 pending_resolve_ready;
+  logic                 pending_resolve_answer_valid;
+  logic                 pending_resolve_found;
+  logic [2:0]           pending_resolve_analyzer;
+  logic                 pending_resolve_live;
+  logic                 pending_fallback_valid;
+  logic [2:0]           pending_fallback_analyzer;
+  logic                 pending_flush;
+  sram_req_t            sram_request;
+  logic                 sram_request_valid;
+  logic                 sram_request_ready;
+  sram_rsp_t            sram_response;
+  logic                 sram_response_valid;
+  logic                 sram_restart;
+  reg_request_t         reg_request;
+  logic [31:0]          reg_rdata;
+  logic                 irq_pending_overflow;
+
+  pending_manager #(
+    .TAPS(TAPS), .ANALYZERS(ANALYZERS), .CYCLES_PER_US(CYCLES_PER_US), .QUEUES(QUEUES), .LOG_SIZE(LOG_SIZE)
+  ) dut (.*);
+
+  // results
+  int passed = 0;
+  int failed = 0;
+  bit break_expectation;
+  bit trace;
+  bit profile;
+  string case_filter;
+  string test_name;
+
+  function automatic void check(input bit condition, input string message);
+    if (condition)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %s: %s (cycle %0d)", test_name, message, now);
+    end
+  endfunction
+
+  // frames
+  typedef struct {
+    int     tap;
+    int     key;
+    int     length;
+    string  name;
+    longint decided;
+    int     disposition;   // 0 direct, 1 pending, 2 fallback
+    int     queue;
+    int     outputs;
+    int     analyzer;
+    longint left;
+  } frame_t;
+
+  frame_t frames [$];
+  int     output_order [$];
+
+  function automatic byte frame_byte(input int id, input int index);
+    if (index < 4)
+      return byte'(id >> (8 * (3 - index)));
+    return byte'(id * 5 + index * 13);
+  endfunction
+
+  // keys and sessions of the stand-in engine
+  typedef enum int {K_UNBOUND, K_PENDING, K_BOUND} key_state_t;
+  key_state_t key_state   [KEYS];
+  int         key_queue   [KEYS];
+  int         key_session [KEYS];
+  bit         key_flushed [KEYS];
+  bit         session_valid [int];
+  int         session_analyzer [int];
+  int         next_session;
+  bit         no_live_analyzer;
+
+  function automatic int reserved_of(input int key);
+    return (key * 11 + 5) % 64;
+  endfunction
+
+  function automatic int analyzer_of(input int session);
+    if (session < 64)
+      return session % ANALYZERS;
+    return session_analyzer[session];
+  endfunction
+
+  // engine request list in engine order
+  typedef struct {
+    longint at;
+    bit     binding;
+    int     frame;
+    int     key;
+    int     session;
+  } request_t;
+
+  request_t requests [$];
+  int       inflight [TAPS][$];
+  int       handover [TAPS][$];
+  longint   handover_ready [TAPS][$];
+  int       handover_delay_max;
+  int       reports_logged;
+  int       drain_ends;
+  int       drain_busy;
+  int       fallback_pulses [8];
+  int       drop_pulses [8];
+  int       irq_pulses;
+
+  function automatic void add_request(input request_t request);
+    int position;
+    position = requests.size();
+    while (position > 0 && requests[position - 1].at > request.at)
+      position--;
+    requests.insert(position, request);
+  endfunction
+
+  function automatic int new_frame(input int tap, input int key, input int length, input string name,
+                                   input longint at);
+    frame_t   frame;
+    request_t request;
+    frame = '{tap: tap, key: key, length: length, name: name, decided: -1, disposition: -1, queue: -1,
+              outputs: 0, analyzer: -1, left: -1};
+    frames.push_back(frame);
+    request = '{at: at, binding: 1'b0, frame: frames.size() - 1, key: key, session: 0};
+    add_request(request);
+    return frames.size() - 1;
+  endfunction
+
+  function automatic void new_bind(input int key, input int session, input longint at);
+    request_t request;
+    request = '{at: at, binding: 1'b1, frame: -1, key: key, session: session};
+    add_request(request);
+  endfunction
+
+  function automatic int open_session(input int analyzer);
+    int session;
+    session = next_session++;
+    session_valid[session]    = 1'b1;
+    session_analyzer[session] = analyzer;
+    return session;
+  endfunction
+
+  function automatic void deliver(input int id, input int analyzer);
+    if (trace)
+      $display("%0d deliver frame %0d to %0d", now, id, analyzer);
+    frames[id].outputs++;
+    frames[id].analyzer = analyzer;
+    frames[id].left     = now;
+    output_order.push_back(id);
+  endfunction
+
+  // stand-in engine: one request a clock, in engine order
+  bit          bind_busy;
+  logic [15:0] bind_queue_held;
+  logic [15:0] bind_session_held;
+  int          bind_backlog_queue [$];
+  int          bind_backlog_session [$];
+
+  always @(posedge clk) begin
+    pending_open_valid          <= 1'b0;
+    pending_early_timeout_valid <= 1'b0;
+    if (reset) begin
+      pending_bind_valid <= 1'b0;
+    end else begin
+      if (pending_bind_valid && pending_bind_ready) begin
+        pending_bind_valid <= 1'b0;
+        bind_backlog_queue.pop_front();
+        bind_backlog_session.pop_front();
+      end
+      if ((!pending_bind_valid || pending_bind_ready) && bind_backlog_queue.size() > (pending_bind_valid ? 1 : 0)) begin
+        pending_bind_valid   <= 1'b1;
+        pending_bind_queue   <= 16'(bind_backlog_queue[pending_bind_valid ? 1 : 0]);
+        pending_bind_session <= 16'(bind_backlog_session[pending_bind_valid ? 1 : 0]);
+      end
+
+      if (requests.size() != 0 && requests[0].at <= now) begin
+        request_t request;
+        bit       taken;
+        request = requests[0];
+        taken = 1'b1;
+        if (request.binding) begin
+          case (key_state[request.key])
+            K_PENDING: begin
+              key_session[request.key] = request.session;
+              bind_backlog_queue.push_back(key_queue[request.key]);
+              bind_backlog_session.push_back(request.session);
+            end
+            default: begin
+              key_state[request.key]   = K_BOUND;
+              key_session[request.key] = request.session;
+            end
+          endcase
+        end else begin
+          int id;
+          int key;
+          id  = request.frame;
+          key = request.key;
+          frames[id].decided = now;
+          if (trace)
+            $display("%0d decide frame %0d key %0d tap %0d state %0d next %0d %0d %0d", now, id, key, frames[id].tap, key_state[key], pending_next_valid, pending_next_queue, pending_next_state);
+          case (key_state[key])
+            K_BOUND: begin
+              frames[id].disposition = key_session[key] < 64 ? 2 : 0;
+              deliver(id, analyzer_of(key_session[key]));
+            end
+            K_PENDING: begin
+              frames[id].disposition = 1;
+              frames[id].queue = key_queue[key];
+              inflight[frames[id].tap].push_back(key_queue[key]);
+              handover[frames[id].tap].push_back(id);
+              handover_ready[frames[id].tap].push_back(now + 1 + longint'($urandom_range(handover_delay_max)));
+            end
+            default:
+              if (!pending_next_valid)
+                taken = 1'b0;
+              else if (pending_next_state == 2'd0) begin
+                pending_open_valid    <= 1'b1;
+                pending_open_bucket   <= 18'(key * 977);
+                pending_open_reserved <= 6'(reserved_of(key));
+                key_state[key] = K_PENDING;
+                key_queue[key] = int'(pending_next_queue);
+                key_session[key] = reserved_of(key);
+                frames[id].disposition = 1;
+                frames[id].queue = key_queue[key];
+                inflight[frames[id].tap].push_back(key_queue[key]);
+                handover[frames[id].tap].push_back(id);
+                handover_ready[frames[id].tap].push_back(now + 1 + longint'($urandom_range(handover_delay_max)));
+              end else begin
+                if (pending_next_state == 2'd1)
+                  pending_early_timeout_valid <= 1'b1;
+                frames[id].disposition = 2;
+                deliver(id, analyzer_of(reserved_of(key)));
+              end
+          endcase
+        end
+        if (taken)
+          void'(requests.pop_front());
+      end
+    end
+  end
+
+  // ordered path: logged reports and drain ends
+  int     answer_queue [$];
+  bit     answer_done [$];
+  longint answer_time [$];
+  int     report_hold;
+
+  always @(posedge clk) begin
+    pending_drain_answer_valid <= 1'b0;
+    if (reset) begin
+      pending_report_ready <= 1'b0;
+      report_hold = 0;
+    end else begin
+      if (pending_report_valid && pending_report_ready) begin
+        if (!pending_report_drain) begin
+          int lane;
+          lane = int'(pending_report_lane);
+          reports_logged++;
+          if (trace)
+            $display("%0d logged lane %0d queue %0d", now, lane, pending_report_queue);
+          if (lane >= TAPS || inflight[lane].size() == 0)
+            check(1'b0, $sformatf("logged report for lane %0d with nothing in flight", lane));
+          else begin
+            check(inflight[lane][0] == int'(pending_report_queue),
+                  $sformatf("logged report of lane %0d names queue %0d, expected %0d", lane,
+                            pending_report_queue, inflight[lane][0]));
+            void'(inflight[lane].pop_front());
+          end
+        end else begin
+          int count;
+          int queue;
+          queue = int'(pending_report_queue);
+          if (trace)
+            $display("%0d drain end queue %0d session %0d", now, queue, pending_report_session);
+          count = 0;
+          drain_ends++;
+          for (int l = 0; l < TAPS; l++)
+            foreach (inflight[l][i])
+              if (inflight[l][i] == queue)
+                count++;
+          if (count == 0) begin
+            for (int k = 0; k < KEYS; k++)
+              if (key_state[k] == K_PENDING && key_queue[k] == queue && key_flushed[k]) begin
+                key_state[k]   = K_UNBOUND;
+                key_flushed[k] = 1'b0;
+              end else if (key_state[k] == K_PENDING && key_queue[k] == queue) begin
+                key_state[k]   = K_BOUND;
+                key_session[k] = int'(pending_report_session);
+              end
+          end else
+            drain_busy++;
+          answer_queue.push_back(queue);
+          answer_done.push_back(count == 0);
+          answer_time.push_back(now + 2 + longint'($urandom_range(6)));
+        end
+      end
+      if (answer_time.size() != 0 && answer_time[0] <= now) begin
+        pending_drain_answer_valid <= 1'b1;
+        pending_drain_answer_queue <= 16'(answer_queue.pop_front());
+        pending_drain_answer_done  <= answer_done.pop_front();
+        void'(answer_time.pop_front());
+      end
+      // a drain end waits a few clocks now and then, as behind a busy bucket
+      if (report_hold > 0) begin
+        report_hold--;
+        pending_report_ready <= 1'b0;
+      end else if (pending_report_valid && pending_report_drain && $urandom_range(3) == 0) begin
+        report_hold = int'($urandom_range(12));
+        pending_report_ready <= 1'b0;
+      end else
+        pending_report_ready <= $urandom_range(7) != 0;
+    end
+  end
+
+  // session map port
+  longint resolve_due;
+  bit     resolve_busy;
+  int     resolve_session;
+
+  always @(posedge clk) begin
+    pending_resolve_answer_valid <= 1'b0;
+    if (reset) begin
+      pending_resolve_ready <= 1'b0;
+      resolve_busy = 1'b0;
+    end else begin
+      if (pending_resolve_valid && pending_resolve_ready) begin
+        check(!resolve_busy, "second resolve before the answer");
+        resolve_busy    = 1'b1;
+        resolve_session = int'(pending_resolve_session);
+        resolve_due     = now + 3 + longint'($urandom_range(5));
+      end
+      if (resolve_busy && resolve_due <= now) begin
+        resolve_busy = 1'b0;
+        pending_resolve_answer_valid <= 1'b1;
+        pending_resolve_live         <= !no_live_analyzer;
+        if (resolve_session < 64) begin
+          pending_resolve_found    <= !no_live_analyzer;
+          pending_resolve_analyzer <= 3'(resolve_session % ANALYZERS);
+        end else begin
+          pending_resolve_found    <= session_valid.exists(resolve_session) && session_valid[resolve_session];
+          pending_resolve_analyzer <= session_analyzer.exists(resolve_session)
+                                      ? 3'(session_analyzer[resolve_session]) : 3'd0;
+        end
+      end
+      pending_resolve_ready <= !resolve_busy && $urandom_range(3) != 0;
+    end
+  end
+
+  always @(posedge clk)
+    if (!reset) begin
+      if (pending_fallback_valid)
+        fallback_pulses[pending_fallback_analyzer]++;
+      for (int a = 0; a < ANALYZERS; a++)
+        if (record_drop[a])
+          drop_pulses[a]++;
+      if (irq_pending_overflow)
+        irq_pulses++;
+    end
+
+  // lanes handing pending frames over, one frame at a time on the port
+  int handover_lane;
+  int handover_word;
+  bit handover_active;
+  int handover_turn;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pending_valid   <= 1'b0;
+      handover_active = 1'b0;
+      handover_turn   = 0;
+    end else begin
+      if (pending_valid && pending_ready) begin
+        handover_word++;
+        if (pending_data.last) begin
+          void'(handover[handover_lane].pop_front());
+          void'(handover_ready[handover_lane].pop_front());
+          handover_active = 1'b0;
+        end
+      end
+      if (!handover_active)
+        for (int k = 0; k < TAPS; k++) begin
+          int lane;
+          lane = (handover_turn + k) % TAPS;
+          if (!handover_active && handover[lane].size() != 0 && handover_ready[lane][0] <= now) begin
+            handover_active = 1'b1;
+            handover_lane   = lane;
+            handover_word   = 0;
+            handover_turn   = (lane + 1) % TAPS;
+          end
+        end
+      if (handover_active && $urandom_range(9) != 0) begin
+        int id;
+        int words;
+        stream64_t word;
+        id    = handover[handover_lane][0];
+        words = (frames[id].length + 7) / 8;
+        word  = '0;
+        for (int b = 0; b < 8; b++)
+          if (handover_word * 8 + b < frames[id].length)
+            word.data[63 - 8 * b -: 8] = frame_byte(id, handover_word * 8 + b);
+        word.first  = handover_word == 0;
+        word.last   = handover_word == words - 1;
+        word.bytes  = 3'(frames[id].length % 8);
+        word.length = 11'(frames[id].length);
+        word.source = 3'(frames[id].tap);
+        pending_data         <= word;
+        pending_queue_number <= 16'(frames[id].queue);
+        pending_valid        <= 1'b1;
+      end else
+        pending_valid <= 1'b0;
+    end
+  end
+
+  // crossbar and egress queues: a release is granted only with room, and
+  // once granted it must send a word every clock
+  int  occupancy [8];
+  bit  block [8];
+  bit  granted;
+  int  grant_wait;
+  int  release_id;
+  int  release_word;
+  int  release_target;
+  int  started_while_blocked;
+  int  line_clock;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      release_ready    <= 1'b0;
+      release_space_ok <= '0;
+      granted    = 1'b0;
+      grant_wait = 0;
+      for (int a = 0; a < 8; a++)
+        occupancy[a] = 0;
+    end else begin
+      line_clock++;
+      if (line_clock % 6 == 0)
+        for (int a = 0; a < 8; a++)
+          if (occupancy[a] > 0)
+            occupancy[a]--;
+
+      if (granted) begin
+        if (!release_valid)
+          check(1'b0, "release paused inside a record");
+        else begin
+          if (release_word == 0) begin
+            release_id = int'(release_data.data[63:32]);
+            if (release_id < 0 || release_id >= frames.size())
+              check(1'b0, $sformatf("released record carries unknown frame %0d", release_id));
+            else begin
+              check(int'(release_data.length) == frames[release_id].length, "released length");
+              check(int'(release_data.source) == frames[release_id].tap, "released source tap");
+              check(release_data.first, "first word marked");
+              if (block[release_target])
+                started_while_blocked++;
+              deliver(release_id, release_target);
+            end
+          end
+          if (release_id >= 0 && release_id < frames.size()) begin
+            bit good;
+            good = 1'b1;
+            for (int b = 0; b < 8; b++)
+              if (release_word * 8 + b < frames[release_id].length
+                  && release_data.data[63 - 8 * b -: 8] != frame_byte(release_id, release_word * 8 + b))
+                good = 1'b0;
+            if (!good)
+              check(1'b0, $sformatf("data of frame %0d word %0d: %h", release_id, release_word,
+                                    release_data.data));
+          end
+          occupancy[release_target]++;
+          release_word++;
+          if (release_data.last) begin
+            if (release_id >= 0 && release_id < frames.size())
+              check(release_word == (frames[release_id].length + 7) / 8, "last word position");
+            granted = 1'b0;
+            release_ready <= 1'b0;
+          end
+        end
+      end else if (release_valid && release_data.first && release_space_ok[release_analyzer]) begin
+        grant_wait++;
+        if (grant_wait >= 2) begin
+          granted        = 1'b1;
+          grant_wait     = 0;
+          release_word   = 0;
+          release_target = int'(release_analyzer);
+          release_ready <= 1'b1;
+        end
+      end else
+        grant_wait = 0;
+
+      for (int a = 0; a < ANALYZERS; a++)
+        release_space_ok[a] <= occupancy[a] <= 2 * MAX_FRAME_WORDS && !block[a];
+    end
+  end
+
+  // SRAM client port: latency 20 to 30 clocks, in order, with stalls and
+  // restarts that lose what had not reached the pins
+  logic [69:0] memory [int];
+  typedef struct {
+    longint    due;
+    sram_rsp_t response;
+  } response_t;
+  response_t   responses [$];
+  longint      last_due;
+  int          undo_pair [$];
+  logic [69:0] undo_value [$];
+  bit          undo_existed [$];
+  longint      undo_time [$];
+  int          sram_down;
+  int          restarts;
+
+  always @(posedge clk) begin
+    sram_response_valid <= 1'b0;
+    sram_restart        <= 1'b0;
+    if (reset) begin
+      sram_request_ready <= 1'b0;
+      responses.delete();
+      last_due = 0;
+      sram_down = 0;
+    end else begin
+      if (sram_down > 0) begin
+        sram_down--;
+        if (sram_down == 0)
+          sram_restart <= 1'b1;
+      end else if (sram_request_valid && sram_request_ready) begin
+        int pair;
+        pair = int'(sram_request.pair);
+        if (sram_request.write) begin
+          undo_pair.push_back(pair);
+          undo_existed.push_back(memory.exists(pair));
+          undo_value.push_back(memory.exists(pair) ? memory[pair] : '0);
+          undo_time.push_back(now);
+          memory[pair] = sram_request.wdata;
+        end else begin
+          response_t response;
+          longint due;
+          due = now + 20 + longint'($urandom_range(10));
+          if (due <= last_due)
+            due = last_due + 1;
+          last_due = due;
+          response.due = due;
+          response.response.rdata = memory.exists(pair) ? memory[pair] : 70'h0;
+          response.response.parity_error = '0;
+          response.response.tag = sram_request.tag;
+          responses.push_back(response);
+        end
+      end
+      while (undo_time.size() != 0 && undo_time[0] + 6 < now) begin
+        void'(undo_time.pop_front());
+        void'(undo_pair.pop_front());
+        void'(undo_value.pop_front());
+        void'(undo_existed.pop_front());
+      end
+      if (responses.size() != 0 && responses[0].due <= now && sram_down == 0) begin
+        sram_response_valid <= 1'b1;
+        sram_response       <= responses[0].response;
+        void'(responses.pop_front());
+      end
+      sram_request_ready <= sram_down == 0 && $urandom_range(9) != 0;
+    end
+  end
+
+  // the SRAM domain resets: writes of the last clocks never reach the pins,
+  // and reads in flight are lost
+  task automatic sram_reset_now();
+    responses.delete();
+    while (undo_pair.size() != 0) begin
+      int pair;
+      pair = undo_pair.pop_back();
+      if (undo_existed.pop_back())
+        memory[pair] = undo_value.pop_back();
+      else begin
+        memory.delete(pair);
+        void'(undo_value.pop_back());
+      end
+      void'(undo_time.pop_back());
+    end
+    sram_down = 40;
+    restarts++;
+  endtask
+
+  // register bus
+  task automatic register_write(input logic [15:0] address, input logic [31:0] value);
+    @(posedge clk);
+    reg_request <= '{valid: 1'b1, write: 1'b1, address: address, wdata: value};
+    @(posedge clk);
+    reg_request <= '0;
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] value);
+    @(posedge clk);
+    reg_request <= '{valid: 1'b1, write: 1'b0, address: address, wdata: '0};
+    @(posedge clk);
+    reg_request <= '0;
+    @(posedge clk);
+    value = reg_rdata;
+  endtask
+
+  task automatic expect_register(input string name, input logic [15:0] address, input int value);
+    logic [31:0] got;
+    register_read(address, got);
+    check(got == 32'(value), $sformatf("%s reads %0d, expected %0d", name, got, value));
+  endtask
+
+  localparam logic [15:0] R_TIMEOUT        = 16'h0005;
+  localparam logic [15:0] R_QUEUES         = 16'h0500;
+  localparam logic [15:0] R_ENQUEUED       = 16'h0501;
+  localparam logic [15:0] R_RELEASED       = 16'h0502;
+  localparam logic [15:0] R_TIMEOUTS       = 16'h0503;
+  localparam logic [15:0] R_TIMEOUT_FRAMES = 16'h0504;
+  localparam logic [15:0] R_EARLY          = 16'h0505;
+  localparam logic [15:0] R_DROPS          = 16'h0506;
+  localparam logic [15:0] R_LOG_USED       = 16'h0507;
+
+  function automatic logic [15:0] analyzer_released(input int analyzer);
+    return 16'h0107 + 16'(16 * analyzer);
+  endfunction
+
+  // test control
+  task automatic start_test(input string name);
+    test_name = name;
+    reset = 1'b1;
+    frames.delete();
+    output_order.delete();
+    requests.delete();
+    bind_backlog_queue.delete();
+    bind_backlog_session.delete();
+    answer_queue.delete();
+    answer_done.delete();
+    answer_time.delete();
+    memory.delete();
+    undo_pair.delete();
+    undo_value.delete();
+    undo_existed.delete();
+    undo_time.delete();
+    session_valid.delete();
+    session_analyzer.delete();
+    for (int l = 0; l < TAPS; l++) begin
+      inflight[l].delete();
+      handover[l].delete();
+      handover_ready[l].delete();
+    end
+    for (int k = 0; k < KEYS; k++) begin
+      key_state[k]   = K_UNBOUND;
+      key_queue[k]   = -1;
+      key_session[k] = -1;
+      key_flushed[k] = 1'b0;
+    end
+    for (int a = 0; a < 8; a++) begin
+      fallback_pulses[a] = 0;
+      drop_pulses[a]     = 0;
+      block[a]           = 1'b0;
+    end
+    next_session          = 100;
+    no_live_analyzer      = 1'b0;
+    handover_delay_max    = 40;
+    reports_logged        = 0;
+    drain_ends            = 0;
+    drain_busy            = 0;
+    irq_pulses            = 0;
+    restarts              = 0;
+    started_while_blocked = 0;
+    reg_request   <= '0;
+    pending_flush <= 1'b0;
+    repeat (5) @(posedge clk);
+    reset = 1'b0;
+    // the manager clears its queue states after reset
+    repeat (QUEUES + 20) @(posedge clk);
+  endtask
+
+  function automatic longint us(input real value);
+    return longint'(value * CYCLES_PER_US);
+  endfunction
+
+  function automatic bit idle();
+    bit busy;
+    busy = requests.size() != 0 || pending_valid || answer_time.size() != 0 || bind_backlog_queue.size() != 0
+           || pending_report_valid || release_valid || granted || dut.tail_dirty
+           || pending_drain_answer_valid || dut.answer_count != 0 || int'(dut.state) != 0;
+    for (int l = 0; l < TAPS; l++)
+      busy = busy || handover[l].size() != 0 || inflight[l].size() != 0;
+    for (int k = 0; k < KEYS; k++)
+      busy = busy || key_state[k] == K_PENDING;
+    return !busy;
+  endfunction
+
+  task automatic run_until_idle(input longint limit);
+    longint quiet;
+    longint start;
+    quiet = 0;
+    start = now;
+    while (quiet < 200 && now - start < limit) begin
+      @(posedge clk);
+      quiet = idle() ? quiet + 1 : 0;
+    end
+    check(quiet >= 200, $sformatf("traffic finished within %0d clocks", limit));
+  endtask
+
+  task automatic run_to(input longint at);
+    while (now < at)
+      @(posedge clk);
+  endtask
+
+  // every frame answered pending leaves exactly once, and nothing else repeats
+  function automatic void check_delivery(input bit drops_allowed);
+    int missing;
+    int repeated;
+    missing = 0;
+    repeated = 0;
+    foreach (frames[i]) begin
+      if (frames[i].outputs > 1)
+        repeated++;
+      if (frames[i].outputs == 0 && frames[i].decided >= 0)
+        missing++;
+    end
+    check(repeated == 0, $sformatf("%0d frames delivered twice", repeated));
+    if (!drops_allowed)
+      check(missing == 0, $sformatf("%0d frames never delivered", missing));
+  endfunction
+
+  // frames of one key from one tap leave in the order the engine took them
+  function automatic void check_key_order();
+    int bad;
+    bad = 0;
+    for (int k = 0; k < KEYS; k++)
+      for (int t = 0; t < TAPS; t++) begin
+        longint last_decided;
+        last_decided = -1;
+        foreach (output_order[i]) begin
+          int id;
+          id = output_order[i];
+          if (frames[id].key == k && frames[id].tap == t) begin
+            // the planted fault expects the reverse order
+            if (break_expectation ? last_decided >= 0 && frames[id].decided > last_decided
+                                  : frames[id].decided < last_decided)
+              bad++;
+            last_decided = frames[id].decided;
+          end
+        end
+      end
+    check(bad == 0, $sformatf("%0d frames left ahead of an earlier frame of their key and tap", bad));
+  endfunction
+
+  function automatic int find(input string name, input int occurrence);
+    int seen;
+    seen = 0;
+    foreach (frames[i])
+      if (frames[i].name == name) begin
+        if (seen == occurrence)
+          return i;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  function automatic void check_order(input int key, input int tap, input string names [$]);
+    int  position [$];
+    bit  good;
+    foreach (output_order[i]) begin
+      int id;
+      id = output_order[i];
+      if (frames[id].key == key && frames[id].tap == tap)
+        foreach (names[n])
+          if (frames[id].name == names[n])
+            position.push_back(n);
+    end
+    good = 1'b1;
+    for (int i = 1; i < position.size(); i++)
+      if (position[i] < position[i - 1])
+        good = 1'b0;
+    check(good, $sformatf("order of %p on tap %0d", names, tap));
+  endfunction
+
+  function automatic void check_same_analyzer(input string names [$], input longint after);
+    int analyzer;
+    bit good;
+    analyzer = -1;
+    good = 1'b1;
+    foreach (frames[i])
+      foreach (names[n])
+        if (frames[i].name == names[n] && frames[i].decided >= after && frames[i].outputs != 0) begin
+          if (analyzer < 0)
+            analyzer = frames[i].analyzer;
+          else if (frames[i].analyzer != analyzer)
+            good = 1'b0;
+        end
+    check(good, $sformatf("%p on one analyzer", names));
+  endfunction
+
+  int keys_of_case [string];
+
+  function automatic int case_key(input string name);
+    if (!keys_of_case.exists(name))
+      keys_of_case[name] = keys_of_case.size();
+    return keys_of_case[name];
+  endfunction
+
+  `include "murphi_cases.svh"
+
+  // queue creation and enqueue of several keys, then bindings that release
+  // in arrival order while new frames keep joining the tail
+  task automatic test_basic();
+    int        session [3];
+    logic [31:0] value;
+    int        released;
+    start_test("basic");
+    for (int i = 0; i < 12; i++)
+      void'(new_frame(i % TAPS, i % 3, 60 + 37 * i, $sformatf("F%0d", i), now + 10 + 25 * i));
+    run_to(now + 3000);
+    expect_register("QUEUES", R_QUEUES, 3);
+    expect_register("ENQUEUED", R_ENQUEUED, 12);
+    check(reports_logged == 12, "one logged report a frame");
+    for (int k = 0; k < 3; k++)
+      session[k] = open_session(k + 1);
+    new_bind(0, session[0], now + 5);
+    for (int i = 12; i < 40; i++)
+      void'(new_frame(i % TAPS, i % 3, 60 + (41 * i) % 500, $sformatf("F%0d", i), now + 8 + 30 * (i - 12)));
+    new_bind(1, session[1], now + 300);
+    new_bind(2, session[2], now + 500);
+    run_until_idle(200000);
+    check_delivery(1'b0);
+    check_key_order();
+    for (int k = 0; k < 3; k++) begin
+      string names [$];
+      foreach (frames[i])
+        if (frames[i].key == k)
+          names.push_back(frames[i].name);
+      check_same_analyzer(names, 0);
+    end
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+    released = 0;
+    foreach (frames[i])
+      if (frames[i].disposition == 1)
+        released++;
+    expect_register("RELEASED", R_RELEASED, released);
+    register_read(analyzer_released(2), value);
+    check(value != 0, "analyzer RELEASED counts");
+    expect_register("TIMEOUTS", R_TIMEOUTS, 0);
+  endtask
+
+  // a key that is never bound times out and leaves through its reserved session
+  task automatic test_timeout();
+    int first;
+    int frames_pending;
+    longint created;
+    start_test("timeout");
+    register_write(R_TIMEOUT, 40);
+    expect_register("PENDING_TIMEOUT", R_TIMEOUT, 40);
+    created = now + 10;
+    first = new_frame(0, 7, 300, "T0", created);
+    for (int i = 1; i < 6; i++)
+      void'(new_frame(i % TAPS, 7, 64 + 200 * i, $sformatf("T%0d", i), created + 30 * i));
+    run_until_idle(us(400));
+    check_delivery(1'b0);
+    check_key_order();
+    check(frames[first].left >= frames[first].decided + us(40), "first record held for the timeout");
+    check(frames[first].left <= frames[first].decided + us(40 + 8) + 400, "first record released near the timeout");
+    frames_pending = 0;
+    foreach (frames[i])
+      if (frames[i].disposition == 1)
+        frames_pending++;
+    expect_register("TIMEOUTS", R_TIMEOUTS, 1);
+    expect_register("TIMEOUT_FRAMES", R_TIMEOUT_FRAMES, frames_pending);
+    check(fallback_pulses[reserved_of(7) % ANALYZERS] == frames_pending, "FALLBACK pulse per timed-out record");
+    check(frames[first].analyzer == reserved_of(7) % ANALYZERS, "timed-out records on the reserved analyzer");
+    // the key is now on its fallback session, and later frames follow the records
+    void'(new_frame(0, 7, 64, "T9", now + 5));
+    run_until_idle(2000);
+    check_same_analyzer('{"T0", "T1", "T2", "T3", "T4", "T5", "T9"}, 0);
+    expect_register("QUEUES", R_QUEUES, 0);
+    register_write(R_TIMEOUT, 32000);
+    expect_register("PENDING_TIMEOUT clamps", R_TIMEOUT, 30000);
+    register_write(R_TIMEOUT, 0);
+    expect_register("PENDING_TIMEOUT floor", R_TIMEOUT, 1);
+  endtask
+
+  // a full log times out the oldest pending queue early and drops records
+  task automatic test_log_full();
+    logic [31:0] drops;
+    logic [31:0] early;
+    logic [31:0] enqueued;
+    int delivered_pending;
+    int total_drops;
+    start_test("log_full");
+    for (int i = 0; i < 30; i++)
+      void'(new_frame(i % TAPS, i % 3, 1518, $sformatf("L%0d", i), now + 10 + 200 * i));
+    run_until_idle(us(40000));
+    register_read(R_DROPS, drops);
+    register_read(R_EARLY, early);
+    register_read(R_ENQUEUED, enqueued);
+    check(early >= 1, "an early timeout for the full log");
+    check(drops >= 1, "records dropped from the full log");
+    check(enqueued == 30, "every frame logged");
+    delivered_pending = 0;
+    foreach (frames[i])
+      if (frames[i].disposition == 1 && frames[i].outputs == 1)
+        delivered_pending++;
+    check(delivered_pending + int'(drops) == 30, $sformatf("%0d released and %0d dropped of 30",
+                                                           delivered_pending, drops));
+    check(irq_pulses == int'(drops) + int'(early), "one overflow pulse per drop and early timeout");
+    total_drops = 0;
+    for (int a = 0; a < ANALYZERS; a++)
+      total_drops += drop_pulses[a];
+    check(total_drops == int'(drops), "each dropped record counted on an analyzer");
+    check_delivery(1'b1);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+  endtask
+
+  // with every queue taken, the queue at the allocation point is timed out
+  // early and the frame that asked goes by fallback
+  task automatic test_pool_full();
+    int first_extra;
+    int second_extra;
+    int late;
+    start_test("pool_full");
+    register_write(R_TIMEOUT, 300);
+    for (int k = 0; k < QUEUES; k++)
+      void'(new_frame(k % TAPS, k, 64, $sformatf("P%0d", k), now + 10 + 4 * k));
+    while (requests.size() != 0 || dut.count_enqueued != 32'(QUEUES))
+      @(posedge clk);
+    expect_register("QUEUES", R_QUEUES, QUEUES);
+    check(pending_next_state == 2'd1, "allocation point pending with a full pool");
+    first_extra = new_frame(0, QUEUES, 64, "X0", now + 2);
+    second_extra = new_frame(1, QUEUES + 1, 64, "X1", now + 40);
+    run_to(now + 200);
+    check(frames[first_extra].disposition == 2, "frame refused a queue goes by fallback");
+    check(frames[second_extra].disposition == 2, "frame behind a waiting queue goes by fallback");
+    expect_register("EARLY_TIMEOUTS", R_EARLY, 1);
+    run_until_idle(us(2000));
+    check_delivery(1'b0);
+    check(frames[find("P0", 0)].analyzer == reserved_of(0) % ANALYZERS, "early queue released on its reserved session");
+    expect_register("TIMEOUTS", R_TIMEOUTS, QUEUES - 1);
+    expect_register("QUEUES", R_QUEUES, 0);
+    check(pending_next_state == 2'd0, "allocation point free again");
+    late = new_frame(2, QUEUES + 2, 64, "X2", now + 2);
+    run_to(now + 100);
+    check(frames[late].disposition == 1, "a freed queue is taken again");
+  endtask
+
+  // a release waits while its egress queue holds two maximum frames
+  task automatic test_pacing();
+    int session;
+    start_test("pacing");
+    for (int i = 0; i < 16; i++)
+      void'(new_frame(i % TAPS, 3, 1518, $sformatf("R%0d", i), now + 10 + 20 * i));
+    run_to(now + 3000);
+    session = open_session(1);
+    block[1] = 1'b1;
+    new_bind(3, session, now + 5);
+    run_to(now + 3000);
+    check(started_while_blocked == 0, "no record started while the egress queue had no room");
+    check(output_order.size() == 0, "nothing released toward a full egress queue");
+    block[1] = 1'b0;
+    run_until_idle(100000);
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("analyzer RELEASED", analyzer_released(1), 16);
+  endtask
+
+  // the SRAM domain resets in the middle of a release and of enqueues
+  task automatic test_restart();
+    int session;
+    start_test("restart");
+    for (int i = 0; i < 24; i++)
+      void'(new_frame(i % TAPS, 4 + i % 2, 64 + 61 * i, $sformatf("S%0d", i), now + 10 + 40 * i));
+    run_to(now + 500);
+    sram_reset_now();
+    run_to(now + 800);
+    session = open_session(2);
+    new_bind(4, session, now + 5);
+    new_bind(5, open_session(3), now + 5);
+    for (int step = 0; step < 6; step++) begin
+      run_to(now + 150 + 37 * step);
+      sram_reset_now();
+    end
+    run_until_idle(200000);
+    check(restarts == 7, "restarts applied");
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("RELEASED", R_RELEASED, 24);
+
+    // restarts at random points of enqueues, releases and drain ends
+    for (int i = 0; i < 60; i++)
+      void'(new_frame(i % TAPS, 10 + i % 4, 60 + (i * 89) % 1400, $sformatf("V%0d", i), now + 10 + 30 * i));
+    for (int k = 0; k < 4; k++)
+      new_bind(10 + k, open_session(k), now + 400 + 300 * k);
+    for (int step = 0; step < 16; step++) begin
+      run_to(now + 40 + longint'($urandom_range(300)));
+      sram_reset_now();
+    end
+    run_until_idle(400000);
+    check(restarts == 23, "random restarts applied");
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("ENQUEUED", R_ENQUEUED, 84);
+  endtask
+
+  // the session given by a binding is freed while its queue drains
+  task automatic test_freed_session();
+    int session;
+    logic [31:0] value;
+    start_test("freed_session");
+    for (int i = 0; i < 8; i++)
+      void'(new_frame(0, 9, 1518, $sformatf("D%0d", i), now + 10 + 30 * i));
+    run_to(now + 1500);
+    session = open_session(1);
+    block[1] = 1'b1;
+    new_bind(9, session, now + 5);
+    run_to(now + 400);
+    session_valid[session] = 1'b0;
+    block[1] = 1'b0;
+    run_until_idle(100000);
+    check_delivery(1'b0);
+    check_key_order();
+    register_read(R_TIMEOUT_FRAMES, value);
+    check(value != 0, "records after the session was freed go to the reserved session");
+    check(frames[find("D7", 0)].analyzer == reserved_of(9) % ANALYZERS, "last record on the reserved analyzer");
+    expect_register("TIMEOUTS", R_TIMEOUTS, 0);
+  endtask
+
+  always @(posedge clk)
+    if (trace && !reset) begin
+      if (dut.load_valid && dut.load_ready)
+        $display("%0d load buffer %0d length %0d queue %0d filled %0d %0d", now, dut.load_buffer,
+                 dut.load_length, dut.load_queue, dut.copy.filled[0], dut.copy.filled[1]);
+      if (sram_restart)
+        $display("%0d sram restart", now);
+      if ($test$plusargs("trace_sram") && sram_request_valid && sram_request_ready)
+        $display("%0d sram %s pair %h tag %h replay %0d down %0d", now, sram_request.write ? "write" : "read",
+                 sram_request.pair, sram_request.tag, dut.port.replaying, sram_down);
+      if ($test$plusargs("trace_sram") && sram_response_valid)
+        $display("%0d response tag %h", now, sram_response.tag);
+      if (dut.started)
+        $display("%0d copy started queue %0d", now, dut.started_queue);
+    end
+
+  // clocks spent in each sequencer state, printed with +profile
+  longint state_clocks [64];
+
+  longint stage_sources [3];
+
+  always @(posedge clk)
+    if (!reset) begin
+      state_clocks[int'(dut.state)]++;
+      if (profile && dut.state.name() == "S_STAGE_PICK")
+        stage_sources[dut.stage_prefetch ? 0 : dut.stage_cache ? 1 : 2]++;
+    end
+
+
+  // a table flush times out every pending queue, and their drain ends
+  // write no slot
+  task automatic test_flush();
+    int frames_pending;
+    start_test("flush");
+    for (int i = 0; i < 9; i++)
+      void'(new_frame(i % TAPS, 20 + i % 3, 200 + 50 * i, $sformatf("H%0d", i), now + 10 + 30 * i));
+    run_to(now + 1500);
+    expect_register("QUEUES", R_QUEUES, 3);
+    for (int k = 20; k < 23; k++)
+      key_flushed[k] = 1'b1;
+    @(posedge clk);
+    pending_flush <= 1'b1;
+    @(posedge clk);
+    pending_flush <= 1'b0;
+    run_until_idle(us(2000));
+    check_delivery(1'b0);
+    check_key_order();
+    frames_pending = 0;
+    foreach (frames[i])
+      if (frames[i].disposition == 1)
+        frames_pending++;
+    expect_register("TIMEOUTS", R_TIMEOUTS, 3);
+    expect_register("TIMEOUT_FRAMES", R_TIMEOUT_FRAMES, frames_pending);
+    expect_register("QUEUES", R_QUEUES, 0);
+    for (int k = 20; k < 23; k++)
+      check(key_state[k] == K_UNBOUND, "no slot written at a flushed drain end");
+    check(frames[find("H0", 0)].analyzer == reserved_of(20) % ANALYZERS, "flushed queue on its reserved session");
+  endtask
+
+  // with no live analyzer a release waits, and goes on when one is back
+  task automatic test_no_analyzer();
+    int session;
+    start_test("no_analyzer");
+    for (int i = 0; i < 6; i++)
+      void'(new_frame(i % TAPS, 30, 300, $sformatf("N%0d", i), now + 10 + 30 * i));
+    run_to(now + 1200);
+    no_live_analyzer = 1'b1;
+    session = open_session(2);
+    new_bind(30, session, now + 5);
+    run_to(now + 3000);
+    check(output_order.size() == 0, "nothing released without a live analyzer");
+    expect_register("QUEUES", R_QUEUES, 1);
+    no_live_analyzer = 1'b0;
+    run_until_idle(20000);
+    check_delivery(1'b0);
+    check_key_order();
+    check_same_analyzer('{"N0", "N1", "N2", "N3", "N4", "N5"}, 0);
+    check(frames[find("N0", 0)].analyzer == 2, "released to the session's analyzer once it is live");
+    expect_register("QUEUES", R_QUEUES, 0);
+  endtask
+
+  initial begin
+    string only;
+    reg_request   = '0;
+    pending_flush = 1'b0;
+    pending_valid = 1'b0;
+    break_expectation = $test$plusargs("break");
+    trace = $test$plusargs("trace");
+    profile = $test$plusargs("profile");
+    if (!$value$plusargs("case=%s", case_filter))
+      case_filter = "";
+    if (!$value$plusargs("only=%s", only))
+      only = "";
+    if (only == "" || only == "basic")         test_basic();
+    if (only == "" || only == "timeout")       test_timeout();
+    if (only == "" || only == "log_full")      test_log_full();
+    if (only == "" || only == "pool_full")     test_pool_full();
+    if (only == "" || only == "pacing")        test_pacing();
+    if (only == "" || only == "restart")       test_restart();
+    if (only == "" || only == "freed_session") test_freed_session();
+    if (only == "" || only == "flush")         test_flush();
+    if (only == "" || only == "no_analyzer")   test_no_analyzer();
+    if (only == "" || only == "murphi")        run_murphi_cases();
+    if ($test$plusargs("profile"))
+      $display("staged headers: %0d prefetched, %0d cached, %0d read", stage_sources[0], stage_sources[1],
+               stage_sources[2]);
+    if ($test$plusargs("profile"))
+      for (int i = 0; i < 64; i++)
+        if (state_clocks[i] != 0)
+          $display("state %0d: %0d clocks", i, state_clocks[i]);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0)
+      $fatal(1, "pending testbench failed");
+    $finish;
+  end
+
+endmodule
