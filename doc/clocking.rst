@@ -1,0 +1,220 @@
+Clocking and reset
+==================
+
+The 25 MHz oscillator on pin C2 drives three EHXPLLL phase-locked loops. The
+core PLL gives the 90 MHz core clock, the transmit PLL the 125 MHz RGMII
+transmit clock and its 90-degree copy, and the SRAM PLL the 133.33 MHz SRAM
+clock and the forwarded SRAM clock. Each of the eight PHYs returns its own
+125 MHz receive clock on a PCLKT pin of its bank. All clocks are listed in
+``constraints/npb.lpf`` at their nominal frequency, the SPI clock at its
+fastest rate.
+
+Clocks
+------
+
+================  ===========  ==============================  =============================================
+Clock             Frequency    Source                          Used by
+================  ===========  ==============================  =============================================
+ref_clk           25 MHz       oscillator, pin C2              PLL inputs only
+core_clk          90 MHz       core PLL, CLKOP                 core, register bus, MAC FIFO read and write
+                                                               sides in the core domain, status, MDIO
+tx_clk            125 MHz      transmit PLL, CLKOP             MAC transmit side, transmit ODDRX1F
+tx_clk_90         125 MHz      transmit PLL, CLKOS, 90 deg     TXC ODDRX1F only
+sram_core_clk     133.33 MHz   SRAM PLL, CLKOP                 SRAM controller and every SRAM I/O register
+sram_forward_clk  133.33 MHz   SRAM PLL, CLKOS                 forwarded SRAM clock ODDRX1F only
+rx_clk[0..7]      125 MHz      RXC of each PHY, PCLKT pin      MAC receive side, receive IDDRX1F
+spi_sclk          25 MHz max   host                            SPI shift register
+================  ===========  ==============================  =============================================
+
+The net ``sram_core_clk`` is the SRAM clock inside the device, and the top
+level port ``sram_clk`` is the forwarded copy at the SRAM pin.
+
+That is fourteen global clocks (five PLL outputs, eight receive clocks and
+the SPI clock) of the sixteen that the ECP5 primary clock network provides.
+The oscillator reaches the PLL nearest pin C2 through its dedicated input and
+the other two PLLs through the general routing, so the PLLs do not share a
+phase relationship that the design relies on. No crossing depends on a
+relationship between two PLLs.
+
+Global network allocation
+-------------------------
+
+nextpnr-ecp5 gives a clock one of the global networks 8 to 15 only if every
+load of the clock is a clock pin of a slice, a distributed RAM or an I/O
+logic cell. A clock that also reaches a block RAM clock pin needs one of the
+networks 0 to 7. The tool routes the buffers that it inserts itself first, in
+rising order of fanout, and buffers instantiated in the design after them.
+The shell is arranged so that all fourteen clocks get a network:
+
+* the core, transmit and SRAM clocks, which drive block RAMs, and the three
+  small clocks (``tx_clk_90``, ``sram_forward_clk``, ``spi_sclk``) are
+  buffered by the tool and take six of the networks 0 to 7;
+* each receive clock has its own DCCA in ``npb_top``, which the tool places
+  on a clock buffer wired to the PCLKT pin, and drives clock pins only,
+  because the receive FIFOs are distributed RAM. These eight take networks
+  6 to 13.
+
+A block RAM on a receive clock would leave several clocks without a global
+network and the routing would not converge. ``flow/check_routed.py`` checks
+that every receive I/O register is clocked through the buffer of its own
+pin.
+
+PLL settings
+------------
+
+The output frequency is the input frequency times ``CLKFB_DIV`` over
+``CLKI_DIV``, with feedback from CLKOP. The VCO runs at the output frequency
+times the output divider. The limits assumed are those of the ECP5 family data
+sheet, sysCLOCK PLL table: phase detector input 3.125 MHz to 400 MHz, VCO
+400 MHz to 800 MHz, output 3.125 MHz to 400 MHz (assumed figures).
+
+=========  ========  =========  =========  ==========  ===========  ============  ===========
+PLL        CLKI_DIV  CLKFB_DIV  Phase      Output div  VCO          Output        Exact
+                                detector
+=========  ========  =========  =========  ==========  ===========  ============  ===========
+core       5         18         5 MHz      6           540 MHz      90 MHz        yes
+transmit   1         5          25 MHz     5           625 MHz      125 MHz       yes
+SRAM       3         16         8.333 MHz  5           666.67 MHz   133.333 MHz   yes
+=========  ========  =========  =========  ==========  ===========  ============  ===========
+
+An output's phase is set in VCO periods by ``CPHASE`` and in eighths of a VCO
+period by ``FPHASE``. Zero phase is ``CPHASE = DIV - 1`` and ``FPHASE = 0``,
+which CLKOP uses on every PLL.
+
+* ``tx_clk_90`` has ``CPHASE = 5`` and ``FPHASE = 2``, 1.25 VCO periods of
+  1.6 ns after ``tx_clk``, which is 2.0 ns or 90 degrees.
+* ``sram_forward_clk`` lags ``sram_core_clk`` by the top-level parameter
+  ``SRAM_FORWARD_PHASE`` in degrees. One step is an eighth of the 1.5 ns VCO
+  period, 0.1875 ns or 9 degrees, and the parameter is rounded to the nearest
+  step. The SRAM timing budget chooses the value.
+
+The behavioural model ``sim/ecp5/EHXPLLL.sv`` produces these frequencies and
+phases from the same parameters and raises LOCK 250 reference cycles (10 us)
+after a steady reference. ``sim/shell/tb_clocking.sv`` measures every period
+and both phase offsets against this table.
+
+Reset
+-----
+
+Each domain has its own reset synchronizer (``shell_reset_sync``), asserted
+asynchronously by any of its sources and released after two rising edges of
+its own clock. Every reset is active high.
+
+===============  ===============  =================================================================
+Reset            Clock            Sources
+===============  ===============  =================================================================
+base_reset       core_clk         board reset pin, core PLL not locked
+core_reset       core_clk         board reset pin, core PLL not locked, RESET[0] (core soft reset)
+tx_reset         tx_clk           board reset pin, transmit PLL not locked, RESET[2]
+sram_reset       sram_core_clk    board reset pin, SRAM PLL not locked, RESET[1]
+rx_reset[p]      rx_clk[p]        board reset pin, RESET[8+p], receive clock of port p absent
+===============  ===============  =================================================================
+
+``base_reset`` covers the logic that watches clocks and pins: the clock
+presence detectors, the pin synchronizers, the PHY reset timer and the LEDs.
+A core soft reset leaves them running, so it does not put the receive domains
+in reset.
+
+The RESET register bits 1 to 15 hold their domain in reset while they are
+set. Bit 0 is a one-clock pulse, and the core domain stays in reset for the
+two clocks of its synchronizer after it. The host port, which drives these
+bits, is itself in the core domain.
+
+Receive clock presence
+----------------------
+
+A three-bit counter on each receive clock, which has no reset so that it runs
+while its domain is in reset, gives a toggle at a sixteenth of the receive
+clock. The core domain samples it through three flops. The clock is present
+after 255 toggles without a gap (about 8.2 us) and absent after 64 core clocks
+(711 ns) without a toggle. An absent clock holds the receive domain in reset,
+and the receive FIFO resets with it, so a pulled cable never leaves stale
+words behind (see Crossings). STATUS[15:8] shows the presence of each clock.
+
+Behaviour of a domain reset
+---------------------------
+
+While a domain is in reset every port into it refuses transfers.
+
+===============  ==========================================================================
+Reset            Effect at the shell boundary
+===============  ==========================================================================
+rx_reset[p]      The receive FIFO of port p resets as a whole. A frame partly delivered
+                 to the core is closed with one word of status overrun, counted in
+                 RX_PARTIAL. The MAC starts again only at the next rising RX_DV, so the
+                 tail of a frame in flight is dropped.
+tx_reset         Every transmit FIFO resets as a whole and refuses words. A frame that
+                 the core had started is accepted and discarded up to its last word once
+                 the reset ends, so no tail reaches the line.
+core_reset       Both FIFOs of every port reset. Port counters clear. The receive and
+                 transmit MACs finish or abort their current frame (an aborted
+                 transmit frame ends with TX_ER).
+sram_reset       Handled by the SRAM controller, which pulses ``sram_restart`` to the
+                 core when its domain leaves reset.
+===============  ==========================================================================
+
+Crossings
+---------
+
+Every signal that changes domain is in this table. Each multi-bit crossing is
+a Gray-coded pointer or counter, and each single bit passes a two- or
+three-flop synchronizer (``shell_sync``).
+
+=========================  ================  ================  ======================================
+Signal                     From              To                Method
+=========================  ================  ================  ======================================
+receive frame words        rx_clk[p]         core_clk          asynchronous FIFO, 64 x 36 in
+                                                               distributed RAM, Gray pointers
+transmit frame words       core_clk          tx_clk            asynchronous FIFO, 512 x 36, Gray
+                                                               pointers
+transmit complete frames   core_clk          tx_clk            10-bit Gray counter, published two
+                                                               clocks after the last word
+FIFO reset handshake       both sides        both sides        OR of both domain resets, released
+                                                               after four clocks on each side
+FIFO reset seen            FIFO side reset   core_clk          two-flop synchronizer
+receive clock toggle       rx_clk[p]         core_clk          three-flop synchronizer
+PLL lock (three)           asynchronous      core_clk          two-flop synchronizer (STATUS[2:0])
+domain in reset            all domains       core_clk          two-flop synchronizer (status LED)
+phy_link, phy_int_n        pins              core_clk          two-flop synchronizer
+MDIO input                 pin               core_clk          two-flop synchronizer
+board_reset_n              pin               every domain      reset synchronizer
+RESET register bits        core_clk          every domain      reset synchronizer
+SRAM requests, responses   core_clk          sram_core_clk     SRAM controller (its own chapter)
+SPI word                   spi_sclk          core_clk          host port (its own chapter)
+=========================  ================  ================  ======================================
+
+Port FIFOs
+----------
+
+=========  ===========  ==========================  ======================================
+FIFO       Size         Memory                      Sizing
+=========  ===========  ==========================  ======================================
+receive    64 x 36      distributed RAM             absorbs a read stall of 2.0 us
+transmit   512 x 36     one DP16KD                  holds a whole 1518-byte frame
+=========  ===========  ==========================  ======================================
+
+The receive MAC writes a word every 32 ns and the core can read one every
+11.1 ns, so the FIFO only fills while the core stops reading. Its 256 bytes
+last 2.05 us at line rate. When a frame finds the FIFO full, the rest of it
+is dropped, one word of status overrun follows it as soon as there is space,
+and RX_OVERRUNS counts it. Frames that arrive while that word still waits
+are dropped whole and counted in the same word, whose data field carries
+the number of frames it stands for.
+
+The transmit MAC starts a frame when the FIFO holds the whole frame or at
+least 64 words (256 bytes). A started frame drains at 125 MB/s, and the core
+refills at up to 360 MB/s and starts only frames whose bytes are already in
+its egress queue, so the 256 bytes cover a pause of the core of up to
+2.0 us within one frame. The start threshold delays the first byte on the
+line by at most 64 core clocks (0.71 us). If the FIFO does run dry in a
+frame, the MAC ends it with TX_ER and skips the rest of its words, so the
+link partner receives it as an errored frame.
+
+Routed delay of the crossings
+-----------------------------
+
+nextpnr times no path between unrelated clocks, so these paths have no
+routed-delay limit from the tool. A Gray pointer crossing is safe for any
+skew under one period of the faster clock (8 ns), and the place and route
+report checks the worst routed delay of each crossing net against 8 ns
+(``flow/check_report.py``).

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Check nextpnr-ecp5 reports: every clock meets its constraint, no hold
+violation, and the routed delays of the asynchronous pins stay in bounds."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# routed delay limits in ns, derived in the pin chapter of the documentation
+ASYNC_INPUT_LIMIT = 11.1
+ASYNC_OUTPUT_LIMIT = 11.1
+ASYNC_INPUTS = re.compile(r"^(phy_link|phy_int_n|mdio)\[\d\]$")
+ASYNC_OUTPUTS = re.compile(r"^(port_led_n|phy_reset_n|status_led_n|mdc|mdio)(\[\d\])?$")
+CROSSING_LIMIT = 8.0
+CROSSING_NETS = re.compile(r"\.(write_gray|read_gray|frames_gray)\[\d+\]$|presence\[\d\]\.monitor\.divider\[2\]$")
+
+
+class ReportError(Exception):
+    pass
+
+
+def load(path):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise ReportError(f"{path}: {error}") from error
+
+
+def clock_results(report, path, frequency=None):
+    if "fmax" not in report or not report["fmax"]:
+        raise ReportError(f"{path}: no fmax section")
+    results = []
+    for clock, entry in sorted(report["fmax"].items()):
+        achieved = float(entry["achieved"])
+        target = float(frequency) if frequency else float(entry["constraint"])
+        results.append((clock, achieved, target, achieved >= target))
+    return results
+
+
+def hold_violations(log_path):
+    text = Path(log_path).read_text(errors="replace")
+    if "Max frequency for clock" not in text:
+        raise ReportError(f"{log_path}: no timing summary in the log")
+    if "Program finished normally" not in text and "Info: Program finished normally." not in text:
+        raise ReportError(f"{log_path}: nextpnr did not finish normally")
+    match = re.search(r"(\d+) Hold/min time violations", text)
+    return int(match.group(1)) if match else 0
+
+
+def worst(endpoint):
+    delay = endpoint["delay"]
+    return float(max(delay)) if isinstance(delay, list) else float(delay)
+
+
+def pad_cells(netlist_path):
+    """Top-level port of each pad cell, from the routed netlist."""
+    design = load(netlist_path)
+    top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
+    net_of_bit = {}
+    for name, net in top["netnames"].items():
+        for bit in net["bits"]:
+            if bit not in net_of_bit or not net.get("hide_name"):
+                net_of_bit[bit] = name
+    pads = {}
+    for name, cell in top["cells"].items():
+        bits = cell["connections"].get("B", [])
+        if cell["type"] == "TRELLIS_IO" and bits:
+            pads[name] = net_of_bit.get(bits[0], "")
+    return pads
+
+
+def async_pin_delays(report, path, pads):
+    """Worst routed delay of each asynchronous pin's net: pad to its first cell, or flop to pad."""
+    if "detailed_net_timings" not in report:
+        raise ReportError(f"{path}: no detailed_net_timings; run nextpnr with --detailed-timing-report")
+    found = {}
+    for net in report["detailed_net_timings"]:
+        endpoints = net.get("endpoints", [])
+        pin = pads.get(net.get("driver", ""), "")
+        if ASYNC_INPUTS.match(pin) and endpoints:
+            found[("in", pin)] = max(found.get(("in", pin), 0.0), max(worst(e) for e in endpoints))
+        for endpoint in endpoints:
+            pin = pads.get(endpoint.get("cell", ""), "")
+            if ASYNC_OUTPUTS.match(pin):
+                found[("out", pin)] = max(found.get(("out", pin), 0.0), worst(endpoint))
+    return found
+
+
+def crossing_delays(report):
+    """Worst routed delay of each clock-crossing net: Gray pointers and the presence toggles."""
+    found = {}
+    for net in report.get("detailed_net_timings", []):
+        name = net.get("net", "")
+        if CROSSING_NETS.search(name) and net.get("endpoints"):
+            found[name] = max(worst(e) for e in net["endpoints"])
+    return found
+
+
+def check_one(path, log_path, frequency, pins, netlist_path=None):
+    report = load(path)
+    failures = []
+    lines = [f"report {path}"]
+    for clock, achieved, target, ok in clock_results(report, path, frequency):
+        lines.append(f"  {'ok  ' if ok else 'FAIL'} {clock:40s} {achieved:8.2f} MHz  target {target:8.2f} MHz")
+        if not ok:
+            failures.append(f"{clock} at {achieved:.2f} MHz below {target:.2f} MHz")
+    if log_path:
+        holds = hold_violations(log_path)
+        lines.append(f"  {'ok  ' if holds == 0 else 'FAIL'} hold violations: {holds}")
+        if holds:
+            failures.append(f"{holds} hold violations")
+    if pins:
+        if netlist_path is None:
+            raise ReportError(f"{path}: the pin checks need the routed netlist (--netlist)")
+        delays = async_pin_delays(report, path, pad_cells(netlist_path))
+        inputs = sorted(k for k in delays if k[0] == "in")
+        outputs = sorted(k for k in delays if k[0] == "out")
+        if len(inputs) != 18 or len(outputs) != 18:
+            raise ReportError(f"{path}: found {len(inputs)} asynchronous inputs and {len(outputs)} outputs, "
+                              "expected 18 and 18")
+        for key in inputs + outputs:
+            limit = ASYNC_INPUT_LIMIT if key[0] == "in" else ASYNC_OUTPUT_LIMIT
+            if delays[key] > limit:
+                failures.append(f"{key[1]} routed delay {delays[key]:.2f} ns above {limit} ns")
+        crossings = crossing_delays(report)
+        if len(crossings) < 8 * 20:
+            raise ReportError(f"{path}: found {len(crossings)} crossing nets, expected at least 160")
+        slow = {name: delay for name, delay in crossings.items() if delay > CROSSING_LIMIT}
+        for name, delay in sorted(slow.items()):
+            failures.append(f"crossing net {name} routed delay {delay:.2f} ns above {CROSSING_LIMIT} ns")
+        lines.append(f"  {'ok  ' if not slow else 'FAIL'} clock crossings: {len(crossings)} nets, worst "
+                     f"{max(crossings.values()):.2f} ns, limit {CROSSING_LIMIT} ns")
+        worst_in = max(delays[k] for k in inputs)
+        worst_out = max(delays[k] for k in outputs)
+        lines.append(f"  {'ok  ' if worst_in <= ASYNC_INPUT_LIMIT else 'FAIL'} asynchronous inputs: "
+                     f"worst {worst_in:.2f} ns, limit {ASYNC_INPUT_LIMIT} ns")
+        lines.append(f"  {'ok  ' if worst_out <= ASYNC_OUTPUT_LIMIT else 'FAIL'} asynchronous outputs: "
+                     f"worst {worst_out:.2f} ns, limit {ASYNC_OUTPUT_LIMIT} ns")
+    utilization = report.get("utilization", {})
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "DCCA", "EHXPLLL"):
+        if kind in utilization:
+            used, available = utilization[kind]["used"], utilization[kind]["available"]
+            lines.append(f"  {kind:13s} {used:6d} of {available:6d}")
+    return lines, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+")
+    parser.add_argument("--log", help="nextpnr log of a single report")
+    parser.add_argument("--netlist", help="routed netlist (nextpnr --write) of a single report")
+    parser.add_argument("--frequency", type=float, help="one target for every clock instead of the constraints")
+    parser.add_argument("--io-checks", action="store_true",
+                        help="also check asynchronous pins and clock crossings (whole design)")
+    parser.add_argument("--summary", action="store_true", help="several reports, logs beside them")
+    args = parser.parse_args()
+    failed = False
+    try:
+        for path in args.reports:
+            log_path = args.log if not args.summary else str(Path(path).with_name("nextpnr.log"))
+            netlist_path = args.netlist if not args.summary else str(Path(path).with_name("routed.json"))
+            lines, failures = check_one(path, log_path, args.frequency, args.io_checks, netlist_path)
+            print("\n".join(lines))
+            for failure in failures:
+                print(f"  failure: {failure}")
+            failed = failed or bool(failures)
+    except (ReportError, KeyError, ValueError, OSError) as error:
+        print(f"check_report: {error}", file=sys.stderr)
+        return 2
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

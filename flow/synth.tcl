@@ -1,0 +1,19 @@
+yosys -import
+
+# inputs from the make rule
+set analyzers $::env(ANALYZERS)
+set sources   $::env(SOURCES)
+set out       $::env(OUT)
+set datdir    [exec yosys-config --datdir]
+
+read_slang -v $datdir/ecp5/cells_bb.v {*}$sources --top npb_top -G ANALYZERS=$analyzers --keep-hierarchy
+hierarchy -top npb_top
+
+# the floorplan finds its cells by instance name, so the region units keep their
+# hierarchy; the sram controller is flattened, because its tristate registers
+# pack into the i/o cells only beside the pads that -iopad inserts
+setattr -mod -set keep_hierarchy 1 ethernet_port* clock_presence* npb_core* host_port*
+
+synth_ecp5 -top npb_top -iopad
+tee -o $out/synth_stat.txt stat
+write_json $out/npb_top.json

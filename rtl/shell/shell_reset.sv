@@ -1,0 +1,42 @@
+module shell_reset (
+  input  logic        board_reset_n,
+  input  logic        core_clk,
+  input  logic        tx_clk,
+  input  logic        sram_clk,
+  input  logic [7:0]  rx_clk,
+  input  logic        core_locked,
+  input  logic        tx_locked,
+  input  logic        sram_locked,
+  input  logic [15:0] domain_reset_request,
+  input  logic [7:0]  rx_clock_present,
+  output logic        base_reset,
+  output logic        core_reset,
+  output logic        tx_reset,
+  output logic        sram_reset,
+  output logic [7:0]  rx_reset
+);
+
+  // base_reset covers the clock monitors, which a soft core reset leaves running
+  shell_reset_sync base_sync (
+    .clk(core_clk), .reset_in(!board_reset_n || !core_locked), .reset_out(base_reset));
+
+  shell_reset_sync core_sync (
+    .clk(core_clk), .reset_in(!board_reset_n || !core_locked || domain_reset_request[0]),
+    .reset_out(core_reset));
+
+  shell_reset_sync tx_sync (
+    .clk(tx_clk), .reset_in(!board_reset_n || !tx_locked || domain_reset_request[2]),
+    .reset_out(tx_reset));
+
+  shell_reset_sync sram_sync (
+    .clk(sram_clk), .reset_in(!board_reset_n || !sram_locked || domain_reset_request[1]),
+    .reset_out(sram_reset));
+
+  for (genvar p = 0; p < 8; p++) begin : receive
+    shell_reset_sync rx_sync (
+      .clk(rx_clk[p]),
+      .reset_in(!board_reset_n || domain_reset_request[8 + p] || !rx_clock_present[p]),
+      .reset_out(rx_reset[p]));
+  end
+
+endmodule

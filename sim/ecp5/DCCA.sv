@@ -1,0 +1,16 @@
+`timescale 1ns / 1ps
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  // the enable is sampled while the clock is low, so the output never glitches
+  logic enable = 1'b1;
+
+  always @(CLKI or CE) if (!CLKI) enable = CE;
+
+  assign CLKO = CLKI && enable;
+
+endmodule

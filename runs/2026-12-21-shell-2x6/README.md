@@ -1,0 +1,70 @@
+# Shell place and route, 2x6 variant
+
+Full-size runs of `npb_top` with `ANALYZERS = 6`, with the same flow, pins
+and floorplan as the 4x4 variant (see the 4x4 run record of the same date for
+the history of the floorplan and the clocking). The core, SRAM controller and
+host port are the units in the tree at 15:34 that day, the core still being
+written. Logs, netlists and bitstreams stay in `build/shell/`.
+
+## Runs
+
+| Run | Design | Result | Cause | Fix |
+|---|---|---|---|---|
+| 1 | throwaway core, first floorplan | stopped during placement refinement after 10 min | port regions too full, as in the 4x4 variant | port regions widened |
+| 2 | real units | static placer in strict legalisation for over 15 min, stopped | the 2x6 core needs 150 block RAMs and its region held 145; packed groups split across regions | spare shell block RAMs to the core; each packed group in one region |
+| 3 | real units, all fixes, static placer | placed in 12 min; router stalled at 161,141 arcs left after 14 min (80 s per 1,000 iterations), stopped | congestion after the static placement | none yet |
+| 4 | real units, all fixes, HeAP placer | routed in 38 min 2 s, every clock met except `core_clk` | see below | none in the shell |
+
+The 2x6 core uses 150 block RAMs against 134 in the 4x4 variant, because of
+its two extra egress queues. The core region holds 172.
+
+## Results of run 4
+
+```
+Info: Max frequency for clock                '$glbnet$core_clk': 71.62 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock                  '$glbnet$tx_clk': 132.56 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock           '$glbnet$sram_core_clk': 186.57 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock                       'rx_clk[1]': 168.10 MHz (PASS at 125.00 MHz)
+```
+
+| Figure | Run 4 (HeAP, seed 1) |
+|---|---|
+| TRELLIS_COMB | 48,302 of 83,640 (58 %) |
+| TRELLIS_FF | 24,441 |
+| DP16KD | 158 of 208 |
+| DCCA (global clocks) | 14 of 56 |
+| EHXPLLL | 3 of 4 |
+| core_clk, target 90 MHz | 71.62 MHz, fail |
+| tx_clk, target 125 MHz | 132.56 MHz |
+| rx_clk[0..7], target 125 MHz | 168.10 to 198.06 MHz |
+| sram_core_clk, target 133.33 MHz | 186.57 MHz |
+| spi_sclk, target 25 MHz | 161.08 MHz |
+| Hold violations in the log | none |
+| Clock crossing nets (342), worst routed delay | 1.98 ns, limit 8.0 ns |
+| Asynchronous inputs (18), worst | 1.57 ns, limit 11.1 ns |
+| Asynchronous outputs (18), worst | 5.59 ns, limit 11.1 ns |
+| `flow/check_routed.py` | no cell outside its region, 88 of 88 RGMII pins with their DDR register in the I/O cell |
+| ecppack | packs (1,443,499 bytes compressed) |
+| Wall time, peak memory | 38 min 2 s, 1.79 GB |
+
+## What limits timing
+
+The critical `core_clk` path (13.96 ns, 5.52 ns logic and 8.44 ns routing)
+starts at the block RAM output of the fragment table in the table engine
+(4.26 ns clock to output) and crosses the engine's control logic three times
+with nets of 1.5 to 1.7 ns. It lies inside `npb_core`, not in the shell. No
+shell path is near its limit: the slowest shell clock is `tx_clk` at 132.56
+MHz, limited as in the MAC alone by the transmit FIFO block RAM output.
+
+![placement](placement-heap-seed1.png)
+
+Blue and green are ports 0 to 3 and 4 to 7, red the SRAM controller, purple
+the host port and orange the core; grey cells are unconstrained shell glue.
+
+## Not done or not checked
+
+Static placement of this variant did not route (run 3); only the HeAP run
+completed. A HeAP run on seed 2 was stopped in placement refinement at the
+deadline, so only seed 1 has a result and `make implement` has not been run
+in full. The pad-side RGMII and SRAM timing rests on the assumed
+figures of the RGMII and SRAM budgets.
