@@ -1,0 +1,75 @@
+# session table engine: lint, unit testbench and out-of-context timing
+TABLE_BUILD   := $(BUILD)/table
+TABLE_RTL     := rtl/pkg/npb_pkg.sv rtl/core/table_pkg.sv rtl/core/session_store.sv rtl/core/session_map.sv \
+                 rtl/core/health_monitor.sv rtl/core/scrubber.sv rtl/core/fragment_table.sv \
+                 rtl/core/table_stash.sv rtl/core/table_port.sv rtl/core/table_engine.sv
+TABLE_TB      := sim/table/tb_table.cpp sim/table/bits.h sim/table/keys.h sim/table/model.h
+TABLE_TESTS   := random buckets fragments link flush restart
+TABLE_SEEDS   ?= 1 2
+TABLE_OOC_SEEDS ?= 1 2 3
+
+.PHONY: table-lint table-test table-ooc
+
+lint: table-lint
+test: table-test
+
+table-lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module table_engine $(TABLE_RTL)
+	yosys -q -p 'read_slang $(TABLE_RTL) --top table_engine'
+
+# one simulator per variant, with time scaled tenfold (9 clocks a microsecond).
+# The 4x4 build keeps the control token period of 600 clocks, so its bursts of
+# control messages meet empty buckets; the 2x6 build scales it to 60.
+# A test that cannot build or run fails.
+$(TABLE_BUILD)/sim4x4/Vtable_engine: $(TABLE_RTL) $(TABLE_TB)
+	@mkdir -p $(@D)
+	verilator --cc --exe --build -j 3 -O2 -Wno-fatal -Wno-WIDTH --top-module table_engine \
+	  -GTAPS=4 -GANALYZERS=4 -GCYCLES_PER_US=9 -GFILTER_CYCLES=90 -GTOKEN_PERIOD=600 \
+	  -CFLAGS "-O2 -DTAPS=4 -DANALYZERS=4 -DCYCLES_PER_US=9 -DTOKEN_PERIOD=600 -I$(CURDIR)/sim/table" \
+	  -Mdir $(@D) -o Vtable_engine $(TABLE_RTL) sim/table/tb_table.cpp > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+$(TABLE_BUILD)/sim2x6/Vtable_engine: $(TABLE_RTL) $(TABLE_TB)
+	@mkdir -p $(@D)
+	verilator --cc --exe --build -j 3 -O2 -Wno-fatal -Wno-WIDTH --top-module table_engine \
+	  -GTAPS=2 -GANALYZERS=6 -GCYCLES_PER_US=9 -GFILTER_CYCLES=90 -GTOKEN_PERIOD=60 \
+	  -CFLAGS "-O2 -DTAPS=2 -DANALYZERS=6 -DCYCLES_PER_US=9 -DTOKEN_PERIOD=60 -I$(CURDIR)/sim/table" \
+	  -Mdir $(@D) -o Vtable_engine $(TABLE_RTL) sim/table/tb_table.cpp > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+table-test: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_engine
+	@if $(TABLE_BUILD)/sim4x4/Vtable_engine +test=random +seed=1 +count=500 +plant=300 \
+	    > $(TABLE_BUILD)/sim4x4/plant.log 2>&1 || ! grep -q '^FAIL' $(TABLE_BUILD)/sim4x4/plant.log; \
+	then echo "planted wrong decision not caught"; exit 1; else echo "planted wrong decision caught"; fi
+	@status=0; \
+	for variant in 4x4 2x6; do for test in $(TABLE_TESTS); do for seed in $(TABLE_SEEDS); do \
+	  timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=$$test +seed=$$seed \
+	    > $(TABLE_BUILD)/sim$$variant/$$test-$$seed.log 2>&1; rc=$$?; \
+	  printf '%-4s %-10s seed %s: ' $$variant $$test $$seed; \
+	  if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/$$test-$$seed.log; \
+	  then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
+	done; done; \
+	timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=scrub +seed=1 \
+	  > $(TABLE_BUILD)/sim$$variant/scrub-1.log 2>&1; rc=$$?; \
+	printf '%-4s %-10s seed 1: ' $$variant scrub; \
+	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/scrub-1.log; \
+	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
+	done; exit $$status
+
+# out-of-context place and route at 120 MHz, a third above the core clock
+$(TABLE_BUILD)/ooc/table_engine.json: $(TABLE_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p 'read_slang $(TABLE_RTL) --top table_engine; synth_ecp5 -top table_engine -json $@'
+
+table-ooc: $(TABLE_BUILD)/ooc/table_engine.json
+	@status=0; \
+	for seed in $(TABLE_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --out-of-context --freq 120 \
+	    --seed $$seed --threads 1 --report $(TABLE_BUILD)/ooc/report-$$seed.json \
+	    > $(TABLE_BUILD)/ooc/pnr-$$seed.log 2>&1 & \
+	done; wait; \
+	for seed in $(TABLE_OOC_SEEDS); do \
+	  line=$$(grep -E "Max frequency for clock" $(TABLE_BUILD)/ooc/pnr-$$seed.log | tail -1); \
+	  echo "seed $$seed: $${line:-no timing report}"; \
+	  echo "$$line" | grep -q 'PASS at' || status=1; \
+	done; exit $$status

@@ -1,0 +1,173 @@
+module health_monitor
+  import table_pkg::*;
+#(
+  parameter int ANALYZERS     = 4,
+  parameter int FILTER_CYCLES = 900
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic microsecond,
+  input  logic [ANALYZERS-1:0] analyzer_link,
+  input  logic [15:0]          hold_time,
+
+  output logic [ANALYZERS-1:0]      live,
+  output logic [ANALYZERS-1:0]      holding,
+  output logic [ANALYZERS-1:0][3:0] epoch,
+  output logic                      link_change,
+
+  // rebind pass over the session map
+  output logic        scan_valid,
+  output logic [14:0] scan_word,
+  input  logic        scan_ready,
+  input  logic        scan_data_valid,
+  input  session_t [1:0] scan_data,
+  output logic        rebind_valid,
+  output session_op_t rebind_op,
+  input  logic        rebind_taken
+);
+
+  localparam int FILTER_BITS  = $clog2(FILTER_CYCLES + 1);
+  localparam int MINIMUM_HOLD = 1000;
+
+  logic [ANALYZERS-1:0] link_up;
+
+  // link filter, epochs and hold time
+  logic [ANALYZERS-1:0][FILTER_BITS-1:0] stable;
+  logic [ANALYZERS-1:0][15:0]            hold_left;
+  logic [ANALYZERS-1:0]                  lost;
+  logic                                  started;
+
+  always_ff @(posedge clk) begin
+    link_change <= 1'b0;
+    lost        <= '0;
+    for (int a = 0; a < ANALYZERS; a++) begin
+      if (analyzer_link[a] == link_up[a]) begin
+        stable[a] <= '0;
+      end else if (32'(stable[a]) < FILTER_CYCLES - 1) begin
+        stable[a] <= stable[a] + 1'b1;
+      end else begin
+        stable[a]   <= '0;
+        link_up[a]  <= analyzer_link[a];
+        link_change <= 1'b1;
+        if (analyzer_link[a]) begin
+          holding[a]   <= 1'b1;
+          hold_left[a] <= (hold_time < 16'(MINIMUM_HOLD)) ? 16'(MINIMUM_HOLD) : hold_time;
+        end else begin
+          holding[a] <= 1'b0;
+          live[a]    <= 1'b0;
+          if (live[a]) begin
+            epoch[a] <= epoch[a] + 4'd1;
+            lost[a]  <= 1'b1;
+          end
+        end
+      end
+
+      if (holding[a] && link_up[a] && microsecond) begin
+        if (hold_left[a] == '0) begin
+          holding[a] <= 1'b0;
+          live[a]    <= 1'b1;
+        end else begin
+          hold_left[a] <= hold_left[a] - 16'd1;
+        end
+      end
+    end
+
+    // an analyzer whose link is up when reset ends is live at once
+    if (!started) begin
+      started <= 1'b1;
+      link_up <= analyzer_link;
+      live    <= analyzer_link;
+    end
+
+    if (reset) begin
+      stable    <= '0;
+      link_up   <= '0;
+      live      <= '0;
+      holding   <= '0;
+      hold_left <= '0;
+      epoch     <= '0;
+      started   <= 1'b0;
+    end
+  end
+
+  // rebind pass: one turn of the map, restarted for a full turn by every loss
+  localparam int WORDS = 1 << 15;
+
+  logic [15:0] words_left;
+  logic [2:0]  in_flight;
+  logic [3:0]  queued;
+  logic [14:0] queue_word  [4];
+  logic [1:0]  queue_stale [4];
+  logic [1:0]  head, tail;
+  logic        half;
+
+  function automatic logic is_stale(input logic [2:0] analyzer, input logic [2:0] stamp,
+                                    input logic [ANALYZERS-1:0][3:0] epochs);
+    if (32'(analyzer) >= ANALYZERS) return 1'b1;
+    return stamp != epochs[analyzer][2:0];
+  endfunction
+
+  logic [14:0] issued_word [4];
+  logic [1:0]  issued_head, issued_tail;
+  logic [1:0]  stale_now;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      stale_now[h] = scan_data[h].valid && is_stale(scan_data[h].analyzer, scan_data[h].epoch, epoch);
+  end
+
+  assign scan_valid = words_left != '0 && 4'(in_flight) + queued < 4'd4;
+
+  assign rebind_valid     = queued != '0;
+  assign rebind_op.kind   = SOP_REBIND;
+  assign rebind_op.generation = '0;
+  assign rebind_op.handle = {queue_word[head], half ? 1'b1 : !queue_stale[head][0]};
+
+  always_ff @(posedge clk) begin
+    if (|lost) words_left <= 16'(WORDS);
+
+    if (scan_valid && scan_ready) begin
+      scan_word <= scan_word + 15'd1;
+      issued_word[issued_tail] <= scan_word;
+      issued_tail <= issued_tail + 2'd1;
+      if (!(|lost)) words_left <= words_left - 16'd1;
+    end
+
+    if (scan_data_valid && 32'(in_flight) != 0) begin
+      issued_head <= issued_head + 2'd1;
+      if (|stale_now) begin
+        queue_word[tail]  <= issued_word[issued_head];
+        queue_stale[tail] <= stale_now;
+        tail <= tail + 2'd1;
+      end
+    end
+
+    // rebind each stale entry of the head word, then drop the word; the map
+    // takes a rebind every third clock at most
+    if (rebind_taken) begin
+      if (!half && queue_stale[head] == 2'b11) begin
+        half <= 1'b1;
+      end else begin
+        half <= 1'b0;
+        head <= head + 2'd1;
+      end
+    end
+
+    in_flight <= in_flight + 3'(scan_valid && scan_ready) - 3'(scan_data_valid && in_flight != '0);
+    queued    <= queued + 4'(scan_data_valid && in_flight != '0 && |stale_now)
+                        - 4'(rebind_taken && !(!half && queue_stale[head] == 2'b11));
+
+    if (reset) begin
+      words_left  <= '0;
+      scan_word   <= '0;
+      in_flight   <= '0;
+      queued      <= '0;
+      head        <= '0;
+      tail        <= '0;
+      issued_head <= '0;
+      issued_tail <= '0;
+      half        <= 1'b0;
+    end
+  end
+
+endmodule

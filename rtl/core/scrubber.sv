@@ -1,0 +1,272 @@
+module scrubber
+  import npb_pkg::*;
+  import table_pkg::*;
+#(
+  parameter int CYCLES_PER_US = 90
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic microsecond,
+  input  logic enable,
+  input  logic hold,                 // flush in progress
+  input  logic [3:0]  age_limit,
+  input  logic [15:0] age_period,
+
+  output sram_req_t sram_request,
+  output logic      sram_request_valid,
+  input  logic      sram_request_ready,
+  input  sram_rsp_t sram_response,
+  input  logic      sram_response_valid,
+  input  logic      sram_restart,
+
+  // session generation check
+  output logic        scan_valid,
+  output logic [14:0] scan_word,
+  input  logic        scan_ready,
+  input  logic        scan_data_valid,
+  input  session_t [1:0] scan_data,
+
+  // slot change, applied by the engine only if the slot still holds expected
+  output logic        proposal_valid,
+  output logic        proposal_stash,
+  output logic [3:0]  proposal_index,
+  output logic [17:0] proposal_bucket,
+  output logic [63:0] proposal_mix,
+  output slot_t       proposal_expected,
+  output slot_t       proposal_replacement,
+  input  logic        proposal_ready,
+
+  // session age sweep
+  output logic        age_start,
+  input  logic        age_busy,
+  output logic        pass_end,
+
+  // stash contents
+  output logic [3:0]  stash_index,
+  input  logic        stash_valid,
+  input  logic [63:0] stash_mix,
+  input  slot_t       stash_slot
+);
+
+  // age period
+  logic [19:0] microseconds;
+  logic        second;
+  logic [15:0] seconds;
+  logic        age_due;
+
+  always_ff @(posedge clk) begin
+    second <= 1'b0;
+    if (microsecond) begin
+      if (microseconds == 20'd999_999) begin
+        microseconds <= '0;
+        second <= 1'b1;
+      end else begin
+        microseconds <= microseconds + 20'd1;
+      end
+    end
+    if (second) begin
+      if (seconds + 16'd1 >= age_period && age_period != '0) begin
+        seconds <= '0;
+        age_due <= 1'b1;
+      end else begin
+        seconds <= seconds + 16'd1;
+      end
+    end
+    if (age_start) age_due <= 1'b0;
+    if (reset) begin
+      microseconds <= '0;
+      seconds      <= '0;
+      age_due      <= 1'b0;
+    end
+  end
+
+  assign age_start = age_due && !age_busy && !hold;
+
+  // table sweep, bucket b at b/262,144 of each second; the stash after the last bucket
+  localparam int TICK_STEP   = 262144;
+  localparam int TICK_PERIOD = CYCLES_PER_US * 1_000_000;
+
+  typedef enum logic [3:0] {
+    T_WAIT, T_READ0, T_READ1, T_RESPONSE, T_SLOT, T_UNMIX, T_KIND, T_SESSION, T_PROPOSE, T_NEXT_SLOT,
+    T_NEXT_BUCKET
+  } sweep_t;
+
+  sweep_t      sweep;
+  logic [31:0] tick_phase;
+  logic        tick;
+  logic [18:0] behind;
+  logic [17:0] bucket;
+  logic [3:0]  stash_entry;
+  logic [1:0]  arrived;
+  slot_t [1:0] slots;
+  logic        index;
+  logic        in_stash;
+  slot_t       slot;
+  slot_t       replacement;
+  logic [63:0] mix;
+  logic [31:0] unmix_left, unmix_right, unmix_constant;
+  logic [2:0]  unmix_round;
+  logic        scan_busy;
+  logic [15:0] session_handle;
+  logic        session_valid;
+  logic [3:0]  session_generation;
+  logic [3:0]  idle_next;
+  logic        special;
+
+  function automatic slot_t cleared(input logic overflow, input logic keep);
+    slot_t c;
+    c = '0;
+    c.overflow = keep && overflow;
+    return c;
+  endfunction
+
+  assign idle_next = (slot.generation == 4'hF) ? 4'hF : slot.generation + 4'd1;
+  assign session_valid      = session_handle[0] ? scan_data[1].valid : scan_data[0].valid;
+  assign session_generation = session_handle[0] ? scan_data[1].generation : scan_data[0].generation;
+  assign special   = unmix_left[31:28] == 4'hE;
+
+  assign sram_request.write = 1'b0;
+  assign sram_request.pair  = {1'b0, bucket, sweep == T_READ1};
+  assign sram_request.wdata = '0;
+  assign sram_request.tag   = {5'd0, sweep == T_READ1};
+  assign sram_request_valid = sweep == T_READ0 || sweep == T_READ1;
+
+  assign scan_valid = sweep == T_SESSION && !scan_busy;
+  assign scan_word  = session_handle[15:1];
+
+  assign proposal_valid       = sweep == T_PROPOSE;
+  assign proposal_stash       = in_stash;
+  assign proposal_index       = in_stash ? stash_entry : {3'd0, index};
+  assign proposal_bucket      = bucket;
+  assign proposal_expected    = slot;
+  assign proposal_replacement = replacement;
+  assign proposal_mix         = mix;
+
+  assign stash_index = stash_entry;
+
+  always_ff @(posedge clk) begin
+    tick <= 1'b0;
+    if (tick_phase + 32'(TICK_STEP) >= 32'(TICK_PERIOD)) begin
+      tick_phase <= tick_phase + 32'(TICK_STEP) - 32'(TICK_PERIOD);
+      tick <= 1'b1;
+    end else begin
+      tick_phase <= tick_phase + 32'(TICK_STEP);
+    end
+    behind   <= behind + 19'(tick) - 19'(sweep == T_NEXT_BUCKET);
+    pass_end <= 1'b0;
+
+    case (sweep)
+      T_WAIT: if (behind != '0) begin
+        in_stash <= 1'b0;
+        arrived  <= '0;
+        sweep    <= (enable && !hold) ? T_READ0 : T_NEXT_BUCKET;
+      end
+      T_READ0: if (sram_request_ready) sweep <= T_READ1;
+      T_READ1: if (sram_request_ready) sweep <= T_RESPONSE;
+      T_RESPONSE: begin
+        if (sram_response_valid) begin
+          slots[sram_response.tag[0]] <= (|sram_response.parity_error) ? slot_t'('0) : slot_t'(sram_response.rdata);
+          arrived[sram_response.tag[0]] <= 1'b1;
+        end
+        if (&arrived) begin
+          index <= 1'b0;
+          sweep <= T_SLOT;
+        end
+      end
+
+      // one bound slot: fallback slots age, others are cleared when not live
+      T_SLOT: begin
+        slot <= in_stash ? stash_slot : slots[index];
+        mix  <= in_stash ? stash_mix
+                         : {slots[index].tag,
+                            slots[index].alternate ? bucket ^ alternate_step(slots[index].tag) : bucket};
+        unmix_round <= '0;
+        if (in_stash ? (stash_valid && stash_slot.state == SLOT_BOUND) : slots[index].state == SLOT_BOUND)
+          sweep <= T_UNMIX;
+        else
+          sweep <= T_NEXT_SLOT;
+      end
+      T_UNMIX: begin
+        if (unmix_round == '0) begin
+          unmix_left     <= mix[63:32];
+          unmix_right    <= mix[31:0];
+          unmix_round    <= 3'd1;
+          unmix_constant <= FEISTEL_C3;
+        end else if (unmix_round != 3'd5) begin
+          unmix_round    <= unmix_round + 3'd1;
+          unmix_left     <= unmix_right ^ feistel_f(unmix_left, unmix_constant);
+          unmix_right    <= unmix_left;
+          unmix_constant <= round_constant(2'(3'd3 - unmix_round));
+        end else begin
+          sweep <= T_KIND;
+        end
+      end
+      T_KIND: begin
+        // connection and delete keys name their session in the key address
+        session_handle <= special ? unmix_left[15:0] : slot.handle;
+        sweep <= T_NEXT_SLOT;
+        if (special ? unmix_left[15:0] >= 16'(RESERVED_SESSIONS) : slot.handle >= 16'(RESERVED_SESSIONS)) begin
+          sweep <= T_SESSION;
+        end else if (!special) begin
+          replacement <= slot;
+          replacement.generation <= idle_next;
+          if (age_limit != '0 && idle_next >= age_limit) replacement <= cleared(slot.overflow, !in_stash && !index);
+          sweep <= T_PROPOSE;
+        end
+      end
+      T_SESSION: begin
+        if (scan_valid && scan_ready) scan_busy <= 1'b1;
+        if (scan_data_valid && scan_busy) begin
+          scan_busy <= 1'b0;
+          if (!session_valid || session_generation != slot.generation) begin
+            replacement <= cleared(slot.overflow, !in_stash && !index);
+            sweep <= T_PROPOSE;
+          end else begin
+            sweep <= T_NEXT_SLOT;
+          end
+        end
+      end
+      T_PROPOSE: if (proposal_ready) sweep <= T_NEXT_SLOT;
+      T_NEXT_SLOT: begin
+        if (in_stash) begin
+          stash_entry <= stash_entry + 4'd1;
+          sweep <= (stash_entry == 4'hF) ? T_NEXT_BUCKET : T_SLOT;
+        end else if (!index) begin
+          index <= 1'b1;
+          sweep <= T_SLOT;
+        end else if (bucket == '1) begin
+          in_stash    <= 1'b1;
+          stash_entry <= '0;
+          sweep       <= T_SLOT;
+        end else begin
+          sweep <= T_NEXT_BUCKET;
+        end
+      end
+      T_NEXT_BUCKET: begin
+        bucket   <= bucket + 18'd1;
+        pass_end <= in_stash;
+        in_stash <= 1'b0;
+        sweep    <= T_WAIT;
+      end
+      default: sweep <= T_WAIT;
+    endcase
+
+    // reads lost in an SRAM domain reset are issued again
+    if (sram_restart && (sweep == T_READ1 || sweep == T_RESPONSE)) begin
+      arrived <= '0;
+      sweep   <= T_READ0;
+    end
+
+    if (reset) begin
+      sweep       <= T_WAIT;
+      tick_phase  <= '0;
+      behind      <= '0;
+      bucket      <= '0;
+      stash_entry <= '0;
+      scan_busy   <= 1'b0;
+      in_stash    <= 1'b0;
+      pass_end    <= 1'b0;
+    end
+  end
+
+endmodule

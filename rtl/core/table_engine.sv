@@ -1,0 +1,1728 @@
+module table_engine
+  import npb_pkg::*;
+  import table_pkg::*;
+#(
+  parameter int TAPS          = 4,
+  parameter int ANALYZERS     = 4,
+  parameter int CYCLES_PER_US = 90,
+  parameter int FILTER_CYCLES = 900,
+  parameter int TOKEN_PERIOD  = 600
+) (
+  input  logic clk,
+  input  logic reset,
+
+  input  engine_request_t [TAPS-1:0] request,
+  input  logic [TAPS-1:0]            request_valid,
+  output logic [TAPS-1:0]            request_ready,
+
+  output engine_response_t response,
+  output logic             response_valid,
+
+  output sram_req_t table_sram_request,
+  output logic      table_sram_request_valid,
+  input  logic      table_sram_request_ready,
+  input  sram_rsp_t table_sram_response,
+  input  logic      table_sram_response_valid,
+
+  output sram_req_t scrub_sram_request,
+  output logic      scrub_sram_request_valid,
+  input  logic      scrub_sram_request_ready,
+  input  sram_rsp_t scrub_sram_response,
+  input  logic      scrub_sram_response_valid,
+
+  input  logic sram_restart,
+
+  input  logic [ANALYZERS-1:0] analyzer_link,
+  output logic [ANALYZERS-1:0] analyzer_live,
+
+  input  reg_request_t reg_request,
+  output logic [31:0]  reg_rdata,
+
+  output logic irq_table_full,
+  output logic irq_link_change,
+
+  output logic       accept_valid,
+  output logic [2:0] accept_lane,
+  output logic [3:0] accept_frame
+);
+
+  localparam int LANE_BITS = (TAPS > 1) ? $clog2(TAPS) : 1;
+  localparam int QUEUE     = 8;
+  localparam logic [15:0] LAST_HANDLE = 16'hFFFF;
+  localparam logic [16:0] MAP_CAPACITY = 17'(SESSIONS - RESERVED_SESSIONS);
+
+  typedef enum logic [1:0] {K_FIND, K_BIND, K_REMOVE} key_op_t;
+  typedef enum logic [1:0] {E_HASH, E_LOOKUP, E_CONTROL, E_SCRUB} entry_kind_t;
+
+  logic        flush_request;
+  logic        flushing;
+  logic        scrub_enable;
+  logic [3:0]  age_limit;
+  logic [15:0] hold_time;
+  logic [15:0] age_period;
+  logic [ANALYZERS-1:0]      enable;
+  logic [ANALYZERS-1:0][3:0] weight;
+  logic [ANALYZERS-1:0][3:0] cost;
+
+  always_comb begin
+    for (int a = 0; a < ANALYZERS; a++) cost[a] = weight_cost(weight[a]);
+  end
+
+  // time base
+
+  logic [6:0] us_count;
+  logic       microsecond;
+
+  always_ff @(posedge clk) begin
+    microsecond <= 1'b0;
+    if (32'(us_count) == CYCLES_PER_US - 1) begin
+      us_count    <= '0;
+      microsecond <= 1'b1;
+    end else begin
+      us_count <= us_count + 7'd1;
+    end
+    if (reset) us_count <= '0;
+  end
+
+  // health and session map
+
+  logic [ANALYZERS-1:0]      live;
+  logic [ANALYZERS-1:0]      holding;
+  logic [ANALYZERS-1:0][3:0] epoch;
+  logic [ANALYZERS-1:0][2:0] session_epoch;
+  logic [ANALYZERS-1:0]      usable;
+  logic [5:0]                usable_mask;
+
+  always_comb begin
+    for (int a = 0; a < ANALYZERS; a++) session_epoch[a] = epoch[a][2:0];
+    usable = live & enable;
+    usable_mask = '0;
+    usable_mask[ANALYZERS-1:0] = usable;
+  end
+
+  assign analyzer_live = usable;
+
+  logic [1:0]        sop_valid;
+  session_op_t [1:0] sop;
+  logic [1:0]        sop_ready;
+  logic              sop_done;
+  session_result_t   sop_result;
+
+  logic           map_scan_valid, map_scan_ready, map_scan_data_valid;
+  logic [14:0]    map_scan_word;
+  session_t [1:0] map_scan_data;
+  logic           map_flush_start, map_flush_busy;
+  logic           age_start, age_busy;
+
+  logic [ANALYZERS-1:0][16:0] sessions;
+  logic [ANALYZERS-1:0][19:0] load;
+  logic [16:0]                total;
+  logic event_allocated, event_freed, event_moved;
+  logic [1:0] event_aged;
+
+  session_map #(.ANALYZERS(ANALYZERS)) map (
+    .clk, .reset,
+    .op_valid(sop_valid), .op(sop), .op_ready(sop_ready),
+    .result_valid(sop_done), .result(sop_result),
+    .scan_valid(map_scan_valid), .scan_word(map_scan_word), .scan_ready(map_scan_ready),
+    .scan_data_valid(map_scan_data_valid), .scan_data(map_scan_data),
+    .flush_start(map_flush_start), .flush_busy(map_flush_busy),
+    .age_start, .age_busy,
+    .epoch(session_epoch), .usable, .cost, .age_limit,
+    .sessions, .load, .total,
+    .event_allocated, .event_freed, .event_aged, .event_moved);
+
+  logic           pass_scan_valid, pass_scan_ready;
+  logic [14:0]    pass_scan_word;
+  logic           scrub_scan_valid, scrub_scan_ready;
+  logic [14:0]    scrub_scan_word;
+  logic [2:0]     scan_owner;   // 1 pass, 0 scrubber, per cycle of latency
+
+  health_monitor #(.ANALYZERS(ANALYZERS), .FILTER_CYCLES(FILTER_CYCLES)) health (
+    .clk, .reset, .microsecond, .analyzer_link, .hold_time,
+ .live, .holding, .epoch, .link_change(irq_link_change),
+    .scan_valid(pass_scan_valid), .scan_word(pass_scan_word), .scan_ready(pass_scan_ready),
+    .scan_data_valid(map_scan_data_valid && scan_owner[2]), .scan_data(map_scan_data),
+    .rebind_valid(sop_valid[1]), .rebind_op(sop[1]),
+    .rebind_taken(sop_ready[1]));
+
+  // scan port: the pass first
+  assign map_scan_valid   = pass_scan_valid || scrub_scan_valid;
+  assign map_scan_word    = pass_scan_valid ? pass_scan_word : scrub_scan_word;
+  assign pass_scan_ready  = map_scan_ready;
+  assign scrub_scan_ready = map_scan_ready && !pass_scan_valid;
+
+  always_ff @(posedge clk) begin
+    scan_owner <= {scan_owner[1:0], pass_scan_valid};
+    if (reset) scan_owner <= '0;
+  end
+
+  // scrubber
+
+  logic        proposal_valid, proposal_ready;
+  logic        proposal_stash;
+  logic [3:0]  proposal_index;
+  logic [17:0] proposal_bucket;
+  logic [63:0] proposal_mix;
+  slot_t       proposal_expected, proposal_replacement;
+  logic        scrub_queued;
+  logic        scrub_stash;
+  logic [3:0]  scrub_index;
+  logic [63:0] scrub_mix;
+  slot_t       scrub_expected, scrub_replacement;
+  logic        scrub_pass_end;
+  logic [3:0]  scrub_stash_index;
+  logic        stash_read_valid;
+  logic [63:0] stash_read_mix;
+  slot_t       stash_read_slot;
+
+  scrubber #(.CYCLES_PER_US(CYCLES_PER_US)) scrub (
+    .clk, .reset, .microsecond, .enable(scrub_enable), .hold(flushing),
+    .age_limit, .age_period,
+    .sram_request(scrub_sram_request), .sram_request_valid(scrub_sram_request_valid),
+    .sram_request_ready(scrub_sram_request_ready),
+    .sram_response(scrub_sram_response), .sram_response_valid(scrub_sram_response_valid),
+    .sram_restart,
+    .scan_valid(scrub_scan_valid), .scan_word(scrub_scan_word), .scan_ready(scrub_scan_ready),
+    .scan_data_valid(map_scan_data_valid && !scan_owner[2]), .scan_data(map_scan_data),
+    .proposal_valid, .proposal_stash, .proposal_index, .proposal_bucket, .proposal_mix,
+    .proposal_expected, .proposal_replacement, .proposal_ready,
+    .age_start, .age_busy, .pass_end(scrub_pass_end),
+    .stash_index(scrub_stash_index), .stash_valid(stash_read_valid), .stash_mix(stash_read_mix),
+    .stash_slot(stash_read_slot));
+
+  // execute state
+  typedef enum logic [5:0] {
+    X_IDLE, X_LOAD, X_START, X_HASH, X_FRAGMENT_READ, X_FRAGMENT, X_RESPOND,
+    X_LOOKUP_FOUND, X_LOOKUP_TOUCH,
+    X_SCRUB_WAIT, X_SCRUB,
+    X_CTL_HEADER, X_CTL_HEADER_FOUND, X_CTL_OPEN, X_CTL_IMSI, X_CTL_SENDER, X_CTL_SENDER_FOUND,
+    X_CTL_ALLOCATE, X_CTL_ALLOCATE_WAIT, X_CTL_SESSION, X_CTL_BIND_HEADER, X_CTL_BIND_IMSI,
+    X_CTL_BIND_FTEID, X_CTL_CONNECT, X_CTL_CONNECT_FOUND, X_CTL_CONNECT_OP, X_CTL_DELETE_FOUND,
+    X_CTL_DELETE_REMOVE, X_CTL_CONNECTION_REMOVE, X_CTL_STEER,
+    X_KEY_MIX, X_KEY_READ, X_KEY_SETTLE, X_KEY_PROBE_P, X_KEY_STASH, X_KEY_READ_A, X_KEY_PROBE_A, X_KEY_LIVE, X_KEY_CHECKED,
+    X_KEY_DECIDE, X_KEY_WRITE,
+    X_INS_FREE_P, X_INS_READ_A, X_INS_FREE_A, X_INS_OVERFLOW_A, X_INS_RELOCATE,
+    X_INS_TARGET, X_INS_FREE_T, X_INS_MOVE, X_INS_OVERFLOW_HOME, X_INS_OVERFLOW_P,
+    X_INS_PLACE_HOME, X_INS_STASH, X_INS_STASH_LIVE, X_INS_DONE,
+    X_FREE_SLOT, X_FREE_WAIT,
+    X_READ0, X_READ1, X_READ_WAIT,
+    X_SOP, X_SOP_WAIT
+  } exec_t;
+
+  exec_t state, key_return, free_return, read_return, sop_return;
+  logic  write_pending;
+
+  // head entry
+  logic [2:0]     hx;
+  entry_kind_t    cur_kind;
+  logic [2:0]     cur_lane;
+  logic [3:0]     cur_frame;
+  logic [31:0]    cur_hash;
+  fragment_kind_t cur_fragment;
+  logic [79:0]    cur_fragment_id;
+
+  // intake: the lane that has waited longest, ties to the lowest lane; older[i][j]
+  // is set while lane i's request has waited longer than lane j's
+  logic [TAPS-1:0]            waiting;
+  logic [TAPS-1:0][TAPS-1:0]  older;
+  logic                       grant_valid;
+  logic                       grant_control;
+  logic [LANE_BITS-1:0]       grant;
+  logic                       intake_take;
+  logic [TAPS-1:0]            taken;
+  logic [TAPS-1:0]            arriving;
+  logic                       next_grant_valid;
+  logic [LANE_BITS-1:0]       next_grant;
+
+  always_comb begin
+    taken = '0;
+    if (intake_take) taken[grant] = 1'b1;
+    request_ready = taken;
+    arriving = request_valid & ~waiting & ~taken;
+  end
+
+  always_comb begin
+    next_grant_valid = 1'b0;
+    next_grant = '0;
+    for (int l = TAPS - 1; l >= 0; l--) begin
+      logic oldest;
+      oldest = waiting[l] && !taken[l];
+      for (int j = 0; j < TAPS; j++)
+        if (j != l && waiting[j] && !taken[j] && !older[l][j]) oldest = 1'b0;
+      if (oldest) begin
+        next_grant_valid = 1'b1;
+        next_grant = LANE_BITS'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < TAPS; l++) begin
+      if (taken[l]) waiting[l] <= 1'b0;
+      else if (arriving[l]) waiting[l] <= 1'b1;
+      for (int j = 0; j < TAPS; j++) begin
+        // a lane that starts waiting is younger than every waiting lane, and
+        // older than the higher lanes that start in the same clock
+        if (arriving[l]) older[l][j] <= !(waiting[j] && !taken[j]) && !(arriving[j] && j < l);
+        else if (arriving[j] && waiting[l] && !taken[l]) older[l][j] <= 1'b1;
+      end
+    end
+    grant_valid   <= next_grant_valid;
+    grant         <= next_grant;
+    grant_control <= request[next_grant].kind inside {REQ_GTPC, REQ_GTPC0};
+    if (reset) begin
+      waiting     <= '0;
+      older       <= '0;
+      grant_valid <= 1'b0;
+    end
+  end
+
+  // dispatch: key mix, one round a clock, then into the in-flight queue
+
+  logic            ctl_busy;
+  logic [9:0]      token_clock;
+  logic [6:0]      tokens;
+  logic            token_tick;
+  logic            token_available;
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_request_t ctl;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic            ctl_load;
+
+  logic            mixing;
+  logic [2:0]      mix_round;
+  logic [31:0]     mix_left, mix_right, mix_constant;
+  entry_kind_t     mix_kind;
+  logic            mix_reads;
+  logic [2:0]      mix_lane;
+  logic            mix_dropped;
+  logic [3:0]      mix_frame;
+  logic [31:0]     mix_hash;
+  fragment_kind_t  mix_fragment;
+  logic [79:0]     mix_fragment_id;
+  logic            take_proposal;
+  logic            scrub_turn;
+
+  // in-flight queue
+  logic [QUEUE-1:0]            q_valid;
+  // per entry state in registers, the request itself in distributed RAM
+  typedef struct packed {
+    entry_kind_t    kind;
+    logic [2:0]     lane;
+    logic [3:0]     frame;
+    logic [63:0]    mix;
+    logic [31:0]    hash;
+    fragment_kind_t fragment;
+    logic [79:0]    fragment_id;
+  } queued_t;
+
+  queued_t                     q_data [QUEUE];
+  queued_t                     q_head_data;
+  logic [QUEUE-1:0][17:0]      q_bucket;
+  logic [QUEUE-1:0]            q_reads;
+  logic [QUEUE-1:0][1:0]       q_issued;
+  logic [QUEUE-1:0]            q_dirty;
+  logic [2:0]                  q_head, q_tail, q_issue;
+  logic [3:0]                  q_count;
+  logic [QUEUE-1:0]            q_flushed;
+  logic [QUEUE-1:0]            q_dropped;   // control message without a token
+  logic                        q_push, q_pop, q_replay;
+  logic                        head_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [17:0] bucket_of(input logic [63:0] mix);
+    return mix[17:0];
+  endfunction
+
+  function automatic logic [45:0] tag_of(input logic [63:0] mix);
+    return mix[63:18];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign intake_take = grant_valid && !mixing && !take_proposal && !(grant_control && ctl_busy) && !reset;
+  assign take_proposal = proposal_valid && !mixing && !scrub_queued && (scrub_turn || !grant_valid) && !flushing;
+  assign proposal_ready = take_proposal;
+  assign ctl_load = intake_take && grant_control && token_available;
+
+  // control rate: one bucket of 64 tokens for all lanes, a token every 600th clock,
+  // added before any request of that clock takes one
+
+  assign token_tick      = 32'(token_clock) == TOKEN_PERIOD - 1;
+  assign token_available = tokens != '0 || token_tick;
+
+  always_ff @(posedge clk) begin
+    token_clock <= token_tick ? '0 : token_clock + 10'd1;
+    tokens <= ((token_tick && tokens != 7'd64) ? tokens + 7'd1 : tokens)
+            - 7'(intake_take && grant_control && token_available);
+    if (reset) begin
+      token_clock <= '0;
+      tokens      <= 7'd64;
+    end
+  end
+
+  assign q_push = mixing && mix_round == 3'd4 && q_count != 4'(QUEUE);
+  assign q_pop  = state == X_RESPOND || state == X_SCRUB;
+  assign q_replay = state == X_IDLE && head_ready && !write_pending && q_dirty[q_head] && !flushing && !q_flushed[q_head];
+
+  always_ff @(posedge clk) begin
+    accept_valid <= 1'b0;
+
+    if (intake_take) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      engine_request_t r;
+      /* verilator lint_on UNUSEDSIGNAL */
+      r = request[grant];
+      mixing        <= 1'b1;
+      mix_round     <= '0;
+      mix_left      <= r.key.address;
+      mix_right     <= r.key.teid;
+      mix_constant  <= FEISTEL_C0;
+      mix_lane      <= r.lane;
+      mix_frame     <= r.frame;
+      mix_hash      <= r.flow_hash;
+      mix_fragment  <= r.fragment;
+      mix_fragment_id <= r.fragment_id;
+      mix_dropped     <= grant_control && !token_available;
+      case (r.kind)
+        REQ_GTPU:  begin mix_kind <= E_LOOKUP;  mix_reads <= 1'b1; end
+        REQ_GTPC:  begin mix_kind <= E_CONTROL; mix_reads <= token_available; end
+        REQ_GTPC0: begin mix_kind <= E_CONTROL; mix_reads <= 1'b0; end
+        default:   begin mix_kind <= E_HASH;    mix_reads <= 1'b0; end
+      endcase
+      accept_valid <= 1'b1;
+      accept_lane  <= 3'(grant);
+      accept_frame <= r.frame;
+      scrub_turn   <= 1'b1;
+    end else if (take_proposal) begin
+      mixing       <= 1'b1;
+      mix_round    <= 3'd4;
+      mix_kind     <= E_SCRUB;
+      mix_dropped  <= 1'b0;
+      mix_reads    <= !proposal_stash;
+      mix_left     <= '0;
+      mix_right    <= {14'd0, proposal_bucket};
+      mix_fragment <= FRAG_NONE;
+      scrub_turn   <= 1'b0;
+    end else if (mixing && mix_round != 3'd4) begin
+      mix_round    <= mix_round + 3'd1;
+      mix_left     <= mix_right;
+      mix_right    <= mix_left ^ feistel_f(mix_right, mix_constant);
+      mix_constant <= round_constant(2'(mix_round[1:0] + 2'd1));
+    end else if (q_push) begin
+      mixing <= 1'b0;
+    end
+
+    if (ctl_load) begin
+      ctl      <= request[grant];
+      ctl_busy <= 1'b1;
+    end
+    if (state == X_RESPOND && cur_kind == E_CONTROL && !q_dropped[hx]) ctl_busy <= 1'b0;
+
+    if (reset) begin
+      mixing     <= 1'b0;
+      ctl_busy   <= 1'b0;
+      scrub_turn <= 1'b0;
+    end
+  end
+
+  // SRAM port 0: execute, then flush, then lookup reads
+
+  sram_req_t   ex_request;
+  logic        ex_request_valid;
+  logic        ex_request_taken;
+  logic        flush_write_valid;
+  logic [19:0] flush_pair;
+  logic        issue_valid;
+  sram_req_t   issue_request;
+  logic        issue_taken;
+  logic        out_free;
+  logic [5:0]  read_outstanding;
+
+  sram_req_t port_request;
+  logic      replaying;
+
+  assign ex_request_taken = ex_request_valid && out_free;
+  assign issue_taken = issue_valid && out_free && !ex_request_valid && !flush_write_valid;
+
+  always_comb begin
+    if (ex_request_valid)       port_request = ex_request;
+    else if (flush_write_valid) port_request = '{write: 1'b1, pair: flush_pair, wdata: '0, tag: '0};
+    else                        port_request = issue_request;
+  end
+
+  table_port port (
+    .clk, .reset,
+    .request(port_request), .request_valid(ex_request_valid || flush_write_valid || issue_valid),
+    .request_ready(out_free),
+    .sram_request(table_sram_request), .sram_request_valid(table_sram_request_valid),
+    .sram_request_ready(table_sram_request_ready), .sram_response_valid(table_sram_response_valid),
+    .sram_restart, .replaying, .reads_outstanding(read_outstanding));
+
+  // lookup reads, two pairs for each queued entry in queue order
+  logic [2:0] issue_entry;
+  assign issue_entry = q_issue;
+  assign issue_valid = q_valid[issue_entry] && q_reads[issue_entry] && q_issued[issue_entry] != 2'd2
+                    && !flushing && !flush_request;
+  always_comb begin
+    issue_request.write = 1'b0;
+    issue_request.wdata = '0;
+    issue_request.pair  = {1'b0, q_bucket[issue_entry], q_issued[issue_entry][0]};
+    issue_request.tag   = {2'b00, issue_entry, q_issued[issue_entry][0]};
+  end
+
+  // read data by tag: 0 to 15 queue entries, 16 and 17 execute
+  logic [17:0]      read_valid;
+  logic [69:0]      read_even [QUEUE];
+  logic [69:0]      read_odd [QUEUE];
+  logic [1:0][69:0] secondary;
+  logic [17:0]      read_bad;
+
+  // execute
+
+
+
+  // response
+  disposition_t   resp_disposition;
+  logic [2:0]     resp_analyzer;
+  logic [15:0]    resp_queue;
+
+  // key under work
+  key_op_t        key_op;
+  key_t           key_value;
+  logic [63:0]    key_mix_value;
+  logic [2:0]     key_round;
+  logic [31:0]    key_left, key_right, key_constant;
+  logic [17:0]    key_bucket, key_alternate;
+  logic [45:0]    key_tag;
+  slot_t [1:0]    primary_slots, alternate_slots, target_slots;
+  logic           alternate_known;
+  logic [17:0]    target_bucket;
+
+  logic           found;
+  logic [1:0]     found_where;      // 0 primary, 1 alternate, 2 stash
+  logic [3:0]     found_index;
+  slot_t          found_slot;
+  logic           found_live;
+
+  logic [15:0]    bind_handle;
+  logic [3:0]     bind_generation;
+  logic           key_placed;
+  logic           key_special;      // connection or delete key, session in the address
+  logic [15:0]    key_session;
+  slot_t          found_live_slot;
+  logic [15:0]    check_handle;
+
+  // free slot search
+  slot_t [1:0]    free_slots;
+  logic           free_found;
+  logic           free_index;
+  logic           free_position;
+
+  // relocation
+  logic [1:0]     relocate_step;    // home primary 0 and 1, then alternate 0 and 1
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t          resident;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0]    home_bucket;
+  logic           target_index;
+  logic           target_checked;
+
+  // stash search
+  logic [3:0]     stash_index;
+  logic           stash_pass;
+
+  // session
+  logic [15:0]    session_handle;
+  logic [2:0]     session_analyzer;
+  logic           session_usable;
+  session_op_t    sop_request;
+
+  // control sequence
+  logic [1:0]     fteid_index;
+  logic           fteids_done;
+  logic           binding_message;
+  logic           create_message;
+  logic           header_unknown;
+  logic [2:0]     allocate_laps;
+  key_t           imsi_key;
+  logic [3:0]     delete_bearer;
+  logic [15:0]    allocate_next;
+
+  // bucket read
+  logic [17:0]    read_bucket;
+
+  // stash
+  logic           stash_match;
+  logic [3:0]     stash_match_index;
+  logic           stash_entry_valid;
+  slot_t          stash_entry;
+  logic           stash_write;
+  logic           stash_write_valid;
+  logic [3:0]     stash_write_index;
+  logic [63:0]    stash_write_mix;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t          stash_write_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]     stash_used;
+
+  table_stash stash (
+    .clk, .reset, .clear(flushing),
+    .mix(key_mix_value), .match(stash_match), .match_index(stash_match_index),
+    .index(stash_index), .entry_valid(stash_entry_valid), .entry(stash_entry),
+    .scan_index(scrub_stash_index), .scan_valid(stash_read_valid), .scan_mix(stash_read_mix),
+    .scan_entry(stash_read_slot),
+    .write(stash_write), .write_valid(stash_write_valid), .write_index(stash_write_index),
+    .write_mix(stash_write_mix), .write_handle(stash_write_slot.handle),
+    .write_generation(stash_write_slot.generation), .write_state(stash_write_slot.state), .used(stash_used));
+
+  // fragments
+  logic         fragment_lookup, fragment_record, fragment_hit, fragment_is_key;
+  logic [63:0]  fragment_mix;
+  logic [31:0]  fragment_hash;
+  logic [3:0]   fragment_analyzer;
+
+  assign fragment_lookup = state == X_START && cur_fragment == FRAG_LATER;
+
+  fragment_table fragments (
+    .clk, .reset, .clear(flushing),
+    .lookup(fragment_lookup), .lookup_id(cur_fragment_id),
+    .hit(fragment_hit), .hit_is_key(fragment_is_key), .hit_mix(fragment_mix),
+    .hit_hash(fragment_hash), .hit_analyzer(fragment_analyzer),
+    .record(fragment_record), .record_id(cur_fragment_id),
+    .record_is_key(cur_kind == E_LOOKUP), .record_mix(key_mix_value), .record_hash(cur_hash),
+    .record_analyzer({resp_disposition == DISP_DISCARD, resp_analyzer}));
+
+  // counters
+  logic [31:0] count_lookups, count_hits, count_inserts, count_insert_fails, count_relocations;
+  logic [31:0] count_alternate_reads, count_allocated, count_freed, count_aged, count_map_full;
+  logic [31:0] count_moves, count_keys_moved, count_fragment_misses, count_control_drops, count_no_analyzer;
+  logic [ANALYZERS-1:0][31:0] count_fallback;
+
+  // hash steering of the head entry in two steps, ready a clock after its hash is loaded
+  logic [3:0] hashed, hash_index;
+  always_ff @(posedge clk) begin
+    hash_index <= live_index((state == X_LOAD) ? q_head_data.hash[15:0] : cur_hash[15:0], usable_mask);
+    hashed     <= live_select(hash_index, usable_mask);
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic tag_match(input slot_t s, input logic [45:0] tag, input logic alternate);
+    return s.state != SLOT_EMPTY && s.alternate == alternate && s.tag == tag;
+  endfunction
+
+  logic [1:0] primary_match, alternate_match;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      primary_match[i]   <= tag_match(primary_slots[i], key_tag, 1'b0);
+      alternate_match[i] <= tag_match(alternate_slots[i], key_tag, 1'b1);
+    end
+  end
+
+  function automatic logic is_binding(input logic [7:0] message);
+    return message inside {8'd32, 8'd33, 8'd34, 8'd35, 8'd95, 8'd96, 8'd97, 8'd98, 8'd211, 8'd212};
+  endfunction
+
+  function automatic slot_t emptied(input slot_t s, input logic keep_overflow);
+    slot_t e;
+    e = '0;
+    e.overflow = keep_overflow ? s.overflow : 1'b0;
+    return e;
+  endfunction
+
+  function automatic logic [19:0] pair_of(input logic [17:0] bucket, input logic index);
+    return {1'b0, bucket, index};
+  endfunction
+
+  // a slot that names a session can be stale; reserved handles are aged by the scrubber
+  function automatic logic needs_session_check(input slot_t s);
+    return s.state == SLOT_BOUND && s.handle >= 16'(RESERVED_SESSIONS);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // sram write from execute, held until taken
+  logic [19:0] write_pair;
+  logic [69:0] write_value;
+
+  // dirty marking of queued lookups whose bucket this write changes
+  logic        write_marks;
+  logic [17:0] write_bucket;
+  assign write_marks  = write_pending && out_free;
+  assign write_bucket = write_pair[18:1];
+
+
+  always_comb begin
+    ex_request_valid = 1'b0;
+    ex_request = '0;
+    if (write_pending) begin
+      ex_request_valid = 1'b1;
+      ex_request.write = 1'b1;
+      ex_request.pair  = write_pair;
+      ex_request.wdata = write_value;
+    end else if (state == X_READ0 || state == X_READ1) begin
+      ex_request_valid = 1'b1;
+      ex_request.pair  = pair_of(read_bucket, state == X_READ1);
+      ex_request.tag   = (state == X_READ1) ? 6'd17 : 6'd16;
+    end
+  end
+
+  assign sop[0]    = sop_request;
+  assign sop_valid[0] = state == X_SOP;
+
+  // head readiness
+  assign head_ready = q_valid[q_head]
+                   && (!q_reads[q_head] || flushing || q_flushed[q_head]
+                       || (read_valid[5'({q_head, 1'b0})] && read_valid[5'({q_head, 1'b1})]));
+
+  assign found_live_slot = (found_where == 2'd2) ? stash_entry : found_slot;
+  assign check_handle    = key_special ? key_session : found_live_slot.handle;
+  assign imsi_key        = '{address: {4'hF, ctl.imsi[59:32]}, teid: ctl.imsi[31:0]};
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // a message's session comes only from a live bound slot of a full session
+  function automatic logic session_slot(input logic is_found, input logic is_live, input slot_t s);
+    return is_found && is_live && s.state == SLOT_BOUND && s.handle >= 16'(RESERVED_SESSIONS);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    response_valid  <= 1'b0;
+    irq_table_full  <= 1'b0;
+    fragment_record <= 1'b0;
+    stash_write     <= 1'b0;
+
+    if (ex_request_taken && write_pending) write_pending <= 1'b0;
+
+
+    case (state)
+      // the head is taken in one clock and loaded in the next, to keep the wide
+      // loads off the readiness logic
+      X_IDLE: begin
+        if (head_ready && !write_pending && !q_replay) begin
+          hx    <= q_head;
+          state <= X_LOAD;
+        end
+      end
+
+      X_LOAD: begin
+        cur_kind        <= q_head_data.kind;
+        cur_lane        <= q_head_data.lane;
+        cur_frame       <= q_head_data.frame;
+        cur_hash        <= q_head_data.hash;
+        cur_fragment    <= q_head_data.fragment;
+        cur_fragment_id <= q_head_data.fragment_id;
+        key_mix_value   <= q_head_data.mix;
+        key_bucket      <= bucket_of(q_head_data.mix);
+        key_tag         <= tag_of(q_head_data.mix);
+        key_alternate   <= bucket_of(q_head_data.mix) ^ alternate_step(tag_of(q_head_data.mix));
+        for (int i = 0; i < 2; i++) begin
+          primary_slots[i] <= read_bad[5'({hx, 1'(i)})] ? slot_t'('0)
+                            : slot_t'(i == 0 ? read_even[hx] : read_odd[hx]);
+        end
+        alternate_known  <= 1'b0;
+        resp_queue       <= '0;
+        state            <= X_START;
+      end
+
+      X_START: begin
+        if (q_dropped[hx]) begin
+          count_control_drops <= count_control_drops + 32'd1;
+          resp_disposition    <= DISP_DISCARD;
+          state               <= X_RESPOND;
+        end else if (flushing || q_flushed[hx]) begin
+          state <= X_HASH;
+        end else if (cur_fragment == FRAG_LATER) begin
+          state <= X_FRAGMENT_READ;
+        end else begin
+          case (cur_kind)
+            E_LOOKUP: begin
+              key_special <= 1'b0;
+              key_op      <= K_FIND;
+              key_return  <= X_LOOKUP_FOUND;
+              state       <= X_KEY_PROBE_P;
+              count_lookups <= count_lookups + 32'd1;
+            end
+            E_CONTROL: state <= X_CTL_HEADER;
+            E_SCRUB: begin
+              stash_index   <= scrub_index;
+              key_mix_value <= scrub_mix;
+              state <= scrub_stash ? X_SCRUB_WAIT : X_SCRUB;
+            end
+            default: state <= X_HASH;
+          endcase
+        end
+      end
+
+      // hash steering: direct for frames without a key, fallback for GTP
+      X_HASH: begin
+        resp_disposition <= (cur_kind == E_HASH) ? DISP_DIRECT : DISP_FALLBACK;
+        resp_analyzer    <= hashed[2:0];
+        if (hashed[3]) resp_disposition <= DISP_DISCARD;
+        state <= X_RESPOND;
+      end
+
+      // a later fragment follows the decision of its first fragment
+      X_FRAGMENT_READ: state <= X_FRAGMENT;
+      X_FRAGMENT: begin
+        if (!fragment_hit) begin
+          count_fragment_misses <= count_fragment_misses + 32'd1;
+          state <= X_HASH;
+        end else if (fragment_is_key) begin
+          cur_kind      <= E_LOOKUP;
+          cur_hash      <= fragment_hash;
+          key_special   <= 1'b0;
+          key_mix_value <= fragment_mix;
+          key_bucket    <= bucket_of(fragment_mix);
+          key_tag       <= tag_of(fragment_mix);
+          key_alternate <= bucket_of(fragment_mix) ^ alternate_step(tag_of(fragment_mix));
+          read_bucket   <= bucket_of(fragment_mix);
+          read_return   <= X_KEY_READ;
+          key_op        <= K_FIND;
+          key_return    <= X_LOOKUP_FOUND;
+          count_lookups <= count_lookups + 32'd1;
+          state         <= X_READ0;
+        end else begin
+          resp_disposition <= fragment_analyzer[3] ? DISP_DISCARD : DISP_DIRECT;
+          resp_analyzer    <= fragment_analyzer[2:0];
+          state <= X_RESPOND;
+        end
+      end
+
+      X_RESPOND: begin
+        response_valid <= 1'b1;
+        response.lane <= cur_lane;
+        response.frame <= cur_frame;
+        response.disposition <= resp_disposition;
+        response.analyzer <= resp_analyzer;
+        response.queue_number <= resp_queue;
+        if (cur_fragment == FRAG_FIRST) fragment_record <= 1'b1;
+        if (resp_disposition == DISP_DISCARD && !q_dropped[hx]) count_no_analyzer <= count_no_analyzer + 32'd1;
+        state <= X_IDLE;
+      end
+
+      // lookup of a user key
+      X_LOOKUP_FOUND: state <= X_HASH;
+      // a hit resolves its session; a fallback slot also restarts its idle count
+      X_LOOKUP_TOUCH: begin
+        resp_analyzer    <= sop_result.entry.analyzer;
+        resp_disposition <= !sop_result.usable ? DISP_DISCARD
+                          : (found_slot.handle < 16'(RESERVED_SESSIONS)) ? DISP_FALLBACK : DISP_DIRECT;
+        if (sop_result.refused) begin
+          state <= X_HASH;
+        end else begin
+          count_hits <= count_hits + 32'd1;
+          state <= X_RESPOND;
+          if (found_slot.handle < 16'(RESERVED_SESSIONS) && found_slot.generation != '0) begin
+            found_slot.generation <= '0;
+            key_return <= X_RESPOND;
+            state <= X_KEY_WRITE;
+          end
+        end
+      end
+
+      // scrubber change, applied only to an unchanged slot; the stash search takes a clock
+      X_SCRUB_WAIT: state <= X_SCRUB;
+      X_SCRUB: begin
+        if (scrub_stash) begin
+          if (stash_match && stash_match_index == scrub_index && stash_entry == scrub_expected) begin
+            stash_write       <= 1'b1;
+            stash_write_valid <= scrub_replacement.state != SLOT_EMPTY;
+            stash_write_index <= scrub_index;
+            stash_write_mix   <= scrub_mix;
+            stash_write_slot  <= scrub_replacement;
+          end
+        end else if (primary_slots[scrub_index[0]] == scrub_expected) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(key_bucket, scrub_index[0]);
+          write_value   <= scrub_replacement;
+        end
+        state <= X_IDLE;
+      end
+
+      // control messages: find or open the session
+      X_CTL_HEADER: begin
+        binding_message <= is_binding(ctl.message);
+        create_message  <= ctl.kind == REQ_GTPC0 || ctl.message == 8'd32;
+        header_unknown  <= 1'b1;
+        fteid_index     <= '0;
+        key_special     <= 1'b0;
+        if (ctl.kind == REQ_GTPC0) begin
+          state <= X_CTL_OPEN;
+        end else begin
+          count_lookups <= count_lookups + 32'd1;
+          key_op     <= K_FIND;
+          key_return <= X_CTL_HEADER_FOUND;
+          state      <= X_KEY_PROBE_P;
+        end
+      end
+
+      X_CTL_HEADER_FOUND: begin
+        if (session_slot(found, found_live, found_slot)) begin
+          header_unknown <= 1'b0;
+          session_handle <= found_slot.handle;
+          sop_request <= '{kind: SOP_TOUCH, handle: found_slot.handle, generation: found_slot.generation};
+          sop_return  <= X_CTL_SESSION;
+          state       <= X_SOP;
+        end else begin
+          state <= X_CTL_OPEN;
+        end
+      end
+
+      X_CTL_OPEN: begin
+        if (create_message && ctl.has_imsi) begin
+          key_value  <= imsi_key;
+          key_op     <= K_FIND;
+          key_return <= X_CTL_IMSI;
+          count_lookups <= count_lookups + 32'd1;
+          state      <= X_KEY_MIX;
+        end else begin
+          state <= X_CTL_SENDER;
+        end
+      end
+
+      X_CTL_IMSI: begin
+        if (session_slot(found, found_live, found_slot)) begin
+          session_handle <= found_slot.handle;
+          sop_request <= '{kind: SOP_TOUCH, handle: found_slot.handle, generation: found_slot.generation};
+          sop_return  <= X_CTL_SESSION;
+          state       <= X_SOP;
+        end else begin
+          state <= X_CTL_SENDER;
+        end
+      end
+
+      X_CTL_SENDER: begin
+        if (ctl.has_sender && ctl.fteid_count != '0) begin
+          key_value  <= ctl.fteid[0];
+          key_op     <= K_FIND;
+          key_return <= X_CTL_SENDER_FOUND;
+          count_lookups <= count_lookups + 32'd1;
+          state      <= X_KEY_MIX;
+        end else begin
+          state <= X_CTL_ALLOCATE;
+        end
+      end
+
+      X_CTL_SENDER_FOUND: begin
+        if (session_slot(found, found_live, found_slot)) begin
+          session_handle <= found_slot.handle;
+          sop_request <= '{kind: SOP_TOUCH, handle: found_slot.handle, generation: found_slot.generation};
+          sop_return  <= X_CTL_SESSION;
+          state       <= X_SOP;
+        end else begin
+          state <= X_CTL_ALLOCATE;
+        end
+      end
+
+      // round-robin from the last handle; after seven wraps in one scrubber pass
+      // every allocation is refused until the pass ends
+      X_CTL_ALLOCATE: begin
+        if (!(|usable)) begin
+          state <= X_HASH;
+        end else if (total == MAP_CAPACITY || allocate_laps == 3'd7) begin
+          count_map_full <= count_map_full + 32'd1;
+          state <= X_HASH;
+        end else begin
+          session_handle <= allocate_next;
+          allocate_next  <= (allocate_next == LAST_HANDLE) ? 16'(RESERVED_SESSIONS) : allocate_next + 16'd1;
+          if (allocate_next == LAST_HANDLE) allocate_laps <= allocate_laps + 3'd1;
+          sop_request    <= '{kind: SOP_ALLOCATE, handle: allocate_next, generation: '0};
+          sop_return     <= X_CTL_ALLOCATE_WAIT;
+          state          <= X_SOP;
+        end
+      end
+
+      X_CTL_ALLOCATE_WAIT: begin
+        if (sop_result.refused) state <= X_CTL_ALLOCATE;
+        else state <= X_CTL_SESSION;
+      end
+
+      X_CTL_SESSION: begin
+        session_analyzer   <= sop_result.entry.analyzer;
+        session_usable     <= sop_result.usable;
+        bind_handle        <= session_handle;
+        bind_generation    <= sop_result.entry.generation;
+        state <= sop_result.entry.valid ? X_CTL_BIND_HEADER : X_HASH;
+      end
+
+      // bind the header key of an unknown session, the IMSI and the F-TEIDs
+      X_CTL_BIND_HEADER: begin
+        if (ctl.kind == REQ_GTPC && header_unknown) begin
+          key_value  <= ctl.key;
+          key_op     <= K_BIND;
+          key_return <= X_CTL_BIND_IMSI;
+          count_lookups <= count_lookups + 32'd1;
+          state      <= X_KEY_MIX;
+        end else begin
+          state <= X_CTL_BIND_IMSI;
+        end
+      end
+
+      X_CTL_BIND_IMSI: begin
+        if (binding_message && create_message && ctl.has_imsi) begin
+          key_value  <= imsi_key;
+          key_op     <= K_BIND;
+          key_return <= X_CTL_BIND_FTEID;
+          count_lookups <= count_lookups + 32'd1;
+          state      <= X_KEY_MIX;
+        end else begin
+          state <= X_CTL_BIND_FTEID;
+        end
+      end
+
+      X_CTL_BIND_FTEID: begin
+        if (binding_message && 3'(fteid_index) < ctl.fteid_count && !fteids_done) begin
+          key_value   <= ctl.fteid[fteid_index];
+          fteid_index <= fteid_index + 2'd1;
+          fteids_done <= fteid_index == 2'd3;
+          key_op      <= K_BIND;
+          key_return  <= X_CTL_BIND_FTEID;
+          count_lookups <= count_lookups + 32'd1;
+          state       <= X_KEY_MIX;
+        end else begin
+          fteids_done <= 1'b0;
+          state <= X_CTL_CONNECT;
+        end
+      end
+
+      // PDN connections
+      X_CTL_CONNECT: begin
+        key_special <= 1'b1;
+        key_session <= session_handle;
+        if (ctl.message == 8'd33 && ctl.accepted) begin
+          key_value  <= '{address: {16'hE000, session_handle}, teid: {28'd0, ctl.bearer}};
+          key_op     <= K_FIND;
+          key_return <= X_CTL_CONNECT_FOUND;
+          count_lookups <= count_lookups + 32'd1;
+          state      <= X_KEY_MIX;
+        end else if (ctl.message == 8'd36) begin
+          key_value       <= '{address: {16'hE000, session_handle}, teid: {8'h01, ctl.sequence_number}};
+          key_op          <= K_BIND;
+          bind_handle     <= {12'd0, ctl.bearer};
+          key_return      <= X_CTL_STEER;
+          count_lookups   <= count_lookups + 32'd1;
+          state           <= X_KEY_MIX;
+        end else if (ctl.message == 8'd37 && ctl.accepted) begin
+          key_value     <= '{address: {16'hE000, session_handle}, teid: {8'h01, ctl.sequence_number}};
+          key_op        <= K_FIND;
+          key_return    <= X_CTL_DELETE_FOUND;
+          count_lookups <= count_lookups + 32'd1;
+          state         <= X_KEY_MIX;
+        end else begin
+          state <= X_CTL_STEER;
+        end
+      end
+
+      // an accepted create session response adds a connection only for a new key
+      X_CTL_CONNECT_FOUND: begin
+        if (found && found_live) begin
+          state <= X_CTL_STEER;
+        end else begin
+          key_op     <= K_BIND;
+          key_return <= X_CTL_CONNECT_OP;
+          state      <= X_KEY_DECIDE;
+        end
+      end
+
+      X_CTL_CONNECT_OP: begin
+        if (key_placed) begin
+          sop_request <= '{kind: SOP_CONNECT, handle: session_handle, generation: '0};
+          sop_return  <= X_CTL_STEER;
+          state       <= X_SOP;
+        end else begin
+          state <= X_CTL_STEER;
+        end
+      end
+
+      // an accepted delete session response removes its delete key, then the connection key
+      X_CTL_DELETE_FOUND: begin
+        if (found && found_live) begin
+          delete_bearer <= found_slot.handle[3:0];
+          key_op        <= K_REMOVE;
+          key_return    <= X_CTL_DELETE_REMOVE;
+          state         <= X_KEY_DECIDE;
+        end else begin
+          state <= X_CTL_STEER;
+        end
+      end
+
+      X_CTL_DELETE_REMOVE: begin
+        key_value     <= '{address: {16'hE000, session_handle}, teid: {28'd0, delete_bearer}};
+        key_op        <= K_REMOVE;
+        key_return    <= X_CTL_CONNECTION_REMOVE;
+        count_lookups <= count_lookups + 32'd1;
+        state         <= X_KEY_MIX;
+      end
+
+      X_CTL_CONNECTION_REMOVE: begin
+        if (found && found_live) begin
+          sop_request <= '{kind: SOP_DISCONNECT, handle: session_handle, generation: '0};
+          sop_return  <= X_CTL_STEER;
+          state       <= X_SOP;
+        end else begin
+          state <= X_CTL_STEER;
+        end
+      end
+
+      // the message goes to the analyzer its session had when it was resolved
+      X_CTL_STEER: begin
+        resp_disposition <= session_usable ? DISP_DIRECT : DISP_DISCARD;
+        resp_analyzer    <= session_analyzer;
+        state <= X_RESPOND;
+      end
+
+      // key: mix, probe the primary, the alternate when it overflowed, the stash
+
+      X_KEY_MIX: begin
+        if (key_round == 3'd0) begin
+          key_left     <= key_value.address;
+          key_right    <= key_value.teid;
+          key_round    <= 3'd1;
+          key_constant <= FEISTEL_C0;
+        end else if (key_round != 3'd5) begin
+          key_round    <= key_round + 3'd1;
+          key_left     <= key_right;
+          key_right    <= key_left ^ feistel_f(key_right, key_constant);
+          key_constant <= round_constant(key_round[1:0]);
+        end else begin
+          key_round     <= 3'd0;
+          key_mix_value <= {key_left, key_right};
+          key_bucket    <= bucket_of({key_left, key_right});
+          key_tag       <= tag_of({key_left, key_right});
+          key_alternate <= bucket_of({key_left, key_right}) ^ alternate_step(tag_of({key_left, key_right}));
+          alternate_known <= 1'b0;
+          read_bucket   <= bucket_of({key_left, key_right});
+          read_return   <= X_KEY_READ;
+          state         <= X_READ0;
+        end
+      end
+
+      X_KEY_READ: begin
+        primary_slots <= target_slots;
+        state <= X_KEY_SETTLE;
+      end
+
+      // tag compares are registered, so a probe follows its bucket by a clock
+      X_KEY_SETTLE: state <= alternate_known ? X_KEY_PROBE_A : X_KEY_PROBE_P;
+
+      X_KEY_PROBE_P: begin
+        found       <= 1'b0;
+        found_live  <= 1'b0;
+        state       <= X_KEY_LIVE;
+        if (primary_match[0]) begin
+          found <= 1'b1; found_where <= 2'd0; found_index <= 4'd0; found_slot <= primary_slots[0];
+          if (key_return == X_LOOKUP_FOUND && primary_slots[0].state == SLOT_BOUND) begin
+            sop_request <= '{kind: SOP_TOUCH, handle: primary_slots[0].handle, generation: primary_slots[0].generation};
+            sop_return  <= X_LOOKUP_TOUCH;
+            state       <= X_SOP;
+          end
+        end else if (primary_match[1]) begin
+          found <= 1'b1; found_where <= 2'd0; found_index <= 4'd1; found_slot <= primary_slots[1];
+          if (key_return == X_LOOKUP_FOUND && primary_slots[1].state == SLOT_BOUND) begin
+            sop_request <= '{kind: SOP_TOUCH, handle: primary_slots[1].handle, generation: primary_slots[1].generation};
+            sop_return  <= X_LOOKUP_TOUCH;
+            state       <= X_SOP;
+          end
+        end else if (primary_slots[0].overflow) begin
+          count_alternate_reads <= count_alternate_reads + 32'd1;
+          read_bucket <= key_alternate;
+          read_return <= X_KEY_READ_A;
+          state       <= X_READ0;
+        end else begin
+          state <= X_KEY_STASH;
+        end
+      end
+
+      // the stash search answers a clock after the mix is set
+      X_KEY_STASH: begin
+        stash_index <= stash_match_index;
+        if (stash_match) begin
+          found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
+        end
+        state <= X_KEY_LIVE;
+      end
+
+      X_KEY_READ_A: begin
+        alternate_slots <= target_slots;
+        alternate_known <= 1'b1;
+        state <= X_KEY_SETTLE;
+      end
+
+      X_KEY_PROBE_A: begin
+        state <= X_KEY_LIVE;
+        if (alternate_match[0]) begin
+          found <= 1'b1; found_where <= 2'd1; found_index <= 4'd0; found_slot <= alternate_slots[0];
+        end else if (alternate_match[1]) begin
+          found <= 1'b1; found_where <= 2'd1; found_index <= 4'd1; found_slot <= alternate_slots[1];
+        end else if (stash_match) begin
+          found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
+          stash_index <= stash_match_index;
+        end
+      end
+
+      // the stash entry is read a clock after its index is set
+      X_KEY_LIVE: begin
+        found_slot <= found_live_slot;
+        if (key_return == X_LOOKUP_FOUND && found && found_live_slot.state == SLOT_BOUND) begin
+          sop_request <= '{kind: SOP_TOUCH, handle: found_live_slot.handle, generation: found_live_slot.generation};
+          sop_return  <= X_LOOKUP_TOUCH;
+          state       <= X_SOP;
+        end else if (found && found_live_slot.state == SLOT_BOUND && check_handle >= 16'(RESERVED_SESSIONS)) begin
+          sop_request <= '{kind: SOP_READ, handle: check_handle, generation: '0};
+          sop_return  <= X_KEY_CHECKED;
+          state       <= X_SOP;
+        end else begin
+          found_live <= found && found_live_slot.state != SLOT_EMPTY;
+          if (found && found_live_slot.state != SLOT_EMPTY) count_hits <= count_hits + 32'd1;
+          state <= X_KEY_DECIDE;
+        end
+      end
+
+      X_KEY_CHECKED: begin
+        found_live <= sop_result.entry.valid && sop_result.entry.generation == found_slot.generation;
+        if (sop_result.entry.valid && sop_result.entry.generation == found_slot.generation)
+          count_hits <= count_hits + 32'd1;
+        state <= X_KEY_DECIDE;
+      end
+
+      X_KEY_DECIDE: begin
+        key_placed <= 1'b0;
+        case (key_op)
+          K_FIND: state <= key_return;
+          K_BIND: begin
+            if (found && found_live && found_slot.handle == bind_handle
+                && found_slot.generation == bind_generation && found_slot.state == SLOT_BOUND) begin
+              key_placed <= 1'b1;
+              state <= key_return;
+            end else if (found) begin
+              if (found_live && !key_special) count_keys_moved <= count_keys_moved + 32'd1;
+              key_placed <= 1'b1;
+              found_slot.handle     <= bind_handle;
+              found_slot.generation <= bind_generation;
+              found_slot.state      <= SLOT_BOUND;
+              state <= X_KEY_WRITE;
+            end else begin
+              free_slots  <= primary_slots;
+              free_return <= X_INS_FREE_P;
+              state       <= X_FREE_SLOT;
+            end
+          end
+          default: begin
+            if (found && found_live) begin
+              found_slot <= emptied(found_slot, found_where != 2'd2 && found_index == 4'd0);
+              state <= X_KEY_WRITE;
+            end else begin
+              state <= key_return;
+            end
+          end
+        endcase
+      end
+
+      // write the found slot back in its place
+      X_KEY_WRITE: begin
+        if (!write_pending) begin
+          if (found_where == 2'd2) begin
+            stash_write       <= 1'b1;
+            stash_write_valid <= found_slot.state != SLOT_EMPTY;
+            stash_write_index <= found_index;
+            stash_write_mix   <= key_mix_value;
+            stash_write_slot  <= found_slot;
+          end else begin
+            write_pending <= 1'b1;
+            write_pair    <= pair_of(found_where == 2'd1 ? key_alternate : key_bucket, found_index[0]);
+            write_value   <= found_slot;
+          end
+          state <= key_return;
+        end
+      end
+
+      // insert: primary, alternate, move a resident to its own alternate, stash
+
+      X_INS_FREE_P: begin
+        if (free_found) begin
+          found_where <= 2'd0;
+          found_index <= {3'd0, free_index};
+          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
+                           alternate: 1'b0, overflow: free_index ? 1'b0 : primary_slots[0].overflow};
+          state <= X_INS_DONE;
+        end else if (alternate_known) begin
+          state <= X_INS_READ_A;
+        end else begin
+          read_bucket <= key_alternate;
+          read_return <= X_INS_READ_A;
+          state       <= X_READ0;
+        end
+      end
+
+      X_INS_READ_A: begin
+        if (!alternate_known) alternate_slots <= target_slots;
+        alternate_known <= 1'b1;
+        free_slots  <= alternate_known ? alternate_slots : target_slots;
+        free_return <= X_INS_FREE_A;
+        state       <= X_FREE_SLOT;
+      end
+
+      X_INS_FREE_A: begin
+        if (free_found) begin
+          found_where <= 2'd1;
+          found_index <= {3'd0, free_index};
+          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
+                           alternate: 1'b1, overflow: free_index ? 1'b0 : alternate_slots[0].overflow};
+          state <= X_INS_OVERFLOW_A;
+        end else begin
+          relocate_step <= '0;
+          state <= X_INS_RELOCATE;
+        end
+      end
+
+      X_INS_OVERFLOW_A: begin
+        if (!write_pending) begin
+          if (!primary_slots[0].overflow) begin
+            primary_slots[0].overflow <= 1'b1;
+            write_pending <= 1'b1;
+            write_pair    <= pair_of(key_bucket, 1'b0);
+            write_value   <= {primary_slots[0][69:1], 1'b1};
+          end
+          state <= X_INS_DONE;
+        end
+      end
+
+      X_INS_RELOCATE: begin
+        resident    <= relocate_step[1] ? alternate_slots[relocate_step[0]] : primary_slots[relocate_step[0]];
+        home_bucket <= relocate_step[1] ? key_alternate : key_bucket;
+        state       <= X_INS_TARGET;
+      end
+
+      X_INS_TARGET: begin
+        if (resident.alternate || resident.state == SLOT_EMPTY) begin
+          if (relocate_step == 2'd3) begin
+            stash_index <= '0;
+            stash_pass  <= 1'b0;
+            state       <= X_INS_STASH;
+          end else begin
+            relocate_step <= relocate_step + 2'd1;
+            state <= X_INS_RELOCATE;
+          end
+        end else begin
+          target_bucket <= home_bucket ^ alternate_step(resident.tag);
+          read_bucket   <= home_bucket ^ alternate_step(resident.tag);
+          read_return   <= X_INS_FREE_T;
+          state         <= X_READ0;
+        end
+      end
+
+      X_INS_FREE_T: begin
+        target_checked <= !target_checked;
+        if (!target_checked) begin
+          free_slots  <= target_slots;
+          free_return <= X_INS_FREE_T;
+          state       <= X_FREE_SLOT;
+        end else if (!free_found) begin
+          if (relocate_step == 2'd3) begin
+            stash_index <= '0;
+            stash_pass  <= 1'b0;
+            state       <= X_INS_STASH;
+          end else begin
+            relocate_step <= relocate_step + 2'd1;
+            state <= X_INS_RELOCATE;
+          end
+        end else begin
+          target_index <= free_index;
+          state <= X_INS_MOVE;
+        end
+      end
+
+      X_INS_MOVE: begin
+        if (!write_pending) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(target_bucket, target_index);
+          write_value   <= {resident[69:2], 1'b1, !target_index && target_slots[0].overflow};
+          count_relocations <= count_relocations + 32'd1;
+          state <= X_INS_OVERFLOW_HOME;
+        end
+      end
+
+      X_INS_OVERFLOW_HOME: begin
+        if (!write_pending) begin
+          if (relocate_step[1] ? !alternate_slots[0].overflow : !primary_slots[0].overflow) begin
+            write_pending <= 1'b1;
+            write_pair    <= pair_of(home_bucket, 1'b0);
+            write_value   <= {(relocate_step[1] ? alternate_slots[0][69:1] : primary_slots[0][69:1]), 1'b1};
+            if (relocate_step[1]) alternate_slots[0].overflow <= 1'b1;
+            else primary_slots[0].overflow <= 1'b1;
+          end
+          state <= X_INS_OVERFLOW_P;
+        end
+      end
+
+      X_INS_OVERFLOW_P: begin
+        if (!write_pending) begin
+          if (relocate_step[1] && !primary_slots[0].overflow) begin
+            write_pending <= 1'b1;
+            write_pair    <= pair_of(key_bucket, 1'b0);
+            write_value   <= {primary_slots[0][69:1], 1'b1};
+            primary_slots[0].overflow <= 1'b1;
+          end
+          state <= X_INS_PLACE_HOME;
+        end
+      end
+
+      X_INS_PLACE_HOME: begin
+        if (!write_pending) begin
+          found_where <= {1'b0, relocate_step[1]};
+          found_index <= {3'd0, relocate_step[0]};
+          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
+                           alternate: relocate_step[1],
+                           overflow: relocate_step[0] ? 1'b0
+                                   : (relocate_step[1] ? alternate_slots[0].overflow : primary_slots[0].overflow)};
+          state <= X_INS_DONE;
+        end
+      end
+
+      // the first empty stash entry, else the first stale one
+      X_INS_STASH: begin
+        if (!stash_pass && !stash_entry_valid) begin
+          found_where <= 2'd2;
+          found_index <= stash_index;
+          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
+                           alternate: 1'b0, overflow: 1'b0};
+          state <= X_INS_DONE;
+        end else if (stash_pass && needs_session_check(stash_entry)) begin
+          sop_request <= '{kind: SOP_READ, handle: stash_entry.handle, generation: '0};
+          sop_return  <= X_INS_STASH_LIVE;
+          state       <= X_SOP;
+        end else if (stash_index == 4'(STASH_SIZE - 1)) begin
+          if (stash_pass) begin
+            irq_table_full <= 1'b1;
+            count_insert_fails <= count_insert_fails + 32'd1;
+            state <= key_return;
+          end else begin
+            stash_pass  <= 1'b1;
+            stash_index <= '0;
+          end
+        end else begin
+          stash_index <= stash_index + 4'd1;
+        end
+      end
+
+      X_INS_STASH_LIVE: begin
+        if (!sop_result.entry.valid || sop_result.entry.generation != stash_entry.generation) begin
+          found_where <= 2'd2;
+          found_index <= stash_index;
+          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
+                           alternate: 1'b0, overflow: 1'b0};
+          state <= X_INS_DONE;
+        end else if (stash_index == 4'(STASH_SIZE - 1)) begin
+          irq_table_full <= 1'b1;
+          count_insert_fails <= count_insert_fails + 32'd1;
+          state <= key_return;
+        end else begin
+          stash_index <= stash_index + 4'd1;
+          state <= X_INS_STASH;
+        end
+      end
+
+      X_INS_DONE: begin
+        key_placed    <= 1'b1;
+        count_inserts <= count_inserts + 32'd1;
+        state <= X_KEY_WRITE;
+      end
+
+      // free slot of a bucket: an empty one first, else a stale one
+
+      X_FREE_SLOT: begin
+        sop_return <= X_IDLE;
+        free_found <= 1'b0;
+        free_position <= 1'b0;
+        if (free_slots[0].state == SLOT_EMPTY) begin
+          free_found <= 1'b1; free_index <= 1'b0; state <= free_return;
+        end else if (free_slots[1].state == SLOT_EMPTY) begin
+          free_found <= 1'b1; free_index <= 1'b1; state <= free_return;
+        end else begin
+          state <= X_FREE_WAIT;
+        end
+      end
+
+      X_FREE_WAIT: begin
+        if (sop_return == X_FREE_WAIT) begin
+          sop_return <= X_IDLE;
+          if (!sop_result.entry.valid || sop_result.entry.generation != free_slots[free_position].generation) begin
+            free_found <= 1'b1;
+            free_index <= free_position;
+            state <= free_return;
+          end else if (free_position) begin
+            state <= free_return;
+          end else begin
+            free_position <= 1'b1;
+          end
+        end else if (needs_session_check(free_slots[free_position])) begin
+          sop_request <= '{kind: SOP_READ, handle: free_slots[free_position].handle, generation: '0};
+          sop_return  <= X_FREE_WAIT;
+          state       <= X_SOP;
+        end else if (free_position) begin
+          state <= free_return;
+        end else begin
+          free_position <= 1'b1;
+        end
+      end
+
+      // bucket read into target_slots
+
+      X_READ0: if (ex_request_taken && !write_pending) state <= X_READ1;
+      X_READ1: if (ex_request_taken && !write_pending) state <= X_READ_WAIT;
+      X_READ_WAIT: begin
+        if (read_valid[16] && read_valid[17]) begin
+          target_slots[0] <= read_bad[16] ? slot_t'('0) : slot_t'(secondary[0]);
+          target_slots[1] <= read_bad[17] ? slot_t'('0) : slot_t'(secondary[1]);
+          state <= read_return;
+        end
+      end
+
+      // session map operation
+      X_SOP: if (sop_ready[0]) state <= X_SOP_WAIT;
+      X_SOP_WAIT: if (sop_done) state <= sop_return;
+
+      default: state <= X_IDLE;
+    endcase
+
+
+    for (int a = 0; a < ANALYZERS; a++)
+      if (state == X_RESPOND && resp_disposition == DISP_FALLBACK && resp_analyzer == 3'(a))
+        count_fallback[a] <= count_fallback[a] + 32'd1;
+    if (event_allocated) count_allocated <= count_allocated + 32'd1;
+    if (event_freed)     count_freed     <= count_freed + 32'd1;
+    count_aged <= count_aged + 32'(event_aged[0]) + 32'(event_aged[1]);
+    if (event_moved)     count_moves     <= count_moves + 32'd1;
+
+    if (flushing) begin
+      allocate_next <= 16'(RESERVED_SESSIONS);
+      allocate_laps <= '0;
+    end
+    if (scrub_pass_end) allocate_laps <= '0;
+
+    if (reset) begin
+      state          <= X_IDLE;
+      write_pending  <= 1'b0;
+      key_round      <= '0;
+      sop_return     <= X_IDLE;
+      free_return    <= X_INS_FREE_P;
+      target_checked <= 1'b0;
+      allocate_next  <= 16'(RESERVED_SESSIONS);
+      allocate_laps  <= '0;
+      count_lookups <= '0; count_hits <= '0; count_inserts <= '0; count_insert_fails <= '0;
+      count_relocations <= '0; count_alternate_reads <= '0; count_allocated <= '0;
+      count_freed <= '0; count_aged <= '0; count_map_full <= '0; count_moves <= '0;
+      count_keys_moved <= '0; count_fragment_misses <= '0; count_fallback <= '0;
+      count_control_drops <= '0; count_no_analyzer <= '0;
+    end
+  end
+
+  // in-flight queue bookkeeping
+
+  always_ff @(posedge clk) begin
+    if (q_push) begin
+      q_valid[q_tail]       <= 1'b1;
+      q_bucket[q_tail]      <= mix_right[17:0];
+      q_reads[q_tail]       <= mix_reads && !flushing && !flush_request;
+      q_issued[q_tail]      <= '0;
+      q_dirty[q_tail]       <= 1'b0;
+      q_flushed[q_tail]     <= flushing || flush_request;
+      q_dropped[q_tail]     <= mix_dropped;
+      q_tail                <= q_tail + 3'd1;
+    end
+
+    if (issue_taken) begin
+      q_issued[issue_entry] <= q_issued[issue_entry] + 2'd1;
+      if (q_issued[issue_entry] == 2'd1) q_issue <= q_issue + 3'd1;
+    end else if (q_issue != q_tail && (!q_valid[q_issue] || !q_reads[q_issue] || q_flushed[q_issue]
+                                       || q_issued[q_issue] == 2'd2)) begin
+      q_issue <= q_issue + 3'd1;
+    end
+
+    for (int e = 0; e < QUEUE; e++) begin
+      logic [17:0] entry_bucket;
+      entry_bucket = q_bucket[e];
+      if (write_marks && q_valid[e] && q_reads[e] && q_issued[e] != '0 && entry_bucket == write_bucket)
+        q_dirty[e] <= 1'b1;
+      // a flush overwrites whatever was read before it
+      if (map_flush_start && q_valid[e] && q_issued[e] != '0) q_dirty[e] <= 1'b1;
+    end
+
+    // a dirty head reads its bucket again
+    if (q_replay) begin
+      q_dirty[q_head]  <= 1'b0;
+      q_issued[q_head] <= '0;
+      q_issue          <= q_head;
+    end
+
+    if (q_pop) begin
+      q_valid[q_head] <= 1'b0;
+      q_head <= q_head + 3'd1;
+    end
+
+    q_count <= q_count + 4'(q_push) - 4'(q_pop);
+
+    if (reset) begin
+      q_valid <= '0;
+      q_head  <= '0;
+      q_tail  <= '0;
+      q_issue <= '0;
+      q_count <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_push) q_data[q_tail] <= '{mix_kind, mix_lane, mix_frame, {mix_left, mix_right}, mix_hash,
+                                    mix_fragment, mix_fragment_id};
+  end
+  assign q_head_data = q_data[q_head];
+
+  always_ff @(posedge clk) begin
+    if (take_proposal) begin
+      scrub_queued      <= 1'b1;
+      scrub_stash       <= proposal_stash;
+      scrub_index       <= proposal_index;
+      scrub_mix         <= proposal_mix;
+      scrub_expected    <= proposal_expected;
+      scrub_replacement <= proposal_replacement;
+    end
+    if (state == X_SCRUB) scrub_queued <= 1'b0;
+    if (reset) scrub_queued <= 1'b0;
+  end
+
+  // read data
+  always_ff @(posedge clk) begin
+    if (table_sram_response_valid) begin
+      if (table_sram_response.tag[4]) secondary[table_sram_response.tag[0]] <= table_sram_response.rdata;
+      else if (table_sram_response.tag[0]) read_odd[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
+      else read_even[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_sram_response_valid) begin
+      read_valid[table_sram_response.tag[4:0]] <= 1'b1;
+      read_bad[table_sram_response.tag[4:0]]   <= |table_sram_response.parity_error;
+    end
+    if (state == X_READ0) begin
+      read_valid[16] <= 1'b0;
+      read_valid[17] <= 1'b0;
+    end
+    if (q_replay || q_pop) begin
+      read_valid[5'({q_head, 1'b0})] <= 1'b0;
+      read_valid[5'({q_head, 1'b1})] <= 1'b0;
+    end
+    if (reset) read_valid <= '0;
+  end
+
+
+  // flush: every table pair, the session map, the stash and the fragment table
+
+  always_ff @(posedge clk) begin
+    map_flush_start <= 1'b0;
+    if (reg_request.valid && reg_request.write && reg_request.address == 16'h0003 && reg_request.wdata[0])
+      flush_request <= 1'b1;
+
+    if (flush_request && !flushing && state == X_IDLE && !mixing && !write_pending
+        && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy) begin
+      flush_request     <= 1'b0;
+      flushing          <= 1'b1;
+      flush_write_valid <= 1'b1;
+      flush_pair        <= '0;
+      map_flush_start   <= 1'b1;
+    end
+
+    if (flush_write_valid && out_free && !ex_request_valid) begin
+      flush_pair <= flush_pair + 20'd1;
+      if (flush_pair == 20'h7FFFF) flush_write_valid <= 1'b0;
+    end
+
+    if (flushing && !flush_write_valid && !map_flush_start && !map_flush_busy) flushing <= 1'b0;
+
+    // the table in SRAM is not known after reset, so reset starts a flush
+    if (reset) begin
+      flush_request     <= 1'b1;
+      flushing          <= 1'b0;
+      flush_write_valid <= 1'b0;
+    end
+  end
+
+
+  // register file
+
+  logic [31:0] read_value;
+  logic        read_hit;
+  logic [15:0] address;
+  int          block_analyzer;
+
+  assign address = reg_request.address;
+
+  always_comb begin
+    read_hit = 1'b1;
+    read_value = '0;
+    block_analyzer = int'(address[7:4]);
+    if (address == 16'h0003) read_value = {30'd0, scrub_enable, flush_request || flushing};
+    else if (address == 16'h0006) read_value = {28'd0, age_limit};
+    else if (address == 16'h0007) read_value = {16'd0, hold_time};
+    else if (address == 16'h000C) read_value = {16'd0, age_period};
+    else if (address[15:8] == 8'h01 && block_analyzer < ANALYZERS) begin
+      case (address[3:0])
+        4'd0: read_value = {24'd0, weight[block_analyzer], 3'd0, enable[block_analyzer]};
+        4'd1: read_value = {24'd0, epoch[block_analyzer], 1'b0, holding[block_analyzer],
+                            live[block_analyzer], analyzer_link[block_analyzer]};
+        4'd2: read_value = {15'd0, sessions[block_analyzer]};
+        4'd3: read_value = {12'd0, load[block_analyzer]};
+        4'd8: read_value = count_fallback[block_analyzer];
+        default: read_hit = 1'b0;
+      endcase
+    end else if (address[15:4] == 12'h040) begin
+      case (address[3:0])
+        4'd0:  read_value = count_lookups;
+        4'd1:  read_value = count_hits;
+        4'd2:  read_value = count_inserts;
+        4'd3:  read_value = count_insert_fails;
+        4'd4:  read_value = count_relocations;
+        4'd5:  read_value = {27'd0, stash_used};
+        4'd6:  read_value = count_alternate_reads;
+        4'd7:  read_value = count_allocated;
+        4'd8:  read_value = count_freed;
+        4'd9:  read_value = count_aged;
+        4'd10: read_value = count_map_full;
+        4'd11: read_value = count_moves;
+        4'd12: read_value = count_keys_moved;
+        4'd13: read_value = count_fragment_misses;
+        4'd14: read_value = count_control_drops;
+        4'd15: read_value = count_no_analyzer;
+        default: read_hit = 1'b0;
+      endcase
+    end else begin
+      read_hit = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_request.valid) begin
+      reg_rdata <= (!reg_request.write && read_hit) ? read_value : 32'd0;
+      if (reg_request.write) begin
+        if (address == 16'h0003) scrub_enable <= reg_request.wdata[1];
+        if (address == 16'h0006) age_limit    <= reg_request.wdata[3:0];
+        if (address == 16'h0007) hold_time    <= reg_request.wdata[15:0];
+        if (address == 16'h000C) age_period   <= reg_request.wdata[15:0];
+        if (address[15:8] == 8'h01 && block_analyzer < ANALYZERS && address[3:0] == 4'd0) begin
+          enable[block_analyzer] <= reg_request.wdata[0];
+          if (weight_cost(reg_request.wdata[7:4]) != '0) weight[block_analyzer] <= reg_request.wdata[7:4];
+        end
+      end
+    end
+    if (reset) begin
+      reg_rdata    <= '0;
+      scrub_enable <= 1'b1;
+      age_limit    <= 4'd4;
+      hold_time    <= 16'd2000;
+      age_period   <= 16'd60;
+      enable       <= '1;
+      for (int a = 0; a < ANALYZERS; a++) weight[a] <= 4'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,93 @@
+module table_port
+  import npb_pkg::*;
+(
+  input  logic      clk,
+  input  logic      reset,
+
+  input  sram_req_t request,
+  input  logic      request_valid,
+  output logic      request_ready,
+
+  output sram_req_t sram_request,
+  output logic      sram_request_valid,
+  input  logic      sram_request_ready,
+  input  logic      sram_response_valid,
+  input  logic      sram_restart,
+
+  output logic       replaying,
+  output logic [5:0] reads_outstanding
+);
+
+  // the last 64 requests issued, for replay after an SRAM domain reset: every
+  // write among the last 32 and every read still without a response, which
+  // can be further back when writes follow a burst of lookup reads
+  localparam int HISTORY = 64;
+  (* ram_style = "distributed" *)
+  sram_req_t  history [HISTORY];
+  logic [5:0] history_next;
+  logic [6:0] history_count;
+  logic [6:0] history_reads;
+  logic       history_drop_read;
+
+  logic [5:0] replay_position;
+  logic [6:0] replay_left;
+  logic [6:0] replay_skip;
+  sram_req_t  replay_request;
+  logic       out_free;
+  logic       issue;
+
+  assign out_free      = !sram_request_valid || sram_request_ready;
+  assign request_ready = out_free && !replaying && !sram_restart;
+  assign issue         = request_valid && request_ready;
+  assign replay_request = history[replay_position];
+  assign history_drop_read = history_count == 7'(HISTORY) && !history[history_next].write;
+
+  always_ff @(posedge clk) begin
+    if (sram_request_valid && sram_request_ready) sram_request_valid <= 1'b0;
+
+    if (issue) begin
+      sram_request       <= request;
+      sram_request_valid <= 1'b1;
+      history[history_next] <= request;
+      history_next  <= history_next + 6'd1;
+      if (history_count != 7'(HISTORY)) history_count <= history_count + 7'd1;
+      history_reads <= history_reads + 7'(!request.write) - 7'(history_drop_read);
+    end
+
+    reads_outstanding <= reads_outstanding + 6'(issue && !request.write) - 6'(sram_response_valid);
+
+    // replay every write, and every read still without a response, in order
+    if (replaying && out_free) begin
+      if (replay_left == '0) begin
+        replaying <= 1'b0;
+      end else begin
+        replay_position <= replay_position + 6'd1;
+        replay_left     <= replay_left - 7'd1;
+        if (!replay_request.write && replay_skip != '0) begin
+          replay_skip <= replay_skip - 7'd1;
+        end else begin
+          sram_request       <= replay_request;
+          sram_request_valid <= 1'b1;
+        end
+      end
+    end
+
+    if (sram_restart) begin
+      sram_request_valid <= 1'b0;
+      replaying       <= 1'b1;
+      replay_position <= history_next - 6'(history_count);
+      replay_left     <= history_count;
+      replay_skip     <= (history_reads > 7'(reads_outstanding)) ? history_reads - 7'(reads_outstanding) : '0;
+    end
+
+    if (reset) begin
+      sram_request_valid <= 1'b0;
+      history_next       <= '0;
+      history_count      <= '0;
+      history_reads      <= '0;
+      reads_outstanding  <= '0;
+      replaying          <= 1'b0;
+    end
+  end
+
+endmodule

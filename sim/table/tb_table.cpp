@@ -1,0 +1,1029 @@
+#include <verilated.h>
+#include "Vtable_engine.h"
+#ifdef DEBUG_COUNTERS
+#include "Vtable_engine___024root.h"
+#endif
+
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <map>
+#include <random>
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+#include "bits.h"
+#include "keys.h"
+#include "model.h"
+
+#ifndef TAPS
+#define TAPS 4
+#endif
+#ifndef ANALYZERS
+#define ANALYZERS 4
+#endif
+#ifndef TOKEN_PERIOD
+#define TOKEN_PERIOD 600
+#endif
+static const uint64_t RESET_CLOCKS = 4;
+
+static const Layout request_layout{
+    {"lane", 3}, {"frame", 4}, {"kind", 3}, {"address", 32}, {"teid", 32}, {"flow_hash", 32},
+    {"message", 8}, {"accepted", 1}, {"fteid_count", 3}, {"fteid", 256}, {"has_sender", 1},
+    {"has_imsi", 1}, {"imsi", 60}, {"bearer", 4}, {"sequence_number", 24}, {"fragment", 2},
+    {"fragment_id", 80}};
+static const Layout response_layout{{"lane", 3}, {"frame", 4}, {"disposition", 2}, {"analyzer", 3}, {"queue", 16}};
+static const Layout sram_request_layout{{"write", 1}, {"pair", 20}, {"wdata", 70}, {"tag", 6}};
+static const Layout sram_response_layout{{"rdata", 70}, {"parity_error", 2}, {"tag", 6}};
+
+static int failures = 0;
+#define CHECK(cond, ...)                      \
+  do {                                        \
+    if (!(cond)) {                            \
+      failures++;                             \
+      if (failures <= 20) {                   \
+        std::printf("FAIL %s:%d: ", __FILE__, __LINE__); \
+        std::printf(__VA_ARGS__);             \
+        std::printf("\n");                    \
+      }                                       \
+    }                                         \
+  } while (0)
+
+// SRAM client port: accepts with a random stall, answers reads in order after a latency
+struct SramPort {
+  std::unordered_map<uint32_t, Wide70> *memory;
+  std::deque<std::pair<uint64_t, std::pair<Wide70, int>>> pending;  // due cycle, data, tag
+  uint64_t last_due = 0;
+  int latency_min = 20, latency_max = 30;
+  int stall_percent = 10;
+  bool ready = true;
+  uint64_t reads = 0, writes = 0;
+};
+
+struct Subscriber;
+struct Bench {
+  VerilatedContext context;
+  Vtable_engine *top;
+  uint64_t cycle = 0;
+  std::mt19937_64 random{1};
+  std::unordered_map<uint32_t, Wide70> memory;
+  SramPort table_port, scrub_port;
+  Model model{ANALYZERS};
+
+  // lane drivers
+  std::deque<Request> lane_queue[TAPS];
+  int lane_frame[TAPS] = {};
+  std::deque<std::pair<Request, Decision>> expected;
+  uint64_t responses = 0, accepted = 0;
+  uint64_t outcome[4] = {};
+  struct LoggedWrite {
+    uint64_t request;  // index of the request on the table port
+    uint32_t pair;
+    Wide70 old;
+  };
+  std::deque<LoggedWrite> write_log;  // last table writes with the contents they replaced
+  uint64_t table_requests = 0;
+  std::deque<std::pair<int, int>> accept_order;
+  std::function<void(const Request &, const Decision &, const Decision &)> on_response;
+  int link_state = (1 << ANALYZERS) - 1;
+  int plant = -1;  // corrupt this expected decision, to show that the check fails
+  bool flush_mode = false;  // requests taken while a flush runs go by hash and change nothing
+  int tokens = 64;
+  uint64_t token_ticks = 0;
+
+  Bench() : top(new Vtable_engine(&context)) {
+    table_port.memory = &memory;
+    scrub_port.memory = &memory;
+    top->clk = 0;
+    top->reset = 1;
+    top->analyzer_link = link_state;
+    top->table_sram_request_ready = 1;
+    top->scrub_sram_request_ready = 1;
+    top->eval();
+    for (int i = 0; i < 4; i++) step();
+    top->reset = 0;
+  }
+  ~Bench() {
+    top->final();
+    delete top;
+  }
+
+  void drive_request(int lane, const Request &r) {
+    uint32_t *words = top->request.data();
+    int base = lane * request_layout.width();
+    auto set = [&](const char *name, uint64_t value) {
+      const Field &f = request_layout.field(name);
+      int width = f.width;
+      int low = base + f.low;
+      while (width > 0) {
+        int chunk = width > 64 ? 64 : width;
+        set_bits(words, low, chunk, value);
+        value = 0;
+        low += chunk;
+        width -= chunk;
+      }
+    };
+    set("lane", r.lane);
+    set("frame", r.frame);
+    set("kind", r.kind);
+    set("address", r.key.address);
+    set("teid", r.key.teid);
+    set("flow_hash", r.flow_hash);
+    set("message", r.message);
+    set("accepted", r.accepted);
+    set("fteid_count", r.fteids.size());
+    const Field &fteid = request_layout.field("fteid");
+    for (int i = 0; i < 4; i++) {
+      Key k = i < int(r.fteids.size()) ? r.fteids[i] : Key{};
+      set_bits(words, base + fteid.low + 64 * i, 32, k.teid);
+      set_bits(words, base + fteid.low + 64 * i + 32, 32, k.address);
+    }
+    set("has_sender", r.has_sender);
+    set("has_imsi", r.has_imsi);
+    set("imsi", r.imsi);
+    set("bearer", r.bearer);
+    set("sequence_number", r.sequence);
+    set("fragment", r.fragment);
+    const Field &id = request_layout.field("fragment_id");
+    set_bits(words, base + id.low, 64, r.fragment_id_low);
+    set_bits(words, base + id.low + 64, 16, r.fragment_id_high);
+  }
+
+  void sram_inputs(SramPort &port, bool table) {
+    port.ready = (int(random() % 100) >= port.stall_percent);
+    uint32_t *rsp = table ? top->table_sram_response.data() : top->scrub_sram_response.data();
+    bool valid = false;
+    if (!port.pending.empty() && port.pending.front().first <= cycle) {
+      auto &p = port.pending.front();
+      set70(rsp, sram_response_layout.field("rdata").low, p.second.first);
+      set_bits(rsp, sram_response_layout.field("parity_error").low, 2, 0);
+      set_bits(rsp, sram_response_layout.field("tag").low, 6, p.second.second);
+      valid = true;
+      port.pending.pop_front();
+    }
+    if (table) {
+      top->table_sram_request_ready = port.ready;
+      top->table_sram_response_valid = valid;
+    } else {
+      top->scrub_sram_request_ready = port.ready;
+      top->scrub_sram_response_valid = valid;
+    }
+  }
+
+  void sram_accept(SramPort &port, bool table) {
+    bool valid = table ? top->table_sram_request_valid : top->scrub_sram_request_valid;
+    if (!valid || !port.ready) return;
+    if (table) table_requests++;
+    const uint32_t *req = table ? top->table_sram_request.data() : top->scrub_sram_request.data();
+    bool write = get_bits(req, sram_request_layout.field("write").low, 1);
+    uint32_t pair = uint32_t(get_bits(req, sram_request_layout.field("pair").low, 20));
+    int tag = int(get_bits(req, sram_request_layout.field("tag").low, 6));
+    if (write) {
+      if (table) {
+        write_log.push_back({table_requests, pair, (*port.memory)[pair]});
+        if (write_log.size() > 4) write_log.pop_front();
+      }
+      (*port.memory)[pair] = get70(req, sram_request_layout.field("wdata").low);
+      port.writes++;
+    } else {
+      Wide70 data;
+      auto it = port.memory->find(pair);
+      if (it != port.memory->end()) data = it->second;
+      uint64_t due = cycle + port.latency_min + random() % (port.latency_max - port.latency_min + 1);
+      if (due <= port.last_due) due = port.last_due + 1;
+      port.last_due = due;
+      port.pending.push_back({due, {data, tag}});
+      port.reads++;
+    }
+  }
+
+  void step() {
+    // inputs for this clock
+    for (int l = 0; l < TAPS; l++) {
+      if (!lane_queue[l].empty()) {
+        drive_request(l, lane_queue[l].front());
+        top->request_valid |= (1u << l);
+      } else {
+        top->request_valid &= ~(1u << l);
+      }
+    }
+    sram_inputs(table_port, true);
+    sram_inputs(scrub_port, false);
+    top->analyzer_link = link_state;
+    top->eval();
+
+    // sample at the rising edge
+    for (int l = 0; l < TAPS; l++) {
+      if (((top->request_valid >> l) & 1) && ((top->request_ready >> l) & 1)) {
+        Request r = lane_queue[l].front();
+        lane_queue[l].pop_front();
+        Decision d;
+        bool dropped = false;
+        if (r.kind == REQ_GTPC || r.kind == REQ_GTPC0) {
+          uint64_t ticks = (cycle + 1 - RESET_CLOCKS) / TOKEN_PERIOD;
+          tokens = int(std::min<uint64_t>(64, tokens + (ticks - token_ticks)));
+          token_ticks = ticks;
+          if (tokens == 0) dropped = true;
+          else tokens--;
+        }
+        if (dropped) {
+          d.disposition = DISP_DISCARD;
+          model.counters["CONTROL_DROPS"]++;
+        } else if (flush_mode) {
+          d.analyzer = model.choose(r.flow_hash);
+          d.disposition = d.analyzer < 0 ? DISP_DISCARD : (r.kind == REQ_HASH ? DISP_DIRECT : DISP_FALLBACK);
+          if (d.disposition == DISP_FALLBACK) model.counters["FALLBACK" + std::to_string(d.analyzer)]++;
+          if (d.disposition == DISP_DISCARD) model.counters["NO_ANALYZER"]++;
+        } else {
+          d = model.apply(r);
+        }
+        d.lookups_after = model.counters["LOOKUPS"];
+        d.inserts_after = model.counters["INSERTS"];
+        if (plant-- == 0) d.analyzer = (d.analyzer + 1) % ANALYZERS;
+        expected.push_back({r, d});
+        accept_order.push_back({r.lane, r.frame});
+      }
+    }
+    if (top->accept_valid) {
+      CHECK(!accept_order.empty(), "accept pulse without a request");
+      if (!accept_order.empty()) {
+        CHECK(accept_order.front().first == top->accept_lane && accept_order.front().second == top->accept_frame,
+              "accept lane %d frame %d, expected lane %d frame %d", top->accept_lane, top->accept_frame,
+              accept_order.front().first, accept_order.front().second);
+        accept_order.pop_front();
+      }
+      accepted++;
+    }
+    if (top->response_valid) {
+      uint32_t value = top->response;
+      int lane = int(get_bits(&value, response_layout.field("lane").low, 3));
+      int frame = int(get_bits(&value, response_layout.field("frame").low, 4));
+      Decision got;
+      got.disposition = int(get_bits(&value, response_layout.field("disposition").low, 2));
+      got.analyzer = int(get_bits(&value, response_layout.field("analyzer").low, 3));
+      CHECK(!expected.empty(), "response without a request");
+      if (!expected.empty()) {
+        auto e = expected.front();
+        expected.pop_front();
+        CHECK(e.first.lane == lane && e.first.frame == frame, "response lane %d frame %d, expected %d %d", lane,
+              frame, e.first.lane, e.first.frame);
+        bool same = got.disposition == e.second.disposition &&
+                    (got.disposition == DISP_DISCARD || got.analyzer == e.second.analyzer);
+#ifdef DEBUG_COUNTERS
+        {
+          static uint32_t model_lookups = 0, model_inserts = 0;
+          uint32_t rtl_lookups = top->rootp->table_engine__DOT__count_lookups;
+          uint32_t rtl_inserts = top->rootp->table_engine__DOT__count_inserts;
+          uint32_t dl = uint32_t(e.second.lookups_after), di = uint32_t(e.second.inserts_after);
+          if (rtl_lookups != dl || rtl_inserts != di)
+            std::printf("cycle %lu lane %d frame %d kind %d message %d: lookups %u/%u inserts %u/%u\n",
+                        (unsigned long)cycle, lane, frame, e.first.kind, e.first.message, rtl_lookups, dl, rtl_inserts, di);
+          (void)model_lookups; (void)model_inserts;
+        }
+#endif
+        if (on_response) on_response(e.first, e.second, got);
+        else
+          CHECK(same, "cycle %lu lane %d frame %d kind %d message %d key %08x:%08x: got %d/%d expected %d/%d",
+                (unsigned long)cycle, lane, frame, e.first.kind, e.first.message, e.first.key.address,
+                e.first.key.teid, got.disposition, got.analyzer, e.second.disposition, e.second.analyzer);
+      }
+      responses++;
+      outcome[got.disposition & 3]++;
+    }
+    sram_accept(table_port, true);
+    sram_accept(scrub_port, false);
+
+    top->clk = 1;
+    top->eval();
+    top->clk = 0;
+    top->eval();
+    top->reg_request = 0;
+    top->sram_restart = 0;
+    cycle++;
+  }
+
+  void run(uint64_t cycles) {
+    for (uint64_t i = 0; i < cycles; i++) step();
+  }
+
+  bool idle() const {
+    for (int l = 0; l < TAPS; l++)
+      if (!lane_queue[l].empty()) return false;
+    return expected.empty();
+  }
+
+  bool drain(uint64_t limit = 20000000) {
+    uint64_t start = cycle;
+    while (!idle() && cycle - start < limit) step();
+    CHECK(idle(), "engine did not drain: %zu responses outstanding", expected.size());
+#ifdef DEBUG_COUNTERS
+    if (!idle())
+      std::printf("stuck: state %d key_return %d sop_return %d read_return %d free_return %d write_pending %d\n",
+                  top->rootp->table_engine__DOT__state, top->rootp->table_engine__DOT__key_return,
+                  top->rootp->table_engine__DOT__sop_return, top->rootp->table_engine__DOT__read_return,
+                  top->rootp->table_engine__DOT__free_return, top->rootp->table_engine__DOT__write_pending);
+    if (!idle())
+      std::printf("port: outstanding %d history reads %d count %d replaying %d read_valid %x pending %zu\n",
+                  top->rootp->table_engine__DOT__port__DOT__reads_outstanding,
+                  top->rootp->table_engine__DOT__port__DOT__history_reads,
+                  top->rootp->table_engine__DOT__port__DOT__history_count,
+                  top->rootp->table_engine__DOT__port__DOT__replaying,
+                  top->rootp->table_engine__DOT__read_valid, table_port.pending.size());
+#endif
+    return idle();
+  }
+
+  uint32_t reg_read(uint16_t address) {
+    uint64_t value = 1ull << 49;  // valid
+    value |= uint64_t(address) << 32;
+    top->reg_request = value;
+    step();
+    step();
+    return top->reg_rdata;
+  }
+
+  void reg_write(uint16_t address, uint32_t data) {
+    uint64_t value = (1ull << 49) | (1ull << 48) | (uint64_t(address) << 32) | data;
+    top->reg_request = value;
+    step();
+    step();
+  }
+
+  void send(int lane, Request r) {
+    r.lane = lane;
+    r.frame = lane_frame[lane];
+    lane_frame[lane] = (lane_frame[lane] + 1) & 15;
+    lane_queue[lane].push_back(r);
+  }
+
+  void wait_flush() {
+    uint64_t start = cycle;
+    while ((reg_read(0x0003) & 1) && cycle - start < 3000000) run(1000);
+    CHECK(!(reg_read(0x0003) & 1), "flush did not finish");
+  }
+
+  void compare_counter(const char *name, uint16_t address) {
+    uint32_t got = reg_read(address);
+    uint32_t want = uint32_t(model.counters[name]);
+    CHECK(got == want, "counter %s: %u, model %u", name, got, want);
+  }
+
+  void compare_counters() {
+    compare_counter("LOOKUPS", 0x0400);
+    compare_counter("HITS", 0x0401);
+    compare_counter("INSERTS", 0x0402);
+    compare_counter("SESSIONS_ALLOCATED", 0x0407);
+    compare_counter("SESSIONS_FREED", 0x0408);
+    compare_counter("KEYS_MOVED", 0x040C);
+    compare_counter("FRAGMENT_MISSES", 0x040D);
+    compare_counter("CONTROL_DROPS", 0x040E);
+    compare_counter("NO_ANALYZER", 0x040F);
+    for (int a = 0; a < ANALYZERS; a++) {
+      uint32_t sessions = reg_read(0x0100 + 16 * a + 2);
+      uint32_t load = reg_read(0x0100 + 16 * a + 3);
+      CHECK(sessions == uint32_t(model.analyzers[a].sessions), "analyzer %d sessions %u, model %d", a, sessions,
+            model.analyzers[a].sessions);
+      CHECK(load == uint32_t(model.analyzers[a].load()), "analyzer %d load %u, model %d", a, load,
+            model.analyzers[a].load());
+      uint32_t fallback = reg_read(0x0100 + 16 * a + 8);
+      CHECK(fallback == uint32_t(model.counters["FALLBACK" + std::to_string(a)]), "analyzer %d fallback %u, model %lu",
+            a, fallback, (unsigned long)model.counters["FALLBACK" + std::to_string(a)]);
+    }
+  }
+};
+
+// subscriber traffic
+struct Subscriber {
+  uint64_t imsi;
+  Key mme_control, sgw_control, sgw_user, enb_user;
+  bool created = false;
+};
+
+static uint32_t node(std::mt19937_64 &random, int n) { return 0x0A000000u | uint32_t((n * 7919 + random() % 13) & 0xFFFF); }
+
+static Request gtpc(int message, Key header, std::vector<Key> fteids, bool accepted = true) {
+  Request r;
+  r.kind = header.teid ? REQ_GTPC : REQ_GTPC0;
+  r.key = header;
+  r.message = message;
+  r.fteids = fteids;
+  r.accepted = accepted;
+  r.flow_hash = key_hash(header);
+  return r;
+}
+
+static Request gpdu(Key k) {
+  Request r;
+  r.kind = REQ_GTPU;
+  r.key = k;
+  r.flow_hash = key_hash(k);
+  return r;
+}
+
+static int test_random(Bench &b, int subscribers, int rounds) {
+  b.reg_write(0x0003, 0);  // scrubber off, so the table matches the ideal model
+  std::vector<Subscriber> subs(subscribers);
+  for (int i = 0; i < subscribers; i++) {
+    auto &s = subs[i];
+    s.imsi = 0x0010100000000000ull + i * 17 + (b.random() & 0xFFF);
+    s.mme_control = {0xC0A80001u + (i % 3), uint32_t(0x1000 + i)};
+    s.sgw_control = {0xC0A80101u, uint32_t(0x200000 + i * 3)};
+    s.sgw_user = {0xC0A80201u, uint32_t(0x300000 + i * 5)};
+    s.enb_user = {0xAC100001u + (i % 50), uint32_t(0x400000 + i * 7)};
+  }
+  uint32_t sequence = 1;
+  for (int round = 0; round < rounds; round++) {
+    int lane = int(b.random() % TAPS);
+    auto &s = subs[b.random() % subscribers];
+    int action = int(b.random() % 12);
+    if (!s.created || action == 0) {
+      Request csr = gtpc(32, Key{s.mme_control.address, 0}, {s.mme_control, s.enb_user});
+      csr.has_sender = true;
+      csr.has_imsi = true;
+      csr.imsi = s.imsi;
+      b.send(lane, csr);
+      Request rsp = gtpc(33, s.mme_control, {s.sgw_control, s.sgw_user});
+      rsp.bearer = 5;
+      b.send(lane, rsp);
+      s.created = true;
+    } else if (action < 7) {
+      int count = 1 + int(b.random() % 4);
+      for (int i = 0; i < count; i++) b.send(int(b.random() % TAPS), gpdu(b.random() & 1 ? s.sgw_user : s.enb_user));
+    } else if (action < 9) {
+      b.send(lane, gtpc(34, s.sgw_control, {s.enb_user}));
+      b.send(lane, gtpc(35, s.mme_control, {}));
+    } else if (action == 9) {
+      Request del = gtpc(36, s.sgw_control, {});
+      del.bearer = 5;
+      del.sequence = sequence;
+      b.send(lane, del);
+      Request rsp = gtpc(37, s.mme_control, {});
+      rsp.sequence = sequence++;
+      b.send(lane, rsp);
+      s.created = false;
+    } else if (action == 10) {
+      Request other;
+      other.kind = REQ_HASH;
+      other.flow_hash = uint32_t(b.random());
+      b.send(lane, other);
+    } else {
+      b.send(lane, gtpc(170, s.sgw_control, {}));
+    }
+    // let the lanes run ahead a little, with bursts
+    if (b.random() % 4 == 0) b.run(b.random() % 40);
+  }
+  b.drain(2000000);
+  b.compare_counters();
+  std::printf("random: %lu requests, %lu responses (direct %lu, fallback %lu, discard %lu), %lu cycles, "
+              "table reads %lu writes %lu, lookups %u hits %u inserts %u sessions %u freed %u\n",
+              (unsigned long)b.accepted, (unsigned long)b.responses, (unsigned long)b.outcome[DISP_DIRECT],
+              (unsigned long)b.outcome[DISP_FALLBACK], (unsigned long)b.outcome[DISP_DISCARD], (unsigned long)b.cycle,
+              (unsigned long)b.table_port.reads, (unsigned long)b.table_port.writes, b.reg_read(0x0400),
+              b.reg_read(0x0401), b.reg_read(0x0402), b.reg_read(0x0407), b.reg_read(0x0408));
+  return 0;
+}
+
+
+// keeps control messages within the token rate, for tests that need every one bound
+static void pace(Bench &b, int messages) { b.run(uint64_t(messages) * TOKEN_PERIOD); }
+
+static Key bucket_key(uint32_t bucket, uint64_t high, uint32_t step) {
+  // a tag whose alternate step is exactly step, for a key that a frame can carry
+  for (uint64_t salt = 0;; salt += 0x100000) {
+    uint64_t tag = ((high + salt) & 0xFFFFFFFull) << 18;
+    uint32_t low = step ^ uint32_t((tag >> 18) & 0x3FFFF) ^ uint32_t((tag >> 36) & 0x3FF);
+    tag |= low & 0x3FFFF;
+    Key k = key_unmix((tag << 18) | bucket);
+    if ((k.address >> 28) < 0xE) return k;
+  }
+}
+
+// a session whose header key is bound, to bind further keys with modify bearer requests
+static Key open_session(Bench &b, int index) {
+  Key mme{0xC0A80001u, uint32_t(0x7000 + index)};
+  Key sgw{0xC0A80101u, uint32_t(0x8000 + index)};
+  Request csr = gtpc(32, Key{mme.address, 0}, {mme});
+  csr.has_sender = true;
+  b.send(0, csr);
+  b.send(0, gtpc(33, mme, {sgw}));
+  b.drain();
+  return sgw;
+}
+
+static void bind_keys(Bench &b, Key header, const std::vector<Key> &keys) {
+  for (size_t i = 0; i < keys.size(); i += 4) {
+    std::vector<Key> group(keys.begin() + i, keys.begin() + std::min(keys.size(), i + 4));
+    b.send(0, gtpc(34, header, group));
+    pace(b, 1);
+  }
+}
+
+static int test_buckets(Bench &b) {
+  b.reg_write(0x0003, 0);
+  Key header = open_session(b, 1);
+
+  // relocation: two residents of B, the alternate of the next three full
+  const uint32_t B = 0x01234;
+  std::vector<Key> relocation = {bucket_key(B, 1, 0x111), bucket_key(B, 2, 0x222), bucket_key(B, 3, 0x333),
+                                 bucket_key(B, 4, 0x333), bucket_key(B, 5, 0x333)};
+  bind_keys(b, header, relocation);
+  b.drain();
+  if (getenv("TABLE_DEBUG")) {
+    for (uint32_t bucket : {B, B ^ 0x111u, B ^ 0x222u, B ^ 0x333u})
+      for (int i = 0; i < 2; i++) {
+        Wide70 w = b.memory[2 * bucket + i];
+        std::printf("bucket %05x slot %d: tag %012llx handle %u gen %u state %u alt %u overflow %u\n", bucket, i,
+                    (unsigned long long)((w.low >> 24) | (uint64_t(w.high) << 40)), unsigned((w.low >> 8) & 0xFFFF),
+                    unsigned((w.low >> 4) & 15), unsigned((w.low >> 2) & 3), unsigned((w.low >> 1) & 1), unsigned(w.low & 1));
+      }
+    for (auto &k : relocation) std::printf("key tag %012llx\n", (unsigned long long)(key_mix(k) >> 18));
+  }
+  CHECK(b.reg_read(0x0404) == 1, "relocations %u, expected 1", b.reg_read(0x0404));
+  uint32_t alternate_before = b.reg_read(0x0406);
+  for (auto &k : relocation) b.send(1, gpdu(k));
+  b.drain();
+  // k3 and k4 live in the alternate, k1 was moved to its own alternate
+  CHECK(b.reg_read(0x0406) - alternate_before == 3, "alternate reads %u, expected 3",
+        b.reg_read(0x0406) - alternate_before);
+
+  // stash: every key shares one primary and one alternate
+  const uint32_t C = 0x2A5A5;
+  std::vector<Key> crowd;
+  for (int i = 0; i < 20; i++) crowd.push_back(bucket_key(C, 100 + i, 0x4321));
+  bind_keys(b, header, crowd);
+  b.drain();
+  CHECK(b.reg_read(0x0405) == 16, "stash entries %u, expected 16", b.reg_read(0x0405));
+  CHECK(b.reg_read(0x0403) == 0, "insert fails %u before the table is full", b.reg_read(0x0403));
+  for (auto &k : crowd) b.send(int(b.random() % TAPS), gpdu(k));
+  b.drain();
+
+  // one more key of that bucket finds the table full
+  Key extra = bucket_key(C, 999, 0x4321);
+  uint64_t irq = 0;
+  b.on_response = nullptr;
+  b.send(1 % TAPS, gtpc(34, header, {extra}));
+  uint64_t start = b.cycle;
+  while (!b.idle() && b.cycle - start < 100000) {
+    b.step();
+    irq += b.top->irq_table_full;
+  }
+  CHECK(b.reg_read(0x0403) == 1, "insert fails %u, expected 1", b.reg_read(0x0403));
+  CHECK(irq == 1, "table full interrupt pulses %lu, expected 1", (unsigned long)irq);
+  b.model.counters["INSERTS"]--;
+  b.model.table.erase(extra);
+  b.send(1 % TAPS, gpdu(extra));
+  b.drain();
+  b.compare_counters();
+  std::printf("buckets: relocations %u, stash %u, insert fails %u, alternate reads %u\n", b.reg_read(0x0404),
+              b.reg_read(0x0405), b.reg_read(0x0403), b.reg_read(0x0406));
+  return 0;
+}
+
+static Request fragment(int kind, uint64_t id, int which, uint32_t hash) {
+  Request r;
+  r.kind = kind;
+  r.flow_hash = hash;
+  r.fragment = which;
+  r.fragment_id_low = id;
+  r.fragment_id_high = 0xC0A8;
+  return r;
+}
+
+static int test_fragments(Bench &b) {
+  b.reg_write(0x0003, 0);
+  Key header = open_session(b, 2);
+  Key user{0xC0A80201u, 0x55AA};
+  bind_keys(b, header, {user});
+  b.drain();
+  for (int i = 0; i < 200; i++) {
+    uint64_t id = (b.random() & 0xFFFFFFFFFFull) | (uint64_t(i) << 48);
+    int lane = int(b.random() % TAPS);
+    Request first = (i & 1) ? fragment(REQ_HASH, id, FRAG_FIRST, uint32_t(b.random())) : gpdu(user);
+    first.fragment = FRAG_FIRST;
+    first.fragment_id_low = id;
+    first.fragment_id_high = 0xC0A8;
+    b.send(lane, first);
+    int laters = int(b.random() % 3);
+    for (int j = 0; j < laters; j++) b.send(int(b.random() % TAPS), fragment(REQ_HASH, id, FRAG_LATER, uint32_t(b.random())));
+    if (i % 7 == 0) b.send(lane, fragment(REQ_HASH, id ^ 0x5A5A0000ull, FRAG_LATER, uint32_t(b.random())));
+    if (i % 5 == 0) b.run(b.random() % 50);
+  }
+  b.drain();
+  b.compare_counters();
+  std::printf("fragments: misses %u\n", b.reg_read(0x040D));
+  return 0;
+}
+
+
+
+static std::vector<Subscriber> make_subscribers(Bench &b, int count, int base) {
+  std::vector<Subscriber> subs(count);
+  for (int i = 0; i < count; i++) {
+    auto &s = subs[i];
+    s.imsi = 0x0020200000000000ull + uint64_t(base + i) * 31;
+    s.mme_control = {0xC0A80002u, uint32_t(0x10000 + base + i)};
+    s.sgw_control = {0xC0A80102u, uint32_t(0x210000 + (base + i) * 3)};
+    s.sgw_user = {0xC0A80202u, uint32_t(0x310000 + (base + i) * 5)};
+    s.enb_user = {0xAC110001u + ((base + i) % 40), uint32_t(0x410000 + (base + i) * 7)};
+  }
+  return subs;
+}
+
+static void create(Bench &b, Subscriber &s, int lane) {
+  Request csr = gtpc(32, Key{s.mme_control.address, 0}, {s.mme_control, s.enb_user});
+  csr.has_sender = true;
+  csr.has_imsi = true;
+  csr.imsi = s.imsi;
+  b.send(lane, csr);
+  Request rsp = gtpc(33, s.mme_control, {s.sgw_control, s.sgw_user});
+  rsp.bearer = 5;
+  b.send(lane, rsp);
+  s.created = true;
+  pace(b, 2);
+}
+
+static int test_flush(Bench &b) {
+  b.reg_write(0x0003, 0);
+  auto subs = make_subscribers(b, 150, 0);
+  for (int i = 0; i < int(subs.size()); i++) create(b, subs[i], i % TAPS);
+  b.drain();
+
+  // during the flush every GTP frame goes by fallback and binds nothing
+  uint64_t checked = b.responses;
+  b.flush_mode = true;
+  b.reg_write(0x0003, 1);
+  CHECK(b.reg_read(0x0003) & 1, "flush not busy after the write");
+  for (int i = 0; i < 400; i++) {
+    auto &s = subs[b.random() % subs.size()];
+    b.send(int(b.random() % TAPS), gpdu(s.sgw_user));
+    if (i % 50 == 0) create(b, s, 0);
+    b.run(5);
+  }
+  b.drain();
+  checked = b.responses - checked;
+  b.wait_flush();
+  b.flush_mode = false;
+  for (int a = 0; a < ANALYZERS; a++)
+    CHECK(b.reg_read(0x0100 + 16 * a + 2) == 0, "analyzer %d sessions %u after the flush", a,
+          b.reg_read(0x0100 + 16 * a + 2));
+  CHECK(b.reg_read(0x0405) == 0, "stash %u after the flush", b.reg_read(0x0405));
+
+  // the model starts again from an empty table
+  auto counters = b.model.counters;
+  int count = int(b.model.analyzers.size());
+  auto analyzers = b.model.analyzers;
+  b.model = Model(count);
+  b.model.counters = counters;
+  for (int a = 0; a < count; a++) {
+    b.model.analyzers[a] = analyzers[a];
+    b.model.analyzers[a].sessions = 0;
+  }
+  for (auto &s : subs) s.created = false;
+  for (int i = 0; i < 600; i++) {
+    auto &s = subs[b.random() % subs.size()];
+    if (!s.created) create(b, s, int(b.random() % TAPS));
+    else b.send(int(b.random() % TAPS), gpdu(b.random() & 1 ? s.sgw_user : s.enb_user));
+  }
+  b.drain();
+  b.compare_counters();
+  std::printf("flush: %lu frames checked during the flush, sessions allocated %u\n", (unsigned long)checked,
+              b.reg_read(0x0407));
+  return 0;
+}
+
+static int test_link(Bench &b, int subscribers) {
+  b.reg_write(0x0003, 0);
+  b.reg_write(0x0007, 1000);
+  auto subs = make_subscribers(b, subscribers, 0);
+  for (int i = 0; i < int(subs.size()); i++) create(b, subs[i], i % TAPS);
+  b.drain();
+  b.compare_counters();
+
+  // invariant checks from here: nothing to a lost analyzer once its loss is filtered
+  int lost = 1;
+  uint64_t filtered_at = ~0ull;
+  uint64_t wrong = 0, checked = 0;
+  b.on_response = [&](const Request &r, const Decision &, const Decision &got) {
+    checked++;
+    if (filtered_at != ~0ull && b.cycle > filtered_at + 16 && got.disposition != DISP_DISCARD && got.analyzer == lost) {
+      wrong++;
+      std::printf("frame to analyzer %d at %ld clocks after the filtered loss, kind %d key %08x:%08x\n", lost,
+                  long(b.cycle - filtered_at), r.kind, r.key.address, r.key.teid);
+    }
+  };
+  int before = b.model.analyzers[lost].sessions;
+  uint32_t moves_before = b.reg_read(0x040B);
+  auto traffic = [&](int frames) {
+    for (int i = 0; i < frames; i++) {
+      auto &s = subs[b.random() % subs.size()];
+      b.send(int(b.random() % TAPS), gpdu(b.random() & 1 ? s.sgw_user : s.enb_user));
+    }
+  };
+  traffic(200);
+  b.run(100);
+  uint64_t loss = b.cycle;
+  b.link_state &= ~(1 << lost);
+  filtered_at = loss + 90;
+  uint64_t emptied = 0;
+  while (b.cycle - loss < 400000) {
+    traffic(8);
+    b.run(40);
+    if (b.reg_read(0x0100 + 16 * lost + 2) == 0 && b.cycle > filtered_at) {
+      emptied = b.cycle;
+      break;
+    }
+  }
+  uint64_t drain_start = b.cycle;
+  b.drain();
+  if (getenv("TABLE_DEBUG")) std::printf("loss at %lu, emptied at %lu, drain %lu to %lu\n", (unsigned long)loss,
+    (unsigned long)emptied, (unsigned long)drain_start, (unsigned long)b.cycle);
+  CHECK(emptied != 0, "sessions of the lost analyzer not moved");
+  uint32_t moves = b.reg_read(0x040B) - moves_before;
+  CHECK(moves == uint32_t(before), "rebind moves %u, sessions on the lost analyzer %d", moves, before);
+  CHECK(wrong == 0, "%lu frames to the lost analyzer after its loss", (unsigned long)wrong);
+  uint32_t state = b.reg_read(0x0100 + 16 * lost + 1);
+  CHECK((state & 0x7) == 0 && (state >> 4) == 1, "lost analyzer state %x", state);
+  std::printf("link: %d sessions moved in %lu clocks after the loss (%.1f us at 90 MHz), %lu frames checked\n",
+              before, (unsigned long)(emptied - loss), (emptied - loss) / 90.0, (unsigned long)checked);
+
+  // recovery: hold time, then only new sessions
+  uint64_t up = b.cycle;
+  b.link_state |= 1 << lost;
+  b.run(200);
+  CHECK(b.reg_read(0x0100 + 16 * lost + 1) & 4, "recovered analyzer not in hold time");
+  traffic(100);
+  b.drain();
+  CHECK(wrong == 0, "%lu frames to the analyzer in hold time", (unsigned long)wrong);
+  while (!(b.reg_read(0x0100 + 16 * lost + 1) & 2) && b.cycle - up < 20000) b.run(100);
+  uint64_t live_after = b.cycle - up;
+  CHECK(live_after >= 90 + 1000 * CYCLES_PER_US, "in service %lu clocks after the link came up", (unsigned long)live_after);
+  filtered_at = ~0ull;
+  int on_lost = 0;
+  b.on_response = [&](const Request &r, const Decision &, const Decision &got) {
+    if (r.kind == REQ_GTPU && got.analyzer == lost) on_lost++;
+  };
+  traffic(300);
+  b.drain();
+  CHECK(on_lost == 0, "%d old frames on the recovered analyzer", on_lost);
+  auto fresh = make_subscribers(b, 8, int(subs.size()) + 1000);
+  int new_on_lost = 0;
+  b.on_response = [&](const Request &r, const Decision &, const Decision &got) {
+    if (r.kind == REQ_GTPC0 && got.analyzer == lost) new_on_lost++;
+  };
+  for (auto &s : fresh) create(b, s, 0);
+  b.drain();
+  CHECK(new_on_lost == 8, "%d of 8 new sessions on the recovered, least loaded analyzer", new_on_lost);
+
+  // two more losses 100 us apart during one pass
+  if (ANALYZERS > 3) {
+    int first = 2, second = 3;
+    uint32_t moves_start = b.reg_read(0x040B);
+    uint64_t t0 = b.cycle;
+    uint64_t filtered_first = t0 + 90, filtered_second = ~0ull - 100;
+    uint64_t bad = 0;
+    b.on_response = [&](const Request &, const Decision &, const Decision &got) {
+      if (got.disposition == DISP_DISCARD) return;
+      if (b.cycle > filtered_first + 16 && got.analyzer == first) bad++;
+      if (b.cycle > filtered_second + 16 && got.analyzer == second) bad++;
+    };
+    b.link_state &= ~(1 << first);
+    uint64_t done = 0;
+    while (b.cycle - t0 < 600000) {
+      if (b.cycle - t0 >= 900 && (b.link_state >> second & 1)) {
+        b.link_state &= ~(1 << second);
+        filtered_second = b.cycle + 90;
+      }
+      traffic(4);
+      b.run(40);
+      if (b.cycle - t0 > 1000 && b.reg_read(0x0100 + 16 * first + 2) == 0 && b.reg_read(0x0100 + 16 * second + 2) == 0) {
+        done = b.cycle;
+        break;
+      }
+    }
+    b.drain();
+    CHECK(done != 0, "sessions of two lost analyzers not moved");
+    CHECK(bad == 0, "%lu frames to an analyzer after its loss", (unsigned long)bad);
+    std::printf("link: two losses 900 clocks apart, %u moves, last session moved %lu clocks after the second loss\n",
+                b.reg_read(0x040B) - moves_start, (unsigned long)(done - t0 - 900));
+    CHECK(done - t0 - 900 < 90000, "rebind took %lu clocks after the second loss", (unsigned long)(done - t0 - 900));
+  }
+  CHECK(emptied - loss < 90000, "rebind took %lu clocks", (unsigned long)(emptied - loss));
+  return 0;
+}
+
+static int test_restart(Bench &b, int rounds) {
+  b.reg_write(0x0003, 0);
+  auto subs = make_subscribers(b, 200, 0);
+  int restarts = 0;
+  for (int round = 0; round < rounds; round++) {
+    auto &s = subs[b.random() % subs.size()];
+    int lane = int(b.random() % TAPS);
+    if (!s.created) create(b, s, lane);
+    else if (b.random() % 3) b.send(lane, gpdu(b.random() & 1 ? s.sgw_user : s.enb_user));
+    else b.send(lane, gtpc(34, s.sgw_control, {s.enb_user}));
+    if (round % 40 == 39) {
+      // SRAM domain reset: responses in flight and the last few writes are lost
+      b.run(b.random() % 30);
+      b.table_port.stall_percent = 100;
+      b.scrub_port.stall_percent = 100;
+      b.run(3);
+      b.table_port.pending.clear();
+      b.scrub_port.pending.clear();
+      // only writes among the last 32 requests can be lost
+      int undo = int(b.random() % 4);
+      for (int i = 0; i < undo && !b.write_log.empty(); i++) {
+        auto w = b.write_log.back();
+        b.write_log.pop_back();
+        if (w.request + 32 > b.table_requests) b.memory[w.pair] = w.old;
+      }
+      b.run(20);
+      // the controller is not ready in the clock of the restart pulse
+      b.top->sram_restart = 1;
+      b.step();
+      b.table_port.stall_percent = 10;
+      b.scrub_port.stall_percent = 10;
+      restarts++;
+    }
+  }
+  b.drain();
+  b.compare_counters();
+  std::printf("restart: %d SRAM restarts, %lu requests\n", restarts, (unsigned long)b.accepted);
+  return 0;
+}
+
+static int test_rate(Bench &b) {
+  b.reg_write(0x0003, 0);
+  auto subs = make_subscribers(b, 64, 0);
+  for (int i = 0; i < int(subs.size()); i++) create(b, subs[i], i % TAPS);
+  b.drain();
+  struct Result { const char *name; double per_request; };
+  std::vector<Result> results;
+  auto measure = [&](const char *name, std::function<Request(int)> make, int frames) {
+    uint64_t start_responses = b.responses;
+    uint64_t start = b.cycle;
+    int sent = 0;
+    while (b.responses - start_responses < uint64_t(frames)) {
+      for (int l = 0; l < TAPS; l++)
+        if (b.lane_queue[l].size() < 4 && sent < frames) {
+          b.send(l, make(sent));
+          sent++;
+        }
+      b.step();
+    }
+    double per = double(b.cycle - start) / frames;
+    results.push_back({name, per});
+    std::printf("rate: %-34s %.2f clocks a request, %.2f M requests a second at 90 MHz\n", name, per, 90.0 / per);
+  };
+  measure("G-PDU, random bound keys", [&](int) { auto &s = subs[b.random() % subs.size()]; return gpdu(s.sgw_user); }, 4000);
+  measure("G-PDU, one key back to back", [&](int) { return gpdu(subs[0].sgw_user); }, 4000);
+  measure("other frames, hash", [&](int) { Request r; r.kind = REQ_HASH; r.flow_hash = uint32_t(b.random()); return r; }, 4000);
+  measure("G-PDU with 1 in 40 modify bearer", [&](int i) {
+    auto &s = subs[b.random() % subs.size()];
+    return (i % 40 == 0) ? gtpc(34, s.sgw_control, {s.enb_user}) : gpdu(s.sgw_user);
+  }, 4000);
+  b.drain();
+  b.compare_counters();
+  return 0;
+}
+
+
+// the scrubber clears slots of freed sessions within one sweep; ageing frees idle sessions
+static int test_scrub(Bench &b) {
+  b.reg_write(0x0006, 0);  // no ageing yet
+  auto subs = make_subscribers(b, 120, 0);
+  for (int i = 0; i < int(subs.size()); i++) create(b, subs[i], i % TAPS);
+  b.drain();
+  uint32_t sequence = 100;
+  for (int i = 0; i < 60; i++) {
+    Request del = gtpc(36, subs[i].sgw_control, {});
+    del.bearer = 5;
+    del.sequence = sequence;
+    b.send(0, del);
+    Request rsp = gtpc(37, subs[i].mme_control, {});
+    rsp.sequence = sequence++;
+    b.send(0, rsp);
+  }
+  b.drain();
+  auto bound_slots = [&](bool live_only) {
+    int count = 0;
+    for (auto &m : b.memory) {
+      uint64_t low = m.second.low;
+      int state = int((low >> 2) & 3), handle = int((low >> 8) & 0xFFFF), generation = int((low >> 4) & 15);
+      if (state != 1 || handle < RESERVED) continue;
+      bool live = b.model.sessions[handle].valid && b.model.sessions[handle].generation == generation;
+      if (!live_only || !live) {
+        count++;
+        if (getenv("TABLE_DEBUG") && live_only)
+          std::printf("stale pair %05x handle %d generation %d (map %d valid %d)\n", m.first, handle, generation,
+                      b.model.sessions[handle].generation, b.model.sessions[handle].valid);
+      }
+    }
+    return count;
+  };
+  int stale_before = bound_slots(true);
+  CHECK(stale_before > 0, "no stale slots to scrub");
+  b.reg_write(0x0003, 2);
+#ifdef DEBUG_COUNTERS
+  std::printf("scrubber at bucket %05x, behind %d\n", b.top->rootp->table_engine__DOT__scrub__DOT__bucket,
+              b.top->rootp->table_engine__DOT__scrub__DOT__behind);
+#endif
+  // the scaled clock gives 34 clocks a bucket, fewer than a bucket takes, so allow two seconds
+  b.run(uint64_t(CYCLES_PER_US) * 2000000);
+#ifdef DEBUG_COUNTERS
+  std::printf("scrubber at bucket %05x, behind %d\n", b.top->rootp->table_engine__DOT__scrub__DOT__bucket,
+              b.top->rootp->table_engine__DOT__scrub__DOT__behind);
+#endif
+  int stale_after = bound_slots(true);
+  CHECK(stale_after == 0, "%d stale slots left after a sweep (%d before)", stale_after, stale_before);
+  std::printf("scrub: %d stale slots before the sweep, %d after\n", stale_before, stale_after);
+  for (auto it = b.model.table.begin(); it != b.model.table.end();)
+    it = b.model.live_slot(it->first, it->second) ? std::next(it) : b.model.table.erase(it);
+
+  // traffic after the sweep still matches
+  for (int i = 0; i < 300; i++) {
+    auto &s = subs[b.random() % subs.size()];
+    b.send(int(b.random() % TAPS), gpdu(b.random() & 1 ? s.sgw_user : s.enb_user));
+  }
+  b.drain();
+
+  // idle sessions age out after AGE_LIMIT sweeps of AGE_PERIOD seconds
+  b.on_response = [](const Request &, const Decision &, const Decision &) {};
+  uint32_t live_sessions = 0;
+  for (int a = 0; a < ANALYZERS; a++) live_sessions += b.reg_read(0x0100 + 16 * a + 2);
+  b.reg_write(0x000C, 1);
+  b.reg_write(0x0006, 2);
+  b.run(uint64_t(CYCLES_PER_US) * 3200000);
+  uint32_t left = 0;
+  for (int a = 0; a < ANALYZERS; a++) left += b.reg_read(0x0100 + 16 * a + 2);
+  uint32_t aged = b.reg_read(0x0409);
+  CHECK(left == 0 && aged == live_sessions, "after ageing %u sessions left, %u aged of %u", left, aged, live_sessions);
+  std::printf("scrub: %u sessions aged out\n", aged);
+  return 0;
+}
+
+
+// many keys into a few sessions, to load the table
+static int test_fill(Bench &b, int keys) {
+  b.reg_write(0x0003, 0);
+  std::vector<Key> headers;
+  for (int i = 0; i < 8; i++) headers.push_back(open_session(b, 100 + i));
+  std::vector<Key> all;
+  for (int i = 0; i < keys; i++) all.push_back(Key{0x0A000000u + uint32_t(b.random() % 50000), uint32_t(b.random())});
+  for (size_t i = 0; i < all.size(); i += 4) {
+    std::vector<Key> group(all.begin() + i, all.begin() + std::min(all.size(), i + 4));
+    b.send(int(i / 4) % TAPS, gtpc(34, headers[(i / 4) % headers.size()], group));
+  }
+  b.drain();
+  for (int i = 0; i < 4000; i++) b.send(int(b.random() % TAPS), gpdu(all[b.random() % all.size()]));
+  b.drain();
+  b.compare_counters();
+  std::printf("fill: %d keys, inserts %u, relocations %u, stash %u, insert fails %u\n", keys, b.reg_read(0x0402),
+              b.reg_read(0x0404), b.reg_read(0x0405), b.reg_read(0x0403));
+  return 0;
+}
+
+int main(int argc, char **argv) {
+  Verilated::commandArgs(argc, argv);
+  std::string test = "random";
+  uint64_t seed = 1;
+  int count = 2000;
+  int plant = -1;
+  for (int i = 1; i < argc; i++) {
+    if (!std::strncmp(argv[i], "+test=", 6)) test = argv[i] + 6;
+    if (!std::strncmp(argv[i], "+seed=", 6)) seed = std::strtoull(argv[i] + 6, nullptr, 0);
+    if (!std::strncmp(argv[i], "+count=", 7)) count = std::atoi(argv[i] + 7);
+    if (!std::strncmp(argv[i], "+plant=", 7)) plant = std::atoi(argv[i] + 7);
+  }
+  Bench b;
+  b.random.seed(seed);
+  b.plant = plant;
+  b.wait_flush();
+
+  if (test == "random") {
+    test_random(b, 200, count);
+  } else if (test == "buckets") {
+    test_buckets(b);
+  } else if (test == "fragments") {
+    test_fragments(b);
+  } else if (test == "flush") {
+    test_flush(b);
+  } else if (test == "link") {
+    test_link(b, count > 600 ? count : 600);
+  } else if (test == "restart") {
+    test_restart(b, count);
+  } else if (test == "fill") {
+    test_fill(b, count);
+  } else if (test == "scrub") {
+    test_scrub(b);
+  } else if (test == "rate") {
+    test_rate(b);
+  } else {
+    std::printf("unknown test %s\n", test.c_str());
+    return 2;
+  }
+  std::printf("%s %s: %d failures\n", test.c_str(), failures ? "FAILED" : "passed", failures);
+  return failures ? 1 : 0;
+}
