@@ -44,6 +44,13 @@ fifteen TBCD digits of the IMSI element as carried, padded with filler digit
 ``F``. Addresses in 240.0.0.0/4 are never GTP nodes, so the two key types never
 meet.
 
+PDN connections are counted with keys in 224.0.0.0/4, which is multicast and
+never a GTP node. For session handle ``h``, the connection key of EPS bearer
+``e`` held with node tag ``t`` is address ``0xE0000000 | h`` and TEID
+``{16'h0, t[11:0], e[3:0]}``, and the delete key of sequence number ``n`` is
+address ``0xE0000000 | h`` and TEID ``0x01000000 | n``. The node tag of
+address ``a`` is ``a[11:0] ^ a[23:12] ^ {4'h0, a[31:24]}``.
+
 The table hash ``key_mix`` is a four-round Feistel network on the two halves
 (address left, TEID right), with round function
 ``f(x, c) = rotl(x, 5) ^ rotl(x, 11) ^ (x + c)`` and the constants
@@ -66,7 +73,12 @@ Other               low MAC (6), high MAC (6), EtherType (2)
 
 Low and high are ordered by address, then by port, so both directions of a
 flow hash alike. Ports are zero unless the protocol is TCP, UDP or SCTP and the
-packet is not a fragment. The EtherType is the one after any VLAN tags.
+packet is not a later fragment (fragment offset not zero). The EtherType is the
+one after any VLAN tags.
+
+The fragment table index is the XOR of the 6-bit groups of the 80-bit fragment
+identifier ``{source, destination, identification}``, taken from bit 0 upward,
+with the top group padded with zeros.
 
 An analyzer is chosen from a hash ``h`` and the mask of live analyzers as the
 ``i``-th live analyzer, counted from analyzer 0, with
@@ -88,14 +100,41 @@ Field        Bits    Meaning
 tag          69:24   upper 46 bits of the key mix
 handle       23:8    session handle, or pending queue number when pending
 generation   7:4     session generation; idle-sweep count for a reserved session
-state        3:2     0 empty, 1 bound, 2 pending, 3 not used
+state        3:2     0 empty, 1 bound, 2 pending, 3 delete key
 alternate    1       the key is in its alternate bucket
-overflow     0       slot 0 only: a key whose primary is this bucket is elsewhere
+overflow     0       one bit of the bucket's overflow count: low bit in slot 0,
+                     high bit in slot 1
 ===========  ======  ===========================================================
+
+The overflow count of a bucket is the number of keys whose primary is the
+bucket and that live in their alternate bucket, saturating at 3. A lookup
+reads the alternate bucket only when the count is not zero.
 
 Handles 0 to 63 are reserved sessions. A key bound by a timeout is bound to
 reserved session ``flow_hash[5:0]``, and the rebind pass moves reserved
 sessions like any other.
+
+A delete key's slot has state 3 (``SLOT_SPARE`` in the package), the saved
+node tag in ``handle[15:4]`` and EBI in ``handle[3:0]``, and the generation of
+the session named by its address. A connection
+key's slot holds that session's handle and generation, like any bound slot. A
+pending slot has a zero generation.
+
+Session map entry
+-----------------
+
+Each of the 65,536 session map entries is 18 bits on chip.
+
+===========  ======  ===========================================================
+Field        Bits    Meaning
+===========  ======  ===========================================================
+valid        17      session in use
+analyzer     16:14   analyzer number
+epoch        13:11   analyzer down-epoch at bind
+generation   10:7    incremented when the session is freed
+connections  6:4     PDN connections, 7 sticky
+idle         3:0     age sweeps since the last hit, saturating at 15
+===========  ======  ===========================================================
 
 SRAM words and client requests
 ------------------------------
@@ -113,12 +152,32 @@ scrubber.
 Pending log record
 ------------------
 
-The pending log is the pair range from word 0x100000 to 0x1FFFFF, used as one
-circular buffer of records. A record is a header pair (``record_header_t``)
-followed by the frame, four bytes in bits 31 to 0 of each word, first byte in
-bits 31 to 24, padded to a whole pair. ``next`` is the pair offset within the
-log of the next record of the same queue and is valid when ``has_next`` is set.
-``arrival`` is the arrival time in microseconds modulo 65,536.
+The pending region, words 0x100000 to 0x1FFFFF, holds the log and the queue
+descriptors.
+
+=====================  ========================================================
+Words                  Contents
+=====================  ========================================================
+0x100000 to 0x1E9FFF   log, ``LOG_PAIRS`` = 479,232 pairs (958,464 words)
+0x1EA000 to 0x1FFFFF   45,056 queue descriptors, queue ``q`` at pair
+                       ``DESCRIPTOR_BASE/2 + q``
+=====================  ========================================================
+
+The log is one circular buffer of records. A record is a header pair
+(``record_header_t``) followed by the frame, four bytes in bits 31 to 0 of each
+word, first byte in bits 31 to 24, padded to a whole pair. Every record starts
+at an even pair offset (a 4-word unit), and the pair that may follow a record
+to reach the next unit is skipped, never written. ``next`` is the pair offset
+within the log of the next record of the same queue and is valid when
+``has_next`` is set. ``arrival`` is the arrival time in microseconds modulo
+65,536. ``spare`` is written as zero.
+
+A queue descriptor (``queue_descriptor_t``) holds the 4-word unit offsets of
+the queue's oldest unreleased record (``head``) and newest record (``tail``),
+the session to release to (``session``, which holds the reserved session
+``flow_hash[5:0]`` of the key from creation until a binding), and the bucket
+that holds the key's pending slot (``bucket``, the primary bucket when the
+slot is in the stash).
 
 Engine request and response
 ---------------------------
@@ -147,7 +206,9 @@ session request's linked bearer element, and ``sequence_number`` is the header's
 sequence number.
 
 The response gives a disposition (direct, pending, fallback, discard), the
-analyzer for direct and fallback, and the pending queue for pending.
+analyzer for direct and fallback, and the pending queue for pending. Discard
+is given when no analyzer is live, and to a control message above the control
+rate.
 
 Register bus
 ------------
@@ -184,29 +245,33 @@ Core boundary
 The shell instantiates ``npb_core`` with parameter ``ANALYZERS`` (4 or 6,
 ``TAPS = 8 - ANALYZERS``). Every port of the core is on ``core_clk``.
 
-=====================  =========  ============================================
-Port                   Direction  Meaning
-=====================  =========  ============================================
-clk                    in         core_clk
-reset                  in         core domain reset, active high, synchronous
-rx_data[TAPS]          in         ``stream32_t`` from each tap's receive FIFO
-rx_valid[TAPS]         in
-rx_ready[TAPS]         out
-tx_data[ANALYZERS]     out        ``stream32_t`` to each analyzer's transmit
-                                  FIFO, status always good
-tx_valid[ANALYZERS]    out
-tx_ready[ANALYZERS]    in
-analyzer_link          in         PHY link of each analyzer port, synchronized
-sram_request[3]        out        ``sram_req_t``: 0 table engine, 1 pending
-                                  queue manager, 2 scrubber
-sram_request_valid[3]  out
-sram_request_ready[3]  in
-sram_response[3]       in         ``sram_rsp_t``
-sram_response_valid[3] in         no backpressure
-sram_restart           in         one-clock pulse when the SRAM domain leaves
-                                  reset; outstanding requests are reissued
-reg_request            in         ``reg_request_t``
-reg_rdata              out        32 bits
-irq_events             out        [1] table full, [3] pending overflow, one
-                                  clock each
-=====================  =========  ============================================
+======================  =========  ============================================
+Port                    Direction  Meaning
+======================  =========  ============================================
+clk                     in         core_clk
+reset                   in         core domain reset, active high, synchronous
+rx_data[TAPS]           in         ``stream32_t`` from each tap's receive FIFO
+rx_valid[TAPS]          in
+rx_ready[TAPS]          out
+tx_data[ANALYZERS]      out        ``stream32_t`` to each analyzer's transmit
+                                   FIFO, status always good
+tx_valid[ANALYZERS]     out
+tx_ready[ANALYZERS]     in
+analyzer_link           in         PHY link of each analyzer port, synchronized
+sram_request[3]         out        ``sram_req_t``: 0 table engine, 1 pending
+                                   queue manager, 2 scrubber
+sram_request_valid[3]   out
+sram_request_ready[3]   in
+sram_response[3]        in         ``sram_rsp_t``
+sram_response_valid[3]  in         no backpressure
+sram_restart            in         one-clock pulse when the SRAM domain leaves
+                                   reset; outstanding requests are reissued;
+                                   ``sram_request_ready`` is low in that clock
+reg_request             in         ``reg_request_t``
+reg_rdata               out        32 bits
+flush_busy              out        a flush is running (STATUS[24])
+irq_events              out        [0] analyzer link change, [1] table full,
+                                   [2] zero (parity is counted in the
+                                   shell), [3] pending overflow, one clock
+                                   each
+======================  =========  ============================================

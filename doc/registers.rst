@@ -28,7 +28,8 @@ Address  Name             Type  Contents
 0x0006   AGE_LIMIT        RW    [3:0] sweeps without traffic before a session
                                 is freed, 0 never (reset 4)
 0x0007   HOLD_TIME        RW    [15:0] recovery hold time in microseconds
-                                (reset 2,000)
+                                (reset 2,000); reads back as written, and
+                                a value below 1,000 is used as 1,000
 0x0008   IRQ_STATUS       W1C   [0] link change, [1] table full,
                                 [2] SRAM parity error, [3] pending overflow
 0x0009   IRQ_ENABLE       RW    as IRQ_STATUS; host_irq_n is low while any
@@ -37,6 +38,8 @@ Address  Name             Type  Contents
                                 side, [25:21] PHY, [20:16] register,
                                 [15:0] data
 0x000B   PARITY_ERRORS    RO    SRAM words read with bad parity
+0x000C   AGE_PERIOD       RW    [15:0] seconds between age sweeps (reset 60);
+                                0 stops the sweeps
 =======  ===============  ====  ===============================================
 
 Analyzer registers
@@ -50,7 +53,9 @@ Offset  Name             Type  Contents
 0       CONFIG           RW    [0] enable (reset 1), [7:4] weight (reset 1);
                                a weight other than 1, 2, 3, 4, 6 or 12 is
                                ignored
-1       STATE            RO    [0] link up, [1] live, [2] in hold time,
+1       STATE            RO    [0] link up (synchronized input, before the
+                               10 us filter), [1] live, [2] in hold time,
+                               [3] in service,
                                [7:4] down-epoch
 2       SESSIONS         RO    bound sessions
 3       VIRTUAL_LOAD     RO    [19:0] virtual load
@@ -121,6 +126,7 @@ Offset  Name                Type  Contents
 13      FRAGMENT_MISSES     RO    later fragments with no first fragment
 14      CONTROL_DROPS       RO    control messages dropped above the control
                                   rate
+15      NO_ANALYZER         RO    frames discarded with no live analyzer
 ======  ==================  ====  =============================================
 
 Pending registers

@@ -1,0 +1,342 @@
+Design review
+=============
+
+The plan was worked through with concrete cases before design work began:
+rates, buffer depths, clock crossings, resources and pins. Each fault found is
+listed with its failing case, its severity, the fix or the reason for none,
+and the test or run that must show the fix. Rows R1 to R13 are the faults
+found in the first plan, C1 to C5 those found in the corrected plan, and C6
+onward those found by the derivations of the budgets chapter and the model's
+measurements. Rows M1 onward are the findings of the protocol models. A
+test marked planned does not exist yet. A Murphi case is a directed case in
+tests/cases/murphi, taken from a model's counterexample, and its testbench run
+is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A 50 Mb/s key waits 20 ms and has 125 KB queued. Released at the lane
+       copy rate into an idle analyzer, the 24 KB egress queue drops about
+       38 KB although the analyzer is offered 50 Mb/s on average. With
+       0.9 Gb/s of bound traffic on the analyzer, any backlog above 27 KB
+       drops.
+     - high
+     - Releases wait for egress space and never drop, and the egress queue is
+       work-conserving. Record lifetime is derived again under C2.
+     - ``release_idle_analyzer``, ``release_loaded_analyzer`` (planned)
+   * - R2
+     - An analyzer goes down at 0, the pass starts at 10 us, the link is back
+       at 210 us. A pass testing "analyzer down" leaves 11K old sessions on
+       it, one testing "analyzer equal" moves sessions made after recovery.
+       Three losses in turn need 1.29 ms with one pass each.
+     - high
+     - Down-epoch per analyzer stamped into each session, one pass that moves
+       stale sessions and extends for a full turn at each loss, and a hold
+       time longer than a pass (at least 1,000 us).
+     - ``link_flap_during_pass``, ``three_losses_2x6`` (planned)
+   * - R3
+     - A tap cable is pulled with both receive FIFO pointers at 200. The
+       receive side restarts at 0 and the core reads 824 words of old frames.
+       SRAM FIFOs fail the same way, and lookups in flight never return.
+     - high
+     - Every crossing FIFO resets as a whole through a reset handshake, the
+       reader drops and counts a partial frame, and SRAM clients reissue.
+     - ``reset_receive_mid_frame``, ``reset_sram_mid_traffic`` (planned)
+   * - R4
+     - The first SPI word after board reset is shifted by two bits and can
+       write the wrong register. A core reset alone while the toggle is high
+       replays the last word, and a repeated core soft reset never ends.
+     - high
+     - Chip select clears the shift logic, and each toggle reference is
+       loaded from its synchronized input when its reset ends.
+     - ``spi_first_word``, ``spi_during_core_reset`` (planned)
+   * - R5
+     - Weight 1 with 5,000 sessions gives load 60,000. Raised to weight 4,
+       the load falls only to 45,000 when all those sessions end, so the
+       analyzer gets no new session. Lowered, the load underflows.
+     - medium
+     - True session count per analyzer, and the virtual load recomputed from
+       it by shift and add at every weight write.
+     - ``weight_change_live`` (planned)
+   * - R6
+     - A phone holds an internet and an IMS connection on one pair of S11
+       TEIDs. Deleting the internet connection frees the session, and every
+       IMS G-PDU then waits the timeout and leaves by fallback.
+     - high
+     - PDN connections counted per session, freed at zero or by ageing, and a
+       bind of a bound key moves the key. Made idempotent under C5.
+     - ``two_connections_one_deleted``, ``sgw_relocation`` (planned)
+   * - R7
+     - Release access bearers and downlink data notification were hashed on
+       the node five-tuple, create bearer messages did not bind, and End
+       Markers and later fragments were hashed, so three subscribers in four
+       reached the wrong analyzer and every VoLTE G-PDU waited the timeout.
+     - high
+     - Every GTPv2-C message with a header TEID is steered by key, bearer
+       messages bind their F-TEIDs, End Markers go by key, and later
+       fragments follow a 64-entry fragment table.
+     - ``idle_transition``, ``dedicated_bearer``, ``end_marker``,
+       ``fragmented_gpdu`` (planned)
+   * - R8
+     - A binding lands at t0, frames f3 and f4 are answered pending at
+       t0 + 0.5 us and t0 + 1.2 us, the drain reads the last linked record at
+       t0 + 4.3 us and binds the key, and f5 goes direct ahead of them.
+     - high
+     - In-flight count per queue, and the key is bound only by a drain end
+       that the engine sees with a zero count, on the same ordered path as
+       the logged reports.
+     - ``drain_race`` (planned); Murphi cases ``r8_bind_during_handover``
+       and ``r8_timeout_during_handover``
+   * - R9
+     - Each DQ pin needs output registers on the SRAM clock and an input
+       register on a capture clock, which an ECP5 I/O cell cannot hold.
+     - high
+     - Every SRAM I/O register on ``sram_clk``, and the forwarded clock from
+       its own output register on a second PLL output.
+     - routed design and the SRAM timing budget (planned)
+   * - R10
+     - Four taps send three 1518-byte frames each to analyzer B, then lane 3
+       gets a bound frame for idle analyzer A, which leaves 47.4 us after it
+       arrived.
+     - high
+     - 64-bit egress write ports, lanes that pass a busy queue, the MAC passing
+       frames through, and egress starting once the copy begins. 30.29 us in
+       the budgets chapter.
+     - ``latency_behind_burst`` (planned)
+   * - R11
+     - A tap full of two-F-TEID modify bearer requests is 899K messages a
+       second, 17.1M accesses, and with other traffic reaches 95.3M to 103M
+       of 93.3M.
+     - medium
+     - The 93.3M figure is kept. The control rate is 150,000 messages a
+       second with a token bucket, and messages above it are dropped at
+       ingress and counted.
+     - full-length run at the control rate and above it (planned)
+   * - R12
+     - With the source VLAN tag, an analyzer offered exactly 1 Gb/s of
+       64-byte frames must send 1.048 Gb/s and drops 4.5% once its queue is
+       full.
+     - medium
+     - None in the first release. The tagged limit is 95.5% of line rate for
+       64-byte frames and is recorded with the tag change.
+     - ``vlan_95_percent`` (planned, with the tag change)
+   * - R13
+     - The rebind pass and a lookup both read a stale session before either
+       writes, both move it, and the old analyzer's count drops twice.
+     - medium
+     - Every change to a session map entry goes through one
+       read-modify-write port.
+     - ``lookup_during_pass`` (planned); Murphi case ``pass_meets_lookup``
+   * - C1
+     - One subscriber's PDN connections on S5/S8, or S11 and S5/S8 tapped
+       together, each have their own sender F-TEID, so the subscriber is split
+       over several sessions and analyzers.
+     - high
+     - The IMSI of a create session request is bound as a key. The session
+       is that of the IMSI key, else of the sender F-TEID key, else new. The
+       SRAM budget counts the IMSI key.
+     - ``imsi_two_pdn``, ``s11_s5_tapped`` (planned)
+   * - C2
+     - A release fills the egress queue, and bound frames to the same
+       analyzer are dropped below 1 Gb/s.
+     - high
+     - A release starts a record only while the egress queue holds at most
+       two maximum frames, which leaves more than one maximum frame per lane
+       plus one. The rule of one frame per lane plus one still dropped 1 to 4
+       of about 800 direct frames in the 2x6 variant at 0.9 Gb/s of jittered
+       direct traffic, and the tighter threshold dropped none on the same six
+       seeds. The release sends the oldest record first, so each record
+       leaves the log within the timeout, as derived in the budgets chapter.
+     - ``release_beside_bound`` (planned)
+   * - C3
+     - Keys bound by fallback exhaust the session map, or are never rebound
+       or freed.
+     - high
+     - Sessions 0 to 63 are reserved for timed-out keys, moved by the rebind
+       pass, and their slots count idle scrubber passes and are cleared at
+       AGE_LIMIT.
+     - ``timeout_then_idle``, ``timeout_then_link_loss`` (planned)
+   * - C4
+     - 4,096 pending queues run out within the stated rate: 5,000 unbound
+       64-byte keys arrive in 3.4 ms.
+     - high
+     - 45,056 queues with descriptors in the SRAM, allocated as a ring in
+       creation order, with an on-chip state per queue. The log keeps
+       958,464 words, which holds 30.2 ms of any frame size.
+     - ``many_new_keys`` (planned)
+   * - C5
+     - A retransmitted accepted delete session response frees a session
+       still in use.
+     - high
+     - Connection keys inserted by accepted create session responses and
+       removed through the delete key of the request. A repeated response
+       finds no delete key and changes nothing.
+     - ``delete_response_repeated`` (planned)
+   * - C6
+     - In the 4x4 variant, 4 Gb/s of 64-byte frames with 1 Gb/s of them
+       pending needs 106.41M SRAM accesses of 93.33M. The lane buffers fill
+       and frames are dropped at ingress.
+     - high
+     - Open. 64-byte pending traffic is lossless up to 0.84 Gb/s beside
+       2.80 Gb/s of bound 64-byte frames. Word writes for the link update
+       and a descriptor cache would cut 3 to 7 words a frame, not enough
+       alone. The target is kept, and the row stays open until a fix lands.
+     - full-length SRAM mix run (planned)
+   * - C7
+     - At 256K random keys the model finds 45 insert failures (60 with
+       sequential TEIDs), so the table does not hold the 256K keys required.
+     - medium
+     - Open. Under one turnover of the keys at full load the failures grow
+       to 1,162. The model measured a second relocation step (91 failures a
+       turnover, none in the fill), a 64-entry stash (1,088), and a second
+       step with stash return and the overflow count together (53). The
+       returns of C12 are to be measured before a choice is made.
+     - ``table_figures`` model run (planned)
+   * - C8
+     - A handle freed and reallocated 16 times between two scrubber visits of
+       one of its old slots matches that slot again. At 150,000 allocations a
+       second this needs fewer than 9,375 free handles.
+     - medium
+     - At most seven laps of the handle ring per scrubber pass. Further
+       allocations are refused and counted until the pass ends.
+     - ``generation_wrap`` (planned)
+   * - C9
+     - The mix of 1518-byte pending traffic, 2.80 Gb/s of 64-byte bound
+       frames and control at its rate needs 95.13M at the plan's 1.25 buckets
+       a lookup.
+     - medium
+     - Fits at up to 1.14 buckets. The model measures 1.118 on a filled
+       table. The overflow count (C11) and the scrubber's return of keys
+       (C12) are meant to hold that under churn. The model's ratio of
+       alternate reads to lookups at a full table under churn must stay at
+       or below 0.14.
+     - ``table_figures`` model run (planned)
+   * - C10
+     - One analyzer carries no direct load. 64 keys of 15.6 Mb/s each are
+       bound after waiting 30 ms, 58.5 KB of backlog each, and fill the active
+       set. Together with a 65th key of 1 Mb/s the analyzer is offered
+       0.999 Gb/s, so their backlogs shrink at 0.6 Mb/s and the set stays
+       full for about 50 s. The 65th key waits for an entry, its records stay
+       in the log, and the log fills.
+     - medium
+     - Open. The record lifetime bound of the budgets chapter holds while at
+       most 64 queues drain at once. A candidate fix returns the active queue
+       with the youngest head to waiting whenever a waiting queue's first
+       record is older.
+     - ``many_long_releases`` (planned)
+   * - C11
+     - The overflow bit is set when a key goes to its alternate bucket and was
+       cleared only by a flush. In the model, one turnover of 262,144 keys at
+       a full table leaves 28% of buckets flagged, and a lookup reads 1.238
+       buckets for a hit and 1.278 for a miss, above the SRAM budget, and
+       still rising.
+     - high
+     - The overflow bits of slots 0 and 1 form a 2-bit count of the bucket's
+       keys in their alternate bucket, saturating at 3. It goes down when
+       such a key is removed or cleared, and a stale slot in an alternate
+       bucket is reused only after the scrubber has cleared it.
+     - ``table_figures`` churn run (planned)
+   * - C12
+     - Keys never left their alternate bucket. In the model one turnover of
+       262,144 keys at a full table raised hit lookups to 1.238 buckets, and
+       the overflow count alone, a second relocation step and a 64-entry
+       stash did not lower the hit cost.
+     - high
+     - The scrubber returns a key in its alternate bucket to its primary
+       when a slot there is free, and a stash entry to the table. The cost
+       is at most 0.26M reads a second. Open until the model measures it.
+     - ``table_figures`` churn run with returns (planned)
+   * - C13
+     - SGW relocation. The subscriber is on SGW1 with EBI 5. The MME sends a
+       create session request with the same IMSI to SGW2, which joins the
+       session through the IMSI key, and SGW2's accepted response also has
+       EBI 5, so the connection key is already live and the count stays at
+       1. The MME then deletes on SGW1, the accepted response removes the
+       connection key, the count reaches 0 and the session is freed, and the
+       subscriber's traffic through SGW2 goes pending and leaves by fallback.
+     - high
+     - A connection key also carries a 12-bit tag of the gateway that holds
+       the connection (the sender F-TEID of the create session response, the
+       header key of the delete request), so the two connections are counted
+       apart. The delete key, now state 3, saves the tag with the EBI.
+     - ``test_r6_sgw_relocation_traffic_stays`` in the model tests
+   * - C14
+     - 1 Gb/s of 64-byte pending frames needs an enqueue and a release every
+       60 core clocks. The pending queue manager's single sequencer takes
+       about 14 clocks a 64-byte enqueue when the descriptor is cached and
+       35 to 45 otherwise, and 30 to 45 clocks a record released, so random
+       keys at that rate fall behind and the lane buffers fill.
+     - high
+     - Open. Separate enqueue and release sequencers, or a deeper
+       descriptor cache, are the candidates. Together with C6 this limits
+       small-frame pending traffic, which is a missed target.
+     - pending manager unit testbench rate case (planned)
+   * - C15
+     - The units measured out of context sum, with the estimates of the
+       others, to 70,298 LUTs in the 4x4 variant and 63,244 in the 2x6,
+       against the target near 51,000. The parser lane measures
+       4,285 LUTs against 2,400, the table engine with assignment and health
+       17,203 against 8,500, and the pending queue manager 8,815 against
+       5,000.
+     - high
+     - Open. The designs fit the device (84.0% and 75.6%), but timing
+       closure at 90 MHz gets harder. The unit owners list their reductions
+       in their run records.
+     - full-design synthesis and place and route of both variants (planned)
+   * - M1
+     - A key's queue timed out and its record A1 was released, so the log
+       was empty, and the manager sent a drain end while A2 was still in the
+       lane hand-over. A2 was logged, and its logged report, behind the drain
+       end on the ordered path, was applied as it arrived. The drain end
+       then read a count of zero, the slot was rewritten and the queue freed,
+       and A2's record was orphaned.
+     - high
+     - The drain end takes the in-flight count when it leaves the ordered
+       path, and logged reports behind it wait until it has left.
+     - Murphi case ``drain_end_overtaken_by_logged_report``
+   * - M2
+     - A binding found an empty log with A1 in hand-over, and the drain end
+       went at once. A1 was logged and released before the busy answer came
+       back, the manager waited for records still to come, none came, and
+       the queue stayed draining for ever (deadlock).
+     - high
+     - After a busy answer the manager sends a new drain end as soon as the
+       queue is empty again when a record was logged meanwhile, otherwise
+       after the next record.
+     - Murphi case ``busy_answer_after_late_record``
+   * - M3
+     - A lookup decided direct to analyzer 0, and the link loss advanced the
+       epoch before its write-back. The frame was copied to analyzer 0's port
+       after the loss.
+     - medium
+     - None in the design, because the port sends whatever the link state.
+       The specification bounds it: frames answered after the epoch advance
+       go to a survivor, and the testbench allows 1 us after the filtered
+       loss.
+     - Murphi case ``link_drop_after_decision``
+   * - M4
+     - The specification read each record's analyzer from the map without
+       saying whether a release moves a stale session. Reading only, a
+       draining queue keeps sending to a lost analyzer until the pass reaches
+       its session, up to 0.8 ms.
+     - medium
+     - A release that meets a stale session moves it through the map port as
+       a lookup does.
+     - ``release_during_link_loss`` (planned)
+   * - M5
+     - With a 1-bit epoch in the model, down, up and down again during the
+       hold time brought the epoch back to the value stamped in a stale
+       reserved session, which then named a lost analyzer without being
+       stale. The pass length also depends on lookup load.
+     - medium
+     - The epoch advances only for an analyzer in service, the hold time is
+       at least 1,000 us, and a pass takes at most 0.8 ms at full lookup
+       load.
+     - Murphi cases ``link_flap_in_hold`` and ``hold_floor``
