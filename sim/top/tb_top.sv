@@ -14,6 +14,9 @@
 `ifndef MAP_PATH
 `define MAP_PATH dut.core.engine.map
 `endif
+`ifndef STASH_PATH
+`define STASH_PATH dut.core.engine.stash
+`endif
 
 module tb_top #(
   parameter int ANALYZERS = 4
@@ -48,7 +51,11 @@ module tb_top #(
   pullup (mdio[0]);
   pullup (mdio[1]);
 
+`ifndef NETLIST
   npb_top #(.ANALYZERS(ANALYZERS)) dut (.*);
+`else
+  npb_top dut (.*);
+`endif
 
   sram_model sram (
     .clk(sram_clk), .address(sram_address), .dq(sram_dq),
@@ -73,6 +80,7 @@ module tb_top #(
 
   // core cycles since the core first left reset, the model's time; later
   // resets do not restart the count
+`ifndef NETLIST
   longint cycle = 0;
   bit     core_started = 1'b0;
   always @(posedge dut.core_clk) begin
@@ -81,6 +89,11 @@ module tb_top #(
     if (core_started || !dut.core_reset)
       cycle <= cycle + 1;
   end
+`else
+  // the netlist keeps no reset net by name, so its log counts core clocks from power-up
+  longint cycle = 0;
+  always #(11111) cycle = cycle + 1;
+`endif
 
   function automatic longint unsigned now_ns();
     return $time / 1000;
@@ -91,6 +104,7 @@ module tb_top #(
   int          release_count [16];
   int          release_mark [16];
 
+`ifndef NETLIST
   always_comb begin
     domain_reset = '0;
     domain_reset[0] = dut.core_reset;
@@ -99,6 +113,9 @@ module tb_top #(
     domain_reset[3] = dut.base_reset;
     domain_reset[15:8] = dut.rx_reset;
   end
+`else
+  assign domain_reset = '0;
+`endif
 
   initial foreach (release_count[d]) begin
     release_count[d] = 0;
@@ -130,6 +147,7 @@ module tb_top #(
     return 0;
   endfunction
 
+`ifndef NETLIST
   task automatic wait_domain_clock(input int d);
     case (d)
       0, 3: @(posedge dut.core_clk);
@@ -138,7 +156,13 @@ module tb_top #(
       default: @(posedge dut.core_clk);
     endcase
   endtask
+`else
+  task automatic wait_domain_clock(input int d);
+    #(11111);
+  endtask
+`endif
 
+`ifndef NETLIST
   // engine acceptance order, which the model replays
   always @(posedge dut.core_clk)
     if (log_file != 0 && `ACCEPT_PATH.accept_valid)
@@ -204,6 +228,59 @@ module tb_top #(
       release `FLUSH_PATH.flush_pair;
       $fdisplay(log_file, "X %0d %0d fast_table_flush", now_ns(), cycle);
     end
+`endif
+
+`ifndef NETLIST
+  // frames that cross the core transmit boundary across a transmit reset; the
+  // shell discards their rest, so the port counters leave them out
+  for (genvar a = 0; a < ANALYZERS; a++) begin : egress
+    bit in_frame = 1'b0;
+    bit spans_reset = 1'b0;
+    int length = 0;
+
+    always @(posedge dut.core_clk) begin
+      if (dut.core_reset) begin
+        in_frame = 1'b0;
+        spans_reset = 1'b0;
+        length = 0;
+      end else begin
+        if (in_frame && dut.tx_reset)
+          spans_reset = 1'b1;
+        if (dut.core_tx_valid[a] && dut.core_tx_ready[a]) begin
+          in_frame = 1'b1;
+          length += (dut.core_tx_data[a].last && dut.core_tx_data[a].bytes != 2'd0)
+                    ? int'(dut.core_tx_data[a].bytes) : 4;
+          if (dut.core_tx_data[a].last) begin
+            if (spans_reset && log_file != 0)
+              $fdisplay(log_file, "V %0d %0d %0d %0d", now_ns(), cycle, a, length);
+            in_frame = 1'b0;
+            spans_reset = 1'b0;
+            length = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // table half and stash filled with live fallback slots of one tag, so that
+  // the next insert finds no room
+  task automatic fill_table(input logic [35:0] even, input logic [35:0] odd, input logic [63:0] stash_mix);
+    @(negedge dut.core_clk);
+    for (int w = 0; w < (1 << 20); w += 2) begin
+      sram.memory[w] = even;
+      sram.memory[w + 1] = odd;
+    end
+    for (int i = 0; i < npb_pkg::STASH_SIZE; i++) begin
+      `STASH_PATH.valid[i] = 1'b1;
+      `STASH_PATH.mixes[i] = stash_mix | 64'(i);
+      `STASH_PATH.contents[i] = '{16'd0, 4'd0, npb_pkg::SLOT_BOUND};
+    end
+  endtask
+`else
+  task automatic fill_table(input logic [35:0] even, input logic [35:0] odd, input logic [63:0] stash_mix);
+    $fatal(1, "the table fill needs the RTL hierarchy");
+  endtask
+`endif
 
   // stimulus
   function automatic void parse_hex(input string text, ref byte unsigned data[$]);
@@ -356,7 +433,9 @@ module tb_top #(
     log_file = $fopen(name, "w");
     if (log_file == 0)
       $fatal(1, "cannot write %s", name);
+`ifndef NETLIST
     fast_flush = $test$plusargs("fast_flush");
+`endif
     port[0].phy.log_file = log_file;
     port[1].phy.log_file = log_file;
     port[2].phy.log_file = log_file;
@@ -479,6 +558,14 @@ module tb_top #(
             $fatal(1, "unparsed stimulus line: %s", line);
           wait (!host.busy);
           held_transfer(domain_of(name), name, text == "R", address, data);
+        end
+        "K": begin
+          logic [35:0] even, odd;
+          logic [63:0] stash_mix;
+          if ($sscanf(line, "%s %d %h %h %h", kind, time_ns, even, odd, stash_mix) != 5)
+            $fatal(1, "unparsed stimulus line: %s", line);
+          fill_table(even, odd, stash_mix);
+          $fdisplay(log_file, "K %0d %0d table_full", now_ns(), cycle);
         end
         "N": begin
           if ($sscanf(line, "%s %d %d %s", kind, time_ns, p, text) != 4)

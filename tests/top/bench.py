@@ -1,3 +1,4 @@
+import atexit
 import fcntl
 import hashlib
 import os
@@ -35,7 +36,9 @@ def sources():
 
 
 def command(variant, directory):
-    flags = ["verilator", "--binary", "--timing", "-O3", "--x-assign", "fast", "--x-initial", "fast", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # the simulation runs about a fifth faster with -O2 than with the default -Os
+    flags = ["verilator", "--binary", "--timing", "-O3", "-MAKEFLAGS", "OPT_FAST=-O2", "--x-assign", "fast",
+             "--x-initial", "fast", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "--top-module", "tb_top", f"-GANALYZERS={ANALYZERS[variant]}", "-Mdir", str(directory)]
     flags += [f"+define+{name}={value}" for name, value in DEFINES.items()]
     return flags + sources()
@@ -50,8 +53,26 @@ def digest(variant):
     return text.hexdigest()
 
 
+# one binary a variant for the whole session, so that a source edited during a
+# run neither mixes two designs in one result nor rebuilds between cases
+BUILT = {}
+
+
 def binary(variant):
     """Build the top-level testbench once per content of its inputs."""
+    if variant in BUILT:
+        return BUILT[variant]
+    executable = build(variant)
+    # a private copy, because another session may rebuild the shared one
+    private = BUILD / variant / f"session-{os.getpid()}"
+    private.mkdir(exist_ok=True)
+    shutil.copy2(executable, private / "Vtb_top")
+    atexit.register(shutil.rmtree, private, True)
+    BUILT[variant] = private / "Vtb_top"
+    return BUILT[variant]
+
+
+def build(variant):
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not installed")
     directory = BUILD / variant / "obj"
@@ -74,8 +95,60 @@ def binary(variant):
         return executable
 
 
-def simulate(variant, stimulus, log, limit_seconds, fast_flush):
-    executable = binary(variant)
+def netlist_sources(variant):
+    """The mapped netlist, the cell models where yosys installs them, the project's models and the bench."""
+    netlist = BUILD / "netlist" / variant / "npb_top_netlist.v"
+    if not netlist.exists():
+        raise BenchError(f"no netlist at {netlist}, run make top-netlist VARIANT={variant}")
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
+    if datdir.returncode != 0:
+        raise BenchError("yosys-config is not installed")
+    cells = Path(datdir.stdout.strip()) / "ecp5"
+    if not (cells / "cells_sim.v").exists():
+        raise BenchError(f"no ECP5 cell models in {cells}")
+    models = sorted(str(ROOT / path) for path in (ROOT / "sim" / "ecp5").glob("*.sv"))
+    packages = [str(ROOT / path) for path in PACKAGES]
+    # the pad tristates stay $_TBUF_ cells, whose model is in the generic cell library
+    library = ["-v", str(cells.parent / "simcells.v"), "-v", str(cells / "cells_sim.v")]
+    return cells, [str(netlist)] + library + models + packages + [str(ROOT / path) for path in BENCH]
+
+
+def netlist_binary(variant):
+    """Build the testbench around the synthesized netlist, once per content of its inputs."""
+    if shutil.which("verilator") is None:
+        raise BenchError("verilator is not installed")
+    cells, files = netlist_sources(variant)
+    directory = BUILD / "netlist" / variant / "obj"
+    executable = directory / "Vtb_top"
+    # the netlist gives some 160 large C++ files, so they are compiled lightly
+    flags = ["verilator", "--binary", "--timing", "-O1", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_FAST=-O1",
+             "--x-assign", "fast", "--x-initial", "fast", "-j", "3",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "-Wno-ASSIGNIN", "--top-module", "tb_top",
+             f"-GANALYZERS={ANALYZERS[variant]}", "+define+NETLIST", f"-I{cells}", "-Mdir", str(directory)] + files
+    text = hashlib.sha256()
+    for part in flags:
+        text.update(part.encode() + b"\0")
+    for path in files:
+        if path != "-v":
+            text.update(Path(path).read_bytes())
+    wanted = text.hexdigest()
+    stamp = BUILD / "netlist" / variant / "inputs.sha256"
+    if executable.exists() and stamp.exists() and stamp.read_text().strip() == wanted:
+        return executable
+    shutil.rmtree(directory, ignore_errors=True)
+    started = time.time()
+    with open(BUILD / "netlist" / variant / "verilator.log", "w") as log:
+        result = subprocess.run(flags, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not executable.exists():
+        raise BenchError(f"verilator build of the {variant} netlist failed, see "
+                         f"{BUILD / 'netlist' / variant / 'verilator.log'}")
+    stamp.write_text(wanted + "\n")
+    (BUILD / "netlist" / variant / "build-seconds.txt").write_text(f"{time.time() - started:.1f}\n")
+    return executable
+
+
+def simulate(variant, stimulus, log, limit_seconds, fast_flush, netlist=False):
+    executable = netlist_binary(variant) if netlist else binary(variant)
     arguments = [str(executable), f"+case={stimulus}", f"+log={log}"]
     if fast_flush:
         arguments.append("+fast_flush")

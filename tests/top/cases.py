@@ -197,7 +197,7 @@ def control_then_user_later(case):
     case.start()
     people = [subscriber(number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people)
-    time += 300 * US
+    time += 100 * US
     for s in people:
         for tap in range(case.taps):
             case.frame(tap, uplink(case, s, 200), time)
@@ -256,7 +256,7 @@ def control_long_after_user(case):
         case.frame(1 % case.taps, uplink(case, s, 101), time + US)
         time += 4 * US
     # the queues time out at 200 us and the keys fall back; the binding comes long after
-    time = attach(case, 0, time + 600 * US, people, modify=False) + 25 * US
+    time = attach(case, 0, time + 300 * US, people, modify=False) + 25 * US
     for s in people:
         case.frame(1 % case.taps, uplink(case, s, 102), time)
         time += 2 * US
@@ -350,8 +350,8 @@ def r10_burst(case):
 def link_loss(case):
     case.start()
     case.write(1 * US, global_address("HOLD_TIME"), 1000)
-    people = [subscriber(number) for number in range(3 * case.analyzers)]
-    time = attach(case, 0, 5 * US, people, modify=False) + 25 * US
+    people = [subscriber(number) for number in range(2 * case.analyzers)]
+    time = attach(case, 0, 5 * US, people, spacing=8 * US, modify=False) + 25 * US
 
     def traffic(start, who):
         for number, s in enumerate(who):
@@ -361,11 +361,13 @@ def link_loss(case):
     time = traffic(time, people) + 20 * US
     lost = 1
     sessions = register_address("analyzer", "SESSIONS", lost)
-    case.link(time, lost, False)
-    case.read(time + 1010 * US, sessions, label="sessions_moved", value=0)
-    time = traffic(time + 1100 * US, people) + 20 * US
-    case.link(time, lost, True)
-    time += 1100 * US
+    loss = time
+    case.link(loss, lost, False)
+    # back once the pass is over; the hold time keeps it out of service past the read
+    case.link(loss + 450 * US, lost, True)
+    case.read(loss + 1010 * US, sessions, label="sessions_moved", value=0)
+    traffic(loss + 1030 * US, people)
+    time = loss + 1490 * US
     case.read(time, register_address("analyzer", "STATE", lost), label="back_in_service", value=0xB, mask=0xF)
     newcomers = [subscriber(100 + number) for number in range(case.analyzers)]
     time = attach(case, 0, time + 10 * US, newcomers, modify=False) + 25 * US
@@ -594,6 +596,260 @@ def first_spi_word(case):
     case.finish()
 
 
+def message(subscriber, kind, towards_sgw=True, *elements, sequence=0):
+    """A GTPv2-C message of a subscriber's S11 association, by the header TEID of its receiver."""
+    s = subscriber
+    if towards_sgw:
+        return build.gtpc_frame(s["mme"], SGW_C, kind, s["sgw_teid"], s["sequence"] + sequence, *elements)
+    return build.gtpc_frame(SGW_C, s["mme"], kind, s["mme_teid"], s["sequence"] + sequence, *elements)
+
+
+def full_table(case):
+    case.start()
+    people = [subscriber(number) for number in range(case.analyzers)]
+    time = attach(case, 0, 2 * US, people[:1], modify=False) + 20 * US
+    # every bucket and the stash hold live fallback slots of another tag
+    case.fill_table(time)
+    time += 20 * US
+    for number, s in enumerate(people[1:]):
+        case.frame(0, create_request(s), time)
+        case.frame(0, create_response(s), time + 5 * US)
+        time += 15 * US
+    time += 10 * US
+    # a failed insert reads six buckets, so the misses are spaced to stay
+    # within the lookup budget
+    for round_number in range(3):
+        for number, s in enumerate(people):
+            case.frame(number % case.taps, uplink(case, s, 100 + round_number), time + number * 1500)
+            case.frame((number + 1) % case.taps, downlink(case, s, 90 + round_number), time + number * 1500 + 700)
+        time += len(people) * 1500 + 10 * US
+    case.read(time + 20 * US, register_address("table", "INSERT_FAILS"), label="insert_fails")
+    case.require.append("path:fallback")
+    case.require.append("nonzero:table:INSERT_FAILS")
+    case.finish()
+
+
+def pending_timeouts(case):
+    case.start()
+    case.write(1 * US, global_address("PENDING_TIMEOUT"), 100)
+    people = [subscriber(number) for number in range(2 * case.analyzers)]
+    time = 20 * US
+    # queues opened 30 us apart time out in turn, and frames that come while
+    # they drain or after go behind them
+    for group in range(2):
+        for s in people[group::2]:
+            for tap in range(min(2, case.taps)):
+                case.frame(tap, uplink(case, s, 100 + tap), time)
+            time += 3 * US
+        time += 30 * US
+    time += 200 * US
+    for s in people:
+        case.frame(1 % case.taps, uplink(case, s, 120), time)
+        time += 2 * US
+    case.xfail = PENDING_WAIT
+    case.require.append("path:timeout")
+    case.finish(limit_us=3000)
+
+
+def pending_store_full(case):
+    case.start()
+    case.write(1 * US, global_address("PENDING_TIMEOUT"), 30000)
+    # 1518-byte frames of pending keys on every tap at line rate until the log
+    # overflows; early timeouts and record drops follow
+    people = [subscriber(1000 + number) for number in range(64)]
+    end = 2 * US + (8000 if case.taps == 4 else 16000) * US
+    for tap in range(case.taps):
+        time = 2 * US + tap * 300
+        number = tap
+        while time < end:
+            case.frame(tap, uplink(case, people[number % len(people)], MAX_GOOD), time)
+            time = case.free_at[case.tap_ports[tap]]
+            number += case.taps
+    case.exact += ["RECORD_DROPS", "EARLY_TIMEOUTS"]
+    case.xfail = PENDING_WAIT
+    case.require.append("nonzero:pending:RECORD_DROPS")
+    case.finish(limit_us=40000)
+
+
+def link_flap(case):
+    case.start()
+    case.write(1 * US, global_address("HOLD_TIME"), 1000)
+    people = [subscriber(number) for number in range(2 * case.analyzers)]
+    time = attach(case, 0, 5 * US, people, modify=False) + 25 * US
+    lost = 1
+
+    def traffic(start):
+        for number, s in enumerate(people):
+            case.frame(number % case.taps, uplink(case, s, 100), start + number * US)
+        return start + len(people) * US
+
+    time = traffic(time) + 20 * US
+    loss = time
+    # lost, and back 200 us later while the rebind pass still runs
+    case.link(loss, lost, False)
+    case.link(loss + 200 * US, lost, True)
+    traffic(loss + 40 * US)
+    traffic(loss + 120 * US)
+    traffic(loss + 250 * US)
+    # the pass has ended; the analyzer is back but still in its hold time
+    case.read(loss + 420 * US, register_address("analyzer", "SESSIONS", lost), label="sessions_moved", value=0)
+    traffic(loss + 440 * US)
+    case.finish()
+
+
+def three_losses(case):
+    case.start()
+    case.write(1 * US, global_address("HOLD_TIME"), 1000)
+    people = [subscriber(number) for number in range(case.analyzers + 3)]
+    time = attach(case, 0, 5 * US, people, spacing=8 * US, modify=False) + 25 * US
+
+    def traffic(start):
+        for number, s in enumerate(people):
+            case.frame(number % case.taps, uplink(case, s, 110), start + number * US // 2)
+
+    traffic(time)
+    first = time + 40 * US
+    lost = [0, 2, 4] if case.analyzers == 6 else [0, 1, 2]
+    for order, analyzer in enumerate(lost):
+        loss = first + order * 100 * US
+        case.link(loss, analyzer, False)
+        traffic(loss + 50 * US)
+        case.read(loss + 1010 * US, register_address("analyzer", "SESSIONS", analyzer),
+                  label=f"sessions_moved_{analyzer}", value=0)
+    traffic(first + 1240 * US)
+    case.finish()
+
+
+def stale_lookups(case):
+    case.start()
+    case.write(1 * US, global_address("HOLD_TIME"), 1000)
+    people = [subscriber(number) for number in range(3 * case.analyzers)]
+    time = attach(case, 0, 5 * US, people, spacing=8 * US, modify=False) + 25 * US
+    # the second loss extends the pass to a full turn from about entry 18,000,
+    # so the pass reaches the sessions (handles from 64) only some 260 us later
+    # and the lookups in between meet them stale first
+    case.link(time, 3, False)
+    second = time + 100 * US
+    case.link(second, 2, False)
+    start = second + 30 * US
+    for round_number in range(3):
+        for number, s in enumerate(people):
+            case.frame(number % case.taps, uplink(case, s, 100 + round_number), start + number * US)
+        start += (len(people) + 10) * US
+    case.read(second + 420 * US, register_address("table", "REBIND_MOVES"), label="rebind_moves")
+    for number, s in enumerate(people):
+        case.frame(number % case.taps, uplink(case, s, 140), second + 440 * US + number * US)
+    case.finish()
+
+
+def bearer_idle(case):
+    case.start()
+    people = [subscriber(number) for number in range(case.analyzers)]
+    time = attach(case, 0, 2 * US, people) + 25 * US
+    user_tap = 1 % case.taps
+    for number, s in enumerate(people):
+        voice_sgw, voice_enb = s["s1u_teid"] + 0x1000, s["enb_teid"] + 0x1000
+        mine = []
+
+        def control(kind, towards_sgw, *elements, sequence=0):
+            nonlocal time
+            mine.append(case.frame(0, message(s, kind, towards_sgw, *elements, sequence=sequence), time))
+            time += 6 * US
+
+        def user(frame, tap=user_tap):
+            nonlocal time
+            mine.append(case.frame(tap, frame, time))
+            time += 2 * US
+
+        # idle mode and back
+        control(170, True, sequence=2)
+        control(171, False, build.cause(16), sequence=2)
+        user(downlink(case, s, 100))
+        control(176, False, build.ebi(5), sequence=3)
+        control(177, True, build.cause(16), sequence=3)
+        control(34, True, build.bearer_context(build.ebi(5), build.fteid(s["enb_teid"], s["enb"], interface=0)),
+                sequence=4)
+        control(35, False, build.cause(16), sequence=4)
+        # a dedicated bearer for voice
+        control(95, False, build.bearer_context(build.ebi(6), build.fteid(voice_sgw, SGW_U, interface=1)),
+                sequence=5)
+        control(96, True, build.cause(16),
+                build.bearer_context(build.ebi(6), build.cause(16), build.fteid(voice_enb, s["enb"], interface=0)),
+                sequence=5)
+        time += 10 * US
+        for round_number in range(3):
+            user(gpdu(case, s["enb"], SGW_U, voice_sgw, 80 + round_number))
+            user(gpdu(case, SGW_U, s["enb"], voice_enb, 70 + round_number), tap=0)
+        # a fragmented voice G-PDU and the end marker of the default bearer
+        serial = case.next_serial()
+        inner = bytes([0x45, 0, 0, 120]) + serial.to_bytes(4, "big") + bytes(112)
+        packet = build.udp(build.gtpu(voice_sgw, inner), 2152, 2152)
+        identification = 0x6000 + serial
+        user(build.ethernet(build.ipv4(packet[:64], s["enb"], SGW_U, identification=identification, more=True),
+                            0x0800))
+        user(build.ethernet(build.ipv4(packet[64:], s["enb"], SGW_U, identification=identification, offset=8),
+                            0x0800))
+        user(gpdu(case, s["enb"], SGW_U, s["s1u_teid"], message=254))
+        case.require.append("same:" + ",".join(mine))
+    case.require.append("every_analyzer")
+    case.finish()
+
+
+def control_rate(case):
+    case.start()
+    people = [subscriber(number) for number in range(case.analyzers)]
+    time = attach(case, 0, 2 * US, people, modify=False) + 60 * US
+    # the bucket is full again after 64 x 600 clocks
+    time += 430 * US
+    per_tap = 120 // case.taps
+    for tap in range(case.taps):
+        start = time + tap * 250
+        for number in range(per_tap):
+            s = people[(number + tap) % len(people)]
+            kind = (170, 171, 176, 177)[number % 4]
+            sequence = 0x10 + number * case.taps + tap
+            towards_sgw = kind in (170, 177)
+            elements = (build.cause(16),) if kind in (171, 177) else (build.ebi(5),) if kind == 176 else ()
+            case.frame(tap, message(s, kind, towards_sgw, *elements, sequence=sequence), start)
+            user_frame = case.frame(tap, uplink(case, people[number % len(people)], 128), start + 600)
+            if number % 6 == 5:
+                case.within(user_frame, 40 * US)
+            start += 2 * US if case.taps == 2 else 1500
+    case.require.append("nonzero:table:CONTROL_DROPS")
+    case.finish()
+
+
+def weight_live(case):
+    case.start()
+    config = [register_address("analyzer", "CONFIG", number) for number in range(case.analyzers)]
+    people = [subscriber(number) for number in range(2 * case.analyzers)]
+    time = attach(case, 0, 5 * US, people, modify=False)
+
+    def delete(who, start):
+        for s in who:
+            case.frame(0, message(s, 36, True, build.ebi(5), sequence=3), start)
+            case.frame(0, message(s, 37, False, build.cause(16), sequence=3), start + 5 * US)
+            start += 15 * US
+        return start
+
+    # weight raised with live sessions, half of them deleted, weight lowered,
+    # the rest deleted: every load must return to zero without underflow
+    case.write(time + 10 * US, config[0], 0x41)
+    time = delete(people[0::2], time + 20 * US)
+    case.write(time + 10 * US, config[0], 0x11)
+    case.write(time + 12 * US, config[1], 0xC1)
+    time = delete(people[1::2], time + 20 * US)
+    case.read(time + 10 * US, register_address("analyzer", "VIRTUAL_LOAD", 0), label="load_after_deletes", value=0)
+    case.read(time + 10 * US, register_address("analyzer", "VIRTUAL_LOAD", 1), label="load_after_deletes_1",
+              value=0)
+    newcomers = [subscriber(200 + number) for number in range(2 * case.analyzers)]
+    time = attach(case, 0, time + 20 * US, newcomers, modify=False) + 25 * US
+    for number, s in enumerate(newcomers):
+        case.frame(number % case.taps, uplink(case, s, 90), time + number * 2 * US)
+    case.require.append("every_analyzer")
+    case.finish()
+
+
 CASES = {
     "length_limits": length_limits,
     "bad_frames": bad_frames,
@@ -620,12 +876,26 @@ CASES = {
     "rxc_stop": rxc_stop,
     "reset_board": reset_board,
     "first_spi_word": first_spi_word,
+    "full_table": full_table,
+    "pending_timeouts": pending_timeouts,
+    "link_flap": link_flap,
+    "three_losses": three_losses,
+    "stale_lookups": stale_lookups,
+    "bearer_idle": bearer_idle,
+    "control_rate": control_rate,
+    "weight_live": weight_live,
+}
+
+# cases too long for every landing, run by make test-top-long
+LONG_CASES = {
+    "pending_store_full": pending_store_full,
 }
 
 VARIANTS = ("4x4", "2x6")
 
 
-def make(name, variant):
-    case = Case(name, variant)
-    CASES[name](case)
+def make(name, variant, netlist=False):
+    case = Case(name, variant, fast_flush=not netlist)
+    case.netlist = netlist
+    {**CASES, **LONG_CASES}[name](case)
     return case

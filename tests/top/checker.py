@@ -1,9 +1,10 @@
 import json
 from collections import Counter, defaultdict
 
-from stimulus import CROSS_TAP_WINDOW_NS, STATUS_NAMES, run_model
-from npbmodel.core import ModelError
-from npbmodel.layout import REGISTERS, VARIANTS, register_address
+from stimulus import CROSS_TAP_WINDOW_NS, STATUS_NAMES, TABLE_FILL
+from npbmodel.core import CYCLE, Model, ModelError
+from npbmodel.layout import NPB, REGISTERS, VARIANTS, register_address
+from npbmodel.table import pack_slot
 
 DOMAINS = {"core": 0, "sram": 1, "tx": 2, "base": 3, **{f"rx{p}": 8 + p for p in range(8)}}
 
@@ -17,7 +18,7 @@ TIMING_REGISTERS = [("pending", "LOG_USED"), ("pending", "RECORD_DROPS"), ("pend
 
 FIELDS = {
     "A": 4, "U": 3, "Q": 5, "RST": 4, "S": 5, "T": 4, "TXCUT": 3, "R": 4, "P": 5, "L": 4, "C": 4,
-    "Z": 3, "Y": 4, "H": 4, "I": 3, "M": 3, "E": 2, "G": 2, "W": 4, "X": 3,
+    "Z": 3, "Y": 4, "H": 4, "I": 3, "M": 3, "E": 2, "G": 2, "W": 4, "X": 3, "V": 4, "K": 3,
 }
 
 
@@ -39,7 +40,7 @@ class Log:
                 continue
             fields = parts[1:]
             try:
-                if kind in ("A", "U", "RST", "L", "C", "Z", "E", "G"):
+                if kind in ("A", "U", "RST", "L", "C", "Z", "E", "G", "V"):
                     fields = [int(value) for value in fields]
                 elif kind in ("Q",):
                     fields = [int(value) for value in fields[:4]] + [fields[4] if len(fields) > 4 else ""]
@@ -51,7 +52,7 @@ class Log:
                     fields = [int(value) for value in fields]
                 elif kind in ("R", "P", "W"):
                     fields = [int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3], 16)] + fields[4:]
-                elif kind in ("Y", "H", "I", "M", "X"):
+                elif kind in ("Y", "H", "I", "M", "X", "K"):
                     fields = [int(fields[0]), int(fields[1])] + fields[2:]
             except ValueError:
                 self.problems.append(f"log line {number} not understood: {line.strip()[:120]}")
@@ -61,6 +62,48 @@ class Log:
             self.events.append((kind, fields))
         if not self.ended:
             self.problems.append("simulation ended without its E line")
+
+
+def fill_model(model):
+    """The table fill of the testbench, applied to the model's table and stash."""
+    slot = {"tag": TABLE_FILL["tag"], "handle": 0, "generation": 0, "state": NPB.SLOT_BOUND, "alternate": 0,
+            "overflow": 0}
+    packed = pack_slot(slot)
+    for pair in range(1 << (NPB.BUCKET_BITS + 1)):
+        model.sram.write_pair(pair, packed)
+    for index in range(len(model.table.stash)):
+        model.table.stash[index] = (TABLE_FILL["stash_mix"] | index, dict(slot))
+
+
+def replay(config, body):
+    """The model over one segment in trace mode, with the testbench's table fill where the log has it."""
+    model = Model(config["variant"], config["links"], control_rate=True, origin=config["start"] * CYCLE,
+                  flush=config["flush"])
+    end = None
+    for record in body:
+        kind = record["type"]
+        if record["time"] < config["start"]:
+            raise ModelError(f"record at cycle {record['time']} before the start of the segment")
+        if kind == "frame":
+            model.frame(record["time"], record["tap"], bytes.fromhex(record["data"]), record["id"],
+                        record.get("status", "good"), record.get("drop"))
+        elif kind == "write":
+            model.write(record["time"], record["address"], record["data"])
+        elif kind == "link":
+            model.link(record["time"], record["analyzer"], record["up"])
+        elif kind == "fill":
+            model.advance(record["time"] * CYCLE)
+            fill_model(model)
+        elif kind == "end":
+            end = record["time"]
+    if end is None:
+        model.run_out()
+    else:
+        model.advance(end * CYCLE)
+    output = list(model.output)
+    output.append({"type": "registers", "values": model.registers()})
+    output.append({"type": "state", **model.state()})
+    return output
 
 
 def reset_windows(log):
@@ -169,6 +212,25 @@ def judge(meta, lines, directory=None):
             current["dump_cycle"] = fields[1]
         if current is not None and not (core_reset and kind in ("A", "U", "Q", "W")):
             current["events"].append((kind, fields))
+    netlist = meta.get("netlist", False)
+    if netlist:
+        # the netlist has no engine port to watch, so the frames go to the model in
+        # arrival order, which only a case of flow-hash traffic allows
+        dump_cycle = next((fields[1] for kind, fields in log.events if kind == "M" and fields[2] == "dump"), None)
+        segments = [{"start_ns": 0, "start_cycle": 0, "events": [], "links": [True] * len(analyzer_ports),
+                     "end_cycle": None, "dump_cycle": dump_cycle, "frames": []}]
+        for ident in sorted(arrival, key=lambda ident: (arrival[ident], frames[ident]["tap"])):
+            frame = frames[ident]
+            if frame["tap"] is None or ident in cut:
+                continue
+            record = {"type": "frame", "time": arrival[ident] * 90 // 1000 + 200, "tap": frame["tap"], "id": ident,
+                      "data": frame["data"]}
+            if frame["status"] != "good":
+                record["status"] = frame["status"]
+                record["id"] = f"bad.{ident}"
+                if len(frame["data"]) // 2 < 60:
+                    record["status"] = "length"
+            segments[0]["frames"].append(record)
     if not segments:
         problems.append("the core never left reset")
         return problems, info
@@ -203,12 +265,14 @@ def judge(meta, lines, directory=None):
                 continue
             if ident in cut:
                 continue
+            if netlist:
+                continue
             if frame["status"] == "good":
                 if seen_at_boundary[ident] == 0 and not may_lose(ident):
                     problems.append(f"frame {ident} sent on port {port} never reached its lane")
             else:
                 status_sent[frame["tap"]][frame["status"]] += 1
-    if not loss_windows and not cut:
+    if not loss_windows and not cut and not netlist:
         for tap in range(len(tap_ports)):
             for status in ("fcs", "length", "overrun"):
                 if status_sent[tap][status] != status_seen[tap][status]:
@@ -223,6 +287,7 @@ def judge(meta, lines, directory=None):
                     "start": segment["start_cycle"], "flush": not meta["fast_flush"]}]
         good = defaultdict(list)
         bad = 0
+        records += segment.get("frames", [])
         for kind, fields in segment["events"]:
             if kind == "Q":
                 ns, cycle, tap, status, data = fields
@@ -266,6 +331,8 @@ def judge(meta, lines, directory=None):
                 if port in analyzer_of_port:
                     records.append({"type": "link", "time": cycle, "analyzer": analyzer_of_port[port],
                                     "up": bool(level)})
+            elif kind == "K":
+                records.append({"type": "fill", "time": fields[1]})
         for tap, entries in good.items():
             for entry in entries:
                 if entry["state"] is None and not may_lose(entry["id"]):
@@ -281,7 +348,7 @@ def judge(meta, lines, directory=None):
         if directory is not None:
             (directory / f"model-trace-{number}.jsonl").write_text("\n".join(trace) + "\n")
         try:
-            output = run_model(trace)
+            output = replay(records[0], body)
         except ModelError as error:
             problems.append(f"segment {number}: the model refused the trace: {error}")
             return problems, info
@@ -369,6 +436,20 @@ def judge(meta, lines, directory=None):
         skip |= {block["base"] + block["stride"] * index + block["fields"]["DROPS"][0]
                  for index in range(len(analyzer_ports))}
     port_block = REGISTERS["port"]
+    # a frame cut by a transmit reset counts in its analyzer but not in its port
+    last_start = segments[-1]["start_ns"]
+    for kind, fields in log.events:
+        if kind == "V" and fields[0] >= last_start:
+            _, _, analyzer, length = fields
+            if not 0 <= analyzer < len(analyzer_ports):
+                problems.append(f"cut frame on analyzer {analyzer}, which the variant does not have")
+                continue
+            base = port_block["base"] + port_block["stride"] * analyzer_ports[analyzer]
+            frames_address = base + port_block["fields"]["TX_FRAMES"][0]
+            bytes_address = base + port_block["fields"]["TX_BYTES"][0]
+            final[frames_address] = final.get(frames_address, 0) - 1
+            final[bytes_address] = final.get(bytes_address, 0) - length
+            info["cut_frames"] = info.get("cut_frames", 0) + 1
     for port in meta["partial_ports"]:
         overruns = port_block["base"] + port_block["stride"] * port + port_block["fields"]["RX_OVERRUNS"][0]
         partial = port_block["base"] + port_block["stride"] * port + port_block["fields"]["RX_PARTIAL"][0]
@@ -415,6 +496,19 @@ def judge(meta, lines, directory=None):
             path = requirement.split(":", 1)[1]
             if not any(record["path"] == path for records in sent.values() for record in records):
                 problems.append(f"case defect: the model sends no frame by path {path}")
+        elif requirement.startswith("nonzero:"):
+            _, group, name = requirement.split(":")
+            if not final.get(register_address(group, name), 0):
+                problems.append(f"case defect: the model leaves {group} {name} at zero")
+        elif requirement.startswith("same:"):
+            wanted = requirement.split(":", 1)[1].split(",")
+            where = {record["id"]: analyzer for analyzer, records in sent.items() for record in records}
+            places = {where.get(ident) for ident in wanted}
+            if len(places) != 1 or None in places:
+                problems.append(f"case defect: the model does not send {wanted[0]} and its {len(wanted) - 1} "
+                                f"related frames all to one analyzer ({sorted(map(str, places))})")
+        else:
+            problems.append(f"case defect: unknown requirement {requirement}")
     return problems, info
 
 

@@ -8,8 +8,10 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from npbmodel import build  # noqa: E402
-from npbmodel.layout import VARIANTS, register_address  # noqa: E402
+from npbmodel.layout import NPB, VARIANTS, register_address  # noqa: E402
+from npbmodel.sram import Sram  # noqa: E402
 from npbmodel.stimulus import run as run_model  # noqa: E402
+from npbmodel.table import pack_slot  # noqa: E402
 
 PPM_LIMIT = 100.0
 BYTE_NS = 8
@@ -21,6 +23,18 @@ MAX_GOOD = 1514
 CROSS_TAP_WINDOW_NS = 20000
 
 STATUS_NAMES = {0: "good", 1: "fcs", 2: "length", 3: "overrun"}
+
+# every table slot and stash entry of a full table holds a fallback slot of this
+# tag, which no key of the cases has
+FILL_TAG = 0x2AAAAAAAAAAA
+TABLE_FILL = {"tag": FILL_TAG, "stash_mix": FILL_TAG << NPB.BUCKET_BITS}
+
+
+def fill_words():
+    sram = Sram()
+    sram.write_pair(0, pack_slot({"tag": FILL_TAG, "handle": 0, "generation": 0, "state": NPB.SLOT_BOUND,
+                                  "alternate": 0, "overflow": 0}))
+    return sram.words[0], sram.words[1]
 
 def global_address(name):
     return register_address("global", name)
@@ -73,6 +87,7 @@ class Case:
         self.full_drops = False
         self.ppm = {}
         self.started = False
+        self.netlist = False
 
     # start-up
     def start(self, flush_limit_us=3000, poll=True):
@@ -82,7 +97,10 @@ class Case:
             self.ppm[port] = round(self.rng.uniform(-PPM_LIMIT, PPM_LIMIT), 2)
             self.before.append(f"D 0 {port} {self.ppm[port]}")
         self.before.append("Z 1000 1")
-        if poll:
+        # the netlist runs its flush in full, and only flow-hash traffic is steered the same during it
+        if self.netlist:
+            self.before.append(f"P 20000 {global_address('ID'):04x} ffffffff 4e504231 {flush_limit_us * 1000}")
+        elif poll:
             self.before.append(f"P 20000 {global_address('CONTROL'):04x} 1 0 {flush_limit_us * 1000}")
         self.before.append("G 0")
         self.started = True
@@ -154,6 +172,10 @@ class Case:
     def wait_release(self, time, domain, limit_us=10000):
         self.command(time, f"Y {time} {domain} {time + limit_us * 1000}")
 
+    def fill_table(self, time):
+        even, odd = fill_words()
+        self.command(time, f"K {time} {even:09x} {odd:09x} {TABLE_FILL['stash_mix']:016x}")
+
     def held(self, time, domain, kind, address, data=0, label=None, value=None, mask=0xFFFFFFFF):
         if label:
             self.command(time, f"M {time} {label}")
@@ -196,7 +218,7 @@ class Case:
     def meta(self):
         return {
             "name": self.name, "variant": self.variant, "seed": self.seed, "ppm": self.ppm,
-            "fast_flush": self.fast_flush, "frames": self.frames,
+            "fast_flush": self.fast_flush, "netlist": self.netlist, "frames": self.frames,
             "expect": self.expect, "latency": self.latency, "loss": self.loss, "cuts": self.cuts,
             "exact": self.exact, "partial_ports": self.partial_ports, "require": self.require,
             "resets": self.meta_resets, "truncated": self.allow_truncated,

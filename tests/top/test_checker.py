@@ -149,3 +149,41 @@ def test_unexpected_ingress_drop_fails(perfect):
     del bad[drop]
     problems, _ = judge(meta, bad)
     assert any("(FULL)" in problem for problem in problems)
+
+
+def test_cut_frame_leaves_port_counters(perfect):
+    meta, lines = perfect
+    index = next(i for i, line in enumerate(lines) if line.startswith("R ") and line.split()[3] == "0225")
+    cut = list(lines)
+    cut.insert(first_tx(cut), "V 7000000 6299100 0 64")
+    problems, _ = judge(meta, cut)
+    assert any("register 0x0225" in problem for problem in problems)
+    assert any("register 0x0226" in problem for problem in problems)
+    index = next(i for i, line in enumerate(cut) if line.startswith("R ") and line.split()[3] == "0225")
+    parts = cut[index].split()
+    cut[index] = " ".join(parts[:4] + [f"{int(parts[4], 16) - 1:08x}"])
+    index = next(i for i, line in enumerate(cut) if line.startswith("R ") and line.split()[3] == "0226")
+    parts = cut[index].split()
+    cut[index] = " ".join(parts[:4] + [f"{int(parts[4], 16) - 64:08x}"])
+    problems, _ = judge(meta, cut)
+    assert problems == []
+
+
+def test_table_fill_reaches_the_model(perfect):
+    meta, lines = perfect
+    filled = list(lines)
+    filled.insert(2, "K 2100 99 table_full")
+    problems, _ = judge(meta, filled)
+    assert any("register 0x0403" in problem for problem in problems)
+
+
+def test_case_defects_fail(perfect):
+    meta, lines = perfect
+    wrong = json.loads(json.dumps(meta))
+    wrong["require"] = ["nonzero:table:INSERT_FAILS", "path:timeout",
+                        "same:gtpc_session.0.0,gtpc_session.0.4", "every_analyser"]
+    problems, _ = judge(wrong, lines)
+    assert any("leaves table INSERT_FAILS at zero" in problem for problem in problems)
+    assert any("no frame by path timeout" in problem for problem in problems)
+    assert any("all to one analyzer" in problem for problem in problems)
+    assert any("unknown requirement" in problem for problem in problems)

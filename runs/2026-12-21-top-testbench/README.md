@@ -133,3 +133,120 @@ link flap during a rebind pass, three analyzers lost in turn, bearer and
 idle-mode messages, lookups of stale sessions during the pass and control
 messages above the control rate have no case yet. Line coverage was not
 measured.
+
+# Second round: the remaining cases, the netlist and the four-state run
+
+## Changes
+
+The checker now replays each segment through the model's own `Model` class
+rather than `run_model.py`, so that the testbench's table fill can be applied
+to the model at the cycle on which it happened. Segments keep the `start`
+cycle of their core reset and the `flush` setting described in the
+testbench README. The port TX_FRAMES and TX_BYTES after a transmit reset now
+follow the specification: the testbench logs every frame whose words cross
+the core transmit boundary across the reset (`V`), and the checker takes
+exactly those frames off the model's port counters. In reset_tx that was one
+frame in 4x4 and none in 2x6, and both variants pass.
+
+Eight cases were added, each in both variants: full_table, pending_timeouts,
+link_flap, three_losses, stale_lookups, bearer_idle, control_rate and
+weight_live. A ninth, pending_store_full, needs 8 ms (4x4) to 16 ms (2x6) of
+line rate to overflow the log and runs only under `make test-top-long`. It
+was checked against the model alone (2,540 frames released after a timeout,
+RECORD_DROPS not zero) and was not simulated. Before simulation, the
+stimulus of each new case was run through the model alone in arrival order,
+to see that the model gives what the case is built to show.
+
+Each session now simulates from a private copy of its binary and locks each
+case directory. During the first measurement other engineers' RTL edits
+rebuilt the shared binary between cases, which mixed two designs in one
+result and added a 40 s build to many cases.
+
+## Results on the checkout of 17:29
+
+```
+2 failed, 56 passed, 8 xfailed in 514.20s (0:08:34)
+real    8m34.846s
+```
+
+| Case | 4x4 | 2x6 |
+|---|---|---|
+| length_limits, bad_frames, flow_hash, gtpu_bound, gtpc_session | pass | pass |
+| control_then_user_later, control_burst, two_taps_one_key, busy_egress | pass | pass |
+| pdn_connections, weights, gpdu_fragments, lane_backpressure, r10_burst | pass | pass |
+| link_loss, reset_core, reset_sram, reset_tx, reset_rx, rxc_stop | pass | pass |
+| reset_board, first_spi_word | pass | pass |
+| link_flap, three_losses, stale_lookups, bearer_idle, control_rate, weight_live | pass | pass |
+| full_table | fail | fail |
+| user_before_control, user_between_control, control_long_after_user, pending_timeouts | xfail | xfail |
+
+full_table fails on one counter. Every frame agrees with the model,
+including the G-PDUs that go by fallback, but INSERT_FAILS does not:
+
+```
+register 0x0403: model 51, read 27        (4x4)
+register 0x0403: model 81, read 45        (2x6)
+```
+
+The G-PDUs of unknown keys account for 24 (36) failed inserts in both. The
+rest are the IMSI, F-TEID, header and connection keys of each create session
+request and response, nine keys a subscriber, each of which the
+specification counts when its insert fails. The RTL counts about one a
+subscriber. The four pending cases fail as expected because the core has no
+pending queue manager yet (strict xfail).
+
+## Time
+
+| Run | Load average, 15 cores | Wall time | Simulation wall time, sum of cases |
+|---|---|---|---|
+| 33 cases a variant, before the changes below | 5 to 8 | 12 min 37 s | 1,795 s |
+| 33 cases a variant, with the changes below | 8 to 13 | 8 min 35 s | 1,229 s |
+
+The changes were C++ of the fast path at -O2 instead of -Os (about a fifth
+faster, builds 45 s instead of 27 s), a link_loss that recovers while the
+loss is still being read, and link_flap and stale_lookups that end once the
+rebind pass is over. The longest cases are link_loss (46 s) and three_losses
+(36 s). Another session's run of the same suite shared the machine during
+the second measurement.
+
+## Netlist and four-state runs
+
+`make top-netlist VARIANT=4x4` synthesizes the whole design in 3 min 47 s
+to 4 min 35 s (checkout of 17:42: 39,375 LUT4, 30,486 TRELLIS_FF, 132
+DP16KD, without the pending queue manager). Verilator takes no tristate
+inside a TRELLIS_IO at a top-level port, so the netlist is written without
+`-iopad`, and the pad tristates stay `$_TBUF_` cells, which take the model in
+yosys's `simcells.v`.
+
+The netlist testbench builds and runs, and flow_hash fails on it. Verilator
+needs 538 s and 3.6 GB to build it (160 C++ files, compiled at -O0 and -O1),
+and the case then runs 728 us of simulated time in 74 s. The core leaves
+reset, every analyzer reads STATE 0xB and the analyzers count the frames they
+send (analyzer 0 TX_BYTES 15,712), but every analyzer port holds TX_ER from
+its first frame on, so the PHY models receive no frame:
+
+```
+port 2: frame cut by TX_ER at 27472 ns outside a core reset
+TXCUT 27472 53142 2
+TXCUT 37607 256482 6
+segment 0 analyzer 0: frame flow_hash.0.0 expected and not sent
+```
+
+The cause is not known yet. The same case passes on the RTL with the same
+DDR output model, so a zero-delay race between the mapped flip-flops and the
+`ODDRX1F` model of `sim/ecp5`, or a mapping fault in the transmit path, are
+the first suspects. Two earlier attempts failed in Verilator, first on the
+TRELLIS_IO cells (input ports driven through their inout pads, then
+"tristate in top-level IO"), then on the unresolved `$_TBUF_` cells.
+
+Icarus 13 cannot compile the design, so `make test-top-xcheck` fails at
+compile time. It rejects named assignment patterns (`'{name: value}`) in
+table_engine, egress_queue, rx_fifo, pending_copy and pending_manager,
+`inside` in table_engine, and a `ref` task argument in the PLL model.
+
+## Not checked
+
+pending_store_full was not simulated. The netlist smoke test was run on 4x4
+only, and the four-state run never ran. Line coverage was not measured. The
+flush time and steering during a flush are still not simulated in the RTL
+cases.

@@ -6,9 +6,10 @@ The Python side writes a stimulus for each case, runs the simulation, replays
 the engine's acceptance order through the reference model and compares.
 
 ```
-make test-top VARIANT=4x4      # one variant, 22 cases
+make test-top VARIANT=4x4      # one variant, 33 cases
 make test-top-all              # both variants
 make test-top-checker          # the checker against logs with planted faults
+make test-top-long             # the full pending store, outside CI
 tests/top/runner.py 2x6 r10_burst link_loss
 ```
 
@@ -16,8 +17,43 @@ The stimulus of each case is generated at test time into
 `build/top/<variant>/cases/<case>/`, beside the log, the model traces and a
 `result.txt` with the problems found. Nothing under `tests/cases/` is needed.
 Each simulation binary is rebuilt only when the content of an input file or
-the Verilator command line changes. `NPB_TOP_JOBS` sets how many simulations
+the Verilator command line changes. A session builds each variant once and
+runs every case from its own copy of the binary, so that a source edited
+during a run does not mix two designs, and a case directory is locked while a
+case runs in it. `NPB_TOP_JOBS` sets how many simulations
 run at once (3 by default).
+
+## Cases
+
+Every case runs in both variants, with its own seeded clock offsets.
+
+| Case | What it shows |
+|---|---|
+| length_limits, bad_frames | frames of 60 and 1,514 bytes, runts, oversize and bad FCS |
+| flow_hash | plain flows, fragments and GTPv2-C without TEID, all by flow hash |
+| gtpu_bound, gtpc_session | G-PDUs of bound keys, IPv6 F-TEIDs, an end marker |
+| control_then_user_later | bindings used long after the control messages |
+| user_before_control, user_between_control | release of pending queues on binding (pending queue manager) |
+| control_long_after_user, pending_timeouts | queues that time out, then fallback (pending queue manager) |
+| control_burst | control messages 1 to 3 us apart on one tap |
+| control_rate | control messages above the control rate on every tap, CONTROL_DROPS, user frames within 40 us |
+| two_taps_one_key | one key on two taps, inside and outside the cross-tap window |
+| busy_egress, r10_burst | a busy analyzer beside an idle one, the 40 us latency bound |
+| pdn_connections | a second PDN connection, delete session, a repeated response |
+| weights, weight_live | weights and enables, and weight changes with live and deleted sessions |
+| gpdu_fragments, bearer_idle | fragmented G-PDUs, release access bearers, downlink data notification, a dedicated bearer with its G-PDUs, all on the subscriber's analyzer |
+| full_table | a full table and stash, INSERT_FAILS, frames by fallback |
+| link_loss | a lost analyzer, SESSIONS zero 1 ms after the loss, recovery |
+| link_flap | a link back 200 us after its loss, during the rebind pass |
+| three_losses | three analyzers lost 100 us apart, each with no session 1 ms after its loss |
+| stale_lookups | lookups that meet stale sessions before the pass does, REBIND_MOVES |
+| lane_backpressure | lane buffers that fill while the SRAM domain is in reset |
+| reset_core, reset_sram, reset_tx, reset_rx, rxc_stop, reset_board | each reset alone in traffic, and an access on the first clock after it |
+| first_spi_word | the first SPI transfers after power-up |
+| pending_store_full | the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS (`make test-top-long` only, 8 ms to 16 ms of line rate) |
+
+A case marked expected to fail (strict) needs the pending queue manager,
+which the core does not have yet.
 
 ## Stimulus
 
@@ -36,6 +72,7 @@ starts, and the other commands run in file order, each waiting for its time.
 | `O t domain`, `Y t domain limit` | mark a domain reset, then wait until it has ended |
 | `L t port level`, `C t port running`, `Z t level` | PHY link, receive clock, board reset |
 | `G t` | start the timed frames and the time base |
+| `K t even odd mix` | fill the table half of the SRAM and the stash (see Full table) |
 | `I t quiet limit` | wait until every port has been idle for the quiet time |
 | `M t label`, `E t` | label for the next read, end of the run |
 
@@ -52,6 +89,8 @@ Domains are `core`, `sram`, `tx`, `base` and `rx0` to `rx7`.
 | `T start end port hex` | a frame left an analyzer port, preamble, SFD and FCS checked |
 | `TXCUT start end port`, `TX_ERROR ns port reason` | a frame ended by TX_ER, a transmit check that failed |
 | `W ns cycle address data` | a register write on the register bus |
+| `V ns cycle analyzer bytes` | a frame at the core transmit boundary of an analyzer whose words span a transmit reset |
+| `K ns cycle table_full` | the table fill took place |
 | `RST ns cycle domain level` | a domain reset changed (0 core, 1 SRAM, 2 transmit, 3 base, 8 + p receive) |
 | `R`, `P`, `H`, `Y`, `I`, `L`, `C`, `Z`, `G`, `M`, `X`, `E` | results of the commands above, `X` for testbench notes |
 
@@ -74,6 +113,10 @@ A case fails on any of these:
 * any counter that differs from the model at the end, except the analyzer
   DROPS, LOG_USED, RECORD_DROPS and EARLY_TIMEOUTS unless the case makes them
   exact;
+* a case defect, when the model's own answer lacks what the case is built to
+  show (a frame on every analyzer, a frame by a given path, a counter that
+  must not stay at zero, or a set of frames of one subscriber that must all
+  go to one analyzer).
 * a labelled read with the wrong value, or a latency above its limit;
 * a TX_ERROR line, or a frame cut by TX_ER outside a core reset;
 * a poll or reset wait that times out, a simulation without its E line, a
@@ -82,6 +125,54 @@ A case fails on any of these:
 Reset cases may lose frames that reach their tap within a window around the
 reset, and a transmit or board reset may end the frame on the line short.
 A frame that is delivered must still be the right frame on the right port.
+
+The model leaves the transmit reset out. A frame that is partly across the
+core transmit boundary when the transmit domain enters reset is discarded by
+the shell, and counts in its analyzer's TX_FRAMES and TX_BYTES but not in its
+port's, so the checker takes each `V` frame off the model's port counters.
+
+## Full table
+
+The `K` command writes every slot of the table half of the SRAM, and every
+stash entry, with a fallback slot (state 1, reserved session 0, idle count 0)
+of one tag that no case key has. Such a slot is live and never free for an
+insert, so every lookup of a case key misses and every insert fails. The
+checker applies the same fill to the model's table at the cycle of the `K`
+line. The model traces that the checker writes then hold `fill` records,
+which `run_model.py` does not read.
+
+## Netlist and four-state runs
+
+`make test-top-netlist VARIANT=4x4` synthesizes `npb_top` with
+`sim/top/netlist.tcl` (read_slang, synth_ecp5 without I/O pads, write_verilog)
+into `build/top/netlist/<variant>/`, builds the testbench with `NETLIST`
+defined around the mapped netlist, the ECP5 cell models that yosys installs
+(`cells_sim.v`, and `simcells.v` for the pad tristates, both read where they
+lie) and the PLL, DDR and clock buffer models of `sim/ecp5`, and runs
+flow_hash through the same checker. The netlist has
+no engine port, lane or reset net to watch, so the testbench logs only the
+PHY, SPI and analyzer ports, and the checker gives the model the frames in
+arrival order, with the flush that follows power-up in full. That is exact
+only for flow-hash traffic, which the flush does not change. The build takes
+about 9 min and 3.6 GB, and the case about 75 s.
+
+`make test-top-xcheck VARIANT=4x4` builds `sim/top/tb_xcheck.sv` around the
+RTL with Icarus (`iverilog -g2012`), releases the board reset after 2 us,
+waits 40 us, and samples the outputs every 0.5 ns for 5 us and during one SPI
+read. It fails on any X or Z on these pins:
+
+| Pins | Checked |
+|---|---|
+| `rgmii_txc`, `rgmii_tx_ctl`, `phy_reset_n`, `mdc`, `mdio`, `port_led_n`, `status_led_n`, `host_irq_n` | always |
+| `sram_clk`, `sram_ce_n`, `sram_we_n`, `sram_adv_ld`, `sram_oe_n`, `sram_cen_n`, `sram_zz`, `sram_bw_n` | always |
+| `rgmii_txd` of a port | while its `rgmii_tx_ctl` is high |
+| `sram_address` | while `sram_ce_n` is low |
+| `spi_miso` | while `spi_cs_n` is low |
+| `sram_dq` | never (a bidirectional data bus) |
+
+`mdio` is pulled up in the testbench, so Z reads 1 there.
+
+## Fast flush
 
 The fast flush (`+fast_flush`) clears the session map and the table half of
 the SRAM when a flush starts and moves the flush to its last word, and the
