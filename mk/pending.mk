@@ -63,23 +63,41 @@ pending-test-wrong: $(PENDING_BUILD)/small/Vtb_pending
 	    || ! grep -q '^FAIL' $(PENDING_BUILD)/small/break.log; \
 	then echo "reversed order expectation not caught"; exit 1; else echo "reversed order expectation caught"; fi
 
-# out-of-context place and route at 120 MHz, a third above the core clock
-$(PENDING_BUILD)/ooc/pending_manager.json: $(PENDING_RTL)
+# out-of-context place and route at 120 MHz, a third above the core clock.
+# The 4x4 build is the default, and the 2x6 build has its own target.
+define pending_synth
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log \
-	  -p 'read_slang $(PENDING_RTL) --top pending_manager; synth_ecp5 -top pending_manager -json $@; tee -o $(@D)/stat.txt stat'
+	  -p 'read_slang $(PENDING_RTL) --top pending_manager $(1); synth_ecp5 -top pending_manager -json $@; tee -o $(@D)/stat.txt stat'
+endef
 
-pending-ooc: $(PENDING_BUILD)/ooc/pending_manager.json
+# seeds run side by side, and the target fails unless every seed passes
+define pending_place
 	@status=0; \
 	for seed in $(PENDING_OOC_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --out-of-context --freq 120 \
-	    --seed $$seed --threads 1 --report $(PENDING_BUILD)/ooc/report-$$seed.json \
-	    > $(PENDING_BUILD)/ooc/pnr-$$seed.log 2>&1 & \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(1)/pending_manager.json --out-of-context --freq 120 \
+	    --seed $$seed --threads 1 --report $(1)/report-$$seed.json \
+	    > $(1)/pnr-$$seed.log 2>&1 & \
 	done; wait; \
 	for seed in $(PENDING_OOC_SEEDS); do \
-	  line=$$(grep -E "Max frequency for clock" $(PENDING_BUILD)/ooc/pnr-$$seed.log | tail -1); \
+	  line=$$(grep -E "Max frequency for clock" $(1)/pnr-$$seed.log | tail -1); \
 	  echo "seed $$seed: $${line:-no timing report}"; \
 	  echo "$$line" | grep -q 'PASS at' || status=1; \
 	done; \
-	grep -E "Total LUT4s|Total DFFs|DP16KD" $(PENDING_BUILD)/ooc/pnr-1.log | head -4; \
+	grep -E "Total LUT4s|Total DFFs|DP16KD" $(1)/pnr-$(firstword $(PENDING_OOC_SEEDS)).log | head -4; \
 	exit $$status
+endef
+
+.PHONY: pending-ooc-2x6
+
+$(PENDING_BUILD)/ooc/pending_manager.json: $(PENDING_RTL)
+	$(call pending_synth,-G TAPS=4 -G ANALYZERS=4)
+
+$(PENDING_BUILD)/ooc-2x6/pending_manager.json: $(PENDING_RTL)
+	$(call pending_synth,-G TAPS=2 -G ANALYZERS=6)
+
+pending-ooc: $(PENDING_BUILD)/ooc/pending_manager.json
+	$(call pending_place,$(PENDING_BUILD)/ooc)
+
+pending-ooc-2x6: $(PENDING_BUILD)/ooc-2x6/pending_manager.json
+	$(call pending_place,$(PENDING_BUILD)/ooc-2x6)

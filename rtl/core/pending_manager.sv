@@ -183,19 +183,36 @@ module pending_manager
   logic [19:0] log_used;
 
   // queue states and reserved sessions
-  queue_info_t info_memory [QUEUES];
+  // one block RAM a bank. Every bank output is registered before the bank
+  // select, because the block RAM clock-to-output time leaves no room for
+  // the select in the same clock. A read takes three clocks.
+  localparam int INFO_BANK  = 2048;
+  localparam int INFO_BANKS = (QUEUES + INFO_BANK - 1) / INFO_BANK;
+
   logic [QUEUE_BITS-1:0] info_address;
-  queue_info_t info_output;
   queue_info_t info_read;
   logic        info_write;
   logic [15:0] info_write_queue;
   queue_info_t info_write_data;
+  queue_info_t info_bank_read [INFO_BANKS];
+  logic [4:0]  info_select [2];
+
+  for (genvar b = 0; b < INFO_BANKS; b++) begin : info_banks
+    queue_info_t memory [INFO_BANK];
+    queue_info_t output_data;
+
+    always_ff @(posedge clk) begin
+      output_data       <= memory[11'(16'(info_address))];
+      info_bank_read[b] <= output_data;
+      if (info_write && info_write_queue[15:11] == 5'(b))
+        memory[info_write_queue[10:0]] <= info_write_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    info_output <= info_memory[info_address];
-    info_read   <= info_output;
-    if (info_write)
-      info_memory[info_write_queue[QUEUE_BITS-1:0]] <= info_write_data;
+    info_select[0] <= 5'(16'(info_address) >> 11);
+    info_select[1] <= info_select[0];
+    info_read      <= info_bank_read[info_select[1]];
   end
 
   // active set
@@ -212,7 +229,24 @@ module pending_manager
   logic [5:0]  active_free;
   logic        active_room;
 
-  assign entry = active[active_index];
+  // the read is registered, so an entry is looked at no earlier than the
+  // second clock after active_index is set. A write in the clock of the
+  // read is passed through after the register. With the bypass in front of
+  // it, synthesis registers the RAM address instead and the read stays in
+  // the path.
+  logic        entry_used;
+  active_t     entry_read;
+  logic        entry_bypass;
+  active_t     entry_written;
+
+  always_ff @(posedge clk) begin
+    entry_read    <= active[active_index];
+    entry_bypass  <= active_write && active_write_index == active_index;
+    entry_written <= active_write_data;
+    entry_used    <= active_used[active_index];
+  end
+
+  assign entry = entry_bypass ? entry_written : entry_read;
 
   // the sweep reads its own copy of the fields it needs
   typedef struct packed {
@@ -224,21 +258,35 @@ module pending_manager
 
   scan_t active_scan [ACTIVE];
 
+  // the compares on an entry come from a third copy of its key fields, read
+  // in the same clock as the entry
+  typedef struct packed {
+    logic [15:0] queue_number;
+    logic [17:0] head;
+    logic [17:0] tail;
+  } key_t;
+
+  (* ram_style = "distributed" *)
+  key_t active_key [ACTIVE];
+
   always_ff @(posedge clk)
     if (active_write) begin
       active[active_write_index]      <= active_write_data;
+      active_key[active_write_index]  <= '{queue_number: active_write_data.queue_number,
+                                           head: active_write_data.head, tail: active_write_data.tail};
       active_scan[active_write_index] <= '{nonempty: active_write_data.nonempty, head: active_write_data.head,
                                            analyzer_known: active_write_data.analyzer_known,
                                            analyzer: active_write_data.analyzer};
     end
 
-  always_comb begin
-    active_free = '0;
-    active_room = 1'b0;
+  // registered, so both lag active_used by a clock. S_ACTIVATE_LOOK looks
+  // at them three clocks after the last change.
+  always_ff @(posedge clk) begin
+    active_room <= 1'b0;
     for (int i = ACTIVE - 1; i >= 0; i--)
       if (!active_used[i]) begin
-        active_free = 6'(i);
-        active_room = 1'b1;
+        active_free <= 6'(i);
+        active_room <= 1'b1;
       end
   end
 
@@ -405,6 +453,9 @@ module pending_manager
   logic [18:0] log_write;
   logic [18:0] log_tail;
   logic [17:0] tail_unit;
+  logic [18:0] tail_pairs;
+  logic [18:0] tail_after;
+  logic [19:0] used_after;
 
   assign tail_unit = log_tail[18:1];
 
@@ -426,14 +477,15 @@ module pending_manager
   logic        choice_take;
 
   // the sweep ends at the highest entry in use, since entries are taken
-  // lowest first
+  // lowest first. It is registered. An entry taken in the last clock is
+  // found by the next round, and one freed is not eligible.
   logic [5:0] scan_last;
 
-  always_comb begin
-    scan_last = '0;
+  always_ff @(posedge clk) begin
+    scan_last <= '0;
     for (int i = 0; i < ACTIVE; i++)
       if (active_used[i])
-        scan_last = 6'(i);
+        scan_last <= 6'(i);
   end
 
   assign scan_entry = active_scan[scan_index];
@@ -510,15 +562,22 @@ module pending_manager
   logic [15:0]          tick_us;
   logic [15:0]          timeout_rounded;
   logic                 mark_due;
+  logic                 mark_reached;
 
   assign mark_push       = microsecond && now_us[2:0] == 3'd0;
   assign tick_us         = {now_us[15:3], 3'd0};
   assign timeout_rounded = ({1'b0, timeout_us} + 16'd7) & ~16'd7;
-  assign mark_due        = mark_count != '0 && mark_settle == '0
-                           && (tick_us - mark_time) >= timeout_rounded;
 
+  // registered: mark_settle already holds it low for two clocks after a pop
+  always_ff @(posedge clk)
+    mark_due <= !reset && mark_count != '0 && mark_settle == '0 && !mark_pop
+                && (tick_us - mark_time) >= timeout_rounded;
+
+  // the block RAM output is slow, so the compare is registered as well.
+  // mark_settle covers both clocks.
   always_ff @(posedge clk) begin
-    mark_read <= mark_memory[mark_head];
+    mark_read    <= mark_memory[mark_head];
+    mark_reached <= checked == mark_read;
     if (mark_push)
       mark_memory[mark_tail] <= created;
   end
@@ -599,11 +658,11 @@ module pending_manager
 
   // sequencer
   typedef enum logic [5:0] {
-    S_IDLE, S_ISSUE, S_WAIT_READ, S_WAIT_RESOLVE, S_INFO_WAIT,
+    S_IDLE, S_ISSUE, S_WAIT_READ, S_WAIT_RESOLVE, S_INFO_READ, S_INFO_WAIT,
     S_REFRESH, S_REFRESH_LOOK, S_OPEN, S_EARLY, S_EARLY_LOOK,
     S_START, S_START_APPLY, S_ANSWER, S_ANSWER_LOOK, S_ANSWER_APPLY,
     S_BIND, S_BIND_LOOK, S_BIND_ACTIVE, S_BIND_WRITE,
-    S_ENQUEUE, S_ENQUEUE_LOOK, S_ENQUEUE_STREAM, S_ENQUEUE_TAIL, S_ENQUEUE_LINK, S_ENQUEUE_FINISH, S_ENQUEUE_DISCARD,
+    S_ENQUEUE, S_ENQUEUE_LOOK, S_ENQUEUE_STREAM, S_ENQUEUE_CHECK, S_ENQUEUE_TAIL, S_ENQUEUE_LINK, S_ENQUEUE_FINISH, S_ENQUEUE_DISCARD,
     S_SEARCH, S_SEARCH_WAIT, S_SEARCH_LOOK, S_DROP,
     S_TAIL, S_TAIL_INFO, S_TAIL_WAIT, S_TAIL_LOOK, S_TAIL_CHECK, S_TAIL_RESOLVED, S_TAIL_ADVANCE,
     S_TIMEOUT, S_TIMEOUT_LOOK, S_FLUSH, S_FLUSH_LOOK,
@@ -611,8 +670,27 @@ module pending_manager
     S_STAGE, S_STAGE_LOOK, S_STAGE_PICK, S_STAGE_WAIT, S_STAGE_RESUME, S_STAGE_RESOLVED, S_STAGE_DATA, S_STAGE_POP
   } sequence_state_t;
 
-  sequence_state_t state;
-  sequence_state_t return_state;
+  // the sequencer state and its return state are kept one-hot, so that
+  // every branch and every load enable below decodes a single bit. state is
+  // the encoding, for the testbench.
+  localparam int STATES = int'(S_STAGE_POP) + 1;
+
+  function automatic logic [STATES-1:0] hot(input sequence_state_t value);
+    return STATES'(1) << value;
+  endfunction
+
+  logic [STATES-1:0] state_hot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  sequence_state_t   state;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [STATES-1:0] return_hot;
+
+  always_comb begin
+    state = S_IDLE;
+    for (int i = 0; i < STATES; i++)
+      if (state_hot[i])
+        state = sequence_state_t'(i);
+  end
 
   // descriptors and tail headers of the last queues enqueued are kept in a
   // small cache, so back-to-back frames of one key need no SRAM read. An entry
@@ -629,12 +707,25 @@ module pending_manager
 
   cache_t      cache [16];
   logic [3:0]  cache_index;
+  /* verilator lint_off UNUSEDSIGNAL */
   cache_t      cached;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        cache_write;
   logic [3:0]  cache_write_index;
   cache_t      cache_write_data;
 
-  assign cached = cache[cache_index];
+  // registered like the active set
+  cache_t      cached_read;
+  logic        cached_bypass;
+  cache_t      cached_written;
+
+  always_ff @(posedge clk) begin
+    cached_read    <= cache[cache_index];
+    cached_bypass  <= cache_write && cache_write_index == cache_index;
+    cached_written <= cache_write_data;
+  end
+
+  assign cached = cached_bypass ? cached_written : cached_read;
 
   always_ff @(posedge clk)
     if (cache_write)
@@ -692,6 +783,7 @@ module pending_manager
   logic              prefetch_link;
   logic [18:0]       prefetch_link_next;
   logic              stage_cached;
+  logic              tail_cached;
   logic              stage_yielded;
   logic [5:0]        stage_index;
   logic [15:0]       stage_session;
@@ -751,6 +843,15 @@ module pending_manager
     return result;
   endfunction
 
+  // the tail step comes from registers. task_header holds the record at the
+  // tail for at least two clocks before S_TAIL_ADVANCE or S_STAGE_POP, and
+  // log_tail and log_used do not change in between.
+  always_ff @(posedge clk) begin
+    tail_pairs <= record_pairs(task_header.length);
+    tail_after <= pair_add(log_tail, tail_pairs);
+    used_after <= log_used - 20'(tail_pairs);
+  end
+
   logic enqueue_possible;
   logic stage_possible;
   logic activate_possible;
@@ -763,15 +864,71 @@ module pending_manager
   // the three bulk tasks take turns so that none starves the others
   always_comb begin
     logic [2:0] want;
+    logic [1:0] order [3];
     want = {activate_possible, stage_possible, enqueue_possible};
+    case (turn)
+      2'd1:    order = '{2'd1, 2'd2, 2'd0};
+      2'd2:    order = '{2'd2, 2'd0, 2'd1};
+      default: order = '{2'd0, 2'd1, 2'd2};
+    endcase
     pick = 2'd3;
     for (int k = 2; k >= 0; k--)
-      if (want[(32'(turn) + k) % 3])
-        pick = 2'((32'(turn) + k) % 3);
+      if (want[order[k]])
+        pick = order[k];
   end
 
-  assign prefetch_hit = prefetch_valid && prefetch_entry == active_index
-                        && prefetch_queue == entry.queue_number && prefetch_unit == entry.head;
+  // reserved-session tests, registered. Both sessions are set at least two
+  // clocks before the test.
+  logic task_reserved;
+  logic resolve_reserved;
+
+  always_ff @(posedge clk) begin
+    task_reserved    <= task_session < 16'(RESERVED_SESSIONS);
+    resolve_reserved <= pending_resolve_session < 16'(RESERVED_SESSIONS);
+  end
+
+  // compares with the task's queue, registered with the read like the entry
+  // compares
+  /* verilator lint_off UNUSEDSIGNAL */
+  cache_t cache_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic   cache_task_hit;
+  logic   cache_header_hit;
+
+  assign cache_next = (cache_write && cache_write_index == cache_index) ? cache_write_data : cache[cache_index];
+
+  always_ff @(posedge clk) begin
+    cache_task_hit   <= cache_next.valid && cache_next.queue_number == task_queue;
+    cache_header_hit <= cache_next.header_valid && cache_next.queue_number == task_queue;
+  end
+
+  // entry compares, registered with the entry. Their other operands do not
+  // change in the clock before a compare is used.
+  key_t key;
+  logic key_single;
+  logic key_task;
+  logic key_header;
+  logic key_at_tail;
+  logic key_prefetch;
+  logic key_prefetch_tail;
+
+  always_comb begin
+    key = active_key[active_index];
+    if (active_write && active_write_index == active_index)
+      key = '{queue_number: active_write_data.queue_number, head: active_write_data.head,
+              tail: active_write_data.tail};
+  end
+
+  always_ff @(posedge clk) begin
+    key_single        <= key.head == key.tail;
+    key_task          <= key.queue_number == task_queue;
+    key_header        <= key.queue_number == task_header.queue_number;
+    key_at_tail       <= key.head == tail_unit;
+    key_prefetch      <= key.queue_number == prefetch_queue && key.head == prefetch_unit;
+    key_prefetch_tail <= key.tail == prefetch_unit;
+  end
+
+  assign prefetch_hit = prefetch_valid && prefetch_entry == active_index && key_prefetch;
 
   assign pending_next_queue    = alloc;
   // a free queue that the timeout walker has not yet passed is refused, so
@@ -866,11 +1023,11 @@ module pending_manager
     end
 
     log_fits <= {1'b0, log_used} + 20'(task_need) <= 21'(LOG_SIZE);
-    if (state == S_IDLE)
+    if (state_hot[S_IDLE])
       flush_yield <= 1'b0;
 
-    case (state)
-      S_IDLE:
+    unique case (1'b1)
+      state_hot[S_IDLE]:
         if (stage_yielded) begin
           stage_yielded    <= 1'b0;
           active_index     <= stage_index;
@@ -881,7 +1038,8 @@ module pending_manager
           resolve_found    <= stage_found;
           resolve_analyzer <= stage_analyzer;
           resolve_live     <= stage_live;
-          state            <= S_STAGE_RESUME;
+          return_hot       <= hot(S_STAGE_RESUME);
+          state_hot        <= hot(S_INFO_WAIT);
         end else if (clearing) begin
           // every queue is free after reset
           info_write       <= 1'b1;
@@ -891,36 +1049,36 @@ module pending_manager
           if (clear_pointer == 16'(QUEUES - 1))
             clearing <= 1'b0;
         end else if (open_held)
-          state <= S_OPEN;
+          state_hot    <= hot(S_OPEN);
         else if (early_held) begin
           info_address <= alloc[QUEUE_BITS-1:0];
-          state        <= S_EARLY;
+          state_hot    <= hot(S_EARLY);
         end else if (!next_valid) begin
           info_address <= alloc[QUEUE_BITS-1:0];
-          state        <= S_REFRESH;
+          state_hot    <= hot(S_REFRESH);
         end else if (start_count != '0 && report_room) begin
           {task_index, task_queue} <= start_fifo[start_head];
           active_index <= start_fifo[start_head][21:16];
           start_pop    <= 1'b1;
-          state        <= S_START;
+          state_hot    <= hot(S_START);
         end else if (answer_count != '0 && report_room) begin
           {task_queue, task_flag} <= answer_fifo[answer_head];
           answer_pop   <= 1'b1;
           info_address <= QUEUE_BITS'(answer_fifo[answer_head][16:1]);
-          state        <= S_ANSWER;
+          state_hot    <= hot(S_ANSWER);
         end else if (bind_count != '0) begin
           {task_queue, task_session} <= bind_fifo[bind_head];
           bind_pop     <= 1'b1;
           info_address <= QUEUE_BITS'(bind_fifo[bind_head][31:16]);
-          state        <= S_BIND;
+          state_hot    <= hot(S_BIND);
         end else if (flushing && !flush_yield) begin
           // a flush step gives the next turn to any other task
           flush_yield  <= 1'b1;
           info_address <= flush_pointer[QUEUE_BITS-1:0];
-          state        <= S_FLUSH;
+          state_hot    <= hot(S_FLUSH);
         end else if (mark_due && !mark_pop) begin
           info_address <= timeout_pointer[QUEUE_BITS-1:0];
-          state        <= S_TIMEOUT;
+          state_hot    <= hot(S_TIMEOUT);
         end else if (pick == 2'd0) begin
           turn         <= 2'd1;
           task_queue   <= pending_queue_number;
@@ -929,52 +1087,55 @@ module pending_manager
           task_need    <= record_pairs(pending_data.length);
           cache_index  <= pending_queue_number[3:0];
           info_address <= pending_queue_number[QUEUE_BITS-1:0];
-          state        <= S_ENQUEUE;
+          state_hot    <= hot(S_ENQUEUE);
         end else if (pick == 2'd1) begin
           turn         <= 2'd2;
           active_index <= choice_index;
           choice_take  <= 1'b1;
-          state        <= S_STAGE;
+          return_hot   <= hot(S_STAGE);
+          state_hot    <= hot(S_INFO_WAIT);
         end else if (pick == 2'd2) begin
           turn         <= 2'd0;
           task_queue   <= activate_pointer;
           info_address <= activate_pointer[QUEUE_BITS-1:0];
-          state        <= S_ACTIVATE;
+          state_hot    <= hot(S_ACTIVATE);
         end else if (tail_dirty) begin
           if (log_used == '0)
             tail_dirty <= 1'b0;
           else begin
             dropping <= 1'b0;
-            state    <= S_TAIL;
+            state_hot <= hot(S_TAIL);
           end
         end
 
       // request, response and resolve steps shared by the tasks
-      S_ISSUE:
+      state_hot[S_ISSUE]:
         if (!sequence_held)
-          state <= return_state;
-      S_WAIT_READ:
+          state_hot <= return_hot;
+      state_hot[S_WAIT_READ]:
         if (!sequence_held && response_got)
-          state <= return_state;
-      S_INFO_WAIT:
-        state <= return_state;
-      S_WAIT_RESOLVE:
+          state_hot <= return_hot;
+      state_hot[S_INFO_READ]:
+        state_hot <= hot(S_INFO_WAIT);
+      state_hot[S_INFO_WAIT]:
+        state_hot <= return_hot;
+      state_hot[S_WAIT_RESOLVE]:
         if (resolve_got && !resolve_asked)
-          state <= return_state;
+          state_hot <= return_hot;
 
       // allocation point
-      S_REFRESH: begin
-        return_state <= S_REFRESH_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_REFRESH]: begin
+        return_hot <= hot(S_REFRESH_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_REFRESH_LOOK: begin
+      state_hot[S_REFRESH_LOOK]: begin
         alloc_state <= info_read.state;
         if (!open_held && !early_held && !pending_open_valid && !pending_early_timeout_valid)
           next_valid <= 1'b1;
-        state <= S_IDLE;
+        state_hot <= hot(S_IDLE);
       end
 
-      S_OPEN: begin
+      state_hot[S_OPEN]: begin
         open_held        <= 1'b0;
         info_write       <= 1'b1;
         info_write_queue <= alloc;
@@ -994,15 +1155,15 @@ module pending_manager
         created          <= created + 16'd1;
         count_queues     <= count_queues + 32'd1;
         next_valid       <= 1'b0;
-        return_state     <= S_IDLE;
-        state            <= S_ISSUE;
+        return_hot       <= hot(S_IDLE);
+        state_hot        <= hot(S_ISSUE);
       end
 
-      S_EARLY: begin
-        return_state <= S_EARLY_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_EARLY]: begin
+        return_hot <= hot(S_EARLY_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_EARLY_LOOK: begin
+      state_hot[S_EARLY_LOOK]: begin
         early_held <= 1'b0;
         if (info_read.state == Q_PENDING) begin
           info_write           <= 1'b1;
@@ -1014,14 +1175,14 @@ module pending_manager
           rewind_queue = alloc;
         end
         next_valid <= 1'b0;
-        state      <= S_IDLE;
+        state_hot  <= hot(S_IDLE);
       end
 
       // the copy of a record has begun
-      S_START:
-        state <= S_START_APPLY;
-      S_START_APPLY: begin
-        if (active_used[active_index] && entry.queue_number == task_queue) begin
+      state_hot[S_START]:
+        state_hot <= hot(S_START_APPLY);
+      state_hot[S_START_APPLY]: begin
+        if (entry_used && key_task) begin
           updated.staging = entry.staging - 2'd1;
           updated = drain_check(updated, send);
           active_write       <= 1'b1;
@@ -1030,21 +1191,22 @@ module pending_manager
           report_push        <= send;
           report_push_data   <= drain_report(updated);
         end
-        state <= S_IDLE;
+        state_hot <= hot(S_IDLE);
       end
 
       // drain answer
-      S_ANSWER: begin
-        return_state <= S_ANSWER_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_ANSWER]: begin
+        return_hot <= hot(S_ANSWER_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_ANSWER_LOOK: begin
+      state_hot[S_ANSWER_LOOK]: begin
         task_info    <= info_read;
         active_index <= info_read.tag;
-        state        <= (info_read.state == Q_ACTIVE) ? S_ANSWER_APPLY : S_IDLE;
+        return_hot   <= hot(S_ANSWER_APPLY);
+        state_hot    <= hot((info_read.state == Q_ACTIVE) ? S_INFO_WAIT : S_IDLE);
       end
-      S_ANSWER_APPLY: begin
-        if (entry.queue_number == task_queue) begin
+      state_hot[S_ANSWER_APPLY]: begin
+        if (key_task) begin
           if (task_flag) begin
             info_write         <= 1'b1;
             info_write_queue   <= task_queue;
@@ -1066,38 +1228,41 @@ module pending_manager
             report_push_data   <= drain_report(updated);
           end
         end
-        state <= S_IDLE;
+        state_hot <= hot(S_IDLE);
       end
 
       // binding
-      S_BIND: begin
-        return_state <= S_BIND_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_BIND]: begin
+        return_hot <= hot(S_BIND_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_BIND_LOOK: begin
+      state_hot[S_BIND_LOOK]: begin
         task_info    <= info_read;
         active_index <= info_read.tag;
         case (info_read.state)
-          Q_FREE:   state <= S_IDLE;
-          Q_ACTIVE: state <= S_BIND_ACTIVE;
+          Q_FREE:   state_hot <= hot(S_IDLE);
+          Q_ACTIVE: begin
+            return_hot <= hot(S_BIND_ACTIVE);
+            state_hot <= hot(S_INFO_WAIT);
+          end
           default: begin
             sequence_held    <= 1'b1;
             sequence_request <= read_pair(descriptor_pair(task_queue));
             response_got     <= 1'b0;
-            return_state     <= S_BIND_WRITE;
-            state            <= S_WAIT_READ;
+            return_hot       <= hot(S_BIND_WRITE);
+            state_hot        <= hot(S_WAIT_READ);
           end
         endcase
       end
-      S_BIND_ACTIVE: begin
+      state_hot[S_BIND_ACTIVE]: begin
         updated.session        = task_session;
         updated.analyzer_known = 1'b0;
         active_write       <= 1'b1;
         active_write_index <= active_index;
         active_write_data  <= updated;
-        state              <= S_IDLE;
+        state_hot          <= hot(S_IDLE);
       end
-      S_BIND_WRITE: begin
+      state_hot[S_BIND_WRITE]: begin
         descriptor         = response_descriptor;
         descriptor.session = task_session;
         cache_write        <= 1'b1;
@@ -1112,21 +1277,21 @@ module pending_manager
           rewind       = 1'b1;
           rewind_queue = task_queue;
         end
-        return_state <= S_IDLE;
-        state        <= S_ISSUE;
+        return_hot <= hot(S_IDLE);
+        state_hot <= hot(S_ISSUE);
       end
 
       // a lane frame into the log
-      S_ENQUEUE: begin
-        return_state <= S_ENQUEUE_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_ENQUEUE]: begin
+        return_hot <= hot(S_ENQUEUE_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_ENQUEUE_LOOK: begin
+      state_hot[S_ENQUEUE_LOOK]: begin
         task_info <= info_read;
         if (!log_fits) begin
           search_pointer <= timeout_pointer;
           search_left    <= created - checked;
-          state          <= S_SEARCH;
+          state_hot      <= hot(S_SEARCH);
         end else begin
           task_pair      <= log_write;
           stream_header  <= '{length: task_length, next: '0, has_next: 1'b0, queue_number: task_queue,
@@ -1135,26 +1300,26 @@ module pending_manager
           stream_discard <= info_read.state == Q_FREE;
           active_index   <= info_read.tag;
           if (info_read.state == Q_FREE)
-            state <= S_ENQUEUE_DISCARD;
+            state_hot       <= hot(S_ENQUEUE_DISCARD);
           else begin
             task_descriptor <= cached.descriptor;
-            task_flag       <= cached.valid && cached.queue_number == task_queue;
-            if (info_read.state != Q_ACTIVE && !(cached.valid && cached.queue_number == task_queue)) begin
+            task_flag       <= cache_task_hit;
+            if (info_read.state != Q_ACTIVE && !cache_task_hit) begin
               sequence_held    <= 1'b1;
               sequence_request <= read_pair(descriptor_pair(task_queue));
               response_got     <= 1'b0;
             end
-            state <= S_ENQUEUE_STREAM;
+            state_hot <= hot(S_ENQUEUE_STREAM);
           end
         end
       end
-      S_ENQUEUE_DISCARD:
+      state_hot[S_ENQUEUE_DISCARD]:
         if (!stream_start && stream_state == W_IDLE) begin
           report_push      <= 1'b1;
           report_push_data <= '{drain: 1'b0, lane: task_source, queue_number: task_queue, session: '0, bucket: '0};
-          state            <= S_IDLE;
+          state_hot        <= hot(S_IDLE);
         end
-      S_ENQUEUE_STREAM:
+      state_hot[S_ENQUEUE_STREAM]:
         if (!stream_start && stream_state == W_IDLE && !sequence_held
             && (task_info.state == Q_ACTIVE || task_flag || response_got)) begin
           if (task_info.state == Q_ACTIVE) begin
@@ -1166,33 +1331,35 @@ module pending_manager
           end
           task_flag       <= live;
           task_descriptor <= descriptor;
-          if (live && cached.header_valid && cached.queue_number == task_queue
-              && cached.header_unit == descriptor.tail) begin
-            task_header <= cached.header;
-            state       <= S_ENQUEUE_LINK;
-          end else if (live) begin
-            sequence_held    <= 1'b1;
-            sequence_request <= read_pair(LOG_PAIR_BASE + 20'({descriptor.tail, 1'b0}));
-            response_got     <= 1'b0;
-            return_state     <= S_ENQUEUE_TAIL;
-            state            <= S_WAIT_READ;
-          end else
-            state <= S_ENQUEUE_FINISH;
+          tail_cached     <= cache_header_hit && cached.header_unit == descriptor.tail;
+          state_hot       <= hot(S_ENQUEUE_CHECK);
         end
-      S_ENQUEUE_TAIL: begin
+      state_hot[S_ENQUEUE_CHECK]:
+        if (task_flag && tail_cached) begin
+          task_header <= cached.header;
+          state_hot   <= hot(S_ENQUEUE_LINK);
+        end else if (task_flag) begin
+          sequence_held    <= 1'b1;
+          sequence_request <= read_pair(LOG_PAIR_BASE + 20'({task_descriptor.tail, 1'b0}));
+          response_got     <= 1'b0;
+          return_hot       <= hot(S_ENQUEUE_TAIL);
+          state_hot        <= hot(S_WAIT_READ);
+        end else
+          state_hot <= hot(S_ENQUEUE_FINISH);
+      state_hot[S_ENQUEUE_TAIL]: begin
         task_header <= response_header;
-        state       <= S_ENQUEUE_LINK;
+        state_hot   <= hot(S_ENQUEUE_LINK);
       end
-      S_ENQUEUE_LINK: begin
+      state_hot[S_ENQUEUE_LINK]: begin
         header          = task_header;
         header.next     = task_pair;
         header.has_next = 1'b1;
         sequence_held    <= 1'b1;
         sequence_request <= write_pair(LOG_PAIR_BASE + 20'({task_descriptor.tail, 1'b0}), header);
-        return_state     <= S_ENQUEUE_FINISH;
-        state            <= S_ISSUE;
+        return_hot       <= hot(S_ENQUEUE_FINISH);
+        state_hot        <= hot(S_ISSUE);
       end
-      S_ENQUEUE_FINISH: begin
+      state_hot[S_ENQUEUE_FINISH]: begin
         if (task_info.state == Q_ACTIVE) begin
           if (!entry.nonempty)
             updated.head = task_pair[18:1];
@@ -1201,14 +1368,14 @@ module pending_manager
           if (entry.drain_sent)
             updated.logged_since = 1'b1;
           // a prefetched tail header misses this link, so it is patched
-          if (entry.nonempty && prefetch_queue == task_queue && prefetch_unit == entry.tail) begin
+          if (entry.nonempty && prefetch_queue == task_queue && key_prefetch_tail) begin
             prefetch_link      <= 1'b1;
             prefetch_link_next <= task_pair;
           end
           active_write       <= 1'b1;
           active_write_index <= active_index;
           active_write_data  <= updated;
-          state              <= S_IDLE;
+          state_hot          <= hot(S_IDLE);
         end else begin
           descriptor.tail = task_pair[18:1];
           if (!task_flag)
@@ -1218,8 +1385,8 @@ module pending_manager
           info_write       <= 1'b1;
           info_write_queue <= task_queue;
           info_write_data  <= '{nonempty: 1'b1, state: task_info.state, tag: task_info.tag};
-          return_state     <= S_IDLE;
-          state            <= S_ISSUE;
+          return_hot       <= hot(S_IDLE);
+          state_hot        <= hot(S_ISSUE);
         end
         cache_write       <= 1'b1;
         cache_write_index <= task_queue[3:0];
@@ -1235,18 +1402,18 @@ module pending_manager
       // full log: time out the oldest pending queue early, then drop the
       // oldest records until the frame fits. Every pending queue is at or
       // after the timeout pointer.
-      S_SEARCH:
+      state_hot[S_SEARCH]:
         if (search_left == '0)
-          state <= S_DROP;
+          state_hot    <= hot(S_DROP);
         else begin
           info_address <= search_pointer[QUEUE_BITS-1:0];
-          state        <= S_SEARCH_WAIT;
+          state_hot    <= hot(S_SEARCH_WAIT);
         end
-      S_SEARCH_WAIT: begin
-        return_state <= S_SEARCH_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_SEARCH_WAIT]: begin
+        return_hot <= hot(S_SEARCH_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_SEARCH_LOOK:
+      state_hot[S_SEARCH_LOOK]:
         if (info_read.state == Q_PENDING) begin
           info_write           <= 1'b1;
           info_write_queue     <= search_pointer;
@@ -1255,82 +1422,83 @@ module pending_manager
           irq_pending_overflow <= 1'b1;
           rewind       = 1'b1;
           rewind_queue = search_pointer;
-          state        <= S_DROP;
+          state_hot      <= hot(S_DROP);
         end else begin
           search_pointer <= queue_next(search_pointer);
           search_left    <= search_left - 16'd1;
-          state          <= S_SEARCH;
+          state_hot      <= hot(S_SEARCH);
         end
-      S_DROP:
+      state_hot[S_DROP]:
         if (log_fits || log_used == '0) begin
           info_address <= task_queue[QUEUE_BITS-1:0];
-          state        <= S_ENQUEUE;
+          state_hot    <= hot(S_ENQUEUE);
         end else if (report_room) begin
           dropping <= 1'b1;
-          state    <= S_TAIL;
+          state_hot <= hot(S_TAIL);
         end
 
       // record at the log tail: skipped when dead, dropped when the log is full
-      S_TAIL: begin
+      state_hot[S_TAIL]: begin
         sequence_held    <= 1'b1;
         sequence_request <= read_pair(LOG_PAIR_BASE + 20'(log_tail));
         response_got     <= 1'b0;
-        return_state     <= S_TAIL_INFO;
-        state            <= S_WAIT_READ;
+        return_hot       <= hot(S_TAIL_INFO);
+        state_hot        <= hot(S_WAIT_READ);
       end
-      S_TAIL_INFO: begin
+      state_hot[S_TAIL_INFO]: begin
         task_header  <= response_header;
         info_address <= response_header.queue_number[QUEUE_BITS-1:0];
-        state        <= S_TAIL_WAIT;
+        state_hot    <= hot(S_TAIL_WAIT);
       end
-      S_TAIL_WAIT: begin
-        return_state <= S_TAIL_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_TAIL_WAIT]: begin
+        return_hot <= hot(S_TAIL_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_TAIL_LOOK: begin
+      state_hot[S_TAIL_LOOK]: begin
         task_info    <= info_read;
         active_index <= info_read.tag;
         if (info_read.state == Q_FREE || (info_read.state != Q_ACTIVE && !info_read.nonempty))
-          state <= S_TAIL_ADVANCE;
-        else if (info_read.state == Q_ACTIVE)
-          state <= S_TAIL_CHECK;
+          state_hot <= hot(S_TAIL_ADVANCE);
+        else if (info_read.state == Q_ACTIVE) begin
+          return_hot <= hot(S_TAIL_CHECK);
+          state_hot <= hot(S_INFO_WAIT);
+        end
         else begin
           sequence_held    <= 1'b1;
           sequence_request <= read_pair(descriptor_pair(task_header.queue_number));
           response_got     <= 1'b0;
-          return_state     <= S_TAIL_CHECK;
-          state            <= S_WAIT_READ;
+          return_hot       <= hot(S_TAIL_CHECK);
+          state_hot        <= hot(S_WAIT_READ);
         end
       end
-      S_TAIL_CHECK: begin
+      state_hot[S_TAIL_CHECK]: begin
         if (task_info.state == Q_ACTIVE) begin
           descriptor = '{head: entry.head, tail: entry.tail, session: entry.session, bucket: entry.bucket};
-          live = active_used[active_index] && entry.nonempty && entry.queue_number == task_header.queue_number
-                 && entry.head == tail_unit;
+          live = entry_used && entry.nonempty && key_header && key_at_tail;
         end else begin
           descriptor = response_descriptor;
           live = descriptor.head == tail_unit;
         end
         task_descriptor <= descriptor;
         if (!live)
-          state <= S_TAIL_ADVANCE;
+          state_hot  <= hot(S_TAIL_ADVANCE);
         else if (!dropping) begin
           tail_dirty <= 1'b0;
-          state      <= S_IDLE;
+          state_hot  <= hot(S_IDLE);
         end else begin
           resolve_asked <= 1'b1;
           resolve_got   <= 1'b0;
           pending_resolve_session <= descriptor.session;
-          return_state  <= S_TAIL_RESOLVED;
-          state         <= S_WAIT_RESOLVE;
+          return_hot              <= hot(S_TAIL_RESOLVED);
+          state_hot               <= hot(S_WAIT_RESOLVE);
         end
       end
-      S_TAIL_RESOLVED:
-        if (!resolve_found && pending_resolve_session >= 16'(RESERVED_SESSIONS)) begin
+      state_hot[S_TAIL_RESOLVED]:
+        if (!resolve_found && !resolve_reserved) begin
           resolve_asked <= 1'b1;
           resolve_got   <= 1'b0;
           pending_resolve_session <= {10'd0, (task_info.state == Q_ACTIVE) ? entry.reserved : task_info.tag};
-          state         <= S_WAIT_RESOLVE;
+          state_hot               <= hot(S_WAIT_RESOLVE);
         end else begin
           for (int a = 0; a < ANALYZERS; a++)
             if (resolve_found && resolve_live && resolve_analyzer == 3'(a))
@@ -1341,7 +1509,7 @@ module pending_manager
           cache_write_index    <= task_header.queue_number[3:0];
           cache_write_data     <= '0;
           if (task_info.state == Q_ACTIVE) begin
-            if (entry.head == entry.tail)
+            if (key_single)
               updated.nonempty = 1'b0;
             else
               updated.head = task_header.next[18:1];
@@ -1351,38 +1519,38 @@ module pending_manager
             active_write_data  <= updated;
             report_push        <= send;
             report_push_data   <= drain_report(updated);
-            state              <= S_TAIL_ADVANCE;
+            state_hot          <= hot(S_TAIL_ADVANCE);
           end else if (descriptor.head == descriptor.tail) begin
             info_write       <= 1'b1;
             info_write_queue <= task_header.queue_number;
             info_write_data  <= '{nonempty: 1'b0, state: task_info.state, tag: task_info.tag};
-            state            <= S_TAIL_ADVANCE;
+            state_hot        <= hot(S_TAIL_ADVANCE);
           end else begin
             descriptor.head = task_header.next[18:1];
             sequence_held    <= 1'b1;
             sequence_request <= write_pair(descriptor_pair(task_header.queue_number), descriptor);
-            return_state     <= S_TAIL_ADVANCE;
-            state            <= S_ISSUE;
+            return_hot       <= hot(S_TAIL_ADVANCE);
+            state_hot        <= hot(S_ISSUE);
           end
         end
-      S_TAIL_ADVANCE: begin
-        log_tail <= pair_add(log_tail, record_pairs(task_header.length));
-        log_used <= log_used - 20'(record_pairs(task_header.length));
+      state_hot[S_TAIL_ADVANCE]: begin
+        log_tail <= tail_after;
+        log_used <= used_after;
         // the fit is registered, so it is looked at one clock later
-        return_state <= S_DROP;
-        state        <= dropping ? S_INFO_WAIT : S_IDLE;
+        return_hot <= hot(S_DROP);
+        state_hot <= hot(dropping ? S_INFO_WAIT : S_IDLE);
       end
 
       // timeouts, one queue a step
-      S_TIMEOUT:
-        if (checked == mark_read) begin
+      state_hot[S_TIMEOUT]:
+        if (mark_reached) begin
           mark_pop <= 1'b1;
-          state    <= S_IDLE;
+          state_hot <= hot(S_IDLE);
         end else begin
-          return_state <= S_TIMEOUT_LOOK;
-          state        <= S_INFO_WAIT;
+          return_hot <= hot(S_TIMEOUT_LOOK);
+          state_hot <= hot(S_INFO_READ);
         end
-      S_TIMEOUT_LOOK: begin
+      state_hot[S_TIMEOUT_LOOK]: begin
         if (info_read.state == Q_PENDING) begin
           info_write       <= 1'b1;
           info_write_queue <= timeout_pointer;
@@ -1393,14 +1561,14 @@ module pending_manager
         end
         timeout_pointer <= queue_next(timeout_pointer);
         checked         <= checked + 16'd1;
-        state           <= S_IDLE;
+        state_hot       <= hot(S_IDLE);
       end
 
-      S_FLUSH: begin
-        return_state <= S_FLUSH_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_FLUSH]: begin
+        return_hot <= hot(S_FLUSH_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_FLUSH_LOOK: begin
+      state_hot[S_FLUSH_LOOK]: begin
         if (info_read.state == Q_PENDING) begin
           info_write       <= 1'b1;
           info_write_queue <= flush_pointer;
@@ -1412,29 +1580,35 @@ module pending_manager
         flush_pointer <= flush_pointer + 16'd1;
         if (flush_pointer == 16'(QUEUES - 1))
           flushing <= 1'b0;
-        state <= S_IDLE;
+        state_hot <= hot(S_IDLE);
       end
 
       // a waiting queue enters the active set
-      S_ACTIVATE: begin
-        return_state <= S_ACTIVATE_LOOK;
-        state        <= S_INFO_WAIT;
+      state_hot[S_ACTIVATE]: begin
+        return_hot <= hot(S_ACTIVATE_LOOK);
+        state_hot <= hot(S_INFO_READ);
       end
-      S_ACTIVATE_LOOK: begin
+      state_hot[S_ACTIVATE_LOOK]: begin
         task_info  <= info_read;
         task_index <= active_free;
-        if (activate_pointer == task_queue)
-          activate_pointer <= queue_next(task_queue);
-        if (info_read.state == Q_WAITING) begin
-          sequence_held    <= 1'b1;
-          sequence_request <= read_pair(descriptor_pair(task_queue));
-          response_got     <= 1'b0;
-          return_state     <= S_ACTIVATE_APPLY;
-          state            <= S_WAIT_READ;
-        end else
-          state <= S_IDLE;
+        // the turn was given on the registered room, which may have been a
+        // clock old
+        if (!active_room || waiting_count == '0)
+          state_hot <= hot(S_IDLE);
+        else begin
+          if (activate_pointer == task_queue)
+            activate_pointer <= queue_next(task_queue);
+          if (info_read.state == Q_WAITING) begin
+            sequence_held    <= 1'b1;
+            sequence_request <= read_pair(descriptor_pair(task_queue));
+            response_got     <= 1'b0;
+            return_hot       <= hot(S_ACTIVATE_APPLY);
+            state_hot        <= hot(S_WAIT_READ);
+          end else
+            state_hot <= hot(S_IDLE);
+        end
       end
-      S_ACTIVATE_APPLY: begin
+      state_hot[S_ACTIVATE_APPLY]: begin
         descriptor = response_descriptor;
         updated = '{valid: 1'b1, queue_number: task_queue, head: descriptor.head, tail: descriptor.tail,
                     nonempty: task_info.nonempty, session: descriptor.session,
@@ -1451,30 +1625,31 @@ module pending_manager
         info_write_queue   <= task_queue;
         info_write_data    <= '{nonempty: task_info.nonempty, state: Q_ACTIVE, tag: task_index};
         waiting_down = 1'b1;
-        state <= S_IDLE;
+        state_hot          <= hot(S_IDLE);
       end
 
       // release: resolve the session, read the head record into a staging
       // buffer and pop it from the queue
-      S_STAGE:
-        if (!active_used[active_index] || !entry.nonempty)
-          state <= S_IDLE;
+      state_hot[S_STAGE]:
+        if (!entry_used || !entry.nonempty)
+          state_hot        <= hot(S_IDLE);
         else begin
           task_session     <= entry.session;
           resolve_asked    <= 1'b1;
           resolve_got      <= 1'b0;
           pending_resolve_session <= entry.session;
           cache_index      <= entry.queue_number[3:0];
-          state            <= S_STAGE_LOOK;
+          return_hot       <= hot(S_STAGE_LOOK);
+          state_hot        <= hot(S_INFO_WAIT);
         end
-      S_STAGE_LOOK: begin
+      state_hot[S_STAGE_LOOK]: begin
         stage_prefetch <= prefetch_hit;
         stage_cache    <= cached.header_valid && cached.queue_number == entry.queue_number
-                          && cached.header_unit == entry.head && entry.head == entry.tail;
+                          && cached.header_unit == entry.head && key_single;
         stage_header   <= cached.header;
-        state          <= S_STAGE_PICK;
+        state_hot      <= hot(S_STAGE_PICK);
       end
-      S_STAGE_PICK: begin
+      state_hot[S_STAGE_PICK]: begin
         // the head header comes from the prefetch, from the cache when the
         // head is the record just logged, or from the SRAM
         prefetch_valid <= 1'b0;
@@ -1488,9 +1663,9 @@ module pending_manager
           sequence_request <= read_pair(LOG_PAIR_BASE + 20'({entry.head, 1'b0}));
           response_got     <= 1'b0;
         end
-        state <= S_STAGE_WAIT;
+        state_hot <= hot(S_STAGE_WAIT);
       end
-      S_STAGE_WAIT:
+      state_hot[S_STAGE_WAIT]:
         if (task_flag && !prefetch_got && resolve_got && !resolve_asked && enqueue_possible) begin
           // a lane frame is logged while the prefetched header is on its
           // way, and the staging resumes afterwards
@@ -1506,10 +1681,10 @@ module pending_manager
           task_need        <= record_pairs(pending_data.length);
           cache_index      <= pending_queue_number[3:0];
           info_address     <= pending_queue_number[QUEUE_BITS-1:0];
-          state            <= S_ENQUEUE;
+          state_hot        <= hot(S_ENQUEUE);
         end else if (stage_cached) begin
           if (resolve_got && !resolve_asked)
-            state <= S_STAGE_RESOLVED;
+            state_hot <= hot(S_STAGE_RESOLVED);
         end else if (resolve_got && !resolve_asked
                      && (task_flag ? prefetch_got : response_got && !sequence_held)) begin
           header = task_flag ? prefetch_header : response_header;
@@ -1518,37 +1693,36 @@ module pending_manager
             header.has_next = 1'b1;
           end
           // a prefetched tail header can miss a link written after it was read
-          if (task_flag && !header.has_next && entry.head != entry.tail) begin
+          if (task_flag && !header.has_next && !key_single) begin
             task_flag        <= 1'b0;
             sequence_held    <= 1'b1;
             sequence_request <= read_pair(LOG_PAIR_BASE + 20'({entry.head, 1'b0}));
             response_got     <= 1'b0;
           end else begin
             task_header <= header;
-            state       <= S_STAGE_RESOLVED;
+            state_hot   <= hot(S_STAGE_RESOLVED);
           end
         end
-      S_STAGE_RESUME:
+      state_hot[S_STAGE_RESUME]:
         // the logged frame may have dropped the record the prefetch holds
-        if (active_used[active_index] && entry.nonempty && prefetch_unit == entry.head
-            && prefetch_queue == entry.queue_number)
-          state <= S_STAGE_WAIT;
+        if (entry_used && entry.nonempty && key_prefetch)
+          state_hot <= hot(S_STAGE_WAIT);
         else
-          state <= S_IDLE;
-      S_STAGE_RESOLVED: begin
-        if (!resolve_found && task_session >= 16'(RESERVED_SESSIONS)) begin
+          state_hot <= hot(S_IDLE);
+      state_hot[S_STAGE_RESOLVED]: begin
+        if (!resolve_found && !task_reserved) begin
           // the session was freed: the rest of the queue goes to its reserved session
           updated.session = {10'd0, entry.reserved};
           task_session    <= {10'd0, entry.reserved};
           resolve_asked   <= 1'b1;
           resolve_got     <= 1'b0;
           pending_resolve_session <= {10'd0, entry.reserved};
-          return_state    <= S_STAGE_RESOLVED;
-          state           <= S_WAIT_RESOLVE;
+          return_hot              <= hot(S_STAGE_RESOLVED);
+          state_hot               <= hot(S_WAIT_RESOLVE);
         end else if (!resolve_found || !resolve_live) begin
           updated.analyzer_known = 1'b0;
           resolve_hold <= 7'(CYCLES_PER_US);
-          state        <= S_IDLE;
+          state_hot    <= hot(S_IDLE);
         end else begin
           updated.analyzer_known = 1'b1;
           updated.analyzer       = resolve_analyzer;
@@ -1557,13 +1731,13 @@ module pending_manager
             load_length   <= task_header.length;
             load_source   <= task_header.source;
             load_analyzer <= resolve_analyzer;
-            load_fallback <= task_session < 16'(RESERVED_SESSIONS);
+            load_fallback <= task_reserved;
             load_entry    <= active_index;
             load_queue    <= entry.queue_number;
             task_words    <= 8'((12'(task_header.length) + 12'd7) >> 3);
             task_pair     <= pair_add({entry.head, 1'b0}, 19'd1);
             task_flag     <= load_buffer;
-            state         <= S_STAGE_DATA;
+            state_hot     <= hot(S_STAGE_DATA);
             if (task_header.has_next && !prefetch_outstanding) begin
               prefetch_link        <= 1'b0;
               prefetch_valid       <= 1'b1;
@@ -1577,17 +1751,17 @@ module pending_manager
                                         tag: 6'b110000};
             end
           end else
-            state <= S_IDLE;
+            state_hot <= hot(S_IDLE);
         end
         active_write       <= 1'b1;
         active_write_index <= active_index;
         active_write_data  <= updated;
       end
-      S_STAGE_DATA:
+      state_hot[S_STAGE_DATA]:
         if (!sequence_held || sequence_ready) begin
           if (task_words == '0) begin
             if (!sequence_held)
-              state <= S_STAGE_POP;
+              state_hot <= hot(S_STAGE_POP);
           end else begin
             sequence_held    <= 1'b1;
             sequence_request <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(task_pair), wdata: '0,
@@ -1596,9 +1770,9 @@ module pending_manager
             task_words       <= task_words - 8'd1;
           end
         end
-      S_STAGE_POP: begin
+      state_hot[S_STAGE_POP]: begin
         updated.staging = entry.staging + 2'd1;
-        if (entry.head == entry.tail)
+        if (key_single)
           updated.nonempty = 1'b0;
         else
           updated.head = task_header.next[18:1];
@@ -1608,17 +1782,16 @@ module pending_manager
         // a record popped at the log tail moves the tail past it. When the
         // queue's next record follows at once, the new tail is live and
         // needs no check.
-        if (entry.head == tail_unit) begin
-          log_tail <= pair_add(log_tail, record_pairs(task_header.length));
-          log_used <= log_used - 20'(record_pairs(task_header.length));
-          tail_dirty <= !(updated.nonempty
-                          && {updated.head, 1'b0} == pair_add(log_tail, record_pairs(task_header.length)));
+        if (key_at_tail) begin
+          log_tail <= tail_after;
+          log_used <= used_after;
+          tail_dirty <= !(updated.nonempty && {updated.head, 1'b0} == tail_after);
         end else
           tail_dirty <= 1'b1;
-        state <= S_IDLE;
+        state_hot <= hot(S_IDLE);
       end
 
-      default: state <= S_IDLE;
+      default: state_hot <= hot(S_IDLE);
     endcase
 
     // the activation pointer stays at or before the oldest waiting queue. A
@@ -1637,7 +1810,7 @@ module pending_manager
       alloc_state <= info_write_data.state;
 
     if (reset) begin
-      state            <= S_IDLE;
+      state_hot        <= hot(S_IDLE);
       alloc            <= '0;
       alloc_state      <= Q_FREE;
       next_valid       <= 1'b0;

@@ -50,9 +50,15 @@ module pending_sram_port
   logic       replay_phase;
   sram_req_t  replay_held;
   logic       replay_keep;
+  logic [1:0] replay_load;
+  logic [7:0] replay_from;
+  logic [7:0] restart_issue;
+  logic [7:0] restart_read_span;
+  logic [7:0] restart_write_span;
 
   assign write_span     = (issued_total >= 6'(WRITE_SPAN)) ? 8'(WRITE_SPAN) : {2'b00, issued_total};
-  assign replay_start   = issue_sequence - ((read_span > write_span) ? read_span : write_span);
+  assign replay_start   = restart_issue - ((restart_read_span > restart_write_span) ? restart_read_span
+                                                                                 : restart_write_span);
   assign replay_request = journal[replay_sequence[5:0]];
 
   always_comb begin
@@ -96,6 +102,16 @@ module pending_sram_port
     end
   end
 
+  // the start point is worked out from registers in two clocks and taken
+  // two clocks after the restart, so it holds the values of the restart
+  // clock
+  always_ff @(posedge clk) begin
+    restart_issue      <= issue_sequence;
+    restart_read_span  <= read_span;
+    restart_write_span <= write_span;
+    replay_from        <= replay_start;
+  end
+
   logic      issue;
   sram_req_t issue_request;
 
@@ -119,6 +135,7 @@ module pending_sram_port
       replaying       <= 1'b0;
       replay_phase    <= 1'b0;
       replay_keep     <= 1'b0;
+      replay_load     <= '0;
       replay_sequence <= '0;
     end else begin
       if (issue) begin
@@ -137,9 +154,13 @@ module pending_sram_port
       if (sram_restart) begin
         replaying       <= 1'b1;
         replay_phase    <= 1'b0;
-        replay_sequence <= replay_start;
+        replay_load     <= 2'd2;
       end else if (replaying) begin
-        if (!replay_phase) begin
+        if (replay_load != '0) begin
+          if (replay_load == 2'd1)
+            replay_sequence <= replay_from;
+          replay_load <= replay_load - 2'd1;
+        end else if (!replay_phase) begin
           if (replay_sequence == issue_sequence)
             replaying <= 1'b0;
           else begin
