@@ -7,10 +7,23 @@ listed with its failing case, its severity, the fix or the reason for none,
 and the test or run that must show the fix. Rows R1 to R13 are the faults
 found in the first plan, C1 to C5 those found in the corrected plan, and C6
 onward those found by the derivations of the budgets chapter and the model's
-measurements. Rows M1 onward are the findings of the protocol models. A
-test marked planned does not exist yet. A Murphi case is a directed case in
-tests/cases/murphi, taken from a model's counterexample, and its testbench run
-is planned.
+measurements. Rows M1 onward are the findings of the protocol models.
+
+A name that begins with ``test_`` is a pytest test of the reference model in
+tests/model. A top-level case runs in both variants in the top-level
+testbench. A unit testbench case is named by the selection that runs it
+alone (``+only`` or ``+test``), and a run by its directory under runs. A
+Murphi case is a directed case in tests/cases/murphi, taken from a model's
+counterexample. The model tests replay all ten of them, the pending queue
+manager's testbench replays the five that concern the manager, and the
+top-level testbench replays none yet. In run 2026-12-21-murphi every
+protocol model passes, and every copy of a model with one of its rules
+switched off fails.
+
+Results are those of 21 December 2026, and the top-level cases are those of
+the tree of 17:29. A test without a note passed. A strict expected failure
+is a top-level case that needs the pending queue manager, which the core does
+not contain yet. An entry marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +43,8 @@ is planned.
      - high
      - Releases wait for egress space and never drop, and the egress queue is
        work-conserving. Record lifetime is derived again under C2.
-     - ``release_idle_analyzer``, ``release_loaded_analyzer`` (planned)
+     - ``test_r1_release_into_idle_analyzer``,
+       ``test_r1_release_into_loaded_analyzer``, egress testbench ``backlog``
    * - R2
      - An analyzer goes down at 0, the pass starts at 10 us, the link is back
        at 210 us. A pass testing "analyzer down" leaves 11K old sessions on
@@ -40,7 +54,10 @@ is planned.
      - Down-epoch per analyzer stamped into each session, one pass that moves
        stale sessions and extends for a full turn at each loss, and a hold
        time longer than a pass (at least 1,000 us).
-     - ``link_flap_during_pass``, ``three_losses_2x6`` (planned)
+     - ``test_r2_link_back_during_pass``, ``test_r2_three_losses_2x6``,
+       ``test_r2_each_loss_cleared_within_1ms``, top-level cases
+       ``link_loss``, ``link_flap`` and ``three_losses``, table testbench
+       ``link``
    * - R3
      - A tap cable is pulled with both receive FIFO pointers at 200. The
        receive side restarts at 0 and the core reads 824 words of old frames.
@@ -48,7 +65,10 @@ is planned.
      - high
      - Every crossing FIFO resets as a whole through a reset handshake, the
        reader drops and counts a partial frame, and SRAM clients reissue.
-     - ``reset_receive_mid_frame``, ``reset_sram_mid_traffic`` (planned)
+     - top-level cases ``reset_rx``, ``rxc_stop``, ``reset_sram`` and
+       ``lane_backpressure``, port loopback testbench (receive reset
+       mid-frame), SRAM controller testbench (SRAM reset mid-traffic),
+       pending testbench ``restart``, table testbench ``restart``
    * - R4
      - The first SPI word after board reset is shifted by two bits and can
        write the wrong register. A core reset alone while the toggle is high
@@ -56,7 +76,9 @@ is planned.
      - high
      - Chip select clears the shift logic, and each toggle reference is
        loaded from its synchronized input when its reset ends.
-     - ``spi_first_word``, ``spi_during_core_reset`` (planned)
+     - top-level cases ``first_spi_word``, ``reset_core`` and
+       ``reset_board``, host port testbench (first word after board reset,
+       core reset during a word, core soft reset)
    * - R5
      - Weight 1 with 5,000 sessions gives load 60,000. Raised to weight 4,
        the load falls only to 45,000 when all those sessions end, so the
@@ -64,7 +86,8 @@ is planned.
      - medium
      - True session count per analyzer, and the virtual load recomputed from
        it by shift and add at every weight write.
-     - ``weight_change_live`` (planned)
+     - ``test_r5_weight_change_with_live_sessions``, top-level cases
+       ``weight_live`` and ``weights``
    * - R6
      - A phone holds an internet and an IMS connection on one pair of S11
        TEIDs. Deleting the internet connection frees the session, and every
@@ -72,7 +95,9 @@ is planned.
      - high
      - PDN connections counted per session, freed at zero or by ageing, and a
        bind of a bound key moves the key. Made idempotent under C5.
-     - ``two_connections_one_deleted``, ``sgw_relocation`` (planned)
+     - ``test_r6_two_connections_one_deleted``,
+       ``test_r6_sgw_relocation_session_follows``, top-level case
+       ``pdn_connections``
    * - R7
      - Release access bearers and downlink data notification were hashed on
        the node five-tuple, create bearer messages did not bind, and End
@@ -82,8 +107,9 @@ is planned.
      - Every GTPv2-C message with a header TEID is steered by key, bearer
        messages bind their F-TEIDs, End Markers go by key, and later
        fragments follow a 64-entry fragment table.
-     - ``idle_transition``, ``dedicated_bearer``, ``end_marker``,
-       ``fragmented_gpdu`` (planned)
+     - ``test_r7_subscriber_messages_by_key``, top-level cases
+       ``bearer_idle``, ``gpdu_fragments`` and ``gtpc_session`` (end marker),
+       table testbench ``fragments``
    * - R8
      - A binding lands at t0, frames f3 and f4 are answered pending at
        t0 + 0.5 us and t0 + 1.2 us, the drain reads the last linked record at
@@ -92,15 +118,20 @@ is planned.
      - In-flight count per queue, and the key is bound only by a drain end
        that the engine sees with a zero count, on the same ordered path as
        the logged reports.
-     - ``drain_race`` (planned); Murphi cases ``r8_bind_during_handover``
-       and ``r8_timeout_during_handover``
+     - ``test_r8_direct_frame_after_bind_keeps_order``, Murphi cases
+       ``r8_bind_during_handover``, ``r8_timeout_during_handover`` and
+       ``count_update_same_clock`` (model and pending testbench), top-level
+       cases ``user_before_control`` and ``user_between_control`` (strict
+       expected failures)
    * - R9
      - Each DQ pin needs output registers on the SRAM clock and an input
        register on a capture clock, which an ECP5 I/O cell cannot hold.
      - high
      - Every SRAM I/O register on ``sram_clk``, and the forwarded clock from
        its own output register on a second PLL output.
-     - routed design and the SRAM timing budget (planned)
+     - SRAM timing budget chapter, run 2026-12-21-sram-ooc (every SRAM
+       register in an I/O cell on its pin), run 2026-12-21-shell-2x6
+       (``sram_core_clk`` met at 186.57 MHz)
    * - R10
      - Four taps send three 1518-byte frames each to analyzer B, then lane 3
        gets a bound frame for idle analyzer A, which leaves 47.4 us after it
@@ -109,7 +140,8 @@ is planned.
      - 64-bit egress write ports, lanes that pass a busy queue, the MAC passing
        frames through, and egress starting once the copy begins. 30.29 us in
        the budgets chapter.
-     - ``latency_behind_burst`` (planned)
+     - top-level case ``r10_burst`` (frame out 26.0 us after arrival in
+       both variants), egress testbench ``burst``
    * - R11
      - A tap full of two-F-TEID modify bearer requests is 899K messages a
        second, 17.1M accesses, and with other traffic reaches 95.3M to 103M
@@ -118,7 +150,7 @@ is planned.
      - The 93.3M figure is kept. The control rate is 150,000 messages a
        second with a token bucket, and messages above it are dropped at
        ingress and counted.
-     - full-length run at the control rate and above it (planned)
+     - top-level case ``control_rate``, full-length run planned
    * - R12
      - With the source VLAN tag, an analyzer offered exactly 1 Gb/s of
        64-byte frames must send 1.048 Gb/s and drops 4.5% once its queue is
@@ -133,7 +165,8 @@ is planned.
      - medium
      - Every change to a session map entry goes through one
        read-modify-write port.
-     - ``lookup_during_pass`` (planned); Murphi case ``pass_meets_lookup``
+     - ``test_r13_lookups_meet_the_pass``, top-level case
+       ``stale_lookups``, Murphi case ``pass_meets_lookup`` (model)
    * - C1
      - One subscriber's PDN connections on S5/S8, or S11 and S5/S8 tapped
        together, each have their own sender F-TEID, so the subscriber is split
@@ -142,7 +175,8 @@ is planned.
      - The IMSI of a create session request is bound as a key. The session
        is that of the IMSI key, else of the sender F-TEID key, else new. The
        SRAM budget counts the IMSI key.
-     - ``imsi_two_pdn``, ``s11_s5_tapped`` (planned)
+     - ``test_c1_imsi_key_across_s11_and_s5``,
+       ``test_imsi_reuse_two_pdn_on_s5``
    * - C2
      - A release fills the egress queue, and bound frames to the same
        analyzer are dropped below 1 Gb/s.
@@ -154,7 +188,10 @@ is planned.
        direct traffic, and the tighter threshold dropped none on the same six
        seeds. The release sends the oldest record first, so each record
        leaves the log within the timeout, as derived in the budgets chapter.
-     - ``release_beside_bound`` (planned)
+     - ``test_c2_release_waits_for_two_frames``,
+       ``test_c2_release_beside_bound_traffic_drops_nothing``, egress
+       testbench ``release`` (0.6 Gb/s direct, no drop), pending testbench
+       ``pacing``
    * - C3
      - Keys bound by fallback exhaust the session map, or are never rebound
        or freed.
@@ -162,7 +199,9 @@ is planned.
      - Sessions 0 to 63 are reserved for timed-out keys, moved by the rebind
        pass, and their slots count idle scrubber passes and are cleared at
        AGE_LIMIT.
-     - ``timeout_then_idle``, ``timeout_then_link_loss`` (planned)
+     - ``test_c3_fallback_key_moved_by_pass_and_aged``, pending testbench
+       ``timeout``, top-level cases ``control_long_after_user`` and
+       ``pending_timeouts`` (strict expected failures)
    * - C4
      - 4,096 pending queues run out within the stated rate: 5,000 unbound
        64-byte keys arrive in 3.4 ms.
@@ -170,7 +209,12 @@ is planned.
      - 45,056 queues with descriptors in the SRAM, allocated as a ring in
        creation order, with an on-chip state per queue. The log keeps
        958,464 words, which holds 30.2 ms of any frame size.
-     - ``many_new_keys`` (planned)
+     - ``test_c4_five_thousand_new_keys``,
+       ``test_queue_pool_full_times_out_the_oldest``,
+       ``test_log_full_drops_oldest_records``, pending testbench
+       ``pool_full`` and ``log_full``, run 2026-12-21-model-table (log span),
+       top-level case ``pending_store_full`` (``make test-top-long`` only,
+       not yet simulated)
    * - C5
      - A retransmitted accepted delete session response frees a session
        still in use.
@@ -178,7 +222,8 @@ is planned.
      - Connection keys inserted by accepted create session responses and
        removed through the delete key of the request. A repeated response
        finds no delete key and changes nothing.
-     - ``delete_response_repeated`` (planned)
+     - ``test_c5_retransmitted_delete_response``, top-level case
+       ``pdn_connections`` (repeated response)
    * - C6
      - In the 4x4 variant, 4 Gb/s of 64-byte frames with 1 Gb/s of them
        pending needs 106.41M SRAM accesses of 93.33M. The lane buffers fill
@@ -198,7 +243,10 @@ is planned.
        turnover, none in the fill), a 64-entry stash (1,088), and a second
        step with stash return and the overflow count together (53). The
        returns of C12 are to be measured before a choice is made.
-     - ``table_figures`` model run (planned)
+     - run 2026-12-21-model-table, ``test_stash_then_full_table``,
+       top-level case ``full_table`` fails: INSERT_FAILS reads 27 against the
+       model's 51 (4x4) and 45 against 81 (2x6), every frame as the model
+       gives it
    * - C8
      - A handle freed and reallocated 16 times between two scrubber visits of
        one of its old slots matches that slot again. At 150,000 allocations a
@@ -217,7 +265,8 @@ is planned.
        (C12) are meant to hold that under churn. The model's ratio of
        alternate reads to lookups at a full table under churn must stay at
        or below 0.14.
-     - ``table_figures`` model run (planned)
+     - run 2026-12-21-model-table (1.118 filled, 0.238 alternate reads a hit
+       after one turnover, above 0.14), churn run with returns planned
    * - C10
      - One analyzer carries no direct load. 64 keys of 15.6 Mb/s each are
        bound after waiting 30 ms, 58.5 KB of backlog each, and fill the active
@@ -242,7 +291,10 @@ is planned.
        keys in their alternate bucket, saturating at 3. It goes down when
        such a key is removed or cleared, and a stale slot in an alternate
        bucket is reused only after the scrubber has cleared it.
-     - ``table_figures`` churn run (planned)
+     - run 2026-12-21-model-table (2-bit count, 1.188 buckets a miss after
+       one turnover), ``test_overflow_count_two_bits``,
+       ``test_overflow_count_falls_when_scrubber_clears``,
+       ``test_stale_alternate_slot_is_not_reused``
    * - C12
      - Keys never left their alternate bucket. In the model one turnover of
        262,144 keys at a full table raised hit lookups to 1.238 buckets, and
@@ -252,7 +304,8 @@ is planned.
      - The scrubber returns a key in its alternate bucket to its primary
        when a slot there is free, and a stash entry to the table. The cost
        is at most 0.26M reads a second. Open until the model measures it.
-     - ``table_figures`` churn run with returns (planned)
+     - run 2026-12-21-model-table with stash return only (hit cost
+       unchanged), churn run with key returns planned
    * - C13
      - SGW relocation. The subscriber is on SGW1 with EBI 5. The MME sends a
        create session request with the same IMSI to SGW2, which joins the
@@ -266,7 +319,7 @@ is planned.
        the connection (the sender F-TEID of the create session response, the
        header key of the delete request), so the two connections are counted
        apart. The delete key, now state 3, saves the tag with the EBI.
-     - ``test_r6_sgw_relocation_traffic_stays`` in the model tests
+     - ``test_r6_sgw_relocation_traffic_stays``
    * - C14
      - 1 Gb/s of 64-byte pending frames needs an enqueue and a release every
        60 core clocks. The pending queue manager's single sequencer takes
@@ -289,7 +342,9 @@ is planned.
      - Open. The designs fit the device (84.0% and 75.6%), but timing
        closure at 90 MHz gets harder. The unit owners list their reductions
        in their run records.
-     - full-design synthesis and place and route of both variants (planned)
+     - run 2026-12-21-shell-2x6 fails (2x6 routed, ``core_clk`` 71.62 MHz
+       against 90 MHz), run 2026-12-21-shell-4x4 placed but not routed,
+       out-of-context runs of the units
    * - M1
      - A key's queue timed out and its record A1 was released, so the log
        was empty, and the manager sent a drain end while A2 was still in the
@@ -300,7 +355,8 @@ is planned.
      - high
      - The drain end takes the in-flight count when it leaves the ordered
        path, and logged reports behind it wait until it has left.
-     - Murphi case ``drain_end_overtaken_by_logged_report``
+     - Murphi case ``drain_end_overtaken_by_logged_report`` (model and
+       pending testbench)
    * - M2
      - A binding found an empty log with A1 in hand-over, and the drain end
        went at once. A1 was logged and released before the busy answer came
@@ -310,7 +366,8 @@ is planned.
      - After a busy answer the manager sends a new drain end as soon as the
        queue is empty again when a record was logged meanwhile, otherwise
        after the next record.
-     - Murphi case ``busy_answer_after_late_record``
+     - Murphi case ``busy_answer_after_late_record`` (model and pending
+       testbench)
    * - M3
      - A lookup decided direct to analyzer 0, and the link loss advanced the
        epoch before its write-back. The frame was copied to analyzer 0's port
@@ -320,7 +377,7 @@ is planned.
        The specification bounds it: frames answered after the epoch advance
        go to a survivor, and the testbench allows 1 us after the filtered
        loss.
-     - Murphi case ``link_drop_after_decision``
+     - Murphi case ``link_drop_after_decision`` (model)
    * - M4
      - The specification read each record's analyzer from the map without
        saying whether a release moves a stale session. Reading only, a
@@ -339,4 +396,4 @@ is planned.
      - The epoch advances only for an analyzer in service, the hold time is
        at least 1,000 us, and a pass takes at most 0.8 ms at full lookup
        load.
-     - Murphi cases ``link_flap_in_hold`` and ``hold_floor``
+     - Murphi cases ``link_flap_in_hold`` and ``hold_floor`` (model)
