@@ -8,7 +8,7 @@ TABLE_TESTS   := random buckets fragments link flush restart
 TABLE_SEEDS   ?= 1 2
 TABLE_OOC_SEEDS ?= 1 2 3
 
-.PHONY: table-lint table-test table-ooc
+.PHONY: table-lint table-test table-control table-ooc
 
 lint: table-lint
 test: table-test
@@ -54,6 +54,23 @@ table-test: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_eng
 	printf '%-4s %-10s seed 1: ' $$variant scrub; \
 	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/scrub-1.log; \
 	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
+	timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=control +seed=1 +count=2 \
+	  > $(TABLE_BUILD)/sim$$variant/control-1.log 2>&1; rc=$$?; \
+	printf '%-4s %-10s seed 1: ' $$variant control; \
+	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/control-1.log; \
+	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
+	done; exit $$status
+
+# a full token bucket of create session requests and responses, back to back
+# from every lane; each lane must be taken within 60 clocks. This fails while
+# the engine executes a control message in about 125 clocks.
+table-control: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_engine
+	@status=0; for variant in 4x4 2x6; do \
+	  timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=control +seed=1 \
+	    > $(TABLE_BUILD)/sim$$variant/burst-1.log 2>&1; rc=$$?; \
+	  grep '^control:' $(TABLE_BUILD)/sim$$variant/burst-1.log; \
+	  if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/burst-1.log; \
+	  then echo "$$variant control burst: pass"; else echo "$$variant control burst: FAIL (exit $$rc)"; status=1; fi; \
 	done; exit $$status
 
 # out-of-context place and route at 120 MHz, a third above the core clock

@@ -103,8 +103,12 @@ module health_monitor
 
   function automatic logic is_stale(input logic [2:0] analyzer, input logic [2:0] stamp,
                                     input logic [ANALYZERS-1:0][3:0] epochs);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] current;
+    /* verilator lint_on UNUSEDSIGNAL */
     if (32'(analyzer) >= ANALYZERS) return 1'b1;
-    return stamp != epochs[analyzer][2:0];
+    current = epochs[analyzer];
+    return stamp != current[2:0];
   endfunction
 
   logic [14:0] issued_word [4];

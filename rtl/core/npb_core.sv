@@ -26,6 +26,7 @@ module npb_core
 
   input  reg_request_t         reg_request,
   output logic [31:0]          reg_rdata,
+  output logic                 flush_busy,
   output logic [3:0]           irq_events
 );
 
@@ -118,6 +119,7 @@ module npb_core
     .reg_rdata                 (engine_rdata),
     .irq_table_full            (irq_table_full),
     .irq_link_change           (irq_link_change),
+    .flush_busy                (flush_busy),
     .accept_valid              (accept_valid),
     .accept_lane               (accept_lane),
     .accept_frame              (accept_frame)

@@ -159,7 +159,8 @@ module scrubber
       T_WAIT: if (behind != '0) begin
         in_stash <= 1'b0;
         arrived  <= '0;
-        sweep    <= (enable && !hold) ? T_READ0 : T_NEXT_BUCKET;
+        if (enable && !hold) sweep <= T_READ0;
+        else sweep <= T_NEXT_BUCKET;
       end
       T_READ0: if (sram_request_ready) sweep <= T_READ1;
       T_READ1: if (sram_request_ready) sweep <= T_RESPONSE;
@@ -230,7 +231,8 @@ module scrubber
       T_NEXT_SLOT: begin
         if (in_stash) begin
           stash_entry <= stash_entry + 4'd1;
-          sweep <= (stash_entry == 4'hF) ? T_NEXT_BUCKET : T_SLOT;
+          if (stash_entry == 4'hF) sweep <= T_NEXT_BUCKET;
+          else sweep <= T_SLOT;
         end else if (!index) begin
           index <= 1'b1;
           sweep <= T_SLOT;

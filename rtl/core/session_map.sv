@@ -221,7 +221,7 @@ module session_map
   always_comb begin
     first_entry    = compute_item.op.handle[0] ? session_t'(read_data[35:18]) : session_t'(read_data[17:0]);
     first_stale    = is_stale(first_entry.analyzer, first_entry.epoch, epoch);
-    first_reserved = compute_item.op.handle < 16'(npb_pkg::RESERVED_SESSIONS);
+    first_reserved = compute_item.op.handle[15:$clog2(npb_pkg::RESERVED_SESSIONS)] == '0;
   end
 
   session_op_kind_t first_kind;
@@ -253,7 +253,7 @@ module session_map
 
   assign current_kind   = update_item.op.kind;
   assign current_handle = update_item.op.handle;
-  assign reserved       = current_handle < 16'(npb_pkg::RESERVED_SESSIONS);
+  assign reserved       = current_handle[15:$clog2(npb_pkg::RESERVED_SESSIONS)] == '0;
 
   always_comb begin
     updated        = entry;
@@ -298,20 +298,21 @@ module session_map
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      session_t e;
+      session_t e, a;
       e = session_t'(word[18*h +: 18]);
-      aged[h] = e;
+      a = e;
       aged_free[h] = 1'b0;
       if (e.valid) begin
-        aged[h].idle = saturated_increment(e.idle);
+        a.idle = saturated_increment(e.idle);
         if (age_limit != '0 && saturated_increment(e.idle) >= age_limit) begin
           aged_free[h] = 1'b1;
-          aged[h].valid       = 1'b0;
-          aged[h].generation  = e.generation + 4'd1;
-          aged[h].connections = '0;
-          aged[h].idle        = '0;
+          a.valid       = 1'b0;
+          a.generation  = e.generation + 4'd1;
+          a.connections = '0;
+          a.idle        = '0;
         end
       end
+      aged[h] = a;
     end
   end
 

@@ -40,6 +40,7 @@ module table_engine
 
   output logic irq_table_full,
   output logic irq_link_change,
+  output logic flush_busy,
 
   output logic       accept_valid,
   output logic [2:0] accept_lane,
@@ -47,7 +48,7 @@ module table_engine
 );
 
   localparam int LANE_BITS = (TAPS > 1) ? $clog2(TAPS) : 1;
-  localparam int QUEUE     = 8;
+  localparam int QUEUE     = 16;
   localparam logic [15:0] LAST_HANDLE = 16'hFFFF;
   localparam logic [16:0] MAP_CAPACITY = 17'(SESSIONS - RESERVED_SESSIONS);
 
@@ -170,6 +171,7 @@ module table_engine
   logic [3:0]  scrub_index;
   logic [63:0] scrub_mix;
   slot_t       scrub_expected, scrub_replacement;
+  logic        scrub_unchanged;
   logic        scrub_pass_end;
   logic [3:0]  scrub_stash_index;
   logic        stash_read_valid;
@@ -192,29 +194,64 @@ module table_engine
     .stash_slot(stash_read_slot));
 
   // execute state
-  typedef enum logic [5:0] {
+  typedef enum logic [6:0] {
     X_IDLE, X_LOAD, X_START, X_HASH, X_FRAGMENT_READ, X_FRAGMENT, X_RESPOND,
     X_LOOKUP_FOUND, X_LOOKUP_TOUCH,
-    X_SCRUB_WAIT, X_SCRUB,
+    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_APPLY,
     X_CTL_HEADER, X_CTL_HEADER_FOUND, X_CTL_OPEN, X_CTL_IMSI, X_CTL_SENDER, X_CTL_SENDER_FOUND,
     X_CTL_ALLOCATE, X_CTL_ALLOCATE_WAIT, X_CTL_SESSION, X_CTL_BIND_HEADER, X_CTL_BIND_IMSI,
     X_CTL_BIND_FTEID, X_CTL_CONNECT, X_CTL_CONNECT_FOUND, X_CTL_CONNECT_OP, X_CTL_DELETE_FOUND,
     X_CTL_DELETE_REMOVE, X_CTL_CONNECTION_REMOVE, X_CTL_STEER,
-    X_KEY_MIX, X_KEY_READ, X_KEY_SETTLE, X_KEY_PROBE_P, X_KEY_STASH, X_KEY_READ_A, X_KEY_PROBE_A, X_KEY_LIVE, X_KEY_CHECKED,
+    X_KEY_MIX, X_KEY_READ, X_KEY_SETTLE, X_KEY_PROBE_P, X_KEY_STASH, X_KEY_STASH_READ, X_KEY_READ_A, X_KEY_PROBE_A, X_KEY_LIVE, X_KEY_CHECKED,
     X_KEY_DECIDE, X_KEY_WRITE,
     X_INS_FREE_P, X_INS_READ_A, X_INS_FREE_A, X_INS_OVERFLOW_A, X_INS_RELOCATE,
     X_INS_TARGET, X_INS_FREE_T, X_INS_MOVE, X_INS_OVERFLOW_HOME, X_INS_OVERFLOW_P,
-    X_INS_PLACE_HOME, X_INS_STASH, X_INS_STASH_LIVE, X_INS_DONE,
+    X_INS_PLACE_HOME, X_INS_STASH_READ, X_INS_STASH, X_INS_STASH_LIVE, X_INS_DONE,
     X_FREE_SLOT, X_FREE_WAIT,
     X_READ0, X_READ1, X_READ_WAIT,
     X_SOP, X_SOP_WAIT
   } exec_t;
 
-  exec_t state, key_return, free_return, read_return, sop_return;
+  (* fsm_encoding = "one-hot" *)
+  exec_t state;
+  exec_t key_return, free_return, read_return, sop_return;
   logic  write_pending;
 
+  // a return is written as a choice among constants, so that synthesis
+  // extracts the machine and encodes it one-hot
+  function automatic exec_t resume(input exec_t target);
+    exec_t next;
+    next = X_IDLE;
+    if (target == X_CTL_ALLOCATE_WAIT) next = X_CTL_ALLOCATE_WAIT;
+    if (target == X_CTL_BIND_FTEID) next = X_CTL_BIND_FTEID;
+    if (target == X_CTL_BIND_IMSI) next = X_CTL_BIND_IMSI;
+    if (target == X_CTL_CONNECTION_REMOVE) next = X_CTL_CONNECTION_REMOVE;
+    if (target == X_CTL_CONNECT_FOUND) next = X_CTL_CONNECT_FOUND;
+    if (target == X_CTL_CONNECT_OP) next = X_CTL_CONNECT_OP;
+    if (target == X_CTL_DELETE_FOUND) next = X_CTL_DELETE_FOUND;
+    if (target == X_CTL_DELETE_REMOVE) next = X_CTL_DELETE_REMOVE;
+    if (target == X_CTL_HEADER_FOUND) next = X_CTL_HEADER_FOUND;
+    if (target == X_CTL_IMSI) next = X_CTL_IMSI;
+    if (target == X_CTL_SENDER_FOUND) next = X_CTL_SENDER_FOUND;
+    if (target == X_CTL_SESSION) next = X_CTL_SESSION;
+    if (target == X_CTL_STEER) next = X_CTL_STEER;
+    if (target == X_FREE_WAIT) next = X_FREE_WAIT;
+    if (target == X_INS_FREE_A) next = X_INS_FREE_A;
+    if (target == X_INS_FREE_P) next = X_INS_FREE_P;
+    if (target == X_INS_FREE_T) next = X_INS_FREE_T;
+    if (target == X_INS_READ_A) next = X_INS_READ_A;
+    if (target == X_INS_STASH_LIVE) next = X_INS_STASH_LIVE;
+    if (target == X_KEY_CHECKED) next = X_KEY_CHECKED;
+    if (target == X_KEY_READ) next = X_KEY_READ;
+    if (target == X_KEY_READ_A) next = X_KEY_READ_A;
+    if (target == X_LOOKUP_FOUND) next = X_LOOKUP_FOUND;
+    if (target == X_LOOKUP_TOUCH) next = X_LOOKUP_TOUCH;
+    if (target == X_RESPOND) next = X_RESPOND;
+    return next;
+  endfunction
+
   // head entry
-  logic [2:0]     hx;
+  logic [3:0]     hx;
   entry_kind_t    cur_kind;
   logic [2:0]     cur_lane;
   logic [3:0]     cur_frame;
@@ -270,7 +307,7 @@ module table_engine
     end
     grant_valid   <= next_grant_valid;
     grant         <= next_grant;
-    grant_control <= request[next_grant].kind inside {REQ_GTPC, REQ_GTPC0};
+    grant_control <= request[next_grant].kind == REQ_GTPC || request[next_grant].kind == REQ_GTPC0;
     if (reset) begin
       waiting     <= '0;
       older       <= '0;
@@ -280,7 +317,10 @@ module table_engine
 
   // dispatch: key mix, one round a clock, then into the in-flight queue
 
-  logic            ctl_busy;
+  logic            ctl_full;
+  logic            ctl_pop;
+  logic [3:0]      ctl_head, ctl_tail;
+  logic [4:0]      ctl_count;
   logic [9:0]      token_clock;
   logic [6:0]      tokens;
   logic            token_tick;
@@ -323,8 +363,8 @@ module table_engine
   logic [QUEUE-1:0]            q_reads;
   logic [QUEUE-1:0][1:0]       q_issued;
   logic [QUEUE-1:0]            q_dirty;
-  logic [2:0]                  q_head, q_tail, q_issue;
-  logic [3:0]                  q_count;
+  logic [3:0]                  q_head, q_tail, q_issue;
+  logic [4:0]                  q_count;
   logic [QUEUE-1:0]            q_flushed;
   logic [QUEUE-1:0]            q_dropped;   // control message without a token
   logic                        q_push, q_pop, q_replay;
@@ -340,7 +380,7 @@ module table_engine
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign intake_take = grant_valid && !mixing && !take_proposal && !(grant_control && ctl_busy) && !reset;
+  assign intake_take = grant_valid && !mixing && !take_proposal && !(grant_control && ctl_full) && !reset;
   assign take_proposal = proposal_valid && !mixing && !scrub_queued && (scrub_turn || !grant_valid) && !flushing;
   assign proposal_ready = take_proposal;
   assign ctl_load = intake_take && grant_control && token_available;
@@ -361,8 +401,8 @@ module table_engine
     end
   end
 
-  assign q_push = mixing && mix_round == 3'd4 && q_count != 4'(QUEUE);
-  assign q_pop  = state == X_RESPOND || state == X_SCRUB;
+  assign q_push = mixing && mix_round == 3'd4 && q_count != 5'(QUEUE);
+  assign q_pop  = state == X_RESPOND || state == X_SCRUB_APPLY;
   assign q_replay = state == X_IDLE && head_ready && !write_pending && q_dirty[q_head] && !flushing && !q_flushed[q_head];
 
   always_ff @(posedge clk) begin
@@ -413,18 +453,82 @@ module table_engine
       mixing <= 1'b0;
     end
 
-    if (ctl_load) begin
-      ctl      <= request[grant];
-      ctl_busy <= 1'b1;
-    end
-    if (state == X_RESPOND && cur_kind == E_CONTROL && !q_dropped[hx]) ctl_busy <= 1'b0;
-
     if (reset) begin
       mixing     <= 1'b0;
-      ctl_busy   <= 1'b0;
       scrub_turn <= 1'b0;
     end
   end
+
+  // control messages wait in their own queue, in engine order, so that intake
+  // goes on while one executes; the head is copied to ctl when its entry loads
+
+  (* ram_style = "distributed" *)
+  engine_request_t ctl_store [QUEUE];
+
+  assign ctl_full = ctl_count == 5'(QUEUE);
+  assign ctl_pop  = state == X_RESPOND && cur_kind == E_CONTROL && !q_dropped[hx];
+
+  always_ff @(posedge clk) begin
+    if (ctl_load) ctl_store[ctl_tail] <= request[grant];
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctl_load) ctl_tail <= ctl_tail + 4'd1;
+    if (ctl_pop)  ctl_head <= ctl_head + 4'd1;
+    ctl_count <= ctl_count + 5'(ctl_load) - 5'(ctl_pop);
+    if (reset) begin
+      ctl_head  <= '0;
+      ctl_tail  <= '0;
+      ctl_count <= '0;
+    end
+  end
+
+  // prefetch of the primary buckets of the control message at the head of that
+  // queue, in the order the execute uses them: IMSI, F-TEID 0, header, F-TEIDs
+  // 1 to 3. A write to a prefetched bucket, or a flush, marks it dirty, and the
+  // execute then reads the bucket itself.
+
+  localparam int PREFETCH = 6;
+
+  logic                         pf_live;
+  logic                         pf_start;
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_request_t              pf_message;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PREFETCH-1:0]          pf_wanted, pf_mixed, pf_dirty;
+  logic [PREFETCH-1:0][1:0]     pf_arrived;
+  logic [PREFETCH-1:0][1:0]     pf_bad;
+  logic [PREFETCH-1:0][63:0]    pf_mix;
+  logic [2:0]                   pf_key, pf_issue_key;
+  logic [2:0]                   pf_round;
+  logic                         pf_issued;
+  logic [31:0]                  pf_left, pf_right, pf_constant;
+  logic [3:0]                   pf_outstanding;
+  logic                         pf_issue_valid, pf_issue_taken;
+  logic                         pf_answer;
+  key_t                         pf_source;
+  logic [PREFETCH-1:0]          pf_ready;
+  logic [2:0]                   pf_checked;
+  logic                         pf_serves, pf_arrived_clean;
+
+  (* ram_style = "distributed" *)
+  logic [69:0] pf_even [8];
+  (* ram_style = "distributed" *)
+  logic [69:0] pf_odd [8];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [PREFETCH-1:0] prefetch_wanted(input engine_request_t r);
+    logic [PREFETCH-1:0] w;
+    w[0] = r.has_imsi;
+    w[1] = r.fteid_count != '0;
+    w[2] = r.kind == REQ_GTPC;
+    w[3] = r.fteid_count > 3'd1;
+    w[4] = r.fteid_count > 3'd2;
+    w[5] = r.fteid_count > 3'd3;
+    return w;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
 
   // SRAM port 0: execute, then flush, then lookup reads
 
@@ -444,23 +548,26 @@ module table_engine
 
   assign ex_request_taken = ex_request_valid && out_free;
   assign issue_taken = issue_valid && out_free && !ex_request_valid && !flush_write_valid;
+  assign pf_issue_taken = pf_issue_valid && out_free && !ex_request_valid && !flush_write_valid && !issue_valid;
 
   always_comb begin
     if (ex_request_valid)       port_request = ex_request;
-    else if (flush_write_valid) port_request = '{write: 1'b1, pair: flush_pair, wdata: '0, tag: '0};
-    else                        port_request = issue_request;
+    else if (flush_write_valid) port_request = '{1'b1, flush_pair, '0, '0};
+    else if (issue_valid)       port_request = issue_request;
+    else                        port_request = '{1'b0, pair_of(bucket_of(pf_mix[pf_issue_key]), pf_issued),
+                                                 '0, {2'b10, pf_issue_key, pf_issued}};
   end
 
   table_port port (
     .clk, .reset,
-    .request(port_request), .request_valid(ex_request_valid || flush_write_valid || issue_valid),
+    .request(port_request), .request_valid(ex_request_valid || flush_write_valid || issue_valid || pf_issue_valid),
     .request_ready(out_free),
     .sram_request(table_sram_request), .sram_request_valid(table_sram_request_valid),
     .sram_request_ready(table_sram_request_ready), .sram_response_valid(table_sram_response_valid),
     .sram_restart, .replaying, .reads_outstanding(read_outstanding));
 
   // lookup reads, two pairs for each queued entry in queue order
-  logic [2:0] issue_entry;
+  logic [3:0] issue_entry;
   assign issue_entry = q_issue;
   assign issue_valid = q_valid[issue_entry] && q_reads[issue_entry] && q_issued[issue_entry] != 2'd2
                     && !flushing && !flush_request;
@@ -468,15 +575,19 @@ module table_engine
     issue_request.write = 1'b0;
     issue_request.wdata = '0;
     issue_request.pair  = {1'b0, q_bucket[issue_entry], q_issued[issue_entry][0]};
-    issue_request.tag   = {2'b00, issue_entry, q_issued[issue_entry][0]};
+    issue_request.tag   = {1'b0, issue_entry, q_issued[issue_entry][0]};
   end
 
-  // read data by tag: 0 to 15 queue entries, 16 and 17 execute
-  logic [17:0]      read_valid;
+  // read data by tag: 0 to 31 queue entries, 32 to 43 prefetch, 48 and 49 execute
+  logic [31:0]      read_valid;
+  (* ram_style = "distributed" *)
   logic [69:0]      read_even [QUEUE];
+  (* ram_style = "distributed" *)
   logic [69:0]      read_odd [QUEUE];
   logic [1:0][69:0] secondary;
-  logic [17:0]      read_bad;
+  logic [31:0]      read_bad;
+  logic [1:0]       secondary_valid;
+  logic [1:0]       secondary_bad;
 
   // execute
 
@@ -490,6 +601,7 @@ module table_engine
   // key under work
   key_op_t        key_op;
   key_t           key_value;
+  logic [2:0]     key_source;       // prefetched key, 7 for none
   logic [63:0]    key_mix_value;
   logic [2:0]     key_round;
   logic [31:0]    key_left, key_right, key_constant;
@@ -510,7 +622,6 @@ module table_engine
   logic           key_placed;
   logic           key_special;      // connection or delete key, session in the address
   logic [15:0]    key_session;
-  slot_t          found_live_slot;
   logic [15:0]    check_handle;
 
   // free slot search
@@ -557,6 +668,8 @@ module table_engine
   logic [3:0]     stash_match_index;
   logic           stash_entry_valid;
   slot_t          stash_entry;
+  logic           stash_entry_valid_q;
+  slot_t          stash_entry_q;
   logic           stash_write;
   logic           stash_write_valid;
   logic [3:0]     stash_write_index;
@@ -575,6 +688,11 @@ module table_engine
     .write(stash_write), .write_valid(stash_write_valid), .write_index(stash_write_index),
     .write_mix(stash_write_mix), .write_handle(stash_write_slot.handle),
     .write_generation(stash_write_slot.generation), .write_state(stash_write_slot.state), .used(stash_used));
+
+  always_ff @(posedge clk) begin
+    stash_entry_q       <= stash_entry;
+    stash_entry_valid_q <= stash_entry_valid;
+  end
 
   // fragments
   logic         fragment_lookup, fragment_record, fragment_hit, fragment_is_key;
@@ -620,7 +738,10 @@ module table_engine
   end
 
   function automatic logic is_binding(input logic [7:0] message);
-    return message inside {8'd32, 8'd33, 8'd34, 8'd35, 8'd95, 8'd96, 8'd97, 8'd98, 8'd211, 8'd212};
+    case (message)
+      8'd32, 8'd33, 8'd34, 8'd35, 8'd95, 8'd96, 8'd97, 8'd98, 8'd211, 8'd212: return 1'b1;
+      default: return 1'b0;
+    endcase
   endfunction
 
   function automatic slot_t emptied(input slot_t s, input logic keep_overflow);
@@ -634,9 +755,15 @@ module table_engine
     return {1'b0, bucket, index};
   endfunction
 
+  // the reserved handles are the lowest power of two, so a zero test of the high
+  // bits replaces the compare and keeps it off a carry chain
+  function automatic logic full_session(input logic [15:0] handle);
+    return handle[15:$clog2(RESERVED_SESSIONS)] != '0;
+  endfunction
+
   // a slot that names a session can be stale; reserved handles are aged by the scrubber
   function automatic logic needs_session_check(input slot_t s);
-    return s.state == SLOT_BOUND && s.handle >= 16'(RESERVED_SESSIONS);
+    return s.state == SLOT_BOUND && full_session(s.handle);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -662,7 +789,7 @@ module table_engine
     end else if (state == X_READ0 || state == X_READ1) begin
       ex_request_valid = 1'b1;
       ex_request.pair  = pair_of(read_bucket, state == X_READ1);
-      ex_request.tag   = (state == X_READ1) ? 6'd17 : 6'd16;
+      ex_request.tag   = (state == X_READ1) ? 6'd49 : 6'd48;
     end
   end
 
@@ -672,16 +799,15 @@ module table_engine
   // head readiness
   assign head_ready = q_valid[q_head]
                    && (!q_reads[q_head] || flushing || q_flushed[q_head]
-                       || (read_valid[5'({q_head, 1'b0})] && read_valid[5'({q_head, 1'b1})]));
+                       || (read_valid[{q_head, 1'b0}] && read_valid[{q_head, 1'b1}]));
 
-  assign found_live_slot = (found_where == 2'd2) ? stash_entry : found_slot;
-  assign check_handle    = key_special ? key_session : found_live_slot.handle;
-  assign imsi_key        = '{address: {4'hF, ctl.imsi[59:32]}, teid: ctl.imsi[31:0]};
+  assign check_handle    = key_special ? key_session : found_slot.handle;
+  assign imsi_key        = '{{4'hF, ctl.imsi[59:32]}, ctl.imsi[31:0]};
 
   /* verilator lint_off UNUSEDSIGNAL */
   // a message's session comes only from a live bound slot of a full session
   function automatic logic session_slot(input logic is_found, input logic is_live, input slot_t s);
-    return is_found && is_live && s.state == SLOT_BOUND && s.handle >= 16'(RESERVED_SESSIONS);
+    return is_found && is_live && s.state == SLOT_BOUND && full_session(s.handle);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -711,12 +837,13 @@ module table_engine
         cur_hash        <= q_head_data.hash;
         cur_fragment    <= q_head_data.fragment;
         cur_fragment_id <= q_head_data.fragment_id;
+        ctl             <= ctl_store[ctl_head];
         key_mix_value   <= q_head_data.mix;
         key_bucket      <= bucket_of(q_head_data.mix);
         key_tag         <= tag_of(q_head_data.mix);
         key_alternate   <= bucket_of(q_head_data.mix) ^ alternate_step(tag_of(q_head_data.mix));
         for (int i = 0; i < 2; i++) begin
-          primary_slots[i] <= read_bad[5'({hx, 1'(i)})] ? slot_t'('0)
+          primary_slots[i] <= read_bad[{hx, 1'(i)}] ? slot_t'('0)
                             : slot_t'(i == 0 ? read_even[hx] : read_odd[hx]);
         end
         alternate_known  <= 1'b0;
@@ -806,13 +933,13 @@ module table_engine
       X_LOOKUP_TOUCH: begin
         resp_analyzer    <= sop_result.entry.analyzer;
         resp_disposition <= !sop_result.usable ? DISP_DISCARD
-                          : (found_slot.handle < 16'(RESERVED_SESSIONS)) ? DISP_FALLBACK : DISP_DIRECT;
+                          : !full_session(found_slot.handle) ? DISP_FALLBACK : DISP_DIRECT;
         if (sop_result.refused) begin
           state <= X_HASH;
         end else begin
           count_hits <= count_hits + 32'd1;
           state <= X_RESPOND;
-          if (found_slot.handle < 16'(RESERVED_SESSIONS) && found_slot.generation != '0) begin
+          if (!full_session(found_slot.handle) && found_slot.generation != '0) begin
             found_slot.generation <= '0;
             key_return <= X_RESPOND;
             state <= X_KEY_WRITE;
@@ -820,18 +947,23 @@ module table_engine
         end
       end
 
-      // scrubber change, applied only to an unchanged slot; the stash search takes a clock
+      // scrubber change, applied only to an unchanged slot; the stash search
+      // takes a clock, and the compare is registered before the write
       X_SCRUB_WAIT: state <= X_SCRUB;
       X_SCRUB: begin
-        if (scrub_stash) begin
-          if (stash_match && stash_match_index == scrub_index && stash_entry == scrub_expected) begin
-            stash_write       <= 1'b1;
-            stash_write_valid <= scrub_replacement.state != SLOT_EMPTY;
-            stash_write_index <= scrub_index;
-            stash_write_mix   <= scrub_mix;
-            stash_write_slot  <= scrub_replacement;
-          end
-        end else if (primary_slots[scrub_index[0]] == scrub_expected) begin
+        scrub_unchanged <= scrub_stash
+                         ? stash_match && stash_match_index == scrub_index && stash_entry_q == scrub_expected
+                         : primary_slots[scrub_index[0]] == scrub_expected;
+        state <= X_SCRUB_APPLY;
+      end
+      X_SCRUB_APPLY: begin
+        if (scrub_unchanged && scrub_stash) begin
+          stash_write       <= 1'b1;
+          stash_write_valid <= scrub_replacement.state != SLOT_EMPTY;
+          stash_write_index <= scrub_index;
+          stash_write_mix   <= scrub_mix;
+          stash_write_slot  <= scrub_replacement;
+        end else if (scrub_unchanged) begin
           write_pending <= 1'b1;
           write_pair    <= pair_of(key_bucket, scrub_index[0]);
           write_value   <= scrub_replacement;
@@ -860,7 +992,7 @@ module table_engine
         if (session_slot(found, found_live, found_slot)) begin
           header_unknown <= 1'b0;
           session_handle <= found_slot.handle;
-          sop_request <= '{kind: SOP_TOUCH, handle: found_slot.handle, generation: found_slot.generation};
+          sop_request <= '{SOP_TOUCH, found_slot.handle, found_slot.generation};
           sop_return  <= X_CTL_SESSION;
           state       <= X_SOP;
         end else begin
@@ -871,6 +1003,7 @@ module table_engine
       X_CTL_OPEN: begin
         if (create_message && ctl.has_imsi) begin
           key_value  <= imsi_key;
+          key_source <= 3'd0;
           key_op     <= K_FIND;
           key_return <= X_CTL_IMSI;
           count_lookups <= count_lookups + 32'd1;
@@ -883,7 +1016,7 @@ module table_engine
       X_CTL_IMSI: begin
         if (session_slot(found, found_live, found_slot)) begin
           session_handle <= found_slot.handle;
-          sop_request <= '{kind: SOP_TOUCH, handle: found_slot.handle, generation: found_slot.generation};
+          sop_request <= '{SOP_TOUCH, found_slot.handle, found_slot.generation};
           sop_return  <= X_CTL_SESSION;
           state       <= X_SOP;
         end else begin
@@ -894,6 +1027,7 @@ module table_engine
       X_CTL_SENDER: begin
         if (ctl.has_sender && ctl.fteid_count != '0) begin
           key_value  <= ctl.fteid[0];
+          key_source <= 3'd1;
           key_op     <= K_FIND;
           key_return <= X_CTL_SENDER_FOUND;
           count_lookups <= count_lookups + 32'd1;
@@ -906,7 +1040,7 @@ module table_engine
       X_CTL_SENDER_FOUND: begin
         if (session_slot(found, found_live, found_slot)) begin
           session_handle <= found_slot.handle;
-          sop_request <= '{kind: SOP_TOUCH, handle: found_slot.handle, generation: found_slot.generation};
+          sop_request <= '{SOP_TOUCH, found_slot.handle, found_slot.generation};
           sop_return  <= X_CTL_SESSION;
           state       <= X_SOP;
         end else begin
@@ -926,7 +1060,7 @@ module table_engine
           session_handle <= allocate_next;
           allocate_next  <= (allocate_next == LAST_HANDLE) ? 16'(RESERVED_SESSIONS) : allocate_next + 16'd1;
           if (allocate_next == LAST_HANDLE) allocate_laps <= allocate_laps + 3'd1;
-          sop_request    <= '{kind: SOP_ALLOCATE, handle: allocate_next, generation: '0};
+          sop_request    <= '{SOP_ALLOCATE, allocate_next, '0};
           sop_return     <= X_CTL_ALLOCATE_WAIT;
           state          <= X_SOP;
         end
@@ -949,6 +1083,7 @@ module table_engine
       X_CTL_BIND_HEADER: begin
         if (ctl.kind == REQ_GTPC && header_unknown) begin
           key_value  <= ctl.key;
+          key_source <= 3'd2;
           key_op     <= K_BIND;
           key_return <= X_CTL_BIND_IMSI;
           count_lookups <= count_lookups + 32'd1;
@@ -961,6 +1096,7 @@ module table_engine
       X_CTL_BIND_IMSI: begin
         if (binding_message && create_message && ctl.has_imsi) begin
           key_value  <= imsi_key;
+          key_source <= 3'd0;
           key_op     <= K_BIND;
           key_return <= X_CTL_BIND_FTEID;
           count_lookups <= count_lookups + 32'd1;
@@ -973,6 +1109,7 @@ module table_engine
       X_CTL_BIND_FTEID: begin
         if (binding_message && 3'(fteid_index) < ctl.fteid_count && !fteids_done) begin
           key_value   <= ctl.fteid[fteid_index];
+          key_source  <= (fteid_index == 2'd0) ? 3'd1 : 3'(fteid_index) + 3'd2;
           fteid_index <= fteid_index + 2'd1;
           fteids_done <= fteid_index == 2'd3;
           key_op      <= K_BIND;
@@ -988,22 +1125,23 @@ module table_engine
       // PDN connections
       X_CTL_CONNECT: begin
         key_special <= 1'b1;
+        key_source  <= 3'd7;
         key_session <= session_handle;
         if (ctl.message == 8'd33 && ctl.accepted) begin
-          key_value  <= '{address: {16'hE000, session_handle}, teid: {28'd0, ctl.bearer}};
+          key_value  <= '{{16'hE000, session_handle}, {28'd0, ctl.bearer}};
           key_op     <= K_FIND;
           key_return <= X_CTL_CONNECT_FOUND;
           count_lookups <= count_lookups + 32'd1;
           state      <= X_KEY_MIX;
         end else if (ctl.message == 8'd36) begin
-          key_value       <= '{address: {16'hE000, session_handle}, teid: {8'h01, ctl.sequence_number}};
+          key_value       <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op          <= K_BIND;
           bind_handle     <= {12'd0, ctl.bearer};
           key_return      <= X_CTL_STEER;
           count_lookups   <= count_lookups + 32'd1;
           state           <= X_KEY_MIX;
         end else if (ctl.message == 8'd37 && ctl.accepted) begin
-          key_value     <= '{address: {16'hE000, session_handle}, teid: {8'h01, ctl.sequence_number}};
+          key_value     <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op        <= K_FIND;
           key_return    <= X_CTL_DELETE_FOUND;
           count_lookups <= count_lookups + 32'd1;
@@ -1026,7 +1164,7 @@ module table_engine
 
       X_CTL_CONNECT_OP: begin
         if (key_placed) begin
-          sop_request <= '{kind: SOP_CONNECT, handle: session_handle, generation: '0};
+          sop_request <= '{SOP_CONNECT, session_handle, '0};
           sop_return  <= X_CTL_STEER;
           state       <= X_SOP;
         end else begin
@@ -1047,7 +1185,7 @@ module table_engine
       end
 
       X_CTL_DELETE_REMOVE: begin
-        key_value     <= '{address: {16'hE000, session_handle}, teid: {28'd0, delete_bearer}};
+        key_value     <= '{{16'hE000, session_handle}, {28'd0, delete_bearer}};
         key_op        <= K_REMOVE;
         key_return    <= X_CTL_CONNECTION_REMOVE;
         count_lookups <= count_lookups + 32'd1;
@@ -1056,7 +1194,7 @@ module table_engine
 
       X_CTL_CONNECTION_REMOVE: begin
         if (found && found_live) begin
-          sop_request <= '{kind: SOP_DISCONNECT, handle: session_handle, generation: '0};
+          sop_request <= '{SOP_DISCONNECT, session_handle, '0};
           sop_return  <= X_CTL_STEER;
           state       <= X_SOP;
         end else begin
@@ -1074,7 +1212,21 @@ module table_engine
       // key: mix, probe the primary, the alternate when it overflowed, the stash
 
       X_KEY_MIX: begin
-        if (key_round == 3'd0) begin
+        if (key_round == 3'd0 && pf_checked != key_source) begin
+          // the prefetch state of a new key is registered, so its first clock waits
+        end else if (key_round == 3'd0 && pf_serves) begin
+          // a prefetched bucket is taken once it is in and no write waits
+          if (pf_arrived_clean && !write_pending) begin
+            key_mix_value    <= pf_mix[key_source];
+            key_bucket       <= bucket_of(pf_mix[key_source]);
+            key_tag          <= tag_of(pf_mix[key_source]);
+            key_alternate    <= bucket_of(pf_mix[key_source]) ^ alternate_step(tag_of(pf_mix[key_source]));
+            alternate_known  <= 1'b0;
+            primary_slots[0] <= pf_bad[key_source][0] ? slot_t'('0) : slot_t'(pf_even[key_source]);
+            primary_slots[1] <= pf_bad[key_source][1] ? slot_t'('0) : slot_t'(pf_odd[key_source]);
+            state            <= X_KEY_SETTLE;
+          end
+        end else if (key_round == 3'd0) begin
           key_left     <= key_value.address;
           key_right    <= key_value.teid;
           key_round    <= 3'd1;
@@ -1112,14 +1264,14 @@ module table_engine
         if (primary_match[0]) begin
           found <= 1'b1; found_where <= 2'd0; found_index <= 4'd0; found_slot <= primary_slots[0];
           if (key_return == X_LOOKUP_FOUND && primary_slots[0].state == SLOT_BOUND) begin
-            sop_request <= '{kind: SOP_TOUCH, handle: primary_slots[0].handle, generation: primary_slots[0].generation};
+            sop_request <= '{SOP_TOUCH, primary_slots[0].handle, primary_slots[0].generation};
             sop_return  <= X_LOOKUP_TOUCH;
             state       <= X_SOP;
           end
         end else if (primary_match[1]) begin
           found <= 1'b1; found_where <= 2'd0; found_index <= 4'd1; found_slot <= primary_slots[1];
           if (key_return == X_LOOKUP_FOUND && primary_slots[1].state == SLOT_BOUND) begin
-            sop_request <= '{kind: SOP_TOUCH, handle: primary_slots[1].handle, generation: primary_slots[1].generation};
+            sop_request <= '{SOP_TOUCH, primary_slots[1].handle, primary_slots[1].generation};
             sop_return  <= X_LOOKUP_TOUCH;
             state       <= X_SOP;
           end
@@ -1136,10 +1288,17 @@ module table_engine
       // the stash search answers a clock after the mix is set
       X_KEY_STASH: begin
         stash_index <= stash_match_index;
+        state <= X_KEY_LIVE;
         if (stash_match) begin
           found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
+          state <= X_KEY_STASH_READ;
         end
-        state <= X_KEY_LIVE;
+      end
+
+      // a stash entry is read a clock after its index is set
+      X_KEY_STASH_READ: begin
+        found_slot <= stash_entry;
+        state      <= X_KEY_LIVE;
       end
 
       X_KEY_READ_A: begin
@@ -1157,23 +1316,22 @@ module table_engine
         end else if (stash_match) begin
           found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
           stash_index <= stash_match_index;
+          state <= X_KEY_STASH_READ;
         end
       end
 
-      // the stash entry is read a clock after its index is set
       X_KEY_LIVE: begin
-        found_slot <= found_live_slot;
-        if (key_return == X_LOOKUP_FOUND && found && found_live_slot.state == SLOT_BOUND) begin
-          sop_request <= '{kind: SOP_TOUCH, handle: found_live_slot.handle, generation: found_live_slot.generation};
+        if (key_return == X_LOOKUP_FOUND && found && found_slot.state == SLOT_BOUND) begin
+          sop_request <= '{SOP_TOUCH, found_slot.handle, found_slot.generation};
           sop_return  <= X_LOOKUP_TOUCH;
           state       <= X_SOP;
-        end else if (found && found_live_slot.state == SLOT_BOUND && check_handle >= 16'(RESERVED_SESSIONS)) begin
-          sop_request <= '{kind: SOP_READ, handle: check_handle, generation: '0};
+        end else if (found && found_slot.state == SLOT_BOUND && full_session(check_handle)) begin
+          sop_request <= '{SOP_READ, check_handle, '0};
           sop_return  <= X_KEY_CHECKED;
           state       <= X_SOP;
         end else begin
-          found_live <= found && found_live_slot.state != SLOT_EMPTY;
-          if (found && found_live_slot.state != SLOT_EMPTY) count_hits <= count_hits + 32'd1;
+          found_live <= found && found_slot.state != SLOT_EMPTY;
+          if (found && found_slot.state != SLOT_EMPTY) count_hits <= count_hits + 32'd1;
           state <= X_KEY_DECIDE;
         end
       end
@@ -1188,12 +1346,12 @@ module table_engine
       X_KEY_DECIDE: begin
         key_placed <= 1'b0;
         case (key_op)
-          K_FIND: state <= key_return;
+          K_FIND: state <= resume(key_return);
           K_BIND: begin
             if (found && found_live && found_slot.handle == bind_handle
                 && found_slot.generation == bind_generation && found_slot.state == SLOT_BOUND) begin
               key_placed <= 1'b1;
-              state <= key_return;
+              state <= resume(key_return);
             end else if (found) begin
               if (found_live && !key_special) count_keys_moved <= count_keys_moved + 32'd1;
               key_placed <= 1'b1;
@@ -1212,7 +1370,7 @@ module table_engine
               found_slot <= emptied(found_slot, found_where != 2'd2 && found_index == 4'd0);
               state <= X_KEY_WRITE;
             end else begin
-              state <= key_return;
+              state <= resume(key_return);
             end
           end
         endcase
@@ -1232,7 +1390,7 @@ module table_engine
             write_pair    <= pair_of(found_where == 2'd1 ? key_alternate : key_bucket, found_index[0]);
             write_value   <= found_slot;
           end
-          state <= key_return;
+          state <= resume(key_return);
         end
       end
 
@@ -1242,8 +1400,8 @@ module table_engine
         if (free_found) begin
           found_where <= 2'd0;
           found_index <= {3'd0, free_index};
-          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
-                           alternate: 1'b0, overflow: free_index ? 1'b0 : primary_slots[0].overflow};
+          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+                           1'b0, free_index ? 1'b0 : primary_slots[0].overflow};
           state <= X_INS_DONE;
         end else if (alternate_known) begin
           state <= X_INS_READ_A;
@@ -1266,8 +1424,8 @@ module table_engine
         if (free_found) begin
           found_where <= 2'd1;
           found_index <= {3'd0, free_index};
-          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
-                           alternate: 1'b1, overflow: free_index ? 1'b0 : alternate_slots[0].overflow};
+          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+                           1'b1, free_index ? 1'b0 : alternate_slots[0].overflow};
           state <= X_INS_OVERFLOW_A;
         end else begin
           relocate_step <= '0;
@@ -1298,7 +1456,7 @@ module table_engine
           if (relocate_step == 2'd3) begin
             stash_index <= '0;
             stash_pass  <= 1'b0;
-            state       <= X_INS_STASH;
+            state       <= X_INS_STASH_READ;
           end else begin
             relocate_step <= relocate_step + 2'd1;
             state <= X_INS_RELOCATE;
@@ -1321,7 +1479,7 @@ module table_engine
           if (relocate_step == 2'd3) begin
             stash_index <= '0;
             stash_pass  <= 1'b0;
-            state       <= X_INS_STASH;
+            state       <= X_INS_STASH_READ;
           end else begin
             relocate_step <= relocate_step + 2'd1;
             state <= X_INS_RELOCATE;
@@ -1371,54 +1529,57 @@ module table_engine
         if (!write_pending) begin
           found_where <= {1'b0, relocate_step[1]};
           found_index <= {3'd0, relocate_step[0]};
-          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
-                           alternate: relocate_step[1],
-                           overflow: relocate_step[0] ? 1'b0
+          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+                           relocate_step[1],
+                           relocate_step[0] ? 1'b0
                                    : (relocate_step[1] ? alternate_slots[0].overflow : primary_slots[0].overflow)};
           state <= X_INS_DONE;
         end
       end
 
       // the first empty stash entry, else the first stale one
+      X_INS_STASH_READ: state <= X_INS_STASH;
       X_INS_STASH: begin
-        if (!stash_pass && !stash_entry_valid) begin
+        if (!stash_pass && !stash_entry_valid_q) begin
           found_where <= 2'd2;
           found_index <= stash_index;
-          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
-                           alternate: 1'b0, overflow: 1'b0};
+          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+                           1'b0, 1'b0};
           state <= X_INS_DONE;
-        end else if (stash_pass && needs_session_check(stash_entry)) begin
-          sop_request <= '{kind: SOP_READ, handle: stash_entry.handle, generation: '0};
+        end else if (stash_pass && needs_session_check(stash_entry_q)) begin
+          sop_request <= '{SOP_READ, stash_entry_q.handle, '0};
           sop_return  <= X_INS_STASH_LIVE;
           state       <= X_SOP;
         end else if (stash_index == 4'(STASH_SIZE - 1)) begin
           if (stash_pass) begin
             irq_table_full <= 1'b1;
             count_insert_fails <= count_insert_fails + 32'd1;
-            state <= key_return;
+            state <= resume(key_return);
           end else begin
             stash_pass  <= 1'b1;
             stash_index <= '0;
+            state       <= X_INS_STASH_READ;
           end
         end else begin
           stash_index <= stash_index + 4'd1;
+          state       <= X_INS_STASH_READ;
         end
       end
 
       X_INS_STASH_LIVE: begin
-        if (!sop_result.entry.valid || sop_result.entry.generation != stash_entry.generation) begin
+        if (!sop_result.entry.valid || sop_result.entry.generation != stash_entry_q.generation) begin
           found_where <= 2'd2;
           found_index <= stash_index;
-          found_slot  <= '{tag: key_tag, handle: bind_handle, generation: bind_generation, state: SLOT_BOUND,
-                           alternate: 1'b0, overflow: 1'b0};
+          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+                           1'b0, 1'b0};
           state <= X_INS_DONE;
         end else if (stash_index == 4'(STASH_SIZE - 1)) begin
           irq_table_full <= 1'b1;
           count_insert_fails <= count_insert_fails + 32'd1;
-          state <= key_return;
+          state <= resume(key_return);
         end else begin
           stash_index <= stash_index + 4'd1;
-          state <= X_INS_STASH;
+          state <= X_INS_STASH_READ;
         end
       end
 
@@ -1435,9 +1596,9 @@ module table_engine
         free_found <= 1'b0;
         free_position <= 1'b0;
         if (free_slots[0].state == SLOT_EMPTY) begin
-          free_found <= 1'b1; free_index <= 1'b0; state <= free_return;
+          free_found <= 1'b1; free_index <= 1'b0; state <= resume(free_return);
         end else if (free_slots[1].state == SLOT_EMPTY) begin
-          free_found <= 1'b1; free_index <= 1'b1; state <= free_return;
+          free_found <= 1'b1; free_index <= 1'b1; state <= resume(free_return);
         end else begin
           state <= X_FREE_WAIT;
         end
@@ -1449,18 +1610,18 @@ module table_engine
           if (!sop_result.entry.valid || sop_result.entry.generation != free_slots[free_position].generation) begin
             free_found <= 1'b1;
             free_index <= free_position;
-            state <= free_return;
+            state <= resume(free_return);
           end else if (free_position) begin
-            state <= free_return;
+            state <= resume(free_return);
           end else begin
             free_position <= 1'b1;
           end
         end else if (needs_session_check(free_slots[free_position])) begin
-          sop_request <= '{kind: SOP_READ, handle: free_slots[free_position].handle, generation: '0};
+          sop_request <= '{SOP_READ, free_slots[free_position].handle, '0};
           sop_return  <= X_FREE_WAIT;
           state       <= X_SOP;
         end else if (free_position) begin
-          state <= free_return;
+          state <= resume(free_return);
         end else begin
           free_position <= 1'b1;
         end
@@ -1471,16 +1632,16 @@ module table_engine
       X_READ0: if (ex_request_taken && !write_pending) state <= X_READ1;
       X_READ1: if (ex_request_taken && !write_pending) state <= X_READ_WAIT;
       X_READ_WAIT: begin
-        if (read_valid[16] && read_valid[17]) begin
-          target_slots[0] <= read_bad[16] ? slot_t'('0) : slot_t'(secondary[0]);
-          target_slots[1] <= read_bad[17] ? slot_t'('0) : slot_t'(secondary[1]);
-          state <= read_return;
+        if (secondary_valid == 2'b11) begin
+          target_slots[0] <= secondary_bad[0] ? slot_t'('0) : slot_t'(secondary[0]);
+          target_slots[1] <= secondary_bad[1] ? slot_t'('0) : slot_t'(secondary[1]);
+          state <= resume(read_return);
         end
       end
 
       // session map operation
       X_SOP: if (sop_ready[0]) state <= X_SOP_WAIT;
-      X_SOP_WAIT: if (sop_done) state <= sop_return;
+      X_SOP_WAIT: if (sop_done) state <= resume(sop_return);
 
       default: state <= X_IDLE;
     endcase
@@ -1517,6 +1678,104 @@ module table_engine
     end
   end
 
+  // prefetch sequencer
+
+  always_comb begin
+    case (pf_key)
+      3'd0:    pf_source = '{{4'hF, pf_message.imsi[59:32]}, pf_message.imsi[31:0]};
+      3'd1:    pf_source = pf_message.fteid[0];
+      3'd2:    pf_source = pf_message.key;
+      3'd3:    pf_source = pf_message.fteid[1];
+      3'd4:    pf_source = pf_message.fteid[2];
+      default: pf_source = pf_message.fteid[3];
+    endcase
+    for (int k = 0; k < PREFETCH; k++) pf_ready[k] = pf_arrived[k] == 2'b11;
+  end
+
+  assign pf_start       = !pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
+                       && !flushing && !flush_request;
+  assign pf_issue_valid = pf_live && pf_issue_key < 3'(PREFETCH) && pf_mixed[pf_issue_key]
+                       && !flushing && !flush_request;
+  assign pf_answer      = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b10;
+
+  always_ff @(posedge clk) begin
+    if (pf_start) begin
+      pf_live      <= 1'b1;
+      pf_message   <= ctl_store[ctl_head];
+      pf_wanted    <= prefetch_wanted(ctl_store[ctl_head]);
+      pf_mixed     <= '0;
+      pf_dirty     <= '0;
+      pf_arrived   <= '0;
+      pf_key       <= '0;
+      pf_round     <= '0;
+      pf_issue_key <= '0;
+      pf_issued    <= 1'b0;
+    end
+
+    // one key at a time, a round a clock
+    if (pf_live && pf_key < 3'(PREFETCH)) begin
+      if (pf_round == 3'd0) begin
+        if (pf_wanted[pf_key]) begin
+          pf_left     <= pf_source.address;
+          pf_right    <= pf_source.teid;
+          pf_constant <= FEISTEL_C0;
+          pf_round    <= 3'd1;
+        end else begin
+          pf_key <= pf_key + 3'd1;
+        end
+      end else if (pf_round != 3'd5) begin
+        pf_round    <= pf_round + 3'd1;
+        pf_left     <= pf_right;
+        pf_right    <= pf_left ^ feistel_f(pf_right, pf_constant);
+        pf_constant <= round_constant(pf_round[1:0]);
+      end else begin
+        pf_mix[pf_key]   <= {pf_left, pf_right};
+        pf_mixed[pf_key] <= 1'b1;
+        pf_round         <= 3'd0;
+        pf_key           <= pf_key + 3'd1;
+      end
+    end
+
+    // reads in key order, even pair first
+    if (pf_issue_taken) begin
+      pf_issued <= !pf_issued;
+      if (pf_issued) pf_issue_key <= pf_issue_key + 3'd1;
+    end else if (pf_live && pf_issue_key < 3'(PREFETCH) && pf_issue_key < pf_key && !pf_mixed[pf_issue_key]) begin
+      pf_issue_key <= pf_issue_key + 3'd1;
+    end
+
+    if (pf_answer) begin
+      pf_arrived[table_sram_response.tag[3:1]][table_sram_response.tag[0]] <= 1'b1;
+      pf_bad[table_sram_response.tag[3:1]][table_sram_response.tag[0]]     <= |table_sram_response.parity_error;
+    end
+
+    for (int k = 0; k < PREFETCH; k++)
+      if (write_marks && write_bucket == bucket_of(pf_mix[k])) pf_dirty[k] <= 1'b1;
+    if (map_flush_start) pf_dirty <= '1;
+
+    pf_outstanding <= pf_outstanding + 4'(pf_issue_taken) - 4'(pf_answer);
+
+    if (ctl_pop) pf_live <= 1'b0;
+    if (reset) begin
+      pf_live        <= 1'b0;
+      pf_outstanding <= '0;
+    end
+  end
+
+  // whether the prefetch serves the execute's key; a write waiting or taken in
+  // this clock keeps the bucket from use in the next
+  always_ff @(posedge clk) begin
+    pf_checked       <= key_source;
+    pf_serves        <= key_source != 3'd7 && pf_live && pf_wanted[key_source] && !pf_dirty[key_source]
+                     && !flush_request;
+    pf_arrived_clean <= pf_ready[key_source] && !write_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pf_answer && table_sram_response.tag[0]) pf_odd[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
+    if (pf_answer && !table_sram_response.tag[0]) pf_even[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
+  end
+
   // in-flight queue bookkeeping
 
   always_ff @(posedge clk) begin
@@ -1528,15 +1787,15 @@ module table_engine
       q_dirty[q_tail]       <= 1'b0;
       q_flushed[q_tail]     <= flushing || flush_request;
       q_dropped[q_tail]     <= mix_dropped;
-      q_tail                <= q_tail + 3'd1;
+      q_tail                <= q_tail + 4'd1;
     end
 
     if (issue_taken) begin
       q_issued[issue_entry] <= q_issued[issue_entry] + 2'd1;
-      if (q_issued[issue_entry] == 2'd1) q_issue <= q_issue + 3'd1;
+      if (q_issued[issue_entry] == 2'd1) q_issue <= q_issue + 4'd1;
     end else if (q_issue != q_tail && (!q_valid[q_issue] || !q_reads[q_issue] || q_flushed[q_issue]
                                        || q_issued[q_issue] == 2'd2)) begin
-      q_issue <= q_issue + 3'd1;
+      q_issue <= q_issue + 4'd1;
     end
 
     for (int e = 0; e < QUEUE; e++) begin
@@ -1557,10 +1816,10 @@ module table_engine
 
     if (q_pop) begin
       q_valid[q_head] <= 1'b0;
-      q_head <= q_head + 3'd1;
+      q_head <= q_head + 4'd1;
     end
 
-    q_count <= q_count + 4'(q_push) - 4'(q_pop);
+    q_count <= q_count + 5'(q_push) - 5'(q_pop);
 
     if (reset) begin
       q_valid <= '0;
@@ -1586,33 +1845,38 @@ module table_engine
       scrub_expected    <= proposal_expected;
       scrub_replacement <= proposal_replacement;
     end
-    if (state == X_SCRUB) scrub_queued <= 1'b0;
+    if (state == X_SCRUB_APPLY) scrub_queued <= 1'b0;
     if (reset) scrub_queued <= 1'b0;
   end
 
   // read data
   always_ff @(posedge clk) begin
-    if (table_sram_response_valid) begin
-      if (table_sram_response.tag[4]) secondary[table_sram_response.tag[0]] <= table_sram_response.rdata;
-      else if (table_sram_response.tag[0]) read_odd[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
-      else read_even[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
-    end
+    if (table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11)
+      secondary[table_sram_response.tag[0]] <= table_sram_response.rdata;
+    if (table_sram_response_valid && !table_sram_response.tag[5] && table_sram_response.tag[0])
+      read_odd[table_sram_response.tag[4:1]] <= table_sram_response.rdata;
+    if (table_sram_response_valid && !table_sram_response.tag[5] && !table_sram_response.tag[0])
+      read_even[table_sram_response.tag[4:1]] <= table_sram_response.rdata;
   end
 
   always_ff @(posedge clk) begin
-    if (table_sram_response_valid) begin
+    if (table_sram_response_valid && !table_sram_response.tag[5]) begin
       read_valid[table_sram_response.tag[4:0]] <= 1'b1;
       read_bad[table_sram_response.tag[4:0]]   <= |table_sram_response.parity_error;
     end
-    if (state == X_READ0) begin
-      read_valid[16] <= 1'b0;
-      read_valid[17] <= 1'b0;
+    if (table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11) begin
+      secondary_valid[table_sram_response.tag[0]] <= 1'b1;
+      secondary_bad[table_sram_response.tag[0]]   <= |table_sram_response.parity_error;
     end
+    if (state == X_READ0) secondary_valid <= '0;
     if (q_replay || q_pop) begin
-      read_valid[5'({q_head, 1'b0})] <= 1'b0;
-      read_valid[5'({q_head, 1'b1})] <= 1'b0;
+      read_valid[{q_head, 1'b0}] <= 1'b0;
+      read_valid[{q_head, 1'b1}] <= 1'b0;
     end
-    if (reset) read_valid <= '0;
+    if (reset) begin
+      read_valid      <= '0;
+      secondary_valid <= '0;
+    end
   end
 
 
@@ -1648,6 +1912,8 @@ module table_engine
   end
 
 
+  assign flush_busy = flush_request || flushing;
+
   // register file
 
   logic [31:0] read_value;
@@ -1661,15 +1927,15 @@ module table_engine
     read_hit = 1'b1;
     read_value = '0;
     block_analyzer = int'(address[7:4]);
-    if (address == 16'h0003) read_value = {30'd0, scrub_enable, flush_request || flushing};
+    if (address == 16'h0003) read_value = {30'd0, scrub_enable, flush_busy};
     else if (address == 16'h0006) read_value = {28'd0, age_limit};
     else if (address == 16'h0007) read_value = {16'd0, hold_time};
     else if (address == 16'h000C) read_value = {16'd0, age_period};
     else if (address[15:8] == 8'h01 && block_analyzer < ANALYZERS) begin
       case (address[3:0])
         4'd0: read_value = {24'd0, weight[block_analyzer], 3'd0, enable[block_analyzer]};
-        4'd1: read_value = {24'd0, epoch[block_analyzer], 1'b0, holding[block_analyzer],
-                            live[block_analyzer], analyzer_link[block_analyzer]};
+        4'd1: read_value = {24'd0, epoch[block_analyzer], live[block_analyzer], holding[block_analyzer],
+                            usable[block_analyzer], analyzer_link[block_analyzer]};
         4'd2: read_value = {15'd0, sessions[block_analyzer]};
         4'd3: read_value = {12'd0, load[block_analyzer]};
         4'd8: read_value = count_fallback[block_analyzer];

@@ -33,6 +33,9 @@ module table_port
   logic [6:0] replay_left;
   logic [6:0] replay_skip;
   sram_req_t  replay_request;
+  /* verilator lint_off UNUSEDSIGNAL */
+  sram_req_t  history_oldest;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       out_free;
   logic       issue;
 
@@ -40,7 +43,8 @@ module table_port
   assign request_ready = out_free && !replaying && !sram_restart;
   assign issue         = request_valid && request_ready;
   assign replay_request = history[replay_position];
-  assign history_drop_read = history_count == 7'(HISTORY) && !history[history_next].write;
+  assign history_oldest    = history[history_next];
+  assign history_drop_read = history_count == 7'(HISTORY) && !history_oldest.write;
 
   always_ff @(posedge clk) begin
     if (sram_request_valid && sram_request_ready) sram_request_valid <= 1'b0;

@@ -62,17 +62,22 @@ module table_stash
     end
   end
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] entry_mix;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign entry_mix   = mixes[index];
   assign entry_valid = valid[index];
-  assign entry       = as_slot(mixes[index][63:18], contents[index]);
+  assign entry       = as_slot(entry_mix[63:18], contents[index]);
   assign scan_valid  = valid[scan_index];
   assign scan_mix    = mixes[scan_index];
-  assign scan_entry  = as_slot(mixes[scan_index][63:18], contents[scan_index]);
+  assign scan_entry  = as_slot(scan_mix[63:18], contents[scan_index]);
 
   always_ff @(posedge clk) begin
     if (write) begin
       valid[write_index]    <= write_valid;
       mixes[write_index]    <= write_mix;
-      contents[write_index] <= '{write_handle, write_generation, write_state};
+      contents[write_index] <= {write_handle, write_generation, write_state};
     end
     if (reset || clear) valid <= '0;
   end

@@ -4,6 +4,7 @@
 #include "Vtable_engine___024root.h"
 #endif
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -93,6 +94,12 @@ struct Bench {
   bool flush_mode = false;  // requests taken while a flush runs go by hash and change nothing
   int tokens = 64;
   uint64_t token_ticks = 0;
+
+  // clocks each lane's head request waited for the engine
+  uint64_t presented[TAPS] = {};
+  bool presenting[TAPS] = {};
+  uint64_t longest_wait = 0;
+  uint64_t waits = 0, wait_total = 0;
 
   Bench() : top(new Vtable_engine(&context)) {
     table_port.memory = &memory;
@@ -206,6 +213,8 @@ struct Bench {
       if (!lane_queue[l].empty()) {
         drive_request(l, lane_queue[l].front());
         top->request_valid |= (1u << l);
+        if (!presenting[l]) presented[l] = cycle;
+        presenting[l] = true;
       } else {
         top->request_valid &= ~(1u << l);
       }
@@ -220,6 +229,10 @@ struct Bench {
       if (((top->request_valid >> l) & 1) && ((top->request_ready >> l) & 1)) {
         Request r = lane_queue[l].front();
         lane_queue[l].pop_front();
+        presenting[l] = false;
+        longest_wait = std::max(longest_wait, cycle - presented[l]);
+        wait_total += cycle - presented[l];
+        waits++;
         Decision d;
         bool dropped = false;
         if (r.kind == REQ_GTPC || r.kind == REQ_GTPC0) {
@@ -242,7 +255,13 @@ struct Bench {
         }
         d.lookups_after = model.counters["LOOKUPS"];
         d.inserts_after = model.counters["INSERTS"];
-        if (plant-- == 0) d.analyzer = (d.analyzer + 1) % ANALYZERS;
+        // the planted fault goes on the first decision from that request on that names an analyzer
+        if (plant == 0 && d.disposition != DISP_DISCARD) {
+          d.analyzer = (d.analyzer + 1) % ANALYZERS;
+          plant = -1;
+        } else if (plant > 0) {
+          plant--;
+        }
         expected.push_back({r, d});
         accept_order.push_back({r.lane, r.frame});
       }
@@ -697,6 +716,12 @@ static int test_flush(Bench &b) {
 static int test_link(Bench &b, int subscribers) {
   b.reg_write(0x0003, 0);
   b.reg_write(0x0007, 1000);
+
+  // STATE: link up, live and in service; a disabled analyzer is in service but not live
+  CHECK((b.reg_read(0x0111) & 0xF) == 0xB, "analyzer 1 state %x, expected b", b.reg_read(0x0111));
+  b.reg_write(0x0110, 0x10);
+  CHECK((b.reg_read(0x0111) & 0xF) == 0x9, "disabled analyzer 1 state %x, expected 9", b.reg_read(0x0111));
+  b.reg_write(0x0110, 0x11);
   auto subs = make_subscribers(b, subscribers, 0);
   for (int i = 0; i < int(subs.size()); i++) create(b, subs[i], i % TAPS);
   b.drain();
@@ -889,6 +914,45 @@ static int test_rate(Bench &b) {
   return 0;
 }
 
+// create session requests and responses back to back from every lane, within the
+// token bucket; a lane's request must never wait longer than limit clocks
+static int test_control(Bench &b, int pairs, uint64_t limit) {
+  b.reg_write(0x0003, 0);
+  auto subs = make_subscribers(b, pairs * TAPS, 0);
+  b.run(64 * TOKEN_PERIOD);
+  b.longest_wait = 0;
+  b.waits = 0;
+  b.wait_total = 0;
+  uint64_t start = b.cycle, start_responses = b.responses;
+  for (int i = 0; i < pairs; i++)
+    for (int l = 0; l < TAPS; l++) {
+      auto &s = subs[i * TAPS + l];
+      Request csr = gtpc(32, Key{s.mme_control.address, 0}, {s.mme_control, s.enb_user});
+      csr.has_sender = true;
+      csr.has_imsi = true;
+      csr.imsi = s.imsi;
+      b.send(l, csr);
+      Request rsp = gtpc(33, s.mme_control, {s.sgw_control, s.sgw_user});
+      rsp.bearer = 5;
+      b.send(l, rsp);
+    }
+  uint64_t messages = uint64_t(pairs) * TAPS * 2;
+  while (b.waits < messages && b.cycle - start < 1000000) b.step();
+  uint64_t intake = b.cycle - start;
+  uint64_t longest = b.longest_wait;
+  double mean = b.waits ? double(b.wait_total) / double(b.waits) : 0.0;
+  b.drain();
+  double executed = double(b.cycle - start) / double(b.responses - start_responses);
+  for (auto &s : subs) b.send(int(b.random() % TAPS), gpdu(b.random() & 1 ? s.sgw_user : s.enb_user));
+  b.drain();
+  b.compare_counters();
+  CHECK(b.reg_read(0x040E) == 0, "%u control messages dropped within the token bucket", b.reg_read(0x040E));
+  CHECK(longest <= limit, "a lane waited %lu clocks, limit %lu", (unsigned long)longest, (unsigned long)limit);
+  std::printf("control: %lu messages from %d lanes taken in %lu clocks, longest wait %lu clocks, mean %.1f, "
+              "%.1f clocks a message executed\n", (unsigned long)messages, TAPS, (unsigned long)intake,
+              (unsigned long)longest, mean, executed);
+  return 0;
+}
 
 // the scrubber clears slots of freed sessions within one sweep; ageing frees idle sessions
 static int test_scrub(Bench &b) {
@@ -991,11 +1055,13 @@ int main(int argc, char **argv) {
   uint64_t seed = 1;
   int count = 2000;
   int plant = -1;
+  uint64_t limit = 60;
   for (int i = 1; i < argc; i++) {
     if (!std::strncmp(argv[i], "+test=", 6)) test = argv[i] + 6;
     if (!std::strncmp(argv[i], "+seed=", 6)) seed = std::strtoull(argv[i] + 6, nullptr, 0);
     if (!std::strncmp(argv[i], "+count=", 7)) count = std::atoi(argv[i] + 7);
     if (!std::strncmp(argv[i], "+plant=", 7)) plant = std::atoi(argv[i] + 7);
+    if (!std::strncmp(argv[i], "+limit=", 7)) limit = std::strtoull(argv[i] + 7, nullptr, 0);
   }
   Bench b;
   b.random.seed(seed);
@@ -1018,6 +1084,8 @@ int main(int argc, char **argv) {
     test_fill(b, count);
   } else if (test == "scrub") {
     test_scrub(b);
+  } else if (test == "control") {
+    test_control(b, count > 64 ? 32 / TAPS : count, limit);
   } else if (test == "rate") {
     test_rate(b);
   } else {
