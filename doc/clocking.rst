@@ -86,7 +86,8 @@ which CLKOP uses on every PLL.
 * ``sram_forward_clk`` lags ``sram_core_clk`` by the top-level parameter
   ``SRAM_FORWARD_PHASE`` in degrees. One step is an eighth of the 1.5 ns VCO
   period, 0.1875 ns or 9 degrees, and the parameter is rounded to the nearest
-  step. The SRAM timing budget chooses the value.
+  step. The SRAM timing budget chooses 261 degrees, which is 29 steps or
+  5.4375 ns (``CPHASE = 7``, ``FPHASE = 5``).
 
 The behavioural model ``sim/ecp5/EHXPLLL.sv`` produces these frequencies and
 phases from the same parameters and raises LOCK 250 reference cycles (10 us)
@@ -98,13 +99,14 @@ Reset
 
 Each domain has its own reset synchronizer (``shell_reset_sync``), asserted
 asynchronously by any of its sources and released after two rising edges of
-its own clock. Every reset is active high.
+its own clock. The core reset instead follows ``base_reset`` and is released
+four edges after it. Every reset is active high.
 
 ===============  ===============  =================================================================
 Reset            Clock            Sources
 ===============  ===============  =================================================================
 base_reset       core_clk         board reset pin, core PLL not locked
-core_reset       core_clk         board reset pin, core PLL not locked, RESET[0] (core soft reset)
+core_reset       core_clk         base_reset, RESET[0] (core soft reset)
 tx_reset         tx_clk           board reset pin, transmit PLL not locked, RESET[2]
 sram_reset       sram_core_clk    board reset pin, SRAM PLL not locked, RESET[1]
 rx_reset[p]      rx_clk[p]        board reset pin, RESET[8+p], receive clock of port p absent
@@ -113,11 +115,15 @@ rx_reset[p]      rx_clk[p]        board reset pin, RESET[8+p], receive clock of 
 ``base_reset`` covers the logic that watches clocks and pins: the clock
 presence detectors, the pin synchronizers, the PHY reset timer and the LEDs.
 A core soft reset leaves them running, so it does not put the receive domains
-in reset.
+in reset, and the synchronized PHY link stays valid through it. After a board
+reset the two-flop link synchronizer and the link register behind it fill in
+three clocks, and the core reset ends one clock later. The health monitor,
+which samples the link on the first clock out of reset, therefore sees an
+analyzer whose link is up as in service at once.
 
 The RESET register bits 1 to 15 hold their domain in reset while they are
 set. Bit 0 is a one-clock pulse, and the core domain stays in reset for the
-two clocks of its synchronizer after it. The host port, which drives these
+four clocks of its synchronizer after it. The host port, which drives these
 bits, is itself in the core domain.
 
 Receive clock presence
@@ -143,9 +149,11 @@ rx_reset[p]      The receive FIFO of port p resets as a whole. A frame partly de
                  to the core is closed with one word of status overrun, counted in
                  RX_PARTIAL. The MAC starts again only at the next rising RX_DV, so the
                  tail of a frame in flight is dropped.
-tx_reset         Every transmit FIFO resets as a whole and refuses words. A frame that
-                 the core had started is accepted and discarded up to its last word once
-                 the reset ends, so no tail reaches the line.
+tx_reset         Every transmit FIFO resets as a whole and refuses words until its core
+                 side has seen the reset end. A frame that the core had started is then
+                 accepted and discarded up to its last word, so no tail reaches the
+                 line. A frame on the line when the reset comes stops where it is.
+                 TX_FRAMES and TX_BYTES count only frames written whole into the FIFO.
 core_reset       Both FIFOs of every port reset. Port counters clear. The receive and
                  transmit MACs finish or abort their current frame (an aborted
                  transmit frame ends with TX_ER).

@@ -69,7 +69,7 @@ period.
 Transmit, per bus              Setup     Hold
 =============================  ========  ========
 Nominal (90 degrees)           2.00 ns   2.00 ns
-Duty cycle, 45 % of 8 ns       0        -0.40 ns
+Duty cycle, 45 % of 8 ns       0 ns      -0.40 ns
 ODDRX1F output skew            -0.20 ns  -0.20 ns
 Clock tree skew in the bank    -0.10 ns  -0.10 ns
 PLL phase error of CLKOS       -0.10 ns  -0.10 ns

@@ -2,7 +2,9 @@
 VARIANT ?= 4x4
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-PLACER ?= static
+# the static placer left the router stalled on the full design in both variants
+PLACER ?= heap
+ROUTER ?= router1
 VARIANTS := 4x4 2x6
 
 NEXTPNR ?= nextpnr-ecp5
@@ -37,7 +39,7 @@ define pnr_rule
 $(IMPL_DIR)/$(1)/seed$(2)/report.json: $(IMPL_DIR)/$(1)/npb_top.json constraints/npb.lpf \
     flow/floorplan.py flow/regions.py flow/check_routed.py flow/check_report.py flow/placement_picture.py
 	mkdir -p $$(@D)
-	$(NEXTPNR) $(DEVICE_FLAGS) --json $$< --lpf constraints/npb.lpf --placer $(PLACER) --seed $(2) \
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $$< --lpf constraints/npb.lpf --placer $(PLACER) --router $(ROUTER) --seed $(2) \
 	  --pre-place flow/floorplan.py \
 	  --report $$(@D)/report.tmp.json --detailed-timing-report --textcfg $$(@D)/npb_top.config \
 	  --write $$(@D)/routed.json --log $$(@D)/nextpnr.log > $$(@D)/stdout.txt 2>&1; \

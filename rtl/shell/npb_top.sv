@@ -2,7 +2,7 @@ module npb_top
   import npb_pkg::*;
 #(
   parameter int ANALYZERS = 4,
-  parameter int SRAM_FORWARD_PHASE = 207
+  parameter int SRAM_FORWARD_PHASE = 261
 ) (
   input  logic        ref_clk,
   input  logic        board_reset_n,
@@ -142,7 +142,7 @@ module npb_top
   logic       core_sram_request_valid [3], core_sram_request_ready [3];
   sram_rsp_t  core_sram_response [3];
   logic       core_sram_response_valid [3];
-  logic       sram_restart, parity_event;
+  logic       sram_restart, parity_event, flush_busy;
   logic [3:0] core_irq_events;
 
   npb_core #(.ANALYZERS(ANALYZERS)) core (
@@ -153,7 +153,7 @@ module npb_top
     .sram_request(core_sram_request), .sram_request_valid(core_sram_request_valid),
     .sram_request_ready(core_sram_request_ready), .sram_response(core_sram_response),
     .sram_response_valid(core_sram_response_valid), .sram_restart,
-    .reg_request, .reg_rdata(core_rdata), .irq_events(core_irq_events));
+    .reg_request, .reg_rdata(core_rdata), .flush_busy, .irq_events(core_irq_events));
 
   // sram
   sram_req_t [2:0] sram_request;
@@ -208,7 +208,7 @@ module npb_top
 
   shell_status status_unit (
     .clk(core_clk), .base_reset, .core_reset, .phy_link, .phy_int_n, .activity,
-    .locked({sram_locked, tx_locked, core_locked}), .rx_clock_present, .domain_in_reset,
+    .locked({sram_locked, tx_locked, core_locked}), .rx_clock_present, .domain_in_reset, .flush_busy,
     .link, .link_event, .status, .phy_reset_n, .port_led_n, .status_led_n);
 
 endmodule

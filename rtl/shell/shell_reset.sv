@@ -20,9 +20,10 @@ module shell_reset (
   shell_reset_sync base_sync (
     .clk(core_clk), .reset_in(!board_reset_n || !core_locked), .reset_out(base_reset));
 
-  shell_reset_sync core_sync (
-    .clk(core_clk), .reset_in(!board_reset_n || !core_locked || domain_reset_request[0]),
-    .reset_out(core_reset));
+  // the core leaves reset four clocks after base_reset, one clock after the
+  // pin synchronizers and the link register behind them have filled
+  shell_reset_sync #(.STAGES(4)) core_sync (
+    .clk(core_clk), .reset_in(base_reset || domain_reset_request[0]), .reset_out(core_reset));
 
   shell_reset_sync tx_sync (
     .clk(tx_clk), .reset_in(!board_reset_n || !tx_locked || domain_reset_request[2]),

@@ -12,6 +12,7 @@ module shell_status #(
   input  logic [2:0]  locked,
   input  logic [7:0]  rx_clock_present,
   input  logic        domain_in_reset,
+  input  logic        flush_busy,
   output logic [7:0]  link,
   output logic        link_event,
   output logic [31:0] status,
@@ -29,19 +30,24 @@ module shell_status #(
     .clk, .reset(base_reset), .d(phy_int_n), .q(interrupt_synced));
   shell_sync #(.WIDTH(3)) locked_sync (.clk, .reset(base_reset), .d(locked), .q(locked_synced));
 
+  // the link keeps following its pins through a core reset, so the core sees
+  // a valid link on its first clock out of reset
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (base_reset) begin
       link           <= '0;
       interrupt_last <= '1;
-      link_event     <= 1'b0;
     end else begin
       link           <= link_synced;
       interrupt_last <= interrupt_synced;
-      link_event     <= (link != link_synced) || |(interrupt_last & ~interrupt_synced);
     end
   end
 
-  assign status = {7'd0, 1'b0, link, rx_clock_present, 5'd0, locked_synced};
+  always_ff @(posedge clk) begin
+    if (core_reset) link_event <= 1'b0;
+    else            link_event <= (link != link_synced) || |(interrupt_last & ~interrupt_synced);
+  end
+
+  assign status = {7'd0, flush_busy, link, rx_clock_present, 5'd0, locked_synced};
 
   // phy reset held after the core domain leaves reset
   logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_reset_count;

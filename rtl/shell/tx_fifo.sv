@@ -44,7 +44,10 @@ module tx_fifo
   wire  accept = in_valid && in_ready;
   wire [2:0] last_bytes = (in_data.bytes == 2'd0) ? 3'd4 : {1'b0, in_data.bytes};
 
-  assign in_ready     = !write_reset && (discard || !write_full);
+  // words are refused until the synchronized reset has ended as well; a word
+  // taken before that would open a frame that the discard logic then cuts,
+  // leaving its head in the fifo in front of the next frame
+  assign in_ready     = !write_reset && !write_reset_seen && (discard || !write_full);
   assign write_enable = accept && !discard;
 
   always_ff @(posedge core_clk) begin

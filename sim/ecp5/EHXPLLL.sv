@@ -106,34 +106,56 @@ module EHXPLLL #(
     return input_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
   endfunction
 
-  // one output: edges at fixed offsets from the origin, so nothing accumulates
-  task automatic run_output(input int divider, input int cphase, input int fphase, input string enable,
-                            ref logic clock);
-    realtime offset, half, next;
-    longint  edge_index;
-    clock = 1'b0;
-    if (enable != "ENABLED") return;
-    forever begin
-      wait (running);
-      offset = ((cphase - (divider - 1)) + fphase / 8.0) * vco_period();
-      half = vco_period() * divider / 2.0;
-      edge_index = 0;
-      while (origin + offset + edge_index * half < $realtime) edge_index++;
-      while (running) begin
-        next = origin + offset + edge_index * half;
-        #(next - $realtime);
-        if (!running) break;
-        clock = (edge_index % 2) == 0;
-        edge_index++;
-      end
-      clock = 1'b0;
-    end
-  endtask
+  function automatic int divider_of(input int index);
+    case (index)
+      0: return CLKOP_DIV;
+      1: return CLKOS_DIV;
+      2: return CLKOS2_DIV;
+      default: return CLKOS3_DIV;
+    endcase
+  endfunction
 
-  initial run_output(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_ENABLE, CLKOP);
-  initial run_output(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_ENABLE, CLKOS);
-  initial run_output(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_ENABLE, CLKOS2);
-  initial run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_ENABLE, CLKOS3);
+  function automatic real phase_of(input int index);
+    case (index)
+      0: return (CLKOP_CPHASE - (CLKOP_DIV - 1)) + CLKOP_FPHASE / 8.0;
+      1: return (CLKOS_CPHASE - (CLKOS_DIV - 1)) + CLKOS_FPHASE / 8.0;
+      2: return (CLKOS2_CPHASE - (CLKOS2_DIV - 1)) + CLKOS2_FPHASE / 8.0;
+      default: return (CLKOS3_CPHASE - (CLKOS3_DIV - 1)) + CLKOS3_FPHASE / 8.0;
+    endcase
+  endfunction
+
+  localparam bit [3:0] ENABLED = {CLKOS3_ENABLE == "ENABLED", CLKOS2_ENABLE == "ENABLED",
+                                  CLKOS_ENABLE == "ENABLED", CLKOP_ENABLE == "ENABLED"};
+
+  // each output has edges at fixed offsets from the origin, so nothing accumulates
+  for (genvar index = 0; index < 4; index++) begin : output_clock
+    logic clock = 1'b0;
+
+    initial begin : run
+      realtime offset, half, next;
+      longint  edge_index;
+      if (ENABLED[index]) forever begin
+        wait (running);
+        offset = phase_of(index) * vco_period();
+        half = vco_period() * divider_of(index) / 2.0;
+        edge_index = 0;
+        while (origin + offset + edge_index * half < $realtime) edge_index++;
+        while (running) begin
+          next = origin + offset + edge_index * half;
+          #(next - $realtime);
+          if (!running) break;
+          clock = (edge_index % 2) == 0;
+          edge_index++;
+        end
+        clock = 1'b0;
+      end
+    end
+  end
+
+  assign CLKOP  = output_clock[0].clock;
+  assign CLKOS  = output_clock[1].clock;
+  assign CLKOS2 = output_clock[2].clock;
+  assign CLKOS3 = output_clock[3].clock;
 
   assign LOCK     = locked;
   assign INTLOCK  = locked;

@@ -7,7 +7,7 @@ module tb_clocking;
   logic core_locked, tx_locked, sram_locked;
   int   errors = 0;
 
-  localparam int FORWARD_PHASE = 90;
+  localparam int FORWARD_PHASE = 261;
 
   always #20 ref_clk = !ref_clk;
 

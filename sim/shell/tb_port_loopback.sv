@@ -208,6 +208,15 @@ module tb_port_loopback;
   byte unsigned short_frame[$];
   longint      good_bytes = 0;
   int          good_frames = 0;
+  byte unsigned waiting_frame[$], cut_frame[$], after_frame[$];
+  int          line_before;
+  byte unsigned after_reset[$][$];
+
+  function automatic bit is_cut_head(input byte unsigned sent[$], input byte unsigned line[$]);
+    if (line.size() <= 8 || line.size() >= sent.size() + 8) return 1'b0;
+    for (int i = 8; i < line.size(); i++) if (line[i] != sent[i - 8]) return 1'b0;
+    return 1'b1;
+  endfunction
 
   initial begin
     wait (core_locked && tx_locked);
@@ -327,13 +336,56 @@ module tb_port_loopback;
     end
     expect_register(7, "RX_PARTIAL", 1);
 
+    // transmit domain reset, first with a frame waiting in the core, then with
+    // a frame half written into the fifo
+    loopback = 1'b0;
+    line_before = line_frames.size();
+    tx_reset = 1'b1;
+    make_frame(waiting_frame, 100, 80);
+    loop_queue.push_back(waiting_frame);
+    #2us;
+    tx_reset = 1'b0;
+    #4us;
+
+    make_frame(cut_frame, 1500, 81);
+    loop_queue.push_back(cut_frame);
+    wait (tx_valid);
+    #1us;
+    tx_reset = 1'b1;
+    #2us;
+    tx_reset = 1'b0;
+    wait (sending.size() == 0 && loop_queue.size() == 0);
+    make_frame(after_frame, 80, 82);
+    loop_queue.push_back(after_frame);
+    #20us;
+
+    // the mac starts a frame before it is whole in the fifo, so the reset may
+    // cut the head of the half written frame on the line; nothing else of it
+    // may follow
+    after_reset = {};
+    for (int i = line_before; i < line_frames.size(); i++) begin
+      if (is_cut_head(cut_frame, line_frames[i])) $display("ok   head of the cut frame, %0d bytes on the line", line_frames[i].size());
+      else after_reset.push_back(line_frames[i]);
+    end
+    if (after_reset.size() != 2) begin
+      fail($sformatf("%0d frames on the line after the transmit resets, expected 2", after_reset.size()));
+      foreach (after_reset[i])
+        $display("     line frame of %0d bytes, %p", after_reset[i].size(), after_reset[i][8:15]);
+    end else begin
+      check_line_frame(waiting_frame, after_reset[0]);
+      check_line_frame(after_frame, after_reset[1]);
+    end
+    if (line_error_seen) fail("transmit error signalled after the transmit resets");
+    expect_register(5, "TX_FRAMES", good_frames + 3);
+    expect_register(6, "TX_BYTES", 32'(good_bytes + 17 + 100 + 80));
+
     if (errors != 0) $fatal(1, "tb_port_loopback: %0d errors", errors);
     $display("tb_port_loopback: pass");
     $finish;
   end
 
   initial begin
-    #2ms;
+    #3ms;
     $fatal(1, "tb_port_loopback: time-out");
   end
 

@@ -14,6 +14,12 @@ written. Logs, netlists and bitstreams stay in `build/shell/`.
 | 2 | real units | static placer in strict legalisation for over 15 min, stopped | the 2x6 core needs 150 block RAMs and its region held 145; packed groups split across regions | spare shell block RAMs to the core; each packed group in one region |
 | 3 | real units, all fixes, static placer | placed in 12 min; router stalled at 161,141 arcs left after 14 min (80 s per 1,000 iterations), stopped | congestion after the static placement | none yet |
 | 4 | real units, all fixes, HeAP placer | routed in 38 min 2 s, every clock met except `core_clk` | see below | none in the shell |
+| 5 | real units of 17:14, core in no region, HeAP | HeAP placed in 8 min 4 s; the annealing refinement printed its first iteration and no other in 19 min, stopped | the core reaching into the shell regions, see the 4x4 record | none |
+| 6 | real units of 17:47, core region of the whole fabric, HeAP | HeAP placed in 8 min 10 s; no refinement iteration after the first in 20 min, stopped | as run 5 | floorplan of run 4 kept |
+| 7 | netlist of run 4, core region of the whole fabric, HeAP | HeAP placed in 7 min 53 s; no refinement iteration after the first in 4 min, stopped | as run 5; the netlist of run 4 refined normally with the floorplan of run 4 | none |
+
+The tree of 17:47 has 51,872 TRELLIS_COMB (62 %), 27,052 TRELLIS_FF and
+152 DP16KD. `mk/impl.mk` now places with HeAP by default.
 
 The 2x6 core uses 150 block RAMs against 134 in the 4x4 variant, because of
 its two extra egress queues. The core region holds 172.
@@ -64,7 +70,8 @@ the host port and orange the core; grey cells are unconstrained shell glue.
 ## Not done or not checked
 
 Static placement of this variant did not route (run 3); only the HeAP run
-completed. A HeAP run on seed 2 was stopped in placement refinement at the
+completed. The units of 17:47 have not been placed and routed with the
+floorplan of run 4, so the figures above are those of the units of 15:34. A HeAP run on seed 2 was stopped in placement refinement at the
 deadline, so only seed 1 has a result and `make implement` has not been run
 in full. The pad-side RGMII and SRAM timing rests on the assumed
 figures of the RGMII and SRAM budgets.
