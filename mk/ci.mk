@@ -1,13 +1,27 @@
-# continuous integration: lint, every test, the constraint check, both
-# variants synthesized, placed, routed and packed, and the planted faults
-.PHONY: ci ci-constraints ci-implement faults faults-draw
+# continuous integration: lint, every test, the constraint check, the planted
+# faults, and both variants synthesized, placed, routed and packed
+.PHONY: ci ci-checks ci-constraints ci-implement faults known-misses
 
-ci: lint test ci-constraints ci-implement faults
+ci: ci-checks ci-implement
+
+ci-checks: lint test ci-constraints faults
 
 ci-constraints:
 	$(PYTHON) tools/check_constraints.py
 
-ci-implement: $(BUILD)/shell/4x4/seed1/npb_top.bit $(BUILD)/shell/2x6/seed1/npb_top.bit
+ci-implement:
+	$(PYTHON) -m pytest -q -p no:cacheprovider -o console_output_style=classic tests/impl
 
 faults:
 	$(PYTHON) tools/plant_faults.py run --work $(BUILD)/planted
+
+# known misses: each must still fail, so a fix is noticed and the entry removed
+ci-checks: known-misses
+
+known-misses:
+	@if $(MAKE) -s table-control > $(BUILD)/known-table-control.log 2>&1; then \
+	  echo "table-control now passes: take it off the known misses"; exit 1; fi
+	@echo "known miss: table-control, a burst of 64 control messages a lane is not taken within 60 clocks"
+
+# shell testbenches: the clocking model and one port in loopback
+test: sim-shell

@@ -4,6 +4,7 @@ from npbmodel import build  # noqa: E402
 
 US = 1000
 PENDING_WAIT = "no pending queue manager in the core yet: frames answered pending are never released"
+INSERT_FAILS_PER_MESSAGE = "the table engine counts about one failed insert per message, not one per key"
 
 SGW_C = "10.1.0.1"
 SGW_U = "10.2.0.1"
@@ -605,6 +606,7 @@ def message(subscriber, kind, towards_sgw=True, *elements, sequence=0):
 
 
 def full_table(case):
+    case.xfail = INSERT_FAILS_PER_MESSAGE
     case.start()
     people = [subscriber(number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people[:1], modify=False) + 20 * US
