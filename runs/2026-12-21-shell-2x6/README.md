@@ -75,3 +75,28 @@ floorplan of run 4, so the figures above are those of the units of 15:34. A HeAP
 deadline, so only seed 1 has a result and `make implement` has not been run
 in full. The pad-side RGMII and SRAM timing rests on the assumed
 figures of the RGMII and SRAM budgets.
+
+## Latest netlist: placement refinement stalls
+
+The units of 18:36 (table engine with its control queue, lanes after their
+fixes, pending queue manager still outside the core) were synthesized and
+placed with HeAP and the floorplan of run 4. In both variants the
+simulated-annealing refinement logs a few iterations and then writes nothing
+more while one core stays busy. A stack sample shows the main thread in the
+placer and the worker threads idle; nextpnr has no symbols here, so the loop
+was not located.
+
+| Run | Variant, seed | Refinement | Last log line | Result |
+|---|---|---|---|---|
+| 8 | 2x6, 1 | annealing | iteration 15, 18:50 | no output for 17 min, stopped |
+| 8 | 4x4, 1 | annealing | iteration 5, 18:51 | no output for 17 min, stopped |
+| 9 | 2x6, 1 | `--parallel-refine`, 3 threads | iteration 1, 19:14 | no output for 10 min, stopped |
+| 9 | 4x4, 1 | `--parallel-refine`, 3 threads | iteration 1, 19:18 | stopped |
+| 10 | 2x6, 2 | annealing | iteration 15, 19:19 | no output for 5 min, stopped |
+| 11 | 2x6 and 4x4, 1 (CI harness) | annealing | iterations 15 and 5 again | stopped by the 600 s stall limit |
+
+The stall points repeat exactly for one netlist and seed, so the run is
+deterministic. The same floorplan placed and routed the netlist of 15:34, so
+the growth of the core since then is the likely cause, with the core region
+filling. The CI harness stops a run that writes no log line for 15 minutes
+and reports route-and-pack as an expected failure until this is found.
