@@ -103,7 +103,7 @@ Every item here is also in the known issues below.
 | Parser lane out of context (120 MHz) | 118.7 MHz best, 109.0 MHz worst seed | runs/2026-12-21-lane-ooc |
 | Pending queue manager out of context (120 MHz) | 102.4 MHz worst seed (4x4), 110.4 (2x6) | runs/2026-12-21-pending-ooc |
 | Rebind within 1 ms of a link loss | 1.38 ms for 26,667 moves after two losses | runs/2026-12-21-table-ooc |
-| Logic near 51,000 LUTs | about 70,300 (4x4) and 63,200 (2x6) estimated from the units | doc/budgets.rst |
+| Logic near 51,000 LUTs | 57,060 (4x4) and 49,870 (2x6) LUTs placed without the pending queue manager, about 9,900 more with it; 136 and 152 block RAMs | runs/2026-12-21-shell-2x6, run 11 |
 
 ## Known issues
 
@@ -148,7 +148,8 @@ Every item here is also in the known issues below.
 8. Out-of-context targets of a third above the clock are missed by the table
    engine, the parser lane and the pending queue manager (figures above).
 9. The logic is well over the estimate (table engine about 21,600 cells,
-   lane 4,300, pending manager 9,900), about 70,300 LUTs in the 4x4 variant.
+   lane 4,300, pending manager 9,900): 57,060 LUTs in the 4x4 variant
+   without the pending queue manager, so about 67,000 with it.
 10. The SRAM budget does not hold for 1 Gb/s of 64-byte pending traffic in the
     4x4 variant (106.4M of 93.3M accesses a second, design review row C6), and
     holds for 1518-byte pending traffic only at 1.14 buckets a lookup (C9).

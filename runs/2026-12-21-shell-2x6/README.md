@@ -100,3 +100,12 @@ deterministic. The same floorplan placed and routed the netlist of 15:34, so
 the growth of the core since then is the likely cause, with the core region
 filling. The CI harness stops a run that writes no log line for 15 minutes
 and reports route-and-pack as an expected failure until this is found.
+
+Placement use reported by run 11 before the stall:
+
+```
+4x4: Info:     Total LUT4s:     57060/83640    68%
+4x4: Info:               DP16KD:     136/    208    65%
+2x6: Info:     Total LUT4s:     49870/83640    59%
+2x6: Info:               DP16KD:     152/    208    73%
+```
