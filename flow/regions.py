@@ -42,11 +42,18 @@ def inside(location, rectangles):
 FIXED_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA")
 
 
+# every movable cell has a region. The annealing refinement swaps a cell with
+# the occupant of its target bel without testing the occupant's region, so a
+# cell without one can push a region cell out of its region, after which the
+# refinement searches forever for a bel of that region near it. Cells outside
+# the shell hierarchies (status, management, register mux, reset glue) are put
+# in the core, the one region wide enough for the strict legalizer of HeAP,
+# which searches only within half a region's width of the solver's location.
 def region_of_cell(name):
     for pattern, region in MEMBERS:
         if re.search(pattern, name):
             return region
-    return None
+    return "core"
 
 
 def region_of_location(x, y, block_ram=False):

@@ -1,5 +1,5 @@
 # continuous integration: lint, every test, the constraint check, the planted
-# faults, and both variants synthesized, placed, routed and packed
+# faults, and both variants synthesized and packed for the device
 .PHONY: ci ci-checks ci-constraints ci-implement faults known-misses
 
 ci: ci-checks ci-implement

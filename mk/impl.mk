@@ -19,7 +19,7 @@ RTL_PACKAGES := rtl/pkg/npb_pkg.sv rtl/pkg/gtp_pkg.sv \
 RTL_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 IMPL_DIR := $(BUILD)/shell
 
-.PHONY: synth pnr implement ooc-mac lpf
+.PHONY: synth pack pnr implement ooc-mac lpf
 
 lpf: constraints/npb.lpf
 
@@ -33,6 +33,15 @@ $(IMPL_DIR)/%/npb_top.json: $(RTL_SOURCES) flow/synth.tcl
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
 
 synth: $(IMPL_DIR)/$(VARIANT)/npb_top.json
+
+# packing alone: the netlist mapped to the device's cells and pins, as CI runs it
+$(IMPL_DIR)/%/pack/nextpnr.log: $(IMPL_DIR)/%/npb_top.json constraints/npb.lpf
+	mkdir -p $(@D)
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf constraints/npb.lpf --pack-only --log $(@D)/pack.log \
+	  > $(@D)/stdout.txt 2>&1 || { tail -20 $(@D)/stdout.txt; exit 1; }
+	mv $(@D)/pack.log $@
+
+pack: $(IMPL_DIR)/$(VARIANT)/pack/nextpnr.log
 
 # place and route, one variant and seed
 define pnr_rule
