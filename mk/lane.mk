@@ -6,7 +6,7 @@ LANE_RTL := rtl/pkg/npb_pkg.sv rtl/pkg/gtp_pkg.sv rtl/core/lane_pkg.sv \
 LANE_SIM := sim/lane/lane_tb.sv
 LANE_PY := sim/lane/lane_frames.py sim/lane/lane_cases.py sim/lane/lane_check.py sim/lane/lane_model_check.py
 LANE_SEED ?= 1
-LANE_OOC_SEED ?= 1
+LANE_OOC_SEEDS ?= $(or $(LANE_OOC_SEED),1 2 3)
 
 # variant: analyzers and the lane number used by the testbench
 LANE_VARIANTS := 4x4 2x6
@@ -66,9 +66,11 @@ $(LANE_BUILD)/ooc/lane.json: $(LANE_RTL)
 	yosys -q -l $(@D)/yosys.log -p "read_slang $(LANE_RTL) --top parser_lane; \
 	  synth_ecp5 -top parser_lane -json $@; tee -o $(@D)/utilization.txt stat"
 
+# the seeds run side by side; a seed that leaves no report fails the check
 lane-ooc: $(LANE_BUILD)/ooc/lane.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed $(LANE_OOC_SEED) \
-	  --json $< --report $(LANE_BUILD)/ooc/report-$(LANE_OOC_SEED).json \
-	  --log $(LANE_BUILD)/ooc/nextpnr-$(LANE_OOC_SEED).log
-	$(PYTHON) -c "import json,sys; r=json.load(open('$(LANE_BUILD)/ooc/report-$(LANE_OOC_SEED).json')); \
-	  f=r['fmax']; print(f); sys.exit(0 if f and all(v['achieved'] >= v['constraint'] for v in f.values()) else 1)"
+	rm -f $(foreach seed,$(LANE_OOC_SEEDS),$(LANE_BUILD)/ooc/report-$(seed).json)
+	for seed in $(LANE_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed $$seed \
+	    --json $< --report $(LANE_BUILD)/ooc/report-$$seed.json > $(LANE_BUILD)/ooc/nextpnr-$$seed.log 2>&1 & \
+	done; wait
+	$(PYTHON) sim/lane/lane_ooc_check.py $(foreach seed,$(LANE_OOC_SEEDS),$(LANE_BUILD)/ooc/report-$(seed).json)

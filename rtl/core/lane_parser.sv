@@ -23,10 +23,10 @@ module lane_parser
 );
 
   typedef enum logic [4:0] {
-    S_IDLE, S_DESTINATION, S_SOURCE, S_TYPE, S_TAG,
+    S_IDLE, S_DESTINATION, S_SOURCE, S_TYPE, S_ETHERTYPE, S_TAG,
     S_IPV4_A, S_IPV4_B, S_IPV4_C, S_IPV6_A, S_IPV6_ADDRESS,
     S_PORTS, S_UDP, S_GTPU, S_GTPC, S_GTPC_SEQUENCE,
-    S_ELEMENT, S_DISPATCH, S_FTEID_V4, S_FTEID_V6,
+    S_ELEMENT, S_DECODE, S_DISPATCH, S_FTEID_V4, S_FTEID_V6,
     S_SKIP, S_DONE, S_FINISH, S_LOAD, S_HASH, S_RESULT
   } state_t;
 
@@ -87,11 +87,10 @@ module lane_parser
   logic [47:0] destination_mac, source_mac;
   logic [15:0] ethertype;
   logic [1:0]  tags;
-  logic        ipv4_seen;
+  logic        ipv4_seen, ipv4_bad, ipv6_bad;
   logic [3:0]  header_words;
   logic [15:0] identification;
-  logic [13:0] fragment_word;
-  logic        fragment_later;
+  logic        fragment_more, fragment_later;
   logic [7:0]  protocol;
   logic [31:0] source_address, destination_address;
   logic [15:0] source_port, destination_port;
@@ -103,7 +102,7 @@ module lane_parser
 
   // gtp header
   logic        gtpu_found;
-  logic        gtpc_header;
+  logic        gtpc_header, gtpc_version;
   logic        teid_flag;
   logic [7:0]  message, pending_message;
   logic [31:0] header_teid;
@@ -119,7 +118,8 @@ module lane_parser
   logic        first_context;
   key_t        capture_key;
   logic        capture_valid;
-  logic        capture_usable;
+  logic        capture_usable, capture_reserved;
+  logic [31:0] folded_address;
   logic [59:0] capture_imsi;
   logic [7:0]  capture_byte;
   logic        top_fteid_seen;
@@ -150,51 +150,42 @@ module lane_parser
   logic [111:0] hash_data;
   logic [3:0]  hash_count;
   logic [31:0] crc;
+  logic        destination_mac_first, destination_ip_first;
 
   logic        ported, protocol_udp;
   logic [15:0] ip_length;
   logic        limit_load;
   logic signed [17:0] bound_left;
-  logic        limit_4, limit_8, bound_4;
+  logic        limit_4, limit_8, bearer_4, bound_4;
+  logic        limit_high, limit_zero, bearer_high, bearer_zero;
+  logic [5:0]  limit_low, bearer_low;
+  logic signed [17:0] message_limit;
 
-  // element decode, registered with the element header
-  logic [15:0] next_length;
-  logic [3:0]  next_imsi_need;
-  logic [3:0]  imsi_need;
+  // element decode, registered a clock after the element header
+  logic [3:0]  imsi_need, decode_imsi_need;
   logic        element_fits;
   logic        take_imsi, take_cause, take_ebi, take_fteid;
-  logic        next_take_imsi, next_take_cause, next_take_ebi, next_take_fteid;
-  logic [4:0]  next_need, dispatch_need;
-  logic        fteid_short;
-  logic signed [17:0] value_left;
+  logic        decode_take_imsi, decode_take_cause, decode_take_ebi, decode_take_fteid;
+  logic [4:0]  dispatch_need, decode_need;
+  logic        fteid_short, fteid_too_short;
 
-  assign capture_usable = capture_valid && capture_key.address[31:29] != RESERVED_TOP;
-  assign fragment_later = fragment_word[12:0] != 13'd0;
+  assign capture_usable = capture_valid && !capture_reserved;
+  assign folded_address = (address_chunk[0] ? capture_key.address : 32'd0) ^ view32_0 ^ view32_4;
   assign bound_left     = in_bearer ? bearer_left : limit_left;
-  assign next_length    = {view[1], view[2]};
-  assign next_imsi_need = (next_length < 16'(IMSI_MAX_BYTES)) ? next_length[3:0] : 4'(IMSI_MAX_BYTES);
 
-  assign next_take_fteid = view[0] == IE_FTEID;
-  assign next_take_imsi  = !in_bearer && view[0] == IE_IMSI && !has_imsi
-                           && message == GTPC_CREATE_SESSION_REQUEST
-                           && !(commit_pending && commit == COMMIT_IMSI);
-  assign next_take_cause = !in_bearer && view[0] == IE_CAUSE && !cause_seen && next_length != 16'd0
-                           && !(commit_pending && commit == COMMIT_CAUSE);
-  assign next_take_ebi   = view[0] == IE_EBI && next_length != 16'd0
-                           && (in_bearer ? (first_context && !bearer_ebi_seen) : !top_ebi_seen)
-                           && !(commit_pending && commit == COMMIT_EBI);
-  assign next_need = next_take_fteid ? ((next_length < 16'(FTEID_ADDR_OFFSET)) ? 5'd0 : 5'(FTEID_ADDR_OFFSET)) :
-                     next_take_imsi ? {1'b0, next_imsi_need} :
-                     (next_take_cause || next_take_ebi) ? 5'd1 : 5'd0;
-
-  // bytes left in the bound after the element header
-  // the element length has 16 bits, so a larger bound always fits it
-  assign value_left = bound_left - 18'(IE_HEADER_BYTES);
-
-  // limit tests on the sign and high bits, kept off the carry chains
-  assign limit_4 = !limit_left[17] && limit_left[16:2] != 15'd0;
-  assign limit_8 = !limit_left[17] && limit_left[16:3] != 14'd0;
-  assign bound_4 = !bound_left[17] && bound_left[16:2] != 15'd0;
+  // the previous element is committed by the time its successor is decoded
+  assign fteid_too_short   = element_length < 16'(FTEID_ADDR_OFFSET);
+  assign decode_imsi_need  = (element_length < 16'(IMSI_MAX_BYTES)) ? element_length[3:0]
+                                                                    : 4'(IMSI_MAX_BYTES);
+  assign decode_take_fteid = element_type == IE_FTEID;
+  assign decode_take_imsi  = !in_bearer && element_type == IE_IMSI && !has_imsi
+                             && message == GTPC_CREATE_SESSION_REQUEST;
+  assign decode_take_cause = !in_bearer && element_type == IE_CAUSE && !cause_seen && element_length != 16'd0;
+  assign decode_take_ebi   = element_type == IE_EBI && element_length != 16'd0
+                             && (in_bearer ? (first_context && !bearer_ebi_seen) : !top_ebi_seen);
+  assign decode_need = decode_take_fteid ? (fteid_too_short ? 5'd0 : 5'(FTEID_ADDR_OFFSET)) :
+                       decode_take_imsi ? {1'b0, decode_imsi_need} :
+                       (decode_take_cause || decode_take_ebi) ? 5'd1 : 5'd0;
 
   request_kind_t final_kind;
   hash_select_t  final_select;
@@ -240,10 +231,10 @@ module lane_parser
       S_IPV4_A, S_IPV4_B, S_IPV6_A, S_IPV6_ADDRESS, S_FTEID_V6: go = have[8];
       S_PORTS:         go = !(ported && limit_4) || have[4];
       S_GTPU, S_GTPC:  go = !limit_8 || have[8];
-      S_GTPC_SEQUENCE: go = !teid_flag || have[3];
+      S_GTPC_SEQUENCE: go = !gtpc_version || !teid_flag || have[3];
       S_ELEMENT:       go = !bound_4 || have[4];
       S_DISPATCH:      go = dispatch_go;
-      S_SKIP, S_DONE:  go = 1'b1;
+      S_ETHERTYPE, S_DECODE, S_SKIP, S_DONE: go = 1'b1;
       default:         go = 1'b0;
     endcase
   end
@@ -281,7 +272,7 @@ module lane_parser
       S_IPV4_C, S_UDP, S_FTEID_V4: consume = have[4] ? 5'd4 : 5'd0;
       S_PORTS:         consume = (ported && limit_4 && have[4]) ? 5'd4 : 5'd0;
       S_GTPC:          consume = (limit_8 && have[8]) ? 5'd8 : 5'd0;
-      S_GTPC_SEQUENCE: consume = !teid_flag ? 5'd0 : have[4] ? 5'd4 : have[3] ? 5'd3 : 5'd0;
+      S_GTPC_SEQUENCE: consume = (!gtpc_version || !teid_flag) ? 5'd0 : have[4] ? 5'd4 : have[3] ? 5'd3 : 5'd0;
       S_ELEMENT:       consume = (bound_4 && have[4]) ? 5'd4 : 5'd0;
       S_DISPATCH:      consume = (element_fits && have[dispatch_need[3:0]]) ? dispatch_need : 5'd0;
       S_SKIP:          consume = skip_done ? remaining[4:0] : available;
@@ -289,6 +280,20 @@ module lane_parser
       default:         consume = 5'd0;
     endcase
   end
+
+  // The limit tests are registered for the next clock. At most twelve bytes
+  // are taken a clock, so a bound above 31 stays above eight and only the
+  // five low bits need the subtraction. The message limit and a bearer
+  // context load their tests with them, and no state that reads the tests
+  // follows an ip length load.
+  assign limit_high  = !limit_left[17] && limit_left[16:5] != 12'd0;
+  assign limit_zero  = limit_left[17:5] == 13'd0;
+  assign limit_low   = {1'b0, limit_left[4:0]} - {1'b0, consume};
+  assign bearer_high = !bearer_left[17] && bearer_left[16:5] != 12'd0;
+  assign bearer_zero = bearer_left[17:5] == 13'd0;
+  assign bearer_low  = {1'b0, bearer_left[4:0]} - {1'b0, consume};
+  assign bound_4     = in_bearer ? bearer_4 : limit_4;
+  assign message_limit = message_left - (!teid_flag ? 18'd0 : have[4] ? 18'd4 : 18'd3);
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -316,6 +321,9 @@ module lane_parser
     skip_done <= skip_short && (queue_write ? skip_within_word : skip_within);
     limit_left <= limit_left - 18'(consume);
     bearer_left <= bearer_left - 18'(consume);
+    limit_4  <= limit_high || (limit_zero && !limit_low[5] && limit_low[4:0] >= 5'd4);
+    limit_8  <= limit_high || (limit_zero && !limit_low[5] && limit_low[4:0] >= 5'd8);
+    bearer_4 <= bearer_high || (bearer_zero && !bearer_low[5] && bearer_low[4:0] >= 5'd4);
     limit_load <= 1'b0;
 
     // the protocol is held for at least a clock before the ports are read
@@ -329,10 +337,12 @@ module lane_parser
       S_SOURCE:      source_mac <= {view[0], view[1], view[2], view[3], view[4], view[5]};
       S_TYPE:        ethertype <= view16_0;
       S_IPV4_A: begin
+        ipv4_bad       <= view[0][7:4] != 4'd4 || view[0][3:0] < 4'd5;
         header_words   <= view[0][3:0];
         ip_length      <= view16_2;
         identification <= view16_4;
-        fragment_word  <= fragment_field;
+        fragment_more  <= fragment_field[13];
+        fragment_later <= fragment_field[12:0] != 13'd0;
       end
       S_IPV4_B: begin
         protocol <= view[1];
@@ -340,6 +350,7 @@ module lane_parser
       end
       S_IPV4_C:      destination_address <= view32_0;
       S_IPV6_A: begin
+        ipv6_bad <= view[0][7:4] != 4'd6;
         ip_length <= view16_4;
         protocol <= view[6];
         source_address <= 32'd0;
@@ -351,6 +362,7 @@ module lane_parser
         header_teid <= view32_4;
       end
       S_GTPC: begin
+        gtpc_version <= view[0][7:5] == GTPC_VERSION;
         teid_flag <= view[0][3];
         message_left <= $signed({2'b00, view16_2}) - 18'sd4;
         pending_message <= view[1];
@@ -358,16 +370,20 @@ module lane_parser
       end
       S_ELEMENT: begin
         element_type <= view[0];
-        element_length <= next_length;
+        element_length <= {view[1], view[2]};
         element_instance <= view[3][3:0];
-        imsi_need <= next_imsi_need;
-        element_fits <= !value_left[17] && (value_left[16] || next_length <= value_left[15:0]);
-        take_fteid <= next_take_fteid;
-        take_imsi <= next_take_imsi;
-        take_cause <= next_take_cause;
-        take_ebi <= next_take_ebi;
-        dispatch_need <= next_need;
-        fteid_short <= next_length < 16'(FTEID_ADDR_OFFSET);
+      end
+      // the header bytes are off the bound by now, and a bound above 16 bits
+      // always holds the element
+      S_DECODE: begin
+        imsi_need <= decode_imsi_need;
+        element_fits <= !bound_left[17] && (bound_left[16] || element_length <= bound_left[15:0]);
+        take_fteid <= decode_take_fteid;
+        take_imsi <= decode_take_imsi;
+        take_cause <= decode_take_cause;
+        take_ebi <= decode_take_ebi;
+        dispatch_need <= decode_need;
+        fteid_short <= fteid_too_short;
       end
       S_DISPATCH: begin
         capture_key.teid <= {view[FTEID_TEID_OFFSET], view[FTEID_TEID_OFFSET + 1],
@@ -377,7 +393,10 @@ module lane_parser
         capture_imsi[3:0] <= (imsi_need == 4'(IMSI_MAX_BYTES)) ? view[7][3:0] : 4'hF;
         capture_byte <= view[0];
       end
-      S_FTEID_V4:    capture_key.address <= view32_0;
+      S_FTEID_V4: begin
+        capture_key.address <= view32_0;
+        capture_reserved <= view[0][7:5] == RESERVED_TOP;
+      end
       default: ;
     endcase
 
@@ -388,14 +407,18 @@ module lane_parser
       // a tag is taken two bytes at a time, so that no consumed count
       // depends on the view
       S_TYPE: if (have[2])
-        if ((view16_0 == TPID_CUSTOMER || view16_0 == TPID_SERVICE) && tags < 2'(MAX_VLAN_TAGS)) begin
+        state <= S_ETHERTYPE;
+
+      // the type is tested from its register on the clock after it is taken
+      S_ETHERTYPE:
+        if ((ethertype == TPID_CUSTOMER || ethertype == TPID_SERVICE) && tags < 2'(MAX_VLAN_TAGS)) begin
           tags <= tags + 2'd1;
           state <= S_TAG;
         end else begin
           base_hash <= HASH_MAC;
-          if (view16_0 == ETHERTYPE_IPV4)
+          if (ethertype == ETHERTYPE_IPV4)
             state <= S_IPV4_A;
-          else if (view16_0 == ETHERTYPE_IPV6)
+          else if (ethertype == ETHERTYPE_IPV6)
             state <= S_IPV6_A;
           else
             state <= S_DONE;
@@ -404,21 +427,22 @@ module lane_parser
       S_TAG: if (have[2])
         state <= S_TYPE;
 
-      // ipv4, an ihl below five is not parsed
-      S_IPV4_A: if (have[8])
-        if (view[0][7:4] != 4'd4 || view[0][3:0] < 4'd5) begin
-          state <= S_DONE;
-        end else begin
-          limit_load <= 1'b1;
-          state <= S_IPV4_B;
-        end
+      // ipv4, an ihl below five is not parsed. The version and length are
+      // tested from their register on the next clock, so the view feeds no
+      // state decision here.
+      S_IPV4_A: if (have[8]) begin
+        limit_load <= 1'b1;
+        state <= S_IPV4_B;
+      end
 
       // the ip limit is loaded from the registered length on the next clock,
       // to keep the view multiplexer off the limit counter
       S_IPV4_B: begin
         if (limit_load)
           limit_left <= $signed({2'b00, ip_length}) - (have[8] ? 18'sd16 : 18'sd8);
-        if (have[8])
+        if (ipv4_bad)
+          state <= S_DONE;
+        else if (have[8])
           state <= S_IPV4_C;
       end
       S_IPV4_C: if (have[4]) begin
@@ -426,7 +450,7 @@ module lane_parser
         base_hash <= HASH_IP;
         if (fragment_later)
           fragment <= FRAG_LATER;
-        else if (fragment_word[13])
+        else if (fragment_more)
           fragment <= FRAG_FIRST;
         if (fragment_later) begin
           frame_class <= CLASS_FRAGMENT;
@@ -442,13 +466,10 @@ module lane_parser
       end
 
       // ipv6 fixed header, extension headers are not followed
-      S_IPV6_A: if (have[8])
-        if (view[0][7:4] != 4'd6) begin
-          state <= S_DONE;
-        end else begin
-          limit_load <= 1'b1;
-          state <= S_IPV6_ADDRESS;
-        end
+      S_IPV6_A: if (have[8]) begin
+        limit_load <= 1'b1;
+        state <= S_IPV6_ADDRESS;
+      end
       S_IPV6_ADDRESS: begin
         if (limit_load)
           limit_left <= $signed({2'b00, ip_length})
@@ -464,6 +485,8 @@ module lane_parser
             state <= S_PORTS;
           end
         end
+        if (ipv6_bad)
+          state <= S_DONE;
       end
 
       // transport
@@ -497,27 +520,35 @@ module lane_parser
       end
 
       // gtpv2-c header
-      S_GTPC: if (!limit_8 || have[8])
-        if (limit_8 && view[0][7:5] == GTPC_VERSION) begin
-          frame_class <= CLASS_GTPC;
+      S_GTPC:
+        if (!limit_8)
+          state <= S_DONE;
+        else if (have[8])
           state <= S_GTPC_SEQUENCE;
+
+      // the version and the message length limit are applied one clock late
+      // to keep the view multiplexer out of the state and limit logic
+      S_GTPC_SEQUENCE:
+        if (!gtpc_version) begin
+          state <= S_DONE;
         end else begin
-          state <= S_DONE;
+          frame_class <= CLASS_GTPC;
+          if (!teid_flag || have[3]) begin
+            if (message_left < limit_left) begin
+              limit_left <= message_limit;
+              limit_4 <= !message_limit[17] && message_limit[16:2] != 15'd0;
+              limit_8 <= !message_limit[17] && message_limit[16:3] != 14'd0;
+            end
+            // without the t flag the sequence number was read with the teid word
+            message <= pending_message;
+            sequence_number <= teid_flag ? {view[0], view[1], view[2]} : header_teid[31:8];
+            gtpc_header <= 1'b1;
+            if (!teid_flag || have[4])
+              state <= S_ELEMENT;
+            else
+              state <= S_DONE;
+          end
         end
-      // the message length limit is applied one clock late to keep the
-      // view multiplexer out of the limit comparison
-      S_GTPC_SEQUENCE: if (!teid_flag || have[3]) begin
-        if (message_left < limit_left)
-          limit_left <= message_left - (!teid_flag ? 18'd0 : have[4] ? 18'd4 : 18'd3);
-        // without the t flag the sequence number was read with the teid word
-        message <= pending_message;
-        sequence_number <= teid_flag ? {view[0], view[1], view[2]} : header_teid[31:8];
-        gtpc_header <= 1'b1;
-        if (!teid_flag || have[4])
-          state <= S_ELEMENT;
-        else
-          state <= S_DONE;
-      end
 
       // element header, top level or inside a bearer context
       S_ELEMENT: if (!bound_4 || have[4])
@@ -531,8 +562,10 @@ module lane_parser
         end else if (!bound_4) begin
           state <= S_DONE;
         end else begin
-          state <= S_DISPATCH;
+          state <= S_DECODE;
         end
+
+      S_DECODE: state <= S_DISPATCH;
 
       // element value: first capture, or a whole bearer context entered
       S_DISPATCH: if (dispatch_go) begin
@@ -566,6 +599,7 @@ module lane_parser
         end else if (!in_bearer && element_type == IE_BEARER_CONTEXT) begin
           in_bearer <= 1'b1;
           bearer_left <= $signed({2'b00, element_length});
+          bearer_4 <= element_length[15:2] != 14'd0;
           saved_key_count <= key_count;
           saved_overflow <= overflow;
           saved_bearer_ebi_seen <= bearer_ebi_seen;
@@ -580,7 +614,8 @@ module lane_parser
         state <= S_SKIP;
       end
       S_FTEID_V6: if (have[8]) begin
-        capture_key.address <= (address_chunk[0] ? capture_key.address : 32'd0) ^ view32_0 ^ view32_4;
+        capture_key.address <= folded_address;
+        capture_reserved <= folded_address[31:29] == RESERVED_TOP;
         remaining <= remaining - 17'd8;
         address_chunk <= address_chunk + 2'd1;
         if (address_chunk[0]) begin
@@ -678,6 +713,8 @@ module lane_parser
         message <= pending_message;
       kind <= final_kind;
       hash_select <= final_select;
+      destination_mac_first <= destination_mac < source_mac;
+      destination_ip_first <= {destination_address, destination_port} < {source_address, source_port};
       state <= S_LOAD;
     end
 
@@ -688,12 +725,12 @@ module lane_parser
       crc <= 32'hFFFF_FFFF;
       case (hash_select)
         HASH_MAC: begin
-          hash_data <= (destination_mac < source_mac) ? {destination_mac, source_mac, ethertype}
-                                                      : {source_mac, destination_mac, ethertype};
+          hash_data <= destination_mac_first ? {destination_mac, source_mac, ethertype}
+                                             : {source_mac, destination_mac, ethertype};
           hash_count <= 4'd14;
         end
         HASH_IP: begin
-          hash_data <= ({destination_address, destination_port} < {source_address, source_port})
+          hash_data <= destination_ip_first
                        ? {destination_address, source_address, protocol, destination_port, source_port, 8'd0}
                        : {source_address, destination_address, protocol, source_port, destination_port, 8'd0};
           hash_count <= 4'd13;
@@ -734,7 +771,10 @@ module lane_parser
       ended <= 1'b0;
       accepting <= 1'b1;
       limit_left <= 18'h1_FFFF;
+      limit_4 <= 1'b1;
+      limit_8 <= 1'b1;
       bearer_left <= '0;
+      bearer_4 <= 1'b0;
       tags <= '0;
       ipv4_seen <= 1'b0;
       fragment <= FRAG_NONE;

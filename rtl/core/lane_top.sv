@@ -43,8 +43,7 @@ module parser_lane
   logic [11:0] slot_start [SLOTS];
   logic [10:0] slot_length [SLOTS];
   logic [SLOTS-1:0] slot_decided, slot_done;
-  disposition_t slot_disposition [SLOTS];
-  logic [2:0]  slot_analyzer [SLOTS];
+  logic [DESTINATIONS-1:0] slot_target [SLOTS];
   logic [15:0] slot_queue [SLOTS];
 
   assign slots_used = tail - head;
@@ -66,7 +65,6 @@ module parser_lane
   frame_class_t    parser_class;
   logic [3:0]      parser_frame;
 
-  assign free_pointer   = (slots_used != 5'd0) ? slot_start[head[3:0]] : frame_base;
   assign rx_fire        = rx_valid && rx_ready;
   assign word_count     = (rx_data.last && rx_data.bytes != 2'd0) ? {1'b0, rx_data.bytes} : 3'd4;
   assign next_bytes     = frame_bytes + {9'd0, word_count};
@@ -93,7 +91,10 @@ module parser_lane
   // a frame is dropped whole when it finds no slot, or when it ends while the
   // request and the finished parse are both held
   always_ff @(posedge clk) begin
-    // the fill test lags two writes, so it stops two words short of the buffer size
+    // the fill test lags two writes, so it stops two words short of the buffer size.
+    // The free pointer is a clock older than the write pointer, which can only
+    // overstate the fill.
+    free_pointer <= (head != tail) ? slot_start[head[3:0]] : frame_base;
     buffer_full <= write_pointer - free_pointer >= 12'h7FE;
     slots_full <= slots_used == 5'(SLOTS);
     count_bad  <= 1'b0;
@@ -160,6 +161,7 @@ module parser_lane
       ingress <= INGRESS_IDLE;
       write_pointer <= '0;
       frame_base <= '0;
+      free_pointer <= '0;
       tail <= '0;
       count_bad <= 1'b0;
       count_full <= 1'b0;
@@ -218,16 +220,25 @@ module parser_lane
 
   // engine response, placed in order per destination
   logic        order_ready, order_drop;
+  logic [DESTINATIONS-1:0] order_target, response_target;
   logic [3:0]  order_slot;
-  logic [2:0]  order_destination;
 
   assign order_slot        = order[3:0];
   assign order_ready       = order != tail && slot_decided[order_slot];
-  assign order_destination = (slot_disposition[order_slot] == DISP_PENDING) ? 3'(ANALYZERS)
-                                                                           : slot_analyzer[order_slot];
-  assign order_drop        = slot_disposition[order_slot] == DISP_DISCARD
-                             || (slot_disposition[order_slot] != DISP_PENDING
-                                 && slot_analyzer[order_slot] >= 3'(ANALYZERS));
+  assign order_target      = slot_target[order_slot];
+  assign order_drop        = order_target == '0;
+
+  // the destination is decoded when the response arrives, one-hot and empty
+  // for a frame that is dropped
+  always_comb begin
+    response_target = '0;
+    if (response.disposition == DISP_PENDING)
+      response_target[ANALYZERS] = 1'b1;
+    else if (response.disposition != DISP_DISCARD)
+      for (int d = 0; d < ANALYZERS; d++)
+        if (response.analyzer == 3'(d))
+          response_target[d] = 1'b1;
+  end
 
   logic [4:0] queue_write [DESTINATIONS];
   logic [4:0] queue_read [DESTINATIONS];
@@ -272,7 +283,7 @@ module parser_lane
     logic [3:0] queue_slot [SLOTS];
 
     always_ff @(posedge clk) begin
-      if (order_ready && !order_drop && order_destination == 3'(d))
+      if (order_ready && order_target[d])
         queue_slot[queue_write[d][3:0]] <= order_slot;
       head_slot[d] <= queue_slot[queue_read[d][3:0]];
       egress_want[d] <= queue_write[d] != queue_read[d] && !(egress == EGRESS_IDLE && grant_hit[d]);
@@ -359,8 +370,7 @@ module parser_lane
   always_ff @(posedge clk) begin
     if (response_valid && response.lane == 3'(LANE)) begin
       slot_decided[response.frame] <= 1'b1;
-      slot_disposition[response.frame] <= response.disposition;
-      slot_analyzer[response.frame] <= response.analyzer;
+      slot_target[response.frame] <= response_target;
       slot_queue[response.frame] <= response.queue_number;
     end
 
@@ -368,9 +378,10 @@ module parser_lane
       order <= order + 5'd1;
       if (order_drop)
         slot_done[order_slot] <= 1'b1;
-      else
-        queue_write[order_destination] <= queue_write[order_destination] + 5'd1;
     end
+    for (int d = 0; d < DESTINATIONS; d++)
+      if (order_ready && order_target[d])
+        queue_write[d] <= queue_write[d] + 5'd1;
 
     if (egress == EGRESS_IDLE && grant_hit != '0)
       queue_read[grant_index] <= queue_read[grant_index] + 5'd1;

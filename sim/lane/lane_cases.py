@@ -182,6 +182,10 @@ def directed_frames(builder):
         # message length cuts the last element, which is then ignored
         builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0x4321, [
             element(GTP.IE_FTEID, sender, 0), element(GTP.IE_FTEID, peer, 1)], length=8 + 13 + 10),
+        # message length ends at the header or leaves less than an element header
+        builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0x4331, [element(GTP.IE_FTEID, sender, 0)], length=8),
+        builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0x4332, [element(GTP.IE_FTEID, sender, 0)], length=8 + 3),
+        builder.gtpc(GTP.GTPC_ECHO_REQUEST, None, [element(GTP.IE_FTEID, sender, 0)], length=4),
         # ip total length cuts a bearer context: the whole context is ignored
         builder.gtpc(GTP.GTPC_MODIFY_BEARER_REQUEST, 0x4322, [
             element(GTP.IE_FTEID, sender, 0),
@@ -231,6 +235,10 @@ def directed_frames(builder):
         builder.ipv4(UDP, 0x01010101, 0x02020202, (53, 5353), options=bytes(8)),
         builder.ipv4(TCP, 0x01010101, 0x02020202, (80, 8080), version=5),
         builder.ipv4(UDP, 0x01010101, 0x02020202, (80, 8080), ihl=4),
+        builder.ipv6(UDP, version=4),
+        # gtp-c port with a version 1 header is plain udp
+        builder.ipv4(UDP, 0x01010101, 0x02020202, (40000, GTP.UDP_PORT_GTPC),
+                     payload=bytes([0x38, GTP.GTPC_CREATE_SESSION_REQUEST, 0, 8]) + bytes(8)),
         builder.ipv6(HOP_BY_HOP),
         builder.triple_tag(),
         builder.other(vlans=2, tpid=TPID_SERVICE),

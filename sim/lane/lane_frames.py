@@ -230,8 +230,8 @@ def ipv4_header(source, destination, protocol, payload_length, identification=0,
                        protocol, 0, source, destination) + options
 
 
-def ipv6_header(source, destination, next_header, payload_length):
-    return struct.pack(">IHBB", 6 << 28, payload_length, next_header, 64) + bytes(source) + bytes(destination)
+def ipv6_header(source, destination, next_header, payload_length, version=6):
+    return struct.pack(">IHBB", version << 28, payload_length, next_header, 64) + bytes(source) + bytes(destination)
 
 
 def udp_header(source_port, destination_port, payload_length):
@@ -319,7 +319,8 @@ class Builder:
         expected.flow_hash = ip_hash(source, destination, protocol, *port_pair)
         return Frame(data, expected, note=f"ipv4 {protocol}")
 
-    def ipv6(self, protocol=UDP, ports=(1000, 2000), payload=b"", vlans=0, source=None, destination=None):
+    def ipv6(self, protocol=UDP, ports=(1000, 2000), payload=b"", vlans=0, source=None, destination=None,
+             version=6):
         index = self.next_index()
         source = source or bytes(range(0x20, 0x30))
         destination = destination or bytes(range(0x40, 0x50))
@@ -329,8 +330,11 @@ class Builder:
             body = struct.pack(">HHII", ports[0], ports[1], 0, 0) + payload
         else:
             body = bytes([UDP, 0, 1, 4, 0, 0, 0, 0]) + udp_header(*ports, 0)
-        data, _, _ = ethernet(index, ETHERTYPE_IPV6, ipv6_header(source, destination, protocol, len(body)) + body,
-                              vlans)
+        data, destination_mac, source_mac = ethernet(
+            index, ETHERTYPE_IPV6, ipv6_header(source, destination, protocol, len(body), version) + body, vlans)
+        if version != 6:
+            return Frame(data, Expected(flow_hash=mac_hash(source_mac, destination_mac, ETHERTYPE_IPV6)),
+                         note="ipv6 not parsed")
         port_pair = ports if protocol in (TCP, UDP) else (0, 0)
         expected = Expected(flow_hash=ip_hash(fold(source), fold(destination), protocol, *port_pair))
         return Frame(data, expected, note=f"ipv6 {protocol}")

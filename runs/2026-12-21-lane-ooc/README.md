@@ -3,68 +3,205 @@
 The parser lane (`parser_lane`, 4x4 parameters, lane 0) was synthesized alone
 and placed and routed by nextpnr-ecp5 in out-of-context mode on the
 LFE5U-85F-8BG554 at 120 MHz, a third above the 90 MHz core clock. The run is
-`make lane-ooc LANE_OOC_SEED=n`, which runs:
+`make lane-ooc`, which runs seeds 1, 2 and 3 side by side (`LANE_OOC_SEEDS`
+or `LANE_OOC_SEED` picks others) and fails unless every seed meets 120 MHz:
 
 ```
 yosys -p "read_slang <lane sources> --top parser_lane; synth_ecp5 -top parser_lane -json lane.json; stat"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120 --seed n \
   --json lane.json --report report-n.json
+python3 sim/lane/lane_ooc_check.py report-1.json report-2.json report-3.json
 ```
 
 The default router (router1) and placer (heap) were used with no other
-settings. The unit estimate is 2,400 LUTs and 4 block RAMs. nextpnr exits
-with an error when a seed misses 120 MHz, so the target fails on every seed
-below.
+settings. nextpnr reports an error for a seed below 120 MHz but still writes
+its report, and the check reads the report. The unit estimate is 2,400 LUTs
+and 4 block RAMs.
 
 ## Result
 
-The committed source gives the figures below.
-
-| Seed | Fmax (MHz) | 120 MHz |
-|---|---|---|
-| 1 | 108.97 | missed |
-| 2 | 110.13 | missed |
-| 3 | 112.59 | missed |
-| 4 | 114.46 | missed |
-| 5 | 118.74 | missed |
-| 6 | 117.38 | missed |
-
-| Resource | Used | Estimate |
-|---|---|---|
-| LUT4 (nextpnr total, with carry and RAM halves) | 4,285 | 2,400 |
-| Flip-flops | 3,052 | |
-| DP16KD block RAMs | 4 | 4 |
-| Distributed RAM write ports (TRELLIS_RAMW) | 36 | |
+Every seed meets 120 MHz, the worst (seed 2) with 9.9% margin and 46.5%
+above the core clock.
 
 ```
-Info:     Total LUT4s:      4285/83640     5%
+report-1.json: clk 139.63 MHz of 120, TRELLIS_COMB 4289, DP16KD 4
+report-2.json: clk 131.89 MHz of 120, TRELLIS_COMB 4289, DP16KD 4
+report-3.json: clk 137.65 MHz of 120, TRELLIS_COMB 4289, DP16KD 4
+Info:     Total LUT4s:      4079/83640     4%
 Info:               DP16KD:       4/    208     1%
-Info:           TRELLIS_FF:    3052/  83640     3%
-ERROR: Max frequency for clock 'clk': 108.97 MHz (FAIL at 120.00 MHz)   seed 1
-ERROR: Max frequency for clock 'clk': 118.74 MHz (FAIL at 120.00 MHz)   seed 5
-Info: 2.58 ns logic, 5.84 ns routing                                    seed 5
+Info:           TRELLIS_FF:    3048/  83640     3%
 ```
 
-The 120 MHz target is not met. Every seed meets the 90 MHz core clock, the
-worst with 21% margin. The flip-flop count grew by 553, of which 542 came at
-step 20, because the lane now holds a finished parse in a register of its own
-behind the engine request. The drop rule of the Parser lane section requires
-it, since a frame is dropped only if it ends while both are held.
+Seeds 4 to 6 were run the same way with `LANE_OOC_SEEDS="4 5 6"`.
 
-## Before and after
+| Seed | Before (MHz) | After (MHz) | Change |
+|---|---|---|---|
+| 1 | 108.97 | 139.63 | +30.66 |
+| 2 | 110.13 | 131.89 | +21.76 |
+| 3 | 112.59 | 137.65 | +25.06 |
+| 4 | 114.46 | 134.08 | +19.62 |
+| 5 | 118.74 | 140.11 | +21.37 |
+| 6 | 117.38 | 140.85 | +23.47 |
+| mean | 113.71 | 137.37 | +23.66 |
 
-| Source | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Mean of 1 to 4 | LUT4 | FF |
-|---|---|---|---|---|---|---|---|---|---|
-| before (step 19) | 110.45 | 108.10 | 111.09 | 110.58 | | | 110.06 | 4,207 | 2,499 |
-| after (step 23) | 108.97 | 110.13 | 112.59 | 114.46 | 118.74 | 117.38 | 111.54 | 4,285 | 3,052 |
+The before column is step 23, rerun on all six seeds, which reproduced the
+earlier figures to the hundredth.
 
-## Cause and fix
+| Resource | Before | After |
+|---|---|---|
+| LUT4 (nextpnr total, with carry and RAM halves) | 4,285 | 4,079 |
+| TRELLIS_COMB | 4,477 | 4,289 |
+| LUT4 (yosys) | 3,275 | 3,053 |
+| CCU2C | 397 | 405 |
+| Flip-flops | 3,052 | 3,048 |
+| DP16KD block RAMs | 4 | 4 |
+| Distributed RAM write ports (TRELLIS_RAMW) | 36 | 36 |
+
+The limiting paths are now spread over the lane:
+
+| Seed | Path | Delay (ns) | Logic | Routing |
+|---|---|---|---|---|
+| 1 | queue count through the byte count of the clock into `room` | 7.16 | 2.21 | 4.95 |
+| 2 | queue head through the byte view into `address_chunk` | 7.58 | 1.69 | 5.89 |
+| 3 | queue head through the byte view into `address_chunk` | 7.26 | 1.68 | 5.58 |
+| 4 | queue count through the byte count of the clock into `room` | 7.46 | 2.18 | 5.27 |
+| 5 | queue count through the byte count of the clock into `limit_left` | 7.14 | 2.35 | 4.78 |
+| 6 | lane buffer read port into the two-word output register file | 7.10 | 4.44 | 2.66 |
+
+Seeds 2 and 3 end at the F-TEID flag test, the last decision still taken
+from the byte view in the clock that reads it. Seed 6 spends 4.26 ns in the
+clock-to-output of the unregistered DP16KD read port.
+
+## Steps 24 to 30
+
+Each step was run on seeds 1 to 3, and from step 26 on seeds 4 to 6 as
+well. The lane testbench and lint passed after every step.
+
+| Step | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | LUT4 |
+|---|---|---|---|---|---|---|---|---|
+| 23 | before | 108.97 | 110.13 | 112.59 | 114.46 | 118.74 | 117.38 | 4,285 |
+| 24 | element decode a clock after the element header, EtherType tested from its register | 124.08 | 120.19 | 115.51 | | | | 4,117 |
+| 25 | free pointer of the fill test registered | 122.26 | 102.36 | 115.06 | | | | 4,076 |
+| 26 | limit tests registered for the next clock | 139.78 | 136.93 | 137.76 | 133.90 | 137.06 | 131.08 | 4,168 |
+| 27 | IPv4, IPv6 and GTPv2-C version tests and the reserved F-TEID address test registered | 133.32 | 122.99 | 129.99 | 129.28 | 126.50 | 135.03 | 4,114 |
+| 28 | destination decoded one-hot when the response arrives | 138.12 | 134.70 | 131.72 | 130.14 | 135.46 | 131.54 | 4,107 |
+| 29 | address order of the hash string compared a clock before the load | 134.52 | 126.33 | 132.38 | 135.83 | 131.94 | 129.43 | 4,072 |
+| 30 | fragment offset test registered at capture (kept) | 139.63 | 131.89 | 137.65 | 134.08 | 140.11 | 140.85 | 4,079 |
+
+Step 24 takes the byte view out of the element decode. The element header
+state now only captures the type, length and instance, and a new decode
+state forms the take tests, the byte need and the fit test from those
+registers on the next clock. The previous element is committed by then, so
+the tests no longer exclude a commit in flight. The EtherType and the VLAN
+TPIDs are compared in a state of their own after the two bytes are taken.
+All three seeds then ended at the lane buffer fill test (8.06 to 8.66 ns),
+from the slot ring head through the ring count, the free pointer multiplexer
+and the 12-bit subtractor into `buffer_full`.
+
+Step 25 registers the free pointer. It is then a clock older than the write
+pointer, which can only overstate the fill, so the drop rule is unchanged.
+This exposed the path that the view paths had hidden, from `limit_left`
+through the limit tests (`limit_4`, `limit_8`, `bound_4`) and the byte count
+of the clock into the 18-bit limit subtractor:
+
+```
+clk-to-q  0.40  0.40 Source parser.limit_left_TRELLIS_FF_Q_11.Q
+...
+setup     0.00  9.77 Source parser.limit_left_TRELLIS_FF_Q_14.M
+3.21 ns logic, 6.56 ns routing                                     seed 2
+```
+
+Step 26 registers the three limit tests for the next clock. The lane takes at
+most twelve bytes a clock, so a limit of 32 or more stays at eight or more,
+and the registered test needs only the sign, a zero test of bits 17 to 5 and
+a 6-bit subtraction of the byte count from bits 4 to 0. A limit loaded from a
+header (the IP total length, the GTPv2-C message length, a bearer context
+length, the frame start) is not a subtraction, so the tests are stale on the
+clock after the load. The message limit, the bearer context and the frame
+start load the tests with the limit. After the IP length loads the next state
+never reads the tests. The testbench fails 273 checks when the bearer context
+load is taken out. Taking out the message limit load passes, although the
+three new directed cases with a message length that ends at or just after the
+GTPv2-C header reach that clock, because the fit test of the element still
+rejects the element that the stale test lets the parser read.
+
+Two trials measured what each part of steps 24 to 26 contributes, on seeds 1
+to 3:
+
+| Trial | Seed 1 | Seed 2 | Seed 3 | LUT4 |
+|---|---|---|---|---|
+| steps 25 and 26 on step 23, decode not moved | 116.25 | 119.95 | 118.55 | 4,256 |
+| step 26 without the EtherType state | 127.67 | 128.57 | 130.62 | 4,288 |
+
+Steps 27 to 30 took the paths that step 26 left. Step 27 tests the IP and
+GTPv2-C versions from registers on the clock after the header word, which
+moves the decision into the next state at no extra clock, and keeps a
+reserved-address flag beside the F-TEID address. Four of its six seeds then
+ended at the response path, from the order pointer through the slot analyzer
+and disposition RAM and the destination compare into the queue write
+pointers. Step 28 removed that path by storing the destination one-hot when
+the response arrives. Steps 29 and 30 moved the two 48-bit address order
+tests of the hash string into the finish state and the 13-bit fragment offset
+test to its capture. Steps 26 to 30 lie within the scatter of the seeds (123
+to 141 MHz), so their order among themselves is not significant. Step 30 is
+kept because it is smaller than step 26 and every step after 26 removes a
+path that was critical on some seed.
+
+No earlier case had a wrong IPv6 or GTPv2-C version, so an IPv6 header with
+version 4 and a version 1 header on the GTP-C port were added with step 27.
+With the IPv6 or the GTPv2-C version test forced to pass, the testbench fails
+3 or 8 checks.
+
+A further trial took the F-TEID flag test of seeds 2 and 3 off the byte view
+by choosing the address state from registered flags a clock later, which
+costs a clock for every F-TEID without an IPv4 address. It gave 130.48,
+134.95, 133.49, 133.39, 130.33 and 138.26 MHz on seeds 1 to 6 with 4,065
+LUT4s, no better than step 30 within the scatter, and was not kept.
+
+The parse takes one more clock per information element and one per EtherType
+or tag. The latency was measured on the lane testbench's directed and
+counters frames with no stalls, on a copy of the testbench that logs the
+first and last word of each frame (the copy is not committed):
+
+| Measure | Before | After |
+|---|---|---|
+| last word to request, 1514-byte G-PDU | 15 clocks | 15 clocks |
+| last word to request, GTPv2-C messages | 15 to 24 clocks | 15 to 25 clocks |
+| receive clocks, 155-byte create session response | 54 | 63 |
+| receive clocks, 64 directed and counters frames | 2,636 | 2,696 |
+
+The parser holds the receive stream while it works through small elements,
+so a control message takes longer to enter, while its request follows the
+last word 0 to 2 clocks later than before. A message made only of empty
+elements is now taken at one byte a clock, against 1.33 before. Both are
+below the 1.39 bytes a clock of a 1 Gb/s tap at the core clock, so such a
+message backs up into the MAC receive FIFO, as it already did.
+
+## Checks
+
+On the kept source `make lane-lint lane-test lane-test-wrong
+lane-model-check` pass, with 15,407 checks for 4x4 and 15,413 for 2x6 and 546
+frames compared with the model, and `make lane-test` also passes with
+`LANE_SEED` 2, 3 and 4. The lane compiles under Icarus.
+
+The top-level testbench (`make test-top-all`) gave 56 passed and 10 expected
+failures on the tree as it stood when step 30 was made. A later run on the
+tree as it then stood gave 46 failed, 10 passed and 10 expected failures, and
+a copy of that tree with the step 23 lane failed the same 46 cases with the
+same first mismatches, so the lane change is not their cause.
+
+## Steps 1 to 23
 
 The first version kept absolute byte positions and compared them with 17-bit
 limits in every state, decoded each element in the clock that read its
 header, and applied one "enough bytes" test to every capture enable. It
 reached 69.35 MHz. The lane logic was then restructured in the steps below,
 each rerun on the same settings. The lane testbench passed after every step.
+Step 23 reached 108.97 to 118.74 MHz, and at that point five of the six
+critical paths ran from the queue head through the byte view into the
+element decode (`dispatch_need`, through the IMSI length and take tests) or
+the parser state, with 2.2 to 2.6 ns of logic and 5.8 to 6.9 ns of routing.
+The sixth ended at the lane buffer fill test.
 
 | Step | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 |
 |---|---|---|---|---|---|
@@ -90,7 +227,7 @@ each rerun on the same settings. The lane testbench passed after every step.
 | 20 | counter, port name and F-TEID fixes, finished-parse register, drop decided at the last word | 100.09 | 115.82 | 108.55 | 4,193 |
 | 21 | IP limit loaded from a registered length, GTP message and sequence number captured without a view-dependent enable, protocol tests registered | 115.98 | 119.49 | 114.09 | 4,391 |
 | 22 | receive handshake from registers (accepting flag, frame-length flag, registered fill test) | 116.52 | 109.79 | 113.64 | 4,415 |
-| 23 | skip test registered for the next clock, both outcomes formed before the write enable (committed) | 108.97 | 110.13 | 112.59 | 4,285 |
+| 23 | skip test registered for the next clock, both outcomes formed before the write enable | 108.97 | 110.13 | 112.59 | 4,285 |
 
 Step 7 removed the other long path, from the crossbar grant through the
 queue of slot numbers and the slot table into the word count. Step 14 also
@@ -121,28 +258,22 @@ count. The comparison is made a clock early from the length the current
 state hands to the skip, so the consumed count of a skip clock is selected by
 a register. A first form of step 23 put the queue write enable in front of an
 adder and made that the critical path on two seeds (117.83, 115.21, 116.81,
-then 109.25, 111.20 and 106.30 on seeds 4 to 6). The committed form compares
+then 109.25, 111.20 and 106.30 on seeds 4 to 6). The kept form compares
 both cases before the enable picks one. Before the F-TEID mask of step 20 was
 rewritten for Icarus it gave 114.71, 114.98, 106.67, 113.25, 110.35 and
-111.12 MHz on seeds 1 to 6, and the committed source the figures in the
-result table.
+111.12 MHz on seeds 1 to 6, and step 23 the figures in the before column of
+the table above.
 
 ## Open
 
-* 120 MHz is not met on any seed of the committed source (best 118.74 MHz on
-  seed 5, mean 113.71 over six seeds). Five of the six critical paths run
-  from the queue head through the byte view into the element decode
-  (`dispatch_need`, through the IMSI length and take tests) or the parser
-  state, with 2.2 to 2.6 ns of logic and 5.8 to 6.9 ns of routing. Seed 4
-  ends at the lane buffer fill test, from the slot ring head through the
-  slot start table and the fill subtractor. The seeds scatter by about
-  10 MHz on each netlist, so single-seed differences between steps 21 to 23
-  are not significant.
-* The remaining cure is a registered view: the eight view bytes loaded each
-  clock from the queue at the next head, which takes the view multiplexer off
-  every decode path but puts the consumed count in front of it. It is not
-  done, and no floorplan region was tried.
-* The LUT count is 4,285 against 2,400. With four lanes in the 4x4 variant
-  this adds about 7,500 LUTs to the plan's total, and the finished-parse
-  registers add about 2,200 flip-flops.
-* The netlist was not simulated; only the RTL testbench was run.
+* The lane is 4,079 LUT4s against the estimate of 2,400. With four lanes in
+  the 4x4 variant this adds about 6,700 LUT4s to the plan's total.
+* The F-TEID flag test in the dispatch state is the last decision taken from
+  the byte view in the clock that reads it (seeds 2 and 3). Moving it to the
+  next clock did not help (see the trial above).
+* The lane buffer read port is not registered in the block RAM (seed 6).
+* No run in the full device was made, and the netlist was not simulated. Only
+  the RTL testbenches were run.
+* The limit tests are stale for one clock after an IP length load. This is
+  safe only because no state that reads them follows such a load. The
+  testbench cannot exercise that clock, and no formal check was written.

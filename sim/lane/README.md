@@ -14,6 +14,7 @@ runs it and checks the log. The last line of each check is
 | `lane_check.py` | compares the log with `expected.json` |
 | `lane_model_check.py` | compares `expected.json` with the Python model's frame parser |
 | `lint.vlt` | waives unused parameters of the shared packages |
+| `lane_ooc_check.py` | judges the nextpnr timing reports of `make lane-ooc`, one per seed |
 
 Expected requests are computed from how each frame was built, never by
 parsing it back. Message codes and element layouts come from `gtp_pkg` through
@@ -23,7 +24,7 @@ the model's package reader, so the builders restate none of those codes.
 
 | Segment | Settings | What it shows |
 |---|---|---|
-| directed | no stalls | hand-built cases: sender F-TEID rules, top-level F-TEIDs after a bearer context, more than four F-TEIDs, Cause range, IMSI forms, reserved addresses, length limits that cut an element or a bearer context, length fields far beyond the frame, a frame that ends inside a bearer context, GTP-U options and IPv6, fragments, IPv4 options, an IPv4 header length below 5, three tags, largest frames |
+| directed | no stalls | hand-built cases: sender F-TEID rules, top-level F-TEIDs after a bearer context, more than four F-TEIDs, Cause range, IMSI forms, reserved addresses, length limits that cut an element or a bearer context or end at the GTPv2-C header, length fields far beyond the frame, a frame that ends inside a bearer context, GTP-U options and IPv6, fragments, IPv4 options, an IPv4 header length below 5, wrong IPv4 and IPv6 versions, a version 1 header on the GTP-C port, three tags, largest frames |
 | counters | no stalls | one frame per counting rule: GTPv2-C without the T flag, with a zero TEID or to a reserved address (GTPC and OTHER), GTP-U to a reserved address (GTPU and OTHER), GTP-U echo, first and later fragments |
 | random | input 60%, engine delay 30 and ready 70%, egress ready 70%, foreign responses | 300 random frames of every kind |
 | back to back | no stalls | 60 minimum G-PDUs, then 20 control messages |
@@ -59,3 +60,8 @@ checker then fails. `make lane-test` ends by comparing every expected request
 with the Python model's frame parser (`lane_model_check.py`), so the lane and
 the model cannot drift apart unnoticed. `make lane-model-check` runs that
 comparison alone.
+
+`make lane-ooc` places and routes the lane alone at 120 MHz on the seeds in
+`LANE_OOC_SEEDS` (1, 2 and 3 by default) side by side, and
+`lane_ooc_check.py` fails the target when a seed misses the clock or leaves
+no readable report.
