@@ -92,13 +92,14 @@ module health_monitor
 
   // rebind pass: one turn of the map, restarted for a full turn by every loss
   localparam int WORDS = 1 << 15;
+  localparam int QUEUE = 8;
 
   logic [15:0] words_left;
-  logic [2:0]  in_flight;
+  logic [3:0]  in_flight;
   logic [3:0]  queued;
-  logic [14:0] queue_word  [4];
-  logic [1:0]  queue_stale [4];
-  logic [1:0]  head, tail;
+  logic [14:0] queue_word  [QUEUE];
+  logic [1:0]  queue_stale [QUEUE];
+  logic [2:0]  head, tail;
   logic        half;
 
   function automatic logic is_stale(input logic [2:0] analyzer, input logic [2:0] stamp,
@@ -111,21 +112,27 @@ module health_monitor
     return stamp != current[2:0];
   endfunction
 
-  logic [14:0] issued_word [4];
-  logic [1:0]  issued_head, issued_tail;
+  logic [14:0] issued_word [QUEUE];
+  logic [2:0]  issued_head, issued_tail;
   logic [1:0]  stale_now;
+  logic        word_done;
 
   always_comb begin
     for (int h = 0; h < 2; h++)
       stale_now[h] = scan_data[h].valid && is_stale(scan_data[h].analyzer, scan_data[h].epoch, epoch);
   end
 
-  assign scan_valid = words_left != '0 && 4'(in_flight) + queued < 4'd4;
+  // words in flight and words queued share the queue, so a scan always has room
+  assign scan_valid = words_left != '0 && 5'(in_flight) + 5'(queued) < 5'(QUEUE);
 
   assign rebind_valid     = queued != '0;
   assign rebind_op.kind   = SOP_REBIND;
   assign rebind_op.generation = '0;
   assign rebind_op.handle = {queue_word[head], half ? 1'b1 : !queue_stale[head][0]};
+
+  // the map takes a rebind in every clock that the table engine leaves free;
+  // a word with both entries stale is taken twice
+  assign word_done = rebind_taken && !(!half && queue_stale[head] == 2'b11);
 
   always_ff @(posedge clk) begin
     if (|lost) words_left <= 16'(WORDS);
@@ -133,33 +140,24 @@ module health_monitor
     if (scan_valid && scan_ready) begin
       scan_word <= scan_word + 15'd1;
       issued_word[issued_tail] <= scan_word;
-      issued_tail <= issued_tail + 2'd1;
+      issued_tail <= issued_tail + 3'd1;
       if (!(|lost)) words_left <= words_left - 16'd1;
     end
 
-    if (scan_data_valid && 32'(in_flight) != 0) begin
-      issued_head <= issued_head + 2'd1;
+    if (scan_data_valid && in_flight != '0) begin
+      issued_head <= issued_head + 3'd1;
       if (|stale_now) begin
         queue_word[tail]  <= issued_word[issued_head];
         queue_stale[tail] <= stale_now;
-        tail <= tail + 2'd1;
+        tail <= tail + 3'd1;
       end
     end
 
-    // rebind each stale entry of the head word, then drop the word; the map
-    // takes a rebind every third clock at most
-    if (rebind_taken) begin
-      if (!half && queue_stale[head] == 2'b11) begin
-        half <= 1'b1;
-      end else begin
-        half <= 1'b0;
-        head <= head + 2'd1;
-      end
-    end
+    if (rebind_taken) half <= !word_done;
+    if (word_done) head <= head + 3'd1;
 
-    in_flight <= in_flight + 3'(scan_valid && scan_ready) - 3'(scan_data_valid && in_flight != '0);
-    queued    <= queued + 4'(scan_data_valid && in_flight != '0 && |stale_now)
-                        - 4'(rebind_taken && !(!half && queue_stale[head] == 2'b11));
+    in_flight <= in_flight + 4'(scan_valid && scan_ready) - 4'(scan_data_valid && in_flight != '0);
+    queued    <= queued + 4'(scan_data_valid && in_flight != '0 && |stale_now) - 4'(word_done);
 
     if (reset) begin
       words_left  <= '0;

@@ -80,29 +80,36 @@ module session_map
   assign flush_busy = flushing || flush_request;
   assign age_busy   = age_request;
 
-  // issue: an operation waits for the read and first wait stage to clear, so
-  // the analyzer choice it computes with includes the previous operation
-  logic       op_pick;
-  logic       op_owner;
-  logic [14:0] op_word;
-  logic       op_conflict;
-  logic       sweep_pick;
-  logic       sweep_conflict;
+  // issue: an operation waits only for an earlier one on its own entry, or on
+  // its word for a sweep. Nothing is issued in the clock after a sweep, because
+  // the sweep's second free reaches the analyzer choice in that item's slot.
+  logic        op_pick;
+  logic        op_owner;
+  logic [15:0] op_handle;
+  logic        op_conflict;
+  logic        sweep_pick;
+  logic        sweep_conflict;
+  logic        settling;
 
   function automatic logic same_word(input item_t item, input logic [14:0] word);
     return item.valid && word_of(item) == word;
   endfunction
 
+  function automatic logic holds(input item_t item, input logic [15:0] handle);
+    return item.valid && (item.sweep ? word_of(item) == handle[15:1] : item.op.handle == handle);
+  endfunction
+
   always_comb begin
-    op_owner = !op_valid[0];
-    op_word  = op[op_owner].handle[15:1];
-    op_conflict = same_word(wait2_item, op_word) || same_word(compute_item, op_word)
-               || same_word(update_item, op_word);
+    op_owner    = !op_valid[0];
+    op_handle   = op[op_owner].handle;
+    op_conflict = holds(read_item, op_handle) || holds(wait1_item, op_handle) || holds(wait2_item, op_handle)
+               || holds(compute_item, op_handle) || holds(update_item, op_handle);
     sweep_conflict = same_word(wait1_item, age_word) || same_word(wait2_item, age_word)
                   || same_word(compute_item, age_word) || same_word(update_item, age_word);
-    op_pick = |op_valid && !read_item.valid && !wait1_item.valid && !op_conflict
-           && !flushing && !flush_request;
-    sweep_pick = age_request && !(|op_valid) && !read_item.valid && !sweep_conflict && !flushing && !flush_request;
+    op_pick = |op_valid && !op_conflict && !(read_item.valid && read_item.sweep)
+           && !flushing && !flush_request && !settling;
+    sweep_pick = age_request && !(|op_valid) && !read_item.valid && !sweep_conflict && !flushing && !flush_request
+              && !settling;
     op_ready = '0;
     if (op_pick) op_ready[op_owner] = 1'b1;
   end
@@ -147,37 +154,21 @@ module session_map
     end
   end
 
-  // analyzer choice from the registered loads
-  logic [2:0] best;
-  logic [ANALYZERS-1:0] best_onehot, entry_onehot;
-  logic       best_valid;
-  logic [2:0] next_best;
-  logic       next_best_valid;
-
-  // pairwise, so the choice is one compare deep: a wins when no usable analyzer
-  // has a smaller load, nor an equal one with a lower number
-  always_comb begin
-    next_best = '0;
-    next_best_valid = 1'b0;
-    for (int a = ANALYZERS - 1; a >= 0; a--) begin
-      logic wins;
-      wins = usable[a];
-      for (int b = 0; b < ANALYZERS; b++) begin
-        if (b < a && usable[b] && load[b] <= load[a]) wins = 1'b0;
-        if (b > a && usable[b] && load[b] < load[a]) wins = 1'b0;
-      end
-      if (wins) begin
-        next_best = 3'(a);
-        next_best_valid = 1'b1;
-      end
-    end
-  end
+  // writes that a read can miss, the write register and the four before it.
+  // In that time only an operation on the other entry of the word can write
+  // it, because one on the same entry or a sweep of the word holds the issue,
+  // so only the entry that operation wrote is kept.
+  logic             write_forward;
+  logic [17:0]      write_entry;
+  logic [3:0]       history_valid;
+  logic [2:0][14:0] history_word;
+  logic [3:0][17:0] history_entry;
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < ANALYZERS; a++) load[a] <= weighted_load(sessions[a], cost[a]);
-    best       <= next_best;
-    best_valid <= next_best_valid;
-    for (int a = 0; a < ANALYZERS; a++) best_onehot[a] <= next_best_valid && next_best == 3'(a);
+    history_valid <= {history_valid[2:0], write_forward};
+    history_word  <= {history_word[1:0], write_word};
+    history_entry <= {history_entry[2:0], write_entry};
+    if (reset) history_valid <= '0;
   end
 
   // entry update
@@ -217,6 +208,9 @@ module session_map
   logic        first_reserved;
   session_t    first_entry;
   logic        first_stale;
+  logic [ANALYZERS-1:0] lose_free, lose_move, lose_aged, lose_second;
+  logic        will_gain;
+  logic [4:0]  forward_match;
 
   always_comb begin
     first_entry    = compute_item.op.handle[0] ? session_t'(read_data[35:18]) : session_t'(read_data[17:0]);
@@ -230,30 +224,89 @@ module session_map
   assign first_generation = compute_item.op.generation;
 
   always_ff @(posedge clk) begin
+    logic move_next, allocate_next, free_next, operation;
     hashed_early <= choose_by_hash({wait2_item.op.handle[5:0], 10'd0}, usable_mask);
     hashed       <= hashed_early;
     word         <= read_data;
     entry        <= first_entry;
-    for (int a = 0; a < ANALYZERS; a++) entry_onehot[a] <= first_entry.analyzer == 3'(a);
+    // the write register and history positions as they will stand in the next clock
+    forward_match[0] <= update_item.valid && word_of(update_item) == word_of(compute_item);
+    forward_match[1] <= write_word == word_of(compute_item);
+    forward_match[2] <= history_word[0] == word_of(compute_item);
+    forward_match[3] <= history_word[1] == word_of(compute_item);
+    forward_match[4] <= history_word[2] == word_of(compute_item);
     mismatch      <= first_kind == SOP_TOUCH && !first_reserved
                      && (!first_entry.valid || first_entry.generation != first_generation);
     // reserved sessions are placed by hash, when first used and when stale
     want_place    <= (first_kind == SOP_TOUCH || first_kind == SOP_REBIND) && first_reserved
                      && ((!first_entry.valid && first_kind == SOP_TOUCH) || (first_entry.valid && first_stale));
-    want_move     <= (first_kind == SOP_REBIND || (first_kind == SOP_TOUCH && first_entry.generation == first_generation))
-                     && !first_reserved && first_entry.valid && first_stale;
+    move_next     = (first_kind == SOP_REBIND || (first_kind == SOP_TOUCH && first_entry.generation == first_generation))
+                    && !first_reserved && first_entry.valid && first_stale;
+    want_move     <= move_next;
     clear_idle    <= first_kind == SOP_TOUCH && !first_reserved && first_entry.valid
                      && first_entry.generation == first_generation;
-    want_allocate <= first_kind == SOP_ALLOCATE && !first_entry.valid;
+    allocate_next = first_kind == SOP_ALLOCATE && !first_entry.valid;
+    want_allocate <= allocate_next;
     want_connect  <= first_kind == SOP_CONNECT && first_entry.valid && first_entry.connections != 3'd7;
     // a count of 7 is sticky
-    want_free     <= first_kind == SOP_DISCONNECT && first_entry.valid && !first_reserved
-                     && first_entry.connections == 3'd1;
+    free_next     = first_kind == SOP_DISCONNECT && first_entry.valid && !first_reserved
+                    && first_entry.connections == 3'd1;
+    want_free     <= free_next;
+
+    // the count changes, ready for the analyzer choice
+    operation = compute_item.valid && !compute_item.sweep;
+    will_gain <= operation && !first_reserved && (allocate_next || move_next);
+    for (int a = 0; a < ANALYZERS; a++) begin
+      lose_free[a] <= operation && free_next && first_entry.analyzer == 3'(a);
+      lose_move[a] <= operation && move_next && first_entry.analyzer == 3'(a);
+      lose_aged[a]   <= compute_item.valid && compute_item.sweep && read_data[17] && read_data[16:14] == 3'(a)
+                        && age_limit != '0 && saturated_increment(read_data[3:0]) >= age_limit;
+      lose_second[a] <= compute_item.valid && compute_item.sweep && read_data[35] && read_data[34:32] == 3'(a)
+                        && age_limit != '0 && saturated_increment(read_data[21:18]) >= age_limit;
+    end
   end
 
   assign current_kind   = update_item.op.kind;
   assign current_handle = update_item.op.handle;
   assign reserved       = current_handle[15:$clog2(npb_pkg::RESERVED_SESSIONS)] == '0;
+
+  // other entry of the word, from the newest write that the read missed
+  logic [17:0] other;
+  always_comb begin
+    other = current_handle[0] ? word[17:0] : word[35:18];
+    if (forward_match[4] && history_valid[3]) other = history_entry[3];
+    if (forward_match[3] && history_valid[2]) other = history_entry[2];
+    if (forward_match[2] && history_valid[1]) other = history_entry[1];
+    if (forward_match[1] && history_valid[0]) other = history_entry[0];
+    if (forward_match[0] && write_forward)    other = write_entry;
+  end
+
+  // analyzer choice. The loads are kept here as well, and for x below y,
+  // beats[x][y] says that x has the smaller load or an equal one. Every session
+  // gained or lost updates both in the clock it is decided, so the item in the
+  // next clock chooses with it.
+  logic [ANALYZERS-1:0][19:0] fast_load;
+  logic [ANALYZERS-1:0][ANALYZERS-1:0] beats;
+  logic [ANALYZERS-1:0][3:0] cost_used;
+  logic [ANALYZERS-1:0]      best_onehot;
+  logic [2:0]                best;
+  logic                      best_valid;
+
+  always_comb begin
+    best_onehot = '0;
+    best        = '0;
+    for (int x = 0; x < ANALYZERS; x++) begin
+      logic wins;
+      wins = usable[x];
+      for (int y = 0; y < ANALYZERS; y++) begin
+        if (y > x && usable[y] && !beats[x][y]) wins = 1'b0;
+        if (y < x && usable[y] && beats[y][x]) wins = 1'b0;
+      end
+      best_onehot[x] = wins;
+      if (wins) best = 3'(x);
+    end
+    best_valid = |usable;
+  end
 
   always_comb begin
     updated        = entry;
@@ -292,38 +345,151 @@ module session_map
     end
   end
 
-  // age sweep of one word, both entries
+  // age sweep of one word, both entries, decided as the word arrives
   session_t [1:0] aged;
   logic [1:0]     aged_free;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       session_t e, a;
-      e = session_t'(word[18*h +: 18]);
+      e = session_t'(read_data[18*h +: 18]);
       a = e;
-      aged_free[h] = 1'b0;
+      aged_free[h] <= 1'b0;
       if (e.valid) begin
         a.idle = saturated_increment(e.idle);
         if (age_limit != '0 && saturated_increment(e.idle) >= age_limit) begin
-          aged_free[h] = 1'b1;
+          aged_free[h] <= 1'b1;
           a.valid       = 1'b0;
           a.generation  = e.generation + 4'd1;
           a.connections = '0;
           a.idle        = '0;
         end
       end
-      aged[h] = a;
+      aged[h] <= a;
     end
+  end
+
+  // sessions gained and lost in this clock, at most one each. A sweep frees
+  // its second entry in the next clock, which the issue rule keeps free of
+  // operations.
+  logic [ANALYZERS-1:0] gain_any, drop_any, second_drop;
+  logic [ANALYZERS-1:0] count_up;
+  logic [ANALYZERS-1:0][1:0] count_down;
+
+  always_comb begin
+    for (int a = 0; a < ANALYZERS; a++) begin
+      gain_any[a] = will_gain && best_onehot[a];
+      drop_any[a] = lose_free[a] || (lose_move[a] && best_valid) || lose_aged[a] || second_drop[a];
+    end
+  end
+
+  logic settle_request;
+  logic [1:0] settle_step;
+  logic drained;
+
+  // each load is held with itself plus and minus its cost, so the loss, known
+  // early, forms both candidates by selection alone. The three compares of a
+  // pair (no gain, a gain of x, a gain of y) are all registered and the gain
+  // selects among them in the next clock. Registering all three also keeps
+  // synthesis from sharing one compare behind the select.
+  logic [ANALYZERS-1:0][19:0] load_up, load_down, lower, raised;
+  logic [ANALYZERS-1:0][ANALYZERS-1:0] beats_kept, beats_raised, beats_lowered;
+  logic [ANALYZERS-1:0] gained;
+
+  // a subtraction rather than a compare, so that the sign leaves the carry chain
+  // with no logic after it
+  function automatic logic [20:0] difference(input logic [19:0] a, input logic [19:0] b);
+    return {1'b0, a} - {1'b0, b};
+  endfunction
+
+  always_comb begin
+    beats = '0;
+    for (int x = 0; x < ANALYZERS; x++)
+      for (int y = x + 1; y < ANALYZERS; y++)
+        beats[x][y] = gained[x] ? beats_raised[x][y] : gained[y] ? beats_lowered[x][y] : beats_kept[x][y];
+  end
+
+  always_comb begin
+    for (int a = 0; a < ANALYZERS; a++) begin
+      lower[a]  = drop_any[a] ? load_down[a] : fast_load[a];
+      raised[a] = drop_any[a] ? fast_load[a] : load_up[a];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < ANALYZERS; a++) begin
+      fast_load[a] <= gain_any[a] ? raised[a] : lower[a];
+      case ({gain_any[a], drop_any[a]})
+        2'b10: begin
+          load_up[a]   <= load_up[a] + 20'(cost_used[a]);
+          load_down[a] <= fast_load[a];
+        end
+        2'b01: begin
+          load_up[a]   <= fast_load[a];
+          load_down[a] <= load_down[a] - 20'(cost_used[a]);
+        end
+        default: ;
+      endcase
+    end
+    for (int x = 0; x < ANALYZERS; x++) begin
+      for (int y = x + 1; y < ANALYZERS; y++) begin
+        beats_kept[x][y]    <= !difference(lower[y], lower[x])[20];
+        beats_raised[x][y]  <= !difference(lower[y], raised[x])[20];
+        beats_lowered[x][y] <= !difference(raised[y], lower[x])[20];
+      end
+    end
+    gained <= gain_any;
+    if (settle_step[0]) begin
+      fast_load <= load;
+      load_up   <= load;
+      load_down <= load;
+    end
+    if (settle_step[1]) begin
+      for (int a = 0; a < ANALYZERS; a++) begin
+        load_up[a]   <= load_up[a] + 20'(cost_used[a]);
+        load_down[a] <= load_down[a] - 20'(cost_used[a]);
+      end
+    end
+  end
+
+  // the loads and compares are formed again after reset, a flush and a weight
+  // change, with nothing in the pipeline
+  assign drained  = pipe_empty && !(|second_drop) && !(|count_up) && !(|count_down);
+  assign settling = settle_request || settle_step != '0;
+
+  always_ff @(posedge clk) begin
+    settle_step <= {settle_step[0], 1'b0};
+    if (cost != cost_used) settle_request <= 1'b1;
+    if (settle_request && settle_step == '0 && drained && !flushing && !flush_request) begin
+      settle_request <= 1'b0;
+      settle_step    <= 2'b01;
+      cost_used      <= cost;
+    end
+    if (flushing && flush_word[15]) settle_request <= 1'b1;
+    if (reset) begin
+      settle_request <= 1'b1;
+      settle_step    <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < ANALYZERS; a++) load[a] <= weighted_load(sessions[a], cost[a]);
   end
 
   // compute and write
   always_ff @(posedge clk) begin
     write_enable    <= 1'b0;
+    write_forward   <= 1'b0;
     result_valid    <= 1'b0;
     event_allocated <= 1'b0;
     event_freed     <= 1'b0;
     event_aged      <= '0;
     event_moved     <= 1'b0;
+    count_up        <= gain_any;
+    count_down      <= '0;
+    second_drop     <= '0;
+
+    for (int a = 0; a < ANALYZERS; a++) sessions[a] <= sessions[a] + 17'(count_up[a]) - 17'(count_down[a]);
 
     if (update_item.valid && update_item.sweep) begin
       write_enable <= aged != word;
@@ -331,28 +497,25 @@ module session_map
       write_data   <= aged;
       event_aged   <= aged_free;
       for (int a = 0; a < ANALYZERS; a++) begin
-        sessions[a] <= sessions[a]
-                     - 17'(aged_free[0] && word[16:14] == 3'(a))
-                     - 17'(aged_free[1] && word[34:32] == 3'(a));
+        count_down[a]  <= 2'(lose_aged[a]) + 2'(lose_second[a]);
+        second_drop[a] <= lose_second[a];
       end
       total <= total - 17'(aged_free[0]) - 17'(aged_free[1]);
     end else if (update_item.valid) begin
-      write_enable <= current_kind != SOP_READ && !refused;
-      write_word   <= current_handle[15:1];
-      write_data   <= current_handle[0] ? {updated, word[17:0]} : {word[35:18], updated};
+      write_enable  <= current_kind != SOP_READ && !refused;
+      write_forward <= current_kind != SOP_READ && !refused;
+      write_entry   <= updated;
+      write_word    <= current_handle[15:1];
+      write_data   <= current_handle[0] ? {updated, other} : {other, updated};
       result.entry   <= updated;
-      result.usable  <= updated.valid && !is_stale(updated.analyzer, updated.epoch, epoch);
+      // a session just bound or placed carries its analyzer's epoch
+      result.usable  <= allocate_entry || move_entry || place_reserved
+                        || (!free_entry && entry.valid && !is_stale(entry.analyzer, entry.epoch, epoch));
       result.refused <= refused;
       result_valid <= !update_item.owner;
 
-      if (!reserved) begin
-        for (int a = 0; a < ANALYZERS; a++) begin
-          sessions[a] <= sessions[a]
-                       + 17'((allocate_entry || move_entry) && best_onehot[a])
-                       - 17'((free_entry || move_entry) && entry_onehot[a]);
-        end
-        total <= total + 17'(allocate_entry) - 17'(free_entry);
-      end
+      for (int a = 0; a < ANALYZERS; a++) count_down[a] <= 2'(drop_any[a]);
+      if (!reserved) total <= total + 17'(allocate_entry) - 17'(free_entry);
       event_allocated <= allocate_entry;
       event_freed     <= free_entry;
       event_moved     <= move_entry || (place_reserved && entry.valid);
@@ -393,9 +556,13 @@ module session_map
       age_request   <= 1'b0;
       age_word      <= FIRST_AGED_WORD;
       write_enable  <= 1'b0;
+      write_forward <= 1'b0;
       result_valid  <= 1'b0;
       sessions      <= '0;
       total         <= '0;
+      count_up      <= '0;
+      count_down    <= '0;
+      second_drop   <= '0;
     end
   end
 

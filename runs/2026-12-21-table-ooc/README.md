@@ -294,6 +294,12 @@ runs the ideal-table reference model of the testbench also disagreed with the
 engine on later allocations once the table held about 200,000 keys, because
 the model never fills a bucket; those runs were used for the rebind times only.
 
+The pass has since been changed to move a session in every clock that the
+engine leaves free. The record Rebind pass at one move a clock measures the same
+rows again on the present engine, before and after that change: the last row
+now ends 62,036 clocks (689 us) after the second loss, against 124,780 clocks
+before it.
+
 ## Not run
 
 Runs 2, 3 and 5 were started by hand with the command line of `make
