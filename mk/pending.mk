@@ -13,9 +13,9 @@ PENDING_VERILATE := verilator --binary --timing -O2 -j $(PENDING_JOBS) -Wno-WIDT
 # 2x6 build has the full sizes
 PENDING_SMALL := -GTAPS=4 -GANALYZERS=4 -GQUEUES=64 -GLOG_SIZE=4096
 PENDING_FULL  := -GTAPS=2 -GANALYZERS=6
-PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer murphi
+PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer parity murphi
 PENDING_RESTART_SEEDS := 2 3 4 5
-PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush no_analyzer murphi
+PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush no_analyzer parity murphi
 PENDING_OOC_SEEDS ?= 1 2 3
 
 .PHONY: pending-lint pending-test pending-test-wrong pending-ooc

@@ -72,9 +72,7 @@ module pending_manager
   output sram_req_t            sram_request,
   output logic                 sram_request_valid,
   input  logic                 sram_request_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  sram_rsp_t            sram_response,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 sram_response_valid,
   input  logic                 sram_restart,
 
@@ -85,7 +83,6 @@ module pending_manager
 
   localparam int ACTIVE      = ACTIVE_QUEUES;
   localparam int LOG_UNITS   = LOG_SIZE / 2;
-  localparam int QUEUE_BITS  = $clog2(QUEUES);
   localparam int MARK_BITS   = $clog2(MARKS);
   localparam int TIMEOUT_MAX = 30000;
 
@@ -148,6 +145,60 @@ module pending_manager
     return (queue == 16'(QUEUES - 1)) ? 16'd0 : queue + 16'd1;
   endfunction
 
+  function automatic logic [15:0] ring_rank(input logic [15:0] queue, input logic [15:0] origin);
+    return (queue >= origin) ? queue - origin : queue + 16'(QUEUES) - origin;
+  endfunction
+
+  // machines, also the low bits of their SRAM tags
+  localparam int WALK    = 0;
+  localparam int ENQUEUE = 1;
+  localparam int RELEASE = 2;
+
+  function automatic sram_req_t read_pair(input logic [19:0] pair, input logic [1:0] machine);
+    return '{write: 1'b0, pair: pair, wdata: '0, tag: {4'd0, machine}};
+  endfunction
+
+  function automatic sram_req_t write_pair(input logic [19:0] pair, input logic [69:0] data);
+    return '{write: 1'b1, pair: pair, wdata: data, tag: 6'd0};
+  endfunction
+
+  function automatic logic [19:0] descriptor_pair(input logic [15:0] queue);
+    return DESCRIPTOR_PAIR_BASE + 20'(queue);
+  endfunction
+
+  function automatic logic [19:0] unit_pair(input logic [17:0] unit);
+    return LOG_PAIR_BASE + 20'({unit, 1'b0});
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic queue_info_t info_with(input queue_info_t info, input queue_state_t state);
+    return '{nonempty: info.nonempty, state: state, tag: info.tag};
+  endfunction
+
+  function automatic report_t drain_report(input active_t value);
+    return '{drain: 1'b1, lane: 3'd0, queue_number: value.queue_number, session: value.session,
+             bucket: value.bucket};
+  endfunction
+
+  function automatic queue_descriptor_t descriptor_of(input active_t value);
+    return '{head: value.head, tail: value.tail, session: value.session, bucket: value.bucket};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // an entry whose records have all begun their copy sends a drain end
+  // unless one is already on its way
+  function automatic active_t drain_check(input active_t value, output logic send);
+    active_t result;
+    result = value;
+    send = 1'b0;
+    if (value.valid && !value.nonempty && value.staging == '0 && !value.drain_sent) begin
+      send = 1'b1;
+      result.drain_sent   = 1'b1;
+      result.logged_since = 1'b0;
+    end
+    return result;
+  endfunction
+
   // time base
   logic [6:0]  cycle_count;
   logic        microsecond;
@@ -170,17 +221,61 @@ module pending_manager
     end
   end
 
-  // registers
-  logic [14:0] timeout_us;
-  logic [31:0] count_queues;
-  logic [31:0] count_enqueued;
-  logic [31:0] count_released;
-  logic [31:0] count_timeouts;
-  logic [31:0] count_timeout_frames;
-  logic [31:0] count_early_timeouts;
-  logic [31:0] count_record_drops;
-  logic [31:0] count_analyzer_released [ANALYZERS];
-  logic [19:0] log_used;
+  // lock over the queue states, the active set, the cache, the log pointers
+  // and the SRAM sequence channel. Each machine holds it from its grant
+  // until it is at rest again, and the next grant goes out in that clock.
+  // Requests are registered, so a grant can find its machine with nothing
+  // to do, and it then gives the lock back at once.
+  logic [2:0] want;
+  logic [2:0] wanted;
+  logic [2:0] owner;
+  logic [2:0] grant;
+  logic [2:0] done;
+  logic       walk_done;
+  logic       enqueue_done;
+  logic       release_done;
+
+  // a machine gives the lock back by being at rest in any clock after its
+  // grant
+  assign done = {release_done, enqueue_done, walk_done};
+
+  logic [1:0] turn;
+  logic       handover;
+  logic       ring_urgent;
+
+  assign handover = owner == '0 || (owner & done) != '0;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] pick;
+    logic [1:0] order [3];
+    case (turn)
+      2'd1:    order = '{2'd1, 2'd2, 2'd0};
+      2'd2:    order = '{2'd2, 2'd0, 2'd1};
+      default: order = '{2'd0, 2'd1, 2'd2};
+    endcase
+    pick = '0;
+    for (int k = 2; k >= 0; k--)
+      if (wanted[order[k]])
+        pick = 3'b001 << order[k];
+    // the engine stalls while the allocation point is not published
+    if (wanted[WALK] && ring_urgent)
+      pick = 3'b001;
+    wanted <= want & ~(handover ? pick : 3'b000);
+    grant <= '0;
+    if (handover) begin
+      owner <= pick;
+      grant <= pick;
+      for (int m = 0; m < 3; m++)
+        if (pick[m])
+          turn <= (m == 2) ? 2'd0 : 2'(m + 1);
+    end
+    if (reset) begin
+      wanted <= '0;
+      owner  <= '0;
+      grant  <= '0;
+      turn   <= '0;
+    end
+  end
 
   // queue states and reserved sessions
   // one block RAM a bank. Every bank output is registered before the bank
@@ -189,7 +284,7 @@ module pending_manager
   localparam int INFO_BANK  = 2048;
   localparam int INFO_BANKS = (QUEUES + INFO_BANK - 1) / INFO_BANK;
 
-  logic [QUEUE_BITS-1:0] info_address;
+  logic [15:0] info_address;
   queue_info_t info_read;
   logic        info_write;
   logic [15:0] info_write_queue;
@@ -202,22 +297,50 @@ module pending_manager
     queue_info_t output_data;
 
     always_ff @(posedge clk) begin
-      output_data       <= memory[11'(16'(info_address))];
+      output_data       <= memory[info_address[10:0]];
       info_bank_read[b] <= output_data;
       if (info_write && info_write_queue[15:11] == 5'(b))
         memory[info_write_queue[10:0]] <= info_write_data;
     end
   end
 
+  // the state is also decoded in the clock of the bank select
+  logic info_free;
+  logic info_pending;
+  logic info_waiting;
+  logic info_active;
+
   always_ff @(posedge clk) begin
-    info_select[0] <= 5'(16'(info_address) >> 11);
+    queue_info_t selected;
+    selected = info_bank_read[info_select[1]];
+    info_select[0] <= info_address[15:11];
     info_select[1] <= info_select[0];
-    info_read      <= info_bank_read[info_select[1]];
+    info_read      <= selected;
+    info_free      <= selected.state == Q_FREE;
+    info_pending   <= selected.state == Q_PENDING;
+    info_waiting   <= selected.state == Q_WAITING;
+    info_active    <= selected.state == Q_ACTIVE;
+  end
+
+  // every queue is free after reset
+  logic        clearing;
+  logic [15:0] clear_pointer;
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      clear_pointer <= clear_pointer + 16'd1;
+      if (clear_pointer == 16'(QUEUES - 1))
+        clearing <= 1'b0;
+    end
+    if (reset) begin
+      clearing      <= 1'b1;
+      clear_pointer <= '0;
+    end
   end
 
   // active set
-  // distributed RAM: its read feeds most sequencer decisions, and a block
-  // RAM's clock-to-output time did not leave room for them at 120 MHz
+  // distributed RAM, with its read registered. A write in the clock of the
+  // read is passed through after the register.
   (* ram_style = "distributed" *)
   active_t     active [ACTIVE];
   logic [5:0]  active_index;
@@ -229,11 +352,6 @@ module pending_manager
   logic [5:0]  active_free;
   logic        active_room;
 
-  // the read is registered, so an entry is looked at no earlier than the
-  // second clock after active_index is set. A write in the clock of the
-  // read is passed through after the register. With the bypass in front of
-  // it, synthesis registers the RAM address instead and the read stays in
-  // the path.
   logic        entry_used;
   active_t     entry_read;
   logic        entry_bypass;
@@ -279,13 +397,24 @@ module pending_manager
                                            analyzer: active_write_data.analyzer};
     end
 
-  // registered, so both lag active_used by a clock. S_ACTIVATE_LOOK looks
-  // at them three clocks after the last change.
+  // first free entry, in two registered steps of eight, so both lag
+  // active_used by two clocks
+  logic [7:0] group_room;
+  logic [2:0] group_free [8];
+
   always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      group_room[g] <= 1'b0;
+      for (int i = 7; i >= 0; i--)
+        if (!active_used[8 * g + i]) begin
+          group_free[g] <= 3'(i);
+          group_room[g] <= 1'b1;
+        end
+    end
     active_room <= 1'b0;
-    for (int i = ACTIVE - 1; i >= 0; i--)
-      if (!active_used[i]) begin
-        active_free <= 6'(i);
+    for (int g = 7; g >= 0; g--)
+      if (group_room[g]) begin
+        active_free <= {3'(g), group_free[g]};
         active_room <= 1'b1;
       end
   end
@@ -305,16 +434,24 @@ module pending_manager
     .sram_request, .sram_request_valid, .sram_request_ready,
     .sram_response_valid, .sram_restart);
 
-  // responses: tag 0 to the sequencer, 1 and 2 to the staging buffers
-  logic        response_got;
-  logic [69:0] response_data;
+  // responses: tag 0 to the machines, 1 and 2 to the staging buffers, 3 to
+  // the header prefetch
   logic        fill_valid;
   logic        fill_buffer;
   logic [63:0] fill_data;
+  logic [2:0]  response_to;
+  logic        response_bad;
 
-  assign fill_valid  = sram_response_valid && (sram_response.tag[5] ^ sram_response.tag[4]);
-  assign fill_buffer = sram_response.tag[5];
-  assign fill_data   = {sram_response.rdata[66:35], sram_response.rdata[31:0]};
+  assign fill_valid   = sram_response_valid && (sram_response.tag[5] ^ sram_response.tag[4]);
+  assign fill_buffer  = sram_response.tag[5];
+  assign fill_data    = {sram_response.rdata[66:35], sram_response.rdata[31:0]};
+  assign response_bad = sram_response.parity_error != '0;
+
+  always_comb begin
+    response_to = '0;
+    if (sram_response_valid && sram_response.tag[5:4] == 2'd0)
+      response_to = 3'b001 << sram_response.tag[1:0];
+  end
 
   // release copy
   logic        load_valid;
@@ -343,12 +480,13 @@ module pending_manager
   assign pending_fallback_valid    = started && started_fallback;
   assign pending_fallback_analyzer = started_analyzer;
 
-  // copy start events for the sequencer
+  // copy start events
   logic [21:0] start_fifo [4];
   logic [1:0]  start_head;
   logic [1:0]  start_tail;
   logic [2:0]  start_count;
   logic        start_pop;
+  logic        start_any;
 
   always_ff @(posedge clk) begin
     if (started)
@@ -363,7 +501,10 @@ module pending_manager
       if (start_pop)
         start_head <= start_head + 2'd1;
       start_count <= start_count + 3'(started) - 3'(start_pop);
+      start_any   <= start_count + 3'(started) - 3'(start_pop) != '0;
     end
+    if (reset)
+      start_any <= 1'b0;
   end
 
   // bindings
@@ -372,6 +513,7 @@ module pending_manager
   logic [2:0]  bind_tail;
   logic [3:0]  bind_count;
   logic        bind_pop;
+  logic        bind_any;
 
   assign pending_bind_ready = !reset && bind_count != 4'd8;
 
@@ -388,7 +530,10 @@ module pending_manager
       if (bind_pop)
         bind_head <= bind_head + 3'd1;
       bind_count <= bind_count + 4'(pending_bind_valid && pending_bind_ready) - 4'(bind_pop);
+      bind_any   <= bind_count + 4'(pending_bind_valid && pending_bind_ready) - 4'(bind_pop) != '0;
     end
+    if (reset)
+      bind_any <= 1'b0;
   end
 
   // drain answers; at most one drain end is outstanding for each active entry
@@ -397,6 +542,7 @@ module pending_manager
   logic [5:0]  answer_tail;
   logic [6:0]  answer_count;
   logic        answer_pop;
+  logic        answer_any;
 
   always_ff @(posedge clk) begin
     if (pending_drain_answer_valid)
@@ -411,7 +557,10 @@ module pending_manager
       if (answer_pop)
         answer_head <= answer_head + 6'd1;
       answer_count <= answer_count + 7'(pending_drain_answer_valid) - 7'(answer_pop);
+      answer_any   <= answer_count + 7'(pending_drain_answer_valid) - 7'(answer_pop) != '0;
     end
+    if (reset)
+      answer_any <= 1'b0;
   end
 
   // ordered path toward the engine
@@ -424,7 +573,6 @@ module pending_manager
   logic        report_room;
   report_t     report_out;
 
-  assign report_room            = report_count < 5'd14;
   assign report_out             = report_fifo[report_head];
   assign pending_report_valid   = !reset && report_count != '0;
   assign pending_report_drain   = report_out.drain;
@@ -446,18 +594,53 @@ module pending_manager
       if (pending_report_valid && pending_report_ready)
         report_head <= report_head + 4'd1;
       report_count <= report_count + 5'(report_push) - 5'(pending_report_valid && pending_report_ready);
+      report_room  <= report_count + 5'(report_push) - 5'(pending_report_valid && pending_report_ready) < 5'd14;
     end
+    if (reset)
+      report_room <= 1'b1;
   end
 
-  // log
+  // log pointers
+  // the tail is moved by the walk and by the release, the write point and
+  // the fill level by the enqueue. Each move happens under the lock.
   logic [18:0] log_write;
   logic [18:0] log_tail;
+  logic [19:0] log_used;
   logic [17:0] tail_unit;
+  logic [10:0] tail_length;
   logic [18:0] tail_pairs;
   logic [18:0] tail_after;
   logic [19:0] used_after;
+  logic        tail_advance;
+  logic        log_append;
+  logic [18:0] append_need;
+  logic        log_fits;
+  logic        log_empty;
 
   assign tail_unit = log_tail[18:1];
+
+  // the tail step comes from registers. The owner's header holds the
+  // record at the tail for at least three clocks before it advances.
+  always_ff @(posedge clk) begin
+    tail_pairs <= record_pairs(tail_length);
+    tail_after <= pair_add(log_tail, tail_pairs);
+    used_after <= log_used - 20'(tail_pairs);
+    log_fits   <= {1'b0, log_used} + 21'(append_need) <= 21'(LOG_SIZE);
+    log_empty  <= log_used == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_advance) begin
+      log_tail <= tail_after;
+      log_used <= used_after;
+    end
+    if (log_append)
+      log_used <= log_used + 20'(append_need);
+    if (reset) begin
+      log_tail <= '0;
+      log_used <= '0;
+    end
+  end
 
   logic [7:0] space_ok;
 
@@ -477,15 +660,27 @@ module pending_manager
   logic        choice_take;
 
   // the sweep ends at the highest entry in use, since entries are taken
-  // lowest first. It is registered. An entry taken in the last clock is
-  // found by the next round, and one freed is not eligible.
+  // lowest first. It is found in two registered steps of eight. An entry
+  // taken in the last clocks is found by the next round, and one freed is
+  // not eligible.
   logic [5:0] scan_last;
+  logic [7:0] group_used;
+  logic [2:0] group_last [8];
 
   always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      group_used[g] <= 1'b0;
+      group_last[g] <= '0;
+      for (int i = 0; i < 8; i++)
+        if (active_used[8 * g + i]) begin
+          group_last[g] <= 3'(i);
+          group_used[g] <= 1'b1;
+        end
+    end
     scan_last <= '0;
-    for (int i = 0; i < ACTIVE; i++)
-      if (active_used[i])
-        scan_last <= 6'(i);
+    for (int g = 0; g < 8; g++)
+      if (group_used[g])
+        scan_last <= {3'(g), group_last[g]};
   end
 
   assign scan_entry = active_scan[scan_index];
@@ -548,11 +743,13 @@ module pending_manager
   // mark and not by the one before were created after u - 8 and by u, and
   // are due at the first tick at or after u + timeout. This is exact when
   // the timeout is a multiple of 8 us and at most 7 us late otherwise.
+  logic [14:0]          timeout_us;
   logic [15:0]          mark_memory [MARKS];
   logic [MARK_BITS-1:0] mark_head;
   logic [MARK_BITS-1:0] mark_tail;
   logic [MARK_BITS:0]   mark_count;
   logic [15:0]          mark_read;
+  logic [15:0]          mark_value;
   logic [15:0]          mark_time;
   logic [1:0]           mark_settle;
   logic                 mark_push;
@@ -568,16 +765,18 @@ module pending_manager
   assign tick_us         = {now_us[15:3], 3'd0};
   assign timeout_rounded = ({1'b0, timeout_us} + 16'd7) & ~16'd7;
 
-  // registered: mark_settle already holds it low for two clocks after a pop
+  // registered: mark_settle already holds it low for three clocks after a pop
   always_ff @(posedge clk)
     mark_due <= !reset && mark_count != '0 && mark_settle == '0 && !mark_pop
                 && (tick_us - mark_time) >= timeout_rounded;
 
-  // the block RAM output is slow, so the compare is registered as well.
-  // mark_settle covers both clocks.
+  // the block RAM output is slow, so it is registered again before the
+  // compare, and the compare is registered as well. mark_settle covers the
+  // three clocks.
   always_ff @(posedge clk) begin
     mark_read    <= mark_memory[mark_head];
-    mark_reached <= checked == mark_read;
+    mark_value   <= mark_read;
+    mark_reached <= checked == mark_value;
     if (mark_push)
       mark_memory[mark_tail] <= created;
   end
@@ -598,7 +797,7 @@ module pending_manager
       end
       mark_count <= mark_count + (MARK_BITS+1)'(mark_push) - (MARK_BITS+1)'(mark_pop);
       if (mark_pop || (mark_push && mark_count == '0))
-        mark_settle <= 2'd2;
+        mark_settle <= 2'd3;
       else if (mark_settle != '0)
         mark_settle <= mark_settle - 2'd1;
     end
@@ -609,88 +808,6 @@ module pending_manager
     if (!reset && mark_push && mark_count == (MARK_BITS+1)'(MARKS))
       $error("pending_manager: timeout marks overflow");
 `endif
-
-  // record stream into the log
-  logic [18:0]   task_pair;
-  typedef enum logic [1:0] {W_IDLE, W_HEADER, W_DATA, W_DISCARD} stream_state_t;
-  stream_state_t stream_state;
-  logic [18:0]   stream_pair;
-  record_header_t stream_header;
-  logic          stream_start;
-  logic          stream_discard;
-
-  always_comb begin
-    stream_request       = '0;
-    stream_request.write = 1'b1;
-    stream_request.pair  = LOG_PAIR_BASE + 20'(stream_pair);
-    if (stream_state == W_HEADER)
-      stream_request.wdata = stream_header;
-    else
-      stream_request.wdata = {3'd0, pending_data.data[63:32], 3'd0, pending_data.data[31:0]};
-    stream_valid  = stream_state == W_HEADER || (stream_state == W_DATA && pending_valid);
-    pending_ready = !reset && ((stream_state == W_DATA && stream_ready) || stream_state == W_DISCARD);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      stream_state <= W_IDLE;
-    else begin
-      case (stream_state)
-        W_IDLE:
-          if (stream_start) begin
-            stream_state <= stream_discard ? W_DISCARD : W_HEADER;
-            stream_pair  <= task_pair;
-          end
-        W_HEADER:
-          if (stream_ready) begin
-            stream_state <= W_DATA;
-            stream_pair  <= pair_add(stream_pair, 19'd1);
-          end
-        default:
-          if (pending_valid && pending_ready) begin
-            stream_pair <= pair_add(stream_pair, 19'd1);
-            if (pending_data.last)
-              stream_state <= W_IDLE;
-          end
-      endcase
-    end
-  end
-
-  // sequencer
-  typedef enum logic [5:0] {
-    S_IDLE, S_ISSUE, S_WAIT_READ, S_WAIT_RESOLVE, S_INFO_READ, S_INFO_WAIT,
-    S_REFRESH, S_REFRESH_LOOK, S_OPEN, S_EARLY, S_EARLY_LOOK,
-    S_START, S_START_APPLY, S_ANSWER, S_ANSWER_LOOK, S_ANSWER_APPLY,
-    S_BIND, S_BIND_LOOK, S_BIND_ACTIVE, S_BIND_WRITE,
-    S_ENQUEUE, S_ENQUEUE_LOOK, S_ENQUEUE_STREAM, S_ENQUEUE_CHECK, S_ENQUEUE_TAIL, S_ENQUEUE_LINK, S_ENQUEUE_FINISH, S_ENQUEUE_DISCARD,
-    S_SEARCH, S_SEARCH_WAIT, S_SEARCH_LOOK, S_DROP,
-    S_TAIL, S_TAIL_INFO, S_TAIL_WAIT, S_TAIL_LOOK, S_TAIL_CHECK, S_TAIL_RESOLVED, S_TAIL_ADVANCE,
-    S_TIMEOUT, S_TIMEOUT_LOOK, S_FLUSH, S_FLUSH_LOOK,
-    S_ACTIVATE, S_ACTIVATE_LOOK, S_ACTIVATE_APPLY,
-    S_STAGE, S_STAGE_LOOK, S_STAGE_PICK, S_STAGE_WAIT, S_STAGE_RESUME, S_STAGE_RESOLVED, S_STAGE_DATA, S_STAGE_POP
-  } sequence_state_t;
-
-  // the sequencer state and its return state are kept one-hot, so that
-  // every branch and every load enable below decodes a single bit. state is
-  // the encoding, for the testbench.
-  localparam int STATES = int'(S_STAGE_POP) + 1;
-
-  function automatic logic [STATES-1:0] hot(input sequence_state_t value);
-    return STATES'(1) << value;
-  endfunction
-
-  logic [STATES-1:0] state_hot;
-  /* verilator lint_off UNUSEDSIGNAL */
-  sequence_state_t   state;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [STATES-1:0] return_hot;
-
-  always_comb begin
-    state = S_IDLE;
-    for (int i = 0; i < STATES; i++)
-      if (state_hot[i])
-        state = sequence_state_t'(i);
-  end
 
   // descriptors and tail headers of the last queues enqueued are kept in a
   // small cache, so back-to-back frames of one key need no SRAM read. An entry
@@ -713,8 +830,6 @@ module pending_manager
   logic        cache_write;
   logic [3:0]  cache_write_index;
   cache_t      cache_write_data;
-
-  // registered like the active set
   cache_t      cached_read;
   logic        cached_bypass;
   cache_t      cached_written;
@@ -731,6 +846,22 @@ module pending_manager
     if (cache_write)
       cache[cache_write_index] <= cache_write_data;
 
+  // the header of a queue's next record is read while its current record
+  // is staged. The enqueue patches the link of a prefetched tail header.
+  logic           prefetch_valid;
+  logic [5:0]     prefetch_entry;
+  logic [15:0]    prefetch_queue;
+  logic [17:0]    prefetch_unit;
+  logic           prefetch_got;
+  logic           prefetch_bad;
+  logic           prefetch_outstanding;
+  record_header_t prefetch_header;
+  logic           prefetch_link;
+  logic [18:0]    prefetch_link_next;
+  logic           prefetch_patch;
+  logic [18:0]    prefetch_patch_next;
+
+  // allocation ring and queue counts
   logic [15:0]  alloc;
   queue_state_t alloc_state;
   logic         next_valid;
@@ -738,261 +869,331 @@ module pending_manager
   logic [17:0]  open_bucket;
   logic [5:0]   open_reserved;
   logic         early_held;
-
-  logic         clearing;
-  logic [15:0]  clear_pointer;
   logic [15:0]  activate_pointer;
   logic [15:0]  waiting_count;
-  logic [15:0]  timeout_pointer;
-  logic [15:0]  search_pointer;
-  logic [15:0]  search_left;
-  logic         flushing;
-  logic         flush_yield;
-  logic         rewind_held;
-  logic [15:0]  rewind_queue_held;
-  logic [15:0]  flush_pointer;
+  logic         waiting_any;
   logic         tail_dirty;
-  logic         dropping;
-  logic [18:0]  task_need;
-  logic         log_fits;
-  logic [1:0]   turn;
-  logic [6:0]   resolve_hold;
+  logic         room_wanted;
+  logic         room_done;
 
-  // operands of the task in progress
-  logic [15:0]       task_queue;
-  logic [15:0]       task_session;
-  logic              task_flag;
-  queue_info_t       task_info;
-  queue_descriptor_t task_descriptor;
-  record_header_t    task_header;
-  logic [10:0]       task_length;
-  logic [2:0]        task_source;
-  logic [7:0]        task_words;
-  logic [5:0]        task_index;
-
-  // the header of a queue's next record is read while its current record
-  // is staged
-  logic              prefetch_valid;
-  logic [5:0]        prefetch_entry;
-  logic [15:0]       prefetch_queue;
-  logic [17:0]       prefetch_unit;
-  logic              prefetch_got;
-  logic              prefetch_outstanding;
-  record_header_t    prefetch_header;
-  logic              prefetch_hit;
-  logic              prefetch_link;
-  logic [18:0]       prefetch_link_next;
-  logic              stage_cached;
-  logic              tail_cached;
-  logic              stage_yielded;
-  logic [5:0]        stage_index;
-  logic [15:0]       stage_session;
-  logic              stage_found;
-  logic [2:0]        stage_analyzer;
-  logic              stage_live;
-  logic              stage_prefetch;
-  logic              stage_cache;
-  record_header_t    stage_header;
-
-  logic              resolve_got;
-  logic              resolve_found;
-  logic [2:0]        resolve_analyzer;
-  logic              resolve_live;
-  logic              resolve_asked;
-  logic              sequence_held;
-  queue_descriptor_t response_descriptor;
-  record_header_t    response_header;
-
-  assign response_descriptor = response_data;
-  assign response_header     = response_data;
-
-  function automatic logic [15:0] ring_rank(input logic [15:0] queue, input logic [15:0] origin);
-    return (queue >= origin) ? queue - origin : queue + 16'(QUEUES) - origin;
-  endfunction
-
-  function automatic sram_req_t read_pair(input logic [19:0] pair);
-    return '{write: 1'b0, pair: pair, wdata: '0, tag: 6'd0};
-  endfunction
-
-  function automatic sram_req_t write_pair(input logic [19:0] pair, input logic [69:0] data);
-    return '{write: 1'b1, pair: pair, wdata: data, tag: 6'd0};
-  endfunction
-
-  function automatic logic [19:0] descriptor_pair(input logic [15:0] queue);
-    return DESCRIPTOR_PAIR_BASE + 20'(queue);
-  endfunction
-
+  // per-machine outputs toward the shared ports
+  logic [15:0]       walk_info_address, enqueue_info_address, release_info_address;
+  logic              walk_info_write, enqueue_info_write, release_info_write;
+  logic [15:0]       walk_info_queue, enqueue_info_queue, release_info_queue;
+  queue_info_t       walk_info_data, enqueue_info_data, release_info_data;
+  logic [5:0]        walk_index, enqueue_index, release_index;
+  logic              walk_active_write, enqueue_active_write, release_active_write;
+  active_t           walk_active_data, enqueue_active_data, release_active_data;
+  logic              walk_cache_write, enqueue_cache_write, release_cache_write;
+  cache_t            walk_cache_data, enqueue_cache_data;
+  logic [3:0]        walk_cache_index, enqueue_cache_index, release_cache_index;
+  logic              walk_report, enqueue_report, release_report;
+  report_t           walk_report_data, enqueue_report_data, release_report_data;
+  sram_req_t         walk_request, enqueue_request, release_request;
+  logic              walk_held, enqueue_held, release_held;
+  logic              walk_resolve, release_resolve;
+  logic [15:0]       walk_resolve_session, release_resolve_session;
+  logic              walk_rewind, release_rewind;
+  logic [15:0]       walk_rewind_queue, release_rewind_queue;
+  logic              walk_drop, enqueue_drop, release_drop;
+  logic [ANALYZERS-1:0] walk_record_drop, release_record_drop;
+  logic              walk_advance, release_advance;
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic report_t drain_report(input active_t value);
-    return '{drain: 1'b1, lane: 3'd0, queue_number: value.queue_number, session: value.session,
-             bucket: value.bucket};
-  endfunction
+  record_header_t    walk_header, release_header;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic              walk_overflow;
+  logic              queue_opened, queue_freed;
+  logic              release_dirty_write, release_dirty;
+  logic              walk_dirty_clear;
+  logic              release_waiting_down;
 
-  // an entry whose records have all begun their copy sends a drain end
-  // unless one is already on its way
-  function automatic active_t drain_check(input active_t value, output logic send);
-    active_t result;
-    result = value;
-    send = 1'b0;
-    if (value.valid && !value.nonempty && value.staging == '0 && !value.drain_sent) begin
-      send = 1'b1;
-      result.drain_sent   = 1'b1;
-      result.logged_since = 1'b0;
-    end
-    return result;
-  endfunction
-
-  // the tail step comes from registers. task_header holds the record at the
-  // tail for at least two clocks before S_TAIL_ADVANCE or S_STAGE_POP, and
-  // log_tail and log_used do not change in between.
-  always_ff @(posedge clk) begin
-    tail_pairs <= record_pairs(task_header.length);
-    tail_after <= pair_add(log_tail, tail_pairs);
-    used_after <= log_used - 20'(tail_pairs);
-  end
-
-  logic enqueue_possible;
-  logic stage_possible;
-  logic activate_possible;
-  logic [1:0] pick;
-
-  assign enqueue_possible  = pending_valid && pending_data.first && report_room;
-  assign stage_possible    = choice_valid && load_ready && resolve_hold == '0 && start_count == '0;
-  assign activate_possible = waiting_count != '0 && active_room && report_room;
-
-  // the three bulk tasks take turns so that none starves the others
+  // shared ports, driven by the lock owner
   always_comb begin
-    logic [2:0] want;
-    logic [1:0] order [3];
-    want = {activate_possible, stage_possible, enqueue_possible};
-    case (turn)
-      2'd1:    order = '{2'd1, 2'd2, 2'd0};
-      2'd2:    order = '{2'd2, 2'd0, 2'd1};
-      default: order = '{2'd0, 2'd1, 2'd2};
-    endcase
-    pick = 2'd3;
-    for (int k = 2; k >= 0; k--)
-      if (want[order[k]])
-        pick = order[k];
+    info_address = owner[RELEASE] ? release_info_address
+                 : owner[ENQUEUE] ? enqueue_info_address : walk_info_address;
+    sequence_request = owner[RELEASE] ? release_request : owner[ENQUEUE] ? enqueue_request : walk_request;
+    sequence_valid   = walk_held || enqueue_held || release_held;
   end
 
-  // reserved-session tests, registered. Both sessions are set at least two
+  always_comb begin
+    info_write       = clearing || walk_info_write || enqueue_info_write || release_info_write;
+    info_write_queue = clearing ? clear_pointer : release_info_write ? release_info_queue
+                     : enqueue_info_write ? enqueue_info_queue : walk_info_queue;
+    info_write_data  = clearing ? queue_info_t'('0) : release_info_write ? release_info_data
+                     : enqueue_info_write ? enqueue_info_data : walk_info_data;
+
+    active_write       = walk_active_write || enqueue_active_write || release_active_write;
+    active_write_index = release_active_write ? release_index
+                       : enqueue_active_write ? enqueue_index : walk_index;
+    active_write_data  = release_active_write ? release_active_data
+                       : enqueue_active_write ? enqueue_active_data : walk_active_data;
+
+    cache_write       = walk_cache_write || enqueue_cache_write || release_cache_write;
+    cache_write_index = enqueue_cache_write ? enqueue_cache_index : walk_cache_write ? walk_cache_index
+                      : release_cache_index;
+    cache_write_data  = enqueue_cache_write ? enqueue_cache_data : walk_cache_write ? walk_cache_data : '0;
+
+    report_push      = walk_report || enqueue_report || release_report;
+    report_push_data = release_report ? release_report_data : enqueue_report ? enqueue_report_data
+                     : walk_report_data;
+
+    tail_advance = walk_advance || release_advance;
+    tail_length  = owner[RELEASE] ? release_header.length : walk_header.length;
+
+    pending_resolve_valid   = !reset && (walk_resolve || release_resolve);
+    pending_resolve_session = release_resolve ? release_resolve_session : walk_resolve_session;
+  end
+
+  // the active-set and cache read addresses are registered after the
+  // owner select, because each fans out to every distributed RAM cell. An
+  // entry is therefore looked at no earlier than the third clock after its
+  // index is set.
+  always_ff @(posedge clk) begin
+    active_index <= owner[RELEASE] ? release_index : owner[ENQUEUE] ? enqueue_index : walk_index;
+    cache_index  <= owner[RELEASE] ? release_cache_index : enqueue_cache_index;
+  end
+
+  // reserved-session tests, registered. The session is set at least two
   // clocks before the test.
-  logic task_reserved;
   logic resolve_reserved;
 
-  always_ff @(posedge clk) begin
-    task_reserved    <= task_session < 16'(RESERVED_SESSIONS);
+  always_ff @(posedge clk)
     resolve_reserved <= pending_resolve_session < 16'(RESERVED_SESSIONS);
-  end
-
-  // compares with the task's queue, registered with the read like the entry
-  // compares
-  /* verilator lint_off UNUSEDSIGNAL */
-  cache_t cache_next;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic   cache_task_hit;
-  logic   cache_header_hit;
-
-  assign cache_next = (cache_write && cache_write_index == cache_index) ? cache_write_data : cache[cache_index];
-
-  always_ff @(posedge clk) begin
-    cache_task_hit   <= cache_next.valid && cache_next.queue_number == task_queue;
-    cache_header_hit <= cache_next.header_valid && cache_next.queue_number == task_queue;
-  end
 
   // entry compares, registered with the entry. Their other operands do not
-  // change in the clock before a compare is used.
-  key_t key;
-  logic key_single;
-  logic key_task;
-  logic key_header;
-  logic key_at_tail;
-  logic key_prefetch;
-  logic key_prefetch_tail;
+  // change in the clock before a compare is used. A write is not passed
+  // through: no machine writes the head, tail or queue of an entry in the
+  // two clocks before it compares them.
+  key_t        key;
+  logic        key_single;
+  logic        key_task;
+  logic        key_header;
+  logic        key_at_tail;
+  logic        key_prefetch;
+  logic        key_prefetch_queue;
+  logic        key_prefetch_head;
+  logic        key_prefetch_tail;
+  logic [15:0] release_queue;
+  logic [15:0] enqueue_queue;
 
-  always_comb begin
-    key = active_key[active_index];
-    if (active_write && active_write_index == active_index)
-      key = '{queue_number: active_write_data.queue_number, head: active_write_data.head,
-              tail: active_write_data.tail};
-  end
+  assign key          = active_key[active_index];
+  assign key_prefetch = key_prefetch_queue && key_prefetch_head;
 
   always_ff @(posedge clk) begin
     key_single        <= key.head == key.tail;
-    key_task          <= key.queue_number == task_queue;
-    key_header        <= key.queue_number == task_header.queue_number;
+    key_task          <= key.queue_number == release_queue;
+    key_header        <= key.queue_number == walk_header.queue_number;
     key_at_tail       <= key.head == tail_unit;
-    key_prefetch      <= key.queue_number == prefetch_queue && key.head == prefetch_unit;
+    key_prefetch_queue <= key.queue_number == prefetch_queue;
+    key_prefetch_head  <= key.head == prefetch_unit;
     key_prefetch_tail <= key.tail == prefetch_unit;
   end
 
-  assign prefetch_hit = prefetch_valid && prefetch_entry == active_index && key_prefetch;
-
-  assign pending_next_queue    = alloc;
+  assign pending_next_queue = alloc;
   // a free queue that the timeout walker has not yet passed is refused, so
   // that the ring never laps the walker
-  assign pending_next_state    = (16'(created - checked) == 16'(QUEUES) && alloc_state == Q_FREE)
-                                 ? Q_WAITING : alloc_state;
-  assign pending_next_valid    = next_valid && !reset && !pending_open_valid && !pending_early_timeout_valid;
-  assign sequence_valid        = sequence_held;
-  assign pending_resolve_valid = resolve_asked && !reset;
+  assign pending_next_state = (16'(created - checked) == 16'(QUEUES) && alloc_state == Q_FREE)
+                              ? Q_WAITING : alloc_state;
+  assign pending_next_valid = next_valid && !reset && !pending_open_valid && !pending_early_timeout_valid;
+
+  // waiting queues and the activation pointer
+  // the pointer stays at or before the oldest waiting queue. A queue that
+  // became waiting is applied two clocks after its state write, with the
+  // ring ranks registered in between. No activation step falls in those
+  // clocks, because both come from machines holding the lock.
+  logic        rewind;
+  logic [15:0] rewind_queue;
+  logic        rewind_late;
+  logic [15:0] rewind_late_queue;
+  logic [15:0] rewind_rank;
+  logic [15:0] pointer_rank;
+  logic        activate_step;
+
+  assign rewind       = walk_rewind || release_rewind;
+  assign rewind_queue = walk_rewind ? walk_rewind_queue : release_rewind_queue;
+
+  always_ff @(posedge clk) begin
+    rewind_late       <= rewind;
+    rewind_late_queue <= rewind_queue;
+    rewind_rank       <= ring_rank(rewind_queue, alloc);
+    pointer_rank      <= ring_rank(activate_pointer, alloc);
+    if (activate_step)
+      activate_pointer <= queue_next(activate_pointer);
+    if (rewind_late && (!waiting_any || rewind_rank < pointer_rank))
+      activate_pointer <= rewind_late_queue;
+    waiting_count <= waiting_count + 16'(rewind_late) - 16'(release_waiting_down);
+    waiting_any   <= waiting_count + 16'(rewind_late) - 16'(release_waiting_down) != '0;
+    if (reset) begin
+      rewind_late      <= 1'b0;
+      activate_pointer <= '0;
+      waiting_count    <= '0;
+      waiting_any      <= 1'b0;
+    end
+  end
+
+  // tail walk request
+  always_ff @(posedge clk) begin
+    if (release_dirty_write)
+      tail_dirty <= release_dirty;
+    if (walk_dirty_clear)
+      tail_dirty <= 1'b0;
+    if (reset)
+      tail_dirty <= 1'b0;
+  end
+
+  // counters
+  logic [31:0] count_queues;
+  logic [31:0] count_enqueued;
+  logic [31:0] count_released;
+  logic [31:0] count_timeouts;
+  logic [31:0] count_timeout_frames;
+  logic [31:0] count_early_timeouts;
+  logic [31:0] count_record_drops;
+  logic [31:0] count_analyzer_released [ANALYZERS];
+  logic        walk_timeout;
+  logic        walk_early;
+  logic        enqueue_counted;
+
+  always_ff @(posedge clk) begin
+    if (started) begin
+      for (int a = 0; a < ANALYZERS; a++)
+        if (started_analyzer == 3'(a))
+          count_analyzer_released[a] <= count_analyzer_released[a] + 32'd1;
+      if (started_fallback)
+        count_timeout_frames <= count_timeout_frames + 32'd1;
+      else
+        count_released <= count_released + 32'd1;
+    end
+    count_queues         <= count_queues + 32'(queue_opened) - 32'(queue_freed);
+    count_enqueued       <= count_enqueued + 32'(enqueue_counted);
+    count_timeouts       <= count_timeouts + 32'(walk_timeout);
+    count_early_timeouts <= count_early_timeouts + 32'(walk_early);
+    count_record_drops   <= count_record_drops + 32'(walk_drop || enqueue_drop || release_drop);
+    record_drop          <= walk_record_drop | release_record_drop;
+    irq_pending_overflow <= walk_overflow || enqueue_drop || release_drop;
+    if (reset) begin
+      count_queues         <= '0;
+      count_enqueued       <= '0;
+      count_released       <= '0;
+      count_timeouts       <= '0;
+      count_timeout_frames <= '0;
+      count_early_timeouts <= '0;
+      count_record_drops   <= '0;
+      record_drop          <= '0;
+      irq_pending_overflow <= 1'b0;
+      for (int a = 0; a < ANALYZERS; a++)
+        count_analyzer_released[a] <= '0;
+    end
+  end
+
+  // walk: allocation point, timeouts, flush, log tail and log-full drops
+  typedef enum logic [4:0] {
+    W_IDLE, W_INFO, W_EXPIRE, W_TIMEOUT, W_ISSUE, W_READ, W_RESOLVE,
+    W_SEARCH, W_DROP, W_TAIL, W_TAIL_INFO, W_TAIL_LOOK, W_TAIL_CHECK, W_TAIL_DECIDE, W_TAIL_RESOLVED, W_ADVANCE,
+    W_SETTLE
+  } walk_state_t;
+
+  typedef enum logic [2:0] {J_REFRESH, J_EARLY, J_TIMEOUT, J_FLUSH, J_SEARCH} walk_job_t;
+
+  // one-hot, so that every branch and load enable decodes one bit.
+  // walk_state is the encoding, for the testbench.
+  localparam int WALK_STATES = int'(W_SETTLE) + 1;
+
+  function automatic logic [WALK_STATES-1:0] walk_at(input walk_state_t value);
+    return WALK_STATES'(1) << value;
+  endfunction
+
+  logic [WALK_STATES-1:0] walk_hot;
+  logic [WALK_STATES-1:0] walk_return;
+  /* verilator lint_off UNUSEDSIGNAL */
+  walk_state_t walk_state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    walk_state = W_IDLE;
+    for (int i = 0; i < WALK_STATES; i++)
+      if (walk_hot[i])
+        walk_state = walk_state_t'(i);
+  end
+
+  walk_job_t         walk_job;
+  logic [1:0]        walk_wait;
+  logic              walk_got;
+  logic              walk_bad;
+  logic [69:0]       walk_data;
+  logic              walk_asked;
+  logic              walk_found;
+  logic              walk_live;
+  logic [2:0]        walk_analyzer;
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_info_t       walk_info;
+  /* verilator lint_on UNUSEDSIGNAL */
+  queue_descriptor_t walk_descriptor;
+  logic              walk_at_head;
+  logic              walk_single;
+  logic              dropping;
+  logic              walk_work;
+  logic              resyncing;
+  logic              flushing;
+  logic              flush_yield;
+  logic [15:0]       flush_pointer;
+  logic [15:0]       timeout_pointer;
+  logic [15:0]       search_pointer;
+  logic [15:0]       search_left;
+
+  // the walk's other work is registered, so it may ask for the lock once
+  // with nothing left to do
+  always_ff @(posedge clk)
+    walk_work <= room_wanted || flushing || (mark_due && !mark_pop) || tail_dirty;
+
+  assign want[WALK] = walk_hot[W_IDLE] && !clearing && (ring_urgent || walk_work);
+  assign walk_advance = walk_hot[W_ADVANCE];
+  assign walk_done    = owner[WALK] && !grant[WALK] && walk_hot[W_IDLE];
+
+  always_ff @(posedge clk)
+    walk_single <= walk_descriptor.head == walk_descriptor.tail;
 
   always_ff @(posedge clk) begin
     logic              send;
-    logic              live;
-    logic              rewind;
-    logic [15:0]       rewind_queue;
-    logic              waiting_up;
-    logic              waiting_down;
+    logic              expire;
     active_t           updated;
     queue_descriptor_t descriptor;
     record_header_t    header;
 
-    send         = 1'b0;
-    live         = 1'b0;
-    rewind       = 1'b0;
-    rewind_queue = '0;
-    waiting_up   = 1'b0;
-    waiting_down = 1'b0;
-    updated      = entry;
-    descriptor   = task_descriptor;
-    header       = task_header;
+    send       = 1'b0;
+    updated    = entry;
+    descriptor = walk_descriptor;
+    header     = walk_data;
 
-    info_write   <= 1'b0;
-    cache_write  <= 1'b0;
-    active_write <= 1'b0;
-    report_push  <= 1'b0;
-    record_drop  <= '0;
-    irq_pending_overflow <= 1'b0;
-    stream_start <= 1'b0;
-    load_valid   <= 1'b0;
-    start_pop    <= 1'b0;
-    bind_pop     <= 1'b0;
-    answer_pop   <= 1'b0;
-    choice_take  <= 1'b0;
-    mark_pop     <= 1'b0;
+    walk_info_write  <= 1'b0;
+    walk_active_write <= 1'b0;
+    walk_cache_write <= 1'b0;
+    walk_report      <= 1'b0;
+    walk_rewind      <= 1'b0;
+    walk_drop        <= 1'b0;
+    walk_record_drop <= '0;
+    walk_overflow    <= 1'b0;
+    walk_timeout     <= 1'b0;
+    walk_early       <= 1'b0;
+    walk_dirty_clear <= 1'b0;
+    queue_opened     <= 1'b0;
+    room_done        <= 1'b0;
+    mark_pop         <= 1'b0;
 
-    // handshakes
-    if (sequence_held && sequence_ready)
-      sequence_held <= 1'b0;
-    if (sram_response_valid && sram_response.tag[5:4] == 2'd0) begin
-      response_got  <= 1'b1;
-      response_data <= sram_response.rdata;
+    if (walk_held && sequence_ready && owner[WALK])
+      walk_held <= 1'b0;
+    if (response_to[WALK]) begin
+      walk_got  <= 1'b1;
+      walk_data <= sram_response.rdata;
+      walk_bad  <= response_bad;
     end
-    if (sram_response_valid && sram_response.tag[5:4] == 2'd3) begin
-      prefetch_got         <= 1'b1;
-      prefetch_outstanding <= 1'b0;
-      prefetch_header      <= sram_response.rdata;
-    end
-    if (pending_resolve_valid && pending_resolve_ready)
-      resolve_asked <= 1'b0;
-    if (pending_resolve_answer_valid) begin
-      resolve_got      <= 1'b1;
-      resolve_found    <= pending_resolve_found;
-      resolve_analyzer <= pending_resolve_analyzer;
-      resolve_live     <= pending_resolve_live;
+    if (pending_resolve_valid && pending_resolve_ready && walk_resolve)
+      walk_resolve <= 1'b0;
+    if (pending_resolve_answer_valid && walk_asked) begin
+      walk_asked    <= 1'b0;
+      walk_found    <= pending_resolve_found;
+      walk_analyzer <= pending_resolve_analyzer;
+      walk_live     <= pending_resolve_live;
     end
 
     if (pending_open_valid) begin
@@ -1009,852 +1210,1197 @@ module pending_manager
       flushing      <= 1'b1;
       flush_pointer <= '0;
     end
-    if (resolve_hold != '0)
-      resolve_hold <= resolve_hold - 7'd1;
-
-    if (started) begin
-      for (int a = 0; a < ANALYZERS; a++)
-        if (started_analyzer == 3'(a))
-          count_analyzer_released[a] <= count_analyzer_released[a] + 32'd1;
-      if (started_fallback)
-        count_timeout_frames <= count_timeout_frames + 32'd1;
-      else
-        count_released <= count_released + 32'd1;
-    end
-
-    log_fits <= {1'b0, log_used} + 20'(task_need) <= 21'(LOG_SIZE);
-    if (state_hot[S_IDLE])
-      flush_yield <= 1'b0;
-
     unique case (1'b1)
-      state_hot[S_IDLE]:
-        if (stage_yielded) begin
-          stage_yielded    <= 1'b0;
-          active_index     <= stage_index;
-          task_session     <= stage_session;
-          task_flag        <= 1'b1;
-          stage_cached     <= 1'b0;
-          resolve_got      <= 1'b1;
-          resolve_found    <= stage_found;
-          resolve_analyzer <= stage_analyzer;
-          resolve_live     <= stage_live;
-          return_hot       <= hot(S_STAGE_RESUME);
-          state_hot        <= hot(S_INFO_WAIT);
-        end else if (clearing) begin
-          // every queue is free after reset
-          info_write       <= 1'b1;
-          info_write_queue <= clear_pointer;
-          info_write_data  <= '0;
-          clear_pointer    <= clear_pointer + 16'd1;
-          if (clear_pointer == 16'(QUEUES - 1))
-            clearing <= 1'b0;
-        end else if (open_held)
-          state_hot    <= hot(S_OPEN);
-        else if (early_held) begin
-          info_address <= alloc[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_EARLY);
-        end else if (!next_valid) begin
-          info_address <= alloc[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_REFRESH);
-        end else if (start_count != '0 && report_room) begin
-          {task_index, task_queue} <= start_fifo[start_head];
-          active_index <= start_fifo[start_head][21:16];
-          start_pop    <= 1'b1;
-          state_hot    <= hot(S_START);
-        end else if (answer_count != '0 && report_room) begin
-          {task_queue, task_flag} <= answer_fifo[answer_head];
-          answer_pop   <= 1'b1;
-          info_address <= QUEUE_BITS'(answer_fifo[answer_head][16:1]);
-          state_hot    <= hot(S_ANSWER);
-        end else if (bind_count != '0) begin
-          {task_queue, task_session} <= bind_fifo[bind_head];
-          bind_pop     <= 1'b1;
-          info_address <= QUEUE_BITS'(bind_fifo[bind_head][31:16]);
-          state_hot    <= hot(S_BIND);
-        end else if (flushing && !flush_yield) begin
-          // a flush step gives the next turn to any other task
-          flush_yield  <= 1'b1;
-          info_address <= flush_pointer[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_FLUSH);
-        end else if (mark_due && !mark_pop) begin
-          info_address <= timeout_pointer[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_TIMEOUT);
-        end else if (pick == 2'd0) begin
-          turn         <= 2'd1;
-          task_queue   <= pending_queue_number;
-          task_length  <= pending_data.length;
-          task_source  <= pending_data.source;
-          task_need    <= record_pairs(pending_data.length);
-          cache_index  <= pending_queue_number[3:0];
-          info_address <= pending_queue_number[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_ENQUEUE);
-        end else if (pick == 2'd1) begin
-          turn         <= 2'd2;
-          active_index <= choice_index;
-          choice_take  <= 1'b1;
-          return_hot   <= hot(S_STAGE);
-          state_hot    <= hot(S_INFO_WAIT);
-        end else if (pick == 2'd2) begin
-          turn         <= 2'd0;
-          task_queue   <= activate_pointer;
-          info_address <= activate_pointer[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_ACTIVATE);
-        end else if (tail_dirty) begin
-          if (log_used == '0)
-            tail_dirty <= 1'b0;
-          else begin
-            dropping <= 1'b0;
-            state_hot <= hot(S_TAIL);
-          end
-        end
-
-      // request, response and resolve steps shared by the tasks
-      state_hot[S_ISSUE]:
-        if (!sequence_held)
-          state_hot <= return_hot;
-      state_hot[S_WAIT_READ]:
-        if (!sequence_held && response_got)
-          state_hot <= return_hot;
-      state_hot[S_INFO_READ]:
-        state_hot <= hot(S_INFO_WAIT);
-      state_hot[S_INFO_WAIT]:
-        state_hot <= return_hot;
-      state_hot[S_WAIT_RESOLVE]:
-        if (resolve_got && !resolve_asked)
-          state_hot <= return_hot;
-
-      // allocation point
-      state_hot[S_REFRESH]: begin
-        return_hot <= hot(S_REFRESH_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_REFRESH_LOOK]: begin
-        alloc_state <= info_read.state;
-        if (!open_held && !early_held && !pending_open_valid && !pending_early_timeout_valid)
-          next_valid <= 1'b1;
-        state_hot <= hot(S_IDLE);
-      end
-
-      state_hot[S_OPEN]: begin
-        open_held        <= 1'b0;
-        info_write       <= 1'b1;
-        info_write_queue <= alloc;
-        info_write_data  <= '{nonempty: 1'b0, state: Q_PENDING, tag: open_reserved};
-        sequence_held    <= 1'b1;
-        sequence_request <= write_pair(descriptor_pair(alloc),
-                                       queue_descriptor_t'{head: '0, tail: '0,
-                                                           session: {10'd0, open_reserved},
-                                                           bucket: open_bucket});
-        cache_write       <= 1'b1;
-        cache_write_index <= alloc[3:0];
-        cache_write_data  <= '{valid: 1'b1, queue_number: alloc,
-                               descriptor: '{head: '0, tail: '0, session: {10'd0, open_reserved},
-                                             bucket: open_bucket},
-                               header_valid: 1'b0, header_unit: '0, header: '0};
-        alloc            <= queue_next(alloc);
-        created          <= created + 16'd1;
-        count_queues     <= count_queues + 32'd1;
-        next_valid       <= 1'b0;
-        return_hot       <= hot(S_IDLE);
-        state_hot        <= hot(S_ISSUE);
-      end
-
-      state_hot[S_EARLY]: begin
-        return_hot <= hot(S_EARLY_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_EARLY_LOOK]: begin
-        early_held <= 1'b0;
-        if (info_read.state == Q_PENDING) begin
-          info_write           <= 1'b1;
-          info_write_queue     <= alloc;
-          info_write_data      <= '{nonempty: info_read.nonempty, state: Q_WAITING, tag: info_read.tag};
-          count_early_timeouts <= count_early_timeouts + 32'd1;
-          irq_pending_overflow <= 1'b1;
-          rewind       = 1'b1;
-          rewind_queue = alloc;
-        end
-        next_valid <= 1'b0;
-        state_hot  <= hot(S_IDLE);
-      end
-
-      // the copy of a record has begun
-      state_hot[S_START]:
-        state_hot <= hot(S_START_APPLY);
-      state_hot[S_START_APPLY]: begin
-        if (entry_used && key_task) begin
-          updated.staging = entry.staging - 2'd1;
-          updated = drain_check(updated, send);
-          active_write       <= 1'b1;
-          active_write_index <= active_index;
-          active_write_data  <= updated;
-          report_push        <= send;
-          report_push_data   <= drain_report(updated);
-        end
-        state_hot <= hot(S_IDLE);
-      end
-
-      // drain answer
-      state_hot[S_ANSWER]: begin
-        return_hot <= hot(S_ANSWER_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_ANSWER_LOOK]: begin
-        task_info    <= info_read;
-        active_index <= info_read.tag;
-        return_hot   <= hot(S_ANSWER_APPLY);
-        state_hot    <= hot((info_read.state == Q_ACTIVE) ? S_INFO_WAIT : S_IDLE);
-      end
-      state_hot[S_ANSWER_APPLY]: begin
-        if (key_task) begin
-          if (task_flag) begin
-            info_write         <= 1'b1;
-            info_write_queue   <= task_queue;
-            info_write_data    <= '0;
-            active_write       <= 1'b1;
-            active_write_index <= active_index;
-            active_write_data  <= '0;
-            active_used[active_index] <= 1'b0;
-            count_queues       <= count_queues - 32'd1;
+      walk_hot[W_IDLE]:
+        if (grant[WALK]) begin
+          walk_job <= J_REFRESH;
+          if (open_held) begin
+            open_held       <= 1'b0;
+            walk_info_write <= 1'b1;
+            walk_info_queue <= alloc;
+            walk_info_data  <= '{nonempty: 1'b0, state: Q_PENDING, tag: open_reserved};
+            descriptor       = '{head: '0, tail: '0, session: {10'd0, open_reserved}, bucket: open_bucket};
+            walk_held        <= 1'b1;
+            walk_request     <= write_pair(descriptor_pair(alloc), descriptor);
+            walk_cache_write <= 1'b1;
+            walk_cache_index <= alloc[3:0];
+            walk_cache_data  <= '{valid: 1'b1, queue_number: alloc, descriptor: descriptor,
+                                  header_valid: 1'b0, header_unit: '0, header: '0};
+            alloc        <= queue_next(alloc);
+            created      <= created + 16'd1;
+            queue_opened <= 1'b1;
+            next_valid   <= 1'b0;
+            // the new allocation point is read while the descriptor is written
+            walk_info_address <= queue_next(alloc);
+            walk_return       <= walk_at(W_EXPIRE);
+            walk_hot          <= walk_at(W_INFO);
+          end else if (early_held) begin
+            walk_job          <= J_EARLY;
+            walk_info_address <= alloc;
+            walk_return       <= walk_at(W_EXPIRE);
+            walk_hot          <= walk_at(W_INFO);
+          end else if (!next_valid) begin
+            walk_info_address <= alloc;
+            walk_return       <= walk_at(W_EXPIRE);
+            walk_hot          <= walk_at(W_INFO);
+          end else if (room_wanted) begin
+            search_pointer <= timeout_pointer;
+            search_left    <= created - checked;
+            walk_hot       <= walk_at(W_SEARCH);
+          end else if (flushing && !(flush_yield && mark_due)) begin
+            // a flush step gives the next turn to a due timeout
+            flush_yield       <= 1'b1;
+            walk_job          <= J_FLUSH;
+            walk_info_address <= flush_pointer;
+            walk_return       <= walk_at(W_EXPIRE);
+            walk_hot          <= walk_at(W_INFO);
+          end else if (mark_due && !mark_pop) begin
+            flush_yield       <= 1'b0;
+            walk_job          <= J_TIMEOUT;
+            walk_info_address <= timeout_pointer;
+            walk_hot          <= walk_at(W_TIMEOUT);
+          end else if (tail_dirty && !log_empty) begin
+            dropping   <= 1'b0;
+            walk_hot <= walk_at(W_TAIL);
           end else begin
-            updated.drain_sent = 1'b0;
-            if (entry.logged_since)
-              updated = drain_check(updated, send);
-            updated.logged_since = 1'b0;
-            active_write       <= 1'b1;
-            active_write_index <= active_index;
-            active_write_data  <= updated;
-            report_push        <= send;
-            report_push_data   <= drain_report(updated);
+            walk_dirty_clear <= tail_dirty;
+            if (log_empty)
+              resyncing <= 1'b0;
           end
         end
-        state_hot <= hot(S_IDLE);
-      end
 
-      // binding
-      state_hot[S_BIND]: begin
-        return_hot <= hot(S_BIND_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_BIND_LOOK]: begin
-        task_info    <= info_read;
-        active_index <= info_read.tag;
-        case (info_read.state)
-          Q_FREE:   state_hot <= hot(S_IDLE);
-          Q_ACTIVE: begin
-            return_hot <= hot(S_BIND_ACTIVE);
-            state_hot <= hot(S_INFO_WAIT);
+      // request, response and resolve steps
+      walk_hot[W_INFO]:
+        if (walk_wait == '0)
+          walk_hot <= walk_return;
+        else
+          walk_wait <= walk_wait - 2'd1;
+      walk_hot[W_ISSUE]:
+        if (!walk_held) begin
+          walk_hot <= walk_return;
+        end
+      walk_hot[W_READ]:
+        if (!walk_held && walk_got)
+          walk_hot <= walk_return;
+      walk_hot[W_RESOLVE]:
+        if (!walk_resolve && !walk_asked)
+          walk_hot <= walk_return;
+
+      // one queue looked at: allocation point, early timeout, timeout,
+      // flush step or the search for the oldest pending queue
+      walk_hot[W_EXPIRE]: if (!walk_held) begin
+        expire = info_pending && walk_job != J_REFRESH;
+        if (expire) begin
+          walk_info_write   <= 1'b1;
+          walk_info_queue   <= walk_info_address;
+          walk_info_data    <= info_with(info_read, Q_WAITING);
+          walk_rewind       <= 1'b1;
+          walk_rewind_queue <= walk_info_address;
+          if (walk_job == J_EARLY || walk_job == J_SEARCH) begin
+            walk_early    <= 1'b1;
+            walk_overflow <= 1'b1;
+          end else
+            walk_timeout <= 1'b1;
+        end
+        walk_hot <= walk_at(W_IDLE);
+        case (walk_job)
+          J_REFRESH, J_EARLY: begin
+            if (walk_job == J_EARLY)
+              early_held <= 1'b0;
+            alloc_state <= expire ? Q_WAITING : info_read.state;
+            if (!open_held && !pending_open_valid && !pending_early_timeout_valid)
+              next_valid <= 1'b1;
+          end
+          J_TIMEOUT: begin
+            timeout_pointer <= queue_next(timeout_pointer);
+            checked         <= checked + 16'd1;
+          end
+          J_FLUSH: begin
+            flush_pointer <= flush_pointer + 16'd1;
+            if (flush_pointer == 16'(QUEUES - 1))
+              flushing <= 1'b0;
           end
           default: begin
-            sequence_held    <= 1'b1;
-            sequence_request <= read_pair(descriptor_pair(task_queue));
-            response_got     <= 1'b0;
-            return_hot       <= hot(S_BIND_WRITE);
-            state_hot        <= hot(S_WAIT_READ);
+            if (expire)
+              walk_hot <= walk_at(W_DROP);
+            else begin
+              search_pointer <= queue_next(search_pointer);
+              search_left    <= search_left - 16'd1;
+              walk_hot       <= walk_at(W_SEARCH);
+            end
           end
         endcase
       end
-      state_hot[S_BIND_ACTIVE]: begin
-        updated.session        = task_session;
-        updated.analyzer_known = 1'b0;
-        active_write       <= 1'b1;
-        active_write_index <= active_index;
-        active_write_data  <= updated;
-        state_hot          <= hot(S_IDLE);
-      end
-      state_hot[S_BIND_WRITE]: begin
-        descriptor         = response_descriptor;
-        descriptor.session = task_session;
-        cache_write        <= 1'b1;
-        cache_write_index  <= task_queue[3:0];
-        cache_write_data   <= '0;
-        sequence_held    <= 1'b1;
-        sequence_request <= write_pair(descriptor_pair(task_queue), descriptor);
-        if (task_info.state == Q_PENDING) begin
-          info_write       <= 1'b1;
-          info_write_queue <= task_queue;
-          info_write_data  <= '{nonempty: task_info.nonempty, state: Q_WAITING, tag: task_info.tag};
-          rewind       = 1'b1;
-          rewind_queue = task_queue;
-        end
-        return_hot <= hot(S_IDLE);
-        state_hot <= hot(S_ISSUE);
-      end
 
-      // a lane frame into the log
-      state_hot[S_ENQUEUE]: begin
-        return_hot <= hot(S_ENQUEUE_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_ENQUEUE_LOOK]: begin
-        task_info <= info_read;
-        if (!log_fits) begin
-          search_pointer <= timeout_pointer;
-          search_left    <= created - checked;
-          state_hot      <= hot(S_SEARCH);
+      walk_hot[W_TIMEOUT]:
+        if (mark_reached) begin
+          mark_pop   <= 1'b1;
+          walk_hot <= walk_at(W_IDLE);
         end else begin
-          task_pair      <= log_write;
-          stream_header  <= '{length: task_length, next: '0, has_next: 1'b0, queue_number: task_queue,
-                              source: task_source, arrival: now_us, spare: '0};
-          stream_start   <= 1'b1;
-          stream_discard <= info_read.state == Q_FREE;
-          active_index   <= info_read.tag;
-          if (info_read.state == Q_FREE)
-            state_hot       <= hot(S_ENQUEUE_DISCARD);
-          else begin
-            task_descriptor <= cached.descriptor;
-            task_flag       <= cache_task_hit;
-            if (info_read.state != Q_ACTIVE && !cache_task_hit) begin
-              sequence_held    <= 1'b1;
-              sequence_request <= read_pair(descriptor_pair(task_queue));
-              response_got     <= 1'b0;
-            end
-            state_hot <= hot(S_ENQUEUE_STREAM);
-          end
+          walk_wait   <= 2'd1;
+          walk_return <= walk_at(W_EXPIRE);
+          walk_hot    <= walk_at(W_INFO);
         end
-      end
-      state_hot[S_ENQUEUE_DISCARD]:
-        if (!stream_start && stream_state == W_IDLE) begin
-          report_push      <= 1'b1;
-          report_push_data <= '{drain: 1'b0, lane: task_source, queue_number: task_queue, session: '0, bucket: '0};
-          state_hot        <= hot(S_IDLE);
-        end
-      state_hot[S_ENQUEUE_STREAM]:
-        if (!stream_start && stream_state == W_IDLE && !sequence_held
-            && (task_info.state == Q_ACTIVE || task_flag || response_got)) begin
-          if (task_info.state == Q_ACTIVE) begin
-            live       = entry.nonempty;
-            descriptor = '{head: entry.head, tail: entry.tail, session: entry.session, bucket: entry.bucket};
-          end else begin
-            live       = task_info.nonempty;
-            descriptor = task_flag ? task_descriptor : response_descriptor;
-          end
-          task_flag       <= live;
-          task_descriptor <= descriptor;
-          tail_cached     <= cache_header_hit && cached.header_unit == descriptor.tail;
-          state_hot       <= hot(S_ENQUEUE_CHECK);
-        end
-      state_hot[S_ENQUEUE_CHECK]:
-        if (task_flag && tail_cached) begin
-          task_header <= cached.header;
-          state_hot   <= hot(S_ENQUEUE_LINK);
-        end else if (task_flag) begin
-          sequence_held    <= 1'b1;
-          sequence_request <= read_pair(LOG_PAIR_BASE + 20'({task_descriptor.tail, 1'b0}));
-          response_got     <= 1'b0;
-          return_hot       <= hot(S_ENQUEUE_TAIL);
-          state_hot        <= hot(S_WAIT_READ);
-        end else
-          state_hot <= hot(S_ENQUEUE_FINISH);
-      state_hot[S_ENQUEUE_TAIL]: begin
-        task_header <= response_header;
-        state_hot   <= hot(S_ENQUEUE_LINK);
-      end
-      state_hot[S_ENQUEUE_LINK]: begin
-        header          = task_header;
-        header.next     = task_pair;
-        header.has_next = 1'b1;
-        sequence_held    <= 1'b1;
-        sequence_request <= write_pair(LOG_PAIR_BASE + 20'({task_descriptor.tail, 1'b0}), header);
-        return_hot       <= hot(S_ENQUEUE_FINISH);
-        state_hot        <= hot(S_ISSUE);
-      end
-      state_hot[S_ENQUEUE_FINISH]: begin
-        if (task_info.state == Q_ACTIVE) begin
-          if (!entry.nonempty)
-            updated.head = task_pair[18:1];
-          updated.tail     = task_pair[18:1];
-          updated.nonempty = 1'b1;
-          if (entry.drain_sent)
-            updated.logged_since = 1'b1;
-          // a prefetched tail header misses this link, so it is patched
-          if (entry.nonempty && prefetch_queue == task_queue && key_prefetch_tail) begin
-            prefetch_link      <= 1'b1;
-            prefetch_link_next <= task_pair;
-          end
-          active_write       <= 1'b1;
-          active_write_index <= active_index;
-          active_write_data  <= updated;
-          state_hot          <= hot(S_IDLE);
-        end else begin
-          descriptor.tail = task_pair[18:1];
-          if (!task_flag)
-            descriptor.head = task_pair[18:1];
-          sequence_held    <= 1'b1;
-          sequence_request <= write_pair(descriptor_pair(task_queue), descriptor);
-          info_write       <= 1'b1;
-          info_write_queue <= task_queue;
-          info_write_data  <= '{nonempty: 1'b1, state: task_info.state, tag: task_info.tag};
-          return_hot       <= hot(S_IDLE);
-          state_hot        <= hot(S_ISSUE);
-        end
-        cache_write       <= 1'b1;
-        cache_write_index <= task_queue[3:0];
-        cache_write_data  <= '{valid: task_info.state != Q_ACTIVE, queue_number: task_queue, descriptor: descriptor,
-                               header_valid: 1'b1, header_unit: task_pair[18:1], header: stream_header};
-        report_push      <= 1'b1;
-        report_push_data <= '{drain: 1'b0, lane: task_source, queue_number: task_queue, session: '0, bucket: '0};
-        count_enqueued   <= count_enqueued + 32'd1;
-        log_write        <= pair_add(task_pair, task_need);
-        log_used         <= log_used + 20'(task_need);
-      end
 
       // full log: time out the oldest pending queue early, then drop the
       // oldest records until the frame fits. Every pending queue is at or
       // after the timeout pointer.
-      state_hot[S_SEARCH]:
+      walk_hot[W_SEARCH]:
         if (search_left == '0)
-          state_hot    <= hot(S_DROP);
+          walk_hot <= walk_at(W_DROP);
         else begin
-          info_address <= search_pointer[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_SEARCH_WAIT);
+          walk_job          <= J_SEARCH;
+          walk_info_address <= search_pointer;
+          walk_return       <= walk_at(W_EXPIRE);
+          walk_hot          <= walk_at(W_INFO);
         end
-      state_hot[S_SEARCH_WAIT]: begin
-        return_hot <= hot(S_SEARCH_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_SEARCH_LOOK]:
-        if (info_read.state == Q_PENDING) begin
-          info_write           <= 1'b1;
-          info_write_queue     <= search_pointer;
-          info_write_data      <= '{nonempty: info_read.nonempty, state: Q_WAITING, tag: info_read.tag};
-          count_early_timeouts <= count_early_timeouts + 32'd1;
-          irq_pending_overflow <= 1'b1;
-          rewind       = 1'b1;
-          rewind_queue = search_pointer;
-          state_hot      <= hot(S_DROP);
-        end else begin
-          search_pointer <= queue_next(search_pointer);
-          search_left    <= search_left - 16'd1;
-          state_hot      <= hot(S_SEARCH);
-        end
-      state_hot[S_DROP]:
-        if (log_fits || log_used == '0) begin
-          info_address <= task_queue[QUEUE_BITS-1:0];
-          state_hot    <= hot(S_ENQUEUE);
+      walk_hot[W_DROP]:
+        if (log_fits || log_empty) begin
+          room_done  <= 1'b1;
+          walk_hot <= walk_at(W_IDLE);
         end else if (report_room) begin
-          dropping <= 1'b1;
-          state_hot <= hot(S_TAIL);
+          dropping   <= 1'b1;
+          walk_hot <= walk_at(W_TAIL);
         end
 
       // record at the log tail: skipped when dead, dropped when the log is full
-      state_hot[S_TAIL]: begin
-        sequence_held    <= 1'b1;
-        sequence_request <= read_pair(LOG_PAIR_BASE + 20'(log_tail));
-        response_got     <= 1'b0;
-        return_hot       <= hot(S_TAIL_INFO);
-        state_hot        <= hot(S_WAIT_READ);
+      walk_hot[W_TAIL]: begin
+        walk_held   <= 1'b1;
+        walk_request <= read_pair(LOG_PAIR_BASE + 20'(log_tail), 2'(WALK));
+        walk_got    <= 1'b0;
+        walk_return <= walk_at(W_TAIL_INFO);
+        walk_hot    <= walk_at(W_READ);
       end
-      state_hot[S_TAIL_INFO]: begin
-        task_header  <= response_header;
-        info_address <= response_header.queue_number[QUEUE_BITS-1:0];
-        state_hot    <= hot(S_TAIL_WAIT);
+      walk_hot[W_TAIL_INFO]: begin
+        // a header with bad parity, or one read while looking for the next
+        // record after such a header, is skipped one unit at a time until a
+        // record is found that is the head of its queue
+        if (walk_bad || header.queue_number >= 16'(QUEUES))
+          resyncing <= 1'b1;
+        if (walk_bad || header.queue_number >= 16'(QUEUES) || resyncing)
+          header.length = '0;
+        walk_header       <= header;
+        walk_info_address <= (walk_bad || header.queue_number >= 16'(QUEUES)) ? 16'd0 : header.queue_number;
+        walk_return       <= walk_at((walk_bad || header.queue_number >= 16'(QUEUES)) ? W_ADVANCE : W_TAIL_LOOK);
+        walk_hot          <= walk_at(W_INFO);
       end
-      state_hot[S_TAIL_WAIT]: begin
-        return_hot <= hot(S_TAIL_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_TAIL_LOOK]: begin
-        task_info    <= info_read;
-        active_index <= info_read.tag;
-        if (info_read.state == Q_FREE || (info_read.state != Q_ACTIVE && !info_read.nonempty))
-          state_hot <= hot(S_TAIL_ADVANCE);
-        else if (info_read.state == Q_ACTIVE) begin
-          return_hot <= hot(S_TAIL_CHECK);
-          state_hot <= hot(S_INFO_WAIT);
-        end
-        else begin
-          sequence_held    <= 1'b1;
-          sequence_request <= read_pair(descriptor_pair(task_header.queue_number));
-          response_got     <= 1'b0;
-          return_hot       <= hot(S_TAIL_CHECK);
-          state_hot        <= hot(S_WAIT_READ);
-        end
-      end
-      state_hot[S_TAIL_CHECK]: begin
-        if (task_info.state == Q_ACTIVE) begin
-          descriptor = '{head: entry.head, tail: entry.tail, session: entry.session, bucket: entry.bucket};
-          live = entry_used && entry.nonempty && key_header && key_at_tail;
+      walk_hot[W_TAIL_LOOK]: begin
+        walk_info  <= info_read;
+        walk_index <= info_read.tag;
+        if (info_free || (!info_active && !info_read.nonempty))
+          walk_hot <= walk_at(W_ADVANCE);
+        else if (info_active) begin
+          walk_return <= walk_at(W_TAIL_CHECK);
+          walk_hot    <= walk_at(W_SETTLE);
         end else begin
-          descriptor = response_descriptor;
-          live = descriptor.head == tail_unit;
+          walk_held    <= 1'b1;
+          walk_request <= read_pair(descriptor_pair(walk_header.queue_number), 2'(WALK));
+          walk_got     <= 1'b0;
+          walk_return  <= walk_at(W_TAIL_CHECK);
+          walk_hot     <= walk_at(W_READ);
         end
-        task_descriptor <= descriptor;
-        if (!live)
-          state_hot  <= hot(S_TAIL_ADVANCE);
+      end
+      walk_hot[W_TAIL_CHECK]: begin
+        if (walk_info.state == Q_ACTIVE) begin
+          walk_descriptor <= descriptor_of(entry);
+          walk_at_head    <= entry_used && entry.nonempty && key_header && key_at_tail;
+        end else begin
+          descriptor = walk_data;
+          walk_descriptor <= descriptor;
+          walk_at_head    <= !walk_bad && descriptor.head == tail_unit;
+        end
+        walk_hot <= walk_at(W_TAIL_DECIDE);
+      end
+      walk_hot[W_TAIL_DECIDE]: begin
+        walk_info_queue <= walk_header.queue_number;
+        walk_info_data  <= '{nonempty: 1'b0, state: walk_info.state, tag: walk_info.tag};
+        if (walk_info.state != Q_ACTIVE && walk_bad) begin
+          // a descriptor with bad parity drops the queue's records
+          walk_info_write <= 1'b1;
+          walk_drop       <= 1'b1;
+          walk_overflow   <= 1'b1;
+          walk_hot        <= walk_at(W_ADVANCE);
+        end else if (!walk_at_head && resyncing) begin
+          // the head moved past the tail: go on one unit at a time
+          walk_header.length <= '0;
+          walk_return        <= walk_at(W_ADVANCE);
+          walk_hot           <= walk_at(W_INFO);
+        end else if (!walk_at_head)
+          walk_hot <= walk_at(W_ADVANCE);
         else if (!dropping) begin
-          tail_dirty <= 1'b0;
-          state_hot  <= hot(S_IDLE);
+          resyncing        <= 1'b0;
+          walk_dirty_clear <= 1'b1;
+          walk_hot         <= walk_at(W_IDLE);
         end else begin
-          resolve_asked <= 1'b1;
-          resolve_got   <= 1'b0;
-          pending_resolve_session <= descriptor.session;
-          return_hot              <= hot(S_TAIL_RESOLVED);
-          state_hot               <= hot(S_WAIT_RESOLVE);
+          resyncing            <= 1'b0;
+          walk_resolve         <= 1'b1;
+          walk_asked           <= 1'b1;
+          walk_resolve_session <= walk_descriptor.session;
+          walk_return          <= walk_at(W_TAIL_RESOLVED);
+          walk_hot             <= walk_at(W_RESOLVE);
         end
       end
-      state_hot[S_TAIL_RESOLVED]:
-        if (!resolve_found && !resolve_reserved) begin
-          resolve_asked <= 1'b1;
-          resolve_got   <= 1'b0;
-          pending_resolve_session <= {10'd0, (task_info.state == Q_ACTIVE) ? entry.reserved : task_info.tag};
-          state_hot               <= hot(S_WAIT_RESOLVE);
+      walk_hot[W_TAIL_RESOLVED]:
+        if (!walk_found && !resolve_reserved) begin
+          walk_resolve         <= 1'b1;
+          walk_asked           <= 1'b1;
+          walk_resolve_session <= {10'd0, (walk_info.state == Q_ACTIVE) ? entry.reserved : walk_info.tag};
+          walk_hot             <= walk_at(W_RESOLVE);
         end else begin
           for (int a = 0; a < ANALYZERS; a++)
-            if (resolve_found && resolve_live && resolve_analyzer == 3'(a))
-              record_drop[a] <= 1'b1;
-          count_record_drops   <= count_record_drops + 32'd1;
-          irq_pending_overflow <= 1'b1;
-          cache_write          <= 1'b1;
-          cache_write_index    <= task_header.queue_number[3:0];
-          cache_write_data     <= '0;
-          if (task_info.state == Q_ACTIVE) begin
+            if (walk_found && walk_live && walk_analyzer == 3'(a))
+              walk_record_drop[a] <= 1'b1;
+          walk_drop        <= 1'b1;
+          walk_overflow    <= 1'b1;
+          walk_cache_write <= 1'b1;
+          walk_cache_index <= walk_header.queue_number[3:0];
+          walk_cache_data  <= '0;
+          if (walk_info.state == Q_ACTIVE) begin
             if (key_single)
               updated.nonempty = 1'b0;
             else
-              updated.head = task_header.next[18:1];
+              updated.head = walk_header.next[18:1];
             updated = drain_check(updated, send);
-            active_write       <= 1'b1;
-            active_write_index <= active_index;
-            active_write_data  <= updated;
-            report_push        <= send;
-            report_push_data   <= drain_report(updated);
-            state_hot          <= hot(S_TAIL_ADVANCE);
-          end else if (descriptor.head == descriptor.tail) begin
-            info_write       <= 1'b1;
-            info_write_queue <= task_header.queue_number;
-            info_write_data  <= '{nonempty: 1'b0, state: task_info.state, tag: task_info.tag};
-            state_hot        <= hot(S_TAIL_ADVANCE);
+            walk_active_write <= 1'b1;
+            walk_active_data  <= updated;
+            walk_report       <= send;
+            walk_report_data  <= drain_report(updated);
+            walk_hot          <= walk_at(W_ADVANCE);
+          end else if (walk_single) begin
+            walk_info_write <= 1'b1;
+            walk_hot        <= walk_at(W_ADVANCE);
           end else begin
-            descriptor.head = task_header.next[18:1];
-            sequence_held    <= 1'b1;
-            sequence_request <= write_pair(descriptor_pair(task_header.queue_number), descriptor);
-            return_hot       <= hot(S_TAIL_ADVANCE);
-            state_hot        <= hot(S_ISSUE);
+            descriptor.head = walk_header.next[18:1];
+            walk_held    <= 1'b1;
+            walk_request <= write_pair(descriptor_pair(walk_header.queue_number), descriptor);
+            walk_return  <= walk_at(W_ADVANCE);
+            walk_hot     <= walk_at(W_ISSUE);
           end
         end
-      state_hot[S_TAIL_ADVANCE]: begin
-        log_tail <= tail_after;
-        log_used <= used_after;
+      walk_hot[W_ADVANCE]: begin
         // the fit is registered, so it is looked at one clock later
-        return_hot <= hot(S_DROP);
-        state_hot <= hot(dropping ? S_INFO_WAIT : S_IDLE);
-      end
-
-      // timeouts, one queue a step
-      state_hot[S_TIMEOUT]:
-        if (mark_reached) begin
-          mark_pop <= 1'b1;
-          state_hot <= hot(S_IDLE);
-        end else begin
-          return_hot <= hot(S_TIMEOUT_LOOK);
-          state_hot <= hot(S_INFO_READ);
-        end
-      state_hot[S_TIMEOUT_LOOK]: begin
-        if (info_read.state == Q_PENDING) begin
-          info_write       <= 1'b1;
-          info_write_queue <= timeout_pointer;
-          info_write_data  <= '{nonempty: info_read.nonempty, state: Q_WAITING, tag: info_read.tag};
-          count_timeouts   <= count_timeouts + 32'd1;
-          rewind       = 1'b1;
-          rewind_queue = timeout_pointer;
-        end
-        timeout_pointer <= queue_next(timeout_pointer);
-        checked         <= checked + 16'd1;
-        state_hot       <= hot(S_IDLE);
-      end
-
-      state_hot[S_FLUSH]: begin
-        return_hot <= hot(S_FLUSH_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_FLUSH_LOOK]: begin
-        if (info_read.state == Q_PENDING) begin
-          info_write       <= 1'b1;
-          info_write_queue <= flush_pointer;
-          info_write_data  <= '{nonempty: info_read.nonempty, state: Q_WAITING, tag: info_read.tag};
-          count_timeouts   <= count_timeouts + 32'd1;
-          rewind       = 1'b1;
-          rewind_queue = flush_pointer;
-        end
-        flush_pointer <= flush_pointer + 16'd1;
-        if (flush_pointer == 16'(QUEUES - 1))
-          flushing <= 1'b0;
-        state_hot <= hot(S_IDLE);
-      end
-
-      // a waiting queue enters the active set
-      state_hot[S_ACTIVATE]: begin
-        return_hot <= hot(S_ACTIVATE_LOOK);
-        state_hot <= hot(S_INFO_READ);
-      end
-      state_hot[S_ACTIVATE_LOOK]: begin
-        task_info  <= info_read;
-        task_index <= active_free;
-        // the turn was given on the registered room, which may have been a
-        // clock old
-        if (!active_room || waiting_count == '0)
-          state_hot <= hot(S_IDLE);
+        walk_return <= walk_at(W_DROP);
+        if (dropping)
+          walk_hot <= walk_at(W_SETTLE);
         else begin
-          if (activate_pointer == task_queue)
-            activate_pointer <= queue_next(task_queue);
-          if (info_read.state == Q_WAITING) begin
-            sequence_held    <= 1'b1;
-            sequence_request <= read_pair(descriptor_pair(task_queue));
-            response_got     <= 1'b0;
-            return_hot       <= hot(S_ACTIVATE_APPLY);
-            state_hot        <= hot(S_WAIT_READ);
-          end else
-            state_hot <= hot(S_IDLE);
+          walk_hot <= walk_at(W_IDLE);
         end
       end
-      state_hot[S_ACTIVATE_APPLY]: begin
-        descriptor = response_descriptor;
-        updated = '{valid: 1'b1, queue_number: task_queue, head: descriptor.head, tail: descriptor.tail,
-                    nonempty: task_info.nonempty, session: descriptor.session,
-                    reserved: task_info.tag, bucket: descriptor.bucket, drain_sent: 1'b0,
-                    logged_since: 1'b0, staging: 2'd0, analyzer_known: 1'b0, analyzer: 3'd0};
-        updated = drain_check(updated, send);
-        active_write       <= 1'b1;
-        active_write_index <= task_index;
-        active_write_data  <= updated;
-        active_used[task_index] <= 1'b1;
-        report_push        <= send;
-        report_push_data   <= drain_report(updated);
-        info_write         <= 1'b1;
-        info_write_queue   <= task_queue;
-        info_write_data    <= '{nonempty: task_info.nonempty, state: Q_ACTIVE, tag: task_index};
-        waiting_down = 1'b1;
-        state_hot          <= hot(S_IDLE);
-      end
-
-      // release: resolve the session, read the head record into a staging
-      // buffer and pop it from the queue
-      state_hot[S_STAGE]:
-        if (!entry_used || !entry.nonempty)
-          state_hot        <= hot(S_IDLE);
-        else begin
-          task_session     <= entry.session;
-          resolve_asked    <= 1'b1;
-          resolve_got      <= 1'b0;
-          pending_resolve_session <= entry.session;
-          cache_index      <= entry.queue_number[3:0];
-          return_hot       <= hot(S_STAGE_LOOK);
-          state_hot        <= hot(S_INFO_WAIT);
-        end
-      state_hot[S_STAGE_LOOK]: begin
-        stage_prefetch <= prefetch_hit;
-        stage_cache    <= cached.header_valid && cached.queue_number == entry.queue_number
-                          && cached.header_unit == entry.head && key_single;
-        stage_header   <= cached.header;
-        state_hot      <= hot(S_STAGE_PICK);
-      end
-      state_hot[S_STAGE_PICK]: begin
-        // the head header comes from the prefetch, from the cache when the
-        // head is the record just logged, or from the SRAM
-        prefetch_valid <= 1'b0;
-        task_flag      <= stage_prefetch;
-        stage_cached   <= 1'b0;
-        if (!stage_prefetch && stage_cache) begin
-          stage_cached <= 1'b1;
-          task_header  <= stage_header;
-        end else if (!stage_prefetch) begin
-          sequence_held    <= 1'b1;
-          sequence_request <= read_pair(LOG_PAIR_BASE + 20'({entry.head, 1'b0}));
-          response_got     <= 1'b0;
-        end
-        state_hot <= hot(S_STAGE_WAIT);
-      end
-      state_hot[S_STAGE_WAIT]:
-        if (task_flag && !prefetch_got && resolve_got && !resolve_asked && enqueue_possible) begin
-          // a lane frame is logged while the prefetched header is on its
-          // way, and the staging resumes afterwards
-          stage_yielded    <= 1'b1;
-          stage_index      <= active_index;
-          stage_session    <= task_session;
-          stage_found      <= resolve_found;
-          stage_analyzer   <= resolve_analyzer;
-          stage_live       <= resolve_live;
-          task_queue       <= pending_queue_number;
-          task_length      <= pending_data.length;
-          task_source      <= pending_data.source;
-          task_need        <= record_pairs(pending_data.length);
-          cache_index      <= pending_queue_number[3:0];
-          info_address     <= pending_queue_number[QUEUE_BITS-1:0];
-          state_hot        <= hot(S_ENQUEUE);
-        end else if (stage_cached) begin
-          if (resolve_got && !resolve_asked)
-            state_hot <= hot(S_STAGE_RESOLVED);
-        end else if (resolve_got && !resolve_asked
-                     && (task_flag ? prefetch_got : response_got && !sequence_held)) begin
-          header = task_flag ? prefetch_header : response_header;
-          if (task_flag && prefetch_link) begin
-            header.next     = prefetch_link_next;
-            header.has_next = 1'b1;
-          end
-          // a prefetched tail header can miss a link written after it was read
-          if (task_flag && !header.has_next && !key_single) begin
-            task_flag        <= 1'b0;
-            sequence_held    <= 1'b1;
-            sequence_request <= read_pair(LOG_PAIR_BASE + 20'({entry.head, 1'b0}));
-            response_got     <= 1'b0;
-          end else begin
-            task_header <= header;
-            state_hot   <= hot(S_STAGE_RESOLVED);
-          end
-        end
-      state_hot[S_STAGE_RESUME]:
-        // the logged frame may have dropped the record the prefetch holds
-        if (entry_used && entry.nonempty && key_prefetch)
-          state_hot <= hot(S_STAGE_WAIT);
+      walk_hot[W_SETTLE]:
+        if (walk_wait == 2'd1)
+          walk_hot <= walk_return;
         else
-          state_hot <= hot(S_IDLE);
-      state_hot[S_STAGE_RESOLVED]: begin
-        if (!resolve_found && !task_reserved) begin
-          // the session was freed: the rest of the queue goes to its reserved session
-          updated.session = {10'd0, entry.reserved};
-          task_session    <= {10'd0, entry.reserved};
-          resolve_asked   <= 1'b1;
-          resolve_got     <= 1'b0;
-          pending_resolve_session <= {10'd0, entry.reserved};
-          return_hot              <= hot(S_STAGE_RESOLVED);
-          state_hot               <= hot(S_WAIT_RESOLVE);
-        end else if (!resolve_found || !resolve_live) begin
-          updated.analyzer_known = 1'b0;
-          resolve_hold <= 7'(CYCLES_PER_US);
-          state_hot    <= hot(S_IDLE);
-        end else begin
-          updated.analyzer_known = 1'b1;
-          updated.analyzer       = resolve_analyzer;
-          if (space_ok[resolve_analyzer]) begin
-            load_valid    <= 1'b1;
-            load_length   <= task_header.length;
-            load_source   <= task_header.source;
-            load_analyzer <= resolve_analyzer;
-            load_fallback <= task_reserved;
-            load_entry    <= active_index;
-            load_queue    <= entry.queue_number;
-            task_words    <= 8'((12'(task_header.length) + 12'd7) >> 3);
-            task_pair     <= pair_add({entry.head, 1'b0}, 19'd1);
-            task_flag     <= load_buffer;
-            state_hot     <= hot(S_STAGE_DATA);
-            if (task_header.has_next && !prefetch_outstanding) begin
-              prefetch_link        <= 1'b0;
-              prefetch_valid       <= 1'b1;
-              prefetch_entry       <= active_index;
-              prefetch_queue       <= entry.queue_number;
-              prefetch_unit        <= task_header.next[18:1];
-              prefetch_got         <= 1'b0;
-              prefetch_outstanding <= 1'b1;
-              sequence_held        <= 1'b1;
-              sequence_request     <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(task_header.next), wdata: '0,
-                                        tag: 6'b110000};
-            end
-          end else
-            state_hot <= hot(S_IDLE);
-        end
-        active_write       <= 1'b1;
-        active_write_index <= active_index;
-        active_write_data  <= updated;
-      end
-      state_hot[S_STAGE_DATA]:
-        if (!sequence_held || sequence_ready) begin
-          if (task_words == '0) begin
-            if (!sequence_held)
-              state_hot <= hot(S_STAGE_POP);
-          end else begin
-            sequence_held    <= 1'b1;
-            sequence_request <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(task_pair), wdata: '0,
-                                  tag: {task_flag, !task_flag, 4'd0}};
-            task_pair        <= pair_add(task_pair, 19'd1);
-            task_words       <= task_words - 8'd1;
-          end
-        end
-      state_hot[S_STAGE_POP]: begin
-        updated.staging = entry.staging + 2'd1;
-        if (key_single)
-          updated.nonempty = 1'b0;
-        else
-          updated.head = task_header.next[18:1];
-        active_write       <= 1'b1;
-        active_write_index <= active_index;
-        active_write_data  <= updated;
-        // a record popped at the log tail moves the tail past it. When the
-        // queue's next record follows at once, the new tail is live and
-        // needs no check.
-        if (key_at_tail) begin
-          log_tail <= tail_after;
-          log_used <= used_after;
-          tail_dirty <= !(updated.nonempty && {updated.head, 1'b0} == tail_after);
-        end else
-          tail_dirty <= 1'b1;
-        state_hot <= hot(S_IDLE);
-      end
+          walk_wait <= walk_wait - 2'd1;
 
-      default: state_hot <= hot(S_IDLE);
+      default: walk_hot <= walk_at(W_IDLE);
     endcase
-
-    // the activation pointer stays at or before the oldest waiting queue. A
-    // queue that became waiting is applied one clock later to keep the ring
-    // compare out of the state decode.
-    rewind_held  <= rewind;
-    rewind_queue_held <= rewind_queue;
-    waiting_up = rewind_held;
-    if (rewind_held && (waiting_count == '0
-                        || ring_rank(rewind_queue_held, alloc) < ring_rank(activate_pointer, alloc)))
-      activate_pointer <= rewind_queue_held;
-    waiting_count <= waiting_count + 16'(waiting_up) - 16'(waiting_down);
 
     // the published state of the allocation point follows every write to it
     if (info_write && info_write_queue == alloc)
       alloc_state <= info_write_data.state;
 
+    // wait count of W_INFO and W_SETTLE
+    if (!walk_hot[W_INFO] && !walk_hot[W_TIMEOUT] && !walk_hot[W_SETTLE])
+      walk_wait <= 2'd2;
+
     if (reset) begin
-      state_hot        <= hot(S_IDLE);
-      alloc            <= '0;
-      alloc_state      <= Q_FREE;
-      next_valid       <= 1'b0;
-      open_held        <= 1'b0;
-      early_held       <= 1'b0;
-      clearing         <= 1'b1;
-      clear_pointer    <= '0;
-      activate_pointer <= '0;
-      waiting_count    <= '0;
-      timeout_pointer  <= '0;
-      created          <= '0;
-      checked          <= '0;
-      flushing         <= 1'b0;
-      flush_yield      <= 1'b0;
-      rewind_held      <= 1'b0;
-      stage_yielded    <= 1'b0;
-      flush_pointer    <= '0;
-      tail_dirty       <= 1'b0;
-      dropping         <= 1'b0;
-      turn             <= '0;
-      resolve_hold     <= '0;
-      active_used      <= '0;
-      log_write        <= '0;
-      log_tail         <= '0;
-      log_used         <= '0;
-      sequence_held    <= 1'b0;
-      response_got     <= 1'b0;
-      resolve_got      <= 1'b0;
-      resolve_asked    <= 1'b0;
-      prefetch_valid   <= 1'b0;
-      prefetch_got     <= 1'b0;
-      prefetch_outstanding <= 1'b0;
-      prefetch_link    <= 1'b0;
-      count_queues     <= '0;
-      count_enqueued   <= '0;
-      count_released   <= '0;
-      count_timeouts   <= '0;
-      count_timeout_frames <= '0;
-      count_early_timeouts <= '0;
-      count_record_drops   <= '0;
-      for (int a = 0; a < ANALYZERS; a++)
-        count_analyzer_released[a] <= '0;
+      walk_hot        <= walk_at(W_IDLE);
+      walk_held       <= 1'b0;
+      walk_got        <= 1'b0;
+      walk_bad        <= 1'b0;
+      walk_resolve    <= 1'b0;
+      walk_asked      <= 1'b0;
+      alloc           <= '0;
+      alloc_state     <= Q_FREE;
+      next_valid      <= 1'b0;
+      open_held       <= 1'b0;
+      early_held      <= 1'b0;
+      timeout_pointer <= '0;
+      created         <= '0;
+      checked         <= '0;
+      flushing        <= 1'b0;
+      flush_yield     <= 1'b0;
+      flush_pointer   <= '0;
+      dropping        <= 1'b0;
+      resyncing       <= 1'b0;
+      walk_header     <= '0;
     end
   end
+
+  // enqueue: a lane frame into the log, its link and descriptor, and its
+  // logged report. The frame is written past the write point before the
+  // lock is taken, and the record is committed or left there afterwards.
+  typedef enum logic [3:0] {
+    E_IDLE, E_WAIT, E_FIT, E_ROOM, E_STREAM, E_LOCK, E_INFO, E_LOOK, E_SETTLE, E_DESCRIPTOR, E_CHECK,
+    E_READ, E_TAIL, E_LINK, E_ISSUE, E_FINISH
+  } enqueue_state_t;
+
+  typedef enum logic [1:0] {W_STREAM_IDLE, W_HEADER, W_DATA} stream_state_t;
+
+  enqueue_state_t    enqueue_state;
+  enqueue_state_t    enqueue_return;
+  logic [1:0]        enqueue_wait;
+  logic              enqueue_got;
+  logic              enqueue_bad;
+  logic [69:0]       enqueue_data;
+  logic [18:0]       enqueue_pair;
+  logic              enqueue_live;
+  logic              enqueue_cached;
+  logic              enqueue_restart;
+  logic              enqueue_tail_match;
+  logic              enqueue_prefetched;
+  queue_info_t       enqueue_info;
+  queue_descriptor_t enqueue_descriptor;
+  record_header_t    enqueue_header;
+  logic              enqueue_locked;
+  logic              ring_held;
+  logic              cache_task_hit;
+  logic              cache_header_hit;
+  stream_state_t     stream_state;
+  logic [18:0]       stream_pair;
+  record_header_t    stream_header;
+  logic              stream_start;
+
+  // an open or early timeout is applied before any frame or binding that
+  // may name its queue, also when the grant was asked for before it
+  assign ring_held      = open_held || early_held;
+  assign ring_urgent    = ring_held || !next_valid;
+  assign want[ENQUEUE]  = enqueue_state == E_LOCK && report_room && !ring_held;
+  assign enqueue_locked = enqueue_state > E_LOCK;
+  assign enqueue_done   = owner[ENQUEUE] && !grant[ENQUEUE] && !enqueue_locked;
+  assign log_append     = enqueue_state == E_FINISH;
+
+  // the tail header read names the enqueue's queue, registered a clock
+  // after the response
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_header_t enqueue_tail;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign enqueue_tail = enqueue_data;
+
+  always_ff @(posedge clk) begin
+    enqueue_tail_match <= enqueue_tail.queue_number == enqueue_queue;
+    enqueue_prefetched <= prefetch_queue == enqueue_queue;
+  end
+
+  // compares with the enqueue's queue, registered with the cache read
+  /* verilator lint_off UNUSEDSIGNAL */
+  cache_t cache_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cache_next = (cache_write && cache_write_index == cache_index) ? cache_write_data : cache[cache_index];
+
+  always_ff @(posedge clk) begin
+    cache_task_hit   <= cache_next.valid && cache_next.queue_number == enqueue_queue;
+    cache_header_hit <= cache_next.header_valid && cache_next.queue_number == enqueue_queue;
+  end
+
+  // record stream into the log
+  always_comb begin
+    stream_request       = '0;
+    stream_request.write = 1'b1;
+    stream_request.pair  = LOG_PAIR_BASE + 20'(stream_pair);
+    if (stream_state == W_HEADER)
+      stream_request.wdata = stream_header;
+    else
+      stream_request.wdata = {3'd0, pending_data.data[63:32], 3'd0, pending_data.data[31:0]};
+    stream_valid  = stream_state == W_HEADER || (stream_state == W_DATA && pending_valid);
+    pending_ready = !reset && stream_state == W_DATA && stream_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stream_state <= W_STREAM_IDLE;
+    else begin
+      case (stream_state)
+        W_STREAM_IDLE:
+          if (stream_start) begin
+            stream_state <= W_HEADER;
+            stream_pair  <= enqueue_pair;
+          end
+        W_HEADER:
+          if (stream_ready) begin
+            stream_state <= W_DATA;
+            stream_pair  <= pair_add(stream_pair, 19'd1);
+          end
+        default:
+          if (pending_valid && pending_ready) begin
+            stream_pair <= pair_add(stream_pair, 19'd1);
+            if (pending_data.last)
+              stream_state <= W_STREAM_IDLE;
+          end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic              live;
+    active_t           updated;
+    queue_descriptor_t descriptor;
+    record_header_t    header;
+
+    live       = 1'b0;
+    updated    = entry;
+    descriptor = enqueue_descriptor;
+    header     = enqueue_header;
+
+    enqueue_info_write   <= 1'b0;
+    enqueue_active_write <= 1'b0;
+    enqueue_cache_write  <= 1'b0;
+    enqueue_report       <= 1'b0;
+    enqueue_drop         <= 1'b0;
+    enqueue_counted      <= 1'b0;
+    stream_start         <= 1'b0;
+    prefetch_patch       <= 1'b0;
+
+    if (enqueue_held && sequence_ready && owner[ENQUEUE])
+      enqueue_held <= 1'b0;
+    if (response_to[ENQUEUE]) begin
+      enqueue_got  <= 1'b1;
+      enqueue_data <= sram_response.rdata;
+      enqueue_bad  <= response_bad;
+    end
+    if (room_done)
+      room_wanted <= 1'b0;
+
+    unique case (enqueue_state)
+      E_IDLE:
+        if (pending_valid && pending_data.first && !clearing) begin
+          enqueue_queue       <= pending_queue_number;
+          stream_header       <= '{length: pending_data.length, next: '0, has_next: 1'b0,
+                                   queue_number: pending_queue_number, source: pending_data.source,
+                                   arrival: now_us, spare: '0};
+          append_need         <= record_pairs(pending_data.length);
+          enqueue_cache_index <= pending_queue_number[3:0];
+          enqueue_state       <= E_WAIT;
+        end
+      E_WAIT:
+        enqueue_state <= E_FIT;
+      E_FIT:
+        if (!log_fits) begin
+          // the walk makes room, and the fit is checked again afterwards
+          room_wanted   <= 1'b1;
+          enqueue_state <= E_ROOM;
+        end else begin
+          enqueue_pair  <= log_write;
+          stream_start  <= 1'b1;
+          enqueue_state <= E_STREAM;
+        end
+      E_ROOM:
+        if (!room_wanted)
+          enqueue_state <= E_WAIT;
+      E_STREAM:
+        if (!stream_start && stream_state == W_STREAM_IDLE)
+          enqueue_state <= E_LOCK;
+      E_LOCK:
+        if (grant[ENQUEUE] && report_room && !ring_held) begin
+          enqueue_info_address <= enqueue_queue;
+          enqueue_return       <= E_LOOK;
+          enqueue_state        <= E_INFO;
+        end
+
+      E_INFO:
+        if (enqueue_wait == '0)
+          enqueue_state <= enqueue_return;
+        else
+          enqueue_wait <= enqueue_wait - 2'd1;
+      E_ISSUE:
+        if (!enqueue_held)
+          enqueue_state <= E_IDLE;
+      E_READ:
+        if (!enqueue_held && enqueue_got)
+          enqueue_state <= enqueue_return;
+
+      // a frame for a queue that is free is reported and left behind the
+      // write point
+      E_LOOK: begin
+        enqueue_info  <= info_read;
+        enqueue_index <= info_read.tag;
+        if (info_free) begin
+          enqueue_report      <= 1'b1;
+          enqueue_report_data <= '{drain: 1'b0, lane: stream_header.source, queue_number: enqueue_queue,
+                                   session: '0, bucket: '0};
+          enqueue_state       <= E_IDLE;
+        end else begin
+          enqueue_descriptor <= cached.descriptor;
+          enqueue_cached     <= cache_task_hit;
+          if (!info_active && !cache_task_hit) begin
+            enqueue_held    <= 1'b1;
+            enqueue_request <= read_pair(descriptor_pair(enqueue_queue), 2'(ENQUEUE));
+            enqueue_got     <= 1'b0;
+          end
+          enqueue_state <= E_SETTLE;
+        end
+      end
+      E_SETTLE:
+        if (enqueue_wait == 2'd1)
+          enqueue_state <= E_DESCRIPTOR;
+        else
+          enqueue_wait <= enqueue_wait - 2'd1;
+      E_DESCRIPTOR:
+        if (!enqueue_held && (enqueue_info.state == Q_ACTIVE || enqueue_cached || enqueue_got)) begin
+          enqueue_restart <= 1'b0;
+          if (enqueue_info.state == Q_ACTIVE) begin
+            live       = entry.nonempty;
+            descriptor = descriptor_of(entry);
+          end else begin
+            live       = enqueue_info.nonempty;
+            descriptor = enqueue_cached ? enqueue_descriptor : enqueue_data;
+            // a descriptor with bad parity drops the queue's records
+            if (!enqueue_cached && enqueue_bad) begin
+              enqueue_restart <= live;
+              live = 1'b0;
+            end
+          end
+          enqueue_live       <= live;
+          enqueue_descriptor <= descriptor;
+          enqueue_cached     <= cache_header_hit && cached.header_unit == descriptor.tail;
+          enqueue_state      <= E_CHECK;
+        end
+      E_CHECK: begin
+        enqueue_header  <= cached.header;
+        enqueue_request <= read_pair(unit_pair(enqueue_descriptor.tail), 2'(ENQUEUE));
+        enqueue_return  <= E_TAIL;
+        if (enqueue_live && enqueue_cached)
+          enqueue_state <= E_LINK;
+        else if (enqueue_live) begin
+          enqueue_held  <= 1'b1;
+          enqueue_got   <= 1'b0;
+          enqueue_state <= E_READ;
+        end else
+          enqueue_state <= E_FINISH;
+      end
+      E_TAIL: begin
+        enqueue_header <= enqueue_data;
+        if (enqueue_bad || !enqueue_tail_match) begin
+          // a tail header with bad parity, or one of another queue, cannot be
+          // linked: the queue starts again at the new record and its older
+          // records are dropped
+          enqueue_live    <= 1'b0;
+          enqueue_restart <= 1'b1;
+          enqueue_state   <= E_FINISH;
+        end else
+          enqueue_state <= E_LINK;
+      end
+      E_LINK: begin
+        header          = enqueue_header;
+        header.next     = enqueue_pair;
+        header.has_next = 1'b1;
+        enqueue_held    <= 1'b1;
+        enqueue_request <= write_pair(unit_pair(enqueue_descriptor.tail), header);
+        enqueue_got     <= 1'b1;
+        enqueue_return  <= E_FINISH;
+        enqueue_state   <= E_READ;
+      end
+      E_FINISH: begin
+        if (enqueue_info.state == Q_ACTIVE) begin
+          if (!entry.nonempty || enqueue_restart)
+            updated.head = enqueue_pair[18:1];
+          updated.tail     = enqueue_pair[18:1];
+          updated.nonempty = 1'b1;
+          if (entry.drain_sent)
+            updated.logged_since = 1'b1;
+          // a prefetched tail header misses this link, so it is patched
+          if (entry.nonempty && !enqueue_restart && enqueue_prefetched && key_prefetch_tail) begin
+            prefetch_patch      <= 1'b1;
+            prefetch_patch_next <= enqueue_pair;
+          end
+          enqueue_active_write <= 1'b1;
+          enqueue_active_data  <= updated;
+          enqueue_state        <= E_IDLE;
+        end else begin
+          descriptor.tail = enqueue_pair[18:1];
+          if (!enqueue_live)
+            descriptor.head = enqueue_pair[18:1];
+          enqueue_held       <= 1'b1;
+          enqueue_request    <= write_pair(descriptor_pair(enqueue_queue), descriptor);
+          enqueue_info_write <= 1'b1;
+          enqueue_info_queue <= enqueue_queue;
+          enqueue_info_data  <= '{nonempty: 1'b1, state: enqueue_info.state, tag: enqueue_info.tag};
+          enqueue_state      <= E_ISSUE;
+        end
+        enqueue_drop        <= enqueue_restart;
+        enqueue_cache_write <= 1'b1;
+        enqueue_cache_data  <= '{valid: enqueue_info.state != Q_ACTIVE, queue_number: enqueue_queue,
+                                 descriptor: descriptor, header_valid: 1'b1, header_unit: enqueue_pair[18:1],
+                                 header: stream_header};
+        enqueue_report      <= 1'b1;
+        enqueue_report_data <= '{drain: 1'b0, lane: stream_header.source, queue_number: enqueue_queue,
+                                 session: '0, bucket: '0};
+        enqueue_counted     <= 1'b1;
+        log_write           <= pair_add(enqueue_pair, append_need);
+      end
+
+      default: enqueue_state <= E_IDLE;
+    endcase
+
+    if (enqueue_state != E_INFO && enqueue_state != E_SETTLE)
+      enqueue_wait <= 2'd2;
+
+    if (reset) begin
+      enqueue_state   <= E_IDLE;
+      enqueue_held    <= 1'b0;
+      enqueue_got     <= 1'b0;
+      enqueue_bad     <= 1'b0;
+      enqueue_restart <= 1'b0;
+      room_wanted     <= 1'b0;
+      log_write       <= '0;
+      append_need     <= '0;
+    end
+  end
+
+  // release: activation, staging and copy of head records, drain ends,
+  // drain answers and bindings
+  typedef enum logic [4:0] {
+    R_IDLE, R_INFO, R_SETTLE, R_ISSUE, R_READ, R_RESOLVE,
+    R_START, R_ANSWER_LOOK, R_ANSWER_APPLY, R_BIND_LOOK, R_BIND_ACTIVE, R_BIND_WRITE,
+    R_ACTIVATE_LOOK, R_ACTIVATE_APPLY,
+    R_STAGE, R_STAGE_LOOK, R_STAGE_PICK, R_STAGE_WAIT, R_STAGE_CHECK, R_RESUME, R_STAGE_RESOLVED, R_DAMAGED,
+    R_STAGE_DATA, R_STAGE_POP
+  } release_state_t;
+
+  // one-hot, so that every branch and load enable decodes one bit.
+  // release_state is the encoding, for the testbench.
+  localparam int RELEASE_STATES = int'(R_STAGE_POP) + 1;
+
+  function automatic logic [RELEASE_STATES-1:0] release_at(input release_state_t value);
+    return RELEASE_STATES'(1) << value;
+  endfunction
+
+  logic [RELEASE_STATES-1:0] release_hot;
+  logic [RELEASE_STATES-1:0] release_return;
+  /* verilator lint_off UNUSEDSIGNAL */
+  release_state_t release_state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    release_state = R_IDLE;
+    for (int i = 0; i < RELEASE_STATES; i++)
+      if (release_hot[i])
+        release_state = release_state_t'(i);
+  end
+
+  logic [1:0]        release_wait;
+  logic              release_got;
+  logic              release_bad;
+  logic [69:0]       release_data_read;
+  logic              release_asked;
+  logic              release_found;
+  logic              release_live;
+  logic [2:0]        release_analyzer_found;
+  logic              release_flag;
+  logic              release_yielded;
+  logic              release_damaged;
+  logic              release_match;
+  logic              release_turn;
+  logic              release_reserved;
+  logic              release_room;
+  logic              release_freed;
+  logic              release_usable;
+  logic [15:0]       release_session;
+  queue_info_t       release_info;
+  logic [7:0]        release_words;
+  logic [18:0]       release_pair;
+  logic              release_buffer;
+  logic              stage_prefetch;
+  logic              stage_cache;
+  logic              stage_cached;
+  record_header_t    stage_header;
+  logic [6:0]        resolve_hold;
+  logic              hold_clear;
+  logic              prefetch_hit;
+  logic              stage_possible;
+  logic              activate_possible;
+
+  assign prefetch_hit      = prefetch_valid && prefetch_entry == release_index && key_prefetch;
+  // registered: only the release itself clears them, well before its next
+  // grant
+  always_ff @(posedge clk) begin
+    stage_possible    <= choice_valid && load_ready && hold_clear && !start_any && !choice_take;
+    activate_possible <= waiting_any && active_room && report_room;
+  end
+
+  assign want[RELEASE]     = release_hot[R_IDLE] && !clearing && !ring_held
+                             && (release_yielded || (start_any && report_room)
+                                 || (answer_any && report_room) || bind_any
+                                 || stage_possible || activate_possible);
+  assign release_done         = owner[RELEASE] && !grant[RELEASE] && release_hot[R_IDLE];
+  assign release_advance      = release_hot[R_STAGE_POP] && key_at_tail;
+  assign release_waiting_down = release_hot[R_ACTIVATE_APPLY];
+  assign activate_step        = release_hot[R_ACTIVATE_LOOK] && active_room && waiting_any
+                                && activate_pointer == release_queue;
+
+  // the room of the resolved analyzer is looked at a clock late, and the
+  // copy checks it again before the first word
+  always_ff @(posedge clk) begin
+    release_reserved <= release_session < 16'(RESERVED_SESSIONS);
+    release_room     <= space_ok[release_analyzer_found];
+    release_freed    <= !release_found && !release_reserved;
+    release_usable   <= release_found && release_live;
+  end
+
+  always_ff @(posedge clk) begin
+    logic              send;
+    active_t           updated;
+    queue_descriptor_t descriptor;
+    record_header_t    header;
+
+    send       = 1'b0;
+    updated    = entry;
+    descriptor = release_data_read;
+    header     = release_data_read;
+
+    release_info_write   <= 1'b0;
+    release_active_write <= 1'b0;
+    release_cache_write  <= 1'b0;
+    release_report       <= 1'b0;
+    release_rewind       <= 1'b0;
+    release_drop         <= 1'b0;
+    release_record_drop  <= '0;
+    release_dirty_write  <= 1'b0;
+    queue_freed          <= 1'b0;
+    load_valid           <= 1'b0;
+    start_pop            <= 1'b0;
+    bind_pop             <= 1'b0;
+    answer_pop           <= 1'b0;
+    choice_take          <= 1'b0;
+
+    if (release_held && sequence_ready && owner[RELEASE])
+      release_held <= 1'b0;
+    if (response_to[RELEASE]) begin
+      release_got       <= 1'b1;
+      release_data_read <= sram_response.rdata;
+      release_bad       <= response_bad;
+    end
+    if (sram_response_valid && sram_response.tag[5:4] == 2'd3) begin
+      prefetch_got         <= 1'b1;
+      prefetch_outstanding <= 1'b0;
+      prefetch_header      <= sram_response.rdata;
+      prefetch_bad         <= response_bad;
+    end
+    if (prefetch_patch) begin
+      prefetch_link      <= 1'b1;
+      prefetch_link_next <= prefetch_patch_next;
+    end
+    if (pending_resolve_valid && pending_resolve_ready && release_resolve)
+      release_resolve <= 1'b0;
+    if (pending_resolve_answer_valid && release_asked) begin
+      release_asked          <= 1'b0;
+      release_found          <= pending_resolve_found;
+      release_analyzer_found <= pending_resolve_analyzer;
+      release_live           <= pending_resolve_live;
+    end
+    if (resolve_hold != '0)
+      resolve_hold <= resolve_hold - 7'd1;
+    hold_clear <= resolve_hold <= 7'd1;
+
+    unique case (1'b1)
+      release_hot[R_IDLE]:
+        if (grant[RELEASE] && !ring_held) begin
+          if (release_yielded) begin
+            release_yielded <= 1'b0;
+            release_return  <= release_at(R_RESUME);
+            release_hot     <= release_at(R_SETTLE);
+          end else if (start_any && report_room) begin
+            {release_index, release_queue} <= start_fifo[start_head];
+            start_pop     <= 1'b1;
+            release_hot <= release_at(R_SETTLE);
+            release_return <= release_at(R_START);
+          end else if (answer_any && report_room) begin
+            {release_queue, release_flag} <= answer_fifo[answer_head];
+            answer_pop           <= 1'b1;
+            release_info_address <= answer_fifo[answer_head][16:1];
+            release_return       <= release_at(R_ANSWER_LOOK);
+            release_hot          <= release_at(R_INFO);
+          end else if (bind_any) begin
+            {release_queue, release_session} <= bind_fifo[bind_head];
+            bind_pop             <= 1'b1;
+            release_info_address <= bind_fifo[bind_head][31:16];
+            release_return       <= release_at(R_BIND_LOOK);
+            release_hot          <= release_at(R_INFO);
+          end else if (stage_possible && (!release_turn || !activate_possible)) begin
+            release_turn   <= 1'b1;
+            release_index  <= choice_index;
+            choice_take    <= 1'b1;
+            release_return <= release_at(R_STAGE);
+            release_hot    <= release_at(R_SETTLE);
+          end else if (activate_possible) begin
+            release_turn         <= 1'b0;
+            release_queue        <= activate_pointer;
+            release_info_address <= activate_pointer;
+            release_return       <= release_at(R_ACTIVATE_LOOK);
+            release_hot          <= release_at(R_INFO);
+          end
+        end
+
+      // request, response and resolve steps
+      release_hot[R_INFO]:
+        if (release_wait == '0)
+          release_hot <= release_return;
+        else
+          release_wait <= release_wait - 2'd1;
+      release_hot[R_SETTLE]:
+        if (release_wait == 2'd1)
+          release_hot <= release_return;
+        else
+          release_wait <= release_wait - 2'd1;
+      release_hot[R_ISSUE]:
+        if (!release_held) begin
+          release_hot <= release_at(R_IDLE);
+        end
+      release_hot[R_READ]:
+        if (!release_held && release_got)
+          release_hot <= release_return;
+      release_hot[R_RESOLVE]:
+        if (!release_resolve && !release_asked)
+          release_hot <= release_return;
+
+      // the copy of a record has begun
+      release_hot[R_START]: begin
+        if (entry_used && key_task) begin
+          updated.staging = entry.staging - 2'd1;
+          updated = drain_check(updated, send);
+          release_active_write <= 1'b1;
+          release_active_data  <= updated;
+          release_report       <= send;
+          release_report_data  <= drain_report(updated);
+        end
+        release_hot <= release_at(R_IDLE);
+      end
+
+      // drain answer
+      release_hot[R_ANSWER_LOOK]: begin
+        release_info  <= info_read;
+        release_index <= info_read.tag;
+        if (info_active) begin
+          release_return <= release_at(R_ANSWER_APPLY);
+          release_hot    <= release_at(R_SETTLE);
+        end else begin
+          release_hot <= release_at(R_IDLE);
+        end
+      end
+      release_hot[R_ANSWER_APPLY]: begin
+        if (key_task) begin
+          if (release_flag) begin
+            release_info_write   <= 1'b1;
+            release_info_queue   <= release_queue;
+            release_info_data    <= '0;
+            release_active_write <= 1'b1;
+            release_active_data  <= '0;
+            active_used[release_index] <= 1'b0;
+            queue_freed          <= 1'b1;
+          end else begin
+            updated.drain_sent = 1'b0;
+            if (entry.logged_since)
+              updated = drain_check(updated, send);
+            updated.logged_since = 1'b0;
+            release_active_write <= 1'b1;
+            release_active_data  <= updated;
+            release_report       <= send;
+            release_report_data  <= drain_report(updated);
+          end
+        end
+        release_hot <= release_at(R_IDLE);
+      end
+
+      // binding
+      release_hot[R_BIND_LOOK]: begin
+        release_info    <= info_read;
+        release_index   <= info_read.tag;
+        release_request <= read_pair(descriptor_pair(release_queue), 2'(RELEASE));
+        if (info_free)
+          release_hot <= release_at(R_IDLE);
+        else if (info_active) begin
+          release_return <= release_at(R_BIND_ACTIVE);
+          release_hot    <= release_at(R_SETTLE);
+        end else begin
+          release_held   <= 1'b1;
+          release_got    <= 1'b0;
+          release_return <= release_at(R_BIND_WRITE);
+          release_hot    <= release_at(R_READ);
+        end
+      end
+      release_hot[R_BIND_ACTIVE]: begin
+        updated.session        = release_session;
+        updated.analyzer_known = 1'b0;
+        release_active_write <= 1'b1;
+        release_active_data  <= updated;
+        release_hot          <= release_at(R_IDLE);
+      end
+      release_hot[R_BIND_WRITE]: begin
+        // a descriptor with bad parity drops the queue's records
+        descriptor.session   = release_session;
+        release_cache_write  <= 1'b1;
+        release_cache_index  <= release_queue[3:0];
+        release_held         <= 1'b1;
+        release_request      <= write_pair(descriptor_pair(release_queue), descriptor);
+        release_info_queue   <= release_queue;
+        release_info_data    <= '{nonempty: release_info.nonempty && !release_bad,
+                                  state: (release_info.state == Q_PENDING) ? Q_WAITING : release_info.state,
+                                  tag: release_info.tag};
+        release_info_write   <= release_info.state == Q_PENDING || release_bad;
+        release_drop         <= release_bad && release_info.nonempty;
+        release_rewind       <= release_info.state == Q_PENDING;
+        release_rewind_queue <= release_queue;
+        release_hot          <= release_at(R_ISSUE);
+      end
+
+      // a waiting queue enters the active set
+      release_hot[R_ACTIVATE_LOOK]: begin
+        release_info  <= info_read;
+        release_index <= active_free;
+        // the turn was given on the registered room, which may have been a
+        // clock old
+        release_request <= read_pair(descriptor_pair(release_queue), 2'(RELEASE));
+        release_return  <= release_at(R_ACTIVATE_APPLY);
+        if (!active_room || !waiting_any || !info_waiting)
+          release_hot <= release_at(R_IDLE);
+        else begin
+          release_held  <= 1'b1;
+          release_got   <= 1'b0;
+          release_hot <= release_at(R_READ);
+        end
+      end
+      release_hot[R_ACTIVATE_APPLY]: begin
+        updated = '{valid: 1'b1, queue_number: release_queue, head: descriptor.head, tail: descriptor.tail,
+                    nonempty: release_info.nonempty && !release_bad, session: descriptor.session,
+                    reserved: release_info.tag, bucket: descriptor.bucket, drain_sent: 1'b0,
+                    logged_since: 1'b0, staging: 2'd0, analyzer_known: 1'b0, analyzer: 3'd0};
+        updated = drain_check(updated, send);
+        release_active_write <= 1'b1;
+        release_active_data  <= updated;
+        active_used[release_index] <= 1'b1;
+        release_report       <= send;
+        release_report_data  <= drain_report(updated);
+        release_drop         <= release_bad && release_info.nonempty;
+        release_info_write   <= 1'b1;
+        release_info_queue   <= release_queue;
+        release_info_data    <= '{nonempty: release_info.nonempty, state: Q_ACTIVE, tag: release_index};
+        release_hot          <= release_at(R_IDLE);
+      end
+
+      // release: resolve the session, read the head record into a staging
+      // buffer and pop it from the queue
+      release_hot[R_STAGE]:
+        if (!entry_used || !entry.nonempty) begin
+          release_hot <= release_at(R_IDLE);
+        end else begin
+          release_queue           <= entry.queue_number;
+          release_session         <= entry.session;
+          release_resolve         <= 1'b1;
+          release_asked           <= 1'b1;
+          release_resolve_session <= entry.session;
+          release_cache_index     <= entry.queue_number[3:0];
+          release_return          <= release_at(R_STAGE_LOOK);
+          release_hot             <= release_at(R_SETTLE);
+        end
+      release_hot[R_STAGE_LOOK]: begin
+        stage_prefetch <= prefetch_hit;
+        stage_cache    <= cached.header_valid && cached.queue_number == entry.queue_number
+                          && cached.header_unit == entry.head && key_single;
+        stage_header   <= cached.header;
+        release_hot    <= release_at(R_STAGE_PICK);
+      end
+      release_hot[R_STAGE_PICK]: begin
+        // the head header comes from the prefetch, from the cache when the
+        // head is the record just logged, or from the SRAM
+        prefetch_valid <= 1'b0;
+        release_flag   <= stage_prefetch;
+        stage_cached   <= 1'b0;
+        if (!stage_prefetch && stage_cache) begin
+          stage_cached   <= 1'b1;
+          release_header <= stage_header;
+        end else if (!stage_prefetch) begin
+          release_held    <= 1'b1;
+          release_request <= read_pair(unit_pair(entry.head), 2'(RELEASE));
+          release_got     <= 1'b0;
+        end
+        release_hot <= release_at(R_STAGE_WAIT);
+      end
+      release_hot[R_STAGE_WAIT]:
+        if (release_flag && !prefetch_got && !release_resolve && !release_asked && want[ENQUEUE]) begin
+          // a lane frame is logged while the prefetched header is on its
+          // way, and the staging resumes afterwards
+          release_yielded <= 1'b1;
+          release_hot     <= release_at(R_IDLE);
+        end else if (stage_cached) begin
+          if (!release_resolve && !release_asked)
+            release_hot <= release_at(R_STAGE_RESOLVED);
+        end else if (!release_resolve && !release_asked
+                     && (release_flag ? prefetch_got : release_got && !release_held)) begin
+          header = release_flag ? prefetch_header : release_data_read;
+          release_header  <= header;
+          release_match   <= header.queue_number == release_queue;
+          release_damaged <= release_flag ? prefetch_bad : release_bad;
+          release_hot    <= release_at(R_STAGE_CHECK);
+        end
+      release_hot[R_STAGE_CHECK]: begin
+        header = release_header;
+        if (release_flag && prefetch_link) begin
+          header.next     = prefetch_link_next;
+          header.has_next = 1'b1;
+        end
+        // a prefetched tail header can miss a link written after it was
+        // read, and a prefetch with bad parity is read again
+        if (release_flag && ((!header.has_next && !key_single) || release_damaged)) begin
+          release_flag    <= 1'b0;
+          release_held    <= 1'b1;
+          release_request <= read_pair(unit_pair(entry.head), 2'(RELEASE));
+          release_got     <= 1'b0;
+          release_hot     <= release_at(R_STAGE_WAIT);
+        end else if (release_damaged || !release_match)
+          release_hot <= release_at(R_DAMAGED);
+        else
+          release_hot <= release_at(R_STAGE_RESOLVED);
+        release_header <= header;
+      end
+      release_hot[R_RESUME]:
+        // the logged frame may have dropped the record the prefetch holds
+        if (entry_used && entry.nonempty && key_prefetch)
+          release_hot <= release_at(R_STAGE_WAIT);
+        else begin
+          release_hot <= release_at(R_IDLE);
+        end
+      release_hot[R_STAGE_RESOLVED]: begin
+        // the copy is set up whether or not it is loaded, so that only the
+        // handshakes depend on the decision. release_freed and
+        // release_usable are registered from the answer.
+        load_length    <= release_header.length;
+        load_source    <= release_header.source;
+        load_analyzer  <= release_analyzer_found;
+        load_fallback  <= release_reserved;
+        load_entry     <= release_index;
+        load_queue     <= release_queue;
+        release_words  <= 8'((12'(release_header.length) + 12'd7) >> 3);
+        release_pair   <= pair_add({entry.head, 1'b0}, 19'd1);
+        release_buffer <= load_buffer;
+        release_request <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(release_header.next), wdata: '0,
+                             tag: 6'b110000};
+        if (release_freed) begin
+          // the session was freed: the rest of the queue goes to its reserved session
+          updated.session = {10'd0, entry.reserved};
+          release_session         <= {10'd0, entry.reserved};
+          release_resolve         <= 1'b1;
+          release_asked           <= 1'b1;
+          release_resolve_session <= {10'd0, entry.reserved};
+          release_return          <= release_at(R_STAGE_RESOLVED);
+          release_hot             <= release_at(R_RESOLVE);
+        end else if (!release_usable) begin
+          updated.analyzer_known = 1'b0;
+          resolve_hold  <= 7'(CYCLES_PER_US);
+          hold_clear    <= 1'b0;
+          release_hot <= release_at(R_IDLE);
+        end else begin
+          updated.analyzer_known = 1'b1;
+          updated.analyzer       = release_analyzer_found;
+          if (release_room) begin
+            load_valid    <= 1'b1;
+            release_hot <= release_at(R_STAGE_DATA);
+            if (release_header.has_next && !prefetch_outstanding) begin
+              prefetch_link        <= 1'b0;
+              prefetch_valid       <= 1'b1;
+              prefetch_entry       <= release_index;
+              prefetch_queue       <= release_queue;
+              prefetch_unit        <= release_header.next[18:1];
+              prefetch_got         <= 1'b0;
+              prefetch_outstanding <= 1'b1;
+              release_held         <= 1'b1;
+            end
+          end else
+            release_hot <= release_at(R_IDLE);
+        end
+        release_active_write <= 1'b1;
+        release_active_data  <= updated;
+      end
+
+      // a head header with bad parity, or one of another queue after the
+      // walk has skipped a damaged record: the rest of the queue is dropped
+      // and its records are left for the tail walk
+      release_hot[R_DAMAGED]:
+        if (!release_found && !release_reserved) begin
+          release_resolve         <= 1'b1;
+          release_asked           <= 1'b1;
+          release_resolve_session <= {10'd0, entry.reserved};
+          release_return          <= release_at(R_DAMAGED);
+          release_hot             <= release_at(R_RESOLVE);
+        end else begin
+          for (int a = 0; a < ANALYZERS; a++)
+            if (release_found && release_live && release_analyzer_found == 3'(a))
+              release_record_drop[a] <= 1'b1;
+          release_drop    <= 1'b1;
+          updated.nonempty = 1'b0;
+          updated = drain_check(updated, send);
+          release_active_write <= 1'b1;
+          release_active_data  <= updated;
+          release_report       <= send;
+          release_report_data  <= drain_report(updated);
+          release_dirty_write  <= 1'b1;
+          release_dirty        <= 1'b1;
+          release_hot          <= release_at(R_IDLE);
+        end
+
+      release_hot[R_STAGE_DATA]:
+        if (!release_held || sequence_ready) begin
+          if (release_words == '0) begin
+            if (!release_held)
+              release_hot <= release_at(R_STAGE_POP);
+          end else begin
+            release_held    <= 1'b1;
+            release_request <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(release_pair), wdata: '0,
+                                 tag: {release_buffer, !release_buffer, 4'd0}};
+            release_pair    <= pair_add(release_pair, 19'd1);
+            release_words   <= release_words - 8'd1;
+          end
+        end
+      release_hot[R_STAGE_POP]: begin
+        updated.staging = entry.staging + 2'd1;
+        if (key_single)
+          updated.nonempty = 1'b0;
+        else
+          updated.head = release_header.next[18:1];
+        release_active_write <= 1'b1;
+        release_active_data  <= updated;
+        // a record popped at the log tail moves the tail past it. When the
+        // queue's next record follows at once, the new tail is live and
+        // needs no check.
+        release_dirty_write <= 1'b1;
+        release_dirty       <= !key_at_tail || !(updated.nonempty && {updated.head, 1'b0} == tail_after);
+        release_hot         <= release_at(R_IDLE);
+      end
+
+      default: release_hot <= release_at(R_IDLE);
+    endcase
+
+    if (!release_hot[R_INFO] && !release_hot[R_SETTLE])
+      release_wait <= 2'd2;
+
+    if (reset) begin
+      release_hot          <= release_at(R_IDLE);
+      release_held         <= 1'b0;
+      release_got          <= 1'b0;
+      release_bad          <= 1'b0;
+      release_resolve      <= 1'b0;
+      release_asked        <= 1'b0;
+      release_yielded      <= 1'b0;
+      release_turn         <= 1'b0;
+      resolve_hold         <= '0;
+      active_used          <= '0;
+      prefetch_valid       <= 1'b0;
+      prefetch_got         <= 1'b0;
+      prefetch_bad         <= 1'b0;
+      prefetch_outstanding <= 1'b0;
+      prefetch_link        <= 1'b0;
+      release_header       <= '0;
+    end
+  end
+
+  // every machine at rest, for the testbench
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic quiet;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign quiet = owner == '0 && walk_hot[W_IDLE] && enqueue_state == E_IDLE && release_hot[R_IDLE]
+                 && !release_yielded && !clearing;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

@@ -33,12 +33,12 @@ module pending_sram_port
   logic [7:0]  read_sequence [JOURNAL];
   logic [5:0]  read_head;
   logic [5:0]  read_tail;
-  logic [6:0]  reads_out;
   logic [7:0]  oldest_read;
   logic [7:0]  read_span;
 
   assign oldest_read = read_sequence[read_head];
-  assign read_span   = (reads_out == '0) ? 8'd0 : issue_sequence - oldest_read;
+  // fewer than 64 reads are ever waiting, so equal pointers mean none
+  assign read_span   = (read_head == read_tail) ? 8'd0 : issue_sequence - oldest_read;
 
   // replay state
   logic       replaying;
@@ -52,22 +52,33 @@ module pending_sram_port
   logic       replay_keep;
   logic [1:0] replay_load;
   logic [7:0] replay_from;
+  logic [7:0] replay_depth;
+  logic [7:0] replay_back;
+  logic [7:0] replay_back_from;
   logic [7:0] restart_issue;
   logic [7:0] restart_read_span;
   logic [7:0] restart_write_span;
 
   assign write_span     = (issued_total >= 6'(WRITE_SPAN)) ? 8'(WRITE_SPAN) : {2'b00, issued_total};
-  assign replay_start   = restart_issue - ((restart_read_span > restart_write_span) ? restart_read_span
-                                                                                 : restart_write_span);
+  assign replay_depth   = (restart_read_span > restart_write_span) ? restart_read_span : restart_write_span;
+  assign replay_start   = restart_issue - replay_depth;
   assign replay_request = journal[replay_sequence[5:0]];
 
+  // the read span is a clock old here. Responses come in order, so a read
+  // newer than the oldest one without a response has none either, and a
+  // response in the last clock is for an entry the replay has passed.
+  logic [7:0] span_held;
+
+  always_ff @(posedge clk)
+    span_held <= read_span;
+
+  // replay_back counts the entries left, since nothing is issued during a
+  // replay
   always_comb begin
-    logic [7:0] back;
-    back = issue_sequence - replay_sequence;
     if (replay_request.write)
-      replay_wanted = back <= 8'(WRITE_SPAN);
+      replay_wanted = replay_back <= 8'(WRITE_SPAN);
     else
-      replay_wanted = back <= read_span && reads_out != '0;
+      replay_wanted = replay_back <= span_held;
   end
 
   // arbitration: replay, then the record stream, then the sequencer
@@ -75,13 +86,14 @@ module pending_sram_port
   logic take_stream;
   logic take_sequence;
 
-  // the window is registered, so it closes eight requests early. Nothing is
-  // offered in the clock of a restart, since the replay that starts then
-  // covers only what was issued before it.
+  // the window comes from the span of the clock before, registered, so it
+  // closes seven requests early. Nothing is offered in the clock of a
+  // restart, since the replay that starts then covers only what was issued
+  // before it.
   logic window_open;
 
   always_ff @(posedge clk)
-    window_open <= read_span < 8'(JOURNAL - 8);
+    window_open <= span_held < 8'(JOURNAL - 8);
 
   assign window_ok     = window_open && !sram_restart;
   assign stream_ready  = !reset && !replaying && window_ok && sram_request_ready;
@@ -110,6 +122,7 @@ module pending_sram_port
     restart_read_span  <= read_span;
     restart_write_span <= write_span;
     replay_from        <= replay_start;
+    replay_back_from   <= replay_depth;
   end
 
   logic      issue;
@@ -118,9 +131,18 @@ module pending_sram_port
   assign issue         = take_stream || take_sequence;
   assign issue_request = take_stream ? stream_request : sequence_request;
 
+  // the journal write is registered. A replay reads it no earlier than
+  // three clocks after the restart, and nothing is issued in that clock.
+  logic      journal_write;
+  logic [5:0] journal_index;
+  sram_req_t journal_data;
+
   always_ff @(posedge clk) begin
-    if (issue)
-      journal[issue_sequence[5:0]] <= issue_request;
+    journal_write <= issue;
+    journal_index <= issue_sequence[5:0];
+    journal_data  <= issue_request;
+    if (journal_write)
+      journal[journal_index] <= journal_data;
     if (issue && !issue_request.write)
       read_sequence[read_tail] <= issue_sequence;
   end
@@ -131,7 +153,6 @@ module pending_sram_port
       issued_total    <= '0;
       read_head       <= '0;
       read_tail       <= '0;
-      reads_out       <= '0;
       replaying       <= 1'b0;
       replay_phase    <= 1'b0;
       replay_keep     <= 1'b0;
@@ -147,7 +168,6 @@ module pending_sram_port
       end
       if (sram_response_valid)
         read_head <= read_head + 6'd1;
-      reads_out <= reads_out + 7'(issue && !issue_request.write) - 7'(sram_response_valid);
 
       // a replay takes two clocks an entry: the journal read and the offer.
       // A restart during a replay starts it again from the same point.
@@ -157,11 +177,13 @@ module pending_sram_port
         replay_load     <= 2'd2;
       end else if (replaying) begin
         if (replay_load != '0) begin
-          if (replay_load == 2'd1)
+          if (replay_load == 2'd1) begin
             replay_sequence <= replay_from;
+            replay_back     <= replay_back_from;
+          end
           replay_load <= replay_load - 2'd1;
         end else if (!replay_phase) begin
-          if (replay_sequence == issue_sequence)
+          if (replay_back == '0)
             replaying <= 1'b0;
           else begin
             replay_held  <= replay_request;
@@ -170,6 +192,7 @@ module pending_sram_port
           end
         end else if (!replay_keep || sram_request_ready) begin
           replay_sequence <= replay_sequence + 8'd1;
+          replay_back     <= replay_back - 8'd1;
           replay_phase    <= 1'b0;
         end
       end

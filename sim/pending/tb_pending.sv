@@ -556,6 +556,10 @@ module tb_pending;
   longint      undo_time [$];
   int          sram_down;
   int          restarts;
+  bit          bad_pair [int];
+  int          corrupt_queue;
+  int          corrupt_header_left;
+  int          corrupt_descriptor_left;
 
   always @(posedge clk) begin
     sram_response_valid <= 1'b0;
@@ -574,6 +578,20 @@ module tb_pending;
         int pair;
         pair = int'(sram_request.pair);
         if (sram_request.write) begin
+          // a write leaves the pair good, unless it is the header or the
+          // descriptor chosen for a parity error
+          bad_pair.delete(pair);
+          if (corrupt_header_left > 0 && dut.stream_state.name() == "W_HEADER" && dut.stream_valid && dut.stream_ready
+              && int'(dut.stream_header.queue_number) == corrupt_queue) begin
+            corrupt_header_left--;
+            if (corrupt_header_left == 0)
+              bad_pair[pair] = 1'b1;
+          end
+          if (corrupt_descriptor_left > 0 && pair == int'(DESCRIPTOR_BASE >> 1) + corrupt_queue) begin
+            corrupt_descriptor_left--;
+            if (corrupt_descriptor_left == 0)
+              bad_pair[pair] = 1'b1;
+          end
           undo_pair.push_back(pair);
           undo_existed.push_back(memory.exists(pair));
           undo_value.push_back(memory.exists(pair) ? memory[pair] : '0);
@@ -588,7 +606,7 @@ module tb_pending;
           last_due = due;
           response.due = due;
           response.response.rdata = memory.exists(pair) ? memory[pair] : 70'h0;
-          response.response.parity_error = '0;
+          response.response.parity_error = bad_pair.exists(pair) ? 2'b10 : 2'b00;
           response.response.tag = sram_request.tag;
           responses.push_back(response);
         end
@@ -683,6 +701,10 @@ module tb_pending;
     undo_time.delete();
     session_valid.delete();
     session_analyzer.delete();
+    bad_pair.delete();
+    corrupt_queue           = -1;
+    corrupt_header_left     = 0;
+    corrupt_descriptor_left = 0;
     for (int l = 0; l < TAPS; l++) begin
       inflight[l].delete();
       handover[l].delete();
@@ -724,7 +746,7 @@ module tb_pending;
     bit busy;
     busy = requests.size() != 0 || pending_valid || answer_time.size() != 0 || bind_backlog_queue.size() != 0
            || pending_report_valid || release_valid || granted || dut.tail_dirty
-           || pending_drain_answer_valid || dut.answer_count != 0 || int'(dut.state) != 0;
+           || pending_drain_answer_valid || dut.answer_count != 0 || !dut.quiet;
     for (int l = 0; l < TAPS; l++)
       busy = busy || handover[l].size() != 0 || inflight[l].size() != 0;
     for (int k = 0; k < KEYS; k++)
@@ -1087,15 +1109,25 @@ module tb_pending;
         $display("%0d copy started queue %0d", now, dut.started_queue);
     end
 
-  // clocks spent in each sequencer state, printed with +profile
+  // clocks spent in each release state, printed with +profile
   longint state_clocks [64];
 
   longint stage_sources [3];
+  longint owner_clocks [8];
+  longint walk_clocks [32];
+  longint enqueue_clocks [32];
+
+  always @(posedge clk)
+    if (!reset && profile) begin
+      owner_clocks[dut.owner]++;
+      walk_clocks[int'(dut.walk_state)]++;
+      enqueue_clocks[int'(dut.enqueue_state)]++;
+    end
 
   always @(posedge clk)
     if (!reset) begin
-      state_clocks[int'(dut.state)]++;
-      if (profile && dut.state.name() == "S_STAGE_PICK")
+      state_clocks[int'(dut.release_state)]++;
+      if (profile && dut.release_state.name() == "R_STAGE_PICK")
         stage_sources[dut.stage_prefetch ? 0 : dut.stage_cache ? 1 : 2]++;
     end
 
@@ -1152,6 +1184,77 @@ module tb_pending;
     expect_register("QUEUES", R_QUEUES, 0);
   endtask
 
+  // a header or a descriptor read with bad parity drops the rest of its
+  // queue, and the log walk goes on past it
+  task automatic test_parity();
+    logic [31:0] drops;
+    int session;
+    start_test("parity");
+    // the last record of key 40 gets a bad header
+    corrupt_queue       = int'(pending_next_queue);
+    corrupt_header_left = 5;
+    for (int i = 0; i < 5; i++)
+      void'(new_frame(0, 40, 300 + 100 * i, $sformatf("P%0d", i), now + 10 + 40 * i));
+    for (int i = 0; i < 4; i++)
+      void'(new_frame(1, 41, 200 + 50 * i, $sformatf("Q%0d", i), now + 30 + 40 * i));
+    run_to(now + 1500);
+    check(frames[find("P0", 0)].queue == corrupt_queue, "key 40 on the planted queue");
+    check(corrupt_header_left == 0, "bad header planted");
+    session = open_session(1);
+    new_bind(40, session, now + 5);
+    new_bind(41, open_session(2), now + 5);
+    run_until_idle(100000);
+    check_delivery(1'b1);
+    check_key_order();
+    for (int i = 0; i < 4; i++)
+      check(frames[find($sformatf("P%0d", i), 0)].outputs == 1, $sformatf("P%0d released", i));
+    check(frames[find("P4", 0)].outputs == 0, "record with a bad header dropped");
+    for (int i = 0; i < 4; i++)
+      check(frames[find($sformatf("Q%0d", i), 0)].outputs == 1, $sformatf("Q%0d released", i));
+    register_read(R_DROPS, drops);
+    check(drops == 1, $sformatf("RECORD_DROPS reads %0d, expected 1", drops));
+    check(drop_pulses[1] == 1, "drop counted on the session's analyzer");
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+
+    // key 42's descriptor goes bad after its last frame, so the binding
+    // finds no records; key 43 behind it is released as usual
+    // the open writes the descriptor once and every frame once more
+    corrupt_queue           = int'(pending_next_queue);
+    corrupt_descriptor_left = 4;
+    for (int i = 0; i < 3; i++)
+      void'(new_frame(2 % TAPS, 42, 400, $sformatf("B%0d", i), now + 10 + 40 * i));
+    for (int i = 0; i < 3; i++)
+      void'(new_frame(3 % TAPS, 43, 500, $sformatf("C%0d", i), now + 30 + 40 * i));
+    run_to(now + 1500);
+    check(frames[find("B0", 0)].queue == corrupt_queue, "key 42 on the planted queue");
+    check(corrupt_descriptor_left == 0, "bad descriptor planted");
+    new_bind(42, open_session(3), now + 5);
+    new_bind(43, open_session(0), now + 5);
+    run_until_idle(100000);
+    check_delivery(1'b1);
+    check_key_order();
+    for (int i = 0; i < 3; i++) begin
+      check(frames[find($sformatf("B%0d", i), 0)].outputs == 0, $sformatf("B%0d dropped", i));
+      check(frames[find($sformatf("C%0d", i), 0)].outputs == 1, $sformatf("C%0d released", i));
+    end
+    register_read(R_DROPS, drops);
+    check(drops == 2, $sformatf("RECORD_DROPS reads %0d, expected 2", drops));
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+
+    // later frames go through the log as usual
+    for (int i = 0; i < 6; i++)
+      void'(new_frame(i % TAPS, 44, 64 + 90 * i, $sformatf("E%0d", i), now + 10 + 30 * i));
+    new_bind(44, open_session(2), now + 600);
+    run_until_idle(100000);
+    for (int i = 0; i < 6; i++)
+      check(frames[find($sformatf("E%0d", i), 0)].outputs == 1, $sformatf("E%0d released", i));
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+  endtask
+
   initial begin
     string only;
     reg_request   = '0;
@@ -1173,6 +1276,7 @@ module tb_pending;
     if (only == "" || only == "freed_session") test_freed_session();
     if (only == "" || only == "flush")         test_flush();
     if (only == "" || only == "no_analyzer")   test_no_analyzer();
+    if (only == "" || only == "parity")        test_parity();
     if (only == "" || only == "murphi")        run_murphi_cases();
     if ($test$plusargs("profile"))
       $display("staged headers: %0d prefetched, %0d cached, %0d read", stage_sources[0], stage_sources[1],
@@ -1181,6 +1285,17 @@ module tb_pending;
       for (int i = 0; i < 64; i++)
         if (state_clocks[i] != 0)
           $display("state %0d: %0d clocks", i, state_clocks[i]);
+    if ($test$plusargs("profile")) begin
+      for (int i = 0; i < 8; i++)
+        if (owner_clocks[i] != 0)
+          $display("owner %0d: %0d clocks", i, owner_clocks[i]);
+      for (int i = 0; i < 32; i++)
+        if (walk_clocks[i] != 0)
+          $display("walk state %0d: %0d clocks", i, walk_clocks[i]);
+      for (int i = 0; i < 32; i++)
+        if (enqueue_clocks[i] != 0)
+          $display("enqueue state %0d: %0d clocks", i, enqueue_clocks[i]);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0)
       $fatal(1, "pending testbench failed");
