@@ -70,12 +70,19 @@ module egress_crossbar
         destination_number = destination_number | egress_queue_number[s];
   end
 
+  // the word is copied out before its field is read, because Icarus takes no
+  // member select on an element of an unpacked array
   always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    stream64_t word;
+    /* verilator lint_on UNUSEDSIGNAL */
     for (int d = 0; d < ANALYZERS; d++)
       destination_ready[d] = queue_ready[d];
     destination_ready[PENDING] = pending_ready;
-    for (int d = 0; d < DESTINATIONS; d++)
-      destination_last[d] = destination_valid[d] && destination_ready[d] && destination_data[d].last;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      word = destination_data[d];
+      destination_last[d] = destination_valid[d] && destination_ready[d] && word.last;
+    end
   end
 
   always_comb begin
@@ -196,7 +203,8 @@ module egress_crossbar
       destination_busy <= '0;
       release_busy     <= 1'b0;
     end else begin
-      choice         <= choice_next;
+      for (int s = 0; s < TAPS; s++)
+        choice[s] <= choice_next[s];
       release_choice <= release_choice_next;
 
       lane_rest <= '0;

@@ -95,7 +95,7 @@ module egress_queue
 
   always_ff @(posedge clk) begin
     if (write_word)
-      memory[write_address] <= '{data: input_data.data, last: input_data.last, bytes: input_data.bytes};
+      memory[write_address] <= '{input_data.data, input_data.last, input_data.bytes};
   end
 
   always_ff @(posedge clk) begin

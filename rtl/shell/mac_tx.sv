@@ -91,8 +91,12 @@ module mac_tx
             crc        <= crc32_byte(crc, data_byte);
             byte_index <= word_end ? 2'd0 : byte_index + 1'b1;
             if (sent != 6'(MIN_PAYLOAD)) sent <= sent + 1'b1;
-            if (word_end && head_last)
-              state <= (sent + 1'b1 >= 6'(MIN_PAYLOAD)) ? FCS : PAD;
+            if (word_end && head_last) begin
+              if (sent + 1'b1 >= 6'(MIN_PAYLOAD))
+                state <= FCS;
+              else
+                state <= PAD;
+            end
             count <= '0;
           end
         end

@@ -7,12 +7,13 @@ module rgmii_rx_io (
   output logic       rx_error
 );
 
-  logic [4:0] rise, fall;
+  wire [4:0] pins = {rgmii_rx_ctl, rgmii_rxd};
+  wire [4:0] rise, fall;
 
   // q0 holds the rising-edge sample and q1 the falling-edge sample after it
   for (genvar i = 0; i < 5; i++) begin : capture
     IDDRX1F iddr (
-      .D(i == 4 ? rgmii_rx_ctl : rgmii_rxd[i % 4]), .SCLK(rx_clk), .RST(1'b0),
+      .D(pins[i]), .SCLK(rx_clk), .RST(1'b0),
       .Q0(rise[i]), .Q1(fall[i]));
   end
 

@@ -95,14 +95,20 @@ module rx_fifo
   always_comb begin
     if (close_pending) begin
       out_valid   = 1'b1;
-      out_data    = '{data: 32'd0, last: 1'b1, bytes: 2'd0, status: FRAME_OVERRUN};
+      out_data.data   = 32'd0;
+      out_data.last   = 1'b1;
+      out_data.bytes  = 2'd0;
+      out_data.status = FRAME_OVERRUN;
       read_enable = 1'b0;
     end else begin
       out_valid   = read_valid;
       out_data.data   = read_data[35:4];
       out_data.last   = read_data[3];
       out_data.bytes  = read_data[2] ? 2'd0 : read_data[1:0];
-      out_data.status = read_data[2] ? frame_status_t'(read_data[1:0]) : FRAME_GOOD;
+      if (read_data[2])
+        out_data.status = frame_status_t'(read_data[1:0]);
+      else
+        out_data.status = FRAME_GOOD;
       read_enable = out_ready;
     end
   end

@@ -10,6 +10,11 @@ from pathlib import Path
 from stimulus import ROOT
 
 BUILD = Path(os.environ.get("NPB_TOP_BUILD", ROOT / "build" / "top"))
+
+# line coverage, for make coverage only: the binaries then write coverage.dat
+# into each case directory, and must be kept apart from the CI binaries
+COVERAGE = os.environ.get("NPB_TOP_COVERAGE", "") == "1"
+
 PACKAGES = ["rtl/pkg/npb_pkg.sv", "rtl/pkg/gtp_pkg.sv", "rtl/shell/shell_crc_pkg.sv"]
 BENCH = ["sim/sram/sram_model.sv", "sim/top/rgmii_phy.sv", "sim/top/spi_master.sv", "sim/top/tb_top.sv"]
 ANALYZERS = {"4x4": 4, "2x6": 6}
@@ -41,7 +46,16 @@ def command(variant, directory):
              "--x-initial", "fast", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-ZERODLY", "--top-module", "tb_top", f"-GANALYZERS={ANALYZERS[variant]}", "-Mdir", str(directory)]
     flags += [f"+define+{name}={value}" for name, value in DEFINES.items()]
+    if COVERAGE:
+        flags.append("--coverage-line")
     return flags + sources()
+
+
+def sources_digest():
+    text = hashlib.sha256()
+    for path in sources():
+        text.update(path.encode() + b"\0" + (ROOT / path).read_bytes())
+    return text.hexdigest()
 
 
 def digest(variant):
@@ -75,6 +89,8 @@ def binary(variant):
 def build(variant):
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not installed")
+    if COVERAGE and BUILD.resolve() == (ROOT / "build" / "top").resolve():
+        raise BenchError("NPB_TOP_COVERAGE needs its own NPB_TOP_BUILD")
     directory = BUILD / variant / "obj"
     stamp = BUILD / variant / "inputs.sha256"
     executable = directory / "Vtb_top"
@@ -82,14 +98,20 @@ def build(variant):
     (BUILD / variant).mkdir(parents=True, exist_ok=True)
     with open(BUILD / variant / "build.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
-        if executable.exists() and stamp.exists() and stamp.read_text().strip() == wanted:
+        if executable.exists() and stamp.exists() and stamp.read_text().strip() == wanted \
+                and (BUILD / variant / "sources.sha256").exists():
             return executable
         shutil.rmtree(directory, ignore_errors=True)
         started = time.time()
+        # the sources alone, so that builds of the two variants can be shown to match
+        sources_text = sources_digest()
         with open(BUILD / variant / "verilator.log", "w") as log:
             result = subprocess.run(command(variant, directory), cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         if result.returncode != 0 or not executable.exists():
             raise BenchError(f"verilator build of {variant} failed, see {BUILD / variant / 'verilator.log'}")
+        if COVERAGE and sources_digest() != sources_text:
+            raise BenchError(f"a source changed during the verilator build of {variant}")
+        (BUILD / variant / "sources.sha256").write_text(sources_text + "\n")
         stamp.write_text(wanted + "\n")
         (BUILD / variant / "build-seconds.txt").write_text(f"{time.time() - started:.1f}\n")
         return executable
@@ -152,6 +174,11 @@ def simulate(variant, stimulus, log, limit_seconds, fast_flush, netlist=False):
     arguments = [str(executable), f"+case={stimulus}", f"+log={log}"]
     if fast_flush:
         arguments.append("+fast_flush")
+    if COVERAGE and not netlist:
+        coverage = Path(log).parent / "coverage.dat"
+        if coverage.exists():
+            coverage.unlink()
+        arguments.append(f"+verilator+coverage+file+{coverage}")
     started = time.time()
     with open(Path(log).with_suffix(".out"), "w") as output:
         try:

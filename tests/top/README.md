@@ -6,10 +6,13 @@ The Python side writes a stimulus for each case, runs the simulation, replays
 the engine's acceptance order through the reference model and compares.
 
 ```
-make test-top VARIANT=4x4      # one variant, 33 cases
-make test-top-all              # both variants
-make test-top-checker          # the checker against logs with planted faults
-make test-top-long             # the full pending store, outside CI
+make test-top VARIANT=4x4           # one variant, 33 cases
+make test-top-all                   # both variants
+make test-top-checker               # the checker against logs with planted faults
+make test-top-long                  # the full pending store, outside CI
+make coverage                       # RTL line coverage of both variants, outside CI
+make test-top-netlist VARIANT=4x4   # flow_hash on the mapped netlist, outside CI
+make test-top-xcheck VARIANT=4x4    # four-state run after reset, outside CI
 tests/top/runner.py 2x6 r10_burst link_loss
 ```
 
@@ -52,8 +55,11 @@ Every case runs in both variants, with its own seeded clock offsets.
 | first_spi_word | the first SPI transfers after power-up |
 | pending_store_full | the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS (`make test-top-long` only, 8 ms to 16 ms of line rate) |
 
-A case marked expected to fail (strict) needs the pending queue manager,
-which the core does not have yet.
+A case marked expected to fail is strict, so an unexpected pass fails the
+run. full_table fails in the 2x6 variant: a missed G-PDU at a full table
+takes about 2.2 us to fail its insert, so its two lanes drop frames.
+pending_store_full fails because the lanes drop frames from about 0.9 ms at
+line rate on every tap.
 
 ## Stimulus
 
@@ -145,21 +151,31 @@ which `run_model.py` does not read.
 
 `make test-top-netlist VARIANT=4x4` synthesizes `npb_top` with
 `sim/top/netlist.tcl` (read_slang, synth_ecp5 without I/O pads, write_verilog)
-into `build/top/netlist/<variant>/`, builds the testbench with `NETLIST`
+into `$(BUILD)/top/netlist/<variant>/`, builds the testbench with `NETLIST`
 defined around the mapped netlist, the ECP5 cell models that yosys installs
 (`cells_sim.v`, and `simcells.v` for the pad tristates, both read where they
-lie) and the PLL, DDR and clock buffer models of `sim/ecp5`, and runs
-flow_hash through the same checker. The netlist has
-no engine port, lane or reset net to watch, so the testbench logs only the
-PHY, SPI and analyzer ports, and the checker gives the model the frames in
-arrival order, with the flush that follows power-up in full. That is exact
-only for flow-hash traffic, which the flush does not change. The build takes
-about 9 min and 3.6 GB, and the case about 75 s.
+lie) and the models of `sim/ecp5`, and runs flow_hash through the same
+checker.
+The netlist has no engine port, lane or reset net to watch, so the testbench
+logs only the PHY, SPI and analyzer ports, and the checker gives the model
+the frames in arrival order, with the flush that follows power-up in full.
+That is exact only for flow-hash traffic, which the flush does not change.
+Synthesis takes about 4 min, the build 8 to 10 min and 3.6 GB, and the case
+about 90 s.
+
+The installed `cells_sim.v` declares the block RAM (DP16KD) as an empty black
+box, so `sim/ecp5/DP16KD.sv` models it: every width (36 bits as a simple dual
+port), the output registers bypassed, and initial contents for 9 bits and
+wider. Anything else stops the simulation. `make test-dp16kd`, which the
+netlist run needs first, checks the model against an array of words on both
+ports at every width, and once with an expectation that ignores the byte
+enables, which must fail.
 
 `make test-top-xcheck VARIANT=4x4` builds `sim/top/tb_xcheck.sv` around the
 RTL with Icarus (`iverilog -g2012`), releases the board reset after 2 us,
-waits 40 us, and samples the outputs every 0.5 ns for 5 us and during one SPI
-read. It fails on any X or Z on these pins:
+waits 40 us, and samples the outputs every 0.5 ns for 5 us and during two SPI
+reads of ID. It fails on any X or Z on these pins, or if the second read does
+not return ID:
 
 | Pins | Checked |
 |---|---|
@@ -167,10 +183,33 @@ read. It fails on any X or Z on these pins:
 | `sram_clk`, `sram_ce_n`, `sram_we_n`, `sram_adv_ld`, `sram_oe_n`, `sram_cen_n`, `sram_zz`, `sram_bw_n` | always |
 | `rgmii_txd` of a port | while its `rgmii_tx_ctl` is high |
 | `sram_address` | while `sram_ce_n` is low |
-| `spi_miso` | while `spi_cs_n` is low |
+| `spi_miso` | while `spi_cs_n` is low, in the first transfer only on its 32 data bits |
 | `sram_dq` | never (a bidirectional data bus) |
 
-`mdio` is pulled up in the testbench, so Z reads 1 there.
+`mdio` is pulled up in the testbench, so Z reads 1 there. The SPI shift
+registers are cleared by a rising chip select and otherwise hold their
+configuration value, which a four-state simulation does not have. The first
+transfer after power-up is therefore not decoded, and `spi_miso` is unknown
+on its command bits. The run reports that count as a note. Each pin group is
+tested on its own, because Icarus 13 can report an unknown for a known
+concatenation wider than 32 bits.
+
+`make test-top-xcheck-fault` repeats the run with a copy of
+`rtl/shell/shell_status.sv` whose port LED counters have no reset, and passes
+only if the run fails on `port_led_n`.
+
+## Line coverage
+
+`make coverage` builds the testbench of both variants with
+`--coverage-line` into `$(BUILD)/coverage/top` (`NPB_TOP_COVERAGE=1`), runs
+every case of `make test-top-all` in both, merges the 66 data files with
+`verilator_coverage` and writes `coverage.md` there: lines and lines hit per
+RTL file, the total, and the line numbers without a hit. The testbench and the
+models of `sim/` are left out of the figure, and a package counts only for
+the lines of its functions. A case that
+fails its checks still counts, but a simulation that does not finish, exits
+with an error or leaves no `coverage.dat` fails the target. `NPB_TOP_JOBS`
+sets how many simulations run at once (3 by default).
 
 ## Fast flush
 
