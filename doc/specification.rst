@@ -706,6 +706,36 @@ the manager frees space the lanes wait, and a lane buffer that fills discards
 frames at ingress (FULL). This happens only beyond the rates in the budgets
 chapter.
 
+Damaged records
+~~~~~~~~~~~~~~~
+
+A record header or descriptor read with bad parity, or a header that names
+another queue, breaks the link of a queue, so the records behind it cannot be
+found. The manager then gives up the rest of that queue and counts one in
+RECORD_DROPS for the queue, not one for each record lost, since the count can
+no longer be read. ``irq_events[3]`` pulses once.
+
+=======================================  ======================================
+Damaged read                             Action
+=======================================  ======================================
+head header of an active queue, at a     the rest of the queue is dropped, DROPS
+release (a prefetched header is read     of the analyzer its session resolves to
+again once first)                        counts one, the drain end follows
+tail header, at an enqueue               no link is written and the queue starts
+                                         again at the new record
+descriptor                               the queue is marked empty; its session
+                                         and bucket are used as read
+header at the log tail                   the tail steps one 4-word unit at a time
+                                         to the next header that is the head of
+                                         its queue
+frame data                               released as read, not counted
+=======================================  ======================================
+
+A live record that the tail walk steps over is dropped when its queue is next
+released. A descriptor whose bucket is damaged makes the drain end miss its
+slot. That pending slot is no longer live once the queue is freed, so the
+next frame of the key inserts it again, and the old slot stays until a flush.
+
 Egress queue
 ------------
 
@@ -750,15 +780,17 @@ of one client that have not yet reached the SRAM pins, which bounds what a
 client must replay after an SRAM reset. Every written word carries even parity
 in ``dq[35]``. A read word with bad parity is flagged to its client, counted in
 PARITY_ERRORS, and sets IRQ_STATUS[2]. A table slot with bad parity is treated
-as empty. A pending record or descriptor with bad parity drops the rest of its
-queue, and each record lost counts in RECORD_DROPS.
+as empty. A pending record or descriptor with bad parity is handled as the
+section Damaged records says.
 
 Host port, statistics and MDIO
 ------------------------------
 
 The host port turns each 64-bit SPI transaction into one register bus request
 on the core clock. Counters are 32 bits, wrap, and are never cleared by a
-read. The MDIO register runs one clause 22 frame at a time on the left or the
+read. The lane counters are updated one a clock from distributed RAM, so a
+read may return a count a few clocks behind its events, and a lane takes no
+frame in the 8 clocks after its reset while that RAM is cleared. The MDIO register runs one clause 22 frame at a time on the left or the
 right bus, with MDC at 2.5 MHz. ``host_irq_n`` is low while any bit is set in
 both IRQ_STATUS and IRQ_ENABLE. IRQ_STATUS[0] is set by a change of any
 filtered PHY link and by any ``phy_int_n`` going low.

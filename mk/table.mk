@@ -41,6 +41,9 @@ table-test: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_eng
 	@if $(TABLE_BUILD)/sim4x4/Vtable_engine +test=random +seed=1 +count=500 +plant=300 \
 	    > $(TABLE_BUILD)/sim4x4/plant.log 2>&1 || ! grep -q '^FAIL' $(TABLE_BUILD)/sim4x4/plant.log; \
 	then echo "planted wrong decision not caught"; exit 1; else echo "planted wrong decision caught"; fi
+	@if $(TABLE_BUILD)/sim4x4/Vtable_engine +test=pending +seed=1 +plant=0 \
+	    > $(TABLE_BUILD)/sim4x4/plant-pending.log 2>&1 || ! grep -q '^FAIL' $(TABLE_BUILD)/sim4x4/plant-pending.log; \
+	then echo "planted wrong queue not caught"; exit 1; else echo "planted wrong queue caught"; fi
 	@status=0; \
 	for variant in 4x4 2x6; do for test in $(TABLE_TESTS); do for seed in $(TABLE_SEEDS); do \
 	  timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=$$test +seed=$$seed \
@@ -58,6 +61,11 @@ table-test: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_eng
 	  > $(TABLE_BUILD)/sim$$variant/control-1.log 2>&1; rc=$$?; \
 	printf '%-4s %-10s seed 1: ' $$variant control; \
 	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/control-1.log; \
+	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
+	timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=pending +seed=1 \
+	  > $(TABLE_BUILD)/sim$$variant/pending-1.log 2>&1; rc=$$?; \
+	printf '%-4s %-10s seed 1: ' $$variant pending; \
+	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/pending-1.log; \
 	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
 	done; exit $$status
 

@@ -52,6 +52,7 @@ module npb_core
   logic [31:0] lane_rdata   [TAPS];
   logic [31:0] queue_rdata  [ANALYZERS];
   logic [31:0] engine_rdata;
+  logic [31:0] pending_rdata;
 
   // parser lanes
   for (genvar lane = 0; lane < TAPS; lane++) begin : lanes
@@ -80,8 +81,7 @@ module npb_core
     );
   end
 
-  // table engine; the live mask and accept order are for the pending queue
-  // manager, which is not yet present
+  // table engine
   logic                 irq_table_full;
   logic                 irq_link_change;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -90,6 +90,40 @@ module npb_core
   logic [2:0]           accept_lane;
   logic [3:0]           accept_frame;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // engine to pending queue manager
+  logic        pending_next_valid;
+  logic [15:0] pending_next_queue;
+  logic [1:0]  pending_next_state;
+  logic        pending_open_valid;
+  logic [17:0] pending_open_bucket;
+  logic [5:0]  pending_open_reserved;
+  logic        pending_early_timeout_valid;
+  logic        pending_bind_valid;
+  logic [15:0] pending_bind_queue;
+  logic [15:0] pending_bind_session;
+  logic        pending_bind_ready;
+  logic        pending_report_valid;
+  logic        pending_report_drain;
+  logic [2:0]  pending_report_lane;
+  logic [15:0] pending_report_queue;
+  logic [15:0] pending_report_session;
+  logic [17:0] pending_report_bucket;
+  logic        pending_report_ready;
+  logic        pending_drain_answer_valid;
+  logic [15:0] pending_drain_answer_queue;
+  logic        pending_drain_answer_done;
+  logic        pending_resolve_valid;
+  logic [15:0] pending_resolve_session;
+  logic        pending_resolve_ready;
+  logic        pending_resolve_answer_valid;
+  logic        pending_resolve_found;
+  logic [2:0]  pending_resolve_analyzer;
+  logic        pending_resolve_live;
+  logic        pending_fallback_valid;
+  logic [2:0]  pending_fallback_analyzer;
+  logic        pending_flush;
+  logic        irq_pending_overflow;
 
   table_engine #(
     .TAPS      (TAPS),
@@ -122,40 +156,109 @@ module npb_core
     .flush_busy                (flush_busy),
     .accept_valid              (accept_valid),
     .accept_lane               (accept_lane),
-    .accept_frame              (accept_frame)
+    .accept_frame              (accept_frame),
+    .pending_next_valid,
+    .pending_next_queue,
+    .pending_next_state,
+    .pending_open_valid,
+    .pending_open_bucket,
+    .pending_open_reserved,
+    .pending_early_timeout_valid,
+    .pending_bind_valid,
+    .pending_bind_queue,
+    .pending_bind_session,
+    .pending_bind_ready,
+    .pending_report_valid,
+    .pending_report_drain,
+    .pending_report_lane,
+    .pending_report_queue,
+    .pending_report_session,
+    .pending_report_bucket,
+    .pending_report_ready,
+    .pending_drain_answer_valid,
+    .pending_drain_answer_queue,
+    .pending_drain_answer_done,
+    .pending_resolve_valid,
+    .pending_resolve_session,
+    .pending_resolve_ready,
+    .pending_resolve_answer_valid,
+    .pending_resolve_found,
+    .pending_resolve_analyzer,
+    .pending_resolve_live,
+    .pending_fallback_valid,
+    .pending_fallback_analyzer,
+    .pending_flush
   );
 
-  // pending queue manager not yet present: its SRAM client, release source,
-  // write port and record drop counts are held idle. The pending destination
-  // is never granted, so a lane keeps its pending frames and goes on copying
-  // frames for the egress queues instead of stalling in mid-copy.
-  logic [ANALYZERS:0] crossbar_want [TAPS];
-
-  always_comb
-    for (int lane = 0; lane < TAPS; lane++)
-      crossbar_want[lane] = egress_want[lane] & (ANALYZERS + 1)'({ANALYZERS{1'b1}});
-
-  stream64_t   release_data;
-  logic        release_valid;
-  logic [2:0]  release_analyzer;
-  logic        pending_ready;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        release_ready;
-  stream64_t   pending_data;
-  logic        pending_valid;
-  logic [15:0] pending_queue_number;
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  // pending queue manager
+  stream64_t            release_data;
+  logic                 release_valid;
+  logic                 release_ready;
+  logic [2:0]           release_analyzer;
+  stream64_t            pending_data;
+  logic                 pending_valid;
+  logic                 pending_ready;
+  logic [15:0]          pending_queue_number;
+  logic [ANALYZERS-1:0] release_space_ok;
   logic [ANALYZERS-1:0] record_drop;
 
-  assign record_drop      = '0;
-  assign release_data     = '0;
-  assign release_valid    = 1'b0;
-  assign release_analyzer = '0;
-  assign pending_ready    = 1'b0;
-
-  assign sram_request[SRAM_PENDING]       = '0;
-  assign sram_request_valid[SRAM_PENDING] = 1'b0;
+  pending_manager #(
+    .TAPS      (TAPS),
+    .ANALYZERS (ANALYZERS)
+  ) pending (
+    .clk,
+    .reset,
+    .pending_data,
+    .pending_valid,
+    .pending_ready,
+    .pending_queue_number,
+    .release_data,
+    .release_valid,
+    .release_ready,
+    .release_analyzer,
+    .release_space_ok,
+    .record_drop,
+    .pending_next_valid,
+    .pending_next_queue,
+    .pending_next_state,
+    .pending_open_valid,
+    .pending_open_bucket,
+    .pending_open_reserved,
+    .pending_early_timeout_valid,
+    .pending_bind_valid,
+    .pending_bind_queue,
+    .pending_bind_session,
+    .pending_bind_ready,
+    .pending_report_valid,
+    .pending_report_drain,
+    .pending_report_lane,
+    .pending_report_queue,
+    .pending_report_session,
+    .pending_report_bucket,
+    .pending_report_ready,
+    .pending_drain_answer_valid,
+    .pending_drain_answer_queue,
+    .pending_drain_answer_done,
+    .pending_resolve_valid,
+    .pending_resolve_session,
+    .pending_resolve_ready,
+    .pending_resolve_answer_valid,
+    .pending_resolve_found,
+    .pending_resolve_analyzer,
+    .pending_resolve_live,
+    .pending_fallback_valid,
+    .pending_fallback_analyzer,
+    .pending_flush,
+    .sram_request         (sram_request[SRAM_PENDING]),
+    .sram_request_valid   (sram_request_valid[SRAM_PENDING]),
+    .sram_request_ready   (sram_request_ready[SRAM_PENDING]),
+    .sram_response        (sram_response[SRAM_PENDING]),
+    .sram_response_valid  (sram_response_valid[SRAM_PENDING]),
+    .sram_restart,
+    .reg_request,
+    .reg_rdata            (pending_rdata),
+    .irq_pending_overflow
+  );
 
   // crossbar and egress queues
   stream64_t queue_data     [ANALYZERS];
@@ -169,7 +272,7 @@ module npb_core
   ) crossbar (
     .clk                  (clk),
     .reset                (reset),
-    .egress_want          (crossbar_want),
+    .egress_want          (egress_want),
     .egress_grant         (egress_grant),
     .egress_data          (egress_data),
     .egress_valid         (egress_valid),
@@ -209,8 +312,12 @@ module npb_core
   end
 
   // register read data
+  always_comb
+    for (int analyzer = 0; analyzer < ANALYZERS; analyzer++)
+      release_space_ok[analyzer] = queue_space_ok[analyzer];
+
   always_comb begin
-    reg_rdata = engine_rdata;
+    reg_rdata = engine_rdata | pending_rdata;
     for (int lane = 0; lane < TAPS; lane++)
       reg_rdata = reg_rdata | lane_rdata[lane];
     for (int analyzer = 0; analyzer < ANALYZERS; analyzer++)
@@ -218,6 +325,6 @@ module npb_core
   end
 
   // interrupts
-  assign irq_events = {1'b0, 1'b0, irq_table_full, irq_link_change};
+  assign irq_events = {irq_pending_overflow, 1'b0, irq_table_full, irq_link_change};
 
 endmodule

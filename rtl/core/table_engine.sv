@@ -44,7 +44,49 @@ module table_engine
 
   output logic       accept_valid,
   output logic [2:0] accept_lane,
-  output logic [3:0] accept_frame
+  output logic [3:0] accept_frame,
+
+  // pending queue manager: allocation ring
+  input  logic        pending_next_valid,
+  input  logic [15:0] pending_next_queue,
+  input  logic [1:0]  pending_next_state,
+  output logic        pending_open_valid,
+  output logic [17:0] pending_open_bucket,
+  output logic [5:0]  pending_open_reserved,
+  output logic        pending_early_timeout_valid,
+
+  // bindings of pending and draining keys
+  output logic        pending_bind_valid,
+  output logic [15:0] pending_bind_queue,
+  output logic [15:0] pending_bind_session,
+  input  logic        pending_bind_ready,
+
+  // ordered path: logged reports and drain ends
+  input  logic        pending_report_valid,
+  input  logic        pending_report_drain,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]  pending_report_lane,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] pending_report_queue,
+  input  logic [15:0] pending_report_session,
+  input  logic [17:0] pending_report_bucket,
+  output logic        pending_report_ready,
+  output logic        pending_drain_answer_valid,
+  output logic [15:0] pending_drain_answer_queue,
+  output logic        pending_drain_answer_done,
+
+  // session of a release
+  input  logic        pending_resolve_valid,
+  input  logic [15:0] pending_resolve_session,
+  output logic        pending_resolve_ready,
+  output logic        pending_resolve_answer_valid,
+  output logic        pending_resolve_found,
+  output logic [2:0]  pending_resolve_analyzer,
+  output logic        pending_resolve_live,
+  input  logic        pending_fallback_valid,
+  input  logic [2:0]  pending_fallback_analyzer,
+
+  output logic        pending_flush
 );
 
   localparam int LANE_BITS = (TAPS > 1) ? $clog2(TAPS) : 1;
@@ -208,6 +250,7 @@ module table_engine
     X_INS_TARGET, X_INS_FREE_T, X_INS_MOVE, X_INS_OVERFLOW_HOME, X_INS_OVERFLOW_P,
     X_INS_PLACE_HOME, X_INS_STASH_READ, X_INS_STASH, X_INS_STASH_LIVE, X_INS_DONE,
     X_FREE_SLOT, X_FREE_WAIT,
+    X_PEND_NEXT, X_PEND_PLACED, X_KEY_PEND_BIND,
     X_READ0, X_READ1, X_READ_WAIT,
     X_SOP, X_SOP_WAIT
   } exec_t;
@@ -246,6 +289,7 @@ module table_engine
     if (target == X_KEY_READ_A) next = X_KEY_READ_A;
     if (target == X_LOOKUP_FOUND) next = X_LOOKUP_FOUND;
     if (target == X_LOOKUP_TOUCH) next = X_LOOKUP_TOUCH;
+    if (target == X_PEND_PLACED) next = X_PEND_PLACED;
     if (target == X_RESPOND) next = X_RESPOND;
     return next;
   endfunction
@@ -361,6 +405,13 @@ module table_engine
   queued_t                     q_head_data;
   logic [QUEUE-1:0][17:0]      q_bucket;
   logic [QUEUE-1:0]            q_reads;
+  logic [QUEUE-1:0]            q_user;      // may take a pending queue
+  logic                        ring_known;  // the allocation point was valid once since reset
+
+  always_ff @(posedge clk) begin
+    if (pending_next_valid) ring_known <= 1'b1;
+    if (reset) ring_known <= 1'b0;
+  end
   logic [QUEUE-1:0][1:0]       q_issued;
   logic [QUEUE-1:0]            q_dirty;
   logic [3:0]                  q_head, q_tail, q_issue;
@@ -619,6 +670,8 @@ module table_engine
 
   logic [15:0]    bind_handle;
   logic [3:0]     bind_generation;
+  logic           bind_pending;     // insert of a pending slot for a new queue
+  slot_state_t    bind_state;
   logic           key_placed;
   logic           key_special;      // connection or delete key, session in the address
   logic [15:0]    key_session;
@@ -679,10 +732,35 @@ module table_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]     stash_used;
 
+  always_comb begin
+    bind_state = SLOT_BOUND;
+    if (bind_pending) bind_state = SLOT_PENDING;
+  end
+
+  // drain end server state, used by the execute's port and write sharing
+  typedef enum logic [2:0] {D_IDLE, D_COUNT, D_READ0, D_READ1, D_WAIT, D_DECIDE, D_WRITE} drain_state_t;
+
+  drain_state_t drain_state;
+  logic         drain_wanted;
+  logic         drain_take;
+  logic [15:0]  drain_queue;
+  logic [15:0]  drain_session;
+  logic [17:0]  drain_bucket;
+  logic         drain_map_want;
+  logic         drain_map_done;
+  logic [3:0]   drain_generation;
+  slot_t [1:0]  drain_slots;
+  logic         stash_pending;
+  logic [3:0]   stash_pending_index;
+
+  localparam int FLIGHT = 16;
+  logic [TAPS*FLIGHT-1:0] flight_match;   // in-flight frames of the drain end's queue
+
   table_stash stash (
     .clk, .reset, .clear(flushing),
     .mix(key_mix_value), .match(stash_match), .match_index(stash_match_index),
     .index(stash_index), .entry_valid(stash_entry_valid), .entry(stash_entry),
+    .pending_queue(drain_queue), .pending_match(stash_pending), .pending_match_index(stash_pending_index),
     .scan_index(scrub_stash_index), .scan_valid(stash_read_valid), .scan_mix(stash_read_mix),
     .scan_entry(stash_read_slot),
     .write(stash_write), .write_valid(stash_write_valid), .write_index(stash_write_index),
@@ -790,11 +868,47 @@ module table_engine
       ex_request_valid = 1'b1;
       ex_request.pair  = pair_of(read_bucket, state == X_READ1);
       ex_request.tag   = (state == X_READ1) ? 6'd49 : 6'd48;
+    end else if (drain_state == D_READ0 || drain_state == D_READ1) begin
+      ex_request_valid = 1'b1;
+      ex_request.pair  = pair_of(drain_bucket, drain_state == D_READ1);
+      ex_request.tag   = (drain_state == D_READ1) ? 6'd49 : 6'd48;
     end
   end
 
-  assign sop[0]    = sop_request;
-  assign sop_valid[0] = state == X_SOP;
+  // the drain and resolve servers load sop_request while the execute is idle
+  // and offer it in the next clock, in which the execute cannot be in X_SOP.
+  // An offer the map does not take is made again at the next idle clock.
+  // Their results come back before any later execute operation's, and
+  // X_SOP_WAIT skips them.
+  logic        side_want;
+  logic        side_load;
+  logic        side_go;
+  logic        side_go_drain;
+  logic        side_taken;
+  logic        side_in_map;
+  logic        side_done;
+  logic        side_drain;    // the operation in the map is the drain server's
+  session_op_t side_op;
+
+  assign side_load    = side_want && !side_in_map && !side_go && state == X_IDLE;
+  assign side_taken   = side_go && sop_ready[0];
+  assign side_done    = sop_done && side_in_map;
+  assign sop[0]       = sop_request;
+  assign sop_valid[0] = state == X_SOP || side_go;
+
+  always_ff @(posedge clk) begin
+    side_go <= side_load;
+    if (side_load) side_go_drain <= drain_map_want;
+    if (side_taken) begin
+      side_in_map <= 1'b1;
+      side_drain  <= side_go_drain;
+    end
+    if (side_done) side_in_map <= 1'b0;
+    if (reset) begin
+      side_go     <= 1'b0;
+      side_in_map <= 1'b0;
+    end
+  end
 
   // head readiness
   assign head_ready = q_valid[q_head]
@@ -816,6 +930,9 @@ module table_engine
     irq_table_full  <= 1'b0;
     fragment_record <= 1'b0;
     stash_write     <= 1'b0;
+    pending_open_valid          <= 1'b0;
+    pending_early_timeout_valid <= 1'b0;
+    pending_drain_answer_valid  <= 1'b0;
 
     if (ex_request_taken && write_pending) write_pending <= 1'b0;
 
@@ -823,8 +940,14 @@ module table_engine
     case (state)
       // the head is taken in one clock and loaded in the next, to keep the wide
       // loads off the readiness logic
+      // once the manager has cleared its queue states after reset, a user
+      // frame starts only while the allocation point is known, which changes
+      // only after this engine's own open or early timeout. A miss then never
+      // waits for the manager in mid-request, where it would keep a drain end
+      // off the ordered path while the manager waits for room on that path.
       X_IDLE: begin
-        if (head_ready && !write_pending && !q_replay) begin
+        if (head_ready && !write_pending && !q_replay && !drain_wanted && drain_state == D_IDLE
+            && (pending_next_valid || !ring_known || !q_user[q_head])) begin
           hx    <= q_head;
           state <= X_LOAD;
         end
@@ -848,6 +971,7 @@ module table_engine
         end
         alternate_known  <= 1'b0;
         resp_queue       <= '0;
+        bind_pending     <= 1'b0;
         state            <= X_START;
       end
 
@@ -927,15 +1051,59 @@ module table_engine
         state <= X_IDLE;
       end
 
-      // lookup of a user key
-      X_LOOKUP_FOUND: state <= X_HASH;
+      // lookup of a user key: a pending or draining key queues the frame, a
+      // miss takes a queue
+      X_LOOKUP_FOUND: begin
+        if (found && found_slot.state == SLOT_PENDING) begin
+          resp_disposition <= DISP_PENDING;
+          resp_queue       <= found_slot.handle;
+          state            <= X_RESPOND;
+        end else if (!found) begin
+          state <= X_PEND_NEXT;
+        end else begin
+          state <= X_HASH;
+        end
+      end
+
+      // the queue at the allocation point: free is taken, pending is timed out
+      // early, anything else refuses and the frame goes by fallback
+      X_PEND_NEXT: begin
+        if (pending_next_valid) begin
+          if (pending_next_state == 2'd0) begin
+            bind_handle     <= pending_next_queue;
+            bind_generation <= '0;
+            bind_pending    <= 1'b1;
+            key_op          <= K_BIND;
+            key_return      <= X_PEND_PLACED;
+            state           <= X_KEY_DECIDE;
+          end else begin
+            pending_early_timeout_valid <= pending_next_state == 2'd1;
+            state <= X_HASH;
+          end
+        end
+      end
+
+      X_PEND_PLACED: begin
+        bind_pending <= 1'b0;
+        if (key_placed) begin
+          pending_open_valid    <= 1'b1;
+          pending_open_bucket   <= (found_where == 2'd1) ? key_alternate : key_bucket;
+          pending_open_reserved <= cur_hash[5:0];
+          resp_disposition      <= DISP_PENDING;
+          resp_queue            <= bind_handle;
+          state                 <= X_RESPOND;
+        end else begin
+          state <= X_HASH;
+        end
+      end
       // a hit resolves its session; a fallback slot also restarts its idle count
       X_LOOKUP_TOUCH: begin
         resp_analyzer    <= sop_result.entry.analyzer;
         resp_disposition <= !sop_result.usable ? DISP_DISCARD
                           : !full_session(found_slot.handle) ? DISP_FALLBACK : DISP_DIRECT;
         if (sop_result.refused) begin
-          state <= X_HASH;
+          // a slot of a freed session is a miss
+          state <= X_PEND_NEXT;
         end else begin
           count_hits <= count_hits + 32'd1;
           state <= X_RESPOND;
@@ -1348,7 +1516,10 @@ module table_engine
         case (key_op)
           K_FIND: state <= resume(key_return);
           K_BIND: begin
-            if (found && found_live && found_slot.handle == bind_handle
+            if (found && found_live && found_slot.state == SLOT_PENDING) begin
+              key_placed <= 1'b1;
+              state <= X_KEY_PEND_BIND;
+            end else if (found && found_live && found_slot.handle == bind_handle
                 && found_slot.generation == bind_generation && found_slot.state == SLOT_BOUND) begin
               key_placed <= 1'b1;
               state <= resume(key_return);
@@ -1357,7 +1528,7 @@ module table_engine
               key_placed <= 1'b1;
               found_slot.handle     <= bind_handle;
               found_slot.generation <= bind_generation;
-              found_slot.state      <= SLOT_BOUND;
+              found_slot.state      <= bind_state;
               state <= X_KEY_WRITE;
             end else begin
               free_slots  <= primary_slots;
@@ -1375,6 +1546,9 @@ module table_engine
           end
         endcase
       end
+
+      // the queue of a pending or draining key takes the session
+      X_KEY_PEND_BIND: if (pending_bind_ready) state <= resume(key_return);
 
       // write the found slot back in its place
       X_KEY_WRITE: begin
@@ -1400,7 +1574,7 @@ module table_engine
         if (free_found) begin
           found_where <= 2'd0;
           found_index <= {3'd0, free_index};
-          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+          found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b0, free_index ? 1'b0 : primary_slots[0].overflow};
           state <= X_INS_DONE;
         end else if (alternate_known) begin
@@ -1424,7 +1598,7 @@ module table_engine
         if (free_found) begin
           found_where <= 2'd1;
           found_index <= {3'd0, free_index};
-          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+          found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b1, free_index ? 1'b0 : alternate_slots[0].overflow};
           state <= X_INS_OVERFLOW_A;
         end else begin
@@ -1452,7 +1626,7 @@ module table_engine
       end
 
       X_INS_TARGET: begin
-        if (resident.alternate || resident.state == SLOT_EMPTY) begin
+        if (resident.alternate || resident.state == SLOT_EMPTY || resident.state == SLOT_PENDING) begin
           if (relocate_step == 2'd3) begin
             stash_index <= '0;
             stash_pass  <= 1'b0;
@@ -1529,7 +1703,7 @@ module table_engine
         if (!write_pending) begin
           found_where <= {1'b0, relocate_step[1]};
           found_index <= {3'd0, relocate_step[0]};
-          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+          found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            relocate_step[1],
                            relocate_step[0] ? 1'b0
                                    : (relocate_step[1] ? alternate_slots[0].overflow : primary_slots[0].overflow)};
@@ -1543,7 +1717,7 @@ module table_engine
         if (!stash_pass && !stash_entry_valid_q) begin
           found_where <= 2'd2;
           found_index <= stash_index;
-          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+          found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b0, 1'b0};
           state <= X_INS_DONE;
         end else if (stash_pass && needs_session_check(stash_entry_q)) begin
@@ -1570,7 +1744,7 @@ module table_engine
         if (!sop_result.entry.valid || sop_result.entry.generation != stash_entry_q.generation) begin
           found_where <= 2'd2;
           found_index <= stash_index;
-          found_slot  <= '{key_tag, bind_handle, bind_generation, SLOT_BOUND,
+          found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b0, 1'b0};
           state <= X_INS_DONE;
         end else if (stash_index == 4'(STASH_SIZE - 1)) begin
@@ -1641,15 +1815,101 @@ module table_engine
 
       // session map operation
       X_SOP: if (sop_ready[0]) state <= X_SOP_WAIT;
-      X_SOP_WAIT: if (sop_done) state <= resume(sop_return);
+      X_SOP_WAIT: if (sop_done && !side_in_map) state <= resume(sop_return);
 
       default: state <= X_IDLE;
     endcase
 
+    // drain end server. It holds the execute in X_IDLE from the clock it takes
+    // a drain end until its write has gone, so that no request for the bucket
+    // is between read and write-back, and it shares the execute's port, write
+    // register and stash write.
+    case (drain_state)
+      D_IDLE: begin
+        if (drain_take) begin
+          drain_queue   <= pending_report_queue;
+          drain_session <= pending_report_session;
+          drain_bucket  <= pending_report_bucket;
+          drain_state   <= D_COUNT;
+        end
+      end
 
+      // the in-flight match was registered in the clock of the take
+      D_COUNT: begin
+        pending_drain_answer_queue <= drain_queue;
+        if (|flight_match) begin
+          pending_drain_answer_valid <= 1'b1;
+          pending_drain_answer_done  <= 1'b0;
+          drain_state <= D_IDLE;
+        end else if (flushing) begin
+          // the flush leaves no slot that names the queue
+          pending_drain_answer_valid <= 1'b1;
+          pending_drain_answer_done  <= 1'b1;
+          drain_state <= D_IDLE;
+        end else begin
+          drain_map_want   <= full_session(drain_session);
+          drain_map_done   <= !full_session(drain_session);
+          drain_generation <= '0;
+          drain_state      <= D_READ0;
+        end
+      end
+
+      D_READ0: if (ex_request_taken && !write_pending) drain_state <= D_READ1;
+      D_READ1: if (ex_request_taken && !write_pending) drain_state <= D_WAIT;
+
+      D_WAIT: begin
+        if (secondary_valid == 2'b11 && drain_map_done) begin
+          drain_slots[0] <= secondary_bad[0] ? slot_t'('0) : slot_t'(secondary[0]);
+          drain_slots[1] <= secondary_bad[1] ? slot_t'('0) : slot_t'(secondary[1]);
+          stash_index    <= stash_pending_index;
+          drain_state    <= D_DECIDE;
+        end
+      end
+
+      // rewrite the slot only while it still names the queue
+      D_DECIDE: begin
+        pending_drain_answer_valid <= 1'b1;
+        pending_drain_answer_done  <= 1'b1;
+        if (drain_slots[0].state == SLOT_PENDING && drain_slots[0].handle == drain_queue) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(drain_bucket, 1'b0);
+          write_value   <= {drain_slots[0].tag, drain_session, drain_generation, SLOT_BOUND,
+                            drain_slots[0].alternate, drain_slots[0].overflow};
+        end else if (drain_slots[1].state == SLOT_PENDING && drain_slots[1].handle == drain_queue) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(drain_bucket, 1'b1);
+          write_value   <= {drain_slots[1].tag, drain_session, drain_generation, SLOT_BOUND,
+                            drain_slots[1].alternate, drain_slots[1].overflow};
+        end else if (stash_pending) begin
+          // a stash entry's primary bucket is the low part of its mix
+          stash_write       <= 1'b1;
+          stash_write_valid <= 1'b1;
+          stash_write_index <= stash_index;
+          stash_write_mix   <= {stash_entry.tag, drain_bucket};
+          stash_write_slot  <= '{stash_entry.tag, drain_session, drain_generation, SLOT_BOUND, 1'b0, 1'b0};
+        end
+        drain_state <= D_WRITE;
+      end
+
+      D_WRITE: if (!write_pending) drain_state <= D_IDLE;
+
+      default: drain_state <= D_IDLE;
+    endcase
+
+    // a full session's slot takes its current generation
+    if (side_load) sop_request <= side_op;
+    if (side_taken && side_go_drain) drain_map_want <= 1'b0;
+    if (side_done && side_drain) begin
+      drain_generation <= sop_result.entry.generation;
+      drain_map_done   <= 1'b1;
+    end
+
+
+    // a record released through a reserved session counts as fallback too
     for (int a = 0; a < ANALYZERS; a++)
-      if (state == X_RESPOND && resp_disposition == DISP_FALLBACK && resp_analyzer == 3'(a))
-        count_fallback[a] <= count_fallback[a] + 32'd1;
+      count_fallback[a] <= count_fallback[a]
+                         + 32'(state == X_RESPOND && resp_disposition == DISP_FALLBACK && resp_analyzer == 3'(a))
+                         + 32'(pending_fallback_valid && pending_fallback_analyzer == 3'(a));
     if (event_allocated) count_allocated <= count_allocated + 32'd1;
     if (event_freed)     count_freed     <= count_freed + 32'd1;
     count_aged <= count_aged + 32'(event_aged[0]) + 32'(event_aged[1]);
@@ -1663,6 +1923,9 @@ module table_engine
 
     if (reset) begin
       state          <= X_IDLE;
+      drain_state    <= D_IDLE;
+      drain_map_want <= 1'b0;
+      bind_pending   <= 1'b0;
       write_pending  <= 1'b0;
       key_round      <= '0;
       sop_return     <= X_IDLE;
@@ -1676,6 +1939,112 @@ module table_engine
       count_keys_moved <= '0; count_fragment_misses <= '0; count_fallback <= '0;
       count_control_drops <= '0; count_no_analyzer <= '0;
     end
+  end
+
+  // in-flight frames: the queue of every frame answered pending that its lane
+  // has not yet handed over, by lane in response order
+
+  logic [15:0]       flight_queue [TAPS][FLIGHT];
+  logic [FLIGHT-1:0] flight_valid [TAPS];
+  logic [3:0]        flight_head  [TAPS];
+  logic [3:0]        flight_tail  [TAPS];
+  logic              flight_push;
+  logic [15:0]       flight_report_queue;
+  logic              report_logged;
+  logic [LANE_BITS-1:0] push_lane, report_lane;
+
+  assign flight_push   = state == X_RESPOND && resp_disposition == DISP_PENDING;
+  assign push_lane     = LANE_BITS'(cur_lane);
+  assign report_lane   = LANE_BITS'(pending_report_lane);
+  assign report_logged = pending_report_valid && !pending_report_drain;
+
+  // a drain end is taken only between requests of the execute, and logged
+  // reports behind it wait because the path is in order
+  assign drain_take = pending_report_valid && pending_report_drain && drain_wanted && drain_state == D_IDLE
+                   && state == X_IDLE && !write_pending && !(flush_request && !flushing);
+  assign pending_report_ready = report_logged || drain_take;
+
+  always_ff @(posedge clk) begin
+    drain_wanted <= pending_report_valid && pending_report_drain && !drain_take && !(flush_request && !flushing);
+
+    // the head of the path has stood for a clock when a drain end is taken,
+    // so its queue can be registered before the compare
+    flight_report_queue <= pending_report_queue;
+    for (int l = 0; l < TAPS; l++)
+      for (int i = 0; i < FLIGHT; i++)
+        flight_match[l * FLIGHT + i] <= flight_valid[l][i] && flight_queue[l][i] == flight_report_queue;
+
+    if (flight_push) begin
+      flight_queue[push_lane][flight_tail[push_lane]] <= resp_queue;
+      flight_valid[push_lane][flight_tail[push_lane]] <= 1'b1;
+      flight_tail[push_lane] <= flight_tail[push_lane] + 4'd1;
+    end
+    if (report_logged) begin
+      flight_valid[report_lane][flight_head[report_lane]] <= 1'b0;
+      flight_head[report_lane] <= flight_head[report_lane] + 4'd1;
+    end
+
+    if (reset) begin
+      drain_wanted <= 1'b0;
+      for (int l = 0; l < TAPS; l++) begin
+        flight_valid[l] <= '0;
+        flight_head[l]  <= '0;
+        flight_tail[l]  <= '0;
+      end
+    end
+  end
+
+  // bindings and flush
+  assign pending_bind_valid   = state == X_KEY_PEND_BIND;
+  assign pending_bind_queue   = found_slot.handle;
+  assign pending_bind_session = bind_handle;
+  assign pending_flush        = map_flush_start;
+
+  // resolve server: the session of a release through the map port. A full
+  // session is moved when stale, a reserved one placed when invalid or stale.
+
+  typedef enum logic [1:0] {R_IDLE, R_ISSUE, R_WAIT} resolve_state_t;
+
+  resolve_state_t resolve_state;
+  logic [15:0]    resolve_session;
+
+  assign pending_resolve_ready = resolve_state == R_IDLE && !reset;
+  assign side_want = drain_map_want || resolve_state == R_ISSUE;
+  always_comb begin
+    side_op.kind       = SOP_READ;
+    side_op.handle     = drain_session;
+    side_op.generation = '0;
+    if (!drain_map_want) begin
+      side_op.kind   = SOP_TOUCH;
+      side_op.handle = resolve_session;
+      if (full_session(resolve_session)) side_op.kind = SOP_REBIND;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_resolve_answer_valid <= 1'b0;
+
+    case (resolve_state)
+      R_IDLE: begin
+        if (pending_resolve_valid) begin
+          resolve_session <= pending_resolve_session;
+          resolve_state   <= R_ISSUE;
+        end
+      end
+      R_ISSUE: if (side_taken && !side_go_drain) resolve_state <= R_WAIT;
+      R_WAIT: begin
+        if (side_done && !side_drain) begin
+          pending_resolve_answer_valid <= 1'b1;
+          pending_resolve_found        <= sop_result.entry.valid;
+          pending_resolve_analyzer     <= sop_result.entry.analyzer;
+          pending_resolve_live         <= sop_result.usable;
+          resolve_state                <= R_IDLE;
+        end
+      end
+      default: resolve_state <= R_IDLE;
+    endcase
+
+    if (reset) resolve_state <= R_IDLE;
   end
 
   // prefetch sequencer
@@ -1783,6 +2152,7 @@ module table_engine
       q_valid[q_tail]       <= 1'b1;
       q_bucket[q_tail]      <= mix_right[17:0];
       q_reads[q_tail]       <= mix_reads && !flushing && !flush_request;
+      q_user[q_tail]        <= (mix_kind == E_LOOKUP || mix_fragment == FRAG_LATER) && !flushing && !flush_request;
       q_issued[q_tail]      <= '0;
       q_dirty[q_tail]       <= 1'b0;
       q_flushed[q_tail]     <= flushing || flush_request;
@@ -1868,7 +2238,7 @@ module table_engine
       secondary_valid[table_sram_response.tag[0]] <= 1'b1;
       secondary_bad[table_sram_response.tag[0]]   <= |table_sram_response.parity_error;
     end
-    if (state == X_READ0) secondary_valid <= '0;
+    if (state == X_READ0 || drain_state == D_READ0) secondary_valid <= '0;
     if (q_replay || q_pop) begin
       read_valid[{q_head, 1'b0}] <= 1'b0;
       read_valid[{q_head, 1'b1}] <= 1'b0;
@@ -1887,7 +2257,7 @@ module table_engine
     if (reg_request.valid && reg_request.write && reg_request.address == 16'h0003 && reg_request.wdata[0])
       flush_request <= 1'b1;
 
-    if (flush_request && !flushing && state == X_IDLE && !mixing && !write_pending
+    if (flush_request && !flushing && state == X_IDLE && drain_state == D_IDLE && !mixing && !write_pending
         && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy) begin
       flush_request     <= 1'b0;
       flushing          <= 1'b1;

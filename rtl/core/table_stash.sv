@@ -14,6 +14,11 @@ module table_stash
   output logic        entry_valid,
   output slot_t       entry,
 
+  // pending slot of a queue
+  input  logic [15:0] pending_queue,
+  output logic        pending_match,
+  output logic [3:0]  pending_match_index,
+
   input  logic [3:0]  scan_index,
   output logic        scan_valid,
   output logic [63:0] scan_mix,
@@ -60,6 +65,19 @@ module table_stash
         match_index <= 4'(i);
       end
     end
+  end
+
+  // the compares are registered before the encode, so the answer follows a
+  // change of pending_queue by two clocks
+  logic [STASH_SIZE-1:0] pending_hit;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STASH_SIZE; i++)
+      pending_hit[i] <= valid[i] && contents[i].state == SLOT_PENDING && contents[i].handle == pending_queue;
+    pending_match <= |pending_hit;
+    pending_match_index <= '0;
+    for (int i = STASH_SIZE - 1; i >= 0; i--)
+      if (pending_hit[i]) pending_match_index <= 4'(i);
   end
 
   /* verilator lint_off UNUSEDSIGNAL */

@@ -38,6 +38,7 @@ struct Request {
 struct Decision {
   int disposition = DISP_DIRECT;
   int analyzer = 0;
+  int queue = 0;
   uint64_t lookups_after = 0, inserts_after = 0;  // model counts after the request, for debugging
 };
 

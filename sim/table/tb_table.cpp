@@ -5,6 +5,7 @@
 #endif
 
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -95,6 +96,28 @@ struct Bench {
   int tokens = 64;
   uint64_t token_ticks = 0;
 
+  // stand-in for the pending queue manager, used by the pending test only
+  struct Report {
+    bool drain;
+    int lane, queue, session, bucket;
+  };
+  struct Resolved {
+    bool found;
+    int analyzer;
+    bool live;
+  };
+  bool pending_on = false;
+  int ring_queue = 0, ring_state = 0, ring_hold = 0;
+  std::vector<std::array<int, 3>> opens;  // queue, bucket, reserved session
+  int early_timeouts = 0;
+  std::vector<std::pair<int, int>> binds;          // queue, session
+  std::deque<Report> ordered;
+  std::vector<std::pair<int, int>> drain_answers;  // queue, done
+  std::deque<int> resolve_asks;
+  std::vector<Resolved> resolved;
+  int fallback_pulse = -1;
+  int flush_pulses = 0;
+
   // clocks each lane's head request waited for the engine
   uint64_t presented[TAPS] = {};
   bool presenting[TAPS] = {};
@@ -109,6 +132,10 @@ struct Bench {
     top->analyzer_link = link_state;
     top->table_sram_request_ready = 1;
     top->scrub_sram_request_ready = 1;
+    // the allocation ring refuses every queue, so a missed G-PDU goes by fallback
+    top->pending_next_valid = 1;
+    top->pending_next_state = 2;
+    top->pending_bind_ready = 1;
     top->eval();
     for (int i = 0; i < 4; i++) step();
     top->reset = 0;
@@ -222,6 +249,24 @@ struct Bench {
     sram_inputs(table_port, true);
     sram_inputs(scrub_port, false);
     top->analyzer_link = link_state;
+    if (pending_on) {
+      top->pending_next_valid = ring_hold == 0;
+      top->pending_next_queue = ring_queue;
+      top->pending_next_state = ring_state;
+      top->pending_report_valid = !ordered.empty();
+      if (!ordered.empty()) {
+        const Report &r = ordered.front();
+        top->pending_report_drain = r.drain;
+        top->pending_report_lane = r.lane;
+        top->pending_report_queue = r.queue;
+        top->pending_report_session = r.session;
+        top->pending_report_bucket = r.bucket;
+      }
+      top->pending_resolve_valid = !resolve_asks.empty();
+      if (!resolve_asks.empty()) top->pending_resolve_session = resolve_asks.front();
+      top->pending_fallback_valid = fallback_pulse >= 0;
+      top->pending_fallback_analyzer = fallback_pulse < 0 ? 0 : fallback_pulse;
+    }
     top->eval();
 
     // sample at the rising edge
@@ -283,6 +328,7 @@ struct Bench {
       Decision got;
       got.disposition = int(get_bits(&value, response_layout.field("disposition").low, 2));
       got.analyzer = int(get_bits(&value, response_layout.field("analyzer").low, 3));
+      got.queue = int(get_bits(&value, response_layout.field("queue").low, 16));
       CHECK(!expected.empty(), "response without a request");
       if (!expected.empty()) {
         auto e = expected.front();
@@ -312,6 +358,29 @@ struct Bench {
       responses++;
       outcome[got.disposition & 3]++;
     }
+    if (pending_on) {
+      if (ring_hold) ring_hold--;
+      if (top->pending_open_valid) {
+        opens.push_back({ring_queue, int(top->pending_open_bucket), int(top->pending_open_reserved)});
+        ring_queue++;
+        ring_hold = 8;
+      }
+      if (top->pending_early_timeout_valid) {
+        early_timeouts++;
+        ring_hold = 8;
+      }
+      if (top->pending_bind_valid && top->pending_bind_ready)
+        binds.push_back({int(top->pending_bind_queue), int(top->pending_bind_session)});
+      if (top->pending_report_valid && top->pending_report_ready) ordered.pop_front();
+      if (top->pending_drain_answer_valid)
+        drain_answers.push_back({int(top->pending_drain_answer_queue), int(top->pending_drain_answer_done)});
+      if (top->pending_resolve_valid && top->pending_resolve_ready) resolve_asks.pop_front();
+      if (top->pending_resolve_answer_valid)
+        resolved.push_back({bool(top->pending_resolve_found), int(top->pending_resolve_analyzer),
+                            bool(top->pending_resolve_live)});
+      fallback_pulse = -1;
+    }
+    flush_pulses += top->pending_flush;
     sram_accept(table_port, true);
     sram_accept(scrub_port, false);
 
@@ -1049,6 +1118,245 @@ static int test_fill(Bench &b, int keys) {
   return 0;
 }
 
+// rebind pass alone: every stale session is moved in handle order to the live
+// analyzer of least load, checked against the model session by session
+static int test_rebind(Bench &b, int subscribers) {
+  b.reg_write(0x0003, 0);
+  b.reg_write(0x0007, 1000);
+  static const int weights[6] = {1, 3, 2, 4, 6, 12};
+  for (int a = 0; a < ANALYZERS; a++) {
+    b.reg_write(0x0100 + 16 * a, uint32_t(weights[a] << 4) | 1);
+    b.model.analyzers[a].weight = weights[a];
+  }
+  auto subs = make_subscribers(b, subscribers, 0);
+  for (int i = 0; i < int(subs.size()); i++) create(b, subs[i], i % TAPS);
+  b.drain();
+  b.compare_counters();
+
+  auto check_pass = [&](const char *event) {
+    uint32_t moves_before = b.reg_read(0x040B);
+    uint64_t model_before = b.model.counters["REBIND_MOVES"];
+    for (int handle = 0; handle < SESSIONS; handle++)
+      if (b.model.sessions[handle].valid && b.model.stale(handle)) b.model.resolve(handle);
+    uint32_t expected = uint32_t(b.model.counters["REBIND_MOVES"] - model_before);
+    uint64_t start = b.cycle;
+    while (b.reg_read(0x040B) - moves_before < expected && b.cycle - start < 400000) b.run(200);
+    uint64_t last = b.cycle - start;
+    b.run(40000);
+    uint32_t moves = b.reg_read(0x040B) - moves_before;
+    CHECK(moves == expected, "%s: rebind moves %u, model %u", event, moves, expected);
+    b.compare_counters();
+    for (int i = 0; i < int(subs.size()); i++) b.send(i % TAPS, gpdu(subs[i].sgw_user));
+    b.drain();
+    std::printf("rebind: %s, %u moves, last within %lu clocks\n", event, moves, (unsigned long)last);
+  };
+  auto lose = [&](int analyzer) {
+    b.link_state &= ~(1 << analyzer);
+    b.model.analyzers[analyzer].in_service = false;
+    b.model.analyzers[analyzer].epoch++;
+  };
+
+  lose(1);
+  check_pass("analyzer 1 lost");
+
+  // a weight change between passes forms the loads again
+  b.reg_write(0x0100, uint32_t(6 << 4) | 1);
+  b.model.analyzers[0].weight = 6;
+  lose(2 % ANALYZERS);
+  check_pass("weight of analyzer 0 changed, analyzer 2 lost");
+
+  // the recovered analyzer takes sessions again
+  b.link_state |= 1 << 1;
+  uint64_t up = b.cycle;
+  while (!(b.reg_read(0x0100 + 16 * 1 + 1) & 2) && b.cycle - up < 40000) b.run(100);
+  CHECK(b.reg_read(0x0100 + 16 * 1 + 1) & 2, "analyzer 1 not in service after its hold time");
+  b.model.analyzers[1].in_service = true;
+  lose(ANALYZERS - 1);
+  check_pass("analyzer 1 back, last analyzer lost");
+  return 0;
+}
+
+// pending interface against the stand-in manager: queues taken in ring order,
+// early timeout and refusal, binding of a pending key, drain ends busy and
+// done, a drain end whose slot is gone, a pending slot in the stash, resolves,
+// a released fallback record and the flush. A planted fault expects the wrong
+// queue for the first frame.
+static int test_pending(Bench &b) {
+  b.reg_write(0x0003, 0);
+  b.pending_on = true;
+  int planted = b.plant;
+  b.plant = -1;
+
+  struct Want {
+    int disposition, analyzer, queue;
+  };
+  // answers expected for each key, since lanes are answered in engine order
+  std::map<Key, std::deque<Want>> wants;
+  b.on_response = [&](const Request &r, const Decision &model, const Decision &got) {
+    if (r.kind != REQ_GTPU || wants[r.key].empty()) {
+      CHECK(got.disposition == model.disposition && (got.disposition == DISP_DISCARD || got.analyzer == model.analyzer),
+            "kind %d message %d: got %d/%d expected %d/%d", r.kind, r.message, got.disposition, got.analyzer,
+            model.disposition, model.analyzer);
+      return;
+    }
+    Want w = wants[r.key].front();
+    wants[r.key].pop_front();
+    CHECK(got.disposition == w.disposition && (w.analyzer < 0 || got.analyzer == w.analyzer) &&
+              (w.queue < 0 || got.queue == w.queue),
+          "G-PDU %08x:%08x: got %d/%d queue %d, expected %d/%d queue %d", r.key.address, r.key.teid, got.disposition,
+          got.analyzer, got.queue, w.disposition, w.analyzer, w.queue);
+  };
+  auto wait_until = [&](const std::function<bool()> &done, const char *what) {
+    uint64_t start = b.cycle;
+    while (!done() && b.cycle - start < 20000) b.step();
+    CHECK(done(), "%s: not seen within 20000 clocks", what);
+    return done();
+  };
+
+  auto subs = make_subscribers(b, 4, 500);
+  create(b, subs[0], 0);
+  b.drain();
+  Key k1 = subs[1].sgw_user, k2 = subs[2].sgw_user, k3 = subs[3].sgw_user;
+  int bucket1 = int(key_mix(k1) & 0x3FFFF), bucket2 = int(key_mix(k2) & 0x3FFFF);
+  int reserved1 = int(key_hash(k1) & 63), reserved2 = int(key_hash(k2) & 63);
+
+  // misses take queues in ring order, later frames join them
+  for (int i = 0; i < 3; i++) {
+    wants[k1].push_back({DISP_PENDING, -1, planted >= 0 && i == 0 ? 1 : 0});
+    b.send(0, gpdu(k1));
+  }
+  for (int i = 0; i < 2; i++) {
+    wants[k2].push_back({DISP_PENDING, -1, 1});
+    b.send(1 % TAPS, gpdu(k2));
+  }
+  b.drain();
+  CHECK(b.opens.size() == 2, "%zu queues opened, expected 2", b.opens.size());
+  if (b.opens.size() == 2) {
+    CHECK(b.opens[0] == (std::array<int, 3>{0, bucket1, reserved1}), "open 0: queue %d bucket %05x reserved %d",
+          b.opens[0][0], b.opens[0][1], b.opens[0][2]);
+    CHECK(b.opens[1] == (std::array<int, 3>{1, bucket2, reserved2}), "open 1: queue %d bucket %05x reserved %d",
+          b.opens[1][0], b.opens[1][1], b.opens[1][2]);
+  }
+
+  // a pending queue at the allocation point is timed out early, a waiting one refuses
+  b.ring_state = 1;
+  wants[k3].push_back({DISP_FALLBACK, b.model.choose(key_hash(k3)), -1});
+  b.send(0, gpdu(k3));
+  b.drain();
+  b.ring_state = 2;
+  wants[k3].push_back({DISP_FALLBACK, b.model.choose(key_hash(k3)), -1});
+  b.send(0, gpdu(k3));
+  b.drain();
+  CHECK(b.early_timeouts == 1 && b.opens.size() == 2, "early timeouts %d, queues opened %zu", b.early_timeouts,
+        b.opens.size());
+  b.ring_state = 0;
+
+  // the create session response binds k1, whose queue takes the session
+  create(b, subs[1], 0);
+  b.drain();
+  int session1 = b.model.table[k1].handle;
+  int analyzer1 = b.model.sessions[session1].analyzer;
+  CHECK(b.binds.size() == 1 && b.binds[0] == std::make_pair(0, session1), "bindings %zu, first queue %d session %d",
+        b.binds.size(), b.binds.empty() ? -1 : b.binds[0].first, b.binds.empty() ? -1 : b.binds[0].second);
+
+  // three frames of k1 are in flight on lane 0, so the drain end is busy
+  b.ordered.push_back({true, 0, 0, session1, bucket1});
+  if (wait_until([&] { return b.drain_answers.size() == 1; }, "first drain answer"))
+    CHECK(b.drain_answers[0] == std::make_pair(0, 0), "drain end of queue 0: queue %d done %d",
+          b.drain_answers[0].first, b.drain_answers[0].second);
+
+  // once they are logged the slot is rewritten for the session
+  for (int i = 0; i < 3; i++) b.ordered.push_back({false, 0, 0, 0, 0});
+  b.ordered.push_back({true, 0, 0, session1, bucket1});
+  if (wait_until([&] { return b.drain_answers.size() == 2; }, "second drain answer"))
+    CHECK(b.drain_answers[1] == std::make_pair(0, 1), "drain end of queue 0: queue %d done %d",
+          b.drain_answers[1].first, b.drain_answers[1].second);
+  wants[k1].push_back({DISP_DIRECT, analyzer1, -1});
+  b.send(1 % TAPS, gpdu(k1));
+  b.drain();
+
+  // a queue that timed out leaves a fallback slot of its reserved session
+  for (int i = 0; i < 2; i++) b.ordered.push_back({false, 1 % TAPS, 1, 0, 0});
+  b.ordered.push_back({true, 0, 1, reserved2, bucket2});
+  if (wait_until([&] { return b.drain_answers.size() == 3; }, "third drain answer"))
+    CHECK(b.drain_answers[2] == std::make_pair(1, 1), "drain end of queue 1: queue %d done %d",
+          b.drain_answers[2].first, b.drain_answers[2].second);
+  wants[k2].push_back({DISP_FALLBACK, b.model.choose(uint32_t(reserved2) << 10), -1});
+  b.send(0, gpdu(k2));
+  b.drain();
+
+  // a drain end whose slot no longer names its queue is done and writes nothing
+  b.ordered.push_back({true, 0, 9, reserved1, bucket1});
+  if (wait_until([&] { return b.drain_answers.size() == 4; }, "fourth drain answer"))
+    CHECK(b.drain_answers[3] == std::make_pair(9, 1), "drain end of queue 9: queue %d done %d",
+          b.drain_answers[3].first, b.drain_answers[3].second);
+  wants[k1].push_back({DISP_DIRECT, analyzer1, -1});
+  b.send(0, gpdu(k1));
+  b.drain();
+
+  // resolves: a live session, a handle never allocated, a reserved session placed by hash
+  b.resolve_asks = {session1, 5000, 9};
+  if (wait_until([&] { return b.resolved.size() == 3; }, "three resolve answers")) {
+    CHECK(b.resolved[0].found && b.resolved[0].live && b.resolved[0].analyzer == analyzer1,
+          "resolve %d: found %d live %d analyzer %d", session1, b.resolved[0].found, b.resolved[0].live,
+          b.resolved[0].analyzer);
+    CHECK(!b.resolved[1].found, "resolve 5000: found");
+    CHECK(b.resolved[2].found && b.resolved[2].live && b.resolved[2].analyzer == b.model.choose(9u << 10),
+          "resolve 9: found %d live %d analyzer %d", b.resolved[2].found, b.resolved[2].live, b.resolved[2].analyzer);
+  }
+
+  // a record released through a reserved session counts in FALLBACK
+  uint32_t fallback = b.reg_read(0x0100 + 16 * 1 + 8);
+  b.fallback_pulse = 1;
+  b.step();
+  CHECK(b.reg_read(0x0100 + 16 * 1 + 8) == fallback + 1, "released fallback record not counted");
+
+  // with its buckets and the relocation targets full of fallback slots of
+  // another tag, a missed key's pending slot goes to the stash, and its drain
+  // end rewrites the stash entry
+  Key k4 = Key{0xC0A80203u, 0x00777001u};
+  uint64_t mix4 = key_mix(k4);
+  uint32_t bucket4 = uint32_t(mix4 & 0x3FFFF);
+  uint32_t alternate4 = bucket4 ^ alternate_step(mix4 >> 18);
+  uint64_t filler = 0x2AAAAAAAAAAAull;
+  Wide70 fallback_slot;
+  fallback_slot.low = (filler << 24) | (1u << 2);
+  fallback_slot.high = uint32_t(filler >> 40);
+  for (uint32_t bucket : {bucket4, alternate4, bucket4 ^ alternate_step(filler), alternate4 ^ alternate_step(filler)})
+    for (uint32_t slot = 0; slot < 2; slot++) b.memory[2 * bucket + slot] = fallback_slot;
+  uint32_t stash_before = b.reg_read(0x0405);
+  wants[k4].push_back({DISP_PENDING, -1, 2});
+  b.send(0, gpdu(k4));
+  b.drain();
+  CHECK(b.reg_read(0x0405) == stash_before + 1, "stash holds %u entries, expected %u", b.reg_read(0x0405),
+        stash_before + 1);
+  CHECK(b.opens.size() == 3 && b.opens[2][1] == int(bucket4), "pending slot in the stash opened with bucket %05x",
+        b.opens.size() == 3 ? b.opens[2][1] : -1);
+  b.ordered.push_back({false, 0, 2, 0, 0});
+  b.ordered.push_back({true, 0, 2, session1, int(bucket4)});
+  if (wait_until([&] { return b.drain_answers.size() == 5; }, "fifth drain answer"))
+    CHECK(b.drain_answers[4] == std::make_pair(2, 1), "drain end of queue 2: queue %d done %d",
+          b.drain_answers[4].first, b.drain_answers[4].second);
+  wants[k4].push_back({DISP_DIRECT, analyzer1, -1});
+  b.send(1 % TAPS, gpdu(k4));
+  b.drain();
+
+  // a flush times every queue out and clears the slots
+  int flushes = b.flush_pulses;
+  b.reg_write(0x0003, 1);
+  b.wait_flush();
+  CHECK(b.flush_pulses == flushes + 1, "%d flush pulses, expected 1", b.flush_pulses - flushes);
+  wants[k1].push_back({DISP_PENDING, -1, 3});
+  b.send(0, gpdu(k1));
+  b.drain();
+  size_t missing = 0;
+  for (auto &w : wants) missing += w.second.size();
+  CHECK(missing == 0, "%zu answers missing", missing);
+  std::printf("pending: %zu queues opened, %zu bindings, %zu drain answers, %zu resolves\n", b.opens.size(),
+              b.binds.size(), b.drain_answers.size(), b.resolved.size());
+  return 0;
+}
+
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   std::string test = "random";
@@ -1088,6 +1396,10 @@ int main(int argc, char **argv) {
     test_control(b, count > 64 ? 32 / TAPS : count, limit);
   } else if (test == "rate") {
     test_rate(b);
+  } else if (test == "pending") {
+    test_pending(b);
+  } else if (test == "rebind") {
+    test_rebind(b, count);
   } else {
     std::printf("unknown test %s\n", test.c_str());
     return 2;

@@ -228,6 +228,25 @@ module tb_top #(
       release `FLUSH_PATH.flush_pair;
       $fdisplay(log_file, "X %0d %0d fast_table_flush", now_ns(), cycle);
     end
+
+  // the pending queue manager clears its 45,056 queue states after reset, one
+  // a clock; +fast_flush clears them here and moves the clear to its end
+  event clear_queues;
+
+  for (genvar b = 0; b < dut.core.pending.INFO_BANKS; b++) begin : queue_bank
+    always @(clear_queues)
+      foreach (dut.core.pending.info_banks[b].memory[w])
+        dut.core.pending.info_banks[b].memory[w] = '0;
+  end
+
+  always @(posedge dut.core_clk)
+    if (fast_flush && dut.core.pending.clearing && dut.core.pending.clear_pointer == 16'd16) begin
+      -> clear_queues;
+      force dut.core.pending.clear_pointer = 16'(dut.core.pending.QUEUES - 1);
+      @(negedge dut.core_clk);
+      release dut.core.pending.clear_pointer;
+      $fdisplay(log_file, "X %0d %0d fast_queue_clear", now_ns(), cycle);
+    end
 `endif
 
 `ifndef NETLIST

@@ -3,8 +3,10 @@ from stimulus import (MAX_GOOD, MIN_GOOD, Case, global_address, gpdu, raw_frame,
 from npbmodel import build  # noqa: E402
 
 US = 1000
-PENDING_WAIT = "no pending queue manager in the core yet: frames answered pending are never released"
-INSERT_FAILS_PER_MESSAGE = "the table engine counts about one failed insert per message, not one per key"
+FAILED_INSERT_TIME = ("a missed G-PDU at a full table takes about 196 clocks (2.2 us) to fail its insert, so the two "
+                      "lanes of the 2x6 variant drop frames (FULL); the 4x4 variant keeps up")
+MANAGER_INTAKE = ("at line rate on every tap the lanes drop frames (FULL) from about 0.9 ms, ahead of the pending "
+                  "queue manager's intake")
 
 SGW_C = "10.1.0.1"
 SGW_U = "10.2.0.1"
@@ -219,7 +221,6 @@ def user_before_control(case):
     for s in people:
         case.frame(1 % case.taps, uplink(case, s, 130), time)
         time += 2 * US
-    case.xfail = PENDING_WAIT
     case.require.append("path:release")
     case.finish(limit_us=3000)
 
@@ -242,7 +243,6 @@ def user_between_control(case):
     for s in people:
         case.frame(1 % case.taps, downlink(case, s, 160), time)
         time += 2 * US
-    case.xfail = PENDING_WAIT
     case.require.append("path:release")
     case.finish(limit_us=3000)
 
@@ -261,7 +261,6 @@ def control_long_after_user(case):
     for s in people:
         case.frame(1 % case.taps, uplink(case, s, 102), time)
         time += 2 * US
-    case.xfail = PENDING_WAIT
     case.require.append("path:timeout")
     case.finish(limit_us=3000)
 
@@ -606,7 +605,7 @@ def message(subscriber, kind, towards_sgw=True, *elements, sequence=0):
 
 
 def full_table(case):
-    case.xfail = INSERT_FAILS_PER_MESSAGE
+    case.xfail = None if case.taps == 4 else FAILED_INSERT_TIME
     case.start()
     people = [subscriber(number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people[:1], modify=False) + 20 * US
@@ -648,7 +647,6 @@ def pending_timeouts(case):
     for s in people:
         case.frame(1 % case.taps, uplink(case, s, 120), time)
         time += 2 * US
-    case.xfail = PENDING_WAIT
     case.require.append("path:timeout")
     case.finish(limit_us=3000)
 
@@ -668,7 +666,7 @@ def pending_store_full(case):
             time = case.free_at[case.tap_ports[tap]]
             number += case.taps
     case.exact += ["RECORD_DROPS", "EARLY_TIMEOUTS"]
-    case.xfail = PENDING_WAIT
+    case.xfail = MANAGER_INTAKE
     case.require.append("nonzero:pending:RECORD_DROPS")
     case.finish(limit_us=40000)
 
