@@ -40,11 +40,8 @@ module lane_parser
   state_t state;
 
   // byte queue, head is the first unread byte
-  // the queue is kept in flip-flops, because a lookup-table RAM read would add
-  // its delay to the view
-  (* ram_style = "logic" *) logic [31:0] queue [4];
   logic [1:0]  write_word;
-  logic [3:0]  head;
+  logic [3:0]  head, head_next;
   logic [4:0]  available;
   logic        ended;
   logic        parsing;
@@ -59,15 +56,36 @@ module lane_parser
   assign idle         = state == S_IDLE;
   assign result_valid = state == S_RESULT;
 
-  // view of the next eight bytes: three words by head[3:2], then a byte shift
-  logic [95:0] window;
-  logic [7:0]  view [8];
+  // The queue is kept as one array per byte lane of the input word. A lane
+  // is read at the word of its first view byte and at the next word, and the
+  // view turns the lanes by head[1:0].
+  logic [7:0] view [8];
+  logic [7:0] lane_first [4], lane_second [4];
 
-  assign window = {queue[head[3:2]], queue[head[3:2] + 2'd1], queue[head[3:2] + 2'd2]};
+  for (genvar b = 0; b < 4; b++) begin : lane
+    (* ram_style = "distributed" *) logic [7:0] bytes [4];
+    logic [1:0] first_word, second_word;
+
+    always_ff @(posedge clk)
+      if (queue_write)
+        bytes[write_word] <= in_data[31 - 8 * b -: 8];
+
+    // the word of the first byte of this lane at or after the head, moved
+    // with the head so that the read address is a register
+    always_ff @(posedge clk) begin
+      first_word  <= 2'((head_next + 4'(3 - b)) >> 2);
+      second_word <= 2'((head_next + 4'(7 - b)) >> 2);
+    end
+
+    assign lane_first[b]  = bytes[first_word];
+    assign lane_second[b] = bytes[second_word];
+  end
 
   always_comb
-    for (int i = 0; i < 8; i++)
-      view[i] = window[95 - 8 * (i + int'(head[1:0])) -: 8];
+    for (int i = 0; i < 4; i++) begin
+      view[i] = lane_first[2'(i + int'(head[1:0]))];
+      view[i + 4] = lane_second[2'(i + int'(head[1:0]))];
+    end
 
   logic [15:0] view16_0, view16_2, view16_4;
   logic [31:0] view32_0, view32_4;
@@ -80,8 +98,13 @@ module lane_parser
   assign fragment_field = {view[6][5:0], view[7]};
 
   // bytes left before the ip or gtp limit and before the bearer context end,
-  // both counted from the head and negative once the head is past them
-  logic signed [17:0] limit_left, bearer_left, message_left;
+  // both counted from the head and negative once the head is past them. A
+  // frame holds at most 2,047 bytes, so lengths are loaded saturated at
+  // 4,095 and a limit that far ahead acts exactly as one further out.
+  localparam logic signed [13:0] FAR = 14'sd4095;
+
+  logic signed [13:0] limit_left, bearer_left;
+  logic signed [17:0] message_left;
 
   // layer 2 and 3 fields
   logic [47:0] destination_mac, source_mac;
@@ -112,13 +135,13 @@ module lane_parser
   logic [7:0]  element_type;
   logic [15:0] element_length;
   logic [3:0]  element_instance;
-  logic [16:0] remaining;
+  logic [12:0] remaining;
   commit_t     commit;
   logic        in_bearer;
   logic        first_context;
   key_t        capture_key;
   logic        capture_valid;
-  logic        capture_usable, capture_reserved;
+  logic        capture_usable;
   logic [31:0] folded_address;
   logic [59:0] capture_imsi;
   logic [7:0]  capture_byte;
@@ -147,15 +170,19 @@ module lane_parser
   key_t        key;
   logic [3:0]  bearer;
   hash_select_t hash_select;
-  logic [111:0] hash_data;
-  logic [3:0]  hash_count;
-  logic [31:0] crc;
+  logic [3:0]  hash_count, hash_step;
+  logic [7:0]  hash_byte;
+  logic        hash_feed;
+  logic [7:0]  string_byte;
+  logic [2:0]  mac_index;
+  logic        mac_destination, ip_destination, port_destination;
+  logic [31:0] flow_hash;
   logic        destination_mac_first, destination_ip_first;
 
   logic        ported, protocol_udp;
   logic [15:0] ip_length;
   logic        limit_load;
-  logic signed [17:0] bound_left;
+  logic signed [13:0] bound_left, ip_bounded;
   logic        limit_4, limit_8, bearer_4, bound_4;
   logic        limit_high, limit_zero, bearer_high, bearer_zero;
   logic [5:0]  limit_low, bearer_low;
@@ -169,9 +196,10 @@ module lane_parser
   logic [4:0]  dispatch_need, decode_need;
   logic        fteid_short, fteid_too_short;
 
-  assign capture_usable = capture_valid && !capture_reserved;
+  assign capture_usable = capture_valid && capture_key.address[31:29] != RESERVED_TOP;
   assign folded_address = (address_chunk[0] ? capture_key.address : 32'd0) ^ view32_0 ^ view32_4;
   assign bound_left     = in_bearer ? bearer_left : limit_left;
+  assign ip_bounded     = (ip_length[15:12] != 4'd0) ? FAR : $signed({2'b00, ip_length[11:0]});
 
   // the previous element is committed by the time its successor is decoded
   assign fteid_too_short   = element_length < 16'(FTEID_ADDR_OFFSET);
@@ -243,19 +271,19 @@ module lane_parser
   // skip_done is registered for the next skip clock. The bytes taken this
   // clock come off the skip length and the queue alike, so the test uses the
   // length the current state hands to the skip and the queue before them.
-  logic [16:0] skip_length;
+  logic [12:0] skip_length;
   logic        skip_short, skip_within, skip_within_word;
 
   always_comb
     case (state)
-      S_DISPATCH: skip_length = element_fits ? {1'b0, element_length} : 17'(bearer_left);
-      S_ELEMENT:  skip_length = 17'(bearer_left);
-      S_IPV4_C:   skip_length = 17'({header_words, 2'b00}) - 17'(IPV4_HEADER_BYTES - 4);
+      S_DISPATCH: skip_length = element_fits ? 13'(element_length) : 13'(bearer_left);
+      S_ELEMENT:  skip_length = 13'(bearer_left);
+      S_IPV4_C:   skip_length = 13'({header_words, 2'b00}) - 13'(IPV4_HEADER_BYTES - 4);
       default:    skip_length = remaining;
     endcase
 
   // both outcomes are formed before the write enable picks one
-  assign skip_short       = skip_length[16:6] == 11'd0;
+  assign skip_short       = skip_length[12:6] == 7'd0;
   assign skip_within      = skip_length[5:0] <= {1'b0, available};
   assign skip_within_word = skip_length[5:0] <= {1'b0, available} + {3'd0, in_count};
   assign starved = parsing && ended && ((state == S_SKIP) ? !skip_done : !go);
@@ -286,11 +314,11 @@ module lane_parser
   // five low bits need the subtraction. The message limit and a bearer
   // context load their tests with them, and no state that reads the tests
   // follows an ip length load.
-  assign limit_high  = !limit_left[17] && limit_left[16:5] != 12'd0;
-  assign limit_zero  = limit_left[17:5] == 13'd0;
+  assign limit_high  = !limit_left[13] && limit_left[12:5] != 8'd0;
+  assign limit_zero  = limit_left[13:5] == 9'd0;
   assign limit_low   = {1'b0, limit_left[4:0]} - {1'b0, consume};
-  assign bearer_high = !bearer_left[17] && bearer_left[16:5] != 12'd0;
-  assign bearer_zero = bearer_left[17:5] == 13'd0;
+  assign bearer_high = !bearer_left[13] && bearer_left[12:5] != 8'd0;
+  assign bearer_zero = bearer_left[13:5] == 9'd0;
   assign bearer_low  = {1'b0, bearer_left[4:0]} - {1'b0, consume};
   assign bound_4     = in_bearer ? bearer_4 : limit_4;
   assign message_limit = message_left - (!teid_flag ? 18'd0 : have[4] ? 18'd4 : 18'd3);
@@ -304,23 +332,23 @@ module lane_parser
   // a word is taken while at most eight bytes wait, so the queue never holds
   // more than twelve and the test is a register
   assign available_next = available - consume + (queue_write ? {2'd0, in_count} : 5'd0);
+  assign head_next      = start ? 4'd0 : head + consume[3:0];
 
   always_ff @(posedge clk) begin
     // byte queue
     if (queue_write) begin
-      queue[write_word] <= in_data;
       write_word <= write_word + 2'd1;
       if (in_last) begin
         ended <= 1'b1;
         accepting <= 1'b0;
       end
     end
-    head <= head + consume[3:0];
+    head <= head_next;
     available <= available_next;
     room <= available_next <= 5'd8;
     skip_done <= skip_short && (queue_write ? skip_within_word : skip_within);
-    limit_left <= limit_left - 18'(consume);
-    bearer_left <= bearer_left - 18'(consume);
+    limit_left <= limit_left - 14'(consume);
+    bearer_left <= bearer_left - 14'(consume);
     limit_4  <= limit_high || (limit_zero && !limit_low[5] && limit_low[4:0] >= 5'd4);
     limit_8  <= limit_high || (limit_zero && !limit_low[5] && limit_low[4:0] >= 5'd8);
     bearer_4 <= bearer_high || (bearer_zero && !bearer_low[5] && bearer_low[4:0] >= 5'd4);
@@ -373,11 +401,10 @@ module lane_parser
         element_length <= {view[1], view[2]};
         element_instance <= view[3][3:0];
       end
-      // the header bytes are off the bound by now, and a bound above 16 bits
-      // always holds the element
+      // the header bytes are off the bound by now
       S_DECODE: begin
         imsi_need <= decode_imsi_need;
-        element_fits <= !bound_left[17] && (bound_left[16] || element_length <= bound_left[15:0]);
+        element_fits <= !bound_left[13] && element_length <= 16'(bound_left[12:0]);
         take_fteid <= decode_take_fteid;
         take_imsi <= decode_take_imsi;
         take_cause <= decode_take_cause;
@@ -393,10 +420,7 @@ module lane_parser
         capture_imsi[3:0] <= (imsi_need == 4'(IMSI_MAX_BYTES)) ? view[7][3:0] : 4'hF;
         capture_byte <= view[0];
       end
-      S_FTEID_V4: begin
-        capture_key.address <= view32_0;
-        capture_reserved <= view[0][7:5] == RESERVED_TOP;
-      end
+      S_FTEID_V4:    capture_key.address <= view32_0;
       default: ;
     endcase
 
@@ -439,7 +463,7 @@ module lane_parser
       // to keep the view multiplexer off the limit counter
       S_IPV4_B: begin
         if (limit_load)
-          limit_left <= $signed({2'b00, ip_length}) - (have[8] ? 18'sd16 : 18'sd8);
+          limit_left <= ip_bounded - (have[8] ? 14'sd16 : 14'sd8);
         if (ipv4_bad)
           state <= S_DONE;
         else if (have[8])
@@ -456,7 +480,7 @@ module lane_parser
           frame_class <= CLASS_FRAGMENT;
           state <= S_DONE;
         end else if ({header_words, 2'b00} != 6'(IPV4_HEADER_BYTES)) begin
-          remaining <= 17'({header_words, 2'b00} - 6'(IPV4_HEADER_BYTES));
+          remaining <= 13'({header_words, 2'b00} - 6'(IPV4_HEADER_BYTES));
           skip_to_ports <= 1'b1;
           commit <= COMMIT_NONE;
           state <= S_SKIP;
@@ -472,8 +496,8 @@ module lane_parser
       end
       S_IPV6_ADDRESS: begin
         if (limit_load)
-          limit_left <= $signed({2'b00, ip_length})
-                        + (have[8] ? 18'(IPV6_HEADER_BYTES - 16) : 18'(IPV6_HEADER_BYTES - 8));
+          limit_left <= ip_bounded
+                        + (have[8] ? 14'(IPV6_HEADER_BYTES - 16) : 14'(IPV6_HEADER_BYTES - 8));
         if (have[8]) begin
           if (!address_chunk[1])
             source_address <= source_address ^ view32_0 ^ view32_4;
@@ -534,8 +558,9 @@ module lane_parser
         end else begin
           frame_class <= CLASS_GTPC;
           if (!teid_flag || have[3]) begin
-            if (message_left < limit_left) begin
-              limit_left <= message_limit;
+            if (message_left < 18'(limit_left)) begin
+              limit_left <= (!message_limit[17] && message_limit[16:12] != 5'd0) ? FAR
+                                                                                  : 14'(message_limit);
               limit_4 <= !message_limit[17] && message_limit[16:2] != 15'd0;
               limit_8 <= !message_limit[17] && message_limit[16:3] != 14'd0;
             end
@@ -552,11 +577,11 @@ module lane_parser
 
       // element header, top level or inside a bearer context
       S_ELEMENT: if (!bound_4 || have[4])
-        if (in_bearer && bearer_left == 18'sd0) begin
+        if (in_bearer && bearer_left == 14'sd0) begin
           in_bearer <= 1'b0;
           first_context <= 1'b0;
         end else if (in_bearer && !bound_4) begin
-          remaining <= 17'(bearer_left);
+          remaining <= 13'(bearer_left);
           commit <= COMMIT_NONE;
           state <= S_SKIP;
         end else if (!bound_4) begin
@@ -569,12 +594,12 @@ module lane_parser
 
       // element value: first capture, or a whole bearer context entered
       S_DISPATCH: if (dispatch_go) begin
-        remaining <= {1'b0, element_length} - 17'(element_fits ? dispatch_need : 5'd0);
+        remaining <= 13'(element_length) - 13'(element_fits ? dispatch_need : 5'd0);
         commit <= COMMIT_NONE;
         state <= S_SKIP;
         if (!element_fits) begin
           if (in_bearer)
-            remaining <= 17'(bearer_left);
+            remaining <= 13'(bearer_left);
           else
             state <= S_DONE;
         end else if (take_fteid) begin
@@ -598,7 +623,7 @@ module lane_parser
             commit <= COMMIT_EBI;
         end else if (!in_bearer && element_type == IE_BEARER_CONTEXT) begin
           in_bearer <= 1'b1;
-          bearer_left <= $signed({2'b00, element_length});
+          bearer_left <= (element_length[15:12] != 4'd0) ? FAR : $signed({2'b00, element_length[11:0]});
           bearer_4 <= element_length[15:2] != 14'd0;
           saved_key_count <= key_count;
           saved_overflow <= overflow;
@@ -610,13 +635,12 @@ module lane_parser
       // f-teid address, ipv4 first when both are present
       S_FTEID_V4: if (have[4]) begin
         capture_valid <= 1'b1;
-        remaining <= remaining - 17'd4;
+        remaining <= remaining - 13'd4;
         state <= S_SKIP;
       end
       S_FTEID_V6: if (have[8]) begin
         capture_key.address <= folded_address;
-        capture_reserved <= folded_address[31:29] == RESERVED_TOP;
-        remaining <= remaining - 17'd8;
+        remaining <= remaining - 13'd8;
         address_chunk <= address_chunk + 2'd1;
         if (address_chunk[0]) begin
           capture_valid <= 1'b1;
@@ -627,7 +651,7 @@ module lane_parser
       // skip to the end of an element or of the ipv4 options, then commit
       S_SKIP:
         if (skip_done) begin
-          remaining <= 17'd0;
+          remaining <= 13'd0;
           if (skip_to_ports)
             state <= S_PORTS;
           else
@@ -635,7 +659,7 @@ module lane_parser
           skip_to_ports <= 1'b0;
           commit_pending <= commit != COMMIT_NONE;
         end else begin
-          remaining <= remaining - {12'd0, available};
+          remaining <= remaining - {8'd0, available};
         end
 
       S_DONE:
@@ -722,40 +746,29 @@ module lane_parser
       key <= (hash_select == HASH_KEY) ? {destination_address, header_teid} : '0;
       bearer <= (message == GTPC_CREATE_SESSION_RESPONSE && bearer_ebi_seen) ? bearer_ebi :
                 (message == GTPC_DELETE_SESSION_REQUEST && top_ebi_seen) ? top_ebi : 4'd0;
-      crc <= 32'hFFFF_FFFF;
+      // the crc is kept inverted, so that it is the hash and an empty string
+      // leaves zero
+      flow_hash <= '0;
       case (hash_select)
-        HASH_MAC: begin
-          hash_data <= destination_mac_first ? {destination_mac, source_mac, ethertype}
-                                             : {source_mac, destination_mac, ethertype};
-          hash_count <= 4'd14;
-        end
-        HASH_IP: begin
-          hash_data <= destination_ip_first
-                       ? {destination_address, source_address, protocol, destination_port, source_port, 8'd0}
-                       : {source_address, destination_address, protocol, source_port, destination_port, 8'd0};
-          hash_count <= 4'd13;
-        end
-        HASH_KEY: begin
-          hash_data <= {destination_address, header_teid, 48'd0};
-          hash_count <= 4'd8;
-        end
-        HASH_SENDER: begin
-          hash_data <= {fteid[0], 48'd0};
-          hash_count <= 4'd8;
-        end
-        default: hash_count <= 4'd0;
+        HASH_MAC:             hash_count <= 4'd14;
+        HASH_IP:              hash_count <= 4'd13;
+        HASH_KEY, HASH_SENDER: hash_count <= 4'd8;
+        default:              hash_count <= 4'd0;
       endcase
+      hash_step <= '0;
+      hash_feed <= 1'b0;
       state <= S_HASH;
     end
 
+    // the byte of a step is registered and folded in on the next clock
     if (state == S_HASH) begin
-      if (hash_count == 4'd0) begin
+      hash_byte <= string_byte;
+      hash_feed <= hash_step != hash_count;
+      hash_step <= hash_step + 4'd1;
+      if (hash_feed)
+        flow_hash <= ~crc32_byte(~flow_hash, hash_byte);
+      if (hash_step == hash_count)
         state <= S_RESULT;
-      end else begin
-        crc <= crc32_byte(crc, hash_data[111:104]);
-        hash_data <= {hash_data[103:0], 8'd0};
-        hash_count <= hash_count - 4'd1;
-      end
     end
 
     if (state == S_RESULT && result_take)
@@ -770,7 +783,7 @@ module lane_parser
       room <= 1'b1;
       ended <= 1'b0;
       accepting <= 1'b1;
-      limit_left <= 18'h1_FFFF;
+      limit_left <= FAR;
       limit_4 <= 1'b1;
       limit_8 <= 1'b1;
       bearer_left <= '0;
@@ -810,6 +823,42 @@ module lane_parser
     end
   end
 
+  // hash string byte by step, read from the field registers: the first and
+  // the second address of each pair are picked by the order found at finish
+  logic [63:0] sender_key;
+  assign sender_key = fteid[0];
+
+  always_comb begin
+    mac_index = (hash_step < 4'd6) ? hash_step[2:0] : 3'(hash_step - 4'd6);
+    mac_destination = (hash_step < 4'd6) == destination_mac_first;
+    ip_destination = !hash_step[2] == destination_ip_first;
+    port_destination = (hash_step < 4'd11) == destination_ip_first;
+    case (hash_select)
+      HASH_MAC:
+        if (hash_step >= 4'd12)
+          string_byte = hash_step[0] ? ethertype[7:0] : ethertype[15:8];
+        else if (mac_destination)
+          string_byte = destination_mac[47 - 8 * mac_index -: 8];
+        else
+          string_byte = source_mac[47 - 8 * mac_index -: 8];
+      HASH_IP:
+        if (!hash_step[3])
+          string_byte = ip_destination ? destination_address[31 - 8 * hash_step[1:0] -: 8]
+                                       : source_address[31 - 8 * hash_step[1:0] -: 8];
+        else if (hash_step == 4'd8)
+          string_byte = protocol;
+        else if (port_destination)
+          string_byte = hash_step[0] ? destination_port[15:8] : destination_port[7:0];
+        else
+          string_byte = hash_step[0] ? source_port[15:8] : source_port[7:0];
+      HASH_KEY:
+        string_byte = hash_step[2] ? header_teid[31 - 8 * hash_step[1:0] -: 8]
+                                   : destination_address[31 - 8 * hash_step[1:0] -: 8];
+      default:
+        string_byte = sender_key[63 - 8 * hash_step[2:0] -: 8];
+    endcase
+  end
+
   // entries past the count are zero, so the request depends on its frame only
   key_t [MAX_FTEIDS-1:0] fteid_kept;
 
@@ -822,7 +871,7 @@ module lane_parser
     result = '0;
     result.kind            = kind;
     result.key             = key;
-    result.flow_hash       = (hash_select == HASH_NONE) ? 32'd0 : ~crc;
+    result.flow_hash       = flow_hash;
     result.message         = message;
     result.accepted        = accepted;
     result.fteid_count     = key_count;

@@ -64,6 +64,7 @@ module parser_lane
   engine_request_t parser_result;
   frame_class_t    parser_class;
   logic [3:0]      parser_frame;
+  logic            clearing;
 
   assign rx_fire        = rx_valid && rx_ready;
   assign word_count     = (rx_data.last && rx_data.bytes != 2'd0) ? {1'b0, rx_data.bytes} : 3'd4;
@@ -75,7 +76,7 @@ module parser_lane
 
   // slots_full lags the ring by a clock, which is safe because the parser is
   // busy for more than ten clocks after every frame that takes a slot
-  assign parser_start = !reset && ingress == INGRESS_IDLE && rx_valid && parser_idle && !slots_full;
+  assign parser_start = !reset && !clearing && ingress == INGRESS_IDLE && rx_valid && parser_idle && !slots_full;
   assign parser_cancel = store_fire && (store_overflow || (rx_data.last && (frame_bad || path_full)));
 
   always_comb begin
@@ -105,7 +106,7 @@ module parser_lane
           ingress <= INGRESS_STORE;
           frame_bytes <= '0;
           frame_long <= 1'b0;
-        end else if (rx_valid && parser_idle) begin
+        end else if (rx_valid && parser_idle && !clearing) begin
           ingress <= INGRESS_DROP;
         end
 
@@ -254,14 +255,12 @@ module parser_lane
   logic [10:0] egress_length;
   logic [8:0]  issue_left;
   logic [9:0]  read_pointer;
-  logic        read_issue, read_pending, read_first, read_last;
+  logic        read_issue, read_held, read_first, read_last;
   logic [63:0] read_data;
   logic        issued_first;
-  logic [63:0] out_data [2];
-  logic [1:0]  out_first, out_last;
-  logic        out_head, out_tail;
-  logic [1:0]  out_count;
-  logic        out_pop;
+  logic [63:0] out_data;
+  logic        out_valid, out_first, out_last;
+  logic        out_pop, out_load;
 
   lane_buffer buffer (
     .clk           (clk),
@@ -300,23 +299,24 @@ module parser_lane
   end
 
   assign grant_slot   = head_slot[grant_index];
-  assign egress_valid = egress == EGRESS_SEND && out_count != 2'd0;
+  // the block RAM read register holds a word until the output register takes
+  // it, so the two form the output queue
+  assign egress_valid = egress == EGRESS_SEND && out_valid;
   assign out_pop      = egress_valid && egress_ready;
-  assign read_issue   = egress == EGRESS_SEND && issue_left != 9'd0
-                        && ({1'b0, out_count} + {2'd0, read_pending} - {2'd0, out_pop}) < 3'd2;
+  assign out_load     = read_held && (!out_valid || out_pop);
+  assign read_issue   = egress == EGRESS_SEND && issue_left != 9'd0 && (!read_held || out_load);
 
   always_comb begin
     egress_data        = '0;
-    egress_data.data   = out_data[out_head];
-    egress_data.first  = out_first[out_head];
-    egress_data.last   = out_last[out_head];
+    egress_data.data   = out_data;
+    egress_data.first  = out_first;
+    egress_data.last   = out_last;
     egress_data.bytes  = egress_length[2:0];
     egress_data.length = egress_length;
     egress_data.source = 3'(LANE);
   end
 
   always_ff @(posedge clk) begin
-    read_pending <= read_issue;
     if (read_issue) begin
       read_pointer <= read_pointer + 10'd1;
       issue_left <= issue_left - 9'd1;
@@ -325,15 +325,19 @@ module parser_lane
       issued_first <= 1'b0;
     end
 
-    if (read_pending) begin
-      out_data[out_tail] <= read_data;
-      out_first[out_tail] <= read_first;
-      out_last[out_tail] <= read_last;
-      out_tail <= !out_tail;
+    if (read_issue)
+      read_held <= 1'b1;
+    else if (out_load)
+      read_held <= 1'b0;
+
+    if (out_load) begin
+      out_data <= read_data;
+      out_first <= read_first;
+      out_last <= read_last;
+      out_valid <= 1'b1;
+    end else if (out_pop) begin
+      out_valid <= 1'b0;
     end
-    if (out_pop)
-      out_head <= !out_head;
-    out_count <= out_count + {1'b0, read_pending} - {1'b0, out_pop};
 
     case (egress)
       EGRESS_IDLE:
@@ -350,7 +354,7 @@ module parser_lane
         egress <= EGRESS_SEND;
       end
       EGRESS_SEND:
-        if (out_pop && out_last[out_head])
+        if (out_pop && out_last)
           egress <= EGRESS_GAP;
       default:
         egress <= EGRESS_IDLE;
@@ -358,11 +362,9 @@ module parser_lane
 
     if (reset) begin
       egress <= EGRESS_IDLE;
-      read_pending <= 1'b0;
+      read_held <= 1'b0;
       issue_left <= '0;
-      out_head <= 1'b0;
-      out_tail <= 1'b0;
-      out_count <= '0;
+      out_valid <= 1'b0;
     end
   end
 
@@ -386,7 +388,7 @@ module parser_lane
     if (egress == EGRESS_IDLE && grant_hit != '0)
       queue_read[grant_index] <= queue_read[grant_index] + 5'd1;
 
-    if (out_pop && out_last[out_head])
+    if (out_pop && out_last)
       slot_done[egress_slot] <= 1'b1;
 
     if (head != order && slot_done[head[3:0]]) begin
@@ -408,9 +410,16 @@ module parser_lane
   end
 
   // counters
+  // The counts are kept in lookup-table RAM behind one incrementer. An event
+  // sets a pending bit and one count is advanced a clock, so a count trails
+  // its event by a few clocks. A sweep clears the RAM after reset, and no
+  // frame is taken until it ends.
   localparam int COUNTERS = 8;
   logic [31:0] counter [COUNTERS];
-  logic [COUNTERS-1:0] count_event;
+  logic [31:0] count_value;
+  logic [COUNTERS-1:0] count_event, count_pending;
+  logic [2:0]  count_pick, count_index, count_address, clear_index;
+  logic        count_step, count_held;
 
   assign count_event = {
     result_take && parser_overflow,
@@ -423,21 +432,49 @@ module parser_lane
     result_take
   };
 
+  always_comb begin
+    count_pick = '0;
+    for (int i = COUNTERS - 1; i >= 0; i--)
+      if (count_pending[i])
+        count_pick = 3'(i);
+  end
+
   logic unused_register_bits;
   assign unused_register_bits = ^{reg_request.write, reg_request.wdata};
 
+  // The register bus and the incrementer share the read port. A register
+  // read holds the increment for that clock, which costs nothing because host
+  // requests are many clocks apart.
+  assign count_held    = count_step && reg_request.valid;
+  assign count_address = reg_request.valid ? reg_request.address[2:0] : count_index;
+  assign count_value   = counter[count_address];
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++)
-      if (count_event[i])
-        counter[i] <= counter[i] + 32'd1;
+    if (clearing)
+      counter[clear_index] <= '0;
+    else if (count_step && !count_held)
+      counter[count_index] <= count_value + 32'd1;
+
+    if (!count_held) begin
+      count_step <= !clearing && count_pending != '0;
+      count_index <= count_pick;
+    end
+    count_pending <= count_event
+                     | (count_pending & ~((!clearing && !count_held && count_pending != '0)
+                                          ? COUNTERS'(1) << count_pick : '0));
+    clear_index <= clear_index + 3'd1;
+    if (clear_index == 3'(COUNTERS - 1))
+      clearing <= 1'b0;
 
     if (reg_request.valid)
       reg_rdata <= (reg_request.address[15:4] == BLOCK[15:4] && reg_request.address[3:0] < 4'(COUNTERS))
-                   ? counter[reg_request.address[2:0]] : 32'd0;
+                   ? count_value : 32'd0;
 
     if (reset) begin
-      for (int i = 0; i < COUNTERS; i++)
-        counter[i] <= '0;
+      clearing <= 1'b1;
+      clear_index <= '0;
+      count_step <= 1'b0;
+      count_pending <= '0;
       reg_rdata <= '0;
     end
   end

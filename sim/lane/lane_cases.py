@@ -303,9 +303,11 @@ def build(analyzers, seed):
         script.add(frame)
     script.counters()
 
-    # random mix with engine delay, stalls and foreign responses
+    # random mix with engine delay, stalls, foreign responses and counter
+    # reads that hold the counter increment
     script.segment = "random"
     script.command("config 60 30 70 70 20")
+    script.command("poll 25")
     for _ in range(300):
         script.add(random_frame(builder, rng))
     script.command("quiet")
@@ -318,6 +320,7 @@ def build(analyzers, seed):
     for _ in range(20):
         script.add(random_control(builder, rng))
     script.command("quiet")
+    script.command("poll 0")
 
     # bad frames are discarded and counted
     script.segment = "bad"

@@ -36,6 +36,7 @@ module lane_tb;
   int engine_ready_rate = 100;
   int egress_ready_rate = 100;
   int foreign_rate = 0;
+  int poll_rate = 0;
   bit engine_paused = 1'b0;
   logic [ANALYZERS:0] busy = '0;
 
@@ -210,7 +211,10 @@ module lane_tb;
   end
 
   // register read, the value is loaded on the clock after the request
+  bit register_busy = 1'b0;
+
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    register_busy = 1'b1;
     @(negedge clk);
     reg_request.valid = 1'b1;
     reg_request.write = 1'b0;
@@ -219,7 +223,17 @@ module lane_tb;
     reg_request.valid = 1'b0;
     @(negedge clk);
     value = reg_rdata;
+    register_busy = 1'b0;
   endtask
+
+  // counter reads during traffic, values unused; each one holds the counter
+  // increment of that clock
+  always @(negedge clk)
+    if (!register_busy) begin
+      reg_request.valid = poll_rate != 0 && $urandom_range(99) < poll_rate;
+      reg_request.write = 1'b0;
+      reg_request.address = 16'h0300 + 16'(16 * LANE) + 16'($urandom_range(7));
+    end
 
   task automatic wait_quiet();
     while (rx_words.size() != 0 || cycle - last_activity < QUIET_CYCLES) begin
@@ -267,6 +281,7 @@ module lane_tb;
           void'($fscanf(stimulus, "%d", value));
           busy = (ANALYZERS + 1)'(value);
         end
+        "poll": void'($fscanf(stimulus, "%d", poll_rate));
         "pause": begin
           void'($fscanf(stimulus, "%d", value));
           engine_paused = value != 0;

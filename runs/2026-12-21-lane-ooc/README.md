@@ -18,7 +18,225 @@ settings. nextpnr reports an error for a seed below 120 MHz but still writes
 its report, and the check reads the report. The unit estimate is 2,400 LUTs
 and 4 block RAMs.
 
-## Result
+## Size, steps 31 to 40
+
+Steps 31 to 40 reduce the lane from 4,079 to 3,066 LUT4s at the same clock.
+Every seed still meets 120 MHz, the worst of six (seed 4) at 132.64 MHz.
+
+```
+report-1.json: clk 137.82 MHz of 120, TRELLIS_COMB 3248, DP16KD 4
+report-2.json: clk 137.44 MHz of 120, TRELLIS_COMB 3248, DP16KD 4
+report-3.json: clk 139.06 MHz of 120, TRELLIS_COMB 3248, DP16KD 4
+Info:     Total LUT4s:      3066/83640     3%
+Info:         logic LUTs:   2246/83640     2%
+Info:         carry LUTs:    556/83640     0%
+Info:           RAM LUTs:    176/10455     1%
+Info:          RAMW LUTs:     88/20910     0%
+```
+
+| Resource | Step 30 | Step 40 |
+|---|---|---|
+| LUT4 (nextpnr total, with carry and RAM halves) | 4,079 | 3,066 |
+| TRELLIS_COMB | 4,289 | 3,248 |
+| LUT4 (yosys) | 3,053 | 2,246 |
+| CCU2C | 405 | 278 |
+| Distributed RAM blocks (TRELLIS_DPR16X4) | 36 | 44 |
+| Flip-flops | 3,048 | 2,564 |
+| DP16KD block RAMs | 4 | 4 |
+
+| Seed | Step 30 (MHz) | Step 40 (MHz) | Change |
+|---|---|---|---|
+| 1 | 139.63 | 137.82 | -1.81 |
+| 2 | 131.89 | 137.44 | +5.55 |
+| 3 | 137.65 | 139.06 | +1.41 |
+| 4 | 134.08 | 132.64 | -1.44 |
+| 5 | 140.11 | 136.84 | -3.27 |
+| 6 | 140.85 | 138.37 | -2.48 |
+| mean | 137.37 | 137.03 | -0.34 |
+
+Seeds 4 to 6 were run with `LANE_OOC_SEEDS="4 5 6"`, and seeds 7 to 9 of
+step 40 gave 134.52, 134.34 and 137.10 MHz.
+
+nextpnr counts each CCU2C as two LUT4s and each TRELLIS_DPR16X4 as six (four
+RAM and two write-port LUTs), so its total is the yosys LUT4 count plus twice
+the CCU2C count plus six times the RAM count. Steps were sized from yosys
+alone with that sum, which equalled the nextpnr total at steps 34, 35 and 37
+to 40, where both were read.
+
+| Step | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 | Saved |
+|---|---|---|---|---|---|---|
+| 30 | before | 139.63 | 131.89 | 137.65 | 4,079 | |
+| 31 | lane buffer built without read and write collision logic | | | | 4,009 | 70 |
+| 32 | counters in lookup-table RAM behind one incrementer | | | | 3,756 | 253 |
+| 33 | block RAM read register used as one of the two egress output stages | | | | 3,700 | 56 |
+| 34 | hash string read a byte a step from the field registers | 133.05 | 139.30 | | 3,429 | 271 |
+| 35 | limits 14 bits wide and loaded saturated, skip count 13 bits | 137.48 | 133.64 | 122.23 | 3,346 | 83 |
+| 36 | flow hash register holds the inverted CRC | 129.22 | 122.76 | 128.40 | 3,345 | 1 |
+| 37 | one counter RAM read port, shared with the register bus | 134.01 | 131.15 | 127.57 | 3,306 | 39 |
+| 38 | byte queue as four byte-lane RAMs, read addresses registered | 134.25 | 136.57 | 135.59 | 3,137 | 169 |
+| 39 | reserved F-TEID address tested from the captured address | 134.37 | 132.43 | 128.50 | 3,118 | 19 |
+| 40 | sender F-TEID bytes selected from one 64-bit vector | 137.82 | 137.44 | 139.06 | 3,066 | 52 |
+
+Blank cells were not placed. The lane testbench and lint passed after every
+step.
+
+Step 31. The egress read never meets a write to the same word, because the
+fill test keeps the writer out of stored frames, but yosys cannot know this.
+It mapped both memories to the block RAMs with read-first emulation
+(`emulate read-first behavior`, `emulate transparency with write port 0` in
+the memory_libmap log), which cost 93 LUT4s and 78 flip-flops. The memories
+now carry `no_rw_check`.
+
+Step 32. The eight 32-bit counters each had a carry chain, and the register
+read a 32-bit 8:1 multiplexer. Together they were 435 LUT4s (measured by
+taking the increments out). The counts now live in a 8 x 32 lookup-table RAM.
+An event sets a pending bit, and one count a clock is read, incremented and
+written back. A count is visible a few clocks after its event. The RAM is
+cleared by an 8-clock sweep after reset, and the lane takes no frame during
+the sweep, so no event can be lost to it.
+
+Step 33. The egress output was a two-word register file (16 RAM blocks) and
+a count. The block RAM read register holds its word while the read enable is
+low, so it is now the first stage and a plain output register the second.
+The read is issued when the first stage is empty or is moved on in that
+clock, which still gives one word a clock.
+
+Step 34. The 112-bit hash string register was loaded from four layouts in
+both address orders and shifted a byte a clock. The string is now selected
+byte by byte from the field registers by the step number, registered, and
+folded into the CRC on the next clock. The hash takes the same number of
+clocks as before.
+
+Step 35. A frame holds at most 2,047 bytes, so a limit 4,095 bytes or more
+ahead can never be reached. The IP length, the bearer context length and the
+message limit are loaded saturated at 4,095 into 14-bit limits, and the skip
+count is 13 bits. An element whose length is beyond the saturated bound now
+fails the fit test instead of being entered, but it could never have ended
+inside the frame, and the outcome is the same: the parse ends at the frame
+end and a bearer context that is cut short is undone. Step 17 tried the same
+idea with 14-bit subtractors and lost timing. Here it did not.
+
+Step 36 saved one LUT4, because yosys had already absorbed the inversion,
+and was kept because the request no longer tests the hash selection.
+
+Step 37. The host port issues one register request per SPI word, hundreds
+of clocks apart, so the register bus and the incrementer share one read port
+and a register read holds the increment due in its clock. This removes the
+second copy of the counter RAM (8 blocks).
+
+Step 38. The queue was kept in flip-flops and read as a three-word window
+(96 bits through a 4:1 word multiplexer), then shifted by head[1:0]. Each
+byte lane of the input word now has its own 4 x 8 RAM, read at the word that
+holds its first byte at or after the head and at the next word. Only 64 bits
+are read, and the view turns the lanes by head[1:0]. The same arrangement in
+flip-flops gave 3,199 LUT4s against 3,101 in lookup-table RAM. With the read
+addresses computed from the head, the three seeds gave 124.44, 129.85 and
+127.86 MHz, and registering them with the head costs 36 LUT4s:
+
+```
+clk-to-q  0.40  0.40 Source parser.head_TRELLIS_FF_Q.Q
+...
+  logic  0.18  3.07 Source parser.lane[2].bytes.0.1$DPRAM_COMB3.F
+...
+setup     0.00  8.04 Source parser.state_TRELLIS_FF_Q_15.M
+1.96 ns logic, 6.07 ns routing                     seed 1, address from the head
+```
+
+Step 39 drops the reserved-address flag register and its two compares from
+the byte view. The address is tested when the F-TEID is committed, which put
+that test on the commit path (seed 2 of step 40, 7.28 ns).
+
+Step 40. Icarus rejected a part select of a structure member
+(`fteid[0].teid[...]`), and the sender F-TEID was rewritten as one 64-bit
+vector, which came out 52 LUT4s smaller. Writing the header key the same way
+gave 3,106, 40 more, so one-line changes scatter by about 40 LUT4s in
+synthesis and steps 36, 39 and 40 lie within that scatter.
+
+The limiting paths of step 40:
+
+| Seed | Path | Delay (ns) | Logic | Routing |
+|---|---|---|---|---|
+| 1 | queue count through the byte count of the clock into `limit_8` | 7.26 | 2.22 | 5.04 |
+| 2 | captured F-TEID address through the reserved test into the F-TEID list enable | 7.28 | 1.29 | 5.98 |
+| 3 | lane RAM read address through the view into the state | 7.19 | 1.84 | 5.36 |
+| 4 | lane RAM read address through the view into the state | 7.54 | 1.84 | 5.70 |
+| 5 | lane RAM read address through the view into `address_chunk` | 7.31 | 1.84 | 5.47 |
+| 6 | queue count through the byte count of the clock into `limit_8` | 7.23 | 2.22 | 5.01 |
+
+### Trials not kept
+
+| Trial | LUT4 | Against |
+|---|---|---|
+| view as a case on head[1:0] for each view byte | 4,141 | 4,079 (step 30) |
+| view as a 16:1 byte select from the flat queue | 4,167 | 4,079 (step 30) |
+| hash string through a registered source number into one flat byte select | 3,446 | 3,429 (step 34) |
+| F-TEID list in lookup-table RAM, read out in order at finish | 3,348 | 3,346 (step 35) |
+| IPv6 fold loaded on its first chunk instead of a clear | 3,352 | 3,345 (step 36) |
+| parser state left in its binary encoding | 3,106 | 3,118 (step 39) |
+| header key bytes selected from one 64-bit vector | 3,106 | 3,066 (step 40) |
+| F-TEID list in lookup-table RAM, entries past the count zeroed in the request | 3,035 | 3,066 (step 40) |
+| queue read pointers incremented each by its own decode of the grant | 3,125 | 3,066 (step 40) |
+
+yosys builds the view of step 30 as eight `$shiftx` cells with a 103-bit
+input and a 32-bit shift amount, but folds the constant parts away. The
+usual case form was 62 LUT4s larger, and a flat 16:1 select 88 larger. The
+F-TEID list in RAM saved 94 LUT4s of logic but needed 16 RAM blocks (96).
+Its second form, which leaves the zero fill to the request register, was 31
+LUT4s smaller, within the scatter, and adds two clocks to a frame without a
+hash string, so it was not kept. The binary state encoding was within the
+scatter and was not timed.
+
+### Where the rest goes
+
+Taking a function out of step 40 and synthesizing again gives its share:
+
+| Taken out | LUT4 saved |
+|---|---|
+| flow hash (CRC, byte select, order compares and the MAC captures they alone use) | 429 |
+| F-TEID captures, list and count | 357 |
+| counters | 117 |
+| the two 48-bit order compares alone | 71 |
+
+The F-TEID list costs 192 LUT4s in its insertion multiplexers (three entries
+of 64 bits, each loaded from the capture or from the entry before it), and
+the hash byte select has 39 byte sources. Neither has a smaller form that was
+found.
+
+### Behaviour and latency
+
+The ports and their protocols are unchanged. The parse, the hash and the
+request take the same clocks as at step 30, with two exceptions: the lane
+takes no frame for the 8 clocks of the counter sweep after reset, and a frame
+whose length fields run past its end now stops at the first element that
+cannot fit the saturated limit. With the step 30 testbench and stimulus, the
+directed segment's requests came 8 clocks later than at step 30 (the sweep)
+up to the frame with a 50,000-byte bearer context, and 5 clocks later from
+there on. A counter read returns a count a few clocks behind its events.
+
+The intake rate is unchanged: an element of 0 or 1 bytes still takes four
+clocks, 1.0 and 1.25 bytes a clock, below the 1.39 bytes a clock of a
+1 Gb/s tap. Elements of 2 bytes or more are taken at 1.5 bytes a clock or
+faster.
+
+### Checks at step 40
+
+`make lane-lint lane-test lane-test-wrong lane-model-check` pass on step 40,
+with 15,407 checks for 4x4 and 15,413 for 2x6 and 546 frames compared with
+the model, and the checker fails 1 check on the corrupted value. `make
+lane-test` also passes with `LANE_SEED` 2, 3, 4 and 5. The lane RTL compiles
+under Icarus (`iverilog -g2012`), with the same kind of warnings about
+constant selects in `always_comb` as before.
+
+The testbench now reads counters on 25% of clocks during the random and back
+to back segments, without checking the values, so that register reads meet
+counter increments. A copy of the lane that does not hold the increment on a
+register read fails 6 counter checks with those reads and passes every check
+without them.
+
+The top-level testbench was not run, because other units of the tree were
+being changed at the time.
+
+## Result at step 30
 
 Every seed meets 120 MHz, the worst (seed 2) with 9.9% margin and 46.5%
 above the core clock.
@@ -177,7 +395,7 @@ elements is now taken at one byte a clock, against 1.33 before. Both are
 below the 1.39 bytes a clock of a 1 Gb/s tap at the core clock, so such a
 message backs up into the MAC receive FIFO, as it already did.
 
-## Checks
+## Checks at step 30
 
 On the kept source `make lane-lint lane-test lane-test-wrong
 lane-model-check` pass, with 15,407 checks for 4x4 and 15,413 for 2x6 and 546
@@ -266,12 +484,20 @@ the table above.
 
 ## Open
 
-* The lane is 4,079 LUT4s against the estimate of 2,400. With four lanes in
-  the 4x4 variant this adds about 6,700 LUT4s to the plan's total.
+* The lane is 3,066 LUT4s against the estimate of 2,400 (4,079 at step 30).
+  With four lanes in the 4x4 variant this adds about 2,700 LUT4s to the
+  plan's total.
+* Elements of 0 and 1 bytes are taken at 1.0 and 1.25 bytes a clock, below
+  the 1.39 bytes a clock of a 1 Gb/s tap.
+* The counter increment waits while a register read holds the RAM read port.
+  Register requests every clock would starve it, and a second event on a
+  waiting counter would be lost. The host port cannot issue requests that
+  fast.
 * The F-TEID flag test in the dispatch state is the last decision taken from
   the byte view in the clock that reads it (seeds 2 and 3). Moving it to the
   next clock did not help (see the trial above).
-* The lane buffer read port is not registered in the block RAM (seed 6).
+* The lane buffer read port is not registered in the block RAM. It now
+  feeds the egress output register directly.
 * No run in the full device was made, and the netlist was not simulated. Only
   the RTL testbenches were run.
 * The limit tests are stale for one clock after an IP length load. This is

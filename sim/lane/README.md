@@ -26,8 +26,8 @@ the model's package reader, so the builders restate none of those codes.
 |---|---|---|
 | directed | no stalls | hand-built cases: sender F-TEID rules, top-level F-TEIDs after a bearer context, more than four F-TEIDs, Cause range, IMSI forms, reserved addresses, length limits that cut an element or a bearer context or end at the GTPv2-C header, length fields far beyond the frame, a frame that ends inside a bearer context, GTP-U options and IPv6, fragments, IPv4 options, an IPv4 header length below 5, wrong IPv4 and IPv6 versions, a version 1 header on the GTP-C port, three tags, largest frames |
 | counters | no stalls | one frame per counting rule: GTPv2-C without the T flag, with a zero TEID or to a reserved address (GTPC and OTHER), GTP-U to a reserved address (GTPU and OTHER), GTP-U echo, first and later fragments |
-| random | input 60%, engine delay 30 and ready 70%, egress ready 70%, foreign responses | 300 random frames of every kind |
-| back to back | no stalls | 60 minimum G-PDUs, then 20 control messages |
+| random | input 60%, engine delay 30 and ready 70%, egress ready 70%, foreign responses, counter reads on 25% of clocks | 300 random frames of every kind |
+| back to back | no stalls, counter reads on 25% of clocks | 60 minimum G-PDUs, then 20 control messages |
 | bad | | FCS, length and overrun status; no request, no copy, BAD counted |
 | overtake | analyzer 1 never granted | a frame for analyzer 0 leaves before three older frames for analyzer 1 |
 | request path | engine paused, then resumed | with a request and a finished parse held, a 1514-byte frame that ends after the engine resumes is kept, and a frame that ends while both are still held is dropped |
@@ -54,6 +54,11 @@ counters segments, and a read of another lane's block must return zero.
 GTPU and GTPC count the header class, FRAGMENTS later fragments, and OTHER
 every expected REQ_HASH request that is not a later fragment, so a GTP frame
 steered by hash counts twice.
+
+The counter reads during the random and back to back segments are not
+checked. Each one takes the read port of the counter RAM for a clock and
+holds any increment due in that clock, and the counts read at the end must
+still be exact.
 
 `make lane-test-wrong` corrupts one expected flow hash and passes only if the
 checker then fails. `make lane-test` ends by comparing every expected request
