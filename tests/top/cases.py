@@ -886,6 +886,11 @@ CASES = {
     "weight_live": weight_live,
 }
 
+# cases for rows of the design review table, written from the specification
+from cases_review import REVIEW_CASES  # noqa: E402
+
+CASES.update(REVIEW_CASES)
+
 # cases too long for every landing, run by make test-top-long
 LONG_CASES = {
     "pending_store_full": pending_store_full,

@@ -6,7 +6,7 @@ The Python side writes a stimulus for each case, runs the simulation, replays
 the engine's acceptance order through the reference model and compares.
 
 ```
-make test-top VARIANT=4x4           # one variant, 33 cases
+make test-top VARIANT=4x4           # one variant, 38 cases
 make test-top-all                   # both variants
 make test-top-checker               # the checker against logs with planted faults
 make test-top-long                  # the full pending store, outside CI
@@ -53,11 +53,19 @@ Every case runs in both variants, with its own seeded clock offsets.
 | lane_backpressure | lane buffers that fill while the SRAM domain is in reset |
 | reset_core, reset_sram, reset_tx, reset_rx, rxc_stop, reset_board | each reset alone in traffic, and an access on the first clock after it |
 | first_spi_word | the first SPI transfers after power-up |
+| drain_race | a binding while frames of the key still arrive: two frames answered 0.5 and 1.2 us after it and one more 3 to 12 us after, and two long drains with frames across the drain end (R8) |
+| imsi_sessions | one subscriber's S11 and S5/S8 create session exchanges on two taps, a second PDN connection on S5/S8, and user frames on both sets of keys, all on one analyzer (C1) |
+| release_during_link_loss | a draining queue whose analyzer is lost while its records wait for egress room, every record on the survivor, REBIND_MOVES before the pass arrives (M4) |
+| many_long_releases | eight keys bound 45 us before their 400 us timeouts and released into an analyzer with 0.4 Gb/s of bound traffic, DROPS, RECORD_DROPS, EARLY_TIMEOUTS and LOG_USED exact (C10) |
+| control_rate_full_length | every tap full of two-F-TEID modify bearer requests and bound G-PDUs for 1.5 ms, no ingress drop (R11) |
 | pending_store_full | the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS (`make test-top-long` only, 8 ms to 16 ms of line rate) |
 
-A case marked expected to fail is strict, so an unexpected pass fails the
-run. full_table fails in the 2x6 variant: a missed G-PDU at a full table
-takes about 2.2 us to fail its insert, so its two lanes drop frames.
+drain_race, imsi_sessions, release_during_link_loss, many_long_releases and
+control_rate_full_length are in `cases_review.py`. A case marked expected to
+fail is strict, so an unexpected pass fails the run, and its reason is
+written beside the case. full_table fails in the 2x6 variant: a missed G-PDU
+at a full table takes about 2.2 us to fail its insert, so its two lanes drop
+frames.
 pending_store_full fails because the lanes drop frames from about 0.9 ms at
 line rate on every tap.
 
