@@ -57,7 +57,8 @@ not contain yet. An entry marked planned does not exist yet.
      - ``test_r2_link_back_during_pass``, ``test_r2_three_losses_2x6``,
        ``test_r2_each_loss_cleared_within_1ms``, top-level cases
        ``link_loss``, ``link_flap`` and ``three_losses``, table testbench
-       ``link``
+       ``link`` and ``rebind`` (689 us after the second of two losses with
+       40,000 sessions, run 2026-12-21-rebind)
    * - R3
      - A tap cable is pulled with both receive FIFO pointers at 200. The
        receive side restarts at 0 and the core reads 824 words of old frames.
@@ -121,8 +122,9 @@ not contain yet. An entry marked planned does not exist yet.
      - ``test_r8_direct_frame_after_bind_keeps_order``, Murphi cases
        ``r8_bind_during_handover``, ``r8_timeout_during_handover`` and
        ``count_update_same_clock`` (model and pending testbench), top-level
-       cases ``user_before_control`` and ``user_between_control`` (strict
-       expected failures)
+       cases ``user_before_control``, ``user_between_control`` and
+       ``drain_race`` (``drain_race`` a strict expected failure on its
+       ENQUEUED and RELEASED counts, with every frame in model order)
    * - R9
      - Each DQ pin needs output registers on the SRAM clock and an input
        register on a capture clock, which an ECP5 I/O cell cannot hold.
@@ -150,7 +152,9 @@ not contain yet. An entry marked planned does not exist yet.
      - The 93.3M figure is kept. The control rate is 150,000 messages a
        second with a token bucket, and messages above it are dropped at
        ingress and counted.
-     - top-level case ``control_rate``, full-length run planned
+     - top-level cases ``control_rate`` and ``control_rate_full_length``
+       (1.5 ms, a strict expected failure in 4x4 for lane drops while the
+       token burst lasts), full-length run planned
    * - R12
      - With the source VLAN tag, an analyzer offered exactly 1 Gb/s of
        64-byte frames must send 1.048 Gb/s and drops 4.5% once its queue is
@@ -176,7 +180,9 @@ not contain yet. An entry marked planned does not exist yet.
        is that of the IMSI key, else of the sender F-TEID key, else new. The
        SRAM budget counts the IMSI key.
      - ``test_c1_imsi_key_across_s11_and_s5``,
-       ``test_imsi_reuse_two_pdn_on_s5``
+       ``test_imsi_reuse_two_pdn_on_s5``, top-level case ``imsi_sessions``
+       (every frame on the model's analyzer; a strict expected failure on
+       HITS and INSERTS)
    * - C2
      - A release fills the egress queue, and bound frames to the same
        analyzer are dropped below 1 Gb/s.
@@ -279,7 +285,9 @@ not contain yet. An entry marked planned does not exist yet.
        most 64 queues drain at once. A candidate fix returns the active queue
        with the youngest head to waiting whenever a waiting queue's first
        record is older.
-     - ``many_long_releases`` (planned)
+     - top-level case ``many_long_releases`` with eight queues, which does
+       not fill the active set (a strict expected failure on LOG_USED and the
+       release counts); the 64-queue case is planned
    * - C11
      - The overflow bit is set when a key goes to its alternate bucket and was
        cleared only by a flush. In the model, one turnover of 262,144 keys at
@@ -386,7 +394,7 @@ not contain yet. An entry marked planned does not exist yet.
      - medium
      - A release that meets a stale session moves it through the map port as
        a lookup does.
-     - ``release_during_link_loss`` (planned)
+     - top-level case ``release_during_link_loss``
    * - M5
      - With a 1-bit epoch in the model, down, up and down again during the
        hold time brought the epoch back to the value stamped in a stale
