@@ -788,9 +788,8 @@ Host port, statistics and MDIO
 
 The host port turns each 64-bit SPI transaction into one register bus request
 on the core clock. Counters are 32 bits, wrap, and are never cleared by a
-read. The lane counters are updated one a clock from distributed RAM, so a
-read may return a count a few clocks behind its events, and a lane takes no
-frame in the 8 clocks after its reset while that RAM is cleared. The MDIO register runs one clause 22 frame at a time on the left or the
+read. A lane takes no frame in the 8 clocks after its reset while its
+counter RAM is cleared. The MDIO register runs one clause 22 frame at a time on the left or the
 right bus, with MDC at 2.5 MHz. ``host_irq_n`` is low while any bit is set in
 both IRQ_STATUS and IRQ_ENABLE. IRQ_STATUS[0] is set by a change of any
 filtered PHY link and by any ``phy_int_n`` going low.
@@ -823,6 +822,12 @@ pending RELEASED    records released while their queue's session came from a
 pending QUEUES      queues that are not free
 pending LOG_USED    pairs from the oldest live record to the write point
 ==================  ==========================================================
+
+The lane counters and the event counters of the pending block (ENQUEUED,
+RELEASED, TIMEOUTS, TIMEOUT_FRAMES, EARLY_TIMEOUTS, RECORD_DROPS and the
+analyzer RELEASED) are each kept in distributed RAM behind one adder, so a
+read returns a count a few clocks behind its events, at most 15 clocks for
+the pending block. QUEUES and LOG_USED are exact.
 
 Flush
 ~~~~~

@@ -46,7 +46,7 @@ module pending_copy
   } record_t;
 
   logic [63:0] buffer [512];
-  record_t     record [2];
+  record_t [1:0] record;
   logic [1:0]  loaded;
   logic [7:0]  filled [2];
   logic        load_pointer;
@@ -72,9 +72,16 @@ module pending_copy
   logic [7:0] space_ok;
 
   assign space_ok   = 8'(release_space_ok);
-  assign current    = record[copy_pointer];
-  assign copy_ready = loaded[copy_pointer] && filled[copy_pointer] == current.words
-                      && space_ok[current.analyzer];
+
+  // both buffers are checked side by side, and the record being copied is
+  // held in its own register, to keep the buffer select off the long paths
+  logic [1:0] buffer_ready;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      buffer_ready[b] = loaded[b] && filled[b] == record[b].words && space_ok[record[b].analyzer];
+
+  assign copy_ready = buffer_ready[copy_pointer];
 
   // prefetch of up to three words ahead of the crossbar
   logic [63:0] ahead [4];
@@ -156,6 +163,7 @@ module pending_copy
         C_IDLE:
           if (copy_ready) begin
             copy_state <= C_OFFER;
+            current    <= record[copy_pointer];
             read_index <= '0;
             sent_index <= '0;
           end

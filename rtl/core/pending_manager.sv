@@ -127,18 +127,28 @@ module pending_manager
     logic [17:0] bucket;
   } report_t;
 
+  // the wrap is taken from the sign of a second subtract, so that a sum
+  // costs two carry chains rather than three
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [18:0] pair_add(input logic [18:0] pair, input logic [18:0] count);
     logic [19:0] sum;
-    sum = {1'b0, pair} + {1'b0, count};
-    return (sum >= 20'(LOG_SIZE)) ? 19'(sum - 20'(LOG_SIZE)) : sum[18:0];
+    logic [20:0] over;
+    sum  = {1'b0, pair} + {1'b0, count};
+    over = {1'b0, sum} - 21'(LOG_SIZE);
+    return over[20] ? sum[18:0] : over[18:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [18:0] pair_next(input logic [18:0] pair);
+    return (pair == 19'(LOG_SIZE - 1)) ? 19'd0 : pair + 19'd1;
   endfunction
 
+  // the header pair and the data pairs, rounded up to a 4-word unit, which
+  // is twice the number of 16-byte steps in length + 23
   function automatic logic [18:0] record_pairs(input logic [10:0] length);
-    logic [11:0] data_pairs;
-    logic [11:0] rounded;
-    data_pairs = (12'(length) + 12'd7) >> 3;
-    rounded    = (data_pairs + 12'd2) & ~12'd1;
-    return 19'(rounded);
+    logic [7:0] units;
+    units = 8'((12'(length) + 12'd23) >> 4);
+    return 19'({units, 1'b0});
   endfunction
 
   function automatic logic [15:0] queue_next(input logic [15:0] queue);
@@ -146,7 +156,9 @@ module pending_manager
   endfunction
 
   function automatic logic [15:0] ring_rank(input logic [15:0] queue, input logic [15:0] origin);
-    return (queue >= origin) ? queue - origin : queue + 16'(QUEUES) - origin;
+    logic [16:0] difference;
+    difference = {1'b0, queue} - {1'b0, origin};
+    return difference[16] ? difference[15:0] + 16'(QUEUES) : difference[15:0];
   endfunction
 
   // machines, also the low bits of their SRAM tags
@@ -162,12 +174,22 @@ module pending_manager
     return '{write: 1'b1, pair: pair, wdata: data, tag: 6'd0};
   endfunction
 
+  // both bases are aligned, so the log base is set rather than added and
+  // the descriptor base is added to the top eight bits only
+  if (LOG_PAIR_BASE[18:0] != '0 || DESCRIPTOR_PAIR_BASE[11:0] != '0) begin : base_alignment
+    $error("pending_manager: SRAM region bases not aligned");
+  end
+
   function automatic logic [19:0] descriptor_pair(input logic [15:0] queue);
-    return DESCRIPTOR_PAIR_BASE + 20'(queue);
+    return {DESCRIPTOR_PAIR_BASE[19:12] + 8'(queue[15:12]), queue[11:0]};
+  endfunction
+
+  function automatic logic [19:0] log_pair(input logic [18:0] pair);
+    return LOG_PAIR_BASE | 20'(pair);
   endfunction
 
   function automatic logic [19:0] unit_pair(input logic [17:0] unit);
-    return LOG_PAIR_BASE + 20'({unit, 1'b0});
+    return log_pair({unit, 1'b0});
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -178,10 +200,6 @@ module pending_manager
   function automatic report_t drain_report(input active_t value);
     return '{drain: 1'b1, lane: 3'd0, queue_number: value.queue_number, session: value.session,
              bucket: value.bucket};
-  endfunction
-
-  function automatic queue_descriptor_t descriptor_of(input active_t value);
-    return '{head: value.head, tail: value.tail, session: value.session, bucket: value.bucket};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -292,7 +310,11 @@ module pending_manager
   queue_info_t info_bank_read [INFO_BANKS];
   logic [4:0]  info_select [2];
 
+  // the read used by a machine is the one taken in the first clock after
+  // it sets the address, and no write to that queue falls in that clock,
+  // so the collision logic is left out
   for (genvar b = 0; b < INFO_BANKS; b++) begin : info_banks
+    (* no_rw_check *)
     queue_info_t memory [INFO_BANK];
     queue_info_t output_data;
 
@@ -322,7 +344,11 @@ module pending_manager
     info_active    <= selected.state == Q_ACTIVE;
   end
 
-  // every queue is free after reset
+  // every queue is free and every active entry empty after reset
+  if (QUEUES < ACTIVE_QUEUES) begin : clear_length
+    $error("pending_manager: the clear after reset is shorter than the active set");
+  end
+
   logic        clearing;
   logic [15:0] clear_pointer;
 
@@ -339,10 +365,14 @@ module pending_manager
   end
 
   // active set
-  // distributed RAM, with its read registered. A write in the clock of the
-  // read is passed through after the register.
-  (* ram_style = "distributed" *)
+  // a block RAM addressed from the owner select, with its output registered
+  // again. The RAM misses a write in the clock of its address and the
+  // register misses one in the clock after, so both are passed through.
+  // An entry is in use exactly when its valid bit is set, and one not in
+  // use is never marked nonempty, so the sweep needs no use flag.
+  (* ram_style = "block", no_rw_check *)
   active_t     active [ACTIVE];
+  logic [5:0]  active_address;
   logic [5:0]  active_index;
   active_t     entry;
   logic        active_write;
@@ -352,16 +382,24 @@ module pending_manager
   logic [5:0]  active_free;
   logic        active_room;
 
-  logic        entry_used;
   active_t     entry_read;
   logic        entry_bypass;
   active_t     entry_written;
 
+  active_t     entry_memory;
+  logic        early_bypass;
+  active_t     early_written;
+  logic        late_bypass;
+
+  assign late_bypass = active_write && active_write_index == active_index;
+
   always_ff @(posedge clk) begin
-    entry_read    <= active[active_index];
-    entry_bypass  <= active_write && active_write_index == active_index;
-    entry_written <= active_write_data;
-    entry_used    <= active_used[active_index];
+    entry_memory  <= active[active_address];
+    early_bypass  <= active_write && active_write_index == active_address;
+    early_written <= active_write_data;
+    entry_read    <= entry_memory;
+    entry_bypass  <= late_bypass || early_bypass;
+    entry_written <= late_bypass ? active_write_data : early_written;
   end
 
   assign entry = entry_bypass ? entry_written : entry_read;
@@ -376,26 +414,15 @@ module pending_manager
 
   scan_t active_scan [ACTIVE];
 
-  // the compares on an entry come from a third copy of its key fields, read
-  // in the same clock as the entry
-  typedef struct packed {
-    logic [15:0] queue_number;
-    logic [17:0] head;
-    logic [17:0] tail;
-  } key_t;
-
-  (* ram_style = "distributed" *)
-  key_t active_key [ACTIVE];
+  always_ff @(posedge clk)
+    if (active_write)
+      active[active_write_index] <= active_write_data;
 
   always_ff @(posedge clk)
-    if (active_write) begin
-      active[active_write_index]      <= active_write_data;
-      active_key[active_write_index]  <= '{queue_number: active_write_data.queue_number,
-                                           head: active_write_data.head, tail: active_write_data.tail};
+    if (active_write)
       active_scan[active_write_index] <= '{nonempty: active_write_data.nonempty, head: active_write_data.head,
                                            analyzer_known: active_write_data.analyzer_known,
                                            analyzer: active_write_data.analyzer};
-    end
 
   // first free entry, in two registered steps of eight, so both lag
   // active_used by two clocks
@@ -689,7 +716,6 @@ module pending_manager
   logic        read_valid;
   logic        read_last;
   logic [5:0]  read_index;
-  logic        read_used;
   scan_t       read_entry;
   logic        measure_valid;
   logic        measure_last;
@@ -698,16 +724,17 @@ module pending_manager
   logic [17:0] measure_distance;
   logic        measure_better;
 
-  assign scan_distance  = (read_entry.head >= tail_unit) ? read_entry.head - tail_unit
-                                                        : read_entry.head + 18'(LOG_UNITS) - tail_unit;
-  assign scan_eligible  = read_used && read_entry.nonempty
+  logic [18:0] scan_difference;
+
+  assign scan_difference = {1'b0, read_entry.head} - {1'b0, tail_unit};
+  assign scan_distance   = scan_difference[18] ? scan_difference[17:0] + 18'(LOG_UNITS) : scan_difference[17:0];
+  assign scan_eligible  = read_entry.nonempty
                           && (!read_entry.analyzer_known || space_ok[read_entry.analyzer]);
   assign measure_better = measure_eligible && (!best_found || measure_distance < best_distance);
 
   always_ff @(posedge clk) begin
     read_entry       <= scan_entry;
     read_index       <= scan_index;
-    read_used        <= active_used[scan_index];
     read_last        <= scan_index == scan_last;
     measure_index    <= read_index;
     measure_last     <= read_last;
@@ -744,12 +771,12 @@ module pending_manager
   // are due at the first tick at or after u + timeout. This is exact when
   // the timeout is a multiple of 8 us and at most 7 us late otherwise.
   logic [14:0]          timeout_us;
-  logic [15:0]          mark_memory [MARKS];
+  logic [8:0]           mark_memory [MARKS];
   logic [MARK_BITS-1:0] mark_head;
   logic [MARK_BITS-1:0] mark_tail;
   logic [MARK_BITS:0]   mark_count;
-  logic [15:0]          mark_read;
-  logic [15:0]          mark_value;
+  logic [8:0]           mark_read;
+  logic [8:0]           mark_value;
   logic [15:0]          mark_time;
   logic [1:0]           mark_settle;
   logic                 mark_push;
@@ -772,13 +799,15 @@ module pending_manager
 
   // the block RAM output is slow, so it is registered again before the
   // compare, and the compare is registered as well. mark_settle covers the
-  // three clocks.
+  // three clocks. A mark keeps only the low 9 bits of the count, which is
+  // exact because the walk opens far fewer than 512 queues in 8 us and
+  // the compare is made only against the oldest mark not yet reached.
   always_ff @(posedge clk) begin
     mark_read    <= mark_memory[mark_head];
     mark_value   <= mark_read;
-    mark_reached <= checked == mark_value;
+    mark_reached <= checked[8:0] == mark_value;
     if (mark_push)
-      mark_memory[mark_tail] <= created;
+      mark_memory[mark_tail] <= created[8:0];
   end
 
   always_ff @(posedge clk) begin
@@ -804,23 +833,46 @@ module pending_manager
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  logic [15:0] mark_last;
+
+  always_ff @(posedge clk) begin
     if (!reset && mark_push && mark_count == (MARK_BITS+1)'(MARKS))
       $error("pending_manager: timeout marks overflow");
+    if (!reset && mark_push && created - mark_last >= 16'd512)
+      $error("pending_manager: %0d queues opened in one mark", created - mark_last);
+    if (mark_push)
+      mark_last <= created;
+    if (reset)
+      mark_last <= '0;
+  end
 `endif
 
   // descriptors and tail headers of the last queues enqueued are kept in a
   // small cache, so back-to-back frames of one key need no SRAM read. An entry
   // is filled at each open and each enqueue, and cleared when a binding or a
-  // dropped record rewrites its descriptor.
+  // dropped record rewrites its descriptor. A cached header is the queue's
+  // tail record as it was written, so only its length, tap and arrival are
+  // kept, and its unit is the descriptor's tail.
+  typedef struct packed {
+    logic [10:0] length;
+    logic [2:0]  source;
+    logic [15:0] arrival;
+  } tail_header_t;
+
   typedef struct packed {
     logic              valid;
     logic [15:0]       queue_number;
     queue_descriptor_t descriptor;
     logic              header_valid;
-    logic [17:0]       header_unit;
-    record_header_t    header;
+    tail_header_t      header;
   } cache_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic record_header_t cached_header(input cache_t value);
+    return '{length: value.header.length, next: '0, has_next: 1'b0, queue_number: value.queue_number,
+             source: value.header.source, arrival: value.header.arrival, spare: '0};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   cache_t      cache [16];
   logic [3:0]  cache_index;
@@ -830,17 +882,11 @@ module pending_manager
   logic        cache_write;
   logic [3:0]  cache_write_index;
   cache_t      cache_write_data;
-  cache_t      cached_read;
-  logic        cached_bypass;
-  cache_t      cached_written;
 
-  always_ff @(posedge clk) begin
-    cached_read    <= cache[cache_index];
-    cached_bypass  <= cache_write && cache_write_index == cache_index;
-    cached_written <= cache_write_data;
-  end
-
-  assign cached = cached_bypass ? cached_written : cached_read;
+  // a write is not passed through the read register: every cache write
+  // falls at least four clocks before the next use of the cache
+  always_ff @(posedge clk)
+    cached <= cache[cache_index];
 
   always_ff @(posedge clk)
     if (cache_write)
@@ -907,35 +953,35 @@ module pending_manager
   logic              walk_dirty_clear;
   logic              release_waiting_down;
 
-  // shared ports, driven by the lock owner
+  // shared ports, driven by the lock owner. A machine's request and write
+  // data registers are cleared in every clock that it does not hold the
+  // lock, so the ports take the OR of the three. A machine writes no
+  // earlier than the clock after its grant, by which time the previous
+  // owner's registers are clear.
   always_comb begin
     info_address = owner[RELEASE] ? release_info_address
                  : owner[ENQUEUE] ? enqueue_info_address : walk_info_address;
-    sequence_request = owner[RELEASE] ? release_request : owner[ENQUEUE] ? enqueue_request : walk_request;
+    sequence_request = walk_request | enqueue_request | release_request;
     sequence_valid   = walk_held || enqueue_held || release_held;
   end
 
   always_comb begin
     info_write       = clearing || walk_info_write || enqueue_info_write || release_info_write;
-    info_write_queue = clearing ? clear_pointer : release_info_write ? release_info_queue
-                     : enqueue_info_write ? enqueue_info_queue : walk_info_queue;
-    info_write_data  = clearing ? queue_info_t'('0) : release_info_write ? release_info_data
-                     : enqueue_info_write ? enqueue_info_data : walk_info_data;
+    info_write_queue = clearing ? clear_pointer : walk_info_queue | enqueue_info_queue | release_info_queue;
+    info_write_data  = walk_info_data | enqueue_info_data | release_info_data;
 
-    active_write       = walk_active_write || enqueue_active_write || release_active_write;
-    active_write_index = release_active_write ? release_index
+    active_write       = clearing || walk_active_write || enqueue_active_write || release_active_write;
+    active_write_index = clearing ? clear_pointer[5:0] : release_active_write ? release_index
                        : enqueue_active_write ? enqueue_index : walk_index;
-    active_write_data  = release_active_write ? release_active_data
-                       : enqueue_active_write ? enqueue_active_data : walk_active_data;
+    active_write_data  = walk_active_data | enqueue_active_data | release_active_data;
 
     cache_write       = walk_cache_write || enqueue_cache_write || release_cache_write;
     cache_write_index = enqueue_cache_write ? enqueue_cache_index : walk_cache_write ? walk_cache_index
                       : release_cache_index;
-    cache_write_data  = enqueue_cache_write ? enqueue_cache_data : walk_cache_write ? walk_cache_data : '0;
+    cache_write_data  = walk_cache_data | enqueue_cache_data;
 
     report_push      = walk_report || enqueue_report || release_report;
-    report_push_data = release_report ? release_report_data : enqueue_report ? enqueue_report_data
-                     : walk_report_data;
+    report_push_data = walk_report_data | enqueue_report_data | release_report_data;
 
     tail_advance = walk_advance || release_advance;
     tail_length  = owner[RELEASE] ? release_header.length : walk_header.length;
@@ -944,12 +990,15 @@ module pending_manager
     pending_resolve_session = release_resolve ? release_resolve_session : walk_resolve_session;
   end
 
-  // the active-set and cache read addresses are registered after the
-  // owner select, because each fans out to every distributed RAM cell. An
-  // entry is therefore looked at no earlier than the third clock after its
-  // index is set.
+  // the cache read address is registered after the owner select, because
+  // it fans out to every distributed RAM cell. The active-set block RAM
+  // registers its own address, and active_index follows it. An entry is
+  // therefore looked at no earlier than the third clock after its index is
+  // set.
+  assign active_address = owner[RELEASE] ? release_index : owner[ENQUEUE] ? enqueue_index : walk_index;
+
   always_ff @(posedge clk) begin
-    active_index <= owner[RELEASE] ? release_index : owner[ENQUEUE] ? enqueue_index : walk_index;
+    active_index <= active_address;
     cache_index  <= owner[RELEASE] ? release_cache_index : enqueue_cache_index;
   end
 
@@ -960,11 +1009,9 @@ module pending_manager
   always_ff @(posedge clk)
     resolve_reserved <= pending_resolve_session < 16'(RESERVED_SESSIONS);
 
-  // entry compares, registered with the entry. Their other operands do not
-  // change in the clock before a compare is used. A write is not passed
-  // through: no machine writes the head, tail or queue of an entry in the
-  // two clocks before it compares them.
-  key_t        key;
+  // entry compares, registered a clock after the entry, so they are used no
+  // earlier than the fourth clock after the index is set. Their other
+  // operands do not change in the clock before a compare is used.
   logic        key_single;
   logic        key_task;
   logic        key_header;
@@ -976,17 +1023,16 @@ module pending_manager
   logic [15:0] release_queue;
   logic [15:0] enqueue_queue;
 
-  assign key          = active_key[active_index];
   assign key_prefetch = key_prefetch_queue && key_prefetch_head;
 
   always_ff @(posedge clk) begin
-    key_single        <= key.head == key.tail;
-    key_task          <= key.queue_number == release_queue;
-    key_header        <= key.queue_number == walk_header.queue_number;
-    key_at_tail       <= key.head == tail_unit;
-    key_prefetch_queue <= key.queue_number == prefetch_queue;
-    key_prefetch_head  <= key.head == prefetch_unit;
-    key_prefetch_tail <= key.tail == prefetch_unit;
+    key_single         <= entry.head == entry.tail;
+    key_task           <= entry.queue_number == release_queue;
+    key_header         <= entry.queue_number == walk_header.queue_number;
+    key_at_tail        <= entry.head == tail_unit;
+    key_prefetch_queue <= entry.queue_number == prefetch_queue;
+    key_prefetch_head  <= entry.head == prefetch_unit;
+    key_prefetch_tail  <= entry.tail == prefetch_unit;
   end
 
   assign pending_next_queue = alloc;
@@ -1042,48 +1088,79 @@ module pending_manager
   end
 
   // counters
-  logic [31:0] count_queues;
-  logic [31:0] count_enqueued;
-  logic [31:0] count_released;
-  logic [31:0] count_timeouts;
-  logic [31:0] count_timeout_frames;
-  logic [31:0] count_early_timeouts;
-  logic [31:0] count_record_drops;
-  logic [31:0] count_analyzer_released [ANALYZERS];
+  logic [15:0] count_queues;
   logic        walk_timeout;
   logic        walk_early;
   logic        enqueue_counted;
 
   always_ff @(posedge clk) begin
-    if (started) begin
-      for (int a = 0; a < ANALYZERS; a++)
-        if (started_analyzer == 3'(a))
-          count_analyzer_released[a] <= count_analyzer_released[a] + 32'd1;
-      if (started_fallback)
-        count_timeout_frames <= count_timeout_frames + 32'd1;
-      else
-        count_released <= count_released + 32'd1;
-    end
-    count_queues         <= count_queues + 32'(queue_opened) - 32'(queue_freed);
-    count_enqueued       <= count_enqueued + 32'(enqueue_counted);
-    count_timeouts       <= count_timeouts + 32'(walk_timeout);
-    count_early_timeouts <= count_early_timeouts + 32'(walk_early);
-    count_record_drops   <= count_record_drops + 32'(walk_drop || enqueue_drop || release_drop);
+    count_queues         <= count_queues + 16'(queue_opened) - 16'(queue_freed);
     record_drop          <= walk_record_drop | release_record_drop;
     irq_pending_overflow <= walk_overflow || enqueue_drop || release_drop;
     if (reset) begin
       count_queues         <= '0;
-      count_enqueued       <= '0;
-      count_released       <= '0;
-      count_timeouts       <= '0;
-      count_timeout_frames <= '0;
-      count_early_timeouts <= '0;
-      count_record_drops   <= '0;
       record_drop          <= '0;
       irq_pending_overflow <= 1'b0;
-      for (int a = 0; a < ANALYZERS; a++)
-        count_analyzer_released[a] <= '0;
     end
+  end
+
+  // event counters
+  // the block and analyzer counters are kept in distributed RAM at the
+  // register offset in the block, and at 8 + analyzer. One adder visits
+  // each in turn and adds the events seen since its last visit, a clock
+  // after it reads the count. A round takes 8 + ANALYZERS clocks, so a
+  // count reads at most 9 + ANALYZERS clocks behind its events, and at
+  // most 8 + ANALYZERS events, fewer than 16, wait for a visit.
+  localparam int COUNTERS = 16;
+  localparam int VISIT    = 8 + ANALYZERS;
+
+  if (VISIT > 15) begin : counter_round
+    $error("pending_manager: more analyzers than the counter round can visit");
+  end
+
+  logic [COUNTERS-1:0]      counter_event;
+  logic [COUNTERS-1:0][3:0] counter_pending;
+  logic [3:0]               counter_turn;
+  logic [31:0]              counter_memory [COUNTERS];
+  logic [31:0]              counter_copy [COUNTERS];
+  logic [3:0]               counter_slot;
+  logic [31:0]              counter_value;
+  logic [3:0]               counter_added;
+  logic                     counter_clear;
+  logic [31:0]              counter_sum;
+
+  always_comb begin
+    counter_event    = '0;
+    counter_event[1] = enqueue_counted;
+    counter_event[2] = started && !started_fallback;
+    counter_event[3] = walk_timeout;
+    counter_event[4] = started && started_fallback;
+    counter_event[5] = walk_early;
+    counter_event[6] = walk_drop || enqueue_drop || release_drop;
+    for (int a = 0; a < ANALYZERS; a++)
+      counter_event[8 + a] = started && started_analyzer == 3'(a);
+  end
+
+  // the counts are cleared in the clear after reset
+  assign counter_sum = counter_clear ? 32'd0 : counter_value + 32'(counter_added);
+
+  always_ff @(posedge clk) begin
+    counter_slot  <= counter_turn;
+    counter_value <= counter_memory[counter_turn];
+    counter_added <= counter_pending[counter_turn];
+    counter_clear <= reset || clearing;
+    counter_memory[counter_slot] <= counter_sum;
+    counter_copy[counter_slot]   <= counter_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    counter_turn <= (counter_turn == 4'(VISIT - 1)) ? 4'd0 : counter_turn + 4'd1;
+    for (int i = 0; i < COUNTERS; i++)
+      counter_pending[i] <= ((4'(i) == counter_turn) ? 4'd0 : counter_pending[i]) + 4'(counter_event[i]);
+    if (reset || clearing)
+      counter_pending <= '0;
+    if (reset)
+      counter_turn <= '0;
   end
 
   // walk: allocation point, timeouts, flush, log tail and log-full drops
@@ -1225,7 +1302,7 @@ module pending_manager
             walk_cache_write <= 1'b1;
             walk_cache_index <= alloc[3:0];
             walk_cache_data  <= '{valid: 1'b1, queue_number: alloc, descriptor: descriptor,
-                                  header_valid: 1'b0, header_unit: '0, header: '0};
+                                  header_valid: 1'b0, header: '0};
             alloc        <= queue_next(alloc);
             created      <= created + 16'd1;
             queue_opened <= 1'b1;
@@ -1366,7 +1443,7 @@ module pending_manager
       // record at the log tail: skipped when dead, dropped when the log is full
       walk_hot[W_TAIL]: begin
         walk_held   <= 1'b1;
-        walk_request <= read_pair(LOG_PAIR_BASE + 20'(log_tail), 2'(WALK));
+        walk_request <= read_pair(log_pair(log_tail), 2'(WALK));
         walk_got    <= 1'b0;
         walk_return <= walk_at(W_TAIL_INFO);
         walk_hot    <= walk_at(W_READ);
@@ -1400,15 +1477,15 @@ module pending_manager
           walk_hot     <= walk_at(W_READ);
         end
       end
+      // of an active queue only the session is used
       walk_hot[W_TAIL_CHECK]: begin
+        descriptor = walk_data;
+        walk_descriptor <= descriptor;
         if (walk_info.state == Q_ACTIVE) begin
-          walk_descriptor <= descriptor_of(entry);
-          walk_at_head    <= entry_used && entry.nonempty && key_header && key_at_tail;
-        end else begin
-          descriptor = walk_data;
-          walk_descriptor <= descriptor;
-          walk_at_head    <= !walk_bad && descriptor.head == tail_unit;
-        end
+          walk_descriptor.session <= entry.session;
+          walk_at_head            <= entry.valid && entry.nonempty && key_header && key_at_tail;
+        end else
+          walk_at_head <= !walk_bad && descriptor.head == tail_unit;
         walk_hot <= walk_at(W_TAIL_DECIDE);
       end
       walk_hot[W_TAIL_DECIDE]: begin
@@ -1487,7 +1564,7 @@ module pending_manager
         end
       end
       walk_hot[W_SETTLE]:
-        if (walk_wait == 2'd1)
+        if (walk_wait == '0)
           walk_hot <= walk_return;
         else
           walk_wait <= walk_wait - 2'd1;
@@ -1502,6 +1579,15 @@ module pending_manager
     // wait count of W_INFO and W_SETTLE
     if (!walk_hot[W_INFO] && !walk_hot[W_TIMEOUT] && !walk_hot[W_SETTLE])
       walk_wait <= 2'd2;
+
+    if (!owner[WALK]) begin
+      walk_request     <= '0;
+      walk_info_queue  <= '0;
+      walk_info_data   <= '0;
+      walk_active_data <= '0;
+      walk_cache_data  <= '0;
+      walk_report_data <= '0;
+    end
 
     if (reset) begin
       walk_hot        <= walk_at(W_IDLE);
@@ -1583,23 +1669,19 @@ module pending_manager
     enqueue_prefetched <= prefetch_queue == enqueue_queue;
   end
 
-  // compares with the enqueue's queue, registered with the cache read
-  /* verilator lint_off UNUSEDSIGNAL */
-  cache_t cache_next;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign cache_next = (cache_write && cache_write_index == cache_index) ? cache_write_data : cache[cache_index];
-
+  // compares with the enqueue's queue, a clock after the cache read. The
+  // cache address follows the grant by a clock, so they are ready a clock
+  // before E_LOOK.
   always_ff @(posedge clk) begin
-    cache_task_hit   <= cache_next.valid && cache_next.queue_number == enqueue_queue;
-    cache_header_hit <= cache_next.header_valid && cache_next.queue_number == enqueue_queue;
+    cache_task_hit   <= cached.valid && cached.queue_number == enqueue_queue;
+    cache_header_hit <= cached.header_valid && cached.queue_number == enqueue_queue;
   end
 
   // record stream into the log
   always_comb begin
     stream_request       = '0;
     stream_request.write = 1'b1;
-    stream_request.pair  = LOG_PAIR_BASE + 20'(stream_pair);
+    stream_request.pair  = log_pair(stream_pair);
     if (stream_state == W_HEADER)
       stream_request.wdata = stream_header;
     else
@@ -1621,11 +1703,11 @@ module pending_manager
         W_HEADER:
           if (stream_ready) begin
             stream_state <= W_DATA;
-            stream_pair  <= pair_add(stream_pair, 19'd1);
+            stream_pair  <= pair_next(stream_pair);
           end
         default:
           if (pending_valid && pending_ready) begin
-            stream_pair <= pair_add(stream_pair, 19'd1);
+            stream_pair <= pair_next(stream_pair);
             if (pending_data.last)
               stream_state <= W_STREAM_IDLE;
           end
@@ -1722,7 +1804,6 @@ module pending_manager
                                    session: '0, bucket: '0};
           enqueue_state       <= E_IDLE;
         end else begin
-          enqueue_descriptor <= cached.descriptor;
           enqueue_cached     <= cache_task_hit;
           if (!info_active && !cache_task_hit) begin
             enqueue_held    <= 1'b1;
@@ -1733,19 +1814,20 @@ module pending_manager
         end
       end
       E_SETTLE:
-        if (enqueue_wait == 2'd1)
+        if (enqueue_wait == '0)
           enqueue_state <= E_DESCRIPTOR;
         else
           enqueue_wait <= enqueue_wait - 2'd1;
       E_DESCRIPTOR:
         if (!enqueue_held && (enqueue_info.state == Q_ACTIVE || enqueue_cached || enqueue_got)) begin
+          // of an active queue only the tail is used
           enqueue_restart <= 1'b0;
+          descriptor = enqueue_cached ? cached.descriptor : enqueue_data;
           if (enqueue_info.state == Q_ACTIVE) begin
-            live       = entry.nonempty;
-            descriptor = descriptor_of(entry);
+            live            = entry.nonempty;
+            descriptor.tail = entry.tail;
           end else begin
             live       = enqueue_info.nonempty;
-            descriptor = enqueue_cached ? enqueue_descriptor : enqueue_data;
             // a descriptor with bad parity drops the queue's records
             if (!enqueue_cached && enqueue_bad) begin
               enqueue_restart <= live;
@@ -1754,11 +1836,11 @@ module pending_manager
           end
           enqueue_live       <= live;
           enqueue_descriptor <= descriptor;
-          enqueue_cached     <= cache_header_hit && cached.header_unit == descriptor.tail;
+          enqueue_cached     <= cache_header_hit && cached.descriptor.tail == descriptor.tail;
           enqueue_state      <= E_CHECK;
         end
       E_CHECK: begin
-        enqueue_header  <= cached.header;
+        enqueue_header  <= cached_header(cached);
         enqueue_request <= read_pair(unit_pair(enqueue_descriptor.tail), 2'(ENQUEUE));
         enqueue_return  <= E_TAIL;
         if (enqueue_live && enqueue_cached)
@@ -1822,8 +1904,11 @@ module pending_manager
         enqueue_drop        <= enqueue_restart;
         enqueue_cache_write <= 1'b1;
         enqueue_cache_data  <= '{valid: enqueue_info.state != Q_ACTIVE, queue_number: enqueue_queue,
-                                 descriptor: descriptor, header_valid: 1'b1, header_unit: enqueue_pair[18:1],
-                                 header: stream_header};
+                                 descriptor: '{head: descriptor.head, tail: enqueue_pair[18:1],
+                                               session: descriptor.session, bucket: descriptor.bucket},
+                                 header_valid: 1'b1,
+                                 header: '{length: stream_header.length, source: stream_header.source,
+                                           arrival: stream_header.arrival}};
         enqueue_report      <= 1'b1;
         enqueue_report_data <= '{drain: 1'b0, lane: stream_header.source, queue_number: enqueue_queue,
                                  session: '0, bucket: '0};
@@ -1836,6 +1921,15 @@ module pending_manager
 
     if (enqueue_state != E_INFO && enqueue_state != E_SETTLE)
       enqueue_wait <= 2'd2;
+
+    if (!owner[ENQUEUE]) begin
+      enqueue_request     <= '0;
+      enqueue_info_queue  <= '0;
+      enqueue_info_data   <= '0;
+      enqueue_active_data <= '0;
+      enqueue_cache_data  <= '0;
+      enqueue_report_data <= '0;
+    end
 
     if (reset) begin
       enqueue_state   <= E_IDLE;
@@ -2040,7 +2134,7 @@ module pending_manager
         else
           release_wait <= release_wait - 2'd1;
       release_hot[R_SETTLE]:
-        if (release_wait == 2'd1)
+        if (release_wait == '0)
           release_hot <= release_return;
         else
           release_wait <= release_wait - 2'd1;
@@ -2057,7 +2151,7 @@ module pending_manager
 
       // the copy of a record has begun
       release_hot[R_START]: begin
-        if (entry_used && key_task) begin
+        if (entry.valid && key_task) begin
           updated.staging = entry.staging - 2'd1;
           updated = drain_check(updated, send);
           release_active_write <= 1'b1;
@@ -2182,7 +2276,7 @@ module pending_manager
       // release: resolve the session, read the head record into a staging
       // buffer and pop it from the queue
       release_hot[R_STAGE]:
-        if (!entry_used || !entry.nonempty) begin
+        if (!entry.valid || !entry.nonempty) begin
           release_hot <= release_at(R_IDLE);
         end else begin
           release_queue           <= entry.queue_number;
@@ -2197,8 +2291,8 @@ module pending_manager
       release_hot[R_STAGE_LOOK]: begin
         stage_prefetch <= prefetch_hit;
         stage_cache    <= cached.header_valid && cached.queue_number == entry.queue_number
-                          && cached.header_unit == entry.head && key_single;
-        stage_header   <= cached.header;
+                          && cached.descriptor.tail == entry.head && key_single;
+        stage_header   <= cached_header(cached);
         release_hot    <= release_at(R_STAGE_PICK);
       end
       release_hot[R_STAGE_PICK]: begin
@@ -2256,7 +2350,7 @@ module pending_manager
       end
       release_hot[R_RESUME]:
         // the logged frame may have dropped the record the prefetch holds
-        if (entry_used && entry.nonempty && key_prefetch)
+        if (entry.valid && entry.nonempty && key_prefetch)
           release_hot <= release_at(R_STAGE_WAIT);
         else begin
           release_hot <= release_at(R_IDLE);
@@ -2272,9 +2366,9 @@ module pending_manager
         load_entry     <= release_index;
         load_queue     <= release_queue;
         release_words  <= 8'((12'(release_header.length) + 12'd7) >> 3);
-        release_pair   <= pair_add({entry.head, 1'b0}, 19'd1);
+        release_pair   <= {entry.head, 1'b1};
         release_buffer <= load_buffer;
-        release_request <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(release_header.next), wdata: '0,
+        release_request <= '{write: 1'b0, pair: log_pair(release_header.next), wdata: '0,
                              tag: 6'b110000};
         if (release_freed) begin
           // the session was freed: the rest of the queue goes to its reserved session
@@ -2346,9 +2440,9 @@ module pending_manager
               release_hot <= release_at(R_STAGE_POP);
           end else begin
             release_held    <= 1'b1;
-            release_request <= '{write: 1'b0, pair: LOG_PAIR_BASE + 20'(release_pair), wdata: '0,
+            release_request <= '{write: 1'b0, pair: log_pair(release_pair), wdata: '0,
                                  tag: {release_buffer, !release_buffer, 4'd0}};
-            release_pair    <= pair_add(release_pair, 19'd1);
+            release_pair    <= pair_next(release_pair);
             release_words   <= release_words - 8'd1;
           end
         end
@@ -2373,6 +2467,14 @@ module pending_manager
 
     if (!release_hot[R_INFO] && !release_hot[R_SETTLE])
       release_wait <= 2'd2;
+
+    if (!owner[RELEASE]) begin
+      release_request     <= '0;
+      release_info_queue  <= '0;
+      release_info_data   <= '0;
+      release_active_data <= '0;
+      release_report_data <= '0;
+    end
 
     if (reset) begin
       release_hot          <= release_at(R_IDLE);
@@ -2400,37 +2502,93 @@ module pending_manager
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign quiet = owner == '0 && walk_hot[W_IDLE] && enqueue_state == E_IDLE && release_hot[R_IDLE]
-                 && !release_yielded && !clearing;
+                 && !release_yielded && !clearing && counter_pending == '0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!reset && pending_valid && pending_data.first && 32'(pending_data.source) >= TAPS)
       $error("pending_manager: frame from tap %0d", pending_data.source);
+
+  // the info banks have no collision logic, so a state read used by a
+  // machine must not have met a write to its queue
+  logic [2:0] info_collided;
+  logic       info_used;
+
+  assign info_used = (walk_hot[W_EXPIRE] && !walk_held) || walk_hot[W_TAIL_LOOK] || enqueue_state == E_LOOK
+                     || release_hot[R_ANSWER_LOOK] || release_hot[R_BIND_LOOK] || release_hot[R_ACTIVATE_LOOK];
+
+  always_ff @(posedge clk) begin
+    info_collided <= {info_collided[1:0], info_write && info_write_queue == info_address};
+    if (!reset && info_used && info_collided[2])
+      $error("pending_manager: queue state read met a write to queue %0d", info_address);
+  end
+
+  // the cache read has no write pass-through, so no cache write may fall
+  // in the three clocks before a use of its entry
+  logic [2:0]      cache_written;
+  logic [2:0][3:0] cache_written_index;
+  logic            cache_used;
+
+  assign cache_used = enqueue_state == E_LOOK || enqueue_state == E_DESCRIPTOR || enqueue_state == E_CHECK
+                      || release_hot[R_STAGE_LOOK];
+
+  always_ff @(posedge clk) begin
+    cache_written       <= {cache_written[1:0], cache_write};
+    cache_written_index <= {cache_written_index[1:0], cache_write_index};
+    for (int k = 0; k < 3; k++)
+      if (!reset && cache_used && cache_written[k] && cache_written_index[k] == cache_index)
+        $error("pending_manager: cache entry %0d used %0d clocks after its write", cache_index, k + 1);
+  end
+
+  // the shared ports take the OR of the machines' registers, which must
+  // equal the registers of the machine that drives them
+  always_ff @(posedge clk)
+    if (!reset) begin
+      if (sequence_valid && sequence_request != (release_held ? release_request
+                                                 : enqueue_held ? enqueue_request : walk_request))
+        $error("pending_manager: SRAM request of more than one machine");
+      if (info_write && !clearing
+          && {info_write_queue, info_write_data}
+             != (release_info_write ? {release_info_queue, release_info_data}
+                 : enqueue_info_write ? {enqueue_info_queue, enqueue_info_data}
+                 : {walk_info_queue, walk_info_data}))
+        $error("pending_manager: queue state write of more than one machine");
+      if (active_write && !clearing
+          && active_write_data != (release_active_write ? release_active_data
+                                   : enqueue_active_write ? enqueue_active_data : walk_active_data))
+        $error("pending_manager: active entry write of more than one machine");
+      if (report_push && report_push_data != (release_report ? release_report_data
+                                              : enqueue_report ? enqueue_report_data : walk_report_data))
+        $error("pending_manager: report of more than one machine");
+      if (cache_write && cache_write_data != (enqueue_cache_write ? enqueue_cache_data
+                                              : walk_cache_write ? walk_cache_data : '0))
+        $error("pending_manager: cache write of more than one machine");
+    end
 `endif
 
   // register file
+  logic        block_read;
+  logic [31:0] counter_word;
+
+  assign block_read   = reg_request.address[15:3] == 13'h00A0;
+  assign counter_word = counter_copy[block_read ? {1'b0, reg_request.address[2:0]}
+                                                : {1'b1, reg_request.address[6:4]}];
+
   always_ff @(posedge clk) begin
     if (reg_request.valid) begin
       reg_rdata <= '0;
       if (!reg_request.write) begin
         if (reg_request.address == 16'h0005)
           reg_rdata <= {17'd0, timeout_us};
-        else if (reg_request.address[15:4] == 12'h050)
-          case (reg_request.address[3:0])
-            4'd0: reg_rdata <= count_queues;
-            4'd1: reg_rdata <= count_enqueued;
-            4'd2: reg_rdata <= count_released;
-            4'd3: reg_rdata <= count_timeouts;
-            4'd4: reg_rdata <= count_timeout_frames;
-            4'd5: reg_rdata <= count_early_timeouts;
-            4'd6: reg_rdata <= count_record_drops;
-            4'd7: reg_rdata <= {12'd0, log_used};
-            default: ;
+        else if (block_read)
+          case (reg_request.address[2:0])
+            3'd0:    reg_rdata <= {16'd0, count_queues};
+            3'd7:    reg_rdata <= {12'd0, log_used};
+            default: reg_rdata <= counter_word;
           endcase
-        else
-          for (int a = 0; a < ANALYZERS; a++)
-            if (reg_request.address == 16'h0107 + 16'(16 * a))
-              reg_rdata <= count_analyzer_released[a];
+        else if (reg_request.address[15:7] == 9'h002 && reg_request.address[3:0] == 4'h7
+                 && 32'(reg_request.address[6:4]) < ANALYZERS)
+          reg_rdata <= counter_word;
       end else if (reg_request.address == 16'h0005) begin
         if (reg_request.wdata[14:0] == '0)
           timeout_us <= 15'd1;

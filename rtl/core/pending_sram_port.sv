@@ -27,7 +27,7 @@ module pending_sram_port
 
   logic [7:0]  issue_sequence;
   logic [5:0]  issued_total;
-  (* ram_style = "distributed" *)
+  (* ram_style = "block", no_rw_check *)
   sram_req_t   journal [JOURNAL];
 
   logic [7:0]  read_sequence [JOURNAL];
@@ -48,6 +48,7 @@ module pending_sram_port
   sram_req_t  replay_request;
   logic       replay_wanted;
   logic       replay_phase;
+  logic       replay_fetch;
   sram_req_t  replay_held;
   logic       replay_keep;
   logic [1:0] replay_load;
@@ -62,7 +63,10 @@ module pending_sram_port
   assign write_span     = (issued_total >= 6'(WRITE_SPAN)) ? 8'(WRITE_SPAN) : {2'b00, issued_total};
   assign replay_depth   = (restart_read_span > restart_write_span) ? restart_read_span : restart_write_span;
   assign replay_start   = restart_issue - replay_depth;
-  assign replay_request = journal[replay_sequence[5:0]];
+
+  // the journal is a block RAM, read one clock after its address is set
+  always_ff @(posedge clk)
+    replay_request <= journal[replay_sequence[5:0]];
 
   // the read span is a clock old here. Responses come in order, so a read
   // newer than the oldest one without a response has none either, and a
@@ -125,11 +129,11 @@ module pending_sram_port
     replay_back_from   <= replay_depth;
   end
 
-  logic      issue;
-  sram_req_t issue_request;
+  // an issued request is the one on the SRAM port, since nothing is issued
+  // during a replay
+  logic issue;
 
-  assign issue         = take_stream || take_sequence;
-  assign issue_request = take_stream ? stream_request : sequence_request;
+  assign issue = take_stream || take_sequence;
 
   // the journal write is registered. A replay reads it no earlier than
   // three clocks after the restart, and nothing is issued in that clock.
@@ -137,13 +141,25 @@ module pending_sram_port
   logic [5:0] journal_index;
   sram_req_t journal_data;
 
+`ifndef SYNTHESIS
+  // the journal has no collision logic, so a replay read must not meet a
+  // journal write
+  logic journal_collided;
+
+  always_ff @(posedge clk) begin
+    journal_collided <= journal_write && journal_index == replay_sequence[5:0];
+    if (!reset && replaying && replay_fetch && journal_collided)
+      $error("pending_sram_port: replay read met a journal write");
+  end
+`endif
+
   always_ff @(posedge clk) begin
     journal_write <= issue;
     journal_index <= issue_sequence[5:0];
-    journal_data  <= issue_request;
+    journal_data  <= sram_request;
     if (journal_write)
       journal[journal_index] <= journal_data;
-    if (issue && !issue_request.write)
+    if (issue && !sram_request.write)
       read_sequence[read_tail] <= issue_sequence;
   end
 
@@ -155,6 +171,7 @@ module pending_sram_port
       read_tail       <= '0;
       replaying       <= 1'b0;
       replay_phase    <= 1'b0;
+      replay_fetch    <= 1'b0;
       replay_keep     <= 1'b0;
       replay_load     <= '0;
       replay_sequence <= '0;
@@ -163,17 +180,19 @@ module pending_sram_port
         issue_sequence <= issue_sequence + 8'd1;
         if (issued_total != 6'(WRITE_SPAN))
           issued_total <= issued_total + 6'd1;
-        if (!issue_request.write)
+        if (!sram_request.write)
           read_tail <= read_tail + 6'd1;
       end
       if (sram_response_valid)
         read_head <= read_head + 6'd1;
 
-      // a replay takes two clocks an entry: the journal read and the offer.
-      // A restart during a replay starts it again from the same point.
+      // a replay takes three clocks an entry: the journal address, the
+      // journal read and the offer. A restart during a replay starts it
+      // again from the same point.
       if (sram_restart) begin
         replaying       <= 1'b1;
         replay_phase    <= 1'b0;
+        replay_fetch    <= 1'b0;
         replay_load     <= 2'd2;
       end else if (replaying) begin
         if (replay_load != '0) begin
@@ -182,14 +201,16 @@ module pending_sram_port
             replay_back     <= replay_back_from;
           end
           replay_load <= replay_load - 2'd1;
-        end else if (!replay_phase) begin
+        end else if (!replay_phase && !replay_fetch) begin
           if (replay_back == '0)
             replaying <= 1'b0;
-          else begin
-            replay_held  <= replay_request;
-            replay_keep  <= replay_wanted;
-            replay_phase <= 1'b1;
-          end
+          else
+            replay_fetch <= 1'b1;
+        end else if (replay_fetch) begin
+          replay_held  <= replay_request;
+          replay_keep  <= replay_wanted;
+          replay_fetch <= 1'b0;
+          replay_phase <= 1'b1;
         end else if (!replay_keep || sram_request_ready) begin
           replay_sequence <= replay_sequence + 8'd1;
           replay_back     <= replay_back - 8'd1;

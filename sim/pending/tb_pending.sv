@@ -989,7 +989,7 @@ module tb_pending;
     register_write(R_TIMEOUT, 300);
     for (int k = 0; k < QUEUES; k++)
       void'(new_frame(k % TAPS, k, 64, $sformatf("P%0d", k), now + 10 + 4 * k));
-    while (requests.size() != 0 || dut.count_enqueued != 32'(QUEUES))
+    while (requests.size() != 0 || reports_logged != QUEUES)
       @(posedge clk);
     expect_register("QUEUES", R_QUEUES, QUEUES);
     check(pending_next_state == 2'd1, "allocation point pending with a full pool");
