@@ -7,8 +7,9 @@ TABLE_TB      := sim/table/tb_table.cpp sim/table/bits.h sim/table/keys.h sim/ta
 TABLE_TESTS   := random buckets fragments link flush restart
 TABLE_SEEDS   ?= 1 2
 TABLE_OOC_SEEDS ?= 1 2 3
+TABLE_JOBS    ?= 3
 
-.PHONY: table-lint table-test table-control table-ooc
+.PHONY: table-lint table-test table-control table-ooc table-stash-proof
 
 lint: table-lint
 test: table-test
@@ -23,7 +24,7 @@ table-lint:
 # A test that cannot build or run fails.
 $(TABLE_BUILD)/sim4x4/Vtable_engine: $(TABLE_RTL) $(TABLE_TB)
 	@mkdir -p $(@D)
-	verilator --cc --exe --build -j 3 -O2 -Wno-fatal -Wno-WIDTH --top-module table_engine \
+	verilator --cc --exe --build -j $(TABLE_JOBS) -O2 -Wno-fatal -Wno-WIDTH --top-module table_engine \
 	  -GTAPS=4 -GANALYZERS=4 -GCYCLES_PER_US=9 -GFILTER_CYCLES=90 -GTOKEN_PERIOD=600 \
 	  -CFLAGS "-O2 -DTAPS=4 -DANALYZERS=4 -DCYCLES_PER_US=9 -DTOKEN_PERIOD=600 -I$(CURDIR)/sim/table" \
 	  -Mdir $(@D) -o Vtable_engine $(TABLE_RTL) sim/table/tb_table.cpp > $(@D)/build.log 2>&1 \
@@ -31,7 +32,7 @@ $(TABLE_BUILD)/sim4x4/Vtable_engine: $(TABLE_RTL) $(TABLE_TB)
 
 $(TABLE_BUILD)/sim2x6/Vtable_engine: $(TABLE_RTL) $(TABLE_TB)
 	@mkdir -p $(@D)
-	verilator --cc --exe --build -j 3 -O2 -Wno-fatal -Wno-WIDTH --top-module table_engine \
+	verilator --cc --exe --build -j $(TABLE_JOBS) -O2 -Wno-fatal -Wno-WIDTH --top-module table_engine \
 	  -GTAPS=2 -GANALYZERS=6 -GCYCLES_PER_US=9 -GFILTER_CYCLES=90 -GTOKEN_PERIOD=60 \
 	  -CFLAGS "-O2 -DTAPS=2 -DANALYZERS=6 -DCYCLES_PER_US=9 -DTOKEN_PERIOD=60 -I$(CURDIR)/sim/table" \
 	  -Mdir $(@D) -o Vtable_engine $(TABLE_RTL) sim/table/tb_table.cpp > $(@D)/build.log 2>&1 \
@@ -98,3 +99,16 @@ table-ooc: $(TABLE_BUILD)/ooc/table_engine.json
 	  echo "seed $$seed: $${line:-no timing report}"; \
 	  echo "$$line" | grep -q 'PASS at' || status=1; \
 	done; exit $$status
+
+# the stash against its register-only reference, by induction; a copy with the
+# clear input ignored must fail the same proof
+table-stash-proof:
+	@mkdir -p $(TABLE_BUILD)/proof
+	@if STASH_CANDIDATE=rtl/core/table_stash.sv timeout 1200 yosys -q -l $(TABLE_BUILD)/proof/stash.log \
+	    -c sim/table/stash_proof.tcl > /dev/null 2>&1 && grep -q 'Induction step proven: SUCCESS' $(TABLE_BUILD)/proof/stash.log; \
+	then echo "stash proof: pass"; else echo "stash proof: FAIL"; exit 1; fi
+	@sed 's/if (reset || clear) valid\[i\]/if (reset) valid[i]/' rtl/core/table_stash.sv > $(TABLE_BUILD)/proof/planted_stash.sv
+	@! cmp -s rtl/core/table_stash.sv $(TABLE_BUILD)/proof/planted_stash.sv || { echo "planted stash fault not applied"; exit 1; }
+	@if STASH_CANDIDATE=$(TABLE_BUILD)/proof/planted_stash.sv timeout 1200 yosys -q -l $(TABLE_BUILD)/proof/planted.log \
+	    -c sim/table/stash_proof.tcl > /dev/null 2>&1 || ! grep -q 'proof did fail' $(TABLE_BUILD)/proof/planted.log; \
+	then echo "planted stash fault not caught"; exit 1; else echo "planted stash fault caught"; fi

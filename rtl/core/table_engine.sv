@@ -371,6 +371,13 @@ module table_engine
   logic            token_available;
   /* verilator lint_off UNUSEDSIGNAL */
   engine_request_t ctl;
+
+  // the fields that steer the control states are registered at X_LOAD, which
+  // keeps the queue read out of the state decisions
+  request_kind_t   ctl_kind;
+  logic [7:0]      ctl_message;
+  logic            ctl_accepted, ctl_has_imsi, ctl_has_sender;
+  logic [2:0]      ctl_fteid_count;
   /* verilator lint_on UNUSEDSIGNAL */
   logic            ctl_load;
 
@@ -511,7 +518,7 @@ module table_engine
   end
 
   // control messages wait in their own queue, in engine order, so that intake
-  // goes on while one executes; the head is copied to ctl when its entry loads
+  // goes on while one executes
 
   (* ram_style = "distributed" *)
   engine_request_t ctl_store [QUEUE];
@@ -522,6 +529,10 @@ module table_engine
   always_ff @(posedge clk) begin
     if (ctl_load) ctl_store[ctl_tail] <= request[grant];
   end
+
+  // the head entry stays put from its load until ctl_pop, and a full queue
+  // takes no new message, so the execute and the prefetch read it in place
+  assign ctl = ctl_store[ctl_head];
 
   always_ff @(posedge clk) begin
     if (ctl_load) ctl_tail <= ctl_tail + 4'd1;
@@ -738,7 +749,7 @@ module table_engine
   end
 
   // drain end server state, used by the execute's port and write sharing
-  typedef enum logic [2:0] {D_IDLE, D_COUNT, D_READ0, D_READ1, D_WAIT, D_DECIDE, D_WRITE} drain_state_t;
+  typedef enum logic [2:0] {D_IDLE, D_COUNT, D_READ0, D_READ1, D_WAIT, D_MATCH, D_DECIDE, D_WRITE} drain_state_t;
 
   drain_state_t drain_state;
   logic         drain_wanted;
@@ -750,11 +761,14 @@ module table_engine
   logic         drain_map_done;
   logic [3:0]   drain_generation;
   slot_t [1:0]  drain_slots;
+  logic [1:0]   drain_named;
   logic         stash_pending;
   logic [3:0]   stash_pending_index;
 
   localparam int FLIGHT = 16;
-  logic [TAPS*FLIGHT-1:0] flight_match;   // in-flight frames of the drain end's queue
+  logic [LANE_BITS-1:0] count_lane;
+  logic                 count_flushing;
+  logic                 flight_hit;
 
   table_stash stash (
     .clk, .reset, .clear(flushing),
@@ -960,7 +974,12 @@ module table_engine
         cur_hash        <= q_head_data.hash;
         cur_fragment    <= q_head_data.fragment;
         cur_fragment_id <= q_head_data.fragment_id;
-        ctl             <= ctl_store[ctl_head];
+        ctl_kind        <= ctl.kind;
+        ctl_message     <= ctl.message;
+        ctl_accepted    <= ctl.accepted;
+        ctl_has_imsi    <= ctl.has_imsi;
+        ctl_has_sender  <= ctl.has_sender;
+        ctl_fteid_count <= ctl.fteid_count;
         key_mix_value   <= q_head_data.mix;
         key_bucket      <= bucket_of(q_head_data.mix);
         key_tag         <= tag_of(q_head_data.mix);
@@ -1141,12 +1160,12 @@ module table_engine
 
       // control messages: find or open the session
       X_CTL_HEADER: begin
-        binding_message <= is_binding(ctl.message);
-        create_message  <= ctl.kind == REQ_GTPC0 || ctl.message == 8'd32;
+        binding_message <= is_binding(ctl_message);
+        create_message  <= ctl_kind == REQ_GTPC0 || ctl_message == 8'd32;
         header_unknown  <= 1'b1;
         fteid_index     <= '0;
         key_special     <= 1'b0;
-        if (ctl.kind == REQ_GTPC0) begin
+        if (ctl_kind == REQ_GTPC0) begin
           state <= X_CTL_OPEN;
         end else begin
           count_lookups <= count_lookups + 32'd1;
@@ -1169,7 +1188,7 @@ module table_engine
       end
 
       X_CTL_OPEN: begin
-        if (create_message && ctl.has_imsi) begin
+        if (create_message && ctl_has_imsi) begin
           key_value  <= imsi_key;
           key_source <= 3'd0;
           key_op     <= K_FIND;
@@ -1193,7 +1212,7 @@ module table_engine
       end
 
       X_CTL_SENDER: begin
-        if (ctl.has_sender && ctl.fteid_count != '0) begin
+        if (ctl_has_sender && ctl_fteid_count != '0) begin
           key_value  <= ctl.fteid[0];
           key_source <= 3'd1;
           key_op     <= K_FIND;
@@ -1249,7 +1268,7 @@ module table_engine
 
       // bind the header key of an unknown session, the IMSI and the F-TEIDs
       X_CTL_BIND_HEADER: begin
-        if (ctl.kind == REQ_GTPC && header_unknown) begin
+        if (ctl_kind == REQ_GTPC && header_unknown) begin
           key_value  <= ctl.key;
           key_source <= 3'd2;
           key_op     <= K_BIND;
@@ -1262,7 +1281,7 @@ module table_engine
       end
 
       X_CTL_BIND_IMSI: begin
-        if (binding_message && create_message && ctl.has_imsi) begin
+        if (binding_message && create_message && ctl_has_imsi) begin
           key_value  <= imsi_key;
           key_source <= 3'd0;
           key_op     <= K_BIND;
@@ -1275,7 +1294,7 @@ module table_engine
       end
 
       X_CTL_BIND_FTEID: begin
-        if (binding_message && 3'(fteid_index) < ctl.fteid_count && !fteids_done) begin
+        if (binding_message && 3'(fteid_index) < ctl_fteid_count && !fteids_done) begin
           key_value   <= ctl.fteid[fteid_index];
           key_source  <= (fteid_index == 2'd0) ? 3'd1 : 3'(fteid_index) + 3'd2;
           fteid_index <= fteid_index + 2'd1;
@@ -1295,20 +1314,20 @@ module table_engine
         key_special <= 1'b1;
         key_source  <= 3'd7;
         key_session <= session_handle;
-        if (ctl.message == 8'd33 && ctl.accepted) begin
+        if (ctl_message == 8'd33 && ctl_accepted) begin
           key_value  <= '{{16'hE000, session_handle}, {28'd0, ctl.bearer}};
           key_op     <= K_FIND;
           key_return <= X_CTL_CONNECT_FOUND;
           count_lookups <= count_lookups + 32'd1;
           state      <= X_KEY_MIX;
-        end else if (ctl.message == 8'd36) begin
+        end else if (ctl_message == 8'd36) begin
           key_value       <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op          <= K_BIND;
           bind_handle     <= {12'd0, ctl.bearer};
           key_return      <= X_CTL_STEER;
           count_lookups   <= count_lookups + 32'd1;
           state           <= X_KEY_MIX;
-        end else if (ctl.message == 8'd37 && ctl.accepted) begin
+        end else if (ctl_message == 8'd37 && ctl_accepted) begin
           key_value     <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op        <= K_FIND;
           key_return    <= X_CTL_DELETE_FOUND;
@@ -1830,18 +1849,25 @@ module table_engine
           drain_queue   <= pending_report_queue;
           drain_session <= pending_report_session;
           drain_bucket  <= pending_report_bucket;
+          count_lane    <= '0;
           drain_state   <= D_COUNT;
         end
       end
 
-      // the in-flight match was registered in the clock of the take
+      // one lane of in-flight frames a clock, against their valid bits at the
+      // take. A flush cannot start before D_IDLE, so the flush state of the
+      // first clock is kept for the last.
       D_COUNT: begin
         pending_drain_answer_queue <= drain_queue;
-        if (|flight_match) begin
+        count_lane <= count_lane + LANE_BITS'(1);
+        if (count_lane == '0) count_flushing <= flushing;
+        if (flight_hit) begin
           pending_drain_answer_valid <= 1'b1;
           pending_drain_answer_done  <= 1'b0;
           drain_state <= D_IDLE;
-        end else if (flushing) begin
+        end else if (count_lane != LANE_BITS'(TAPS - 1)) begin
+          drain_state <= D_COUNT;
+        end else if (count_lane == '0 ? flushing : count_flushing) begin
           // the flush leaves no slot that names the queue
           pending_drain_answer_valid <= 1'b1;
           pending_drain_answer_done  <= 1'b1;
@@ -1862,20 +1888,28 @@ module table_engine
           drain_slots[0] <= secondary_bad[0] ? slot_t'('0) : slot_t'(secondary[0]);
           drain_slots[1] <= secondary_bad[1] ? slot_t'('0) : slot_t'(secondary[1]);
           stash_index    <= stash_pending_index;
-          drain_state    <= D_DECIDE;
+          drain_state    <= D_MATCH;
         end
+      end
+
+      // the slot compares are registered a clock ahead, to keep them off the
+      // path into write_value
+      D_MATCH: begin
+        for (int k = 0; k < 2; k++)
+          drain_named[k] <= drain_slots[k].state == SLOT_PENDING && drain_slots[k].handle == drain_queue;
+        drain_state <= D_DECIDE;
       end
 
       // rewrite the slot only while it still names the queue
       D_DECIDE: begin
         pending_drain_answer_valid <= 1'b1;
         pending_drain_answer_done  <= 1'b1;
-        if (drain_slots[0].state == SLOT_PENDING && drain_slots[0].handle == drain_queue) begin
+        if (drain_named[0]) begin
           write_pending <= 1'b1;
           write_pair    <= pair_of(drain_bucket, 1'b0);
           write_value   <= {drain_slots[0].tag, drain_session, drain_generation, SLOT_BOUND,
                             drain_slots[0].alternate, drain_slots[0].overflow};
-        end else if (drain_slots[1].state == SLOT_PENDING && drain_slots[1].handle == drain_queue) begin
+        end else if (drain_named[1]) begin
           write_pending <= 1'b1;
           write_pair    <= pair_of(drain_bucket, 1'b1);
           write_value   <= {drain_slots[1].tag, drain_session, drain_generation, SLOT_BOUND,
@@ -1944,12 +1978,11 @@ module table_engine
   // in-flight frames: the queue of every frame answered pending that its lane
   // has not yet handed over, by lane in response order
 
-  logic [15:0]       flight_queue [TAPS][FLIGHT];
   logic [FLIGHT-1:0] flight_valid [TAPS];
+  logic [FLIGHT-1:0] flight_taken [TAPS];
   logic [3:0]        flight_head  [TAPS];
   logic [3:0]        flight_tail  [TAPS];
   logic              flight_push;
-  logic [15:0]       flight_report_queue;
   logic              report_logged;
   logic [LANE_BITS-1:0] push_lane, report_lane;
 
@@ -1964,18 +1997,32 @@ module table_engine
                    && state == X_IDLE && !write_pending && !(flush_request && !flushing);
   assign pending_report_ready = report_logged || drain_take;
 
+  // every entry position keeps its queue numbers in a small RAM addressed by
+  // lane, so that a drain end compares one lane a clock without a multiplexer.
+  // No entry is pushed while a drain end is counted, because the execute waits
+  // in X_IDLE. The compares are kept as nets of their own, because abc
+  // otherwise folds the valid bits into the equality trees.
+  (* keep *) logic [FLIGHT-1:0] flight_same;
+
+  for (genvar i = 0; i < FLIGHT; i++) begin : flight_entries
+    (* ram_style = "distributed" *)
+    logic [15:0] queues [TAPS];
+
+    always_ff @(posedge clk)
+      if (flight_push && flight_tail[push_lane] == 4'(i)) queues[push_lane] <= resp_queue;
+
+    assign flight_same[i] = queues[count_lane] == drain_queue;
+  end
+
+  assign flight_hit = |(flight_taken[count_lane] & flight_same);
+
   always_ff @(posedge clk) begin
     drain_wanted <= pending_report_valid && pending_report_drain && !drain_take && !(flush_request && !flushing);
 
-    // the head of the path has stood for a clock when a drain end is taken,
-    // so its queue can be registered before the compare
-    flight_report_queue <= pending_report_queue;
-    for (int l = 0; l < TAPS; l++)
-      for (int i = 0; i < FLIGHT; i++)
-        flight_match[l * FLIGHT + i] <= flight_valid[l][i] && flight_queue[l][i] == flight_report_queue;
+    if (drain_take)
+      for (int l = 0; l < TAPS; l++) flight_taken[l] <= flight_valid[l];
 
     if (flight_push) begin
-      flight_queue[push_lane][flight_tail[push_lane]] <= resp_queue;
       flight_valid[push_lane][flight_tail[push_lane]] <= 1'b1;
       flight_tail[push_lane] <= flight_tail[push_lane] + 4'd1;
     end
@@ -2061,6 +2108,7 @@ module table_engine
     for (int k = 0; k < PREFETCH; k++) pf_ready[k] = pf_arrived[k] == 2'b11;
   end
 
+  assign pf_message     = ctl_store[ctl_head];
   assign pf_start       = !pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
                        && !flushing && !flush_request;
   assign pf_issue_valid = pf_live && pf_issue_key < 3'(PREFETCH) && pf_mixed[pf_issue_key]
@@ -2070,7 +2118,6 @@ module table_engine
   always_ff @(posedge clk) begin
     if (pf_start) begin
       pf_live      <= 1'b1;
-      pf_message   <= ctl_store[ctl_head];
       pf_wanted    <= prefetch_wanted(ctl_store[ctl_head]);
       pf_mixed     <= '0;
       pf_dirty     <= '0;

@@ -32,6 +32,7 @@ module table_port
   logic [5:0] replay_position;
   logic [6:0] replay_left;
   logic [6:0] replay_skip;
+  logic       replay_loaded;
   sram_req_t  replay_request;
   /* verilator lint_off UNUSEDSIGNAL */
   sram_req_t  history_oldest;
@@ -39,10 +40,16 @@ module table_port
   logic       out_free;
   logic       issue;
 
+  // the history is written a clock after the issue, to keep the write enables
+  // of its many RAM cells off the request path. A restart cannot read the
+  // newest entry before that clock.
+  logic       history_write;
+  logic [5:0] history_slot;
+  sram_req_t  history_entry;
+
   assign out_free      = !sram_request_valid || sram_request_ready;
   assign request_ready = out_free && !replaying && !sram_restart;
   assign issue         = request_valid && request_ready;
-  assign replay_request = history[replay_position];
   assign history_oldest    = history[history_next];
   assign history_drop_read = history_count == 7'(HISTORY) && !history_oldest.write;
 
@@ -52,20 +59,31 @@ module table_port
     if (issue) begin
       sram_request       <= request;
       sram_request_valid <= 1'b1;
-      history[history_next] <= request;
       history_next  <= history_next + 6'd1;
       if (history_count != 7'(HISTORY)) history_count <= history_count + 7'd1;
       history_reads <= history_reads + 7'(!request.write) - 7'(history_drop_read);
     end
 
+    history_write <= issue;
+    history_slot  <= history_next;
+    history_entry <= request;
+    if (history_write) history[history_slot] <= history_entry;
+
     reads_outstanding <= reads_outstanding + 6'(issue && !request.write) - 6'(sram_response_valid);
 
-    // replay every write, and every read still without a response, in order
-    if (replaying && out_free) begin
+    // replay every write, and every read still without a response, in order.
+    // Each entry is read into replay_request a clock ahead of its use, to keep
+    // the history read off the request path, so the replay starts a clock later.
+    if (replaying && (!replay_loaded || out_free && replay_left != '0)) begin
+      replay_request  <= history[replay_position];
+      replay_position <= replay_position + 6'd1;
+      replay_loaded   <= 1'b1;
+    end
+
+    if (replaying && replay_loaded && out_free) begin
       if (replay_left == '0) begin
         replaying <= 1'b0;
       end else begin
-        replay_position <= replay_position + 6'd1;
         replay_left     <= replay_left - 7'd1;
         if (!replay_request.write && replay_skip != '0) begin
           replay_skip <= replay_skip - 7'd1;
@@ -80,6 +98,7 @@ module table_port
       sram_request_valid <= 1'b0;
       replaying       <= 1'b1;
       replay_position <= history_next - 6'(history_count);
+      replay_loaded   <= 1'b0;
       replay_left     <= history_count;
       replay_skip     <= (history_reads > 7'(reads_outstanding)) ? history_reads - 7'(reads_outstanding) : '0;
     end
@@ -87,6 +106,7 @@ module table_port
     if (reset) begin
       sram_request_valid <= 1'b0;
       history_next       <= '0;
+      history_write      <= 1'b0;
       history_count      <= '0;
       history_reads      <= '0;
       reads_outstanding  <= '0;

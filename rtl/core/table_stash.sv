@@ -35,7 +35,10 @@ module table_stash
   output logic [4:0]  used
 );
 
-  // an entry keeps its whole mix; the tag of its slot is mix[63:18]
+  // every mix, handle and state feeds a compare and stays in a register, while
+  // the read ports take their words from distributed RAM copies written in the
+  // same clock, which are far smaller than two 16-way multiplexers. An entry
+  // keeps its whole mix, and the tag of its slot is mix[63:18].
   typedef struct packed {
     logic [15:0] handle;
     logic [3:0]  generation;
@@ -44,61 +47,90 @@ module table_stash
 
   logic [STASH_SIZE-1:0]       valid;
   logic [STASH_SIZE-1:0][63:0] mixes;
-  contents_t [STASH_SIZE-1:0]  contents;
 
-  function automatic slot_t as_slot(input logic [45:0] tag, input contents_t c);
-    slot_t s;
-    s = '0;
-    s.tag        = tag;
-    s.handle     = c.handle;
-    s.generation = c.generation;
-    s.state      = c.state;
-    return s;
-  endfunction
+  // the register copy of the generation has no reader and is trimmed in
+  // synthesis. It keeps the contents layout that the top-level testbench
+  // writes when it fills the table.
+  /* verilator lint_off UNUSEDSIGNAL */
+  contents_t [STASH_SIZE-1:0]  contents;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  (* ram_style = "distributed" *) logic [67:0] entry_words [STASH_SIZE];
+  (* ram_style = "distributed" *) logic [85:0] scan_words [STASH_SIZE];
+
+  // write enables
+  logic [STASH_SIZE-1:0] load;
+
+  always_comb
+    for (int i = 0; i < STASH_SIZE; i++)
+      load[i] = write && write_index == 4'(i);
+
+  for (genvar i = 0; i < STASH_SIZE; i++) begin : entries
+    always_ff @(posedge clk) begin
+      if (load[i]) begin
+        mixes[i]    <= write_mix;
+        contents[i] <= {write_handle, write_generation, write_state};
+      end
+      if (reset || clear) valid[i] <= 1'b0;
+      else if (load[i]) valid[i] <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (write) begin
+      entry_words[write_index] <= {write_mix[63:18], write_handle, write_generation, write_state};
+      scan_words[write_index]  <= {write_mix, write_handle, write_generation, write_state};
+    end
+
+  // the bare compares are kept as nets of their own, because abc otherwise
+  // merges the valid bits into the equality trees and maps them far larger
+  (* keep *) logic [STASH_SIZE-1:0] same_mix;
+  logic [STASH_SIZE-1:0] hit;
+
+  always_comb
+    for (int i = 0; i < STASH_SIZE; i++) begin
+      same_mix[i] = mixes[i] == mix;
+      hit[i] = valid[i] && same_mix[i];
+    end
 
   always_ff @(posedge clk) begin
-    match <= 1'b0;
+    match <= |hit;
     match_index <= '0;
-    for (int i = STASH_SIZE - 1; i >= 0; i--) begin
-      if (valid[i] && mixes[i] == mix) begin
-        match <= 1'b1;
-        match_index <= 4'(i);
-      end
-    end
+    for (int i = STASH_SIZE - 1; i >= 0; i--)
+      if (hit[i]) match_index <= 4'(i);
   end
 
   // the compares are registered before the encode, so the answer follows a
   // change of pending_queue by two clocks
+  (* keep *) logic [STASH_SIZE-1:0] same_queue;
   logic [STASH_SIZE-1:0] pending_hit;
+
+  always_comb
+    for (int i = 0; i < STASH_SIZE; i++)
+      same_queue[i] = contents[i].handle == pending_queue;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STASH_SIZE; i++)
-      pending_hit[i] <= valid[i] && contents[i].state == SLOT_PENDING && contents[i].handle == pending_queue;
+      pending_hit[i] <= valid[i] && contents[i].state == SLOT_PENDING && same_queue[i];
     pending_match <= |pending_hit;
     pending_match_index <= '0;
     for (int i = STASH_SIZE - 1; i >= 0; i--)
       if (pending_hit[i]) pending_match_index <= 4'(i);
   end
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] entry_mix;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // read ports
+  logic [67:0] entry_word;
+  logic [85:0] scan_word;
 
-  assign entry_mix   = mixes[index];
+  assign entry_word  = entry_words[index];
+  assign scan_word   = scan_words[scan_index];
   assign entry_valid = valid[index];
-  assign entry       = as_slot(entry_mix[63:18], contents[index]);
   assign scan_valid  = valid[scan_index];
-  assign scan_mix    = mixes[scan_index];
-  assign scan_entry  = as_slot(scan_mix[63:18], contents[scan_index]);
+  assign scan_mix    = scan_word[85:22];
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      valid[write_index]    <= write_valid;
-      mixes[write_index]    <= write_mix;
-      contents[write_index] <= {write_handle, write_generation, write_state};
-    end
-    if (reset || clear) valid <= '0;
-  end
+  // alternate and overflow read as zero
+  assign entry      = slot_t'({entry_word, 2'b00});
+  assign scan_entry = slot_t'({scan_word[85:40], scan_word[21:0], 2'b00});
 
   always_comb begin
     used = '0;

@@ -293,6 +293,8 @@ module tb_top #(
       `STASH_PATH.valid[i] = 1'b1;
       `STASH_PATH.mixes[i] = stash_mix | 64'(i);
       `STASH_PATH.contents[i] = '{16'd0, 4'd0, npb_pkg::SLOT_BOUND};
+      `STASH_PATH.entry_words[i] = {stash_mix[63:18], 16'd0, 4'd0, npb_pkg::SLOT_BOUND};
+      `STASH_PATH.scan_words[i] = {stash_mix | 64'(i), 16'd0, 4'd0, npb_pkg::SLOT_BOUND};
     end
   endtask
 `else
