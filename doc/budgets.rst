@@ -237,22 +237,22 @@ Unit                                    Each      4x4    2x6
 MAC transmit FIFOs, 8 ports (receive    1         8      8
 FIFOs are in distributed RAM)
 parser lane buffers, 8 KB               4         16     8
-table engine: stash, fragment table,    8         8      8
-in-flight tracking, request FIFOs
 session map, 65,536 x 18 bits           64        64     64
-pending queue manager: queue state      15        15     15
-and a non-empty bit (8), creation
-marks (4), release staging (2), active
-set (1)
+pending queue manager (queue states,    32        32     32
+creation marks, staging, active set,
+replay journal)
 SRAM controller FIFOs                   4         4      4
 egress queues, 24 KB                    12        48     72
-host port, registers and statistics     4         4      4
-total of 208                                      167    183
+total in synthesis (of 208)                       164    184
 ======================================  ========  =====  =====
 
-The margins are 41 and 25 EBRs. The receive FIFOs are 64 words of
-distributed RAM because a block RAM clock pin on each of the eight receive
-clocks left six clocks without a global network in nextpnr.
+The table engine's stash, fragment table and in-flight tracking, and the
+host port's registers, are in distributed RAM and registers. The margins are
+44 and 24 EBRs. The 2x6 core needs 176 EBRs, so the floorplan hands every
+block RAM column that the shell regions do not use to the core region (187
+EBRs). The receive FIFOs are 64 words of distributed RAM because a block RAM
+clock pin on each of the eight receive clocks left six clocks without a
+global network in nextpnr.
 
 Logic
 -----
@@ -268,23 +268,27 @@ Unit                                   Each     Source    4x4     2x6
 =====================================  =======  ========  ======  ======
 RGMII MAC, FIFOs, counters (8)         2,000    estimate  16,000  16,000
 receive FIFO in distributed RAM (8)    300      estimate  2,400   2,400
-parser lane and GTP-C extractor        4,285    measured  17,140  8,570
-table engine with analyzer             17,203   measured  17,203  17,203
-assignment and health
-in-flight tracking                     600      estimate  600     600
-pending queue manager                  8,815    measured  8,815   8,815
+parser lane and GTP-C extractor        3,066    measured  12,264  6,132
+table engine with analyzer             23,406   measured  23,406  23,406
+assignment, health and in-flight
+tracking
+pending queue manager                  6,304    measured  6,304   6,304
 SRAM controller with parity            1,500    estimate  1,500   1,500
 egress queue                           758      measured  3,032   4,548
 egress crossbar (4x4 measured, 2x6     1,808    measured  1,808   1,808
 taken as equal)
 SPI host port, registers, statistics   1,800    estimate  1,800   1,800
-total                                                     70,298  63,244
-share of the device                                       84.0%   75.6%
+total                                                     68,514  63,898
+share of the device                                       81.9%   76.4%
 =====================================  =======  ========  ======  ======
 
-Both variants are well above the 51,000 LUT target, mainly because
-the lane, the table engine and the pending queue manager each measure about
-twice their estimate. The 4x4 variant still fits the device, with 16% left.
+The table engine figure is the TRELLIS_COMB count of its out-of-context run
+(run 2026-12-22-table-size), the others are LUT4 after packing.
+
+Both variants are well above the 51,000 LUT target, mainly because the
+table engine measures almost three times its estimate. The device would hold
+either variant, but the core region of the floorplan holds 53,416 LUTs, and
+the 4x4 core alone needs about 47,000, which leaves little room for routing.
 This is a missed target and is listed in the design review table (C15). The
 source VLAN tag adds under a tenth to each egress queue, about 300 LUTs in
 the 4x4 variant and 450 in the 2x6.

@@ -142,19 +142,22 @@ nextpnr's region constraints.
 ============  ==========================================  =======  ==========  ===============
 Region        Tiles                                       LUTs     Block RAMs  Cells
 ============  ==========================================  =======  ==========  ===============
-ports_left    x 1 to 18, y 1 to 94                        11,560   16          ports 0 to 3
-ports_right   x 108 to 125, y 1 to 94                     11,560   12          ports 4 to 7
+ports_left    x 1 to 18, y 1 to 94                        11,560   8           ports 0 to 3
+ports_right   x 108 to 125, y 1 to 94                     11,560   8           ports 4 to 7
 sram          x 19 to 107, y 1 to 5, and x 55 to 71,      5,024    5           SRAM controller
               y 6 to 23
-host          x 88 to 107, y 80 to 94                     2,080    3           host port
-core          the rest of x 19 to 107, y 1 to 94          53,416   172         npb_core
+host          x 88 to 107, y 80 to 94                     2,080    0           host port
+core          the rest of x 19 to 107, y 1 to 94          53,416   187         npb_core and the top-level glue
 ============  ==========================================  =======  ==========  ===============
 
 A shell region keeps only the block RAM columns that its units need (ports
-x 10 and below, and x 116 and above, SRAM x 58 to 69, host x 102 and above)
+x 6 and below, and x 118 and above, SRAM x 58 to 69; the host port has none)
 and hands the others to the core region. The receive clock presence
-detectors sit with their ports. Clocking, reset and the register bus glue are
-not constrained.
+detectors sit with their ports. The status, management, register bus and
+reset glue at the top level is placed in the core region. Every movable cell
+must have a region, because the annealing refinement of nextpnr swaps a cell
+with the occupant of its target bel without testing the occupant's region,
+and a cell pushed out of its region can stall it.
 
 The packer ties some cells together: a flip-flop fed through its slice's
 DI input, the cells of one carry chain and the cells of a wide multiplexer.

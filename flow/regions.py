@@ -15,10 +15,10 @@ CORE_BOX = (19, 1, 107, 94)
 
 # block ram columns that a shell region keeps; its other block rams go to the core
 SHELL_BLOCK_RAMS = {
-    "ports_left": lambda x: x <= 10,
-    "ports_right": lambda x: x >= 116,
+    "ports_left": lambda x: x <= 6,
+    "ports_right": lambda x: x >= 118,
     "sram": lambda x: 58 <= x <= 69,
-    "host": lambda x: x >= 102,
+    "host": lambda x: False,
 }
 
 MEMBERS = [
