@@ -288,7 +288,7 @@ The table engine figure is the TRELLIS_COMB count of its out-of-context run
 Both variants are well above the 51,000 LUT target, mainly because the
 table engine measures almost three times its estimate. The device would hold
 either variant, but the core region of the floorplan holds 53,416 LUTs, and
-the 4x4 core alone needs about 47,000, which leaves little room for routing.
+the 4x4 core fills about 45,000 of them in placement, which leaves little room for routing.
 This is a missed target and is listed in the design review table (C15). The
 source VLAN tag adds under a tenth to each egress queue, about 300 LUTs in
 the 4x4 variant and 450 in the 2x6.

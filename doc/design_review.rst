@@ -341,18 +341,19 @@ not contain yet. An entry marked planned does not exist yet.
      - pending manager unit testbench rate case (planned)
    * - C15
      - The units measured out of context sum, with the estimates of the
-       others, to 70,298 LUTs in the 4x4 variant and 63,244 in the 2x6,
-       against the target near 51,000. The parser lane measures
-       4,285 LUTs against 2,400, the table engine with assignment and health
-       17,203 against 8,500, and the pending queue manager 8,815 against
-       5,000.
+       others, to 68,514 LUTs in the 4x4 variant and 63,898 in the 2x6,
+       against the target near 51,000. The table engine with assignment,
+       health and in-flight tracking measures 23,406 against 8,500, the
+       parser lane 3,066 against 2,400 and the pending queue manager 6,304
+       against 5,000.
      - high
-     - Open. The designs fit the device (84.0% and 75.6%), but timing
-       closure at 90 MHz gets harder. The unit owners list their reductions
-       in their run records.
-     - run 2026-12-21-shell-2x6 fails (2x6 routed, ``core_clk`` 71.62 MHz
-       against 90 MHz), run 2026-12-21-shell-4x4 placed but not routed,
-       out-of-context runs of the units
+     - Open. The device would hold both variants, but the 4x4 core needs
+       about 45,000 of the 53,416 LUTs of its region in placement, and
+       the netlists of 18:39 on 2026-12-21 did not route for congestion.
+       The run records of the units list their reductions.
+     - run 2026-12-22-full-size (placement of both variants, no routing),
+       run 2026-12-21-refinement-stall (routing of the netlists of 18:39
+       stopped), out-of-context runs of the units
    * - M1
      - A key's queue timed out and its record A1 was released, so the log
        was empty, and the manager sent a drain end while A2 was still in the
