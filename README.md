@@ -80,9 +80,10 @@ minutes or more.
 ## Status
 
 The figures below come from the runs recorded under runs/ on 2026-12-21 and
-2026-12-22, on the commits of those days up to the one that carries this
-file. Each row names its run record or make target. The top-level testbench
-figures are from the commit that carries this file.
+2026-12-22, on the commits of those days up to bc9596c, whose RTL is the RTL
+of the commit that carries this file. Each row names its run record or make
+target. The top-level testbench, CI and placement figures are from bc9596c;
+the unit figures are from the commits named in their run records.
 
 ### Met
 
@@ -105,6 +106,7 @@ figures are from the commit that carries this file.
 | Session map alone out of context (120 MHz) | 121.92 MHz worst of six runs | runs/2026-12-21-rebind |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs | `make ci-implement` |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone with an empty HOME passes in 985 s | `.ci/run` |
 | Placement refinement of both variants (it stalled before) | finishes in 383 s (2x6) and 456 s (4x4) | runs/2026-12-21-refinement-stall |
 | Smoke test on the synthesized netlist | flow_hash passes in both variants | `make test-top-netlist`, runs/2026-12-22-coverage |
 | 2x6 variant placed, routed and packed at full size (core units as of 15:34 on 2026-12-21) | 48,302 LUTs, 158 block RAMs, every shell clock met | runs/2026-12-21-shell-2x6, run 4 |
@@ -125,8 +127,10 @@ Every item here is also in the known issues below.
 
 ## Known issues
 
-1. The design does not route in its floorplan. Placement figures on the
-   current commit are in runs/2026-12-22-full-size. The logic is well over
+1. Neither variant has been routed with the current units. Both place and
+   refine on seed 1 (runs/2026-12-22-full-size), but their core regions are
+   nearly full, and the netlists of 18:39 on 2026-12-21, whose core regions
+   were as full, did not route (item 2). The logic is well over
    the estimate near 51,000 LUTs: the table engine with the session map and
    health is 23,406 LUTs after packing against 8,500, the pending queue
    manager 6,304 against 5,000, and each parser lane 3,066 against 2,400,

@@ -48,9 +48,18 @@ the host port and orange the core.
 
 ## Not done
 
-Neither placement of run 5 has been routed: router1 was started from both
-placements when this record was written and had not finished, so there is no
-timing figure and no bitstream on this commit. Only seed 1 was run, and
+Neither placement of run 5 has been routed. Router1 was started from both
+placements and had not finished when this record was written, so there is no
+timing figure and no bitstream on this commit. After about 1,040 s of
+routing, 190,488 of 293,893 arcs were left in 4x4 and 177,089 of 274,795 in
+2x6. The 2x6 run had taken over 200 s for some batches of 1,000 iterations
+before that.
+
+```
+4x4: Info:     373000 |    88116     284841 |  251   749 |    190488|       2.17    1043.25|
+2x6: Info:     154000 |    22990     130906 |  153   845 |    177089|       0.78    1041.88|
+```
+ Only seed 1 was run, and
 `make implement` (four seeds) was not run. On the netlists of 18:39 on
 2026-12-21, router1 and router2 did not converge (runs/2026-12-21-refinement-stall),
 and the core regions of run 5 are about as full as those were.
