@@ -1,4 +1,5 @@
 import atexit
+import errno
 import fcntl
 import hashlib
 import os
@@ -80,7 +81,11 @@ def binary(variant):
     # a private copy, because another session may rebuild the shared one
     private = BUILD / variant / f"session-{os.getpid()}"
     private.mkdir(exist_ok=True)
-    shutil.copy2(executable, private / "Vtb_top")
+    staged = private / "Vtb_top.part"
+    shutil.copy2(executable, staged)
+    with open(staged, "rb") as handle:
+        os.fsync(handle.fileno())
+    os.replace(staged, private / "Vtb_top")
     atexit.register(shutil.rmtree, private, True)
     BUILT[variant] = private / "Vtb_top"
     return BUILT[variant]
@@ -181,9 +186,20 @@ def simulate(variant, stimulus, log, limit_seconds, fast_flush, netlist=False):
         arguments.append(f"+verilator+coverage+file+{coverage}")
     started = time.time()
     with open(Path(log).with_suffix(".out"), "w") as output:
-        try:
-            result = subprocess.run(arguments, stdout=output, stderr=subprocess.STDOUT, timeout=limit_seconds)
-            status = result.returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout"
+        # the CI host once refused to start a freshly copied binary with EFAULT,
+        # so a launch that fails before the process exists is tried twice more
+        for attempt in range(3):
+            try:
+                result = subprocess.run(arguments, stdout=output, stderr=subprocess.STDOUT, timeout=limit_seconds)
+                status = result.returncode
+                break
+            except subprocess.TimeoutExpired:
+                status = "timeout"
+                break
+            except OSError as error:
+                if error.errno not in (errno.EFAULT, errno.ETXTBSY) or attempt == 2:
+                    raise
+                output.write(f"launch failed ({error}), trying again\n")
+                output.flush()
+                time.sleep(2)
     return status, time.time() - started

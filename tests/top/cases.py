@@ -891,10 +891,22 @@ from cases_review import REVIEW_CASES  # noqa: E402
 
 CASES.update(REVIEW_CASES)
 
+# session map and health cases, and cases for lines the others leave unrun
+from cases_session import SESSION_CASES  # noqa: E402
+from cases_coverage import COVERAGE_CASES  # noqa: E402
+
+CASES.update(SESSION_CASES)
+CASES.update(COVERAGE_CASES)
+
 # cases too long for every landing, run by make test-top-long
 LONG_CASES = {
     "pending_store_full": pending_store_full,
 }
+
+# full-length rate runs of a release
+from cases_release import RELEASE_CASES  # noqa: E402
+
+LONG_CASES.update(RELEASE_CASES)
 
 VARIANTS = ("4x4", "2x6")
 
