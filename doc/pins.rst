@@ -142,12 +142,12 @@ nextpnr's region constraints.
 ============  ==========================================  =======  ==========  ===============
 Region        Tiles                                       LUTs     Block RAMs  Cells
 ============  ==========================================  =======  ==========  ===============
-ports_left    x 1 to 18, y 1 to 94                        11,560   8           ports 0 to 3
-ports_right   x 108 to 125, y 1 to 94                     11,560   8           ports 4 to 7
-sram          x 19 to 107, y 1 to 5, and x 55 to 71,      5,024    5           SRAM controller
-              y 6 to 23
+ports_left    x 1 to 14, y 1 to 94                        8,840    8           ports 0 to 3
+ports_right   x 112 to 125, y 1 to 94                     8,840    8           ports 4 to 7
+sram          x 15 to 111, y 1 to 5, and x 58 to 69,      3,296    5           SRAM controller
+              y 21 to 23
 host          x 88 to 107, y 80 to 94                     2,080    0           host port
-core          the rest of x 19 to 107, y 1 to 94          53,416   187         npb_core and the top-level glue
+core          the rest of x 15 to 111, y 1 to 94          60,584   187         npb_core and the top-level glue
 ============  ==========================================  =======  ==========  ===============
 
 A shell region keeps only the block RAM columns that its units need (ports

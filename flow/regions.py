@@ -4,14 +4,14 @@
 import re
 
 REGIONS = {
-    "ports_left":  [(1, 1, 18, 94)],
-    "ports_right": [(108, 1, 125, 94)],
-    "sram":        [(19, 1, 107, 5), (55, 6, 71, 23)],
+    "ports_left":  [(1, 1, 14, 94)],
+    "ports_right": [(112, 1, 125, 94)],
+    "sram":        [(15, 1, 111, 5), (58, 21, 69, 23)],
     "host":        [(88, 80, 107, 94)],
 }
 
 # the core takes the rest of this box
-CORE_BOX = (19, 1, 107, 94)
+CORE_BOX = (15, 1, 111, 94)
 
 # block ram columns that a shell region keeps; its other block rams go to the core
 SHELL_BLOCK_RAMS = {

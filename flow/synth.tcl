@@ -14,6 +14,8 @@ hierarchy -top npb_top
 # pack into the i/o cells only beside the pads that -iopad inserts
 setattr -mod -set keep_hierarchy 1 ethernet_port* clock_presence* npb_core* host_port*
 
-synth_ecp5 -top npb_top -iopad
+# no PFUMX or L6MUX21: wide multiplexers tie LUT pairs to one slice, which
+# crowded the engine's part of the core, and the plain LUT4 trees map smaller
+synth_ecp5 -top npb_top -iopad -nowidelut
 tee -o $out/synth_stat.txt stat
 write_json $out/npb_top.json

@@ -2,8 +2,9 @@
 VARIANT ?= 4x4
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-# the static placer left the router stalled on the full design in both variants
-PLACER ?= heap
+# the static placer with 14-column port regions leaves the core far less
+# congested than HeAP, which needs 18 columns to legalize the port cells
+PLACER ?= static
 ROUTER ?= router1
 VARIANTS := 4x4 2x6
 
