@@ -335,10 +335,12 @@ not contain yet. An entry marked planned does not exist yet.
        35 to 45 otherwise, and 30 to 45 clocks a record released, so random
        keys at that rate fall behind and the lane buffers fill.
      - high
-     - Open. Separate enqueue and release sequencers, or a deeper
-       descriptor cache, are the candidates. Together with C6 this limits
-       small-frame pending traffic, which is a missed target.
-     - pending manager unit testbench rate case (planned)
+     - Open. The manager now has separate walk, enqueue and release
+       machines under one lock, and its unit testbench measures 87 clocks a
+       64-byte enqueue with random keys and 116 clocks a record released.
+       Together with C6 this limits small-frame pending traffic, which is a
+       missed target.
+     - ``make pending-rate``
    * - C15
      - The units measured out of context sum, with the estimates of the
        others, to 68,514 LUTs in the 4x4 variant and 63,898 in the 2x6,

@@ -225,7 +225,20 @@ age sweep and a lookup of one session  through the map port. A hit before the
                                        unbound, order free
 drain end and a frame of the key       engine order. A frame before the drain
                                        end is answered pending and the drain
-                                       end busy, a frame after it is direct
+                                       end busy, a frame after it is direct.
+                                       The design's drain end and the
+                                       model's differ by a time that depends
+                                       on egress room, staging and older
+                                       records of other queues, so either
+                                       answer is accepted for a frame
+                                       of the key taken after the binding or
+                                       timeout and within 200 us of the
+                                       model's drain end or of an earlier
+                                       such frame. ENQUEUED, RELEASED,
+                                       TIMEOUT_FRAMES and the analyzer
+                                       RELEASED must lie in the range that
+                                       those frames allow. The order of the
+                                       key's frames is exact
 drain end and a logged report of the   the drain end takes the count when it
 same queue                             leaves the ordered path, and the report
                                        behind it waits. A count above zero

@@ -405,6 +405,20 @@ by shift and add. A weight outside the table is ignored. A new or rebound
 session goes to the live analyzer with the smallest virtual load, ties to the
 lowest analyzer number. Reserved sessions are counted in no load.
 
+A weight write holds the map port until the virtual loads have been formed
+again with the new costs. Every session operation that enters the map after
+the write therefore chooses with the new weights. The operations already in
+the map pipeline when the write lands, at most five, choose with the previous
+ones. That is well inside the 1 us that the Contention section of the
+Interface chapter allows for a session chosen near a weight write.
+
+The map takes in a change of liveness or enable a clock after it lands,
+together with the down-epochs of the same clock, and every choice and the
+epoch it stamps come from that one view. A session is therefore never stamped
+with the new epoch of an analyzer that has left service. A session placed in
+the clock of a loss can still go to the lost analyzer, but with its old epoch,
+so it is stale and moves again at its next use or when the pass reaches it.
+
 Reserved sessions
 ~~~~~~~~~~~~~~~~~
 
@@ -635,9 +649,11 @@ A binding sends the queue's session to the manager, and the queue becomes
 waiting. Waiting queues enter the active set of 64 queues in creation order as
 entries free up. Among active queues whose analyzer's egress queue has room
 for their head record, the release sends the record that arrived first, ties
-to the earlier-created queue. The analyzer of each record is read from the
-session map when it is sent, so a rebind during a release redirects the rest
-of the queue.
+to the earlier-created queue. The room is judged at one moment for every queue
+of an analyzer, and the choice is made again after each record is staged,
+since the staging moves that queue's head. Records are copied one at a time.
+The analyzer of each record is read from the session map when it is sent, so a
+rebind during a release redirects the rest of the queue.
 
 A release starts a record into an egress queue only while that queue holds
 at most two maximum frames (380 words of 8 bytes). The manager stages its next
@@ -675,9 +691,12 @@ has left.
 
 A drain end decided with a zero count therefore follows every record of the
 queue into the egress queue, and every later frame of the key is steered after
-those records. The in-flight count of a queue is at most 16 frames a lane, so
-the engine can keep it for the frames in the lane buffers rather than for
-every queue.
+those records. The moment of the drain end depends on the release timing,
+which depends on egress room and on the records of other queues, so the frames
+of the key that are still answered pending, and with them ENQUEUED and
+RELEASED, are not fixed. The order of the key's frames is. The in-flight count
+of a queue is at most 16 frames a lane, so the engine can keep it for the
+frames in the lane buffers rather than for every queue.
 
 Timeout
 ~~~~~~~
@@ -834,13 +853,17 @@ Flush
 
 Writing 1 to CONTROL[0] flushes the table. Every pending queue is timed out
 (counted in TIMEOUTS) and drains to its reserved session, and at its drain end
-no slot is written. Every bucket, the stash and the fragment table are
-cleared, the session map is cleared to zero (every session invalid, the
-reserved ones included), and every count and virtual load returns to zero. The flush writes 524,288 table pairs
-and takes about 6 ms. From the clock of the CONTROL[0] write until it ends,
-GTP frames are steered by fallback and bind nothing, REQ_HASH frames go direct
-as usual, later fragments are steered by their own flow hash, and CONTROL[0]
-and STATUS[24] read 1. A core reset starts the same flush.
+no slot is written. The manager times the queues out one at a time, and gives
+every other turn of its walk to a due timeout or to the log tail, so LOG_USED
+stays exact while it runs. A flush that starts while the manager still walks
+an earlier one starts its walk again from queue 0. Every bucket, the stash and
+the fragment table are cleared, the session map is cleared to zero (every
+session invalid, the reserved ones included), and every count and virtual load
+returns to zero. The flush writes 524,288 table pairs and takes about 6 ms.
+From the clock of the CONTROL[0] write until it ends, GTP frames are steered
+by fallback and bind nothing, REQ_HASH frames go direct as usual, later
+fragments are steered by their own flow hash, and CONTROL[0] and STATUS[24]
+read 1. A core reset starts the same flush.
 
 Order guarantees
 ----------------

@@ -12,13 +12,15 @@ PENDING_VERILATE := verilator --binary --timing -O2 -j $(PENDING_JOBS) -Wno-WIDT
 # the 4x4 build has a small pool and log so that both can be filled; the
 # 2x6 build has the full sizes
 PENDING_SMALL := -GTAPS=4 -GANALYZERS=4 -GQUEUES=64 -GLOG_SIZE=4096
-PENDING_FULL  := -GTAPS=2 -GANALYZERS=6
-PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer parity murphi
+PENDING_FULL  := -GTAPS=2 -GANALYZERS=6 -GQUEUES=45056 -GLOG_SIZE=479232
+PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer parity \
+                       parity_paths release_order murphi
 PENDING_RESTART_SEEDS := 2 3 4 5
-PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush no_analyzer parity murphi
+PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush flush_tail flush_restart no_analyzer \
+                       parity parity_paths release_order rate murphi
 PENDING_OOC_SEEDS ?= 1 2 3
 
-.PHONY: pending-lint pending-test pending-test-wrong pending-ooc
+.PHONY: pending-lint pending-test pending-test-wrong pending-ooc pending-rate
 
 lint: pending-lint
 test: pending-test
@@ -56,6 +58,12 @@ pending-test: $(PENDING_BUILD)/small/Vtb_pending $(PENDING_BUILD)/full/Vtb_pendi
 	  if [ $$rc -ne 0 ] || ! echo "$$result" | grep -q ' passed, 0 failed'; then \
 	    grep '^FAIL' $$log | head -5; status=1; fi; \
 	done; exit $$status
+
+# clocks per 64-byte enqueue and release, with the unit testbench's SRAM
+pending-rate: $(PENDING_BUILD)/full/Vtb_pending
+	@$(PENDING_BUILD)/full/Vtb_pending +only=rate > $(PENDING_BUILD)/full/rate.log 2>&1 \
+	  || { grep '^FAIL' $(PENDING_BUILD)/full/rate.log; exit 1; }
+	@grep '^rate:' $(PENDING_BUILD)/full/rate.log
 
 # a testbench that expects the reverse order must fail
 pending-test-wrong: $(PENDING_BUILD)/small/Vtb_pending

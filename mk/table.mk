@@ -9,7 +9,7 @@ TABLE_SEEDS   ?= 1 2
 TABLE_OOC_SEEDS ?= 1 2 3
 TABLE_JOBS    ?= 3
 
-.PHONY: table-lint table-test table-control table-ooc table-stash-proof
+.PHONY: table-lint table-test table-control table-ooc table-stash-proof table-icarus
 
 lint: table-lint
 test: table-test
@@ -17,6 +17,17 @@ test: table-test
 table-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module table_engine $(TABLE_RTL)
 	yosys -q -p 'read_slang $(TABLE_RTL) --top table_engine'
+
+# the engine under Icarus, compiled as the four-state top-level run compiles it,
+# for both variants; any error fails
+table-icarus:
+	@mkdir -p $(TABLE_BUILD)/icarus
+	@status=0; for variant in "4 4" "2 6"; do set -- $$variant; \
+	  iverilog -g2012 -s table_engine -P table_engine.TAPS=$$1 -P table_engine.ANALYZERS=$$2 \
+	    -o $(TABLE_BUILD)/icarus/table_engine-$$1x$$2.vvp $(TABLE_RTL) > $(TABLE_BUILD)/icarus/iverilog-$$1x$$2.log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ -s $(TABLE_BUILD)/icarus/table_engine-$$1x$$2.vvp ]; then echo "$$1x$$2 icarus: pass"; \
+	  else grep -i 'error' $(TABLE_BUILD)/icarus/iverilog-$$1x$$2.log | head -10; echo "$$1x$$2 icarus: FAIL (exit $$rc)"; status=1; fi; \
+	done; exit $$status
 
 # one simulator per variant, with time scaled tenfold (9 clocks a microsecond).
 # The 4x4 build keeps the control token period of 600 clocks, so its bursts of

@@ -20,7 +20,7 @@ test-top:
 test-top-all:
 	$(TOP_PYTEST) tests/top/test_top.py
 
-# the full pending store, several milliseconds of line rate on every tap
+# the full pending store and the full-length rate cases of a release
 test-top-long:
 	$(TOP_PYTEST) tests/top/test_top_long.py
 

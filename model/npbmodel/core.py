@@ -1,7 +1,7 @@
 import heapq
 from collections import deque
 
-from .egress import CYCLE, Egress
+from .egress import CYCLE, Egress, words
 from .frames import BINDING_MESSAGES, imsi_key, parse_frame
 from .hashing import choose_live, key_unmix
 from .layout import GTP, NPB, REGISTERS, VARIANTS, register_address, register_field, register_limit, register_reset
@@ -94,6 +94,7 @@ class Model:
         self.pending_order = deque()
         self.waiting = []
         self.active = {}
+        self.copy_free = 0
 
         self.timeout_us = register_reset("PENDING_TIMEOUT")
         self.age_limit = register_reset("AGE_LIMIT")
@@ -185,6 +186,8 @@ class Model:
                 end = egress.next_end()
                 if end is not None:
                     events.append((end, 5, "sent", egress.number))
+            if self.copy_wait():
+                events.append((self.copy_free, 6, "copy", None))
             events.sort()
             time, _, kind, number = events[0]
             if time > until:
@@ -205,6 +208,8 @@ class Model:
             elif kind == "timeout":
                 while self.timeout_deadline() is not None and self.timeout_deadline() <= self.now:
                     self.time_out(self.pending_order[0], early=False)
+            elif kind == "copy":
+                pass
             else:
                 self.transmitted(number)
             self.release()
@@ -219,6 +224,8 @@ class Model:
             deadline = self.timeout_deadline()
             if deadline is not None:
                 times.append(deadline)
+            if self.copy_wait():
+                times.append(self.copy_free)
             if not times:
                 break
             self.advance(min(times))
@@ -668,6 +675,9 @@ class Model:
             if empty:
                 continue
 
+            # one record at a time through the copy, which writes a word a clock
+            if self.now < self.copy_free:
+                return
             # the oldest head record with room in its analyzer's egress queue goes first
             chosen = None
             for queue in sorted(self.active.values(), key=lambda q: q.records[0].serial):
@@ -689,6 +699,10 @@ class Model:
             else:
                 self.count("pending", "RELEASED")
             self.enqueue(record.frame, analyzer, "timeout" if queue.timed_out else "release", data)
+            self.copy_free = self.now + words(len(data)) * CYCLE
+
+    def copy_wait(self):
+        return self.copy_free > self.now and any(queue.records for queue in self.active.values())
 
     def finish_queue(self, queue):
         self.active.pop(queue.serial, None)

@@ -3,7 +3,7 @@ module fragment_table (
   input  logic        reset,
   input  logic        clear,
 
-  // lookup, answer two clocks later: the block RAM read, then the compare
+  // lookup, answer two clocks later: the index, then the read and the compare
   input  logic        lookup,
   input  logic [79:0] lookup_id,
   output logic        hit,
@@ -41,18 +41,23 @@ module fragment_table (
   (* ram_style = "distributed" *)
   entry_t      entries [64];
   logic [63:0] valid;
+  logic [5:0]  lookup_index;
   entry_t      read_entry;
   logic        read_valid;
   logic [79:0] wanted;
 
+  // the folded index is registered and the distributed RAM read behind it, so
+  // a record in the clock of a lookup is seen by it
   always_ff @(posedge clk) begin
     if (record) entries[fold(record_id)] <= '{record_id, record_is_key, record_mix, record_hash, record_analyzer};
     if (lookup) begin
-      read_entry <= entries[fold(lookup_id)];
-      read_valid <= valid[fold(lookup_id)];
-      wanted     <= lookup_id;
+      lookup_index <= fold(lookup_id);
+      wanted       <= lookup_id;
     end
   end
+
+  assign read_entry = entries[lookup_index];
+  assign read_valid = valid[lookup_index];
 
   always_ff @(posedge clk) begin
     if (record) valid[fold(record_id)] <= 1'b1;

@@ -95,8 +95,10 @@ module health_monitor
   localparam int QUEUE = 8;
 
   logic [15:0] words_left;
+  logic        passing;
   logic [3:0]  in_flight;
-  logic [3:0]  queued;
+  logic [3:0]  occupied;
+  logic [3:0]  stored;
   logic [14:0] queue_word  [QUEUE];
   logic [1:0]  queue_stale [QUEUE];
   logic [2:0]  head, tail;
@@ -115,6 +117,7 @@ module health_monitor
   logic [14:0] issued_word [QUEUE];
   logic [2:0]  issued_head, issued_tail;
   logic [1:0]  stale_now;
+  logic        arrived;
   logic        word_done;
 
   always_comb begin
@@ -122,48 +125,71 @@ module health_monitor
       stale_now[h] = scan_data[h].valid && is_stale(scan_data[h].analyzer, scan_data[h].epoch, epoch);
   end
 
-  // words in flight and words queued share the queue, so a scan always has room
-  assign scan_valid = words_left != '0 && 5'(in_flight) + 5'(queued) < 5'(QUEUE);
+  // words in flight and words queued share the queue (occupied), so a scan always has room
+  assign scan_valid = passing && !occupied[3];
+  assign arrived    = scan_data_valid && in_flight != '0 && |stale_now;
 
-  assign rebind_valid     = queued != '0;
+  // the word at the head of the queue is held in a register, so the map's
+  // issue starts from flip-flops
+  logic        front_valid;
+  logic [14:0] front_word;
+  logic [1:0]  front_stale;
+  logic        front_free;
+
+  assign rebind_valid     = front_valid;
   assign rebind_op.kind   = SOP_REBIND;
   assign rebind_op.generation = '0;
-  assign rebind_op.handle = {queue_word[head], half ? 1'b1 : !queue_stale[head][0]};
+  assign rebind_op.handle = {front_word, half ? 1'b1 : !front_stale[0]};
 
   // the map takes a rebind in every clock that the table engine leaves free;
   // a word with both entries stale is taken twice
-  assign word_done = rebind_taken && !(!half && queue_stale[head] == 2'b11);
+  assign word_done  = rebind_taken && !(!half && front_stale == 2'b11);
+  assign front_free = !front_valid || word_done;
 
   always_ff @(posedge clk) begin
-    if (|lost) words_left <= 16'(WORDS);
-
+    logic [15:0] words_next;
+    words_next = words_left;
     if (scan_valid && scan_ready) begin
       scan_word <= scan_word + 15'd1;
       issued_word[issued_tail] <= scan_word;
       issued_tail <= issued_tail + 3'd1;
-      if (!(|lost)) words_left <= words_left - 16'd1;
+      words_next = words_left - 16'd1;
     end
+    if (|lost) words_next = 16'(WORDS);
+    words_left <= words_next;
+    passing    <= words_next != '0;
 
-    if (scan_data_valid && in_flight != '0) begin
-      issued_head <= issued_head + 3'd1;
-      if (|stale_now) begin
-        queue_word[tail]  <= issued_word[issued_head];
-        queue_stale[tail] <= stale_now;
-        tail <= tail + 3'd1;
-      end
+    if (scan_data_valid && in_flight != '0) issued_head <= issued_head + 3'd1;
+
+    // every stale word enters the queue, and the head register refills from it,
+    // so the queue write does not wait for the map's issue
+    if (arrived) begin
+      queue_word[tail]  <= issued_word[issued_head];
+      queue_stale[tail] <= stale_now;
+      tail <= tail + 3'd1;
     end
+    if (front_free) begin
+      front_valid <= stored != '0;
+      front_word  <= queue_word[head];
+      front_stale <= queue_stale[head];
+      if (stored != '0) head <= head + 3'd1;
+    end
+    stored <= stored + 4'(arrived) - 4'(front_free && stored != '0);
 
     if (rebind_taken) half <= !word_done;
-    if (word_done) head <= head + 3'd1;
 
     in_flight <= in_flight + 4'(scan_valid && scan_ready) - 4'(scan_data_valid && in_flight != '0);
-    queued    <= queued + 4'(scan_data_valid && in_flight != '0 && |stale_now) - 4'(word_done);
+    occupied  <= occupied + 4'(scan_valid && scan_ready) - 4'(scan_data_valid && in_flight != '0 && !(|stale_now))
+                 - 4'(word_done);
 
     if (reset) begin
       words_left  <= '0;
+      passing     <= 1'b0;
+      occupied    <= '0;
       scan_word   <= '0;
       in_flight   <= '0;
-      queued      <= '0;
+      stored      <= '0;
+      front_valid <= 1'b0;
       head        <= '0;
       tail        <= '0;
       issued_head <= '0;

@@ -52,6 +52,10 @@ module pending_copy
   logic        load_pointer;
   logic        copy_pointer;
 
+  record_t load_record;
+
+  assign load_record = '{load_length, load_source, load_analyzer, load_fallback, load_entry, load_queue,
+                         8'((12'(load_length) + 12'd7) >> 3)};
   assign load_ready  = !loaded[load_pointer];
   assign load_buffer = load_pointer;
 
@@ -138,9 +142,7 @@ module pending_copy
       read_back    <= 1'b0;
     end else begin
       if (load_valid && load_ready) begin
-        record[load_pointer] <= '{length: load_length, source: load_source, analyzer: load_analyzer,
-                                  fallback: load_fallback, entry: load_entry, queue_number: load_queue,
-                                  words: 8'((12'(load_length) + 12'd7) >> 3)};
+        record[load_pointer] <= load_record;
         loaded[load_pointer]  <= 1'b1;
         filled[load_pointer]  <= '0;
         load_pointer          <= !load_pointer;

@@ -167,11 +167,11 @@ module pending_manager
   localparam int RELEASE = 2;
 
   function automatic sram_req_t read_pair(input logic [19:0] pair, input logic [1:0] machine);
-    return '{write: 1'b0, pair: pair, wdata: '0, tag: {4'd0, machine}};
+    return '{1'b0, pair, '0, {4'd0, machine}};
   endfunction
 
   function automatic sram_req_t write_pair(input logic [19:0] pair, input logic [69:0] data);
-    return '{write: 1'b1, pair: pair, wdata: data, tag: 6'd0};
+    return '{1'b1, pair, data, 6'd0};
   endfunction
 
   // both bases are aligned, so the log base is set rather than added and
@@ -194,23 +194,24 @@ module pending_manager
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic queue_info_t info_with(input queue_info_t info, input queue_state_t state);
-    return '{nonempty: info.nonempty, state: state, tag: info.tag};
+    return '{info.nonempty, state, info.tag};
   endfunction
 
   function automatic report_t drain_report(input active_t value);
-    return '{drain: 1'b1, lane: 3'd0, queue_number: value.queue_number, session: value.session,
-             bucket: value.bucket};
+    return '{1'b1, 3'd0, value.queue_number, value.session, value.bucket};
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // an entry whose records have all begun their copy sends a drain end
   // unless one is already on its way
-  function automatic active_t drain_check(input active_t value, output logic send);
+  function automatic logic drain_due(input active_t value);
+    return value.valid && !value.nonempty && value.staging == '0 && !value.drain_sent;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic active_t drain_check(input active_t value);
     active_t result;
     result = value;
-    send = 1'b0;
-    if (value.valid && !value.nonempty && value.staging == '0 && !value.drain_sent) begin
-      send = 1'b1;
+    if (drain_due(value)) begin
       result.drain_sent   = 1'b1;
       result.logged_since = 1'b0;
     end
@@ -420,9 +421,8 @@ module pending_manager
 
   always_ff @(posedge clk)
     if (active_write)
-      active_scan[active_write_index] <= '{nonempty: active_write_data.nonempty, head: active_write_data.head,
-                                           analyzer_known: active_write_data.analyzer_known,
-                                           analyzer: active_write_data.analyzer};
+      active_scan[active_write_index] <= '{active_write_data.nonempty, active_write_data.head,
+                                           active_write_data.analyzer_known, active_write_data.analyzer};
 
   // first free entry, in two registered steps of eight, so both lag
   // active_used by two clocks
@@ -679,12 +679,14 @@ module pending_manager
   scan_t       scan_entry;
   logic [17:0] scan_distance;
   logic        scan_eligible;
+  logic [7:0]  scan_space;
   logic        best_found;
   logic [5:0]  best_index;
   logic [17:0] best_distance;
   logic        choice_valid;
   logic [5:0]  choice_index;
   logic        choice_take;
+  logic        scan_restart;
 
   // the sweep ends at the highest entry in use, since entries are taken
   // lowest first. It is found in two registered steps of eight. An entry
@@ -729,8 +731,15 @@ module pending_manager
   assign scan_difference = {1'b0, read_entry.head} - {1'b0, tail_unit};
   assign scan_distance   = scan_difference[18] ? scan_difference[17:0] + 18'(LOG_UNITS) : scan_difference[17:0];
   assign scan_eligible  = read_entry.nonempty
-                          && (!read_entry.analyzer_known || space_ok[read_entry.analyzer]);
+                          && (!read_entry.analyzer_known || scan_space[read_entry.analyzer]);
   assign measure_better = measure_eligible && (!best_found || measure_distance < best_distance);
+
+  // the room of the egress queues is sampled once a round. Room that came
+  // and went during a round would otherwise let a later record win over an
+  // older one of the same analyzer.
+  always_ff @(posedge clk)
+    if (scan_index == '0)
+      scan_space <= space_ok;
 
   always_ff @(posedge clk) begin
     read_entry       <= scan_entry;
@@ -740,7 +749,7 @@ module pending_manager
     measure_last     <= read_last;
     measure_eligible <= scan_eligible;
     measure_distance <= scan_distance;
-    if (reset || choice_take) begin
+    if (reset || scan_restart) begin
       scan_index    <= '0;
       read_valid    <= 1'b0;
       measure_valid <= 1'b0;
@@ -869,8 +878,7 @@ module pending_manager
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic record_header_t cached_header(input cache_t value);
-    return '{length: value.header.length, next: '0, has_next: 1'b0, queue_number: value.queue_number,
-             source: value.header.source, arrival: value.header.arrival, spare: '0};
+    return '{value.header.length, '0, 1'b0, value.queue_number, value.header.source, value.header.arrival, '0};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -950,8 +958,16 @@ module pending_manager
   logic              walk_overflow;
   logic              queue_opened, queue_freed;
   logic              release_dirty_write, release_dirty;
+  logic              release_rescan;
   logic              walk_dirty_clear;
   logic              release_waiting_down;
+
+  // a write that moves a head, adds an entry or changes what is known of
+  // its analyzer starts the sweep again, so that the choice of the round
+  // before is not used. Copy starts and drain answers change none of these,
+  // and enqueues move only tails, except for the restart after a damaged
+  // tail header, which is left out.
+  assign scan_restart = choice_take || walk_active_write || release_rescan;
 
   // shared ports, driven by the lock owner. A machine's request and write
   // data registers are cleared in every clock that it does not hold the
@@ -1077,10 +1093,13 @@ module pending_manager
     end
   end
 
-  // tail walk request
+  // tail walk request. Records given up after a damaged read stay in the
+  // log, so giving them up asks for the walk as well.
   always_ff @(posedge clk) begin
     if (release_dirty_write)
       tail_dirty <= release_dirty;
+    if (enqueue_drop)
+      tail_dirty <= 1'b1;
     if (walk_dirty_clear)
       tail_dirty <= 1'b0;
     if (reset)
@@ -1213,6 +1232,7 @@ module pending_manager
   logic              resyncing;
   logic              flushing;
   logic              flush_yield;
+  logic              flush_restarted;
   logic [15:0]       flush_pointer;
   logic [15:0]       timeout_pointer;
   logic [15:0]       search_pointer;
@@ -1283,10 +1303,6 @@ module pending_manager
       early_held <= 1'b1;
       next_valid <= 1'b0;
     end
-    if (pending_flush) begin
-      flushing      <= 1'b1;
-      flush_pointer <= '0;
-    end
     unique case (1'b1)
       walk_hot[W_IDLE]:
         if (grant[WALK]) begin
@@ -1295,14 +1311,13 @@ module pending_manager
             open_held       <= 1'b0;
             walk_info_write <= 1'b1;
             walk_info_queue <= alloc;
-            walk_info_data  <= '{nonempty: 1'b0, state: Q_PENDING, tag: open_reserved};
-            descriptor       = '{head: '0, tail: '0, session: {10'd0, open_reserved}, bucket: open_bucket};
+            walk_info_data  <= '{1'b0, Q_PENDING, open_reserved};
+            descriptor       = '{'0, '0, {10'd0, open_reserved}, open_bucket};
             walk_held        <= 1'b1;
             walk_request     <= write_pair(descriptor_pair(alloc), descriptor);
             walk_cache_write <= 1'b1;
             walk_cache_index <= alloc[3:0];
-            walk_cache_data  <= '{valid: 1'b1, queue_number: alloc, descriptor: descriptor,
-                                  header_valid: 1'b0, header: '0};
+            walk_cache_data  <= '{1'b1, alloc, descriptor, 1'b0, '0};
             alloc        <= queue_next(alloc);
             created      <= created + 16'd1;
             queue_opened <= 1'b1;
@@ -1324,9 +1339,12 @@ module pending_manager
             search_pointer <= timeout_pointer;
             search_left    <= created - checked;
             walk_hot       <= walk_at(W_SEARCH);
-          end else if (flushing && !(flush_yield && mark_due)) begin
-            // a flush step gives the next turn to a due timeout
+          end else if (flushing && !(flush_yield && (mark_due || (tail_dirty && !log_empty)))) begin
+            // a flush step gives the next turn to a due timeout or to the
+            // tail walk. The flush takes 45,056 turns, and without the tail
+            // walk LOG_USED would stay high for all of them.
             flush_yield       <= 1'b1;
+            flush_restarted   <= 1'b0;
             walk_job          <= J_FLUSH;
             walk_info_address <= flush_pointer;
             walk_return       <= walk_at(W_EXPIRE);
@@ -1337,8 +1355,9 @@ module pending_manager
             walk_info_address <= timeout_pointer;
             walk_hot          <= walk_at(W_TIMEOUT);
           end else if (tail_dirty && !log_empty) begin
-            dropping   <= 1'b0;
-            walk_hot <= walk_at(W_TAIL);
+            flush_yield <= 1'b0;
+            dropping    <= 1'b0;
+            walk_hot    <= walk_at(W_TAIL);
           end else begin
             walk_dirty_clear <= tail_dirty;
             if (log_empty)
@@ -1384,7 +1403,7 @@ module pending_manager
           J_REFRESH, J_EARLY: begin
             if (walk_job == J_EARLY)
               early_held <= 1'b0;
-            alloc_state <= expire ? Q_WAITING : info_read.state;
+            alloc_state <= queue_state_t'(expire ? Q_WAITING : info_read.state);
             if (!open_held && !pending_open_valid && !pending_early_timeout_valid)
               next_valid <= 1'b1;
           end
@@ -1392,11 +1411,12 @@ module pending_manager
             timeout_pointer <= queue_next(timeout_pointer);
             checked         <= checked + 16'd1;
           end
-          J_FLUSH: begin
-            flush_pointer <= flush_pointer + 16'd1;
-            if (flush_pointer == 16'(QUEUES - 1))
-              flushing <= 1'b0;
-          end
+          J_FLUSH:
+            if (!flush_restarted) begin
+              flush_pointer <= flush_pointer + 16'd1;
+              if (flush_pointer == 16'(QUEUES - 1))
+                flushing <= 1'b0;
+            end
           default: begin
             if (expire)
               walk_hot <= walk_at(W_DROP);
@@ -1458,7 +1478,8 @@ module pending_manager
           header.length = '0;
         walk_header       <= header;
         walk_info_address <= (walk_bad || header.queue_number >= 16'(QUEUES)) ? 16'd0 : header.queue_number;
-        walk_return       <= walk_at((walk_bad || header.queue_number >= 16'(QUEUES)) ? W_ADVANCE : W_TAIL_LOOK);
+        walk_return       <= walk_at(walk_state_t'((walk_bad || header.queue_number >= 16'(QUEUES))
+                                                 ? W_ADVANCE : W_TAIL_LOOK));
         walk_hot          <= walk_at(W_INFO);
       end
       walk_hot[W_TAIL_LOOK]: begin
@@ -1490,7 +1511,7 @@ module pending_manager
       end
       walk_hot[W_TAIL_DECIDE]: begin
         walk_info_queue <= walk_header.queue_number;
-        walk_info_data  <= '{nonempty: 1'b0, state: walk_info.state, tag: walk_info.tag};
+        walk_info_data  <= '{1'b0, walk_info.state, walk_info.tag};
         if (walk_info.state != Q_ACTIVE && walk_bad) begin
           // a descriptor with bad parity drops the queue's records
           walk_info_write <= 1'b1;
@@ -1537,7 +1558,8 @@ module pending_manager
               updated.nonempty = 1'b0;
             else
               updated.head = walk_header.next[18:1];
-            updated = drain_check(updated, send);
+            send    = drain_due(updated);
+            updated = drain_check(updated);
             walk_active_write <= 1'b1;
             walk_active_data  <= updated;
             walk_report       <= send;
@@ -1571,6 +1593,15 @@ module pending_manager
 
       default: walk_hot <= walk_at(W_IDLE);
     endcase
+
+    // a flush that starts during a flush step starts from queue 0. It is
+    // applied after the step's own pointer update, and that step then leaves
+    // the pointer alone.
+    if (pending_flush) begin
+      flushing        <= 1'b1;
+      flush_restarted <= 1'b1;
+      flush_pointer   <= '0;
+    end
 
     // the published state of the allocation point follows every write to it
     if (info_write && info_write_queue == alloc)
@@ -1606,6 +1637,7 @@ module pending_manager
       checked         <= '0;
       flushing        <= 1'b0;
       flush_yield     <= 1'b0;
+      flush_restarted <= 1'b0;
       flush_pointer   <= '0;
       dropping        <= 1'b0;
       resyncing       <= 1'b0;
@@ -1749,9 +1781,8 @@ module pending_manager
       E_IDLE:
         if (pending_valid && pending_data.first && !clearing) begin
           enqueue_queue       <= pending_queue_number;
-          stream_header       <= '{length: pending_data.length, next: '0, has_next: 1'b0,
-                                   queue_number: pending_queue_number, source: pending_data.source,
-                                   arrival: now_us, spare: '0};
+          stream_header       <= '{pending_data.length, '0, 1'b0, pending_queue_number, pending_data.source,
+                                   now_us, '0};
           append_need         <= record_pairs(pending_data.length);
           enqueue_cache_index <= pending_queue_number[3:0];
           enqueue_state       <= E_WAIT;
@@ -1800,8 +1831,7 @@ module pending_manager
         enqueue_index <= info_read.tag;
         if (info_free) begin
           enqueue_report      <= 1'b1;
-          enqueue_report_data <= '{drain: 1'b0, lane: stream_header.source, queue_number: enqueue_queue,
-                                   session: '0, bucket: '0};
+          enqueue_report_data <= '{1'b0, stream_header.source, enqueue_queue, '0, '0};
           enqueue_state       <= E_IDLE;
         end else begin
           enqueue_cached     <= cache_task_hit;
@@ -1898,20 +1928,16 @@ module pending_manager
           enqueue_request    <= write_pair(descriptor_pair(enqueue_queue), descriptor);
           enqueue_info_write <= 1'b1;
           enqueue_info_queue <= enqueue_queue;
-          enqueue_info_data  <= '{nonempty: 1'b1, state: enqueue_info.state, tag: enqueue_info.tag};
+          enqueue_info_data  <= '{1'b1, enqueue_info.state, enqueue_info.tag};
           enqueue_state      <= E_ISSUE;
         end
         enqueue_drop        <= enqueue_restart;
         enqueue_cache_write <= 1'b1;
-        enqueue_cache_data  <= '{valid: enqueue_info.state != Q_ACTIVE, queue_number: enqueue_queue,
-                                 descriptor: '{head: descriptor.head, tail: enqueue_pair[18:1],
-                                               session: descriptor.session, bucket: descriptor.bucket},
-                                 header_valid: 1'b1,
-                                 header: '{length: stream_header.length, source: stream_header.source,
-                                           arrival: stream_header.arrival}};
+        enqueue_cache_data  <= '{enqueue_info.state != Q_ACTIVE, enqueue_queue,
+                                 '{descriptor.head, enqueue_pair[18:1], descriptor.session, descriptor.bucket},
+                                 1'b1, '{stream_header.length, stream_header.source, stream_header.arrival}};
         enqueue_report      <= 1'b1;
-        enqueue_report_data <= '{drain: 1'b0, lane: stream_header.source, queue_number: enqueue_queue,
-                                 session: '0, bucket: '0};
+        enqueue_report_data <= '{1'b0, stream_header.source, enqueue_queue, '0, '0};
         enqueue_counted     <= 1'b1;
         log_write           <= pair_add(enqueue_pair, append_need);
       end
@@ -2010,7 +2036,7 @@ module pending_manager
   // registered: only the release itself clears them, well before its next
   // grant
   always_ff @(posedge clk) begin
-    stage_possible    <= choice_valid && load_ready && hold_clear && !start_any && !choice_take;
+    stage_possible    <= choice_valid && load_ready && hold_clear && !start_any && !scan_restart;
     activate_possible <= waiting_any && active_room && report_room;
   end
 
@@ -2046,6 +2072,7 @@ module pending_manager
 
     release_info_write   <= 1'b0;
     release_active_write <= 1'b0;
+    release_rescan       <= 1'b0;
     release_cache_write  <= 1'b0;
     release_report       <= 1'b0;
     release_rewind       <= 1'b0;
@@ -2153,7 +2180,8 @@ module pending_manager
       release_hot[R_START]: begin
         if (entry.valid && key_task) begin
           updated.staging = entry.staging - 2'd1;
-          updated = drain_check(updated, send);
+          send    = drain_due(updated);
+          updated = drain_check(updated);
           release_active_write <= 1'b1;
           release_active_data  <= updated;
           release_report       <= send;
@@ -2185,8 +2213,10 @@ module pending_manager
             queue_freed          <= 1'b1;
           end else begin
             updated.drain_sent = 1'b0;
-            if (entry.logged_since)
-              updated = drain_check(updated, send);
+            if (entry.logged_since) begin
+              send    = drain_due(updated);
+              updated = drain_check(updated);
+            end
             updated.logged_since = 1'b0;
             release_active_write <= 1'b1;
             release_active_data  <= updated;
@@ -2218,6 +2248,7 @@ module pending_manager
         updated.session        = release_session;
         updated.analyzer_known = 1'b0;
         release_active_write <= 1'b1;
+        release_rescan       <= 1'b1;
         release_active_data  <= updated;
         release_hot          <= release_at(R_IDLE);
       end
@@ -2229,11 +2260,13 @@ module pending_manager
         release_held         <= 1'b1;
         release_request      <= write_pair(descriptor_pair(release_queue), descriptor);
         release_info_queue   <= release_queue;
-        release_info_data    <= '{nonempty: release_info.nonempty && !release_bad,
-                                  state: (release_info.state == Q_PENDING) ? Q_WAITING : release_info.state,
-                                  tag: release_info.tag};
+        release_info_data    <= '{release_info.nonempty && !release_bad,
+                                  queue_state_t'((release_info.state == Q_PENDING) ? Q_WAITING : release_info.state),
+                                  release_info.tag};
         release_info_write   <= release_info.state == Q_PENDING || release_bad;
         release_drop         <= release_bad && release_info.nonempty;
+        release_dirty_write  <= release_bad && release_info.nonempty;
+        release_dirty        <= 1'b1;
         release_rewind       <= release_info.state == Q_PENDING;
         release_rewind_queue <= release_queue;
         release_hot          <= release_at(R_ISSUE);
@@ -2256,20 +2289,29 @@ module pending_manager
         end
       end
       release_hot[R_ACTIVATE_APPLY]: begin
-        updated = '{valid: 1'b1, queue_number: release_queue, head: descriptor.head, tail: descriptor.tail,
-                    nonempty: release_info.nonempty && !release_bad, session: descriptor.session,
-                    reserved: release_info.tag, bucket: descriptor.bucket, drain_sent: 1'b0,
-                    logged_since: 1'b0, staging: 2'd0, analyzer_known: 1'b0, analyzer: 3'd0};
-        updated = drain_check(updated, send);
+        updated              = '0;
+        updated.valid        = 1'b1;
+        updated.queue_number = release_queue;
+        updated.head         = descriptor.head;
+        updated.tail         = descriptor.tail;
+        updated.nonempty     = release_info.nonempty && !release_bad;
+        updated.session      = descriptor.session;
+        updated.reserved     = release_info.tag;
+        updated.bucket       = descriptor.bucket;
+        send    = drain_due(updated);
+        updated = drain_check(updated);
         release_active_write <= 1'b1;
+        release_rescan       <= 1'b1;
         release_active_data  <= updated;
         active_used[release_index] <= 1'b1;
         release_report       <= send;
         release_report_data  <= drain_report(updated);
         release_drop         <= release_bad && release_info.nonempty;
+        release_dirty_write  <= release_bad && release_info.nonempty;
+        release_dirty        <= 1'b1;
         release_info_write   <= 1'b1;
         release_info_queue   <= release_queue;
-        release_info_data    <= '{nonempty: release_info.nonempty, state: Q_ACTIVE, tag: release_index};
+        release_info_data    <= '{release_info.nonempty, Q_ACTIVE, release_index};
         release_hot          <= release_at(R_IDLE);
       end
 
@@ -2368,8 +2410,7 @@ module pending_manager
         release_words  <= 8'((12'(release_header.length) + 12'd7) >> 3);
         release_pair   <= {entry.head, 1'b1};
         release_buffer <= load_buffer;
-        release_request <= '{write: 1'b0, pair: log_pair(release_header.next), wdata: '0,
-                             tag: 6'b110000};
+        release_request <= '{1'b0, log_pair(release_header.next), '0, 6'b110000};
         if (release_freed) begin
           // the session was freed: the rest of the queue goes to its reserved session
           updated.session = {10'd0, entry.reserved};
@@ -2404,6 +2445,7 @@ module pending_manager
             release_hot <= release_at(R_IDLE);
         end
         release_active_write <= 1'b1;
+        release_rescan       <= 1'b1;
         release_active_data  <= updated;
       end
 
@@ -2423,8 +2465,10 @@ module pending_manager
               release_record_drop[a] <= 1'b1;
           release_drop    <= 1'b1;
           updated.nonempty = 1'b0;
-          updated = drain_check(updated, send);
+          send    = drain_due(updated);
+          updated = drain_check(updated);
           release_active_write <= 1'b1;
+          release_rescan       <= 1'b1;
           release_active_data  <= updated;
           release_report       <= send;
           release_report_data  <= drain_report(updated);
@@ -2440,8 +2484,7 @@ module pending_manager
               release_hot <= release_at(R_STAGE_POP);
           end else begin
             release_held    <= 1'b1;
-            release_request <= '{write: 1'b0, pair: log_pair(release_pair), wdata: '0,
-                                 tag: {release_buffer, !release_buffer, 4'd0}};
+            release_request <= '{1'b0, log_pair(release_pair), '0, {release_buffer, !release_buffer, 4'd0}};
             release_pair    <= pair_next(release_pair);
             release_words   <= release_words - 8'd1;
           end
@@ -2453,6 +2496,7 @@ module pending_manager
         else
           updated.head = release_header.next[18:1];
         release_active_write <= 1'b1;
+        release_rescan       <= 1'b1;
         release_active_data  <= updated;
         // a record popped at the log tail moves the tail past it. When the
         // queue's next record follows at once, the new tail is live and

@@ -85,6 +85,7 @@ module scrubber
   // table sweep, bucket b at b/262,144 of each second; the stash after the last bucket
   localparam int TICK_STEP   = 262144;
   localparam int TICK_PERIOD = CYCLES_PER_US * 1_000_000;
+  localparam int PHASE_BITS  = $clog2(TICK_PERIOD);
 
   typedef enum logic [3:0] {
     T_WAIT, T_READ0, T_READ1, T_RESPONSE, T_SLOT, T_UNMIX, T_KIND, T_SESSION, T_PROPOSE, T_NEXT_SLOT,
@@ -92,7 +93,7 @@ module scrubber
   } sweep_t;
 
   sweep_t      sweep;
-  logic [31:0] tick_phase;
+  logic [PHASE_BITS-1:0] tick_phase;
   logic        tick;
   logic [18:0] behind;
   logic [17:0] bucket;
@@ -107,6 +108,8 @@ module scrubber
   logic [31:0] unmix_left, unmix_right, unmix_constant;
   logic [2:0]  unmix_round;
   logic        scan_busy;
+  logic        scan_arrived;
+  logic        session_gone;
   logic [15:0] session_handle;
   logic        session_valid;
   logic [3:0]  session_generation;
@@ -123,6 +126,14 @@ module scrubber
   assign idle_next = (slot.generation == 4'hF) ? 4'hF : slot.generation + 4'd1;
   assign session_valid      = session_handle[0] ? scan_data[1].valid : scan_data[0].valid;
   assign session_generation = session_handle[0] ? scan_data[1].generation : scan_data[0].generation;
+
+  // the session word is compared as it arrives and the slot decided a clock later
+  always_ff @(posedge clk) begin
+    scan_arrived <= scan_data_valid && scan_busy;
+    session_gone <= !session_valid || session_generation != slot.generation;
+    if (reset) scan_arrived <= 1'b0;
+  end
+
   assign special   = unmix_left[31:28] == 4'hE;
 
   assign sram_request.write = 1'b0;
@@ -146,11 +157,11 @@ module scrubber
 
   always_ff @(posedge clk) begin
     tick <= 1'b0;
-    if (tick_phase + 32'(TICK_STEP) >= 32'(TICK_PERIOD)) begin
-      tick_phase <= tick_phase + 32'(TICK_STEP) - 32'(TICK_PERIOD);
+    if (tick_phase >= PHASE_BITS'(TICK_PERIOD - TICK_STEP)) begin
+      tick_phase <= tick_phase + PHASE_BITS'(TICK_STEP - TICK_PERIOD);
       tick <= 1'b1;
     end else begin
-      tick_phase <= tick_phase + 32'(TICK_STEP);
+      tick_phase <= tick_phase + PHASE_BITS'(TICK_STEP);
     end
     behind   <= behind + 19'(tick) - 19'(sweep == T_NEXT_BUCKET);
     pass_end <= 1'b0;
@@ -217,9 +228,9 @@ module scrubber
       end
       T_SESSION: begin
         if (scan_valid && scan_ready) scan_busy <= 1'b1;
-        if (scan_data_valid && scan_busy) begin
+        if (scan_arrived) begin
           scan_busy <= 1'b0;
-          if (!session_valid || session_generation != slot.generation) begin
+          if (session_gone) begin
             replacement <= cleared(slot.overflow, !in_stash && !index);
             sweep <= T_PROPOSE;
           end else begin

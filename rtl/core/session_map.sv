@@ -48,8 +48,10 @@ module session_map
   logic [14:0] read_word;
   logic [35:0] read_data;
 
+  logic        read_collision;
+
   session_store store (
-    .clk, .write_enable, .write_word, .write_data, .read_word, .read_data);
+    .clk, .write_enable, .write_word, .write_data, .read_word, .read_collision, .read_data);
 
   // pipeline: read, two waits, two compute stages, write
   typedef struct packed {
@@ -81,41 +83,61 @@ module session_map
   assign age_busy   = age_request;
 
   // issue: an operation waits only for an earlier one on its own entry, or on
-  // its word for a sweep. Nothing is issued in the clock after a sweep, because
-  // the sweep's second free reaches the analyzer choice in that item's slot.
+  // its word for a sweep or for the item about to be written. Nothing is issued
+  // in the clock after a sweep, because the sweep's second free reaches the
+  // analyzer choice in that item's slot. An operation's read therefore never
+  // meets the write of its word in the same clock, and only a scan can.
   logic        op_pick;
   logic        op_owner;
-  logic [15:0] op_handle;
+  logic [7:0]  engine_handle, pass_handle;
+  logic [1:0]  owner_conflict;
   logic        op_conflict;
   logic        sweep_pick;
   logic        sweep_conflict;
   logic        settling;
+  logic        cost_changed;
 
   function automatic logic same_word(input item_t item, input logic [14:0] word);
     return item.valid && word_of(item) == word;
   endfunction
 
-  function automatic logic holds(input item_t item, input logic [15:0] handle);
-    return item.valid && (item.sweep ? word_of(item) == handle[15:1] : item.op.handle == handle);
+  // only the low eight bits of the handle are compared, to keep the issue
+  // short; a false match only delays an operation by a few clocks
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic holds(input item_t item, input logic [7:0] handle);
+    return item.valid && item.op.handle[7:1] == handle[7:1] && (item.sweep || item.op.handle[0] == handle[0]);
   endfunction
 
+  function automatic logic holds_word(input item_t item, input logic [7:0] handle);
+    return item.valid && item.op.handle[7:1] == handle[7:1];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // both owners are checked side by side, so the owner select comes after the compares
   always_comb begin
+    engine_handle     = op[0].handle[7:0];
+    pass_handle       = op[1].handle[7:0];
+    owner_conflict[0] = holds(read_item, engine_handle) || holds(wait1_item, engine_handle)
+                     || holds(wait2_item, engine_handle) || holds(compute_item, engine_handle)
+                     || holds_word(update_item, engine_handle);
+    owner_conflict[1] = holds(read_item, pass_handle) || holds(wait1_item, pass_handle)
+                     || holds(wait2_item, pass_handle) || holds(compute_item, pass_handle)
+                     || holds_word(update_item, pass_handle);
     op_owner    = !op_valid[0];
-    op_handle   = op[op_owner].handle;
-    op_conflict = holds(read_item, op_handle) || holds(wait1_item, op_handle) || holds(wait2_item, op_handle)
-               || holds(compute_item, op_handle) || holds(update_item, op_handle);
+    op_conflict = op_valid[0] ? owner_conflict[0] : owner_conflict[1];
     sweep_conflict = same_word(wait1_item, age_word) || same_word(wait2_item, age_word)
                   || same_word(compute_item, age_word) || same_word(update_item, age_word);
     op_pick = |op_valid && !op_conflict && !(read_item.valid && read_item.sweep)
-           && !flushing && !flush_request && !settling;
+           && !flushing && !flush_request && !settling && !cost_changed;
     sweep_pick = age_request && !(|op_valid) && !read_item.valid && !sweep_conflict && !flushing && !flush_request
-              && !settling;
+              && !settling && !cost_changed;
     op_ready = '0;
     if (op_pick) op_ready[op_owner] = 1'b1;
   end
 
-  assign scan_ready = !read_item.valid && !flushing;
-  assign read_word  = read_item.valid ? word_of(read_item) : scan_word;
+  assign scan_ready     = !read_item.valid && !flushing;
+  assign read_word      = read_item.valid ? word_of(read_item) : scan_word;
+  assign read_collision = write_enable && !read_item.valid && write_word == scan_word;
 
   logic [1:0] scan_pending;
   always_ff @(posedge clk) begin
@@ -129,19 +151,19 @@ module session_map
   end
   assign scan_data = read_data;
 
+  // the operation is loaded whether or not it is issued, so that only valid
+  // waits for the issue decision; the next stage clears an item not issued
   always_ff @(posedge clk) begin
-    read_item <= '0;
-    if (op_pick) begin
-      read_item.valid <= 1'b1;
-      read_item.owner <= op_owner;
-      read_item.op    <= op[op_owner];
-    end else if (sweep_pick) begin
-      read_item.valid     <= 1'b1;
-      read_item.sweep     <= 1'b1;
-      read_item.op.kind   <= SOP_AGE;
-      read_item.op.handle <= {age_word, 1'b0};
+    read_item.valid <= op_pick || sweep_pick;
+    read_item.sweep <= !(|op_valid);
+    read_item.owner <= op_owner;
+    read_item.op    <= op[op_owner];
+    if (!(|op_valid)) begin
+      read_item.op.kind       <= SOP_AGE;
+      read_item.op.handle     <= {age_word, 1'b0};
+      read_item.op.generation <= '0;
     end
-    wait1_item   <= read_item;
+    wait1_item   <= read_item.valid ? read_item : '0;
     wait2_item   <= wait1_item;
     compute_item <= wait2_item;
     update_item  <= compute_item;
@@ -171,8 +193,21 @@ module session_map
     if (reset) history_valid <= '0;
   end
 
-  // entry update
-  logic [5:0] usable_mask;
+  // the map takes in link and enable changes a clock late, together with the
+  // epochs of the same clock, so that a choice and the epoch it stamps always
+  // come from one view. Every choice therefore leaves out an analyzer from the
+  // clock after its loss.
+  logic [ANALYZERS-1:0]      usable_seen;
+  logic [ANALYZERS-1:0][2:0] epoch_seen;
+  logic                      any_usable;
+  logic [5:0]                usable_mask;
+
+  always_ff @(posedge clk) begin
+    usable_seen <= usable;
+    epoch_seen  <= epoch;
+    any_usable  <= |usable;
+  end
+
   always_comb begin
     usable_mask = '0;
     usable_mask[ANALYZERS-1:0] = usable;
@@ -182,6 +217,12 @@ module session_map
                                     input logic [ANALYZERS-1:0][2:0] epochs);
     if (32'(analyzer) >= ANALYZERS) return 1'b1;
     return stamp != epochs[analyzer];
+  endfunction
+
+  function automatic logic [2:0] live_index_of(input logic [5:0][2:0] index, input logic [5:0] mask);
+    logic [2:0] n;
+    n = live_count(mask);
+    return (n == '0) ? 3'd0 : index[n - 3'd1];
   endfunction
 
   function automatic logic [3:0] saturated_increment(input logic [3:0] value);
@@ -203,7 +244,7 @@ module session_map
   // the first compute stage registers the word, the entry and every decision
   // that does not need the analyzer choice; the second applies the choice
   logic [35:0] word;
-  logic [3:0]  hashed_early;
+  logic [5:0][2:0] hash_index;
   logic        want_move, want_place, want_allocate, want_free, want_connect, mismatch, clear_idle;
   logic        first_reserved;
   session_t    first_entry;
@@ -214,7 +255,7 @@ module session_map
 
   always_comb begin
     first_entry    = compute_item.op.handle[0] ? session_t'(read_data[35:18]) : session_t'(read_data[17:0]);
-    first_stale    = is_stale(first_entry.analyzer, first_entry.epoch, epoch);
+    first_stale    = is_stale(first_entry.analyzer, first_entry.epoch, epoch_seen);
     first_reserved = compute_item.op.handle[15:$clog2(npb_pkg::RESERVED_SESSIONS)] == '0;
   end
 
@@ -225,8 +266,10 @@ module session_map
 
   always_ff @(posedge clk) begin
     logic move_next, allocate_next, free_next, operation;
-    hashed_early <= choose_by_hash({wait2_item.op.handle[5:0], 10'd0}, usable_mask);
-    hashed       <= hashed_early;
+    // reserved placement: the index among n live analyzers for every n, then
+    // the analyzer from the mask that the update stage will see
+    for (int n = 1; n <= 6; n++) hash_index[n - 1] <= 3'((9'(wait2_item.op.handle[5:0]) * 9'(n)) >> 6);
+    hashed <= live_select({usable_mask == '0, live_index_of(hash_index, usable_mask)}, usable_mask);
     word         <= read_data;
     entry        <= first_entry;
     // the write register and history positions as they will stand in the next clock
@@ -282,11 +325,11 @@ module session_map
   end
 
   // analyzer choice. The loads are kept here as well, and for x below y,
-  // beats[x][y] says that x has the smaller load or an equal one. Every session
-  // gained or lost updates both in the clock it is decided, so the item in the
-  // next clock chooses with it.
+  // beats[x * ANALYZERS + y] says that x has the smaller load or an equal one.
+  // Every session gained or lost updates both in the clock it is decided, so
+  // the item in the next clock chooses with it.
   logic [ANALYZERS-1:0][19:0] fast_load;
-  logic [ANALYZERS-1:0][ANALYZERS-1:0] beats;
+  logic [ANALYZERS*ANALYZERS-1:0] beats;
   logic [ANALYZERS-1:0][3:0] cost_used;
   logic [ANALYZERS-1:0]      best_onehot;
   logic [2:0]                best;
@@ -297,15 +340,15 @@ module session_map
     best        = '0;
     for (int x = 0; x < ANALYZERS; x++) begin
       logic wins;
-      wins = usable[x];
+      wins = usable_seen[x];
       for (int y = 0; y < ANALYZERS; y++) begin
-        if (y > x && usable[y] && !beats[x][y]) wins = 1'b0;
-        if (y < x && usable[y] && beats[y][x]) wins = 1'b0;
+        if (y > x && usable_seen[y] && !beats[x * ANALYZERS + y]) wins = 1'b0;
+        if (y < x && usable_seen[y] && beats[y * ANALYZERS + x]) wins = 1'b0;
       end
       best_onehot[x] = wins;
       if (wins) best = 3'(x);
     end
-    best_valid = |usable;
+    best_valid = any_usable;
   end
 
   always_comb begin
@@ -324,18 +367,18 @@ module session_map
     if (allocate_entry) begin
       updated.valid       = 1'b1;
       updated.analyzer    = best;
-      updated.epoch       = epoch[best];
+      updated.epoch       = epoch_seen[best];
       updated.connections = '0;
       updated.idle        = '0;
     end
     if (place_reserved) begin
       updated.valid    = 1'b1;
       updated.analyzer = hashed[2:0];
-      updated.epoch    = epoch[hashed[2:0]];
+      updated.epoch    = epoch_seen[hashed[2:0]];
     end
     if (move_entry) begin
       updated.analyzer = best;
-      updated.epoch    = epoch[best];
+      updated.epoch    = epoch_seen[best];
     end
     if (free_entry) begin
       updated.valid       = 1'b0;
@@ -393,20 +436,25 @@ module session_map
   // selects among them in the next clock. Registering all three also keeps
   // synthesis from sharing one compare behind the select.
   logic [ANALYZERS-1:0][19:0] load_up, load_down, lower, raised;
-  logic [ANALYZERS-1:0][ANALYZERS-1:0] beats_kept, beats_raised, beats_lowered;
+  logic [ANALYZERS*ANALYZERS-1:0] beats_kept, beats_raised, beats_lowered;
   logic [ANALYZERS-1:0] gained;
 
   // a subtraction rather than a compare, so that the sign leaves the carry chain
   // with no logic after it
-  function automatic logic [20:0] difference(input logic [19:0] a, input logic [19:0] b);
-    return {1'b0, a} - {1'b0, b};
+  function automatic logic borrow(input logic [19:0] a, input logic [19:0] b);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[20];
   endfunction
 
   always_comb begin
     beats = '0;
     for (int x = 0; x < ANALYZERS; x++)
       for (int y = x + 1; y < ANALYZERS; y++)
-        beats[x][y] = gained[x] ? beats_raised[x][y] : gained[y] ? beats_lowered[x][y] : beats_kept[x][y];
+        beats[x * ANALYZERS + y] = gained[x] ? beats_raised[x * ANALYZERS + y]
+                                 : gained[y] ? beats_lowered[x * ANALYZERS + y] : beats_kept[x * ANALYZERS + y];
   end
 
   always_comb begin
@@ -433,9 +481,9 @@ module session_map
     end
     for (int x = 0; x < ANALYZERS; x++) begin
       for (int y = x + 1; y < ANALYZERS; y++) begin
-        beats_kept[x][y]    <= !difference(lower[y], lower[x])[20];
-        beats_raised[x][y]  <= !difference(lower[y], raised[x])[20];
-        beats_lowered[x][y] <= !difference(raised[y], lower[x])[20];
+        beats_kept[x * ANALYZERS + y]    <= !borrow(lower[y], lower[x]);
+        beats_raised[x * ANALYZERS + y]  <= !borrow(lower[y], raised[x]);
+        beats_lowered[x * ANALYZERS + y] <= !borrow(raised[y], lower[x]);
       end
     end
     gained <= gain_any;
@@ -454,8 +502,9 @@ module session_map
 
   // the loads and compares are formed again after reset, a flush and a weight
   // change, with nothing in the pipeline
-  assign drained  = pipe_empty && !(|second_drop) && !(|count_up) && !(|count_down);
-  assign settling = settle_request || settle_step != '0;
+  assign drained      = pipe_empty && !(|second_drop) && !(|count_up) && !(|count_down);
+  assign settling     = settle_request || settle_step != '0;
+  assign cost_changed = cost != cost_used;
 
   always_ff @(posedge clk) begin
     settle_step <= {settle_step[0], 1'b0};
@@ -476,7 +525,10 @@ module session_map
     for (int a = 0; a < ANALYZERS; a++) load[a] <= weighted_load(sessions[a], cost[a]);
   end
 
-  // compute and write
+  // compute and write; TOTAL follows a clock after the write decision
+  logic       total_gain;
+  logic [1:0] total_loss;
+
   always_ff @(posedge clk) begin
     write_enable    <= 1'b0;
     write_forward   <= 1'b0;
@@ -488,8 +540,11 @@ module session_map
     count_up        <= gain_any;
     count_down      <= '0;
     second_drop     <= '0;
+    total_gain      <= 1'b0;
+    total_loss      <= '0;
 
     for (int a = 0; a < ANALYZERS; a++) sessions[a] <= sessions[a] + 17'(count_up[a]) - 17'(count_down[a]);
+    total <= total + 17'(total_gain) - 17'(total_loss);
 
     if (update_item.valid && update_item.sweep) begin
       write_enable <= aged != word;
@@ -500,7 +555,7 @@ module session_map
         count_down[a]  <= 2'(lose_aged[a]) + 2'(lose_second[a]);
         second_drop[a] <= lose_second[a];
       end
-      total <= total - 17'(aged_free[0]) - 17'(aged_free[1]);
+      total_loss <= 2'(aged_free[0]) + 2'(aged_free[1]);
     end else if (update_item.valid) begin
       write_enable  <= current_kind != SOP_READ && !refused;
       write_forward <= current_kind != SOP_READ && !refused;
@@ -510,12 +565,13 @@ module session_map
       result.entry   <= updated;
       // a session just bound or placed carries its analyzer's epoch
       result.usable  <= allocate_entry || move_entry || place_reserved
-                        || (!free_entry && entry.valid && !is_stale(entry.analyzer, entry.epoch, epoch));
+                        || (!free_entry && entry.valid && !is_stale(entry.analyzer, entry.epoch, epoch_seen));
       result.refused <= refused;
       result_valid <= !update_item.owner;
 
       for (int a = 0; a < ANALYZERS; a++) count_down[a] <= 2'(drop_any[a]);
-      if (!reserved) total <= total + 17'(allocate_entry) - 17'(free_entry);
+      total_gain <= !reserved && allocate_entry;
+      total_loss <= 2'(!reserved && free_entry);
       event_allocated <= allocate_entry;
       event_freed     <= free_entry;
       event_moved     <= move_entry || (place_reserved && entry.valid);
@@ -560,6 +616,8 @@ module session_map
       result_valid  <= 1'b0;
       sessions      <= '0;
       total         <= '0;
+      total_gain    <= 1'b0;
+      total_loss    <= '0;
       count_up      <= '0;
       count_down    <= '0;
       second_drop   <= '0;

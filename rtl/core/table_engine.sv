@@ -107,8 +107,11 @@ module table_engine
   logic [ANALYZERS-1:0][3:0] weight;
   logic [ANALYZERS-1:0][3:0] cost;
 
-  always_comb begin
-    for (int a = 0; a < ANALYZERS; a++) cost[a] = weight_cost(weight[a]);
+  // the cost follows a weight write a clock later, which keeps the decode off
+  // the map's settle logic
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < ANALYZERS; a++) cost[a] <= weight_cost(weight[a]);
+    if (reset) cost <= {ANALYZERS{weight_cost(4'd1)}};
   end
 
   // time base
@@ -137,7 +140,7 @@ module table_engine
   logic [5:0]                usable_mask;
 
   always_comb begin
-    for (int a = 0; a < ANALYZERS; a++) session_epoch[a] = epoch[a][2:0];
+    for (int a = 0; a < ANALYZERS; a++) session_epoch[a] = 3'(epoch[a]);
     usable = live & enable;
     usable_mask = '0;
     usable_mask[ANALYZERS-1:0] = usable;
@@ -174,6 +177,14 @@ module table_engine
     .epoch(session_epoch), .usable, .cost, .age_limit,
     .sessions, .load, .total,
     .event_allocated, .event_freed, .event_aged, .event_moved);
+
+  // the allocation tests take the health and map state a clock late
+  logic any_usable, map_full;
+
+  always_ff @(posedge clk) begin
+    any_usable <= |usable;
+    map_full   <= total == MAP_CAPACITY;
+  end
 
   logic           pass_scan_valid, pass_scan_ready;
   logic [14:0]    pass_scan_word;
@@ -212,8 +223,10 @@ module table_engine
   logic        scrub_stash;
   logic [3:0]  scrub_index;
   logic [63:0] scrub_mix;
+  logic [17:0] scrub_bucket;
   slot_t       scrub_expected, scrub_replacement;
   logic        scrub_unchanged;
+  logic [2:0]  scrub_same;      // stash entry, primary slot 0, primary slot 1
   logic        scrub_pass_end;
   logic [3:0]  scrub_stash_index;
   logic        stash_read_valid;
@@ -302,11 +315,12 @@ module table_engine
   logic [31:0]    cur_hash;
   fragment_kind_t cur_fragment;
   logic [79:0]    cur_fragment_id;
+  logic           cur_dropped, cur_flushed;
 
-  // intake: the lane that has waited longest, ties to the lowest lane; older[i][j]
+  // intake: the lane that has waited longest, ties to the lowest lane; older[i*TAPS + j]
   // is set while lane i's request has waited longer than lane j's
   logic [TAPS-1:0]            waiting;
-  logic [TAPS-1:0][TAPS-1:0]  older;
+  logic [TAPS*TAPS-1:0]       older;
   logic                       grant_valid;
   logic                       grant_control;
   logic [LANE_BITS-1:0]       grant;
@@ -330,7 +344,7 @@ module table_engine
       logic oldest;
       oldest = waiting[l] && !taken[l];
       for (int j = 0; j < TAPS; j++)
-        if (j != l && waiting[j] && !taken[j] && !older[l][j]) oldest = 1'b0;
+        if (j != l && waiting[j] && !taken[j] && !older[l*TAPS + j]) oldest = 1'b0;
       if (oldest) begin
         next_grant_valid = 1'b1;
         next_grant = LANE_BITS'(l);
@@ -345,8 +359,8 @@ module table_engine
       for (int j = 0; j < TAPS; j++) begin
         // a lane that starts waiting is younger than every waiting lane, and
         // older than the higher lanes that start in the same clock
-        if (arriving[l]) older[l][j] <= !(waiting[j] && !taken[j]) && !(arriving[j] && j < l);
-        else if (arriving[j] && waiting[l] && !taken[l]) older[l][j] <= 1'b1;
+        if (arriving[l]) older[l*TAPS + j] <= !(waiting[j] && !taken[j]) && !(arriving[j] && j < l);
+        else if (arriving[j] && waiting[l] && !taken[l]) older[l*TAPS + j] <= 1'b1;
       end
     end
     grant_valid   <= next_grant_valid;
@@ -524,7 +538,7 @@ module table_engine
   engine_request_t ctl_store [QUEUE];
 
   assign ctl_full = ctl_count == 5'(QUEUE);
-  assign ctl_pop  = state == X_RESPOND && cur_kind == E_CONTROL && !q_dropped[hx];
+  assign ctl_pop  = state == X_RESPOND && cur_kind == E_CONTROL && !cur_dropped;
 
   always_ff @(posedge clk) begin
     if (ctl_load) ctl_store[ctl_tail] <= request[grant];
@@ -558,8 +572,8 @@ module table_engine
   engine_request_t              pf_message;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PREFETCH-1:0]          pf_wanted, pf_mixed, pf_dirty;
-  logic [PREFETCH-1:0][1:0]     pf_arrived;
-  logic [PREFETCH-1:0][1:0]     pf_bad;
+  logic [2*PREFETCH-1:0]        pf_arrived;
+  logic [2*PREFETCH-1:0]        pf_bad;
   logic [PREFETCH-1:0][63:0]    pf_mix;
   logic [2:0]                   pf_key, pf_issue_key;
   logic [2:0]                   pf_round;
@@ -606,6 +620,7 @@ module table_engine
   logic [5:0]  read_outstanding;
 
   sram_req_t port_request;
+  logic      port_staged;
   logic      replaying;
 
   assign ex_request_taken = ex_request_valid && out_free;
@@ -626,18 +641,44 @@ module table_engine
     .request_ready(out_free),
     .sram_request(table_sram_request), .sram_request_valid(table_sram_request_valid),
     .sram_request_ready(table_sram_request_ready), .sram_response_valid(table_sram_response_valid),
-    .sram_restart, .replaying, .reads_outstanding(read_outstanding));
+    .sram_restart, .request_staged(port_staged), .replaying, .reads_outstanding(read_outstanding));
 
-  // lookup reads, two pairs for each queued entry in queue order
-  logic [3:0] issue_entry;
-  assign issue_entry = q_issue;
-  assign issue_valid = q_valid[issue_entry] && q_reads[issue_entry] && q_issued[issue_entry] != 2'd2
-                    && !flushing && !flush_request;
+  // lookup reads, two pairs for each queued entry in queue order. The next read
+  // waits in a register, so the queue state stays out of the port arbitration,
+  // and it counts as issued from the clock it is loaded. A write taken while it
+  // waits marks the entry dirty although the read follows the write, which
+  // only costs a replay. The bucket comes from a distributed RAM copy of
+  // q_bucket.
+  logic [3:0]  issue_entry;
+  logic        issue_odd;
+  logic        issue_load;
+  logic [17:0] issue_pair_bucket;
+  (* ram_style = "distributed" *)
+  logic [17:0] issue_bucket [QUEUE];
+
+  always_ff @(posedge clk)
+    if (q_push) issue_bucket[q_tail] <= mix_right[17:0];
+
+  assign issue_load = (!issue_valid || issue_taken) && q_valid[q_issue] && q_reads[q_issue]
+                   && q_issued[q_issue] != 2'd2 && !flushing && !flush_request;
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      issue_valid       <= 1'b1;
+      issue_entry       <= q_issue;
+      issue_odd         <= 1'(q_issued[q_issue]);
+      issue_pair_bucket <= issue_bucket[q_issue];
+    end else if (issue_taken) begin
+      issue_valid <= 1'b0;
+    end
+    if (reset) issue_valid <= 1'b0;
+  end
+
   always_comb begin
     issue_request.write = 1'b0;
     issue_request.wdata = '0;
-    issue_request.pair  = {1'b0, q_bucket[issue_entry], q_issued[issue_entry][0]};
-    issue_request.tag   = {1'b0, issue_entry, q_issued[issue_entry][0]};
+    issue_request.pair  = {1'b0, issue_pair_bucket, issue_odd};
+    issue_request.tag   = {1'b0, issue_entry, issue_odd};
   end
 
   // read data by tag: 0 to 31 queue entries, 32 to 43 prefetch, 48 and 49 execute
@@ -662,12 +703,19 @@ module table_engine
 
   // key under work
   key_op_t        key_op;
+  // a key of the control message is read by its number (key_source) through
+  // the prefetch's key multiplexer; key_value holds only the connection and
+  // delete keys (key_source 7)
   key_t           key_value;
-  logic [2:0]     key_source;       // prefetched key, 7 for none
+  logic [2:0]     key_source;
+  logic           key_takes_source;
   logic [63:0]    key_mix_value;
   logic [2:0]     key_round;
   logic [31:0]    key_left, key_right, key_constant;
-  logic [17:0]    key_bucket, key_alternate;
+  logic [17:0]    key_alternate;
+  // bucket and tag are always those of the mix under work; a scrub writes by
+  // scrub_bucket instead
+  logic [17:0]    key_bucket;
   logic [45:0]    key_tag;
   slot_t [1:0]    primary_slots, alternate_slots, target_slots;
   logic           alternate_known;
@@ -720,7 +768,6 @@ module table_engine
   logic           create_message;
   logic           header_unknown;
   logic [2:0]     allocate_laps;
-  key_t           imsi_key;
   logic [3:0]     delete_bearer;
   logic [15:0]    allocate_next;
 
@@ -749,7 +796,7 @@ module table_engine
   end
 
   // drain end server state, used by the execute's port and write sharing
-  typedef enum logic [2:0] {D_IDLE, D_COUNT, D_READ0, D_READ1, D_WAIT, D_MATCH, D_DECIDE, D_WRITE} drain_state_t;
+  typedef enum logic [3:0] {D_IDLE, D_COUNT, D_COUNTED, D_READ0, D_READ1, D_WAIT, D_MATCH, D_DECIDE, D_WRITE} drain_state_t;
 
   drain_state_t drain_state;
   logic         drain_wanted;
@@ -769,6 +816,7 @@ module table_engine
   logic [LANE_BITS-1:0] count_lane;
   logic                 count_flushing;
   logic                 flight_hit;
+  logic                 flight_seen;
 
   table_stash stash (
     .clk, .reset, .clear(flushing),
@@ -780,6 +828,17 @@ module table_engine
     .write(stash_write), .write_valid(stash_write_valid), .write_index(stash_write_index),
     .write_mix(stash_write_mix), .write_handle(stash_write_slot.handle),
     .write_generation(stash_write_slot.generation), .write_state(stash_write_slot.state), .used(stash_used));
+
+  // the slot select follows the three compares, which is smaller than a
+  // compare behind a select
+  always_comb begin
+    scrub_same[0] = stash_entry_q == scrub_expected;
+    scrub_same[1] = primary_slots[0] == scrub_expected;
+    scrub_same[2] = primary_slots[1] == scrub_expected;
+  end
+
+  assign key_bucket = bucket_of(key_mix_value);
+  assign key_tag    = tag_of(key_mix_value);
 
   always_ff @(posedge clk) begin
     stash_entry_q       <= stash_entry;
@@ -910,6 +969,21 @@ module table_engine
   assign sop[0]       = sop_request;
   assign sop_valid[0] = state == X_SOP || side_go;
 
+  // the map's result register also takes the results of the rebind pass, which
+  // can follow in the next clock, so the execute's own result is captured as
+  // it arrives, with its generation compares
+  session_result_t sop_answer;
+  logic            sop_same_found, sop_same_stash, sop_same_free;
+
+  always_ff @(posedge clk) begin
+    if (state == X_SOP_WAIT && sop_done && !side_in_map) begin
+      sop_answer     <= sop_result;
+      sop_same_found <= sop_result.entry.valid && sop_result.entry.generation == found_slot.generation;
+      sop_same_stash <= sop_result.entry.valid && sop_result.entry.generation == stash_entry_q.generation;
+      sop_same_free  <= sop_result.entry.valid && sop_result.entry.generation == free_slots[free_position].generation;
+    end
+  end
+
   always_ff @(posedge clk) begin
     side_go <= side_load;
     if (side_load) side_go_drain <= drain_map_want;
@@ -930,7 +1004,6 @@ module table_engine
                        || (read_valid[{q_head, 1'b0}] && read_valid[{q_head, 1'b1}]));
 
   assign check_handle    = key_special ? key_session : found_slot.handle;
-  assign imsi_key        = '{{4'hF, ctl.imsi[59:32]}, ctl.imsi[31:0]};
 
   /* verilator lint_off UNUSEDSIGNAL */
   // a message's session comes only from a live bound slot of a full session
@@ -974,6 +1047,8 @@ module table_engine
         cur_hash        <= q_head_data.hash;
         cur_fragment    <= q_head_data.fragment;
         cur_fragment_id <= q_head_data.fragment_id;
+        cur_dropped     <= q_dropped[hx];
+        cur_flushed     <= q_flushed[hx];
         ctl_kind        <= ctl.kind;
         ctl_message     <= ctl.message;
         ctl_accepted    <= ctl.accepted;
@@ -981,8 +1056,6 @@ module table_engine
         ctl_has_sender  <= ctl.has_sender;
         ctl_fteid_count <= ctl.fteid_count;
         key_mix_value   <= q_head_data.mix;
-        key_bucket      <= bucket_of(q_head_data.mix);
-        key_tag         <= tag_of(q_head_data.mix);
         key_alternate   <= bucket_of(q_head_data.mix) ^ alternate_step(tag_of(q_head_data.mix));
         for (int i = 0; i < 2; i++) begin
           primary_slots[i] <= read_bad[{hx, 1'(i)}] ? slot_t'('0)
@@ -995,11 +1068,11 @@ module table_engine
       end
 
       X_START: begin
-        if (q_dropped[hx]) begin
+        if (cur_dropped) begin
           count_control_drops <= count_control_drops + 32'd1;
-          resp_disposition    <= DISP_DISCARD;
+          resp_disposition    <= disposition_t'(DISP_DISCARD);
           state               <= X_RESPOND;
-        end else if (flushing || q_flushed[hx]) begin
+        end else if (flushing || cur_flushed) begin
           state <= X_HASH;
         end else if (cur_fragment == FRAG_LATER) begin
           state <= X_FRAGMENT_READ;
@@ -1016,7 +1089,7 @@ module table_engine
             E_SCRUB: begin
               stash_index   <= scrub_index;
               key_mix_value <= scrub_mix;
-              state <= scrub_stash ? X_SCRUB_WAIT : X_SCRUB;
+              state <= exec_t'(scrub_stash ? X_SCRUB_WAIT : X_SCRUB);
             end
             default: state <= X_HASH;
           endcase
@@ -1025,9 +1098,9 @@ module table_engine
 
       // hash steering: direct for frames without a key, fallback for GTP
       X_HASH: begin
-        resp_disposition <= (cur_kind == E_HASH) ? DISP_DIRECT : DISP_FALLBACK;
+        resp_disposition <= disposition_t'((cur_kind == E_HASH) ? DISP_DIRECT : DISP_FALLBACK);
         resp_analyzer    <= hashed[2:0];
-        if (hashed[3]) resp_disposition <= DISP_DISCARD;
+        if (hashed[3]) resp_disposition <= disposition_t'(DISP_DISCARD);
         state <= X_RESPOND;
       end
 
@@ -1042,8 +1115,6 @@ module table_engine
           cur_hash      <= fragment_hash;
           key_special   <= 1'b0;
           key_mix_value <= fragment_mix;
-          key_bucket    <= bucket_of(fragment_mix);
-          key_tag       <= tag_of(fragment_mix);
           key_alternate <= bucket_of(fragment_mix) ^ alternate_step(tag_of(fragment_mix));
           read_bucket   <= bucket_of(fragment_mix);
           read_return   <= X_KEY_READ;
@@ -1052,7 +1123,7 @@ module table_engine
           count_lookups <= count_lookups + 32'd1;
           state         <= X_READ0;
         end else begin
-          resp_disposition <= fragment_analyzer[3] ? DISP_DISCARD : DISP_DIRECT;
+          resp_disposition <= disposition_t'(fragment_analyzer[3] ? DISP_DISCARD : DISP_DIRECT);
           resp_analyzer    <= fragment_analyzer[2:0];
           state <= X_RESPOND;
         end
@@ -1066,7 +1137,7 @@ module table_engine
         response.analyzer <= resp_analyzer;
         response.queue_number <= resp_queue;
         if (cur_fragment == FRAG_FIRST) fragment_record <= 1'b1;
-        if (resp_disposition == DISP_DISCARD && !q_dropped[hx]) count_no_analyzer <= count_no_analyzer + 32'd1;
+        if (resp_disposition == DISP_DISCARD && !cur_dropped) count_no_analyzer <= count_no_analyzer + 32'd1;
         state <= X_IDLE;
       end
 
@@ -1117,10 +1188,10 @@ module table_engine
       end
       // a hit resolves its session; a fallback slot also restarts its idle count
       X_LOOKUP_TOUCH: begin
-        resp_analyzer    <= sop_result.entry.analyzer;
-        resp_disposition <= !sop_result.usable ? DISP_DISCARD
-                          : !full_session(found_slot.handle) ? DISP_FALLBACK : DISP_DIRECT;
-        if (sop_result.refused) begin
+        resp_analyzer    <= sop_answer.entry.analyzer;
+        resp_disposition <= disposition_t'(!sop_answer.usable ? DISP_DISCARD
+                          : !full_session(found_slot.handle) ? DISP_FALLBACK : DISP_DIRECT);
+        if (sop_answer.refused) begin
           // a slot of a freed session is a miss
           state <= X_PEND_NEXT;
         end else begin
@@ -1138,9 +1209,8 @@ module table_engine
       // takes a clock, and the compare is registered before the write
       X_SCRUB_WAIT: state <= X_SCRUB;
       X_SCRUB: begin
-        scrub_unchanged <= scrub_stash
-                         ? stash_match && stash_match_index == scrub_index && stash_entry_q == scrub_expected
-                         : primary_slots[scrub_index[0]] == scrub_expected;
+        scrub_unchanged <= scrub_stash ? stash_match && stash_match_index == scrub_index && scrub_same[0]
+                         : scrub_index[0] ? scrub_same[2] : scrub_same[1];
         state <= X_SCRUB_APPLY;
       end
       X_SCRUB_APPLY: begin
@@ -1148,11 +1218,11 @@ module table_engine
           stash_write       <= 1'b1;
           stash_write_valid <= scrub_replacement.state != SLOT_EMPTY;
           stash_write_index <= scrub_index;
-          stash_write_mix   <= scrub_mix;
+          stash_write_mix   <= key_mix_value;
           stash_write_slot  <= scrub_replacement;
         end else if (scrub_unchanged) begin
           write_pending <= 1'b1;
-          write_pair    <= pair_of(key_bucket, scrub_index[0]);
+          write_pair    <= pair_of(scrub_bucket, scrub_index[0]);
           write_value   <= scrub_replacement;
         end
         state <= X_IDLE;
@@ -1189,7 +1259,6 @@ module table_engine
 
       X_CTL_OPEN: begin
         if (create_message && ctl_has_imsi) begin
-          key_value  <= imsi_key;
           key_source <= 3'd0;
           key_op     <= K_FIND;
           key_return <= X_CTL_IMSI;
@@ -1213,7 +1282,6 @@ module table_engine
 
       X_CTL_SENDER: begin
         if (ctl_has_sender && ctl_fteid_count != '0) begin
-          key_value  <= ctl.fteid[0];
           key_source <= 3'd1;
           key_op     <= K_FIND;
           key_return <= X_CTL_SENDER_FOUND;
@@ -1238,9 +1306,9 @@ module table_engine
       // round-robin from the last handle; after seven wraps in one scrubber pass
       // every allocation is refused until the pass ends
       X_CTL_ALLOCATE: begin
-        if (!(|usable)) begin
+        if (!any_usable) begin
           state <= X_HASH;
-        end else if (total == MAP_CAPACITY || allocate_laps == 3'd7) begin
+        end else if (map_full || allocate_laps == 3'd7) begin
           count_map_full <= count_map_full + 32'd1;
           state <= X_HASH;
         end else begin
@@ -1254,22 +1322,21 @@ module table_engine
       end
 
       X_CTL_ALLOCATE_WAIT: begin
-        if (sop_result.refused) state <= X_CTL_ALLOCATE;
+        if (sop_answer.refused) state <= X_CTL_ALLOCATE;
         else state <= X_CTL_SESSION;
       end
 
       X_CTL_SESSION: begin
-        session_analyzer   <= sop_result.entry.analyzer;
-        session_usable     <= sop_result.usable;
+        session_analyzer   <= sop_answer.entry.analyzer;
+        session_usable     <= sop_answer.usable;
         bind_handle        <= session_handle;
-        bind_generation    <= sop_result.entry.generation;
-        state <= sop_result.entry.valid ? X_CTL_BIND_HEADER : X_HASH;
+        bind_generation    <= sop_answer.entry.generation;
+        state <= exec_t'(sop_answer.entry.valid ? X_CTL_BIND_HEADER : X_HASH);
       end
 
       // bind the header key of an unknown session, the IMSI and the F-TEIDs
       X_CTL_BIND_HEADER: begin
         if (ctl_kind == REQ_GTPC && header_unknown) begin
-          key_value  <= ctl.key;
           key_source <= 3'd2;
           key_op     <= K_BIND;
           key_return <= X_CTL_BIND_IMSI;
@@ -1282,7 +1349,6 @@ module table_engine
 
       X_CTL_BIND_IMSI: begin
         if (binding_message && create_message && ctl_has_imsi) begin
-          key_value  <= imsi_key;
           key_source <= 3'd0;
           key_op     <= K_BIND;
           key_return <= X_CTL_BIND_FTEID;
@@ -1295,7 +1361,6 @@ module table_engine
 
       X_CTL_BIND_FTEID: begin
         if (binding_message && 3'(fteid_index) < ctl_fteid_count && !fteids_done) begin
-          key_value   <= ctl.fteid[fteid_index];
           key_source  <= (fteid_index == 2'd0) ? 3'd1 : 3'(fteid_index) + 3'd2;
           fteid_index <= fteid_index + 2'd1;
           fteids_done <= fteid_index == 2'd3;
@@ -1391,7 +1456,7 @@ module table_engine
 
       // the message goes to the analyzer its session had when it was resolved
       X_CTL_STEER: begin
-        resp_disposition <= session_usable ? DISP_DIRECT : DISP_DISCARD;
+        resp_disposition <= disposition_t'(session_usable ? DISP_DIRECT : DISP_DISCARD);
         resp_analyzer    <= session_analyzer;
         state <= X_RESPOND;
       end
@@ -1405,17 +1470,15 @@ module table_engine
           // a prefetched bucket is taken once it is in and no write waits
           if (pf_arrived_clean && !write_pending) begin
             key_mix_value    <= pf_mix[key_source];
-            key_bucket       <= bucket_of(pf_mix[key_source]);
-            key_tag          <= tag_of(pf_mix[key_source]);
             key_alternate    <= bucket_of(pf_mix[key_source]) ^ alternate_step(tag_of(pf_mix[key_source]));
             alternate_known  <= 1'b0;
-            primary_slots[0] <= pf_bad[key_source][0] ? slot_t'('0) : slot_t'(pf_even[key_source]);
-            primary_slots[1] <= pf_bad[key_source][1] ? slot_t'('0) : slot_t'(pf_odd[key_source]);
+            primary_slots[0] <= pf_bad[{key_source, 1'b0}] ? slot_t'('0) : slot_t'(pf_even[key_source]);
+            primary_slots[1] <= pf_bad[{key_source, 1'b1}] ? slot_t'('0) : slot_t'(pf_odd[key_source]);
             state            <= X_KEY_SETTLE;
           end
         end else if (key_round == 3'd0) begin
-          key_left     <= key_value.address;
-          key_right    <= key_value.teid;
+          key_left     <= (key_source == 3'd7) ? key_value.address : pf_source.address;
+          key_right    <= (key_source == 3'd7) ? key_value.teid : pf_source.teid;
           key_round    <= 3'd1;
           key_constant <= FEISTEL_C0;
         end else if (key_round != 3'd5) begin
@@ -1426,8 +1489,6 @@ module table_engine
         end else begin
           key_round     <= 3'd0;
           key_mix_value <= {key_left, key_right};
-          key_bucket    <= bucket_of({key_left, key_right});
-          key_tag       <= tag_of({key_left, key_right});
           key_alternate <= bucket_of({key_left, key_right}) ^ alternate_step(tag_of({key_left, key_right}));
           alternate_known <= 1'b0;
           read_bucket   <= bucket_of({key_left, key_right});
@@ -1442,7 +1503,7 @@ module table_engine
       end
 
       // tag compares are registered, so a probe follows its bucket by a clock
-      X_KEY_SETTLE: state <= alternate_known ? X_KEY_PROBE_A : X_KEY_PROBE_P;
+      X_KEY_SETTLE: state <= exec_t'(alternate_known ? X_KEY_PROBE_A : X_KEY_PROBE_P);
 
       X_KEY_PROBE_P: begin
         found       <= 1'b0;
@@ -1524,8 +1585,8 @@ module table_engine
       end
 
       X_KEY_CHECKED: begin
-        found_live <= sop_result.entry.valid && sop_result.entry.generation == found_slot.generation;
-        if (sop_result.entry.valid && sop_result.entry.generation == found_slot.generation)
+        found_live <= sop_same_found;
+        if (sop_same_found)
           count_hits <= count_hits + 32'd1;
         state <= X_KEY_DECIDE;
       end
@@ -1760,7 +1821,7 @@ module table_engine
       end
 
       X_INS_STASH_LIVE: begin
-        if (!sop_result.entry.valid || sop_result.entry.generation != stash_entry_q.generation) begin
+        if (!sop_same_stash) begin
           found_where <= 2'd2;
           found_index <= stash_index;
           found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
@@ -1800,7 +1861,7 @@ module table_engine
       X_FREE_WAIT: begin
         if (sop_return == X_FREE_WAIT) begin
           sop_return <= X_IDLE;
-          if (!sop_result.entry.valid || sop_result.entry.generation != free_slots[free_position].generation) begin
+          if (!sop_same_free) begin
             free_found <= 1'b1;
             free_index <= free_position;
             state <= resume(free_return);
@@ -1855,19 +1916,27 @@ module table_engine
       end
 
       // one lane of in-flight frames a clock, against their valid bits at the
-      // take. A flush cannot start before D_IDLE, so the flush state of the
-      // first clock is kept for the last.
+      // take. The compare of a lane is registered (flight_seen) and judged in
+      // the next clock. A flush cannot start before D_IDLE, so the flush state
+      // of the first clock is kept for the decision.
       D_COUNT: begin
         pending_drain_answer_queue <= drain_queue;
         count_lane <= count_lane + LANE_BITS'(1);
         if (count_lane == '0) count_flushing <= flushing;
-        if (flight_hit) begin
+        if (count_lane == LANE_BITS'(TAPS - 1)) drain_state <= D_COUNTED;
+        if (count_lane != '0 && flight_seen) begin
           pending_drain_answer_valid <= 1'b1;
           pending_drain_answer_done  <= 1'b0;
           drain_state <= D_IDLE;
-        end else if (count_lane != LANE_BITS'(TAPS - 1)) begin
-          drain_state <= D_COUNT;
-        end else if (count_lane == '0 ? flushing : count_flushing) begin
+        end
+      end
+
+      D_COUNTED: begin
+        if (flight_seen) begin
+          pending_drain_answer_valid <= 1'b1;
+          pending_drain_answer_done  <= 1'b0;
+          drain_state <= D_IDLE;
+        end else if (count_flushing) begin
           // the flush leaves no slot that names the queue
           pending_drain_answer_valid <= 1'b1;
           pending_drain_answer_done  <= 1'b1;
@@ -2016,6 +2085,8 @@ module table_engine
 
   assign flight_hit = |(flight_taken[count_lane] & flight_same);
 
+  always_ff @(posedge clk) flight_seen <= flight_hit;
+
   always_ff @(posedge clk) begin
     drain_wanted <= pending_report_valid && pending_report_drain && !drain_take && !(flush_request && !flushing);
 
@@ -2096,8 +2167,13 @@ module table_engine
 
   // prefetch sequencer
 
+  // the execute takes the key multiplexer in the clock it loads a key that the
+  // prefetch does not serve, and a prefetch load waits for that clock
+  assign key_takes_source = state == X_KEY_MIX && key_round == 3'd0 && pf_checked == key_source && !pf_serves
+                         && key_source != 3'd7;
+
   always_comb begin
-    case (pf_key)
+    case (key_takes_source ? key_source : pf_key)
       3'd0:    pf_source = '{{4'hF, pf_message.imsi[59:32]}, pf_message.imsi[31:0]};
       3'd1:    pf_source = pf_message.fteid[0];
       3'd2:    pf_source = pf_message.key;
@@ -2105,7 +2181,7 @@ module table_engine
       3'd4:    pf_source = pf_message.fteid[2];
       default: pf_source = pf_message.fteid[3];
     endcase
-    for (int k = 0; k < PREFETCH; k++) pf_ready[k] = pf_arrived[k] == 2'b11;
+    for (int k = 0; k < PREFETCH; k++) pf_ready[k] = pf_arrived[2*k +: 2] == 2'b11;
   end
 
   assign pf_message     = ctl_store[ctl_head];
@@ -2131,13 +2207,13 @@ module table_engine
     // one key at a time, a round a clock
     if (pf_live && pf_key < 3'(PREFETCH)) begin
       if (pf_round == 3'd0) begin
-        if (pf_wanted[pf_key]) begin
+        if (!pf_wanted[pf_key]) begin
+          pf_key <= pf_key + 3'd1;
+        end else if (!key_takes_source) begin
           pf_left     <= pf_source.address;
           pf_right    <= pf_source.teid;
           pf_constant <= FEISTEL_C0;
           pf_round    <= 3'd1;
-        end else begin
-          pf_key <= pf_key + 3'd1;
         end
       end else if (pf_round != 3'd5) begin
         pf_round    <= pf_round + 3'd1;
@@ -2161,8 +2237,8 @@ module table_engine
     end
 
     if (pf_answer) begin
-      pf_arrived[table_sram_response.tag[3:1]][table_sram_response.tag[0]] <= 1'b1;
-      pf_bad[table_sram_response.tag[3:1]][table_sram_response.tag[0]]     <= |table_sram_response.parity_error;
+      pf_arrived[table_sram_response.tag[3:0]] <= 1'b1;
+      pf_bad[table_sram_response.tag[3:0]]     <= |table_sram_response.parity_error;
     end
 
     for (int k = 0; k < PREFETCH; k++)
@@ -2207,9 +2283,9 @@ module table_engine
       q_tail                <= q_tail + 4'd1;
     end
 
-    if (issue_taken) begin
-      q_issued[issue_entry] <= q_issued[issue_entry] + 2'd1;
-      if (q_issued[issue_entry] == 2'd1) q_issue <= q_issue + 4'd1;
+    if (issue_load) begin
+      q_issued[q_issue] <= q_issued[q_issue] + 2'd1;
+      if (q_issued[q_issue] == 2'd1) q_issue <= q_issue + 4'd1;
     end else if (q_issue != q_tail && (!q_valid[q_issue] || !q_reads[q_issue] || q_flushed[q_issue]
                                        || q_issued[q_issue] == 2'd2)) begin
       q_issue <= q_issue + 4'd1;
@@ -2259,6 +2335,7 @@ module table_engine
       scrub_stash       <= proposal_stash;
       scrub_index       <= proposal_index;
       scrub_mix         <= proposal_mix;
+      scrub_bucket      <= proposal_bucket;
       scrub_expected    <= proposal_expected;
       scrub_replacement <= proposal_replacement;
     end
@@ -2305,7 +2382,7 @@ module table_engine
       flush_request <= 1'b1;
 
     if (flush_request && !flushing && state == X_IDLE && drain_state == D_IDLE && !mixing && !write_pending
-        && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy) begin
+        && !issue_valid && !port_staged && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy) begin
       flush_request     <= 1'b0;
       flushing          <= 1'b1;
       flush_write_valid <= 1'b1;

@@ -14,6 +14,7 @@ module table_port
   input  logic      sram_response_valid,
   input  logic      sram_restart,
 
+  output logic       request_staged,
   output logic       replaying,
   output logic [5:0] reads_outstanding
 );
@@ -40,6 +41,12 @@ module table_port
   logic       out_free;
   logic       issue;
 
+  // every request waits a clock in a stage register, which keeps the engine's
+  // arbitration off the output and history registers. It adds a clock to
+  // each request but keeps their order.
+  sram_req_t  stage;
+  logic       stage_valid;
+
   // the history is written a clock after the issue, to keep the write enables
   // of its many RAM cells off the request path. A restart cannot read the
   // newest entry before that clock.
@@ -48,28 +55,36 @@ module table_port
   sram_req_t  history_entry;
 
   assign out_free      = !sram_request_valid || sram_request_ready;
-  assign request_ready = out_free && !replaying && !sram_restart;
-  assign issue         = request_valid && request_ready;
+  assign issue          = stage_valid && out_free && !replaying && !sram_restart;
+  assign request_ready  = !stage_valid || issue;
+  assign request_staged = stage_valid;
   assign history_oldest    = history[history_next];
   assign history_drop_read = history_count == 7'(HISTORY) && !history_oldest.write;
 
   always_ff @(posedge clk) begin
+    if (request_valid && request_ready) begin
+      stage       <= request;
+      stage_valid <= 1'b1;
+    end else if (issue) begin
+      stage_valid <= 1'b0;
+    end
+
     if (sram_request_valid && sram_request_ready) sram_request_valid <= 1'b0;
 
     if (issue) begin
-      sram_request       <= request;
+      sram_request       <= stage;
       sram_request_valid <= 1'b1;
       history_next  <= history_next + 6'd1;
       if (history_count != 7'(HISTORY)) history_count <= history_count + 7'd1;
-      history_reads <= history_reads + 7'(!request.write) - 7'(history_drop_read);
+      history_reads <= history_reads + 7'(!stage.write) - 7'(history_drop_read);
     end
 
     history_write <= issue;
     history_slot  <= history_next;
-    history_entry <= request;
+    history_entry <= stage;
     if (history_write) history[history_slot] <= history_entry;
 
-    reads_outstanding <= reads_outstanding + 6'(issue && !request.write) - 6'(sram_response_valid);
+    reads_outstanding <= reads_outstanding + 6'(issue && !stage.write) - 6'(sram_response_valid);
 
     // replay every write, and every read still without a response, in order.
     // Each entry is read into replay_request a clock ahead of its use, to keep
@@ -104,6 +119,7 @@ module table_port
     end
 
     if (reset) begin
+      stage_valid        <= 1'b0;
       sram_request_valid <= 1'b0;
       history_next       <= '0;
       history_write      <= 1'b0;

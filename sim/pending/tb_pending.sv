@@ -216,10 +216,11 @@ module tb_pending;
         bind_backlog_queue.pop_front();
         bind_backlog_session.pop_front();
       end
-      if ((!pending_bind_valid || pending_bind_ready) && bind_backlog_queue.size() > (pending_bind_valid ? 1 : 0)) begin
+      // the binding on the port stays first in the backlog until it is taken
+      if ((!pending_bind_valid || pending_bind_ready) && bind_backlog_queue.size() != 0) begin
         pending_bind_valid   <= 1'b1;
-        pending_bind_queue   <= 16'(bind_backlog_queue[pending_bind_valid ? 1 : 0]);
-        pending_bind_session <= 16'(bind_backlog_session[pending_bind_valid ? 1 : 0]);
+        pending_bind_queue   <= 16'(bind_backlog_queue[0]);
+        pending_bind_session <= 16'(bind_backlog_session[0]);
       end
 
       if (requests.size() != 0 && requests[0].at <= now) begin
@@ -560,6 +561,9 @@ module tb_pending;
   int          corrupt_queue;
   int          corrupt_header_left;
   int          corrupt_descriptor_left;
+  int          corrupt_prefetch_left;
+  bit          bad_prefetch [int];
+  int          prefetch_faults;
 
   always @(posedge clk) begin
     sram_response_valid <= 1'b0;
@@ -587,6 +591,12 @@ module tb_pending;
             if (corrupt_header_left == 0)
               bad_pair[pair] = 1'b1;
           end
+          if (corrupt_prefetch_left > 0 && dut.stream_state.name() == "W_HEADER" && dut.stream_valid
+              && dut.stream_ready && int'(dut.stream_header.queue_number) == corrupt_queue) begin
+            corrupt_prefetch_left--;
+            if (corrupt_prefetch_left == 0)
+              bad_prefetch[pair] = 1'b1;
+          end
           if (corrupt_descriptor_left > 0 && pair == int'(DESCRIPTOR_BASE >> 1) + corrupt_queue) begin
             corrupt_descriptor_left--;
             if (corrupt_descriptor_left == 0)
@@ -607,6 +617,12 @@ module tb_pending;
           response.due = due;
           response.response.rdata = memory.exists(pair) ? memory[pair] : 70'h0;
           response.response.parity_error = bad_pair.exists(pair) ? 2'b10 : 2'b00;
+          // a header marked so reads bad once, and only through the prefetch
+          if (bad_prefetch.exists(pair) && sram_request.tag[5:4] == 2'b11) begin
+            response.response.parity_error = 2'b10;
+            bad_prefetch.delete(pair);
+            prefetch_faults++;
+          end
           response.response.tag = sram_request.tag;
           responses.push_back(response);
         end
@@ -705,6 +721,9 @@ module tb_pending;
     corrupt_queue           = -1;
     corrupt_header_left     = 0;
     corrupt_descriptor_left = 0;
+    corrupt_prefetch_left   = 0;
+    prefetch_faults         = 0;
+    bad_prefetch.delete();
     for (int l = 0; l < TAPS; l++) begin
       inflight[l].delete();
       handover[l].delete();
@@ -780,8 +799,12 @@ module tb_pending;
     foreach (frames[i]) begin
       if (frames[i].outputs > 1)
         repeated++;
-      if (frames[i].outputs == 0 && frames[i].decided >= 0)
+      if (frames[i].outputs == 0 && frames[i].decided >= 0) begin
         missing++;
+        if (trace)
+          $display("missing frame %0d %s key %0d queue %0d disposition %0d", i, frames[i].name, frames[i].key,
+                   frames[i].queue, frames[i].disposition);
+      end
     end
     check(repeated == 0, $sformatf("%0d frames delivered twice", repeated));
     if (!drops_allowed)
@@ -1147,7 +1170,8 @@ module tb_pending;
     pending_flush <= 1'b1;
     @(posedge clk);
     pending_flush <= 1'b0;
-    run_until_idle(us(2000));
+    // the flush visits every queue, 45,056 in the full build
+    run_until_idle(us(5000));
     check_delivery(1'b0);
     check_key_order();
     frames_pending = 0;
@@ -1255,6 +1279,225 @@ module tb_pending;
     expect_register("LOG_USED", R_LOG_USED, 0);
   endtask
 
+  // queues of one analyzer, all active behind a full egress queue, release
+  // their records in log order once it drains
+  task automatic test_release_order();
+    int previous;
+    int bad;
+    start_test("release_order");
+    for (int r = 0; r < 4; r++)
+      for (int k = 0; k < 6; k++)
+        void'(new_frame(k % TAPS, 60 + k, 200 + (k * 37 + r * 53) % 1200, $sformatf("O%0d_%0d", k, r),
+                        now + 10 + 300 * (6 * r + k)));
+    run_to(now + 7500);
+    block[1] = 1'b1;
+    for (int k = 0; k < 6; k++)
+      new_bind(60 + k, open_session(1), now + 5 + 20 * k);
+    run_to(now + 3000);
+    check(output_order.size() == 0, "nothing released while the egress queue is blocked");
+    block[1] = 1'b0;
+    run_until_idle(200000);
+    check_delivery(1'b0);
+    check_key_order();
+    bad = 0;
+    previous = -1;
+    foreach (output_order[i]) begin
+      if (previous >= 0 && frames[output_order[i]].decided < frames[previous].decided)
+        bad++;
+      previous = output_order[i];
+    end
+    check(output_order.size() == 24, "every record released");
+    check(bad == 0, $sformatf("%0d records released ahead of an older record of the same analyzer", bad));
+  endtask
+
+  // 64-byte frames of many keys: clocks per enqueue with the queues open, and
+  // clocks per record released, printed for the rate of design review row C14
+  task automatic test_rate();
+    int     keys;
+    int     count;
+    longint start;
+    longint enqueue_clocks;
+    longint release_clocks;
+    int     delivered;
+    start_test("rate");
+    keys = 48;
+    for (int k = 0; k < keys; k++)
+      void'(new_frame(k % TAPS, 70 + k, 64, $sformatf("A%0d", k), now + 10 + 20 * k));
+    run_to(now + 20 * keys + 2000);
+    count = 8 * keys;
+    start = now;
+    for (int i = 0; i < count; i++)
+      void'(new_frame(i % TAPS, 70 + (i * 7) % keys, 64, $sformatf("B%0d", i), now + 2 + i));
+    while (reports_logged < keys + count && now - start < 200000)
+      @(posedge clk);
+    enqueue_clocks = now - start;
+    check(reports_logged == keys + count, "every frame logged");
+    start = now;
+    for (int k = 0; k < keys; k++)
+      new_bind(70 + k, open_session(k % ANALYZERS), now + 2);
+    run_until_idle(400000);
+    release_clocks = now - start - 200;
+    delivered = 0;
+    foreach (frames[i])
+      if (frames[i].outputs == 1)
+        delivered++;
+    check(delivered == keys + count, "every record released");
+    check_delivery(1'b0);
+    check_key_order();
+    $display("rate: %0d enqueues of 64 bytes in %0d clocks, %0.1f clocks each", count, enqueue_clocks,
+             real'(enqueue_clocks) / count);
+    $display("rate: %0d records of 64 bytes released in %0d clocks, %0.1f clocks each", keys + count,
+             release_clocks, real'(release_clocks) / (keys + count));
+  endtask
+
+  // the damaged reads the parity test leaves out: a tail header at an
+  // enqueue, a descriptor at activation and in the tail walk, and a
+  // prefetched header
+  task automatic test_parity_paths();
+    logic [31:0] drops;
+    start_test("parity_paths");
+
+    // the third record of key 50 gets a bad header, and sixteen new queues
+    // push its queue out of the cache, so the next frame reads that header
+    corrupt_queue       = int'(pending_next_queue);
+    corrupt_header_left = 3;
+    for (int i = 0; i < 3; i++)
+      void'(new_frame(0, 50, 300, $sformatf("G%0d", i), now + 10 + 40 * i));
+    run_to(now + 1500);
+    for (int k = 0; k < 16; k++)
+      void'(new_frame(1, 51 + k, 100, $sformatf("H%0d", k), now + 10 + 30 * k));
+    run_to(now + 2000);
+    void'(new_frame(0, 50, 400, "G3", now + 10));
+    run_to(now + 1500);
+    check(frames[find("H15", 0)].queue % 16 == corrupt_queue % 16, "cache entry of key 50 reused");
+    register_read(R_DROPS, drops);
+    check(drops == 1, $sformatf("RECORD_DROPS reads %0d after the bad tail header, expected 1", drops));
+    for (int k = 0; k < 17; k++)
+      new_bind(50 + k, open_session(k % ANALYZERS), now + 5 + 10 * k);
+    run_until_idle(100000);
+    check_delivery(1'b1);
+    check_key_order();
+    for (int i = 0; i < 3; i++)
+      check(frames[find($sformatf("G%0d", i), 0)].outputs == 0, $sformatf("G%0d behind the bad tail dropped", i));
+    check(frames[find("G3", 0)].outputs == 1, "the queue starts again at the new record");
+    for (int k = 0; k < 16; k++)
+      check(frames[find($sformatf("H%0d", k), 0)].outputs == 1, $sformatf("H%0d released", k));
+    expect_register("RECORD_DROPS", R_DROPS, 1);
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+
+    // key 70's descriptor is written bad by its binding, so the activation
+    // reads it bad
+    corrupt_queue           = int'(pending_next_queue);
+    corrupt_descriptor_left = 5;
+    for (int i = 0; i < 3; i++)
+      void'(new_frame(2 % TAPS, 70, 500, $sformatf("J%0d", i), now + 10 + 40 * i));
+    run_to(now + 1500);
+    new_bind(70, open_session(2), now + 5);
+    run_until_idle(100000);
+    check(corrupt_descriptor_left == 0, "bad descriptor planted by the binding");
+    for (int i = 0; i < 3; i++)
+      check(frames[find($sformatf("J%0d", i), 0)].outputs == 0, $sformatf("J%0d dropped at activation", i));
+    expect_register("RECORD_DROPS", R_DROPS, 2);
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+
+    // key 80's record is at the log tail with a bad descriptor when key 81's
+    // record behind it is released, so the tail walk drops it
+    corrupt_queue           = int'(pending_next_queue);
+    corrupt_descriptor_left = 2;
+    void'(new_frame(0, 80, 300, "K0", now + 10));
+    void'(new_frame(1, 81, 300, "L0", now + 110));
+    run_to(now + 1500);
+    new_bind(81, open_session(1), now + 5);
+    run_to(now + 3000);
+    check(frames[find("L0", 0)].outputs == 1, "L0 released");
+    expect_register("RECORD_DROPS", R_DROPS, 3);
+    new_bind(80, open_session(3), now + 5);
+    run_until_idle(100000);
+    check(frames[find("K0", 0)].outputs == 0, "K0 dropped by the tail walk");
+    expect_register("RECORD_DROPS", R_DROPS, 3);
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+
+    // the prefetched header of key 90's second record reads bad once, and
+    // the header read again is good
+    corrupt_queue         = int'(pending_next_queue);
+    corrupt_prefetch_left = 2;
+    for (int i = 0; i < 4; i++)
+      void'(new_frame(3 % TAPS, 90, 600, $sformatf("M%0d", i), now + 10 + 40 * i));
+    run_to(now + 1500);
+    new_bind(90, open_session(1), now + 5);
+    run_until_idle(100000);
+    check(prefetch_faults == 1, $sformatf("%0d bad prefetch reads, expected 1", prefetch_faults));
+    for (int i = 0; i < 4; i++)
+      check(frames[find($sformatf("M%0d", i), 0)].outputs == 1, $sformatf("M%0d released", i));
+    check_key_order();
+    expect_register("RECORD_DROPS", R_DROPS, 3);
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+    check(irq_pulses == 3, $sformatf("%0d overflow pulses, expected 3", irq_pulses));
+  endtask
+
+  // a flush that starts while a flush step moves its pointer still starts
+  // from queue 0, so the queues behind the pointer are timed out
+  task automatic test_flush_restart();
+    start_test("flush_restart");
+    @(posedge clk);
+    pending_flush <= 1'b1;
+    @(posedge clk);
+    pending_flush <= 1'b0;
+    run_to(now + 2000);
+    for (int i = 0; i < 3; i++)
+      void'(new_frame(i % TAPS, 100 + i, 200, $sformatf("X%0d", i), now + 10 + 30 * i));
+    run_to(now + 1000);
+    check(frames[find("X2", 0)].queue < int'(dut.flush_pointer), "queues opened behind the flush pointer");
+    for (int k = 100; k < 103; k++)
+      key_flushed[k] = 1'b1;
+    while (!(dut.walk_state.name() == "W_INFO" && dut.walk_wait == '0 && dut.walk_job.name() == "J_FLUSH"))
+      @(posedge clk);
+    pending_flush <= 1'b1;
+    @(posedge clk);
+    pending_flush <= 1'b0;
+    run_to(now + 3000);
+    expect_register("TIMEOUTS", R_TIMEOUTS, 3);
+    run_until_idle(us(5000));
+    check_delivery(1'b0);
+    for (int i = 0; i < 3; i++)
+      check(frames[find($sformatf("X%0d", i), 0)].analyzer == reserved_of(100 + i) % ANALYZERS,
+            $sformatf("X%0d on its reserved session", i));
+    expect_register("QUEUES", R_QUEUES, 0);
+  endtask
+
+  // records released away from the log tail during a flush: the tail walk
+  // still gets its turns, so LOG_USED is back to zero long before the flush
+  // has passed every queue
+  task automatic test_flush_tail();
+    longint limit;
+    start_test("flush_tail");
+    @(posedge clk);
+    pending_flush <= 1'b1;
+    @(posedge clk);
+    pending_flush <= 1'b0;
+    run_to(now + 2000);
+    for (int i = 0; i < 6; i++)
+      void'(new_frame(0, 50 + i % 2, 300 + 40 * i, $sformatf("W%0d", i), now + 10 + 40 * i));
+    run_to(now + 1500);
+    check(frames[find("W0", 0)].queue < int'(dut.flush_pointer), "queues opened behind the flush pointer");
+    new_bind(51, open_session(1), now + 5);
+    run_to(now + 3000);
+    new_bind(50, open_session(2), now + 5);
+    limit = now + 50000;
+    while (now < limit && !(output_order.size() == 6 && key_state[50] == K_BOUND && key_state[51] == K_BOUND))
+      @(posedge clk);
+    run_to(now + 2000);
+    check_delivery(1'b0);
+    check_key_order();
+    check(dut.flushing, "flush still running at the check");
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+  endtask
+
   initial begin
     string only;
     reg_request   = '0;
@@ -1277,6 +1520,11 @@ module tb_pending;
     if (only == "" || only == "flush")         test_flush();
     if (only == "" || only == "no_analyzer")   test_no_analyzer();
     if (only == "" || only == "parity")        test_parity();
+    if (only == "" || only == "flush_tail")    test_flush_tail();
+    if (only == "" || only == "flush_restart") test_flush_restart();
+    if (only == "" || only == "release_order") test_release_order();
+    if (only == "" || only == "rate")          test_rate();
+    if (only == "" || only == "parity_paths")  test_parity_paths();
     if (only == "" || only == "murphi")        run_murphi_cases();
     if ($test$plusargs("profile"))
       $display("staged headers: %0d prefetched, %0d cached, %0d read", stage_sources[0], stage_sources[1],

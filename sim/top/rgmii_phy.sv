@@ -8,7 +8,9 @@ module rgmii_phy #(
   output logic [3:0] rxd,
   input  logic txc,
   input  logic tx_ctl,
-  input  logic [3:0] txd
+  input  logic [3:0] txd,
+  input  logic       mdc,
+  inout  wire        mdio
 );
 
   typedef struct {
@@ -195,6 +197,62 @@ module rgmii_phy #(
         finish_frame();
         capture = {};
       end
+    end
+  end
+
+  // clause 22 management at address PORT % 4 + 1 on its side's bus. Read data
+  // are driven 300 ns after the rising MDC edge, the latest the standard allows
+  localparam logic [4:0] MANAGEMENT_ADDRESS = 5'(PORT % 4 + 1);
+  localparam longint unsigned MANAGEMENT_DELAY_PS = 300000;
+
+  logic [15:0] management_registers [32];
+  logic        management_drive = 1'b0;
+  logic        management_out = 1'b1;
+  int          preamble_ones = 0;
+  int          management_bit = -1;
+  logic [13:0] management_header;
+  logic [15:0] management_data;
+  logic [15:0] management_read;
+
+  assign mdio = management_drive ? management_out : 1'bz;
+
+  initial foreach (management_registers[r])
+    management_registers[r] = 16'h4000 | 16'(PORT << 8) | 16'(r);
+
+  always @(posedge mdc) begin
+    if (management_bit < 0) begin
+      if (mdio === 1'b0 && preamble_ones >= 32) begin
+        management_bit = 1;
+        management_header = '0;
+      end
+      preamble_ones = (mdio === 1'b0) ? 0 : preamble_ones + 1;
+    end else begin
+      if (management_bit < 14)
+        management_header = {management_header[12:0], mdio === 1'b1};
+      else if (management_bit >= 16)
+        management_data = {management_data[14:0], mdio === 1'b1};
+
+      // header bits: start 01, opcode, PHY address, register
+      if (management_header[13:12] == 2'b01 && management_header[9:5] == MANAGEMENT_ADDRESS
+          && management_header[11:10] == 2'b10) begin
+        if (management_bit == 13)
+          management_read = management_registers[management_header[4:0]];
+        if (management_bit == 14) begin
+          management_out <= #(MANAGEMENT_DELAY_PS) 1'b0;
+          management_drive <= #(MANAGEMENT_DELAY_PS) 1'b1;
+        end else if (management_bit >= 15 && management_bit < 31) begin
+          management_out <= #(MANAGEMENT_DELAY_PS) management_read[30 - management_bit];
+        end else if (management_bit == 31) begin
+          management_drive <= #(MANAGEMENT_DELAY_PS) 1'b0;
+        end
+      end
+      if (management_bit == 31 && management_header[13:12] == 2'b01 && management_header[9:5] == MANAGEMENT_ADDRESS
+          && management_header[11:10] == 2'b01)
+        management_registers[management_header[4:0]] = management_data;
+
+      management_bit = (management_bit == 31) ? -1 : management_bit + 1;
+      if (management_bit < 0)
+        preamble_ones = 0;
     end
   end
 

@@ -68,7 +68,8 @@ module tb_top #(
   for (genvar p = 0; p < 8; p++) begin : port
     rgmii_phy #(.PORT(p)) phy (
       .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4*p +: 4]),
-      .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4*p +: 4])
+      .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4*p +: 4]),
+      .mdc(mdc[p / 4]), .mdio(mdio[p / 4])
     );
   end
 
@@ -98,6 +99,77 @@ module tb_top #(
   function automatic longint unsigned now_ns();
     return $time / 1000;
   endfunction
+
+  // management bus monitors, which log each frame as seen on the pins and every
+  // MDC, setup or hold fault. A frame ends after 1 us without an MDC edge
+  for (genvar side = 0; side < 2; side++) begin : management
+    localparam longint unsigned QUIET_PS = 1000000;
+    longint unsigned rise_ps = 0;
+    longint unsigned fall_ps = 0;
+    longint unsigned change_ps = 0;
+    int              edges = 0;
+    logic [63:0]     bits;
+    logic [1:0]      opcode;
+
+    // kind is timing (MDC, setup and hold) or frame (everything else)
+    function automatic void fault(input string kind, input string reason);
+      $display("MDIO_ERROR side %0d at %0d ns: %s", side, now_ns(), reason);
+      if (log_file != 0)
+        $fdisplay(log_file, "MDIO_ERROR %0d %0d %s %s", now_ns(), side, kind, reason);
+    endfunction
+
+    always @(posedge mdc[side]) begin
+      if (edges > 0 && $time - rise_ps < 400000)
+        fault("timing", $sformatf("MDC period of %0d ns", ($time - rise_ps) / 1000));
+      if (edges > 0 && $time - fall_ps < 160000)
+        fault("timing", $sformatf("MDC low for %0d ns", ($time - fall_ps) / 1000));
+      if ($time - change_ps < 10000)
+        fault("timing", $sformatf("MDIO set up %0d ps before MDC", $time - change_ps));
+`ifndef NETLIST
+      // turnaround and data of a read belong to the PHY
+      if (edges >= 46 && opcode == 2'b10 && dut.mdio_drive[side])
+        fault("frame", $sformatf("master drives MDIO in bit %0d of a read", edges));
+`endif
+      bits = {bits[62:0], mdio[side] !== 1'b0};
+      edges++;
+      if (edges == 36)
+        opcode = bits[1:0];
+      rise_ps = $time;
+    end
+
+    always @(negedge mdc[side])
+      if (edges > 0) begin
+        if ($time - rise_ps < 160000)
+          fault("timing", $sformatf("MDC high for %0d ns", ($time - rise_ps) / 1000));
+        fall_ps = $time;
+      end
+
+    always @(mdio[side]) begin
+      if (edges > 0 && $time - rise_ps < 10000)
+        fault("timing", $sformatf("MDIO held %0d ps after MDC", $time - rise_ps));
+      change_ps = $time;
+    end
+
+    initial forever begin
+      #(QUIET_PS / 4);
+      if (edges > 0 && $time - rise_ps >= QUIET_PS) begin
+        if (mdc[side] !== 1'b0)
+          fault("frame", "MDC not low after a frame");
+        if (edges != 64)
+          fault("frame", $sformatf("frame of %0d MDC cycles", edges));
+        else if (bits[63:32] != 32'hFFFF_FFFF || bits[31:30] != 2'b01)
+          fault("frame", "frame without preamble and start");
+        else if (bits[29:28] == 2'b01 && bits[17:16] != 2'b10)
+          fault("frame", "write without turnaround 10");
+        else if (bits[29:28] != 2'b01 && bits[29:28] != 2'b10)
+          fault("frame", "frame with an opcode other than read or write");
+        else if (log_file != 0)
+          $fdisplay(log_file, "MDIO %0d %0d %s %0d %0d %04x", now_ns(), side, bits[29:28] == 2'b10 ? "R" : "W",
+                    bits[27:23], bits[22:18], bits[15:0]);
+        edges = 0;
+      end
+    end
+  end
 
   // domain resets: 0 core, 1 sram, 2 transmit, 3 base, 8 + p receive port p
   logic [15:0] domain_reset;
@@ -173,9 +245,26 @@ module tb_top #(
     if (log_file != 0 && !dut.core_reset && dut.reg_request.valid && dut.reg_request.write)
       $fdisplay(log_file, "W %0d %0d %04x %08x", now_ns(), cycle, dut.reg_request.address, dut.reg_request.wdata);
 
+  // a tap stream held between the receive FIFO and its lane, both sides at
+  // once, so that the FIFO fills as if the lane had stopped reading
+  bit              stall_request [8];
+  longint unsigned stall_ps [8];
+
   // frames at the tap receive streams, and frames each lane dropped for a full buffer
   for (genvar t = 0; t < TAPS; t++) begin : tap
+    localparam int PORT = (ANALYZERS == 4) ? ((t < 2) ? t : t + 2) : 4 * t;
     byte unsigned bytes[$];
+
+    always @(posedge stall_request[t]) begin
+      force dut.core_rx_valid[t] = 1'b0;
+      force dut.port_rx_ready[PORT] = 1'b0;
+      $fdisplay(log_file, "X %0d %0d stall_tap_%0d", now_ns(), cycle, t);
+      #(stall_ps[t]);
+      release dut.core_rx_valid[t];
+      release dut.port_rx_ready[PORT];
+      $fdisplay(log_file, "X %0d %0d release_tap_%0d", now_ns(), cycle, t);
+      stall_request[t] = 1'b0;
+    end
 
     always @(posedge dut.core_clk) begin
       if (dut.core_reset) begin
@@ -420,6 +509,19 @@ module tb_top #(
     wait (!host.hold);
   end
 
+  // output pins that a case samples
+  function automatic logic [7:0] pin_value(input string name);
+    case (name)
+      "host_irq_n":   return {7'd0, host_irq_n};
+      "phy_reset_n":  return {6'd0, phy_reset_n};
+      "mdc":          return {6'd0, mdc};
+      "status_led_n": return {4'd0, status_led_n};
+      "port_led_n":   return port_led_n;
+      default:        $fatal(1, "unknown pin %s", name);
+    endcase
+    return 8'd0;
+  endfunction
+
   task automatic read_logged(input int address);
     logic [31:0] data;
     wait (!host.busy);
@@ -537,6 +639,27 @@ module tb_top #(
             $fatal(1, "unparsed stimulus line: %s", line);
           phy_link[p] = value[0];
           $fdisplay(log_file, "L %0d %0d %0d %0d", now_ns(), cycle, p, value[0]);
+        end
+        "INT": begin
+          if ($sscanf(line, "%s %d %d %d", kind, time_ns, p, value) != 4)
+            $fatal(1, "unparsed stimulus line: %s", line);
+          phy_int_n[p] = value[0];
+          $fdisplay(log_file, "INT %0d %0d %0d %0d", now_ns(), cycle, p, value[0]);
+        end
+        "J": begin
+          if ($sscanf(line, "%s %d %s %s", kind, time_ns, text, name) != 4)
+            $fatal(1, "unparsed stimulus line: %s", line);
+          $fdisplay(log_file, "J %0d %0d %s %s %02x", now_ns(), cycle, text, name, pin_value(name));
+        end
+        "STALL": begin
+          if ($sscanf(line, "%s %d %d %d", kind, time_ns, p, value) != 4)
+            $fatal(1, "unparsed stimulus line: %s", line);
+`ifndef NETLIST
+          stall_ps[p] = longint'(value) * 1000;
+          stall_request[p] = 1'b1;
+`else
+          $fatal(1, "a tap stall needs the RTL hierarchy");
+`endif
         end
         "C": begin
           if ($sscanf(line, "%s %d %d %d", kind, time_ns, p, value) != 4)

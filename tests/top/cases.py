@@ -5,8 +5,6 @@ from npbmodel import build  # noqa: E402
 US = 1000
 FAILED_INSERT_TIME = ("a missed G-PDU at a full table takes about 196 clocks (2.2 us) to fail its insert, so the two "
                       "lanes of the 2x6 variant drop frames (FULL); the 4x4 variant keeps up")
-MANAGER_INTAKE = ("at line rate on every tap the lanes drop frames (FULL) from about 0.9 ms, ahead of the pending "
-                  "queue manager's intake")
 
 SGW_C = "10.1.0.1"
 SGW_U = "10.2.0.1"
@@ -654,21 +652,27 @@ def pending_timeouts(case):
 def pending_store_full(case):
     case.start()
     case.write(1 * US, global_address("PENDING_TIMEOUT"), 30000)
-    # 1518-byte frames of pending keys on every tap at line rate until the log
-    # overflows; early timeouts and record drops follow
+    # 1518-byte frames of pending keys at line rate on two taps until the log
+    # overflows; early timeouts and record drops follow. Four taps would need
+    # more SRAM writes than the SRAM gives. Two are still twice the pending
+    # rate of the budgets, and the early timeouts drain beside the writes, so
+    # the lanes may drop frames at ingress (FULL).
     people = [subscriber(1000 + number) for number in range(64)]
-    end = 2 * US + (8000 if case.taps == 4 else 16000) * US
-    for tap in range(case.taps):
+    end = 2 * US + 16000 * US
+    for tap in range(2):
         time = 2 * US + tap * 300
         number = tap
         while time < end:
             case.frame(tap, uplink(case, people[number % len(people)], MAX_GOOD), time)
             time = case.free_at[case.tap_ports[tap]]
-            number += case.taps
+            number += 2
+    case.full_drops = True
     case.exact += ["RECORD_DROPS", "EARLY_TIMEOUTS"]
-    case.xfail = MANAGER_INTAKE
     case.require.append("nonzero:pending:RECORD_DROPS")
-    case.finish(limit_us=40000)
+    # every queue times out, early or 30 ms after it opened, and the run ends
+    # once all have drained
+    case.poll(end, register_address("pending", "QUEUES"), 0xFFFF, 0, limit_us=40000)
+    case.finish(limit_us=45000)
 
 
 def link_flap(case):

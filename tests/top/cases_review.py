@@ -8,11 +8,6 @@ US = 1000
 # pending traffic starts well clear of the flushes that follow the core reset
 WARM_UP = 600 * US
 
-DRAIN_END_TIME = ("the model ends a drain when its last record is released and the engine takes the drain end a few "
-                  "microseconds later, so frames that arrive between the two are answered differently and ENQUEUED and "
-                  "RELEASED disagree with the model, while every frame and its order agree")
-LOG_USED_LEFT = ("as DRAIN_END_TIME for ENQUEUED and RELEASED, and LOG_USED stays above zero (3,244 pairs in 4x4, "
-                 "4,202 in 2x6) after every queue has drained")
 IMSI_COUNTS = ("HITS one higher and INSERTS one lower than the model for each subscriber, from the S11 create session "
                "response that follows the S5/S8 one; every frame and its order agree; cause not yet found")
 CONTROL_INTAKE = ("while the 64-token burst lasts, the engine takes a two-F-TEID message about every 54 clocks, too slow "
@@ -64,7 +59,6 @@ def s5_downlink(case, s, length, connection=0):
 
 # cases
 def drain_race(case):
-    case.xfail = DRAIN_END_TIME
     case.start()
     user_tap = 1
     offsets = [3000, 3600, 4300, 5000, 5800, 7000, 9000, 12000]
@@ -187,7 +181,6 @@ def release_during_link_loss(case):
 
 
 def many_long_releases(case):
-    case.xfail = LOG_USED_LEFT
     case.start()
     timeout = 400
     case.write(1 * US, global_address("PENDING_TIMEOUT"), timeout)

@@ -16,9 +16,17 @@ RESET_ADDRESS = register_address("global", "RESET")
 
 TIMING_REGISTERS = [("pending", "LOG_USED"), ("pending", "RECORD_DROPS"), ("pending", "EARLY_TIMEOUTS")]
 
+# the engine takes a drain end after the copy of the queue's last record has
+# begun, which waits for egress room and for older records of other queues,
+# so it can trail the model's drain end by far more than a record's time. The
+# window is in core clocks, 200 us against the 165 us seen for a queue whose
+# last record waited behind seven others on one busy analyzer.
+DRAIN_END_CYCLES = 200 * 90
+
 FIELDS = {
     "A": 4, "U": 3, "Q": 5, "RST": 4, "S": 5, "T": 4, "TXCUT": 3, "R": 4, "P": 5, "L": 4, "C": 4,
     "Z": 3, "Y": 4, "H": 4, "I": 3, "M": 3, "E": 2, "G": 2, "W": 4, "X": 3, "V": 4, "K": 3,
+    "MDIO": 6, "J": 5, "INT": 4,
 }
 
 
@@ -32,8 +40,8 @@ class Log:
             if not parts:
                 continue
             kind = parts[0]
-            if kind == "TX_ERROR":
-                self.events.append(("TX_ERROR", parts[1:]))
+            if kind in ("TX_ERROR", "MDIO_ERROR"):
+                self.events.append((kind, parts[1:]))
                 continue
             if kind not in FIELDS or len(parts) - 1 < FIELDS[kind]:
                 self.problems.append(f"log line {number} not understood: {line.strip()[:120]}")
@@ -400,9 +408,11 @@ def judge(meta, lines, directory=None):
             if record["type"] == "tx":
                 sent[record["analyzer"]].append(record)
         expected_tx.append(sent)
+        either, slack = drain_slack(output)
+        info["drain_either_frames"] = info.get("drain_either_frames", 0) + len(either)
         for analyzer in range(len(analyzer_ports)):
             problems += compare_frames(number, analyzer, sent[analyzer], observed[number][analyzer],
-                                       may_lose, arrival)
+                                       may_lose, arrival, either)
     info["expected_frames"] = sum(len(records) for sent in expected_tx for records in sent.values())
     info["observed_frames"] = sum(len(idents) for group in observed for idents in group.values())
 
@@ -461,6 +471,11 @@ def judge(meta, lines, directory=None):
                 continue
             if address not in dump:
                 problems.append(f"register 0x{address:04X} was not read at the end")
+            elif address in slack:
+                low, high = final[address] - slack[address][0], final[address] + slack[address][1]
+                if not low <= dump[address] <= high:
+                    problems.append(f"register 0x{address:04X}: model {final[address]}, {low} to {high} with the "
+                                    f"frames around drain ends, read {dump[address]}")
             elif dump[address] != final[address]:
                 problems.append(f"register 0x{address:04X}: model {final[address]}, read {dump[address]}")
 
@@ -485,6 +500,9 @@ def judge(meta, lines, directory=None):
         info[f"latency {ident}"] = f"{delay} ns"
         if delay > rule["limit"]:
             problems.append(f"frame {ident} left {delay} ns after it arrived, limit {rule['limit']} ns")
+
+    problems += management_problems(meta, log)
+    problems += pin_problems(meta, log, info)
 
     for requirement in meta["require"]:
         sent = expected_tx[-1]
@@ -512,7 +530,55 @@ def judge(meta, lines, directory=None):
     return problems, info
 
 
-def compare_frames(number, analyzer, expected, observed, may_lose, arrival):
+def drain_slack(output):
+    """Frames of a draining key that the engine may answer either way, and the counter ranges they allow.
+
+    A frame of the key taken from the drain's start (binding or timeout) to the model's drain end may
+    still be answered pending or already direct, and so may a later frame within DRAIN_END_CYCLES of
+    the drain end or of such a frame. Returns the frame ids and, per register address, how far below
+    and above the model's count the design may read."""
+    key_of = {record["id"]: record.get("key") for record in output if record["type"] == "tx"}
+    sent = {record["id"]: record for record in output if record["type"] == "tx"}
+    episodes = []
+    current = {}
+    for record in output:
+        if record["type"] != "queue":
+            continue
+        queue = record["queue"]
+        if record["event"] == "open":
+            current[queue] = {"key": record["key"], "start": None, "done": None}
+            episodes.append(current[queue])
+        elif queue in current and record["event"] in ("bind", "timeout", "early_timeout"):
+            if current[queue]["start"] is None:
+                current[queue]["start"] = record["time"]
+        elif queue in current and record["event"] == "done":
+            current[queue]["done"] = record["time"]
+    decisions = sorted((record for record in output if record["type"] == "decision" and record["id"] in sent),
+                       key=lambda record: record["time"])
+    either = set()
+    slack = defaultdict(lambda: [0, 0])
+    for episode in episodes:
+        if episode["key"] is None or episode["start"] is None or episode["done"] is None:
+            continue
+        reach = episode["done"] + DRAIN_END_CYCLES
+        for decision in decisions:
+            if key_of.get(decision["id"]) != episode["key"] or decision["time"] < episode["start"]:
+                continue
+            if decision["time"] > episode["done"]:
+                if decision["time"] > reach:
+                    break
+                reach = decision["time"] + DRAIN_END_CYCLES
+            record = sent[decision["id"]]
+            side = 0 if decision["disposition"] == "pending" else 1
+            either.add(decision["id"])
+            released = "TIMEOUT_FRAMES" if record["path"] in ("timeout", "fallback") else "RELEASED"
+            for address in (register_address("pending", "ENQUEUED"), register_address("pending", released),
+                            register_address("analyzer", "RELEASED", record["analyzer"])):
+                slack[address][side] += 1
+    return either, dict(slack)
+
+
+def compare_frames(number, analyzer, expected, observed, may_lose, arrival, either=frozenset()):
     problems = []
     where = f"segment {number} analyzer {analyzer}"
     want = Counter(record["id"] for record in expected)
@@ -534,7 +600,8 @@ def compare_frames(number, analyzer, expected, observed, may_lose, arrival):
         if record.get("key") is not None:
             groups[("key", tuple(record["key"]), record["tap"])].append(record["id"])
             keys[tuple(record["key"])].append(record)
-        if record.get("path") in ("direct", "fallback"):
+        # a frame around a drain end may have gone through the log instead
+        if record.get("path") in ("direct", "fallback") and record["id"] not in either:
             groups[("flow", record["tap"])].append(record["id"])
     for group, idents in groups.items():
         order = sorted(idents, key=lambda ident: position[ident])
@@ -553,4 +620,61 @@ def compare_frames(number, analyzer, expected, observed, may_lose, arrival):
                 if gap >= CROSS_TAP_WINDOW_NS + CROSS_TAP_MARGIN_NS and position[early["id"]] > position[late["id"]]:
                     problems.append(f"{where}: key {key}: {late['id']} left before {early['id']}, "
                                     f"{gap} ns apart at the taps")
+    return problems
+
+
+def management_problems(meta, log):
+    """MDIO frames seen on each bus against the case's list, and every fault of the bus monitor."""
+    problems = []
+    seen = {0: [], 1: []}
+    for kind, fields in log.events:
+        if kind == "MDIO_ERROR":
+            # a case may leave MDC timing to a sibling case that is built to show it
+            if fields[2:3] != ["timing"] or meta.get("mdc_timing", True):
+                problems.append("MDIO_ERROR " + " ".join(fields))
+        elif kind == "MDIO":
+            try:
+                side, kind_name, phy, register, data = int(fields[1]), fields[2], int(fields[3]), int(fields[4]), \
+                    int(fields[5], 16)
+                seen[side].append((kind_name, phy, register, data))
+            except (ValueError, KeyError):
+                problems.append("MDIO line not understood: " + " ".join(fields))
+    wanted = {0: [], 1: []}
+    for frame in meta.get("management", []):
+        wanted[frame["side"]].append((frame["kind"], frame["phy"], frame["register"], frame["data"]))
+
+    def text(frame):
+        return f"{frame[0]} PHY {frame[1]} register {frame[2]} data 0x{frame[3]:04x}"
+
+    for side, name in ((0, "left"), (1, "right")):
+        for number in range(max(len(seen[side]), len(wanted[side]))):
+            got = seen[side][number] if number < len(seen[side]) else None
+            want = wanted[side][number] if number < len(wanted[side]) else None
+            if got != want:
+                problems.append(f"{name} MDIO frame {number}: expected "
+                                f"{text(want) if want else 'none'}, seen {text(got) if got else 'none'}")
+                break
+    return problems
+
+
+def pin_problems(meta, log, info):
+    """Each labelled sample of an output pin against the case's value."""
+    problems = []
+    samples = {}
+    for kind, fields in log.events:
+        if kind == "J":
+            try:
+                samples[fields[2]] = (fields[3], int(fields[4], 16), int(fields[0]))
+            except ValueError:
+                problems.append("pin sample not understood: " + " ".join(map(str, fields)))
+    for expectation in meta.get("pins", []):
+        label = expectation["label"]
+        if label not in samples:
+            problems.append(f"pin sample '{label}' did not happen")
+            continue
+        pin, value, ns = samples[label]
+        info[f"pin {label}"] = f"{pin} 0x{value:02x} at {ns} ns"
+        if pin != expectation["pin"] or (value & expectation["mask"]) != (expectation["value"] & expectation["mask"]):
+            problems.append(f"pin sample '{label}' of {pin} at {ns} ns gave 0x{value:02x}, expected "
+                            f"{expectation['pin']} 0x{expectation['value']:02x} under mask 0x{expectation['mask']:02x}")
     return problems

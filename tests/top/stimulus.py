@@ -88,6 +88,9 @@ class Case:
         self.ppm = {}
         self.started = False
         self.netlist = False
+        self.management = []
+        self.pins = []
+        self.mdc_timing = True
 
     # start-up
     def start(self, flush_limit_us=3000, poll=True):
@@ -182,6 +185,22 @@ class Case:
             self.expect.append({"label": label, "address": address, "value": value, "mask": mask})
         self.command(time, f"H {time} {domain} {kind} {address:04x} {data:08x}")
 
+    def stall(self, time, tap, duration_ns):
+        """Hold a tap's stream between its receive FIFO and its lane, as a lane that stops reading would."""
+        self.command(time, f"STALL {time} {tap} {duration_ns}")
+
+    def interrupt(self, time, port, level):
+        self.command(time, f"INT {time} {port} {int(level)}")
+
+    def sample(self, time, label, pin, value, mask=0xFF):
+        """Sample an output pin (host_irq_n, phy_reset_n, mdc, status_led_n or port_led_n) and expect a value."""
+        self.command(time, f"J {time} {label} {pin}")
+        self.pins.append({"label": label, "pin": pin, "value": value, "mask": mask})
+
+    def expect_management(self, side, kind, phy, register, data):
+        """An MDIO frame that must be seen on the left (0) or right (1) bus, in this order on its side."""
+        self.management.append({"side": side, "kind": kind, "phy": phy, "register": register, "data": data})
+
     # judging
     def allow_loss(self, domain, before_ns, after_ns):
         self.loss.append({"domain": domain, "before": before_ns, "after": after_ns})
@@ -224,6 +243,9 @@ class Case:
             "resets": self.meta_resets, "truncated": self.allow_truncated,
             "full_drops": self.full_drops,
             "xfail": self.xfail,
+            "management": self.management,
+            "pins": self.pins,
+            "mdc_timing": self.mdc_timing,
         }
 
 

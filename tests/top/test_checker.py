@@ -3,7 +3,7 @@ import json
 import pytest
 
 import cases
-from checker import judge
+from checker import DRAIN_END_CYCLES, drain_slack, judge
 from stimulus import STATUS_NAMES, wire_ns
 
 STATUS = {name: number for number, name in STATUS_NAMES.items()}
@@ -187,3 +187,134 @@ def test_case_defects_fail(perfect):
     assert any("no frame by path timeout" in problem for problem in problems)
     assert any("all to one analyzer" in problem for problem in problems)
     assert any("unknown requirement" in problem for problem in problems)
+
+
+# management bus rules
+def with_management(meta):
+    wanted = json.loads(json.dumps(meta))
+    wanted["management"] = [{"side": 0, "kind": "R", "phy": 2, "register": 2, "data": 0x4102},
+                            {"side": 1, "kind": "W", "phy": 3, "register": 17, "data": 0xA5C3}]
+    return wanted
+
+
+MANAGEMENT_LINES = ["MDIO 7100000 0 R 2 2 4102", "MDIO 7200000 1 W 3 17 a5c3"]
+
+
+def test_management_frames_pass(perfect):
+    meta, lines = perfect
+    problems, _ = judge(with_management(meta), lines + MANAGEMENT_LINES)
+    assert problems == []
+
+
+def test_management_data_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(with_management(meta), lines + ["MDIO 7100000 0 R 2 2 4103", MANAGEMENT_LINES[1]])
+    assert any("left MDIO frame 0" in problem for problem in problems)
+
+
+def test_management_extra_frame_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(meta, lines + ["MDIO 7100000 1 W 3 16 1234"])
+    assert any("right MDIO frame 0: expected none" in problem for problem in problems)
+
+
+def test_management_missing_frame_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(with_management(meta), lines + MANAGEMENT_LINES[:1])
+    assert any("right MDIO frame 0" in problem and "seen none" in problem for problem in problems)
+
+
+def test_management_fault_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(meta, lines + ["MDIO_ERROR 7100000 0 timing MDC period of 360 ns"])
+    assert any(problem.startswith("MDIO_ERROR") for problem in problems)
+    problems, _ = judge(meta, lines + ["MDIO_ERROR 7100000 0 frame frame of 63 MDC cycles"])
+    assert any(problem.startswith("MDIO_ERROR") for problem in problems)
+
+
+def test_management_timing_left_to_another_case(perfect):
+    meta, lines = perfect
+    relaxed = dict(meta, mdc_timing=False)
+    problems, _ = judge(relaxed, lines + ["MDIO_ERROR 7100000 0 timing MDC high for 11 ns"])
+    assert problems == []
+    problems, _ = judge(relaxed, lines + ["MDIO_ERROR 7100000 0 frame master drives MDIO in bit 50 of a read"])
+    assert any(problem.startswith("MDIO_ERROR") for problem in problems)
+
+
+def test_management_unparsed_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(meta, lines + ["MDIO 7100000 0 R two 2 4102"])
+    assert any("MDIO line not understood" in problem for problem in problems)
+
+
+# output pin samples
+def with_pin(meta):
+    wanted = json.loads(json.dumps(meta))
+    wanted["pins"] = [{"label": "irq_low", "pin": "host_irq_n", "value": 0, "mask": 1}]
+    return wanted
+
+
+def test_pin_sample_passes(perfect):
+    meta, lines = perfect
+    problems, _ = judge(with_pin(meta), lines + ["J 7100000 6390000 irq_low host_irq_n 00"])
+    assert problems == []
+
+
+def test_pin_sample_value_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(with_pin(meta), lines + ["J 7100000 6390000 irq_low host_irq_n 01"])
+    assert any("pin sample 'irq_low'" in problem for problem in problems)
+
+
+def test_pin_sample_missing_fails(perfect):
+    meta, lines = perfect
+    problems, _ = judge(with_pin(meta), lines)
+    assert any("did not happen" in problem for problem in problems)
+
+
+def drain_output(times):
+    """Model output of one queue bound at 1,000 and drained at 1,200, and frames of its key at the given times."""
+    key = [1, 2]
+    output = [{"type": "queue", "event": "open", "queue": 5, "key": key, "time": 0},
+              {"type": "queue", "event": "bind", "queue": 5, "key": key, "time": 1000},
+              {"type": "queue", "event": "done", "queue": 5, "key": key, "time": 1200}]
+    for number, time in enumerate(times):
+        pending = time <= 1200
+        output.append({"type": "decision", "id": f"f{number}", "tap": 0, "time": time,
+                       "disposition": "pending" if pending else "direct", "analyzer": None if pending else 1,
+                       "queue": 5 if pending else None})
+        output.append({"type": "tx", "analyzer": 1, "id": f"f{number}", "tap": 0, "key": key,
+                       "path": "release" if pending else "direct", "time": time})
+    return output
+
+
+def test_drain_slack_window():
+    late = 1200 + DRAIN_END_CYCLES
+    either, slack = drain_slack(drain_output([500, 1100, 1300, late, late + DRAIN_END_CYCLES + 1]))
+    assert either == {"f1", "f2", "f3"}
+    assert slack[0x0501] == [1, 2]
+    assert slack[0x0502] == [1, 2]
+    assert slack[0x0117] == [1, 2]
+
+
+@pytest.fixture(scope="module")
+def drained(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("drained")
+    meta, lines = perfect_log(cases.make("drain_race", "4x4"), directory)
+    output = [json.loads(line) for line in (directory / "model-output-0.jsonl").read_text().splitlines()]
+    return meta, lines, drain_slack(output)[1]
+
+
+def raised(lines, address, step):
+    index = next(i for i, line in enumerate(lines) if line.startswith("R ") and line.split()[3] == address)
+    parts = lines[index].split()
+    return lines[:index] + [" ".join(parts[:4] + [f"{int(parts[4], 16) + step:08x}"])] + lines[index + 1:]
+
+
+def test_drain_end_counts_within_range(drained):
+    meta, lines, slack = drained
+    assert slack[0x0501][1] > 0
+    problems, _ = judge(meta, raised(lines, "0501", slack[0x0501][1]))
+    assert problems == []
+    problems, _ = judge(meta, raised(lines, "0501", slack[0x0501][1] + 1))
+    assert any("register 0x0501" in problem and "around drain ends" in problem for problem in problems)

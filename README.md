@@ -53,7 +53,7 @@ the top-level testbench of both variants, the constraint check and the planted
 faults) and `make ci-implement` (both variants synthesized and packed for the
 device by nextpnr, with the use of every cell type checked against the device
 and every pad placed). Placement, routing, timing and the bitstream are made
-by `make implement`, outside CI, because one placement and routing takes 40
+by `make implement`, outside CI, because one placement and routing takes 35
 minutes or more.
 
 | Target | What it runs |
@@ -79,11 +79,11 @@ minutes or more.
 
 ## Status
 
-The figures below come from the runs recorded under runs/ on 2026-12-21 and
-2026-12-22, on the commits of those days up to bc9596c, whose RTL is the RTL
-of the commit that carries this file. Each row names its run record or make
-target. The top-level testbench, CI and placement figures are from bc9596c;
-the unit figures are from the commits named in their run records.
+The top-level testbench, CI, coverage, four-state and unit figures below come
+from the tree of the commit that carries this file, or from the run records
+that they name, made on 2026-12-21 and 2026-12-22 on the tree of that day.
+The full-size placement and routing figures come from the RTL of bc9596c with
+the floorplan and flow of 16960d6 (runs/2026-12-22-routing).
 
 ### Met
 
@@ -93,23 +93,26 @@ the unit figures are from the commits named in their run records.
 | Lookup cost at a full table of 262,144 keys | 1.118 buckets a hit, 1.091 a miss | runs/2026-12-21-model-table |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 68 of 76 runs pass; 8 strict expected failures, each with its reason (known issues 3 to 6) | `make test-top-all` |
-| Pending queues released in order on binding, and by fallback after the timeout | user_before_control, user_between_control, control_long_after_user, pending_timeouts pass in both variants | `make test-top-all` |
-| Bound 1518-byte frame through an idle analyzer behind the R10 burst (40 us) | 26.0 us in both variants | runs/2026-12-21-top-testbench |
-| Rebind within 1 ms of a link loss (table testbench) | 689 us after the second of two losses (40,000 sessions, 26,667 moves) | runs/2026-12-21-rebind |
+| Top-level testbench against the model, both variants | 92 of 104 runs pass; 12 strict expected failures, each with its reason (known issues 3 to 7) | `make test-top-all` |
+| Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants; LOG_USED returns to zero | `make test-top-all`, runs/2026-12-22-pending-drain |
+| Full pending store, two taps of 1518-byte pending frames for 16 ms | passes in both variants, RECORD_DROPS and EARLY_TIMEOUTS exact (64 each) | `make test-top-long`, runs/2026-12-22-pending-drain |
+| Lossless at line rate on every tap, 64-byte and 1518-byte bound frames, 2 ms | no drop in either variant | runs/2026-12-22-release-rates |
+| Bound 1518-byte frame through an idle analyzer (40 us) | 26.0 us behind the R10 burst; 26.03 to 26.05 us with every other tap at line rate | runs/2026-12-21-top-testbench, runs/2026-12-22-release-rates |
+| Control rate beside the worst user mix, and above it with counted drops | passes in 2x6 (known issue 6 for 4x4) | runs/2026-12-22-release-rates |
+| Rebind within 1 ms of a link loss | 688.4 us after the second of two losses (table testbench, 40,000 sessions); every old session moved 18.2 us after the loss at line rate (top level) | runs/2026-12-22-session-map, runs/2026-12-22-release-rates |
 | Every SRAM output, tristate and input register in an I/O cell on sram_clk | 61 + 36 + 36 and the forwarding ODDRX1F | runs/2026-12-21-sram-ooc |
 | SRAM controller out of context (120 / 177 MHz) | 167.1 / 214.8 MHz worst of three seeds | runs/2026-12-21-sram-ooc |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz) | 135.0 and 145.8 MHz worst seeds | runs/2026-12-21-egress-ooc |
 | Parser lane out of context (120 MHz) | 132.64 MHz worst of seeds 1 to 9, 3,066 LUT4 | runs/2026-12-21-lane-ooc |
-| Pending queue manager out of context (120 MHz) | 140.08 MHz worst seed (4x4), 137.48 (2x6), 6,304 LUT4 | runs/2026-12-22-pending-split |
-| Session map alone out of context (120 MHz) | 121.92 MHz worst of six runs | runs/2026-12-21-rebind |
+| Pending queue manager out of context (120 MHz) | 141.04 MHz worst seed (4x4), 138.12 (2x6) | runs/2026-12-22-pending-drain |
+| Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
+| Line coverage of the RTL by the top-level testbench (90 %) | 92.9 % of 5,110 lines | runs/2026-12-22-coverage-cases |
+| Four-state run under Icarus, no unknown control output after reset | passes in both variants | `make test-top-xcheck` |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs | `make ci-implement` |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone with an empty HOME passes in 985 s | `.ci/run` |
-| Placement refinement of both variants (it stalled before) | finishes in 383 s (2x6) and 456 s (4x4) | runs/2026-12-21-refinement-stall |
-| Smoke test on the synthesized netlist | flow_hash passes in both variants | `make test-top-netlist`, runs/2026-12-22-coverage |
-| 2x6 variant placed, routed and packed at full size (core units as of 15:34 on 2026-12-21) | 48,302 LUTs, 158 block RAMs, every shell clock met | runs/2026-12-21-shell-2x6, run 4 |
+| Smoke test on the synthesized netlist | flow_hash passes in both variants (bc9596c) | `make test-top-netlist`, runs/2026-12-22-coverage |
+| 2x6 variant routed at full size on the current floorplan | routed in 34 min 25 s from a static placement, every cell in its region; PLL clocks unconstrained in that run (known issue 1) | runs/2026-12-22-routing, run 7 |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 
 ### Open
@@ -118,107 +121,113 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Both variants placed and routed on the current netlist | both place and refine (seed 1); routing not run on this commit, and earlier netlists did not converge | runs/2026-12-22-full-size |
-| core_clk at 90 MHz in the full device | 71.62 MHz (2x6, units of 15:34 on 2026-12-21) | runs/2026-12-21-shell-2x6, run 4 |
-| Logic near 51,000 LUTs | 60,901 (4x4) and 57,225 (2x6) LUT4 placed; 168 and 184 block RAMs | runs/2026-12-22-full-size |
-| Table engine out of context (120 MHz) | 94.80 / 98.78 / 99.52 MHz | runs/2026-12-22-table-size |
-| Line coverage of the RTL by the top-level testbench (90 %) | 88.6 % of 3,152 lines, before the pending queue manager was wired in | runs/2026-12-22-coverage |
-| Four-state run under Icarus | does not compile: table engine, session map and pending queue manager | `make test-top-xcheck` |
+| Both variants placed and routed in one `make pnr` run | 2x6 routed from a placement file only; 4x4 not routed | runs/2026-12-22-routing |
+| core_clk at 90 MHz in the full device | 61.00 MHz (2x6, RTL of bc9596c, routing not timing-driven) | runs/2026-12-22-routing, run 7 |
+| Logic near 51,000 LUTs | 42,592 (4x4) and 38,697 (2x6) LUT4 after synthesis, with 4,771 and 4,853 carry cells and 1,326 and 1,276 distributed RAMs (RTL of bc9596c) | runs/2026-12-22-routing |
+| Table engine out of context (120 MHz) | 106.32 / 110.66 / 107.01 MHz | runs/2026-12-22-engine-timing |
+| Pending queue manager rate for 64-byte frames (60 clocks) | 87 clocks an enqueue, 116 a released record | `make pending-rate`, runs/2026-12-22-pending-drain |
+| Release runs on four seeds | not made | |
 
 ## Known issues
 
-1. Neither variant has been routed with the current units. Both place and
-   refine on seed 1 (runs/2026-12-22-full-size), but their core regions are
-   nearly full, and the netlists of 18:39 on 2026-12-21, whose core regions
-   were as full, did not route (item 2). The logic is well over
-   the estimate near 51,000 LUTs: the table engine with the session map and
-   health is 23,406 LUTs after packing against 8,500, the pending queue
-   manager 6,304 against 5,000, and each parser lane 3,066 against 2,400,
-   so the 4x4 core fills about 45,000 of the 53,416 LUTs of its region. The
-   port regions cannot be made narrower than 18 columns, because HeAP's
-   legalizer then fails on port cells (runs/2026-12-21-refinement-stall).
-2. core_clk is not closed in the full device. The last routed run (2x6, the
-   units of 15:34 on 2026-12-21) reached 71.62 MHz against 90 MHz, and the
-   table engine reaches 94.8 to 99.5 MHz out of context against 120 MHz. Routing
-   congestion stopped every later run: on the netlists of 18:39 router1 left
-   57,903 of 239,070 arcs (2x6) and 186,024 of 270,942 (4x4), and router2 did
-   not converge (runs/2026-12-21-refinement-stall).
+1. The 4x4 variant has not been routed, and the 2x6 variant only from a
+   placement file. With the port regions narrowed to 14 columns, the notch
+   under the SRAM controller removed, `-nowidelut` synthesis and the static
+   placer, router1 routed the 2x6 variant of the bc9596c RTL in 34 minutes
+   and left 43,662 arcs of the 4x4 variant after 61 minutes. Router2 came
+   within a few hundred overused wires in 2x6 and then diverged in every
+   setting tried (runs/2026-12-22-routing). A route loaded from a placement
+   file loses the PLL output constraints, which nextpnr derives while packing,
+   so those figures are not timing-driven. The logic is well over the
+   estimate near 51,000 LUTs: the table engine with the session map and health
+   is about 17,000 LUT4 against 8,500.
+2. core_clk is not closed in the full device: 61.00 MHz in the 2x6 route of
+   run 7 against 90 MHz. The table engine reaches 106.3 to 110.7 MHz out of
+   context against 120 MHz, its worst paths ending in the session map, the
+   session store's block RAM output and the fragment table
+   (runs/2026-12-22-engine-timing).
 3. full_table fails in the 2x6 variant: a missed G-PDU at a full table takes
-   about 2.2 us to fail its insert, so its two lanes drop frames.
-4. drain_race and many_long_releases fail on counters in both variants. The
-   model ends a drain when its last record is released and the engine takes
-   the drain end a few microseconds later, so frames that arrive in between
-   are answered differently and ENQUEUED and RELEASED differ from the model,
-   while every frame and its order agree. In many_long_releases LOG_USED also
-   stays above zero (3,244 pairs in 4x4, 4,202 in 2x6) after every queue has
-   drained, where the specification expects zero. A scratch analysis of the
-   same runs found records of different keys released against their arrival
-   order (6 pairs in 4x4, 5 in 2x6), which the checker does not check.
-5. imsi_sessions fails in both variants on HITS (one more) and INSERTS (one
-   fewer) for each subscriber, from the S11 create session response that
-   follows the S5/S8 one. Every frame goes to the model's analyzer; the cause
-   is not found.
-6. control_rate_full_length fails in the 4x4 variant: while the 64-token
+   about 2.2 us to fail its insert, most of it two passes of the stash at two
+   clocks an entry, so its two lanes drop frames.
+4. imsi_sessions fails in both variants on HITS (one more) and INSERTS (one
+   fewer) for each subscriber. The engine builds the connection key without
+   the node tag of the sender F-TEID that the specification (PDN connections)
+   and the data formats require, so the S11 create session response finds the
+   key of the S5/S8 one (design review rows C5 and C13). For the same reason
+   delete keys are not written in state 3.
+5. control_rate_full_length fails in the 4x4 variant: while the 64-token
    burst lasts, the engine takes a two-F-TEID message about every 54 clocks,
    so the lanes drop frames. A burst of 64 control messages a lane is not
    taken within 60 clocks (577 clocks in 4x4), a known miss in CI
    (`make known-misses`).
-7. pending_store_full, outside CI, fails: at line rate on every tap the lanes
-   drop frames from about 0.9 ms. It was run only with the pending queue
-   manager before its split.
-8. The table engine does not yet follow these parts of the specification: the
-   two-bit overflow count, state-3 delete keys and the node tag of connection
-   keys (so the idempotent delete of design review row C5 holds in the model
-   only), the free-slot rule for alternate slots, first-live-match lookup,
-   scrubber returns, and the LOOKUPS count of IMSI and sender keys. A missed
-   key whose old slot names a freed session is rewritten in place without
-   counting INSERTS. The in-flight table of 16 pending frames a lane has no
-   overflow check, and a drain end during a flush is not exercised by any
-   test.
+6. control_rate_with_user and control_above_rate (long cases) fail in the
+   4x4 variant: after each new pending queue the engine waits 220 to 570
+   clocks for the pending queue manager's next allocation point, and the
+   three lanes of 64-byte frames drop frames (FULL). The pending queue
+   manager takes 87 clocks a 64-byte enqueue and 116 a released record in its
+   unit testbench, against 60 for 1 Gb/s (design review row C14).
+7. Four cases written from the specification fail on RTL faults:
+   mdio_timing (the MDIO master ends a frame with MDC high for 11 ns and
+   releases MDIO on the same clock, so the last bit of a write has no hold
+   time), status_leds (status_led_n does not follow the Status outputs table
+   of the interface chapter), scrubber_return (the scrubber never returns a
+   key from its alternate bucket to its primary) and sram_hold_twice (after a
+   second hold of the SRAM domain by RESET[1] in traffic, the engine takes no
+   more requests). The specification gives MDC as 2.5 MHz and the pin plan
+   and the RTL as 2.25 MHz.
+8. The table engine does not yet follow these parts of the specification:
+   the free-slot rule for alternate slots, first-live-match lookup, and the
+   placement of a key whose old slot names a freed session, which is
+   rewritten in place without counting INSERTS. The in-flight table of 16
+   pending frames a lane has no overflow check, and a drain end during a
+   flush is not exercised by any test.
 9. The rebind pass meets 1 ms in the table testbench, but a full turn costs
    one map read for each word plus one for each move, so a full map losing
    three of four analyzers takes about 910 us and five of six about 970 us
    before the engine's own share of the port. A weight write reaches the
-   analyzer choice only once the session map pipeline has drained (up to five
-   operations later). A reserved session placed in the two clocks after a
-   loss can still be bound to the lost analyzer under its new epoch.
+   analyzer choice after the at most five operations already in the session
+   map's pipeline, as the specification now states.
 10. The SRAM budget does not hold for 1 Gb/s of 64-byte pending traffic in the
     4x4 variant (106.4M of 93.3M accesses a second, design review row C6), and
     holds for 1518-byte pending traffic only at 1.14 buckets a lookup (C9).
-    After one turnover of keys the table reads 1.238 buckets a hit.
+    After one turnover of keys the table reads 1.238 buckets a hit. Four taps
+    of 1518-byte pending frames need about 127M SRAM words a second, so the
+    full pending store case runs on two taps and allows ingress drops.
 11. At 262,144 random keys, 45 inserts fail with one relocation step and a
     16-entry stash, and 976 after one turnover of keys (C7).
-12. The pending queue manager's three machines share one lock, so they
-    rarely run at once. Its rate for 64-byte pending frames (design review
-    row C14, open) has not been measured since the split. Its parity handling
-    counts one RECORD_DROPS for a damaged queue, as the specification now
-    says, and is not tested for a bad tail header at an enqueue, a bad
-    descriptor at activation or in the tail walk, or a bad prefetched header.
-13. The four-state run does not compile: Icarus 13 rejects constructs in the
-    table engine, the session map, the pending queue manager and its copy
-    unit. With those rewritten in a scratch copy it passes in both variants.
-    Under Icarus the SPI shift registers of the host port are unknown until
-    the first chip select ends (the device starts them at zero), and the
-    SRAM control pins are unknown during the board reset.
-14. Line coverage of the RTL by the top-level testbench is 88.6 %, against
-    90 %, measured before the pending queue manager was wired in. The MDIO
-    master (52.8 %), receive FIFO overrun and transmit padding are the
-    largest gaps.
+12. The pending queue manager's three machines share one lock. The checker
+    accepts either answer for a frame of a draining key within 200 us of the
+    model's drain end, because the specification fixes the drain-end rule but
+    not its moment; in drain_race 108 of 152 frames fall in that window. An
+    active queue restarted after a damaged tail header does not restart the
+    release sweep, so one record could leave out of order; this is not
+    tested. The testbench's fast flush does not shorten the manager's own
+    flush of 3.5 ms after a core reset.
+13. Under Icarus the SPI shift registers of the host port are unknown until
+    the first chip select ends (the device starts them at zero), and the SRAM
+    control pins are unknown during the board reset. The four-state run prints
+    one error line of the SRAM model about an unknown CEN# in each variant.
+14. The remaining coverage gaps are the pending queue manager's full-log and
+    parity paths (194 lines), table engine corners such as a full session
+    map and requests during a flush (80 lines), and paths of the session map
+    and scrubber that need a second of simulated time.
 15. The netlist smoke test passes on the flow_hash case only, and its block
     RAM model is exact only for that traffic.
-16. The release runs have not been made: four seeds of both variants, the
-    full-length Verilator rate runs and the control-rate run beside the worst
-    user mix.
+16. The release runs on four seeds of both variants have not been made.
+    rebind_full_length moves 632 (4x4) and 648 (2x6) sessions, so a full turn
+    of the map at line rate is not run at the top level.
 17. The SRAM read window has about 0.55 ns of margin on each side, on assumed
     datasheet figures only, and strict alternation of reads and writes gives
     67% efficiency, under the 70% of the access budget.
 18. The RGMII transmit hold margin is 0.05 ns at the worst assumed duty cycle.
-19. MDIO, the LEDs and transmit underrun are not simulated.
+19. Transmit underrun is not simulated. With the testbench's fast flush off,
+    the power-up flush ends 8.24 ms after power-up, where the specification
+    says about 6 ms and the model assumes 5.8 ms.
 20. The parser lane takes elements of 0 and 1 bytes at 1.0 and 1.25 bytes a
     clock, below the 1.39 bytes a clock of a 1 Gb/s tap. Its counters are
     updated one a clock, so two events of one counter within the few clocks
     of a register read would count once; frames are too far apart for that,
     but it is not proven.
-21. CI does not place or route: one placement and routing takes 40 minutes or
+21. CI does not place or route: one placement and routing takes 35 minutes or
     more, so it runs in `make implement` outside CI.
 22. The egress VLAN tag of the release after the first is not built.

@@ -6,10 +6,10 @@ The Python side writes a stimulus for each case, runs the simulation, replays
 the engine's acceptance order through the reference model and compares.
 
 ```
-make test-top VARIANT=4x4           # one variant, 38 cases
+make test-top VARIANT=4x4           # one variant, every case
 make test-top-all                   # both variants
 make test-top-checker               # the checker against logs with planted faults
-make test-top-long                  # the full pending store, outside CI
+make test-top-long                  # the full pending store and the release rate cases, outside CI
 make coverage                       # RTL line coverage of both variants, outside CI
 make test-top-netlist VARIANT=4x4   # flow_hash on the mapped netlist, outside CI
 make test-top-xcheck VARIANT=4x4    # four-state run after reset, outside CI
@@ -58,16 +58,54 @@ Every case runs in both variants, with its own seeded clock offsets.
 | release_during_link_loss | a draining queue whose analyzer is lost while its records wait for egress room, every record on the survivor, REBIND_MOVES before the pass arrives (M4) |
 | many_long_releases | eight keys bound 45 us before their 400 us timeouts and released into an analyzer with 0.4 Gb/s of bound traffic, DROPS, RECORD_DROPS, EARLY_TIMEOUTS and LOG_USED exact (C10) |
 | control_rate_full_length | every tap full of two-F-TEID modify bearer requests and bound G-PDUs for 1.5 ms, no ingress drop (R11) |
-| pending_store_full | the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS (`make test-top-long` only, 8 ms to 16 ms of line rate) |
+| mdio_frames | MDIO reads and writes on both buses, the busy bit, a start ignored while busy, an absent PHY, the master released for the PHY's turnaround and data |
+| mdio_timing | MDC period, high and low times, and the setup and hold of the last bit of a write that ends in 0 |
+| host_registers | reset values, clamped and read-back writes, a weight outside the set, read-only and unmapped addresses, IRQ_STATUS and `host_irq_n` for a falling `phy_int_n` and a tap link change, `phy_reset_n` held, a tap's LED |
+| status_leds | `status_led_n` of a running design with analyzers live and no interrupt cause |
+| parser_edges | three VLAN tags, an IPv4 header of four words, IPv4 options and an IPv6 extension header before G-PDUs, GTP-U headers that are not G-PDUs, GTPv1-C on port 2123, headers cut by the IP length, a reply from port 2123, five F-TEIDs, a multicast sender, a short IMSI and a refused create session response |
+| bucket_overflow | keys placed in chosen buckets: a full primary, a relocation from the primary and one from the alternate bucket, the stash, RELOCATIONS, STASH and ALTERNATE_READS |
+| overflow_count | a primary bucket whose overflow count goes through 1, 2 and 3, every key still found |
+| scrubber_return | a key in its alternate bucket that the scrubber returns once its primary has a free slot |
+| register_flush | a flush by CONTROL[0] with bound sessions and waiting queues: TIMEOUTS, SESSIONS and VIRTUAL_LOAD zero, QUEUES zero |
+| rx_overrun | a tap stream stalled for 1.8 us, which the receive FIFO absorbs, and for 5 us, which cuts a frame: RX_OVERRUNS and BAD, the next frame whole |
+| lane_buffer_full | maximum frames that fill the lane buffers while the SRAM domain is held, the sixth frame cut part way (FULL), and traffic afterwards |
+| sram_hold_twice | two holds of the SRAM domain with 64-byte frames, and traffic afterwards |
+| no_analyzer | every analyzer lost: frames discarded (NO_ANALYZER), a subscriber created with no analyzer, STATE through the hold time, one analyzer back in service with every session |
+| gtpc_truncated | create session responses cut by their GTP length or IP length, with an element that overruns its bearer context and one that overruns the message |
+| pending_store_full | 1518-byte pending frames at line rate on two taps for 16 ms, the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS exact, every queue drained (`make test-top-long` only) |
+| line_rate_64 | 64-byte bound G-PDUs at line rate on every tap for 2 ms after 100 us of warm-up, spread so that every analyzer is offered at most its line, no drop of any kind (`make test-top-long` only) |
+| line_rate_1518 | the same with 1518-byte frames, then ten bound 1518-byte frames through an idle analyzer port within 40 us while the other taps run at line rate (`make test-top-long` only) |
+| control_rate_with_user | 1518-byte pending frames at line rate on tap 0, binding messages at 150,000 a second and 64-byte bound frames filling the other taps, for 2 ms, no drop (`make test-top-long` only) |
+| control_above_rate | the same with messages at twice the control rate, CONTROL_DROPS counted and no other drop (`make test-top-long` only) |
+| rebind_full_length | a lost analyzer among some 600 sessions with 64-byte bound frames on every tap, SESSIONS zero within 1 ms of the loss (`make test-top-long` only) |
 
 drain_race, imsi_sessions, release_during_link_loss, many_long_releases and
 control_rate_full_length are in `cases_review.py`. A case marked expected to
 fail is strict, so an unexpected pass fails the run, and its reason is
 written beside the case. full_table fails in the 2x6 variant: a missed G-PDU
 at a full table takes about 2.2 us to fail its insert, so its two lanes drop
-frames.
-pending_store_full fails because the lanes drop frames from about 0.9 ms at
-line rate on every tap.
+frames. imsi_sessions fails because the engine leaves the node tag out of the
+connection key, and control_rate_full_length in the 4x4 variant because the
+engine takes a two-F-TEID message only every 54 clocks during the burst.
+pending_store_full runs on two taps, because four taps of pending 1518-byte
+frames need more SRAM writes than the SRAM gives, and ingress drops are
+allowed in it.
+The release cases are in `cases_release.py` and take 60 s to 140 s each.
+control_rate_with_user and control_above_rate fail in the 4x4 variant: after
+each new pending queue the engine starts no user frame until the pending
+queue manager gives it the next allocation point, some 460 clocks later, so
+the three lanes of 64-byte frames drop frames.
+
+The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`.
+mdio_timing fails because the master ends a frame on the last rising edge of
+MDC, so that MDC is high for one core clock (11 ns) and MDIO is released on
+the same clock as the edge. mdio_frames leaves MDC timing to it and writes
+only data whose last bit is 1. status_leds fails because `status_led_n` reads
+0xA instead of 0xC in a running design (bits 1 and 2 show a domain reset and
+the receive clocks). scrubber_return fails because the scrubber proposes no
+return, so ALTERNATE_READS ends at 3 instead of 1. sram_hold_twice fails
+because the engine accepts no request after the second hold, while a single
+hold at the same time recovers.
 
 ## Stimulus
 
@@ -88,6 +126,9 @@ starts, and the other commands run in file order, each waiting for its time.
 | `G t` | start the timed frames and the time base |
 | `K t even odd mix` | fill the table half of the SRAM and the stash (see Full table) |
 | `I t quiet limit` | wait until every port has been idle for the quiet time |
+| `INT t port level` | PHY interrupt pin of a port (`phy_int_n`) |
+| `STALL t tap ns` | hold a tap's stream between its receive FIFO and its lane, both sides, for the given time (RTL only) |
+| `J t label pin` | sample an output pin: `host_irq_n`, `phy_reset_n`, `mdc`, `status_led_n` or `port_led_n` |
 | `M t label`, `E t` | label for the next read, end of the run |
 
 Domains are `core`, `sram`, `tx`, `base` and `rx0` to `rx7`.
@@ -105,6 +146,9 @@ Domains are `core`, `sram`, `tx`, `base` and `rx0` to `rx7`.
 | `W ns cycle address data` | a register write on the register bus |
 | `V ns cycle analyzer bytes` | a frame at the core transmit boundary of an analyzer whose words span a transmit reset |
 | `K ns cycle table_full` | the table fill took place |
+| `MDIO ns side R/W phy register data` | a whole MDIO frame on the left (0) or right (1) bus, data as on the line |
+| `MDIO_ERROR ns side timing/frame reason` | an MDC or setup and hold fault, or a frame that is not a clause 22 read or write |
+| `J ns cycle label pin value`, `INT ns cycle port level` | results of the commands above |
 | `RST ns cycle domain level` | a domain reset changed (0 core, 1 SRAM, 2 transmit, 3 base, 8 + p receive) |
 | `R`, `P`, `H`, `Y`, `I`, `L`, `C`, `Z`, `G`, `M`, `X`, `E` | results of the commands above, `X` for testbench notes |
 
@@ -133,6 +177,9 @@ A case fails on any of these:
   go to one analyzer).
 * a labelled read with the wrong value, or a latency above its limit;
 * a TX_ERROR line, or a frame cut by TX_ER outside a core reset;
+* an MDIO frame on either bus that the case does not list, in its order, or
+  an `MDIO_ERROR` line;
+* a labelled pin sample with the wrong value;
 * a poll or reset wait that times out, a simulation without its E line, a
   nonzero exit, or a run longer than 900 s.
 
@@ -144,6 +191,25 @@ The model leaves the transmit reset out. A frame that is partly across the
 core transmit boundary when the transmit domain enters reset is discarded by
 the shell, and counts in its analyzer's TX_FRAMES and TX_BYTES but not in its
 port's, so the checker takes each `V` frame off the model's port counters.
+
+## Management interface
+
+Each PHY model answers clause 22 frames on its side's bus (ports 0 to 3 on
+the left, 4 to 7 on the right) at PHY address `port % 4 + 1`. Its 32
+registers start at `0x4000 | port << 8 | register`, and a write changes
+them. A read is answered with the line released in the first turnaround bit,
+a 0 in the second and the data after it, each driven 300 ns after the rising
+edge of MDC, which is the latest that IEEE 802.3 allows. No PHY answers at
+any other address, so the pull-up reads 0xFFFF there.
+
+A monitor on each bus logs every frame, which ends 1 us after its last MDC
+edge. It reports as timing faults an MDC period under 400 ns, a high or low
+time under 160 ns, and an MDIO change within 10 ns of a rising MDC edge. It
+reports as frame faults a frame of other than 64 MDC cycles, a frame without
+32 preamble bits and start, a write whose turnaround is not 10, another
+opcode, MDC left high, and a master that drives MDIO in the turnaround or
+data of a read (RTL only). A case that sets `mdc_timing` off leaves the
+timing faults to another case.
 
 ## Full table
 
@@ -210,7 +276,7 @@ only if the run fails on `port_led_n`.
 
 `make coverage` builds the testbench of both variants with
 `--coverage-line` into `$(BUILD)/coverage/top` (`NPB_TOP_COVERAGE=1`), runs
-every case of `make test-top-all` in both, merges the 66 data files with
+every case of `make test-top-all` in both, merges their data files with
 `verilator_coverage` and writes `coverage.md` there: lines and lines hit per
 RTL file, the total, and the line numbers without a hit. The testbench and the
 models of `sim/` are left out of the figure, and a package counts only for
