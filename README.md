@@ -112,7 +112,7 @@ the floorplan and flow of 16960d6 (runs/2026-12-22-routing).
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs | `make ci-implement` |
 | Smoke test on the synthesized netlist | flow_hash passes in both variants (bc9596c) | `make test-top-netlist`, runs/2026-12-22-coverage |
-| 2x6 variant routed at full size on the current floorplan | routed in 34 min 25 s from a static placement, every cell in its region; PLL clocks unconstrained in that run (known issue 1) | runs/2026-12-22-routing, run 7 |
+| 2x6 variant placed, routed and packed at full size by `make pnr` (RTL of bc9596c) | every clock met except core_clk, no hold violation, every crossing and asynchronous pin within its bound, every cell in its region, bitstream packs | runs/2026-12-22-routing |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 
 ### Open
@@ -121,8 +121,8 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Both variants placed and routed in one `make pnr` run | 2x6 routed from a placement file only; 4x4 not routed | runs/2026-12-22-routing |
-| core_clk at 90 MHz in the full device | 61.00 MHz (2x6, RTL of bc9596c, routing not timing-driven) | runs/2026-12-22-routing, run 7 |
+| Both variants placed and routed by `make pnr` | 2x6 routed (58,473 TRELLIS_COMB, 184 block RAMs); 4x4 routed only in part | runs/2026-12-22-routing |
+| core_clk at 90 MHz in the full device | 63.42 MHz (2x6, RTL of bc9596c) | runs/2026-12-22-routing |
 | Logic near 51,000 LUTs | 42,592 (4x4) and 38,697 (2x6) LUT4 after synthesis, with 4,771 and 4,853 carry cells and 1,326 and 1,276 distributed RAMs (RTL of bc9596c) | runs/2026-12-22-routing |
 | Table engine out of context (120 MHz) | 106.32 / 110.66 / 107.01 MHz | runs/2026-12-22-engine-timing |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 87 clocks an enqueue, 116 a released record | `make pending-rate`, runs/2026-12-22-pending-drain |
@@ -130,21 +130,22 @@ Every item here is also in the known issues below.
 
 ## Known issues
 
-1. The 4x4 variant has not been routed, and the 2x6 variant only from a
-   placement file. With the port regions narrowed to 14 columns, the notch
-   under the SRAM controller removed, `-nowidelut` synthesis and the static
-   placer, router1 routed the 2x6 variant of the bc9596c RTL in 34 minutes
-   and left 43,662 arcs of the 4x4 variant after 61 minutes. Router2 came
-   within a few hundred overused wires in 2x6 and then diverged in every
-   setting tried (runs/2026-12-22-routing). A route loaded from a placement
-   file loses the PLL output constraints, which nextpnr derives while packing,
-   so those figures are not timing-driven. The logic is well over the
-   estimate near 51,000 LUTs: the table engine with the session map and health
-   is about 17,000 LUT4 against 8,500.
-2. core_clk is not closed in the full device: 61.00 MHz in the 2x6 route of
-   run 7 against 90 MHz. The table engine reaches 106.3 to 110.7 MHz out of
-   context against 120 MHz, its worst paths ending in the session map, the
-   session store's block RAM output and the fragment table
+1. The 4x4 variant has not been routed by `make pnr`. With the port regions
+   narrowed to 14 columns, the notch under the SRAM controller removed,
+   `-nowidelut` synthesis and the static placer, `make pnr` routed the 2x6
+   variant of the bc9596c RTL in 60 minutes of router1, and router1 left
+   43,662 arcs of the 4x4 variant after 61 minutes from a placement file.
+   Router2 came within a few hundred overused wires in 2x6 and then diverged
+   in every setting tried (runs/2026-12-22-routing). The logic is well over
+   the estimate near 51,000 LUTs: the table engine with the session map and
+   health is about 17,000 LUT4 against 8,500.
+2. core_clk is not closed in the full device: 63.42 MHz in the 2x6 route
+   against 90 MHz. Its worst path is a loop from a parser lane through the
+   pending queue manager's SRAM request and the ready of the SRAM client
+   multiplexer back to the lane buffer's read enable, 13.14 of its 15.77 ns
+   in routing. The table engine reaches 106.3 to 110.7 MHz out of context
+   against 120 MHz, its worst paths ending in the session map, the session
+   store's block RAM output and the fragment table
    (runs/2026-12-22-engine-timing).
 3. full_table fails in the 2x6 variant: a missed G-PDU at a full table takes
    about 2.2 us to fail its insert, most of it two passes of the stash at two

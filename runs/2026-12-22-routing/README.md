@@ -84,8 +84,70 @@ I/O cell), and it used 184 of 208 block RAMs.
 
 ![2x6, static placer, routed](placement-2x6-static-routed.png)
 
+## The committed flow
+
+`make pnr VARIANT=2x6 SEED=1` on 16960d6 (synthesis, then one nextpnr
+process with the static placer, the floorplan script, timing-driven router1
+and the report) placed and routed the 2x6 variant: 445 s of annealing after
+the static placer, and 3,588 s of routing, which spent about 20 minutes near
+207,000 arcs left before it went down quickly. core_clk fails, so nextpnr
+ends with an error after writing its outputs and the make rule stops there.
+`flow/check_routed.py` and `flow/check_report.py --io-checks` ran, and
+ecppack packed the configuration (1,635,268 bytes compressed).
+
+```
+  FAIL $glbnet$core_clk                            63.42 MHz  target    90.00 MHz
+  ok   $glbnet$sram_core_clk                      185.36 MHz  target   133.33 MHz
+  ok   $glbnet$tx_clk                             151.24 MHz  target   125.00 MHz
+  ok   rx_clk[0]                                  162.50 MHz  target   125.00 MHz
+  ok   hold violations: 0
+  ok   clock crossings: 350 nets, worst 1.63 ns, limit 8.0 ns
+  ok   asynchronous inputs: worst 5.60 ns, limit 11.1 ns
+  ok   asynchronous outputs: worst 7.78 ns, limit 11.1 ns
+  TRELLIS_COMB   58473 of  83640
+  TRELLIS_FF     30830 of  83640
+  DP16KD           184 of    208
+```
+
+| Figure | 2x6, seed 1 |
+|---|---|
+| TRELLIS_COMB | 58,473 of 83,640 (70 %) |
+| TRELLIS_FF | 30,830 |
+| DP16KD | 184 of 208 |
+| core_clk, 90 MHz | 63.42 MHz, fail |
+| tx_clk, 125 MHz | 151.24 MHz |
+| sram_core_clk, 133.33 MHz | 185.36 MHz |
+| rx_clk[0..7], 125 MHz | 162.50 to 178.64 MHz |
+| spi_sclk, 25 MHz | 132.45 MHz |
+| Hold violations | none |
+| Cells outside their region | none; 88 of 88 RGMII pins with the DDR register in the I/O cell |
+
+The worst core_clk path (15.77 ns, 2.63 ns of logic) is a loop through three
+units. The valid flag of parser lane 0 reaches the pending queue manager's
+enqueue decision, which drives its SRAM request into the client multiplexer
+at the SRAM region, whose ready comes back to the lane and gates the read
+enable of its lane buffer block RAM:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.lanes[0].parser.out_valid_TRELLIS_FF_Q.Q
+Info:    routing  1.92  3.20 Net core.lanes[0].parser.out_valid_LUT4_C_D_LUT4_Z_C[1] (59,49) -> (90,44)
+Info:    routing  0.90  7.19 Net core_sram_request[193] (93,20) -> (93,9)
+Info:    routing  2.57 10.29 Net core.sram_request_ready_LUT4_B_Z[0] (93,9) -> (90,49)
+Info:    routing  2.42 15.51 Net core.lanes[0].parser.read_issue (53,49) -> (42,82)
+Info: 2.63 ns logic, 13.14 ns routing
+```
+
+A register on the pending queue manager's SRAM request, or on the ready
+that returns to the lanes, breaks that loop.
+
+The same netlist placed and routed without timing-driven placement or
+routing (`--no-tmdriv`) routed in 1,358 s but reached only 51.62 MHz on
+core_clk, and failed tx_clk (108.24 MHz) and sram_core_clk (92.63 MHz), so the
+flow stays timing-driven.
+
+![2x6, make pnr, seed 1](placement-2x6-seed1-pnr.png)
+
 ## Not done
 
-The committed flow (`make pnr`, one nextpnr process, timing-driven) had not
-finished on either variant when this record was written. The 4x4 variant has
-not been routed.
+The 4x4 variant has not finished routing in the committed flow, and seeds
+other than 1 were not run.
