@@ -336,10 +336,13 @@ not contain yet. An entry marked planned does not exist yet.
        keys at that rate fall behind and the lane buffers fill.
      - high
      - Open. The manager now has separate walk, enqueue and release
-       machines under one lock, and its unit testbench measures 87 clocks a
-       64-byte enqueue with random keys and 116 clocks a record released.
-       Together with C6 this limits small-frame pending traffic, which is a
-       missed target.
+       machines under one lock, and the data reads of a released record no
+       longer hold it. Its unit testbench measures 87.5 clocks a 64-byte
+       enqueue with 48 keys and 110.9 clocks a record released. An enqueue
+       waits for the descriptor and tail header reads in turn, and a release
+       for the head header read and for a sweep of the active set after every
+       record. Together with C6 this limits small-frame pending traffic,
+       which is a missed target.
      - ``make pending-rate``
    * - C15
      - The units measured out of context sum, with the estimates of the

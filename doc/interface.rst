@@ -38,7 +38,7 @@ phy_link            8     in     2.5 V     PHY link indication, high when up,
 phy_reset_n         2     out    2.5 V     left (ports 0 to 3) and right
                                            (ports 4 to 7) PHY reset
 mdc                 2     out    2.5 V     left and right management clock,
-                                           2.5 MHz while a frame runs
+                                           2.25 MHz while a frame runs
 mdio                2     inout  2.5 V     left and right management data
 port_led_n          8     out    2.5 V     port LED, low is lit
 sram_clk            1     out    1.8 V     forwarded 133.33 MHz SRAM clock
@@ -87,7 +87,7 @@ Output             Lit (low) while
 =================  ===========================================================
 port_led_n[p]      the port's PHY link is up, dark for 25 ms after each frame
                    sent or received, at most once every 50 ms
-status_led_n[0]    every PLL is locked and the core is out of reset
+status_led_n[0]    every PLL is locked and no clock domain is in reset
 status_led_n[1]    at least one analyzer is live
 status_led_n[2]    IRQ_STATUS[1] (table full) is set
 status_led_n[3]    IRQ_STATUS[2] or IRQ_STATUS[3] is set
@@ -143,10 +143,12 @@ MDIO
 ~~~~
 
 The MDIO register starts one clause 22 frame on the left or right bus. ``mdc``
-runs at 2.5 MHz during the frame only. ``mdio`` is driven on the falling edge
+runs at 2.25 MHz during the frame only. ``mdio`` is driven on the falling edge
 of ``mdc`` and sampled on the rising edge, and released during the turnaround
-of a read. MDIO[31] reads 1 until the frame ends. A read's data are in
-MDIO[15:0] when MDIO[31] reads 0.
+of a read. The frame ends on the falling edge of ``mdc`` after the last bit,
+where ``mdio`` is released, so the last bit keeps the full hold time. MDIO[31]
+reads 1 until the frame ends. A read's data are in MDIO[15:0] when MDIO[31]
+reads 0.
 
 Registers
 ---------

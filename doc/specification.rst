@@ -631,6 +631,22 @@ free but not yet passed by the timeout walker (the ring lapped within one
 timeout), the frame goes by fallback. In the refused cases the key stays
 unbound.
 
+The engine starts no frame that may need a queue while the allocation point is
+not published, and it must take a request from every lane at least once every
+60 core clocks. The next allocation point is therefore published in the clock
+after each open. The manager counts up to three queues after the allocation
+point that it has read as free, since a free queue changes state only when it
+is opened, and up to four opens wait for the walk to write their states and
+descriptors. The engine waits for the allocation point only after four opens
+that came before the walk applied the first of them, or when the queue after
+the allocation point is not free. At one new queue every 60 core clocks, the
+rate that the queue pool is sized for, the walk thus has 180 core clocks to
+take its turn. No machine of the manager holds the others off while a released
+record is read from the log, so the walk waits for its turn at most as long as
+one enqueue, staging, binding or tail step takes with its SRAM reads. After an
+early timeout the allocation point is published again once the walk has timed
+the queue out.
+
 Enqueue
 ~~~~~~~
 
@@ -704,8 +720,8 @@ Timeout
 PENDING_TIMEOUT is used rounded up to a multiple of 8 us (``T8``). A pending
 queue created in microsecond ``c`` is timed out at the first multiple of 8 us
 after reset that is at or after ``c + T8``, in creation order. The creation
-time is taken when the manager opens the queue, a few clocks after the
-engine's answer. It takes reserved
+time is taken when the walk applies the open, after the engine's answer and
+before any frame of the queue is logged. It takes reserved
 session ``flow_hash[5:0]``, which its descriptor holds from creation, becomes
 waiting, and drains like any other queue. TIMEOUTS counts it. The key ends in
 the fallback state and stays there until a binding message names it. A
@@ -807,11 +823,12 @@ Host port, statistics and MDIO
 
 The host port turns each 64-bit SPI transaction into one register bus request
 on the core clock. Counters are 32 bits, wrap, and are never cleared by a
-read. A lane takes no frame in the 8 clocks after its reset while its
-counter RAM is cleared. The MDIO register runs one clause 22 frame at a time on the left or the
-right bus, with MDC at 2.5 MHz. ``host_irq_n`` is low while any bit is set in
-both IRQ_STATUS and IRQ_ENABLE. IRQ_STATUS[0] is set by a change of any
-filtered PHY link and by any ``phy_int_n`` going low.
+read. A lane takes no frame in the 8 clocks after its reset while its counter
+RAM is cleared. The MDIO register runs one clause 22 frame at a time on the
+left or the right bus, with MDC at 2.25 MHz (a half period of 20 core clocks,
+within the 2.5 MHz of IEEE 802.3 clause 22). ``host_irq_n`` is low while any
+bit is set in both IRQ_STATUS and IRQ_ENABLE. IRQ_STATUS[0] is set by a change
+of any filtered PHY link and by any ``phy_int_n`` going low.
 
 Statistics
 ~~~~~~~~~~

@@ -83,7 +83,7 @@ table-test: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_eng
 
 # a full token bucket of create session requests and responses, back to back
 # from every lane; each lane must be taken within 60 clocks. This fails while
-# the engine executes a control message in about 125 clocks.
+# the engine executes a create session request or response in about 94 clocks.
 table-control: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_engine
 	@status=0; for variant in 4x4 2x6; do \
 	  timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=control +seed=1 \

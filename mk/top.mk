@@ -6,7 +6,7 @@ TOP_VARIANT = $(if $(VARIANT),$(VARIANT),4x4)
 TOP_ANALYZERS = $(if $(filter 2x6,$(TOP_VARIANT)),6,$(if $(filter 4x4,$(TOP_VARIANT)),4,$(error unknown variant $(TOP_VARIANT))))
 TOP_RTL = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, 'tests/top'); import bench; print(' '.join(path for path in bench.sources() if path.startswith('rtl/')))")
 
-.PHONY: test-top test-top-all test-top-long test-top-checker top-netlist test-top-netlist test-top-xcheck \
+.PHONY: test-top test-top-all test-top-long test-top-checker top-netlist test-top-netlist test-top-xcheck top-icarus \
   test-top-xcheck-fault test-dp16kd
 
 test: test-top-checker test-top-all
@@ -52,6 +52,15 @@ test-dp16kd: $(DP16KD_TB)
 XCHECK = $(BUILD)/top/xcheck/$(TOP_VARIANT)
 XCHECK_SOURCES = $(TOP_RTL) $(sort $(wildcard sim/ecp5/*.sv)) sim/sram/sram_model.sv sim/top/tb_xcheck.sv
 XCHECK_COMPILE = iverilog -g2012 -s tb_xcheck -P tb_xcheck.ANALYZERS=$(TOP_ANALYZERS)
+
+# the four-state run's compile alone, in CI with the lint, so that a construct
+# that Icarus rejects is found before a release
+lint: top-icarus
+
+top-icarus:
+	mkdir -p $(XCHECK)
+	$(XCHECK_COMPILE) -o $(XCHECK)/tb_xcheck.vvp $(XCHECK_SOURCES) > $(XCHECK)/iverilog.log 2>&1 \
+	  || { cat $(XCHECK)/iverilog.log; exit 1; }
 
 test-top-xcheck:
 	mkdir -p $(XCHECK)

@@ -27,7 +27,8 @@ module npb_core
   input  reg_request_t         reg_request,
   output logic [31:0]          reg_rdata,
   output logic                 flush_busy,
-  output logic [3:0]           irq_events
+  output logic [3:0]           irq_events,
+  output logic                 any_analyzer_live
 );
 
   localparam int SRAM_TABLE   = 0;
@@ -326,5 +327,6 @@ module npb_core
 
   // interrupts
   assign irq_events = {irq_pending_overflow, 1'b0, irq_table_full, irq_link_change};
+  assign any_analyzer_live = |analyzer_live;
 
 endmodule

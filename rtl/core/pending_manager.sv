@@ -85,6 +85,9 @@ module pending_manager
   localparam int LOG_UNITS   = LOG_SIZE / 2;
   localparam int MARK_BITS   = $clog2(MARKS);
   localparam int TIMEOUT_MAX = 30000;
+  // pairs of the longest record, kept free at the tail while the reader
+  // copies a record that its pop has already freed
+  localparam int READ_RESERVE = 258;
 
   localparam logic [19:0] LOG_PAIR_BASE        = 20'(PENDING_BASE >> 1);
   localparam logic [19:0] DESCRIPTOR_PAIR_BASE = 20'(DESCRIPTOR_BASE >> 1);
@@ -244,7 +247,9 @@ module pending_manager
   // and the SRAM sequence channel. Each machine holds it from its grant
   // until it is at rest again, and the next grant goes out in that clock.
   // Requests are registered, so a grant can find its machine with nothing
-  // to do, and it then gives the lock back at once.
+  // to do, and it then gives the lock back at once. The data reads of a
+  // staged record use the sequence channel without the lock, in clocks
+  // when the owner has no request on it.
   logic [2:0] want;
   logic [2:0] wanted;
   logic [2:0] owner;
@@ -453,6 +458,20 @@ module pending_manager
   sram_req_t sequence_request;
   logic      sequence_valid;
   logic      sequence_ready;
+  sram_req_t machine_request;
+  logic      machine_valid;
+
+  // data reads of a staged record, outside the lock and after the lock
+  // owner's requests on the sequence channel
+  logic        reader_busy;
+  logic [18:0] reader_pair;
+  logic [7:0]  reader_words;
+  logic        reader_buffer;
+  logic        reader_take;
+  sram_req_t   reader_request;
+
+  assign reader_request = '{1'b0, log_pair(reader_pair), '0, {reader_buffer, !reader_buffer, 4'd0}};
+  assign reader_take    = reader_busy && !machine_valid && sequence_ready;
 
   pending_sram_port port (
     .clk, .reset,
@@ -642,7 +661,9 @@ module pending_manager
   logic        log_append;
   logic [18:0] append_need;
   logic        log_fits;
+  logic        log_spare;
   logic        log_empty;
+  logic        tail_ready;
 
   assign tail_unit = log_tail[18:1];
 
@@ -653,6 +674,7 @@ module pending_manager
     tail_after <= pair_add(log_tail, tail_pairs);
     used_after <= log_used - 20'(tail_pairs);
     log_fits   <= {1'b0, log_used} + 21'(append_need) <= 21'(LOG_SIZE);
+    log_spare  <= {1'b0, log_used} + 21'(append_need) <= 21'(LOG_SIZE) - 21'(READ_RESERVE);
     log_empty  <= log_used == '0;
   end
 
@@ -916,12 +938,26 @@ module pending_manager
   logic [18:0]    prefetch_patch_next;
 
   // allocation ring and queue counts
+  // the queues found free after the allocation point are counted, so that
+  // an open publishes the next point at once and the walk applies it later.
+  // A free queue stays free until it is opened, so the count needs no
+  // watch on the state writes.
+  localparam int OPENS = 4;
+
   logic [15:0]  alloc;
   queue_state_t alloc_state;
-  logic         next_valid;
-  logic         open_held;
-  logic [17:0]  open_bucket;
-  logic [5:0]   open_reserved;
+  logic         alloc_known;
+  logic [1:0]   free_ahead;
+  logic [15:0]  scan_queue;
+  logic         scan_blocked;
+  logic         refresh_scan;
+  logic [15:0]  opened;
+  logic [2:0]   open_count;
+  logic [1:0]   open_head;
+  logic [1:0]   open_tail;
+  logic [15:0]  open_queue;
+  logic [17:0]  open_bucket [OPENS];
+  logic [5:0]   open_reserved [OPENS];
   logic         early_held;
   logic [15:0]  activate_pointer;
   logic [15:0]  waiting_count;
@@ -977,8 +1013,10 @@ module pending_manager
   always_comb begin
     info_address = owner[RELEASE] ? release_info_address
                  : owner[ENQUEUE] ? enqueue_info_address : walk_info_address;
-    sequence_request = walk_request | enqueue_request | release_request;
-    sequence_valid   = walk_held || enqueue_held || release_held;
+    machine_request  = walk_request | enqueue_request | release_request;
+    machine_valid    = walk_held || enqueue_held || release_held;
+    sequence_request = machine_valid ? machine_request : reader_request;
+    sequence_valid   = machine_valid || reader_busy;
   end
 
   always_comb begin
@@ -1052,11 +1090,13 @@ module pending_manager
   end
 
   assign pending_next_queue = alloc;
+
   // a free queue that the timeout walker has not yet passed is refused, so
   // that the ring never laps the walker
-  assign pending_next_state = (16'(created - checked) == 16'(QUEUES) && alloc_state == Q_FREE)
+  assign pending_next_state = (16'(opened - checked) == 16'(QUEUES) && alloc_state == Q_FREE)
                               ? Q_WAITING : alloc_state;
-  assign pending_next_valid = next_valid && !reset && !pending_open_valid && !pending_early_timeout_valid;
+  assign pending_next_valid = alloc_known && open_count != 3'(OPENS) && !early_held && !reset
+                              && !pending_open_valid && !pending_early_timeout_valid;
 
   // waiting queues and the activation pointer
   // the pointer stays at or before the oldest waiting queue. A queue that
@@ -1186,14 +1226,14 @@ module pending_manager
   typedef enum logic [4:0] {
     W_IDLE, W_INFO, W_EXPIRE, W_TIMEOUT, W_ISSUE, W_READ, W_RESOLVE,
     W_SEARCH, W_DROP, W_TAIL, W_TAIL_INFO, W_TAIL_LOOK, W_TAIL_CHECK, W_TAIL_DECIDE, W_TAIL_RESOLVED, W_ADVANCE,
-    W_SETTLE
+    W_SETTLE, W_RING
   } walk_state_t;
 
   typedef enum logic [2:0] {J_REFRESH, J_EARLY, J_TIMEOUT, J_FLUSH, J_SEARCH} walk_job_t;
 
   // one-hot, so that every branch and load enable decodes one bit.
   // walk_state is the encoding, for the testbench.
-  localparam int WALK_STATES = int'(W_SETTLE) + 1;
+  localparam int WALK_STATES = int'(W_RING) + 1;
 
   function automatic logic [WALK_STATES-1:0] walk_at(input walk_state_t value);
     return WALK_STATES'(1) << value;
@@ -1241,7 +1281,11 @@ module pending_manager
   // the walk's other work is registered, so it may ask for the lock once
   // with nothing left to do
   always_ff @(posedge clk)
-    walk_work <= room_wanted || flushing || (mark_due && !mark_pop) || tail_dirty;
+    walk_work <= room_wanted || flushing || (mark_due && !mark_pop) || (tail_dirty && !reader_busy);
+
+  // the tail waits while the reader copies a record, since a record popped
+  // at the tail frees its space before the reads are issued
+  assign tail_ready = tail_dirty && !log_empty && !reader_busy;
 
   assign want[WALK] = walk_hot[W_IDLE] && !clearing && (ring_urgent || walk_work);
   assign walk_advance = walk_hot[W_ADVANCE];
@@ -1253,11 +1297,17 @@ module pending_manager
   always_ff @(posedge clk) begin
     logic              send;
     logic              expire;
+    logic              open_take;
+    logic              scan_free;
+    logic              scan_other;
     active_t           updated;
     queue_descriptor_t descriptor;
     record_header_t    header;
 
     send       = 1'b0;
+    open_take  = 1'b0;
+    scan_free  = 1'b0;
+    scan_other = 1'b0;
     updated    = entry;
     descriptor = walk_descriptor;
     header     = walk_data;
@@ -1293,53 +1343,33 @@ module pending_manager
       walk_live     <= pending_resolve_live;
     end
 
+    // an open moves the allocation point to the queue after it at once. A
+    // queue read for the count that becomes the allocation point meanwhile
+    // gives the allocation point's state.
     if (pending_open_valid) begin
-      open_held     <= 1'b1;
-      open_bucket   <= pending_open_bucket;
-      open_reserved <= pending_open_reserved;
-      next_valid    <= 1'b0;
+      alloc       <= queue_next(alloc);
+      alloc_state <= Q_FREE;
+      alloc_known <= free_ahead != '0;
+      opened      <= opened + 16'd1;
+      if (free_ahead == '0) begin
+        refresh_scan <= 1'b0;
+        scan_blocked <= 1'b0;
+      end
     end
-    if (pending_early_timeout_valid) begin
+    if (pending_early_timeout_valid)
       early_held <= 1'b1;
-      next_valid <= 1'b0;
-    end
+
     unique case (1'b1)
       walk_hot[W_IDLE]:
         if (grant[WALK]) begin
           walk_job <= J_REFRESH;
-          if (open_held) begin
-            open_held       <= 1'b0;
-            walk_info_write <= 1'b1;
-            walk_info_queue <= alloc;
-            walk_info_data  <= '{1'b0, Q_PENDING, open_reserved};
-            descriptor       = '{'0, '0, {10'd0, open_reserved}, open_bucket};
-            walk_held        <= 1'b1;
-            walk_request     <= write_pair(descriptor_pair(alloc), descriptor);
-            walk_cache_write <= 1'b1;
-            walk_cache_index <= alloc[3:0];
-            walk_cache_data  <= '{1'b1, alloc, descriptor, 1'b0, '0};
-            alloc        <= queue_next(alloc);
-            created      <= created + 16'd1;
-            queue_opened <= 1'b1;
-            next_valid   <= 1'b0;
-            // the new allocation point is read while the descriptor is written
-            walk_info_address <= queue_next(alloc);
-            walk_return       <= walk_at(W_EXPIRE);
-            walk_hot          <= walk_at(W_INFO);
-          end else if (early_held) begin
-            walk_job          <= J_EARLY;
-            walk_info_address <= alloc;
-            walk_return       <= walk_at(W_EXPIRE);
-            walk_hot          <= walk_at(W_INFO);
-          end else if (!next_valid) begin
-            walk_info_address <= alloc;
-            walk_return       <= walk_at(W_EXPIRE);
-            walk_hot          <= walk_at(W_INFO);
+          if (ring_urgent) begin
+            walk_hot <= walk_at(W_RING);
           end else if (room_wanted) begin
             search_pointer <= timeout_pointer;
             search_left    <= created - checked;
             walk_hot       <= walk_at(W_SEARCH);
-          end else if (flushing && !(flush_yield && (mark_due || (tail_dirty && !log_empty)))) begin
+          end else if (flushing && !(flush_yield && (mark_due || tail_ready))) begin
             // a flush step gives the next turn to a due timeout or to the
             // tail walk. The flush takes 45,056 turns, and without the tail
             // walk LOG_USED would stay high for all of them.
@@ -1354,15 +1384,49 @@ module pending_manager
             walk_job          <= J_TIMEOUT;
             walk_info_address <= timeout_pointer;
             walk_hot          <= walk_at(W_TIMEOUT);
-          end else if (tail_dirty && !log_empty) begin
+          end else if (tail_ready) begin
             flush_yield <= 1'b0;
             dropping    <= 1'b0;
             walk_hot    <= walk_at(W_TAIL);
-          end else begin
+          end else if (log_empty) begin
             walk_dirty_clear <= tail_dirty;
-            if (log_empty)
-              resyncing <= 1'b0;
+            resyncing        <= 1'b0;
           end
+        end
+
+      // opens waiting for the walk, an early timeout, the state of the
+      // allocation point and the count of free queues after it, in one turn.
+      // The states are read while the descriptor write of an open waits for
+      // the channel.
+      walk_hot[W_RING]:
+        if (open_count != '0 && !walk_held) begin
+          open_take        = 1'b1;
+          walk_info_write  <= 1'b1;
+          walk_info_queue  <= open_queue;
+          walk_info_data   <= '{1'b0, Q_PENDING, open_reserved[open_head]};
+          descriptor        = '{'0, '0, {10'd0, open_reserved[open_head]}, open_bucket[open_head]};
+          walk_held        <= 1'b1;
+          walk_request     <= write_pair(descriptor_pair(open_queue), descriptor);
+          walk_cache_write <= 1'b1;
+          walk_cache_index <= open_queue[3:0];
+          walk_cache_data  <= '{1'b1, open_queue, descriptor, 1'b0, '0};
+          open_queue       <= queue_next(open_queue);
+          created          <= created + 16'd1;
+          queue_opened     <= 1'b1;
+        end else if (early_held) begin
+          walk_job          <= J_EARLY;
+          walk_info_address <= alloc;
+          walk_return       <= walk_at(W_EXPIRE);
+          walk_hot          <= walk_at(W_INFO);
+        end else if (!alloc_known || (free_ahead != 2'd3 && !scan_blocked)) begin
+          // an open in this clock makes the queue read the allocation point
+          walk_job          <= J_REFRESH;
+          refresh_scan      <= alloc_known && !(pending_open_valid && free_ahead == '0);
+          walk_info_address <= alloc_known ? scan_queue : alloc;
+          walk_return       <= walk_at(W_EXPIRE);
+          walk_hot          <= walk_at(W_INFO);
+        end else if (open_count == '0 && !walk_held) begin
+          walk_hot <= walk_at(W_IDLE);
         end
 
       // request, response and resolve steps
@@ -1384,7 +1448,9 @@ module pending_manager
 
       // one queue looked at: allocation point, early timeout, timeout,
       // flush step or the search for the oldest pending queue
-      walk_hot[W_EXPIRE]: if (!walk_held) begin
+      // the ring jobs leave the descriptor write of an open to finish
+      // behind them
+      walk_hot[W_EXPIRE]: if (!walk_held || walk_job == J_REFRESH || walk_job == J_EARLY) begin
         expire = info_pending && walk_job != J_REFRESH;
         if (expire) begin
           walk_info_write   <= 1'b1;
@@ -1400,12 +1466,20 @@ module pending_manager
         end
         walk_hot <= walk_at(W_IDLE);
         case (walk_job)
-          J_REFRESH, J_EARLY: begin
-            if (walk_job == J_EARLY)
-              early_held <= 1'b0;
+          J_EARLY: begin
+            early_held  <= 1'b0;
             alloc_state <= queue_state_t'(expire ? Q_WAITING : info_read.state);
-            if (!open_held && !pending_open_valid && !pending_early_timeout_valid)
-              next_valid <= 1'b1;
+            walk_hot    <= walk_at(W_RING);
+          end
+          J_REFRESH: begin
+            if (!refresh_scan || (pending_open_valid && free_ahead == '0)) begin
+              alloc_state <= info_read.state;
+              alloc_known <= 1'b1;
+            end else if (info_free)
+              scan_free = 1'b1;
+            else
+              scan_other = 1'b1;
+            walk_hot <= walk_at(W_RING);
           end
           J_TIMEOUT: begin
             timeout_pointer <= queue_next(timeout_pointer);
@@ -1455,7 +1529,7 @@ module pending_manager
         if (log_fits || log_empty) begin
           room_done  <= 1'b1;
           walk_hot <= walk_at(W_IDLE);
-        end else if (report_room) begin
+        end else if (report_room && !reader_busy) begin
           dropping   <= 1'b1;
           walk_hot <= walk_at(W_TAIL);
         end
@@ -1603,8 +1677,26 @@ module pending_manager
       flush_pointer   <= '0;
     end
 
-    // the published state of the allocation point follows every write to it
-    if (info_write && info_write_queue == alloc)
+    // opens waiting for the walk
+    if (open_take)
+      open_head <= open_head + 2'd1;
+    if (pending_open_valid) begin
+      open_bucket[open_tail]   <= pending_open_bucket;
+      open_reserved[open_tail] <= pending_open_reserved;
+      open_tail                <= open_tail + 2'd1;
+    end
+    open_count <= open_count + 3'(pending_open_valid) - 3'(open_take);
+
+    // free queues after the allocation point. The first queue not yet
+    // counted follows the allocation point when the count is zero.
+    free_ahead <= free_ahead - 2'(pending_open_valid && free_ahead != '0) + 2'(scan_free);
+    if (scan_free || (pending_open_valid && free_ahead == '0))
+      scan_queue <= queue_next(scan_queue);
+    if (scan_other)
+      scan_blocked <= 1'b1;
+
+    // the published state follows every write to its queue
+    if (info_write && info_write_queue == alloc && !pending_open_valid)
       alloc_state <= info_write_data.state;
 
     // wait count of W_INFO and W_SETTLE
@@ -1629,8 +1721,16 @@ module pending_manager
       walk_asked      <= 1'b0;
       alloc           <= '0;
       alloc_state     <= Q_FREE;
-      next_valid      <= 1'b0;
-      open_held       <= 1'b0;
+      alloc_known     <= 1'b0;
+      free_ahead      <= '0;
+      scan_queue      <= 16'd1;
+      scan_blocked    <= 1'b0;
+      refresh_scan    <= 1'b0;
+      opened          <= '0;
+      open_count      <= '0;
+      open_head       <= '0;
+      open_tail       <= '0;
+      open_queue      <= '0;
       early_held      <= 1'b0;
       timeout_pointer <= '0;
       created         <= '0;
@@ -1681,8 +1781,8 @@ module pending_manager
 
   // an open or early timeout is applied before any frame or binding that
   // may name its queue, also when the grant was asked for before it
-  assign ring_held      = open_held || early_held;
-  assign ring_urgent    = ring_held || !next_valid;
+  assign ring_held      = open_count != '0 || early_held;
+  assign ring_urgent    = ring_held || !alloc_known || (free_ahead != 2'd3 && !scan_blocked);
   assign want[ENQUEUE]  = enqueue_state == E_LOCK && report_room && !ring_held;
   assign enqueue_locked = enqueue_state > E_LOCK;
   assign enqueue_done   = owner[ENQUEUE] && !grant[ENQUEUE] && !enqueue_locked;
@@ -1794,6 +1894,8 @@ module pending_manager
           // the walk makes room, and the fit is checked again afterwards
           room_wanted   <= 1'b1;
           enqueue_state <= E_ROOM;
+        end else if (reader_busy && !log_spare) begin
+          enqueue_state <= E_WAIT;
         end else begin
           enqueue_pair  <= log_write;
           stream_start  <= 1'b1;
@@ -2019,9 +2121,6 @@ module pending_manager
   logic              release_usable;
   logic [15:0]       release_session;
   queue_info_t       release_info;
-  logic [7:0]        release_words;
-  logic [18:0]       release_pair;
-  logic              release_buffer;
   logic              stage_prefetch;
   logic              stage_cache;
   logic              stage_cached;
@@ -2036,7 +2135,7 @@ module pending_manager
   // registered: only the release itself clears them, well before its next
   // grant
   always_ff @(posedge clk) begin
-    stage_possible    <= choice_valid && load_ready && hold_clear && !start_any && !scan_restart;
+    stage_possible    <= choice_valid && load_ready && hold_clear && !start_any && !scan_restart && !reader_busy;
     activate_possible <= waiting_any && active_room && report_room;
   end
 
@@ -2407,9 +2506,6 @@ module pending_manager
         load_fallback  <= release_reserved;
         load_entry     <= release_index;
         load_queue     <= release_queue;
-        release_words  <= 8'((12'(release_header.length) + 12'd7) >> 3);
-        release_pair   <= {entry.head, 1'b1};
-        release_buffer <= load_buffer;
         release_request <= '{1'b0, log_pair(release_header.next), '0, 6'b110000};
         if (release_freed) begin
           // the session was freed: the rest of the queue goes to its reserved session
@@ -2428,8 +2524,12 @@ module pending_manager
         end else begin
           updated.analyzer_known = 1'b1;
           updated.analyzer       = release_analyzer_found;
-          if (release_room) begin
+          if (release_room && !reader_busy) begin
             load_valid    <= 1'b1;
+            reader_busy   <= 1'b1;
+            reader_pair   <= {entry.head, 1'b1};
+            reader_words  <= 8'((12'(release_header.length) + 12'd7) >> 3);
+            reader_buffer <= load_buffer;
             release_hot <= release_at(R_STAGE_DATA);
             if (release_header.has_next && !prefetch_outstanding) begin
               prefetch_link        <= 1'b0;
@@ -2477,18 +2577,13 @@ module pending_manager
           release_hot          <= release_at(R_IDLE);
         end
 
+      // the prefetch read goes out, and the entry written by the step
+      // before settles, before the pop
       release_hot[R_STAGE_DATA]:
-        if (!release_held || sequence_ready) begin
-          if (release_words == '0) begin
-            if (!release_held)
-              release_hot <= release_at(R_STAGE_POP);
-          end else begin
-            release_held    <= 1'b1;
-            release_request <= '{1'b0, log_pair(release_pair), '0, {release_buffer, !release_buffer, 4'd0}};
-            release_pair    <= pair_next(release_pair);
-            release_words   <= release_words - 8'd1;
-          end
-        end
+        if (release_wait != '0)
+          release_wait <= release_wait - 2'd1;
+        else if (!release_held)
+          release_hot <= release_at(R_STAGE_POP);
       release_hot[R_STAGE_POP]: begin
         updated.staging = entry.staging + 2'd1;
         if (key_single)
@@ -2509,8 +2604,15 @@ module pending_manager
       default: release_hot <= release_at(R_IDLE);
     endcase
 
-    if (!release_hot[R_INFO] && !release_hot[R_SETTLE])
+    if (!release_hot[R_INFO] && !release_hot[R_SETTLE] && !release_hot[R_STAGE_DATA])
       release_wait <= 2'd2;
+
+    if (reader_take) begin
+      reader_pair  <= pair_next(reader_pair);
+      reader_words <= reader_words - 8'd1;
+      if (reader_words == 8'd1)
+        reader_busy <= 1'b0;
+    end
 
     if (!owner[RELEASE]) begin
       release_request     <= '0;
@@ -2537,6 +2639,7 @@ module pending_manager
       prefetch_outstanding <= 1'b0;
       prefetch_link        <= 1'b0;
       release_header       <= '0;
+      reader_busy          <= 1'b0;
     end
   end
 
@@ -2546,7 +2649,7 @@ module pending_manager
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign quiet = owner == '0 && walk_hot[W_IDLE] && enqueue_state == E_IDLE && release_hot[R_IDLE]
-                 && !release_yielded && !clearing && counter_pending == '0;
+                 && !release_yielded && !reader_busy && !clearing && counter_pending == '0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -2558,13 +2661,37 @@ module pending_manager
   logic [2:0] info_collided;
   logic       info_used;
 
-  assign info_used = (walk_hot[W_EXPIRE] && !walk_held) || walk_hot[W_TAIL_LOOK] || enqueue_state == E_LOOK
+  assign info_used = (walk_hot[W_EXPIRE] && (!walk_held || walk_job == J_REFRESH || walk_job == J_EARLY))
+                     || walk_hot[W_TAIL_LOOK] || enqueue_state == E_LOOK
                      || release_hot[R_ANSWER_LOOK] || release_hot[R_BIND_LOOK] || release_hot[R_ACTIVATE_LOOK];
 
   always_ff @(posedge clk) begin
     info_collided <= {info_collided[1:0], info_write && info_write_queue == info_address};
     if (!reset && info_used && info_collided[2])
       $error("pending_manager: queue state read met a write to queue %0d", info_address);
+  end
+
+  // the engine opens only a free queue, and the queues counted free after
+  // the allocation point are free
+  queue_state_t state_shadow [QUEUES];
+
+  always_ff @(posedge clk) begin
+    if (info_write)
+      state_shadow[info_write_queue] <= info_write_data.state;
+    if (!reset && !clearing) begin
+      if (pending_open_valid && state_shadow[alloc] != Q_FREE)
+        $error("pending_manager: queue %0d opened in state %0d", alloc, state_shadow[alloc]);
+      if (alloc_known && !pending_open_valid && !(info_write && info_write_queue == alloc) && !walk_info_write
+          && alloc_state != state_shadow[alloc])
+        $error("pending_manager: allocation point %0d published as %0d, state %0d", alloc, alloc_state,
+               state_shadow[alloc]);
+      for (int k = 1; k <= 3; k++)
+        if (k <= int'(free_ahead) && state_shadow[16'((32'(alloc) + k) % QUEUES)] != Q_FREE)
+          $error("pending_manager: queue %0d counted free in state %0d", 16'((32'(alloc) + k) % QUEUES),
+                 state_shadow[16'((32'(alloc) + k) % QUEUES)]);
+      if (16'((32'(alloc) + 32'(free_ahead) + 1) % QUEUES) != scan_queue)
+        $error("pending_manager: count of free queues out of step");
+    end
   end
 
   // the cache read has no write pass-through, so no cache write may fall
@@ -2588,7 +2715,7 @@ module pending_manager
   // equal the registers of the machine that drives them
   always_ff @(posedge clk)
     if (!reset) begin
-      if (sequence_valid && sequence_request != (release_held ? release_request
+      if (machine_valid && machine_request != (release_held ? release_request
                                                  : enqueue_held ? enqueue_request : walk_request))
         $error("pending_manager: SRAM request of more than one machine");
       if (info_write && !clearing

@@ -34,6 +34,10 @@ module scrubber
   output logic [63:0] proposal_mix,
   output slot_t       proposal_expected,
   output slot_t       proposal_replacement,
+  output logic        proposal_return,
+  output logic [17:0] proposal_home_bucket,
+  output logic        proposal_home_index,
+  output slot_t       proposal_home_expected,
   input  logic        proposal_ready,
 
   // session age sweep
@@ -87,9 +91,9 @@ module scrubber
   localparam int TICK_PERIOD = CYCLES_PER_US * 1_000_000;
   localparam int PHASE_BITS  = $clog2(TICK_PERIOD);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     T_WAIT, T_READ0, T_READ1, T_RESPONSE, T_SLOT, T_UNMIX, T_KIND, T_SESSION, T_PROPOSE, T_NEXT_SLOT,
-    T_NEXT_BUCKET
+    T_NEXT_BUCKET, T_HOME_READ0, T_HOME_READ1, T_HOME_RESPONSE, T_HOME_PICK, T_HOME_SESSION, T_RETURN
   } sweep_t;
 
   sweep_t      sweep;
@@ -110,11 +114,22 @@ module scrubber
   logic        scan_busy;
   logic        scan_arrived;
   logic        session_gone;
+  slot_t       kept;
+  slot_t [1:0] home_slots;
+  logic [1:0]  home_arrived;
+  logic        home_index;
+  slot_t       home_slot;
+  logic [3:0]  checked_generation;
   logic [15:0] session_handle;
   logic        session_valid;
   logic [3:0]  session_generation;
   logic [3:0]  idle_next;
   logic        special;
+
+  // bound slots and delete keys; pending slots belong to their queue
+  function automatic logic examined(input slot_state_t state);
+    return state == SLOT_BOUND || state == SLOT_SPARE;
+  endfunction
 
   function automatic slot_t cleared(input logic overflow, input logic keep);
     slot_t c;
@@ -130,28 +145,37 @@ module scrubber
   // the session word is compared as it arrives and the slot decided a clock later
   always_ff @(posedge clk) begin
     scan_arrived <= scan_data_valid && scan_busy;
-    session_gone <= !session_valid || session_generation != slot.generation;
+    session_gone <= !session_valid || session_generation != checked_generation;
     if (reset) scan_arrived <= 1'b0;
   end
 
   assign special   = unmix_left[31:28] == 4'hE;
+  assign home_slot = home_slots[home_index];
+  assign checked_generation = (sweep == T_HOME_SESSION) ? home_slot.generation : slot.generation;
 
   assign sram_request.write = 1'b0;
-  assign sram_request.pair  = {1'b0, bucket, sweep == T_READ1};
+  assign sram_request.pair  = {1'b0, (sweep == T_HOME_READ0 || sweep == T_HOME_READ1) ? mix[17:0] : bucket,
+                               sweep == T_READ1 || sweep == T_HOME_READ1};
   assign sram_request.wdata = '0;
-  assign sram_request.tag   = {5'd0, sweep == T_READ1};
-  assign sram_request_valid = sweep == T_READ0 || sweep == T_READ1;
+  assign sram_request.tag   = {5'd0, sweep == T_READ1 || sweep == T_HOME_READ1};
+  assign sram_request_valid = sweep == T_READ0 || sweep == T_READ1 || sweep == T_HOME_READ0 || sweep == T_HOME_READ1;
 
-  assign scan_valid = sweep == T_SESSION && !scan_busy;
+  assign scan_valid = (sweep == T_SESSION || sweep == T_HOME_SESSION) && !scan_busy;
   assign scan_word  = session_handle[15:1];
 
-  assign proposal_valid       = sweep == T_PROPOSE;
-  assign proposal_stash       = in_stash;
-  assign proposal_index       = in_stash ? stash_entry : {3'd0, index};
-  assign proposal_bucket      = bucket;
-  assign proposal_expected    = slot;
-  assign proposal_replacement = replacement;
-  assign proposal_mix         = mix;
+  // a return names the slot in the alternate bucket, as kept, and the free
+  // slot of the primary, as read
+  assign proposal_valid         = sweep == T_PROPOSE || sweep == T_RETURN;
+  assign proposal_stash         = in_stash;
+  assign proposal_index         = in_stash ? stash_entry : {3'd0, index};
+  assign proposal_bucket        = bucket;
+  assign proposal_expected      = (sweep == T_RETURN) ? kept : slot;
+  assign proposal_replacement   = (sweep == T_RETURN) ? cleared(kept.overflow, !index) : replacement;
+  assign proposal_mix           = mix;
+  assign proposal_return        = sweep == T_RETURN;
+  assign proposal_home_bucket   = mix[17:0];
+  assign proposal_home_index    = home_index;
+  assign proposal_home_expected = home_slot;
 
   assign stash_index = stash_entry;
 
@@ -193,7 +217,7 @@ module scrubber
                          : {slots[index].tag,
                             slots[index].alternate ? bucket ^ alternate_step(slots[index].tag) : bucket};
         unmix_round <= '0;
-        if (in_stash ? (stash_valid && stash_slot.state == SLOT_BOUND) : slots[index].state == SLOT_BOUND)
+        if (in_stash ? (stash_valid && examined(stash_slot.state)) : examined(slots[index].state))
           sweep <= T_UNMIX;
         else
           sweep <= T_NEXT_SLOT;
@@ -234,11 +258,52 @@ module scrubber
             replacement <= cleared(slot.overflow, !in_stash && !index);
             sweep <= T_PROPOSE;
           end else begin
+            kept  <= slot;
+            sweep <= sweep_t'((!in_stash && slot.alternate) ? T_HOME_READ0 : T_NEXT_SLOT);
+          end
+        end
+      end
+      T_PROPOSE: if (proposal_ready) begin
+        kept  <= replacement;
+        sweep <= sweep_t'((!in_stash && slot.alternate && replacement.state != SLOT_EMPTY) ? T_HOME_READ0 :
+                          T_NEXT_SLOT);
+      end
+
+      // return from the alternate bucket: read the primary, take its lower
+      // free slot, empty or bound to a session that is gone
+      T_HOME_READ0: if (sram_request_ready) begin
+        home_arrived <= '0;
+        home_index   <= 1'b0;
+        sweep        <= T_HOME_READ1;
+      end
+      T_HOME_READ1: if (sram_request_ready) sweep <= T_HOME_RESPONSE;
+      T_HOME_RESPONSE: if (&home_arrived) sweep <= T_HOME_PICK;
+      T_HOME_PICK: begin
+        session_handle <= home_slot.handle;
+        if (home_slot.state == SLOT_EMPTY)
+          sweep <= T_RETURN;
+        else if (!home_slot.alternate && home_slot.state == SLOT_BOUND && home_slot.handle >= 16'(RESERVED_SESSIONS))
+          sweep <= T_HOME_SESSION;
+        else if (!home_index)
+          home_index <= 1'b1;
+        else
+          sweep <= T_NEXT_SLOT;
+      end
+      T_HOME_SESSION: begin
+        if (scan_valid && scan_ready) scan_busy <= 1'b1;
+        if (scan_arrived) begin
+          scan_busy <= 1'b0;
+          if (session_gone) begin
+            sweep <= T_RETURN;
+          end else if (!home_index) begin
+            home_index <= 1'b1;
+            sweep      <= T_HOME_PICK;
+          end else begin
             sweep <= T_NEXT_SLOT;
           end
         end
       end
-      T_PROPOSE: if (proposal_ready) sweep <= T_NEXT_SLOT;
+      T_RETURN: if (proposal_ready) sweep <= T_NEXT_SLOT;
       T_NEXT_SLOT: begin
         if (in_stash) begin
           stash_entry <= stash_entry + 4'd1;
@@ -264,11 +329,18 @@ module scrubber
       default: sweep <= T_WAIT;
     endcase
 
+    if (sram_response_valid && (sweep == T_HOME_READ1 || sweep == T_HOME_RESPONSE)) begin
+      home_slots[sram_response.tag[0]]   <= (|sram_response.parity_error) ? slot_t'('0) : slot_t'(sram_response.rdata);
+      home_arrived[sram_response.tag[0]] <= 1'b1;
+    end
+
     // reads lost in an SRAM domain reset are issued again
     if (sram_restart && (sweep == T_READ1 || sweep == T_RESPONSE)) begin
       arrived <= '0;
       sweep   <= T_READ0;
     end
+    if (sram_restart && (sweep == T_HOME_READ1 || sweep == T_HOME_RESPONSE))
+      sweep <= T_HOME_READ0;
 
     if (reset) begin
       sweep       <= T_WAIT;

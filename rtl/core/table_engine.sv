@@ -219,6 +219,12 @@ module table_engine
   logic [17:0] proposal_bucket;
   logic [63:0] proposal_mix;
   slot_t       proposal_expected, proposal_replacement;
+  logic        proposal_return, proposal_home_index;
+  logic [17:0] proposal_home_bucket;
+  slot_t       proposal_home_expected;
+  logic        scrub_return, scrub_home_index;
+  logic [17:0] scrub_home_bucket;
+  slot_t       scrub_home_expected;
   logic        scrub_queued;
   logic        scrub_stash;
   logic [3:0]  scrub_index;
@@ -243,7 +249,8 @@ module table_engine
     .scan_valid(scrub_scan_valid), .scan_word(scrub_scan_word), .scan_ready(scrub_scan_ready),
     .scan_data_valid(map_scan_data_valid && !scan_owner[2]), .scan_data(map_scan_data),
     .proposal_valid, .proposal_stash, .proposal_index, .proposal_bucket, .proposal_mix,
-    .proposal_expected, .proposal_replacement, .proposal_ready,
+    .proposal_expected, .proposal_replacement, .proposal_return, .proposal_home_bucket, .proposal_home_index,
+    .proposal_home_expected, .proposal_ready,
     .age_start, .age_busy, .pass_end(scrub_pass_end),
     .stash_index(scrub_stash_index), .stash_valid(stash_read_valid), .stash_mix(stash_read_mix),
     .stash_slot(stash_read_slot));
@@ -252,12 +259,12 @@ module table_engine
   typedef enum logic [6:0] {
     X_IDLE, X_LOAD, X_START, X_HASH, X_FRAGMENT_READ, X_FRAGMENT, X_RESPOND,
     X_LOOKUP_FOUND, X_LOOKUP_TOUCH,
-    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_APPLY,
-    X_CTL_HEADER, X_CTL_HEADER_FOUND, X_CTL_OPEN, X_CTL_IMSI, X_CTL_SENDER, X_CTL_SENDER_FOUND,
+    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_HOME, X_SCRUB_LAST, X_SCRUB_APPLY,
+    X_CTL_HEADER, X_CTL_HEADER_FOUND, X_CTL_HEADER_TOUCH, X_CTL_OPEN, X_CTL_IMSI, X_CTL_SENDER, X_CTL_SENDER_FOUND,
     X_CTL_ALLOCATE, X_CTL_ALLOCATE_WAIT, X_CTL_SESSION, X_CTL_BIND_HEADER, X_CTL_BIND_IMSI,
     X_CTL_BIND_FTEID, X_CTL_CONNECT, X_CTL_CONNECT_FOUND, X_CTL_CONNECT_OP, X_CTL_DELETE_FOUND,
     X_CTL_DELETE_REMOVE, X_CTL_CONNECTION_REMOVE, X_CTL_STEER,
-    X_KEY_MIX, X_KEY_READ, X_KEY_SETTLE, X_KEY_PROBE_P, X_KEY_STASH, X_KEY_STASH_READ, X_KEY_READ_A, X_KEY_PROBE_A, X_KEY_LIVE, X_KEY_CHECKED,
+    X_KEY_MIX, X_KEY_READ, X_KEY_SETTLE, X_KEY_PROBE_P, X_KEY_STASH_READ, X_KEY_READ_A, X_KEY_PROBE_A, X_KEY_LIVE, X_KEY_CHECKED,
     X_KEY_DECIDE, X_KEY_WRITE,
     X_INS_FREE_P, X_INS_READ_A, X_INS_FREE_A, X_INS_OVERFLOW_A, X_INS_RELOCATE,
     X_INS_TARGET, X_INS_FREE_T, X_INS_MOVE, X_INS_OVERFLOW_HOME, X_INS_OVERFLOW_P,
@@ -287,6 +294,7 @@ module table_engine
     if (target == X_CTL_DELETE_FOUND) next = X_CTL_DELETE_FOUND;
     if (target == X_CTL_DELETE_REMOVE) next = X_CTL_DELETE_REMOVE;
     if (target == X_CTL_HEADER_FOUND) next = X_CTL_HEADER_FOUND;
+    if (target == X_CTL_HEADER_TOUCH) next = X_CTL_HEADER_TOUCH;
     if (target == X_CTL_IMSI) next = X_CTL_IMSI;
     if (target == X_CTL_SENDER_FOUND) next = X_CTL_SENDER_FOUND;
     if (target == X_CTL_SESSION) next = X_CTL_SESSION;
@@ -304,6 +312,7 @@ module table_engine
     if (target == X_LOOKUP_TOUCH) next = X_LOOKUP_TOUCH;
     if (target == X_PEND_PLACED) next = X_PEND_PLACED;
     if (target == X_RESPOND) next = X_RESPOND;
+    if (target == X_SCRUB_HOME) next = X_SCRUB_HOME;
     return next;
   endfunction
 
@@ -560,14 +569,28 @@ module table_engine
   end
 
   // prefetch of the primary buckets of the control message at the head of that
-  // queue, in the order the execute uses them: IMSI, F-TEID 0, header, F-TEIDs
-  // 1 to 3. A write to a prefetched bucket, or a flush, marks it dirty, and the
-  // execute then reads the bucket itself.
+  // queue: IMSI, F-TEID 0, F-TEIDs 1 to 3, header. The header comes last,
+  // although an unknown header is bound before the F-TEIDs, because a known
+  // header needs no bucket and most headers are known. A write to a
+  // prefetched bucket, or a flush, marks it dirty, and the execute then reads
+  // the bucket itself.
 
   localparam int PREFETCH = 6;
 
   logic                         pf_live;
   logic                         pf_start;
+  logic                         pf_ahead;      // serves the message behind the head
+  logic                         pf_head_done;  // the head has taken every key it reads from the prefetch
+  logic                         pf_finished, pf_look;
+  logic                         pf_next_live;  // mixing the first key of the message behind the head
+  logic                         pf_next_done;  // and its mix waits in the mixer
+  logic                         pf_next_start, pf_next_mixing;
+  logic [PREFETCH-1:0]          pf_message_wanted;
+  logic                         pf_returned;
+  logic [3:0]                   pf_discard;    // answers due to the previous message's reads
+  logic                         pf_next_read;  // pf_next_wanted holds the keys of that message
+  logic [PREFETCH-1:0]          pf_next_wanted;
+  logic [2:0]                   pf_next_key, pf_mix_key;
   /* verilator lint_off UNUSEDSIGNAL */
   engine_request_t              pf_message;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -597,10 +620,10 @@ module table_engine
     logic [PREFETCH-1:0] w;
     w[0] = r.has_imsi;
     w[1] = r.fteid_count != '0;
-    w[2] = r.kind == REQ_GTPC;
-    w[3] = r.fteid_count > 3'd1;
-    w[4] = r.fteid_count > 3'd2;
-    w[5] = r.fteid_count > 3'd3;
+    w[2] = r.fteid_count > 3'd1;
+    w[3] = r.fteid_count > 3'd2;
+    w[4] = r.fteid_count > 3'd3;
+    w[5] = r.kind == REQ_GTPC;
     return w;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -703,12 +726,12 @@ module table_engine
 
   // key under work
   key_op_t        key_op;
-  // a key of the control message is read by its number (key_source) through
-  // the prefetch's key multiplexer; key_value holds only the connection and
-  // delete keys (key_source 7)
+  // a key of the control message is read by its number (key_source) from the
+  // head message; key_value holds only the connection and delete keys
+  // (key_source 7)
   key_t           key_value;
   logic [2:0]     key_source;
-  logic           key_takes_source;
+  key_t           key_chosen;
   logic [63:0]    key_mix_value;
   logic [2:0]     key_round;
   logic [31:0]    key_left, key_right, key_constant;
@@ -730,6 +753,7 @@ module table_engine
   logic [15:0]    bind_handle;
   logic [3:0]     bind_generation;
   logic           bind_pending;     // insert of a pending slot for a new queue
+  logic           bind_delete;      // delete key, state 3
   slot_state_t    bind_state;
   logic           key_placed;
   logic           key_special;      // connection or delete key, session in the address
@@ -754,6 +778,10 @@ module table_engine
   // stash search
   logic [3:0]     stash_index;
   logic           stash_pass;
+  logic [STASH_SIZE-1:0] stash_left;     // bound entries not yet checked
+  logic [STASH_SIZE-1:0] stash_empty, stash_bound, stash_bound_q;
+  logic [3:0]     stash_first_empty, stash_first_bound;
+  logic           stash_any_empty, stash_any_bound;
 
   // session
   logic [15:0]    session_handle;
@@ -768,7 +796,7 @@ module table_engine
   logic           create_message;
   logic           header_unknown;
   logic [2:0]     allocate_laps;
-  logic [3:0]     delete_bearer;
+  logic [15:0]    delete_held;      // node tag and EBI saved in the delete key
   logic [15:0]    allocate_next;
 
   // bucket read
@@ -777,9 +805,10 @@ module table_engine
   // stash
   logic           stash_match;
   logic [3:0]     stash_match_index;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic           stash_entry_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   slot_t          stash_entry;
-  logic           stash_entry_valid_q;
   slot_t          stash_entry_q;
   logic           stash_write;
   logic           stash_write_valid;
@@ -788,11 +817,12 @@ module table_engine
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t          stash_write_slot;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]     stash_used;
+  logic [4:0]     stash_used, stash_used_q;
 
   always_comb begin
     bind_state = SLOT_BOUND;
     if (bind_pending) bind_state = SLOT_PENDING;
+    if (bind_delete) bind_state = SLOT_SPARE;
   end
 
   // drain end server state, used by the execute's port and write sharing
@@ -827,7 +857,21 @@ module table_engine
     .scan_entry(stash_read_slot),
     .write(stash_write), .write_valid(stash_write_valid), .write_index(stash_write_index),
     .write_mix(stash_write_mix), .write_handle(stash_write_slot.handle),
-    .write_generation(stash_write_slot.generation), .write_state(stash_write_slot.state), .used(stash_used));
+    .write_generation(stash_write_slot.generation), .write_state(stash_write_slot.state), .used(stash_used),
+    .empty_entries(stash_empty), .bound_entries(stash_bound));
+
+  // the insert's stash choice reads these a clock late, which is safe because
+  // only the end of a key, a scrub or a drain end writes the stash, never
+  // an insert in progress. STASH_USED is read a clock late too, to keep the
+  // count's adders off the register read.
+  always_ff @(posedge clk) begin
+    stash_used_q      <= stash_used;
+    stash_bound_q     <= stash_bound;
+    stash_any_empty   <= |stash_empty;
+    stash_any_bound   <= |stash_bound;
+    stash_first_empty <= first_entry(stash_empty);
+    stash_first_bound <= first_entry(stash_bound);
+  end
 
   // the slot select follows the three compares, which is smaller than a
   // compare behind a select
@@ -842,7 +886,6 @@ module table_engine
 
   always_ff @(posedge clk) begin
     stash_entry_q       <= stash_entry;
-    stash_entry_valid_q <= stash_entry_valid;
   end
 
   // fragments
@@ -904,6 +947,17 @@ module table_engine
 
   function automatic logic [19:0] pair_of(input logic [17:0] bucket, input logic index);
     return {1'b0, bucket, index};
+  endfunction
+
+  function automatic logic [11:0] node_tag(input logic [31:0] a);
+    return a[11:0] ^ a[23:12] ^ {4'h0, a[31:24]};
+  endfunction
+
+  function automatic logic [3:0] first_entry(input logic [STASH_SIZE-1:0] mask);
+    logic [3:0] first;
+    first = '0;
+    for (int i = STASH_SIZE - 1; i >= 0; i--) if (mask[i]) first = 4'(i);
+    return first;
   endfunction
 
   // the reserved handles are the lowest power of two, so a zero test of the high
@@ -1064,6 +1118,7 @@ module table_engine
         alternate_known  <= 1'b0;
         resp_queue       <= '0;
         bind_pending     <= 1'b0;
+        bind_delete      <= 1'b0;
         state            <= X_START;
       end
 
@@ -1212,7 +1267,26 @@ module table_engine
         scrub_unchanged <= scrub_stash ? stash_match && stash_match_index == scrub_index && scrub_same[0]
                          : scrub_index[0] ? scrub_same[2] : scrub_same[1];
         state <= X_SCRUB_APPLY;
+        if (scrub_return && (scrub_index[0] ? scrub_same[2] : scrub_same[1])) begin
+          read_bucket <= scrub_home_bucket;
+          read_return <= X_SCRUB_HOME;
+          state       <= X_READ0;
+        end
       end
+
+      // a return writes the key into its primary, then empties the alternate slot
+      X_SCRUB_HOME: begin
+        if (target_slots[scrub_home_index] == scrub_home_expected) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(scrub_home_bucket, scrub_home_index);
+          write_value   <= {scrub_expected[69:2], 1'b0, target_slots[scrub_home_index].overflow};
+          state         <= X_SCRUB_LAST;
+        end else begin
+          scrub_unchanged <= 1'b0;
+          state           <= X_SCRUB_APPLY;
+        end
+      end
+      X_SCRUB_LAST: if (!write_pending) state <= X_SCRUB_APPLY;
       X_SCRUB_APPLY: begin
         if (scrub_unchanged && scrub_stash) begin
           stash_write       <= 1'b1;
@@ -1254,6 +1328,19 @@ module table_engine
           state       <= X_SOP;
         end else begin
           state <= X_CTL_OPEN;
+        end
+      end
+
+      // a bound header key of a full session takes its session in one touch,
+      // which refuses a slot of a freed session
+      X_CTL_HEADER_TOUCH: begin
+        if (sop_answer.refused) begin
+          state <= X_CTL_OPEN;
+        end else begin
+          count_hits     <= count_hits + 32'd1;
+          header_unknown <= 1'b0;
+          session_handle <= found_slot.handle;
+          state          <= X_CTL_SESSION;
         end
       end
 
@@ -1331,13 +1418,16 @@ module table_engine
         session_usable     <= sop_answer.usable;
         bind_handle        <= session_handle;
         bind_generation    <= sop_answer.entry.generation;
-        state <= exec_t'(sop_answer.entry.valid ? X_CTL_BIND_HEADER : X_HASH);
+        if (!sop_answer.entry.valid) state <= X_HASH;
+        else if (ctl_kind == REQ_GTPC && header_unknown) state <= X_CTL_BIND_HEADER;
+        else if (binding_message && create_message && ctl_has_imsi) state <= X_CTL_BIND_IMSI;
+        else state <= X_CTL_BIND_FTEID;
       end
 
       // bind the header key of an unknown session, the IMSI and the F-TEIDs
       X_CTL_BIND_HEADER: begin
         if (ctl_kind == REQ_GTPC && header_unknown) begin
-          key_source <= 3'd2;
+          key_source <= 3'd5;
           key_op     <= K_BIND;
           key_return <= X_CTL_BIND_IMSI;
           count_lookups <= count_lookups + 32'd1;
@@ -1361,7 +1451,7 @@ module table_engine
 
       X_CTL_BIND_FTEID: begin
         if (binding_message && 3'(fteid_index) < ctl_fteid_count && !fteids_done) begin
-          key_source  <= (fteid_index == 2'd0) ? 3'd1 : 3'(fteid_index) + 3'd2;
+          key_source  <= 3'(fteid_index) + 3'd1;
           fteid_index <= fteid_index + 2'd1;
           fteids_done <= fteid_index == 2'd3;
           key_op      <= K_BIND;
@@ -1369,8 +1459,12 @@ module table_engine
           count_lookups <= count_lookups + 32'd1;
           state       <= X_KEY_MIX;
         end else begin
-          fteids_done <= 1'b0;
-          state <= X_CTL_CONNECT;
+          fteids_done      <= 1'b0;
+          resp_disposition <= disposition_t'(session_usable ? DISP_DIRECT : DISP_DISCARD);
+          resp_analyzer    <= session_analyzer;
+          state            <= X_RESPOND;
+          if ((ctl_message == 8'd33 && ctl_accepted) || ctl_message == 8'd36 || (ctl_message == 8'd37 && ctl_accepted))
+            state <= X_CTL_CONNECT;
         end
       end
 
@@ -1380,7 +1474,8 @@ module table_engine
         key_source  <= 3'd7;
         key_session <= session_handle;
         if (ctl_message == 8'd33 && ctl_accepted) begin
-          key_value  <= '{{16'hE000, session_handle}, {28'd0, ctl.bearer}};
+          key_value  <= '{{16'hE000, session_handle},
+                         {16'd0, ctl_has_sender ? node_tag(ctl.fteid[0].address) : 12'd0, ctl.bearer}};
           key_op     <= K_FIND;
           key_return <= X_CTL_CONNECT_FOUND;
           count_lookups <= count_lookups + 32'd1;
@@ -1388,7 +1483,8 @@ module table_engine
         end else if (ctl_message == 8'd36) begin
           key_value       <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op          <= K_BIND;
-          bind_handle     <= {12'd0, ctl.bearer};
+          bind_handle     <= {node_tag(ctl.key.address), ctl.bearer};
+          bind_delete     <= 1'b1;
           key_return      <= X_CTL_STEER;
           count_lookups   <= count_lookups + 32'd1;
           state           <= X_KEY_MIX;
@@ -1427,7 +1523,7 @@ module table_engine
       // an accepted delete session response removes its delete key, then the connection key
       X_CTL_DELETE_FOUND: begin
         if (found && found_live) begin
-          delete_bearer <= found_slot.handle[3:0];
+          delete_held   <= found_slot.handle;
           key_op        <= K_REMOVE;
           key_return    <= X_CTL_DELETE_REMOVE;
           state         <= X_KEY_DECIDE;
@@ -1437,7 +1533,7 @@ module table_engine
       end
 
       X_CTL_DELETE_REMOVE: begin
-        key_value     <= '{{16'hE000, session_handle}, {28'd0, delete_bearer}};
+        key_value     <= '{{16'hE000, session_handle}, {16'd0, delete_held}};
         key_op        <= K_REMOVE;
         key_return    <= X_CTL_CONNECTION_REMOVE;
         count_lookups <= count_lookups + 32'd1;
@@ -1477,8 +1573,8 @@ module table_engine
             state            <= X_KEY_SETTLE;
           end
         end else if (key_round == 3'd0) begin
-          key_left     <= (key_source == 3'd7) ? key_value.address : pf_source.address;
-          key_right    <= (key_source == 3'd7) ? key_value.teid : pf_source.teid;
+          key_left     <= key_chosen.address;
+          key_right    <= key_chosen.teid;
           key_round    <= 3'd1;
           key_constant <= FEISTEL_C0;
         end else if (key_round != 3'd5) begin
@@ -1515,6 +1611,10 @@ module table_engine
             sop_request <= '{SOP_TOUCH, primary_slots[0].handle, primary_slots[0].generation};
             sop_return  <= X_LOOKUP_TOUCH;
             state       <= X_SOP;
+          end else if (key_return == X_CTL_HEADER_FOUND && needs_session_check(primary_slots[0])) begin
+            sop_request <= '{SOP_TOUCH, primary_slots[0].handle, primary_slots[0].generation};
+            sop_return  <= X_CTL_HEADER_TOUCH;
+            state       <= X_SOP;
           end
         end else if (primary_match[1]) begin
           found <= 1'b1; found_where <= 2'd0; found_index <= 4'd1; found_slot <= primary_slots[1];
@@ -1522,24 +1622,24 @@ module table_engine
             sop_request <= '{SOP_TOUCH, primary_slots[1].handle, primary_slots[1].generation};
             sop_return  <= X_LOOKUP_TOUCH;
             state       <= X_SOP;
+          end else if (key_return == X_CTL_HEADER_FOUND && needs_session_check(primary_slots[1])) begin
+            sop_request <= '{SOP_TOUCH, primary_slots[1].handle, primary_slots[1].generation};
+            sop_return  <= X_CTL_HEADER_TOUCH;
+            state       <= X_SOP;
           end
         end else if (primary_slots[0].overflow) begin
           count_alternate_reads <= count_alternate_reads + 32'd1;
           read_bucket <= key_alternate;
           read_return <= X_KEY_READ_A;
           state       <= X_READ0;
-        end else begin
-          state <= X_KEY_STASH;
-        end
-      end
-
-      // the stash search answers a clock after the mix is set
-      X_KEY_STASH: begin
-        stash_index <= stash_match_index;
-        state <= X_KEY_LIVE;
-        if (stash_match) begin
+        end else if (stash_match) begin
+          // the stash answers a clock after the mix is set, which every way
+          // into this state leaves behind
           found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
+          stash_index <= stash_match_index;
           state <= X_KEY_STASH_READ;
+        end else begin
+          state <= X_KEY_DECIDE;
         end
       end
 
@@ -1573,7 +1673,12 @@ module table_engine
           sop_request <= '{SOP_TOUCH, found_slot.handle, found_slot.generation};
           sop_return  <= X_LOOKUP_TOUCH;
           state       <= X_SOP;
-        end else if (found && found_slot.state == SLOT_BOUND && full_session(check_handle)) begin
+        end else if (key_return == X_CTL_HEADER_FOUND && found && needs_session_check(found_slot)) begin
+          sop_request <= '{SOP_TOUCH, found_slot.handle, found_slot.generation};
+          sop_return  <= X_CTL_HEADER_TOUCH;
+          state       <= X_SOP;
+        end else if (found && (found_slot.state == SLOT_BOUND || found_slot.state == SLOT_SPARE)
+                     && full_session(check_handle)) begin
           sop_request <= '{SOP_READ, check_handle, '0};
           sop_return  <= X_KEY_CHECKED;
           state       <= X_SOP;
@@ -1600,16 +1705,27 @@ module table_engine
               key_placed <= 1'b1;
               state <= X_KEY_PEND_BIND;
             end else if (found && found_live && found_slot.handle == bind_handle
-                && found_slot.generation == bind_generation && found_slot.state == SLOT_BOUND) begin
+                && found_slot.generation == bind_generation && found_slot.state == bind_state) begin
               key_placed <= 1'b1;
               state <= resume(key_return);
             end else if (found) begin
+              // a match that is not live is a miss, and the key is inserted
+              // again in its place
               if (found_live && !key_special) count_keys_moved <= count_keys_moved + 32'd1;
+              if (!found_live) count_inserts <= count_inserts + 32'd1;
               key_placed <= 1'b1;
               found_slot.handle     <= bind_handle;
               found_slot.generation <= bind_generation;
               found_slot.state      <= bind_state;
               state <= X_KEY_WRITE;
+            end else if (primary_slots[0].state == SLOT_EMPTY || primary_slots[1].state == SLOT_EMPTY) begin
+              found_where   <= 2'd0;
+              found_index   <= {3'd0, primary_slots[0].state != SLOT_EMPTY};
+              found_slot    <= '{key_tag, bind_handle, bind_generation, bind_state, 1'b0,
+                                 primary_slots[0].state == SLOT_EMPTY && primary_slots[0].overflow};
+              key_placed    <= 1'b1;
+              count_inserts <= count_inserts + 32'd1;
+              state         <= X_KEY_WRITE;
             end else begin
               free_slots  <= primary_slots;
               free_return <= X_INS_FREE_P;
@@ -1656,7 +1772,9 @@ module table_engine
           found_index <= {3'd0, free_index};
           found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b0, free_index ? 1'b0 : primary_slots[0].overflow};
-          state <= X_INS_DONE;
+          key_placed    <= 1'b1;
+          count_inserts <= count_inserts + 32'd1;
+          state <= X_KEY_WRITE;
         end else if (alternate_known) begin
           state <= X_INS_READ_A;
         end else begin
@@ -1708,9 +1826,8 @@ module table_engine
       X_INS_TARGET: begin
         if (resident.alternate || resident.state == SLOT_EMPTY || resident.state == SLOT_PENDING) begin
           if (relocate_step == 2'd3) begin
-            stash_index <= '0;
             stash_pass  <= 1'b0;
-            state       <= X_INS_STASH_READ;
+            state       <= X_INS_STASH;
           end else begin
             relocate_step <= relocate_step + 2'd1;
             state <= X_INS_RELOCATE;
@@ -1731,9 +1848,8 @@ module table_engine
           state       <= X_FREE_SLOT;
         end else if (!free_found) begin
           if (relocate_step == 2'd3) begin
-            stash_index <= '0;
             stash_pass  <= 1'b0;
-            state       <= X_INS_STASH_READ;
+            state       <= X_INS_STASH;
           end else begin
             relocate_step <= relocate_step + 2'd1;
             state <= X_INS_RELOCATE;
@@ -1791,34 +1907,32 @@ module table_engine
         end
       end
 
-      // the first empty stash entry, else the first stale one
-      X_INS_STASH_READ: state <= X_INS_STASH;
+      // the first empty stash entry, else the first stale one; only bound
+      // entries of full sessions are read and checked against the map
       X_INS_STASH: begin
-        if (!stash_pass && !stash_entry_valid_q) begin
-          found_where <= 2'd2;
-          found_index <= stash_index;
-          found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
-                           1'b0, 1'b0};
-          state <= X_INS_DONE;
-        end else if (stash_pass && needs_session_check(stash_entry_q)) begin
-          sop_request <= '{SOP_READ, stash_entry_q.handle, '0};
-          sop_return  <= X_INS_STASH_LIVE;
-          state       <= X_SOP;
-        end else if (stash_index == 4'(STASH_SIZE - 1)) begin
-          if (stash_pass) begin
+        if (!stash_pass) begin
+          stash_pass  <= 1'b1;
+          stash_left  <= stash_bound_q;
+          stash_index <= stash_first_bound;
+          state       <= X_INS_STASH_READ;
+          if (stash_any_empty) begin
+            found_where <= 2'd2;
+            found_index <= stash_first_empty;
+            found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
+                             1'b0, 1'b0};
+            state <= X_INS_DONE;
+          end else if (!stash_any_bound) begin
             irq_table_full <= 1'b1;
             count_insert_fails <= count_insert_fails + 32'd1;
             state <= resume(key_return);
-          end else begin
-            stash_pass  <= 1'b1;
-            stash_index <= '0;
-            state       <= X_INS_STASH_READ;
           end
         end else begin
-          stash_index <= stash_index + 4'd1;
-          state       <= X_INS_STASH_READ;
+          sop_request <= '{SOP_READ, stash_entry_q.handle, '0};
+          sop_return  <= X_INS_STASH_LIVE;
+          state       <= X_SOP;
         end
       end
+      X_INS_STASH_READ: state <= X_INS_STASH;
 
       X_INS_STASH_LIVE: begin
         if (!sop_same_stash) begin
@@ -1827,12 +1941,13 @@ module table_engine
           found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b0, 1'b0};
           state <= X_INS_DONE;
-        end else if (stash_index == 4'(STASH_SIZE - 1)) begin
+        end else if ((stash_left & ~(STASH_SIZE'(1) << stash_index)) == '0) begin
           irq_table_full <= 1'b1;
           count_insert_fails <= count_insert_fails + 32'd1;
           state <= resume(key_return);
         end else begin
-          stash_index <= stash_index + 4'd1;
+          stash_left  <= stash_left & ~(STASH_SIZE'(1) << stash_index);
+          stash_index <= first_entry(stash_left & ~(STASH_SIZE'(1) << stash_index));
           state <= X_INS_STASH_READ;
         end
       end
@@ -1853,6 +1968,8 @@ module table_engine
           free_found <= 1'b1; free_index <= 1'b0; state <= resume(free_return);
         end else if (free_slots[1].state == SLOT_EMPTY) begin
           free_found <= 1'b1; free_index <= 1'b1; state <= resume(free_return);
+        end else if (!needs_session_check(free_slots[0]) && !needs_session_check(free_slots[1])) begin
+          state <= resume(free_return);
         end else begin
           state <= X_FREE_WAIT;
         end
@@ -2029,6 +2146,7 @@ module table_engine
       drain_state    <= D_IDLE;
       drain_map_want <= 1'b0;
       bind_pending   <= 1'b0;
+      bind_delete    <= 1'b0;
       write_pending  <= 1'b0;
       key_round      <= '0;
       sop_return     <= X_IDLE;
@@ -2165,36 +2283,105 @@ module table_engine
     if (reset) resolve_state <= R_IDLE;
   end
 
+  // key of the head message by number. The prefetch has its own multiplexer,
+  // because it can be reading the message behind the head.
+  always_comb begin
+    case (key_source)
+      3'd0:    key_chosen = '{{4'hF, ctl.imsi[59:32]}, ctl.imsi[31:0]};
+      3'd1:    key_chosen = ctl.fteid[0];
+      3'd2:    key_chosen = ctl.fteid[1];
+      3'd3:    key_chosen = ctl.fteid[2];
+      3'd4:    key_chosen = ctl.fteid[3];
+      3'd5:    key_chosen = ctl.key;
+      default: key_chosen = key_value;
+    endcase
+  end
+
   // prefetch sequencer
 
-  // the execute takes the key multiplexer in the clock it loads a key that the
-  // prefetch does not serve, and a prefetch load waits for that clock
-  assign key_takes_source = state == X_KEY_MIX && key_round == 3'd0 && pf_checked == key_source && !pf_serves
-                         && key_source != 3'd7;
-
   always_comb begin
-    case (key_takes_source ? key_source : pf_key)
+    case (pf_mix_key)
       3'd0:    pf_source = '{{4'hF, pf_message.imsi[59:32]}, pf_message.imsi[31:0]};
       3'd1:    pf_source = pf_message.fteid[0];
-      3'd2:    pf_source = pf_message.key;
-      3'd3:    pf_source = pf_message.fteid[1];
-      3'd4:    pf_source = pf_message.fteid[2];
-      default: pf_source = pf_message.fteid[3];
+      3'd2:    pf_source = pf_message.fteid[1];
+      3'd3:    pf_source = pf_message.fteid[2];
+      3'd4:    pf_source = pf_message.fteid[3];
+      default: pf_source = pf_message.key;
     endcase
     for (int k = 0; k < PREFETCH; k++) pf_ready[k] = pf_arrived[2*k +: 2] == 2'b11;
   end
 
-  assign pf_message     = ctl_store[ctl_head];
-  assign pf_start       = !pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
-                       && !flushing && !flush_request;
+  // once the head message has taken its last F-TEID bucket, or is past its
+  // F-TEID binds, the prefetch moves on to the message behind it. The move
+  // waits a clock for pf_head_done, because pf_finished into the start's wide
+  // enable was the longest path.
+  assign pf_finished    = (state == X_CTL_BIND_FTEID
+                           && !(binding_message && 3'(fteid_index) < ctl_fteid_count && !fteids_done))
+                       || (state == X_KEY_MIX && key_return == X_CTL_BIND_FTEID && key_round == 3'd0
+                           && pf_checked == key_source && pf_serves && pf_arrived_clean && !write_pending
+                           && (fteids_done || 3'(fteid_index) == ctl_fteid_count));
+  assign pf_look        = pf_live && pf_next_live && pf_head_done && pf_issue_key == 3'(PREFETCH)
+                       && !ctl_pop && !flushing && !flush_request;
+  // the mixer is free once the head's keys are mixed. It then mixes the first
+  // key of the message behind the head and holds the result until that
+  // message takes over the prefetch, which stores it as its own first key.
+  // The read address of the queue follows registers only, because a select
+  // from the start conditions was the longest path.
+  assign pf_next_start  = pf_live && !pf_ahead && !pf_next_live && pf_key == 3'(PREFETCH) && ctl_count > 5'd1
+                       && !ctl_pop && !flushing && !flush_request;
+  assign pf_next_mixing = pf_live && pf_next_live && pf_next_read && !pf_next_done && pf_next_key < 3'(PREFETCH);
+  assign pf_mix_key     = pf_next_live ? pf_next_key : pf_key;
+  assign pf_message     = ctl_store[ctl_head + 4'(pf_ahead || pf_next_live)];
+  assign pf_message_wanted = prefetch_wanted(pf_message);
+  assign pf_start       = (!pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
+                           && !flushing && !flush_request) || pf_look;
   assign pf_issue_valid = pf_live && pf_issue_key < 3'(PREFETCH) && pf_mixed[pf_issue_key]
                        && !flushing && !flush_request;
-  assign pf_answer      = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b10;
+  assign pf_returned    = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b10;
+  assign pf_answer      = pf_returned && pf_discard == '0;
 
   always_ff @(posedge clk) begin
+    // the keys the message behind the head wants are registered, a clock
+    // after its read starts, to keep the queue read off the mixer's enables
+    pf_next_read   <= pf_next_live;
+    pf_next_wanted <= pf_message_wanted;
+
+    if (pf_next_start) begin
+      pf_next_live <= 1'b1;
+      pf_next_done <= 1'b0;
+      pf_next_key  <= '0;
+    end
+
+    // one key at a time, a round a clock
+    if ((pf_live && pf_key < 3'(PREFETCH)) || pf_next_mixing) begin
+      if (pf_round == 3'd0 && !(pf_next_mixing ? pf_next_wanted[pf_next_key] : pf_wanted[pf_key])) begin
+        if (pf_next_mixing) pf_next_key <= pf_next_key + 3'd1;
+        else pf_key <= pf_key + 3'd1;
+      end else if (pf_round == 3'd0) begin
+        pf_left     <= pf_source.address;
+        pf_right    <= pf_source.teid;
+        pf_constant <= FEISTEL_C0;
+        pf_round    <= 3'd1;
+      end else if (pf_round != 3'd5) begin
+        pf_round    <= pf_round + 3'd1;
+        pf_left     <= pf_right;
+        pf_right    <= pf_left ^ feistel_f(pf_right, pf_constant);
+        pf_constant <= round_constant(pf_round[1:0]);
+      end else if (pf_next_mixing) begin
+        pf_next_done <= 1'b1;
+      end else begin
+        pf_mix[pf_key]   <= {pf_left, pf_right};
+        pf_mixed[pf_key] <= 1'b1;
+        pf_round         <= 3'd0;
+        pf_key           <= pf_key + 3'd1;
+      end
+    end
+
+    // a start comes after the mixer, so that it overrides a mix in progress
     if (pf_start) begin
       pf_live      <= 1'b1;
-      pf_wanted    <= prefetch_wanted(ctl_store[ctl_head]);
+      pf_wanted    <= pf_message_wanted;
+      pf_ahead     <= pf_look;
       pf_mixed     <= '0;
       pf_dirty     <= '0;
       pf_arrived   <= '0;
@@ -2202,29 +2389,11 @@ module table_engine
       pf_round     <= '0;
       pf_issue_key <= '0;
       pf_issued    <= 1'b0;
-    end
-
-    // one key at a time, a round a clock
-    if (pf_live && pf_key < 3'(PREFETCH)) begin
-      if (pf_round == 3'd0) begin
-        if (!pf_wanted[pf_key]) begin
-          pf_key <= pf_key + 3'd1;
-        end else if (!key_takes_source) begin
-          pf_left     <= pf_source.address;
-          pf_right    <= pf_source.teid;
-          pf_constant <= FEISTEL_C0;
-          pf_round    <= 3'd1;
-        end
-      end else if (pf_round != 3'd5) begin
-        pf_round    <= pf_round + 3'd1;
-        pf_left     <= pf_right;
-        pf_right    <= pf_left ^ feistel_f(pf_right, pf_constant);
-        pf_constant <= round_constant(pf_round[1:0]);
-      end else begin
-        pf_mix[pf_key]   <= {pf_left, pf_right};
-        pf_mixed[pf_key] <= 1'b1;
-        pf_round         <= 3'd0;
-        pf_key           <= pf_key + 3'd1;
+      pf_next_live <= 1'b0;
+      pf_next_done <= 1'b0;
+      if (pf_look && pf_next_done) begin
+        pf_key   <= pf_next_key;
+        pf_round <= 3'd5;
       end
     end
 
@@ -2241,16 +2410,33 @@ module table_engine
       pf_bad[table_sram_response.tag[3:0]]     <= |table_sram_response.parity_error;
     end
 
+    // a key not yet mixed still holds an older message's mix
     for (int k = 0; k < PREFETCH; k++)
-      if (write_marks && write_bucket == bucket_of(pf_mix[k])) pf_dirty[k] <= 1'b1;
+      if (write_marks && pf_mixed[k] && !pf_start && write_bucket == bucket_of(pf_mix[k])) pf_dirty[k] <= 1'b1;
     if (map_flush_start) pf_dirty <= '1;
 
-    pf_outstanding <= pf_outstanding + 4'(pf_issue_taken) - 4'(pf_answer);
+    // the head's reads still due when the prefetch moves on, most often the
+    // header's, are dropped by count, since the port answers in order
+    pf_outstanding <= pf_outstanding + 4'(pf_issue_taken) - 4'(pf_returned);
+    if (pf_returned && pf_discard != '0) pf_discard <= pf_discard - 4'd1;
+    if (pf_look) pf_discard <= pf_outstanding - 4'(pf_returned);
 
-    if (ctl_pop) pf_live <= 1'b0;
+    if (pf_finished) pf_head_done <= 1'b1;
+    if (ctl_pop) begin
+      pf_head_done <= 1'b0;
+      pf_next_live <= 1'b0;
+      pf_next_done <= 1'b0;
+      if (pf_ahead) pf_ahead <= 1'b0;
+      else pf_live <= 1'b0;
+    end
     if (reset) begin
       pf_live        <= 1'b0;
+      pf_ahead       <= 1'b0;
+      pf_head_done   <= 1'b0;
+      pf_next_live   <= 1'b0;
+      pf_next_done   <= 1'b0;
       pf_outstanding <= '0;
+      pf_discard     <= '0;
     end
   end
 
@@ -2258,7 +2444,7 @@ module table_engine
   // this clock keeps the bucket from use in the next
   always_ff @(posedge clk) begin
     pf_checked       <= key_source;
-    pf_serves        <= key_source != 3'd7 && pf_live && pf_wanted[key_source] && !pf_dirty[key_source]
+    pf_serves        <= key_source != 3'd7 && pf_live && !pf_ahead && pf_wanted[key_source] && !pf_dirty[key_source]
                      && !flush_request;
     pf_arrived_clean <= pf_ready[key_source] && !write_pending;
   end
@@ -2338,6 +2524,10 @@ module table_engine
       scrub_bucket      <= proposal_bucket;
       scrub_expected    <= proposal_expected;
       scrub_replacement <= proposal_replacement;
+      scrub_return        <= proposal_return;
+      scrub_home_bucket   <= proposal_home_bucket;
+      scrub_home_index    <= proposal_home_index;
+      scrub_home_expected <= proposal_home_expected;
     end
     if (state == X_SCRUB_APPLY) scrub_queued <= 1'b0;
     if (reset) scrub_queued <= 1'b0;
@@ -2442,7 +2632,7 @@ module table_engine
         4'd2:  read_value = count_inserts;
         4'd3:  read_value = count_insert_fails;
         4'd4:  read_value = count_relocations;
-        4'd5:  read_value = {27'd0, stash_used};
+        4'd5:  read_value = {27'd0, stash_used_q};
         4'd6:  read_value = count_alternate_reads;
         4'd7:  read_value = count_allocated;
         4'd8:  read_value = count_freed;

@@ -14,6 +14,7 @@ module host_port #(
   input  logic [31:0]           status_in,
   input  logic [3:0]            irq_events,
   output logic                  host_irq_n,
+  output logic [3:0]            irq_status,
   output logic [15:0]           domain_reset_request
 );
 
@@ -126,7 +127,7 @@ module host_port #(
   // own registers
   logic [15:0] reset_hold;
   logic        core_soft_reset;
-  logic [3:0]  irq_status, irq_enable;
+  logic [3:0]  irq_enable;
   logic        own_write, own_read;
 
   assign own_write = reg_request.valid && reg_request.write;

@@ -63,15 +63,18 @@ module mdio_master
         out_level   <= shift[63];
         drive       <= !(read && bit_count >= 7'd46);
         shift       <= {shift[62:0], 1'b1};
+
+        // the frame ends on the falling edge after bit 63, so that MDC keeps
+        // its full high time and the last bit of a write its hold time
+        if (bit_count == 7'd64) begin
+          busy  <= 1'b0;
+          drive <= 1'b0;
+        end
       end else if (phase == ($bits(phase))'(HALF_PERIOD - 2)) begin
         if (read && bit_count >= 7'd48) data <= {data[14:0], right ? mdio_synced[1] : mdio_synced[0]};
       end else if (phase == ($bits(phase))'(HALF_PERIOD)) begin
         clock_level <= 1'b1;
         bit_count   <= bit_count + 1'b1;
-        if (bit_count == 7'd63) begin
-          busy  <= 1'b0;
-          drive <= 1'b0;
-        end
       end
     end else begin
       clock_level <= 1'b0;

@@ -142,7 +142,7 @@ module npb_top
   logic       core_sram_request_valid [3], core_sram_request_ready [3];
   sram_rsp_t  core_sram_response [3];
   logic       core_sram_response_valid [3];
-  logic       sram_restart, parity_event, flush_busy;
+  logic       sram_restart, parity_event, flush_busy, any_analyzer_live;
   logic [3:0] core_irq_events;
 
   npb_core #(.ANALYZERS(ANALYZERS)) core (
@@ -153,7 +153,7 @@ module npb_top
     .sram_request(core_sram_request), .sram_request_valid(core_sram_request_valid),
     .sram_request_ready(core_sram_request_ready), .sram_response(core_sram_response),
     .sram_response_valid(core_sram_response_valid), .sram_restart,
-    .reg_request, .reg_rdata(core_rdata), .flush_busy, .irq_events(core_irq_events));
+    .reg_request, .reg_rdata(core_rdata), .flush_busy, .irq_events(core_irq_events), .any_analyzer_live);
 
   // sram
   sram_req_t [2:0] sram_request;
@@ -178,14 +178,15 @@ module npb_top
     .pad_zz(sram_zz), .pad_bw_n(sram_bw_n));
 
   // host port
-  logic link_event;
+  logic       link_event;
+  logic [3:0] irq_status;
 
   assign irq_events = {core_irq_events[3], parity_event, core_irq_events[1], link_event};
 
   host_port #(.ANALYZERS(ANALYZERS)) host (
     .core_clk, .core_reset, .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
     .reg_request, .reg_rdata, .own_rdata(host_rdata), .status_in(status), .irq_events, .host_irq_n,
-    .domain_reset_request);
+    .irq_status, .domain_reset_request);
 
   // mdio
   logic [1:0] mdio_out, mdio_drive, mdio_in;
@@ -209,6 +210,6 @@ module npb_top
   shell_status status_unit (
     .clk(core_clk), .base_reset, .core_reset, .phy_link, .phy_int_n, .activity,
     .locked({sram_locked, tx_locked, core_locked}), .rx_clock_present, .domain_in_reset, .flush_busy,
-    .link, .link_event, .status, .phy_reset_n, .port_led_n, .status_led_n);
+    .analyzer_live(any_analyzer_live), .irq_status(irq_status[3:1]), .link, .link_event, .status, .phy_reset_n, .port_led_n, .status_led_n);
 
 endmodule

@@ -1,7 +1,6 @@
 module shell_status #(
   parameter int PHY_RESET_CYCLES = 900_000,
-  parameter int ACTIVITY_CYCLES = 2_250_000,
-  parameter int HEARTBEAT_CYCLES = 45_000_000
+  parameter int ACTIVITY_CYCLES = 2_250_000
 ) (
   input  logic        clk,
   input  logic        base_reset,
@@ -13,6 +12,8 @@ module shell_status #(
   input  logic [7:0]  rx_clock_present,
   input  logic        domain_in_reset,
   input  logic        flush_busy,
+  input  logic        analyzer_live,
+  input  logic [3:1]  irq_status,
   output logic [7:0]  link,
   output logic        link_event,
   output logic [31:0] status,
@@ -80,24 +81,12 @@ module shell_status #(
     end
   end
 
-  // status leds: locks, reset, receive clocks, heartbeat
-  logic [$clog2(HEARTBEAT_CYCLES)-1:0] heartbeat_count;
-  logic heartbeat;
-
+  // status leds: ready, analyzer live, table full, parity or log overflow
   always_ff @(posedge clk) begin
-    if (base_reset) begin
-      heartbeat_count <= '0;
-      heartbeat       <= 1'b0;
-      status_led_n    <= '1;
-    end else begin
-      if (heartbeat_count == ($bits(heartbeat_count))'(HEARTBEAT_CYCLES - 1)) begin
-        heartbeat_count <= '0;
-        heartbeat       <= !heartbeat;
-      end else begin
-        heartbeat_count <= heartbeat_count + 1'b1;
-      end
-      status_led_n <= ~{heartbeat, &rx_clock_present, domain_in_reset, &locked_synced};
-    end
+    if (base_reset)
+      status_led_n <= '1;
+    else
+      status_led_n <= ~{|irq_status[3:2], irq_status[1], analyzer_live, &locked_synced && !domain_in_reset};
   end
 
 endmodule

@@ -65,7 +65,7 @@ module sram_controller #(
   } read_track_t;
 
   // reset handshake
-  logic core_held, core_clear, sram_reset_seen;
+  logic core_held, core_held_last, core_clear, sram_reset_seen;
   logic sram_held, sram_clear;
 
   sram_reset_bridge bridge (
@@ -96,10 +96,12 @@ module sram_controller #(
   end
 
   // The lowest eligible client is served, so a table engine read waiting
-  // for a credit does not block a write of another client.
+  // for a credit does not block a write of another client. The clock after
+  // the hold, which carries the restart, takes no request either, because a
+  // client drops the request it holds on restart and replays it.
   always_comb begin
     logic blocked;
-    blocked = core_held || command_full;
+    blocked = core_held || core_held_last || command_full;
     for (int c = 0; c < CLIENTS; c++) begin
       request_ready[c] = !blocked && (request[c].write || read_credit);
       blocked = blocked || eligible[c];
@@ -201,7 +203,7 @@ module sram_controller #(
   end
 
   // restart after an sram domain reset
-  logic core_held_last, sram_was_reset;
+  logic sram_was_reset;
 
   always_ff @(posedge core_clk) begin
     core_held_last <= core_held;

@@ -1439,6 +1439,77 @@ module tb_pending;
     check(irq_pulses == 3, $sformatf("%0d overflow pulses, expected 3", irq_pulses));
   endtask
 
+  // time from each take of the allocation point to the next one published
+  bit     ring_measure;
+  bit     ring_waiting;
+  longint ring_taken_at;
+  int     ring_waits [$];
+
+  always @(posedge clk)
+    if (reset || !ring_measure)
+      ring_waiting = 1'b0;
+    else if (pending_open_valid || pending_early_timeout_valid) begin
+      ring_waiting  = 1'b1;
+      ring_taken_at = now;
+    end else if (ring_waiting && pending_next_valid) begin
+      ring_waits.push_back(int'(now - ring_taken_at));
+      ring_waiting = 1'b0;
+    end
+
+  // new keys one 64-byte frame time apart, while 1518-byte records of other
+  // keys are logged and released. The next allocation point must be
+  // published in the clock after every take.
+  localparam int RING_BOUND = 1;
+
+  task automatic test_ring();
+    int fresh;
+    int length;
+    int worst;
+    int late;
+    real total;
+    start_test("ring");
+    // the small build's log takes 200-byte frames without filling
+    fresh  = (QUEUES >= 128) ? 80 : 40;
+    length = (LOG_SIZE >= 65536) ? 1518 : 200;
+    for (int i = 0; i < 64; i++)
+      void'(new_frame(i % TAPS, i % 16, length, $sformatf("S%0d", i), now + 10 + 150 * i));
+    run_to(now + 2700);
+    for (int k = 0; k < 16; k++)
+      new_bind(k, open_session(k % ANALYZERS), now + 300 + 400 * k);
+    ring_waits.delete();
+    ring_measure = 1'b1;
+    for (int k = 0; k < fresh; k++) begin
+      void'(new_frame(k % TAPS, 40 + k, 64, $sformatf("N%0d", k), now + 600 + 60 * k));
+      void'(new_frame((k + 1) % TAPS, 40 + k, length, $sformatf("M%0d", k), now + 630 + 60 * k));
+    end
+    run_to(now + 600 + 60 * fresh + 2000);
+    ring_measure = 1'b0;
+    worst = 0;
+    late  = 0;
+    total = 0;
+    foreach (ring_waits[i]) begin
+      total += ring_waits[i];
+      if (ring_waits[i] > worst)
+        worst = ring_waits[i];
+      if (ring_waits[i] > RING_BOUND)
+        late++;
+    end
+    $display("ring: %0d takes, next allocation point after %0.1f clocks on average, %0d at most, %0d over %0d",
+             ring_waits.size(), ring_waits.size() == 0 ? 0.0 : total / ring_waits.size(), worst, late, RING_BOUND);
+    check(ring_waits.size() == fresh, $sformatf("%0d takes of the allocation point, expected %0d",
+                                                ring_waits.size(), fresh));
+    check(late == 0, $sformatf("%0d takes without the next allocation point %0d clock later, the worst after %0d",
+                               late, RING_BOUND, worst));
+    for (int k = 0; k < fresh; k++)
+      new_bind(40 + k, open_session(k % ANALYZERS), now + 5 + 3 * k);
+    run_until_idle(us(3000));
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+    expect_register("RECORD_DROPS", R_DROPS, 0);
+  endtask
+
   // a flush that starts while a flush step moves its pointer still starts
   // from queue 0, so the queues behind the pointer are timed out
   task automatic test_flush_restart();
@@ -1524,6 +1595,7 @@ module tb_pending;
     if (only == "" || only == "flush_restart") test_flush_restart();
     if (only == "" || only == "release_order") test_release_order();
     if (only == "" || only == "rate")          test_rate();
+    if (only == "" || only == "ring")          test_ring();
     if (only == "" || only == "parity_paths")  test_parity_paths();
     if (only == "" || only == "murphi")        run_murphi_cases();
     if ($test$plusargs("profile"))

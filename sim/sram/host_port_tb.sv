@@ -38,6 +38,7 @@ module host_port_tb;
   logic [31:0]  status_in;
   logic [3:0]   irq_events = '0;
   logic         host_irq_n;
+  logic [3:0]   irq_status;
   logic [15:0]  domain_reset_request;
 
   host_port #(.ANALYZERS(ANALYZERS)) dut (.*);
@@ -160,10 +161,12 @@ module host_port_tb;
     settle();
     check(host_irq_n == 1'b0, "enabled event pulls the interrupt low");
     expect_read(16'h0008, 32'h0000_0006, "IRQ_STATUS");
+    check(irq_status == 4'b0110, "IRQ_STATUS at the port");
     spi_write(16'h0008, 32'h0000_0004);
     settle();
     check(host_irq_n == 1'b1, "write one to clear releases the interrupt");
     expect_read(16'h0008, 32'h0000_0002, "IRQ_STATUS after clear");
+    check(irq_status == 4'b0010, "IRQ_STATUS at the port after clear");
 
     // domain resets held by the register
     spi_write(16'h0002, 32'h0000_0306);

@@ -236,10 +236,11 @@ module sram_controller_tb;
       credit_empty++;
   end
 
-  // a port never accepts while its own domain is in reset
+  // a port never accepts while its own domain is in reset, nor on the
+  // restart clock, where every client drops the request it holds
   int ready_in_reset = 0;
   always @(negedge core_clk)
-    if (dut.core_held && request_ready != '0)
+    if ((dut.core_held || restart) && request_ready != '0)
       ready_in_reset++;
 
   function automatic int outstanding();
@@ -280,9 +281,10 @@ module sram_controller_tb;
       wait_cycles++;
     end
     check(restart, "restart pulse after the sram domain reset");
-    check((request_valid & request_ready) != '0, "a request taken in the first cycle after the reset");
+    check((request_valid & request_ready) == '0, "no request taken on the restart clock");
     @(posedge core_clk);
     check(!restart, "restart lasts one clock");
+    check((request_valid & request_ready) != '0, "a request taken in the clock after the restart");
   endtask
 
   task automatic core_domain_reset(input int length);
@@ -405,7 +407,7 @@ module sram_controller_tb;
                     stalled, queue_full, credit_empty));
     $display("backpressure: %0d stalled, %0d queue full, %0d without read credit",
              stalled, queue_full, credit_empty);
-    check(ready_in_reset == 0, $sformatf("%0d clocks with ready while the crossing was held", ready_in_reset));
+    check(ready_in_reset == 0, $sformatf("%0d clocks with ready while the crossing was held or restarting", ready_in_reset));
     check(unexpected_parity == 0, $sformatf("%0d parity events without an injected fault", unexpected_parity));
 
     // parity injection

@@ -149,8 +149,13 @@ class Model {
 
   static bool special(const Key &k) { return (k.address >> 28) == 0xE; }
 
+  static uint32_t node_tag(uint32_t a) { return (a & 0xFFF) ^ ((a >> 12) & 0xFFF) ^ ((a >> 24) & 0xFF); }
+
+  // node tag and EBI of a PDN connection, the connection key's TEID and the delete key's handle
+  static int held(uint32_t address, int bearer) { return int(node_tag(address) << 4 | uint32_t(bearer & 15)); }
+
   bool live_slot(const Key &k, const Slot &slot) const {
-    if (slot.state != 1) return false;
+    if (slot.state != 1 && slot.state != 3) return false;
     int handle = special(k) ? int(k.address & 0xFFFF) : slot.handle;
     if (handle < RESERVED) return true;
     return sessions[handle].valid && sessions[handle].generation == slot.generation;
@@ -166,21 +171,19 @@ class Model {
 
   bool live(const Key &k, Slot *slot) const { return slot && live_slot(k, *slot); }
 
-  void bind(const Key &k, int handle, int stored = -1) {
+  void bind(const Key &k, int handle, int stored = -1, int state = 1) {
     int generation = sessions[handle].generation;
     int value = stored < 0 ? handle : stored;
     Slot *slot = find(k);
     if (live(k, slot)) {
-      if (slot->handle == value && slot->generation == generation) return;
+      if (slot->handle == value && slot->generation == generation && slot->state == state) return;
       if (!special(k)) counters["KEYS_MOVED"]++;
     }
-    if (!slot) {
-      counters["INSERTS"]++;
-      slot = &table[k];
-    }
+    if (!live(k, slot)) counters["INSERTS"]++;
+    if (!slot) slot = &table[k];
     slot->handle = value;
     slot->generation = generation;
-    slot->state = 1;
+    slot->state = state;
   }
 
   int bound_session(const Key &k) {
@@ -305,26 +308,25 @@ class Model {
       if (create && r.has_imsi) bind(imsi_key(r.imsi), handle);
       for (auto &k : r.fteids) bind(k, handle);
     }
-    Key connection{0xE0000000u | uint32_t(handle), uint32_t(r.bearer)};
+    uint32_t sender = r.has_sender && !r.fteids.empty() ? r.fteids[0].address : 0;
+    Key connection{0xE0000000u | uint32_t(handle), uint32_t(held(sender, r.bearer))};
     if (r.message == 33 && r.accepted) {
       Slot *slot = find(connection);
       if (!live(connection, slot)) {
-        if (!slot) {
-          counters["INSERTS"]++;
-          slot = &table[connection];
-        }
+        counters["INSERTS"]++;
+        if (!slot) slot = &table[connection];
         *slot = Slot{handle, sessions[handle].generation, 1};
         if (sessions[handle].connections < 7) sessions[handle].connections++;
       }
     } else if (r.message == 36) {
-      bind(Key{0xE0000000u | uint32_t(handle), 0x01000000u | r.sequence}, handle, r.bearer);
+      bind(Key{0xE0000000u | uint32_t(handle), 0x01000000u | r.sequence}, handle, held(r.key.address, r.bearer), 3);
     } else if (r.message == 37 && r.accepted) {
       Key del{0xE0000000u | uint32_t(handle), 0x01000000u | r.sequence};
       Slot *slot = find(del);
       if (live(del, slot)) {
-        int bearer = slot->handle;
+        int saved = slot->handle;
         table.erase(del);
-        Key conn{0xE0000000u | uint32_t(handle), uint32_t(bearer)};
+        Key conn{0xE0000000u | uint32_t(handle), uint32_t(saved)};
         Slot *c = find(conn);
         if (live(conn, c)) {
           table.erase(conn);

@@ -23,6 +23,7 @@ module stash_pair
   slot_t [1:0]       entry, scan_entry;
   logic [1:0][63:0]  scan_mix;
   logic [1:0][4:0]   used;
+  logic [1:0][15:0]  empty_entries, bound_entries;
 
   table_stash_ref reference (
     .clk, .reset, .clear, .mix, .match(match[0]), .match_index(match_index[0]),
@@ -30,7 +31,8 @@ module stash_pair
     .pending_queue, .pending_match(pending_match[0]), .pending_match_index(pending_match_index[0]),
     .scan_index, .scan_valid(scan_valid[0]), .scan_mix(scan_mix[0]), .scan_entry(scan_entry[0]),
     .write, .write_valid, .write_index, .write_mix, .write_handle, .write_generation,
-    .write_state(slot_state_t'(write_state)), .used(used[0]));
+    .write_state(slot_state_t'(write_state)), .used(used[0]),
+    .empty_entries(empty_entries[0]), .bound_entries(bound_entries[0]));
 
   table_stash candidate (
     .clk, .reset, .clear, .mix, .match(match[1]), .match_index(match_index[1]),
@@ -38,12 +40,14 @@ module stash_pair
     .pending_queue, .pending_match(pending_match[1]), .pending_match_index(pending_match_index[1]),
     .scan_index, .scan_valid(scan_valid[1]), .scan_mix(scan_mix[1]), .scan_entry(scan_entry[1]),
     .write, .write_valid, .write_index, .write_mix, .write_handle, .write_generation,
-    .write_state(slot_state_t'(write_state)), .used(used[1]));
+    .write_state(slot_state_t'(write_state)), .used(used[1]),
+    .empty_entries(empty_entries[1]), .bound_entries(bound_entries[1]));
 
   // every output of each side packed in one word, the third word flags a difference
   for (genvar s = 0; s < 2; s++) begin : sides
     assign observed[s] = 256'({match[s], match_index[s], entry_valid[s], entry[s], pending_match[s],
-                               pending_match_index[s], scan_valid[s], scan_mix[s], scan_entry[s], used[s]});
+                               pending_match_index[s], scan_valid[s], scan_mix[s], scan_entry[s], used[s],
+                               empty_entries[s], bound_entries[s]});
   end
   assign observed[2] = 256'(observed[0] != observed[1]);
 

@@ -32,7 +32,11 @@ module table_stash_ref
   input  logic [3:0]  write_generation,
   input  slot_state_t write_state,
 
-  output logic [4:0]  used
+  output logic [4:0]  used,
+
+  // entries an insert may take: empty ones, and bound ones of a full session
+  output logic [STASH_SIZE-1:0] empty_entries,
+  output logic [STASH_SIZE-1:0] bound_entries
 );
 
   // an entry keeps its whole mix; the tag of its slot is mix[63:18]
@@ -104,5 +108,11 @@ module table_stash_ref
     used = '0;
     for (int i = 0; i < STASH_SIZE; i++) used += 5'(valid[i]);
   end
+
+  always_comb
+    for (int i = 0; i < STASH_SIZE; i++) begin
+      empty_entries[i] = !valid[i];
+      bound_entries[i] = valid[i] && contents[i].state == SLOT_BOUND && contents[i].handle >= 16'(RESERVED_SESSIONS);
+    end
 
 endmodule

@@ -534,6 +534,7 @@ static int test_random(Bench &b, int subscribers, int rounds) {
       csr.imsi = s.imsi;
       b.send(lane, csr);
       Request rsp = gtpc(33, s.mme_control, {s.sgw_control, s.sgw_user});
+      rsp.has_sender = true;
       rsp.bearer = 5;
       b.send(lane, rsp);
       s.created = true;
@@ -727,6 +728,7 @@ static void create(Bench &b, Subscriber &s, int lane) {
   csr.imsi = s.imsi;
   b.send(lane, csr);
   Request rsp = gtpc(33, s.mme_control, {s.sgw_control, s.sgw_user});
+  rsp.has_sender = true;
   rsp.bearer = 5;
   b.send(lane, rsp);
   s.created = true;
@@ -796,16 +798,23 @@ static int test_link(Bench &b, int subscribers) {
   b.drain();
   b.compare_counters();
 
-  // invariant checks from here: nothing to a lost analyzer once its loss is filtered
+  // invariant checks from here: nothing to a lost analyzer once its loss is filtered,
+  // and a session on a survivor keeps its analyzer while the pass moves others.
+  // The model is not told of the loss, so it still knows the survivors' sessions.
   int lost = 1;
   uint64_t filtered_at = ~0ull;
-  uint64_t wrong = 0, checked = 0;
-  b.on_response = [&](const Request &r, const Decision &, const Decision &got) {
+  uint64_t wrong = 0, checked = 0, strayed = 0;
+  b.on_response = [&](const Request &r, const Decision &expected, const Decision &got) {
     checked++;
     if (filtered_at != ~0ull && b.cycle > filtered_at + 16 && got.disposition != DISP_DISCARD && got.analyzer == lost) {
       wrong++;
       std::printf("frame to analyzer %d at %ld clocks after the filtered loss, kind %d key %08x:%08x\n", lost,
                   long(b.cycle - filtered_at), r.kind, r.key.address, r.key.teid);
+    }
+    if (expected.analyzer != lost && got.disposition != DISP_DISCARD && got.analyzer != expected.analyzer) {
+      if (strayed++ < 5)
+        std::printf("frame of a survivor's session to analyzer %d, expected %d, key %08x:%08x\n", got.analyzer,
+                    expected.analyzer, r.key.address, r.key.teid);
     }
   };
   int before = b.model.analyzers[lost].sessions;
@@ -838,6 +847,7 @@ static int test_link(Bench &b, int subscribers) {
   uint32_t moves = b.reg_read(0x040B) - moves_before;
   CHECK(moves == uint32_t(before), "rebind moves %u, sessions on the lost analyzer %d", moves, before);
   CHECK(wrong == 0, "%lu frames to the lost analyzer after its loss", (unsigned long)wrong);
+  CHECK(strayed == 0, "%lu frames of sessions on survivors sent elsewhere during the pass", (unsigned long)strayed);
   uint32_t state = b.reg_read(0x0100 + 16 * lost + 1);
   CHECK((state & 0x7) == 0 && (state >> 4) == 1, "lost analyzer state %x", state);
   std::printf("link: %d sessions moved in %lu clocks after the loss (%.1f us at 90 MHz), %lu frames checked\n",
@@ -1002,6 +1012,7 @@ static int test_control(Bench &b, int pairs, uint64_t limit) {
       csr.imsi = s.imsi;
       b.send(l, csr);
       Request rsp = gtpc(33, s.mme_control, {s.sgw_control, s.sgw_user});
+      rsp.has_sender = true;
       rsp.bearer = 5;
       b.send(l, rsp);
     }

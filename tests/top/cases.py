@@ -3,8 +3,6 @@ from stimulus import (MAX_GOOD, MIN_GOOD, Case, global_address, gpdu, raw_frame,
 from npbmodel import build  # noqa: E402
 
 US = 1000
-FAILED_INSERT_TIME = ("a missed G-PDU at a full table takes about 196 clocks (2.2 us) to fail its insert, so the two "
-                      "lanes of the 2x6 variant drop frames (FULL); the 4x4 variant keeps up")
 
 SGW_C = "10.1.0.1"
 SGW_U = "10.2.0.1"
@@ -603,7 +601,6 @@ def message(subscriber, kind, towards_sgw=True, *elements, sequence=0):
 
 
 def full_table(case):
-    case.xfail = None if case.taps == 4 else FAILED_INSERT_TIME
     case.start()
     people = [subscriber(number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people[:1], modify=False) + 20 * US

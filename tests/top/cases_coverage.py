@@ -56,22 +56,6 @@ def management(case, time, side, phy, register, data=None, registers=None, label
     case.read(time, address, label=label or f"mdio_{len(case.management)}", value=result)
 
 
-STATUS_LED_MAP = ("status_led_n is driven as ~{heartbeat, every receive clock present, any domain in reset, every "
-                  "PLL locked}, so a running design shows 0xA instead of 0xC: bit 1 is dark with analyzers live and "
-                  "bit 2 is lit with no table full")
-NO_RETURN = ("the scrubber never reads the primary bucket of a key that it finds in its alternate bucket and "
-             "proposes no return, so the visitor stays away from its primary and each later lookup of it reads the "
-             "alternate bucket (ALTERNATE_READS 3 against 1)")
-SECOND_SRAM_HOLD = ("after a second hold of the SRAM domain by RESET[1] with traffic, the engine accepts no more "
-                    "requests: the last acceptance comes a few microseconds into the second hold (3.5 us in 4x4, "
-                    "7 us in 2x6), and neither the frames held then nor bound or flow-hash frames sent 200 us after "
-                    "it ends ever leave")
-MDC_LAST_PULSE = ("the master ends a frame on the rising MDC edge of bit 63, so MDC falls one core clock (11 ns) "
-                  "later, under the 160 ns minimum high time of IEEE 802.3 clause 22, and MDIO is released on the "
-                  "same clock as that edge, so the last data bit of a write has no hold time and a 0 there is "
-                  "taken as the pulled-up 1 (0x5A0E written, 0x5A0F read back)")
-
-
 # frame builders for the parser's edges
 def ipv4_header(payload, source, destination, words=5, protocol=17, total=None):
     options = bytes([1] * (4 * words - 20)) if words > 5 else b""
@@ -134,8 +118,7 @@ def mdio_frames(case):
     case.read(time, address, label="mdio_first_read", value=(word & MDIO_FIELDS & ~0xFFFF) | phy_register(1, 2))
 
     # a write on the right bus, read back there, with the same register on the
-    # left untouched. No PHY at address 31, so the pull-up answers. Writes here
-    # end in a 1, since mdio_timing shows what happens to a last 0
+    # left untouched. No PHY at address 31, so the pull-up answers
     steps = [(1, phy_address(6), 17, 0xA5C3, "mdio_right_write"),
              (1, phy_address(6), 17, None, "mdio_right_read"),
              (0, phy_address(2), 17, None, "mdio_left_read"),
@@ -145,9 +128,6 @@ def mdio_frames(case):
              (1, phy_address(7), 31, None, "mdio_last_register")]
     for number, (side, phy, register, data, label) in enumerate(steps):
         management(case, time + (number + 1) * MDIO_STEP_US * US, side, phy, register, data, registers, label=label)
-
-    # MDC timing is judged by mdio_timing
-    case.mdc_timing = False
 
     # traffic on every tap while the frames run
     every = flows(case, 12)
@@ -159,7 +139,6 @@ def mdio_frames(case):
 
 
 def mdio_timing(case):
-    case.xfail = MDC_LAST_PULSE
     case.start()
     registers = {}
     time = 20 * US
@@ -273,7 +252,6 @@ def host_registers(case):
 
 
 def status_leds(case):
-    case.xfail = STATUS_LED_MAP
     case.start()
     # PLLs locked and core running, analyzers live, no table full, no parity
     # error or pending overflow
@@ -565,7 +543,6 @@ def lane_buffer_full(case):
 
 
 def sram_hold_twice(case):
-    case.xfail = SECOND_SRAM_HOLD
     case.start()
     people = [subscriber(1550 + number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people, modify=False) + 25 * US
@@ -680,7 +657,6 @@ def gtpc_truncated(case):
 
 
 def scrubber_return(case):
-    case.xfail = NO_RETURN
     case.start()
     # the scrubber reads bucket b at b/262,144 of the second after reset, so the
     # visitor's alternate bucket is reached some 600 us into the run

@@ -22,11 +22,6 @@ PENDING_TIMEOUT_US = 400
 
 REBIND_SESSIONS = 600
 
-QUEUE_OPEN_WAIT = ("after each new pending queue the engine starts no user frame until the pending queue manager gives "
-                   "it the next allocation point, 220 to 570 core clocks later (median about 460) beside 1 Gb/s of "
-                   "1518-byte pending frames, so the three lanes of 64-byte frames in the 4x4 variant drop frames (FULL)")
-
-
 def gpdu(case, source, destination, teid, length):
     """A G-PDU of any length from the minimum frame up, its inner packet cut to 10 bytes to fit 60."""
     serial = case.next_serial()
@@ -176,7 +171,6 @@ def control_mix(case, rate):
 
 
 def control_rate_with_user(case):
-    case.xfail = QUEUE_OPEN_WAIT if case.taps == 4 else None
     end = control_mix(case, CONTROL_RATE)
     no_drops(case, end + 200 * US)
     case.require.append("nonzero:pending:RELEASED")
@@ -184,7 +178,6 @@ def control_rate_with_user(case):
 
 
 def control_above_rate(case):
-    case.xfail = QUEUE_OPEN_WAIT if case.taps == 4 else None
     end = control_mix(case, 2 * CONTROL_RATE)
     # queues whose binding message was dropped time out soon after the window
     case.write(1 * US, global_address("PENDING_TIMEOUT"), PENDING_TIMEOUT_US)

@@ -8,11 +8,6 @@ US = 1000
 # pending traffic starts well clear of the flushes that follow the core reset
 WARM_UP = 600 * US
 
-IMSI_COUNTS = ("HITS one higher and INSERTS one lower than the model for each subscriber, from the S11 create session "
-               "response that follows the S5/S8 one; every frame and its order agree; cause not yet found")
-CONTROL_INTAKE = ("while the 64-token burst lasts, the engine takes a two-F-TEID message about every 54 clocks, too slow "
-                  "for four taps at line rate, so the lanes drop frames (FULL)")
-
 
 def last_byte(case, ident):
     frame = case.frames[ident]
@@ -96,7 +91,6 @@ def drain_race(case):
 
 
 def imsi_sessions(case):
-    case.xfail = IMSI_COUNTS
     case.start()
     s11_tap, s5_tap = 0, 1
     others = [subscriber(600 + number) for number in range(case.analyzers - 1)]
@@ -226,7 +220,6 @@ def many_long_releases(case):
 
 
 def control_rate_full_length(case):
-    case.xfail = CONTROL_INTAKE if case.taps == 4 else None
     case.start()
     people = [subscriber(800 + number) for number in range(2 * case.analyzers)]
     time = attach(case, 0, 2 * US, people, modify=False) + 60 * US

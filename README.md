@@ -59,7 +59,7 @@ minutes or more.
 | Target | What it runs |
 |---|---|
 | `make ci` | everything CI runs |
-| `make lint`, `make test` | Verilator lint of every unit and the core, every unit testbench and the model tests |
+| `make lint`, `make test` | Verilator lint of every unit and the core, the Icarus compile of the four-state run, every unit testbench and the model tests |
 | `make test-top VARIANT=4x4` | the top-level testbench of one variant against the model |
 | `make test-model` | the model tests |
 | `make model` | the Murphi models and their planted faults (outside CI) |
@@ -93,25 +93,25 @@ the floorplan and flow of 16960d6 (runs/2026-12-22-routing).
 | Lookup cost at a full table of 262,144 keys | 1.118 buckets a hit, 1.091 a miss | runs/2026-12-21-model-table |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 92 of 104 runs pass; 12 strict expected failures, each with its reason (known issues 3 to 7) | `make test-top-all` |
+| Top-level testbench against the model, both variants | 104 of 104 runs pass | `make test-top-all` |
 | Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants; LOG_USED returns to zero | `make test-top-all`, runs/2026-12-22-pending-drain |
 | Full pending store, two taps of 1518-byte pending frames for 16 ms | passes in both variants, RECORD_DROPS and EARLY_TIMEOUTS exact (64 each) | `make test-top-long`, runs/2026-12-22-pending-drain |
 | Lossless at line rate on every tap, 64-byte and 1518-byte bound frames, 2 ms | no drop in either variant | runs/2026-12-22-release-rates |
 | Bound 1518-byte frame through an idle analyzer (40 us) | 26.0 us behind the R10 burst; 26.03 to 26.05 us with every other tap at line rate | runs/2026-12-21-top-testbench, runs/2026-12-22-release-rates |
-| Control rate beside the worst user mix, and above it with counted drops | passes in 2x6 (known issue 6 for 4x4) | runs/2026-12-22-release-rates |
+| Control rate beside the worst user mix, and above it with counted drops | passes in both variants; the next pending queue is ready in the clock after each open | runs/2026-12-22-release-rates, runs/2026-12-22-pending-rate |
 | Rebind within 1 ms of a link loss | 688.4 us after the second of two losses (table testbench, 40,000 sessions); every old session moved 18.2 us after the loss at line rate (top level) | runs/2026-12-22-session-map, runs/2026-12-22-release-rates |
 | Every SRAM output, tristate and input register in an I/O cell on sram_clk | 61 + 36 + 36 and the forwarding ODDRX1F | runs/2026-12-21-sram-ooc |
 | SRAM controller out of context (120 / 177 MHz) | 167.1 / 214.8 MHz worst of three seeds | runs/2026-12-21-sram-ooc |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz) | 135.0 and 145.8 MHz worst seeds | runs/2026-12-21-egress-ooc |
 | Parser lane out of context (120 MHz) | 132.64 MHz worst of seeds 1 to 9, 3,066 LUT4 | runs/2026-12-21-lane-ooc |
-| Pending queue manager out of context (120 MHz) | 141.04 MHz worst seed (4x4), 138.12 (2x6) | runs/2026-12-22-pending-drain |
+| Pending queue manager out of context (120 MHz) | 142.67 MHz worst seed (4x4) | runs/2026-12-22-pending-rate |
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
 | Line coverage of the RTL by the top-level testbench (90 %) | 92.9 % of 5,110 lines | runs/2026-12-22-coverage-cases |
 | Four-state run under Icarus, no unknown control output after reset | passes in both variants | `make test-top-xcheck` |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs | `make ci-implement` |
-| Smoke test on the synthesized netlist | flow_hash passes in both variants (bc9596c) | `make test-top-netlist`, runs/2026-12-22-coverage |
+| Smoke test on the synthesized netlist | flow_hash passes in both variants (RTL of bc9596c) | `make test-top-netlist`, runs/2026-12-22-coverage |
 | 2x6 variant placed, routed and packed at full size by `make pnr` (RTL of bc9596c) | every clock met except core_clk, no hold violation, every crossing and asynchronous pin within its bound, every cell in its region, bitstream packs | runs/2026-12-22-routing |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 
@@ -124,8 +124,8 @@ Every item here is also in the known issues below.
 | Both variants placed and routed by `make pnr` | 2x6 routed (58,473 TRELLIS_COMB, 184 block RAMs); 4x4 routed only in part | runs/2026-12-22-routing |
 | core_clk at 90 MHz in the full device | 63.42 MHz (2x6, RTL of bc9596c) | runs/2026-12-22-routing |
 | Logic near 51,000 LUTs | 42,592 (4x4) and 38,697 (2x6) LUT4 after synthesis, with 4,771 and 4,853 carry cells and 1,326 and 1,276 distributed RAMs (RTL of bc9596c) | runs/2026-12-22-routing |
-| Table engine out of context (120 MHz) | 106.32 / 110.66 / 107.01 MHz | runs/2026-12-22-engine-timing |
-| Pending queue manager rate for 64-byte frames (60 clocks) | 87 clocks an enqueue, 116 a released record | `make pending-rate`, runs/2026-12-22-pending-drain |
+| Table engine out of context (120 MHz) | 106.38 / 101.07 / 105.33 MHz | runs/2026-12-22-engine-timing |
+| Pending queue manager rate for 64-byte frames (60 clocks) | 87.5 clocks an enqueue, 110.9 a released record | `make pending-rate`, runs/2026-12-22-pending-rate |
 | Release runs on four seeds | not made | |
 
 ## Known issues
@@ -143,45 +143,39 @@ Every item here is also in the known issues below.
    against 90 MHz. Its worst path is a loop from a parser lane through the
    pending queue manager's SRAM request and the ready of the SRAM client
    multiplexer back to the lane buffer's read enable, 13.14 of its 15.77 ns
-   in routing. The table engine reaches 106.3 to 110.7 MHz out of context
-   against 120 MHz, its worst paths ending in the session map, the session
-   store's block RAM output and the fragment table
-   (runs/2026-12-22-engine-timing).
-3. full_table fails in the 2x6 variant: a missed G-PDU at a full table takes
-   about 2.2 us to fail its insert, most of it two passes of the stash at two
-   clocks an entry, so its two lanes drop frames.
-4. imsi_sessions fails in both variants on HITS (one more) and INSERTS (one
-   fewer) for each subscriber. The engine builds the connection key without
-   the node tag of the sender F-TEID that the specification (PDN connections)
-   and the data formats require, so the S11 create session response finds the
-   key of the S5/S8 one (design review rows C5 and C13). For the same reason
-   delete keys are not written in state 3.
-5. control_rate_full_length fails in the 4x4 variant: while the 64-token
-   burst lasts, the engine takes a two-F-TEID message about every 54 clocks,
-   so the lanes drop frames. A burst of 64 control messages a lane is not
-   taken within 60 clocks (577 clocks in 4x4), a known miss in CI
-   (`make known-misses`).
-6. control_rate_with_user and control_above_rate (long cases) fail in the
-   4x4 variant: after each new pending queue the engine waits 220 to 570
-   clocks for the pending queue manager's next allocation point, and the
-   three lanes of 64-byte frames drop frames (FULL). The pending queue
-   manager takes 87 clocks a 64-byte enqueue and 116 a released record in its
-   unit testbench, against 60 for 1 Gb/s (design review row C14).
-7. Four cases written from the specification fail on RTL faults:
-   mdio_timing (the MDIO master ends a frame with MDC high for 11 ns and
-   releases MDIO on the same clock, so the last bit of a write has no hold
-   time), status_leds (status_led_n does not follow the Status outputs table
-   of the interface chapter), scrubber_return (the scrubber never returns a
-   key from its alternate bucket to its primary) and sram_hold_twice (after a
-   second hold of the SRAM domain by RESET[1] in traffic, the engine takes no
-   more requests). The specification gives MDC as 2.5 MHz and the pin plan
-   and the RTL as 2.25 MHz.
-8. The table engine does not yet follow these parts of the specification:
-   the free-slot rule for alternate slots, first-live-match lookup, and the
-   placement of a key whose old slot names a freed session, which is
-   rewritten in place without counting INSERTS. The in-flight table of 16
-   pending frames a lane has no overflow check, and a drain end during a
-   flush is not exercised by any test.
+   in routing. The table engine reaches 101.1 to 106.4 MHz out of context
+   against 120 MHz. Its worst path runs from the handle of the found slot
+   through the liveness choice to the enable of the HITS counter, and others
+   end in the session map, the session store's block RAM output and the
+   fragment table (runs/2026-12-22-engine-timing).
+3. A burst of 64 control messages a lane is not taken within 60 clocks: the
+   longest lane wait is 481 clocks in 4x4 and 248 in 2x6, and a create
+   session request and response pair takes about 94 clocks to execute. This
+   is a known miss in CI (`make known-misses`). control_rate_full_length
+   passes, because a two-F-TEID modify bearer request now takes 29 to 32
+   clocks.
+4. The pending queue manager takes 87.5 clocks a 64-byte enqueue and 110.9 a
+   released record in its unit testbench, against 60 for 1 Gb/s of 64-byte
+   pending frames (design review row C14). An enqueue whose descriptor is not
+   cached waits for two SRAM reads in turn, and a release waits for the head
+   header and a scan of the active queues.
+5. The scrubber's return moves a key from its alternate bucket to its
+   primary, but it does not lower the overflow count, and stash entries are
+   not returned. The engine keeps the overflow count as one sticky bit in
+   slot 0, where the specification and the model keep a two-bit count that
+   falls on removal.
+6. The engine writes a key whose first tag match is not live over that
+   stale copy and counts it in INSERTS, where the specification places it by
+   the insert order; its probe stops at the first match. The free-slot rule
+   takes an empty slot before a stale one, the specification the lower free
+   slot, and which free stash entry is taken is not specified. The model
+   follows the specification, and no case tells the two apart.
+7. The in-flight table of 16 pending frames a lane has no overflow check,
+   and a drain end during a flush is not exercised by any test. Delete keys
+   are now examined by the scrubber, but no case shows one cleared.
+8. The MDIO master and the status unit have no out-of-context timing run of
+   their own. Status LED bits 2 and 3 (table full, parity error, pending
+   overflow) are not exercised at the top level.
 9. The rebind pass meets 1 ms in the table testbench, but a full turn costs
    one map read for each word plus one for each move, so a full map losing
    three of four analyzers takes about 910 us and five of six about 970 us
@@ -196,7 +190,13 @@ Every item here is also in the known issues below.
     full pending store case runs on two taps and allows ingress drops.
 11. At 262,144 random keys, 45 inserts fail with one relocation step and a
     16-entry stash, and 976 after one turnover of keys (C7).
-12. The pending queue manager's three machines share one lock. The checker
+12. The pending queue manager's walk, enqueue and release machines share one
+    lock, and the walk's wait for it is bounded only by the longest hold,
+    which can include an SRAM request behind a whole 1518-byte record. New
+    keys faster than one every 60 clocks were not run at the top level, and
+    once the ring of queues has lapped, every open waits for the walk again.
+    The enqueue's wait for 258 spare pairs while a record is read has no test
+    of its own. The checker
     accepts either answer for a frame of a draining key within 200 us of the
     model's drain end, because the specification fixes the drain-end rule but
     not its moment; in drain_race 108 of 152 frames fall in that window. An

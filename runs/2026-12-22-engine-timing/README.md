@@ -152,3 +152,127 @@ output"), with the other units' files as they were at the end of this run.
   without a gain.
 - Only the 4x4 parameters were placed and routed. The 2x6 variant ran in
   table-test and the top-level testbench only.
+
+## Behaviour fixes merged
+
+Five corrections of the engine's behaviour, made on a copy of the engine as it
+was before the steps above, were then applied to the retimed engine. Where
+both changes touched the same logic, one version with both effects was
+written. The unit model and the unit stimulus follow fixes 1, 4 and 5, and the
+stash reference and the stash proof pair carry the two new stash outputs, so
+the induction proof includes them.
+
+| Fix | Change | Cases that now pass |
+|---|---|---|
+| Node tag in connection and delete keys | The connection key's TEID carries the 12-bit node tag of the sender F-TEID address, `{16'h0, node, EBI}`. A delete session request binds its delete key with state 3 and `{node, EBI}` in the handle field, and the accepted response removes the connection key named by that field. A delete key is live while its session is valid with the slot's generation. | imsi_sessions, both variants |
+| Failed insert at a full table | The stash reports its empty entries and its entries bound to a full session. An insert takes the lowest empty entry in one clock and otherwise reads the map for the bound entries only. The free-slot check answers at once when neither slot can be stale. | full_table, 2x6 |
+| Control intake | A known header of a full session is found and touched in one map operation (`X_CTL_HEADER_TOUCH`). The probe takes the stash answer itself, a missed key with an empty primary slot is written from `X_KEY_DECIDE`, and `X_CTL_SESSION` goes to the first bind step that applies. The prefetch takes the keys in the order IMSI, F-TEIDs 0 to 3, header, and serves the message behind the head through a second read port of the control queue once the head has taken its last F-TEID bucket. | control_rate_full_length, 4x4 |
+| Held map result | Step 4 already holds the execute's own result, so no second copy was added. The new states read `sop_answer`, and the drain and resolve servers read the map's result in the clock of `result_valid`. | none at the top level |
+| INSERTS for a stale copy | A key written over its own copy that is not live counts in INSERTS. | none at the top level |
+
+The unit link test now also checks that every frame of a session on a
+surviving analyzer goes to that analyzer during the rebind pass. With
+`X_LOOKUP_TOUCH` reading the map's result register in place of `sop_answer`,
+it fails with 49 frames sent elsewhere at seed 1 and 54 at seed 2 (4x4).
+
+Step 7 could not be kept as it was. The prefetch now reads the message behind
+the head while the head still loads its own keys, so the execute has its own
+multiplexer over the head message (`key_chosen`) and the prefetch no longer
+waits for it.
+
+The first placement of the merged engine reached 87.85, 101.15 and
+94.71 MHz. Four changes followed, each removing the worst path of the run
+before it.
+
+| Engine | Seed 1 | Seed 2 | Seed 3 | Worst paths |
+|---|---|---|---|---|
+| merged as written | 87.85 | 101.15 | 94.71 | `pf_finished` -> `pf_look` -> `pf_start`, the enable of some 45 prefetch registers (11.38 ns, seed 1) |
+| `pf_look` from `pf_head_done` only | 98.36 | 109.28 | 98.06 | stash entry valid -> empty entry choice -> `found_slot` enable (10.17 ns, seed 1); `key_mix_value` -> stash match (10.20 ns, seed 3) |
+| stash entry masks and their first entries registered | 93.84 | 110.41 | 94.89 | intake grant (10.66 ns, seed 1); `ctl_head` -> queue RAM -> wanted keys of the next message -> `pf_right` enable (10.54 ns, seed 3) |
+| wanted keys of the next message registered | 96.96 | 99.63 | 100.75 | stash count -> STASH_USED register read (10.31 ns, seed 1); scrub slot compare -> `scrub_unchanged` (9.93 ns, seed 3) |
+
+The fourth run led to STASH_USED being read a clock late. The stash masks can
+be a clock late because only the end of a key, a scrub or a drain end writes
+the stash, never an insert in progress. The wanted keys of the next message
+take one more clock before its first key is mixed, well ahead of its use.
+
+With those changes the top-level set gave 101 passed, 2 expected failures and
+one failure, control_rate_full_length in 4x4 (six frames dropped at ingress,
+FULL). A trace showed 33 of 289 two-F-TEID messages at 38 to 43 clocks. The
+prefetch moved to the next message only after every read of the head had
+returned, and the head's header bucket reads, issued last and rarely needed,
+now return a clock later behind the stage register of step 2, often after the
+head had already left. The prefetch therefore no longer waits for them. The
+answers still due when it moves on are dropped by count (`pf_discard`),
+because the port answers in order.
+
+## Cycle timing of the merged engine
+
+The clocks below run from `X_LOAD` to `X_RESPOND`, both counted, and were
+printed from a scratch copy of the engine in the top-level cases.
+
+| Request | Clocks |
+|---|---|
+| missed G-PDU whose insert fails at the filled table (full_table, 2x6) | 124 to 126 (36 of 36) |
+| two-F-TEID modify bearer request during the burst (control_rate_full_length, 4x4) | 29 for 280 of 289, 31 or 32 for the rest |
+| create session request and response pairs of `make table-control` (4x4 / 2x6), mean | 94.4 / 91.5 |
+| longest lane wait in `make table-control` (4x4 / 2x6), limit 60 | 481 / 248 |
+
+The messages of full_table whose binds fail take 401 to 407 clocks (two
+F-TEIDs) and 782 to 784 clocks (four F-TEIDs). `make known-misses` still
+reports table-control.
+
+## Results after the merge
+
+The "Before" column is the final retimed engine above. Both columns were
+synthesized with the same session map, health monitor, scrubber, fragment
+table and session store.
+
+| | Before | After |
+|---|---|---|
+| LUT4, flattened | 15,997 | 16,203 |
+| TRELLIS_COMB after packing | 22,077 | 22,879 |
+| TRELLIS_FF, flattened | 8,823 | 8,901 |
+| TRELLIS_DPR16X4 | 612 | 710 |
+| Fmax, seed 1 | 106.32 MHz | 106.38 MHz |
+| Fmax, seed 2 | 110.66 MHz | 101.07 MHz |
+| Fmax, seed 3 | 107.01 MHz | 105.33 MHz |
+
+The second read port of the control queue accounts for the 98 added
+DPR16X4. The worst seed fell from 106.32 to 101.07 MHz. Its path is new:
+
+```
+found_slot handle -> full_session -> X_KEY_LIVE choice -> count_hits enable   9.89 ns, 1.84 logic   seed 2
+found_slot handle -> full_session -> X_KEY_LIVE choice -> count_hits enable   9.40 ns, 1.84 logic   seed 1
+cost register -> map settle -> health.stored                                   9.49 ns, 1.87 logic   seed 3
+```
+
+`X_KEY_LIVE` now also chooses the header touch and accepts delete-key slots,
+and the three choices decode the found slot's handle behind one another. This
+path was not restructured.
+
+`make table-lint table-icarus table-test table-stash-proof` and `make
+core-lint` pass on the final files (30 of 30 table tests, both planted checks
+caught, stash proof and its planted fault caught). The top-level set
+(`make test-top-all`) gave 102 passed and 2 expected failures of 104 runs in
+1,177 s. The expected failures are scrubber_return in both variants, marked
+for the scrubber. imsi_sessions, full_table and control_rate_full_length pass
+in both variants, and their expected-failure marks were removed.
+
+## Open after the merge
+
+- Out of context the engine reaches 101.07 MHz at its worst seed, against
+  106.32 MHz before the merge. A registered full-session flag for the found
+  slot, loaded with `found_slot`, would take the handle decode off the
+  `X_KEY_LIVE` choice. The top-level set has not been run on such a change.
+- The RTL writes a key over its own copy when the lookup's first tag match is
+  not live, and its probe stops at that match. The specification (Lookup,
+  Insert) and the Python model take the first live match and insert beside a
+  stale copy. The counters agree in the common case of a stale copy in the
+  primary bucket. Neither the specification nor the model was changed.
+- The stash entry the RTL takes is the lowest empty one, else the lowest
+  stale one. The model takes the lowest free one of either kind. The
+  specification does not say which.
+- The scrubber still examines bound slots only, so delete keys (state 3) of
+  sessions that have gone are not cleared.
+- Only the 4x4 parameters were placed and routed.

@@ -82,30 +82,13 @@ Every case runs in both variants, with its own seeded clock offsets.
 drain_race, imsi_sessions, release_during_link_loss, many_long_releases and
 control_rate_full_length are in `cases_review.py`. A case marked expected to
 fail is strict, so an unexpected pass fails the run, and its reason is
-written beside the case. full_table fails in the 2x6 variant: a missed G-PDU
-at a full table takes about 2.2 us to fail its insert, so its two lanes drop
-frames. imsi_sessions fails because the engine leaves the node tag out of the
-connection key, and control_rate_full_length in the 4x4 variant because the
-engine takes a two-F-TEID message only every 54 clocks during the burst.
+written beside the case.
 pending_store_full runs on two taps, because four taps of pending 1518-byte
 frames need more SRAM writes than the SRAM gives, and ingress drops are
 allowed in it.
 The release cases are in `cases_release.py` and take 60 s to 140 s each.
-control_rate_with_user and control_above_rate fail in the 4x4 variant: after
-each new pending queue the engine starts no user frame until the pending
-queue manager gives it the next allocation point, some 460 clocks later, so
-the three lanes of 64-byte frames drop frames.
 
 The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`.
-mdio_timing fails because the master ends a frame on the last rising edge of
-MDC, so that MDC is high for one core clock (11 ns) and MDIO is released on
-the same clock as the edge. mdio_frames leaves MDC timing to it and writes
-only data whose last bit is 1. status_leds fails because `status_led_n` reads
-0xA instead of 0xC in a running design (bits 1 and 2 show a domain reset and
-the receive clocks). scrubber_return fails because the scrubber proposes no
-return, so ALTERNATE_READS ends at 3 instead of 1. sram_hold_twice fails
-because the engine accepts no request after the second hold, while a single
-hold at the same time recovers.
 
 ## Stimulus
 
