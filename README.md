@@ -127,6 +127,7 @@ Every item here is also in the known issues below.
 | Table engine out of context (120 MHz) | 106.38 / 101.07 / 105.33 MHz | runs/2026-12-22-engine-timing |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 87.5 clocks an enqueue, 110.9 a released record | `make pending-rate`, runs/2026-12-22-pending-rate |
 | Release runs on four seeds | not made | |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 64251c1 with an empty HOME passes in 25 min 4 s, on a machine running two full-size routes beside it | `.ci/run` |
 
 ## Known issues
 
@@ -230,5 +231,8 @@ Every item here is also in the known issues below.
     of a register read would count once; frames are too far apart for that,
     but it is not proven.
 21. CI does not place or route: one placement and routing takes 35 minutes or
-    more, so it runs in `make implement` outside CI.
+    more, so it runs in `make implement` outside CI. The one timed CI run of
+    64251c1 took 25 min 4 s against the twenty-minute aim, 13 min 25 s of it
+    in the 104 top-level runs with three jobs, while two full-size routes ran
+    on the same machine; it was not timed on an idle machine.
 22. The egress VLAN tag of the release after the first is not built.
