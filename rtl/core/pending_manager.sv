@@ -1809,6 +1809,55 @@ module pending_manager
     cache_header_hit <= cached.header_valid && cached.queue_number == enqueue_queue;
   end
 
+  // lane intake
+  // two words are held between the crossbar and the record stream, and the
+  // ready toward the lanes comes from the registered fill alone. This keeps
+  // the SRAM ready and the stream state out of the lanes' read enables,
+  // which are placed far from the SRAM client port.
+  stream64_t   intake_data   [2];
+  logic [15:0] intake_number [2];
+  logic        intake_head;
+  logic        intake_tail;
+  logic [1:0]  intake_count;
+  logic        intake_room;
+  logic        intake_valid;
+  logic        intake_push;
+  logic        intake_pop;
+  // the byte count follows from the length
+  /* verilator lint_off UNUSEDSIGNAL */
+  stream64_t   intake_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] intake_queue_number;
+
+  assign pending_ready       = !reset && intake_room;
+  assign intake_push         = pending_valid && pending_ready;
+  assign intake_pop          = stream_state == W_DATA && intake_valid && stream_ready;
+  assign intake_word         = intake_data[intake_head];
+  assign intake_queue_number = intake_number[intake_head];
+
+  always_ff @(posedge clk) begin
+    logic [1:0] count;
+    count = intake_count + 2'(intake_push) - 2'(intake_pop);
+    if (intake_push) begin
+      intake_data[intake_tail]   <= pending_data;
+      intake_number[intake_tail] <= pending_queue_number;
+    end
+    intake_count <= count;
+    intake_valid <= count != 2'd0;
+    intake_room  <= count != 2'd2;
+    if (intake_push)
+      intake_tail <= !intake_tail;
+    if (intake_pop)
+      intake_head <= !intake_head;
+    if (reset) begin
+      intake_head  <= 1'b0;
+      intake_tail  <= 1'b0;
+      intake_count <= '0;
+      intake_valid <= 1'b0;
+      intake_room  <= 1'b1;
+    end
+  end
+
   // record stream into the log
   always_comb begin
     stream_request       = '0;
@@ -1817,9 +1866,8 @@ module pending_manager
     if (stream_state == W_HEADER)
       stream_request.wdata = stream_header;
     else
-      stream_request.wdata = {3'd0, pending_data.data[63:32], 3'd0, pending_data.data[31:0]};
-    stream_valid  = stream_state == W_HEADER || (stream_state == W_DATA && pending_valid);
-    pending_ready = !reset && stream_state == W_DATA && stream_ready;
+      stream_request.wdata = {3'd0, intake_word.data[63:32], 3'd0, intake_word.data[31:0]};
+    stream_valid = stream_state == W_HEADER || (stream_state == W_DATA && intake_valid);
   end
 
   always_ff @(posedge clk) begin
@@ -1838,9 +1886,9 @@ module pending_manager
             stream_pair  <= pair_next(stream_pair);
           end
         default:
-          if (pending_valid && pending_ready) begin
+          if (intake_pop) begin
             stream_pair <= pair_next(stream_pair);
-            if (pending_data.last)
+            if (intake_word.last)
               stream_state <= W_STREAM_IDLE;
           end
       endcase
@@ -1879,12 +1927,12 @@ module pending_manager
 
     unique case (enqueue_state)
       E_IDLE:
-        if (pending_valid && pending_data.first && !clearing) begin
-          enqueue_queue       <= pending_queue_number;
-          stream_header       <= '{pending_data.length, '0, 1'b0, pending_queue_number, pending_data.source,
+        if (intake_valid && intake_word.first && !clearing) begin
+          enqueue_queue       <= intake_queue_number;
+          stream_header       <= '{intake_word.length, '0, 1'b0, intake_queue_number, intake_word.source,
                                    now_us, '0};
-          append_need         <= record_pairs(pending_data.length);
-          enqueue_cache_index <= pending_queue_number[3:0];
+          append_need         <= record_pairs(intake_word.length);
+          enqueue_cache_index <= intake_queue_number[3:0];
           enqueue_state       <= E_WAIT;
         end
       E_WAIT:
