@@ -43,9 +43,14 @@ module table_port
 
   // every request waits a clock in a stage register, which keeps the engine's
   // arbitration off the output and history registers. It adds a clock to
-  // each request but keeps their order.
+  // each request but keeps their order. A spare register takes the request
+  // of a clock in which the stage cannot issue, so request_ready is the
+  // registered emptiness of the spare and the SRAM client's ready, which
+  // comes from across the die, stops at this port.
   sram_req_t  stage;
   logic       stage_valid;
+  sram_req_t  spare;
+  logic       spare_valid;
 
   // the history is written a clock after the issue, to keep the write enables
   // of its many RAM cells off the request path. A restart cannot read the
@@ -56,17 +61,25 @@ module table_port
 
   assign out_free      = !sram_request_valid || sram_request_ready;
   assign issue          = stage_valid && out_free && !replaying && !sram_restart;
-  assign request_ready  = !stage_valid || issue;
+  assign request_ready  = !spare_valid;
   assign request_staged = stage_valid;
   assign history_oldest    = history[history_next];
   assign history_drop_read = history_count == 7'(HISTORY) && !history_oldest.write;
 
   always_ff @(posedge clk) begin
+    // stage and spare
     if (request_valid && request_ready) begin
-      stage       <= request;
-      stage_valid <= 1'b1;
+      if (!stage_valid || issue) begin
+        stage       <= request;
+        stage_valid <= 1'b1;
+      end else begin
+        spare       <= request;
+        spare_valid <= 1'b1;
+      end
     end else if (issue) begin
-      stage_valid <= 1'b0;
+      stage       <= spare;
+      stage_valid <= spare_valid;
+      spare_valid <= 1'b0;
     end
 
     if (sram_request_valid && sram_request_ready) sram_request_valid <= 1'b0;
@@ -120,6 +133,7 @@ module table_port
 
     if (reset) begin
       stage_valid        <= 1'b0;
+      spare_valid        <= 1'b0;
       sram_request_valid <= 1'b0;
       history_next       <= '0;
       history_write      <= 1'b0;
