@@ -82,8 +82,8 @@ minutes or more.
 The top-level testbench, CI, coverage, four-state and unit figures below come
 from the tree of the commit that carries this file, or from the run records
 that they name, made on 2026-12-21 and 2026-12-22 on the tree of that day.
-The full-size placement and routing figures come from the RTL of bc9596c with
-the floorplan and flow of 16960d6 (runs/2026-12-22-routing).
+The full-size placement and routing figures come from ab8852d
+(runs/2026-12-22-core-loop).
 
 ### Met
 
@@ -112,7 +112,7 @@ the floorplan and flow of 16960d6 (runs/2026-12-22-routing).
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs | `make ci-implement` |
 | Smoke test on the synthesized netlist | flow_hash passes in both variants (RTL of bc9596c) | `make test-top-netlist`, runs/2026-12-22-coverage |
-| 2x6 variant placed, routed and packed at full size by `make pnr` (RTL of bc9596c) | every clock met except core_clk, no hold violation, every crossing and asynchronous pin within its bound, every cell in its region, bitstream packs | runs/2026-12-22-routing |
+| Both variants placed, routed and packed at full size by `make pnr`, seed 1 | every clock met except core_clk, no hold violation, every crossing and asynchronous pin within its bound, every cell in its region, both bitstreams pack | runs/2026-12-22-core-loop |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 
 ### Open
@@ -121,34 +121,32 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Both variants placed and routed by `make pnr` | 2x6 routed (58,473 TRELLIS_COMB, 184 block RAMs); 4x4 routed only in part | runs/2026-12-22-routing |
-| core_clk at 90 MHz in the full device | 63.42 MHz (2x6, RTL of bc9596c) | runs/2026-12-22-routing |
-| Logic near 51,000 LUTs | 42,592 (4x4) and 38,697 (2x6) LUT4 after synthesis, with 4,771 and 4,853 carry cells and 1,326 and 1,276 distributed RAMs (RTL of bc9596c) | runs/2026-12-22-routing |
-| Table engine out of context (120 MHz) | 106.38 / 101.07 / 105.33 MHz | runs/2026-12-22-engine-timing |
+| core_clk at 90 MHz in the full device | 66.34 MHz (4x4) and 72.35 MHz (2x6) | runs/2026-12-22-core-loop |
+| Logic near 51,000 LUTs | 42,505 (4x4) and 38,724 (2x6) LUT4 after synthesis, with 4,783 and 4,861 carry cells and 1,461 and 1,411 distributed RAMs; 63,353 and 59,336 TRELLIS_COMB placed | runs/2026-12-22-core-loop |
+| Table engine out of context (120 MHz) | 106.38 / 101.07 / 105.33 MHz before ab8852d, 102.99 / 98.68 / 95.86 after it, with no worst path through the changed port | runs/2026-12-22-engine-timing, runs/2026-12-22-core-loop |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 87.5 clocks an enqueue, 110.9 a released record | `make pending-rate`, runs/2026-12-22-pending-rate |
 | Release runs on four seeds | not made | |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 64251c1 with an empty HOME passes in 25 min 4 s, on a machine running two full-size routes beside it | `.ci/run` |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 64251c1 with an empty HOME passes in 25 min 4 s, on a machine running two full-size routes beside it; the top-level runs now take `nproc` less four jobs, not timed | `.ci/run` |
 
 ## Known issues
 
-1. The 4x4 variant has not been routed by `make pnr`. With the port regions
-   narrowed to 14 columns, the notch under the SRAM controller removed,
-   `-nowidelut` synthesis and the static placer, `make pnr` routed the 2x6
-   variant of the bc9596c RTL in 60 minutes of router1, and router1 left
-   43,662 arcs of the 4x4 variant after 61 minutes from a placement file.
-   Router2 came within a few hundred overused wires in 2x6 and then diverged
-   in every setting tried (runs/2026-12-22-routing). The logic is well over
-   the estimate near 51,000 LUTs: the table engine with the session map and
-   health is about 17,000 LUT4 against 8,500.
-2. core_clk is not closed in the full device: 63.42 MHz in the 2x6 route
-   against 90 MHz. Its worst path is a loop from a parser lane through the
-   pending queue manager's SRAM request and the ready of the SRAM client
-   multiplexer back to the lane buffer's read enable, 13.14 of its 15.77 ns
-   in routing. The table engine reaches 101.1 to 106.4 MHz out of context
-   against 120 MHz. Its worst path runs from the handle of the found slot
-   through the liveness choice to the enable of the HITS counter, and others
-   end in the session map, the session store's block RAM output and the
-   fragment table (runs/2026-12-22-engine-timing).
+1. Full-size placement and routing takes 33 to 108 minutes a run on one
+   thread (router1 1,573 to 6,075 s), and the 4x4 variant fills 63,353 of
+   83,640 TRELLIS_COMB. The logic is well over the estimate near 51,000
+   LUTs: the table engine with the session map and health is about 17,000
+   LUT4 against 8,500. Router2 diverged in every setting tried
+   (runs/2026-12-22-routing), so the flow uses router1.
+2. core_clk is not closed in the full device: 66.34 MHz (4x4) and 72.35 MHz
+   (2x6) at ab8852d, against 90 MHz. In 2x6 the worst path runs from the
+   full flag of a transmit FIFO in the port region to the egress queue's
+   credit, 11.81 of its 13.82 ns in routing. In 4x4 it runs from the core
+   reset register through the SRAM reset handshake and the pending SRAM
+   port to the command FIFO's write data, 13.06 of 15.07 ns in routing
+   (runs/2026-12-22-core-loop). The table engine reaches about 96 to 106
+   MHz out of context against 120 MHz, and routing is 80 to 90 % of its
+   worst paths, which end in its liveness choice, the session map, the
+   session store's block RAM output, the fragment table and the lane intake
+   grant (runs/2026-12-22-engine-timing).
 3. A burst of 64 control messages a lane is not taken within 60 clocks: the
    longest lane wait is 481 clocks in 4x4 and 248 in 2x6, and a create
    session request and response pair takes about 94 clocks to execute. This
@@ -159,7 +157,11 @@ Every item here is also in the known issues below.
    released record in its unit testbench, against 60 for 1 Gb/s of 64-byte
    pending frames (design review row C14). An enqueue whose descriptor is not
    cached waits for two SRAM reads in turn, and a release waits for the head
-   header and a scan of the active queues.
+   header and a scan of the active queues. `make pending-rate` prints the
+   figures and does not fail above 60 clocks, and it is not among the known
+   misses of CI. Its case uses 48 keys, so a descriptor cache of 48 entries
+   would meet it while doing little for 64-byte frames that each open a
+   new queue.
 5. The scrubber's return moves a key from its alternate bucket to its
    primary, but it does not lower the overflow count, and stash entries are
    not returned. The engine keeps the overflow count as one sticky bit in
@@ -234,5 +236,7 @@ Every item here is also in the known issues below.
     more, so it runs in `make implement` outside CI. The one timed CI run of
     64251c1 took 25 min 4 s against the twenty-minute aim, 13 min 25 s of it
     in the 104 top-level runs with three jobs, while two full-size routes ran
-    on the same machine; it was not timed on an idle machine.
+    on the same machine; it was not timed on an idle machine. `.ci/run` now
+    runs the top-level cases with `nproc` less four jobs (three at least, ten
+    at most), which has not been timed in CI.
 22. The egress VLAN tag of the release after the first is not built.
