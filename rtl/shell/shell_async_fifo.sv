@@ -1,7 +1,8 @@
 module shell_async_fifo #(
   parameter int    WIDTH = 36,
   parameter int    DEPTH_BITS = 9,
-  parameter string RAM_STYLE = "block"
+  parameter string RAM_STYLE = "block",
+  parameter bit    REGISTERED_FULL = 1'b0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -47,7 +48,20 @@ module shell_async_fifo #(
     else             read_pointer_seen <= from_gray(read_gray_synced);
   end
 
-  assign write_full = write_pointer == {~read_pointer_seen[DEPTH_BITS], read_pointer_seen[DEPTH_BITS-1:0]};
+  // A registered full flag is set from the fill of the clock before, at one
+  // word below the depth, because one more word can be written in the clock
+  // it takes to register.
+  if (REGISTERED_FULL) begin : early_full
+    logic [DEPTH_BITS:0] fill;
+    assign fill = write_pointer - read_pointer_seen;
+
+    always_ff @(posedge write_clk or posedge write_reset) begin
+      if (write_reset) write_full <= 1'b0;
+      else             write_full <= fill >= (DEPTH_BITS + 1)'(DEPTH - 1);
+    end
+  end else begin : exact_full
+    assign write_full = write_pointer == {~read_pointer_seen[DEPTH_BITS], read_pointer_seen[DEPTH_BITS-1:0]};
+  end
 
   always_ff @(posedge write_clk) begin
     if (write_enable && !write_full) memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;

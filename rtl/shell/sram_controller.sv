@@ -64,13 +64,27 @@ module sram_controller #(
     logic [5:0]             tag;
   } read_track_t;
 
+  // The core reset is taken through a local register, set at once with it
+  // and cleared a clock after it, because the reset register drives the
+  // whole core and is placed far from this region. The hold that follows a
+  // core reset lasts several clocks, so the extra clock is never seen.
+  logic core_reset_local;
+
+  // the core reset is synchronous elsewhere, and here only sets this register
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) core_reset_local <= 1'b1;
+    else            core_reset_local <= 1'b0;
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
   // reset handshake
   logic core_held, core_held_last, core_clear, sram_reset_seen;
   logic sram_held, sram_clear;
 
   sram_reset_bridge bridge (
     .a_clk          (core_clk),
-    .a_reset        (core_reset),
+    .a_reset        (core_reset_local),
     .a_held         (core_held),
     .a_clear        (core_clear),
     .a_partner_reset(sram_reset_seen),
@@ -187,7 +201,7 @@ module sram_controller #(
   logic [31:0] parity_errors;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset_local) begin
       parity_errors <= '0;
       parity_event  <= 1'b0;
       reg_rdata     <= '0;
@@ -207,7 +221,7 @@ module sram_controller #(
 
   always_ff @(posedge core_clk) begin
     core_held_last <= core_held;
-    if (core_reset)
+    if (core_reset_local)
       sram_was_reset <= 1'b0;
     else if (sram_reset_seen)
       sram_was_reset <= 1'b1;

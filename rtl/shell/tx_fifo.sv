@@ -77,7 +77,9 @@ module tx_fifo
     end
   end
 
-  shell_async_fifo #(.WIDTH(36), .DEPTH_BITS(DEPTH_BITS)) fifo (
+  // the ready goes to an egress queue across the die, so the full flag is a
+  // register
+  shell_async_fifo #(.WIDTH(36), .DEPTH_BITS(DEPTH_BITS), .REGISTERED_FULL(1'b1)) fifo (
     .write_clk(core_clk), .write_reset, .write_enable,
     .write_data({in_data.data, in_data.last, in_data.bytes, 1'b0}), .write_full,
     .read_clk(tx_clk), .read_reset(fifo_reset), .read_enable(head_pop),

@@ -142,7 +142,11 @@ Every item here is also in the known issues below.
    credit, 11.81 of its 13.82 ns in routing. In 4x4 it runs from the core
    reset register through the SRAM reset handshake and the pending SRAM
    port to the command FIFO's write data, 13.06 of 15.07 ns in routing
-   (runs/2026-12-22-core-loop). The table engine reaches about 96 to 106
+   (runs/2026-12-22-core-loop). This tree, unlike ab8852d, registers the
+   transmit FIFO's full flag and takes the core reset into the SRAM
+   controller through a local register, aimed at those two paths. It passes
+   the unit and top-level tests but has not been placed and routed, so its
+   effect on core_clk is not known. The table engine reaches about 96 to 106
    MHz out of context against 120 MHz, and routing is 80 to 90 % of its
    worst paths, which end in its liveness choice, the session map, the
    session store's block RAM output, the fragment table and the lane intake
