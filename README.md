@@ -82,8 +82,8 @@ minutes or more.
 The top-level testbench, CI, coverage, four-state and unit figures below come
 from the tree of the commit that carries this file, or from the run records
 that they name, made on 2026-12-21 and 2026-12-22 on the tree of that day.
-The full-size placement and routing figures come from ab8852d
-(runs/2026-12-22-core-loop).
+The full-size placement and routing figures come from ab8852d, and the
+2x6 figure of 82.78 MHz from this tree (runs/2026-12-22-core-loop).
 
 ### Met
 
@@ -121,7 +121,7 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| core_clk at 90 MHz in the full device | 66.34 MHz (4x4) and 72.35 MHz (2x6) | runs/2026-12-22-core-loop |
+| core_clk at 90 MHz in the full device | 82.78 MHz (2x6, this tree); 66.34 MHz (4x4) and 72.35 MHz (2x6) at ab8852d; the 4x4 route of this tree has not been made | runs/2026-12-22-core-loop |
 | Logic near 51,000 LUTs | 42,505 (4x4) and 38,724 (2x6) LUT4 after synthesis, with 4,783 and 4,861 carry cells and 1,461 and 1,411 distributed RAMs; 63,353 and 59,336 TRELLIS_COMB placed | runs/2026-12-22-core-loop |
 | Table engine out of context (120 MHz) | 106.38 / 101.07 / 105.33 MHz before ab8852d, 102.99 / 98.68 / 95.86 after it, with no worst path through the changed port | runs/2026-12-22-engine-timing, runs/2026-12-22-core-loop |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 87.5 clocks an enqueue, 110.9 a released record | `make pending-rate`, runs/2026-12-22-pending-rate |
@@ -144,9 +144,10 @@ Every item here is also in the known issues below.
    port to the command FIFO's write data, 13.06 of 15.07 ns in routing
    (runs/2026-12-22-core-loop). This tree, unlike ab8852d, registers the
    transmit FIFO's full flag and takes the core reset into the SRAM
-   controller through a local register, aimed at those two paths. It passes
-   the unit and top-level tests but has not been placed and routed, so its
-   effect on core_clk is not known. The table engine reaches about 96 to 106
+   controller through a local register. Its 2x6 route reaches 82.78 MHz,
+   limited by the table engine's lane intake grant, which returns to the
+   parser state of lane 0 (12.08 ns, 9.89 ns of routing). Its 4x4 route
+   has not been made. The table engine reaches about 96 to 106
    MHz out of context against 120 MHz, and routing is 80 to 90 % of its
    worst paths, which end in its liveness choice, the session map, the
    session store's block RAM output, the fragment table and the lane intake

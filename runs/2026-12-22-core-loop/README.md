@@ -108,11 +108,42 @@ reset and cleared a clock after it. Behind those the table engine's own paths
 remain: out of context it reaches about 100 MHz against 120 MHz, and routing
 is 80 to 90 % of each of its worst paths.
 
+## After the full flag and the local reset
+
+d0d2fbc takes both steps. Its 2x6 route (seed 1, router1 1,459 s) reaches
+82.78 MHz on core_clk, with every other clock met, no hold violation, the
+crossings within 1.56 ns, 59,362 TRELLIS_COMB, 184 DP16KD, `check_routed`
+passing and a bitstream of 1,653,708 bytes. The 4x4 route of d0d2fbc was
+started and had not finished when this record was written.
+
+```
+  FAIL $glbnet$core_clk                            82.78 MHz  target    90.00 MHz
+  ok   $glbnet$sram_core_clk                      145.90 MHz  target   133.33 MHz
+  ok   $glbnet$tx_clk                             144.45 MHz  target   125.00 MHz
+  ok   hold violations: 0
+```
+
+Its worst path is the lane intake grant of the table engine, which returns
+to the parser state of lane 0:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.engine.grant_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.13  2.52 Net core.engine.grant_valid (53,60) -> (55,26)
+Info:    routing  1.85  6.45 Net core.engine.intake_take (54,36) -> (47,62)
+Info:    routing  1.74  8.93 Net core.lanes[0].parser.count_bad_LUT4_A_Z_LUT4_Z_1_D[1] (47,62) -> (24,67)
+Info:      setup  0.00 12.08 Source core.lanes[0].parser.parser.state_TRELLIS_FF_Q_20.DI
+Info: 2.19 ns logic, 9.89 ns routing
+```
+
+The same grant loop was the worst path of one out-of-context seed of the
+engine. A registered ready toward the lanes, as in the pending intake, is
+the fix it points to.
+
 ![4x4, make pnr, seed 1, ab8852d](placement-4x4-seed1.png)
 
 ![2x6, make pnr, seed 1, ab8852d](placement-2x6-seed1.png)
 
 ## Not done
 
-Seeds other than 1 were not run. The engine's own paths were not changed in
-this step.
+Seeds other than 1 were not run. The 4x4 variant of d0d2fbc was not
+routed to the end. The engine's own paths were not changed in this step.
