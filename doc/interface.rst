@@ -49,8 +49,11 @@ sram_we_n           1     out    1.8 V     write, low for a write access
 sram_adv_ld         1     out    1.8 V     low loads a new address, never
                                            high (no bursts)
 sram_oe_n           1     out    1.8 V     output enable, low while the SRAM
-                                           domain is out of reset, five SRAM
-                                           clocks late on both edges
+                                           domain is out of reset. Falls five
+                                           SRAM clocks after the reset ends,
+                                           rises five after it begins or
+                                           after the last held write is
+                                           sent, whichever is later
 sram_cen_n          1     out    1.8 V     clock enable, as ``sram_oe_n``
 sram_zz             1     out    1.8 V     sleep, always low
 sram_bw_n           4     out    1.8 V     byte writes, always all low
@@ -268,15 +271,20 @@ of an egress queue                     release waits while the reserve is not
                                        free
 SRAM clients                           served in fixed priority (table
                                        engine, pending queue manager,
-                                       scrubber). Regions are disjoint except
+                                       scrubber) from their landing
+                                       registers. Regions are disjoint except
                                        the scrubber's reads of the table
 a read and an earlier write to         either may reach the SRAM first. A
 another SRAM pair                      write is passed by at most eight reads.
-                                       Reads keep their order, writes keep
-                                       theirs, and a write never passes a read
-a read and an earlier write to the     the write reaches the SRAM first, from
-same SRAM pair                         any client, and the read returns the
-                                       new data
+                                       A client's reads keep their order, its
+                                       writes keep theirs, and its write never
+                                       passes its read. A write of one client
+                                       may pass a read of a lower client that
+                                       waits for a read credit
+a read and an earlier write to the     the write reaches the SRAM first and
+same SRAM pair                         the read returns the new data, when
+                                       both come from one client or the write
+                                       comes from a higher client
 SPI access during a core reset         the SPI side completes. A write has no
                                        effect and a read returns zero
 SPI access in the first clock after a  executed normally, because the toggle
@@ -285,5 +293,8 @@ core reset ends                        reference was loaded from the
 first SPI transaction after board      framed correctly, because chip select,
 reset                                  not a reset, clears the shift logic
 access in the first clock after any    accepted on the first clock on which
-domain reset ends                      the port's ready is high
+domain reset ends                      the port's ready is high. The SRAM
+                                       controller's ready is a register and
+                                       rises in the second clock after
+                                       ``sram_restart``
 =====================================  ========================================

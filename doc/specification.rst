@@ -930,16 +930,47 @@ SRAM controller
 The controller serves three clients with whole-pair requests in fixed priority:
 table engine, pending queue manager, scrubber. Responses return in request
 order for each client. Reads of one client are executed in the order they are
-accepted, and so are its writes, and a write never passes a read. Writes are
-held and sent in runs, so a read may reach the SRAM before an earlier write to
-another pair, and at most eight reads pass one write. A read accepted after a
-write to the same pair, from any client, returns the new data. The controller holds at most 32 accepted requests
-of one client that have not yet reached the SRAM pins, which bounds what a
-client must replay after an SRAM reset. Every written word carries even parity
-in ``dq[35]``. A read word with bad parity is flagged to its client, counted in
-PARITY_ERRORS, and sets IRQ_STATUS[2]. A table slot with bad parity is treated
-as empty. A pending record or descriptor with bad parity is handled as the
-section Damaged records says.
+accepted, and so are its writes, and a write never passes a read of its
+client. Writes are held and sent in runs, so a read may reach the SRAM before
+an earlier write to another pair, and at most eight reads pass one write. A
+read accepted after a write to the same pair returns the new data when both
+come from one client or the write comes from a client of higher priority,
+which covers the scrubber's reads of the table. Every written word carries
+even parity in ``dq[35]``. A read word with bad parity is flagged to its
+client, counted in PARITY_ERRORS, and sets IRQ_STATUS[2]. A table slot with
+bad parity is treated as empty. A pending record or descriptor with bad
+parity is handled as the section Damaged records says.
+
+The request and its valid leave the table engine's and the pending queue
+manager's ports from registers. Such a port issues a request into its output
+registers (one in the table engine's port, two in the pending queue
+manager's), offers the first of them, and gives its own users a registered
+room flag as ready. The controller lands each client's request in two
+registers of that client before its arbiter, and its ``request_ready`` is the
+registered room flag of those two. Responses and ``restart`` leave the
+controller from registers. The scrubber forms its request from its state,
+and the clients use responses and ``restart`` in logic before their
+registers.
+
+==============================  ==============================================
+Stage                           Registers and timing
+==============================  ==============================================
+client output                   one or two requests, the first offered. The
+                                client's own ready is a registered room flag
+controller landing              two requests a client, taken on ``valid`` and
+                                ``ready``, ready one clock behind the room
+arbiter to crossing queue       one push a core clock, at most 13 queued
+SRAM side                       queue output, next and command registers, then
+                                the four held writes
+==============================  ==============================================
+
+A write that a client issues reaches the SRAM pins behind at most 31 newer
+requests of that client: eight reads that passed it, three other held
+writes, the command, next and queue output registers, 13 queued requests,
+two landing registers and the client's two output registers. A client
+replays every write among its last 32 requests after an SRAM reset (see
+Clocking and reset), so a write is never lost even when the SRAM clock stops
+before it is sent.
 
 Host port, statistics and MDIO
 ------------------------------
@@ -1115,12 +1146,20 @@ transmit            All eight transmit FIFOs are reset as a whole.
                     line. The analyzer's counters count it as sent, the
                     port's do not. Egress queues keep filling and drop whole lane
                     frames when full.
-SRAM                The request and response FIFOs are reset as a whole, and
-                    ``sram_request_ready`` is low. On ``sram_restart`` each
-                    client reissues, in original order, every read without a
-                    response and every write among its last 32 requests.
-                    Replayed writes restore the same contents because every
-                    client writes only its own region.
+SRAM                The request and response FIFOs are reset as a whole.
+                    The writes that the sequencer holds are sent before
+                    CEN# rises, because reads that passed them may already
+                    be answered. The requests in the landing registers and
+                    in the clients' output registers are dropped.
+                    ``sram_request_ready`` is low from the second clock of
+                    the hold until the second clock after ``sram_restart``,
+                    and a request taken in the first clock of the hold is
+                    dropped. On ``sram_restart`` each client reissues, in
+                    original order, every read without a response and
+                    every write among its last 32 requests, which includes
+                    every dropped request. Replayed writes restore the same
+                    contents because every client writes only its own
+                    region.
 core                Every core unit, the register bus, the port counters and
                     the RESET and CONTROL registers return to reset values.
                     Both crossing FIFOs of every port reset, and a frame

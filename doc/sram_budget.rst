@@ -268,25 +268,29 @@ Mix                                    Requests in order    Reads passing
                                        (before)             writes (after)
 =====================================  ===================  ==================
 strict alternation                     66.67 %              90.91 %
-pending 64-byte frames, whole          89.89 %              91.42 %
-pending 64-byte frames, mixed          84.57 %              89.79 %
-lookups and binds, whole               91.21 %              93.78 %
-lookups and binds, mixed               90.82 %              93.54 %
+pending 64-byte frames, whole          89.89 %              91.33 %
+pending 64-byte frames, mixed          84.57 %              89.51 %
+lookups and binds, whole               91.21 %              93.72 %
+lookups and binds, mixed               90.82 %              93.53 %
 =====================================  ===================  ==================
 
-A held write reaches the pins behind at most 29 newer requests: eight reads
-that passed it, three held writes, the command register and 17 commands in
-the crossing queue. That is inside the 32 requests that a client replays
-after an SRAM reset.
+A held write reaches the pins behind at most 31 newer requests of its
+client: eight reads that passed it, three held writes, the command, next and
+queue output registers, 13 commands in the crossing queue (its limit), and
+the two landing registers of the controller and the two output registers of
+the pending port. That is inside the 32 requests that a client replays after
+an SRAM reset.
 
 Reset of the SRAM domain
 ------------------------
 
-CEN# and OE# rise five clocks after the SRAM domain reset is asserted and
-fall five clocks after it is released. The sequencer stops issuing on the
-first clock, so a write registered just before the reset still gets its data
-edge while the clock is enabled. A request that had not reached the pins is
-lost, and the clients reissue it after ``sram_restart``.
+The sequencer takes no new command once the SRAM domain reset is asserted,
+but it still sends the writes that it holds and finishes a pair that is half
+sent. CEN# and OE# rise five clocks after the reset once nothing is held, and
+fall five clocks after it is released. The unit testbench saw at most 12
+SRAM clocks from the reset to CEN# high (run 2026-12-23-sram-boundary). A
+request that had not reached the sequencer is lost, and the clients reissue
+it after ``sram_restart``.
 
 How the routed design is checked
 --------------------------------

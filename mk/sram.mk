@@ -66,7 +66,7 @@ host-test:
 # Each planted fault must make its testbench fail. The fault is applied by
 # sim/sram/plant.py to a copy under build/.
 SRAM_FAULTS := capture_early turnaround_none parity_dropped bridge_no_wait hazard_ignored \
-  hazard_same_clock run_unbounded read_run_one
+  hazard_same_clock run_unbounded read_run_one held_lost_at_reset
 HOST_FAULTS := host_reference_zero host_no_length_check host_count_kept
 
 sram-mutants: $(addprefix $(SRAM_BUILD)/fault/,$(addsuffix .caught,$(SRAM_FAULTS)))

@@ -514,12 +514,16 @@ module pending_manager
   assign tail_fetch_take    = tail_fetch_wanted && !machine_valid && sequence_ready;
   assign tail_fetch_usable  = tail_fetch_got && !tail_fetch_stale;
 
+  logic        port_issue_write;
+  logic [19:0] port_issue_pair;
+
   pending_sram_port port (
     .clk, .reset,
     .stream_request, .stream_valid, .stream_ready,
     .sequence_request, .sequence_valid, .sequence_ready,
     .sram_request, .sram_request_valid, .sram_request_ready,
-    .sram_response_valid, .sram_restart);
+    .sram_response_valid, .sram_restart,
+    .issue_write(port_issue_write), .issue_pair(port_issue_pair));
 
   // responses: tag[5:4] 0 to the machines by tag[1:0], or with tag[2] set
   // to the tail header read, or with tag[1:0] 3 to the early reads. 1 and 2
@@ -2224,8 +2228,8 @@ module pending_manager
     queue_descriptor_t response_descriptor;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    port_write      <= sram_request_valid && sram_request_ready && sram_request.write;
-    port_write_pair <= sram_request.pair;
+    port_write      <= port_issue_write;
+    port_write_pair <= port_issue_pair;
     for (int k = 0; k < 2; k++) begin
       if (port_write && port_write_pair == set_desc_pair[k])
         set_desc_stale[k] <= 1'b1;

@@ -16,7 +16,10 @@ module pending_sram_port
   output logic      sram_request_valid,
   input  logic      sram_request_ready,
   input  logic      sram_response_valid,
-  input  logic      sram_restart
+  input  logic      sram_restart,
+
+  output logic        issue_write,
+  output logic [19:0] issue_pair
 );
 
   // the journal keeps the last 64 requests. A restart replays the reads that
@@ -86,6 +89,8 @@ module pending_sram_port
   end
 
   // arbitration: replay, then the record stream, then the sequencer
+  sram_req_t offer;
+  logic      offer_valid, offer_room;
   logic window_ok;
   logic take_stream;
   logic take_sequence;
@@ -100,21 +105,57 @@ module pending_sram_port
     window_open <= span_held < 8'(JOURNAL - 8);
 
   assign window_ok     = window_open && !sram_restart;
-  assign stream_ready  = !reset && !replaying && window_ok && sram_request_ready;
+  assign stream_ready  = !reset && !replaying && window_ok && offer_room;
   assign take_stream   = stream_ready && stream_valid;
-  assign sequence_ready = !reset && !replaying && window_ok && sram_request_ready && !stream_valid;
+  assign sequence_ready = !reset && !replaying && window_ok && offer_room && !stream_valid;
   assign take_sequence = sequence_ready && sequence_valid;
 
   always_comb begin
     if (replaying) begin
-      sram_request       = replay_held;
-      sram_request_valid = !reset && !sram_restart && replay_phase && replay_keep;
+      offer       = replay_held;
+      offer_valid = !reset && !sram_restart && replay_phase && replay_keep;
     end else if (stream_valid) begin
-      sram_request       = stream_request;
-      sram_request_valid = !reset && window_ok;
+      offer       = stream_request;
+      offer_valid = !reset && window_ok;
     end else begin
-      sram_request       = sequence_request;
-      sram_request_valid = !reset && window_ok && sequence_valid;
+      offer       = sequence_request;
+      offer_valid = !reset && window_ok && sequence_valid;
+    end
+  end
+
+  // output registers
+  // An offer taken here is issued, and the SRAM request leaves from the
+  // first of two registers, so the port's own ready is a registered room
+  // flag and the SRAM client's ready reaches only these registers. Both are
+  // emptied on a restart, and the replay covers what they held.
+  sram_req_t  out_spare;
+  logic [1:0] out_count;
+  logic       offer_take, out_pop;
+
+  assign offer_take = offer_valid && offer_room;
+  assign out_pop    = sram_request_valid && sram_request_ready;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] count_next;
+    count_next = out_count + 2'(offer_take) - 2'(out_pop);
+
+    if (out_pop)
+      sram_request <= out_spare;
+    if (offer_take) begin
+      if (out_count == 2'd0 || (out_count == 2'd1 && out_pop))
+        sram_request <= offer;
+      else
+        out_spare <= offer;
+    end
+
+    if (reset || sram_restart) begin
+      out_count          <= '0;
+      sram_request_valid <= 1'b0;
+      offer_room         <= 1'b0;
+    end else begin
+      out_count          <= count_next;
+      sram_request_valid <= count_next != 2'd0;
+      offer_room         <= count_next < 2'd2;
     end
   end
 
@@ -129,11 +170,15 @@ module pending_sram_port
     replay_back_from   <= replay_depth;
   end
 
-  // an issued request is the one on the SRAM port, since nothing is issued
-  // during a replay
+  // an issued request is the one offered, since nothing is issued during a
+  // replay
   logic issue;
 
   assign issue = take_stream || take_sequence;
+
+  // writes as they are issued, for the manager's checks of its reads ahead
+  assign issue_write = offer_take && offer.write;
+  assign issue_pair  = offer.pair;
 
   // the journal write is registered. A replay reads it no earlier than
   // three clocks after the restart, and nothing is issued in that clock.
@@ -156,10 +201,10 @@ module pending_sram_port
   always_ff @(posedge clk) begin
     journal_write <= issue;
     journal_index <= issue_sequence[5:0];
-    journal_data  <= sram_request;
+    journal_data  <= offer;
     if (journal_write)
       journal[journal_index] <= journal_data;
-    if (issue && !sram_request.write)
+    if (issue && !offer.write)
       read_sequence[read_tail] <= issue_sequence;
   end
 
@@ -180,7 +225,7 @@ module pending_sram_port
         issue_sequence <= issue_sequence + 8'd1;
         if (issued_total != 6'(WRITE_SPAN))
           issued_total <= issued_total + 6'd1;
-        if (!sram_request.write)
+        if (!offer.write)
           read_tail <= read_tail + 6'd1;
       end
       if (sram_response_valid)
@@ -211,7 +256,7 @@ module pending_sram_port
           replay_keep  <= replay_wanted;
           replay_fetch <= 1'b0;
           replay_phase <= 1'b1;
-        end else if (!replay_keep || sram_request_ready) begin
+        end else if (!replay_keep || offer_room) begin
           replay_sequence <= replay_sequence + 8'd1;
           replay_back     <= replay_back - 8'd1;
           replay_phase    <= 1'b0;

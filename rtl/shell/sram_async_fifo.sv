@@ -2,7 +2,8 @@
 // bridge asserts only while the other side is held.
 module sram_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_BITS = 4
+  parameter int DEPTH_BITS = 4,
+  parameter int LIMIT = 1 << DEPTH_BITS
 ) (
   input  logic             write_clk,
   input  logic             write_clear,
@@ -40,7 +41,8 @@ module sram_async_fifo #(
 
   // write side
   // The full flag is registered and uses the read pointer as it was a clock
-  // earlier, so it may rise one clock early but never late.
+  // earlier, so it may rise one clock early but never late. It rises at
+  // LIMIT entries, which can be below the storage depth.
   logic [DEPTH_BITS:0] read_pointer_seen, write_pointer_next;
   assign read_pointer_seen = from_gray(read_gray_sync);
   assign write_pointer_next = write_pointer + (DEPTH_BITS + 1)'(write_enable);
@@ -57,7 +59,7 @@ module sram_async_fifo #(
       read_gray_sync  <= '0;
       write_full      <= 1'b0;
     end else begin
-      write_full <= (write_pointer_next - read_pointer_seen) == (DEPTH_BITS + 1)'(DEPTH);
+      write_full <= (write_pointer_next - read_pointer_seen) >= (DEPTH_BITS + 1)'(LIMIT);
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
       if (write_enable) begin

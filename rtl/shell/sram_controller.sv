@@ -46,15 +46,18 @@ module sram_controller #(
   localparam int TURNAROUND = 2;
 
   // Writes wait in WRITE_SLOTS while later reads go ahead, and are sent in
-  // one run once READ_RUN reads have passed the oldest of them. Behind a
+  // one run once READ_RUN reads have passed the oldest of them. Behind a held
   // write there are then at most READ_RUN reads that passed it, the other
-  // held writes, the command register and 17 queued commands, 29 in all,
-  // so it reaches the pins inside the 32 requests that a client replays
-  // after an SRAM reset.
+  // held writes, the command and next registers, the queue's output register,
+  // QUEUE_LIMIT queued commands, two landing registers and the two output
+  // registers of the client, 31 in all, so the write is inside the 32
+  // requests that a client replays after an SRAM reset even if the SRAM
+  // clock stops before the held writes are sent.
   localparam int WRITE_SLOTS = 4;
   localparam int SLOT_BITS = $clog2(WRITE_SLOTS);
   localparam int READ_RUN = 8;
   localparam int RUN_BITS = $clog2(READ_RUN + 1);
+  localparam int QUEUE_LIMIT = 13;
 
   localparam logic [15:0] PARITY_ERRORS_ADDRESS = 16'h000B;
 
@@ -105,57 +108,78 @@ module sram_controller #(
     .b_clear        (sram_clear)
   );
 
-  // client arbitration
+  // client landing
+  // Each client's request lands in two registers of its own, and
+  // request_ready is the registered room flag of the pair. Ready is low from
+  // the clock after the hold begins until the second clock after the
+  // restart, so a client with registered outputs has dropped what it
+  // offered before the restart. A request taken in the first clock of the
+  // hold is dropped with the landing registers, and the client replays it.
+  sram_req_t [CLIENTS-1:0] landed_head;
+  sram_req_t [CLIENTS-1:0] landed_spare;
+  logic [1:0]             landed_count [CLIENTS];
+  logic [CLIENTS-1:0]     accept, pop;
   logic                   command_full;
   logic [QUEUE_BITS:0]    reads_outstanding;
   logic                   read_credit;
   logic [CLIENTS-1:0]     eligible;
   logic                   command_push;
   command_t               command_in;
+  logic                   deliver;
 
-  assign read_credit = reads_outstanding < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
-
-  always_comb begin
-    for (int c = 0; c < CLIENTS; c++)
-      eligible[c] = request_valid[c] && (request[c].write || read_credit);
-  end
+  assign accept = request_valid & request_ready;
 
   // The lowest eligible client is served, so a table engine read waiting
-  // for a credit does not block a write of another client. The two clocks
-  // after the hold take no request either: the restart is registered and
-  // reaches the clients in the second, and a client drops the request it
-  // holds on restart and replays it.
+  // for a credit does not block a write of another client.
   always_comb begin
     logic blocked;
-    blocked = core_held || core_held_last || core_held_earlier || command_full;
-    for (int c = 0; c < CLIENTS; c++) begin
-      request_ready[c] = !blocked && (request[c].write || read_credit);
-      blocked = blocked || eligible[c];
-    end
-  end
-
-  always_comb begin
+    blocked = core_held || command_full;
     command_push = 1'b0;
     command_in = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      if (request_valid[c] && request_ready[c]) begin
+      eligible[c] = landed_count[c] != 2'd0 && (landed_head[c].write || read_credit);
+      pop[c] = !blocked && eligible[c];
+      blocked = blocked || eligible[c];
+      if (pop[c]) begin
         command_push = 1'b1;
         command_in.client = CLIENT_BITS'(c);
-        command_in.request = request[c];
+        command_in.request = landed_head[c];
       end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [1:0] count_next;
+      count_next = landed_count[c] + 2'(accept[c]) - 2'(pop[c]);
+
+      if (pop[c])
+        landed_head[c] <= landed_spare[c];
+      if (accept[c]) begin
+        if (landed_count[c] == 2'd0 || (landed_count[c] == 2'd1 && pop[c]))
+          landed_head[c] <= request[c];
+        else
+          landed_spare[c] <= request[c];
+      end
+
+      landed_count[c]  <= core_held ? 2'd0 : count_next;
+      request_ready[c] <= !(core_held || core_held_last || core_held_earlier) && count_next < 2'd2;
+    end
+  end
+
   // crossing fifos
-  command_t queued;
-  logic     queued_valid, queue_take;
+  command_t queue_output;
+  logic     queue_output_valid;
+  /* verilator lint_off PROCASSINIT */
+  logic     next_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   reply_t   reply_in, reply;
   logic     reply_push, reply_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic     reply_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  sram_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_BITS(QUEUE_BITS)) command_queue (
+  sram_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_BITS(QUEUE_BITS), .LIMIT(QUEUE_LIMIT)) command_queue (
     .write_clk   (core_clk),
     .write_clear (core_clear),
     .write_enable(command_push),
@@ -163,9 +187,9 @@ module sram_controller #(
     .write_full  (command_full),
     .read_clk    (sram_clk),
     .read_clear  (sram_clear),
-    .read_enable (queue_take),
-    .read_valid  (queued_valid),
-    .read_data   (queued)
+    .read_enable (!next_valid),
+    .read_valid  (queue_output_valid),
+    .read_data   (queue_output)
   );
 
   // Reply space is reserved by the read credit in the core domain, so the
@@ -184,16 +208,20 @@ module sram_controller #(
   );
 
   // responses and read credits
-  logic deliver;
   assign deliver = reply_valid && !core_held;
 
   always_ff @(posedge core_clk) begin
-    if (core_clear)
+    logic [QUEUE_BITS:0] reads_next;
+    reads_next = reads_outstanding
+                 + (QUEUE_BITS + 1)'(command_push && !command_in.request.write)
+                 - (QUEUE_BITS + 1)'(deliver);
+    if (core_clear) begin
       reads_outstanding <= '0;
-    else
-      reads_outstanding <= reads_outstanding
-                           + (QUEUE_BITS + 1)'(command_push && !command_in.request.write)
-                           - (QUEUE_BITS + 1)'(deliver);
+      read_credit       <= 1'b1;
+    end else begin
+      reads_outstanding <= reads_next;
+      read_credit       <= reads_next < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+    end
   end
 
   sram_rsp_t response_q;
@@ -250,110 +278,182 @@ module sram_controller #(
 
   // command sequencer, even word then odd word
   command_t     current;
-  logic         second_word, start, issue, issue_write;
-  logic [1:0]   read_gap;
+  logic         start, issue, issue_write;
   logic [20:0]  issue_address;
   logic [34:0]  issue_data;
 
-  // The sequencer follows the hold one clock late to keep the reset
-  // handshake off the command path. The crossing is cleared only after the
-  // core side has answered, several clocks later. The register starts at
-  // zero from configuration, so CE# is never unknown.
+  // The command and next registers are emptied one clock after the hold, to
+  // keep the reset handshake off the command path. The crossing is cleared
+  // only after the core side has answered, several clocks later. The
+  // sequencer's own state has no reset. It starts from configuration, and
+  // held writes are still sent during a hold (see the CEN# register below).
   /* verilator lint_off PROCASSINIT */
-  logic sram_run = 1'b0;
+  logic                   sram_run = 1'b0;
+  logic                   second_word = 1'b0;
+  logic [1:0]             read_gap = 2'(TURNAROUND);
+  logic [WRITE_SLOTS-1:0] held_valid = '0;
+  logic [SLOT_BITS-1:0]   held_head = '0;
+  logic [SLOT_BITS-1:0]   held_tail = '0;
+  logic [SLOT_BITS:0]     held_count = '0;
+  logic                   held_full = 1'b0;
+  logic                   draining = 1'b0;
+  logic [RUN_BITS-1:0]    reads_passed = '0;
+  logic                   run_spent = 1'b0;
+  logic                   command_valid = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge sram_clk)
     sram_run <= !sram_held;
 
-  // command register and held writes
+  // next, command and held write registers
+  command_t               next_command;
+  command_t               queued;
   command_t               command;
-  logic                   command_valid;
   logic [WRITE_SLOTS-1:0] command_match;
   logic [19:0]            held_pair [WRITE_SLOTS];
   logic [69:0]            held_data [WRITE_SLOTS];
-  logic [WRITE_SLOTS-1:0] held_valid;
-  logic [SLOT_BITS-1:0]   held_head, held_tail;
-  logic [SLOT_BITS:0]     held_count;
-  logic                   held_full;
-  logic                   draining;
-  logic [RUN_BITS-1:0]    reads_passed;
+  logic                   queue_take, command_free;
+  logic [RUN_BITS-1:0]    reads_passed_next;
 
   // A read waits for every held write when one of them is to its pair, so
   // it sees the new data. Only a read may pass a write, and reads and
   // writes each keep their own order.
-  logic head_read, head_write, hazard, run_spent, command_done;
+  logic head_read, head_write, hazard, command_done;
   logic start_read, start_write, hold_write, drain_now;
 
   assign head_read  = command_valid && !command.request.write;
   assign head_write = command_valid && command.request.write;
   assign hazard     = head_read && (command_match & held_valid) != '0;
 
-  assign run_spent    = reads_passed == RUN_BITS'(READ_RUN);
-  assign start_read   = sram_run && !second_word && head_read && !draining && !hazard && !run_spent;
-  assign start_write  = sram_run && !second_word && draining && read_gap == 2'd0;
-  assign hold_write   = sram_run && head_write && !held_full;
+  assign start_read   = !second_word && head_read && !draining && !hazard && !run_spent;
+  assign start_write  = !second_word && draining && read_gap == 2'd0;
+  assign hold_write   = head_write && !held_full;
   assign start        = start_read || start_write;
   assign command_done = start_read || hold_write;
-  assign queue_take   = sram_run && queued_valid && (!command_valid || command_done);
+  assign command_free = !command_valid || command_done;
+
+  // The queue's output register is emptied whenever the next register is
+  // empty, into the command register if that is free and else into the next
+  // register, so the queue's read enable is a register and no command start
+  // reaches it.
+  assign queued     = next_valid ? next_command : queue_output;
+  assign queue_take = command_free && (next_valid || queue_output_valid);
 
   // the run of writes starts when a read cannot go, or when nothing waits
   assign drain_now = held_count != '0
                      && (hazard || run_spent || !command_valid || (head_write && held_full));
 
-  // The pair of a command is compared with the held writes as it is taken
-  // from the queue, because the comparison does not fit in the clock of its
-  // start. A slot is filled only from the command register, in the clock
-  // that replaces it, so a slot written later never needs a new comparison.
-  always_ff @(posedge sram_clk) begin
-    if (!sram_run)
-      command_valid <= 1'b0;
-    else if (queue_take)
-      command_valid <= 1'b1;
-    else if (command_done)
-      command_valid <= 1'b0;
+  // The pair of a command is compared with the held writes before it can
+  // start, because the comparison does not fit in the clock of its start. A
+  // command waiting in the next register keeps its own comparison, and a
+  // slot is filled only from the command register, so a write held while it
+  // waits is compared with it in that clock. A command loaded from the
+  // queue's output register is compared as it is loaded.
+  logic [WRITE_SLOTS-1:0] next_match, output_match, waiting_match, output_hits_held;
+  logic                   output_hits_command, next_hits_command;
 
-    if (queue_take) begin
-      command <= queued;
-      for (int slot = 0; slot < WRITE_SLOTS; slot++)
-        command_match[slot] <= (hold_write && held_tail == SLOT_BITS'(slot))
-                               ? queued.request.pair == command.request.pair
-                               : queued.request.pair == held_pair[slot];
+  // Each comparison is built from kept two-bit groups and kept partial
+  // products, which makes it a balanced tree of three LUTs deep. Left to
+  // itself, synthesis chains the groups and folds the selects into them.
+  (* keep *) logic [9:0] output_command_groups, next_command_groups;
+  (* keep *) logic [9:0] output_held_groups [WRITE_SLOTS];
+  (* keep *) logic [2:0] output_command_parts, next_command_parts;
+  (* keep *) logic [2:0] output_held_parts [WRITE_SLOTS];
+  (* keep *) logic       output_hits_command_kept, next_hits_command_kept;
+  (* keep *) logic [WRITE_SLOTS-1:0] output_hits_held_kept;
+
+  for (genvar g = 0; g < 10; g++) begin : pair_groups
+    assign output_command_groups[g] = queue_output.request.pair[2*g +: 2] == command.request.pair[2*g +: 2];
+    assign next_command_groups[g]   = next_command.request.pair[2*g +: 2] == command.request.pair[2*g +: 2];
+    for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : slots
+      assign output_held_groups[slot][g] = queue_output.request.pair[2*g +: 2] == held_pair[slot][2*g +: 2];
     end
   end
 
+  function automatic logic [2:0] parts_of(input logic [9:0] groups);
+    return {&groups[9:8], &groups[7:4], &groups[3:0]};
+  endfunction
+
+  assign output_command_parts     = parts_of(output_command_groups);
+  assign next_command_parts       = parts_of(next_command_groups);
+  assign output_hits_command_kept = &output_command_parts;
+  assign next_hits_command_kept   = &next_command_parts;
+  assign output_hits_command      = output_hits_command_kept;
+  assign next_hits_command        = next_hits_command_kept;
+
+  for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : held_parts
+    assign output_held_parts[slot]     = parts_of(output_held_groups[slot]);
+    assign output_hits_held_kept[slot] = &output_held_parts[slot];
+  end
+
+  assign output_hits_held = output_hits_held_kept;
+
+  always_comb
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      output_match[slot]  = (hold_write && held_tail == SLOT_BITS'(slot))
+                            ? output_hits_command
+                            : output_hits_held[slot];
+      waiting_match[slot] = (hold_write && held_tail == SLOT_BITS'(slot))
+                            ? next_hits_command
+                            : next_match[slot];
+    end
+
   always_ff @(posedge sram_clk) begin
     if (!sram_run) begin
-      held_valid   <= '0;
-      held_head    <= '0;
-      held_tail    <= '0;
-      held_count   <= '0;
-      held_full    <= 1'b0;
-      draining     <= 1'b0;
-      reads_passed <= '0;
+      command_valid <= 1'b0;
+      next_valid    <= 1'b0;
     end else begin
-      if (hold_write) begin
-        held_valid[held_tail] <= 1'b1;
-        held_tail <= held_tail + 1'b1;
-      end
-      if (start_write) begin
-        held_valid[held_head] <= 1'b0;
-        held_head <= held_head + 1'b1;
-      end
-      held_count <= held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write);
-      held_full  <= held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write)
-                    == (SLOT_BITS + 1)'(WRITE_SLOTS);
-
-      if (draining)
-        draining <= !(start_write && held_count == (SLOT_BITS + 1)'(1) && !hold_write);
-      else
-        draining <= drain_now;
-
-      if (draining)
-        reads_passed <= '0;
-      else if (start_read && held_count != '0)
-        reads_passed <= reads_passed + 1'b1;
+      command_valid <= !command_free || next_valid || queue_output_valid;
+      next_valid    <= (next_valid || queue_output_valid) && !command_free;
     end
+
+    if (!next_valid) begin
+      next_command <= queue_output;
+      next_match   <= output_match;
+    end else begin
+      next_match   <= waiting_match;
+    end
+
+    if (queue_take) begin
+      command.client        <= queued.client;
+      command.request.write <= queued.request.write;
+      command.request.pair  <= queued.request.pair;
+      command.request.tag   <= queued.request.tag;
+      command_match         <= next_valid ? waiting_match : output_match;
+    end
+
+    // Write data matter only once the write is held, so they are loaded
+    // whenever no write waits in the command register. This keeps the
+    // start of a read off the enables of the 70 data bits.
+    if (!(head_write && held_full))
+      command.request.wdata <= queued.request.wdata;
+  end
+
+  // The count of reads that passed the oldest held write is compared a
+  // clock ahead, so the run limit is a register on the start path.
+  assign reads_passed_next = draining ? '0
+                           : reads_passed + RUN_BITS'(start_read && held_count != '0);
+
+  always_ff @(posedge sram_clk) begin
+    if (hold_write) begin
+      held_valid[held_tail] <= 1'b1;
+      held_tail <= held_tail + 1'b1;
+    end
+    if (start_write) begin
+      held_valid[held_head] <= 1'b0;
+      held_head <= held_head + 1'b1;
+    end
+    held_count <= held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write);
+    held_full  <= held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write)
+                  == (SLOT_BITS + 1)'(WRITE_SLOTS);
+
+    if (draining)
+      draining <= !(start_write && held_count == (SLOT_BITS + 1)'(1) && !hold_write);
+    else
+      draining <= drain_now;
+
+    reads_passed <= reads_passed_next;
+    run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);
   end
 
   always_ff @(posedge sram_clk)
@@ -373,28 +473,27 @@ module sram_controller #(
 
   // A pair starts from the held writes exactly while draining, so the
   // registered mode picks the source and the hazard check stays off the
-  // address and data paths. Address and data are not used in idle clocks.
-  assign issue = start || (second_word && sram_run);
-  assign issue_write = start ? start_write : current.request.write;
+  // address and data paths. Address, data, client and tag are not used in
+  // idle clocks, and client and tag not for writes.
+  assign issue = start || second_word;
+  assign issue_write = start_write || (second_word && current.request.write);
   assign issue_address = second_word ? {current.request.pair, 1'b1}
                        : draining    ? {held_command.request.pair, 1'b0}
                        :               {command.request.pair, 1'b0};
   assign issue_data = second_word ? current.request.wdata[34:0] : held_command.request.wdata[69:35];
 
   always_ff @(posedge sram_clk) begin
-    if (!sram_run) begin
-      second_word <= 1'b0;
-      read_gap    <= 2'(TURNAROUND);
-    end else begin
-      second_word <= start;
-      if (issue && !issue_write)
-        read_gap <= 2'(TURNAROUND);
-      else if (read_gap != 2'd0)
-        read_gap <= read_gap - 2'd1;
-    end
-    if (start)
-      current <= draining ? held_command : command;
+    second_word <= start;
+    if (issue && !issue_write)
+      read_gap <= 2'(TURNAROUND);
+    else if (read_gap != 2'd0)
+      read_gap <= read_gap - 2'd1;
   end
+
+  // The pair being issued is needed only in the clock after its start, so
+  // it is loaded on every clock, which keeps the start off its enables.
+  always_ff @(posedge sram_clk)
+    current <= draining ? held_command : command;
 
   // one register stage in the fabric, so that only routing lies between it
   // and the i/o cells along the top edge
@@ -413,13 +512,13 @@ module sram_controller #(
 
   always_ff @(posedge sram_clk) begin
     stage.issue   <= issue;
-    stage.write   <= issue && issue_write;
-    stage.read    <= issue && !issue_write;
+    stage.write   <= start_write || (second_word && current.request.write);
+    stage.read    <= start_read || (second_word && !current.request.write);
     stage.address <= issue_address;
     stage.data    <= issue_data;
     stage.odd     <= second_word;
-    stage.client  <= start ? command.client : current.client;
-    stage.tag     <= start ? command.request.tag : current.request.tag;
+    stage.client  <= second_word ? current.client : command.client;
+    stage.tag     <= second_word ? current.request.tag : command.request.tag;
   end
 
   // write data two cycles behind the command
@@ -434,16 +533,22 @@ module sram_controller #(
     drive_2      <= drive_1;
   end
 
-  // CEN# and OE# follow the domain reset five clocks late, so that a write
-  // issued just before the reset still gets its data edge. CEN# high would
-  // otherwise stall that write in the SRAM and complete it from a floating
-  // bus when the reset ends.
+  // CEN# and OE# rise five clocks after the domain reset, once the held
+  // writes have been sent, so that the last write still gets its data edge.
+  // CEN# high would otherwise stall that write in the SRAM and complete it
+  // from a floating bus when the reset ends. A held write may already have
+  // been passed by reads that were answered, and its client need not replay
+  // it, so it must not be lost to the reset.
+  logic sram_quiet;
+
+  assign sram_quiet = sram_reset && held_count == '0 && !second_word;
+
   /* verilator lint_off PROCASSINIT */
   logic [4:0] reset_late = '1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge sram_clk)
-    reset_late <= {reset_late[3:0], sram_reset};
+    reset_late <= {reset_late[3:0], sram_quiet};
 
   // i/o cell registers
   // Every register below must be packed into the I/O cell. The keep on each
@@ -512,14 +617,21 @@ module sram_controller #(
     end
   end
 
+  // The input registers sit along the whole top edge, so their words are
+  // taken into the fabric as they are and the parity is formed a clock later.
+  logic [35:0] read_word;
+  read_track_t read_slot;
+
   always_ff @(posedge sram_clk) begin
-    if (track[CAPTURE_CYCLE].valid && !track[CAPTURE_CYCLE].odd)
-      even_word <= dq_in_q;
-    reply_in.client                <= track[CAPTURE_CYCLE].client;
-    reply_in.response.rdata        <= {even_word[34:0], dq_in_q[34:0]};
-    reply_in.response.parity_error <= {^even_word, ^dq_in_q};
-    reply_in.response.tag          <= track[CAPTURE_CYCLE].tag;
-    reply_push <= sram_run && track[CAPTURE_CYCLE].valid && track[CAPTURE_CYCLE].odd;
+    read_word <= dq_in_q;
+    read_slot <= track[CAPTURE_CYCLE];
+    if (read_slot.valid && !read_slot.odd)
+      even_word <= read_word;
+    reply_in.client                <= read_slot.client;
+    reply_in.response.rdata        <= {even_word[34:0], read_word[34:0]};
+    reply_in.response.parity_error <= {^even_word, ^read_word};
+    reply_in.response.tag          <= read_slot.tag;
+    reply_push <= sram_run && read_slot.valid && read_slot.odd;
   end
 
 endmodule

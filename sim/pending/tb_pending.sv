@@ -569,6 +569,35 @@ module tb_pending;
   bit          bad_prefetch [int];
   int          prefetch_faults;
 
+  // The port issues a request into output registers of its own, so the
+  // header write chosen for a fault is picked when the manager hands it to
+  // the port and marked when the SRAM takes it, a few clocks later.
+  int planted_header_pair = -1;
+  int planted_prefetch_pair = -1;
+  int planted_misname_pair = -1;
+  int restart_quiet = 0;
+
+  always @(posedge clk) begin
+    if (!reset && dut.stream_state.name() == "W_HEADER" && dut.stream_valid && dut.stream_ready
+        && int'(dut.stream_header.queue_number) == corrupt_queue) begin
+      if (corrupt_header_left > 0) begin
+        corrupt_header_left--;
+        if (corrupt_header_left == 0)
+          planted_header_pair = int'(dut.stream_request.pair);
+      end
+      if (corrupt_prefetch_left > 0) begin
+        corrupt_prefetch_left--;
+        if (corrupt_prefetch_left == 0)
+          planted_prefetch_pair = int'(dut.stream_request.pair);
+      end
+      if (misname_header_left > 0) begin
+        misname_header_left--;
+        if (misname_header_left == 0)
+          planted_misname_pair = int'(dut.stream_request.pair);
+      end
+    end
+  end
+
   always @(posedge clk) begin
     sram_response_valid <= 1'b0;
     sram_restart        <= 1'b0;
@@ -577,11 +606,16 @@ module tb_pending;
       responses.delete();
       last_due = 0;
       sram_down = 0;
+      restart_quiet = 0;
     end else begin
+      if (restart_quiet > 0)
+        restart_quiet--;
       if (sram_down > 0) begin
         sram_down--;
-        if (sram_down == 0)
+        if (sram_down == 0) begin
           sram_restart <= 1'b1;
+          restart_quiet = 2;
+        end
       end else if (sram_request_valid && sram_request_ready) begin
         int pair;
         pair = int'(sram_request.pair);
@@ -593,23 +627,17 @@ module tb_pending;
           // a write leaves the pair good, unless it is the header or the
           // descriptor chosen for a parity error
           bad_pair.delete(pair);
-          if (corrupt_header_left > 0 && dut.stream_state.name() == "W_HEADER" && dut.stream_valid && dut.stream_ready
-              && int'(dut.stream_header.queue_number) == corrupt_queue) begin
-            corrupt_header_left--;
-            if (corrupt_header_left == 0)
-              bad_pair[pair] = 1'b1;
+          if (pair == planted_header_pair) begin
+            bad_pair[pair] = 1'b1;
+            planted_header_pair = -1;
           end
-          if (corrupt_prefetch_left > 0 && dut.stream_state.name() == "W_HEADER" && dut.stream_valid
-              && dut.stream_ready && int'(dut.stream_header.queue_number) == corrupt_queue) begin
-            corrupt_prefetch_left--;
-            if (corrupt_prefetch_left == 0)
-              bad_prefetch[pair] = 1'b1;
+          if (pair == planted_prefetch_pair) begin
+            bad_prefetch[pair] = 1'b1;
+            planted_prefetch_pair = -1;
           end
-          if (misname_header_left > 0 && dut.stream_state.name() == "W_HEADER" && dut.stream_valid
-              && dut.stream_ready && int'(dut.stream_header.queue_number) == corrupt_queue) begin
-            misname_header_left--;
-            if (misname_header_left == 0)
-              misname_pair = pair;
+          if (pair == planted_misname_pair) begin
+            misname_pair = pair;
+            planted_misname_pair = -1;
           end
           if (corrupt_descriptor_left > 0 && pair == int'(DESCRIPTOR_BASE >> 1) + corrupt_queue) begin
             corrupt_descriptor_left--;
@@ -661,7 +689,9 @@ module tb_pending;
         sram_response       <= responses[0].response;
         void'(responses.pop_front());
       end
-      sram_request_ready <= sram_down == 0 && $urandom_range(9) != 0;
+      // like the SRAM controller, no request is taken on the restart clock
+      // or the clock after it
+      sram_request_ready <= sram_down == 0 && restart_quiet == 0 && $urandom_range(9) != 0;
     end
   end
 

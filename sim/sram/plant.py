@@ -20,7 +20,7 @@ FAULTS = {
     "turnaround_none": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
                         "localparam int TURNAROUND = 2;", "localparam int TURNAROUND = 0;"),
     "parity_dropped": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
-                       "reply_in.response.parity_error <= {^even_word, ^dq_in_q};",
+                       "reply_in.response.parity_error <= {^even_word, ^read_word};",
                        "reply_in.response.parity_error <= 2'b00;"),
     "bridge_no_wait": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_reset_bridge.sv",
                        "b_request          <= b_request & ~b_sees_acknowledge[1];",
@@ -29,11 +29,26 @@ FAULTS = {
                        "assign hazard     = head_read && (command_match & held_valid) != '0;",
                        "assign hazard     = 1'b0;"),
     "hazard_same_clock": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
-                          "? queued.request.pair == command.request.pair",
-                          "? 1'b0"),
+                          "assign output_hits_command      = output_hits_command_kept;\n"
+                          "  assign next_hits_command        = next_hits_command_kept;",
+                          "assign output_hits_command      = 1'b0;\n"
+                          "  assign next_hits_command        = 1'b0;"),
     "run_unbounded": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
-                      "assign run_spent    = reads_passed == RUN_BITS'(READ_RUN);",
-                      "assign run_spent    = 1'b0;"),
+                      "run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);",
+                      "run_spent    <= 1'b0;"),
+    "held_lost_at_reset": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
+                           "    run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);\n  end\n",
+                           "    run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);\n"
+                           "    if (!sram_run) begin\n"
+                           "      held_valid   <= '0;\n"
+                           "      held_head    <= '0;\n"
+                           "      held_tail    <= '0;\n"
+                           "      held_count   <= '0;\n"
+                           "      held_full    <= 1'b0;\n"
+                           "      draining     <= 1'b0;\n"
+                           "      reads_passed <= '0;\n"
+                           "      run_spent    <= 1'b0;\n"
+                           "    end\n  end\n"),
     "read_run_one": (RATE, "sram_rate_tb", "rtl/shell/sram_controller.sv",
                      "localparam int READ_RUN = 8;", "localparam int READ_RUN = 1;"),
     "host_reference_zero": (HOST, "host_port_tb", "rtl/shell/host_port.sv",

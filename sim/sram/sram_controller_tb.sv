@@ -8,6 +8,10 @@ module sram_controller_tb;
   localparam int CLIENTS = 3;
   localparam int POOL = 64;
   localparam logic [19:0] PARITY_PAIR = 20'hA5A5A;
+  localparam logic [19:0] HELD_PAIR = 20'h1_5A5A;
+  localparam logic [69:0] HELD_DATA = 70'h0D_1234_5678_9ABC_DEF0;
+
+  bit held_at_reset = 1'b0;
 
   int passed = 0;
   int failed = 0;
@@ -107,7 +111,6 @@ module sram_controller_tb;
   bit          traffic = 1'b0;
   bit          directed = 1'b0;
   int          traffic_percent = 60;
-  logic [5:0]  pool_index [CLIENTS];
   logic [5:0]  next_tag [CLIENTS];
 
   function automatic sram_req_t random_request(input logic [5:0] tag, input logic [5:0] index);
@@ -131,7 +134,6 @@ module sram_controller_tb;
     for (int c = 0; c < CLIENTS; c++) begin
       ring_head[c] = 0;
       ring_tail[c] = 0;
-      pool_index[c] = 0;
       next_tag[c] = '0;
     end
   end
@@ -150,7 +152,6 @@ module sram_controller_tb;
           logic [5:0] index;
           index = 6'($urandom_range(POOL - 1));
           request[c] <= random_request(next_tag[c], index);
-          pool_index[c] <= index;
           next_tag[c] <= next_tag[c] + 6'd1;
           request_valid[c] <= 1'b1;
         end else begin
@@ -194,24 +195,28 @@ module sram_controller_tb;
         ring_head[c] = ring_tail[c];
     end
 
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (request_valid[c] && request_ready[c] && !directed) begin
-        logic [5:0] index;
-        index = pool_index[c];
-        accept_sequence++;
-        if (request[c].write) begin
-          shadow[index] = request[c].wdata;
-          shadow_known[index] = 1'b1;
-          write_sequence[index] = accept_sequence;
-        end else begin
-          expect_t e;
-          e.tag = request[c].tag;
-          e.data = shadow[index];
-          e.known = shadow_known[index];
-          expected[c][ring_tail[c] % RING] = e;
-          read_sequence[c][ring_tail[c] % RING] = accept_sequence;
-          ring_tail[c]++;
-        end
+    // Requests land in registers of their own client before the arbiter,
+    // so the order that counts is that of the pushes into the crossing.
+    if (dut.command_push && !directed) begin
+      logic [1:0] c;
+      logic [5:0] index;
+      sram_req_t  pushed;
+      c = dut.command_in.client;
+      pushed = dut.command_in.request;
+      index = pushed.pair[5:0];
+      accept_sequence++;
+      if (pushed.write) begin
+        shadow[index] = pushed.wdata;
+        shadow_known[index] = 1'b1;
+        write_sequence[index] = accept_sequence;
+      end else begin
+        expect_t e;
+        e.tag = pushed.tag;
+        e.data = shadow[index];
+        e.known = shadow_known[index];
+        expected[c][ring_tail[c] % RING] = e;
+        read_sequence[c][ring_tail[c] % RING] = accept_sequence;
+        ring_tail[c]++;
       end
     end
   end
@@ -236,12 +241,13 @@ module sram_controller_tb;
       credit_empty++;
   end
 
-  // Order at the pins. Every accepted request is matched to the first word
-  // of its pair at the pins. Reads and writes keep their own order, a write
-  // never passes a read, a read never passes a write to its pair, at most
-  // READ_RUN reads pass a write, and a request reaches the pins before its
-  // client has 32 newer ones. The monitor is cleared when the controller is
-  // idle and stops at a reset, which loses requests.
+  // Order at the pins. Every request pushed into the crossing is matched to
+  // the first word of its pair at the pins. Reads and writes keep their own
+  // order, a write never passes a read, a read never passes a write to its
+  // pair, at most READ_RUN reads pass a write, and a request reaches the pins
+  // before its client has 32 newer ones, counted from the client's port. The
+  // monitor is cleared when the controller is idle and stops at a reset,
+  // which loses requests.
   localparam int READ_RUN = 8;
   localparam int REPLAY_SPAN = 32;
   localparam int LOG = 4096;
@@ -256,6 +262,7 @@ module sram_controller_tb;
   bit          log_issued [LOG];
   int          log_passed [LOG];
   longint      client_accepted [CLIENTS];
+  longint      client_pushed [CLIENTS];
   int          most_passed = 0;
   longint      most_newer = 0;
   int          order_errors = 0;
@@ -268,8 +275,10 @@ module sram_controller_tb;
   task automatic order_start();
     order_accepted = 0;
     order_oldest = 0;
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENTS; c++) begin
       client_accepted[c] = 0;
+      client_pushed[c] = 0;
+    end
     order_on = 1'b1;
   endtask
 
@@ -285,20 +294,23 @@ module sram_controller_tb;
     #2;
     if (core_reset || restart)
       order_on = 1'b0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (order_on && request_valid[c] && request_ready[c]) begin
-        logic [11:0] slot;
-        slot = log_slot(order_accepted);
-        log_write[slot]  = request[c].write;
-        log_pair[slot]   = request[c].pair;
-        log_client[slot] = c;
-        log_index[slot]  = client_accepted[c];
-        log_issued[slot] = 1'b0;
-        log_passed[slot] = 0;
-        client_accepted[c]++;
-        order_accepted++;
-      end
+    if (order_on && dut.command_push) begin
+      logic [11:0] slot;
+      int          c;
+      c = int'(dut.command_in.client);
+      slot = log_slot(order_accepted);
+      log_write[slot]  = dut.command_in.request.write;
+      log_pair[slot]   = dut.command_in.request.pair;
+      log_client[slot] = c;
+      log_index[slot]  = client_pushed[c];
+      log_issued[slot] = 1'b0;
+      log_passed[slot] = 0;
+      client_pushed[c]++;
+      order_accepted++;
     end
+    for (int c = 0; c < CLIENTS; c++)
+      if (order_on && request_valid[c] && request_ready[c])
+        client_accepted[c]++;
   end
 
   always @(negedge sram_clk) begin
@@ -359,12 +371,17 @@ module sram_controller_tb;
     end
   end
 
-  // a port never accepts while its own domain is in reset, nor on the
-  // restart clock, where every client drops the request it holds
+  // Ready is a register, so a port may accept in the first clock of a hold,
+  // and the landing registers then drop the request. It never accepts later
+  // in the hold, on the restart clock or in the clock after it, in which a
+  // client still offers what it held before it saw the restart.
   int ready_in_reset = 0;
-  always @(negedge core_clk)
-    if ((dut.core_held || restart) && request_ready != '0)
+  bit restart_last = 1'b0;
+  always @(negedge core_clk) begin
+    if ((dut.core_held_last || restart || restart_last) && request_ready != '0)
       ready_in_reset++;
+    restart_last = restart;
+  end
 
   function automatic int outstanding();
     int total;
@@ -407,7 +424,9 @@ module sram_controller_tb;
     check((request_valid & request_ready) == '0, "no request taken on the restart clock");
     @(posedge core_clk);
     check(!restart, "restart lasts one clock");
-    check((request_valid & request_ready) != '0, "a request taken in the clock after the restart");
+    check((request_valid & request_ready) == '0, "no request taken in the clock after the restart");
+    @(posedge core_clk);
+    check((request_valid & request_ready) != '0, "a request taken in the second clock after the restart");
   endtask
 
   task automatic core_domain_reset(input int length);
@@ -524,6 +543,29 @@ module sram_controller_tb;
       for (int t = 0; t < 64; t++)
         directed_seen[c][t] = 1'b0;
   endtask
+
+  // SRAM clocks from a domain reset to CEN# high, the longest seen
+  int cen_delay = 0;
+  int cen_delay_most = 0;
+  bit cen_counting = 1'b0;
+
+  always @(posedge sram_clk) begin
+    if (sram_reset && !cen_counting && !pad_cen_n) begin
+      cen_counting = 1'b1;
+      cen_delay = 0;
+    end
+    // a reset shorter than the run of held writes never raises CEN#
+    if (cen_counting && !sram_reset && dut.reset_late == '0 && !pad_cen_n)
+      cen_counting = 1'b0;
+    if (cen_counting) begin
+      cen_delay++;
+      if (pad_cen_n === 1'b1) begin
+        cen_counting = 1'b0;
+        if (cen_delay > cen_delay_most)
+          cen_delay_most = cen_delay;
+      end
+    end
+  end
 
   // Hazards met by the sequencer: a read held back by a write to its pair,
   // counted apart when the write was held in the clock the read was taken.
@@ -688,6 +730,44 @@ module sram_controller_tb;
     check(most_passed == READ_RUN, $sformatf("the write was passed by %0d reads", most_passed));
     check(order_on && order_errors == 0,
           $sformatf("order at the pins in the directed streams: %0d errors", order_errors));
+
+    // A write held while reads that passed it are answered must reach the
+    // SRAM although the SRAM domain is reset before its run, because a
+    // client that has its later answers need not replay it. The reset comes
+    // at the first answer of a read behind the write. The reads in front
+    // keep the queue full, so the write is held.
+    wait_idle();
+    directed_clear();
+    single_request(1, 1'b1, HELD_PAIR, {70{1'b1}}, 6'd0);
+    core_cycles(40);
+    for (int k = 0; k < 12; k++)
+      burst_add(2, 1'b0, 20'h0_7B00 + 20'(k), '0, 6'(k));
+    burst_add(0, 1'b1, HELD_PAIR, HELD_DATA, 6'd0);
+    for (int k = 0; k < 12; k++)
+      burst_add(1, 1'b0, 20'h0_7C00 + 20'(k), '0, 6'(k));
+    fork
+      burst_play();
+      begin
+        int wait_cycles;
+        wait_cycles = 0;
+        while (!response_valid[1] && wait_cycles < 400) begin
+          @(posedge core_clk);
+          wait_cycles++;
+        end
+        held_at_reset = dut.held_valid != '0;
+        @(negedge sram_clk) sram_reset = 1'b1;
+        sram_cycles(6);
+        @(negedge sram_clk) sram_reset = 1'b0;
+      end
+    join
+    core_cycles(200);
+    check(held_at_reset, "the write was still held when the reset came");
+    check(sram.peek({HELD_PAIR, 1'b0}) == {^HELD_DATA[69:35], HELD_DATA[69:35]}
+          && sram.peek({HELD_PAIR, 1'b1}) == {^HELD_DATA[34:0], HELD_DATA[34:0]},
+          $sformatf("held write across an sram domain reset: pair stored as %h %h",
+                    sram.peek({HELD_PAIR, 1'b0}), sram.peek({HELD_PAIR, 1'b1})));
+
+    $display("cen# rose at most %0d sram clocks after a domain reset", cen_delay_most);
 
     check(sram.errors == 0, $sformatf("%0d errors reported by the sram model", sram.errors));
 
