@@ -565,11 +565,18 @@ marked planned does not exist yet.
        W(B) R(B) W(C) R(C) makes every write leave alone through the hazard
        rule, 66.67%, so 70% is not a floor for every interleaving.
      - medium
-     - Open. ``make sram-rate`` is to offer the combined 4x4 and 2x6 mixes
-       with partly empty queues and key correlations, and C6 is to be closed
-       only at the figure those give.
-     - combined mixes in ``make sram-rate`` (planned)
-     - planned
+     - ``make sram-rate`` offers the combined 4x4 and 2x6 mixes with whole
+       operations, with requests mixed, with reads of pairs just written,
+       and offered at their word rates through one port for each client,
+       so that the queues fill and empty. Every 4x4 mix is gated at 79.81%
+       and every 2x6 mix at 70%. C6 is to be closed only at the lowest 4x4
+       figure. The sequence R(A) W(B) R(B) W(C) R(C) is not offered.
+     - combined mixes in ``make sram-rate``
+     - ``make sram-rate`` passes (run 2026-12-23-sram-margin). The 4x4 mixes
+       give 89.35% to 91.27%. Whole operations (91.27%) and the offered mix
+       (90.14%) reach the 89.79% of the budgets chapter, the two mixed forms
+       (89.35% and 89.38%) do not. The 2x6 mixes give 88.70% to 90.41%.
+       Every figure is above 70%
    * - S5
      - The engine's write W(P0) is held while reads R1 to R7 of other pairs
        pass it and are answered, then the SRAM domain is reset and W(P0) is

@@ -1152,9 +1152,11 @@ SRAM                The request and response FIFOs are reset as a whole.
                     be answered. The requests in the landing registers and
                     in the clients' output registers are dropped.
                     ``sram_request_ready`` is low from the second clock of
-                    the hold until the second clock after ``sram_restart``,
-                    and a request taken in the first clock of the hold is
-                    dropped. On ``sram_restart`` each client reissues, in
+                    the hold until the second clock after ``sram_restart``.
+                    A request taken in the first clock of the hold is
+                    dropped, and so is a request that the arbiter passes to
+                    the crossing in that clock. On ``sram_restart`` each
+                    client reissues, in
                     original order, every read without a response and
                     every write among its last 32 requests, which includes
                     every dropped request. Replayed writes restore the same

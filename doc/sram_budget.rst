@@ -251,28 +251,55 @@ one write pair among reads             20 for 8 reads and 1       90.0 %
                                        write
 =====================================  =========================  ==========
 
-The specification's access budget takes 70 % of the 133.33 MHz clock, and
-its 4x4 mix of 64-byte frames with 1 Gb/s of them pending needs 79.81 %
-(106.41M of 133.33M words a second). ``make sram-rate`` offers the mixes of
-the access budget to the controller with its command queue kept full and
-counts the words at the pins over 40,000 words. It fails below 90.90 % for
-strict alternation, below 79.81 % for the pending mix and below 70 % for
-the others. An operation's requests go to its own client. The whole
-operations are taken in random order in proportion to their word rates, and
-in the mixed form each request goes to a client picked in proportion to its
-word rate, which gives the most read-to-write changes. Figures are from run
-2026-12-22-sram-grouping.
+The specification's access budget takes 70 % of the 133.33 MHz clock. Its
+4x4 mix of 64-byte frames with 1 Gb/s of them pending needs 79.81 % (106.41M
+of 133.33M words a second), and the 2x6 mix 68.65 % (91.53M). Both mixes
+hold lookups, key binds, slot clears, scrubber reads and pending 64-byte
+records written and read back, with the word rates of the budgets chapter.
 
-=====================================  ===================  ==================
-Mix                                    Requests in order    Reads passing
-                                       (before)             writes (after)
-=====================================  ===================  ==================
-strict alternation                     66.67 %              90.91 %
-pending 64-byte frames, whole          89.89 %              91.33 %
-pending 64-byte frames, mixed          84.57 %              89.51 %
-lookups and binds, whole               91.21 %              93.72 %
-lookups and binds, mixed               90.82 %              93.53 %
-=====================================  ===================  ==================
+``make sram-rate`` offers these mixes to the controller in three forms. With
+whole operations, each operation's requests go to its own client in one
+piece, and operations are taken in random order in proportion to their word
+rates. In the mixed form each request goes to a client picked in proportion
+to its word rate, which gives the most read-to-write changes. Both keep the
+command queue full and count the words at the pins over 40,000 words. In the
+offered form every client has its own port, and operations arrive at the
+mix's word rate with exponential gaps, so the queues fill and empty. Its
+efficiency is the words issued over the clocks in which the sequencer has a
+command, a queued command or a held write. A correlated mix reads pairs just
+written. A quarter of its lookups read one of the last four buckets written,
+its frames use four queues, and half of its records are read back as soon as
+they are written.
+
+The testbench fails below 90.90 % for strict alternation, below 79.81 % for
+every 4x4 pending mix and below 70 % for the others. An offered mix also fails
+when its backlog reaches half of the testbench's rings (2,048 requests).
+Figures are from run 2026-12-23-sram-margin.
+
+===============================================  ===========  =======
+Mix                                              Efficiency   Floor
+===============================================  ===========  =======
+strict alternation                               90.91 %      90.90 %
+4x4 pending 64-byte, whole                       91.27 %      79.81 %
+4x4 pending 64-byte, mixed                       89.35 %      79.81 %
+4x4 pending 64-byte, mixed, correlated           89.38 %      79.81 %
+4x4 pending 64-byte, offered, correlated         90.14 %      79.81 %
+2x6 pending 64-byte, whole                       90.41 %      70 %
+2x6 pending 64-byte, mixed                       88.72 %      70 %
+2x6 pending 64-byte, mixed, correlated           88.77 %      70 %
+2x6 pending 64-byte, offered, correlated         88.70 %      70 %
+lookups and binds, whole                         93.60 %      70 %
+lookups and binds, mixed                         93.75 %      70 %
+===============================================  ===========  =======
+
+The correlated mixes met 23 to 84 reads to the pair of a held write in their
+windows, and each is within 0.1 % of the same mix without correlation. The
+offered 4x4 mix built a backlog of up to 407 requests ahead of the
+controller, and the 2x6 mix up to 135. In the sequence R(A) W(B) R(B) W(C)
+R(C) every read is to the pair of the write before it, so each write is sent
+alone and, by the clock counts above, the SRAM runs at 66.67 %. No mix of the
+budget is built that way and no run offers it, but 70 % is not a floor for
+every interleaving.
 
 A held write reaches the pins behind at most 31 newer requests of its
 client: eight reads that passed it, three held writes, the command, next and
@@ -287,8 +314,8 @@ Reset of the SRAM domain
 The sequencer takes no new command once the SRAM domain reset is asserted,
 but it still sends the writes that it holds and finishes a pair that is half
 sent. CEN# and OE# rise five clocks after the reset once nothing is held, and
-fall five clocks after it is released. The unit testbench saw at most 12
-SRAM clocks from the reset to CEN# high (run 2026-12-23-sram-boundary). A
+fall five clocks after it is released. The unit testbench saw at most 11
+SRAM clocks from the reset to CEN# high (run 2026-12-23-sram-margin). A
 request that had not reached the sequencer is lost, and the clients reissue
 it after ``sram_restart``.
 
@@ -297,10 +324,11 @@ How the routed design is checked
 
 nextpnr has no I/O timing, so the pad-side figures above cannot come from its
 report. ``make sram-io`` places the controller with its SRAM pins on banks 0
-and 1 in a small harness and fails unless every one of the 61 output, 36
-tristate and 36 input registers is in an I/O cell and the forwarded clock
-comes from ODDRX1F (``sim/sram/io_check.py``). The register paths behind the
-I/O cells are timed by nextpnr like any other path. ``make ci-constraints``
+and 1 in a small harness, with seeds 1, 2 and 3, and fails unless in every
+seed each of the 61 output, 36 tristate and 36 input registers is in an I/O
+cell and the forwarded clock comes from ODDRX1F (``sim/sram/io_check.py``).
+The register paths behind the I/O cells are timed by nextpnr like any other
+path, against 177 MHz on the SRAM side and 120 MHz on the core side. ``make ci-constraints``
 fails unless the CLKOS settings of the SRAM PLL and the default of
 ``SRAM_FORWARD_PHASE`` agree with the output phase table of the clocking
 chapter.

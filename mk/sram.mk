@@ -47,9 +47,9 @@ sram-test:
 	vvp -n $(SRAM_BUILD)/icarus/sram.vvp | tee $(SRAM_BUILD)/icarus/sram.log
 	tail -n 3 $(SRAM_BUILD)/icarus/sram.log | grep -q ' passed, 0 failed'
 
-# accesses per SRAM clock under the mixes of the access budget, which must
-# reach the 70 % that the budget takes, and the 79.81 % that the 4x4 mix of
-# 64-byte frames needs
+# accesses per SRAM clock under the mixes of the access budget, full and
+# offered at their rates, which must reach the 70 % that the budget takes,
+# and the 79.81 % that the 4x4 mix of 64-byte frames needs
 sram-rate:
 	mkdir -p $(SRAM_BUILD)/rate
 	$(SRAM_VERILATOR) $(SRAM_LINT_CONFIG) --top-module sram_rate_tb -Mdir $(SRAM_BUILD)/rate \
@@ -66,7 +66,8 @@ host-test:
 # Each planted fault must make its testbench fail. The fault is applied by
 # sim/sram/plant.py to a copy under build/.
 SRAM_FAULTS := capture_early turnaround_none parity_dropped bridge_no_wait hazard_ignored \
-  hazard_same_clock run_unbounded read_run_one held_lost_at_reset
+  hazard_same_clock run_unbounded start_term_late read_run_one held_lost_at_reset rate_floor_raised \
+  offered_beyond_capacity
 HOST_FAULTS := host_reference_zero host_no_length_check host_count_kept
 
 sram-mutants: $(addprefix $(SRAM_BUILD)/fault/,$(addsuffix .caught,$(SRAM_FAULTS)))
@@ -103,8 +104,8 @@ sram-ooc:
 	done; wait
 	$(PYTHON) sim/sram/fmax.py $(SRAM_BUILD)/ooc/pnr_1.log $(SRAM_BUILD)/ooc/pnr_2.log $(SRAM_BUILD)/ooc/pnr_3.log
 
-# in context: the harness places the controller on the SRAM pins of the
-# project pin plan, and every SRAM register must land in an I/O cell
+# in context, seeds 1 to 3: the harness places the controller on the SRAM
+# pins of the project pin plan, and every SRAM register must land in an I/O cell
 $(SRAM_BUILD)/io_check.lpf: constraints/npb.lpf sim/sram/sram_io_check.lpf
 	mkdir -p $(SRAM_BUILD)
 	grep -E '^(LOCATE COMP|IOBUF PORT) "sram_' constraints/npb.lpf > $@.tmp
@@ -117,10 +118,16 @@ sram-io: $(SRAM_BUILD)/io_check.lpf
 	yosys -q -l $(SRAM_BUILD)/io/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
 	  read_slang $(SRAM_PKG) $(SRAM_RTL) sim/sram/sram_io_check.sv --top sram_io_check; \
 	  synth_ecp5 -iopad -top sram_io_check -json $(SRAM_BUILD)/io/sram_io_check.json"
-	$(SRAM_NEXTPNR) --json $(SRAM_BUILD)/io/sram_io_check.json --lpf $(SRAM_BUILD)/io_check.lpf \
-	  --seed 1 --report $(SRAM_BUILD)/io/report.json --write $(SRAM_BUILD)/io/routed.json -l $(SRAM_BUILD)/io/pnr.log > /dev/null 2>&1
-	$(PYTHON) sim/sram/io_check.py $(SRAM_BUILD)/io/pnr.log $(SRAM_BUILD)/io/routed.json
-	$(PYTHON) sim/sram/fmax.py $(SRAM_BUILD)/io/pnr.log
+	rm -f $(SRAM_BUILD)/io/pnr_*.log $(SRAM_BUILD)/io/routed_*.json
+	for seed in 1 2 3; do \
+	  $(SRAM_NEXTPNR) --json $(SRAM_BUILD)/io/sram_io_check.json --lpf $(SRAM_BUILD)/io_check.lpf \
+	    --seed $$seed --report $(SRAM_BUILD)/io/report_$$seed.json --write $(SRAM_BUILD)/io/routed_$$seed.json \
+	    -l $(SRAM_BUILD)/io/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	for seed in 1 2 3; do \
+	  $(PYTHON) sim/sram/io_check.py $(SRAM_BUILD)/io/pnr_$$seed.log $(SRAM_BUILD)/io/routed_$$seed.json || exit 1; \
+	done
+	$(PYTHON) sim/sram/fmax.py $(SRAM_BUILD)/io/pnr_1.log $(SRAM_BUILD)/io/pnr_2.log $(SRAM_BUILD)/io/pnr_3.log
 
 # flow fault: without -iopad the tristate registers cannot reach the pads,
 # and the i/o register check must fail

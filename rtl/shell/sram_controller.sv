@@ -93,7 +93,10 @@ module sram_controller #(
   /* verilator lint_on SYNCASYNCNET */
 
   // reset handshake
-  logic core_held, core_held_last, core_held_earlier, core_clear, sram_reset_seen;
+  logic core_held, core_held_earlier, core_clear, sram_reset_seen;
+  /* verilator lint_off PROCASSINIT */
+  logic core_held_last = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic sram_held, sram_clear;
 
   sram_reset_bridge bridge (
@@ -123,7 +126,7 @@ module sram_controller #(
   logic [QUEUE_BITS:0]    reads_outstanding;
   logic                   read_credit;
   logic [CLIENTS-1:0]     eligible;
-  logic                   command_push;
+  logic                   command_push, read_push;
   command_t               command_in;
   logic                   deliver;
 
@@ -131,15 +134,23 @@ module sram_controller #(
 
   // The lowest eligible client is served, so a table engine read waiting
   // for a credit does not block a write of another client.
+  //
+  // Pops are blocked by the local core reset and by the hold a clock late,
+  // to keep the handshake off the arbiter. The landing registers are empty
+  // from the second clock of a hold, so only its first clock can pop. A hold
+  // that does not start with a core reset starts with the acknowledge of an
+  // SRAM domain reset, and the write side clear of that clock drops the push.
   always_comb begin
     logic blocked;
-    blocked = core_held || command_full;
+    blocked = core_reset_local || core_held_last || command_full;
     command_push = 1'b0;
+    read_push = 1'b0;
     command_in = '0;
     for (int c = 0; c < CLIENTS; c++) begin
       eligible[c] = landed_count[c] != 2'd0 && (landed_head[c].write || read_credit);
       pop[c] = !blocked && eligible[c];
       blocked = blocked || eligible[c];
+      read_push = read_push || (pop[c] && !landed_head[c].write);
       if (pop[c]) begin
         command_push = 1'b1;
         command_in.client = CLIENT_BITS'(c);
@@ -179,7 +190,9 @@ module sram_controller #(
   logic     reply_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  sram_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_BITS(QUEUE_BITS), .LIMIT(QUEUE_LIMIT)) command_queue (
+  sram_async_fifo #(
+    .WIDTH($bits(command_t)), .DEPTH_BITS(QUEUE_BITS), .LIMIT(QUEUE_LIMIT), .READY_REGISTERED(1'b1)
+  ) command_queue (
     .write_clk   (core_clk),
     .write_clear (core_clear),
     .write_enable(command_push),
@@ -208,19 +221,30 @@ module sram_controller #(
   );
 
   // responses and read credits
-  assign deliver = reply_valid && !core_held;
+  // The count's neighbours and its compares are formed from the register,
+  // so a read push only selects among them.
+  logic [QUEUE_BITS:0] reads_more, reads_fewer;
+  logic                reads_low, reads_one_short, reads_at_depth;
+
+  assign deliver         = reply_valid && !core_held;
+  assign reads_more      = reads_outstanding + 1'b1;
+  assign reads_fewer     = reads_outstanding - 1'b1;
+  assign reads_low       = reads_outstanding < (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1);
+  assign reads_one_short = reads_outstanding == (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1);
+  assign reads_at_depth  = reads_outstanding == (QUEUE_BITS + 1)'(QUEUE_DEPTH);
 
   always_ff @(posedge core_clk) begin
-    logic [QUEUE_BITS:0] reads_next;
-    reads_next = reads_outstanding
-                 + (QUEUE_BITS + 1)'(command_push && !command_in.request.write)
-                 - (QUEUE_BITS + 1)'(deliver);
     if (core_clear) begin
       reads_outstanding <= '0;
       read_credit       <= 1'b1;
     end else begin
-      reads_outstanding <= reads_next;
-      read_credit       <= reads_next < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+      if (read_push && !deliver)
+        reads_outstanding <= reads_more;
+      else if (deliver && !read_push)
+        reads_outstanding <= reads_fewer;
+      read_credit <= reads_low
+                     || (reads_one_short && !(read_push && !deliver))
+                     || (reads_at_depth && deliver && !read_push);
     end
   end
 
@@ -300,6 +324,11 @@ module sram_controller #(
   logic [RUN_BITS-1:0]    reads_passed = '0;
   logic                   run_spent = 1'b0;
   logic                   command_valid = 1'b0;
+  logic                   read_ready = 1'b0;
+  logic                   command_open = 1'b1;
+  logic [WRITE_SLOTS-1:0] command_hits = '0;
+  logic [WRITE_SLOTS-1:0] held_sent = '0;
+  logic [WRITE_SLOTS-1:0] held_filled = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge sram_clk)
@@ -309,28 +338,36 @@ module sram_controller #(
   command_t               next_command;
   command_t               queued;
   command_t               command;
-  logic [WRITE_SLOTS-1:0] command_match;
   logic [19:0]            held_pair [WRITE_SLOTS];
   logic [69:0]            held_data [WRITE_SLOTS];
   logic                   queue_take, command_free;
   logic [RUN_BITS-1:0]    reads_passed_next;
+  logic                   run_one_short;
+  logic [SLOT_BITS:0]     held_count_next;
+  logic                   draining_next, run_spent_next, valid_next, write_next;
+  logic [1:0]             read_gap_next;
 
   // A read waits for every held write when one of them is to its pair, so
   // it sees the new data. Only a read may pass a write, and reads and
   // writes each keep their own order.
-  logic head_read, head_write, hazard, command_done;
+  logic head_read, head_write, hazard;
   logic start_read, start_write, hold_write, drain_now;
 
+  // The start of a read decides whether the command register loads, and its
+  // enable reaches over 30 bits. Its terms are therefore registers formed a
+  // clock ahead. read_ready is a read in the command register with no odd
+  // word, run of writes or spent run limit in the way, command_open an
+  // empty command register or a write that can be held, and command_hits
+  // the held writes to the command's pair.
   assign head_read  = command_valid && !command.request.write;
   assign head_write = command_valid && command.request.write;
-  assign hazard     = head_read && (command_match & held_valid) != '0;
+  assign hazard     = head_read && command_hits != '0;
 
-  assign start_read   = !second_word && head_read && !draining && !hazard && !run_spent;
+  assign start_read   = read_ready && command_hits == '0;
   assign start_write  = !second_word && draining && read_gap == 2'd0;
   assign hold_write   = head_write && !held_full;
   assign start        = start_read || start_write;
-  assign command_done = start_read || hold_write;
-  assign command_free = !command_valid || command_done;
+  assign command_free = command_open || start_read;
 
   // The queue's output register is emptied whenever the next register is
   // empty, into the command register if that is free and else into the next
@@ -348,13 +385,15 @@ module sram_controller #(
   // command waiting in the next register keeps its own comparison, and a
   // slot is filled only from the command register, so a write held while it
   // waits is compared with it in that clock. A command loaded from the
-  // queue's output register is compared as it is loaded.
+  // queue's output register is compared as it is loaded. A slot's hit is
+  // cleared as its write starts.
   logic [WRITE_SLOTS-1:0] next_match, output_match, waiting_match, output_hits_held;
   logic                   output_hits_command, next_hits_command;
 
   // Each comparison is built from kept two-bit groups and kept partial
   // products, which makes it a balanced tree of three LUTs deep. Left to
   // itself, synthesis chains the groups and folds the selects into them.
+  // The slot's valid bit is taken into the last LUT of its comparison.
   (* keep *) logic [9:0] output_command_groups, next_command_groups;
   (* keep *) logic [9:0] output_held_groups [WRITE_SLOTS];
   (* keep *) logic [2:0] output_command_parts, next_command_parts;
@@ -383,19 +422,41 @@ module sram_controller #(
 
   for (genvar slot = 0; slot < WRITE_SLOTS; slot++) begin : held_parts
     assign output_held_parts[slot]     = parts_of(output_held_groups[slot]);
-    assign output_hits_held_kept[slot] = &output_held_parts[slot];
+    assign output_hits_held_kept[slot] = held_valid[slot] && &output_held_parts[slot];
   end
 
   assign output_hits_held = output_hits_held_kept;
 
   always_comb
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-      output_match[slot]  = (hold_write && held_tail == SLOT_BITS'(slot))
-                            ? output_hits_command
-                            : output_hits_held[slot];
-      waiting_match[slot] = (hold_write && held_tail == SLOT_BITS'(slot))
-                            ? next_hits_command
-                            : next_match[slot];
+      output_match[slot]  = held_filled[slot] ? output_hits_command : output_hits_held[slot];
+      waiting_match[slot] = held_filled[slot] ? next_hits_command : next_match[slot];
+    end
+
+  // state of the next clock
+  assign held_count_next = held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write);
+  assign draining_next   = draining ? !(start_write && held_count == (SLOT_BITS + 1)'(1) && !hold_write)
+                                    : drain_now;
+
+  // The count of reads that passed the oldest held write is compared a
+  // clock ahead, so the run limit is a register on the start path. No read
+  // starts once the limit is reached, so the count never passes it.
+  assign reads_passed_next = draining ? '0
+                           : reads_passed + RUN_BITS'(start_read && held_count != '0);
+  assign run_one_short     = reads_passed == RUN_BITS'(READ_RUN - 1);
+  assign run_spent_next    = !draining && (run_spent || (run_one_short && start_read && held_count != '0));
+
+  assign valid_next = sram_run && (queue_take || !command_free);
+  assign write_next = queue_take ? queued.request.write : command.request.write;
+
+  // The slot that a write starts from and the slot that is filled are
+  // registers formed a clock ahead, because each selects a slot's hit.
+  always_ff @(posedge sram_clk)
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      held_sent[slot]   <= !start && draining_next && read_gap_next == 2'd0
+                           && held_head + SLOT_BITS'(start_write) == SLOT_BITS'(slot);
+      held_filled[slot] <= valid_next && write_next && held_count_next != (SLOT_BITS + 1)'(WRITE_SLOTS)
+                           && held_tail + SLOT_BITS'(hold_write) == SLOT_BITS'(slot);
     end
 
   always_ff @(posedge sram_clk) begin
@@ -407,19 +468,17 @@ module sram_controller #(
       next_valid    <= (next_valid || queue_output_valid) && !command_free;
     end
 
-    if (!next_valid) begin
+    read_ready   <= valid_next && !write_next && !start && !draining_next && !run_spent_next;
+    command_open <= !valid_next || (write_next && held_count_next != (SLOT_BITS + 1)'(WRITE_SLOTS));
+
+    if (!next_valid)
       next_command <= queue_output;
-      next_match   <= output_match;
-    end else begin
-      next_match   <= waiting_match;
-    end
 
     if (queue_take) begin
       command.client        <= queued.client;
       command.request.write <= queued.request.write;
       command.request.pair  <= queued.request.pair;
       command.request.tag   <= queued.request.tag;
-      command_match         <= next_valid ? waiting_match : output_match;
     end
 
     // Write data matter only once the write is held, so they are loaded
@@ -429,10 +488,22 @@ module sram_controller #(
       command.request.wdata <= queued.request.wdata;
   end
 
-  // The count of reads that passed the oldest held write is compared a
-  // clock ahead, so the run limit is a register on the start path.
-  assign reads_passed_next = draining ? '0
-                           : reads_passed + RUN_BITS'(start_read && held_count != '0);
+  // a hit is cleared ahead of a load, so that a write that starts in the
+  // clock of the load is not waited for
+  always_ff @(posedge sram_clk)
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      if (held_sent[slot])
+        next_match[slot] <= 1'b0;
+      else if (!next_valid)
+        next_match[slot] <= output_match[slot];
+      else if (held_filled[slot])
+        next_match[slot] <= next_hits_command;
+
+      if (held_sent[slot])
+        command_hits[slot] <= 1'b0;
+      else if (queue_take)
+        command_hits[slot] <= next_valid ? waiting_match[slot] : output_match[slot];
+    end
 
   always_ff @(posedge sram_clk) begin
     if (hold_write) begin
@@ -443,17 +514,12 @@ module sram_controller #(
       held_valid[held_head] <= 1'b0;
       held_head <= held_head + 1'b1;
     end
-    held_count <= held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write);
-    held_full  <= held_count + (SLOT_BITS + 1)'(hold_write) - (SLOT_BITS + 1)'(start_write)
-                  == (SLOT_BITS + 1)'(WRITE_SLOTS);
-
-    if (draining)
-      draining <= !(start_write && held_count == (SLOT_BITS + 1)'(1) && !hold_write);
-    else
-      draining <= drain_now;
+    held_count <= held_count_next;
+    held_full  <= held_count_next == (SLOT_BITS + 1)'(WRITE_SLOTS);
+    draining   <= draining_next;
 
     reads_passed <= reads_passed_next;
-    run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);
+    run_spent    <= run_spent_next;
   end
 
   always_ff @(posedge sram_clk)
@@ -482,12 +548,13 @@ module sram_controller #(
                        :               {command.request.pair, 1'b0};
   assign issue_data = second_word ? current.request.wdata[34:0] : held_command.request.wdata[69:35];
 
+  assign read_gap_next = (issue && !issue_write) ? 2'(TURNAROUND)
+                       : (read_gap != 2'd0)         ? read_gap - 2'd1
+                       :                              2'd0;
+
   always_ff @(posedge sram_clk) begin
     second_word <= start;
-    if (issue && !issue_write)
-      read_gap <= 2'(TURNAROUND);
-    else if (read_gap != 2'd0)
-      read_gap <= read_gap - 2'd1;
+    read_gap    <= read_gap_next;
   end
 
   // The pair being issued is needed only in the clock after its start, so
@@ -495,8 +562,10 @@ module sram_controller #(
   always_ff @(posedge sram_clk)
     current <= draining ? held_command : command;
 
-  // one register stage in the fabric, so that only routing lies between it
-  // and the i/o cells along the top edge
+  // One register stage in the fabric, so that only routing lies between it
+  // and the i/o cells along the top edge. Client and tag are used only with
+  // the odd word, so they are taken from the current pair and the command
+  // register does not reach this stage.
   typedef struct packed {
     logic                   issue;
     logic                   write;
@@ -517,8 +586,8 @@ module sram_controller #(
     stage.address <= issue_address;
     stage.data    <= issue_data;
     stage.odd     <= second_word;
-    stage.client  <= second_word ? current.client : command.client;
-    stage.tag     <= second_word ? current.request.tag : command.request.tag;
+    stage.client  <= current.client;
+    stage.tag     <= current.request.tag;
   end
 
   // write data two cycles behind the command

@@ -13,8 +13,10 @@ FABRIC_NAMES = ("address_q", "ce_n_q", "we_n_q", "oe_n_q", "cen_n_q", "dq_out_q"
 def main(log_path, netlist_path):
     with open(log_path) as log:
         text = log.read()
-    if "Failed to pack flipflop" in text or "ERROR:" in text:
+    if "Failed to pack flipflop" in text:
         raise SystemExit(f"{log_path}: an I/O register was not packed")
+    if "ERROR:" in text:
+        raise SystemExit(f"{log_path}: nextpnr reported an error")
     with open(netlist_path) as netlist:
         design = json.load(netlist)
     top = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))

@@ -26,19 +26,22 @@ FAULTS = {
                        "b_request          <= b_request & ~b_sees_acknowledge[1];",
                        "b_request          <= 1'b0;"),
     "hazard_ignored": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
-                       "assign hazard     = head_read && (command_match & held_valid) != '0;",
-                       "assign hazard     = 1'b0;"),
+                       "assign start_read   = read_ready && command_hits == '0;",
+                       "assign start_read   = read_ready;"),
     "hazard_same_clock": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
                           "assign output_hits_command      = output_hits_command_kept;\n"
                           "  assign next_hits_command        = next_hits_command_kept;",
                           "assign output_hits_command      = 1'b0;\n"
                           "  assign next_hits_command        = 1'b0;"),
     "run_unbounded": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
-                      "run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);",
-                      "run_spent    <= 1'b0;"),
+                      "assign run_spent_next    = !draining && (run_spent || (run_one_short && start_read && held_count != '0));",
+                      "assign run_spent_next    = 1'b0;"),
+    "start_term_late": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
+                        "read_ready   <= valid_next && !write_next && !start && !draining_next && !run_spent_next;",
+                        "read_ready   <= valid_next && !write_next && !start && !run_spent_next;"),
     "held_lost_at_reset": (CONTROLLER, "sram_controller_tb", "rtl/shell/sram_controller.sv",
-                           "    run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);\n  end\n",
-                           "    run_spent    <= reads_passed_next == RUN_BITS'(READ_RUN);\n"
+                           "    run_spent    <= run_spent_next;\n  end\n",
+                           "    run_spent    <= run_spent_next;\n"
                            "    if (!sram_run) begin\n"
                            "      held_valid   <= '0;\n"
                            "      held_head    <= '0;\n"
@@ -51,6 +54,12 @@ FAULTS = {
                            "    end\n  end\n"),
     "read_run_one": (RATE, "sram_rate_tb", "rtl/shell/sram_controller.sv",
                      "localparam int READ_RUN = 8;", "localparam int READ_RUN = 1;"),
+    "rate_floor_raised": (RATE, "sram_rate_tb", "sim/sram/sram_rate_tb.sv",
+                          "localparam real PENDING_NEED_PERCENT = 79.81;",
+                          "localparam real PENDING_NEED_PERCENT = 90.00;"),
+    "offered_beyond_capacity": (RATE, "sram_rate_tb", "sim/sram/sram_rate_tb.sv",
+                                "localparam real NEED_4X4_WORDS = 106.41;",
+                                "localparam real NEED_4X4_WORDS = 160.00;"),
     "host_reference_zero": (HOST, "host_port_tb", "rtl/shell/host_port.sv",
                             "toggle_seen <= toggle_sync[1];",
                             "toggle_seen <= 1'b0;"),

@@ -11,7 +11,6 @@ module sram_controller_tb;
   localparam logic [19:0] HELD_PAIR = 20'h1_5A5A;
   localparam logic [69:0] HELD_DATA = 70'h0D_1234_5678_9ABC_DEF0;
 
-  bit held_at_reset = 1'b0;
 
   int passed = 0;
   int failed = 0;
@@ -544,6 +543,53 @@ module sram_controller_tb;
         directed_seen[c][t] = 1'b0;
   endtask
 
+  // A held write must reach the SRAM although the SRAM domain is reset
+  // before it is sent, because a client that has the answers of the reads
+  // that passed it need not replay it. The reads in front keep the queue
+  // full, so the write is held. The first form resets at the first answer of
+  // a read behind the write. The second resets once four reads have passed
+  // the write with no run begun, because the first answer can come only
+  // after the run has begun, and the write may then be sent before the
+  // reset is seen.
+  task automatic held_write_reset(input bit at_answer, input logic [69:0] data);
+    bit held;
+    wait_idle();
+    directed_clear();
+    single_request(1, 1'b1, HELD_PAIR, ~data, 6'd0);
+    core_cycles(40);
+    for (int k = 0; k < 12; k++)
+      burst_add(2, 1'b0, 20'h0_7B00 + 20'(k), '0, 6'(k));
+    burst_add(0, 1'b1, HELD_PAIR, data, 6'd0);
+    for (int k = 0; k < 12; k++)
+      burst_add(1, 1'b0, 20'h0_7C00 + 20'(k), '0, 6'(k));
+    fork
+      burst_play();
+      begin
+        int wait_cycles;
+        wait_cycles = 0;
+        while (!(at_answer ? response_valid[1] : dut.held_count != 0 && !dut.draining && dut.reads_passed >= 4)
+               && wait_cycles < 600) begin
+          @(posedge sram_clk);
+          wait_cycles++;
+        end
+        held = dut.held_valid != '0 && (at_answer || !dut.draining);
+        $display("held write at the reset: %0d reads passed, run %0s, %0s", dut.reads_passed,
+                 dut.draining ? "begun" : "not begun",
+                 response_valid[1] ? "a read behind it answered" : "no read behind it answered");
+        @(negedge sram_clk) sram_reset = 1'b1;
+        sram_cycles(6);
+        @(negedge sram_clk) sram_reset = 1'b0;
+      end
+    join
+    core_cycles(200);
+    check(held, at_answer ? "the write was still held at the first answer behind it"
+                          : "the write was still held with no run begun after four reads");
+    check(sram.peek({HELD_PAIR, 1'b0}) == {^data[69:35], data[69:35]}
+          && sram.peek({HELD_PAIR, 1'b1}) == {^data[34:0], data[34:0]},
+          $sformatf("held write across an sram domain reset: pair stored as %h %h",
+                    sram.peek({HELD_PAIR, 1'b0}), sram.peek({HELD_PAIR, 1'b1})));
+  endtask
+
   // SRAM clocks from a domain reset to CEN# high, the longest seen
   int cen_delay = 0;
   int cen_delay_most = 0;
@@ -573,6 +619,32 @@ module sram_controller_tb;
   int same_clock_hazards = 0;
 
   bit hazard_last = 1'b0;
+
+  // The start terms are registers formed a clock ahead, and each must equal
+  // the state it stands for in every clock.
+  int start_term_errors = 0;
+
+  always @(negedge sram_clk) begin
+    bit ready, open, hits_right, slots_right;
+    ready = dut.head_read && !(dut.second_word || dut.draining || dut.run_spent);
+    open = !dut.command_valid || (dut.command.request.write && !dut.held_full);
+    hits_right = 1'b1;
+    slots_right = 1'b1;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (dut.command_hits[slot] != (dut.held_valid[slot] && dut.held_pair[slot] == dut.command.request.pair))
+        hits_right = 1'b0;
+      if (dut.held_sent[slot] != (dut.start_write && dut.held_head == 2'(slot))
+          || dut.held_filled[slot] != (dut.hold_write && dut.held_tail == 2'(slot)))
+        slots_right = 1'b0;
+    end
+    if (dut.read_ready != ready || dut.command_open != open || (dut.head_read && !hits_right) || !slots_right
+        || dut.run_spent != (dut.reads_passed == 4'(READ_RUN))) begin
+      if (start_term_errors < 5)
+        $display("start terms at %0t: ready %b/%b open %b/%b hits %b sent %b filled %b", $time,
+                 dut.read_ready, ready, dut.command_open, open, dut.command_hits, dut.held_sent, dut.held_filled);
+      start_term_errors++;
+    end
+  end
 
   always @(posedge sram_clk) begin
     if (dut.hazard && !hazard_last)
@@ -731,45 +803,13 @@ module sram_controller_tb;
     check(order_on && order_errors == 0,
           $sformatf("order at the pins in the directed streams: %0d errors", order_errors));
 
-    // A write held while reads that passed it are answered must reach the
-    // SRAM although the SRAM domain is reset before its run, because a
-    // client that has its later answers need not replay it. The reset comes
-    // at the first answer of a read behind the write. The reads in front
-    // keep the queue full, so the write is held.
-    wait_idle();
-    directed_clear();
-    single_request(1, 1'b1, HELD_PAIR, {70{1'b1}}, 6'd0);
-    core_cycles(40);
-    for (int k = 0; k < 12; k++)
-      burst_add(2, 1'b0, 20'h0_7B00 + 20'(k), '0, 6'(k));
-    burst_add(0, 1'b1, HELD_PAIR, HELD_DATA, 6'd0);
-    for (int k = 0; k < 12; k++)
-      burst_add(1, 1'b0, 20'h0_7C00 + 20'(k), '0, 6'(k));
-    fork
-      burst_play();
-      begin
-        int wait_cycles;
-        wait_cycles = 0;
-        while (!response_valid[1] && wait_cycles < 400) begin
-          @(posedge core_clk);
-          wait_cycles++;
-        end
-        held_at_reset = dut.held_valid != '0;
-        @(negedge sram_clk) sram_reset = 1'b1;
-        sram_cycles(6);
-        @(negedge sram_clk) sram_reset = 1'b0;
-      end
-    join
-    core_cycles(200);
-    check(held_at_reset, "the write was still held when the reset came");
-    check(sram.peek({HELD_PAIR, 1'b0}) == {^HELD_DATA[69:35], HELD_DATA[69:35]}
-          && sram.peek({HELD_PAIR, 1'b1}) == {^HELD_DATA[34:0], HELD_DATA[34:0]},
-          $sformatf("held write across an sram domain reset: pair stored as %h %h",
-                    sram.peek({HELD_PAIR, 1'b0}), sram.peek({HELD_PAIR, 1'b1})));
+    held_write_reset(1'b1, HELD_DATA);
+    held_write_reset(1'b0, ~HELD_DATA);
 
     $display("cen# rose at most %0d sram clocks after a domain reset", cen_delay_most);
 
     check(sram.errors == 0, $sformatf("%0d errors reported by the sram model", sram.errors));
+    check(start_term_errors == 0, $sformatf("%0d clocks with a start term unlike its state", start_term_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -15,6 +15,8 @@ module sram_rate_tb;
   // frames with 1 Gb/s pending needs 106.41M of 133.33M words a second
   localparam real BUDGET_PERCENT = 70.0;
   localparam real PENDING_NEED_PERCENT = 79.81;
+  localparam real NEED_4X4_WORDS = 106.41;
+  localparam real NEED_2X6_WORDS = 91.53;
 
   // with four held writes, strict alternation runs five read pairs and five
   // write pairs in 22 clocks
@@ -92,27 +94,51 @@ module sram_rate_tb;
   // With whole operations the stream takes every operation in one piece,
   // otherwise each request goes to a client picked by its share of words,
   // which gives the most read-to-write changes.
-  typedef enum int {ALTERNATE, PENDING_FRAMES, LOOKUPS} mix_t;
+  //
+  // An offered mix instead gives every client its own port. Operations
+  // arrive at random, each after a gap drawn from an exponential law whose
+  // mean is its words over the mix's word rate, so the queues fill and
+  // empty. A correlated mix reads pairs just written: a quarter of the
+  // lookups read one of the last four buckets written, the frames use four
+  // queues, and half of the records are read back for release as soon as
+  // they are written.
+  typedef enum int {ALTERNATE, PENDING_FRAMES, PENDING_2X6, LOOKUPS} mix_t;
+  typedef enum int {WHOLE, MIXED, OFFERED} form_t;
 
-  mix_t mix;
-  bit   whole;
-  real  lookup_words, bind_words, clear_words, scrub_words, frame_words;
+  mix_t  mix;
+  form_t form;
+  bit    whole;
+  bit    correlated;
+  real   lookup_words, bind_words, clear_words, scrub_words, frame_words;
+  real   offered_words;
 
-  task automatic set_mix(input mix_t m, input bit whole_operations);
+  task automatic set_mix(input mix_t m, input form_t f, input bit keys_correlated);
     mix = m;
-    whole = whole_operations;
+    form = f;
+    whole = f == WHOLE;
+    correlated = keys_correlated;
     lookup_words = 0.0;
     bind_words   = 0.0;
     clear_words  = 0.0;
     scrub_words  = 0.0;
     frame_words  = 0.0;
+    offered_words = 0.0;
     case (m)
       PENDING_FRAMES: begin
-        lookup_words = 2976.0;
-        bind_words   = 720.0;
-        clear_words  = 266.0;
-        scrub_words  = 131.0;
-        frame_words  = 6548.0;
+        lookup_words  = 2976.0;
+        bind_words    = 720.0;
+        clear_words   = 266.0;
+        scrub_words   = 131.0;
+        frame_words   = 6548.0;
+        offered_words = NEED_4X4_WORDS;
+      end
+      PENDING_2X6: begin
+        lookup_words  = 1488.0;
+        bind_words    = 720.0;
+        clear_words   = 266.0;
+        scrub_words   = 131.0;
+        frame_words   = 6548.0;
+        offered_words = NEED_2X6_WORDS;
       end
       LOOKUPS: begin
         lookup_words = 2121.0;
@@ -125,11 +151,19 @@ module sram_rate_tb;
   endtask
 
   function automatic string mix_name();
+    string name, how;
     case (mix)
       ALTERNATE:      return "strict alternation";
-      PENDING_FRAMES: return whole ? "pending 64-byte, whole operations" : "pending 64-byte, requests mixed";
-      default:        return whole ? "lookups and binds, whole operations" : "lookups and binds, requests mixed";
+      PENDING_FRAMES: name = "4x4 pending 64-byte";
+      PENDING_2X6:    name = "2x6 pending 64-byte";
+      default:        name = "lookups and binds";
     endcase
+    case (form)
+      WHOLE:   how = "whole operations";
+      MIXED:   how = "requests mixed";
+      default: how = $sformatf("offered at %0.2fM", offered_words);
+    endcase
+    return {name, ", ", how, correlated ? ", correlated" : ""};
   endfunction
 
   function automatic real uniform();
@@ -150,7 +184,7 @@ module sram_rate_tb;
 
   // rings rather than queues, because Verilator 5.046 loses the contents of
   // a queue of wide structures inside an unpacked array
-  localparam int RING = 1024;
+  localparam int RING = 4096;
 
   sram_req_t  backlog [CLIENTS][RING];
   int         backlog_head [CLIENTS];
@@ -160,10 +194,20 @@ module sram_rate_tb;
   logic [15:0] log_pair = '0;
   logic [15:0] last_header [QUEUES];
   int          records = 0;
+  logic [17:0] written_bucket [4];
+  int          written_next = 0;
+
+  function automatic void note_written(input logic [17:0] bucket);
+    written_bucket[written_next % 4] = bucket;
+    written_next++;
+  endfunction
+
+  int pushed_requests = 0;
 
   function automatic void push(input logic [1:0] client, input sram_req_t r);
     backlog[client][backlog_tail[client] % RING] = r;
     backlog_tail[client]++;
+    pushed_requests++;
   endfunction
 
   function automatic int waiting(input logic [1:0] client);
@@ -184,7 +228,10 @@ module sram_rate_tb;
   endfunction
 
   function automatic void add_lookup(output logic [17:0] bucket);
-    bucket = 18'($urandom);
+    if (correlated && written_next >= 4 && uniform() < 0.25)
+      bucket = written_bucket[$urandom % 4];
+    else
+      bucket = 18'($urandom);
     push(TABLE, make(1'b0, bucket_pair(bucket, 1'b0)));
     push(TABLE, make(1'b0, bucket_pair(bucket, 1'b1)));
     if (uniform() < 0.25) begin
@@ -204,9 +251,11 @@ module sram_rate_tb;
       add_lookup(bucket);
       push(TABLE, make(1'b1, bucket_pair(bucket, 1'b0)));
       push(TABLE, make(1'b1, bucket_pair(bucket, 1'b1)));
+      note_written(bucket);
     end
     add_lookup(bucket);
     push(TABLE, make(1'b1, bucket_pair(bucket, 1'($urandom))));
+    note_written(bucket);
   endfunction
 
   // a slot clear, and for a key in its alternate bucket the primary bucket
@@ -215,6 +264,7 @@ module sram_rate_tb;
     logic [17:0] bucket;
     bucket = 18'($urandom);
     push(TABLE, make(1'b1, bucket_pair(bucket, 1'($urandom))));
+    note_written(bucket);
     if (uniform() < 0.12) begin
       bucket = 18'($urandom);
       push(TABLE, make(1'b0, bucket_pair(bucket, 1'b0)));
@@ -237,7 +287,7 @@ module sram_rate_tb;
     logic [5:0]  queue;
     logic [15:0] header;
     header = log_pair;
-    queue = 6'($urandom);
+    queue = correlated ? 6'($urandom % 4) : 6'($urandom);
     for (int p = 0; p < 9; p++)
       push(PENDING, make(1'b1, {4'b1000, 16'(header + 16'(p))}));
     push(PENDING, make(1'b0, {4'b1111, 16'(queue)}));
@@ -245,7 +295,10 @@ module sram_rate_tb;
     push(PENDING, make(1'b0, {4'b1000, last_header[queue]}));
     push(PENDING, make(1'b1, {4'b1000, last_header[queue]}));
     last_header[queue] = header;
-    if (records >= RELEASE_LAG)
+    if (correlated && uniform() < 0.5)
+      for (int p = 0; p < 9; p++)
+        push(PENDING, make(1'b0, {4'b1000, 16'(header + 16'(p))}));
+    else if (records >= RELEASE_LAG)
       for (int p = 0; p < 9; p++)
         push(PENDING, make(1'b0, {4'b1000, 16'(header - 16'(9 * RELEASE_LAG) + 16'(p))}));
     else
@@ -292,7 +345,7 @@ module sram_rate_tb;
     real total, pick;
     if (mix == ALTERNATE)
       return int'(PENDING);
-    if (whole) begin
+    if (form != MIXED) begin
       weight[TABLE]    = lookup_words / LOOKUP_SIZE + bind_words / BIND_SIZE + clear_words / CLEAR_SIZE;
       weight[PENDING]  = frame_words / FRAME_SIZE;
       weight[SCRUBBER] = scrub_words / SCRUB_SIZE;
@@ -325,26 +378,72 @@ module sram_rate_tb;
   // stream player: one request offered at a time, in stream order
   bit playing = 1'b0;
 
+  function automatic sram_req_t take(input logic [1:0] c);
+    sram_req_t r;
+    r = backlog[c][backlog_head[c] % RING];
+    backlog_head[c]++;
+    r.tag = next_tag[c];
+    next_tag[c] = next_tag[c] + 6'd1;
+    return r;
+  endfunction
+
   always @(posedge core_clk) begin
     if (core_reset) begin
       request_valid <= '0;
+    end else if (form == OFFERED) begin
+      for (int c = 0; c < CLIENTS; c++)
+        if (!request_valid[c] || request_ready[c]) begin
+          request_valid[c] <= 1'b0;
+          if (waiting(2'(c)) != 0) begin
+            request[c] <= take(2'(c));
+            request_valid[c] <= 1'b1;
+          end
+        end
     end else if (request_valid == '0 || (request_valid & request_ready) != '0) begin
       request_valid <= '0;
       if (playing) begin
-        int        c;
-        sram_req_t r;
+        int c;
         c = next_client();
-        r = backlog[c][backlog_head[c] % RING];
-        backlog_head[c]++;
-        r.tag = next_tag[c];
-        next_tag[c] = next_tag[c] + 6'd1;
-        request[c] <= r;
+        request[c] <= take(2'(c));
         request_valid[c] <= 1'b1;
       end
     end
   end
 
-  // scoreboard, in acceptance order
+  // Arrivals of an offered mix. The gap after an operation is its words
+  // over the word rate, drawn from an exponential law, in core clocks.
+  localparam real CORE_PERIOD = 11.112;
+
+  real arrival_clock = 0.0;
+  real core_clock_count = 0.0;
+  int  backlog_most = 0;
+
+  function automatic int backlog_total();
+    int total;
+    total = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      total += waiting(2'(c));
+    return total;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_clock_count += 1.0;
+    if (form == OFFERED && playing) begin
+      while (arrival_clock <= core_clock_count) begin
+        int  requests_before;
+        real words_per_clock;
+        requests_before = pushed_requests;
+        add_operation(2'(pick_client()));
+        words_per_clock = offered_words * CORE_PERIOD / 1000.0;
+        arrival_clock += -$ln(1.0 - uniform()) * 2.0 * real'(pushed_requests - requests_before) / words_per_clock;
+      end
+      if (backlog_total() > backlog_most)
+        backlog_most = backlog_total();
+    end
+  end
+
+  // Scoreboard, in the order of the pushes into the crossing, because the
+  // landing registers of the ports may pass each other.
   logic [69:0] shadow [logic [19:0]];
   typedef struct packed {
     logic [5:0]  tag;
@@ -376,17 +475,19 @@ module sram_rate_tb;
       end
     end
 
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (request_valid[c] && request_ready[c]) begin
-        if (request[c].write) begin
-          shadow[request[c].pair] = request[c].wdata;
-        end else begin
-          expect_t e;
-          e.tag = request[c].tag;
-          e.data = stored(request[c].pair);
-          expected[c][expected_tail[c] % RING] = e;
-          expected_tail[c]++;
-        end
+    if (dut.command_push) begin
+      logic [1:0] c;
+      sram_req_t  r;
+      c = dut.command_in.client;
+      r = dut.command_in.request;
+      if (r.write) begin
+        shadow[r.pair] = r.wdata;
+      end else begin
+        expect_t e;
+        e.tag = r.tag;
+        e.data = stored(r.pair);
+        expected[c][expected_tail[c] % RING] = e;
+        expected_tail[c]++;
       end
     end
   end
@@ -411,10 +512,25 @@ module sram_rate_tb;
   longint first_clock = 0;
   longint last_clock = 0;
   longint queue_empty = 0;
+  longint issued = 0;
+  longint busy = 0;
+  longint hazards = 0;
   bit     measuring = 1'b0;
+  bit     hazard_last = 1'b0;
 
+  // A clock is busy when the sequencer issues a word or has work: a
+  // command in its registers or the queue's output, or a held write.
   always @(negedge sram_clk) begin
     sram_clocks++;
+    if (measuring && words > window_start && words < window_start + longint'(WINDOW)) begin
+      if (dut.issue)
+        issued++;
+      if (dut.issue || dut.command_valid || dut.next_valid || dut.queue_output_valid || dut.held_count != 0)
+        busy++;
+      if (dut.hazard && !hazard_last)
+        hazards++;
+    end
+    hazard_last = dut.hazard;
     if (!pad_ce_n) begin
       words++;
       if (words == window_start + 1)
@@ -435,13 +551,21 @@ module sram_rate_tb;
     return total;
   endfunction
 
-  task automatic measure(input mix_t m, input bit whole_operations, input real floor);
+  // A full mix is measured over the window at the pins. An offered mix
+  // leaves the sequencer idle when no work has arrived, so it is measured
+  // over its busy clocks, and must not build a backlog beyond the rings.
+  task automatic measure(input mix_t m, input form_t f, input bit keys_correlated, input real floor);
     real   percent;
     int    guard;
-    set_mix(m, whole_operations);
+    set_mix(m, f, keys_correlated);
     whole_client = -1;
     window_start = words + 400;
     queue_empty = 0;
+    issued = 0;
+    busy = 0;
+    hazards = 0;
+    backlog_most = 0;
+    arrival_clock = core_clock_count;
     measuring = 1'b1;
     playing = 1'b1;
     guard = 0;
@@ -453,21 +577,29 @@ module sram_rate_tb;
     measuring = 1'b0;
     if (words < window_start + longint'(WINDOW)) begin
       check(1'b0, $sformatf("%s: window not completed", mix_name()));
+    end else if (f == OFFERED) begin
+      real carried;
+      percent = 100.0 * real'(issued) / real'(busy);
+      carried = 100.0 * real'(WINDOW) / real'(last_clock - first_clock + 1);
+      $display("%-51s %0d words in %0d busy clocks, %6.2f %%, carried %6.2f %% of the clock, backlog at most %0d, %0d hazards",
+               mix_name(), issued, busy, percent, carried, backlog_most, hazards);
+      check(percent >= floor, $sformatf("%s: %0.2f %% is below %0.2f %%", mix_name(), percent, floor));
+      check(backlog_most < RING / 2, $sformatf("%s: backlog of %0d requests", mix_name(), backlog_most));
     end else begin
       percent = 100.0 * real'(WINDOW) / real'(last_clock - first_clock + 1);
-      $display("%-38s %0d words in %0d clocks, %6.2f %%, queue empty %0d clocks",
-               mix_name(), WINDOW, last_clock - first_clock + 1, percent, queue_empty);
+      $display("%-51s %0d words in %0d clocks, %6.2f %%, queue empty %0d clocks, %0d hazards",
+               mix_name(), WINDOW, last_clock - first_clock + 1, percent, queue_empty, hazards);
       check(percent >= floor, $sformatf("%s: %0.2f %% is below %0.2f %%", mix_name(), percent, floor));
     end
 
     guard = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      backlog_head[c] = backlog_tail[c];
     while ((request_valid != '0 || outstanding() != 0) && guard < 20000) begin
       @(posedge core_clk);
       guard++;
     end
     check(outstanding() == 0, $sformatf("%s: %0d reads without a response", mix_name(), outstanding()));
-    for (int c = 0; c < CLIENTS; c++)
-      backlog_head[c] = backlog_tail[c];
     repeat (40) @(posedge core_clk);
   endtask
 
@@ -496,11 +628,17 @@ module sram_rate_tb;
     repeat (20) @(posedge core_clk);
     started = 1'b1;
 
-    measure(ALTERNATE, 1'b1, ALTERNATION_PERCENT);
-    measure(PENDING_FRAMES, 1'b1, PENDING_NEED_PERCENT);
-    measure(PENDING_FRAMES, 1'b0, PENDING_NEED_PERCENT);
-    measure(LOOKUPS, 1'b1, BUDGET_PERCENT);
-    measure(LOOKUPS, 1'b0, BUDGET_PERCENT);
+    measure(ALTERNATE, WHOLE, 1'b0, ALTERNATION_PERCENT);
+    measure(PENDING_FRAMES, WHOLE, 1'b0, PENDING_NEED_PERCENT);
+    measure(PENDING_FRAMES, MIXED, 1'b0, PENDING_NEED_PERCENT);
+    measure(LOOKUPS, WHOLE, 1'b0, BUDGET_PERCENT);
+    measure(LOOKUPS, MIXED, 1'b0, BUDGET_PERCENT);
+    measure(PENDING_2X6, WHOLE, 1'b0, BUDGET_PERCENT);
+    measure(PENDING_2X6, MIXED, 1'b0, BUDGET_PERCENT);
+    measure(PENDING_FRAMES, MIXED, 1'b1, PENDING_NEED_PERCENT);
+    measure(PENDING_2X6, MIXED, 1'b1, BUDGET_PERCENT);
+    measure(PENDING_FRAMES, OFFERED, 1'b1, PENDING_NEED_PERCENT);
+    measure(PENDING_2X6, OFFERED, 1'b1, BUDGET_PERCENT);
 
     check(parity_events == 0 && restarts == 0,
           $sformatf("%0d parity events and %0d restarts", parity_events, restarts));
