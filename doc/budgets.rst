@@ -15,9 +15,9 @@ kept for interleavings that the clients do not promise. The SRAM controller
 holds writes while later reads go ahead and sends them in runs, and with its
 command queue full the mixes below reach 89.79% to 93.78% of the clock and
 strict alternation 90.91% (SRAM timing budget, Efficiency, run
-2026-12-22-sram-grouping). At 89.79% the SRAM gives 119.7M words a second,
-which covers the 106.41M of the 4x4 mix of 64-byte frames with 1 Gb/s
-pending. The mixes were built from the word counts of this chapter, not from
+2026-12-22-sram-grouping). At 89.79% the SRAM gives 119.7M words a second.
+No worst mix below fits in 93.33M, and every one fits in 119.7M (see Worst
+mixes). The mixes were built from the word counts of this chapter, not from
 the clients' traffic at the top level.
 
 Cost of each operation
@@ -26,9 +26,10 @@ Cost of each operation
 =====================================  =====  ================================
 Operation                              Words  Made of
 =====================================  =====  ================================
-lookup                                 5      one bucket (4 words) plus the
-                                              alternate at 1.25 buckets on
-                                              average
+lookup of a bound key                  4.53   1.127 buckets and 0.013 pairs
+                                              of moves home
+lookup of an absent key                8      both buckets, every overflow
+                                              count saturated
 record of a 64-byte frame              18     header pair and 60 bytes in 8
                                               pairs
 record of a 1518-byte frame            382    header pair and 1,514 bytes in
@@ -41,12 +42,15 @@ queue, once                            8      descriptor written at creation
                                               and read at admission, pending
                                               slot inserted and rewritten at
                                               drain end
-key bind                               7      lookup and slot write
-binding message, worst                 48     create session response: header
-                                              lookup 5, four pending F-TEID
-                                              keys at 5 + 4, connection key 7
-create session request                 35     IMSI key and four F-TEID keys
-                                              at 7
+insert beyond its lookup               3.10   0.224 buckets and 1.103 pairs
+key bind                               11.10  lookup of an absent key and
+                                              insert
+binding message, worst                 82.60  create session request with an
+                                              unknown header key: eight
+                                              lookups of absent keys, six
+                                              inserts
+create session request, no header key  71.50  seven lookups of absent keys,
+                                              five inserts
 scrubber                               4      per bucket, 262,144 buckets a
                                               second
 scrubber clear                         2      per slot, at most one per key
@@ -62,7 +66,7 @@ scrubber return check                  4      primary bucket read for each
 A pending frame costs its record twice (in and out) and either the enqueue
 extras or, when it is the only frame of its queue, the queue's own 8 words:
 44 words for a 64-byte frame and 772 for a 1518-byte frame. The IMSI key and
-the connection key of the PDN accounting add 14 words to a create session
+the connection key of the PDN accounting add 22.20 words to a create session
 exchange. The descriptors add 4 words to every pending frame after the first
 of its queue, beside the 4 of the link update.
 
@@ -79,59 +83,137 @@ words and a released record 18.67, against 25.96 and 22.44 before that run.
 The difference is mostly the tail walk's header reads, which the table above
 never counted.
 
+Table under churn
+~~~~~~~~~~~~~~~~~
+
+The lookup and insert figures are those of the reference model of the
+specification's table at 262,144 keys, which fill half of its slots, under
+churn at the control rate. Each round removes a random key and inserts a new
+one, 150,000 rounds a second against the scrubber's pass of one second, and
+is followed by 28 lookups of random bound keys, 4.2M a second, about the
+lookups of bound frames in the mixes (run 2026-12-23-budgets, seed 1, two
+turnovers of the keys).
+
+A lookup of a bound key reads 1.127 buckets, because 12.8% of the keys are
+guests. That guest share is the one used throughout this chapter. The 10.4%
+that a Poisson bucket load of 1 gives with primary-first placement holds only
+for a freshly filled table. One lookup in 150 (0.66%) moves its key home, at
+2.5 pairs a move, or 2 pairs when the counts are saturated.
+
+A lookup of an absent key reads the alternate bucket whenever the overflow
+count of its primary is not zero, and a count of 3 stays until a flush. Under
+churn every bucket reaches 3 in time. In each turnover of the keys about 1.4%
+of the buckets not yet saturated become saturated, so after ``t`` turnovers
+about ``1 - exp(-0.014 t)`` of the buckets are, and the share does not level
+off short of all of them. In the table of 4,096 keys every bucket was
+saturated from turnover 570 to the end of the run at 1,000:
+
+==========  ==========  ==========  ==========  ==========
+Keys        Turnovers   Saturated   Miss,       Key bind,
+                        buckets     buckets     words
+==========  ==========  ==========  ==========  ==========
+262,144     2           3.3%        1.113       8.98
+4,096       10          12.5%       1.200       9.04
+4,096       50          50.1%       1.540       9.91
+4,096       100         75.7%       1.776       10.52
+4,096       200         93.8%       1.943       10.96
+4,096       300         98.5%       1.986       11.07
+4,096       570         100%        2.000       11.10
+262,144     all counts  100%        2.000       11.10
+            set to 3
+==========  ==========  ==========  ==========  ==========
+
+The miss figures of the small table are the share of buckets with a count
+that is not zero, plus one, and the key bind is the mean over the turnovers
+before the row. At 150,000 replacements a second a turnover takes 1.75 s, so
+half of the buckets are saturated about 90 s after a flush, 98.5% after about
+9 minutes and all of them after about 17. The budget therefore takes a lookup of an absent key at 2
+buckets, the level that every bucket reaches. Lookups of bound keys do not
+change, because a key in its primary bucket is found before the count is
+read, and the guest share stays the same.
+
+With every count at 3 an insert reads 0.224 buckets beyond its lookup and
+writes 1.103 pairs, against 0.432 and 1.403 two turnovers after a flush,
+because step 3 of Insert finds the alternate bucket already read and a count
+of 3 is never written. A key bind then costs 11.10 words against 8.98.
+31.3% of the inserts find their primary bucket full. The longest insert seen
+read 11 buckets beyond its lookup, where Insert allows 15.
+
+The long runs use a table of 4,096 buckets and 4,096 keys, the same load,
+with the scrubber's pass at the same share of a turnover (2,344 rounds) and
+the same 28 lookups a round. Whether a bucket saturates depends on the keys
+whose primary or alternate bucket it is and on the buckets that those keys
+can move to, and their number per bucket at one load does not depend on the
+size of the table, so neither does the saturated share after ``t``
+turnovers. The runs agree where they overlap. After two turnovers 3.3% of the
+buckets are saturated in both sizes, and a table of 32,768 keys without the
+lookups gives 11.2% and 1.210 buckets a miss after eight turnovers, where
+262,144 keys gave 11.2% and 1.209 (run 2026-12-22-table-churn). The last row
+is a run at full size with every count set to 3 after the fill. Its slots
+follow those of the run without it exactly, because no step of the table
+depends on a count other than through whether it is zero, and its hits and
+guests agree with that run to four digits.
+
 Control traffic
 ~~~~~~~~~~~~~~~
 
-At the control rate, 150,000 binding messages a second at the worst 48 words
-cost 7.20M. Every key bound can later need one scrubber clear, and a message
-binds at most six keys (header, IMSI and four F-TEIDs), so clears cost at
-most 1.80M. About 12% of keys live in their alternate bucket at a full table,
-and their clears add 0.86M for the overflow count. The scrubber's reads cost
-1.05M, and its return checks at most 0.26M (the moves themselves are few).
-Control and scrubbing together take 11.17M.
+At the control rate, 150,000 binding messages a second at the worst 82.60
+words cost 12.39M. The worst message is a create session request whose
+header key is not known. Its header, IMSI and sender F-TEID keys are looked
+up to find the session, and then the header, the IMSI and four F-TEID keys
+are bound, each bind but the header's with a lookup of its own, as LOOKUPS
+counts them. The engine prefetches the primary buckets of a control message
+and may save some of these reads, which was not measured. Every key bound
+can later need one scrubber clear, and a message binds at most six keys, so
+clears cost at most 1.80M. The clears of the 12.8% of keys that are guests
+add 0.92M for the overflow count. The scrubber's reads cost 1.05M, and its
+return checks at most 0.26M (the model measures 0.16M for the returns,
+stash returns and the engine's reads and writes for them). Control and
+scrubbing together take 16.42M.
 
 Control messages take line time too. At 150,000 a second and at least 170
-bytes of line time each, they use 204 Mb/s of the taps.
+bytes of line time each, they use 204 Mb/s of the taps. The mixes below take
+that line time from their bound frames, because the messages' own lookups are
+in their binding cost.
 
 Worst mixes
 ~~~~~~~~~~~
 
-===================================  ==========  =========  =======  =========
-Mix (4x4 unless noted)               Lookups     Pending    Control  Total
-===================================  ==========  =========  =======  =========
-2.80 Gb/s of 64-byte bound frames,   4.24 Mpps   62.74M     11.17M   95.13M
-1 Gb/s of 1518-byte pending,         x 5 =                           (101.9%)
-control at its rate                  21.21M
-the same at 1.10 buckets a lookup    18.66M      62.74M     11.17M   92.58M
-                                                                     (99.2%)
-4 Gb/s of 64-byte frames, 1 Gb/s of  5.95 Mpps   65.48M     11.17M   106.41M
-them pending                         x 5 =                           (114.0%)
-                                     29.76M
-2x6: 2 Gb/s of 64-byte frames, 1     2.98 Mpps   65.48M     11.17M   91.53M
-Gb/s of them pending                 x 5 =                           (98.1%)
-                                     14.88M
-===================================  ==========  =========  =======  =========
+Every mix has control at its rate, and bound 64-byte frames fill the rest of
+the line. A bound frame costs a lookup of a bound key. Every pending frame is
+taken as the first frame of a new key, which costs a lookup of an absent key
+and an insert beyond the slot pair that the queue's row holds, 9.10 words.
 
-The mix with 1518-byte pending traffic fits when a lookup reads at most 1.14
-buckets on average. Half of the table's slots are used at 256K keys, and with
-primary-first placement about 10.4% of keys (1 - E[min(N, 2)] for a Poisson
-bucket load of 1) live in their alternate bucket, so a lookup of a bound key
-reads 1.10 buckets. The model measures 1.118 for hits and 1.091 for misses on
-a freshly filled table. One turnover of the keys raised that to 1.238 and
-1.278, because overflow was never cleared and keys never left their alternate
-bucket. The overflow count brought misses back to 1.188 in the model, and the
-scrubber's return of keys to their primary bucket is meant to do the same for
-hits. The plan's bound of 1.25 leaves that mix 1.9% over. The figure that
-decides it is the model's ALTERNATE_READS to LOOKUPS ratio at a full table
-under churn, which must stay at or below 0.14.
+================================  =========  =======  =======  =======  ========  ======  ======
+Mix                               Bound      Lookups  Pending  Control  Total     Of      Of
+                                  frames                                          93.33M  119.7M
+================================  =========  =======  =======  =======  ========  ======  ======
+4x4, 1 Gb/s of 1518-byte pending  4.16 Mpps  19.61M   62.74M   16.42M   98.77M    105.8%  82.5%
+4x4, 1 Gb/s of 64-byte pending    4.16 Mpps  32.41M   65.48M   16.42M   114.30M   122.5%  95.5%
+2x6, 1 Gb/s of 64-byte pending    1.18 Mpps  18.91M   65.48M   16.42M   100.81M   108.0%  84.2%
+================================  =========  =======  =======  =======  ========  ======  ======
 
-The mix with 64-byte pending traffic in the 4x4 variant does not fit. Beside
-2.80 Gb/s of 64-byte bound frames and control at its rate, 64-byte pending
-traffic is lossless up to 0.84 Gb/s at 1.25 buckets and 0.89 Gb/s at 1.10.
-Above that the SRAM saturates, the pending queue manager (second in priority)
-falls behind, lanes wait on their handover, and full lane buffers drop frames
-at ingress (lane FULL). The 2x6 variant fits. This is a missed target and is
-listed in the design review table (C6).
+No mix fits in the 93.33M of the 70% floor. All three fit only at the
+efficiency that the SRAM controller measures (89.79%, 119.7M), the 4x4 mix of
+64-byte pending frames with 5.4M to spare. Two turnovers after a flush, with
+a miss at 1.113 buckets and a key bind at 8.98 words, the mixes need 95.65M,
+108.21M and 94.70M, so none fits at 70% then either. The binding messages
+decide the mix with 1518-byte pending traffic: with every lookup at one
+bucket it still needs 96.54M, and it would fit with the worst message at
+46.3 words.
+
+At 93.33M, beside the bound frames and control of the table, 1518-byte
+pending traffic is lossless up to 0.91 Gb/s, and 64-byte pending traffic up
+to 0.73 Gb/s in the 4x4 variant and 0.91 Gb/s in the 2x6. Above that the
+SRAM saturates, the pending queue manager (second in priority) falls behind,
+lanes wait on their handover, and full lane buffers drop frames at ingress
+(lane FULL). These are missed targets at the 70% floor and are listed in the
+design review table (C6).
+
+The lookups of bound keys are measured at 150,000 new keys a second. The
+64-byte mixes insert 1,488,095 pending keys a second, a rate at which the
+table was not measured. At 900,000 a second a lookup of a bound key read
+1.149 buckets (run 2026-12-22-table-churn).
 
 Pending log and queue pool
 --------------------------
@@ -215,7 +297,50 @@ total                                   30.29 us
 ======================================  =========
 
 The limit is 40 us, so the margin is 9.71 us. The source VLAN tag adds
-4 bytes, 32 ns.
+4 bytes, 32 ns. The engine's 3.00 us holds only when the keys of the message
+ahead need few relocation reads, and the worst message takes far longer.
+
+Engine time of a binding message
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insert allows a key 17 bucket reads, two in its lookup and fifteen in steps
+2 to 5, so the worst binding message of six keys reads 102 buckets, 408
+words. Each step of Insert decides from the buckets read before it, and the
+engine issues one bucket read at a time. A missed G-PDU whose insert fails at
+a full table, with at most eight bucket reads in the four steps that the RTL
+builds, takes 124 to 126 clocks (run 2026-12-22-engine-timing).
+
+==============================================  ======  ========
+Step                                            Clocks  Time
+==============================================  ======  ========
+bucket read at the SRAM controller, idle, from  14-15   0.17 us
+the first pair taken to the second answered
+engine request stage and registered tag         2
+compare
+one bucket read of the engine                   17      0.19 us
+worst insert, 17 bucket reads                   289     3.21 us
+six such inserts                                1,734   19.27 us
+the frame's own lookup, 2 bucket reads          34      0.38 us
+engine, worst                                   1,768   19.64 us
+==============================================  ======  ========
+
+The controller figure was measured with the behavioural SRAM at the phase of
+the SRAM timing budget (run 2026-12-23-budgets). A single pair takes 13
+clocks. That is 13 SRAM clocks (two in the command queue's synchronizer, its
+output register, the command register, the sequencer's stage register, the
+I/O register, four to the capture on edge n + 4, the second word, the reply
+register and the reply queue's write) and 4 core clocks (two in the reply
+queue's synchronizer, its output register and the response register), with
+part of a clock of each domain for the phase between them. The writes of the
+six inserts, at most 7 pairs each, are sent while the engine waits for reads
+and are not counted. They could add at most 0.63 us.
+
+The worst message takes 16.64 us more than the engine's allowance. A bound
+frame behind it reaches the analyzer 46.93 us after its first bit, against the
+limit of 40 us, and the order window below grows to 30.93 us against 20 us.
+No order of the reads closes the gap, because the 408 words alone take
+3.06 us at the pins and the writes (up to 84 words) 0.63 us more. This is a
+missed target and is listed in the design review table (S6).
 
 Order window
 ------------
@@ -227,7 +352,8 @@ are one frame from each other writer of the egress port, 196 clocks each with
 the grant turnaround. It starts at least 0.12 us after (11 clocks of lane
 request latency). Two frames of one key from different taps whose last bytes
 are 14.17 us apart therefore keep engine order. The specification's window is
-20 us, which leaves 5.83 us.
+20 us, which leaves 5.83 us while the engine stays within its 3.00 us (see
+Engine time of a binding message).
 
 Rebind time
 -----------
@@ -350,14 +476,16 @@ product, the external figure is kept and the arithmetic is recorded here.
 Figures                                Arithmetic and outcome
 =====================================  =========================================
 SRAM: lookups take up to 24M of the    24M is one bucket for each of 5.95M
-93M (product), against 1.25 buckets    lookups. At 1.25 buckets they take
-a lookup (earlier plan)                29.76M. The 93.33M total is kept. The
-                                       lookup average that fits the worst mix
-                                       with 1518-byte pending traffic is 1.14
-pending traffic of 1 Gb/s lossless     holds for 1518-byte frames at up to 1.14
-beside lookups (product)               buckets a lookup, fails for 64-byte
-                                       frames in the 4x4 variant (106.41M of
-                                       93.33M), see C6
+93M (product), against 1.25 buckets    lookups. Under churn a lookup of a
+a lookup (earlier plan)                bound key reads 1.127 buckets and one
+                                       of an absent key 2 once the overflow
+                                       counts have saturated. The 93.33M
+                                       total is kept
+pending traffic of 1 Gb/s lossless     fails at 93.33M in every mix (98.77M
+beside lookups (product)               with 1518-byte frames, 114.30M and
+                                       100.81M with 64-byte frames in the 4x4
+                                       and 2x6 variants), holds at the 119.7M
+                                       that the controller measures, see C6
 4 MB pending store covers 30 ms        the descriptors take 90,112 words, the
 (product)                              log keeps 958,464. 30.2 ms of 1517-byte
                                        records needs 943,280, so it holds

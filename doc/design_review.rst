@@ -551,12 +551,20 @@ marked planned does not exist yet.
        buckets are saturated after a minute, and a new key's lookup costs 8
        words instead of 5.
      - medium, high for 2x6 at the 70% floor
-     - Open. Either the budget takes misses at 2.0 buckets, or a scrubber
-       recount of one slice of 4,096 buckets a pass writes back exact
-       counts. The model run of run 2026-12-22-table-churn saw the miss cost
-       rise from 1.135 to 1.209 buckets over eight turnovers.
-     - model run over 1,000 turnovers (planned)
-     - planned
+     - Open. The budget takes a miss at 2 buckets, the level that every
+       count reaches, and the mixes are costed with it (budgets chapter,
+       Table under churn). A scrubber recount of one slice of 4,096 buckets
+       a pass, which would write back exact counts, is not built.
+     - run 2026-12-23-budgets: 1,000 turnovers of a table of 4,096 keys,
+       300 of 16,384 keys, and the full table with every count set to 3
+     - open; the saturated share grows as 1 - exp(-0.014 t) over t
+       turnovers and does not level off short of every bucket: 50.1% after
+       50, 93.8% after 200, 98.5% after 300 and every bucket from 570 to
+       1,000 turnovers (4,096 keys), so at 150,000 replacements a second
+       every miss reads 2 buckets about 17 minutes after a flush; 16,384
+       keys, a second seed and the full table agree where they overlap;
+       at that level the mixes need 98.77M, 114.30M and 100.81M, none
+       within 93.33M and all within 119.7M
    * - S4
      - The budgets chapter says 89.79% covers the 4x4 mix of 64-byte pending
        frames and also lists that mix as a missed target (C6).
@@ -595,10 +603,18 @@ marked planned does not exist yet.
        allows the engine, and it holds the engine past the 60 clocks within
        which every lane must be served.
      - medium
-     - Open. The engine figure is to be derived from the worst insert with
-       its round trips, or the relocation work capped per message.
-     - latency derivation (planned)
-     - planned
+     - Open. The engine figure is derived from the worst insert with its
+       round trips (budgets chapter, Engine time of a binding message). The
+       relocation work is not capped.
+     - budgets chapter; bucket read of the SRAM controller measured in run
+       2026-12-23-budgets
+     - open; does not fit: a bucket read takes 14 to 15 clocks at the idle
+       controller and 17 with the engine's stage and compare, so six keys
+       of 17 reads each and the frame's own lookup take 1,768 clocks,
+       19.64 us, 16.64 us over the 3.00 us allowed; a bound frame behind
+       them takes 46.93 us against 40 us and the order window grows to
+       30.93 us against 20 us; even with every read at once the 408 words
+       take 3.06 us at the pins
    * - S7
      - The block RAM table's rows add to 175 (4x4) and 191 (2x6) against
        the printed totals of 167 and 187.
@@ -616,9 +632,18 @@ marked planned does not exist yet.
        100.2% at 70%. A guest moved home on a hit writes 4 to 6 words that
        are not costed.
      - medium
-     - Open. Binds are to be costed from the insert steps at full load.
-     - budgets chapter
-     - planned
+     - Binds are costed from the insert steps at full load, and moves home
+       with the lookup of a bound key. The worst binding message is a
+       create session request with an unknown header key, eight lookups of
+       absent keys and six inserts.
+     - budgets chapter, run 2026-12-23-budgets
+     - corrected; a key bind is 8.98 words two turnovers after a flush and
+       11.10 with every count saturated (lookup 2 buckets, 0.224 more and
+       1.103 pairs); 31.3% of inserts find the primary full; a move home
+       writes 2.5 pairs (2 saturated) on 0.66% of lookups; the worst
+       binding message is 82.60 words and a create session request without
+       a header key 71.50; the mixes need 98.77M, 114.30M and 100.81M,
+       none within 93.33M and all within 119.7M
    * - S9
      - Bucket P has count 1 for a guest g in bucket A. P's slot 0 fails
        parity and is taken as empty, its count bit read as 0, so a lookup of
@@ -632,6 +657,10 @@ marked planned does not exist yet.
        lookup estimate derives 10.4%, and the mixes count control's line
        time on top of a full line (1.52M words a second too many).
      - low
-     - Open. The figures are to be made consistent.
-     - budgets chapter
-     - planned
+     - The guest share is the model's under churn, 12.8%, both for lookups
+       and for scrubber clears, and the mixes take control's 204 Mb/s of
+       line time from their bound frames.
+     - budgets chapter, run 2026-12-23-budgets
+     - corrected; scrubber clears in alternate buckets cost 0.92M; the 4x4
+       and 2x6 mixes of 64-byte pending frames carry 4.16 and 1.18 Mpps of
+       bound frames beside control
