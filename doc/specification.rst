@@ -1054,7 +1054,12 @@ sent to the old one.
 Frames of one key from different taps leave in engine order when the later
 frame's last byte reaches its tap port at least 20 us after the earlier
 frame's last byte. Closer frames may leave in either order. The window is
-derived in the budgets chapter.
+derived in the budgets chapter, and it holds only while the engine answers
+within its budget. While the SRAM domain is held in reset the engine takes
+no lookup, the lane buffers fill, and once the hold ends each lane copies
+its backlog as the egress queues take it. A frame that reaches its tap during
+such a hold, or while its lane still holds frames from it, may therefore
+leave in either order against frames of the same key from other taps.
 
 Frames of different keys, and a release against direct frames of other keys,
 have no order between them.

@@ -318,6 +318,8 @@ def lane_backpressure(case):
     case.write(time + 10 * US, reset, 0x2)
     case.write(time + 90 * US, reset, 0x0)
     case.full_drops = True
+    # the engine stalls with the SRAM domain and the lanes drain their backlog after it
+    case.order_stalls.append((time + 10 * US, time + 240 * US))
     for tap in range(case.taps):
         start = time
         while start < time + 120 * US:

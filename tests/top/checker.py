@@ -418,7 +418,7 @@ def judge(meta, lines, directory=None):
         info["drain_either_frames"] = info.get("drain_either_frames", 0) + len(either)
         for analyzer in range(len(analyzer_ports)):
             problems += compare_frames(number, analyzer, sent[analyzer], observed[number][analyzer],
-                                       may_lose, arrival, either)
+                                       may_lose, arrival, either, meta.get("order_stalls", []))
     info["expected_frames"] = sum(len(records) for sent in expected_tx for records in sent.values())
     info["observed_frames"] = sum(len(idents) for group in observed for idents in group.values())
 
@@ -589,7 +589,7 @@ def drain_slack(output):
     return either, dict(slack)
 
 
-def compare_frames(number, analyzer, expected, observed, may_lose, arrival, either=frozenset()):
+def compare_frames(number, analyzer, expected, observed, may_lose, arrival, either=frozenset(), stalls=()):
     problems = []
     where = f"segment {number} analyzer {analyzer}"
     want = Counter(record["id"] for record in expected)
@@ -628,6 +628,9 @@ def compare_frames(number, analyzer, expected, observed, may_lose, arrival, eith
                 if early["tap"] == late["tap"]:
                     continue
                 gap = abs(arrival.get(late["id"], 0) - arrival.get(early["id"], 0))
+                if any(start <= arrival.get(record["id"], 0) <= end
+                       for record in (early, late) for start, end in stalls):
+                    continue
                 if gap >= CROSS_TAP_WINDOW_NS + CROSS_TAP_MARGIN_NS and position[early["id"]] > position[late["id"]]:
                     problems.append(f"{where}: key {key}: {late['id']} left before {early['id']}, "
                                     f"{gap} ns apart at the taps")

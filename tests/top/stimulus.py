@@ -86,6 +86,8 @@ class Case:
         self.meta_resets = {}
         self.allow_truncated = None
         self.full_drops = False
+        # tap intervals in which the engine is stalled, exempt from the cross-tap window
+        self.order_stalls = []
         self.ppm = {}
         self.started = False
         self.netlist = False
@@ -243,6 +245,7 @@ class Case:
             "exact": self.exact, "loose": self.loose, "partial_ports": self.partial_ports, "require": self.require,
             "resets": self.meta_resets, "truncated": self.allow_truncated,
             "full_drops": self.full_drops,
+            "order_stalls": self.order_stalls,
             "xfail": self.xfail,
             "management": self.management,
             "pins": self.pins,
