@@ -190,6 +190,48 @@ Each register write takes effect at the end of the core clock on which its
 owner decodes it, 4 to 12 core clocks after the 64th bit. A register read
 returns the register's value on the core clock of its request.
 
+Unit boundaries
+---------------
+
+The egress path crosses three floorplan regions: the parser lanes and the
+pending queue manager feed the crossbar, the crossbar feeds the egress queues
+and the pending queue manager, and each egress queue feeds the transmit FIFO
+of its port. On these boundaries the data, the valid and the ready each leave
+a flip-flop. A word moves in a clock in which both its valid and the sink's
+ready are high. Because the ready is a register, the sink sets it from its own
+state after the current clock, so it promises room for one word in the next
+clock. The round trip is one clock, and a sink that stalls therefore holds
+two words: its output or input register and one skid register. The pending
+queue manager drives ``release_data``, ``release_valid`` and
+``pending_ready`` from logic, not from flip-flops.
+
+=====================  ===============================  ==============  ===========================
+Boundary               Forward signals                  Ready           Buffer at the sink
+=====================  ===============================  ==============  ===========================
+lane to crossbar       egress_data, egress_valid        egress_ready    output and skid register
+                                                                        of the destination
+release to crossbar    release_data, release_valid      release_ready   as above
+crossbar to egress     queue_data, queue_valid          write_ready     queue input register
+queue
+crossbar to pending    pending_data, pending_valid,     pending_ready   in the pending queue
+queue manager          pending_queue_number                             manager
+egress queue to        tx_data, tx_valid                tx_ready        two-word skid in front of
+transmit FIFO                                                           the FIFO
+=====================  ===============================  ==============  ===========================
+
+An egress queue never stalls a copy, so its input register is the whole buffer
+on its side. The crossbar's output register adds one clock between a lane or
+the release and its destination. The egress queue's transmit register and the
+FIFO's skid add two clocks before the transmit FIFO. A lane sees its ready one
+clock after it sees its grant. The release has no grant, and its ready rises in
+the second clock after the crossbar chooses it. Both readies are low from the
+clock after the source's last word. An egress queue's ``write_ready`` is low
+during its reset and in the first clock after it. The transmit FIFO's
+``tx_ready`` falls in the same clock as the FIFO's reset, because the reset
+clears it asynchronously, and rises one clock after the core side has seen the
+reset end. A word taken into the skid counts as written into the FIFO, so a
+reset empties the skid with the FIFO.
+
 Contention
 ----------
 

@@ -36,38 +36,27 @@ module egress_crossbar
   localparam int PENDING      = ANALYZERS;
 
   // owner[d] is one-hot over the lanes and, for an egress queue, the release
-  // source; it stays set from the grant until the last word is accepted
+  // source; it stays set from the grant until the last word is taken from the
+  // source
   logic [SOURCES-1:0]      owner        [DESTINATIONS];
   logic [SOURCES-1:0]      source_mask  [DESTINATIONS];
   logic [DESTINATIONS-1:0] lane_mask    [TAPS];
   logic [TAPS-1:0]         lane_rest;
 
-  // destination side
-  logic [DESTINATIONS-1:0] destination_ready;
+  // source side; every ready is a register, so a source may send only while
+  // its destination's skid register is empty
+  logic [TAPS-1:0]         lane_ready;
+  logic                    release_taken;
+  logic [SOURCES-1:0]      source_fire;
+  logic [DESTINATIONS-1:0] destination_push;
   logic [DESTINATIONS-1:0] destination_last;
   stream64_t               destination_data [DESTINATIONS];
-  logic [DESTINATIONS-1:0] destination_valid;
   logic [15:0]             destination_number;
 
   always_comb begin
-    destination_number = '0;
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      destination_data[d]  = '0;
-      destination_valid[d] = 1'b0;
-      for (int s = 0; s < TAPS; s++) begin
-        if (owner[d][s]) begin
-          destination_data[d]  = destination_data[d] | egress_data[s];
-          destination_valid[d] = destination_valid[d] | egress_valid[s];
-        end
-      end
-      if (d < ANALYZERS && owner[d][RELEASE]) begin
-        destination_data[d]  = destination_data[d] | release_data;
-        destination_valid[d] = destination_valid[d] | release_valid;
-      end
-    end
     for (int s = 0; s < TAPS; s++)
-      if (owner[PENDING][s])
-        destination_number = destination_number | egress_queue_number[s];
+      source_fire[s] = egress_valid[s] && lane_ready[s];
+    source_fire[RELEASE] = release_valid && release_taken;
   end
 
   // the word is copied out before its field is read, because Icarus takes no
@@ -76,39 +65,121 @@ module egress_crossbar
     /* verilator lint_off UNUSEDSIGNAL */
     stream64_t word;
     /* verilator lint_on UNUSEDSIGNAL */
+    destination_number = '0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      destination_data[d] = '0;
+      destination_push[d] = 1'b0;
+      for (int s = 0; s < TAPS; s++) begin
+        if (owner[d][s]) begin
+          destination_data[d] = destination_data[d] | egress_data[s];
+          destination_push[d] = destination_push[d] | source_fire[s];
+        end
+      end
+      if (d < ANALYZERS && owner[d][RELEASE]) begin
+        destination_data[d] = destination_data[d] | release_data;
+        destination_push[d] = destination_push[d] | source_fire[RELEASE];
+      end
+      word = destination_data[d];
+      destination_last[d] = destination_push[d] && word.last;
+    end
+    for (int s = 0; s < TAPS; s++)
+      if (owner[PENDING][s])
+        destination_number = destination_number | egress_queue_number[s];
+  end
+
+  // destination side: an output register and a skid register behind it
+  logic [DESTINATIONS-1:0] destination_ready;
+  logic [DESTINATIONS-1:0] head_valid;
+  logic [DESTINATIONS-1:0] skid_valid;
+  logic [DESTINATIONS-1:0] skid_free;
+  logic [DESTINATIONS-1:0] head_load;
+  stream64_t               head_data [DESTINATIONS];
+  stream64_t               skid_data [DESTINATIONS];
+  logic [15:0]             head_number, skid_number;
+
+  always_comb begin
     for (int d = 0; d < ANALYZERS; d++)
       destination_ready[d] = queue_ready[d];
     destination_ready[PENDING] = pending_ready;
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      word = destination_data[d];
-      destination_last[d] = destination_valid[d] && destination_ready[d] && word.last;
+    for (int d = 0; d < DESTINATIONS; d++)
+      head_load[d] = !head_valid[d] || destination_ready[d];
+  end
+
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : destination
+    always_ff @(posedge clk) begin
+      if (head_load[d]) begin
+        if (skid_valid[d]) begin
+          head_data[d] <= skid_data[d];
+          skid_data[d] <= destination_data[d];
+        end else begin
+          head_data[d] <= destination_data[d];
+        end
+      end else if (destination_push[d]) begin
+        skid_data[d] <= destination_data[d];
+      end
+
+      if (reset) begin
+        head_valid[d] <= 1'b0;
+        skid_valid[d] <= 1'b0;
+      end else if (head_load[d]) begin
+        head_valid[d] <= skid_valid[d] || destination_push[d];
+        skid_valid[d] <= skid_valid[d] && destination_push[d];
+      end else begin
+        skid_valid[d] <= skid_valid[d] || destination_push[d];
+      end
+    end
+
+    // the skid register is empty after this clock
+    assign skid_free[d] = head_load[d] ? !(skid_valid[d] && destination_push[d])
+                                       : !(skid_valid[d] || destination_push[d]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load[PENDING]) begin
+      if (skid_valid[PENDING]) begin
+        head_number <= skid_number;
+        skid_number <= destination_number;
+      end else begin
+        head_number <= destination_number;
+      end
+    end else if (destination_push[PENDING]) begin
+      skid_number <= destination_number;
     end
   end
 
   always_comb begin
     for (int d = 0; d < ANALYZERS; d++) begin
-      queue_data[d]    = destination_data[d];
-      queue_valid[d]   = !reset && destination_valid[d] && (owner[d] != '0);
+      queue_data[d]  = head_data[d];
+      queue_valid[d] = head_valid[d];
     end
-    pending_data         = destination_data[PENDING];
-    pending_valid        = !reset && destination_valid[PENDING] && (owner[PENDING] != '0);
-    pending_queue_number = destination_number;
+    pending_data         = head_data[PENDING];
+    pending_valid        = head_valid[PENDING];
+    pending_queue_number = head_number;
   end
 
-  // source side
-  always_comb begin
+  // a source is ready in the clock after its grant is seen, and not after
+  // its last word
+  always_ff @(posedge clk) begin
     for (int s = 0; s < TAPS; s++) begin
-      egress_ready[s] = 1'b0;
+      lane_ready[s] <= 1'b0;
       for (int d = 0; d < DESTINATIONS; d++)
-        if (owner[d][s])
-          egress_ready[s] = egress_ready[s] | destination_ready[d];
-      egress_ready[s] = egress_ready[s] && !reset;
+        if (owner[d][s] && !destination_last[d] && skid_free[d])
+          lane_ready[s] <= 1'b1;
     end
-    release_ready = 1'b0;
+    release_taken <= 1'b0;
     for (int d = 0; d < ANALYZERS; d++)
-      if (owner[d][RELEASE])
-        release_ready = release_ready | destination_ready[d];
-    release_ready = release_ready && !reset;
+      if (owner[d][RELEASE] && !destination_last[d] && skid_free[d])
+        release_taken <= 1'b1;
+    if (reset) begin
+      lane_ready    <= '0;
+      release_taken <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < TAPS; s++)
+      egress_ready[s] = lane_ready[s];
+    release_ready = release_taken;
   end
 
   always_comb begin

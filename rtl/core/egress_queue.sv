@@ -59,7 +59,7 @@ module egress_queue
     frame_need <= (COUNT_BITS + 1)'(({2'b00, write_data.length} + 13'd7) >> 3);
   end
 
-  assign write_ready = !reset;
+  always_ff @(posedge clk) write_ready <= !reset;
 
   // admission at the first word
   logic [COUNT_BITS-1:0] reserved;
@@ -187,35 +187,47 @@ module egress_queue
   entry_t     head;
   logic [3:0] head_bytes;
   logic       upper_last;
+  stream32_t  word;
+  logic       word_take;
+  logic       tx_fire;
 
   assign head       = output_entry[output_head];
   assign head_bytes = (head.bytes == 3'd0) ? 4'd8 : {1'b0, head.bytes};
   assign upper_last = head.last && (head_bytes <= 4'd4);
 
   always_comb begin
-    tx_valid       = !reset && (output_count != '0);
-    tx_data.status = FRAME_GOOD;
+    word.status = FRAME_GOOD;
     if (!second_half) begin
-      tx_data.data  = head.data[63:32];
-      tx_data.last  = upper_last;
-      tx_data.bytes = upper_last ? head_bytes[1:0] : 2'd0;
+      word.data  = head.data[63:32];
+      word.last  = upper_last;
+      word.bytes = upper_last ? head_bytes[1:0] : 2'd0;
     end else begin
-      tx_data.data  = head.data[31:0];
-      tx_data.last  = head.last;
-      tx_data.bytes = head.last ? 2'(head_bytes - 4'd4) : 2'd0;
+      word.data  = head.data[31:0];
+      word.last  = head.last;
+      word.bytes = head.last ? 2'(head_bytes - 4'd4) : 2'd0;
     end
   end
 
-  logic tx_fire;
-
+  // transmit register; the ready is a register of the transmit fifo
   assign tx_fire    = tx_valid && tx_ready;
-  assign output_pop = tx_fire && (second_half || upper_last);
+  assign word_take  = output_count != '0 && (!tx_valid || tx_ready);
+  assign output_pop = word_take && (second_half || upper_last);
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (word_take)
+      tx_data <= word;
+
+    if (reset) begin
+      tx_valid    <= 1'b0;
       second_half <= 1'b0;
-    else if (tx_fire)
-      second_half <= !second_half && !upper_last;
+    end else begin
+      if (word_take)
+        tx_valid <= 1'b1;
+      else if (tx_ready)
+        tx_valid <= 1'b0;
+      if (word_take)
+        second_half <= !second_half && !upper_last;
+    end
   end
 
   // counters

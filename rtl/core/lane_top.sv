@@ -300,8 +300,9 @@ module parser_lane
 
   assign grant_slot   = head_slot[grant_index];
   // the block RAM read register holds a word until the output register takes
-  // it, so the two form the output queue
-  assign egress_valid = egress == EGRESS_SEND && out_valid;
+  // it, so the two form the output queue. The output register is loaded only
+  // while a copy is sent, so its valid goes to the crossbar as it is.
+  assign egress_valid = out_valid;
   assign out_pop      = egress_valid && egress_ready;
   assign out_load     = read_held && (!out_valid || out_pop);
   assign read_issue   = egress == EGRESS_SEND && issue_left != 9'd0 && (!read_held || out_load);
@@ -367,6 +368,12 @@ module parser_lane
       out_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset && out_valid && egress != EGRESS_SEND)
+      $error("parser_lane %0d: egress word outside a copy", LANE);
+`endif
 
   // slot state
   always_ff @(posedge clk) begin

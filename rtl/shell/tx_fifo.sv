@@ -39,32 +39,23 @@ module tx_fifo
     .clk(core_clk), .reset(core_reset), .d(write_reset), .q(write_reset_seen));
 
   // write side; the rest of a frame cut by a fifo reset is discarded
-  logic core_open, discard;
+  logic core_open, discard, discard_next;
   logic [10:0] byte_count;
   wire  accept = in_valid && in_ready;
   wire [2:0] last_bytes = (in_data.bytes == 2'd0) ? 3'd4 : {1'b0, in_data.bytes};
 
-  // words are refused until the synchronized reset has ended as well; a word
-  // taken before that would open a frame that the discard logic then cuts,
-  // leaving its head in the fifo in front of the next frame
-  assign in_ready     = !write_reset && !write_reset_seen && (discard || !write_full);
-  assign write_enable = accept && !discard;
-
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       core_open      <= 1'b0;
-      discard        <= 1'b0;
       byte_count     <= '0;
       frame_accepted <= 1'b0;
       frame_bytes    <= '0;
     end else begin
       frame_accepted <= 1'b0;
       if (write_reset_seen && core_open) begin
-        discard   <= 1'b1;
         core_open <= 1'b0;
       end else if (accept) begin
         if (in_data.last) begin
-          discard        <= 1'b0;
           core_open      <= 1'b0;
           byte_count     <= '0;
           frame_accepted <= !discard;
@@ -77,11 +68,56 @@ module tx_fifo
     end
   end
 
-  // the ready goes to an egress queue across the die, so the full flag is a
-  // register
+  always_comb begin
+    discard_next = discard;
+    if (write_reset_seen && core_open)
+      discard_next = 1'b1;
+    else if (accept && in_data.last)
+      discard_next = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) discard <= core_reset ? 1'b0 : discard_next;
+
+  // two-word skid in front of the fifo. The ready goes to an egress queue
+  // across the die, so it is a register that promises room for one more word.
+  // It falls with the fifo reset, not a clock after it, and rises again once
+  // the synchronized reset has ended as well; a word taken before that would
+  // open a frame that the discard logic then cuts, leaving its head in the
+  // fifo in front of the next frame. The skid is part of the fifo, so its
+  // reset empties it.
+  stream32_t  skid_data [2];
+  logic [1:0] skid_count, skid_count_next;
+  logic       skid_out;
+  logic       skid_write, skid_read;
+  stream32_t  head_word;
+
+  assign skid_write      = accept && !discard;
+  assign skid_read       = skid_count != '0 && !write_full;
+  assign skid_count_next = skid_count + 2'(skid_write) - 2'(skid_read);
+  assign head_word       = skid_data[skid_out];
+  assign write_enable    = skid_read;
+
+  always_ff @(posedge core_clk)
+    if (skid_write)
+      skid_data[skid_out ^ skid_count[0]] <= in_data;
+
+  always_ff @(posedge core_clk or posedge write_reset) begin
+    if (write_reset) begin
+      skid_count <= '0;
+      skid_out   <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_read)
+        skid_out <= !skid_out;
+      in_ready <= !write_reset_seen && (discard_next || skid_count_next < 2'd2);
+    end
+  end
+
+  // the full flag is a register, to keep the skid's read short
   shell_async_fifo #(.WIDTH(36), .DEPTH_BITS(DEPTH_BITS), .REGISTERED_FULL(1'b1)) fifo (
     .write_clk(core_clk), .write_reset, .write_enable,
-    .write_data({in_data.data, in_data.last, in_data.bytes, 1'b0}), .write_full,
+    .write_data({head_word.data, head_word.last, head_word.bytes, 1'b0}), .write_full,
     .read_clk(tx_clk), .read_reset(fifo_reset), .read_enable(head_pop),
     .read_data, .read_valid(head_valid), .read_level);
 
@@ -101,7 +137,7 @@ module tx_fifo
       frames_written <= '0;
       frames_gray    <= '0;
     end else begin
-      last_delay <= {last_delay[0], write_enable && in_data.last};
+      last_delay <= {last_delay[0], write_enable && head_word.last};
       if (last_delay[1]) begin
         frames_written <= frames_written + 1'b1;
         frames_gray    <= (frames_written + 1'b1) ^ ((frames_written + 1'b1) >> 1);

@@ -445,11 +445,15 @@ module tb_egress;
     tx_ready[a] <= (mac_level[a] < MAC_FIFO_WORDS - 2);
   endtask
 
-  // no port takes or offers a transfer while in reset
+  // no port takes or offers a transfer while in reset; the ports are
+  // registers, so they follow the reset a clock later
   int reset_violations = 0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) reset_seen <= reset;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset && reset_seen) begin
       for (int l = 0; l < TAPS; l++)
         if (egress_ready[l])
           reset_violations++;
