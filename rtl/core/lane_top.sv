@@ -48,6 +48,33 @@ module parser_lane
 
   assign slots_used = tail - head;
 
+  // input skid of two words; the ready goes back to the port's region, so it
+  // is a register that promises room for one more word
+  stream32_t  skid_data [2];
+  logic [1:0] skid_count;
+  logic       skid_out;
+  stream32_t  word;
+  logic       word_valid, word_take, word_fire;
+
+  assign word       = skid_data[skid_out];
+  assign word_valid = skid_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_ready)
+      skid_data[skid_out ^ skid_count[0]] <= rx_data;
+
+    if (reset) begin
+      skid_count <= '0;
+      skid_out   <= 1'b0;
+      rx_ready   <= 1'b0;
+    end else begin
+      skid_count <= skid_count + 2'(rx_valid && rx_ready) - 2'(word_fire);
+      if (word_fire)
+        skid_out <= !skid_out;
+      rx_ready <= (skid_count + 2'(rx_valid && rx_ready) - 2'(word_fire)) < 2'd2;
+    end
+  end
+
   // ingress
   typedef enum logic [1:0] {INGRESS_IDLE, INGRESS_STORE, INGRESS_DROP} ingress_t;
   ingress_t    ingress;
@@ -55,7 +82,7 @@ module parser_lane
   logic        buffer_full, frame_long;
   logic [11:0] frame_bytes, next_bytes;
   logic [2:0]  word_count;
-  logic        rx_fire, frame_bad, store_fire, store_overflow, store_write;
+  logic        frame_bad, store_fire, store_overflow, store_write;
   logic        count_bad, count_full;
 
   logic            parser_start, parser_cancel, parser_in_ready, parser_idle;
@@ -66,26 +93,26 @@ module parser_lane
   logic [3:0]      parser_frame;
   logic            clearing;
 
-  assign rx_fire        = rx_valid && rx_ready;
-  assign word_count     = (rx_data.last && rx_data.bytes != 2'd0) ? {1'b0, rx_data.bytes} : 3'd4;
+  assign word_fire      = word_valid && word_take;
+  assign word_count     = (word.last && word.bytes != 2'd0) ? {1'b0, word.bytes} : 3'd4;
   assign next_bytes     = frame_bytes + {9'd0, word_count};
-  assign frame_bad      = rx_data.status != FRAME_GOOD;
-  assign store_fire     = ingress == INGRESS_STORE && rx_valid && parser_in_ready;
+  assign frame_bad      = word.status != FRAME_GOOD;
+  assign store_fire     = ingress == INGRESS_STORE && word_valid && parser_in_ready;
   assign store_overflow = buffer_full || frame_long;
   assign store_write    = store_fire && !store_overflow;
 
   // slots_full lags the ring by a clock, which is safe because the parser is
   // busy for more than ten clocks after every frame that takes a slot
-  assign parser_start = !reset && !clearing && ingress == INGRESS_IDLE && rx_valid && parser_idle && !slots_full;
-  assign parser_cancel = store_fire && (store_overflow || (rx_data.last && (frame_bad || path_full)));
+  assign parser_start = !reset && !clearing && ingress == INGRESS_IDLE && word_valid && parser_idle && !slots_full;
+  assign parser_cancel = store_fire && (store_overflow || (word.last && (frame_bad || path_full)));
 
   always_comb begin
-    rx_ready = 1'b0;
+    word_take = 1'b0;
     if (!reset)
       case (ingress)
-        INGRESS_STORE: rx_ready = parser_in_ready;
-        INGRESS_DROP:  rx_ready = 1'b1;
-        default:       rx_ready = 1'b0;
+        INGRESS_STORE: word_take = parser_in_ready;
+        INGRESS_DROP:  word_take = 1'b1;
+        default:       word_take = 1'b0;
       endcase
   end
 
@@ -106,15 +133,15 @@ module parser_lane
           ingress <= INGRESS_STORE;
           frame_bytes <= '0;
           frame_long <= 1'b0;
-        end else if (rx_valid && parser_idle && !clearing) begin
+        end else if (word_valid && parser_idle && !clearing) begin
           ingress <= INGRESS_DROP;
         end
 
       INGRESS_STORE:
-        if (rx_fire) begin
+        if (word_fire) begin
           if (store_overflow) begin
             write_pointer <= frame_base;
-            if (rx_data.last) begin
+            if (word.last) begin
               count_bad  <= frame_bad;
               count_full <= !frame_bad;
               ingress <= INGRESS_IDLE;
@@ -126,7 +153,7 @@ module parser_lane
             frame_bytes <= next_bytes;
             // every word but the last adds four bytes
             frame_long <= frame_bytes > 12'(MAX_FRAME_BYTES - 8);
-            if (rx_data.last) begin
+            if (word.last) begin
               ingress <= INGRESS_IDLE;
               if (frame_bad || path_full) begin
                 write_pointer <= frame_base;
@@ -144,7 +171,7 @@ module parser_lane
         end
 
       INGRESS_DROP:
-        if (rx_fire && rx_data.last) begin
+        if (word_fire && word.last) begin
           count_bad  <= frame_bad;
           count_full <= !frame_bad;
           ingress <= INGRESS_IDLE;
@@ -153,7 +180,7 @@ module parser_lane
       default: ingress <= INGRESS_IDLE;
     endcase
 
-    if (store_write && rx_data.last && !frame_bad && !path_full) begin
+    if (store_write && word.last && !frame_bad && !path_full) begin
       slot_start[tail[3:0]]  <= frame_base;
       slot_length[tail[3:0]] <= next_bytes[10:0];
     end
@@ -174,9 +201,9 @@ module parser_lane
     .reset           (reset),
     .start           (parser_start),
     .cancel          (parser_cancel),
-    .in_data         (rx_data.data),
+    .in_data         (word.data),
     .in_count        (word_count),
-    .in_last         (rx_data.last),
+    .in_last         (word.last),
     .in_valid        (store_write),
     .in_ready        (parser_in_ready),
     .idle            (parser_idle),
@@ -266,7 +293,7 @@ module parser_lane
     .clk           (clk),
     .write_enable  (store_write),
     .write_address (write_pointer[10:0]),
-    .write_data    (rx_data.data),
+    .write_data    (word.data),
     .read_enable   (read_issue),
     .read_address  (read_pointer),
     .read_data     (read_data)

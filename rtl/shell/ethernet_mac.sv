@@ -39,10 +39,26 @@ module ethernet_mac
     .clk(rx_clk), .reset(rx_reset), .rx_byte, .rx_valid(rx_byte_valid), .rx_error,
     .word_valid, .word_data, .word_start, .word_last, .word_bytes, .word_status);
 
+  stream32_t fifo_data;
+  logic      fifo_valid, fifo_ready;
+
   rx_fifo rx_buffer (
     .rx_clk, .rx_reset, .word_valid, .word_data, .word_start, .word_last, .word_bytes, .word_status,
-    .core_clk, .core_reset, .out_data(rx_data), .out_valid(rx_valid), .out_ready(rx_ready),
+    .core_clk, .core_reset, .out_data(fifo_data), .out_valid(fifo_valid), .out_ready(fifo_ready),
     .partial_dropped);
+
+  // output register toward the parser lane, whose ready is a register of its
+  // input skid
+  assign fifo_ready = !rx_valid || rx_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (fifo_ready)
+      rx_data <= fifo_data;
+    if (core_reset)
+      rx_valid <= 1'b0;
+    else if (fifo_ready)
+      rx_valid <= fifo_valid;
+  end
 
   // transmit
   logic        fifo_reset, head_valid, head_last, head_pop, frame_ready;
