@@ -249,7 +249,10 @@ The shell instantiates ``npb_core`` with parameter ``ANALYZERS`` (4 or 6,
 Port                    Direction  Meaning
 ======================  =========  ============================================
 clk                     in         core_clk
-reset                   in         core domain reset, active high, synchronous
+reset_root              in         core domain reset, active high,
+                                   synchronous. Each unit takes it through a
+                                   register of its own (``core_reset_leaf``),
+                                   so it acts one clock later
 rx_data[TAPS]           in         ``stream32_t`` from each tap's receive FIFO
 rx_valid[TAPS]          in
 rx_ready[TAPS]          out
@@ -270,8 +273,11 @@ sram_restart            in         one-clock pulse when the SRAM domain leaves
 reg_request             in         ``reg_request_t``
 reg_rdata               out        32 bits
 flush_busy              out        a flush is running (STATUS[24])
-irq_events              out        [0] analyzer link change, [1] table full,
-                                   [2] zero (parity is counted in the
-                                   shell), [3] pending overflow, one clock
-                                   each
+irq_events              out        [0] change of a filtered analyzer link,
+                                   [1] table full, [2] zero (parity is
+                                   counted in the shell), [3] pending
+                                   overflow, one clock each. The shell uses
+                                   [1] and [3] only
+any_analyzer_live       out        at least one analyzer is live
+                                   (``status_led_n[1]``)
 ======================  =========  ============================================

@@ -1,13 +1,25 @@
 Interface
 =========
 
-The top level ``npb_top`` has one port list for both variants. The parameter
-``ANALYZERS`` (4 or 6) selects which Ethernet ports are taps and which are
-analyzers, as listed in the data formats chapter. Pin numbers and banks are in
-the pin and bank plan, clocks in the clocking chapter, and the timing of the
-RGMII and SRAM buses in their timing budgets. The behaviour behind every port
-is in the specification chapter, and the register map in the register map
-chapter.
+The top level ``npb_top`` has one port list for both variants. Pin numbers and
+banks are in the pin and bank plan, clocks and resets in the clocking chapter,
+and the timing of the RGMII and SRAM buses in their timing budgets. The
+behaviour behind every port is in the specification chapter, and the register
+map in the register map chapter.
+
+Parameters
+----------
+
+==================  =======  ==================================================
+Parameter           Default  Meaning
+==================  =======  ==================================================
+ANALYZERS           4        4 or 6. Selects which Ethernet ports are taps and
+                             which are analyzers, as listed in the data
+                             formats chapter
+SRAM_FORWARD_PHASE  261      lag of ``sram_clk`` behind the internal SRAM
+                             clock in degrees, rounded to a 9-degree step
+                             (clocking chapter, Output phases)
+==================  =======  ==================================================
 
 Top-level ports
 ---------------
@@ -15,9 +27,11 @@ Top-level ports
 ==================  ====  =====  ========  ===================================
 Port                Bits  Dir    Standard  Function
 ==================  ====  =====  ========  ===================================
-ref_clk             1     in     2.5 V     25 MHz oscillator, PLL input only
+ref_clk             1     in     2.5 V     25 MHz oscillator, plus or minus
+                                           100 ppm, PLL input only
 board_reset_n       1     in     3.3 V     board reset, active low,
-                                           asynchronous
+                                           asynchronous, low for at least
+                                           100 ns
 rgmii_rxc           8     in     2.5 V     receive clock of each PHY, 125 MHz
                                            plus or minus 100 ppm
 rgmii_rx_ctl        8     in     2.5 V     RX_DV on the rising edge, RX_DV
@@ -27,8 +41,8 @@ rgmii_rxd           32    in     2.5 V     4 bits a port, low nibble on the
 rgmii_txc           8     out    2.5 V     125 MHz transmit clock, 1.8 ns (81
                                            degrees) after the data
 rgmii_tx_ctl        8     out    2.5 V     TX_EN rising, TX_EN XOR TX_ER
-                                           falling. TX_ER only ends a frame
-                                           cut by a core reset
+                                           falling. TX_ER marks a transmit
+                                           FIFO underrun
 rgmii_txd           32    out    2.5 V     4 bits a port, low nibble on the
                                            rising edge
 phy_int_n           8     in     2.5 V     PHY interrupt, active low,
@@ -36,7 +50,8 @@ phy_int_n           8     in     2.5 V     PHY interrupt, active low,
 phy_link            8     in     2.5 V     PHY link indication, high when up,
                                            asynchronous
 phy_reset_n         2     out    2.5 V     left (ports 0 to 3) and right
-                                           (ports 4 to 7) PHY reset
+                                           (ports 4 to 7) PHY reset, active
+                                           low
 mdc                 2     out    2.5 V     left and right management clock,
                                            2.25 MHz while a frame runs
 mdio                2     inout  2.5 V     left and right management data
@@ -49,11 +64,12 @@ sram_we_n           1     out    1.8 V     write, low for a write access
 sram_adv_ld         1     out    1.8 V     low loads a new address, never
                                            high (no bursts)
 sram_oe_n           1     out    1.8 V     output enable, low while the SRAM
-                                           domain is out of reset. Falls five
-                                           SRAM clocks after the reset ends,
-                                           rises five after it begins or
-                                           after the last held write is
-                                           sent, whichever is later
+                                           domain is out of reset. Falls on
+                                           the sixth SRAM clock edge after
+                                           the reset ends, rises on the sixth
+                                           after it begins or after the last
+                                           held write is sent, whichever is
+                                           later
 sram_cen_n          1     out    1.8 V     clock enable, as ``sram_oe_n``
 sram_zz             1     out    1.8 V     sleep, always low
 sram_bw_n           4     out    1.8 V     byte writes, always all low
@@ -70,17 +86,72 @@ status_led_n        4     out    3.3 V     status LEDs, low is lit
 Each Ethernet port ``p`` uses ``rgmii_rxd[4p+3:4p]``, ``rgmii_txd[4p+3:4p]``
 and bit ``p`` of every other 8-bit port. The management buses, PHY resets and
 LEDs of ports 0 to 3 are on the left bank pair and those of ports 4 to 7 on the
-right.
+right. The PHY interrupts, both MDIO lines, ``spi_cs_n`` and ``board_reset_n``
+have the weak internal pull-up.
+
+The transmit clock is ``ref_clk`` times five, so the transmit line rate has
+the tolerance of the oscillator. A receive clock that stops holds its receive
+domain in reset until it has run steadily again (clocking chapter, Receive
+clock presence). STATUS[15:8] shows which receive clocks are present.
 
 Reset and power-up
 ~~~~~~~~~~~~~~~~~~
 
-While ``board_reset_n`` is low, every output is at its reset value: RGMII
-outputs low, ``phy_reset_n`` low, ``mdc`` low, ``mdio`` released, SRAM
-``sram_ce_n``, ``sram_we_n`` and ``sram_cen_n`` high with ``sram_dq``
-released, ``spi_miso`` low, ``host_irq_n`` high, and every LED dark. The
-``phy_reset_n`` outputs stay low for 10 ms after the core PLL locks. The first
-MDIO frame should be started after they rise.
+Any low level on ``board_reset_n`` sets every reset synchronizer at once,
+because the pin acts on their asynchronous set inputs. The 100 ns minimum is
+a margin chosen over that set, not a figure derived from the design. The pin
+does not reset the PLLs, whose reset inputs are tied low, so every clock keeps
+running through a board reset. ``base_reset`` ends two core clocks after
+``board_reset_n`` is high and the core PLL is locked, and every other domain
+leaves reset as the clocking chapter gives.
+
+==================  ===========  =============================================
+Output              Reset        Level in reset
+==================  ===========  =============================================
+rgmii_txc           none         keeps toggling
+rgmii_tx_ctl,       transmit,    low. A transmit reset stops a frame on the
+rgmii_txd           core         line within two ``tx_clk`` cycles without
+                                 TX_ER, and a core reset ends it through an
+                                 underrun (RGMII)
+phy_reset_n         base_reset   low, and for 900,001 core clocks (10.0 ms)
+                                 after ``base_reset`` ends
+mdc, mdio           core         ``mdc`` low and ``mdio`` released from the
+                                 second core clock of the reset. A running
+                                 frame is cut off
+sram_clk            none         keeps toggling
+sram_ce_n,          SRAM         the writes that the sequencer holds when the
+sram_we_n,                       reset begins are still sent. Then
+sram_dq                          ``sram_ce_n`` and ``sram_we_n`` are high and
+                                 ``sram_dq`` is released
+sram_oe_n,          SRAM         high, from the edge given in the port table
+sram_cen_n
+sram_address        none         no reset, holds an undefined value
+spi_miso            none         not reset. Chip select high clears it, and a
+                                 read that overlaps a core reset returns zero
+host_irq_n          core         high
+port_led_n,         base_reset   dark. A core reset alone leaves them running
+status_led_n
+==================  ===========  =============================================
+
+``phy_reset_n`` goes low only with ``base_reset``, that is for a board reset
+or a loss of lock of the core PLL, and not for a core soft reset or any other
+domain reset. The first MDIO frame should be started after it rises.
+
+PHY link and interrupt
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``phy_link`` pin passes a two-flop synchronizer and then the link
+register in the core domain. Only ``base_reset`` clears the link register, so
+it keeps following the pins through a core reset. The link register drives
+STATUS[23:16], the analyzer's STATE[0] and the analyzer's 10 us link filter
+(specification, Liveness). The port LEDs take the synchronized pins directly.
+
+IRQ_STATUS[0] is set by any change of a synchronized ``phy_link`` pin, before
+the filter, and by any falling edge of a synchronized ``phy_int_n``, on all
+eight ports. An interrupt that stays low sets the bit once, and a change
+during a core reset sets nothing. ``phy_int_n`` has no other use.
+``host_irq_n`` is a register loaded from IRQ_STATUS and IRQ_ENABLE, so it
+follows them one core clock later, and it is high during a core reset.
 
 Status outputs
 ~~~~~~~~~~~~~~
@@ -88,9 +159,13 @@ Status outputs
 =================  ===========================================================
 Output             Lit (low) while
 =================  ===========================================================
-port_led_n[p]      the port's PHY link is up, dark for 25 ms after each frame
-                   sent or received, at most once every 50 ms
-status_led_n[0]    every PLL is locked and no clock domain is in reset
+port_led_n[p]      the port's synchronized PHY link is up, except for 12.5 ms
+                   (1,125,001 core clocks) after each frame that the port
+                   passes to the core or takes whole into its transmit FIFO.
+                   Every frame restarts the dark time, so steady traffic
+                   keeps the LED dark
+status_led_n[0]    every PLL is locked and no clock domain is in reset. A
+                   receive domain held for an absent receive clock counts
 status_led_n[1]    at least one analyzer is live
 status_led_n[2]    IRQ_STATUS[1] (table full) is set
 status_led_n[3]    IRQ_STATUS[2] or IRQ_STATUS[3] is set
@@ -104,6 +179,13 @@ The receive side captures ``rgmii_rxd`` and ``rgmii_rx_ctl`` on both edges of
 launches data on both edges of ``tx_clk`` and forwards ``rgmii_txc`` from a
 copy 1.8 ns (81 degrees) later, so the PHY needs no delay of its own. The skew budget of each
 bus is in the RGMII timing budget.
+
+A frame whose transmit FIFO runs dry before its last word, an underrun, gets
+one more byte time with TX_EN and TX_ER set and then ends, and the MAC skips
+the rest of its words. The start threshold keeps this to a core stall of more
+than 2 us within a frame (clocking chapter, Port FIFOs), and to a core reset,
+which empties the FIFO. A frame whose words have all been read, so that only
+padding or FCS remains, completes.
 
 SRAM
 ~~~~
@@ -122,36 +204,59 @@ SPI host port
 
 The host port is SPI mode 0 (data sampled on the rising edge of ``spi_sclk``
 and changed on the falling edge), most significant bit first, 64 bits a
-transaction, framed as in the data formats chapter.
+transaction, framed as in the data formats chapter. Flip-flops in the fabric
+take ``spi_mosi`` on the rising edge, and ``spi_miso`` leaves from a flip-flop
+clocked on the falling edge. The high time of ``spi_sclk`` bounds the path
+from the bit counter, on the rising edge, to that flip-flop. Chip select high
+clears the shift logic and ``spi_miso`` asynchronously. No reset acts on the
+``spi_sclk`` side.
 
 ======================================  =======================================
 Item                                    Value
 ======================================  =======================================
 ``spi_sclk`` frequency                  at most 25 MHz
+``spi_sclk`` high time and low time     at least 20 ns each
 ``spi_cs_n`` low to first rising edge   at least 40 ns
 last rising edge to ``spi_cs_n`` high   at least 40 ns
 ``spi_cs_n`` high between transactions  at least 200 ns
-read turnaround                         8 bit times, 320 ns at 25 MHz
+rising edge of bit 40 to bit 31 on      8.5 bit times, 340 ns at 25 MHz
+``spi_miso``
+rising edge of bit 40 to read data      4 to 5 core clocks, 6 (67 ns) when the
+ready                                   synchronizer resolves a clock late
+rising edge of bit 0 to write executed  3 to 5 core clocks (56 ns)
 ======================================  =======================================
 
-A write is executed when its 64th bit is received. A read is issued when bit
-40, the last address bit and the 24th bit received, arrives, and its data
-leave on ``spi_miso`` from bit 31. The core has the turnaround, 8 bit times,
-to answer. The read data are ready about 56 ns after bit 40 arrives, 244 ns
-before the falling edge that puts bit 31 on ``spi_miso``. A transaction cut
-short by ``spi_cs_n`` going high has no effect, and the next
+A write is executed when its 64th bit, bit 0, is received. A read is issued at
+the rising edge of bit 40, the last address bit and the 24th bit received, and
+its data leave on ``spi_miso`` from the falling edge after bit 32, which puts
+out bit 31. The times in the table leave the core at least 273 ns to spare. A
+transaction cut short by ``spi_cs_n`` going high has no effect, and the next
 transaction starts clean because chip select clears the shift logic.
+
+The host changes ``spi_mosi`` on the falling edge, so at 25 MHz it is stable
+for 20 ns on each side of the rising edge that takes it. ``spi_miso`` changes
+after each falling edge and holds until the next one, and its delay plus the
+host's setup time must fit in the low time of ``spi_sclk``. The routed-delay
+check of the pin and bank plan (Asynchronous pins) does not cover the SPI
+pins, so the setup and hold of ``spi_mosi`` at the device and the output delay
+of ``spi_miso`` have no figure.
 
 MDIO
 ~~~~
 
 The MDIO register starts one clause 22 frame on the left or right bus. ``mdc``
-runs at 2.25 MHz during the frame only. ``mdio`` is driven on the falling edge
-of ``mdc`` and sampled on the rising edge, and released during the turnaround
-of a read. The frame ends on the falling edge of ``mdc`` after the last bit,
-where ``mdio`` is released, so the last bit keeps the full hold time. MDIO[31]
-reads 1 until the frame ends. A read's data are in MDIO[15:0] when MDIO[31]
-reads 0.
+runs at 2.25 MHz (a half period of 20 core clocks) during the frame only, and
+only on that side. The master drives ``mdio`` push-pull, changing it with the
+falling edge of ``mdc``. It releases the line during the turnaround and data
+of a read and between frames, where the pull-up holds it high. In a read the
+master takes each data bit from the pin five core clocks (56 ns) before the
+flip-flop of ``mdc`` rises. The frame ends on the falling edge of ``mdc`` after
+the last bit, where ``mdio`` is released, so the last bit keeps the full hold
+time. MDIO[31] reads 1 from the write that starts the frame until it ends. A
+read's data are in MDIO[15:0] when MDIO[31] reads 0. A core reset cuts off a
+running frame. The pin and bank plan bounds the routed delays of ``mdc`` and
+``mdio`` and derives the setup and hold at the PHY from them (Asynchronous
+pins).
 
 Registers
 ---------
@@ -162,12 +267,28 @@ and reset value. These rules apply to all of them.
 =======================================  ======================================
 Case                                     Result
 =======================================  ======================================
-read of a counter in the clock it        the value before the increment
-increments
+read of a counter in the clock it        the value before the increment. The
+increments                               lane counters trail their events by
+                                         up to 10 core clocks, and the pending
+                                         block counters and the analyzer
+                                         RELEASED by up to 15 (2x6 variant:
+                                         17), so a read can miss the events of
+                                         that time
+read of a lane counter up to 8 core      may return the count from before the
+clocks, or of a pending block counter    reset, because their RAM is cleared
+or analyzer RELEASED up to 16 core       one count a clock after it. Only a
+clocks, after a core reset ends          board reset or a loss of core PLL
+                                         lock can be followed by a read so
+                                         soon
+read during a flush                      executed as usual. CONTROL[0] and
+                                         STATUS[24] read 1, and SESSIONS,
+                                         VIRTUAL_LOAD and STASH read zero once
+                                         the flush has cleared them. A flush
+                                         clears no counter
 IRQ_STATUS write of 1 in the clock a     the bit stays set
 new event for that bit occurs
-write of CONTROL[0] while a flush runs   ignored
-write of MDIO while MDIO[31] reads 1     ignored
+write of MDIO with bit 31 clear, or      ignored
+while MDIO[31] reads 1
 write of CONFIG with a weight outside    the weight and the virtual load are
 1, 2, 3, 4, 6, 12                        unchanged. The enable bit is taken
 write of PENDING_TIMEOUT                 applies to every pending queue from
@@ -175,19 +296,32 @@ write of PENDING_TIMEOUT                 applies to every pending queue from
                                          created before the write
 write of HOLD_TIME                       applies to hold times that start
                                          after the write
-write of AGE_LIMIT or AGE_PERIOD         applies from the next sweep or
+write of AGE_LIMIT                       applies to every session and slot
+                                         examined after the write, including
+                                         the rest of a running sweep or
                                          scrubber pass
-RESET bit 1 to 15 set                    its domain is held in reset until the
+write of AGE_PERIOD                      applies from the next second. Once a
+                                         second a sweep becomes due when the
+                                         seconds since the last one became
+                                         due, that second included, reach
+                                         AGE_PERIOD. Zero stops further sweeps
+                                         from becoming due
+RESET bit 1, 2 or 8 to 15 set            its domain is held in reset until the
                                          bit is cleared. A core reset clears
                                          the register and so releases them
+RESET bit 3 to 7 set                     stored and read back, resets nothing
 RESET[0]                                 pulses the core reset as the clocking
                                          chapter describes. The SPI
                                          transaction that wrote it completes
-                                         normally
+                                         normally. Hold bits written with it
+                                         reset their domains for only two
+                                         core clocks and the release of each
+                                         domain's synchronizer, because the
+                                         core reset clears the register
 =======================================  ======================================
 
 Each register write takes effect at the end of the core clock on which its
-owner decodes it, 4 to 12 core clocks after the 64th bit. A register read
+owner decodes it, at the time the SPI host port section gives. A register read
 returns the register's value on the core clock of its request.
 
 Unit boundaries
@@ -242,6 +376,11 @@ model and the testbench accept either.
 =====================================  ========================================
 Requests                               Outcome
 =====================================  ========================================
+requests of several lanes to the       taken in engine order, which the rows
+table engine                           below use: the request that has waited
+                                       longest first, and of requests that
+                                       arrived in one clock, the lowest lane
+                                       first
 frames of one key from two lanes,      engine order, the lower lane first.
 complete in one clock                  Each frame sees the state left by the
                                        other
@@ -270,6 +409,10 @@ age sweep and a lookup of one session  through the map port. A hit before the
                                        sweep clears idle, a sweep that frees
                                        the session first leaves the key
                                        unbound, order free
+CONTROL[1] cleared during a scrubber   the scrubber finishes the bucket it
+pass                                   holds and reads no further bucket. Its
+                                       schedule runs on, so setting the bit
+                                       again resumes at the bucket then due
 drain end and a frame of the key       engine order. A frame before the drain
                                        end is answered pending and the drain
                                        end busy, a frame after it is direct.
@@ -290,6 +433,8 @@ drain end and a logged report of the   the drain end takes the count when it
 same queue                             leaves the ordered path, and the report
                                        behind it waits. A count above zero
                                        gives busy and a later drain end
+frames of two lanes for the pending    granted per frame in round-robin
+log                                    order, as for an egress queue
 control message with no token left     answered discard before any table
                                        access, counted in CONTROL_DROPS
 timeout and a binding of one queue     applied in the order the manager sees
@@ -302,6 +447,16 @@ host flush during traffic              frames accepted before the flush starts
                                        follow the old table, frames during it
                                        go by fallback, frames after it find an
                                        empty table
+write of 1 to CONTROL[0] during a      one more full flush follows the
+flush, or in the clock it ends         running one. A write while a flush
+                                       still waits to start joins it
+                                       (specification, Flush)
+link loss during a flush               the flush does not delay the loss
+                                       (STATE, epoch), and a rebind pass
+                                       starts. The session map takes no scan
+                                       while it clears, and the pass then
+                                       runs over the cleared map and moves
+                                       nothing
 weight or enable write during traffic  applied between two engine requests. A
                                        session chosen within 1 us of the write
                                        may use either value
@@ -326,9 +481,14 @@ another SRAM pair                      write is passed by at most eight reads.
 a read and an earlier write to the     the write reaches the SRAM first and
 same SRAM pair                         the read returns the new data, when
                                        both come from one client or the write
-                                       comes from a higher client
+                                       comes from a client of higher priority
+                                       (lower number)
 SPI access during a core reset         the SPI side completes. A write has no
                                        effect and a read returns zero
+two SPI writes to one register         executed in the order of their
+                                       transactions, the later value stays
+core reset during an MDIO frame        the frame is cut off (MDIO), and
+                                       MDIO[31] reads 0 after the reset
 SPI access in the first clock after a  executed normally, because the toggle
 core reset ends                        reference was loaded from the
                                        synchronized input when the reset ended

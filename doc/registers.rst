@@ -2,9 +2,12 @@ Register map
 ============
 
 Registers are 32 bits wide at 16-bit word addresses. Counters are free-running
-32-bit counts that wrap and are never cleared by a read. A write to a
-read-only register or an unmapped address is ignored, and a read of an
-unmapped address returns zero.
+32-bit counts that wrap and are never cleared by a read. Every counter is
+zero after a core reset, and nothing else clears one, neither a flush nor a
+reset of another domain. Bits outside a register's fields read zero. A write to
+a read-only register or an unmapped address is ignored, and a read of an
+unmapped address returns zero. The interface chapter gives the rules for
+reads and writes that meet other events.
 
 Global registers
 ----------------
@@ -14,29 +17,40 @@ Address  Name             Type  Contents
 =======  ===============  ====  ===============================================
 0x0000   ID               RO    0x4E504231
 0x0001   VARIANT          RO    [3:0] taps, [7:4] analyzers, [15:8] revision
+                                (value 1)
 0x0002   RESET            RW    [0] core soft reset (pulse, reads 0),
                                 [1] SRAM domain, [2] transmit domain,
-                                [15:8] receive domain of port 0 to 7;
-                                bits 1 to 15 hold their domain in reset while set
-0x0003   CONTROL          RW    [0] flush table (write 1, reads 1 while busy),
-                                [1] scrubber enable (reset 1)
+                                [15:8] receive domain of port 0 to 7.
+                                These bits hold their domain in reset while
+                                set. Bits [7:3] are stored and read back and
+                                reset nothing
+0x0003   CONTROL          RW    [0] flush table (write 1, reads 1 while busy,
+                                also after every core reset until its flush
+                                ends), [1] scrubber enable (reset 1), loaded
+                                by every write. Age sweeps run whatever its
+                                value
 0x0004   STATUS           RO    [2:0] PLL lock (core, transmit, SRAM),
                                 [15:8] receive clock present,
                                 [23:16] PHY link, [24] flush busy
 0x0005   PENDING_TIMEOUT  RW    [14:0] timeout in microseconds, 1 to 30,000
-                                (reset 30,000); larger values read back 30,000
+                                (reset 30,000). Zero is stored as 1, and
+                                larger values read back 30,000
 0x0006   AGE_LIMIT        RW    [3:0] sweeps without traffic before a session
                                 is freed, 0 never (reset 4)
 0x0007   HOLD_TIME        RW    [15:0] recovery hold time in microseconds
                                 (reset 2,000); reads back as written, and
                                 a value below 1,000 is used as 1,000
-0x0008   IRQ_STATUS       W1C   [0] link change, [1] table full,
+0x0008   IRQ_STATUS       W1C   [0] PHY pin event, [1] table full,
                                 [2] SRAM parity error, [3] pending overflow
-0x0009   IRQ_ENABLE       RW    as IRQ_STATUS; host_irq_n is low while any
-                                enabled bit is set
+                                (reset 0). Bit 0 is set by a change of any
+                                synchronized phy_link pin and by a falling
+                                edge of any synchronized phy_int_n
+0x0009   IRQ_ENABLE       RW    as IRQ_STATUS (reset 0). host_irq_n is low
+                                while any enabled bit is set
 0x000A   MDIO             RW    [31] start and busy, [30] read, [29] right
                                 side, [25:21] PHY, [20:16] register,
-                                [15:0] data
+                                [15:0] data. A write with [31] clear starts
+                                nothing
 0x000B   PARITY_ERRORS    RO    SRAM words read with bad parity
 0x000C   AGE_PERIOD       RW    [15:0] seconds between age sweeps (reset 60);
                                 0 stops the sweeps
@@ -57,11 +71,13 @@ Offset  Name             Type  Contents
                                10 us filter), [1] live, [2] in hold time,
                                [3] in service,
                                [7:4] down-epoch
-2       SESSIONS         RO    bound sessions
+2       SESSIONS         RO    [16:0] bound sessions
 3       VIRTUAL_LOAD     RO    [19:0] virtual load
 4       TX_FRAMES        RO    frames sent
 5       TX_BYTES         RO    bytes sent, without FCS
-6       DROPS            RO    frames dropped by the egress queue
+6       DROPS            RO    frames dropped by the egress queue, and
+                               pending log records dropped while their
+                               session is on this analyzer
 7       RELEASED         RO    frames released from the pending log
 8       FALLBACK         RO    frames sent by the fallback hash
 ======  ===============  ====  ================================================
@@ -115,7 +131,7 @@ Offset  Name                Type  Contents
 2       INSERTS             RO    keys inserted
 3       INSERT_FAILS        RO    keys not inserted for a full table
 4       RELOCATIONS         RO    entries moved to their alternate bucket
-5       STASH               RO    stash entries in use
+5       STASH               RO    [4:0] stash entries in use
 6       ALTERNATE_READS     RO    lookups that read the alternate bucket
 7       SESSIONS_ALLOCATED  RO    sessions allocated
 8       SESSIONS_FREED      RO    sessions freed by their last connection
@@ -137,12 +153,12 @@ Block at 0x0500.
 ======  ==================  ====  =============================================
 Offset  Name                Type  Contents
 ======  ==================  ====  =============================================
-0       QUEUES              RO    pending queues in use
+0       QUEUES              RO    [15:0] pending queues in use
 1       ENQUEUED            RO    frames written to the log
 2       RELEASED            RO    frames released to their session's analyzer
 3       TIMEOUTS            RO    queues released by the timeout
 4       TIMEOUT_FRAMES      RO    frames released by the timeout
 5       EARLY_TIMEOUTS      RO    queues timed out early for a full log or pool
 6       RECORD_DROPS        RO    records dropped from a full log
-7       LOG_USED            RO    pairs of the log in use
+7       LOG_USED            RO    [19:0] pairs of the log in use
 ======  ==================  ====  =============================================

@@ -982,7 +982,8 @@ RAM is cleared. The MDIO register runs one clause 22 frame at a time on the
 left or the right bus, with MDC at 2.25 MHz (a half period of 20 core clocks,
 within the 2.5 MHz of IEEE 802.3 clause 22). ``host_irq_n`` is low while any
 bit is set in both IRQ_STATUS and IRQ_ENABLE. IRQ_STATUS[0] is set by a change
-of any filtered PHY link and by any ``phy_int_n`` going low.
+of any synchronized ``phy_link`` pin, before the link filter, and by a falling
+edge of any synchronized ``phy_int_n``, on all eight ports.
 
 Statistics
 ~~~~~~~~~~
@@ -1016,8 +1017,8 @@ pending LOG_USED    pairs from the oldest live record to the write point
 The lane counters and the event counters of the pending block (ENQUEUED,
 RELEASED, TIMEOUTS, TIMEOUT_FRAMES, EARLY_TIMEOUTS, RECORD_DROPS and the
 analyzer RELEASED) are each kept in distributed RAM behind one adder, so a
-read returns a count a few clocks behind its events, at most 15 clocks for
-the pending block. QUEUES and LOG_USED are exact.
+read returns a count a few clocks behind its events, as the interface chapter
+gives under Registers. QUEUES and LOG_USED are exact.
 
 Flush
 ~~~~~
@@ -1029,8 +1030,8 @@ every other turn of its walk to a due timeout or to the log tail, so LOG_USED
 stays exact while it runs. A flush that starts while the manager still walks
 an earlier one starts its walk again from queue 0. Every bucket, the stash and
 the fragment table are cleared, the session map is cleared to zero (every
-session invalid, the reserved ones included), and every count and virtual load
-returns to zero.
+session invalid, the reserved ones included), and every session count
+(SESSIONS) and virtual load returns to zero. No counter is cleared.
 
 The flush writes the 524,288 table pairs through SRAM client 0. Each pair
 takes two SRAM clocks, so the flush lasts 524,288 x 2 / 133.33 MHz = 7.86 ms
@@ -1042,6 +1043,11 @@ STATUS[24] read 1. A core reset starts the same flush. The session map then
 clears itself first (32,768 clocks, 0.36 ms), and the table flush starts when
 that clear ends, so a flush after a core reset ends 740,557 core clocks (8.23
 ms) after the core leaves reset.
+
+A write of 1 to CONTROL[0] while a flush runs, or in the clock it ends,
+requests one more full flush, however many such writes there are, and it
+starts as soon as the running one has ended. A write while a flush still waits to start, as during the session map's
+own clear after a core reset, is taken by that flush.
 
 Order guarantees
 ----------------
