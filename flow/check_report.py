@@ -12,7 +12,7 @@ from pathlib import Path
 ASYNC_INPUT_LIMIT = 11.1
 ASYNC_OUTPUT_LIMIT = 11.1
 ASYNC_INPUTS = re.compile(r"^(phy_link|phy_int_n|mdio)\[\d\]$")
-ASYNC_OUTPUTS = re.compile(r"^(port_led_n|phy_reset_n|status_led_n|mdc|mdio)(\[\d\])?$")
+ASYNC_OUTPUTS = re.compile(r"^(port_led_n|phy_reset_n|status_led_n|mdc|mdio|host_irq_n)(\[\d\])?$")
 CROSSING_LIMIT = 8.0
 CROSSING_NETS = re.compile(r"\.(write_gray|read_gray|frames_gray)\[\d+\]$|presence\[\d\]\.monitor\.divider\[2\]$")
 
@@ -117,9 +117,9 @@ def check_one(path, log_path, frequency, pins, netlist_path=None):
         delays = async_pin_delays(report, path, pad_cells(netlist_path))
         inputs = sorted(k for k in delays if k[0] == "in")
         outputs = sorted(k for k in delays if k[0] == "out")
-        if len(inputs) != 18 or len(outputs) != 18:
+        if len(inputs) != 18 or len(outputs) != 19:
             raise ReportError(f"{path}: found {len(inputs)} asynchronous inputs and {len(outputs)} outputs, "
-                              "expected 18 and 18")
+                              "expected 18 and 19")
         for key in inputs + outputs:
             limit = ASYNC_INPUT_LIMIT if key[0] == "in" else ASYNC_OUTPUT_LIMIT
             if delays[key] > limit:
