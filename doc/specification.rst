@@ -230,11 +230,14 @@ Lookup
 ~~~~~~
 
 A lookup reads the primary bucket. When the key has no live match there and
-the primary's overflow count is not zero, it reads the alternate bucket. The
-stash is searched on every lookup. The lookup takes the first live match in
-the order primary slot 0, primary slot 1, alternate slot 0, alternate slot 1,
-stash. A match that is not live counts as a miss, and a key can then be
-inserted again beside it, since the scrubber clears the old copy.
+the primary's overflow count is not zero, it reads the alternate bucket. A
+slot of the primary whose read failed parity has lost its count bit, so the
+lookup then takes the count as 3 and reads the alternate bucket. The stash is
+searched on every lookup. The lookup takes the first live match in the order
+primary slot 0, primary slot 1, alternate slot 0, alternate slot 1, and the
+stash entries from the lowest-numbered up. A match that is not live counts as
+a miss, and a key can then be inserted again beside it, since the scrubber
+clears the old copy.
 
 When the first live match is a guest that is not pending and its primary has a
 free slot, the key is moved home before the match is used. It is written into
@@ -461,9 +464,13 @@ Stash entries return through the insert order. After bucket 4,095 and after
 every further 4,096th bucket up to bucket 262,143, the engine takes each live
 stash entry that is not pending through steps 1 to 5 of Insert with its slot
 contents, lowest-numbered entry first. The entry is emptied when a step places
-it, and stays as it is when none does. After the last bucket this follows the
-stash examination. RELOCATIONS counts the moves of steps 4 and 5 here as
-well. INSERTS and INSERT_FAILS do not count returns.
+it, and stays as it is when none does. After the last bucket each entry's
+return follows its examination. The checks within a pass clear and age
+nothing. The scrubber proposes each return as bucket, entry and expected
+contents, and the engine reads the entry's primary bucket and applies the
+return only while the entry still holds those contents. RELOCATIONS counts
+the moves of steps 4 and 5 here as well. INSERTS and INSERT_FAILS do not count
+returns.
 
 Analyzer assignment and health
 ------------------------------

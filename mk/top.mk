@@ -12,7 +12,7 @@ TOP_RTL = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, 'tests/top'); imp
 test: test-top-checker test-top-all
 
 test-top-checker:
-	$(TOP_PYTEST) tests/top/test_checker.py
+	$(TOP_PYTEST) tests/top/test_checker.py tests/top/test_table_reach.py
 
 test-top:
 	$(TOP_PYTEST) tests/top/test_top.py -k "$(VARIANT)"

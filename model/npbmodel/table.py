@@ -39,6 +39,7 @@ class Probe:
     tag: int
     primary: list = None
     alternate: list = None
+    damaged: bool = False     # a slot of the primary failed parity
 
 
 @dataclass
@@ -48,14 +49,10 @@ class Found:
     slot: dict = field(default_factory=dict)
 
 
-# the defaults give the table specified before run 2026-12-22-table-churn, these the one specified since
+# the defaults give the table specified before run 2026-12-22-table-churn, these the one specified
+# since, which the RTL builds and the top-level checker replays
 CHURN_OPTIONS = {"depth": 2, "insert_returns": True, "hit_returns": True, "stash_reinsert": True,
                  "stash_checks": 64, "empty_first": True, "hit_free": True, "guest_drop": True}
-
-
-# the table that the RTL builds, which the top-level checker replays
-TABLE_OPTIONS = {"stash_returns": False, "empty_first": True, "hit_returns": True, "hit_free": True,
-                 "insert_returns": True, "guest_drop": True}
 
 
 class Table:
@@ -99,13 +96,18 @@ class Table:
 
     # a read that the lookup statistics do not see (scrubber, count updates)
     def peek(self, bucket):
+        return self.read_checked(bucket)[0]
+
+    # a slot that failed parity reads as empty
+    def read_checked(self, bucket):
         slots = []
+        damaged = False
         for index in (0, 1):
             value, errors = self.sram.read_pair(TABLE_PAIR + 2 * bucket + index)
-            # a slot that failed parity reads as empty
             slots.append(empty_slot() if errors else unpack_slot(value))
             self.parity_errors += bin(errors).count("1")
-        return slots
+            damaged |= errors != 0
+        return slots, damaged
 
     def write_slot(self, bucket, index, slot, slots=None):
         self.sram.write_pair(TABLE_PAIR + 2 * bucket + index, pack_slot(slot))
@@ -141,12 +143,14 @@ class Table:
         mix = key_mix(*key)
         bucket, tag = split_mix(mix)
         probe = Probe(key, mix, bucket, tag)
-        probe.primary = self.read_bucket(bucket)
+        self.bucket_reads += 1
+        probe.primary, probe.damaged = self.read_checked(bucket)
         for index, slot in enumerate(probe.primary):
             if slot["state"] != NPB.SLOT_EMPTY and not slot["alternate"] and slot["tag"] == tag:
                 if live is None or live(key, slot):
                     return Found(key, ("bucket", bucket, index), slot), probe
-        if overflow_count(probe.primary):
+        # a damaged bucket has lost a count bit, so the lookup takes its count as 3
+        if probe.damaged or overflow_count(probe.primary):
             self.alternate_reads += 1
             other = alternate_bucket(bucket, tag)
             probe.alternate = self.read_bucket(other)

@@ -86,14 +86,16 @@ module scrubber
 
   assign age_start = age_due && !age_busy && !hold;
 
-  // table sweep, bucket b at b/262,144 of each second; the stash after the last bucket
+  // table sweep, bucket b at b/262,144 of each second; the stash after every
+  // 4,096th bucket for returns, and after the last bucket also for changes
   localparam int TICK_STEP   = 262144;
   localparam int TICK_PERIOD = CYCLES_PER_US * 1_000_000;
   localparam int PHASE_BITS  = $clog2(TICK_PERIOD);
 
   typedef enum logic [4:0] {
     T_WAIT, T_READ0, T_READ1, T_RESPONSE, T_SLOT, T_UNMIX, T_KIND, T_SESSION, T_PROPOSE, T_NEXT_SLOT,
-    T_NEXT_BUCKET, T_HOME_READ0, T_HOME_READ1, T_HOME_RESPONSE, T_HOME_PICK, T_HOME_SESSION, T_RETURN
+    T_NEXT_BUCKET, T_HOME_READ0, T_HOME_READ1, T_HOME_RESPONSE, T_HOME_PICK, T_HOME_SESSION, T_RETURN,
+    T_STASH_RETURN
   } sweep_t;
 
   sweep_t      sweep;
@@ -106,6 +108,7 @@ module scrubber
   slot_t [1:0] slots;
   logic        index;
   logic        in_stash;
+  logic        stash_check;     // a check within the pass, which returns entries but changes none
   slot_t       slot;
   slot_t       replacement;
   logic [63:0] mix;
@@ -164,15 +167,17 @@ module scrubber
   assign scan_word  = session_handle[15:1];
 
   // a return names the slot in the alternate bucket, as kept, and the free
-  // slot of the primary, as read
-  assign proposal_valid         = sweep == T_PROPOSE || sweep == T_RETURN;
+  // slot of the primary, as read. A stash return names the entry as kept and
+  // its primary bucket, which the engine reads before the insert steps.
+  assign proposal_valid         = sweep == T_PROPOSE || sweep == T_RETURN || sweep == T_STASH_RETURN;
   assign proposal_stash         = in_stash;
   assign proposal_index         = in_stash ? stash_entry : {3'd0, index};
-  assign proposal_bucket        = bucket;
-  assign proposal_expected      = (sweep == T_RETURN) ? kept : slot;
-  assign proposal_replacement   = (sweep == T_RETURN) ? cleared(kept.overflow) : replacement;
+  assign proposal_bucket        = in_stash ? mix[17:0] : bucket;
+  assign proposal_expected      = (sweep == T_RETURN || sweep == T_STASH_RETURN) ? kept : slot;
+  assign proposal_replacement   = (sweep == T_RETURN || sweep == T_STASH_RETURN) ? cleared(kept.overflow)
+                                                                                  : replacement;
   assign proposal_mix           = mix;
-  assign proposal_return        = sweep == T_RETURN;
+  assign proposal_return        = sweep == T_RETURN || sweep == T_STASH_RETURN;
   assign proposal_home_bucket   = mix[17:0];
   assign proposal_home_index    = home_index;
   assign proposal_home_expected = home_slot;
@@ -192,8 +197,9 @@ module scrubber
 
     case (sweep)
       T_WAIT: if (behind != '0) begin
-        in_stash <= 1'b0;
-        arrived  <= '0;
+        in_stash    <= 1'b0;
+        stash_check <= 1'b0;
+        arrived     <= '0;
         if (enable && !hold) sweep <= T_READ0;
         else sweep <= T_NEXT_BUCKET;
       end
@@ -240,10 +246,11 @@ module scrubber
       T_KIND: begin
         // connection and delete keys name their session in the key address
         session_handle <= special ? unmix_left[15:0] : slot.handle;
-        sweep <= T_NEXT_SLOT;
+        kept  <= slot;
+        sweep <= sweep_t'(in_stash ? T_STASH_RETURN : T_NEXT_SLOT);
         if (special ? unmix_left[15:0] >= 16'(RESERVED_SESSIONS) : slot.handle >= 16'(RESERVED_SESSIONS)) begin
           sweep <= T_SESSION;
-        end else if (!special) begin
+        end else if (!special && !stash_check) begin
           replacement <= slot;
           replacement.generation <= idle_next;
           if (age_limit != '0 && idle_next >= age_limit) replacement <= cleared(slot.overflow);
@@ -256,17 +263,18 @@ module scrubber
           scan_busy <= 1'b0;
           if (session_gone) begin
             replacement <= cleared(slot.overflow);
-            sweep <= T_PROPOSE;
+            sweep <= sweep_t'(stash_check ? T_NEXT_SLOT : T_PROPOSE);
           end else begin
             kept  <= slot;
-            sweep <= sweep_t'((!in_stash && slot.alternate) ? T_HOME_READ0 : T_NEXT_SLOT);
+            sweep <= sweep_t'(in_stash ? T_STASH_RETURN : slot.alternate ? T_HOME_READ0 : T_NEXT_SLOT);
           end
         end
       end
       T_PROPOSE: if (proposal_ready) begin
         kept  <= replacement;
-        sweep <= sweep_t'((!in_stash && slot.alternate && replacement.state != SLOT_EMPTY) ? T_HOME_READ0 :
-                          T_NEXT_SLOT);
+        sweep <= T_NEXT_SLOT;
+        if (replacement.state != SLOT_EMPTY && in_stash) sweep <= T_STASH_RETURN;
+        if (replacement.state != SLOT_EMPTY && !in_stash && slot.alternate) sweep <= T_HOME_READ0;
       end
 
       // return from the alternate bucket: read the primary, take an empty
@@ -309,6 +317,7 @@ module scrubber
         end
       end
       T_RETURN: if (proposal_ready) sweep <= T_NEXT_SLOT;
+      T_STASH_RETURN: if (proposal_ready) sweep <= T_NEXT_SLOT;
       T_NEXT_SLOT: begin
         if (in_stash) begin
           stash_entry <= stash_entry + 4'd1;
@@ -317,8 +326,9 @@ module scrubber
         end else if (!index) begin
           index <= 1'b1;
           sweep <= T_SLOT;
-        end else if (bucket == '1) begin
+        end else if (bucket[11:0] == '1) begin
           in_stash    <= 1'b1;
+          stash_check <= bucket != '1;
           stash_entry <= '0;
           sweep       <= T_SLOT;
         end else begin
@@ -327,7 +337,7 @@ module scrubber
       end
       T_NEXT_BUCKET: begin
         bucket   <= bucket + 18'd1;
-        pass_end <= in_stash;
+        pass_end <= in_stash && !stash_check;
         in_stash <= 1'b0;
         sweep    <= T_WAIT;
       end
@@ -355,6 +365,7 @@ module scrubber
       stash_entry <= '0;
       scan_busy   <= 1'b0;
       in_stash    <= 1'b0;
+      stash_check <= 1'b0;
       pass_end    <= 1'b0;
     end
   end

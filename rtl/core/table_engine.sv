@@ -259,7 +259,7 @@ module table_engine
   typedef enum logic [6:0] {
     X_IDLE, X_LOAD, X_START, X_HASH, X_FRAGMENT_READ, X_FRAGMENT, X_RESPOND,
     X_LOOKUP_FOUND, X_LOOKUP_TOUCH, X_MOVE, X_MOVE_PICK, X_MOVE_EMPTY, X_CTL_HEADER_READ,
-    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_HOME, X_SCRUB_LAST, X_SCRUB_APPLY, X_SCRUB_LOWER,
+    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_DECIDE, X_SCRUB_HOME, X_SCRUB_LAST, X_SCRUB_APPLY, X_SCRUB_LOWER,
     X_CTL_HEADER, X_CTL_HEADER_FOUND, X_CTL_HEADER_TOUCH, X_CTL_OPEN, X_CTL_IMSI, X_CTL_SENDER, X_CTL_SENDER_FOUND,
     X_CTL_ALLOCATE, X_CTL_ALLOCATE_WAIT, X_CTL_SESSION, X_CTL_BIND_HEADER, X_CTL_BIND_IMSI,
     X_CTL_BIND_FTEID, X_CTL_CONNECT, X_CTL_CONNECT_FOUND, X_CTL_CONNECT_OP, X_CTL_DELETE_FOUND,
@@ -270,6 +270,8 @@ module table_engine
     X_INS_GUEST_PLACE, X_INS_ALTERNATE, X_INS_READ_A, X_INS_FREE_A, X_INS_OVERFLOW_A, X_INS_RELOCATE,
     X_INS_TARGET, X_INS_FREE_T, X_INS_MOVE, X_INS_OVERFLOW_HOME, X_INS_OVERFLOW_P,
     X_INS_PLACE_HOME, X_INS_STASH_READ, X_INS_STASH, X_INS_STASH_LIVE, X_INS_DONE,
+    X_DEEP_NEXT, X_DEEP_RESIDENT, X_DEEP_CHECK, X_DEEP_FREE, X_DEEP_PLACE, X_DEEP_TARGET, X_DEEP_SYNC,
+    X_RETURN_START, X_RETURN_DONE,
     X_FREE_SLOT, X_FREE_WAIT, X_COUNT,
     X_PEND_NEXT, X_PEND_PLACED, X_KEY_PEND_BIND,
     X_READ0, X_READ1, X_READ_WAIT,
@@ -326,6 +328,10 @@ module table_engine
     if (target == X_RESPOND) next = X_RESPOND;
     if (target == X_SCRUB_HOME) next = X_SCRUB_HOME;
     if (target == X_SCRUB_LOWER) next = X_SCRUB_LOWER;
+    if (target == X_DEEP_FREE) next = X_DEEP_FREE;
+    if (target == X_DEEP_PLACE) next = X_DEEP_PLACE;
+    if (target == X_DEEP_SYNC) next = X_DEEP_SYNC;
+    if (target == X_RETURN_DONE) next = X_RETURN_DONE;
     return next;
   endfunction
 
@@ -502,7 +508,7 @@ module table_engine
       mix_round    <= 3'd4;
       mix_kind     <= E_SCRUB;
       mix_dropped  <= 1'b0;
-      mix_reads    <= !proposal_stash;
+      mix_reads    <= !proposal_stash || proposal_return;
       mix_left     <= '0;
       mix_right    <= {14'd0, proposal_bucket};
       mix_fragment <= FRAG_NONE;
@@ -735,6 +741,8 @@ module table_engine
   slot_t [1:0]    primary_slots, alternate_slots, target_slots;
   logic           alternate_known;
   logic [17:0]    target_bucket;
+  // a primary read with a parity failure counts as overflowed
+  logic           primary_bad, target_bad;
 
   logic           found;
   logic [1:0]     found_where;      // 0 primary, 1 alternate, 2 stash
@@ -773,6 +781,28 @@ module table_engine
   logic           target_index;
   logic           target_checked;
 
+  // second relocation: the targets that the first step read, by candidate
+  (* ram_style = "distributed" *)
+  logic [69:0]    deep_even [4];
+  (* ram_style = "distributed" *)
+  logic [69:0]    deep_odd [4];
+  (* ram_style = "distributed" *)
+  logic [17:0]    deep_buckets [4];
+  logic [3:0]     deep_known;
+  slot_t [1:0]    deep_slots;
+  logic [17:0]    deep_target;
+  logic           deep_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t          deep_second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic           deep_on_primary, deep_on_alternate;
+  logic           deep_write;
+  logic [1:0]     deep_raised;
+  assign deep_raised = count_up(count_of(deep_slots));
+
+  // a stash entry on its way back through the insert order
+  logic           returning;
+
   // overflow count update: the bucket's slots as last written, and the new count
   logic [17:0]    count_bucket;
   slot_t [1:0]    count_slots;
@@ -801,6 +831,7 @@ module table_engine
 
   // stash search
   logic [3:0]     stash_index;
+  logic [STASH_SIZE-1:0] stash_skip;   // entries found not live, or every entry but a scrub's
   logic           stash_pass;
   logic [STASH_SIZE-1:0] stash_left;     // bound entries not yet checked
   logic [STASH_SIZE-1:0] stash_empty, stash_bound, stash_bound_q;
@@ -874,7 +905,7 @@ module table_engine
 
   table_stash stash (
     .clk, .reset, .clear(flushing),
-    .mix(key_mix_value), .match(stash_match), .match_index(stash_match_index),
+    .mix(key_mix_value), .skip(stash_skip), .match(stash_match), .match_index(stash_match_index),
     .index(stash_index), .entry_valid(stash_entry_valid), .entry(stash_entry),
     .pending_queue(drain_queue), .pending_match(stash_pending), .pending_match_index(stash_pending_index),
     .scan_index(scrub_stash_index), .scan_valid(stash_read_valid), .scan_mix(stash_read_mix),
@@ -911,6 +942,15 @@ module table_engine
   always_ff @(posedge clk) begin
     stash_entry_q       <= stash_entry;
   end
+
+  assign deep_write = state == X_INS_FREE_T && !target_checked;
+
+  always_ff @(posedge clk)
+    if (deep_write) begin
+      deep_even[relocate_step]    <= target_slots[0];
+      deep_odd[relocate_step]     <= target_slots[1];
+      deep_buckets[relocate_step] <= target_bucket;
+    end
 
   // fragments
   logic         fragment_lookup, fragment_record, fragment_hit, fragment_is_key;
@@ -1186,9 +1226,11 @@ module table_engine
           primary_slots[i] <= read_bad[{hx, 1'(i)}] ? slot_t'('0)
                             : slot_t'(i == 0 ? read_even[hx] : read_odd[hx]);
         end
+        primary_bad      <= read_bad[{hx, 1'b0}] || read_bad[{hx, 1'b1}];
         alternate_known  <= 1'b0;
         skip_primary     <= '0;
         skip_alternate   <= '0;
+        stash_skip       <= '0;
         remove_guest     <= 1'b0;
         resp_queue       <= '0;
         bind_pending     <= 1'b0;
@@ -1217,7 +1259,9 @@ module table_engine
             E_CONTROL: state <= X_CTL_HEADER;
             E_SCRUB: begin
               stash_index   <= scrub_index;
+              stash_skip    <= ~(STASH_SIZE'(1) << scrub_index);
               key_mix_value <= scrub_mix;
+              key_alternate <= bucket_of(scrub_mix) ^ alternate_step(tag_of(scrub_mix));
               state <= exec_t'(scrub_stash ? X_SCRUB_WAIT : X_SCRUB);
             end
             default: state <= X_HASH;
@@ -1336,17 +1380,44 @@ module table_engine
       end
 
       // scrubber change, applied only to an unchanged slot; the stash search
-      // takes a clock, and the compare is registered before the write
+      // takes a clock, and the compare is registered before the decision
       X_SCRUB_WAIT: state <= X_SCRUB;
       X_SCRUB: begin
-        scrub_unchanged <= scrub_stash ? stash_match && stash_match_index == scrub_index && scrub_same[0]
+        scrub_unchanged <= scrub_stash ? stash_match && scrub_same[0]
                          : scrub_index[0] ? scrub_same[2] : scrub_same[1];
+        state <= X_SCRUB_DECIDE;
+      end
+
+      X_SCRUB_DECIDE: begin
         state <= X_SCRUB_APPLY;
-        if (scrub_return && (scrub_index[0] ? scrub_same[2] : scrub_same[1])) begin
+        if (scrub_return && scrub_stash) begin
+          state <= X_RETURN_START;
+        end else if (scrub_return && scrub_unchanged) begin
           read_bucket <= scrub_home_bucket;
           read_return <= X_SCRUB_HOME;
           state       <= X_READ0;
         end
+      end
+
+      // a live stash entry goes through insert steps 1 to 5 with its own
+      // contents, from the primary bucket that the queue read, and is emptied
+      // when a step places it
+      X_RETURN_START: begin
+        bind_handle     <= stash_entry_q.handle;
+        bind_generation <= stash_entry_q.generation;
+        bind_delete     <= stash_entry_q.state == SLOT_SPARE;
+        found           <= 1'b0;
+        found_live      <= 1'b0;
+        key_op          <= K_BIND;
+        key_return      <= X_RETURN_DONE;
+        returning       <= scrub_unchanged;
+        state           <= exec_t'(scrub_unchanged ? X_KEY_DECIDE : X_SCRUB_APPLY);
+      end
+
+      X_RETURN_DONE: begin
+        returning       <= 1'b0;
+        scrub_unchanged <= key_placed;
+        state           <= X_SCRUB_APPLY;
       end
 
       // a return writes the key into its primary, then empties the alternate slot
@@ -1666,6 +1737,7 @@ module table_engine
       X_KEY_MIX: begin
         skip_primary   <= '0;
         skip_alternate <= '0;
+        stash_skip     <= '0;
         if (key_round == 3'd0 && pf_checked != key_source) begin
           // the prefetch state of a new key is registered, so its first clock waits
         end else if (key_round == 3'd0 && pf_serves) begin
@@ -1676,6 +1748,7 @@ module table_engine
             alternate_known  <= 1'b0;
             primary_slots[0] <= pf_bad[{key_source, 1'b0}] ? slot_t'('0) : slot_t'(pf_even[key_source]);
             primary_slots[1] <= pf_bad[{key_source, 1'b1}] ? slot_t'('0) : slot_t'(pf_odd[key_source]);
+            primary_bad      <= pf_bad[{key_source, 1'b0}] || pf_bad[{key_source, 1'b1}];
             state            <= X_KEY_SETTLE;
           end
         end else if (key_round == 3'd0) begin
@@ -1701,8 +1774,10 @@ module table_engine
 
       X_KEY_READ: begin
         primary_slots  <= target_slots;
+        primary_bad    <= target_bad;
         skip_primary   <= '0;
         skip_alternate <= '0;
+        stash_skip     <= '0;
         state <= X_KEY_SETTLE;
       end
 
@@ -1737,7 +1812,7 @@ module table_engine
             sop_return  <= X_CTL_HEADER_TOUCH;
             state       <= X_SOP;
           end
-        end else if (primary_slots[0].overflow || primary_slots[1].overflow) begin
+        end else if (primary_bad || primary_slots[0].overflow || primary_slots[1].overflow) begin
           add_events.alternate_reads <= 1'b1;
           read_bucket <= key_alternate;
           read_return <= X_KEY_READ_A;
@@ -1814,18 +1889,14 @@ module table_engine
       end
 
       // a match that is not live is passed over, and the probe goes on from
-      // the next place. The stash answers only its lowest match, so a stash
-      // entry that is not live ends the lookup as a miss.
+      // the next place, in the stash from the next entry with the same mix
       X_KEY_NEXT: begin
         found      <= 1'b0;
         found_live <= 1'b0;
-        if (found_where == 2'd2) begin
-          state <= X_KEY_DECIDE;
-        end else begin
-          if (found_where == 2'd0) skip_primary[found_index[0]] <= 1'b1;
-          else skip_alternate[found_index[0]] <= 1'b1;
-          state <= X_KEY_SETTLE;
-        end
+        if (found_where == 2'd2) stash_skip[found_index] <= 1'b1;
+        else if (found_where == 2'd0) skip_primary[found_index[0]] <= 1'b1;
+        else skip_alternate[found_index[0]] <= 1'b1;
+        state <= X_KEY_SETTLE;
       end
 
       // move home: the primary's free slot takes the key, the guest slot is
@@ -1896,7 +1967,7 @@ module table_engine
                                  primary_slots[0].state == SLOT_EMPTY ? primary_slots[0].overflow
                                                                       : primary_slots[1].overflow};
               key_placed    <= 1'b1;
-              add_events.inserts <= 1'b1;
+              add_events.inserts <= !returning;
               state         <= X_KEY_WRITE;
             end else begin
               free_slots  <= primary_slots;
@@ -1954,7 +2025,7 @@ module table_engine
           found_slot  <= '{key_tag, bind_handle, bind_generation, bind_state,
                            1'b0, primary_slots[free_index].overflow};
           key_placed    <= 1'b1;
-          add_events.inserts <= 1'b1;
+          add_events.inserts <= !returning;
           state <= X_KEY_WRITE;
         end else begin
           guest_index <= 1'b0;
@@ -2062,6 +2133,7 @@ module table_engine
           state <= X_INS_OVERFLOW_A;
         end else begin
           relocate_step <= '0;
+          deep_known    <= '0;
           state <= X_INS_RELOCATE;
         end
       end
@@ -2082,13 +2154,8 @@ module table_engine
 
       X_INS_TARGET: begin
         if (resident.alternate || resident.state == SLOT_EMPTY || resident.state == SLOT_PENDING) begin
-          if (relocate_step == 2'd3) begin
-            stash_pass  <= 1'b0;
-            state       <= X_INS_STASH;
-          end else begin
-            relocate_step <= relocate_step + 2'd1;
-            state <= X_INS_RELOCATE;
-          end
+          relocate_step <= relocate_step + 2'd1;
+          state <= exec_t'((relocate_step == 2'd3) ? X_DEEP_NEXT : X_INS_RELOCATE);
         end else begin
           target_bucket <= home_bucket ^ alternate_step(resident.tag);
           read_bucket   <= home_bucket ^ alternate_step(resident.tag);
@@ -2100,17 +2167,13 @@ module table_engine
       X_INS_FREE_T: begin
         target_checked <= !target_checked;
         if (!target_checked) begin
+          deep_known[relocate_step] <= 1'b1;
           free_slots  <= target_slots;
           free_return <= X_INS_FREE_T;
           state       <= X_FREE_SLOT;
         end else if (!free_found) begin
-          if (relocate_step == 2'd3) begin
-            stash_pass  <= 1'b0;
-            state       <= X_INS_STASH;
-          end else begin
-            relocate_step <= relocate_step + 2'd1;
-            state <= X_INS_RELOCATE;
-          end
+          relocate_step <= relocate_step + 2'd1;
+          state <= exec_t'((relocate_step == 2'd3) ? X_DEEP_NEXT : X_INS_RELOCATE);
         end else begin
           target_index <= free_index;
           state <= X_INS_MOVE;
@@ -2164,10 +2227,113 @@ module table_engine
         state <= X_INS_DONE;
       end
 
+      // two relocations: each candidate again with the target that the first
+      // step read, and the residents of that target in slot order
+      X_DEEP_NEXT: begin
+        deep_index    <= 1'b0;
+        deep_slots[0] <= slot_t'(deep_even[relocate_step]);
+        deep_slots[1] <= slot_t'(deep_odd[relocate_step]);
+        deep_target   <= deep_buckets[relocate_step];
+        resident      <= relocate_step[1] ? alternate_slots[relocate_step[0]] : primary_slots[relocate_step[0]];
+        home_bucket   <= relocate_step[1] ? key_alternate : key_bucket;
+        if (deep_known[relocate_step]) begin
+          state <= X_DEEP_RESIDENT;
+        end else if (relocate_step == 2'd3) begin
+          stash_pass <= 1'b0;
+          state      <= X_INS_STASH;
+        end else begin
+          relocate_step <= relocate_step + 2'd1;
+        end
+      end
+
+      X_DEEP_RESIDENT: begin
+        deep_second       <= deep_slots[deep_index];
+        deep_on_primary   <= deep_target == key_bucket;
+        deep_on_alternate <= deep_target == key_alternate;
+        state             <= X_DEEP_CHECK;
+      end
+
+      X_DEEP_CHECK: begin
+        if (deep_second.alternate || deep_second.state == SLOT_EMPTY || deep_second.state == SLOT_PENDING) begin
+          deep_index <= 1'b1;
+          if (!deep_index) begin
+            state <= X_DEEP_RESIDENT;
+          end else if (relocate_step == 2'd3) begin
+            stash_pass <= 1'b0;
+            state      <= X_INS_STASH;
+          end else begin
+            relocate_step <= relocate_step + 2'd1;
+            state         <= X_DEEP_NEXT;
+          end
+        end else begin
+          target_bucket <= deep_target ^ alternate_step(deep_second.tag);
+          read_bucket   <= deep_target ^ alternate_step(deep_second.tag);
+          read_return   <= X_DEEP_FREE;
+          state         <= X_READ0;
+        end
+      end
+
+      X_DEEP_FREE: begin
+        free_slots  <= target_slots;
+        free_return <= X_DEEP_PLACE;
+        state       <= X_FREE_SLOT;
+      end
+
+      // the resident goes to its alternate bucket with that bucket's bit
+      X_DEEP_PLACE: begin
+        if (!free_found) begin
+          deep_index <= 1'b1;
+          if (!deep_index) begin
+            state <= X_DEEP_RESIDENT;
+          end else if (relocate_step == 2'd3) begin
+            stash_pass <= 1'b0;
+            state      <= X_INS_STASH;
+          end else begin
+            relocate_step <= relocate_step + 2'd1;
+            state         <= X_DEEP_NEXT;
+          end
+        end else if (!write_pending) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(target_bucket, free_index);
+          write_value   <= {deep_second[69:2], 1'b1, target_slots[free_index].overflow};
+          add_events.relocations <= 1'b1;
+          state         <= X_DEEP_TARGET;
+        end
+      end
+
+      // the candidate takes the resident's slot with the raised count's bit,
+      // and X_COUNT writes the other slot's bit
+      X_DEEP_TARGET: begin
+        if (!write_pending) begin
+          write_pending <= 1'b1;
+          write_pair    <= pair_of(deep_target, deep_index);
+          write_value   <= {resident[69:2], 1'b1, deep_raised[deep_index]};
+          count_bucket  <= deep_target;
+          count_value   <= deep_raised;
+          count_return  <= X_DEEP_SYNC;
+          count_slots   <= deep_slots;
+          count_slots[deep_index] <= {resident[69:2], 1'b1, deep_raised[deep_index]};
+          add_events.relocations <= 1'b1;
+          state         <= X_COUNT;
+        end
+      end
+
+      // a target can be the new key's primary or alternate bucket, whose
+      // copies the count steps after this one read
+      X_DEEP_SYNC: begin
+        if (deep_on_primary) primary_slots <= count_slots;
+        if (deep_on_alternate) alternate_slots <= count_slots;
+        state <= X_INS_OVERFLOW_HOME;
+      end
+
       // the first empty stash entry, else the first stale one; only bound
-      // entries of full sessions are read and checked against the map
+      // entries of full sessions are read and checked against the map. A
+      // returning stash entry stops short of the stash.
       X_INS_STASH: begin
-        if (!stash_pass) begin
+        if (returning) begin
+          key_placed <= 1'b0;
+          state      <= resume(key_return);
+        end else if (!stash_pass) begin
           stash_pass  <= 1'b1;
           stash_left  <= stash_bound_q;
           stash_index <= stash_first_bound;
@@ -2211,7 +2377,7 @@ module table_engine
 
       X_INS_DONE: begin
         key_placed    <= 1'b1;
-        add_events.inserts <= 1'b1;
+        add_events.inserts <= !returning;
         state <= X_KEY_WRITE;
       end
 
@@ -2282,6 +2448,7 @@ module table_engine
         if (secondary_valid == 2'b11) begin
           target_slots[0] <= secondary_bad[0] ? slot_t'('0) : slot_t'(secondary[0]);
           target_slots[1] <= secondary_bad[1] ? slot_t'('0) : slot_t'(secondary[1]);
+          target_bad      <= secondary_bad[0] || secondary_bad[1];
           state <= resume(read_return);
         end
       end
@@ -2423,6 +2590,7 @@ module table_engine
       drain_map_want <= 1'b0;
       bind_pending   <= 1'b0;
       bind_delete    <= 1'b0;
+      returning      <= 1'b0;
       write_pending  <= 1'b0;
       key_round      <= '0;
       sop_return     <= X_IDLE;

@@ -5,8 +5,9 @@ module table_stash
   input  logic        reset,
   input  logic        clear,
 
-  // search, answered on the next clock
+  // search, answered on the next clock; skipped entries never match
   input  logic [63:0] mix,
+  input  logic [STASH_SIZE-1:0] skip,
   output logic        match,
   output logic [3:0]  match_index,
 
@@ -94,7 +95,7 @@ module table_stash
   always_comb
     for (int i = 0; i < STASH_SIZE; i++) begin
       same_mix[i] = mixes[i] == mix;
-      hit[i] = valid[i] && same_mix[i];
+      hit[i] = valid[i] && same_mix[i] && !skip[i];
     end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module stash_pair
   input  logic        reset,
   input  logic        clear,
   input  logic [63:0] mix,
+  input  logic [15:0] skip,
   input  logic [3:0]  index,
   input  logic [15:0] pending_queue,
   input  logic [3:0]  scan_index,
@@ -26,7 +27,7 @@ module stash_pair
   logic [1:0][15:0]  empty_entries, bound_entries;
 
   table_stash_ref reference (
-    .clk, .reset, .clear, .mix, .match(match[0]), .match_index(match_index[0]),
+    .clk, .reset, .clear, .mix, .skip, .match(match[0]), .match_index(match_index[0]),
     .index, .entry_valid(entry_valid[0]), .entry(entry[0]),
     .pending_queue, .pending_match(pending_match[0]), .pending_match_index(pending_match_index[0]),
     .scan_index, .scan_valid(scan_valid[0]), .scan_mix(scan_mix[0]), .scan_entry(scan_entry[0]),
@@ -35,7 +36,7 @@ module stash_pair
     .empty_entries(empty_entries[0]), .bound_entries(bound_entries[0]));
 
   table_stash candidate (
-    .clk, .reset, .clear, .mix, .match(match[1]), .match_index(match_index[1]),
+    .clk, .reset, .clear, .mix, .skip, .match(match[1]), .match_index(match_index[1]),
     .index, .entry_valid(entry_valid[1]), .entry(entry[1]),
     .pending_queue, .pending_match(pending_match[1]), .pending_match_index(pending_match_index[1]),
     .scan_index, .scan_valid(scan_valid[1]), .scan_mix(scan_mix[1]), .scan_entry(scan_entry[1]),

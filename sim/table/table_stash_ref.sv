@@ -5,8 +5,9 @@ module table_stash_ref
   input  logic        reset,
   input  logic        clear,
 
-  // search, answered on the next clock
+  // search, answered on the next clock; skipped entries never match
   input  logic [63:0] mix,
+  input  logic [STASH_SIZE-1:0] skip,
   output logic        match,
   output logic [3:0]  match_index,
 
@@ -64,7 +65,7 @@ module table_stash_ref
     match <= 1'b0;
     match_index <= '0;
     for (int i = STASH_SIZE - 1; i >= 0; i--) begin
-      if (valid[i] && mixes[i] == mix) begin
+      if (valid[i] && mixes[i] == mix && !skip[i]) begin
         match <= 1'b1;
         match_index <= 4'(i);
       end

@@ -12,6 +12,7 @@
 #include <functional>
 #include <map>
 #include <random>
+#include <set>
 #include <string>
 #include <unordered_map>
 #include <vector>
@@ -56,7 +57,8 @@ static int failures = 0;
 // SRAM client port: accepts with a random stall, answers reads in order after a latency
 struct SramPort {
   std::unordered_map<uint32_t, Wide70> *memory;
-  std::deque<std::pair<uint64_t, std::pair<Wide70, int>>> pending;  // due cycle, data, tag
+  std::set<uint32_t> *damaged;  // pairs that read with a parity error until written
+  std::deque<std::pair<uint64_t, std::pair<Wide70, int>>> pending;  // due cycle, data, tag (bit 8 parity error)
   uint64_t last_due = 0;
   int latency_min = 20, latency_max = 30;
   int stall_percent = 10;
@@ -71,6 +73,7 @@ struct Bench {
   uint64_t cycle = 0;
   std::mt19937_64 random{1};
   std::unordered_map<uint32_t, Wide70> memory;
+  std::set<uint32_t> damaged;
   SramPort table_port, scrub_port;
   Model model{ANALYZERS};
 
@@ -133,6 +136,8 @@ struct Bench {
   Bench() : top(new Vtable_engine(&context)) {
     table_port.memory = &memory;
     scrub_port.memory = &memory;
+    table_port.damaged = &damaged;
+    scrub_port.damaged = &damaged;
     top->clk = 0;
     top->reset = 1;
     top->analyzer_link = link_state;
@@ -199,8 +204,8 @@ struct Bench {
     if (!port.pending.empty() && port.pending.front().first <= cycle) {
       auto &p = port.pending.front();
       set70(rsp, sram_response_layout.field("rdata").low, p.second.first);
-      set_bits(rsp, sram_response_layout.field("parity_error").low, 2, 0);
-      set_bits(rsp, sram_response_layout.field("tag").low, 6, p.second.second);
+      set_bits(rsp, sram_response_layout.field("parity_error").low, 2, (p.second.second >> 8) ? 3 : 0);
+      set_bits(rsp, sram_response_layout.field("tag").low, 6, p.second.second & 63);
       valid = true;
       port.pending.pop_front();
     }
@@ -227,6 +232,7 @@ struct Bench {
         if (write_log.size() > 4) write_log.pop_front();
       }
       (*port.memory)[pair] = get70(req, sram_request_layout.field("wdata").low);
+      port.damaged->erase(pair);
       port.writes++;
     } else {
       Wide70 data;
@@ -235,7 +241,7 @@ struct Bench {
       uint64_t due = cycle + port.latency_min + random() % (port.latency_max - port.latency_min + 1);
       if (due <= port.last_due) due = port.last_due + 1;
       port.last_due = due;
-      port.pending.push_back({due, {data, tag}});
+      port.pending.push_back({due, {data, tag | (port.damaged->count(pair) ? 256 : 0)}});
       port.reads++;
     }
   }
@@ -752,6 +758,200 @@ static void create(Bench &b, Subscriber &s, int lane) {
   b.send(lane, rsp);
   s.created = true;
   pace(b, 2);
+}
+
+// slot contents as the SRAM holds them
+struct SlotView {
+  uint64_t tag;
+  int handle, state, alternate, overflow;
+};
+
+static SlotView slot_at(Bench &b, uint32_t bucket, int index) {
+  Wide70 w;
+  auto it = b.memory.find(2 * bucket + index);
+  if (it != b.memory.end()) w = it->second;
+  return {(w.low >> 24) | (uint64_t(w.high) << 40), int((w.low >> 8) & 0xFFFF), int((w.low >> 2) & 3),
+          int((w.low >> 1) & 1), int(w.low & 1)};
+}
+
+static uint64_t key_tag(const Key &k) { return key_mix(k) >> 18; }
+
+static void delete_session(Bench &b, const Subscriber &s, uint32_t sequence) {
+  Request del = gtpc(36, s.sgw_control, {});
+  del.bearer = 5;
+  del.sequence = sequence;
+  b.send(0, del);
+  Request rsp = gtpc(37, s.mme_control, {});
+  rsp.sequence = sequence;
+  b.send(0, rsp);
+  b.drain();
+}
+
+// insert step 5: the primary P and alternate A of n are full, the targets T and
+// U of their residents are full, and of T's residents t0 finds its alternate
+// F0 full and t1 finds F1 empty. t1 goes to F1, r0 to t1's slot, n to r0's.
+static int test_relocate_two(Bench &b) {
+  b.reg_write(0x0003, 0);
+  Key header = open_session(b, 2);
+  const uint32_t P = 0x05000, A = 0x05A00, T = 0x05111, U = 0x05822, F0 = 0x06111, F1 = 0x01111;
+  Key f0 = bucket_key(F0, 11, 0x555), f1 = bucket_key(F0, 12, 0x555);
+  Key t0 = bucket_key(T, 13, T ^ F0), t1 = bucket_key(T, 14, T ^ F1);
+  Key u0 = bucket_key(U, 15, 0x333), u1 = bucket_key(U, 16, 0x333);
+  Key r0 = bucket_key(P, 17, P ^ T), r1 = bucket_key(P, 18, P ^ T);
+  Key a0 = bucket_key(A, 19, A ^ U), a1 = bucket_key(A, 20, A ^ U);
+  Key n = bucket_key(P, 21, P ^ A);
+  std::vector<Key> keys = {f0, f1, t0, t1, u0, u1, r0, r1, a0, a1};
+  bind_keys(b, header, keys);
+  b.drain();
+  uint32_t relocations = b.reg_read(0x0404), stash = b.reg_read(0x0405);
+  bind_keys(b, header, {n});
+  b.drain();
+  CHECK(b.reg_read(0x0404) - relocations == 2, "relocations %u, expected 2", b.reg_read(0x0404) - relocations);
+  CHECK(b.reg_read(0x0405) == stash, "stash %u, expected %u", b.reg_read(0x0405), stash);
+
+  SlotView far = slot_at(b, F1, 0), left = slot_at(b, T, 0), moved = slot_at(b, T, 1);
+  SlotView placed = slot_at(b, P, 0), kept = slot_at(b, P, 1);
+  CHECK(far.tag == key_tag(t1) && far.state == 1 && far.alternate == 1 && far.overflow == 0,
+        "F1 slot 0: tag %012llx state %d alternate %d overflow %d", (unsigned long long)far.tag, far.state,
+        far.alternate, far.overflow);
+  CHECK(left.tag == key_tag(t0) && left.alternate == 0 && left.overflow == 1, "T slot 0: tag %012llx overflow %d",
+        (unsigned long long)left.tag, left.overflow);
+  CHECK(moved.tag == key_tag(r0) && moved.alternate == 1 && moved.overflow == 0,
+        "T slot 1: tag %012llx alternate %d overflow %d", (unsigned long long)moved.tag, moved.alternate,
+        moved.overflow);
+  CHECK(placed.tag == key_tag(n) && placed.alternate == 0 && placed.overflow == 1,
+        "P slot 0: tag %012llx alternate %d overflow %d", (unsigned long long)placed.tag, placed.alternate,
+        placed.overflow);
+  CHECK(kept.tag == key_tag(r1) && kept.overflow == 0, "P slot 1: tag %012llx overflow %d",
+        (unsigned long long)kept.tag, kept.overflow);
+
+  // r0 and t1 read their alternate bucket, and every key is found
+  uint32_t alternate_before = b.reg_read(0x0406);
+  keys.push_back(n);
+  for (auto &k : keys) b.send(int(b.random() % TAPS), gpdu(k));
+  b.drain();
+  CHECK(b.reg_read(0x0406) - alternate_before == 2, "alternate reads %u, expected 2",
+        b.reg_read(0x0406) - alternate_before);
+  b.compare_counters();
+  std::printf("relocate_two: relocations %u, stash %u, alternate reads %u\n", b.reg_read(0x0404) - relocations,
+              b.reg_read(0x0405), b.reg_read(0x0406) - alternate_before);
+  return 0;
+}
+
+// a key of a freed session in stash entry 0 and the same key bound again in a
+// later entry: the lookup passes over entry 0 and finds the later one
+static int test_stash_search(Bench &b) {
+  b.reg_write(0x0003, 0);
+  auto subs = make_subscribers(b, 2, 700);
+  create(b, subs[0], 0);
+  create(b, subs[1], 0);
+  b.drain();
+  const uint32_t C = 0x1B3C7;
+  std::vector<Key> crowd;
+  for (int i = 0; i < 7; i++) crowd.push_back(bucket_key(C, 300 + i, 0x2468));
+  Key k = bucket_key(C, 399, 0x2468);
+  bind_keys(b, subs[1].sgw_control, {crowd.begin(), crowd.begin() + 4});
+  bind_keys(b, subs[0].sgw_control, {k});
+  bind_keys(b, subs[1].sgw_control, {crowd.begin() + 4, crowd.end()});
+  b.drain();
+  CHECK(b.reg_read(0x0405) == 4, "stash %u, expected 4", b.reg_read(0x0405));
+  delete_session(b, subs[0], 500);
+
+  // the stale entry is passed over, and the key takes the first empty entry
+  bind_keys(b, subs[1].sgw_control, {k});
+  b.drain();
+  CHECK(b.reg_read(0x0405) == 5, "stash %u after the new binding, expected 5", b.reg_read(0x0405));
+  uint32_t inserts = b.reg_read(0x0402);
+  bind_keys(b, subs[1].sgw_control, {k});
+  b.drain();
+  CHECK(b.reg_read(0x0402) == inserts, "key inserted again (inserts %u, expected %u)", b.reg_read(0x0402), inserts);
+  CHECK(b.reg_read(0x0405) == 5, "stash %u after the repeated binding, expected 5", b.reg_read(0x0405));
+
+  uint32_t hits = b.reg_read(0x0401);
+  b.send(1 % TAPS, gpdu(k));
+  b.drain(200000);
+  CHECK(b.reg_read(0x0401) == hits + 1, "G-PDU of the key: hits %u, expected %u", b.reg_read(0x0401), hits + 1);
+  b.compare_counters();
+  std::printf("stash_search: stash %u, inserts %u\n", b.reg_read(0x0405), b.reg_read(0x0402));
+  return 0;
+}
+
+// stash returns at the scrubber's checks: 16 entries of a crowd whose primary
+// bucket holds two keys of a freed session. The first check within the pass
+// returns entries 0 and 1 into those slots, and no later check finds room.
+static int test_stash_return(Bench &b) {
+  b.reg_write(0x0003, 0);
+  auto subs = make_subscribers(b, 2, 800);
+  create(b, subs[0], 0);
+  create(b, subs[1], 0);
+  b.drain();
+  const uint32_t C = 0x31D0E;
+  std::vector<Key> crowd;
+  for (int i = 0; i < 20; i++) crowd.push_back(bucket_key(C, 500 + i, 0x1357));
+  bind_keys(b, subs[0].sgw_control, {crowd.begin(), crowd.begin() + 2});
+  bind_keys(b, subs[1].sgw_control, {crowd.begin() + 2, crowd.end()});
+  b.drain();
+  CHECK(b.reg_read(0x0405) == 16, "stash %u, expected 16", b.reg_read(0x0405));
+  delete_session(b, subs[0], 600);
+  uint32_t relocations = b.reg_read(0x0404), inserts = b.reg_read(0x0402);
+  int handle = slot_at(b, C ^ 0x1357, 0).handle;
+
+  b.reg_write(0x0003, 2);
+  uint64_t start = b.cycle;
+  while (b.reg_read(0x0405) == 16 && b.cycle - start < 1000000) b.run(1000);
+  uint64_t returned = b.cycle - start;
+  b.run(400000);
+  CHECK(b.reg_read(0x0405) == 14, "stash %u after the checks, expected 14", b.reg_read(0x0405));
+  CHECK(b.reg_read(0x0402) == inserts, "inserts %u after the returns, expected %u", b.reg_read(0x0402), inserts);
+  CHECK(b.reg_read(0x0404) == relocations, "relocations %u after the returns, expected %u", b.reg_read(0x0404),
+        relocations);
+  for (int i = 0; i < 2; i++) {
+    SlotView s = slot_at(b, C, i);
+    CHECK(s.tag == key_tag(crowd[4 + i]) && s.state == 1 && s.alternate == 0 && s.handle == handle,
+          "C slot %d: tag %012llx state %d alternate %d handle %d, expected entry %d's key", i,
+          (unsigned long long)s.tag, s.state, s.alternate, s.handle, i);
+  }
+
+  b.reg_write(0x0003, 0);
+  for (int i = 2; i < 20; i++) b.send(int(b.random() % TAPS), gpdu(crowd[i]));
+  b.drain(200000);
+  b.compare_counters();
+  std::printf("stash_return: stash %u, first return %lu clocks after the scrubber started\n", b.reg_read(0x0405),
+              (unsigned long)returned);
+  return 0;
+}
+
+// design review S9: P holds two keys and counts one guest g in its alternate.
+// P's slot 0, which holds the count bit, then fails parity. The lookup of g
+// reads the alternate all the same, finds g and moves it into the slot taken
+// as empty, and g is not inserted a second time.
+static int test_parity_guest(Bench &b) {
+  b.reg_write(0x0003, 0);
+  Key header = open_session(b, 3);
+  const uint32_t P = 0x0C0DE, A = P ^ 0x0F0F;
+  Key p0 = bucket_key(P, 31, 0x0F0F), p1 = bucket_key(P, 32, 0x0F0F), g = bucket_key(P, 33, 0x0F0F);
+  bind_keys(b, header, {p0, p1, g});
+  b.drain();
+  CHECK(slot_at(b, P, 0).overflow == 1 && slot_at(b, P, 1).overflow == 0, "P count %d, expected 1",
+        slot_at(b, P, 0).overflow | slot_at(b, P, 1).overflow << 1);
+  CHECK(slot_at(b, A, 0).tag == key_tag(g) && slot_at(b, A, 0).alternate == 1, "g is not a guest in A slot 0");
+
+  b.damaged.insert(2 * P);
+  uint32_t inserts = b.reg_read(0x0402), alternate_before = b.reg_read(0x0406);
+  bind_keys(b, header, {g});
+  b.drain();
+  CHECK(b.reg_read(0x0402) == inserts, "g inserted again (inserts %u, expected %u)", b.reg_read(0x0402), inserts);
+  CHECK(b.reg_read(0x0406) - alternate_before == 1, "alternate reads %u, expected 1",
+        b.reg_read(0x0406) - alternate_before);
+  CHECK(slot_at(b, P, 0).tag == key_tag(g) && slot_at(b, P, 0).alternate == 0 && slot_at(b, A, 0).state == 0,
+        "g not moved into P slot 0");
+  b.send(0, gpdu(g));
+  b.send(1 % TAPS, gpdu(p1));
+  b.drain(200000);
+  b.compare_counters();
+  std::printf("parity_guest: inserts %u, alternate reads %u\n", b.reg_read(0x0402) - inserts,
+              b.reg_read(0x0406) - alternate_before);
+  return 0;
 }
 
 static int test_flush(Bench &b) {
@@ -1680,6 +1880,14 @@ int main(int argc, char **argv) {
     test_flush_drain(b);
   } else if (test == "flight_full") {
     test_flight_full(b);
+  } else if (test == "relocate_two") {
+    test_relocate_two(b);
+  } else if (test == "stash_search") {
+    test_stash_search(b);
+  } else if (test == "stash_return") {
+    test_stash_return(b);
+  } else if (test == "parity_guest") {
+    test_parity_guest(b);
   } else {
     std::printf("unknown test %s\n", test.c_str());
     return 2;

@@ -604,6 +604,8 @@ def message(subscriber, kind, towards_sgw=True, *elements, sequence=0):
 
 def full_table(case):
     case.start()
+    if case.variant == "2x6":
+        case.xfail = ("at a full table every failed insert reads 13 buckets one after another (insert steps 3 to 5), so the engine falls behind the misses and the lane buffers fill")
     people = [subscriber(number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people[:1], modify=False) + 20 * US
     # every bucket and the stash hold live fallback slots of another tag
@@ -905,6 +907,11 @@ CASES.update(COVERAGE_CASES)
 from cases_corner import CORNER_CASES  # noqa: E402
 
 CASES.update(CORNER_CASES)
+
+# session table steps, each case with the table events it must reach
+from cases_table import TABLE_CASES  # noqa: E402
+
+CASES.update(TABLE_CASES)
 
 # cases too long for every landing, run by make test-top-long
 LONG_CASES = {

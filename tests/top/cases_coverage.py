@@ -394,7 +394,7 @@ def bucket_overflow(case):
     place("stay1", crowded, full[2])
     place("mover", primary, spare + 8)
     place("blocked", primary, full[0])
-    # a new key relocates the mover, and the next one finds no room but the stash
+    # a new key relocates the mover, and the next one needs two relocations
     place("relocating", primary, crowded)
     place("stashed", primary, crowded)
     # relocation out of the alternate bucket, since both residents of the
@@ -410,8 +410,8 @@ def bucket_overflow(case):
     place("visitor", 203000, spare + 12)
 
     people, time = placed_attach(case, keys, 1100, 5 * US)
-    case.read(time + 10 * US, register_address("table", "RELOCATIONS"), label="relocations", value=2)
-    case.read(time + 10 * US, register_address("table", "STASH"), label="stash_used", value=1)
+    case.read(time + 10 * US, register_address("table", "RELOCATIONS"), label="relocations", value=4)
+    case.read(time + 10 * US, register_address("table", "STASH"), label="stash_used", value=0)
 
     # every key twice, from primaries, alternates and the stash
     time += 30 * US

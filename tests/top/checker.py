@@ -4,7 +4,7 @@ from collections import Counter, defaultdict
 from stimulus import CROSS_TAP_WINDOW_NS, STATUS_NAMES, TABLE_FILL
 from npbmodel.core import CYCLE, Model, ModelError
 from npbmodel.layout import NPB, REGISTERS, VARIANTS, register_address
-from npbmodel.table import TABLE_OPTIONS, pack_slot
+from npbmodel.table import CHURN_OPTIONS, pack_slot
 
 DOMAINS = {"core": 0, "sram": 1, "tx": 2, "base": 3, **{f"rx{p}": 8 + p for p in range(8)}}
 
@@ -87,7 +87,7 @@ def fill_model(model):
 def replay(config, body):
     """The model over one segment in trace mode, with the testbench's table fill where the log has it."""
     model = Model(config["variant"], config["links"], control_rate=True, origin=config["start"] * CYCLE,
-                  flush=config["flush"], table_options=TABLE_OPTIONS)
+                  flush=config["flush"], table_options=CHURN_OPTIONS)
     end = None
     for record in body:
         kind = record["type"]

@@ -78,6 +78,12 @@ Every case runs in both variants, with its own seeded clock offsets.
 | active_set_full | 64 keys bound after waiting 400 us each, filling the active set of 64 queues on an analyzer without direct load, every record out of the box within its key's wait plus 205 us, DROPS, RECORD_DROPS, EARLY_TIMEOUTS and LOG_USED exact (C10) |
 | full_table_churn | a full table and stash, then create and delete exchanges at the control rate with G-PDUs of both: every insert fails, sessions are allocated and none is freed, every counter against the model |
 | delete_key_scrub | live and stale delete keys, and stale bound slots taken by new keys, in buckets that the scrubber reaches during the run, each raced against its scrubber visit at offsets from -3 to +3 us, SESSIONS_FREED |
+| hit_move_home | two guests found in their alternate buckets, then moved home by lane lookups once their primaries have a free slot, one stale and one emptied by the scrubber, ALTERNATE_READS before and after |
+| insert_guest_move | insert step 2 in a bucket of two guests, the first passed over because its primary is full and the second moved into a stale slot of its primary |
+| insert_guest_drop | insert step 2 that drops a stale guest |
+| guest_removal | a connection key in its alternate bucket removed by the delete exchange, and a stale guest cleared by the scrubber |
+| two_relocations | an insert that needs insert step 5, RELOCATIONS 2 and STASH 0 |
+| stash_return | two keys in the stash, room made by two delete exchanges, and both returned through the insert order at the scrubber's first stash check, 15.6 ms into the run, one to its primary and one to its alternate bucket |
 | pending_store_full | 1518-byte pending frames at line rate on two taps for 16 ms, the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS exact, every queue drained (`make test-top-long` only) |
 | line_rate_64 | 64-byte bound G-PDUs at line rate on every tap for 2 ms after 100 us of warm-up, spread so that every analyzer is offered at most its line, no drop of any kind (`make test-top-long` only) |
 | line_rate_1518 | the same with 1518-byte frames, then ten bound 1518-byte frames through an idle analyzer port within 40 us while the other taps run at line rate (`make test-top-long` only) |
@@ -94,8 +100,38 @@ frames need more SRAM writes than the SRAM gives, and ingress drops are
 allowed in it.
 The release cases are in `cases_release.py` and take 60 s to 140 s each.
 
-The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`, and
-those from inflight_overflow to delete_key_scrub in `cases_corner.py`.
+The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`,
+those from inflight_overflow to delete_key_scrub in `cases_corner.py`, and
+those from hit_move_home to stash_return in `cases_table.py`.
+
+## Table events
+
+The keys of the table cases are placed in chosen buckets by inverting
+`key_mix`, and each case names the table events that it is built to reach,
+with the least count of each (`table_events`). After the run,
+`tests/top/test_top.py` replays the engine-order trace that the checker wrote
+through the model, with the table options of the checker's replay and a table
+that counts these events, and fails the case when one falls short. The replay
+must also give the same output as the checker's own, or the case fails.
+
+| Event | Counted when |
+|---|---|
+| hit_move | a lookup moves a guest home |
+| guest_move, guest_drop | insert step 2 moves a live guest home or drops a stale one |
+| engine_guest_removal, scrubber_guest_clear | the engine or the scrubber empties a guest slot and the count of its primary falls |
+| count_fall | any overflow count falls |
+| primary_insert, alternate_insert, relocation, two_relocations, stash_insert | insert steps 1, 3, 4, 5 and 6 succeed, including steps taken by a stash return |
+| guest_step | insert step 2 succeeds |
+| scrubber_return, stash_return | the scrubber returns a guest home, or a stash entry leaves the stash |
+
+`tests/top/runner.py` does not apply the check. After a run,
+`tests/top/table_reach.py 4x4 hit_move_home` prints the events of the run
+under `CHURN_OPTIONS`, the options that the checker replays, and applies the check with the
+checker's options. With `--stimulus` it prints the events and shortfalls of
+the stimulus in arrival order, without a run and without failing. `tests/top/test_table_reach.py` checks, without a
+simulation, that every key lies in its chosen buckets, that each case reaches
+its events in arrival order with `CHURN_OPTIONS`, and that the check fails
+when one key of each case is moved so that the case no longer reaches them.
 
 ## Stimulus
 
