@@ -913,9 +913,13 @@ from cases_table import TABLE_CASES  # noqa: E402
 
 CASES.update(TABLE_CASES)
 
+# the stash return waits 15.6 ms for the scrubber's first stash check
+STASH_RETURN = {"stash_return": CASES.pop("stash_return")}
+
 # cases too long for every landing, run by make test-top-long
 LONG_CASES = {
     "pending_store_full": pending_store_full,
+    **STASH_RETURN,
 }
 
 # full-length rate runs of a release

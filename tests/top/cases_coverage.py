@@ -413,14 +413,13 @@ def bucket_overflow(case):
     case.read(time + 10 * US, register_address("table", "RELOCATIONS"), label="relocations", value=4)
     case.read(time + 10 * US, register_address("table", "STASH"), label="stash_used", value=0)
 
-    # every key twice, from primaries, alternates and the stash
+    # every key twice, from primaries and alternates; stash_return covers the stash
     time += 30 * US
     for round_number in range(2):
         for name in keys:
             placed_uplink(case, people, keys, name, 90 + round_number, time)
             time += 2 * US
     case.require.append("nonzero:table:RELOCATIONS")
-    case.require.append("nonzero:table:STASH")
     case.require.append("nonzero:table:ALTERNATE_READS")
     case.finish()
 

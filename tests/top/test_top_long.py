@@ -1,6 +1,7 @@
 import pytest
 
 import cases
+import table_reach
 
 
 def parameters():
@@ -14,4 +15,5 @@ def parameters():
 @pytest.mark.parametrize("name,variant", list(parameters()))
 def test_long_case(top_pool, name, variant):
     problems, info = top_pool.result(name, variant)
+    problems = problems + table_reach.problems(name, variant)
     assert not problems, "\n".join(problems[:40])
