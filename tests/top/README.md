@@ -83,7 +83,7 @@ Every case runs in both variants, with its own seeded clock offsets.
 | insert_guest_drop | insert step 2 that drops a stale guest |
 | guest_removal | a connection key in its alternate bucket removed by the delete exchange, and a stale guest cleared by the scrubber |
 | two_relocations | an insert that needs insert step 5, RELOCATIONS 2 and STASH 0 |
-| stash_return | two keys in the stash, room made by two delete exchanges, and both returned through the insert order at the scrubber's first stash check, 15.6 ms into the run, one to its primary and one to its alternate bucket | (run by `make test-top-long`, outside CI, for its length)
+| stash_return | two keys in the stash, room made by two delete exchanges, and both returned through the insert order at the scrubber's first stash check, 15.6 ms into the run, one to its primary and one to its alternate bucket, run by `make test-top-long` (outside CI) for its length |
 | pending_store_full | 1518-byte pending frames at line rate on two taps for 16 ms, the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS exact, every queue drained (`make test-top-long` only) |
 | line_rate_64 | 64-byte bound G-PDUs at line rate on every tap for 2 ms after 100 us of warm-up, spread so that every analyzer is offered at most its line, no drop of any kind (`make test-top-long` only) |
 | line_rate_1518 | the same with 1518-byte frames, then ten bound 1518-byte frames through an idle analyzer port within 40 us while the other taps run at line rate (`make test-top-long` only) |
