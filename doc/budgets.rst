@@ -215,6 +215,20 @@ The lookups of bound keys are measured at 150,000 new keys a second. The
 table was not measured. At 900,000 a second a lookup of a bound key read
 1.149 buckets (run 2026-12-22-table-churn).
 
+When every 64-byte pending frame is a new key and the keys are bound out of
+arrival order, the record at the log tail is seldom at the head of an active
+queue when the tail walk reaches it, so nearly every released record costs a
+tail header read. A frame of a new queue has no tail header read ahead
+(specification, Enqueue), so no read ahead of an empty queue is lost. The
+pending unit testbench measures this mix (case ``new_keys``, run
+2026-12-23-pending) at 46.96 words of the pending queue manager a frame, 22.00
+to log it and 24.96 to bind and release it, against 47.71 before that change
+and the 44 of the table above, which leaves out the descriptor written by a
+queue's first enqueue and the descriptor read and written by its binding.
+With the measured figure the 2x6 mix needs 69.88M for its pending traffic
+and 105.21M in all, 112.7% of the 70% floor and 87.9% of 119.7M. The 4x4 mixes
+leave out the same accesses.
+
 Pending log and queue pool
 --------------------------
 

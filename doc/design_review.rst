@@ -524,14 +524,19 @@ marked planned does not exist yet.
        SRAM, and F7 takes tail R5 from the active entry and links R7 after
        R5, so R6 is lost.
      - high
-     - Open. The specification must say that a stale descriptor also
-       discards the header read ahead and that the header of the tail read
-       again is used, and that an enqueue whose queue became active after
-       its read ahead takes the tail from the active entry and updates it.
-       The RTL reads both pairs again under the lock in that order, which
-       covers the first case, but neither case has a test.
-     - pipeline Murphi model and pending unit testbench cases (planned)
-     - planned
+     - The specification (Pending queues, Enqueue) now says that the enqueue
+       takes the queue's state under the lock, takes an active queue's tail
+       from its active entry and moves it there, reads again a descriptor
+       written after its read ahead, and uses the header read ahead only when
+       it is the header of that tail and was not written since. The RTL
+       already did so.
+     - pending unit testbench cases ``ahead_stale`` and ``ahead_activated``,
+       which build the two timelines, with the planted faults
+       ``ahead_header`` and ``ahead_link`` (``make pending-faults``), and the
+       pipeline Murphi model (planned)
+     - both cases pass in both builds, in 40 of 40 and 45 of 48 trials on
+       the failing timeline, and both fail on both planted faults (run
+       2026-12-23-pending)
    * - S2
      - 2x6, 1 Gb/s of 64-byte pending frames, every frame a new key, keys
        bound out of arrival order. Each released record then costs a tail
@@ -539,11 +544,20 @@ marked planned does not exist yet.
        (+2 words), 48 words a frame against the budget's 44, 97.48M words a
        second against 93.33M at 70%.
      - high at the 70% floor, medium at the measured 89.79%
-     - Open. The budget is to charge both, and new queues are to be marked
-       at the intake so that they are not read ahead.
-     - combined 2x6 mix in ``make sram-rate`` and a full-length top-level
-       run (planned)
-     - planned
+     - New queues are not read ahead while their open waits for the walk,
+       and have only the descriptor read ahead until their first record is
+       logged. The unit testbench measures 46.96 words of the manager a
+       frame against the 44 of the budget's table of operations, which
+       leaves out the descriptor write of a queue's first enqueue and the
+       descriptor read and write of its binding. With the measured figure
+       the 2x6 mix needs 105.21M words a second (112.7% of the 70% floor,
+       87.9% of the measured 119.7M). Open at the 70% floor.
+     - pending unit testbench cases ``fresh_queue`` and ``new_keys``, with the
+       planted faults ``fresh_mark`` and ``opening_mark``, and the combined
+       2x6 mix in ``make sram-rate`` and a full-length top-level run (planned)
+     - ``fresh_queue`` passes and fails on both planted faults, ``new_keys``
+       gives 46.96 words of the manager a frame against 47.71 before (run
+       2026-12-23-pending). The rest is planned.
    * - S3
      - Five keys with primary bucket B make B's overflow count 3, and the
        count stays 3 after all five are deleted, so every miss on B reads

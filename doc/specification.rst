@@ -754,6 +754,10 @@ one enqueue, staging, binding or tail step takes with its SRAM reads. After an
 early timeout the allocation point is published again once the walk has timed
 the queue out.
 
+The allocation point, its state and its valid flag come from registers. In the
+clock of an open or an early timeout they still show the queue just taken, so
+the engine must not look at them in that clock.
+
 Enqueue
 ~~~~~~~
 
@@ -770,9 +774,27 @@ rate of 1 Gb/s of 64-byte pending frames, whatever the mix of keys. It reads
 the descriptor of a frame's queue, and then the header of the queue's newest
 record, as soon as the frame reaches its intake, up to two frames ahead of the
 frame it links. These reads are made outside the lock that the manager's
-machines share. A read is made again under the lock when its pair was written
-after it was issued. A frame whose queue has an entry in the descriptor cache,
-or is marked active there, is not read ahead.
+machines share, and the enqueue takes the queue's state under the lock before
+it uses either of them:
+
+* When the queue has entered the active set since the read ahead, the
+  descriptor read ahead is not used. The tail is taken from the active entry,
+  the new record is linked after it, and the entry's tail moves to the new
+  record. The descriptor in the SRAM is not written.
+* Otherwise, when the descriptor's pair was written after its read was
+  issued, the descriptor is read again under the lock.
+* The header read ahead is used only when it is the header of the tail taken
+  in the step above and its pair was not written after its read was issued.
+  Otherwise the header of that tail is read under the lock, or taken from the
+  descriptor cache when it holds it, so a descriptor read again discards the
+  header read ahead with it whenever the tail moved.
+
+A frame whose queue has an entry in the descriptor cache, or is marked active
+there, is not read ahead, and neither is a frame that reaches the intake
+before the walk has applied the open of its queue. The manager marks the last
+queue opened at each value of the low six bits of the queue number until a
+record of it is logged, and a frame of a marked queue has only its descriptor
+read ahead, because the queue holds no record.
 
 Release
 ~~~~~~~
@@ -786,8 +808,10 @@ of an analyzer, and the choice is made again after each record is staged,
 since the staging moves that queue's head. The choice comes from a sweep of
 the active set, four entries a clock. The sweep that starts when a record is
 chosen leaves its queue out and takes it in again once the record has been
-staged, so the next choice is ready about when the staging ends. Records are
-copied one at a time.
+staged, so the next choice is ready about when the staging ends. A change of
+an active entry's head, other than the pop of a staged record, or of what is
+known of its analyzer starts the sweep again, so that no choice taken from
+the old head is used. Records are copied one at a time.
 
 The header of each active queue's head record is kept on chip. It is read
 when the queue enters the active set and, for the next record, when a record
@@ -884,8 +908,10 @@ Damaged read                             Action
 head header of an active queue, at a     the rest of the queue is dropped, DROPS
 release (a prefetched header is read     of the analyzer its session resolves to
 again once first)                        counts one, the drain end follows
-tail header, at an enqueue               no link is written and the queue starts
-                                         again at the new record
+tail header, at an enqueue               no link is written, the queue starts
+                                         again at the new record, and for an
+                                         active queue the release sweep starts
+                                         again
 descriptor                               the queue is marked empty; its session
                                          and bucket are used as read
 header at the log tail                   the tail steps one 4-word unit at a time

@@ -14,13 +14,15 @@ PENDING_VERILATE := verilator --binary --timing -O2 -j $(PENDING_JOBS) -Wno-WIDT
 PENDING_SMALL := -GTAPS=4 -GANALYZERS=4 -GQUEUES=64 -GLOG_SIZE=4096
 PENDING_FULL  := -GTAPS=2 -GANALYZERS=6 -GQUEUES=45056 -GLOG_SIZE=479232
 PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer parity \
-                       parity_paths release_order ring lock_wait tail_restart murphi
+                       parity_paths release_order ring lock_wait tail_restart ahead_stale ahead_activated \
+                       restart_sweep fresh_queue murphi
 PENDING_RESTART_SEEDS := 2 3 4 5
 PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush flush_tail flush_restart no_analyzer \
-                       parity parity_paths release_order rate ring tail_restart murphi
+                       parity parity_paths release_order rate ring tail_restart ahead_stale ahead_activated \
+                       restart_sweep fresh_queue new_keys murphi
 PENDING_OOC_SEEDS ?= 1 2 3
 
-.PHONY: pending-lint pending-test pending-test-wrong pending-ooc pending-rate pending-lock-wait-full
+.PHONY: pending-lint pending-test pending-test-wrong pending-ooc pending-rate pending-lock-wait-full pending-faults
 
 lint: pending-lint
 test: pending-test pending-rate
@@ -127,3 +129,27 @@ pending-ooc-2x6: $(PENDING_BUILD)/ooc-2x6/pending_manager.json
 pending-lock-wait-full: $(PENDING_BUILD)/full/Vtb_pending
 	timeout 1200 $(PENDING_BUILD)/full/Vtb_pending +only=lock_wait > $(PENDING_BUILD)/full/lock_wait.log 2>&1; \
 	  status=$$?; grep -e '^lock_wait:' -e '^FAIL' $(PENDING_BUILD)/full/lock_wait.log; exit $$status
+
+# planted faults of the manager, each built into the small testbench, and the
+# cases that must fail on them (outside CI)
+PENDING_FAULTS := ahead_header:ahead_stale ahead_header:ahead_activated ahead_link:ahead_stale \
+                  ahead_link:ahead_activated restart_sweep:restart_sweep fresh_mark:fresh_queue \
+                  opening_mark:fresh_queue
+
+$(PENDING_BUILD)/fault-%/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES) sim/pending/plant_fault.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PYTHON) sim/pending/plant_fault.py rtl/core/pending_manager.sv $(@D)/pending_manager.sv $*
+	$(PENDING_VERILATE) $(PENDING_SMALL) -Mdir $(@D) $(filter-out rtl/core/pending_manager.sv,$(PENDING_RTL)) \
+	  $(@D)/pending_manager.sv $(PENDING_TB) > $(@D)/verilator.log 2>&1 || { tail -30 $(@D)/verilator.log; exit 1; }
+
+pending-faults: $(foreach f,$(sort $(foreach e,$(PENDING_FAULTS),$(firstword $(subst :, ,$(e))))),$(PENDING_BUILD)/fault-$(f)/Vtb_pending)
+	@status=0; \
+	for entry in $(PENDING_FAULTS); do \
+	  fault=$${entry%%:*}; test=$${entry#*:}; log=$(PENDING_BUILD)/fault-$$fault/$$test.log; \
+	  timeout 1200 $(PENDING_BUILD)/fault-$$fault/Vtb_pending +only=$$test > $$log 2>&1; rc=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	  if [ $$rc -ne 0 ] && grep -q '^FAIL' $$log; then verdict=caught; else verdict="not caught"; status=1; fi; \
+	  printf '%-13s %-16s %s: %s (exit %s)\n' $$fault $$test "$$verdict" "$${result:-no result}" $$rc; \
+	  grep '^FAIL' $$log | sed 's/ (cycle [0-9]*)//' | sort | uniq -c | sort -rn | head -3; \
+	done; exit $$status

@@ -1,5 +1,7 @@
 import heapq
+import math
 from collections import deque
+from fractions import Fraction
 
 from .egress import CYCLE, Egress, words
 from .frames import BINDING_MESSAGES, imsi_key, parse_frame
@@ -15,8 +17,12 @@ SECOND = 1_000_000 * MICROSECOND
 LINK_FILTER = NPB.LINK_FILTER_US * MICROSECOND
 TIMEOUT_TICK = NPB.TIMEOUT_TICK_US * MICROSECOND
 CORE_RESET_CYCLES = 16
-# one table pair written a clock
-FLUSH_TIME = 2 * BUCKETS * CYCLE
+# the flush writes the table's pairs through the SRAM, two SRAM clocks a pair
+# (707,789 core clocks). After a core reset the session map clears itself
+# first, one word of two sessions a core clock, and the table flush follows.
+SRAM_MHZ = Fraction(400, 3)
+FLUSH_TIME = math.ceil(2 * (2 * BUCKETS) * (MICROSECOND // CYCLE) / SRAM_MHZ) * CYCLE
+RESET_FLUSH_TIME = SESSIONS // 2 * CYCLE + FLUSH_TIME
 GTP_KINDS = (NPB.REQ_GTPU, NPB.REQ_GTPC, NPB.REQ_GTPC0)
 DELETE_KEY_STATE = NPB.SLOT_SPARE
 BEARER_BITS = 4
@@ -112,7 +118,7 @@ class Model:
         self.pass_next = 0
         self.scrub_bucket_visits = 0
         self.fragments = [None] * NPB.FRAGMENT_ENTRIES
-        self.flush_end = origin + FLUSH_TIME if flush else origin
+        self.flush_end = origin + RESET_FLUSH_TIME if flush else origin
 
         self.counters = {}
         self.output = []

@@ -6,7 +6,7 @@ import traceback
 from pathlib import Path
 
 from . import build
-from .core import CYCLE, FLUSH_TIME, MICROSECOND, SECOND, Model, ModelError
+from .core import CYCLE, MICROSECOND, RESET_FLUSH_TIME, SECOND, Model, ModelError
 from .frames import parse_frame
 from .hashing import alternate_bucket, choose_live, crc32, ip_hash, key_mix, key_unmix, split_mix
 from .layout import GTP, NPB, register_address
@@ -436,7 +436,7 @@ def test_core_reset():
     model.frame(400, 0, build.gtpu_frame("10.1.0.1", SGW, 0x300), "waiting")
     model.write(500, register_address("global", "RESET"), 1)
     model.frame(1000, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "flushing")
-    model.frame(1000 + FLUSH_TIME // CYCLE, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "after")
+    model.frame(1000 + RESET_FLUSH_TIME // CYCLE, 0, build.gtpu_frame("10.1.0.1", SGW, 0x100), "after")
     model.run_out()
     assert register(model, "table", "SESSIONS_ALLOCATED") == 0
     assert register(model, "pending", "ENQUEUED") == 1
@@ -469,8 +469,8 @@ def test_stimulus():
     gpdu = build.gtpu_frame("10.1.0.1", SGW, 0x900).hex()
     lines = [json.dumps({"type": "config", "variant": "4x4", "start": 5000}),
              json.dumps({"type": "frame", "time": 6000, "tap": 0, "id": "flushing", "data": gpdu}),
-             json.dumps({"type": "frame", "time": 5000 + FLUSH_TIME // CYCLE, "tap": 0, "id": "after", "data": gpdu})]
-    lines += [json.dumps({"type": "frame", "time": 600_000 + number, "tap": 1, "id": f"control{number}",
+             json.dumps({"type": "frame", "time": 5000 + RESET_FLUSH_TIME // CYCLE, "tap": 0, "id": "after", "data": gpdu})]
+    lines += [json.dumps({"type": "frame", "time": 800_000 + number, "tap": 1, "id": f"control{number}",
                           "data": create_request(number, f"0010101234{number:05d}", 0x40 + number,
                                                  0x900 + number).hex()})
               for number in range(NPB.CONTROL_TOKEN_DEPTH + 3)]

@@ -70,7 +70,6 @@ module pending_copy
   copy_state_t copy_state;
   record_t     current;
   logic [7:0]  read_index;
-  logic [7:0]  sent_index;
   logic        copy_ready;
 
   logic [7:0] space_ok;
@@ -87,7 +86,7 @@ module pending_copy
 
   assign copy_ready = buffer_ready[copy_pointer];
 
-  // prefetch of up to three words ahead of the crossbar
+  // up to three words read ahead, and the offered word in its own register
   logic [63:0] ahead [4];
   logic [1:0]  ahead_head;
   logic [1:0]  ahead_tail;
@@ -96,31 +95,37 @@ module pending_copy
   logic        read_back;
   logic [63:0] read_word;
   logic        take_word;
+  logic        offer_load;
+  stream64_t   offer;
+  logic        offer_valid;
+  logic [7:0]  offer_index;
 
-  assign take_word  = release_valid && release_ready;
+  assign take_word  = offer_valid && release_ready;
+  assign offer_load = copy_state != C_IDLE && ahead_count != '0 && (!offer_valid || take_word);
   assign read_issue = copy_state != C_IDLE && read_index != current.words
-                      && (ahead_count + 3'(read_back) - 3'(take_word)) < 3'd3;
+                      && (ahead_count + 3'(read_back) - 3'(offer_load)) < 3'd3;
 
   always_ff @(posedge clk) begin
     if (read_issue)
       read_word <= buffer[{copy_pointer, read_index}];
     if (read_back)
       ahead[ahead_tail] <= read_word;
+    if (offer_load) begin
+      offer        <= '0;
+      offer.data   <= ahead[ahead_head];
+      offer.first  <= offer_index == '0;
+      offer.last   <= offer_index == current.words - 8'd1;
+      offer.bytes  <= current.length[2:0];
+      offer.length <= current.length;
+      offer.source <= current.source;
+    end
   end
 
-  always_comb begin
-    release_data        = '0;
-    release_data.data   = ahead[ahead_head];
-    release_data.first  = sent_index == '0;
-    release_data.last   = sent_index == current.words - 8'd1;
-    release_data.bytes  = current.length[2:0];
-    release_data.length = current.length;
-    release_data.source = current.source;
-    release_valid       = !reset && copy_state != C_IDLE && ahead_count != '0;
-    release_analyzer    = current.analyzer;
-  end
+  assign release_data     = offer;
+  assign release_valid    = offer_valid;
+  assign release_analyzer = current.analyzer;
 
-  assign started          = take_word && sent_index == '0;
+  assign started          = take_word && offer.first;
   assign started_entry    = current.entry;
   assign started_queue    = current.queue_number;
   assign started_analyzer = current.analyzer;
@@ -135,7 +140,8 @@ module pending_copy
       copy_pointer <= 1'b0;
       copy_state   <= C_IDLE;
       read_index   <= '0;
-      sent_index   <= '0;
+      offer_index  <= '0;
+      offer_valid  <= 1'b0;
       ahead_head   <= '0;
       ahead_tail   <= '0;
       ahead_count  <= '0;
@@ -155,26 +161,30 @@ module pending_copy
         read_index <= read_index + 8'd1;
       if (read_back)
         ahead_tail <= ahead_tail + 2'd1;
-      if (take_word) begin
-        ahead_head <= ahead_head + 2'd1;
-        sent_index <= sent_index + 8'd1;
+      if (offer_load) begin
+        ahead_head  <= ahead_head + 2'd1;
+        offer_index <= offer_index + 8'd1;
       end
-      ahead_count <= ahead_count + 3'(read_back) - 3'(take_word);
+      ahead_count <= ahead_count + 3'(read_back) - 3'(offer_load);
+      if (take_word && !offer_load)
+        offer_valid <= 1'b0;
+      if (offer_load)
+        offer_valid <= 1'b1;
 
       case (copy_state)
         C_IDLE:
           if (copy_ready) begin
-            copy_state <= C_OFFER;
-            current    <= record[copy_pointer];
-            read_index <= '0;
-            sent_index <= '0;
+            copy_state  <= C_OFFER;
+            current     <= record[copy_pointer];
+            read_index  <= '0;
+            offer_index <= '0;
           end
         C_OFFER:
           if (take_word)
             copy_state <= C_SEND;
         default: ;
       endcase
-      if (take_word && release_data.last) begin
+      if (take_word && offer.last) begin
         copy_state           <= C_IDLE;
         loaded[copy_pointer] <= 1'b0;
         copy_pointer         <= !copy_pointer;

@@ -569,8 +569,11 @@ module pending_manager
     .release_data, .release_valid, .release_ready, .release_analyzer, .release_space_ok,
     .started, .started_entry, .started_queue, .started_analyzer, .started_fallback);
 
-  assign pending_fallback_valid    = started && started_fallback;
-  assign pending_fallback_analyzer = started_analyzer;
+  // fallback event to the engine, registered off the crossbar's ready
+  always_ff @(posedge clk) begin
+    pending_fallback_valid    <= started && started_fallback && !reset;
+    pending_fallback_analyzer <= started_analyzer;
+  end
 
   // copy start events
   logic [21:0] start_fifo [4];
@@ -607,25 +610,26 @@ module pending_manager
   logic        bind_pop;
   logic        bind_any;
 
-  assign pending_bind_ready = !reset && bind_count != 4'd8;
-
   always_ff @(posedge clk) begin
+    logic [3:0] count;
+    count = bind_count + 4'(pending_bind_valid && pending_bind_ready) - 4'(bind_pop);
     if (pending_bind_valid && pending_bind_ready)
       bind_fifo[bind_tail] <= {pending_bind_queue, pending_bind_session};
     if (reset) begin
-      bind_head  <= '0;
-      bind_tail  <= '0;
-      bind_count <= '0;
+      bind_head          <= '0;
+      bind_tail          <= '0;
+      bind_count         <= '0;
+      bind_any           <= 1'b0;
+      pending_bind_ready <= 1'b0;
     end else begin
       if (pending_bind_valid && pending_bind_ready)
         bind_tail <= bind_tail + 3'd1;
       if (bind_pop)
         bind_head <= bind_head + 3'd1;
-      bind_count <= bind_count + 4'(pending_bind_valid && pending_bind_ready) - 4'(bind_pop);
-      bind_any   <= bind_count + 4'(pending_bind_valid && pending_bind_ready) - 4'(bind_pop) != '0;
+      bind_count         <= count;
+      bind_any           <= count != '0;
+      pending_bind_ready <= count != 4'd8;
     end
-    if (reset)
-      bind_any <= 1'b0;
   end
 
   // drain answers; at most one drain end is outstanding for each active entry
@@ -656,6 +660,7 @@ module pending_manager
   end
 
   // ordered path toward the engine
+  // the output register holds one report beyond the FIFO
   report_t     report_fifo [16];
   logic [3:0]  report_head;
   logic [3:0]  report_tail;
@@ -664,9 +669,9 @@ module pending_manager
   report_t     report_push_data;
   logic        report_room;
   report_t     report_out;
+  logic        report_pop;
 
-  assign report_out             = report_fifo[report_head];
-  assign pending_report_valid   = !reset && report_count != '0;
+  assign report_pop             = report_count != '0 && (!pending_report_valid || pending_report_ready);
   assign pending_report_drain   = report_out.drain;
   assign pending_report_lane    = report_out.lane;
   assign pending_report_queue   = report_out.queue_number;
@@ -676,17 +681,24 @@ module pending_manager
   always_ff @(posedge clk) begin
     if (report_push)
       report_fifo[report_tail] <= report_push_data;
+    if (report_pop)
+      report_out <= report_fifo[report_head];
     if (reset) begin
-      report_head  <= '0;
-      report_tail  <= '0;
-      report_count <= '0;
+      report_head          <= '0;
+      report_tail          <= '0;
+      report_count         <= '0;
+      pending_report_valid <= 1'b0;
     end else begin
       if (report_push)
         report_tail <= report_tail + 4'd1;
-      if (pending_report_valid && pending_report_ready)
+      if (report_pop)
         report_head <= report_head + 4'd1;
-      report_count <= report_count + 5'(report_push) - 5'(pending_report_valid && pending_report_ready);
-      report_room  <= report_count + 5'(report_push) - 5'(pending_report_valid && pending_report_ready) < 5'd14;
+      if (pending_report_ready)
+        pending_report_valid <= 1'b0;
+      if (report_pop)
+        pending_report_valid <= 1'b1;
+      report_count <= report_count + 5'(report_push) - 5'(report_pop);
+      report_room  <= report_count + 5'(report_push) - 5'(report_pop) < 5'd14;
     end
     if (reset)
       report_room <= 1'b1;
@@ -1195,6 +1207,9 @@ module pending_manager
   logic [1:0]   open_tail;
   logic [15:0]  open_queue;
   logic [17:0]  open_bucket [OPENS];
+  logic [15:0]  open_number [OPENS];
+  logic         fresh_open;
+  logic [15:0]  fresh_open_queue;
   logic [5:0]   open_reserved [OPENS];
   logic         early_held;
   logic [15:0]  activate_pointer;
@@ -1237,10 +1252,13 @@ module pending_manager
 
   // a write that moves a head, adds an entry or changes what is known of
   // its analyzer starts the sweep again, so that the choice of the round
-  // before is not used. Copy starts and drain answers change none of these,
-  // and enqueues move only tails, except for the restart after a damaged
-  // tail header, which is left out.
-  assign scan_restart = choice_take || walk_active_write || release_rescan;
+  // before is not used. Copy starts and drain answers change none of these.
+  // Enqueues move only tails, except for the restart after a damaged tail
+  // header, which moves the head to the newest record.
+  logic enqueue_head_moved;
+
+  assign enqueue_head_moved = enqueue_active_write && enqueue_drop;
+  assign scan_restart       = choice_take || walk_active_write || release_rescan || enqueue_head_moved;
 
   // shared ports, driven by the lock owner. A machine's request and write
   // data registers are cleared in every clock that it does not hold the
@@ -1277,9 +1295,20 @@ module pending_manager
 
     tail_advance = walk_advance || release_advance;
     tail_length  = owner[RELEASE] ? release_header.length : walk_header.length;
+  end
 
-    pending_resolve_valid   = !reset && (walk_resolve || release_resolve);
-    pending_resolve_session = release_resolve ? release_resolve_session : walk_resolve_session;
+  // session map request
+  // only the lock owner asks, so the walk and the release never ask at once.
+  // A machine's flag falls with the handshake of its request.
+  always_ff @(posedge clk) begin
+    if (pending_resolve_ready)
+      pending_resolve_valid <= 1'b0;
+    if (!pending_resolve_valid && (walk_resolve || release_resolve)) begin
+      pending_resolve_valid   <= 1'b1;
+      pending_resolve_session <= release_resolve ? release_resolve_session : walk_resolve_session;
+    end
+    if (reset)
+      pending_resolve_valid <= 1'b0;
   end
 
   // the cache read address is registered after the owner select, because
@@ -1320,14 +1349,28 @@ module pending_manager
     key_kept           <= head_kept.unit == entry.head && !head_collided;
   end
 
-  assign pending_next_queue = alloc;
-
-  // a free queue that the timeout walker has not yet passed is refused, so
-  // that the ring never laps the walker
-  assign pending_next_state = (16'(opened - checked) == 16'(QUEUES) && alloc_state == Q_FREE)
-                              ? Q_WAITING : alloc_state;
-  assign pending_next_valid = alloc_known && open_count != 3'(OPENS) && !early_held && !reset
-                              && !pending_open_valid && !pending_early_timeout_valid;
+  // published allocation point
+  // an open is applied here in its own clock, so that the next point is out
+  // in the clock after it. Other changes arrive a clock late, and each of
+  // them only refuses or withdraws the point for that clock, or offers an
+  // early timeout that the walk then finds needless. The engine does not
+  // look in the clock of its own open or early timeout, where the queue just
+  // taken is still shown. A free queue that the timeout walker has not yet
+  // passed is refused, so that the ring never laps the walker.
+  always_ff @(posedge clk) begin
+    if (pending_open_valid) begin
+      pending_next_queue <= queue_next(alloc);
+      pending_next_state <= (16'(opened + 16'd1 - checked) == 16'(QUEUES)) ? Q_WAITING : Q_FREE;
+      pending_next_valid <= free_ahead != '0 && open_count < 3'(OPENS - 1) && !early_held
+                            && !pending_early_timeout_valid;
+    end else begin
+      pending_next_queue <= alloc;
+      pending_next_state <= (16'(opened - checked) == 16'(QUEUES) && alloc_state == Q_FREE) ? Q_WAITING : alloc_state;
+      pending_next_valid <= alloc_known && open_count != 3'(OPENS) && !early_held && !pending_early_timeout_valid;
+    end
+    if (reset)
+      pending_next_valid <= 1'b0;
+  end
 
   // waiting queues and the activation pointer
   // the pointer stays at or before the oldest waiting queue. A queue that
@@ -1618,6 +1661,7 @@ module pending_manager
     walk_early       <= 1'b0;
     walk_dirty_clear <= 1'b0;
     queue_opened     <= 1'b0;
+    fresh_open       <= 1'b0;
     tail_fetch_used  <= 1'b0;
     room_done        <= 1'b0;
     mark_pop         <= 1'b0;
@@ -1708,6 +1752,8 @@ module pending_manager
           open_queue       <= queue_next(open_queue);
           created          <= created + 16'd1;
           queue_opened     <= 1'b1;
+          fresh_open       <= 1'b1;
+          fresh_open_queue <= open_queue;
         end else if (early_held) begin
           walk_job          <= J_EARLY;
           walk_info_address <= alloc;
@@ -1984,6 +2030,7 @@ module pending_manager
       open_head <= open_head + 2'd1;
     if (pending_open_valid) begin
       open_bucket[open_tail]   <= pending_open_bucket;
+      open_number[open_tail]   <= alloc;
       open_reserved[open_tail] <= pending_open_reserved;
       open_tail                <= open_tail + 2'd1;
     end
@@ -2057,8 +2104,26 @@ module pending_manager
 
   typedef enum logic [1:0] {W_STREAM_IDLE, W_HEADER, W_DATA} stream_state_t;
 
-  enqueue_state_t    enqueue_state;
-  enqueue_state_t    enqueue_return;
+  // one-hot, so that every branch and load enable decodes one bit.
+  // enqueue_state is the encoding, for the testbench.
+  localparam int ENQUEUE_STATES = int'(E_EARLY) + 1;
+
+  function automatic logic [ENQUEUE_STATES-1:0] enqueue_at(input enqueue_state_t value);
+    return ENQUEUE_STATES'(1) << value;
+  endfunction
+
+  logic [ENQUEUE_STATES-1:0] enqueue_hot;
+  logic [ENQUEUE_STATES-1:0] enqueue_return;
+  /* verilator lint_off UNUSEDSIGNAL */
+  enqueue_state_t            enqueue_state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    enqueue_state = E_IDLE;
+    for (int i = 0; i < ENQUEUE_STATES; i++)
+      if (enqueue_hot[i])
+        enqueue_state = enqueue_state_t'(i);
+  end
   logic [1:0]        enqueue_wait;
   logic              enqueue_got;
   logic              enqueue_bad;
@@ -2087,10 +2152,11 @@ module pending_manager
   // may name its queue, also when the grant was asked for before it
   assign ring_held      = open_count != '0 || early_held;
   assign ring_urgent    = ring_held || !alloc_known || (free_ahead != 2'd3 && !scan_blocked);
-  assign want[ENQUEUE]  = enqueue_state == E_LOCK && report_room && !ring_held;
-  assign enqueue_locked = enqueue_state > E_LOCK;
+  assign want[ENQUEUE]  = enqueue_hot[E_LOCK] && report_room && !ring_held;
+  assign enqueue_locked = !(enqueue_hot[E_IDLE] || enqueue_hot[E_WAIT] || enqueue_hot[E_FIT] || enqueue_hot[E_ROOM]
+                            || enqueue_hot[E_STREAM] || enqueue_hot[E_LOCK]);
   assign enqueue_done   = owner[ENQUEUE] && !grant[ENQUEUE] && !enqueue_locked;
-  assign log_append     = enqueue_state == E_FINISH;
+  assign log_append     = enqueue_hot[E_FINISH];
 
   // the tail header read names the enqueue's queue, registered a clock
   // after the response
@@ -2131,7 +2197,7 @@ module pending_manager
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] intake_queue_number;
 
-  assign pending_ready       = !reset && intake_room;
+  assign pending_ready       = intake_room;
   assign intake_push         = pending_valid && pending_ready;
   assign intake_pop          = stream_state == W_DATA && intake_valid && stream_ready;
   assign intake_word         = intake_data[intake_head];
@@ -2156,8 +2222,29 @@ module pending_manager
       intake_tail  <= 1'b0;
       intake_count <= '0;
       intake_valid <= 1'b0;
-      intake_room  <= 1'b1;
+      intake_room  <= 1'b0;
     end
+  end
+
+  // new queues
+  // the last queue opened at each value of the low six bits, until its
+  // first record is logged. Its frames have the descriptor read ahead but
+  // not the tail header, since the queue holds no record. A wrong mark costs
+  // a read under the lock or a lost read, never a wrong link.
+  logic        fresh_clear;
+  logic        enqueue_fresh;
+  logic [10:0] fresh_table [64];
+  logic [10:0] front_fresh_entry;
+
+  always_ff @(posedge clk) begin
+    if (clearing)
+      fresh_table[clear_pointer[5:0]] <= '0;
+    else if (fresh_open)
+      fresh_table[fresh_open_queue[5:0]] <= {1'b1, fresh_open_queue[15:6]};
+    else if (fresh_clear)
+      fresh_table[enqueue_queue[5:0]] <= '0;
+    front_fresh_entry <= fresh_table[intake_queue_number[5:0]];
+    enqueue_fresh     <= fresh_table[enqueue_queue[5:0]] == {1'b1, enqueue_queue[15:6]};
   end
 
   // early reads
@@ -2183,6 +2270,7 @@ module pending_manager
   logic [1:0]        set_tail_stale;
   logic [1:0]        set_desc_bad;
   logic [1:0]        set_tail_bad;
+  logic [1:0]        set_fresh;
   logic [19:0]       set_desc_pair [2];
   logic [19:0]       set_tail_pair [2];
   logic [17:0]       set_tail_unit [2];
@@ -2220,6 +2308,27 @@ module pending_manager
   always_ff @(posedge clk)
     front_cached <= cache[intake_queue_number[3:0]];
 
+  // a frame that reaches the intake before the walk has applied its queue's
+  // open is not read ahead, because the walk writes the descriptor and the
+  // cache entry before the enqueue can take the lock. An open still counts
+  // for two clocks after the walk takes it, until the cache entry can be read.
+  logic        front_opening;
+  logic        fresh_open_late;
+  logic [15:0] fresh_open_late_queue;
+
+  always_ff @(posedge clk) begin
+    fresh_open_late       <= fresh_open && !reset;
+    fresh_open_late_queue <= fresh_open_queue;
+  end
+
+  always_comb begin
+    front_opening = (fresh_open && fresh_open_queue == front_queue)
+                    || (fresh_open_late && fresh_open_late_queue == front_queue);
+    for (int i = 0; i < OPENS; i++)
+      if (3'(2'(i) - open_head) < open_count && open_number[i] == front_queue)
+        front_opening = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     logic front_hit;
     logic chosen;
@@ -2245,8 +2354,10 @@ module pending_manager
       front_look  <= 1'b1;
       front_queue <= intake_queue_number;
     end else if (front_look) begin
-      front_hit = front_cached.queue_number == front_queue && (front_cached.valid || front_cached.active);
+      front_hit = (front_cached.queue_number == front_queue && (front_cached.valid || front_cached.active))
+                  || front_opening;
       chosen    = !set_free[0];
+      set_fresh[chosen] <= front_fresh_entry == {1'b1, front_queue[15:6]};
       front_look     <= 1'b0;
       front_seen     <= 1'b1;
       front_has_set  <= !front_hit && set_free != '0;
@@ -2270,7 +2381,7 @@ module pending_manager
         set_desc[response_set]       <= F_GOT;
         set_descriptor[response_set] <= sram_response.rdata;
         set_desc_bad[response_set]   <= response_bad;
-        if (set_busy[response_set] && !response_bad) begin
+        if (set_busy[response_set] && !response_bad && !set_fresh[response_set]) begin
           set_tail[response_set]      <= F_WANTED;
           set_tail_unit[response_set] <= response_descriptor.tail;
           set_tail_pair[response_set] <= unit_pair(response_descriptor.tail);
@@ -2383,6 +2494,7 @@ module pending_manager
     enqueue_counted      <= 1'b0;
     stream_start         <= 1'b0;
     set_release          <= 1'b0;
+    fresh_clear          <= 1'b0;
 
     if (enqueue_held && sequence_ready && owner[ENQUEUE])
       enqueue_held <= 1'b0;
@@ -2394,8 +2506,8 @@ module pending_manager
     if (room_done)
       room_wanted <= 1'b0;
 
-    unique case (enqueue_state)
-      E_IDLE: begin
+    unique case (1'b1)
+      enqueue_hot[E_IDLE]: begin
         if (enqueue_set_held) begin
           set_release       <= 1'b1;
           set_release_index <= enqueue_set;
@@ -2409,57 +2521,57 @@ module pending_manager
                                    now_us, '0};
           append_need         <= record_pairs(intake_word.length);
           enqueue_cache_index <= intake_queue_number[3:0];
-          enqueue_state       <= E_WAIT;
+          enqueue_hot         <= enqueue_at(E_WAIT);
         end
       end
-      E_WAIT:
-        enqueue_state <= E_FIT;
-      E_FIT:
+      enqueue_hot[E_WAIT]:
+        enqueue_hot <= enqueue_at(E_FIT);
+      enqueue_hot[E_FIT]:
         if (!log_fits) begin
           // the walk makes room, and the fit is checked again afterwards
           room_wanted   <= 1'b1;
-          enqueue_state <= E_ROOM;
+          enqueue_hot <= enqueue_at(E_ROOM);
         end else if (reader_busy && !log_spare) begin
-          enqueue_state <= E_WAIT;
+          enqueue_hot <= enqueue_at(E_WAIT);
         end else begin
           enqueue_pair  <= log_write;
           stream_start  <= 1'b1;
-          enqueue_state <= E_STREAM;
+          enqueue_hot <= enqueue_at(E_STREAM);
         end
-      E_ROOM:
+      enqueue_hot[E_ROOM]:
         if (!room_wanted)
-          enqueue_state <= E_WAIT;
-      E_STREAM:
+          enqueue_hot <= enqueue_at(E_WAIT);
+      enqueue_hot[E_STREAM]:
         if (!stream_start && stream_state == W_STREAM_IDLE)
-          enqueue_state <= E_LOCK;
-      E_LOCK:
+          enqueue_hot <= enqueue_at(E_LOCK);
+      enqueue_hot[E_LOCK]:
         if (grant[ENQUEUE] && report_room && !ring_held) begin
           enqueue_info_address <= enqueue_queue;
-          enqueue_return       <= E_LOOK;
-          enqueue_state        <= E_INFO;
+          enqueue_return       <= enqueue_at(E_LOOK);
+          enqueue_hot          <= enqueue_at(E_INFO);
         end
 
-      E_INFO:
+      enqueue_hot[E_INFO]:
         if (enqueue_wait == '0)
-          enqueue_state <= enqueue_return;
+          enqueue_hot <= enqueue_return;
         else
           enqueue_wait <= enqueue_wait - 2'd1;
-      E_ISSUE:
+      enqueue_hot[E_ISSUE]:
         if (!enqueue_held)
-          enqueue_state <= E_IDLE;
-      E_READ:
+          enqueue_hot <= enqueue_at(E_IDLE);
+      enqueue_hot[E_READ]:
         if (!enqueue_held && enqueue_got)
-          enqueue_state <= enqueue_return;
+          enqueue_hot <= enqueue_return;
 
       // a frame for a queue that is free is reported and left behind the
       // write point
-      E_LOOK: begin
+      enqueue_hot[E_LOOK]: begin
         enqueue_info  <= info_read;
         enqueue_index <= info_read.tag;
         if (info_free) begin
           enqueue_report      <= 1'b1;
           enqueue_report_data <= '{1'b0, stream_header.source, enqueue_queue, '0, '0};
-          enqueue_state       <= E_IDLE;
+          enqueue_hot         <= enqueue_at(E_IDLE);
         end else begin
           enqueue_cached     <= cache_task_hit;
           enqueue_early      <= 1'b0;
@@ -2472,15 +2584,15 @@ module pending_manager
               enqueue_got     <= 1'b0;
             end
           end
-          enqueue_state <= E_SETTLE;
+          enqueue_hot <= enqueue_at(E_SETTLE);
         end
       end
-      E_SETTLE:
+      enqueue_hot[E_SETTLE]:
         if (enqueue_wait == '0)
-          enqueue_state <= E_DESCRIPTOR;
+          enqueue_hot <= enqueue_at(E_DESCRIPTOR);
         else
           enqueue_wait <= enqueue_wait - 2'd1;
-      E_DESCRIPTOR:
+      enqueue_hot[E_DESCRIPTOR]:
         if (enqueue_early && set_desc_stale[enqueue_set]) begin
           // a write met the early read: read under the lock
           enqueue_early   <= 1'b0;
@@ -2505,25 +2617,25 @@ module pending_manager
           enqueue_live       <= live;
           enqueue_descriptor <= descriptor;
           enqueue_cached     <= cache_header_hit && cached.descriptor.tail == descriptor.tail;
-          enqueue_state      <= E_CHECK;
+          enqueue_hot        <= enqueue_at(E_CHECK);
         end
-      E_CHECK: begin
+      enqueue_hot[E_CHECK]: begin
         enqueue_header  <= cached_header(cached);
         enqueue_request <= read_pair(unit_pair(enqueue_descriptor.tail), 2'(ENQUEUE));
-        enqueue_return  <= E_TAIL;
+        enqueue_return  <= enqueue_at(E_TAIL);
         if (enqueue_live && enqueue_cached)
-          enqueue_state <= E_LINK;
+          enqueue_hot <= enqueue_at(E_LINK);
         else if (enqueue_live && enqueue_set_held && set_tail[enqueue_set] != F_NONE && !set_tail_stale[enqueue_set]
                  && set_tail_unit[enqueue_set] == enqueue_descriptor.tail)
-          enqueue_state <= E_EARLY;
+          enqueue_hot <= enqueue_at(E_EARLY);
         else if (enqueue_live) begin
           enqueue_held  <= 1'b1;
           enqueue_got   <= 1'b0;
-          enqueue_state <= E_READ;
+          enqueue_hot <= enqueue_at(E_READ);
         end else
-          enqueue_state <= E_FINISH;
+          enqueue_hot <= enqueue_at(E_FINISH);
       end
-      E_TAIL: begin
+      enqueue_hot[E_TAIL]: begin
         enqueue_header <= enqueue_data;
         if (enqueue_bad || !enqueue_tail_match) begin
           // a tail header with bad parity, or one of another queue, cannot be
@@ -2531,33 +2643,33 @@ module pending_manager
           // records are dropped
           enqueue_live    <= 1'b0;
           enqueue_restart <= 1'b1;
-          enqueue_state   <= E_FINISH;
+          enqueue_hot     <= enqueue_at(E_FINISH);
         end else
-          enqueue_state <= E_LINK;
+          enqueue_hot <= enqueue_at(E_LINK);
       end
       // the tail header read ahead of the lock
-      E_EARLY:
+      enqueue_hot[E_EARLY]:
         if (set_tail_stale[enqueue_set]) begin
           enqueue_held  <= 1'b1;
           enqueue_got   <= 1'b0;
-          enqueue_state <= E_READ;
+          enqueue_hot <= enqueue_at(E_READ);
         end else if (set_tail[enqueue_set] == F_GOT) begin
           enqueue_data  <= set_tail_data[enqueue_set];
           enqueue_bad   <= set_tail_bad[enqueue_set];
           enqueue_got   <= 1'b1;
-          enqueue_state <= E_READ;
+          enqueue_hot <= enqueue_at(E_READ);
         end
-      E_LINK: begin
+      enqueue_hot[E_LINK]: begin
         header          = enqueue_header;
         header.next     = enqueue_pair;
         header.has_next = 1'b1;
         enqueue_held    <= 1'b1;
         enqueue_request <= write_pair(unit_pair(enqueue_descriptor.tail), header);
         enqueue_got     <= 1'b1;
-        enqueue_return  <= E_FINISH;
-        enqueue_state   <= E_READ;
+        enqueue_return  <= enqueue_at(E_FINISH);
+        enqueue_hot     <= enqueue_at(E_READ);
       end
-      E_FINISH: begin
+      enqueue_hot[E_FINISH]: begin
         if (enqueue_info.state == Q_ACTIVE) begin
           if (!entry.nonempty || enqueue_restart)
             updated.head = enqueue_pair[18:1];
@@ -2573,7 +2685,7 @@ module pending_manager
             updated.logged_since = 1'b1;
           enqueue_active_write <= 1'b1;
           enqueue_active_data  <= updated;
-          enqueue_state        <= E_IDLE;
+          enqueue_hot          <= enqueue_at(E_IDLE);
         end else begin
           descriptor.tail = enqueue_pair[18:1];
           if (!enqueue_live)
@@ -2583,9 +2695,10 @@ module pending_manager
           enqueue_info_write <= 1'b1;
           enqueue_info_queue <= enqueue_queue;
           enqueue_info_data  <= '{1'b1, enqueue_info.state, enqueue_info.tag};
-          enqueue_state      <= E_ISSUE;
+          enqueue_hot        <= enqueue_at(E_ISSUE);
         end
         enqueue_drop        <= enqueue_restart;
+        fresh_clear         <= enqueue_fresh;
         enqueue_cache_write <= 1'b1;
         enqueue_cache_data  <= '{enqueue_info.state != Q_ACTIVE, enqueue_queue,
                                  '{descriptor.head, enqueue_pair[18:1], descriptor.session, descriptor.bucket},
@@ -2597,10 +2710,10 @@ module pending_manager
         log_write           <= pair_add(enqueue_pair, append_need);
       end
 
-      default: enqueue_state <= E_IDLE;
+      default: enqueue_hot <= enqueue_at(E_IDLE);
     endcase
 
-    if (enqueue_state != E_INFO && enqueue_state != E_SETTLE)
+    if (!enqueue_hot[E_INFO] && !enqueue_hot[E_SETTLE])
       enqueue_wait <= 2'd2;
 
     if (!owner[ENQUEUE]) begin
@@ -2613,7 +2726,7 @@ module pending_manager
     end
 
     if (reset) begin
-      enqueue_state   <= E_IDLE;
+      enqueue_hot     <= enqueue_at(E_IDLE);
       enqueue_held    <= 1'b0;
       enqueue_got     <= 1'b0;
       enqueue_bad     <= 1'b0;
@@ -3199,7 +3312,7 @@ module pending_manager
   logic quiet;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign quiet = owner == '0 && walk_hot[W_IDLE] && enqueue_state == E_IDLE && release_hot[R_IDLE]
+  assign quiet = owner == '0 && walk_hot[W_IDLE] && enqueue_hot[E_IDLE] && release_hot[R_IDLE]
                  && !reader_busy && !clearing && counter_pending == '0 && counter_late == '0;
 
 `ifndef SYNTHESIS
@@ -3220,6 +3333,15 @@ module pending_manager
     info_collided <= {info_collided[1:0], info_write && info_write_queue == info_address};
     if (!reset && info_used && info_collided[2])
       $error("pending_manager: queue state read met a write to queue %0d", info_address);
+  end
+
+  // the engine takes the allocation point at most once a publication
+  logic ring_taken;
+
+  always_ff @(posedge clk) begin
+    ring_taken <= !reset && (pending_open_valid || pending_early_timeout_valid);
+    if (!reset && ring_taken && (pending_open_valid || pending_early_timeout_valid))
+      $error("pending_manager: allocation point taken in the clock after an open or early timeout");
   end
 
   // the engine opens only a free queue, and the queues counted free after

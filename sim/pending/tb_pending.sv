@@ -260,8 +260,10 @@ module tb_pending;
               handover[frames[id].tap].push_back(id);
               handover_ready[frames[id].tap].push_back(now + 1 + longint'($urandom_range(handover_delay_max)));
             end
+            // the allocation point is published a clock after the open
+            // that takes it, as the table engine's steps allow
             default:
-              if (!pending_next_valid)
+              if (!pending_next_valid || pending_open_valid || pending_early_timeout_valid)
                 taken = 1'b0;
               else if (pending_next_state == 2'd0) begin
                 pending_open_valid    <= 1'b1;
@@ -1680,7 +1682,8 @@ module tb_pending;
     for (int k = 0; k < fresh; k++) begin
       void'(new_frame(k % TAPS, 40 + k, 64, $sformatf("N%0d", k), now + 600 + 60 * k));
       void'(new_frame((k + 1) % TAPS, 40 + k, length, $sformatf("M%0d", k), now + 630 + 60 * k));
-      void'(new_frame((k + 2) % TAPS, k % 16, 64, $sformatf("T%0d", k), now + 615 + 60 * k));
+      // each round shifts the third frame, so that some round lines the three machines up
+      void'(new_frame((k + 2) % TAPS, k % 16, 64, $sformatf("T%0d", k), now + 600 + 60 * k + (7 * k) % 60));
     end
     run_to(now + 600 + 60 * fresh + 2000);
     lock_measure = 1'b0;
@@ -1783,6 +1786,340 @@ module tb_pending;
     expect_register("LOG_USED", R_LOG_USED, 0);
   endtask
 
+  // enqueue steps whose reads ahead of the lock were overtaken, seen at
+  // E_CHECK when neither the descriptor nor the header comes from the cache.
+  // The state of each set's queue is taken when the set is filled.
+  int ahead_state [2];
+  bit ahead_busy [2];
+  int stale_both;
+  int activated_ahead;
+  int moved_after_activation;
+  int activated_queue [int];
+  int empty_ahead;
+  int empty_tail_ahead;
+  int empty_descriptor_lost;
+
+  always @(posedge clk)
+    if (reset) begin
+      ahead_busy = '{1'b0, 1'b0};
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (dut.set_busy[k] && !ahead_busy[k])
+          ahead_state[k] = int'(dut.state_shadow[int'(dut.set_desc_pair[k]) - int'(DESCRIPTOR_BASE >> 1)]);
+        ahead_busy[k] = dut.set_busy[k];
+      end
+      if (dut.enqueue_state.name() == "E_CHECK" && dut.enqueue_set_held && !dut.enqueue_live
+          && int'(dut.enqueue_info.state) != 3) begin
+        empty_ahead++;
+        if (int'(dut.set_tail[dut.enqueue_set]) != 0)
+          empty_tail_ahead++;
+        if (dut.set_desc_stale[dut.enqueue_set])
+          empty_descriptor_lost++;
+      end
+      if (dut.enqueue_state.name() == "E_CHECK" && dut.enqueue_set_held && dut.enqueue_live
+          && !dut.enqueue_cached) begin
+        int  set;
+        int  queue;
+        bit  active;
+        set    = int'(dut.enqueue_set);
+        queue  = int'(dut.enqueue_queue);
+        active = int'(dut.enqueue_info.state) == 3;
+        if (!active && int'(dut.set_desc[set]) == 3 && dut.set_desc_stale[set] && int'(dut.set_tail[set]) == 3
+            && dut.set_tail_stale[set] && dut.set_tail_unit[set] != dut.enqueue_descriptor.tail)
+          stale_both++;
+        if (active && activated_queue.exists(queue) && int'(dut.set_tail[set]) != 0
+            && dut.set_tail_unit[set] != dut.enqueue_descriptor.tail) begin
+          moved_after_activation++;
+          activated_queue.delete(queue);
+        end else if (active && int'(dut.set_desc[set]) != 0 && ahead_state[set] == 2) begin
+          activated_ahead++;
+          activated_queue[queue] = 1;
+        end
+      end
+    end
+
+  task automatic wait_enqueue_look(input int queue);
+    longint limit;
+    limit = now + 2000;
+    while (!(dut.enqueue_state.name() == "E_LOOK" && int'(dut.enqueue_queue) == queue) && now < limit)
+      @(posedge clk);
+    check(now < limit, $sformatf("enqueue of queue %0d took the lock", queue));
+  endtask
+
+  // sixteen keys whose queues cover every cache entry, kept pending so that
+  // one frame of the right key evicts a queue from the cache
+  int filler_key [16];
+
+  task automatic open_fillers(input int first_key);
+    int ids [16];
+    for (int k = 0; k < 16; k++)
+      ids[k] = new_frame(k % TAPS, first_key + k, 64, $sformatf("Z%0d", k), now + 10 + 30 * k);
+    run_to(now + 1200);
+    foreach (ids[k])
+      filler_key[frames[ids[k]].queue % 16] = first_key + k;
+  endtask
+
+  // design review S1, first case: F1 and F2 of an uncached pending queue with
+  // tail R0 both read the descriptor and R0 ahead. F1 links R1 after R0, and
+  // a binding that arrives while F1 holds the lock clears the cache entry and
+  // writes the descriptor. F2 must read both again and link from R1.
+  task automatic test_ahead_stale();
+    int trials;
+    int hits;
+    start_test("ahead_stale");
+    handover_delay_max = 0;
+    stale_both = 0;
+    trials = 40;
+    open_fillers(100);
+    for (int t = 0; t < trials; t++) begin
+      int first;
+      int queue;
+      first = new_frame(0, t, 72 + 8 * (t % 4), $sformatf("A%0d", t), now + 5);
+      run_to(now + 200);
+      queue = frames[first].queue;
+      void'(new_frame(1 % TAPS, filler_key[queue % 16], 64, $sformatf("Y%0d", t), now + 5));
+      run_to(now + 150);
+      void'(new_frame(0, t, 64 + 8 * (t % 3), $sformatf("F1_%0d", t), now + 5));
+      void'(new_frame(1 % TAPS, t, 120 + 8 * (t % 5), $sformatf("F2_%0d", t), now + 6));
+      wait_enqueue_look(queue);
+      new_bind(t, open_session(t % ANALYZERS), now + 1);
+      run_to(now + 700);
+    end
+    hits = stale_both;
+    for (int k = 0; k < 16; k++)
+      new_bind(100 + k, open_session(k % ANALYZERS), now + 5 + 10 * k);
+    run_until_idle(us(4000));
+    $display("ahead_stale: %0d of %0d trials with both reads ahead written before the lock and a new tail", hits,
+             trials);
+    check(hits > 0, "no enqueue found its descriptor and tail header read ahead both written");
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+    expect_register("RECORD_DROPS", R_DROPS, 0);
+  endtask
+
+  // design review S1, second case: F6 of a waiting queue reads ahead, and the
+  // queue enters the active set before F6 takes the lock, so F6 links after
+  // the active entry's tail R5 and moves it. F7, read ahead with tail R5
+  // before F6 was logged, must link from F6's record R6. The queue's cache
+  // entry is taken by an open of the queue sixteen places on, made while F6
+  // holds the lock, so that F7 reads R6 under the lock. The keys of one block
+  // of sixteen queues are opened in a row, and the sixteen opens of a block
+  // open the queues of the next. The egress queue is held so that the queue
+  // stays active.
+  task automatic test_ahead_activated();
+    int trials;
+    int hits;
+    int evicted;
+    start_test("ahead_activated");
+    handover_delay_max = 0;
+    activated_ahead        = 0;
+    moved_after_activation = 0;
+    activated_queue.delete();
+    trials  = 0;
+    evicted = 0;
+    for (int k = 0; k < 16; k++)
+      void'(new_frame(k % TAPS, k, 64, $sformatf("R1_%0d", k), now + 10 + 30 * k));
+    run_to(now + 1000);
+    for (int b = 0; b < 3; b++) begin
+      for (int k = 16 * b; k < 16 * b + 16; k++)
+        for (int i = 2; i <= 5; i++)
+          void'(new_frame(i % TAPS, k, 64 + 16 * i, $sformatf("R%0d_%0d", i, k), now + 10 + 30 * (4 * (k % 16) + i)));
+      run_to(now + 2400);
+      for (int k = 16 * b; k < 16 * b + 16; k++) begin
+        int  analyzer;
+        int  queue;
+        int  next;
+        longint limit;
+        analyzer = k % ANALYZERS;
+        queue    = frames[find($sformatf("R1_%0d", k), 0)].queue;
+        block[analyzer] = 1'b1;
+        new_bind(k, open_session(analyzer), now + 5);
+        limit = now + 2000;
+        while (!(dut.release_state.name() == "R_BIND_WRITE" && int'(dut.release_queue) == queue) && now < limit)
+          @(posedge clk);
+        check(now < limit, $sformatf("binding of queue %0d written", queue));
+        void'(new_frame(0, k, 96, $sformatf("F6_%0d", k), now + 1));
+        void'(new_frame(1 % TAPS, k, 136, $sformatf("F7_%0d", k), now + 2));
+        wait_enqueue_look(queue);
+        next = new_frame(0, k + 16, 64, $sformatf("R1_%0d", k + 16), now + 1);
+        run_to(now + 800);
+        if (frames[next].queue % 16 == queue % 16)
+          evicted++;
+        block[analyzer] = 1'b0;
+        run_to(now + 600);
+        trials++;
+      end
+    end
+    hits = moved_after_activation;
+    for (int k = 48; k < 64; k++)
+      new_bind(k, open_session(k % ANALYZERS), now + 5 + 10 * k);
+    run_until_idle(us(4000));
+    $display("ahead_activated: %0d of %0d trials read ahead while waiting and active at the lock, %0d followed by an enqueue that read ahead a tail that had moved (%0d opens on the cache entry)",
+             activated_ahead, trials, hits, evicted);
+    check(evicted == trials, $sformatf("%0d of %0d opens on the queue's cache entry", evicted, trials));
+    check(hits > 0, "no queue entered the active set between a read ahead and its lock with a later frame read ahead");
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+    expect_register("RECORD_DROPS", R_DROPS, 0);
+  endtask
+
+  // design review S2: the first frame of a new queue. When it reaches the
+  // intake before the walk has applied the open, nothing is read ahead. When
+  // its cache entry was taken by another queue's frame, its descriptor is
+  // read ahead, and its tail header, which does not exist, is not.
+  task automatic test_fresh_queue();
+    int trials;
+    start_test("fresh_queue");
+    handover_delay_max = 0;
+    trials = 24;
+    empty_ahead           = 0;
+    empty_tail_ahead      = 0;
+    empty_descriptor_lost = 0;
+    for (int t = 0; t < trials; t++)
+      void'(new_frame(t % TAPS, 30 + t, 64, $sformatf("N%0d", t), now + 10 + 60 * t));
+    run_to(now + 60 * trials + 400);
+    $display("fresh_queue: %0d new queues at one a 64-byte frame time, %0d read ahead, %0d tail headers, %0d descriptors lost",
+             trials, empty_ahead, empty_tail_ahead, empty_descriptor_lost);
+    check(empty_ahead == 0, $sformatf("%0d new queues read ahead before their open was applied", empty_ahead));
+    for (int t = 0; t < trials; t++)
+      new_bind(30 + t, open_session(t % ANALYZERS), now + 5 + 5 * t);
+    run_until_idle(us(2000));
+
+    open_fillers(100);
+    empty_ahead           = 0;
+    empty_tail_ahead      = 0;
+    empty_descriptor_lost = 0;
+    for (int t = 0; t < trials; t++) begin
+      int queue;
+      int id;
+      queue = int'(pending_next_queue);
+      void'(new_frame(0, filler_key[queue % 16], 64, $sformatf("Y%0d", t), now + 5));
+      void'(new_frame(0, filler_key[(queue + 8) % 16], 64, $sformatf("X%0d", t), now + 6));
+      id = new_frame(0, t, 64 + 8 * (t % 4), $sformatf("K%0d", t), now + 7);
+      run_to(now + 400);
+      check(frames[id].queue == queue, $sformatf("K%0d opened queue %0d", t, queue));
+    end
+    $display("fresh_queue: %0d new queues out of the cache, %0d read ahead, %0d tail headers, %0d descriptors lost",
+             trials, empty_ahead, empty_tail_ahead, empty_descriptor_lost);
+    check(empty_ahead == trials, $sformatf("%0d new queues read ahead, expected %0d", empty_ahead, trials));
+    check(empty_tail_ahead == 0, $sformatf("%0d tail headers of empty queues read ahead", empty_tail_ahead));
+    for (int t = 0; t < trials; t++)
+      new_bind(t, open_session(t % ANALYZERS), now + 5 + 5 * t);
+    for (int k = 0; k < 16; k++)
+      new_bind(100 + k, open_session(k % ANALYZERS), now + 200 + 10 * k);
+    run_until_idle(us(4000));
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+  endtask
+
+  // the 2x6 mix of design review S2: every 64-byte frame a new key, one
+  // every 60 clocks from alternating taps, and the keys bound in another
+  // order. SRAM words of the manager a frame, logged and released.
+  task automatic test_new_keys();
+    int     count;
+    int     order [$];
+    longint reads [3];
+    longint writes [3];
+    start_test("new_keys");
+    count = 96;
+    reads[0]  = pair_reads;
+    writes[0] = pair_writes;
+    empty_ahead      = 0;
+    empty_tail_ahead = 0;
+    for (int k = 0; k < count; k++)
+      void'(new_frame(k % TAPS, k, 64, $sformatf("W%0d", k), now + 10 + 60 * k));
+    run_to(now + 60 * count + 400);
+    reads[1]  = pair_reads;
+    writes[1] = pair_writes;
+    for (int k = 0; k < count; k++)
+      order.push_back(k);
+    order.shuffle();
+    foreach (order[i])
+      new_bind(order[i], open_session(i % ANALYZERS), now + 5 + 60 * i);
+    run_until_idle(us(4000));
+    reads[2]  = pair_reads;
+    writes[2] = pair_writes;
+    check_delivery(1'b0);
+    check_key_order();
+    $display("new_keys: %0d frames, %0d read ahead, %0d tail headers", count, empty_ahead, empty_tail_ahead);
+    $display("new_keys: SRAM words a frame logged %0.2f (reads %0.2f, writes %0.2f)",
+             2.0 * (reads[1] - reads[0] + writes[1] - writes[0]) / count, 2.0 * (reads[1] - reads[0]) / count,
+             2.0 * (writes[1] - writes[0]) / count);
+    $display("new_keys: SRAM words a frame bound and released %0.2f (reads %0.2f, writes %0.2f)",
+             2.0 * (reads[2] - reads[1] + writes[2] - writes[1]) / count, 2.0 * (reads[2] - reads[1]) / count,
+             2.0 * (writes[2] - writes[1]) / count);
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+  endtask
+
+  // an active queue X restarts at a new record N after a damaged tail header
+  // while Y, on the same analyzer, holds older records. The analyzer's egress
+  // queue gets room at a swept time around the restart, and every record of
+  // Y must leave before N.
+  int restarts_active;
+
+  always @(posedge clk)
+    if (!reset && dut.enqueue_state.name() == "E_FINISH" && dut.enqueue_restart && int'(dut.enqueue_info.state) == 3)
+      restarts_active++;
+
+  task automatic test_restart_sweep();
+    int trials;
+    int early;
+    start_test("restart_sweep");
+    handover_delay_max = 0;
+    restarts_active = 0;
+    trials = (QUEUES >= 128) ? 40 : 24;
+    early  = 0;
+    for (int t = 0; t < trials; t++) begin
+      int analyzer;
+      int x;
+      int y;
+      int restart;
+      analyzer = t % ANALYZERS;
+      x = 2 * t;
+      y = 2 * t + 1;
+      block[analyzer] = 1'b1;
+      corrupt_queue       = int'(pending_next_queue);
+      corrupt_header_left = 3;
+      for (int i = 0; i < 3; i++)
+        void'(new_frame(0, x, 64 + 32 * i, $sformatf("C%0d_%0d", i, t), now + 5 + 20 * i));
+      for (int i = 0; i < 3; i++)
+        void'(new_frame(1 % TAPS, y, 80 + 16 * i, $sformatf("Y%0d_%0d", i, t), now + 70 + 20 * i));
+      run_to(now + 400);
+      new_bind(x, open_session(analyzer), now + 5);
+      new_bind(y, open_session(analyzer), now + 10);
+      run_to(now + 400);
+      restart = new_frame(0, x, 88, $sformatf("N%0d", t), now + 5);
+      run_to(now + 5 + (t % 20) * 4);
+      block[analyzer] = 1'b0;
+      run_until_idle(us(200));
+      if (frames[restart].outputs == 1)
+        for (int i = 0; i < 3; i++) begin
+          int id;
+          id = find($sformatf("Y%0d_%0d", i, t), 0);
+          if (frames[id].outputs == 1 && frames[id].left > frames[restart].left)
+            early++;
+        end
+      check(frames[restart].outputs == 1, $sformatf("N%0d released", t));
+      for (int i = 0; i < 3; i++)
+        check(frames[find($sformatf("Y%0d_%0d", i, t), 0)].outputs == 1, $sformatf("Y%0d_%0d released", i, t));
+    end
+    $display("restart_sweep: %0d restarts of an active queue in %0d trials, %0d records of Y left after N",
+             restarts_active, trials, early);
+    check(restarts_active > 0, "no active queue restarted");
+    check(early == 0, $sformatf("%0d older records left after the restarted queue's new record", early));
+    check_delivery(1'b1);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+    expect_register("LOG_USED", R_LOG_USED, 0);
+  endtask
+
   // a flush that starts while a flush step moves its pointer still starts
   // from queue 0, so the queues behind the pointer are timed out
   task automatic test_flush_restart();
@@ -1872,6 +2209,11 @@ module tb_pending;
     if (only == "" || only == "parity_paths")  test_parity_paths();
     if (only == "" || only == "lock_wait")     test_lock_wait();
     if (only == "" || only == "tail_restart")  test_tail_restart();
+    if (only == "" || only == "ahead_stale")   test_ahead_stale();
+    if (only == "" || only == "ahead_activated") test_ahead_activated();
+    if (only == "" || only == "restart_sweep") test_restart_sweep();
+    if (only == "" || only == "fresh_queue")   test_fresh_queue();
+    if (only == "" || only == "new_keys")      test_new_keys();
     if (only == "" || only == "murphi")        run_murphi_cases();
     if ($test$plusargs("profile"))
       $display("staged headers: %0d prefetched, %0d cached, %0d read", stage_sources[0], stage_sources[1],

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Write a copy of pending_manager.sv with one planted fault."""
+import sys
+
+FAULTS = {
+    # the enqueue links from the tail header read ahead even when it was
+    # written after its read or belongs to another tail
+    "ahead_header": [
+        ("else if (enqueue_live && enqueue_set_held && set_tail[enqueue_set] != F_NONE && !set_tail_stale[enqueue_set]\n"
+         "                 && set_tail_unit[enqueue_set] == enqueue_descriptor.tail)",
+         "else if (enqueue_live && enqueue_set_held && set_tail[enqueue_set] != F_NONE)"),
+        ("        if (set_tail_stale[enqueue_set]) begin\n"
+         "          enqueue_held  <= 1'b1;\n"
+         "          enqueue_got   <= 1'b0;\n"
+         "          enqueue_hot <= enqueue_at(E_READ);\n"
+         "        end else if (set_tail[enqueue_set] == F_GOT) begin",
+         "        if (set_tail[enqueue_set] == F_GOT) begin"),
+    ],
+    # the same, and the link is written to the header read ahead, as row S1
+    # describes: the record linked after it is lost
+    "ahead_link": [
+        ("else if (enqueue_live && enqueue_set_held && set_tail[enqueue_set] != F_NONE && !set_tail_stale[enqueue_set]\n"
+         "                 && set_tail_unit[enqueue_set] == enqueue_descriptor.tail)",
+         "else if (enqueue_live && enqueue_set_held && set_tail[enqueue_set] != F_NONE)"),
+        ("        if (set_tail_stale[enqueue_set]) begin\n"
+         "          enqueue_held  <= 1'b1;\n"
+         "          enqueue_got   <= 1'b0;\n"
+         "          enqueue_hot <= enqueue_at(E_READ);\n"
+         "        end else if (set_tail[enqueue_set] == F_GOT) begin",
+         "        if (set_tail[enqueue_set] == F_GOT) begin"),
+        ("enqueue_request <= write_pair(unit_pair(enqueue_descriptor.tail), header);",
+         "enqueue_request <= write_pair(unit_pair(enqueue_set_held && set_tail[enqueue_set] == F_GOT\n"
+         "                                                 ? set_tail_unit[enqueue_set] : enqueue_descriptor.tail), header);"),
+    ],
+    # the tail header of a new queue is read ahead as of any other
+    "fresh_mark": [
+        ("if (set_busy[response_set] && !response_bad && !set_fresh[response_set]) begin",
+         "if (set_busy[response_set] && !response_bad) begin"),
+    ],
+    # a frame whose queue's open is still waiting for the walk is read ahead
+    "opening_mark": [
+        ("                  || front_opening;\n", ";\n"),
+    ],
+    # the restart of an active queue leaves the sweep's round running
+    "restart_sweep": [
+        ("release_rescan || enqueue_head_moved;", "release_rescan;"),
+    ],
+}
+
+source, target, fault = sys.argv[1:4]
+text = open(source).read()
+for old, new in FAULTS[fault]:
+    if text.count(old) != 1:
+        sys.exit(f"plant.py: anchor of {fault} found {text.count(old)} times")
+    text = text.replace(old, new)
+open(target, "w").write(text)
