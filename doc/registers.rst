@@ -34,7 +34,7 @@ Address  Name             Type  Contents
                                 [23:16] PHY link, [24] flush busy
 0x0005   PENDING_TIMEOUT  RW    [14:0] timeout in microseconds, 1 to 30,000
                                 (reset 30,000). Zero is stored as 1, and
-                                larger values read back 30,000
+                                any larger written word reads back 30,000
 0x0006   AGE_LIMIT        RW    [3:0] sweeps without traffic before a session
                                 is freed, 0 never (reset 4)
 0x0007   HOLD_TIME        RW    [15:0] recovery hold time in microseconds

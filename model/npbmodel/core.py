@@ -339,7 +339,7 @@ class Model:
         data &= 0xFFFFFFFF
         analyzers = REGISTERS["analyzer"]
         if address == register_address("global", "PENDING_TIMEOUT"):
-            self.timeout_us = min(max(data & WRITE_MASKS["timeout"], 1), TIMEOUT_MAX)
+            self.timeout_us = min(max(data, 1), TIMEOUT_MAX)
         elif address == register_address("global", "AGE_LIMIT"):
             self.age_limit = data & WRITE_MASKS["age_limit"]
         elif address == register_address("global", "HOLD_TIME"):

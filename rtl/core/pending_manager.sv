@@ -3453,9 +3453,9 @@ module pending_manager
                  && 32'(reg_request.address[6:4]) < ANALYZERS)
           reg_rdata <= counter_word;
       end else if (reg_request.address == 16'h0005) begin
-        if (reg_request.wdata[14:0] == '0)
+        if (reg_request.wdata == '0)
           timeout_us <= 15'd1;
-        else if (reg_request.wdata[14:0] > 15'(TIMEOUT_MAX))
+        else if (reg_request.wdata > 32'(TIMEOUT_MAX))
           timeout_us <= 15'(TIMEOUT_MAX);
         else
           timeout_us <= reg_request.wdata[14:0];

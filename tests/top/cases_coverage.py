@@ -174,6 +174,8 @@ def host_registers(case):
     time += 1
     case.write(time, global_address("PENDING_TIMEOUT"), 31000)
     check(global_address("PENDING_TIMEOUT"), 30000, "timeout_clamped", mask=0x7FFF)
+    case.write(time, global_address("PENDING_TIMEOUT"), 40000)
+    check(global_address("PENDING_TIMEOUT"), 30000, "timeout_clamped_wide", mask=0x7FFF)
     case.write(time, global_address("HOLD_TIME"), 500)
     check(global_address("HOLD_TIME"), 500, "hold_time_short", mask=0xFFFF)
     case.write(time, global_address("AGE_LIMIT"), 9)
