@@ -217,8 +217,10 @@ The host port turns each SPI transaction into one ``reg_request_t`` on the
 core clock, a single-cycle ``valid`` with the address, direction and write
 data. Every unit that owns registers decodes its own blocks, applies a write
 on that clock, and drives ``reg_rdata`` from a register loaded on that clock,
-zero for any address outside its blocks. The host port samples the OR of all
-``reg_rdata`` on the second clock after the request.
+zero for any address outside its blocks. Each floorplan region ORs the read
+data of its units into a register of its own on the next clock, and the host
+port ORs these words with its own and samples the result on the third clock
+after the request.
 
 SPI frame
 ---------
@@ -271,7 +273,10 @@ sram_restart            in         one-clock pulse when the SRAM domain leaves
                                    reset; outstanding requests are reissued;
                                    ``sram_request_ready`` is low in that clock
 reg_request             in         ``reg_request_t``
-reg_rdata               out        32 bits
+reg_rdata               out        4 x 32 bits, the read data of the lanes,
+                                   the table engine, the pending queue
+                                   manager and the egress queues, each from
+                                   a register
 flush_busy              out        a flush is running (STATUS[24])
 irq_events              out        [0] change of a filtered analyzer link,
                                    [1] table full, [2] zero (parity is

@@ -221,7 +221,7 @@ last rising edge to ``spi_cs_n`` high   at least 40 ns
 ``spi_cs_n`` high between transactions  at least 200 ns
 rising edge of bit 40 to bit 31 on      8.5 bit times, 340 ns at 25 MHz
 ``spi_miso``
-rising edge of bit 40 to read data      4 to 5 core clocks, 6 (67 ns) when the
+rising edge of bit 40 to read data      5 to 6 core clocks, 7 (78 ns) when the
 ready                                   synchronizer resolves a clock late
 rising edge of bit 0 to write executed  3 to 5 core clocks (56 ns)
 ======================================  =======================================
@@ -229,7 +229,10 @@ rising edge of bit 0 to write executed  3 to 5 core clocks (56 ns)
 A write is executed when its 64th bit, bit 0, is received. A read is issued at
 the rising edge of bit 40, the last address bit and the 24th bit received, and
 its data leave on ``spi_miso`` from the falling edge after bit 32, which puts
-out bit 31. The times in the table leave the core at least 273 ns to spare. A
+out bit 31. The read passes two synchronizer flops, the register bus
+request, the owning unit's read register, its region's read register and the
+host port's read register, and the times in the table leave at least 262 ns
+to spare (run 2026-12-23-read-path). A
 transaction cut short by ``spi_cs_n`` going high has no effect, and the next
 transaction starts clean because chip select clears the shift logic.
 
@@ -322,7 +325,9 @@ RESET[0]                                 pulses the core reset as the clocking
 
 Each register write takes effect at the end of the core clock on which its
 owner decodes it, at the time the SPI host port section gives. A register read
-returns the register's value on the core clock of its request.
+returns the register's value on the core clock of its request. STATUS[24] and
+STATUS[15:8] follow the flush and the receive clock monitors one core clock
+later.
 
 Unit boundaries
 ---------------

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Unit outputs of npb_top that do not come from a register, and combinational
-paths from a unit's inputs to its outputs, in a yosys JSON netlist that keeps
-every module."""
+"""Unit outputs of npb_top that do not come from a register, combinational
+paths from a unit's inputs to its outputs, and register read data that reach
+the host port without a register that gathers one region, in a yosys JSON
+netlist that keeps every module."""
 
 import argparse
 import json
@@ -10,6 +11,8 @@ import sys
 import threading
 from collections import defaultdict
 from pathlib import Path
+
+from regions import region_of_cell
 
 # instance paths below npb_top
 SHELL_UNITS = (
@@ -21,6 +24,26 @@ SHELL_UNITS = (
 PORTS = 8
 
 MODULE_NAME = re.compile(r"^\\?([A-Za-z_][A-Za-z0-9_]*)\$npb_top\.(\S+)$")
+
+# the host port's read data input, one 32-bit word a region
+READ_INPUT = ("host", "reg_rdata")
+READ_WORD = 32
+
+# read regions by the instance path of a register; a register outside them
+# counts as a region of its own
+READ_REGIONS = (
+    (re.compile(r"^(port|presence)\[[0-3]\]\."), "ports 0 to 3"),
+    (re.compile(r"^(port|presence)\[[4-7]\]\."), "ports 4 to 7"),
+    (re.compile(r"^sram\."), "sram"),
+    (re.compile(r"^host\."), "host"),
+    (re.compile(r"^management\."), "management"),
+    (re.compile(r"^status_unit\."), "status"),
+    (re.compile(r"^core\.lanes\[\d+\]\."), "lanes"),
+    (re.compile(r"^core\.engine\."), "engine"),
+    (re.compile(r"^core\.pending\."), "pending"),
+    (re.compile(r"^core\.crossbar\."), "crossbar"),
+    (re.compile(r"^core\.queues\[\d+\]\."), "queues"),
+)
 
 # combinational arcs of the primitives, output to the inputs it follows
 LUT_INPUTS = ("A", "B", "C", "D")
@@ -34,7 +57,7 @@ REGISTER_CELLS = {"TRELLIS_FF", "IDDRX1F", "ODDRX1F"}
 LOGIC_CELLS = {"LUT4", "CCU2C", "TRELLIS_DPR16X4", "$_TBUF_", "DCCA", "MULT18X18D"}
 MULTIPLIER_REGISTERS = ("REG_OUTPUT_CLK", "REG_PIPELINE_CLK")
 MULTIPLIER_CONTROL = re.compile(r"^(CLK|CE|RST)\d$")
-SOURCE_CELLS = {"EHXPLLL"}
+SOURCE_CELLS = {"EHXPLLL", "TRELLIS_IO"}
 IGNORED_CELLS = {"$scopeinfo"}
 
 
@@ -343,6 +366,160 @@ class Tracer:
         return nets
 
 
+# register read path
+
+def read_region(name):
+    for pattern, region in READ_REGIONS:
+        if pattern.search(name):
+            return region
+    return name
+
+
+class ReadPath:
+    """Walks back from the host port's read data input across module levels."""
+
+    def __init__(self, tracer, design):
+        self.tracer = tracer
+        self.design = design
+        self.parents = defaultdict(list)
+        for name, body in design["modules"].items():
+            for cell_name, cell in body.get("cells", {}).items():
+                if cell.get("type") in tracer.submodules:
+                    self.parents[cell["type"]].append((name, cell_name))
+        self.top = "npb_top" if "npb_top" in design["modules"] else "\\npb_top"
+        if self.top not in design["modules"]:
+            raise CheckError("no module npb_top")
+
+    def parent(self, module_name):
+        places = self.parents.get(module_name, [])
+        if len(places) != 1:
+            raise CheckError(f"module {module_name} has {len(places)} instances, not one")
+        return places[0]
+
+    def path(self, module_name):
+        if module_name == self.top:
+            return ""
+        match = MODULE_NAME.match(module_name)
+        if match is None:
+            raise CheckError(f"module {module_name} has no instance path")
+        return match.group(2) + "."
+
+    def step(self, module_name, bit):
+        """What drives a net, seen through wiring and module ports, as (kind,
+        module, cell or port, net); kind is constant, register, logic, input
+        or undriven."""
+        while True:
+            if bit in ("0", "1", "x", "z"):
+                return ("constant", module_name, "", bit)
+            module = self.tracer.module(module_name)
+            driver = module.drivers.get(bit)
+            if driver is None:
+                if bit not in module.inputs:
+                    return ("undriven", module_name, "", bit)
+                port, index, _ = module.input_bits[module.inputs[bit]]
+                if module_name == self.top:
+                    return ("input", module_name, port, bit)
+                module_name, cell_name = self.parent(module_name)
+                bit = self.tracer.module(module_name).cells[cell_name]["connections"][port][index]
+                continue
+            cell_name, pin, index = driver
+            kind = module.cells[cell_name]["type"]
+            if kind in self.tracer.submodules:
+                bit = self.tracer.module(kind).ports[pin]["bits"][index]
+                module_name = kind
+                continue
+            state = {"depends": {}, "origin": {}, "busy": set()}
+            origin = self.tracer.cell_origin(module, state, cell_name, pin, index)
+            return (origin.kind, module_name, cell_name, bit)
+
+    def cone(self, module_name, cell_name):
+        """The registers, and whatever else ends a path, behind the data input
+        of a register, through logic and module ports, and the logic cells
+        passed on the way."""
+        cell = self.tracer.module(module_name).cells[cell_name]
+        if "DI" not in cell["connections"]:
+            raise CheckError(f"{self.path(module_name)}{cell_name}: {cell['type']} in the read path has no DI")
+        stack = [(module_name, cell["connections"]["DI"][0])]
+        seen = set()
+        sources = set()
+        logic = set()
+        while stack:
+            module_name, bit = stack.pop()
+            if (module_name, bit) in seen:
+                continue
+            seen.add((module_name, bit))
+            kind, where, name, net = self.step(module_name, bit)
+            if kind == "constant":
+                continue
+            module = self.tracer.module(where)
+            if kind == "logic" and module.cells[name]["type"] in ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "$_TBUF_"):
+                logic.add(self.path(where) + name)
+                stack.extend((where, source) for source in self.tracer.arc_inputs(module, *module.drivers[net]))
+            elif kind == "logic":
+                sources.add((module.cells[name]["type"], self.path(where) + name))
+            else:
+                sources.add((kind, self.path(where) + name))
+        return sources, logic
+
+    def place(self, module_name):
+        return self.path(module_name).rstrip(".") or "npb_top"
+
+
+def check_read_path(tracer, design):
+    unit, port = READ_INPUT
+    walker = ReadPath(tracer, design)
+    names = [name for name in design["modules"] if name.endswith(f"$npb_top.{unit}")]
+    if len(names) != 1:
+        raise CheckError(f"no module for the read unit {unit}")
+    module = tracer.module(names[0])
+    entry = module.ports.get(port)
+    if entry is None or entry.get("direction") != "input":
+        raise CheckError(f"{unit} has no input {port}")
+    width = len(entry["bits"])
+    if width == 0 or width % READ_WORD:
+        raise CheckError(f"{unit}.{port} has {width} bits, not whole {READ_WORD}-bit words")
+    parent, cell_name = walker.parent(names[0])
+    connection = tracer.module(parent).cells[cell_name]["connections"][port]
+
+    words = []
+    for word in range(width // READ_WORD):
+        registers = set()
+        regions = set()
+        problems = defaultdict(int)
+        for index in range(word * READ_WORD, (word + 1) * READ_WORD):
+            kind, where, name, _ = walker.step(parent, connection[index])
+            if kind == "constant":
+                continue
+            if kind != "register":
+                cell_type = tracer.module(where).cells[name]["type"] if kind == "logic" else kind
+                problems[f"not from a register: {cell_type} in {walker.place(where)}"] += 1
+                continue
+            register = walker.path(where) + name
+            registers.add(register.rsplit(".", 1)[0] if "." in register else "npb_top")
+            sources, logic = walker.cone(where, name)
+            for source_kind, source in sources:
+                if source_kind != "register":
+                    problems[f"register behind {source_kind} in {source.rsplit('.', 1)[0]}"] += 1
+                else:
+                    regions.add(read_region(source))
+
+            # the OR in front of the register, and the register, must be placed
+            # in the floorplan region of the words they gather
+            if logic:
+                source_places = {region_of_cell(source) for _, source in sources}
+                for cell in sorted(logic | {register}):
+                    place = region_of_cell(cell)
+                    if source_places != {place}:
+                        problems[f"{cell.rsplit('.', 1)[0] if '.' in cell else 'npb_top'} is placed in "
+                                 f"floorplan region {place}, its words come from "
+                                 f"{', '.join(sorted(source_places))}"] += 1
+        if len(regions) > 1:
+            problems["register gathers " + ", ".join(sorted(regions))] += 1
+        words.append({"word": word, "registers": sorted(registers), "regions": sorted(regions),
+                      "problems": dict(problems)})
+    return words
+
+
 # waivers
 
 def load_waivers(path):
@@ -461,6 +638,7 @@ def main():
         waivers = load_waivers(arguments.waivers)
         tracer = Tracer(design)
         results = run_deep(lambda: [(path, kind, check_unit(tracer, path, kind, name)) for path, kind, name in units])
+        read_words = run_deep(check_read_path, tracer, design)
         glue = glue_logic(design)
     except CheckError as error:
         print(f"check_boundaries: {error}", file=sys.stderr)
@@ -502,6 +680,22 @@ def main():
         totals["feedthrough"] += feedthrough
         totals["waived"] += waived
 
+    unit, port = READ_INPUT
+    lines.append("")
+    lines.append(f"register read data into {unit}.{port}, one register for each region")
+    read_failures = 0
+    for word in read_words:
+        mark = "" if not word["problems"] else "  FAIL"
+        read_failures += bool(word["problems"])
+        lines.append(f"  word {word['word']}  gathers {', '.join(word['regions']) or '-'}"
+                     f"  registers in {', '.join(word['registers']) or '-'}{mark}")
+        for problem, count in sorted(word["problems"].items()):
+            if problem.startswith("register gathers"):
+                lines.append(f"    {problem}")
+            else:
+                counted = "cell" if "floorplan region" in problem else "bit"
+                lines.append(f"    {problem} ({count} {counted}{'' if count == 1 else 's'})")
+
     lines.append("")
     lines.append("logic outside the units, not counted in the result")
     for name, count, nets in glue:
@@ -517,14 +711,16 @@ def main():
         lines.append(f"waiver for {unit} {port} (line {waivers[(unit, port)][1]}) matches no finding")
 
     status = 0
-    if totals["unregistered"] or stale:
+    if totals["unregistered"] or stale or read_failures:
         status = 1
         lines.append(f"FAIL: {totals['unregistered']} unit output ports not from a register, "
                      f"{totals['feedthrough']} of them on a combinational path from a unit input, "
-                     f"{totals['waived']} waived, {len(stale)} stale waivers")
+                     f"{totals['waived']} waived, {len(stale)} stale waivers, "
+                     f"{read_failures} of {len(read_words)} read data words not registered for one region")
     else:
         lines.append(f"PASS: every output of {len(results)} units comes from a register, "
-                     f"{totals['waived']} waived")
+                     f"{totals['waived']} waived, and each of {len(read_words)} read data words "
+                     f"comes from a register of one region")
 
     text = "\n".join(lines) + "\n"
     if arguments.report:

@@ -29,8 +29,9 @@ boundaries: $(foreach v,$(BOUNDARY_VARIANTS),$(BOUNDARIES_DIR)/$(v)/boundaries.t
 	$(foreach v,$(BOUNDARY_VARIANTS),test "$$(cat $(BOUNDARIES_DIR)/$(v)/boundaries.status)" = 0 &&) true
 
 # bad inputs: a truncated netlist, one without the units of its variant, a
-# registered output turned into logic, an unknown cell type, waivers without a
-# reason or without a finding, and no file at all
+# registered output turned into logic, a region's read data register turned
+# into logic, an unknown cell type, waivers without a reason or without a
+# finding, and no file at all
 BOUNDARIES_WRONG := $(BOUNDARIES_DIR)/wrong
 BOUNDARIES_GOOD := $(BOUNDARIES_DIR)/4x4/npb_top_hier.json
 
@@ -38,10 +39,12 @@ boundaries-wrong: $(BOUNDARIES_GOOD) flow/check_boundaries.py flow/plant_boundar
 	mkdir -p $(BOUNDARIES_WRONG)
 	head -c 5000000 $(BOUNDARIES_GOOD) > $(BOUNDARIES_WRONG)/truncated.json
 	$(PYTHON) flow/plant_boundary_fault.py $(BOUNDARIES_GOOD) $(BOUNDARIES_WRONG)/planted.json \
-	  --unit host --port own_rdata --bit 3
+	  --unit host --port reg_request --bit 49
+	$(PYTHON) flow/plant_boundary_fault.py $(BOUNDARIES_GOOD) $(BOUNDARIES_WRONG)/read_planted.json \
+	  --unit core --port reg_rdata --bit 35
 	$(PYTHON) flow/plant_boundary_fault.py $(BOUNDARIES_GOOD) $(BOUNDARIES_WRONG)/unknown.json \
-	  --unit host --port own_rdata --bit 3 --rename '$$_DFF_P_'
-	echo "host own_rdata" > $(BOUNDARIES_WRONG)/no_reason.txt
+	  --unit host --port reg_request --bit 49 --rename '$$_DFF_P_'
+	echo "host reg_request" > $(BOUNDARIES_WRONG)/no_reason.txt
 	echo "host spi_miso comes from the shift register" > $(BOUNDARIES_WRONG)/stale.txt
 	rm -f $(BOUNDARIES_WRONG)/absent.json
 	refuse() { \
@@ -57,7 +60,9 @@ boundaries-wrong: $(BOUNDARIES_GOOD) flow/check_boundaries.py flow/plant_boundar
 	refuse 4 $(BOUNDARIES_WRONG)/truncated.json $(BOUNDARY_WAIVERS) "not valid JSON" && \
 	refuse 6 $(BOUNDARIES_GOOD) $(BOUNDARY_WAIVERS) "no module for unit core.queues\[4\].queue" && \
 	refuse 4 $(BOUNDARIES_WRONG)/planted.json $(BOUNDARY_WAIVERS) \
-	  "^  own_rdata  *1 of 32  LUT4  *from inputs: status_in (1 of 32)" && \
+	  "^  reg_request  *1 of 50  LUT4  *from inputs: core_reset" && \
+	refuse 4 $(BOUNDARIES_WRONG)/read_planted.json $(BOUNDARY_WAIVERS) \
+	  "^    not from a register: LUT4 in core (1 bit)" && \
 	refuse 4 $(BOUNDARIES_WRONG)/unknown.json $(BOUNDARY_WAIVERS) "unknown type \$$_DFF_P_" && \
 	refuse 4 $(BOUNDARIES_GOOD) $(BOUNDARIES_WRONG)/no_reason.txt "a written reason" && \
 	refuse 4 $(BOUNDARIES_GOOD) $(BOUNDARIES_WRONG)/stale.txt "waiver for host spi_miso (line 1) matches no finding" && \

@@ -25,7 +25,7 @@ module npb_core
   input  logic                 sram_restart,
 
   input  reg_request_t         reg_request,
-  output logic [31:0]          reg_rdata,
+  output logic [31:0]          reg_rdata            [4],
   output logic                 flush_busy,
   output logic [3:0]           irq_events,
   output logic                 any_analyzer_live
@@ -328,17 +328,28 @@ module npb_core
     );
   end
 
-  // register read data
   always_comb
     for (int analyzer = 0; analyzer < ANALYZERS; analyzer++)
       release_space_ok[analyzer] = queue_space_ok[analyzer];
 
+  // register read data, one register for each region: lanes, table engine,
+  // pending queue manager, egress queues
+  logic [31:0] lanes_read, queues_read;
+
   always_comb begin
-    reg_rdata = engine_rdata | pending_rdata;
+    lanes_read = '0;
     for (int lane = 0; lane < TAPS; lane++)
-      reg_rdata = reg_rdata | lane_rdata[lane];
+      lanes_read |= lane_rdata[lane];
+    queues_read = '0;
     for (int analyzer = 0; analyzer < ANALYZERS; analyzer++)
-      reg_rdata = reg_rdata | queue_rdata[analyzer];
+      queues_read |= queue_rdata[analyzer];
+  end
+
+  always_ff @(posedge clk) begin
+    reg_rdata[0] <= lanes_read;
+    reg_rdata[1] <= engine_rdata;
+    reg_rdata[2] <= pending_rdata;
+    reg_rdata[3] <= queues_read;
   end
 
   // interrupts

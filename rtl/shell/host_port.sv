@@ -1,5 +1,6 @@
 module host_port #(
-  parameter int ANALYZERS = 4
+  parameter int ANALYZERS  = 4,
+  parameter int READ_WORDS = 1
 ) (
   input  logic core_clk,
   input  logic core_reset,
@@ -8,14 +9,13 @@ module host_port #(
   input  logic spi_mosi,
   output logic spi_miso,
 
-  output npb_pkg::reg_request_t reg_request,
-  input  logic [31:0]           reg_rdata,
-  output logic [31:0]           own_rdata,
-  input  logic [31:0]           status_in,
-  input  logic [3:0]            irq_events,
-  output logic                  host_irq_n,
-  output logic [3:0]            irq_status,
-  output logic [15:0]           domain_reset_request
+  output npb_pkg::reg_request_t         reg_request,
+  input  logic [READ_WORDS-1:0][31:0]   reg_rdata,
+  input  logic [31:0]                   status_in,
+  input  logic [3:0]                    irq_events,
+  output logic                          host_irq_n,
+  output logic [3:0]                    irq_status,
+  output logic [15:0]                   domain_reset_request
 );
 
   import npb_pkg::*;
@@ -103,8 +103,17 @@ module host_port #(
 
   assign word_arrived = !core_reset && toggle_sync[1] != toggle_seen;
 
-  // register bus request, and the read data on the second clock after it
-  logic [1:0] read_wait;
+  // register bus request
+  // A unit loads its read data on the clock of the request and its region
+  // register on the next, so the words are taken on the third clock after it.
+  logic [2:0]  read_wait;
+  logic [31:0] own_rdata, own_read_data, gathered;
+
+  always_comb begin
+    gathered = own_read_data;
+    for (int region = 0; region < READ_WORDS; region++)
+      gathered |= reg_rdata[region];
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -118,9 +127,9 @@ module host_port #(
         reg_request.address <= word[47:32];
         reg_request.wdata   <= word[31:0];
       end
-      read_wait <= {read_wait[0], word_arrived && !word[48]};
-      if (read_wait[1])
-        read_data <= reg_rdata;
+      read_wait <= {read_wait[1:0], word_arrived && !word[48]};
+      if (read_wait[2])
+        read_data <= gathered;
     end
   end
 
@@ -168,6 +177,10 @@ module host_port #(
       end
     end
   end
+
+  // own read data, one clock behind like every region
+  always_ff @(posedge core_clk)
+    own_read_data <= own_rdata;
 
   assign domain_reset_request = {reset_hold[15:1], core_soft_reset};
 

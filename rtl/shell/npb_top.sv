@@ -85,15 +85,12 @@ module npb_top
 
   // register bus
   reg_request_t reg_request;
-  logic [31:0]  reg_rdata, core_rdata, sram_rdata, mdio_rdata, host_rdata;
+  logic [31:0]  core_rdata [4];
+  logic [31:0]  sram_rdata, mdio_rdata;
   logic [31:0]  port_rdata [8];
+  logic [31:0]  side_rdata [2];
   logic [31:0]  status;
   logic [3:0]   irq_events;
-
-  always_comb begin
-    reg_rdata = core_rdata | sram_rdata | mdio_rdata | host_rdata;
-    for (int p = 0; p < 8; p++) reg_rdata |= port_rdata[p];
-  end
 
   // ethernet ports
   stream32_t port_rx_data [8];
@@ -129,6 +126,17 @@ module npb_top
       .rx_data(port_rx_data[p]), .rx_valid(port_rx_valid[p]), .rx_ready(port_rx_ready[p]),
       .tx_data(port_tx_data[p]), .tx_valid(port_tx_valid[p]), .tx_ready(port_tx_ready[p]),
       .reg_request, .reg_rdata(port_rdata[p]), .activity(activity[p]));
+
+    // the first port of each side gathers the side's read data, so that the
+    // register and its OR are placed in that port region
+    if (p % 4 == 0) begin : gather
+      logic [31:0] read_data;
+
+      always_ff @(posedge core_clk)
+        read_data <= port_rdata[p] | port_rdata[p + 1] | port_rdata[p + 2] | port_rdata[p + 3];
+
+      assign side_rdata[p / 4] = read_data;
+    end
 
     if (TAP >= 0) begin : tap
       assign core_rx_data[TAP]  = port_rx_data[p];
@@ -199,10 +207,20 @@ module npb_top
 
   core_reset_leaf host_core_reset_stage (.clk(core_clk), .reset_in(core_reset_root), .reset_out(host_core_reset));
 
-  host_port #(.ANALYZERS(ANALYZERS)) host (
-    .core_clk, .core_reset(host_core_reset), .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
-    .reg_request, .reg_rdata, .own_rdata(host_rdata), .status_in(status), .irq_events, .host_irq_n,
-    .irq_status, .domain_reset_request);
+  // read data of the sram and mdio regions, one clock behind their units
+  // like every other region
+  logic [31:0] sram_read_data, mdio_read_data;
+
+  always_ff @(posedge core_clk) begin
+    sram_read_data <= sram_rdata;
+    mdio_read_data <= mdio_rdata;
+  end
+
+  host_port #(.ANALYZERS(ANALYZERS), .READ_WORDS(8)) host (
+    .core_clk, .core_reset(host_core_reset), .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .reg_request,
+    .reg_rdata({core_rdata[3], core_rdata[2], core_rdata[1], core_rdata[0],
+                side_rdata[1], side_rdata[0], sram_read_data, mdio_read_data}),
+    .status_in(status), .irq_events, .host_irq_n, .irq_status, .domain_reset_request);
 
   // mdio
   logic [1:0] mdio_out, mdio_drive, mdio_in;

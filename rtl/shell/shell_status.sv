@@ -48,7 +48,22 @@ module shell_status #(
     else            link_event <= (link != link_synced) || |(interrupt_last & ~interrupt_synced);
   end
 
-  assign status = {7'd0, flush_busy, link, rx_clock_present, 5'd0, locked_synced};
+  // flush busy and clock presence arrive from other regions, so the status
+  // word keeps its own copy of them, one clock behind their sources
+  logic       flush_busy_seen;
+  logic [7:0] clock_present_seen;
+
+  always_ff @(posedge clk) begin
+    if (base_reset) begin
+      flush_busy_seen    <= 1'b0;
+      clock_present_seen <= '0;
+    end else begin
+      flush_busy_seen    <= flush_busy;
+      clock_present_seen <= rx_clock_present;
+    end
+  end
+
+  assign status = {7'd0, flush_busy_seen, link, clock_present_seen, 5'd0, locked_synced};
 
   // phy reset held after the core domain leaves reset
   logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_reset_count;

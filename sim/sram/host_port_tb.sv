@@ -34,7 +34,7 @@ module host_port_tb;
   logic         spi_mosi = 1'b0;
   logic         spi_miso;
   reg_request_t reg_request;
-  logic [31:0]  reg_rdata, own_rdata, peer_rdata;
+  logic [31:0]  reg_rdata, peer_rdata;
   logic [31:0]  status_in;
   logic [3:0]   irq_events = '0;
   logic         host_irq_n;
@@ -44,7 +44,6 @@ module host_port_tb;
   host_port #(.ANALYZERS(ANALYZERS)) dut (.*);
 
   assign status_in = 32'h0107_0F05;
-  assign reg_rdata = own_rdata | peer_rdata;
 
   // the core soft reset, stretched as a reset synchronizer would
   always @(posedge core_clk) begin
@@ -74,11 +73,30 @@ module host_port_tb;
     end
   end
 
+  // the peer's region register
+  always @(posedge core_clk)
+    reg_rdata <= peer_rdata;
+
   initial begin
     peer_rdata = '0;
     for (int i = 0; i < 16; i++)
       peer[i] = '0;
   end
+
+  // read answer timing: the core must load the word before the falling edge
+  // that puts bit 31 on MISO, 8.5 bit times after the rising edge of bit 40
+  realtime bit40_rise = 0.0;
+  realtime answer_delay = 0.0;
+  realtime answer_latest = 0.0;
+  int      answers = 0;
+
+  always @(posedge core_clk)
+    if (!core_reset && dut.read_wait[2]) begin
+      answer_delay = $realtime - bit40_rise;
+      answers++;
+      if (answer_delay > answer_latest)
+        answer_latest = answer_delay;
+    end
 
   // spi master, mode 0, most significant bit first
   task automatic spi_frame(input logic [63:0] frame, input int bits, output logic [31:0] miso_word);
@@ -89,6 +107,8 @@ module host_port_tb;
       spi_mosi = frame[i];
       #(SCLK_HALF);
       spi_sclk = 1'b1;
+      if (i == 40)
+        bit40_rise = $realtime;
       if (i < 32)
         miso_word[i] = spi_miso;
       #(SCLK_HALF);
@@ -106,7 +126,16 @@ module host_port_tb;
   endtask
 
   task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
+    int answers_before;
+    answers_before = answers;
     spi_frame({1'b1, 7'd0, address, 8'd0, 32'd0}, 64, data);
+    // a read cut by a core reset loads nothing and returns zero
+    if (!core_reset) begin
+      check(answers == answers_before + 1, $sformatf("%0d read words loaded in one read", answers - answers_before));
+      check(answer_delay < 17.0 * SCLK_HALF,
+            $sformatf("read word loaded %0.1f ns after bit 40, bit 31 leaves at %0.1f ns",
+                      answer_delay, 17.0 * SCLK_HALF));
+    end
   endtask
 
   task automatic expect_read(input logic [15:0] address, input logic [31:0] value, input string name);
@@ -252,6 +281,8 @@ module host_port_tb;
     expect_read(16'h0000, 32'h4E50_4231, "ID after a soft reset");
     expect_read(16'h0002, 32'h0000_0000, "RESET reads zero after a soft reset");
 
+    $display("read words loaded at most %0.1f ns after bit 40, %0.1f ns before bit 31 leaves",
+             answer_latest, 17.0 * SCLK_HALF - answer_latest);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "host port testbench failed");
