@@ -51,9 +51,15 @@ module ethernet_mac
   // input skid
   assign fifo_ready = !rx_valid || rx_ready;
 
+  // the close word of a frame cut by a fifo reset travels with its flag, so
+  // that the counters see both in the clock of its transfer
+  logic rx_closing;
+
   always_ff @(posedge core_clk) begin
-    if (fifo_ready)
-      rx_data <= fifo_data;
+    if (fifo_ready) begin
+      rx_data    <= fifo_data;
+      rx_closing <= partial_dropped;
+    end
     if (core_reset)
       rx_valid <= 1'b0;
     else if (fifo_ready)
@@ -82,7 +88,7 @@ module ethernet_mac
   wire rx_transfer = rx_valid && rx_ready;
 
   port_counters #(.PORT(PORT)) counters (
-    .clk(core_clk), .reset(core_reset), .rx_data, .rx_transfer, .rx_partial(partial_dropped),
+    .clk(core_clk), .reset(core_reset), .rx_data, .rx_transfer, .rx_partial(rx_transfer && rx_closing),
     .tx_frame(frame_accepted), .tx_bytes(frame_bytes), .reg_request, .reg_rdata);
 
   always_ff @(posedge core_clk) activity <= (rx_transfer && rx_data.last) || frame_accepted;
