@@ -24,7 +24,7 @@ test-top-all:
 test-top-long:
 	$(TOP_PYTEST) tests/top/test_top_long.py
 
-# release checks, outside CI: the smoke case on the mapped netlist, and a
+# release checks, outside CI: the smoke cases on the mapped netlist, and a
 # four-state run of the RTL after reset under Icarus
 $(BUILD)/top/netlist/%/npb_top_netlist.v: $(TOP_RTL) sim/top/netlist.tcl
 	mkdir -p $(@D)
@@ -33,21 +33,30 @@ $(BUILD)/top/netlist/%/npb_top_netlist.v: $(TOP_RTL) sim/top/netlist.tcl
 top-netlist: $(BUILD)/top/netlist/$(TOP_VARIANT)/npb_top_netlist.v
 
 test-top-netlist: top-netlist test-dp16kd
-	NPB_TOP_BUILD=$(BUILD)/top $(PYTHON) tests/top/runner.py --netlist --limit 7200 $(TOP_VARIANT) flow_hash
+	NPB_TOP_BUILD=$(BUILD)/top $(PYTHON) tests/top/runner.py --netlist --limit 7200 $(TOP_VARIANT) flow_hash \
+	  release_after_flush
 
-# the block RAM model of the netlist run against an array of words, and again
-# with an expectation that ignores the byte enables, which must fail
+# the block RAM and multiplier models of the netlist run against an array of
+# words and against products, and again with expectations that ignore the
+# byte enables, the reads that meet a write of the other port or the operand
+# signs, each of which must fail
 DP16KD_TB = $(BUILD)/top/dp16kd/Vtb_dp16kd
 
-$(DP16KD_TB): sim/top/tb_dp16kd.sv sim/ecp5/DP16KD.sv
+$(DP16KD_TB): sim/top/tb_dp16kd.sv sim/ecp5/DP16KD.sv sim/ecp5/MULT18X18D.sv
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module tb_dp16kd \
 	  -Mdir $(@D) $^ > $(@D)/verilator.log 2>&1 || { cat $(@D)/verilator.log; exit 1; }
 
 test-dp16kd: $(DP16KD_TB)
 	$(DP16KD_TB) > $(<D)/run.log 2>&1; status=$$?; grep -e PASS -e FAIL $(<D)/run.log; exit $$status
-	if $(DP16KD_TB) +break > $(<D)/break.log 2>&1; then echo "the block RAM test passed a wrong expectation"; exit 1; fi
-	grep -q "FAIL: .* reads differ" $(<D)/break.log
+	if $(DP16KD_TB) +break_enables > $(<D)/break.log 2>&1; then echo "the block RAM test passed a wrong expectation"; exit 1; fi
+	grep -q "FAIL: .* reads or products differ" $(<D)/break.log
+	if $(DP16KD_TB) +break_collisions > $(<D)/break_collisions.log 2>&1; then \
+	  echo "the block RAM test passed reads that met a write"; exit 1; fi
+	grep -q "FAIL: .* reads or products differ" $(<D)/break_collisions.log
+	if $(DP16KD_TB) +break_signs > $(<D)/break_signs.log 2>&1; then \
+	  echo "the multiplier test passed unsigned products of signed operands"; exit 1; fi
+	grep -q "FAIL: .* reads or products differ" $(<D)/break_signs.log
 
 XCHECK = $(BUILD)/top/xcheck/$(TOP_VARIANT)
 XCHECK_SOURCES = $(TOP_RTL) $(sort $(wildcard sim/ecp5/*.sv)) sim/sram/sram_model.sv sim/top/tb_xcheck.sv

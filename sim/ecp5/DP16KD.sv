@@ -3,6 +3,10 @@
 // Every width is modelled with the output registers bypassed. At 36 bits port
 // A writes and port B reads, the upper half on the B data pins. Initial
 // contents are taken for widths of 9 bits and more only.
+// A read of a byte that the other port writes at the same clock edge is
+// undefined in the device, and synthesis adds its own bypass where the RTL
+// needs a defined value. Such a read gives the inverse of the old word here,
+// so that a design that relies on it fails in simulation.
 module DP16KD #(
   parameter int DATA_WIDTH_A = 18,
   parameter int DATA_WIDTH_B = 18,
@@ -137,10 +141,39 @@ module DP16KD #(
     return word;
   endfunction
 
+  // bytes touched by an access: the first byte and a mask of up to four
+  function automatic int access_base(input int width, input logic [13:0] address);
+    return width < 9 ? first_bit(width, address) / 8 : first_byte(width, address);
+  endfunction
+
+  function automatic logic [3:0] access_mask(input int width);
+    case (width)
+      18:      return 4'b0011;
+      36:      return 4'b1111;
+      default: return 4'b0001;
+    endcase
+  endfunction
+
+  function automatic bit overlap(input int write_base, input logic [3:0] write_mask, input int read_base,
+                                 input logic [3:0] read_mask);
+    for (int w = 0; w < 4; w++)
+      for (int r = 0; r < 4; r++)
+        if (write_mask[w] && read_mask[r] && write_base + w == read_base + r) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // cleared at configuration
   logic [17:0] out_a = '0;
   logic [17:0] out_b = '0;
   logic [17:0] wide_low = '0;
+
+  // last write and last output load of each port, each kept by its own port
+  realtime     write_time_a = -1.0, write_time_b = -1.0;
+  realtime     read_time_a = -1.0, read_time_b = -1.0;
+  int          write_base_a, write_base_b, read_base_a, read_base_b;
+  logic [3:0]  write_mask_a, write_mask_b, read_mask_a, read_mask_b;
+  bit          collided_a = 1'b0, collided_b = 1'b0;
+  realtime     spoiled_a = -2.0, spoiled_b = -2.0;
 
   // 36 bits: A writes {DIB, DIA} and B reads into {DOB, DOA}
   wire [35:0] write_a = DATA_WIDTH_A == 36 ? {data_b, data_a} : {18'd0, data_a};
@@ -149,19 +182,29 @@ module DP16KD #(
     logic [35:0] old_word;
     logic [3:0]  enable;
     int          base;
+    bit          loaded;
     old_word = word_at(DATA_WIDTH_A, address_a);
     enable   = enables(DATA_WIDTH_A, address_a);
     base     = DATA_WIDTH_A < 9 ? first_bit(DATA_WIDTH_A, address_a) : first_byte(DATA_WIDTH_A, address_a);
+    loaded   = 1'b0;
     if (RSTA && RESETMODE == "ASYNC") begin
       out_a <= '0;
+      collided_a  = 1'b0;
+      read_time_a = -1.0;
     end else if (CEA && select_a) begin
       if (RSTA) begin
         out_a <= '0;
+        collided_a  = 1'b0;
+        read_time_a = -1.0;
       end else if (WEA) begin
-        if (DATA_WIDTH_A != 36 && WRITEMODE_A == "WRITETHROUGH")
+        if (DATA_WIDTH_A != 36 && WRITEMODE_A == "WRITETHROUGH") begin
           out_a <= write_a[17:0];
-        else if (DATA_WIDTH_A != 36 && WRITEMODE_A == "READBEFOREWRITE")
+          collided_a  = 1'b0;
+          read_time_a = -1.0;
+        end else if (DATA_WIDTH_A != 36 && WRITEMODE_A == "READBEFOREWRITE") begin
           out_a <= old_word[17:0];
+          loaded = 1'b1;
+        end
         if (DATA_WIDTH_A < 9) begin
           for (int i = 0; i < DATA_WIDTH_A; i++)
             memory[(base + i) / 8][(base + i) % 8] <= write_a[i];
@@ -169,9 +212,21 @@ module DP16KD #(
           for (int k = 0; k < DATA_WIDTH_A / 9; k++)
             if (enable[k]) memory[base + k] <= write_a[9 * k +: 9];
         end
+        write_time_a = $realtime;
+        write_base_a = access_base(DATA_WIDTH_A, address_a);
+        write_mask_a = DATA_WIDTH_A < 18 ? 4'b0001 : enable & access_mask(DATA_WIDTH_A);
+        if (read_time_b == $realtime && overlap(write_base_a, write_mask_a, read_base_b, read_mask_b))
+          spoiled_b = read_time_b;
       end else if (DATA_WIDTH_A != 36) begin
         out_a <= old_word[17:0];
+        loaded = 1'b1;
       end
+    end
+    if (loaded) begin
+      read_time_a = $realtime;
+      read_base_a = access_base(DATA_WIDTH_A, address_a);
+      read_mask_a = access_mask(DATA_WIDTH_A);
+      collided_a  = write_time_b == $realtime && overlap(write_base_b, write_mask_b, read_base_a, read_mask_a);
     end
   end
 
@@ -179,24 +234,35 @@ module DP16KD #(
     logic [35:0] old_word;
     logic [3:0]  enable;
     int          base;
+    bit          loaded;
     old_word = word_at(DATA_WIDTH_B, address_b);
     enable   = enables(DATA_WIDTH_B, address_b);
     base     = DATA_WIDTH_B < 9 ? first_bit(DATA_WIDTH_B, address_b) : first_byte(DATA_WIDTH_B, address_b);
+    loaded   = 1'b0;
     if (RSTB && RESETMODE == "ASYNC") begin
       out_b    <= '0;
       wide_low <= '0;
+      collided_b  = 1'b0;
+      read_time_b = -1.0;
     end else if (CEB && select_b) begin
       if (RSTB) begin
         out_b    <= '0;
         wide_low <= '0;
+        collided_b  = 1'b0;
+        read_time_b = -1.0;
       end else if (DATA_WIDTH_B == 36) begin
         out_b    <= old_word[35:18];
         wide_low <= old_word[17:0];
+        loaded = 1'b1;
       end else if (WEB) begin
-        if (WRITEMODE_B == "WRITETHROUGH")
+        if (WRITEMODE_B == "WRITETHROUGH") begin
           out_b <= data_b;
-        else if (WRITEMODE_B == "READBEFOREWRITE")
+          collided_b  = 1'b0;
+          read_time_b = -1.0;
+        end else if (WRITEMODE_B == "READBEFOREWRITE") begin
           out_b <= old_word[17:0];
+          loaded = 1'b1;
+        end
         if (DATA_WIDTH_B < 9) begin
           for (int i = 0; i < DATA_WIDTH_B; i++)
             memory[(base + i) / 8][(base + i) % 8] <= data_b[i];
@@ -204,17 +270,33 @@ module DP16KD #(
           for (int k = 0; k < DATA_WIDTH_B / 9; k++)
             if (enable[k]) memory[base + k] <= data_b[9 * k +: 9];
         end
+        write_time_b = $realtime;
+        write_base_b = access_base(DATA_WIDTH_B, address_b);
+        write_mask_b = DATA_WIDTH_B < 18 ? 4'b0001 : enable & access_mask(DATA_WIDTH_B);
+        if (read_time_a == $realtime && overlap(write_base_b, write_mask_b, read_base_a, read_mask_a))
+          spoiled_a = read_time_a;
       end else begin
         out_b <= old_word[17:0];
+        loaded = 1'b1;
       end
+    end
+    if (loaded) begin
+      read_time_b = $realtime;
+      read_base_b = access_base(DATA_WIDTH_B, address_b);
+      read_mask_b = access_mask(DATA_WIDTH_B);
+      collided_b  = write_time_a == $realtime && overlap(write_base_a, write_mask_a, read_base_b, read_mask_b);
     end
   end
 
-  wire [17:0] pins_a = DATA_WIDTH_B == 36 ? wide_low : out_a;
+  // a collision seen by either port spoils the output until the next load
+  wire        undefined_a = collided_a || spoiled_a == read_time_a;
+  wire        undefined_b = collided_b || spoiled_b == read_time_b;
+  wire [17:0] pins_a = DATA_WIDTH_B == 36 ? (undefined_b ? ~wide_low : wide_low) : (undefined_a ? ~out_a : out_a);
+  wire [17:0] pins_b = undefined_b ? ~out_b : out_b;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = pins_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = pins_b;
 
 endmodule

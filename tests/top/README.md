@@ -11,7 +11,7 @@ make test-top-all                   # both variants
 make test-top-checker               # the checker against logs with planted faults
 make test-top-long                  # the full pending store and the release rate cases, outside CI
 make coverage                       # RTL line coverage of both variants, outside CI
-make test-top-netlist VARIANT=4x4   # flow_hash on the mapped netlist, outside CI
+make test-top-netlist VARIANT=4x4   # flow_hash and release_after_flush on the mapped netlist, outside CI
 make test-top-xcheck VARIANT=4x4    # four-state run after reset, outside CI
 tests/top/runner.py 2x6 r10_burst link_loss
 ```
@@ -90,6 +90,8 @@ Every case runs in both variants, with its own seeded clock offsets.
 | control_rate_with_user | 1518-byte pending frames at line rate on tap 0, binding messages at 150,000 a second and 64-byte bound frames filling the other taps, for 2 ms, no drop (`make test-top-long` only) |
 | control_above_rate | the same with messages at twice the control rate, CONTROL_DROPS counted and no other drop (`make test-top-long` only) |
 | rebind_full_length | a lost analyzer among some 600 sessions with 64-byte bound frames on every tap, SESSIONS zero within 1 ms of the loss (`make test-top-long` only) |
+| pending_mix_64 | every tap at line rate with 64-byte frames for 2 ms after 100 us of warm-up, 1 Gb/s of them pending on keys bound 10 to 100 us after their first frame (about 30% of the keys with one frame), binding messages at 150,000 a second over all taps, bound frames in every other place: no drop of any kind, QUEUES and TIMEOUTS zero 200 us after the last message, every pending frame out within its key's longest wait plus 402 us; a strict expected failure in both variants, because the release falls behind the enqueues (`make test-top-long` only) |
+| release_after_flush | uplink keys released by a create session response and downlink keys by a modify bearer request, then frames of the bound keys, at least 2 us apart; on the netlist after the flush that follows power-up (`make test-top-long` and `make test-top-netlist`) |
 
 drain_race, imsi_sessions, release_during_link_loss, many_long_releases and
 control_rate_full_length are in `cases_review.py`. A case marked expected to
@@ -98,7 +100,7 @@ written beside the case.
 pending_store_full runs on two taps, because four taps of pending 1518-byte
 frames need more SRAM writes than the SRAM gives, and ingress drops are
 allowed in it.
-The release cases are in `cases_release.py` and take 60 s to 140 s each.
+The release cases are in `cases_release.py` and take 15 s to 140 s each.
 
 The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`,
 those from inflight_overflow to delete_key_scrub in `cases_corner.py`, and
@@ -254,22 +256,34 @@ which `run_model.py` does not read.
 into `$(BUILD)/top/netlist/<variant>/`, builds the testbench with `NETLIST`
 defined around the mapped netlist, the ECP5 cell models that yosys installs
 (`cells_sim.v`, and `simcells.v` for the pad tristates, both read where they
-lie) and the models of `sim/ecp5`, and runs flow_hash through the same
-checker.
+lie) and the models of `sim/ecp5`, and runs flow_hash and
+release_after_flush through the same checker.
 The netlist has no engine port, lane or reset net to watch, so the testbench
 logs only the PHY, SPI and analyzer ports, and the checker gives the model
 the frames in arrival order, with the flush that follows power-up in full.
-That is exact only for flow-hash traffic, which the flush does not change.
-Synthesis takes about 4 min, the build 8 to 10 min and 3.6 GB, and the case
-about 90 s.
+A netlist case must therefore keep its frames far enough apart that the
+arrival order is the engine's order, and must send GTP frames only after the
+flush, which ends 8.23 ms after the core leaves reset. release_after_flush
+starts its traffic 8.6 ms after the start of the case on the netlist.
+Synthesis takes about 5 min, the build about 9 min and 3.6 GB, flow_hash
+about 90 s and release_after_flush 19 to 22 min. The build is made again
+whenever its command line changes, including the spelling of
+`NPB_TOP_BUILD`, so the netlist should be run through make only.
 
-The installed `cells_sim.v` declares the block RAM (DP16KD) as an empty black
-box, so `sim/ecp5/DP16KD.sv` models it: every width (36 bits as a simple dual
-port), the output registers bypassed, and initial contents for 9 bits and
-wider. Anything else stops the simulation. `make test-dp16kd`, which the
-netlist run needs first, checks the model against an array of words on both
-ports at every width, and once with an expectation that ignores the byte
-enables, which must fail.
+The installed `cells_sim.v` declares the block RAM (DP16KD) and the
+multiplier (MULT18X18D) as black boxes. `sim/ecp5/DP16KD.sv` models the
+block RAM at every width (36 bits as a simple dual port), with the output
+registers bypassed and initial contents for 9 bits and wider. A read of a
+byte that the other port writes at the same clock edge is undefined in the
+device, so the model returns the inverse of the old word for it until the
+port's next read. `sim/ecp5/MULT18X18D.sv` models the multiplier without
+registers, with its inputs from the A, B and C pins. Anything else stops the
+simulation. `make test-dp16kd`, which the netlist run needs first, checks the
+block RAM against an array of words on both ports at every width, with port
+B disabled in one cycle in four and one read in eight meeting a write of
+port A, and the multiplier on 5,000 random products. It then runs the test
+with expectations that ignore the byte enables, the reads that meet a write,
+and the operand signs, each of which must fail.
 
 `make test-top-xcheck VARIANT=4x4` builds `sim/top/tb_xcheck.sv` around the
 RTL with Icarus (`iverilog -g2012`), releases the board reset after 2 us,
