@@ -304,6 +304,14 @@ succeeds. An insert reads at most 15 buckets beyond its lookup (two in step 2,
 one in step 3, four in step 4 and eight in step 5). Pending slots are never
 moved, because a pending queue records the bucket of its slot.
 
+The reads of a step therefore do not depend on one another, and the engine
+issues them together, one pair a clock: the primaries of step 2 with the
+alternate bucket of step 3, then the targets of step 4, then the alternate
+buckets of step 5. The reads of a step start once every read of the step
+before has been answered. The buckets are taken in the order of the steps as
+they arrive, so the outcome is that of reading them one after another. When a
+step succeeds, the reads it has not yet issued are dropped.
+
 Binding a key
 ~~~~~~~~~~~~~
 

@@ -146,7 +146,8 @@ module table_engine
     usable_mask[ANALYZERS-1:0] = usable;
   end
 
-  assign analyzer_live = usable;
+  always_ff @(posedge clk)
+    analyzer_live <= reset ? '0 : usable;
 
   logic [1:0]        sop_valid;
   session_op_t [1:0] sop;
@@ -232,6 +233,7 @@ module table_engine
   logic [17:0] scrub_bucket;
   slot_t       scrub_expected, scrub_replacement;
   logic        scrub_unchanged;
+  logic        scrub_home_same;
   logic [2:0]  scrub_same;      // stash entry, primary slot 0, primary slot 1
   logic        scrub_pass_end;
   logic [3:0]  scrub_stash_index;
@@ -259,7 +261,7 @@ module table_engine
   typedef enum logic [6:0] {
     X_IDLE, X_LOAD, X_START, X_HASH, X_FRAGMENT_READ, X_FRAGMENT, X_RESPOND,
     X_LOOKUP_FOUND, X_LOOKUP_TOUCH, X_MOVE, X_MOVE_PICK, X_MOVE_EMPTY, X_CTL_HEADER_READ,
-    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_DECIDE, X_SCRUB_HOME, X_SCRUB_LAST, X_SCRUB_APPLY, X_SCRUB_LOWER,
+    X_SCRUB_WAIT, X_SCRUB, X_SCRUB_DECIDE, X_SCRUB_HOME, X_SCRUB_PLACE, X_SCRUB_LAST, X_SCRUB_APPLY, X_SCRUB_LOWER,
     X_CTL_HEADER, X_CTL_HEADER_FOUND, X_CTL_HEADER_TOUCH, X_CTL_OPEN, X_CTL_IMSI, X_CTL_SENDER, X_CTL_SENDER_FOUND,
     X_CTL_ALLOCATE, X_CTL_ALLOCATE_WAIT, X_CTL_SESSION, X_CTL_BIND_HEADER, X_CTL_BIND_IMSI,
     X_CTL_BIND_FTEID, X_CTL_CONNECT, X_CTL_CONNECT_FOUND, X_CTL_CONNECT_OP, X_CTL_DELETE_FOUND,
@@ -274,13 +276,13 @@ module table_engine
     X_RETURN_START, X_RETURN_DONE,
     X_FREE_SLOT, X_FREE_WAIT, X_COUNT,
     X_PEND_NEXT, X_PEND_PLACED, X_KEY_PEND_BIND,
-    X_READ0, X_READ1, X_READ_WAIT,
+    X_READ0, X_READ1, X_READ_WAIT, X_BURST_WAIT, X_PLAN, X_INS_PLAN_A, X_DEEP_PLAN,
     X_SOP, X_SOP_WAIT
   } exec_t;
 
   (* fsm_encoding = "one-hot" *)
   exec_t state;
-  exec_t key_return, free_return, read_return, sop_return;
+  exec_t key_return, free_return, read_return, sop_return, plan_return;
   logic  write_pending;
 
   // a return is written as a choice among constants, so that synthesis
@@ -332,6 +334,9 @@ module table_engine
     if (target == X_DEEP_PLACE) next = X_DEEP_PLACE;
     if (target == X_DEEP_SYNC) next = X_DEEP_SYNC;
     if (target == X_RETURN_DONE) next = X_RETURN_DONE;
+    if (target == X_INS_GUEST) next = X_INS_GUEST;
+    if (target == X_INS_RELOCATE) next = X_INS_RELOCATE;
+    if (target == X_DEEP_PLAN) next = X_DEEP_PLAN;
     return next;
   endfunction
 
@@ -579,7 +584,7 @@ module table_engine
   logic                         pf_start;
   logic                         pf_ahead;      // serves the message behind the head
   logic                         pf_head_done;  // the head has taken every key it reads from the prefetch
-  logic                         pf_finished, pf_look;
+  logic                         pf_finished, pf_look, pf_look_ready, pf_start_ready;
   logic                         pf_next_live;  // mixing the first key of the message behind the head
   logic                         pf_next_done;  // and its mix waits in the mixer
   logic                         pf_next_start, pf_next_mixing;
@@ -702,7 +707,8 @@ module table_engine
     issue_request.tag   = {1'b0, issue_entry, issue_odd};
   end
 
-  // read data by tag: 0 to 31 queue entries, 32 to 43 prefetch, 48 and 49 execute
+  // read data by tag: 0 to 31 queue entries, 32 to 43 prefetch, 44 and 45 a
+  // single read of the execute or the drain server, 48 to 63 insert steps
   logic [31:0]      read_valid;
   (* ram_style = "distributed" *)
   logic [69:0]      read_even [QUEUE];
@@ -712,6 +718,30 @@ module table_engine
   logic [31:0]      read_bad;
   logic [1:0]       secondary_valid;
   logic [1:0]       secondary_bad;
+
+  // reads of an insert step: eight buckets by slot, tag 48 + 2 * slot + pair.
+  // They are queued in slot order and issued back to back, and the step takes
+  // each bucket as it is due.
+  logic             burst_push;
+  logic [2:0]       burst_push_slot;
+  logic [17:0]      burst_push_bucket;
+  (* ram_style = "distributed" *)
+  logic [20:0]      burst_queue [8];
+  logic [20:0]      burst_entry;
+  logic [3:0]       burst_head, burst_tail;
+  logic             burst_half;
+  logic             burst_issue, burst_taken;
+  logic             burst_returned;
+  logic [4:0]       burst_outstanding;
+  logic             burst_quiet, burst_ready;
+  logic [15:0]      burst_arrived, burst_bad;
+  (* ram_style = "distributed" *)
+  logic [69:0]      burst_even [8];
+  (* ram_style = "distributed" *)
+  logic [69:0]      burst_odd [8];
+  logic [2:0]       burst_pick;
+  logic [69:0]      burst_read_even, burst_read_odd;
+  logic             planning;
 
   // execute
 
@@ -794,11 +824,13 @@ module table_engine
   logic           deep_index;
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t          deep_second;
+  slot_t          deep_planned;
   /* verilator lint_on UNUSEDSIGNAL */
   logic           deep_on_primary, deep_on_alternate;
   logic           deep_write;
   logic [1:0]     deep_raised;
   assign deep_raised = count_up(count_of(deep_slots));
+  assign deep_planned = slot_t'(deep_index ? deep_odd[relocate_step] : deep_even[relocate_step]);
 
   // a stash entry on its way back through the insert order
   logic           returning;
@@ -849,6 +881,9 @@ module table_engine
   logic           fteids_done;
   logic           binding_message;
   logic           create_message;
+  // the PDN connection messages are decoded with the others in X_CTL_HEADER,
+  // to keep the compares off the connection states' wide loads
+  logic           create_accepted, delete_request, delete_accepted;
   logic           header_unknown;
   logic [2:0]     allocate_laps;
   logic [15:0]    delete_held;      // node tag and EBI saved in the delete key
@@ -860,6 +895,7 @@ module table_engine
   // stash
   logic           stash_match;
   logic [3:0]     stash_match_index;
+  logic [1:0]     stash_wait;       // clocks until the stash answers for the current mix
   /* verilator lint_off UNUSEDSIGNAL */
   logic           stash_entry_valid;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -938,6 +974,10 @@ module table_engine
 
   assign key_bucket = bucket_of(key_mix_value);
   assign key_tag    = tag_of(key_mix_value);
+
+  // the alternate bucket follows the mix by a clock, which every reader
+  // leaves behind, and keeps the queue RAM read out of the alternate step
+  always_ff @(posedge clk) key_alternate <= bucket_of(key_mix_value) ^ alternate_step(tag_of(key_mix_value));
 
   always_ff @(posedge clk) begin
     stash_entry_q       <= stash_entry;
@@ -1101,14 +1141,18 @@ module table_engine
       ex_request.write = 1'b1;
       ex_request.pair  = write_pair;
       ex_request.wdata = write_value;
+    end else if (burst_issue) begin
+      ex_request_valid = 1'b1;
+      ex_request.pair  = pair_of(burst_entry[17:0], burst_half);
+      ex_request.tag   = {2'b11, burst_entry[20:18], burst_half};
     end else if (state == X_READ0 || state == X_READ1) begin
       ex_request_valid = 1'b1;
       ex_request.pair  = pair_of(read_bucket, state == X_READ1);
-      ex_request.tag   = (state == X_READ1) ? 6'd49 : 6'd48;
+      ex_request.tag   = (state == X_READ1) ? 6'd45 : 6'd44;
     end else if (drain_state == D_READ0 || drain_state == D_READ1) begin
       ex_request_valid = 1'b1;
       ex_request.pair  = pair_of(drain_bucket, drain_state == D_READ1);
-      ex_request.tag   = (drain_state == D_READ1) ? 6'd49 : 6'd48;
+      ex_request.tag   = (drain_state == D_READ1) ? 6'd45 : 6'd44;
     end
   end
 
@@ -1182,11 +1226,13 @@ module table_engine
     irq_table_full  <= 1'b0;
     fragment_record <= 1'b0;
     stash_write     <= 1'b0;
+    burst_push      <= 1'b0;
     pending_open_valid          <= 1'b0;
     pending_early_timeout_valid <= 1'b0;
     pending_drain_answer_valid  <= 1'b0;
 
     if (ex_request_taken && write_pending) write_pending <= 1'b0;
+    if (stash_wait != '0) stash_wait <= stash_wait - 2'd1;
 
 
     case (state)
@@ -1221,7 +1267,7 @@ module table_engine
         ctl_has_sender  <= ctl.has_sender;
         ctl_fteid_count <= ctl.fteid_count;
         key_mix_value   <= q_head_data.mix;
-        key_alternate   <= bucket_of(q_head_data.mix) ^ alternate_step(tag_of(q_head_data.mix));
+        stash_wait      <= 2'd2;
         for (int i = 0; i < 2; i++) begin
           primary_slots[i] <= read_bad[{hx, 1'(i)}] ? slot_t'('0)
                             : slot_t'(i == 0 ? read_even[hx] : read_odd[hx]);
@@ -1261,7 +1307,7 @@ module table_engine
               stash_index   <= scrub_index;
               stash_skip    <= ~(STASH_SIZE'(1) << scrub_index);
               key_mix_value <= scrub_mix;
-              key_alternate <= bucket_of(scrub_mix) ^ alternate_step(tag_of(scrub_mix));
+              stash_wait    <= 2'd2;
               state <= exec_t'(scrub_stash ? X_SCRUB_WAIT : X_SCRUB);
             end
             default: state <= X_HASH;
@@ -1288,7 +1334,7 @@ module table_engine
           cur_hash      <= fragment_hash;
           key_special   <= 1'b0;
           key_mix_value <= fragment_mix;
-          key_alternate <= bucket_of(fragment_mix) ^ alternate_step(tag_of(fragment_mix));
+          stash_wait    <= 2'd2;
           read_bucket   <= bucket_of(fragment_mix);
           read_return   <= X_KEY_READ;
           key_op        <= K_FIND;
@@ -1379,9 +1425,9 @@ module table_engine
         end
       end
 
-      // scrubber change, applied only to an unchanged slot; the stash search
-      // takes a clock, and the compare is registered before the decision
-      X_SCRUB_WAIT: state <= X_SCRUB;
+      // scrubber change, applied only to an unchanged slot; the compare is
+      // registered before the decision
+      X_SCRUB_WAIT: if (stash_wait <= 2'd1) state <= X_SCRUB;
       X_SCRUB: begin
         scrub_unchanged <= scrub_stash ? stash_match && scrub_same[0]
                          : scrub_index[0] ? scrub_same[2] : scrub_same[1];
@@ -1420,9 +1466,14 @@ module table_engine
         state           <= X_SCRUB_APPLY;
       end
 
-      // a return writes the key into its primary, then empties the alternate slot
+      // a return writes the key into its primary, then empties the alternate
+      // slot. The compare with the expected slot is registered before the write.
       X_SCRUB_HOME: begin
-        if (target_slots[scrub_home_index] == scrub_home_expected) begin
+        scrub_home_same <= target_slots[scrub_home_index] == scrub_home_expected;
+        state           <= X_SCRUB_PLACE;
+      end
+      X_SCRUB_PLACE: begin
+        if (scrub_home_same) begin
           write_pending <= 1'b1;
           write_pair    <= pair_of(scrub_home_bucket, scrub_home_index);
           write_value   <= {scrub_expected[69:2], 1'b0, target_slots[scrub_home_index].overflow};
@@ -1437,6 +1488,7 @@ module table_engine
       X_SCRUB_APPLY: begin
         if (scrub_unchanged && scrub_stash) begin
           stash_write       <= 1'b1;
+          stash_wait        <= 2'd3;
           stash_write_valid <= scrub_replacement.state != SLOT_EMPTY;
           stash_write_index <= scrub_index;
           stash_write_mix   <= key_mix_value;
@@ -1471,6 +1523,9 @@ module table_engine
       X_CTL_HEADER: begin
         binding_message <= is_binding(ctl_message);
         create_message  <= ctl_kind == REQ_GTPC0 || ctl_message == 8'd32;
+        create_accepted <= ctl_message == 8'd33 && ctl_accepted;
+        delete_request  <= ctl_message == 8'd36;
+        delete_accepted <= ctl_message == 8'd37 && ctl_accepted;
         header_unknown  <= 1'b1;
         fteid_index     <= '0;
         key_special     <= 1'b0;
@@ -1637,7 +1692,7 @@ module table_engine
           resp_disposition <= disposition_t'(session_usable ? DISP_DIRECT : DISP_DISCARD);
           resp_analyzer    <= session_analyzer;
           state            <= X_RESPOND;
-          if ((ctl_message == 8'd33 && ctl_accepted) || ctl_message == 8'd36 || (ctl_message == 8'd37 && ctl_accepted))
+          if (create_accepted || delete_request || delete_accepted)
             state <= X_CTL_CONNECT;
         end
       end
@@ -1648,14 +1703,14 @@ module table_engine
         key_source  <= 3'd7;
         key_session <= session_handle;
         key_session_full <= full_session(session_handle);
-        if (ctl_message == 8'd33 && ctl_accepted) begin
+        if (create_accepted) begin
           key_value  <= '{{16'hE000, session_handle},
                          {16'd0, ctl_has_sender ? node_tag(ctl.fteid[0].address) : 12'd0, ctl.bearer}};
           key_op     <= K_FIND;
           key_return <= X_CTL_CONNECT_FOUND;
           add_events.lookups <= 1'b1;
           state      <= X_KEY_MIX;
-        end else if (ctl_message == 8'd36) begin
+        end else if (delete_request) begin
           key_value       <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op          <= K_BIND;
           bind_handle     <= {node_tag(ctl.key.address), ctl.bearer};
@@ -1663,7 +1718,7 @@ module table_engine
           key_return      <= X_CTL_STEER;
           add_events.lookups <= 1'b1;
           state           <= X_KEY_MIX;
-        end else if (ctl_message == 8'd37 && ctl_accepted) begin
+        end else if (delete_accepted) begin
           key_value     <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op        <= K_FIND;
           key_return    <= X_CTL_DELETE_FOUND;
@@ -1744,7 +1799,7 @@ module table_engine
           // a prefetched bucket is taken once it is in and no write waits
           if (pf_arrived_clean && !write_pending) begin
             key_mix_value    <= pf_mix[key_source];
-            key_alternate    <= bucket_of(pf_mix[key_source]) ^ alternate_step(tag_of(pf_mix[key_source]));
+            stash_wait       <= 2'd2;
             alternate_known  <= 1'b0;
             primary_slots[0] <= pf_bad[{key_source, 1'b0}] ? slot_t'('0) : slot_t'(pf_even[key_source]);
             primary_slots[1] <= pf_bad[{key_source, 1'b1}] ? slot_t'('0) : slot_t'(pf_odd[key_source]);
@@ -1764,7 +1819,7 @@ module table_engine
         end else begin
           key_round     <= 3'd0;
           key_mix_value <= {key_left, key_right};
-          key_alternate <= bucket_of({key_left, key_right}) ^ alternate_step(tag_of({key_left, key_right}));
+          stash_wait    <= 2'd2;
           alternate_known <= 1'b0;
           read_bucket   <= bucket_of({key_left, key_right});
           read_return   <= X_KEY_READ;
@@ -1817,9 +1872,9 @@ module table_engine
           read_bucket <= key_alternate;
           read_return <= X_KEY_READ_A;
           state       <= X_READ0;
+        end else if (stash_wait != '0) begin
+          state <= X_KEY_PROBE_P;
         end else if (stash_match) begin
-          // the stash answers a clock after the mix is set, which every way
-          // into this state leaves behind
           found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
           stash_index <= stash_match_index;
           state <= X_KEY_STASH_READ;
@@ -1851,6 +1906,8 @@ module table_engine
           found <= 1'b1; found_where <= 2'd1; found_index <= 4'd0;
         end else if (alternate_match[1]) begin
           found <= 1'b1; found_where <= 2'd1; found_index <= 4'd1;
+        end else if (stash_wait != '0) begin
+          state <= X_KEY_PROBE_A;
         end else if (stash_match) begin
           found <= 1'b1; found_where <= 2'd2; found_index <= stash_match_index;
           stash_index <= stash_match_index;
@@ -1995,6 +2052,7 @@ module table_engine
         if (!write_pending) begin
           if (found_where == 2'd2) begin
             stash_write       <= 1'b1;
+            stash_wait        <= 2'd3;
             stash_write_valid <= found_slot.state != SLOT_EMPTY;
             stash_write_index <= found_index;
             stash_write_mix   <= key_mix_value;
@@ -2029,13 +2087,25 @@ module table_engine
           state <= X_KEY_WRITE;
         end else begin
           guest_index <= 1'b0;
-          state       <= X_INS_GUEST;
+          planning    <= 1'b1;
+          plan_return <= X_INS_GUEST;
+          state       <= X_PLAN;
         end
       end
 
       // guests of the primary in slot order; a bound one of a full session is
-      // checked against the map through the free slot compare
-      X_INS_GUEST: begin
+      // checked against the map through the free slot compare. A first pass
+      // queues the reads of the guests' primaries and of the alternate bucket.
+      X_INS_GUEST: if (planning) begin
+        if (primary_slots[guest_index].alternate && primary_slots[guest_index].state != SLOT_EMPTY
+            && primary_slots[guest_index].state != SLOT_PENDING) begin
+          burst_push        <= 1'b1;
+          burst_push_slot   <= {2'b00, guest_index};
+          burst_push_bucket <= key_bucket ^ alternate_step(primary_slots[guest_index].tag);
+        end
+        guest_index <= 1'b1;
+        state       <= exec_t'(guest_index ? X_INS_PLAN_A : X_INS_GUEST);
+      end else begin
         guest_stale   <= 1'b0;
         guest_slot    <= primary_slots[guest_index];
         guest_home    <= key_bucket ^ alternate_step(primary_slots[guest_index].tag);
@@ -2060,9 +2130,9 @@ module table_engine
       end
 
       X_INS_GUEST_READ: begin
-        read_bucket <= guest_home;
+        burst_pick  <= {2'b00, guest_index};
         read_return <= X_INS_GUEST_HOME;
-        state       <= X_READ0;
+        state       <= X_BURST_WAIT;
       end
 
       X_INS_GUEST_HOME: begin
@@ -2106,13 +2176,24 @@ module table_engine
         state       <= X_INS_DONE;
       end
 
+      X_INS_PLAN_A: begin
+        if (!alternate_known) begin
+          burst_push        <= 1'b1;
+          burst_push_slot   <= 3'd2;
+          burst_push_bucket <= key_alternate;
+        end
+        planning    <= 1'b0;
+        guest_index <= 1'b0;
+        state       <= X_INS_GUEST;
+      end
+
       X_INS_ALTERNATE: begin
         if (alternate_known) begin
           state <= X_INS_READ_A;
         end else begin
-          read_bucket <= key_alternate;
+          burst_pick  <= 3'd2;
           read_return <= X_INS_READ_A;
-          state       <= X_READ0;
+          state       <= X_BURST_WAIT;
         end
       end
 
@@ -2134,7 +2215,9 @@ module table_engine
         end else begin
           relocate_step <= '0;
           deep_known    <= '0;
-          state <= X_INS_RELOCATE;
+          planning      <= 1'b1;
+          plan_return   <= X_INS_RELOCATE;
+          state         <= X_PLAN;
         end
       end
 
@@ -2152,15 +2235,27 @@ module table_engine
         state       <= X_INS_TARGET;
       end
 
+      // a first pass queues the target reads, and the second takes them in turn
       X_INS_TARGET: begin
-        if (resident.alternate || resident.state == SLOT_EMPTY || resident.state == SLOT_PENDING) begin
+        if (resident.alternate || resident.state == SLOT_EMPTY || resident.state == SLOT_PENDING || planning) begin
           relocate_step <= relocate_step + 2'd1;
-          state <= exec_t'((relocate_step == 2'd3) ? X_DEEP_NEXT : X_INS_RELOCATE);
+          state <= X_INS_RELOCATE;
+          if (relocate_step == 2'd3) begin
+            planning    <= 1'b0;
+            plan_return <= X_DEEP_PLAN;
+            deep_index  <= 1'b0;
+            state       <= exec_t'(planning ? X_INS_RELOCATE : X_PLAN);
+          end
+          if (planning && !(resident.alternate || resident.state == SLOT_EMPTY || resident.state == SLOT_PENDING)) begin
+            burst_push        <= 1'b1;
+            burst_push_slot   <= {1'b0, relocate_step};
+            burst_push_bucket <= home_bucket ^ alternate_step(resident.tag);
+          end
         end else begin
           target_bucket <= home_bucket ^ alternate_step(resident.tag);
-          read_bucket   <= home_bucket ^ alternate_step(resident.tag);
+          burst_pick    <= {1'b0, relocate_step};
           read_return   <= X_INS_FREE_T;
-          state         <= X_READ0;
+          state         <= X_BURST_WAIT;
         end
       end
 
@@ -2173,7 +2268,12 @@ module table_engine
           state       <= X_FREE_SLOT;
         end else if (!free_found) begin
           relocate_step <= relocate_step + 2'd1;
-          state <= exec_t'((relocate_step == 2'd3) ? X_DEEP_NEXT : X_INS_RELOCATE);
+          state <= X_INS_RELOCATE;
+          if (relocate_step == 2'd3) begin
+            plan_return <= X_DEEP_PLAN;
+            deep_index  <= 1'b0;
+            state       <= X_PLAN;
+          end
         end else begin
           target_index <= free_index;
           state <= X_INS_MOVE;
@@ -2227,6 +2327,20 @@ module table_engine
         state <= X_INS_DONE;
       end
 
+      // the alternate buckets of the targets' residents are queued first, a
+      // resident a clock, in the order that X_DEEP_NEXT takes them
+      X_DEEP_PLAN: begin
+        if (deep_known[relocate_step] && !deep_planned.alternate && deep_planned.state != SLOT_EMPTY
+            && deep_planned.state != SLOT_PENDING) begin
+          burst_push        <= 1'b1;
+          burst_push_slot   <= {relocate_step, deep_index};
+          burst_push_bucket <= deep_buckets[relocate_step] ^ alternate_step(deep_planned.tag);
+        end
+        deep_index <= !deep_index;
+        if (deep_index) relocate_step <= relocate_step + 2'd1;
+        if (deep_index && relocate_step == 2'd3) state <= X_DEEP_NEXT;
+      end
+
       // two relocations: each candidate again with the target that the first
       // step read, and the residents of that target in slot order
       X_DEEP_NEXT: begin
@@ -2267,9 +2381,9 @@ module table_engine
           end
         end else begin
           target_bucket <= deep_target ^ alternate_step(deep_second.tag);
-          read_bucket   <= deep_target ^ alternate_step(deep_second.tag);
+          burst_pick    <= {relocate_step, deep_index};
           read_return   <= X_DEEP_FREE;
-          state         <= X_READ0;
+          state         <= X_BURST_WAIT;
         end
       end
 
@@ -2442,8 +2556,8 @@ module table_engine
 
       // bucket read into target_slots
 
-      X_READ0: if (ex_request_taken && !write_pending) state <= X_READ1;
-      X_READ1: if (ex_request_taken && !write_pending) state <= X_READ_WAIT;
+      X_READ0: if (ex_request_taken && !write_pending && !burst_issue) state <= X_READ1;
+      X_READ1: if (ex_request_taken && !write_pending && !burst_issue) state <= X_READ_WAIT;
       X_READ_WAIT: begin
         if (secondary_valid == 2'b11) begin
           target_slots[0] <= secondary_bad[0] ? slot_t'('0) : slot_t'(secondary[0]);
@@ -2452,6 +2566,17 @@ module table_engine
           state <= resume(read_return);
         end
       end
+      X_BURST_WAIT: begin
+        if (!burst_push && burst_arrived[{burst_pick, 1'b0}] && burst_arrived[{burst_pick, 1'b1}]) begin
+          target_slots[0] <= burst_bad[{burst_pick, 1'b0}] ? slot_t'('0) : slot_t'(burst_read_even);
+          target_slots[1] <= burst_bad[{burst_pick, 1'b1}] ? slot_t'('0) : slot_t'(burst_read_odd);
+          target_bad      <= burst_bad[{burst_pick, 1'b0}] || burst_bad[{burst_pick, 1'b1}];
+          state <= resume(read_return);
+        end
+      end
+
+      // the reads of a step are queued once the previous step's are answered
+      X_PLAN: if (burst_ready && !write_pending) state <= resume(plan_return);
 
       // session map operation
       X_SOP: if (sop_ready[0]) state <= X_SOP_WAIT;
@@ -2509,8 +2634,8 @@ module table_engine
         end
       end
 
-      D_READ0: if (ex_request_taken && !write_pending) drain_state <= D_READ1;
-      D_READ1: if (ex_request_taken && !write_pending) drain_state <= D_WAIT;
+      D_READ0: if (ex_request_taken && !write_pending && !burst_issue) drain_state <= D_READ1;
+      D_READ1: if (ex_request_taken && !write_pending && !burst_issue) drain_state <= D_WAIT;
 
       D_WAIT: begin
         if (secondary_valid == 2'b11 && drain_map_done) begin
@@ -2546,6 +2671,7 @@ module table_engine
         end else if (stash_pending) begin
           // a stash entry's primary bucket is the low part of its mix
           stash_write       <= 1'b1;
+          stash_wait        <= 2'd3;
           stash_write_valid <= 1'b1;
           stash_write_index <= stash_index;
           stash_write_mix   <= {stash_entry.tag, drain_bucket};
@@ -2592,6 +2718,8 @@ module table_engine
       bind_delete    <= 1'b0;
       returning      <= 1'b0;
       write_pending  <= 1'b0;
+      planning       <= 1'b0;
+      stash_wait     <= '0;
       key_round      <= '0;
       sop_return     <= X_IDLE;
       free_return    <= X_INS_FREE_P;
@@ -2685,7 +2813,12 @@ module table_engine
   resolve_state_t resolve_state;
   logic [15:0]    resolve_session;
 
-  assign pending_resolve_ready = resolve_state == R_IDLE && !reset;
+  // the ready is a register: it is set for the clock after one in which the
+  // server is idle and takes nothing, or finishes its answer
+  logic resolve_ready_next;
+
+  assign resolve_ready_next = (resolve_state == R_IDLE && !(pending_resolve_valid && pending_resolve_ready))
+                           || (resolve_state == R_WAIT && side_done && !side_drain);
   assign side_want = drain_map_want || resolve_state == R_ISSUE;
   always_comb begin
     side_op.kind       = SOP_READ;
@@ -2700,10 +2833,11 @@ module table_engine
 
   always_ff @(posedge clk) begin
     pending_resolve_answer_valid <= 1'b0;
+    pending_resolve_ready        <= !reset && resolve_ready_next;
 
     case (resolve_state)
       R_IDLE: begin
-        if (pending_resolve_valid) begin
+        if (pending_resolve_valid && pending_resolve_ready) begin
           resolve_session <= pending_resolve_session;
           resolve_state   <= R_ISSUE;
         end
@@ -2761,8 +2895,8 @@ module table_engine
                        || (state == X_KEY_MIX && key_return == X_CTL_BIND_FTEID && key_round == 3'd0
                            && pf_checked == key_source && pf_serves && pf_arrived_clean && !write_pending
                            && (fteids_done || 3'(fteid_index) == ctl_fteid_count));
-  assign pf_look        = pf_live && pf_next_live && pf_head_done && pf_issue_key == 3'(PREFETCH)
-                       && !ctl_pop && !flushing && !flush_request;
+  assign pf_look_ready  = pf_live && pf_next_live && pf_head_done && pf_issue_key == 3'(PREFETCH)
+                       && !ctl_pop && !flushing && !flush_request && !pf_start;
   // the mixer is free once the head's keys are mixed. It then mixes the first
   // key of the message behind the head and holds the result until that
   // message takes over the prefetch, which stores it as its own first key.
@@ -2774,11 +2908,24 @@ module table_engine
   assign pf_mix_key     = pf_next_live ? pf_next_key : pf_key;
   assign pf_message     = ctl_store[ctl_head + 4'(pf_ahead || pf_next_live)];
   assign pf_message_wanted = prefetch_wanted(pf_message);
-  assign pf_start       = (!pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
-                           && !flushing && !flush_request) || pf_look;
+  assign pf_start_ready = (!pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
+                           && !flushing && !flush_request && !pf_start) || pf_look_ready;
+
+  // the start is registered, because its many resets were the longest path
+  // from the flush and pop logic. A pop in the start clock wins, and a flush
+  // requested in that clock is met as if the start had come first.
+  always_ff @(posedge clk) begin
+    pf_start <= pf_start_ready;
+    pf_look  <= pf_look_ready;
+    if (reset) begin
+      pf_start <= 1'b0;
+      pf_look  <= 1'b0;
+    end
+  end
   assign pf_issue_valid = pf_live && pf_issue_key < 3'(PREFETCH) && pf_mixed[pf_issue_key]
                        && !flushing && !flush_request;
-  assign pf_returned    = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b10;
+  assign pf_returned    = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b10
+                       && table_sram_response.tag[3:2] != 2'b11;
   assign pf_answer      = pf_returned && pf_discard == '0;
 
   always_ff @(posedge clk) begin
@@ -2867,8 +3014,8 @@ module table_engine
       pf_head_done <= 1'b0;
       pf_next_live <= 1'b0;
       pf_next_done <= 1'b0;
-      if (pf_ahead) pf_ahead <= 1'b0;
-      else pf_live <= 1'b0;
+      pf_ahead     <= 1'b0;
+      if (!pf_ahead) pf_live <= 1'b0;
     end
     if (reset) begin
       pf_live        <= 1'b0;
@@ -2976,8 +3123,12 @@ module table_engine
 
   // read data
   always_ff @(posedge clk) begin
-    if (table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11)
+    if (table_sram_response_valid && table_sram_response.tag[5:1] == 5'b10110)
       secondary[table_sram_response.tag[0]] <= table_sram_response.rdata;
+    if (table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11 && table_sram_response.tag[0])
+      burst_odd[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
+    if (table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11 && !table_sram_response.tag[0])
+      burst_even[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
     if (table_sram_response_valid && !table_sram_response.tag[5] && table_sram_response.tag[0])
       read_odd[table_sram_response.tag[4:1]] <= table_sram_response.rdata;
     if (table_sram_response_valid && !table_sram_response.tag[5] && !table_sram_response.tag[0])
@@ -2990,10 +3141,18 @@ module table_engine
       read_bad[table_sram_response.tag[4:0]]   <= |table_sram_response.parity_error;
     end
     if (table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11) begin
+      burst_arrived[table_sram_response.tag[3:0]] <= 1'b1;
+      burst_bad[table_sram_response.tag[3:0]]     <= |table_sram_response.parity_error;
+    end
+    if (table_sram_response_valid && table_sram_response.tag[5:1] == 5'b10110) begin
       secondary_valid[table_sram_response.tag[0]] <= 1'b1;
       secondary_bad[table_sram_response.tag[0]]   <= |table_sram_response.parity_error;
     end
     if (state == X_READ0 || drain_state == D_READ0) secondary_valid <= '0;
+    if (burst_push) begin
+      burst_arrived[{burst_push_slot, 1'b0}] <= 1'b0;
+      burst_arrived[{burst_push_slot, 1'b1}] <= 1'b0;
+    end
     if (q_replay || q_pop) begin
       read_valid[{q_head, 1'b0}] <= 1'b0;
       read_valid[{q_head, 1'b1}] <= 1'b0;
@@ -3001,9 +3160,54 @@ module table_engine
     if (reset) begin
       read_valid      <= '0;
       secondary_valid <= '0;
+      burst_arrived   <= '0;
     end
   end
 
+
+  // execute read queue
+  assign burst_entry     = burst_queue[burst_head[2:0]];
+  assign burst_taken     = burst_issue && out_free && !write_pending;
+  assign burst_returned  = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b11;
+  assign burst_ready     = burst_quiet && !burst_push;
+  assign burst_read_even = burst_even[burst_pick];
+  assign burst_read_odd  = burst_odd[burst_pick];
+
+  always_ff @(posedge clk)
+    if (burst_push) burst_queue[burst_tail[2:0]] <= {burst_push_slot, burst_push_bucket};
+
+  // the queue's emptiness is registered from the next pointers, to keep the
+  // compare off the port's request path
+  always_ff @(posedge clk) begin
+    logic [3:0] head_next, tail_next;
+    tail_next = burst_tail + 4'(burst_push);
+    head_next = burst_head + 4'(burst_taken && burst_half);
+
+    // a write means that a step has succeeded, so the reads it did not issue
+    // are dropped. The issued ones still count until they are answered.
+    if (ex_request_taken && write_pending) head_next = burst_tail;
+
+    burst_tail  <= tail_next;
+    burst_head  <= head_next;
+    burst_issue <= head_next != tail_next;
+    if (burst_taken) burst_half <= !burst_half;
+    if (ex_request_taken && write_pending) burst_half <= 1'b0;
+
+    burst_outstanding <= burst_outstanding + 5'(burst_taken) - 5'(burst_returned);
+
+    // a step queues its reads only once every older one is answered, so no
+    // answer lands in a slot that has been queued again
+    burst_quiet <= burst_outstanding == '0 && !burst_taken && !burst_issue && !burst_push;
+
+    if (reset) begin
+      burst_head        <= '0;
+      burst_tail        <= '0;
+      burst_issue       <= 1'b0;
+      burst_half        <= 1'b0;
+      burst_outstanding <= '0;
+      burst_quiet       <= 1'b0;
+    end
+  end
 
   // flush: every table pair, the session map, the stash and the fragment table
 
@@ -3013,7 +3217,8 @@ module table_engine
       flush_request <= 1'b1;
 
     if (flush_request && !flushing && state == X_IDLE && drain_state == D_IDLE && !mixing && !write_pending
-        && !issue_valid && !port_staged && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy) begin
+        && !issue_valid && !port_staged && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy
+        && !burst_issue) begin
       flush_request     <= 1'b0;
       flushing          <= 1'b1;
       flush_write_valid <= 1'b1;
@@ -3037,7 +3242,8 @@ module table_engine
   end
 
 
-  assign flush_busy = flush_request || flushing;
+  always_ff @(posedge clk)
+    flush_busy <= reset || flush_request || flushing;
 
   // register file
 

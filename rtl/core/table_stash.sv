@@ -5,7 +5,7 @@ module table_stash
   input  logic        reset,
   input  logic        clear,
 
-  // search, answered on the next clock; skipped entries never match
+  // search, answered two clocks after mix; skipped entries never match
   input  logic [63:0] mix,
   input  logic [STASH_SIZE-1:0] skip,
   output logic        match,
@@ -87,16 +87,17 @@ module table_stash
       scan_words[write_index]  <= {write_mix, write_handle, write_generation, write_state};
     end
 
-  // the bare compares are kept as nets of their own, because abc otherwise
-  // merges the valid bits into the equality trees and maps them far larger
-  (* keep *) logic [STASH_SIZE-1:0] same_mix;
+  // the mix compares are registered, and the encode takes them with the valid
+  // and skip bits of the next clock, so a match follows a change of mix or of
+  // an entry by two clocks and a change of skip by one
+  logic [STASH_SIZE-1:0] same_mix;
   logic [STASH_SIZE-1:0] hit;
 
+  always_ff @(posedge clk)
+    for (int i = 0; i < STASH_SIZE; i++) same_mix[i] <= mixes[i] == mix;
+
   always_comb
-    for (int i = 0; i < STASH_SIZE; i++) begin
-      same_mix[i] = mixes[i] == mix;
-      hit[i] = valid[i] && same_mix[i] && !skip[i];
-    end
+    for (int i = 0; i < STASH_SIZE; i++) hit[i] = valid[i] && same_mix[i] && !skip[i];
 
   always_ff @(posedge clk) begin
     match <= |hit;

@@ -14,7 +14,7 @@ yosys opt_clean
 yosys cd stash_pair
 
 set claims {}
-foreach port {valid mixes contents pending_hit match match_index pending_match pending_match_index} {
+foreach port {valid mixes contents same_mix pending_hit match match_index pending_match pending_match_index} {
   lappend claims -prove reference.$port candidate.$port
 }
 

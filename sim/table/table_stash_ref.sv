@@ -5,7 +5,7 @@ module table_stash_ref
   input  logic        reset,
   input  logic        clear,
 
-  // search, answered on the next clock; skipped entries never match
+  // search, answered two clocks after mix; skipped entries never match
   input  logic [63:0] mix,
   input  logic [STASH_SIZE-1:0] skip,
   output logic        match,
@@ -61,11 +61,14 @@ module table_stash_ref
     return s;
   endfunction
 
+  logic [STASH_SIZE-1:0] same_mix;
+
   always_ff @(posedge clk) begin
+    for (int i = 0; i < STASH_SIZE; i++) same_mix[i] <= mixes[i] == mix;
     match <= 1'b0;
     match_index <= '0;
     for (int i = STASH_SIZE - 1; i >= 0; i--) begin
-      if (valid[i] && mixes[i] == mix && !skip[i]) begin
+      if (valid[i] && same_mix[i] && !skip[i]) begin
         match <= 1'b1;
         match_index <= 4'(i);
       end

@@ -954,6 +954,97 @@ static int test_parity_guest(Bench &b) {
   return 0;
 }
 
+// live fallback slots (reserved session 0) written straight into the SRAM
+// and the stash, as the top-level testbench fills the table
+static void place_fallback(Bench &b, uint32_t bucket, int index, uint64_t tag) {
+  Wide70 w;
+  w.low = (tag << 24) | (1u << 2);
+  w.high = uint32_t(tag >> 40);
+  b.memory[2 * bucket + index] = w;
+}
+
+static void fill_stash_fallback(Bench &b, uint64_t mix) {
+  auto *root = b.top->rootp;
+  root->table_engine__DOT__stash__DOT__valid = 0xFFFF;
+  for (int i = 0; i < 16; i++) {
+    uint64_t m = mix | uint64_t(i);
+    set_bits(root->table_engine__DOT__stash__DOT__mixes.data(), 64 * i, 64, m);
+    set_bits(root->table_engine__DOT__stash__DOT__contents.data(), 22 * i, 22, 1);
+    uint32_t *entry = root->table_engine__DOT__stash__DOT__entry_words[i].data();
+    set_bits(entry, 0, 22, 1);
+    set_bits(entry, 22, 46, m >> 18);
+    uint32_t *scan = root->table_engine__DOT__stash__DOT__scan_words[i].data();
+    set_bits(scan, 0, 22, 1);
+    set_bits(scan, 22, 64, m);
+  }
+}
+
+// a failed insert at a full table of fallback slots: the primary P and
+// alternate A of n hold residents whose targets are all T, both residents of T
+// have their alternate in F, F is full and so is the stash. n reads A, T four
+// times and F eight times after its lookup, and is not inserted.
+//
+// A message that binds one key takes at most 70 clocks when the key goes into
+// its primary. A failed insert adds three read round trips (steps 3, 4 and 5,
+// 32 clocks each at this SRAM's slowest answer), 16 clocks to issue the pairs
+// of step 5, 6 clocks to take each of its 13 buckets and 20 for the key's
+// lookup and the first queue, 210 clocks. Reads one bucket after another
+// would add at least 10 more round trips of 22 clocks.
+static const uint64_t FAILED_INSERT_BOUND = 70 + 210;
+static const uint64_t FAILED_MESSAGE_BOUND = 70 + 4 * 210;
+
+static int test_insert_clocks(Bench &b) {
+  b.reg_write(0x0003, 0);
+  Key header = open_session(b, 4);
+  const uint32_t P = 0x09000, A = 0x09A00, T = 0x09111, F = 0x0E111;
+  for (int i = 0; i < 2; i++) {
+    place_fallback(b, F, i, key_tag(bucket_key(F, 41 + i, 0x777)));
+    place_fallback(b, T, i, key_tag(bucket_key(T, 43 + i, T ^ F)));
+    place_fallback(b, P, i, key_tag(bucket_key(P, 45 + i, P ^ T)));
+    place_fallback(b, A, i, key_tag(bucket_key(A, 47 + i, A ^ T)));
+  }
+  fill_stash_fallback(b, 0x5A5A5A5A5A500000ull);
+  b.run(10);
+  CHECK(b.reg_read(0x0405) == 16, "stash %u, expected 16", b.reg_read(0x0405));
+
+  // clocks from the message's presentation to its response, on an idle engine
+  auto measure = [&](const std::vector<Key> &keys) -> uint64_t {
+    b.run(2000);
+    uint64_t responses = b.responses, start = b.cycle;
+    b.send(0, gtpc(34, header, keys));
+    while (b.responses == responses && b.cycle - start < 100000) b.step();
+    return b.cycle - start;
+  };
+
+  Key plain = bucket_key(0x0A0A0, 50, 0x999);
+  uint64_t inserted = measure({plain});
+
+  std::vector<Key> doomed;
+  for (int i = 0; i < 4; i++) doomed.push_back(bucket_key(P, 51 + i, P ^ A));
+  uint32_t fails = b.reg_read(0x0403);
+  uint64_t failed = measure({doomed[0]});
+  CHECK(b.reg_read(0x0403) == fails + 1, "insert fails %u, expected %u", b.reg_read(0x0403), fails + 1);
+  b.model.table.erase(doomed[0]);
+  b.model.counters["INSERTS"]--;
+  uint64_t four = measure(doomed);
+  CHECK(b.reg_read(0x0403) == fails + 5, "insert fails %u, expected %u", b.reg_read(0x0403), fails + 5);
+  CHECK(b.reg_read(0x0404) == 0, "relocations %u, expected 0", b.reg_read(0x0404));
+  CHECK(b.reg_read(0x0405) == 16, "stash %u after the failed inserts, expected 16", b.reg_read(0x0405));
+  for (auto &k : doomed) b.model.table.erase(k);
+  b.model.counters["INSERTS"] -= 4;
+
+  CHECK(failed <= FAILED_INSERT_BOUND, "failed insert took %lu clocks, bound %lu", (unsigned long)failed,
+        (unsigned long)FAILED_INSERT_BOUND);
+  CHECK(four <= FAILED_MESSAGE_BOUND, "four failed inserts took %lu clocks, bound %lu", (unsigned long)four,
+        (unsigned long)FAILED_MESSAGE_BOUND);
+  b.send(1 % TAPS, gpdu(plain));
+  b.drain(200000);
+  b.compare_counters();
+  std::printf("insert_clocks: inserted %lu clocks, failed %lu clocks, four failed %lu clocks\n",
+              (unsigned long)inserted, (unsigned long)failed, (unsigned long)four);
+  return 0;
+}
+
 static int test_flush(Bench &b) {
   b.reg_write(0x0003, 0);
   auto subs = make_subscribers(b, 150, 0);
@@ -1888,6 +1979,8 @@ int main(int argc, char **argv) {
     test_stash_return(b);
   } else if (test == "parity_guest") {
     test_parity_guest(b);
+  } else if (test == "insert_clocks") {
+    test_insert_clocks(b);
   } else {
     std::printf("unknown test %s\n", test.c_str());
     return 2;

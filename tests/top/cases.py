@@ -604,8 +604,6 @@ def message(subscriber, kind, towards_sgw=True, *elements, sequence=0):
 
 def full_table(case):
     case.start()
-    if case.variant == "2x6":
-        case.xfail = ("at a full table every failed insert reads 13 buckets one after another (insert steps 3 to 5), so the engine falls behind the misses and the lane buffers fill")
     people = [subscriber(number) for number in range(case.analyzers)]
     time = attach(case, 0, 2 * US, people[:1], modify=False) + 20 * US
     # every bucket and the stash hold live fallback slots of another tag
@@ -616,8 +614,8 @@ def full_table(case):
         case.frame(0, create_response(s), time + 5 * US)
         time += 15 * US
     time += 10 * US
-    # a failed insert reads six buckets, so the misses are spaced to stay
-    # within the lookup budget
+    # a failed insert reads 13 buckets in three round trips, so the misses
+    # are spaced to stay within the lookup budget
     for round_number in range(3):
         for number, s in enumerate(people):
             case.frame(number % case.taps, uplink(case, s, 100 + round_number), time + number * 1500)

@@ -229,7 +229,6 @@ def active_set_full(case):
 
 def full_table_churn(case):
     case.start()
-    case.xfail = ("at a full table every failed insert reads 13 buckets one after another (insert steps 3 to 5), so the engine falls behind the misses and the lane buffers fill")
     people = [subscriber(1100 + number) for number in range(40)]
     seeded = people[:case.analyzers]
     time = attach(case, 0, 2 * US, seeded, modify=False) + 20 * US
