@@ -827,9 +827,25 @@ is staged. A link written to a head record after that read is kept with the
 queue's entry, so a release normally waits for no header read. The manager
 must release 64-byte records at one every 60 core clocks on average. When the
 sweep finds the record at the log tail at the head of an active queue, the tail
-walk needs no SRAM read for it.
-The analyzer of each record is read from the session map when it is sent, so a
-rebind during a release redirects the rest of the queue.
+walk needs no SRAM read for it. The walk looks at the log tail again only when
+the tail has moved or a record has been given up, because a record released
+elsewhere in the log leaves the record at the tail live.
+
+The analyzer of each record comes from the session map. The session of the
+sweep's choice is read before the release asks for the lock, and while a
+record is staged the session of the best entry of the round that leaves it out
+is read as well. A staging uses such an answer, or the answer that the last
+staging used, only while its entry still holds the session that was read and
+for at most 1 us after the answer came. Otherwise it reads the session map
+under the lock. A binding during a release therefore redirects every record
+staged after it.
+
+The enqueue and the release share the lock with the walk, so the rate of
+1 Gb/s of 64-byte pending frames holds only when all three together hold the
+lock for at most 60 core clocks a frame while frames are logged and released
+at that rate. The sum counts the enqueue of the frame, the staging and copy
+start of its record, the binding, activation and drain answer of its queue
+shared over the queue's records, and the walk's turns shared over the frames.
 
 A release starts a record into an egress queue only while that queue holds
 at most two maximum frames (380 words of 8 bytes). The manager stages its next
@@ -886,6 +902,11 @@ session ``flow_hash[5:0]``, which its descriptor holds from creation, becomes
 waiting, and drains like any other queue. TIMEOUTS counts it. The key ends in
 the fallback state and stays there until a binding message names it. A
 binding within 10 us of a queue's timeout may fall on either side of it.
+
+The walk takes a step of a table flush only in a clock when neither the
+enqueue nor the release asks for the lock, so a flush does not slow the
+logging and release of pending frames. A due timeout, the tail walk and the
+allocation point keep their turns.
 
 Log full
 ~~~~~~~~

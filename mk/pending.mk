@@ -15,11 +15,11 @@ PENDING_SMALL := -GTAPS=4 -GANALYZERS=4 -GQUEUES=64 -GLOG_SIZE=4096
 PENDING_FULL  := -GTAPS=2 -GANALYZERS=6 -GQUEUES=45056 -GLOG_SIZE=479232
 PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer parity \
                        parity_paths release_order ring lock_wait tail_restart ahead_stale ahead_activated \
-                       restart_sweep fresh_queue murphi
+                       restart_sweep fresh_queue rebind murphi
 PENDING_RESTART_SEEDS := 2 3 4 5
 PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush flush_tail flush_restart no_analyzer \
                        parity parity_paths release_order rate ring tail_restart ahead_stale ahead_activated \
-                       restart_sweep fresh_queue new_keys murphi
+                       restart_sweep fresh_queue new_keys rebind murphi
 PENDING_OOC_SEEDS ?= 1 2 3
 
 .PHONY: pending-lint pending-test pending-test-wrong pending-ooc pending-rate pending-lock-wait-full pending-faults
@@ -61,23 +61,29 @@ pending-test: $(PENDING_BUILD)/small/Vtb_pending $(PENDING_BUILD)/full/Vtb_pendi
 	    grep '^FAIL' $$log | head -5; status=1; fi; \
 	done; exit $$status
 
-# clocks per 64-byte enqueue and per record released, with the unit
-# testbench's SRAM. Both must be found and at or below the limit.
+# clocks per 64-byte enqueue and per record released, one after the other,
+# and the lock held for each frame of the concurrent mix, with the unit
+# testbench's SRAM. Every figure must be found and at or below the limit.
 PENDING_RATE_LIMIT ?= 60
+PENDING_RATE_TESTS := rate rate_mix
 
 pending-rate: $(PENDING_BUILD)/full/Vtb_pending
-	@timeout 600 $(PENDING_BUILD)/full/Vtb_pending +only=rate > $(PENDING_BUILD)/full/rate.log 2>&1 \
-	  || { grep '^FAIL' $(PENDING_BUILD)/full/rate.log; echo "rate test failed"; exit 1; }
-	@grep '^rate:' $(PENDING_BUILD)/full/rate.log
-	@awk -v limit=$(PENDING_RATE_LIMIT) \
+	@for test in $(PENDING_RATE_TESTS); do \
+	  timeout 1200 $(PENDING_BUILD)/full/Vtb_pending +only=$$test > $(PENDING_BUILD)/full/$$test.log 2>&1; rc=$$?; \
+	  grep "^$$test:" $(PENDING_BUILD)/full/$$test.log; \
+	  if [ $$rc -ne 0 ]; then grep '^FAIL' $(PENDING_BUILD)/full/$$test.log; echo "$$test test failed"; exit 1; fi; \
+	done
+	@cat $(foreach t,$(PENDING_RATE_TESTS),$(PENDING_BUILD)/full/$(t).log) | awk -v limit=$(PENDING_RATE_LIMIT) \
 	  '/^rate: .* enqueues .* clocks each$$/ { enqueue = $$(NF-2); found++ } \
 	   /^rate: .* released .* clocks each$$/ { release = $$(NF-2); found++ } \
-	   END { if (found != 2) { print "pending-rate: figures not found"; exit 1 } \
+	   /^rate_mix: lock held .* clocks a frame / { mix = $$4; found++ } \
+	   END { if (found != 3) { print "pending-rate: figures not found"; exit 1 } \
 	         status = 0; \
 	         if (enqueue + 0 > limit) { print "pending-rate: enqueue " enqueue " clocks, above " limit; status = 1 } \
 	         if (release + 0 > limit) { print "pending-rate: release " release " clocks, above " limit; status = 1 } \
+	         if (mix + 0 > limit) { print "pending-rate: mix " mix " clocks of lock a frame, above " limit; status = 1 } \
 	         if (status == 0) print "pending-rate: within " limit " clocks"; \
-	         exit status }' $(PENDING_BUILD)/full/rate.log
+	         exit status }'
 
 # a testbench that expects the reverse order must fail
 pending-test-wrong: $(PENDING_BUILD)/small/Vtb_pending
@@ -134,7 +140,7 @@ pending-lock-wait-full: $(PENDING_BUILD)/full/Vtb_pending
 # cases that must fail on them (outside CI)
 PENDING_FAULTS := ahead_header:ahead_stale ahead_header:ahead_activated ahead_link:ahead_stale \
                   ahead_link:ahead_activated restart_sweep:restart_sweep fresh_mark:fresh_queue \
-                  opening_mark:fresh_queue
+                  opening_mark:fresh_queue answer_session:rebind
 
 $(PENDING_BUILD)/fault-%/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES) sim/pending/plant_fault.py
 	rm -rf $(@D)

@@ -268,20 +268,26 @@ module pending_manager
   logic [1:0] turn;
   logic       handover;
   logic       ring_urgent;
+  logic       walk_flush_only;
 
   assign handover = owner == '0 || (owner & done) != '0;
 
   always_ff @(posedge clk) begin
     logic [2:0] pick;
+    logic [2:0] asking;
     logic [1:0] order [3];
     case (turn)
       2'd1:    order = '{2'd1, 2'd2, 2'd0};
       2'd2:    order = '{2'd2, 2'd0, 2'd1};
       default: order = '{2'd0, 2'd1, 2'd2};
     endcase
+    // a flush step waits for a clock in which neither other machine asks
+    asking = wanted;
+    if (walk_flush_only && !ring_urgent && (wanted[ENQUEUE] || wanted[RELEASE]))
+      asking[WALK] = 1'b0;
     pick = '0;
     for (int k = 2; k >= 0; k--)
-      if (wanted[order[k]])
+      if (asking[order[k]])
         pick = 3'b001 << order[k];
     // the engine stalls while the allocation point is not published
     if (wanted[WALK] && ring_urgent)
@@ -1297,18 +1303,61 @@ module pending_manager
     tail_length  = owner[RELEASE] ? release_header.length : walk_header.length;
   end
 
+  // session map answers for the release
+  localparam int ANSWER_AGE = CYCLES_PER_US;
+
+  typedef struct packed {
+    logic        valid;
+    logic [5:0]  index;
+    logic [15:0] session;
+    logic        found;
+    logic [2:0]  analyzer;
+    logic        live;
+  } answer_t;
+
+  logic [15:0] session_copy [ACTIVE];
+  logic        ahead_target_valid;
+  answer_t     ahead_answer;
+  logic [6:0]  ahead_age;
+  answer_t     last_answer;
+  logic [6:0]  last_age;
+  logic        stage_answered;
+  logic        use_ahead;
+  answer_t     stage_answer;
+  logic [6:0]  stage_age;
+
   // session map request
   // only the lock owner asks, so the walk and the release never ask at once.
-  // A machine's flag falls with the handshake of its request.
+  // The answer ahead of a staging asks without the lock, so one request is
+  // out at a time: the ahead read goes only when no machine has asked, and a
+  // machine's request waits while the ahead read is out. A machine's flag
+  // falls with the handshake of its own request.
+  logic        ahead_ask;
+  logic        ahead_sent;
+  logic        ahead_in_port;
+  logic [5:0]  ahead_target;
+  logic [15:0] ahead_target_session;
+  logic        ahead_load;
+  logic        resolve_machine_taken;
+
+  assign resolve_machine_taken = pending_resolve_valid && pending_resolve_ready && !ahead_in_port;
+
   always_ff @(posedge clk) begin
     if (pending_resolve_ready)
       pending_resolve_valid <= 1'b0;
-    if (!pending_resolve_valid && (walk_resolve || release_resolve)) begin
+    if (!pending_resolve_valid && !ahead_sent && (walk_resolve || release_resolve)) begin
       pending_resolve_valid   <= 1'b1;
       pending_resolve_session <= release_resolve ? release_resolve_session : walk_resolve_session;
+      ahead_in_port           <= 1'b0;
+    end else if (ahead_load) begin
+      pending_resolve_valid   <= 1'b1;
+      pending_resolve_session <= ahead_target_session;
+      ahead_in_port           <= 1'b1;
     end
-    if (reset)
+    if (reset) begin
       pending_resolve_valid <= 1'b0;
+      ahead_in_port         <= 1'b0;
+    end
   end
 
   // the cache read address is registered after the owner select, because
@@ -1338,6 +1387,7 @@ module pending_manager
   logic        key_header;
   logic        key_at_tail;
   logic        key_kept;
+  logic        key_answer;
   logic [15:0] release_queue;
   logic [15:0] enqueue_queue;
 
@@ -1347,6 +1397,8 @@ module pending_manager
     key_header         <= entry.queue_number == walk_header.queue_number;
     key_at_tail        <= entry.head == tail_unit;
     key_kept           <= head_kept.unit == entry.head && !head_collided;
+    key_answer         <= stage_answer.valid && stage_answer.index == release_index
+                          && stage_answer.session == entry.session;
   end
 
   // published allocation point
@@ -1429,6 +1481,9 @@ module pending_manager
       tail_dirty <= 1'b1;
     if (walk_dirty_clear)
       tail_dirty <= 1'b0;
+    // the walk's drops for room can end on a dead record
+    if (walk_advance)
+      tail_dirty <= 1'b1;
     if (reset) begin
       tail_dirty <= 1'b0;
       tail_swept <= 1'b0;
@@ -1613,9 +1668,12 @@ module pending_manager
 
   // the walk's other work is registered, so it may ask for the lock once
   // with nothing left to do
-  always_ff @(posedge clk)
-    walk_work <= room_wanted || flushing || (mark_due && !mark_pop)
-                 || (tail_dirty && !reader_busy && (log_empty || tail_fetch_usable));
+  always_ff @(posedge clk) begin
+    walk_work       <= room_wanted || flushing || (mark_due && !mark_pop)
+                       || (tail_dirty && !reader_busy && (log_empty || tail_fetch_usable));
+    walk_flush_only <= flushing && !room_wanted && !(mark_due && !mark_pop)
+                       && !(tail_dirty && !reader_busy && (log_empty || tail_fetch_usable));
+  end
 
   // the tail waits while the reader copies a record, since a record popped
   // at the tail frees its space before the reads are issued
@@ -1673,9 +1731,9 @@ module pending_manager
       walk_data <= sram_response.rdata;
       walk_bad  <= response_bad;
     end
-    if (pending_resolve_valid && pending_resolve_ready && walk_resolve)
+    if (resolve_machine_taken && walk_resolve)
       walk_resolve <= 1'b0;
-    if (pending_resolve_answer_valid && walk_asked) begin
+    if (pending_resolve_answer_valid && walk_asked && !ahead_sent) begin
       walk_asked    <= 1'b0;
       walk_found    <= pending_resolve_found;
       walk_analyzer <= pending_resolve_analyzer;
@@ -1771,8 +1829,13 @@ module pending_manager
         end
 
       // request, response and resolve steps
+      // a flush step has written nothing while it waits for the state, so it
+      // gives the lock back when another machine asks and is taken again
+      // later
       walk_hot[W_INFO]:
-        if (walk_wait == '0)
+        if (walk_job == J_FLUSH && (wanted[ENQUEUE] || wanted[RELEASE]))
+          walk_hot <= walk_at(W_IDLE);
+        else if (walk_wait == '0)
           walk_hot <= walk_return;
         else
           walk_wait <= walk_wait - 2'd1;
@@ -2799,11 +2862,71 @@ module pending_manager
   logic              stage_possible;
   logic              activate_possible;
 
+  // session map answers ahead of the lock
+  // the session of the sweep's choice is read from the session map before
+  // the release asks for the lock, and while a record is staged the best
+  // entry of the round that leaves it out is read. The last answer that a
+  // staging used is kept as well, for the next record of the same queue.
+  // An answer serves a staging of its entry while the entry holds the
+  // session it was read for, and for 1 us after it came.
+  always_ff @(posedge clk)
+    if (active_write)
+      session_copy[active_write_index] <= active_write_data.session;
+
+  assign ahead_load = !pending_resolve_valid && !ahead_sent && ahead_ask && !walk_asked && !release_asked;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] target;
+    logic       ahead_match;
+    logic       last_match;
+    logic       ahead_fresh;
+    logic       ahead_here;
+    logic       last_here;
+    target = merge_pending ? best_index : choice_index;
+    ahead_target_valid   <= merge_pending ? parked && !read_valid && !measure_valid && !pair_valid && !quad_valid
+                                            && best_found
+                                          : choice_valid;
+    ahead_target         <= target;
+    ahead_target_session <= session_copy[target];
+
+    ahead_match = ahead_answer.index == ahead_target && ahead_answer.session == ahead_target_session;
+    last_match  = last_answer.valid && last_answer.index == ahead_target && last_answer.session == ahead_target_session
+                  && 32'(last_age) < ANSWER_AGE;
+    ahead_fresh = 32'(ahead_age) < ANSWER_AGE;
+    ahead_here  = ahead_answer.valid && ahead_match && ahead_fresh;
+    last_here   = last_match;
+    ahead_ask      <= ahead_target_valid && hold_clear && !ahead_load && !ahead_sent && !ahead_here && !last_here;
+    use_ahead      <= ahead_here;
+    stage_answered <= !merge_pending && ahead_target_valid && (ahead_here || last_here);
+
+    if (ahead_load) begin
+      ahead_sent           <= 1'b1;
+      ahead_answer.valid   <= 1'b0;
+      ahead_answer.index   <= ahead_target;
+      ahead_answer.session <= ahead_target_session;
+    end
+    if (pending_resolve_answer_valid && ahead_sent) begin
+      ahead_sent            <= 1'b0;
+      ahead_answer.valid    <= 1'b1;
+      ahead_answer.found    <= pending_resolve_found;
+      ahead_answer.analyzer <= pending_resolve_analyzer;
+      ahead_answer.live     <= pending_resolve_live;
+      ahead_age             <= '0;
+    end else if (32'(ahead_age) < ANSWER_AGE)
+      ahead_age <= ahead_age + 7'd1;
+    if (reset) begin
+      ahead_sent         <= 1'b0;
+      ahead_answer.valid <= 1'b0;
+      ahead_ask          <= 1'b0;
+      stage_answered     <= 1'b0;
+    end
+  end
+
   // registered: only the release itself clears them, well before its next
   // grant
   always_ff @(posedge clk) begin
     stage_possible    <= choice_valid && load_ready && hold_clear && !start_any && !scan_restart && !reader_busy
-                         && !head_fetching[choice_index];
+                         && !head_fetching[choice_index] && stage_answered;
     activate_possible <= waiting_any && active_room && report_room;
   end
 
@@ -2884,9 +3007,14 @@ module pending_manager
       release_data_read <= sram_response.rdata;
       release_bad       <= response_bad;
     end
-    if (pending_resolve_valid && pending_resolve_ready && release_resolve)
+    if (resolve_machine_taken && release_resolve)
       release_resolve <= 1'b0;
-    if (pending_resolve_answer_valid && release_asked) begin
+    if (32'(stage_age) < ANSWER_AGE)
+      stage_age <= stage_age + 7'd1;
+    if (32'(last_age) < ANSWER_AGE)
+      last_age <= last_age + 7'd1;
+    if (pending_resolve_answer_valid && release_asked && !ahead_sent) begin
+      stage_age              <= '0;
       release_asked          <= 1'b0;
       release_found          <= pending_resolve_found;
       release_analyzer_found <= pending_resolve_analyzer;
@@ -2920,6 +3048,8 @@ module pending_manager
             release_turn   <= 1'b1;
             release_index  <= choice_index;
             choice_take    <= 1'b1;
+            stage_answer   <= use_ahead ? ahead_answer : last_answer;
+            stage_age      <= use_ahead ? ahead_age : last_age;
             release_return <= release_at(R_STAGE);
             release_hot    <= release_at(R_SETTLE);
           end else if (job_activate) begin
@@ -3109,10 +3239,16 @@ module pending_manager
         end else begin
           release_queue           <= entry.queue_number;
           release_session         <= entry.session;
-          release_resolve         <= 1'b1;
-          release_asked           <= 1'b1;
           release_resolve_session <= entry.session;
           release_cache_index     <= entry.queue_number[3:0];
+          if (key_answer) begin
+            release_found          <= stage_answer.found;
+            release_analyzer_found <= stage_answer.analyzer;
+            release_live           <= stage_answer.live;
+          end else begin
+            release_resolve <= 1'b1;
+            release_asked   <= 1'b1;
+          end
           release_return          <= release_at(R_STAGE_LOOK);
           release_hot             <= release_at(R_SETTLE);
         end
@@ -3189,6 +3325,7 @@ module pending_manager
           release_hot             <= release_at(R_RESOLVE);
         end else if (!release_usable) begin
           updated.analyzer_known = 1'b0;
+          last_answer.valid      <= 1'b0;
           resolve_hold   <= 7'(CYCLES_PER_US);
           hold_clear     <= 1'b0;
           release_rescan <= 1'b1;
@@ -3196,6 +3333,8 @@ module pending_manager
         end else begin
           updated.analyzer_known = 1'b1;
           updated.analyzer       = release_analyzer_found;
+          last_answer <= '{1'b1, release_index, release_session, release_found, release_analyzer_found, release_live};
+          last_age    <= stage_age;
           if (release_room && !reader_busy) begin
             load_valid    <= 1'b1;
             reader_busy   <= 1'b1;
@@ -3265,9 +3404,10 @@ module pending_manager
         release_active_data  <= updated;
         // a record popped at the log tail moves the tail past it. When the
         // queue's next record follows at once, the new tail is live and
-        // needs no check.
-        release_dirty_write <= 1'b1;
-        release_dirty       <= !key_at_tail || !(updated.nonempty && {updated.head, 1'b0} == tail_after);
+        // needs no check. A pop elsewhere leaves the record at the tail as
+        // it was, so the walk's last finding stands.
+        release_dirty_write <= key_at_tail;
+        release_dirty       <= !(updated.nonempty && {updated.head, 1'b0} == tail_after);
         release_hot         <= release_at(R_IDLE);
       end
 
@@ -3300,6 +3440,7 @@ module pending_manager
       release_resolve      <= 1'b0;
       release_asked        <= 1'b0;
       release_turn         <= 1'b0;
+      last_answer.valid    <= 1'b0;
       resolve_hold         <= '0;
       active_used          <= '0;
       release_header       <= '0;

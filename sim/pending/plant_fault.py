@@ -41,6 +41,15 @@ FAULTS = {
     "opening_mark": [
         ("                  || front_opening;\n", ";\n"),
     ],
+    # a session map answer serves a staging of its entry whatever session
+    # the entry holds by then
+    "answer_session": [
+        ("last_match  = last_answer.valid && last_answer.index == ahead_target && last_answer.session == ahead_target_session\n",
+         "last_match  = last_answer.valid && last_answer.index == ahead_target\n"),
+        ("key_answer         <= stage_answer.valid && stage_answer.index == release_index\n"
+         "                          && stage_answer.session == entry.session;",
+         "key_answer         <= stage_answer.valid && stage_answer.index == release_index;"),
+    ],
     # the restart of an active queue leaves the sweep's round running
     "restart_sweep": [
         ("release_rescan || enqueue_head_moved;", "release_rescan;"),

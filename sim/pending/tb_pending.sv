@@ -368,6 +368,8 @@ module tb_pending;
   longint resolve_due;
   bit     resolve_busy;
   int     resolve_session;
+  int     resolve_delay_min;
+  int     resolve_delay_spread;
 
   always @(posedge clk) begin
     pending_resolve_answer_valid <= 1'b0;
@@ -379,7 +381,7 @@ module tb_pending;
         check(!resolve_busy, "second resolve before the answer");
         resolve_busy    = 1'b1;
         resolve_session = int'(pending_resolve_session);
-        resolve_due     = now + 3 + longint'($urandom_range(5));
+        resolve_due     = now + resolve_delay_min + longint'($urandom_range(resolve_delay_spread));
       end
       if (resolve_busy && resolve_due <= now) begin
         resolve_busy = 1'b0;
@@ -800,6 +802,8 @@ module tb_pending;
     next_session          = 100;
     no_live_analyzer      = 1'b0;
     handover_delay_max    = 40;
+    resolve_delay_min     = 3;
+    resolve_delay_spread  = 5;
     reports_logged        = 0;
     drain_ends            = 0;
     drain_busy            = 0;
@@ -1421,6 +1425,251 @@ module tb_pending;
              2.0 * (reads[2] - reads[1]) / (keys + count), 2.0 * (writes[2] - writes[1]) / (keys + count));
   endtask
 
+  // a binding of an active queue part way through its release: every
+  // record staged after the binding is applied goes to the new session's
+  // analyzer, also when an answer for the old session is at hand
+  bit rebind_watch;
+  bit rebind_applied;
+  int rebind_queue;
+  int rebind_loads;
+  int rebind_wrong;
+
+  always @(posedge clk)
+    if (!reset && rebind_watch) begin
+      if (dut.release_state.name() == "R_BIND_ACTIVE" && int'(dut.release_queue) == rebind_queue)
+        rebind_applied = 1'b1;
+      if (rebind_applied && dut.load_valid && int'(dut.load_queue) == rebind_queue) begin
+        rebind_loads++;
+        if (dut.load_analyzer != 3'd2)
+          rebind_wrong++;
+      end
+    end
+
+  task automatic test_rebind();
+    int delivered;
+    longint start;
+    start_test("rebind");
+    for (int i = 0; i < 40; i++)
+      void'(new_frame(i % TAPS, 20, 64, $sformatf("R%0d", i), now + 10 + 20 * i));
+    run_to(now + 1500);
+    rebind_queue   = frames[find("R0", 0)].queue;
+    rebind_applied = 1'b0;
+    rebind_loads   = 0;
+    rebind_wrong   = 0;
+    rebind_watch   = 1'b1;
+    new_bind(20, open_session(1), now + 5);
+    start = now;
+    delivered = 0;
+    while (delivered < 10 && now - start < 20000) begin
+      @(posedge clk);
+      delivered = 0;
+      foreach (frames[i])
+        if (frames[i].outputs != 0)
+          delivered++;
+    end
+    new_bind(20, open_session(2), now + 1);
+    run_until_idle(100000);
+    rebind_watch = 1'b0;
+    check(rebind_applied, "binding of the active queue applied");
+    check(rebind_loads >= 10, $sformatf("%0d records staged after the binding", rebind_loads));
+    check(rebind_wrong == 0, $sformatf("%0d records staged after the binding went to the old analyzer", rebind_wrong));
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("QUEUES", R_QUEUES, 0);
+  endtask
+
+  // lock holds in the concurrent mix, by machine and by release job
+  bit     mix_measure;
+  longint mix_clocks;
+  longint mix_busy;
+  longint mix_held [3];
+  longint mix_grants [3];
+  longint mix_job_held [5];
+  longint mix_job_grants [5];
+  int     mix_job;
+  longint mix_enqueued;
+  longint mix_started;
+  longint mix_answered;
+  longint mix_stage_wait;
+  longint mix_stage_wanted;
+
+  always @(posedge clk)
+    if (!reset && mix_measure) begin
+      mix_clocks++;
+      if (dut.owner != '0)
+        mix_busy++;
+      if (dut.grant[2]) begin
+        mix_job = dut.job_start ? 0 : dut.job_answer ? 1 : dut.job_bind ? 2 : dut.job_stage ? 3 : 4;
+        mix_job_grants[mix_job]++;
+      end
+      for (int m = 0; m < 3; m++) begin
+        if (dut.owner[m])
+          mix_held[m]++;
+        if (dut.grant[m])
+          mix_grants[m]++;
+      end
+      if (dut.owner[2])
+        mix_job_held[mix_job]++;
+      if (dut.enqueue_counted)
+        mix_enqueued++;
+      if (dut.started)
+        mix_started++;
+      if (dut.release_state.name() == "R_STAGE" && dut.entry.valid && dut.entry.nonempty) begin
+        mix_stage_wanted++;
+        if (dut.key_answer)
+          mix_answered++;
+      end
+      if (dut.choice_valid && dut.release_hot[0] && !dut.owner[2])
+        mix_stage_wait++;
+    end
+
+  // 1 Gb/s of 64-byte pending frames, one every 60 clocks over the taps, while
+  // earlier keys are bound at 150,000 a second (one every 600 clocks). A key
+  // opens 10 to 100 us before its binding and its last frame comes at least
+  // 5 us before it, and 30% of the keys have one frame. The lock holds of the
+  // three machines are summed for each frame in the middle of the mix.
+  localparam int MIX_KEYS       = 100;
+  localparam int MIX_SLOT       = 60;
+  localparam int MIX_BIND       = 600;
+  localparam int MIX_HOLD_LIMIT = 60;
+
+  task automatic test_rate_mix();
+    longint open_at [MIX_KEYS];
+    longint bind_at [MIX_KEYS];
+    bit     single [MIX_KEYS];
+    int     count [MIX_KEYS];
+    longint base;
+    longint last_bind;
+    int     slots;
+    int     sent;
+    int     singles;
+    logic [31:0] value;
+    real    enqueue_hold;
+    real    release_hold;
+    real    walk_hold;
+    longint life;
+    longint lag;
+    longint quarter_lag [4];
+    string  jobs [5];
+    jobs = '{"start", "answer", "bind", "stage", "activate"};
+    start_test("rate_mix");
+    // the engine answers a session map read in 13.4 clocks on average in
+    // the top-level mix, since the read waits for a clock with the engine idle
+    resolve_delay_min    = 6;
+    resolve_delay_spread = 16;
+    base = now + 100;
+    for (int k = 0; k < MIX_KEYS; k++) begin
+      bind_at[k] = base + us(100) + MIX_BIND * k;
+      open_at[k] = bind_at[k] - us(10) - longint'($urandom_range(int'(us(90))));
+      single[k]  = $urandom_range(99) < 30;
+      count[k]   = 0;
+      new_bind(k, open_session(k % ANALYZERS), bind_at[k]);
+    end
+    last_bind = bind_at[MIX_KEYS - 1];
+
+    // slots in time order, the first frame of a newly opened key first
+    slots = 0;
+    sent  = 0;
+    for (longint t = base; t < last_bind - us(5); t += MIX_SLOT) begin
+      int live [$];
+      int fresh;
+      int key;
+      fresh = -1;
+      for (int k = 0; k < MIX_KEYS; k++)
+        if (open_at[k] <= t && bind_at[k] >= t + us(5) && !(single[k] && count[k] != 0)) begin
+          live.push_back(k);
+          if (count[k] == 0 && (fresh < 0 || open_at[k] < open_at[fresh]))
+            fresh = k;
+        end
+      key = fresh;
+      if (key < 0 && live.size() != 0)
+        key = live[$urandom_range(live.size() - 1)];
+      // no key open: the next one opens early
+      if (key < 0)
+        for (int k = 0; k < MIX_KEYS && key < 0; k++)
+          if (count[k] == 0 && bind_at[k] >= t + us(5)) begin
+            key       = k;
+            open_at[k] = t;
+            single[k] = 1'b0;
+          end
+      if (key >= 0) begin
+        void'(new_frame(slots % TAPS, key, 64, $sformatf("X%0d", slots), t));
+        count[key]++;
+        sent++;
+      end
+      slots++;
+    end
+    singles = 0;
+    for (int k = 0; k < MIX_KEYS; k++)
+      if (count[k] == 1)
+        singles++;
+
+    // measured from 50 us after the first binding to the last one
+    run_to(bind_at[0] + us(50));
+    mix_clocks     = 0;
+    mix_busy       = 0;
+    mix_enqueued   = 0;
+    mix_started    = 0;
+    mix_answered   = 0;
+    mix_stage_wait   = 0;
+    mix_stage_wanted = 0;
+    mix_held       = '{0, 0, 0};
+    mix_grants     = '{0, 0, 0};
+    mix_job_held   = '{0, 0, 0, 0, 0};
+    mix_job_grants = '{0, 0, 0, 0, 0};
+    mix_measure    = 1'b1;
+    run_to(last_bind);
+    mix_measure = 1'b0;
+
+    run_to(last_bind + us(200));
+    register_read(R_QUEUES, value);
+    check(value == 0, $sformatf("QUEUES reads %0d 200 us after the last binding", value));
+    run_until_idle(us(3000));
+    check_delivery(1'b0);
+    check_key_order();
+    expect_register("LOG_USED", R_LOG_USED, 0);
+
+    life = 0;
+    lag  = 0;
+    for (int q = 0; q < 4; q++)
+      quarter_lag[q] = 0;
+    foreach (frames[i])
+      if (frames[i].left >= 0) begin
+        int q;
+        q = frames[i].key * 4 / MIX_KEYS;
+        if (frames[i].left - bind_at[frames[i].key] > quarter_lag[q])
+          quarter_lag[q] = frames[i].left - bind_at[frames[i].key];
+        if (frames[i].left - frames[i].decided > life)
+          life = frames[i].left - frames[i].decided;
+        if (frames[i].left - bind_at[frames[i].key] > lag)
+          lag = frames[i].left - bind_at[frames[i].key];
+      end
+
+    enqueue_hold = real'(mix_held[1]) / mix_enqueued;
+    walk_hold    = real'(mix_held[0]) / mix_enqueued;
+    release_hold = real'(mix_held[2]) / mix_started;
+    $display("rate_mix: %0d frames of 64 bytes over %0d keys (%0d with one frame), one every %0d clocks, a binding every %0d clocks",
+             sent, MIX_KEYS, singles, MIX_SLOT, MIX_BIND);
+    $display("rate_mix: %0d clocks measured, %0d enqueued, %0d released, lock held %0.1f%% (walk %0.1f%%, enqueue %0.1f%%, release %0.1f%%)",
+             mix_clocks, mix_enqueued, mix_started, 100.0 * mix_busy / mix_clocks, 100.0 * mix_held[0] / mix_clocks,
+             100.0 * mix_held[1] / mix_clocks, 100.0 * mix_held[2] / mix_clocks);
+    for (int j = 0; j < 5; j++)
+      $display("rate_mix: release %s: %0d grants, %0.1f clocks each, %0.1f clocks a record", jobs[j], mix_job_grants[j],
+               mix_job_grants[j] == 0 ? 0.0 : real'(mix_job_held[j]) / mix_job_grants[j],
+               real'(mix_job_held[j]) / mix_started);
+    $display("rate_mix: walk %0d grants, %0.1f clocks each; enqueue %0d grants, %0.1f clocks each", mix_grants[0],
+             real'(mix_held[0]) / mix_grants[0], mix_grants[1], real'(mix_held[1]) / mix_grants[1]);
+    $display("rate_mix: %0d of %0d stagings with the session map answer at hand, %0d clocks with a choice and the release at rest",
+             mix_answered, mix_stage_wanted, mix_stage_wait);
+    $display("rate_mix: longest record life %0.1f us, last record %0.1f us after its binding (by quarter of the keys %0.1f, %0.1f, %0.1f, %0.1f)",
+             real'(life) / CYCLES_PER_US, real'(lag) / CYCLES_PER_US, real'(quarter_lag[0]) / CYCLES_PER_US,
+             real'(quarter_lag[1]) / CYCLES_PER_US, real'(quarter_lag[2]) / CYCLES_PER_US,
+             real'(quarter_lag[3]) / CYCLES_PER_US);
+    $display("rate_mix: lock held %0.1f clocks a frame (enqueue %0.1f, release %0.1f a record, walk %0.1f)",
+             enqueue_hold + release_hold + walk_hold, enqueue_hold, release_hold, walk_hold);
+    check(mix_enqueued > 0 && mix_started > 0, "frames enqueued and released in the measured part");
+  endtask
+
   // the damaged reads the parity test leaves out: a tail header at an
   // enqueue, a descriptor at activation and in the tail walk, and a
   // prefetched header
@@ -1473,15 +1722,19 @@ module tb_pending;
     expect_register("QUEUES", R_QUEUES, 0);
     expect_register("LOG_USED", R_LOG_USED, 0);
 
-    // key 80's record is at the log tail with a bad descriptor when key 81's
-    // record behind it is released, so the tail walk drops it
-    corrupt_queue           = int'(pending_next_queue);
+    // key 80's record comes to the log tail with a bad descriptor when key
+    // 79's record ahead of it is released, so the tail walk drops it. Key
+    // 81's record behind it is released meanwhile.
+    corrupt_queue           = (int'(pending_next_queue) + 1) % QUEUES;
     corrupt_descriptor_left = 2;
-    void'(new_frame(0, 80, 300, "K0", now + 10));
+    void'(new_frame(1, 79, 300, "P0", now + 10));
+    void'(new_frame(0, 80, 300, "K0", now + 60));
     void'(new_frame(1, 81, 300, "L0", now + 110));
     run_to(now + 1500);
-    new_bind(81, open_session(1), now + 5);
+    new_bind(79, open_session(1), now + 5);
+    new_bind(81, open_session(1), now + 10);
     run_to(now + 3000);
+    check(frames[find("P0", 0)].outputs == 1, "P0 released");
     check(frames[find("L0", 0)].outputs == 1, "L0 released");
     expect_register("RECORD_DROPS", R_DROPS, 3);
     new_bind(80, open_session(3), now + 5);
@@ -2205,6 +2458,8 @@ module tb_pending;
     if (only == "" || only == "flush_restart") test_flush_restart();
     if (only == "" || only == "release_order") test_release_order();
     if (only == "" || only == "rate")          test_rate();
+    if (only == "" || only == "rate_mix")      test_rate_mix();
+    if (only == "" || only == "rebind")        test_rebind();
     if (only == "" || only == "ring")          test_ring();
     if (only == "" || only == "parity_paths")  test_parity_paths();
     if (only == "" || only == "lock_wait")     test_lock_wait();

@@ -252,9 +252,6 @@ def pending_mix_64(case):
     """Every tap at line rate with 64-byte frames, 1 Gb/s of them pending, binding messages at the control rate
     spread over the taps, and bound frames in every other place."""
     case.start()
-    case.xfail = ("the pending queue manager releases about 1.0M 64-byte records a second beside 1.488M enqueues, "
-                  "because its release machine holds the shared lock some 47 clocks a record, so QUEUES, LOG_USED "
-                  "and the delay of released frames grow through the mix")
     people, time = bound_people(case, 4)
     analyzer_people = [[s for number, s in enumerate(people) if number % case.analyzers == analyzer]
                        for analyzer in range(case.analyzers)]
