@@ -605,11 +605,14 @@ marked planned does not exist yet.
        lost. The engine has no unanswered request, so it reissues nothing,
        and the key's next frame opens a second queue.
      - medium
-     - Open. Either the replay covers the last 32 accepted requests of each
-       client with duplicate responses dropped, or the sequencer sends the
-       held writes before the SRAM reset takes effect.
-     - reset with a held write in the SRAM unit testbench (planned)
-     - planned
+     - The sequencer takes no new command once the reset is asserted but
+       still sends its held writes and finishes a half-sent pair, and CEN#
+       rises only once nothing is held.
+     - SRAM unit testbench, a write held at the reset at the first answer
+       behind it and after four reads passed it, and the planted fault
+       ``held_lost_at_reset``
+     - passes; the case failed on the RTL before the fix (runs
+       2026-12-23-sram-boundary, 2026-12-23-sram-margin)
    * - S6
      - A binding message of six keys that each insert at the second
        relocation step reads 17 buckets a key, 408 words, 3.06 us at the
@@ -663,9 +666,12 @@ marked planned does not exist yet.
        parity and is taken as empty, its count bit read as 0, so a lookup of
        g reads only P and misses, and g is inserted a second time.
      - medium
-     - Open. A bucket with a parity failure is to take count 3.
-     - top-level parity case on a bucket with a guest (planned)
-     - planned
+     - A primary bucket with a parity error in either slot makes the
+       lookup read the alternate, as a count of 3 would. The damaged slot is
+       still taken as empty, so the guest moves home into it.
+     - table unit test ``parity_guest`` (a top-level case is not built)
+     - passes; it failed on the RTL before the fix (run
+       2026-12-23-table-steps)
    * - S10
      - The control traffic section assumes 12% of keys are guests where the
        lookup estimate derives 10.4%, and the mixes count control's line
