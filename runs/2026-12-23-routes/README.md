@@ -48,7 +48,7 @@ setup    0.00 11.52 Source core.engine.stash.match_index_TRELLIS_FF_Q.DI
 | 7574154 | 4x4, 1 | router1 after about 6,700 s, 30,052 wires still overused |
 | 7574154 | 4x4, 2 | stopped at 97 minutes to free a core, 72,525 overused |
 | 9587e23 | 2x6, 1 | still routing at the landing, after more than 9,700 s of router1 with about 23,000 wires overused |
-| 992b683 | 4x4, 1 and 2 | still routing at the landing, after about 5,300 s of router1 with 85,130 and 71,827 wires overused |
+| 992b683 | 4x4, 1 and 2 | stopped after about 7,100 s of router1 with 66,237 and 56,801 wires overused, to free the machine for the CI run |
 
 The placer's estimate for the 4x4 route of 7574154 was 69.47 MHz for
 core_clk and 103.53 MHz for sram_core_clk (before the SRAM change). The 2x6
