@@ -86,7 +86,7 @@ minutes or more.
 ## Status
 
 The figures below come from the run records that they name, each of which
-names its commit, or from the commands named on the tree of CI_COMMIT, on
+names its commit, or from the commands named on the tree of 72ac443, on
 which `.ci/run` was last run. The line coverage is of 759f953; the netlist
 smoke test was last run on 7574154, and the four-state run on 9d0439e. The full-size
 routes of this day are in runs/2026-12-23-routes: the 2x6 route of 261ee56
@@ -102,9 +102,9 @@ did not. No route of the present tree has been made.
 | Session table RTL follows the chosen table (all six insert steps, stash return), replayed by the checker | the top-level checker replays `CHURN_OPTIONS`; six cases reach hit moves, insert step 2, guest removal, two relocations and the stash return, and a reach check fails a case that does not | runs/2026-12-23-table-steps, runs/2026-12-23-table-cases |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | TOP_FIGURE | `make test-top-all` in `.ci/run` |
+| Top-level testbench against the model, both variants | 124 of 126 runs pass, and the other two are the strict expected failure freed_session_reserved (known issue 8); stash_return (`make test-top-long`) passes in both variants | `make test-top-all` in `.ci/run` |
 | Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants | `make test-top-all` |
-| Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us | `make test-top-long`, runs/2026-12-23-pending-lock |
+| Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us; passes in both variants on 9d0439e | `make test-top-long`, runs/2026-12-23-pending-lock |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 44.1 clocks an enqueue and 44.9 a released record alone; 53.9 clocks of lock a frame with both at once | `make pending-rate` (in CI), runs/2026-12-23-pending-lock |
 | Full pending store, two taps of 1518-byte pending frames for 16 ms | passes in both variants, RECORD_DROPS and EARLY_TIMEOUTS exact | `make test-top-long`, runs/2026-12-22-pending-drain |
 | Lossless at line rate on every tap, 64-byte and 1518-byte bound frames, 2 ms | no drop in either variant | runs/2026-12-22-release-rates |
@@ -122,7 +122,7 @@ did not. No route of the present tree has been made.
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
 | Line coverage of the RTL by the top-level testbench (90 %) | 92.6 % of 6,293 lines on 759f953 | `make coverage` |
 | Four-state run under Icarus, no unknown control output after reset | passes in both variants on 9d0439e | `make test-top-xcheck` |
-| Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on 7574154 | `make test-top-netlist`, runs/2026-12-23-release-checks |
+| Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on 7574154; flow_hash passes in 4x4 on 9d0439e | `make test-top-netlist`, runs/2026-12-23-release-checks |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
 | Every asynchronous pin and clock crossing within its routed bound | 18 inputs, 19 outputs (host_irq_n added), 356 crossing nets, worst 1.78 ns | runs/2026-12-23-routes |
@@ -143,7 +143,7 @@ Every item here is also in the known issues below.
 | Engine time of the worst binding message (3.00 us) | 19.64 us derived with one read at a time; not derived again with the batched reads | runs/2026-12-23-budgets |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Release runs on four seeds | not made | |
-| CI within its twenty-minute aim | CI_FIGURE | `.ci/run` |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 72ac443 with an empty HOME passed in 1,581 s (26 min 21 s), with one full-size route and two long top-level cases running beside it on the 15-core machine | `.ci/run` |
 
 ## Known issues
 
@@ -274,7 +274,8 @@ Every item here is also in the known issues below.
     and npb_top (50.0%, its port-role functions are evaluated at
     elaboration).
 15. The netlist smoke test runs flow_hash and release_after_flush in both
-    variants, last on 7574154; it was not run on the present tree. The block RAM model returns an undefined word
+    variants, last on 7574154; on the present RTL only flow_hash in 4x4 was
+    run. The block RAM model returns an undefined word
     when a read meets a write of the other port in one clock edge, which only
     shows when both ports share a clock; the asynchronous transmit FIFOs are
     not covered by that rule.
@@ -298,7 +299,12 @@ Every item here is also in the known issues below.
     not on seed 5 (119.73 MHz); part of its no-loss argument is derived, not
     measured; its counters take one event a clock.
 21. CI does not place or route; one placement and routing takes 40 minutes
-    or more, so it runs in `make implement` outside CI. CI_PLACEHOLDER
+    or more, so it runs in `make implement` outside CI. `.ci/run` from a
+    fresh clone of 72ac443 with an empty HOME passed in 1,581 s, over the
+    twenty-minute aim, with a full-size route and two long top-level cases
+    running on the same machine; it was not timed on an idle machine. The
+    synthesis and packing half (`make ci-implement`) takes about 400 s of it
+    and the top-level suite 457 s.
 22. The egress VLAN tag of the release after the first is not built.
 23. Flat synthesis of the 4x4 core dropped one or two egress queues' block
     RAM in three trees of 2026-12-22 (cause not found). The egress queues are
