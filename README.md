@@ -89,9 +89,9 @@ The figures below come from the run records that they name, each of which
 names its commit, or from the commands named on the tree of 72ac443, on
 which `.ci/run` was last run. The line coverage is of 759f953; the netlist
 smoke test was last run on 7574154, and the four-state run on 9d0439e. The full-size
-routes of this day are in runs/2026-12-23-routes: the 2x6 route of 261ee56
-finished, and the routes of 7574154 (4x4), 9587e23 (2x6) and 992b683 (4x4)
-did not. No route of the present tree has been made.
+routes of this day are in runs/2026-12-23-routes: the 2x6 routes of 261ee56
+and 9587e23 finished, the latter with every clock met, and the 4x4 routes of
+7574154 and 992b683 did not. No route of the present tree has been made.
 
 ### Met
 
@@ -135,7 +135,7 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| core_clk at 90 MHz in the full device | 86.77 MHz (2x6, 261ee56), 89.76 MHz (2x6, a838750); 82.05 MHz (4x4, 4a22f03), no 4x4 route finished since | runs/2026-12-23-routes, runs/2026-12-22-reset-tree |
+| core_clk at 90 MHz in the full device, both variants, two seeds | 2x6: 91.08 MHz at 9587e23 seed 1, every clock met and the bitstream packed, one seed only and not the present tree; 4x4: 82.05 MHz (4a22f03), no 4x4 route finished since | runs/2026-12-23-routes |
 | Table engine out of context (120 MHz) | 103.82 / 102.21 / 105.08 MHz on seeds 1 to 3 | runs/2026-12-23-engine-reads |
 | Every unit output from a register | 6 of the table engine's output ports at 759f953, 3 of them registered since (not re-checked); every other unit and every region's read data from a register | `make boundaries` |
 | Logic near 51,000 LUTs | 48,368 LUT4 after synthesis in 4x4 at 992b683; 64,707 TRELLIS_COMB placed in 2x6 at 261ee56 | runs/2026-12-23-routes |
@@ -159,13 +159,14 @@ Every item here is also in the known issues below.
    1 (4x4) and 3 (2x6) MULT18X18D in the session map's hash index, where no
    unit is meant to need a multiplier. Router2 diverged in every setting
    tried (runs/2026-12-22-routing), so the flow uses router1.
-2. core_clk is not closed in the full device. The 2x6 route of 261ee56
-   reaches 86.77 MHz, its worst path the table stash's key compare and
+2. core_clk is closed in one route only: the 2x6 variant of 9587e23 on seed
+   1 meets every clock (core_clk 91.08 MHz, sram_core_clk 171.29, no hold
+   violation, 13,075 s of router1) and its bitstream packs; no other seed and
+   no later tree was routed. The 2x6 route of 261ee56 reached 86.77 MHz, its worst path the table stash's key compare and
    first-match chain (11.52 ns, 9.33 ns of it routing); 89.76 MHz at
    a838750, before the table steps. No 4x4 route has finished since 4a22f03
-   (82.05 MHz). The later routes of 9587e23 (2x6) and 992b683 (4x4) had not
-   finished after one and a half to more than two hours of router1, and the
-   tree with the registered stash compare (0500451) has not been routed. The
+   (82.05 MHz); the 4x4 routes of 992b683 were stopped unfinished after
+   about two hours of router1, and the present tree has not been routed. The
    table engine reaches 103.82 / 102.21 / 105.08 MHz out of context against
    120 MHz, every seed ending in the prefetch take of `X_KEY_MIX` (about 8 ns
    of routing); the parser lane fails 120 MHz on one seed of six (119.73).

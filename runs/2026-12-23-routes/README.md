@@ -41,13 +41,40 @@ setup    0.00 11.52 Source core.engine.stash.match_index_TRELLIS_FF_Q.DI
 0500451 registers each entry's compare before the pick (runs
 2026-12-23-engine-reads). That tree has not been routed.
 
+## The 2x6 route of 9587e23
+
+The tree of 9587e23 adds the registered crossbar, egress queue, transmit
+FIFO and receive boundaries to 248881a (SRAM start terms a clock ahead). Its
+2x6 route on seed 1 meets every clock, with no hold violation, and the
+bitstream packed. Router1 took 13,075 s on the loaded machine.
+
+```
+  ok   $glbnet$core_clk                            91.08 MHz  target    90.00 MHz
+  ok   $glbnet$sram_core_clk                      171.29 MHz  target   133.33 MHz
+  ok   $glbnet$tx_clk                             153.82 MHz  target   125.00 MHz
+  ok   rx_clk[0..7]                       142.09 to 190.22 MHz  target   125.00 MHz
+  ok   hold violations: 0
+  ok   clock crossings: 355 nets, worst 1.85 ns, limit 8.0 ns
+  ok   asynchronous inputs: worst 7.34 ns, limit 11.1 ns
+  ok   asynchronous outputs: worst 9.88 ns, limit 11.1 ns
+  TRELLIS_COMB   65644 of  83640
+  TRELLIS_FF     36495 of  83640
+  DP16KD           187 of    208
+```
+
+The report check of this tree still counted 18 asynchronous outputs, before
+host_irq_n was added. Only seed 1 was routed, so the release rule (the
+committed seed and one of three others) is not met, and the later trees
+(table steps 5 and 6, batched insert reads, pending lock change, registered
+read path) have not been routed. Placement picture:
+placement-2x6-9587e23.png.
+
 ## Routes that did not finish
 
 | Tree | Variant, seed | State when stopped |
 |---|---|---|
 | 7574154 | 4x4, 1 | router1 after about 6,700 s, 30,052 wires still overused |
 | 7574154 | 4x4, 2 | stopped at 97 minutes to free a core, 72,525 overused |
-| 9587e23 | 2x6, 1 | still routing at the landing, after more than 9,700 s of router1 with about 23,000 wires overused |
 | 992b683 | 4x4, 1 and 2 | stopped after about 7,100 s of router1 with 66,237 and 56,801 wires overused, to free the machine for the CI run |
 
 The placer's estimate for the 4x4 route of 7574154 was 69.47 MHz for
