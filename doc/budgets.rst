@@ -312,17 +312,32 @@ total                                   30.29 us
 
 The limit is 40 us, so the margin is 9.71 us. The source VLAN tag adds
 4 bytes, 32 ns. The engine's 3.00 us holds only when the keys of the message
-ahead need few relocation reads, and the worst message takes far longer.
+ahead need few relocation and session map reads, and the worst message takes
+far longer (see Engine time of a binding message).
 
 Engine time of a binding message
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Insert allows a key 17 bucket reads, two in its lookup and fifteen in steps
-2 to 5, so the worst binding message of six keys reads 102 buckets, 408
-words. Each step of Insert decides from the buckets read before it, and the
-engine issues one bucket read at a time. A missed G-PDU whose insert fails at
-a full table, with at most eight bucket reads in the four steps that the RTL
-builds, takes 124 to 126 clocks (run 2026-12-22-engine-timing).
+The worst binding message is a create session request with an unknown header
+key, an IMSI and four F-TEIDs. The header, the IMSI and the sender F-TEID are
+looked up to find the session, a session is allocated, and the six keys are
+then bound one after another, each with a lookup and an insert. The prefetch
+reads the primary buckets of all six keys ahead, and the lookup queue reads
+the header's, so only the alternate buckets and the insert steps wait for the
+SRAM. The reads of one insert step are issued together, but each step waits
+for the one before it and each key for the key before it.
+
+An insert reads at most 14 buckets with its lookup, because each slot of the
+primary bucket holds either a guest, whose primary is read in step 2, or a
+candidate, whose target and two step 5 buckets are read. With every overflow
+count at 3, as under churn, the lookup reads the alternate bucket, and a key
+that fails after step 5 waits for three round trips: the alternate, the four
+targets and the eight buckets of step 5. The free slot check of a bucket
+reads the session map for each slot that is bound to a full session and
+lives in its own primary, and the stash search reads it for each entry bound
+to a full session. At a table and stash full of live keys of full sessions a
+key therefore makes 44 map reads: both slots of its primary, its alternate,
+the four targets and the eight step 5 buckets, and the 16 stash entries.
 
 ==============================================  ======  ========
 Step                                            Clocks  Time
@@ -331,11 +346,20 @@ bucket read at the SRAM controller, idle, from  14-15   0.17 us
 the first pair taken to the second answered
 engine request stage and registered tag         2
 compare
-one bucket read of the engine                   17      0.19 us
-worst insert, 17 bucket reads                   289     3.21 us
-six such inserts                                1,734   19.27 us
-the frame's own lookup, 2 bucket reads          34      0.38 us
-engine, worst                                   1,768   19.64 us
+one round trip of the engine                    17      0.19 us
+message taken, header's primary read through    29      0.32 us
+the lookup queue
+alternate bucket of 9 lookups (three to find    171     1.90 us
+the session, six to bind), 2 clocks to issue
+and a round trip each
+steps 4 and 5 of six keys, 12 round trips and   222     2.47 us
+18 clocks of waiting for the step before
+engine states between reads and map reads       649     7.21 us
+map reads of the free slot checks, 168 at 9     1,512   16.80 us
+clocks
+map reads of the stash search, 96 at 10         967     10.74 us
+clocks, and the allocation (7)
+engine, worst                                   3,550   39.44 us
 ==============================================  ======  ========
 
 The controller figure was measured with the behavioural SRAM at the phase of
@@ -345,16 +369,46 @@ output register, the command register, the sequencer's stage register, the
 I/O register, four to the capture on edge n + 4, the second word, the reply
 register and the reply queue's write) and 4 core clocks (two in the reply
 queue's synchronizer, its output register and the response register), with
-part of a clock of each domain for the phase between them. The writes of the
-six inserts, at most 7 pairs each, are sent while the engine waits for reads
-and are not counted. They could add at most 0.63 us.
+part of a clock of each domain for the phase between them. The later buckets
+of a step arrive 2.7 clocks apart at the pins, faster than the engine takes
+them, so a step waits only for its first bucket. A map read is the execute's
+offer, the map's five stages and its result, and two clocks of the free slot
+check (three of the stash search) around it. The clocks of the message's take
+and of the engine's states were counted by state in the unit testbench (run
+2026-12-23-binding-time). The message reads 88 buckets, 352 words, which take
+2.64 us at the pins. A failing insert writes nothing.
 
-The worst message takes 16.64 us more than the engine's allowance. A bound
-frame behind it reaches the analyzer 46.93 us after its first bit, against the
-limit of 40 us, and the order window below grows to 30.93 us against 20 us.
-No order of the reads closes the gap, because the 408 words alone take
-3.06 us at the pins and the writes (up to 84 words) 0.63 us more. This is a
-missed target and is listed in the design review table (S6).
+A key placed by the last choice of step 5 skips the stash search and the map
+reads of the free slot it finds, and its writes (three pairs with saturated
+counts, at most seven) take a few clocks each, so it is shorter than a key
+that fails. A key placed by step 6 in the last stash entry, found stale, makes
+the same reads as one that fails and adds the stash write. A guest in the
+primary bucket adds a round trip and three map reads but takes the place of a
+candidate, whose target and two step 5 buckets cost six map reads.
+
+The unit testbench measures the message from its presentation to its
+response (``binding_clocks``, run 2026-12-23-binding-time). On seeds 1 to 3
+of both variants, with the testbench SRAM answering a pair in 13 or 14
+clocks, the idle controller's round trip:
+
+=================================================  ===========  ==============
+Message                                            Clocks       Time
+=================================================  ===========  ==============
+six keys fail, live keys of full sessions          3,536-3,543  39.29-39.37 us
+six keys fail, fallback slots (no map reads)       1,060-1,065  11.78-11.83 us
+six keys placed by the last choice of step 5       2,530-2,540  28.11-28.22 us
+six keys fail, live keys, engine of 9d8be9a (one   4,572-4,580  50.80-50.89 us
+bucket read at a time)
+=================================================  ===========  ==============
+
+The worst message takes 36.44 us more than the engine's allowance. A bound
+frame behind it reaches the analyzer 66.73 us after its first bit, against the
+limit of 40 us, and the order window below grows to 50.73 us against 20 us.
+The map reads are 70% of the time. They are made one at a time, each after
+the bucket that names its slot. Without them a failed key still takes about
+150 clocks, three round trips and about 100 clocks of engine states, so the
+270 clocks of 3.00 us hold fewer than two such keys. This is a missed target
+and is listed in the design review table (S6).
 
 Order window
 ------------

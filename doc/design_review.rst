@@ -614,24 +614,33 @@ marked planned does not exist yet.
      - passes; the case failed on the RTL before the fix (runs
        2026-12-23-sram-boundary, 2026-12-23-sram-margin)
    * - S6
-     - A binding message of six keys that each insert at the second
-       relocation step reads 17 buckets a key, 408 words, 3.06 us at the
-       pins before round trips, against the 3.00 us that the latency budget
-       allows the engine, and it holds the engine past the 60 clocks within
-       which every lane must be served.
+     - A create session request with an unknown header key binds six keys
+       at a full table whose slots and stash hold live keys of full
+       sessions. Each key fails after step 5: 14 buckets in three round
+       trips after its primary, and 44 session map reads in the free slot
+       checks and the stash search. The message takes far longer than the
+       3.00 us that the latency budget allows the engine, and it holds the
+       engine past the 60 clocks within which every lane must be served.
      - medium
-     - Open. The engine figure is derived from the worst insert with its
-       round trips (budgets chapter, Engine time of a binding message). The
-       relocation work is not capped.
-     - budgets chapter; bucket read of the SRAM controller measured in run
-       2026-12-23-budgets
-     - open; does not fit: a bucket read takes 14 to 15 clocks at the idle
-       controller and 17 with the engine's stage and compare, so six keys
-       of 17 reads each and the frame's own lookup take 1,768 clocks,
-       19.64 us, 16.64 us over the 3.00 us allowed; a bound frame behind
-       them takes 46.93 us against 40 us and the order window grows to
-       30.93 us against 20 us; even with every read at once the 408 words
-       take 3.06 us at the pins
+     - Open. The reads of each insert step are issued together, but the
+       steps of a key wait for each other, the keys run one after another,
+       and the map reads are made one at a time. The relocation work and
+       the stash search are not capped (budgets chapter, Engine time of a
+       binding message).
+     - unit testbench ``binding_clocks``, which fails above 4,106 clocks
+       with the testbench SRAM's 20 to 30 clocks; budgets chapter; bucket
+       read of the SRAM controller measured in run 2026-12-23-budgets
+     - open; does not fit (run 2026-12-23-binding-time): 3,550 clocks
+       derived at the idle controller, 39.44 us, 36.44 us over the 3.00 us
+       allowed, of which the map reads are 2,479 clocks; measured 3,536 to
+       3,543 clocks (39.29 to 39.37 us) with the testbench SRAM at the
+       controller's round trip, and 3,807 to 3,844 at 20 to 30 clocks,
+       where ``binding_clocks`` passes on seeds 1 to 3 of both variants and
+       fails on the engine of 9d8be9a; a bound frame behind the message
+       takes 66.73 us against 40 us and the order window grows to
+       50.73 us against 20 us; with fallback slots, which need no map
+       read, the message still takes 1,060 to 1,065 clocks (11.78 to
+       11.83 us)
    * - S7
      - The block RAM table's rows add to 175 (4x4) and 191 (2x6) against
        the printed totals of 167 and 187.

@@ -6,7 +6,8 @@ TABLE_RTL     := rtl/pkg/npb_pkg.sv rtl/core/table_pkg.sv rtl/core/session_store
                  rtl/core/table_engine.sv
 TABLE_TB      := sim/table/tb_table.cpp sim/table/bits.h sim/table/keys.h sim/table/model.h
 TABLE_TESTS   := random buckets fragments link flush restart flush_drain flight_full generation_wrap \
-                 relocate_two stash_search stash_return parity_guest insert_clocks
+                 relocate_two stash_search stash_return parity_guest insert_clocks \
+                 binding_clocks
 TABLE_SEEDS   ?= 1 2
 TABLE_OOC_SEEDS ?= 1 2 3
 TABLE_JOBS    ?= 3

@@ -604,14 +604,15 @@ static int test_random(Bench &b, int subscribers, int rounds) {
 // keeps control messages within the token rate, for tests that need every one bound
 static void pace(Bench &b, int messages) { b.run(uint64_t(messages) * TOKEN_PERIOD); }
 
-static Key bucket_key(uint32_t bucket, uint64_t high, uint32_t step) {
-  // a tag whose alternate step is exactly step, for a key that a frame can carry
+static Key bucket_key(uint32_t bucket, uint64_t high, uint32_t step, bool imsi = false) {
+  // a tag whose alternate step is exactly step, for a key that a frame can
+  // carry, or for an IMSI key when imsi is set
   for (uint64_t salt = 0;; salt += 0x100000) {
     uint64_t tag = ((high + salt) & 0xFFFFFFFull) << 18;
     uint32_t low = step ^ uint32_t((tag >> 18) & 0x3FFFF) ^ uint32_t((tag >> 36) & 0x3FF);
     tag |= low & 0x3FFFF;
     Key k = key_unmix((tag << 18) | bucket);
-    if ((k.address >> 28) < 0xE) return k;
+    if (imsi ? (k.address >> 28) == 0xF : (k.address >> 28) < 0xE) return k;
   }
 }
 
@@ -954,30 +955,37 @@ static int test_parity_guest(Bench &b) {
   return 0;
 }
 
-// live fallback slots (reserved session 0) written straight into the SRAM
-// and the stash, as the top-level testbench fills the table
-static void place_fallback(Bench &b, uint32_t bucket, int index, uint64_t tag) {
+static void place_slot(Bench &b, uint32_t bucket, int index, uint64_t tag, uint32_t contents) {
   Wide70 w;
-  w.low = (tag << 24) | (1u << 2);
+  w.low = (tag << 24) | contents;
   w.high = uint32_t(tag >> 40);
   b.memory[2 * bucket + index] = w;
 }
 
-static void fill_stash_fallback(Bench &b, uint64_t mix) {
+// live fallback slots (reserved session 0) written straight into the SRAM
+// and the stash, as the top-level testbench fills the table
+static void place_fallback(Bench &b, uint32_t bucket, int index, uint64_t tag) {
+  place_slot(b, bucket, index, tag, 1u << 2);
+}
+
+// stash contents are handle, generation and state, 22 bits
+static void fill_stash(Bench &b, uint64_t mix, uint32_t contents) {
   auto *root = b.top->rootp;
   root->table_engine__DOT__stash__DOT__valid = 0xFFFF;
   for (int i = 0; i < 16; i++) {
     uint64_t m = mix | uint64_t(i);
     set_bits(root->table_engine__DOT__stash__DOT__mixes.data(), 64 * i, 64, m);
-    set_bits(root->table_engine__DOT__stash__DOT__contents.data(), 22 * i, 22, 1);
+    set_bits(root->table_engine__DOT__stash__DOT__contents.data(), 22 * i, 22, contents);
     uint32_t *entry = root->table_engine__DOT__stash__DOT__entry_words[i].data();
-    set_bits(entry, 0, 22, 1);
+    set_bits(entry, 0, 22, contents);
     set_bits(entry, 22, 46, m >> 18);
     uint32_t *scan = root->table_engine__DOT__stash__DOT__scan_words[i].data();
-    set_bits(scan, 0, 22, 1);
+    set_bits(scan, 0, 22, contents);
     set_bits(scan, 22, 64, m);
   }
 }
+
+static void fill_stash_fallback(Bench &b, uint64_t mix) { fill_stash(b, mix, 1); }
 
 // a failed insert at a full table of fallback slots: the primary P and
 // alternate A of n hold residents whose targets are all T, both residents of T
@@ -1042,6 +1050,144 @@ static int test_insert_clocks(Bench &b) {
   b.compare_counters();
   std::printf("insert_clocks: inserted %lu clocks, failed %lu clocks, four failed %lu clocks\n",
               (unsigned long)inserted, (unsigned long)failed, (unsigned long)four);
+  return 0;
+}
+
+// slot contents of a live bound key of the session that k is bound to
+static uint32_t live_contents(Bench &b, const Key &k) {
+  uint64_t mix = key_mix(k);
+  uint32_t bucket = uint32_t(mix & 0x3FFFF);
+  for (uint32_t place : {bucket, bucket ^ alternate_step(mix >> 18)})
+    for (int i = 0; i < 2; i++) {
+      auto it = b.memory.find(2 * place + i);
+      if (it == b.memory.end()) continue;
+      const Wide70 &w = it->second;
+      if (((w.low >> 24) | (uint64_t(w.high) << 40)) == (mix >> 18)) return uint32_t(w.low & 0xFFFFFC);
+    }
+  CHECK(false, "key %08x:%08x not found in the SRAM", k.address, k.teid);
+  return 0;
+}
+
+// the primary P and alternate A of a key hold residents whose targets are
+// T[0] to T[3] in candidate order, and the residents of T[c] have their
+// alternate in F[2c] and F[2c + 1]. Every slot is full and counts 3, except
+// slot 0 of F[7] when last_free is set.
+static void fill_relocations(Bench &b, uint32_t P, uint32_t A, const uint32_t *T, const uint32_t *F,
+                             uint32_t contents, bool last_free, uint64_t high) {
+  for (int i = 0; i < 2; i++) {
+    place_slot(b, P, i, key_tag(bucket_key(P, high++, P ^ T[i])), contents | 1);
+    place_slot(b, A, i, key_tag(bucket_key(A, high++, A ^ T[2 + i])), contents | 1);
+  }
+  for (int c = 0; c < 4; c++)
+    for (int i = 0; i < 2; i++)
+      place_slot(b, T[c], i, key_tag(bucket_key(T[c], high++, T[c] ^ F[2 * c + i])), contents | 1);
+  for (int f = 0; f < 8; f++)
+    for (int i = 0; i < 2; i++) {
+      if (last_free && f == 7 && i == 0) b.memory.erase(2 * F[f]);
+      else place_slot(b, F[f], i, key_tag(bucket_key(F[f], high++, 0x777)), contents | 1);
+    }
+}
+
+// a create session request with an unknown header key, an IMSI and four
+// F-TEIDs, sender first: the header, the IMSI and the sender are looked up to
+// find the session, and all six are bound to the new one. Key j has primary
+// P[j] and alternate A[j].
+static Request binding_request(const uint32_t *P, const uint32_t *A, uint64_t high, std::vector<Key> &keys) {
+  keys.clear();
+  for (int j = 0; j < 6; j++) keys.push_back(bucket_key(P[j], high + j, P[j] ^ A[j], j == 1));
+  Request r = gtpc(32, keys[0], {keys[2], keys[3], keys[4], keys[5]});
+  r.has_sender = true;
+  r.has_imsi = true;
+  r.imsi = (uint64_t(keys[1].address & 0x0FFFFFFF) << 32) | keys[1].teid;
+  return r;
+}
+
+// the worst binding message, a create session request of six keys at a full
+// table whose slots and stash entries all hold live keys of full sessions.
+// The keys share P and A, and every count is 3, so each key reads A in its
+// lookups and fails after steps 4 and 5 (four targets, eight buckets), then
+// reads the map for both slots of P, A and each of the 12, and for all 16
+// stash entries, 44 map reads a key. The same message is measured first with
+// fallback slots, which need no map read, and then with six keys that each
+// take the last choice of step 5 in buckets of their own.
+//
+// Bound at this SRAM's slowest answer: 70 clocks for a message that binds one
+// key into its primary (as insert_clocks), 42 for each of the three lookups
+// that look for the session (a round trip of 32 for the alternate and the
+// probe), 10 for the allocation, and for each key 210 for the failed insert
+// with fallback slots (as insert_clocks) and 10 for each of its 44 map reads
+// (the offer, the map's five stages and result, and at most three states of
+// the execute around the read), 4,106 clocks. Reads one bucket after another, as
+// in 9d8be9a, add about 300 clocks a key.
+static const uint64_t BINDING_MESSAGE_BOUND = 70 + 3 * 42 + 10 + 6 * (210 + 44 * 10);
+
+static int test_binding_clocks(Bench &b) {
+  b.reg_write(0x0003, 0);
+  Key session_key = open_session(b, 6);
+  uint32_t live = live_contents(b, session_key);
+
+  auto measure = [&](const Request &r) -> uint64_t {
+    b.run(2000);
+    uint64_t responses = b.responses, start = b.cycle;
+    b.send(0, r);
+    while (b.responses == responses && b.cycle - start < 200000) b.step();
+    return b.cycle - start;
+  };
+  auto forget = [&](const std::vector<Key> &keys) {
+    for (auto &k : keys) b.model.table.erase(k);
+    b.model.counters["INSERTS"] -= keys.size();
+  };
+
+  // failed inserts, first with fallback slots, which need no map read
+  const uint32_t P = 0x09000, A = 0x09A00, T = 0x09111, F = 0x0E111;
+  const uint32_t same_p[6] = {P, P, P, P, P, P}, same_a[6] = {A, A, A, A, A, A};
+  const uint32_t targets[4] = {T, T, T, T}, far[8] = {F, F, F, F, F, F, F, F};
+  std::vector<Key> keys;
+
+  fill_relocations(b, P, A, targets, far, 1u << 2, false, 100);
+  fill_stash_fallback(b, 0x5A5A5A5A5A500000ull);
+  b.run(10);
+  uint32_t fails = b.reg_read(0x0403), relocations = b.reg_read(0x0404);
+  uint64_t fallback = measure(binding_request(same_p, same_a, 200, keys));
+  CHECK(b.reg_read(0x0403) == fails + 6, "insert fails %u, expected %u", b.reg_read(0x0403), fails + 6);
+  forget(keys);
+
+  fill_relocations(b, P, A, targets, far, live, false, 300);
+  fill_stash(b, 0x5A5A5A5A5A500000ull, (live >> 2) & 0x3FFFFF);
+  b.run(10);
+  uint64_t failed = measure(binding_request(same_p, same_a, 400, keys));
+  CHECK(b.reg_read(0x0403) == fails + 12, "insert fails %u, expected %u", b.reg_read(0x0403), fails + 12);
+  CHECK(b.reg_read(0x0404) == relocations, "relocations %u, expected %u", b.reg_read(0x0404), relocations);
+  CHECK(b.reg_read(0x0405) == 16, "stash %u after the failed inserts, expected 16", b.reg_read(0x0405));
+  forget(keys);
+
+  // every key placed by the last choice of step 5, each in buckets of its own
+  uint32_t primaries[6], alternates[6];
+  for (int j = 0; j < 6; j++) {
+    uint32_t base = 0x20000 + 0x1000 * uint32_t(j);
+    uint32_t own_targets[4], own_far[8];
+    for (int c = 0; c < 4; c++) own_targets[c] = base + 0x100 * uint32_t(c + 1) + 0x11;
+    for (int f = 0; f < 8; f++) own_far[f] = base + 0x805 + 0x10 * uint32_t(f);
+    primaries[j] = base;
+    alternates[j] = base + 0xA00;
+    fill_relocations(b, primaries[j], alternates[j], own_targets, own_far, live, true, 500 + 100 * j);
+  }
+  b.run(10);
+  uint64_t placed = measure(binding_request(primaries, alternates, 1200, keys));
+  CHECK(b.reg_read(0x0403) == fails + 12, "insert fails %u, expected %u", b.reg_read(0x0403), fails + 12);
+  CHECK(b.reg_read(0x0404) == relocations + 12, "relocations %u, expected %u", b.reg_read(0x0404),
+        relocations + 12);
+  for (int j = 0; j < 6; j++)
+    CHECK(slot_at(b, alternates[j], 1).tag == key_tag(keys[j]), "key %d not in slot 1 of its alternate bucket", j);
+
+  CHECK(failed <= BINDING_MESSAGE_BOUND, "binding message took %lu clocks, bound %lu", (unsigned long)failed,
+        (unsigned long)BINDING_MESSAGE_BOUND);
+  for (int j : {0, 2, 3, 4, 5}) b.send(j % TAPS, gpdu(keys[j]));
+  b.drain(200000);
+  b.compare_counters();
+  std::printf("binding_clocks: failed with fallback slots %lu clocks, failed %lu clocks, "
+              "placed at step 5 %lu clocks\n",
+              (unsigned long)fallback, (unsigned long)failed, (unsigned long)placed);
   return 0;
 }
 
@@ -1929,15 +2075,25 @@ int main(int argc, char **argv) {
   int count = 2000;
   int plant = -1;
   uint64_t limit = 60;
+  // table port answers, in clocks after a pair is taken
+  int latency_min = 20, latency_max = 30;
   for (int i = 1; i < argc; i++) {
     if (!std::strncmp(argv[i], "+test=", 6)) test = argv[i] + 6;
     if (!std::strncmp(argv[i], "+seed=", 6)) seed = std::strtoull(argv[i] + 6, nullptr, 0);
     if (!std::strncmp(argv[i], "+count=", 7)) count = std::atoi(argv[i] + 7);
     if (!std::strncmp(argv[i], "+plant=", 7)) plant = std::atoi(argv[i] + 7);
     if (!std::strncmp(argv[i], "+limit=", 7)) limit = std::strtoull(argv[i] + 7, nullptr, 0);
+    if (!std::strncmp(argv[i], "+latency=", 9) &&
+        (std::sscanf(argv[i] + 9, "%d:%d", &latency_min, &latency_max) != 2 || latency_min < 1 ||
+         latency_max < latency_min)) {
+      std::printf("bad option %s, expected +latency=min:max\n", argv[i]);
+      return 2;
+    }
   }
   Bench b;
   b.random.seed(seed);
+  b.table_port.latency_min = latency_min;
+  b.table_port.latency_max = latency_max;
   b.plant = plant;
   b.wait_flush();
 
@@ -1981,6 +2137,8 @@ int main(int argc, char **argv) {
     test_parity_guest(b);
   } else if (test == "insert_clocks") {
     test_insert_clocks(b);
+  } else if (test == "binding_clocks") {
+    test_binding_clocks(b);
   } else {
     std::printf("unknown test %s\n", test.c_str());
     return 2;

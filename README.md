@@ -53,8 +53,8 @@ the top-level testbench of both variants, the constraint check and the planted
 faults) and `make ci-implement` (both variants synthesized and packed for the
 device by nextpnr, with the use of every cell type checked against the device
 and every pad placed). Placement, routing, timing and the bitstream are made
-by `make implement`, outside CI, because one placement and routing takes 35
-minutes or more.
+by `make implement`, outside CI, because one placement and routing takes 40
+minutes to several hours.
 
 | Target | What it runs |
 |---|---|
@@ -75,7 +75,7 @@ minutes or more.
 | `make utilization` | LUT4, flip-flops, distributed and block RAM of every unit in both variants, from a synthesis that keeps the hierarchy, beside the figures of the budgets chapter (outside CI) |
 | `make utilization-wrong` | the unit table on a truncated stat file, a missing unit, another netlist's totals and a missing file, each of which must fail |
 | `make coverage` | line coverage of the RTL by the top-level testbench, both variants, every CI case, per-file table (outside CI) |
-| `make test-top-netlist VARIANT=4x4` | flow_hash on the synthesized netlist of one variant (outside CI) |
+| `make test-top-netlist VARIANT=4x4` | flow_hash and release_after_flush on the synthesized netlist of one variant (outside CI) |
 | `make test-dp16kd` | the block RAM model of the netlist run, and a wrong expectation that must fail |
 | `make test-top-xcheck VARIANT=4x4` | four-state run of the RTL under Icarus, no unknown control output after reset (outside CI) |
 | `make test-top-xcheck-fault` | the four-state run with a register left without reset, which must fail |
@@ -140,7 +140,7 @@ Every item here is also in the known issues below.
 | Every unit output from a register | 6 of the table engine's output ports at 759f953, 3 of them registered since (not re-checked); every other unit and every region's read data from a register | `make boundaries` |
 | Logic near 51,000 LUTs | 48,368 LUT4 after synthesis in 4x4 at 992b683; 64,707 TRELLIS_COMB placed in 2x6 at 261ee56 | runs/2026-12-23-routes |
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
-| Engine time of the worst binding message (3.00 us) | 19.64 us derived with one read at a time; not derived again with the batched reads | runs/2026-12-23-budgets |
+| Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Release runs on four seeds | not made | |
 | CI within its twenty-minute aim | `.ci/run` from a fresh clone of 72ac443 with an empty HOME passed in 1,581 s (26 min 21 s), with one full-size route and two long top-level cases running beside it on the 15-core machine | `.ci/run` |
@@ -181,12 +181,18 @@ Every item here is also in the known issues below.
    longest lane wait is 495 clocks in 4x4 and 249 in 2x6 on 9d0439e, and a
    message of the burst takes 95 to 98 clocks to execute on average. This
    is a known miss in CI (`make known-misses`). The worst binding message
-   takes far longer: six keys each inserted at the second relocation step
-   read 17 buckets a key one after another, 19.64 us of engine time against
-   the 3.00 us that the latency budget allows (review row S6, derived, not
-   simulated), which would put a bound frame behind it at 46.93 us against
-   40 us and the cross-tap order window at 30.93 us against 20 us. The
-   batched insert reads of 0500451 shorten this; it was not derived again.
+   (a create session request with an unknown header key, an IMSI and four
+   F-TEIDs, six keys that each fail to insert at a table and stash full of
+   live keys of full sessions) takes 3,536 to 3,543 clocks, 39.3 us, in the
+   unit testbench `binding_clocks` with the SRAM answering at the idle
+   controller's round trip, and 3,550 clocks (39.44 us) derived, against the
+   3.00 us that the latency budget allows the engine (review row S6). 70% of
+   it is session map reads of the free slot checks and the stash search,
+   made one at a time; without them a failed key still takes about 150
+   clocks. A bound frame behind it would reach its analyzer at 66.73 us
+   against 40 us, and the cross-tap order window would grow to 50.73 us
+   against 20 us (runs/2026-12-23-binding-time). The specification's 15
+   bucket reads beyond a key's lookup cannot be reached (at most 13).
 4. The pending queue manager keeps up with 1 Gb/s of 64-byte pending frames
    in and out at once with little margin. In pending_mix_64 (2 ms, both
    variants) QUEUES still rises from 14 to 36 (4x4) through the window,
@@ -313,6 +319,5 @@ Every item here is also in the known issues below.
     on any undriven module output; 171 DP16KD in the 4x4 synthesis of
     992b683.
 24. Review rows still open in the review table: S3 (saturated count), S6
-    (engine time of the worst binding message, derived before the batched
-    reads), S8 (binds costed, but no mix fits at 70%), S2 and C6 (open at the
+    (engine time of the worst binding message, 39.3 us measured), S8 (binds costed, but no mix fits at 70%), S2 and C6 (open at the
     70% floor); S1, S4, S5, S7, S9 and S10 are fixed or corrected.
