@@ -300,8 +300,11 @@ INSERTS counts keys inserted.
 The alternate bucket is read in step 3 only when the lookup did not read it,
 and the targets of step 5 are not read again. All reads of an insert see the
 table as the lookup left it, because nothing is written until a step
-succeeds. An insert reads at most 15 buckets beyond its lookup (two in step 2,
-one in step 3, four in step 4 and eight in step 5). Pending slots are never
+succeeds. An insert reads at most 13 buckets beyond its lookup. Each slot of the
+primary bucket holds either a guest, whose primary step 2 reads, or a
+candidate, whose target step 4 reads and whose target's residents step 5
+follows, so the most is one in step 3, four in step 4 and eight in step 5,
+with no guest and a lookup that read the primary only. Pending slots are never
 moved, because a pending queue records the bucket of its slot.
 
 The reads of a step therefore do not depend on one another, and the engine

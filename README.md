@@ -191,8 +191,7 @@ Every item here is also in the known issues below.
    made one at a time; without them a failed key still takes about 150
    clocks. A bound frame behind it would reach its analyzer at 66.73 us
    against 40 us, and the cross-tap order window would grow to 50.73 us
-   against 20 us (runs/2026-12-23-binding-time). The specification's 15
-   bucket reads beyond a key's lookup cannot be reached (at most 13).
+   against 20 us (runs/2026-12-23-binding-time).
 4. The pending queue manager keeps up with 1 Gb/s of 64-byte pending frames
    in and out at once with little margin. In pending_mix_64 (2 ms, both
    variants) QUEUES still rises from 14 to 36 (4x4) through the window,
