@@ -4,14 +4,14 @@
 import re
 
 REGIONS = {
-    "ports_left":  [(1, 1, 13, 94)],
-    "ports_right": [(113, 1, 125, 94)],
-    "sram":        [(15, 1, 111, 4)],
+    "ports_left":  [(1, 1, 14, 94)],
+    "ports_right": [(112, 1, 125, 94)],
+    "sram":        [(15, 1, 111, 5)],
     "host":        [(100, 86, 111, 94)],
 }
 
 # the core takes the rest of this box
-CORE_BOX = (14, 1, 112, 94)
+CORE_BOX = (15, 1, 111, 94)
 
 # block ram columns that a shell region keeps; its other block rams go to the core
 SHELL_BLOCK_RAMS = {

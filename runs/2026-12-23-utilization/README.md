@@ -40,19 +40,36 @@ inside it. A RAMW cell (the write port of a distributed RAM) takes slice C of
 its tile, whose two LUTs are then lost, so the fill below counts COMB cells
 plus two for each RAMW.
 
-| Region | Regions of ac46915: bels | 4x4 fill | 2x6 fill | Regions of 1567ecc: bels | 4x4 fill | 2x6 fill |
-|---|---:|---:|---:|---:|---:|---:|
-| ports_left, ports_right | 8,840 each | 81% | 81% | 8,160 each | 88% | 88% |
-| sram | 3,296 | 58% | 58% | 2,328 | 83% | 83% |
-| host | 2,080 | 12% | 12% | 768 | 33% | 33% |
-| core | 60,584 | 98.8% | 91.2% | 64,224 | 93.2% | 86.0% |
+| Region | ac46915: bels | 4x4 | 2x6 | 1567ecc: bels | 4x4 | 2x6 | present: bels | 4x4 | 2x6 |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| ports_left, ports_right | 8,840 each | 81% | 81% | 8,160 each | 88% | 88% | 8,840 each | 81% | 81% |
+| sram | 3,296 | 58% | 58% | 2,328 | 83% | 83% | 3,104 | 62% | 62% |
+| host | 2,080 | 12% | 12% | 768 | 33% | 33% | 768 | 33% | 33% |
+| core | 60,584 | 98.8% | 91.2% | 64,224 | 93.2% | 86.0% | 62,088 | 96.4% | 89.0% |
 
 The host figure counts every cell under `host.` before the packer's
 groups are settled. The 4x4 routes of 7574154 and 992b683, which did not
 finish, had the old regions with 92.4% and 96.4% core fill by the same count.
 The 2x6 route of 9587e23, the only one to meet every clock, had 86.7%.
-1567ecc shrinks the shell regions to give the core 3,640 more LUTs. The 4x4
-core is still above 90%, as it was in both of the unfinished routes.
+
+1567ecc gave the core 3,640 more LUTs with 13-column port regions, a
+four-row SRAM strip and a small host region. Its placements (both variants,
+seeds 1 to 4) were stopped when the placer's estimates came out: tx_clk
+fell from 112-141 MHz to 99-134 MHz and sram_core_clk from 125-142 MHz to
+67-134 MHz against the regions of ac46915, while core_clk stayed at 65 to
+79 MHz. The present regions keep the port regions and the SRAM strip of
+ac46915 and only shrink the host region to the corner by its pins and drop
+the SRAM region's second box, which held no block RAM. The 4x4 seed 2
+placement of 1567ecc (estimates core_clk 72.75, sram_core_clk 134.41,
+tx_clk 133.99 MHz) was left to route as a test of the 93% fill.
+
+| Placer estimate, MHz | ac46915 regions | 1567ecc regions |
+|---|---|---|
+| 2x6 sram_core_clk, seeds 1 to 4 | 127.00, 125.03, 130.07, 142.39 | 67.23, not placed, 112.08, 88.18 |
+| 2x6 tx_clk | 114.56, 111.72, 138.60, 122.77 | 108.71, not placed, 101.84, 99.33 |
+| 4x4 sram_core_clk | 124.77, 129.15, 128.75, 134.34 | 101.44, 134.41, 117.73, 90.66 |
+| 4x4 tx_clk | 120.03, 128.65, 138.10, 140.51 | 108.40, 133.99, 121.85, 121.85 |
+| 4x4 core_clk | 67.01, 76.40, 69.97, 70.61 | 78.68, 72.75, 66.13, 70.47 |
 
 ## Not checked
 
