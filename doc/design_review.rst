@@ -25,13 +25,20 @@ top-level testbench replays none yet. In run 2026-12-21-murphi every
 protocol model passes, and every copy of a model with one of its rules
 switched off fails.
 
-The last column gives what each covering test or run gives on commit
-4a22f03, from run 2026-12-22-review-status unless the entry names another run.
-The model tests are those of ``make test-model`` (117 pass), and the
-top-level cases those of ``make test-top-all`` (104 of 104 runs pass, and no
-case carries an expected-failure mark). An entry marked not run was not run
-on this tree, and the figure beside it comes from the run it names. An entry
-marked planned does not exist yet.
+The last column gives the result of each covering test or run. For rows R1
+to R13 and M1 to M5 it is the result on commit 4a22f03, from run
+2026-12-22-review-status unless the entry names another run. There the model
+tests are those of ``make test-model`` (117 pass), and the top-level cases
+those of ``make test-top-all`` on that commit (104 of 104 runs pass). For rows
+C1 to C16 and S1 to S10 it is the present result. A result given on 9beb111
+was run on that commit and is listed in run 2026-12-23-review-status, and
+every other figure names the run that made it. The RTL has not changed since
+9d0439e, so a figure of 9d0439e, ac46915 or 72ac443 is one of the present RTL.
+The last CI run, of 72ac443, passed 124 of the 126 top-level runs, and the
+other two are the strict expected failure ``freed_session_reserved`` in both
+variants. An entry marked not run was not run on the present tree, and the
+figure beside it comes from the run it names. An entry marked planned does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +49,7 @@ marked planned does not exist yet.
      - Severity
      - Fix, or reason for none
      - Test or run
-     - Result at 4a22f03
+     - Result
    * - R1
      - A 50 Mb/s key waits 20 ms and has 125 KB queued. Released at the lane
        copy rate into an idle analyzer, the 24 KB egress queue drops about
@@ -226,8 +233,8 @@ marked planned does not exist yet.
        SRAM budget counts the IMSI key.
      - ``test_c1_imsi_key_across_s11_and_s5``,
        ``test_imsi_reuse_two_pdn_on_s5``, top-level case ``imsi_sessions``
-     - model tests pass; ``imsi_sessions`` passes in both variants with no
-       expected-failure mark
+     - model tests pass, and ``imsi_sessions`` passes in both variants with no
+       expected-failure mark, on 9beb111
    * - C2
      - A release fills the egress queue, and bound frames to the same
        analyzer are dropped below 1 Gb/s.
@@ -243,9 +250,10 @@ marked planned does not exist yet.
        ``test_c2_release_beside_bound_traffic_drops_nothing``, egress
        testbench ``release`` (0.6 Gb/s direct, no drop), pending testbench
        ``pacing``
-     - model tests pass; egress testbench ``release`` passes
-       (``make egress-test``, 4 and 6 analyzers); pending testbench ``pacing``
-       passes
+     - model tests pass. Egress testbench ``release`` passes with 4 and 6
+       analyzers, 552 and 548 frames with no drop (``make egress-test``), and
+       pending testbench ``pacing`` passes in both builds. All three run on
+       9beb111 and in CI
    * - C3
      - Keys bound by fallback exhaust the session map, or are never rebound
        or freed.
@@ -256,8 +264,9 @@ marked planned does not exist yet.
      - ``test_c3_fallback_key_moved_by_pass_and_aged``, pending testbench
        ``timeout``, top-level cases ``control_long_after_user`` and
        ``pending_timeouts``
-     - model tests pass; pending testbench ``timeout`` passes; both top-level
-       cases pass in both variants with no expected-failure mark
+     - model tests pass, pending testbench ``timeout`` passes in both builds,
+       and both top-level cases pass in both variants with no expected-failure
+       mark, on 9beb111
    * - C4
      - 4,096 pending queues run out within the stated rate: 5,000 unbound
        64-byte keys arrive in 3.4 ms.
@@ -270,10 +279,11 @@ marked planned does not exist yet.
        ``test_log_full_drops_oldest_records``, pending testbench ``pool_full``
        and ``log_full``, run 2026-12-21-model-table (log span), top-level case
        ``pending_store_full`` (``make test-top-long``)
-     - model tests pass; pending testbench ``pool_full`` and ``log_full`` pass;
-       ``pending_store_full`` passes in both variants (2,534 frames each,
-       ``make test-top-long``); the log span of 2026-12-21-model-table was not
-       run again
+     - model tests pass, and pending testbench ``pool_full`` and ``log_full``
+       pass, on 9beb111. ``pending_store_full`` last passed in both variants on
+       4a22f03 (2,534 frames each, run 2026-12-22-review-status) and has not
+       been run on the present pending queue manager. The log span of
+       2026-12-21-model-table was not run again
    * - C5
      - A retransmitted accepted delete session response frees a session
        still in use.
@@ -283,7 +293,8 @@ marked planned does not exist yet.
        finds no delete key and changes nothing.
      - ``test_c5_retransmitted_delete_response``, top-level case
        ``pdn_connections`` (repeated response)
-     - model tests pass; ``pdn_connections`` passes in both variants
+     - model tests pass, and ``pdn_connections`` passes in both variants, on
+       9beb111
    * - C6
      - In the 4x4 variant, 4 Gb/s of 64-byte frames with 1 Gb/s of them
        pending needs 106.41M SRAM accesses of 93.33M. The lane buffers fill
@@ -293,10 +304,17 @@ marked planned does not exist yet.
        so the budget's mixes reach 89.79% to 93.78% of the SRAM clock in the
        controller's unit testbench, which gives 119.7M words a second at the
        lowest. The row stays open until the mix runs at the top level.
-     - ``make sram-rate`` (in CI); full-length top-level mix run (planned)
-     - open; ``make sram-rate`` passes, the pending mix of 64-byte frames at
-       89.79% (run 2026-12-22-sram-grouping); the full-length top-level mix
-       run does not exist, so it was not run
+     - ``make sram-rate`` (in CI), long case ``pending_mix_64``
+       (``make test-top-long``)
+     - open at the 70% floor. ``make sram-rate`` passes on 9beb111, where the
+       4x4 mixes of 64-byte pending frames give 89.35% to 91.27% of the SRAM
+       clock. ``pending_mix_64`` passes in both variants on 9d0439e with no
+       drop (run 2026-12-23-pending-lock). Its table is never full, so it does
+       not load the pins at the chapter's word rate, and in a counting copy of
+       the testbench on 7574154 the SRAM pins were busy in 59.7% of the SRAM
+       clocks in 4x4 (run 2026-12-23-release-checks). With inserts and misses
+       at saturated counts the mix needs 114.30M, 122.5% of 93.33M and 95.5% of
+       119.7M (run 2026-12-23-budgets)
    * - C7
      - At 256K random keys the model finds 45 insert failures (60 with
        sequential TEIDs), so the table does not hold the 256K keys required.
@@ -308,12 +326,14 @@ marked planned does not exist yet.
        returns of C12 are to be measured before a choice is made.
      - run 2026-12-21-model-table, ``test_stash_then_full_table``, top-level
        case ``full_table``
-     - open; the table chosen in run 2026-12-22-table-churn is in the RTL
-       without its second relocation step and stash return (run
-       2026-12-22-table-rtl), so it is not yet built; ``full_table`` passes
-       in both variants, INSERT_FAILS 51 (4x4) and 81 (2x6) as the model
-       gives with the RTL's table options; the 262,144-key figures were not
-       run on the RTL
+     - open. In the model the chosen table of run 2026-12-22-table-churn loses
+       no key in the fill and two turnovers of 262,144 keys at 150,000
+       replacements a second, and loses 38 at 900,000 a second with freed
+       sessions. The RTL has every insert step and the stash return since
+       9d8be9a (run 2026-12-23-table-steps). ``test_stash_then_full_table``
+       passes, and ``full_table`` passes in both variants with INSERT_FAILS 51
+       (4x4) and 81 (2x6), the model's figures, on 9beb111. The 262,144-key
+       figures were not run on the RTL
    * - C8
      - A handle freed and reallocated 16 times between two scrubber visits of
        one of its old slots matches that slot again. At 150,000 allocations a
@@ -321,10 +341,14 @@ marked planned does not exist yet.
      - medium
      - At most seven laps of the handle ring per scrubber pass. Further
        allocations are refused and counted until the pass ends.
-     - ``generation_wrap`` (planned)
-     - open; ``generation_wrap`` does not exist. The model self-test of the
-       seven-wrap limit (``test_allocation_laps`` of ``make model-selftest``)
-       passes, 18 of 18
+     - table unit testbench ``generation_wrap`` (``make table-test``, in CI)
+     - fixed. ``generation_wrap`` passes on seeds 1 and 2 of both variants on
+       9beb111. Six create exchanges take handle 64 within seven wraps, the
+       next five are refused with SESSION_MAP_FULL 10, and handle 64 is taken
+       again after a scrubber pass. With the seven-wrap limit taken out of a
+       copy of the engine the test fails with 28 failures, among them 6 wraps
+       and SESSION_MAP_FULL 0 (run 2026-12-23-review-status).
+       ``test_allocation_laps`` of ``make model-selftest`` passes (24 of 24)
    * - C9
      - The mix of 1518-byte pending traffic, 2.80 Gb/s of 64-byte bound
        frames and control at its rate needs 95.13M at the plan's 1.25 buckets
@@ -336,9 +360,14 @@ marked planned does not exist yet.
        alternate reads to lookups at a full table under churn must stay at
        or below 0.14.
      - run 2026-12-21-model-table (1.118 filled, 0.238 alternate reads a hit
-       after one turnover, above 0.14), churn run with returns planned
-     - open; the churn run with returns does not exist; the figures of
-       2026-12-21-model-table were not run again
+       after one turnover, above 0.14), run 2026-12-22-table-churn (the chosen
+       table, with returns)
+     - open. With returns the model reads 1.126 to 1.132 buckets a hit through
+       two turnovers at 150,000 replacements a second, within 1.14, and 1.149
+       (engine removal) and 1.160 (freed sessions) at 900,000 a second (run
+       2026-12-22-table-churn). Once the overflow counts saturate a miss reads
+       2 buckets (row S3), and the mix of this row then needs 98.77M, 105.8% of
+       93.33M and 82.5% of 119.7M (run 2026-12-23-budgets)
    * - C10
      - One analyzer carries no direct load. 64 keys of 15.6 Mb/s each are
        bound after waiting 30 ms, 58.5 KB of backlog each, and fill the active
@@ -351,10 +380,12 @@ marked planned does not exist yet.
        most 64 queues drain at once. A candidate fix returns the active queue
        with the youngest head to waiting whenever a waiting queue's first
        record is older.
-     - top-level case ``many_long_releases`` with eight queues, which does not
-       fill the active set; the 64-queue case is planned
-     - open; ``many_long_releases`` passes in both variants with no
-       expected-failure mark; the 64-queue case does not exist
+     - top-level cases ``many_long_releases`` with eight queues and
+       ``active_set_full`` with 64, which fills the active set but has no 65th
+       key
+     - open. ``many_long_releases`` and ``active_set_full`` pass in both
+       variants on 9beb111. No case builds the 65th key, and the candidate fix
+       is not built
    * - C11
      - The overflow bit is set when a key goes to its alternate bucket and was
        cleared only by a flush. In the model, one turnover of 262,144 keys at
@@ -370,11 +401,14 @@ marked planned does not exist yet.
        one turnover), ``test_overflow_count_two_bits``,
        ``test_overflow_count_falls_when_scrubber_clears``,
        ``test_stale_alternate_slot_is_not_reused``
-     - the RTL keeps the 2-bit count (run 2026-12-22-table-rtl), and
-       ``bucket_overflow``, ``overflow_count`` and ``scrubber_return`` pass in
-       both variants against the model with the count; the count falls in
-       ``scrubber_return`` only, once a variant, and no top-level case
-       removes a guest by the engine or clears one by the scrubber
+     - fixed. The RTL keeps the 2-bit count (run 2026-12-22-table-rtl). The
+       model tests pass, and ``bucket_overflow``, ``overflow_count``,
+       ``scrubber_return``, ``hit_move_home``, ``insert_guest_move``,
+       ``insert_guest_drop`` and ``guest_removal`` pass in both variants
+       against the model on 9beb111. The reach check, which replays each
+       run's engine order through the model, finds the count falling in each
+       of the last four, in ``guest_removal`` after a removal by the engine and
+       after a clear by the scrubber. A count of 3 never falls (row S3)
    * - C12
      - Keys never left their alternate bucket. In the model one turnover of
        262,144 keys at a full table raised hit lookups to 1.238 buckets, and
@@ -384,12 +418,19 @@ marked planned does not exist yet.
      - The scrubber returns a key in its alternate bucket to its primary
        when a slot there is free, and a stash entry to the table. The cost
        is at most 0.26M reads a second. Open until the model measures it.
-     - run 2026-12-21-model-table with stash return only (hit cost
-       unchanged), churn run with key returns planned
-     - open; the RTL returns keys by the scrubber, by hit moves and by
-       insert step 2, but not stash entries (run 2026-12-22-table-rtl);
-       ``scrubber_return`` passes in both variants, and no top-level case
-       makes a hit move or takes insert step 2
+     - run 2026-12-21-model-table with stash return only (hit cost unchanged),
+       run 2026-12-22-table-churn with key returns
+     - fixed at 150,000 replacements a second. With key returns (the chosen
+       table) the model reads 1.126 to 1.132 buckets a hit through two
+       turnovers at that rate and 1.149 at 900,000 a second, above the 1.14 of
+       row C9 (run 2026-12-22-table-churn). The RTL returns keys by the
+       scrubber, by hit moves and by insert step 2, and stash entries through
+       the insert order since 9d8be9a (run 2026-12-23-table-steps).
+       ``scrubber_return``, ``hit_move_home``, ``insert_guest_move`` and
+       ``two_relocations`` pass in both variants with the reach check on
+       9beb111. ``stash_return`` (``make test-top-long``) passed in both
+       variants on 72ac443 according to the Status section of the overview,
+       and no run record gives that run
    * - C13
      - SGW relocation. The subscriber is on SGW1 with EBI 5. The MME sends a
        create session request with the same IMSI to SGW2, which joins the
@@ -404,7 +445,7 @@ marked planned does not exist yet.
        header key of the delete request), so the two connections are counted
        apart. The delete key, now state 3, saves the tag with the EBI.
      - ``test_r6_sgw_relocation_traffic_stays``
-     - model test passes
+     - model test passes on 9beb111
    * - C14
      - 1 Gb/s of 64-byte pending frames needs an enqueue and a release every
        60 core clocks. The pending queue manager's single sequencer takes
@@ -418,9 +459,12 @@ marked planned does not exist yet.
        kept on chip, and the release sweep reads four entries a clock and
        carries on across a record instead of starting again.
      - ``make pending-rate``, in CI, fails above 60 clocks
-     - met; 43.6 clocks a 64-byte enqueue and 45.3 a released record with 48
-       keys (run 2026-12-22-pending-reads-ahead), against 86.4 and 110.8
-       before
+     - met. ``make pending-rate`` passes on 9beb111 with 44.1 clocks a 64-byte
+       enqueue and 44.9 a released record, and ``rate_mix`` holds the lock 53.9
+       clocks a frame with both at once, against 60. These are the figures of
+       run 2026-12-23-pending-lock. The margin is small. In ``pending_mix_64``
+       (9d0439e) QUEUES still rises from 14 to 36 through the 2 ms window in
+       4x4
    * - C15
      - The units measured out of context sum, with the estimates of the
        others, to 68,514 LUTs in the 4x4 variant and 63,898 in the 2x6,
@@ -435,10 +479,15 @@ marked planned does not exist yet.
        The run records of the units list their reductions.
      - run 2026-12-22-full-size (placement), run 2026-12-21-refinement-stall,
        run 2026-12-22-core-loop (routing), out-of-context runs of the units
-     - open; not run. 42,505 (4x4) and 38,724 (2x6) LUT4 after synthesis,
-       63,353 and 59,336 TRELLIS_COMB placed, both variants routed at ab8852d
-       with core_clk at 66.34 and 72.35 MHz, and the 2x6 variant of d0d2fbc,
-       the RTL of this tree, at 82.78 MHz (run 2026-12-22-core-loop)
+     - open, and not run here. At ac46915, whose RTL is that of 9beb111, the
+       synthesis that keeps every module gives 72,643 (4x4) and 67,532 (2x6)
+       LUT4 in all, of which the table engine with its submodules is 26,986 and
+       the pending queue manager 9,215 in 4x4. Packing gives 72,777 and 68,306
+       TRELLIS_COMB, and by the region rules the core region of 1567ecc is
+       93.2% (4x4) and 86.0% (2x6) full (run 2026-12-23-utilization). Only the
+       2x6 route of 9587e23 has met every clock (core_clk 91.08 MHz, seed 1).
+       No 4x4 route has finished since 4a22f03, and the present tree has not
+       been routed (run 2026-12-23-routes)
    * - C16
      - A 1514-byte GTPv2-C message of 365 zero-length elements at 1 Gb/s
        delivers its elements in 1,051 clocks. The parser takes an element in
@@ -454,9 +503,11 @@ marked planned does not exist yet.
        clock, 2 clocks in all, and bearer contexts are entered in 2 clocks.
        The section Parse rate of the specification derives the bound.
      - ``make lane-line-rate`` (in CI) and ``make lane-parse-rate``
-     - met; passes in both variants in run 2026-12-22-lane-rate: no overrun in 29 messages of short
-       elements at 1 Gb/s, elements of 0 and 1 bytes parsed in 2 clocks, the
-       slowest message at 1.50 bytes a clock
+     - met. ``make lane-line-rate`` (in CI) and ``make lane-parse-rate`` pass
+       on 9beb111. The 29 messages of short elements at 1 Gb/s give no overrun
+       in either variant, elements of 0 and 1 bytes take 1.98 to 2.01 clocks,
+       and the slowest message, contexts of an empty element and a byte, goes
+       at 1.50 bytes a clock
    * - M1
      - A key's queue timed out and its record A1 was released, so the log
        was empty, and the manager sent a drain end while A2 was still in the
@@ -534,9 +585,11 @@ marked planned does not exist yet.
        which build the two timelines, with the planted faults
        ``ahead_header`` and ``ahead_link`` (``make pending-faults``), and the
        pipeline Murphi model (planned)
-     - both cases pass in both builds, in 40 of 40 and 45 of 48 trials on
-       the failing timeline, and both fail on both planted faults (run
-       2026-12-23-pending)
+     - fixed. ``ahead_stale`` and ``ahead_activated`` pass in both builds on
+       9beb111, in 40 of 40 and 45 of 48 trials on the failing timeline, and
+       ``make pending-faults`` catches ``ahead_header`` and ``ahead_link`` in
+       both cases. The pipeline Murphi model does not cover the reads ahead and
+       was not extended
    * - S2
      - 2x6, 1 Gb/s of 64-byte pending frames, every frame a new key, keys
        bound out of arrival order. Each released record then costs a tail
@@ -553,11 +606,18 @@ marked planned does not exist yet.
        the 2x6 mix needs 105.21M words a second (112.7% of the 70% floor,
        87.9% of the measured 119.7M). Open at the 70% floor.
      - pending unit testbench cases ``fresh_queue`` and ``new_keys``, with the
-       planted faults ``fresh_mark`` and ``opening_mark``, and the combined
-       2x6 mix in ``make sram-rate`` and a full-length top-level run (planned)
-     - ``fresh_queue`` passes and fails on both planted faults, ``new_keys``
-       gives 46.96 words of the manager a frame against 47.71 before (run
-       2026-12-23-pending). The rest is planned.
+       planted faults ``fresh_mark`` and ``opening_mark``, the combined 2x6
+       mixes in ``make sram-rate``, and a full-length top-level run of this mix
+       (planned)
+     - open at the 70% floor. On 9beb111 ``fresh_queue`` passes in both builds
+       and fails on both planted faults, and ``new_keys`` gives 46.75 words of
+       the manager a frame (22.00 logged, 24.75 bound and released). The
+       budgets chapter takes the 46.96 of run 2026-12-23-pending, for 105.21M
+       (112.7% of 93.33M). ``make sram-rate`` gives 88.70% to 90.41% for the
+       2x6 mixes, offered at 91.53M, the chapter's figure before this row.
+       ``pending_mix_64`` passes in 2x6 on 9d0439e (run
+       2026-12-23-pending-lock), but it opens 333 queues for its 3,200 pending
+       frames, so no top-level run offers this row's mix
    * - S3
      - Five keys with primary bucket B make B's overflow count 3, and the
        count stays 3 after all five are deleted, so every miss on B reads
@@ -571,14 +631,16 @@ marked planned does not exist yet.
        a pass, which would write back exact counts, is not built.
      - run 2026-12-23-budgets: 1,000 turnovers of a table of 4,096 keys,
        300 of 16,384 keys, and the full table with every count set to 3
-     - open; the saturated share grows as 1 - exp(-0.014 t) over t
-       turnovers and does not level off short of every bucket: 50.1% after
-       50, 93.8% after 200, 98.5% after 300 and every bucket from 570 to
-       1,000 turnovers (4,096 keys), so at 150,000 replacements a second
-       every miss reads 2 buckets about 17 minutes after a flush; 16,384
-       keys, a second seed and the full table agree where they overlap;
-       at that level the mixes need 98.77M, 114.30M and 100.81M, none
-       within 93.33M and all within 119.7M
+     - open. The saturation runs of 4,096 and 16,384 keys in run
+       2026-12-23-budgets were not repeated. The saturated share grows as
+       1 - exp(-0.014 t) over t turnovers and does not level off short of every
+       bucket. It is 50.1% after 50 turnovers, 93.8% after 200, 98.5% after 300
+       and every bucket from 570 to 1,000 (4,096 keys), so at 150,000
+       replacements a second every miss reads 2 buckets about 17 minutes after
+       a flush. 16,384 keys, a second seed and the full table agree where they
+       overlap. At that level the mixes need 98.77M, 114.30M and 100.81M, none
+       within 93.33M and all within 119.7M, which the full-table run with every
+       count at 3 gives again on 9beb111
    * - S4
      - The budgets chapter says 89.79% covers the 4x4 mix of 64-byte pending
        frames and also lists that mix as a missed target (C6).
@@ -594,11 +656,15 @@ marked planned does not exist yet.
        and every 2x6 mix at 70%. C6 is to be closed only at the lowest 4x4
        figure. The sequence R(A) W(B) R(B) W(C) R(C) is not offered.
      - combined mixes in ``make sram-rate``
-     - ``make sram-rate`` passes (run 2026-12-23-sram-margin). The 4x4 mixes
-       give 89.35% to 91.27%. Whole operations (91.27%) and the offered mix
-       (90.14%) reach the 89.79% of the budgets chapter, the two mixed forms
-       (89.35% and 89.38%) do not. The 2x6 mixes give 88.70% to 90.41%.
-       Every figure is above 70%
+     - ``make sram-rate`` passes on 9beb111 (27 checks) with the figures of run
+       2026-12-23-sram-margin. The 4x4 mixes give 89.35% to 91.27%. Whole
+       operations (91.27%) and the offered mix (90.14%) reach the 89.79% of the
+       budgets chapter, and the two mixed forms (89.35% and 89.38%) do not. The
+       2x6 mixes give 88.70% to 90.41%. Every figure is above its gate. The
+       gate of 79.81% is 106.41M of 133.33M, and the mixes are offered at
+       106.41M and 91.53M, the chapter's figures before rows S2 and S8. The 4x4
+       mix of 64-byte frames now needs 114.30M, 85.73% of the SRAM clock. The
+       sequence R(A) W(B) R(B) W(C) R(C) is not offered
    * - S5
      - The engine's write W(P0) is held while reads R1 to R7 of other pairs
        pass it and are answered, then the SRAM domain is reset and W(P0) is
@@ -611,7 +677,11 @@ marked planned does not exist yet.
      - SRAM unit testbench, a write held at the reset at the first answer
        behind it and after four reads passed it, and the planted fault
        ``held_lost_at_reset``
-     - passes; the case failed on the RTL before the fix (runs
+     - fixed. ``make sram-test`` passes on 9beb111 in its timed, zero-delay and
+       Icarus runs (20,177, 19,969 and 20,189 checks), each with the held write
+       reset at the first answer behind it and after four reads passed it, and
+       the planted fault ``held_lost_at_reset`` fails it (3 failed). Both run
+       in CI. The case failed on the RTL before the fix (runs
        2026-12-23-sram-boundary, 2026-12-23-sram-margin)
    * - S6
      - A create session request with an unknown header key binds six keys
@@ -630,17 +700,20 @@ marked planned does not exist yet.
      - unit testbench ``binding_clocks``, which fails above 4,106 clocks
        with the testbench SRAM's 20 to 30 clocks; budgets chapter; bucket
        read of the SRAM controller measured in run 2026-12-23-budgets
-     - open; does not fit (run 2026-12-23-binding-time): 3,550 clocks
-       derived at the idle controller, 39.44 us, 36.44 us over the 3.00 us
-       allowed, of which the map reads are 2,479 clocks; measured 3,536 to
-       3,543 clocks (39.29 to 39.37 us) with the testbench SRAM at the
-       controller's round trip, and 3,807 to 3,844 at 20 to 30 clocks,
-       where ``binding_clocks`` passes on seeds 1 to 3 of both variants and
-       fails on the engine of 9d8be9a; a bound frame behind the message
-       takes 66.73 us against 40 us and the order window grows to
-       50.73 us against 20 us; with fallback slots, which need no map
-       read, the message still takes 1,060 to 1,065 clocks (11.78 to
-       11.83 us)
+     - open, and it does not fit. ``binding_clocks`` passes on seeds 1 and 2 of
+       both variants on 9beb111 with 3,844 and 3,807 clocks at the testbench
+       SRAM's 20 to 30 clocks. Its bound of 4,106 clocks is derived from the
+       present engine and is not the 3.00 us (270 clocks) allowed. At the idle
+       controller's round trip the message took 3,536 to 3,543 clocks (39.29 to
+       39.37 us), against 3,550 clocks (39.44 us) derived, 36.44 us over the
+       allowance, of which the map reads are 2,479 clocks. The test fails on
+       the engine of 9d8be9a. A bound frame behind the message takes 66.73 us
+       against 40 us, and the order window grows to 50.73 us against 20 us.
+       With fallback slots, which need no map read, the message still takes
+       1,060 to 1,065 clocks, 11.78 to 11.83 us (run 2026-12-23-binding-time).
+       ``make table-control`` fails on 9beb111, as its known-miss entry
+       expects, with a longest lane wait of 495 clocks (4x4) and 249 (2x6)
+       against 60
    * - S7
      - The block RAM table's rows add to 175 (4x4) and 191 (2x6) against
        the printed totals of 167 and 187.
@@ -649,7 +722,9 @@ marked planned does not exist yet.
        and the totals are those of synthesis of a838750, 171 and 187, with
        margins of 37 and 21.
      - budgets chapter
-     - corrected
+     - corrected. The budgets chapter gives 171 and 187, and synthesis of
+       ac46915, whose RTL is that of 9beb111, gives 171 (4x4) and 187 (2x6)
+       DP16KD (run 2026-12-23-utilization)
    * - S8
      - At a full table at least 26.4% of inserts find the primary full, and
        an insert into the alternate costs 12 to 14 words, so a key bind
@@ -663,13 +738,15 @@ marked planned does not exist yet.
        create session request with an unknown header key, eight lookups of
        absent keys and six inserts.
      - budgets chapter, run 2026-12-23-budgets
-     - corrected; a key bind is 8.98 words two turnovers after a flush and
-       11.10 with every count saturated (lookup 2 buckets, 0.224 more and
-       1.103 pairs); 31.3% of inserts find the primary full; a move home
-       writes 2.5 pairs (2 saturated) on 0.66% of lookups; the worst
-       binding message is 82.60 words and a create session request without
-       a header key 71.50; the mixes need 98.77M, 114.30M and 100.81M,
-       none within 93.33M and all within 119.7M
+     - corrected. The two full-table runs of run 2026-12-23-budgets were
+       repeated on 9beb111 and give the same lines and mixes. A key bind is
+       8.98 words two turnovers after a flush and 11.10 with every count
+       saturated (lookup 2 buckets, 0.224 more and 1.103 pairs). 31.3% of
+       inserts find the primary full, and a move home writes 2.5 pairs (2
+       saturated) on 0.66% of lookups. The worst binding message is 82.60 words
+       and a create session request without a header key 71.50. The mixes need
+       98.77M, 114.30M and 100.81M, none within 93.33M and all within 119.7M,
+       which leaves rows C6, C9 and S2 open
    * - S9
      - Bucket P has count 1 for a guest g in bucket A. P's slot 0 fails
        parity and is taken as empty, its count bit read as 0, so a lookup of
@@ -679,8 +756,10 @@ marked planned does not exist yet.
        lookup read the alternate, as a count of 3 would. The damaged slot is
        still taken as empty, so the guest moves home into it.
      - table unit test ``parity_guest`` (a top-level case is not built)
-     - passes; it failed on the RTL before the fix (run
-       2026-12-23-table-steps)
+     - fixed. ``parity_guest`` passes on seeds 1 and 2 of both variants on
+       9beb111 (``make table-test``, in CI), with no insert and one alternate
+       read. It failed on the RTL of 7574154 (run 2026-12-23-table-steps). No
+       top-level case damages a bucket
    * - S10
      - The control traffic section assumes 12% of keys are guests where the
        lookup estimate derives 10.4%, and the mixes count control's line
@@ -690,6 +769,7 @@ marked planned does not exist yet.
        and for scrubber clears, and the mixes take control's 204 Mb/s of
        line time from their bound frames.
      - budgets chapter, run 2026-12-23-budgets
-     - corrected; scrubber clears in alternate buckets cost 0.92M; the 4x4
-       and 2x6 mixes of 64-byte pending frames carry 4.16 and 1.18 Mpps of
-       bound frames beside control
+     - corrected. In the same runs, repeated on 9beb111, the guest share is
+       12.8%, scrubber clears in alternate buckets cost 0.92M, and the 4x4 and
+       2x6 mixes of 64-byte pending frames carry 4.16 and 1.18 Mpps of bound
+       frames beside control
