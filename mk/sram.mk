@@ -49,7 +49,7 @@ sram-test:
 
 # accesses per SRAM clock under the mixes of the access budget, full and
 # offered at their rates, which must reach the 70 % that the budget takes,
-# and the 79.81 % that the 4x4 mix of 64-byte frames needs
+# and the 85.73 % (4x4) and 78.91 % (2x6) that the mixes of 64-byte frames need
 sram-rate:
 	mkdir -p $(SRAM_BUILD)/rate
 	$(SRAM_VERILATOR) $(SRAM_LINT_CONFIG) --top-module sram_rate_tb -Mdir $(SRAM_BUILD)/rate \

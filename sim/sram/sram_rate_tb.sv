@@ -11,12 +11,14 @@ module sram_rate_tb;
   localparam logic [1:0] PENDING = 2'd1;
   localparam logic [1:0] SCRUBBER = 2'd2;
 
-  // the access budget takes 70 % of the clock, and the 4x4 mix of 64-byte
-  // frames with 1 Gb/s pending needs 106.41M of 133.33M words a second
+  // the access budget takes 70 % of the clock; with misses at saturated
+  // counts the 4x4 mix of 64-byte frames with 1 Gb/s pending needs 114.30M
+  // and the 2x6 mix 105.21M of 133.33M words a second
   localparam real BUDGET_PERCENT = 70.0;
-  localparam real PENDING_NEED_PERCENT = 79.81;
-  localparam real NEED_4X4_WORDS = 106.41;
-  localparam real NEED_2X6_WORDS = 91.53;
+  localparam real PENDING_NEED_PERCENT = 85.73;
+  localparam real PENDING_2X6_NEED_PERCENT = 78.91;
+  localparam real NEED_4X4_WORDS = 114.30;
+  localparam real NEED_2X6_WORDS = 105.21;
 
   // with four held writes, strict alternation runs five read pairs and five
   // write pairs in 22 clocks
@@ -633,12 +635,12 @@ module sram_rate_tb;
     measure(PENDING_FRAMES, MIXED, 1'b0, PENDING_NEED_PERCENT);
     measure(LOOKUPS, WHOLE, 1'b0, BUDGET_PERCENT);
     measure(LOOKUPS, MIXED, 1'b0, BUDGET_PERCENT);
-    measure(PENDING_2X6, WHOLE, 1'b0, BUDGET_PERCENT);
-    measure(PENDING_2X6, MIXED, 1'b0, BUDGET_PERCENT);
+    measure(PENDING_2X6, WHOLE, 1'b0, PENDING_2X6_NEED_PERCENT);
+    measure(PENDING_2X6, MIXED, 1'b0, PENDING_2X6_NEED_PERCENT);
     measure(PENDING_FRAMES, MIXED, 1'b1, PENDING_NEED_PERCENT);
-    measure(PENDING_2X6, MIXED, 1'b1, BUDGET_PERCENT);
+    measure(PENDING_2X6, MIXED, 1'b1, PENDING_2X6_NEED_PERCENT);
     measure(PENDING_FRAMES, OFFERED, 1'b1, PENDING_NEED_PERCENT);
-    measure(PENDING_2X6, OFFERED, 1'b1, BUDGET_PERCENT);
+    measure(PENDING_2X6, OFFERED, 1'b1, PENDING_2X6_NEED_PERCENT);
 
     check(parity_events == 0 && restarts == 0,
           $sformatf("%0d parity events and %0d restarts", parity_events, restarts));
