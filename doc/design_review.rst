@@ -652,18 +652,20 @@ exist yet.
      - ``make sram-rate`` offers the combined 4x4 and 2x6 mixes with whole
        operations, with requests mixed, with reads of pairs just written,
        and offered at their word rates through one port for each client,
-       so that the queues fill and empty. Every 4x4 mix is gated at 79.81%
-       and every 2x6 mix at 70%. C6 is to be closed only at the lowest 4x4
-       figure. The sequence R(A) W(B) R(B) W(C) R(C) is not offered.
+       so that the queues fill and empty. Every 4x4 mix is gated at 85.73%
+       (114.30M of 133.33M) and every 2x6 mix at 78.91% (105.21M), what the
+       mixes need with misses at saturated counts. C6 is to be closed only at
+       the lowest 4x4 figure. The sequence R(A) W(B) R(B) W(C) R(C) is not
+       offered.
      - combined mixes in ``make sram-rate``
-     - ``make sram-rate`` passes on 9beb111 (27 checks) with the figures of run
-       2026-12-23-sram-margin. The 4x4 mixes give 89.35% to 91.27%. Whole
-       operations (91.27%) and the offered mix (90.14%) reach the 89.79% of the
-       budgets chapter, and the two mixed forms (89.35% and 89.38%) do not. The
-       2x6 mixes give 88.70% to 90.41%. Every figure is above its gate. The
-       gate of 79.81% is 106.41M of 133.33M, and the mixes are offered at
-       106.41M and 91.53M, the chapter's figures before rows S2 and S8. The 4x4
-       mix of 64-byte frames now needs 114.30M, 85.73% of the SRAM clock. The
+     - ``make sram-rate`` passes on e2e3d3d (27 checks). The 4x4 mixes give
+       89.35% to 91.27%, and offered at 114.30M the mix is carried at 90.28%
+       efficiency, 86.98% of the clock. Whole operations (91.27%) and the
+       offered mix reach the 89.79% of the budgets chapter, and the two mixed
+       forms (89.35% and 89.38%) do not. The 2x6 mixes give 88.72% to 90.41%,
+       and offered at 105.21M 89.10%, 78.51% of the clock. Every figure is
+       above its gate. The mix compositions are those of run
+       2026-12-23-sram-margin, only the rates and gates were raised. The
        sequence R(A) W(B) R(B) W(C) R(C) is not offered
    * - S5
      - The engine's write W(P0) is held while reads R1 to R7 of other pairs
