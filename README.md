@@ -147,18 +147,25 @@ Every item here is also in the known issues below.
 
 ## Known issues
 
-1. Full-size placement and routing takes 40 minutes to over three hours a
-   run on one thread (router1 2,431 s for the 2x6 route of 261ee56 on a
-   loaded machine; the 4x4 routes of 7574154 were stopped unrouted after
-   6,700 s of router1 with 30,052 wires still overused). The 2x6 variant
-   fills 64,707 of 83,640 TRELLIS_COMB at 261ee56. The logic is well over the
-   estimate near 51,000 LUTs: 48,368 LUT4 after synthesis of the 4x4 variant
-   at 992b683; the table engine with its submodules was 23,646 LUT4 against
-   8,500 and the pending queue manager 8,211 against 5,000 at a838750
-   (runs/2026-12-22-utilization), and both have grown since. Synthesis puts
-   1 (4x4) and 3 (2x6) MULT18X18D in the session map's hash index, where no
-   unit is meant to need a multiplier. Router2 diverged in every setting
-   tried (runs/2026-12-22-routing), so the flow uses router1.
+1. The 4x4 variant is too large for its floorplan to route. After packing
+   its core needs 57,143 LUTs and 1,360 distributed RAMs, each of which also
+   blocks the two LUTs of a third slice: 96.4% of the core region's 62,088
+   LUTs (2x6 89.0%), where no route above about 87% has finished. The
+   netlist is 72,643 LUT4 total (LUT4 + 2 CCU2C + 6 DPR16X4) in 4x4 and
+   67,532 in 2x6 at ac46915, against the estimate near 51,000; the table
+   engine with its submodules is 26,986 against 8,500 and the pending queue
+   manager 9,215 against 5,000 (runs/2026-12-23-utilization). The cuts that
+   keep function add up to about 4,900 of the 5,850 that 87% needs; the one
+   tried, the fragment table in block RAM (1,480), fails the engine's
+   out-of-context timing at 89.72 MHz and is kept as a patch
+   (runs/2026-12-23-engine-logic). Narrower port regions and a four-row SRAM
+   strip gave the core 93.2% but lowered the placer's estimates of tx_clk
+   and sram_core_clk to 67-134 MHz, so only the host region was shrunk.
+   Full-size placement and routing takes 40 minutes to several hours a run
+   on one thread. Synthesis puts 1 (4x4) and 3 (2x6) MULT18X18D in the
+   session map's hash index, where no unit is meant to need a multiplier.
+   Router2 diverged in every setting tried (runs/2026-12-22-routing), so the
+   flow uses router1.
 2. core_clk is closed in one route only: the 2x6 variant of 9587e23 on seed
    1 meets every clock (core_clk 91.08 MHz, sram_core_clk 171.29, no hold
    violation, 13,075 s of router1) and its bitstream packs; no other seed and
@@ -274,17 +281,15 @@ Every item here is also in the known issues below.
     reset; the four-state run prints one error line of the SRAM model about
     an unknown CEN# in each variant, has no traffic, and samples 5 us after
     reset.
-14. Line coverage is 92.6% of 6,293 lines on 759f953, before the batched
-    insert reads and the pending lock change; below 90% are the pending
-    queue manager (89.0%), the scrubber (83.2%), the transmit MAC (87.1%)
-    and npb_top (50.0%, its port-role functions are evaluated at
+14. Line coverage is 92.8% of 6,489 lines on cb9e15e; below 90% are the
+    pending queue manager (89.3%), the scrubber (83.2%), the transmit MAC
+    (87.1%) and npb_top (50.0%, its port-role functions are evaluated at
     elaboration).
 15. The netlist smoke test runs flow_hash and release_after_flush in both
-    variants, last on 7574154; on the present RTL only flow_hash in 4x4 was
-    run. The block RAM model returns an undefined word
-    when a read meets a write of the other port in one clock edge, which only
-    shows when both ports share a clock; the asynchronous transmit FIFOs are
-    not covered by that rule.
+    variants (passed on cb9e15e). The block RAM model returns an undefined
+    word when a read meets a write of the other port in one clock edge, which
+    only shows when both ports share a clock; the asynchronous transmit FIFOs
+    are not covered by that rule.
 16. The release runs on four seeds of both variants have not been made, and
     no bitstream of the present tree has been packed.
 17. The SRAM read window has 0.56 ns of setup and 0.54 ns of hold margin on
@@ -317,6 +322,26 @@ Every item here is also in the known issues below.
     kept as modules of their own in synthesis, and `make ci-implement` fails
     on any undriven module output; 171 DP16KD in the 4x4 synthesis of
     992b683.
-24. Review rows still open in the review table: S3 (saturated count), S6
-    (engine time of the worst binding message, 39.3 us measured), S8 (binds costed, but no mix fits at 70%), S2 and C6 (open at the
-    70% floor); S1, S4, S5, S7, S9 and S10 are fixed or corrected.
+24. Rows open in the review table (runs/2026-12-23-review-status): C6 and
+    S2 (the 64-byte pending mixes need 114.30M and 105.21M SRAM words a
+    second against the 93.33M of the 70% floor), C7 (262,144 keys never run
+    on the RTL, 38 keys lost in the model at 900,000 replacements a second),
+    C9 and C12 (1.149 to 1.160 buckets a hit at 900,000 replacements a second
+    against 1.14, and misses at 2.0 once counts saturate), C10 (no case with
+    a 65th long release), C15 (logic, known issue 1), S3 (saturated count),
+    S6 (engine time of the worst binding message, 39.3 us) and S8 (binds
+    costed, no mix fits at 70%). C4's full pending store and C14's rate pass
+    with thin margins. S1, S4, S5, S7, S9 and S10 are fixed or corrected.
+25. `make sram-rate` offers the mixes at the rates that they now need
+    (114.30M and 105.21M), but in the proportions of run
+    2026-12-23-sram-margin, before the binds and misses at saturated counts
+    were costed. `generation_wrap` prints its allocation and refusal counts
+    from the testbench's model, not the RTL; a copy of the engine without the
+    seven-wrap limit fails it through the decision compare and the counters.
+26. Three table engine outputs do not come from a register in the release
+    RTL (`make boundaries` on ac46915): `pending_report_ready` (one LUT of
+    the pending manager's report valid and drain), and the scrubber's SRAM
+    request and its valid, decoded from the scrubber's state. The report
+    ready stays in the core region; the scrubber's request crosses to the
+    SRAM region through logic after its state register and lands in the
+    controller's client registers.
