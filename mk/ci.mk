@@ -4,21 +4,43 @@
 
 ci: ci-checks ci-implement
 
-ci-checks: lint test ci-constraints faults
+# make -j starts these in the order given, and a target whose prerequisites
+# are still being made waits for the next pass over the whole list. The
+# top-level suite is the longest check, and the known misses and planted faults
+# run their parts one after another, so they come first.
+ci-checks: test-top-all known-misses faults lint test ci-constraints
 
 ci-constraints:
 	$(PYTHON) tools/check_constraints.py
 	$(PYTHON) tools/pin_count.py --check doc/pins.rst
 
+# its own temporary folder, because the pytest sessions of ci-checks run beside it
 ci-implement:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -o console_output_style=classic tests/impl
+	mkdir -p $(BUILD)/pytest
+	$(PYTHON) -m pytest -q -p no:cacheprovider -o console_output_style=classic --basetemp=$(BUILD)/pytest/$@ \
+	  tests/impl
+
+FAULT_JOBS ?= 3
 
 faults:
-	$(PYTHON) tools/plant_faults.py run --work $(BUILD)/planted
+	$(PYTHON) tools/plant_faults.py run --work $(BUILD)/planted --jobs $(FAULT_JOBS)
+
+# verdicts of runs made side by side, listed in the order given. The first
+# line of a .result file is pass or fail and the rest is printed; a run
+# without a verdict fails, and a failed run shows its FAIL lines or, with
+# none, the end of its log.
+define list_results
+	@status=0; for result in $(1); do \
+	  verdict=$$(head -n 1 $$result 2>/dev/null); \
+	  if [ -z "$$verdict" ]; then echo "$$result: no verdict"; status=1; continue; fi; \
+	  tail -n +2 $$result; \
+	  [ "$$verdict" = pass ] && continue; \
+	  status=1; log=$${result%.result}.log; \
+	  if grep -q '^FAIL' $$log; then grep '^FAIL' $$log | head -5; else tail -20 $$log; fi; \
+	done; exit $$status
+endef
 
 # known misses: each must still fail, so a fix is noticed and the entry removed
-ci-checks: known-misses
-
 known-misses:
 	@if $(MAKE) -s table-control > $(BUILD)/known-table-control.log 2>&1; then \
 	  echo "table-control now passes: take it off the known misses"; exit 1; fi

@@ -47,19 +47,31 @@ $(PENDING_BUILD)/full/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES)
 	$(PENDING_VERILATE) $(PENDING_FULL) -Mdir $(@D) $(PENDING_RTL) $(PENDING_TB) > $(@D)/verilator.log 2>&1 \
 	  || { tail -30 $(@D)/verilator.log; exit 1; }
 
-# one test a process, so that a crash names its test
-pending-test: $(PENDING_BUILD)/small/Vtb_pending $(PENDING_BUILD)/full/Vtb_pending pending-test-wrong
-	@status=0; \
-	for run in $(foreach t,$(PENDING_SMALL_TESTS),small:$(t):1) $(foreach s,$(PENDING_RESTART_SEEDS),small:restart:$(s)) \
-	           $(foreach t,$(PENDING_FULL_TESTS),full:$(t):1); do \
-	  build=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; \
-	  log=$(PENDING_BUILD)/$$build/$$test-$$seed.log; \
-	  timeout 1200 $(PENDING_BUILD)/$$build/Vtb_pending +only=$$test +verilator+seed+$$seed > $$log 2>&1; rc=$$?; \
-	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
-	  printf '%-5s %-14s seed %s: %s\n' $$build $$test $$seed "$${result:-no result} (exit $$rc)"; \
-	  if [ $$rc -ne 0 ] || ! echo "$$result" | grep -q ' passed, 0 failed'; then \
-	    grep '^FAIL' $$log | head -5; status=1; fi; \
-	done; exit $$status
+# one test a process, so that a crash names its test, and one target a run,
+# so that make -j spreads the runs over the cores
+PENDING_RESULTS := $(foreach test,$(PENDING_SMALL_TESTS),$(PENDING_BUILD)/small/$(test)-1.result) \
+                   $(foreach seed,$(PENDING_RESTART_SEEDS),$(PENDING_BUILD)/small/restart-$(seed).result) \
+                   $(foreach test,$(PENDING_FULL_TESTS),$(PENDING_BUILD)/full/$(test)-1.result)
+pending_run_build = $(notdir $(@D))
+pending_run_test = $(firstword $(subst -, ,$(notdir $*)))
+pending_run_seed = $(lastword $(subst -, ,$(notdir $*)))
+
+.PHONY: $(PENDING_RESULTS)
+
+$(filter $(PENDING_BUILD)/small/%,$(PENDING_RESULTS)): $(PENDING_BUILD)/small/Vtb_pending
+$(filter $(PENDING_BUILD)/full/%,$(PENDING_RESULTS)): $(PENDING_BUILD)/full/Vtb_pending
+
+$(PENDING_RESULTS): %.result:
+	@rm -f $@
+	@timeout 1200 $(@D)/Vtb_pending +only=$(pending_run_test) +verilator+seed+$(pending_run_seed) > $*.log 2>&1; rc=$$?; \
+	result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $*.log | tail -1); \
+	if [ $$rc -eq 0 ] && echo "$$result" | grep -q ' passed, 0 failed'; then verdict=pass; else verdict=fail; fi; \
+	{ echo $$verdict; printf '%-5s %-14s seed %s: %s\n' $(pending_run_build) $(pending_run_test) $(pending_run_seed) \
+	  "$${result:-no result} (exit $$rc)"; } > $@.tmp
+	@mv $@.tmp $@
+
+pending-test: $(PENDING_RESULTS) pending-test-wrong
+	$(call list_results,$(PENDING_RESULTS))
 
 # clocks per 64-byte enqueue and per record released, one after the other,
 # and the lock held for each frame of the concurrent mix, with the unit
@@ -135,6 +147,10 @@ pending-ooc-2x6: $(PENDING_BUILD)/ooc-2x6/pending_manager.json
 pending-lock-wait-full: $(PENDING_BUILD)/full/Vtb_pending
 	timeout 1200 $(PENDING_BUILD)/full/Vtb_pending +only=lock_wait > $(PENDING_BUILD)/full/lock_wait.log 2>&1; \
 	  status=$$?; grep -e '^lock_wait:' -e '^FAIL' $(PENDING_BUILD)/full/lock_wait.log; exit $$status
+
+# made here, because the nested make of known-misses would build it again
+# beside this one
+known-misses: $(PENDING_BUILD)/full/Vtb_pending
 
 # planted faults of the manager, each built into the small testbench, and the
 # cases that must fail on them (outside CI)

@@ -52,37 +52,38 @@ $(TABLE_BUILD)/sim2x6/Vtable_engine: $(TABLE_RTL) $(TABLE_TB)
 	  -Mdir $(@D) -o Vtable_engine $(TABLE_RTL) sim/table/tb_table.cpp > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-table-test: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_engine
+# one target a run, so that make -j spreads the runs over the cores
+TABLE_RUNS := $(foreach variant,4x4 2x6,$(foreach test,$(TABLE_TESTS),$(foreach seed,$(TABLE_SEEDS),$(variant)/$(test)-$(seed))) \
+                $(variant)/scrub-1 $(variant)/control-1 $(variant)/pending-1)
+TABLE_RESULTS := $(foreach run,$(TABLE_RUNS),$(TABLE_BUILD)/sim$(run).result)
+TABLE_ARGS_control := +count=2
+table_run_variant = $(patsubst sim%,%,$(notdir $(@D)))
+table_run_test = $(firstword $(subst -, ,$(notdir $*)))
+table_run_seed = $(lastword $(subst -, ,$(notdir $*)))
+
+.PHONY: $(TABLE_RESULTS)
+
+$(filter $(TABLE_BUILD)/sim4x4/%,$(TABLE_RESULTS)): $(TABLE_BUILD)/sim4x4/Vtable_engine
+$(filter $(TABLE_BUILD)/sim2x6/%,$(TABLE_RESULTS)): $(TABLE_BUILD)/sim2x6/Vtable_engine
+
+$(TABLE_RESULTS): %.result:
+	@rm -f $@
+	@timeout 600 $(@D)/Vtable_engine +test=$(table_run_test) +seed=$(table_run_seed) $(TABLE_ARGS_$(table_run_test)) \
+	  > $*.log 2>&1; rc=$$?; \
+	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $*.log; then verdict=pass; else verdict=fail; fi; \
+	{ echo $$verdict; printf '%-4s %-10s seed %s: ' $(table_run_variant) $(table_run_test) $(table_run_seed); \
+	  if [ $$verdict = pass ]; then echo pass; else echo "FAIL (exit $$rc)"; fi; } > $@.tmp
+	@mv $@.tmp $@
+
+# the scrub runs take a minute each, so they start first
+table-test: $(filter %/scrub-1.result,$(TABLE_RESULTS)) $(TABLE_RESULTS)
 	@if $(TABLE_BUILD)/sim4x4/Vtable_engine +test=random +seed=1 +count=500 +plant=300 \
 	    > $(TABLE_BUILD)/sim4x4/plant.log 2>&1 || ! grep -q '^FAIL' $(TABLE_BUILD)/sim4x4/plant.log; \
 	then echo "planted wrong decision not caught"; exit 1; else echo "planted wrong decision caught"; fi
 	@if $(TABLE_BUILD)/sim4x4/Vtable_engine +test=pending +seed=1 +plant=0 \
 	    > $(TABLE_BUILD)/sim4x4/plant-pending.log 2>&1 || ! grep -q '^FAIL' $(TABLE_BUILD)/sim4x4/plant-pending.log; \
 	then echo "planted wrong queue not caught"; exit 1; else echo "planted wrong queue caught"; fi
-	@status=0; \
-	for variant in 4x4 2x6; do for test in $(TABLE_TESTS); do for seed in $(TABLE_SEEDS); do \
-	  timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=$$test +seed=$$seed \
-	    > $(TABLE_BUILD)/sim$$variant/$$test-$$seed.log 2>&1; rc=$$?; \
-	  printf '%-4s %-10s seed %s: ' $$variant $$test $$seed; \
-	  if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/$$test-$$seed.log; \
-	  then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
-	done; done; \
-	timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=scrub +seed=1 \
-	  > $(TABLE_BUILD)/sim$$variant/scrub-1.log 2>&1; rc=$$?; \
-	printf '%-4s %-10s seed 1: ' $$variant scrub; \
-	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/scrub-1.log; \
-	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
-	timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=control +seed=1 +count=2 \
-	  > $(TABLE_BUILD)/sim$$variant/control-1.log 2>&1; rc=$$?; \
-	printf '%-4s %-10s seed 1: ' $$variant control; \
-	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/control-1.log; \
-	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
-	timeout 600 $(TABLE_BUILD)/sim$$variant/Vtable_engine +test=pending +seed=1 \
-	  > $(TABLE_BUILD)/sim$$variant/pending-1.log 2>&1; rc=$$?; \
-	printf '%-4s %-10s seed 1: ' $$variant pending; \
-	if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/pending-1.log; \
-	then echo pass; else echo "FAIL (exit $$rc)"; status=1; fi; \
-	done; exit $$status
+	$(call list_results,$(TABLE_RESULTS))
 
 # a full token bucket of create session requests and responses, back to back
 # from every lane; each lane must be taken within 60 clocks. This fails while
@@ -95,6 +96,10 @@ table-control: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_
 	  if [ $$rc -eq 0 ] && grep -q ' passed: 0 failures' $(TABLE_BUILD)/sim$$variant/burst-1.log; \
 	  then echo "$$variant control burst: pass"; else echo "$$variant control burst: FAIL (exit $$rc)"; status=1; fi; \
 	done; exit $$status
+
+# made here, because the nested make of known-misses would build them again
+# beside this one
+known-misses: $(TABLE_BUILD)/sim4x4/Vtable_engine $(TABLE_BUILD)/sim2x6/Vtable_engine
 
 # out-of-context place and route at 120 MHz, a third above the core clock
 $(TABLE_BUILD)/ooc/table_engine.json: $(TABLE_RTL)

@@ -11,8 +11,11 @@ TOP_RTL = $(shell $(PYTHON) -c "import sys; sys.path.insert(0, 'tests/top'); imp
 
 test: test-top-checker test-top-all
 
+# a folder of its own for the checker's temporary logs, because other pytest
+# sessions run beside it
 test-top-checker:
-	$(TOP_PYTEST) tests/top/test_checker.py tests/top/test_table_reach.py
+	mkdir -p $(BUILD)/pytest
+	$(TOP_PYTEST) --basetemp=$(BUILD)/pytest/$@ tests/top/test_checker.py tests/top/test_table_reach.py
 
 test-top:
 	$(TOP_PYTEST) tests/top/test_top.py -k "$(VARIANT)"

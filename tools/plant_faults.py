@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -146,56 +147,68 @@ def draw(args):
     print(f"drew {added} rows; table has {len(rows)}")
 
 
+def plant(row, work, args):
+    """One row on its own copy of the tree: whether its check failed, and the lines to print."""
+    copy = work / f"fault{row['id']}"
+    if copy.exists():
+        shutil.rmtree(copy)
+    tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True)
+    for name in tracked.stdout.split("\n"):
+        if name and (ROOT / name).is_file():
+            target = copy / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(ROOT / name, target)
+    try:
+        path, lines, index = locate(copy, row)
+    except RuntimeError as error:
+        return False, [f"FAULT-ERROR {error}"]
+    source = lines[index]
+    changed = mutate(code_part(source) if path.suffix == ".sv" else source, row["operator"])
+    if changed is None:
+        return False, [f"FAULT-ERROR fault {row['id']}: operator {row['operator']} no longer applies"]
+    if path.suffix == ".sv" and "//" in source:
+        changed += "//" + source.split("//", 1)[1]
+    lines[index] = changed
+    path.write_text("\n".join(lines))
+    command = row["check"].replace("{src}", str(copy))
+    result = subprocess.run(command, shell=True, cwd=copy, capture_output=True, text=True,
+                            timeout=args.timeout)
+    if result.returncode != 0:
+        report = (True, [f"fault {row['id']} caught: {row['path']}: {row['operator']} by `{row['check']}`"])
+    else:
+        report = (False, [f"FAULT-MISSED {row['id']}: {row['path']}: {row['operator']} on `{row['anchor']}`",
+                          result.stdout[-2000:]])
+    if not args.keep:
+        shutil.rmtree(copy)
+    return report
+
+
 def run(args):
     rows = read_table()
     if not rows:
         print("no planted faults in the table", file=sys.stderr)
         return 1
     work = Path(args.work)
-    caught = missed = 0
+    chosen = []
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
         if row["note"].startswith("equivalent"):
             print(f"fault {row['id']}: listed as equivalent, not run ({row['note']})")
             continue
-        copy = work / f"fault{row['id']}"
-        if copy.exists():
-            shutil.rmtree(copy)
-        tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True)
-        for name in tracked.stdout.split("\n"):
-            if name and (ROOT / name).is_file():
-                target = copy / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(ROOT / name, target)
-        try:
-            path, lines, index = locate(copy, row)
-        except RuntimeError as error:
-            print(f"FAULT-ERROR {error}")
-            missed += 1
-            continue
-        source = lines[index]
-        changed = mutate(code_part(source) if path.suffix == ".sv" else source, row["operator"])
-        if changed is None:
-            print(f"FAULT-ERROR fault {row['id']}: operator {row['operator']} no longer applies")
-            missed += 1
-            continue
-        if path.suffix == ".sv" and "//" in source:
-            changed += "//" + source.split("//", 1)[1]
-        lines[index] = changed
-        path.write_text("\n".join(lines))
-        command = row["check"].replace("{src}", str(copy))
-        result = subprocess.run(command, shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=args.timeout)
-        if result.returncode != 0:
+        chosen.append(row)
+
+    # rows run side by side, each on its own copy; a time-out raises and fails the run
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        reports = list(pool.map(lambda row: plant(row, work, args), chosen))
+    caught = missed = 0
+    for found, lines in reports:
+        for line in lines:
+            print(line)
+        if found:
             caught += 1
-            print(f"fault {row['id']} caught: {row['path']}: {row['operator']} by `{row['check']}`")
         else:
             missed += 1
-            print(f"FAULT-MISSED {row['id']}: {row['path']}: {row['operator']} on `{row['anchor']}`")
-            print(result.stdout[-2000:])
-        if not args.keep:
-            shutil.rmtree(copy)
     print(f"faults: {caught} passed, {missed} failed")
     return 0 if missed == 0 and caught >= 3 else 1
 
@@ -211,6 +224,7 @@ def main():
     running.add_argument("--only", nargs="*")
     running.add_argument("--keep", action="store_true")
     running.add_argument("--timeout", type=int, default=1200)
+    running.add_argument("--jobs", type=int, default=1, help="rows at once")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -18,13 +18,22 @@ class Pool:
     def __init__(self, wanted):
         self.executor = ThreadPoolExecutor(max_workers=JOBS)
         self.builds = {}
-        for variant in dict.fromkeys(variant for _, variant in wanted):
-            try:
-                bench.binary(variant)
-            except bench.BenchError as error:
-                self.builds[variant] = str(error)
+        variants = list(dict.fromkeys(variant for _, variant in wanted))
+        # the variants are built side by side before any case starts
+        with ThreadPoolExecutor(max_workers=max(1, len(variants))) as builders:
+            for variant, error in zip(variants, builders.map(self.build, variants)):
+                if error:
+                    self.builds[variant] = error
         self.futures = {key: self.executor.submit(runner.run, *key) for key in wanted
                         if key[1] not in self.builds}
+
+    @staticmethod
+    def build(variant):
+        try:
+            bench.binary(variant)
+        except bench.BenchError as error:
+            return str(error)
+        return None
 
     def result(self, name, variant):
         if variant in self.builds:

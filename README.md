@@ -56,6 +56,14 @@ and every pad placed). Placement, routing, timing and the bitstream are made
 by `make implement`, outside CI, because one placement and routing takes 40
 minutes to several hours.
 
+`.ci/run` shares the cores that `nproc` reports between the two halves. Two
+are left to synthesis and packing, up to ten to the top-level cases
+(`NPB_TOP_JOBS`), and the rest to `make -j --output-sync` for the other checks,
+so that each check's output is printed in one piece when it ends. The table
+engine and pending queue manager suites make each run a target of its own and
+list every verdict at the end, and the planted faults run three at a time,
+each on its own copy of the tree.
+
 | Target | What it runs |
 |---|---|
 | `make ci` | everything CI runs |
@@ -143,7 +151,6 @@ Every item here is also in the known issues below.
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Release runs on four seeds | not made | |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 72ac443 with an empty HOME passed in 1,581 s (26 min 21 s), with one full-size route and two long top-level cases running beside it on the 15-core machine | `.ci/run` |
 
 ## Known issues
 
