@@ -93,13 +93,12 @@ each on its own copy of the tree.
 
 ## Status
 
-The figures below come from the run records that they name, each of which
-names its commit, or from the commands named on the tree of 72ac443, on
-which `.ci/run` was last run. The line coverage is of 759f953; the netlist
-smoke test was last run on 7574154, and the four-state run on 9d0439e. The full-size
-routes of this day are in runs/2026-12-23-routes: the 2x6 routes of 261ee56
-and 9587e23 finished, the latter with every clock met, and the 4x4 routes of
-7574154 and 992b683 did not. No route of the present tree has been made.
+Release 1.0 is cb9e15e (see Release 1.0 below). The figures below come from
+the run records that they name, each of which names its commit, or from the
+commands named. `.ci/run` was last run on a fresh clone of 95e3188, which
+differs from cb9e15e only in CI scheduling, a test gate and documents. The RTL
+has not changed since 9d0439e, so a figure of 9d0439e, ac46915, 1567ecc or
+cb9e15e is one of the release RTL. The release run is runs/2026-12-23-release.
 
 ### Met
 
@@ -110,32 +109,34 @@ and 9587e23 finished, the latter with every clock met, and the 4x4 routes of
 | Session table RTL follows the chosen table (all six insert steps, stash return), replayed by the checker | the top-level checker replays `CHURN_OPTIONS`; six cases reach hit moves, insert step 2, guest removal, two relocations and the stash return, and a reach check fails a case that does not | runs/2026-12-23-table-steps, runs/2026-12-23-table-cases |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 124 of 126 runs pass, and the other two are the strict expected failure freed_session_reserved (known issue 8); stash_return (`make test-top-long`) passes in both variants | `make test-top-all` in `.ci/run` |
+| Top-level testbench against the model, both variants | 124 of 126 runs pass (CI of 95e3188), and the other two are the strict expected failure freed_session_reserved (known issue 8); stash_return (`make test-top-long`) passes in both variants | `make test-top-all` in `.ci/run` |
 | Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants | `make test-top-all` |
 | Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us; passes in both variants on 9d0439e | `make test-top-long`, runs/2026-12-23-pending-lock |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 44.1 clocks an enqueue and 44.9 a released record alone; 53.9 clocks of lock a frame with both at once | `make pending-rate` (in CI), runs/2026-12-23-pending-lock |
-| Full pending store, two taps of 1518-byte pending frames for 16 ms | passes in both variants, RECORD_DROPS and EARLY_TIMEOUTS exact | `make test-top-long`, runs/2026-12-22-pending-drain |
+| Full pending store, two taps of 1518-byte pending frames for 16 ms | passes in both variants on the release RTL, RECORD_DROPS and EARLY_TIMEOUTS exact | `make test-top-long`, runs/2026-12-23-release |
 | Lossless at line rate on every tap, 64-byte and 1518-byte bound frames, 2 ms | no drop in either variant | runs/2026-12-22-release-rates |
 | Bound 1518-byte frame through an idle analyzer (40 us) | 26.09 us behind the R10 burst (4x4), 26.08 us (2x6) | runs/2026-12-23-boundaries |
 | Control rate beside the worst user mix, and above it with counted drops | passes in both variants | runs/2026-12-22-release-rates |
 | Rebind within 1 ms of a link loss | every old session moved 18.2 us after the loss at line rate (top level); a full map 932 us (4x4, three lost) and 987 us (2x6, five lost) | runs/2026-12-22-release-rates, runs/2026-12-23-release-checks |
 | Every SRAM output, tristate and input register in an I/O cell on sram_clk | 61 + 36 + 36 and the forwarding ODDRX1F | runs/2026-12-21-sram-ooc |
 | SRAM controller out of context (120 / 177 MHz) | core side 170.62, SRAM side 199.20 worst of three seeds; on its own pins 150.58 and 190.88 | runs/2026-12-23-sram-margin |
-| SRAM efficiency of the budget's mixes, combined and offered at their word rates (70% floor) | 88.70% to 93.75%, strict alternation 90.91% | `make sram-rate` (in CI), runs/2026-12-23-sram-margin |
-| sram_core_clk in the full device | 160.90 MHz (2x6, 261ee56), 118.01 at a838750 | runs/2026-12-23-routes |
+| SRAM efficiency of the budget's mixes, combined and offered at their word rates | 88.72% to 93.75%, every 4x4 mix above its 85.73% gate and every 2x6 mix above 78.91%; strict alternation 90.91% | `make sram-rate` (in CI) |
+| sram_core_clk in the full device | 158.65 to 175.99 MHz (2x6, cb9e15e, seeds 2 to 4) | runs/2026-12-23-release |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz), with registered boundaries | 133.64 and 140.45 (4 analyzers) / 140.77 (6) MHz worst of three seeds | runs/2026-12-23-boundaries |
 | Parser lane at 1 Gb/s with GTPv2-C elements of 0 and 1 bytes | 2 clocks an element; no overrun in either variant | `make lane-line-rate` (in CI), runs/2026-12-22-lane-rate |
 | Pending queue manager out of context (120 MHz) | 125.64 MHz (4x4) and 123.35 MHz (2x6) worst of seeds 1 to 3 | runs/2026-12-23-pending-lock |
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
-| Line coverage of the RTL by the top-level testbench (90 %) | 92.6 % of 6,293 lines on 759f953 | `make coverage` |
+| Line coverage of the RTL by the top-level testbench (90 %) | 92.8 % of 6,489 lines on the release RTL (1567ecc) | `make coverage`, runs/2026-12-23-release |
 | Four-state run under Icarus, no unknown control output after reset | passes in both variants on 9d0439e | `make test-top-xcheck` |
-| Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on 7574154; flow_hash passes in 4x4 on 9d0439e | `make test-top-netlist`, runs/2026-12-23-release-checks |
+| Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on the release RTL (1567ecc) | `make test-top-netlist`, runs/2026-12-23-release |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
-| Every asynchronous pin and clock crossing within its routed bound | 18 inputs, 19 outputs (host_irq_n added), 356 crossing nets, worst 1.78 ns | runs/2026-12-23-routes |
+| Every asynchronous pin and clock crossing within its routed bound | 18 inputs (worst 7.85 ns), 19 outputs (worst 8.71 ns), 359 crossing nets (worst 1.69 ns), 2x6 seeds 2 to 4 of cb9e15e | runs/2026-12-23-release |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
+| Full-length rate cases of a release, both variants | 18 of 18 pass on the release RTL (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s, with eight full-size routes beside it | `.ci/run` |
 
 ### Open
 
@@ -143,14 +144,33 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| core_clk at 90 MHz in the full device, both variants, two seeds | 2x6: 91.08 MHz at 9587e23 seed 1, every clock met and the bitstream packed, one seed only and not the present tree; 4x4: 82.05 MHz (4a22f03), no 4x4 route finished since | runs/2026-12-23-routes |
+| core_clk at 90 MHz in the full device, both variants, two seeds | 2x6: met on seeds 2, 3 and 4 of cb9e15e (90.85, 93.06, 92.39 MHz), 89.20 MHz on the committed seed 1; 4x4: no route finished (96.4% core fill), 82.05 MHz at 4a22f03 | runs/2026-12-23-release |
 | Table engine out of context (120 MHz) | 103.82 / 102.21 / 105.08 MHz on seeds 1 to 3 | runs/2026-12-23-engine-reads |
-| Every unit output from a register | 6 of the table engine's output ports at 759f953, 3 of them registered since (not re-checked); every other unit and every region's read data from a register | `make boundaries` |
-| Logic near 51,000 LUTs | 48,368 LUT4 after synthesis in 4x4 at 992b683; 64,707 TRELLIS_COMB placed in 2x6 at 261ee56 | runs/2026-12-23-routes |
+| Every unit output from a register | 3 table engine output ports on the release RTL (pending_report_ready, scrub_sram_request and its valid); every other unit and every region's read data from a register | `make boundaries`, runs/2026-12-23-release |
+| Logic near 51,000 LUTs | 72,643 LUT4 total (4x4) and 67,532 (2x6) at ac46915; 72,777 and 68,306 TRELLIS_COMB packed | runs/2026-12-23-utilization |
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
-| Release runs on four seeds | not made | |
+| Release runs on four seeds | 2x6 seeds 2 to 4 meet every clock and are packed; 2x6 seed 1 89.20 MHz; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release |
+
+## Release 1.0
+
+Release 1.0 is commit cb9e15e. Its release run is `make implement` from a
+fresh clone with an empty build folder, both variants on seeds 1 to 4
+(runs/2026-12-23-release).
+
+Met in the release: the 2x6 variant meets every clock, setup and hold, on
+seeds 2, 3 and 4 (core_clk 90.85, 93.06 and 92.39 MHz), with every report
+check passed and the bitstreams packed; the full-length rate cases, the
+netlist smoke test with a case that binds, pends and releases, and 92.8% line
+coverage on the release RTL; CI in 626 s.
+
+Open in the release, each with its best figure and cause in the known
+issues: the 4x4 variant does not route (its core fills 96.4% of the core
+region, known issue 1); the committed 2x6 seed 1 reaches 89.20 MHz; the table engine reaches 102 to 105 MHz out of context
+against 120; three engine outputs are not registered; the worst binding
+message takes 39.3 us against 3.00 us; no SRAM mix fits the 70% floor; the
+control burst takes 495 clocks against 60.
 
 ## Known issues
 
@@ -173,24 +193,20 @@ Every item here is also in the known issues below.
    session map's hash index, where no unit is meant to need a multiplier.
    Router2 diverged in every setting tried (runs/2026-12-22-routing), so the
    flow uses router1.
-2. core_clk is closed in one route only: the 2x6 variant of 9587e23 on seed
-   1 meets every clock (core_clk 91.08 MHz, sram_core_clk 171.29, no hold
-   violation, 13,075 s of router1) and its bitstream packs; no other seed and
-   no later tree was routed. The 2x6 route of 261ee56 reached 86.77 MHz, its worst path the table stash's key compare and
-   first-match chain (11.52 ns, 9.33 ns of it routing); 89.76 MHz at
-   a838750, before the table steps. No 4x4 route has finished since 4a22f03
-   (82.05 MHz); the 4x4 routes of 992b683 were stopped unfinished after
-   about two hours of router1, and the present tree has not been routed. The
-   table engine reaches 103.82 / 102.21 / 105.08 MHz out of context against
-   120 MHz, every seed ending in the prefetch take of `X_KEY_MIX` (about 8 ns
-   of routing); the parser lane fails 120 MHz on one seed of six (119.73).
-   `make boundaries` listed six of the table engine's output ports as not
-   coming from a register at 759f953; analyzer_live, flush_busy and the
-   pending resolve ready were registered in 0500451, and the pending report
-   ready (combinational from the report's valid) and the scrubber's SRAM
-   request (decoded from its state) remain, so the check still fails. It
-   was not run again on the present tree. Every other unit output, and the
-   read data of every region, comes from a register.
+2. core_clk is met in the 2x6 variant of cb9e15e on seeds 2, 3 and 4
+   (90.85, 93.06 and 92.39 MHz, every other clock met, no hold violation,
+   5,156 to 6,853 s of router1, bitstreams packed), but not on the committed
+   seed 1 (89.20 MHz, worst path egress queue 0's reserved count to its drop
+   counter, 11.21 ns with 7.87 ns of routing). Seed 2's worst core_clk
+   path runs from a parser lane's output valid to the crossbar's release
+   busy register (11.01 ns, 8.81 ns of routing), so the margin is under 1%.
+   No 4x4 route has finished since 4a22f03 (82.05 MHz): the four 4x4 routes
+   of cb9e15e had 60,608 to 85,492 wires overused after about 9,200 s, and
+   a 4x4 route with narrower shell regions (93.2% core fill) 43,945 after
+   11,249 s (known issue 1). The table engine reaches 103.82 / 102.21 /
+   105.08 MHz out of context against 120 MHz, every seed ending in the
+   prefetch take of `X_KEY_MIX` (about 8 ns of routing); the parser lane
+   fails 120 MHz on one seed of six (119.73).
 3. A burst of 64 control messages a lane is not taken within 60 clocks: the
    longest lane wait is 495 clocks in 4x4 and 249 in 2x6 on 9d0439e, and a
    message of the burst takes 95 to 98 clocks to execute on average. This
@@ -297,8 +313,11 @@ Every item here is also in the known issues below.
     word when a read meets a write of the other port in one clock edge, which
     only shows when both ports share a clock; the asynchronous transmit FIFOs
     are not covered by that rule.
-16. The release runs on four seeds of both variants have not been made, and
-    no bitstream of the present tree has been packed.
+16. In the release run of cb9e15e 2x6 seeds 2 to 4 meet every clock and are
+    packed, 2x6 seed 1 misses core_clk at 89.20 MHz, and the four 4x4
+    routes had not finished when it was recorded
+    (runs/2026-12-23-release). The packed bitstreams were not loaded into a
+    device.
 17. The SRAM read window has 0.56 ns of setup and 0.54 ns of hold margin on
     assumed datasheet figures; the two add to 1.10 ns at any phase of the
     forwarded clock (261 degrees centres them). The controller's cross-client
@@ -318,11 +337,11 @@ Every item here is also in the known issues below.
     measured; its counters take one event a clock.
 21. CI does not place or route; one placement and routing takes 40 minutes
     or more, so it runs in `make implement` outside CI. `.ci/run` from a
-    fresh clone of 72ac443 with an empty HOME passed in 1,581 s, over the
-    twenty-minute aim, with a full-size route and two long top-level cases
-    running on the same machine; it was not timed on an idle machine. The
-    synthesis and packing half (`make ci-implement`) takes about 400 s of it
-    and the top-level suite 457 s.
+    fresh clone of 95e3188 with an empty HOME passed in 626 s, with eight
+    full-size routes running on the same machine; it was not timed on an
+    idle machine. A pending unit run that prints 0 passed and 0 failed and
+    exits 0 counts as a pass, and a planted fault that times out leaves its
+    make running until it ends.
 22. The egress VLAN tag of the release after the first is not built.
 23. Flat synthesis of the 4x4 core dropped one or two egress queues' block
     RAM in three trees of 2026-12-22 (cause not found). The egress queues are
