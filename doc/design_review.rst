@@ -34,7 +34,7 @@ C1 to C16 and S1 to S10 it is the present result. A result given on 9beb111
 was run on that commit and is listed in run 2026-12-23-review-status, and
 every other figure names the run that made it. The RTL has not changed since
 9d0439e, so a figure of 9d0439e, ac46915 or 72ac443 is one of the present RTL.
-The last CI run, of 72ac443, passed 124 of the 126 top-level runs, and the
+The last CI run, from a fresh clone of 95e3188, passed 124 of the 126 top-level runs, and the
 other two are the strict expected failure ``freed_session_reserved`` in both
 variants. An entry marked not run was not run on the present tree, and the
 figure beside it comes from the run it names. An entry marked planned does not
