@@ -20,7 +20,7 @@ RTL_PACKAGES := rtl/pkg/npb_pkg.sv rtl/pkg/gtp_pkg.sv \
 RTL_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
 IMPL_DIR := $(BUILD)/shell
 
-.PHONY: synth pack pnr implement ooc-mac lpf
+.PHONY: synth pack fill pnr implement ooc-mac lpf
 
 lpf: constraints/npb.lpf
 
@@ -43,6 +43,17 @@ $(IMPL_DIR)/%/pack/nextpnr.log: $(IMPL_DIR)/%/npb_top.json constraints/npb.lpf
 	mv $(@D)/pack.log $@
 
 pack: $(IMPL_DIR)/$(VARIANT)/pack/nextpnr.log
+
+# the fill of each floorplan region after packing, without placing
+$(IMPL_DIR)/%/fill.txt: $(IMPL_DIR)/%/npb_top.json constraints/npb.lpf flow/floorplan.py flow/regions.py flow/region_fill.py
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf constraints/npb.lpf --pre-place flow/floorplan.py \
+	  --pre-place flow/region_fill.py > $(@D)/fill.out 2>&1 || { tail -20 $(@D)/fill.out; exit 1; }
+	grep '^region_fill: ' $(@D)/fill.out > $@.tmp
+	test "$$(grep -c ' fill ' $@.tmp)" = 5
+	mv $@.tmp $@
+	cat $@
+
+fill: $(foreach v,$(VARIANTS),$(IMPL_DIR)/$(v)/fill.txt)
 
 # place and route, one variant and seed
 define pnr_rule
