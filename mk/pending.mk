@@ -153,10 +153,12 @@ pending-lock-wait-full: $(PENDING_BUILD)/full/Vtb_pending
 known-misses: $(PENDING_BUILD)/full/Vtb_pending
 
 # planted faults of the manager, each built into the small testbench, and the
-# cases that must fail on them (outside CI)
+# cases that must fail on them, by a FAIL line or an assertion of the RTL
+# (outside CI)
 PENDING_FAULTS := ahead_header:ahead_stale ahead_header:ahead_activated ahead_link:ahead_stale \
                   ahead_link:ahead_activated restart_sweep:restart_sweep fresh_mark:fresh_queue \
-                  opening_mark:fresh_queue answer_session:rebind
+                  opening_mark:fresh_queue answer_session:rebind answer_bypass:parity_paths \
+                  answer_bypass:tail_restart
 
 $(PENDING_BUILD)/fault-%/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES) sim/pending/plant_fault.py
 	rm -rf $(@D)
@@ -171,7 +173,7 @@ pending-faults: $(foreach f,$(sort $(foreach e,$(PENDING_FAULTS),$(firstword $(s
 	  fault=$${entry%%:*}; test=$${entry#*:}; log=$(PENDING_BUILD)/fault-$$fault/$$test.log; \
 	  timeout 1200 $(PENDING_BUILD)/fault-$$fault/Vtb_pending +only=$$test > $$log 2>&1; rc=$$?; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
-	  if [ $$rc -ne 0 ] && grep -q '^FAIL' $$log; then verdict=caught; else verdict="not caught"; status=1; fi; \
+	  if [ $$rc -ne 0 ] && grep -q -e '^FAIL' -e 'Assertion failed' $$log; then verdict=caught; else verdict="not caught"; status=1; fi; \
 	  printf '%-13s %-16s %s: %s (exit %s)\n' $$fault $$test "$$verdict" "$${result:-no result}" $$rc; \
-	  grep '^FAIL' $$log | sed 's/ (cycle [0-9]*)//' | sort | uniq -c | sort -rn | head -3; \
+	  grep -e '^FAIL' -e 'Assertion failed' $$log | sed -e 's/ (cycle [0-9]*)//' -e 's/^\[[0-9]*\] //' | sort | uniq -c | sort -rn | head -3; \
 	done; exit $$status

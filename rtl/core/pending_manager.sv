@@ -639,16 +639,33 @@ module pending_manager
   end
 
   // drain answers; at most one drain end is outstanding for each active entry
+  // the FIFO is a block RAM read at the head after its pop, with the output
+  // registered again, so a read serves the take two clocks later. An answer
+  // can be taken two clocks after its write, and when its write met its own
+  // read, the answer is taken from a copy of the write instead.
+  (* ram_style = "block", no_rw_check *)
   logic [16:0] answer_fifo [ACTIVE];
   logic [5:0]  answer_head;
   logic [5:0]  answer_tail;
   logic [6:0]  answer_count;
   logic        answer_pop;
   logic        answer_any;
+  logic [16:0] answer_read;
+  logic [16:0] answer_front;
+  logic [1:0]  answer_met;
+  logic [16:0] answer_written [2];
+  logic [16:0] answer_take;
+
+  assign answer_take = answer_met[1] ? answer_written[1] : answer_front;
 
   always_ff @(posedge clk) begin
     if (pending_drain_answer_valid)
       answer_fifo[answer_tail] <= {pending_drain_answer_queue, pending_drain_answer_done};
+    answer_read       <= answer_fifo[answer_head + 6'(answer_pop)];
+    answer_front      <= answer_read;
+    answer_met        <= {answer_met[0], pending_drain_answer_valid && answer_tail == answer_head + 6'(answer_pop)};
+    answer_written[0] <= {pending_drain_answer_queue, pending_drain_answer_done};
+    answer_written[1] <= answer_written[0];
     if (reset) begin
       answer_head  <= '0;
       answer_tail  <= '0;
@@ -2245,7 +2262,9 @@ module pending_manager
   // ready toward the lanes comes from the registered fill alone. This keeps
   // the SRAM ready and the stream state out of the lanes' read enables,
   // which are placed far from the SRAM client port.
+  (* ram_style = "logic" *)
   stream64_t   intake_data   [2];
+  (* ram_style = "logic" *)
   logic [15:0] intake_number [2];
   logic        intake_head;
   logic        intake_tail;
@@ -2336,8 +2355,11 @@ module pending_manager
   logic [1:0]        set_fresh;
   logic [19:0]       set_desc_pair [2];
   logic [19:0]       set_tail_pair [2];
+  (* ram_style = "logic" *)
   logic [17:0]       set_tail_unit [2];
+  (* ram_style = "logic" *)
   queue_descriptor_t set_descriptor [2];
+  (* ram_style = "logic" *)
   logic [69:0]       set_tail_data [2];
   logic              front_take;
   logic              set_release;
@@ -3033,9 +3055,9 @@ module pending_manager
             release_hot <= release_at(R_SETTLE);
             release_return <= release_at(R_START);
           end else if (job_answer) begin
-            {release_queue, release_flag} <= answer_fifo[answer_head];
+            {release_queue, release_flag} <= answer_take;
             answer_pop           <= 1'b1;
-            release_info_address <= answer_fifo[answer_head][16:1];
+            release_info_address <= answer_take[16:1];
             release_return       <= release_at(R_ANSWER_LOOK);
             release_hot          <= release_at(R_INFO);
           end else if (job_bind) begin
@@ -3568,6 +3590,15 @@ module pending_manager
                || (enqueue_early ? set_desc[enqueue_set] == F_GOT : enqueue_got)))
         $error("pending_manager: descriptor used before it came");
     end
+`endif
+
+`ifndef SYNTHESIS
+  // the drain answer taken is the head, and a read that met a write of the
+  // head is never used
+  always_ff @(posedge clk)
+    if (!reset && release_hot[R_IDLE] && grant[RELEASE] && !ring_held && !job_start && job_answer
+        && answer_take != answer_fifo[answer_head])
+      $error("pending_manager: drain answer taken from a stale read");
 `endif
 
   // register file

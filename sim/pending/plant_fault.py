@@ -50,6 +50,12 @@ FAULTS = {
          "                          && stage_answer.session == entry.session;",
          "key_answer         <= stage_answer.valid && stage_answer.index == release_index;"),
     ],
+    # a drain answer taken two clocks after its write comes from the block
+    # RAM read that met the write
+    "answer_bypass": [
+        ("assign answer_take = answer_met[1] ? answer_written[1] : answer_front;",
+         "assign answer_take = answer_front;"),
+    ],
     # the restart of an active queue leaves the sweep's round running
     "restart_sweep": [
         ("release_rescan || enqueue_head_moved;", "release_rescan;"),
