@@ -105,6 +105,64 @@ module table_intake
     if (reset) grant_valid <= 1'b0;
   end
 
-  assign granted = held[grant];
+  // with more than two lanes the granted request is the OR of one copy a
+  // lane, which its flip-flop reset clears unless that lane is next. The copy
+  // is loaded in the clock before a take and again in the take clock, when
+  // next_grant still names the taken lane and its register has not changed,
+  // so it holds the request for the take and the control queue write after it.
+  if (TAPS > 2) begin : shared
+    engine_request_t [TAPS-1:0] presented;
+    logic [TAPS-1:0]            chosen;
+    logic [TAPS-1:0]            staying;
+
+    // the lane that next_grant will name, a clock early so that a register
+    // drives the wide reset nets. A waiting lane that is not taken stays
+    // older than every arrival, so it is the oldest of those or, when none
+    // stays, the lowest arriving lane.
+    assign staying = held_valid & ~taken;
+
+    always_ff @(posedge clk) begin
+      chosen <= '0;
+      for (int l = TAPS - 1; l >= 0; l--) begin
+        logic oldest;
+        oldest = staying[l];
+        for (int j = 0; j < TAPS; j++)
+          if (j != l && staying[j] && !older[l*TAPS + j]) oldest = 1'b0;
+        if (oldest) chosen <= TAPS'(1) << l;
+      end
+      if (staying == '0)
+        for (int l = TAPS - 1; l >= 0; l--)
+          if (arriving[l]) chosen <= TAPS'(1) << l;
+      if (reset) chosen <= '0;
+    end
+
+    always_ff @(posedge clk)
+      for (int l = 0; l < TAPS; l++)
+        if (chosen[l])
+          presented[l] <= held[l];
+        else
+          presented[l] <= '0;
+
+    always_comb begin
+      granted = '0;
+      for (int l = 0; l < TAPS; l++)
+        granted = granted | presented[l];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!reset && chosen != (next_grant_valid ? TAPS'(1) << next_grant : '0))
+        $error("table_intake: chosen lane differs from next_grant %0d", next_grant);
+`endif
+  end else begin : selected
+    assign granted = held[grant];
+  end
+
+`ifndef SYNTHESIS
+  // the copies against the select they replace
+  always_ff @(posedge clk)
+    if (!reset && (take || took) && granted != held[grant])
+      $error("table_intake: granted request differs from lane %0d", grant);
+`endif
 
 endmodule
