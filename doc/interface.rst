@@ -371,6 +371,15 @@ clears it asynchronously, and rises one clock after the core side has seen the
 reset end. A word taken into the skid counts as written into the FIFO, so a
 reset empties the skid with the FIFO.
 
+The ordered path from the pending queue manager to the table engine follows
+the same rule. The manager offers a logged report or a drain end
+(``pending_report_valid`` and its fields) from its output register, and
+``pending_report_ready`` is a register of the engine. The engine lands each
+report in one register and acts on it there, one clock after the manager
+hands it over. A logged report is always served in its first clock in that
+register, so the ready stays high through a run of logged reports and is low
+only while a drain end waits in the register or the engine is in reset.
+
 Contention
 ----------
 

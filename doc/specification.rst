@@ -1013,9 +1013,10 @@ manager's), offers the first of them, and gives its own users a registered
 room flag as ready. The controller lands each client's request in two
 registers of that client before its arbiter, and its ``request_ready`` is the
 registered room flag of those two. Responses and ``restart`` leave the
-controller from registers. The scrubber forms its request from its state,
-and the clients use responses and ``restart`` in logic before their
-registers.
+controller from registers. The scrubber's request and valid are registered
+from the sweep state that each clock enters, so they change in the clock in
+which the state changes. The clients use responses and ``restart`` in logic
+before their registers.
 
 ==============================  ==============================================
 Stage                           Registers and timing

@@ -231,12 +231,29 @@ module egress_queue
   end
 
   // counters
+  // each event is registered and counted a clock later, to keep the
+  // admission compare and the transmit fifo's ready off the 32-bit carry chains
   logic [31:0] tx_frames;
   logic [31:0] tx_bytes;
   logic [31:0] drops;
   logic [2:0]  word_bytes;
+  logic        frame_sent;
+  logic [2:0]  bytes_sent;
+  logic [1:0]  drops_seen;
 
   assign word_bytes = (tx_data.last && tx_data.bytes != 2'd0) ? {1'b0, tx_data.bytes} : 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_sent <= 1'b0;
+      bytes_sent <= '0;
+      drops_seen <= '0;
+    end else begin
+      frame_sent <= tx_fire && tx_data.last;
+      bytes_sent <= tx_fire ? word_bytes : 3'd0;
+      drops_seen <= 2'(drop_frame) + 2'(record_drop);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -244,11 +261,10 @@ module egress_queue
       tx_bytes  <= '0;
       drops     <= '0;
     end else begin
-      if (tx_fire && tx_data.last)
+      if (frame_sent)
         tx_frames <= tx_frames + 1'b1;
-      if (tx_fire)
-        tx_bytes <= tx_bytes + 32'(word_bytes);
-      drops <= drops + 32'(drop_frame) + 32'(record_drop);
+      tx_bytes <= tx_bytes + 32'(bytes_sent);
+      drops    <= drops + 32'(drops_seen);
     end
   end
 

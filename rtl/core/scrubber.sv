@@ -134,6 +134,10 @@ module scrubber
     return state == SLOT_BOUND || state == SLOT_SPARE;
   endfunction
 
+  function automatic logic reading(input sweep_t state);
+    return state == T_READ0 || state == T_READ1 || state == T_HOME_READ0 || state == T_HOME_READ1;
+  endfunction
+
   function automatic slot_t cleared(input logic overflow);
     slot_t c;
     c = '0;
@@ -156,12 +160,16 @@ module scrubber
   assign home_slot = home_slots[home_index];
   assign checked_generation = (sweep == T_HOME_SESSION) ? home_slot.generation : slot.generation;
 
+  // the request is registered from the state that the clock enters, so that
+  // it leaves for the sram region from flip-flops in the clock the state
+  // begins. Mix and bucket never change in a clock that enters a read.
+  logic [17:0] request_bucket;
+  logic        request_odd;
+
   assign sram_request.write = 1'b0;
-  assign sram_request.pair  = {1'b0, (sweep == T_HOME_READ0 || sweep == T_HOME_READ1) ? mix[17:0] : bucket,
-                               sweep == T_READ1 || sweep == T_HOME_READ1};
+  assign sram_request.pair  = {1'b0, request_bucket, request_odd};
   assign sram_request.wdata = '0;
-  assign sram_request.tag   = {5'd0, sweep == T_READ1 || sweep == T_HOME_READ1};
-  assign sram_request_valid = sweep == T_READ0 || sweep == T_READ1 || sweep == T_HOME_READ0 || sweep == T_HOME_READ1;
+  assign sram_request.tag   = {5'd0, request_odd};
 
   assign scan_valid = (sweep == T_SESSION || sweep == T_HOME_SESSION) && !scan_busy;
   assign scan_word  = session_handle[15:1];
@@ -185,6 +193,9 @@ module scrubber
   assign stash_index = stash_entry;
 
   always_ff @(posedge clk) begin
+    sweep_t sweep_next;
+
+    sweep_next = sweep;
     tick <= 1'b0;
     if (tick_phase >= PHASE_BITS'(TICK_PERIOD - TICK_STEP)) begin
       tick_phase <= tick_phase + PHASE_BITS'(TICK_STEP - TICK_PERIOD);
@@ -200,11 +211,11 @@ module scrubber
         in_stash    <= 1'b0;
         stash_check <= 1'b0;
         arrived     <= '0;
-        if (enable && !hold) sweep <= T_READ0;
-        else sweep <= T_NEXT_BUCKET;
+        if (enable && !hold) sweep_next = T_READ0;
+        else sweep_next = T_NEXT_BUCKET;
       end
-      T_READ0: if (sram_request_ready) sweep <= T_READ1;
-      T_READ1: if (sram_request_ready) sweep <= T_RESPONSE;
+      T_READ0: if (sram_request_ready) sweep_next = T_READ1;
+      T_READ1: if (sram_request_ready) sweep_next = T_RESPONSE;
       T_RESPONSE: begin
         if (sram_response_valid) begin
           slots[sram_response.tag[0]] <= (|sram_response.parity_error) ? slot_t'('0) : slot_t'(sram_response.rdata);
@@ -212,7 +223,7 @@ module scrubber
         end
         if (&arrived) begin
           index <= 1'b0;
-          sweep <= T_SLOT;
+          sweep_next = T_SLOT;
         end
       end
 
@@ -224,9 +235,9 @@ module scrubber
                             slots[index].alternate ? bucket ^ alternate_step(slots[index].tag) : bucket};
         unmix_round <= '0;
         if (in_stash ? (stash_valid && examined(stash_slot.state)) : examined(slots[index].state))
-          sweep <= T_UNMIX;
+          sweep_next = T_UNMIX;
         else
-          sweep <= T_NEXT_SLOT;
+          sweep_next = T_NEXT_SLOT;
       end
       T_UNMIX: begin
         if (unmix_round == '0) begin
@@ -240,21 +251,21 @@ module scrubber
           unmix_right    <= unmix_left;
           unmix_constant <= round_constant(2'(3'd3 - unmix_round));
         end else begin
-          sweep <= T_KIND;
+          sweep_next = T_KIND;
         end
       end
       T_KIND: begin
         // connection and delete keys name their session in the key address
         session_handle <= special ? unmix_left[15:0] : slot.handle;
         kept  <= slot;
-        sweep <= sweep_t'(in_stash ? T_STASH_RETURN : T_NEXT_SLOT);
+        sweep_next = sweep_t'(in_stash ? T_STASH_RETURN : T_NEXT_SLOT);
         if (special ? unmix_left[15:0] >= 16'(RESERVED_SESSIONS) : slot.handle >= 16'(RESERVED_SESSIONS)) begin
-          sweep <= T_SESSION;
+          sweep_next = T_SESSION;
         end else if (!special && !stash_check) begin
           replacement <= slot;
           replacement.generation <= idle_next;
           if (age_limit != '0 && idle_next >= age_limit) replacement <= cleared(slot.overflow);
-          sweep <= T_PROPOSE;
+          sweep_next = T_PROPOSE;
         end
       end
       T_SESSION: begin
@@ -263,18 +274,18 @@ module scrubber
           scan_busy <= 1'b0;
           if (session_gone) begin
             replacement <= cleared(slot.overflow);
-            sweep <= sweep_t'(stash_check ? T_NEXT_SLOT : T_PROPOSE);
+            sweep_next = sweep_t'(stash_check ? T_NEXT_SLOT : T_PROPOSE);
           end else begin
             kept  <= slot;
-            sweep <= sweep_t'(in_stash ? T_STASH_RETURN : slot.alternate ? T_HOME_READ0 : T_NEXT_SLOT);
+            sweep_next = sweep_t'(in_stash ? T_STASH_RETURN : slot.alternate ? T_HOME_READ0 : T_NEXT_SLOT);
           end
         end
       end
       T_PROPOSE: if (proposal_ready) begin
         kept  <= replacement;
-        sweep <= T_NEXT_SLOT;
-        if (replacement.state != SLOT_EMPTY && in_stash) sweep <= T_STASH_RETURN;
-        if (replacement.state != SLOT_EMPTY && !in_stash && slot.alternate) sweep <= T_HOME_READ0;
+        sweep_next = T_NEXT_SLOT;
+        if (replacement.state != SLOT_EMPTY && in_stash) sweep_next = T_STASH_RETURN;
+        if (replacement.state != SLOT_EMPTY && !in_stash && slot.alternate) sweep_next = T_HOME_READ0;
       end
 
       // return from the alternate bucket: read the primary, take an empty
@@ -282,24 +293,24 @@ module scrubber
       T_HOME_READ0: if (sram_request_ready) begin
         home_arrived <= '0;
         home_index   <= 1'b0;
-        sweep        <= T_HOME_READ1;
+        sweep_next   = T_HOME_READ1;
       end
-      T_HOME_READ1: if (sram_request_ready) sweep <= T_HOME_RESPONSE;
-      T_HOME_RESPONSE: if (&home_arrived) sweep <= T_HOME_PICK;
+      T_HOME_READ1: if (sram_request_ready) sweep_next = T_HOME_RESPONSE;
+      T_HOME_RESPONSE: if (&home_arrived) sweep_next = T_HOME_PICK;
       T_HOME_PICK: begin
         session_handle <= home_slot.handle;
         if (home_slot.state == SLOT_EMPTY) begin
-          sweep <= T_RETURN;
+          sweep_next = T_RETURN;
         end else if (!home_index && home_slots[1].state == SLOT_EMPTY) begin
           home_index <= 1'b1;
-          sweep      <= T_RETURN;
+          sweep_next = T_RETURN;
         end else if (!home_slot.alternate && home_slot.state == SLOT_BOUND
                      && home_slot.handle >= 16'(RESERVED_SESSIONS)) begin
-          sweep <= T_HOME_SESSION;
+          sweep_next = T_HOME_SESSION;
         end else if (!home_index) begin
           home_index <= 1'b1;
         end else begin
-          sweep <= T_NEXT_SLOT;
+          sweep_next = T_NEXT_SLOT;
         end
       end
       T_HOME_SESSION: begin
@@ -307,41 +318,41 @@ module scrubber
         if (scan_arrived) begin
           scan_busy <= 1'b0;
           if (session_gone) begin
-            sweep <= T_RETURN;
+            sweep_next = T_RETURN;
           end else if (!home_index) begin
             home_index <= 1'b1;
-            sweep      <= T_HOME_PICK;
+            sweep_next = T_HOME_PICK;
           end else begin
-            sweep <= T_NEXT_SLOT;
+            sweep_next = T_NEXT_SLOT;
           end
         end
       end
-      T_RETURN: if (proposal_ready) sweep <= T_NEXT_SLOT;
-      T_STASH_RETURN: if (proposal_ready) sweep <= T_NEXT_SLOT;
+      T_RETURN: if (proposal_ready) sweep_next = T_NEXT_SLOT;
+      T_STASH_RETURN: if (proposal_ready) sweep_next = T_NEXT_SLOT;
       T_NEXT_SLOT: begin
         if (in_stash) begin
           stash_entry <= stash_entry + 4'd1;
-          if (stash_entry == 4'hF) sweep <= T_NEXT_BUCKET;
-          else sweep <= T_SLOT;
+          if (stash_entry == 4'hF) sweep_next = T_NEXT_BUCKET;
+          else sweep_next = T_SLOT;
         end else if (!index) begin
           index <= 1'b1;
-          sweep <= T_SLOT;
+          sweep_next = T_SLOT;
         end else if (bucket[11:0] == '1) begin
           in_stash    <= 1'b1;
           stash_check <= bucket != '1;
           stash_entry <= '0;
-          sweep       <= T_SLOT;
+          sweep_next  = T_SLOT;
         end else begin
-          sweep <= T_NEXT_BUCKET;
+          sweep_next = T_NEXT_BUCKET;
         end
       end
       T_NEXT_BUCKET: begin
         bucket   <= bucket + 18'd1;
         pass_end <= in_stash && !stash_check;
         in_stash <= 1'b0;
-        sweep    <= T_WAIT;
+        sweep_next = T_WAIT;
       end
-      default: sweep <= T_WAIT;
+      default: sweep_next = T_WAIT;
     endcase
 
     if (sram_response_valid && (sweep == T_HOME_READ1 || sweep == T_HOME_RESPONSE)) begin
@@ -352,13 +363,13 @@ module scrubber
     // reads lost in an SRAM domain reset are issued again
     if (sram_restart && (sweep == T_READ1 || sweep == T_RESPONSE)) begin
       arrived <= '0;
-      sweep   <= T_READ0;
+      sweep_next = T_READ0;
     end
     if (sram_restart && (sweep == T_HOME_READ1 || sweep == T_HOME_RESPONSE))
-      sweep <= T_HOME_READ0;
+      sweep_next = T_HOME_READ0;
 
     if (reset) begin
-      sweep       <= T_WAIT;
+      sweep_next  = T_WAIT;
       tick_phase  <= '0;
       behind      <= '0;
       bucket      <= '0;
@@ -368,6 +379,11 @@ module scrubber
       stash_check <= 1'b0;
       pass_end    <= 1'b0;
     end
+
+    sweep              <= sweep_next;
+    sram_request_valid <= reading(sweep_next);
+    request_odd        <= sweep_next == T_READ1 || sweep_next == T_HOME_READ1;
+    request_bucket     <= (sweep_next == T_HOME_READ0 || sweep_next == T_HOME_READ1) ? mix[17:0] : bucket;
   end
 
 endmodule

@@ -939,6 +939,38 @@ module table_engine
   logic                 flight_hit;
   logic                 flight_seen;
 
+  // ordered path landing
+  // a report lands in one register behind a registered ready. A logged
+  // report is always served in its first clock there, so the ready promises
+  // room for the next clock unless the landed report is a drain end.
+  typedef struct packed {
+    logic                 drain;
+    logic [LANE_BITS-1:0] lane;
+    logic [15:0]          queue_number;
+    logic [15:0]          session;
+    logic [17:0]          bucket;
+  } report_t;
+
+  report_t report_head;
+  logic    report_valid, report_accept, report_take;
+  logic    report_valid_next, report_drain_next;
+
+  assign report_accept     = pending_report_valid && pending_report_ready;
+  assign report_valid_next = report_accept || (report_valid && !report_take);
+  assign report_drain_next = report_accept ? pending_report_drain : report_head.drain;
+
+  always_ff @(posedge clk) begin
+    if (report_accept)
+      report_head <= '{pending_report_drain, LANE_BITS'(pending_report_lane), pending_report_queue,
+                       pending_report_session, pending_report_bucket};
+    report_valid         <= report_valid_next;
+    pending_report_ready <= !(report_valid_next && report_drain_next);
+    if (reset) begin
+      report_valid         <= 1'b0;
+      pending_report_ready <= 1'b0;
+    end
+  end
+
   table_stash stash (
     .clk, .reset, .clear(flushing),
     .mix(key_mix_value), .skip(stash_skip), .match(stash_match), .match_index(stash_match_index),
@@ -2592,9 +2624,9 @@ module table_engine
     case (drain_state)
       D_IDLE: begin
         if (drain_take) begin
-          drain_queue   <= pending_report_queue;
-          drain_session <= pending_report_session;
-          drain_bucket  <= pending_report_bucket;
+          drain_queue   <= report_head.queue_number;
+          drain_session <= report_head.session;
+          drain_bucket  <= report_head.bucket;
           count_lane    <= '0;
           drain_state   <= D_COUNT;
         end
@@ -2744,14 +2776,14 @@ module table_engine
 
   assign flight_push   = state == X_RESPOND && resp_disposition == DISP_PENDING;
   assign push_lane     = LANE_BITS'(cur_lane);
-  assign report_lane   = LANE_BITS'(pending_report_lane);
-  assign report_logged = pending_report_valid && !pending_report_drain;
+  assign report_lane   = report_head.lane;
+  assign report_logged = report_valid && !report_head.drain;
 
   // a drain end is taken only between requests of the execute, and logged
   // reports behind it wait because the path is in order
-  assign drain_take = pending_report_valid && pending_report_drain && drain_wanted && drain_state == D_IDLE
+  assign drain_take = report_valid && report_head.drain && drain_wanted && drain_state == D_IDLE
                    && state == X_IDLE && !write_pending && !(flush_request && !flushing);
-  assign pending_report_ready = report_logged || drain_take;
+  assign report_take = report_logged || drain_take;
 
   // every entry position keeps its queue numbers in a small RAM addressed by
   // lane, so that a drain end compares one lane a clock without a multiplexer.
@@ -2775,7 +2807,7 @@ module table_engine
   always_ff @(posedge clk) flight_seen <= flight_hit;
 
   always_ff @(posedge clk) begin
-    drain_wanted <= pending_report_valid && pending_report_drain && !drain_take && !(flush_request && !flushing);
+    drain_wanted <= report_valid && report_head.drain && !drain_take && !(flush_request && !flushing);
 
     if (drain_take)
       for (int l = 0; l < TAPS; l++) flight_taken[l] <= flight_valid[l];
