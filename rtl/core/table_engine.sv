@@ -372,8 +372,6 @@ module table_engine
   logic            token_tick;
   logic            token_available;
   /* verilator lint_off UNUSEDSIGNAL */
-  engine_request_t ctl;
-
   // the fields that steer the control states are registered at X_LOAD, which
   // keeps the queue read out of the state decisions
   request_kind_t   ctl_kind;
@@ -534,10 +532,25 @@ module table_engine
   end
 
   // control messages wait in their own queue, in engine order, so that intake
-  // goes on while one executes
+  // goes on while one executes. The fields that the execute reads are kept in
+  // distributed RAM and the six keys of each message in block RAM.
+
+  typedef struct packed {
+    request_kind_t kind;
+    logic [7:0]    message;
+    logic          accepted;
+    logic [2:0]    fteid_count;
+    logic          has_sender;
+    logic          has_imsi;
+    logic [3:0]    bearer;
+    logic [23:0]   sequence_number;
+    logic [11:0]   header_node;
+    logic [11:0]   sender_node;
+  } ctl_fields_t;
 
   (* ram_style = "distributed" *)
-  engine_request_t ctl_store [QUEUE];
+  ctl_fields_t ctl_store [QUEUE];
+  ctl_fields_t ctl;
 
   assign ctl_full = ctl_count == 5'(QUEUE);
   assign ctl_pop  = state == X_RESPOND && cur_kind == E_CONTROL && !cur_dropped;
@@ -552,9 +565,23 @@ module table_engine
     if (reset) ctl_write <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (ctl_write) ctl_store[ctl_tail] <= granted;
+  ctl_fields_t ctl_written;
+
+  always_comb begin
+    ctl_written.kind            = granted.kind;
+    ctl_written.message         = granted.message;
+    ctl_written.accepted        = granted.accepted;
+    ctl_written.fteid_count     = granted.fteid_count;
+    ctl_written.has_sender      = granted.has_sender;
+    ctl_written.has_imsi        = granted.has_imsi;
+    ctl_written.bearer          = granted.bearer;
+    ctl_written.sequence_number = granted.sequence_number;
+    ctl_written.header_node     = node_tag(granted.key.address);
+    ctl_written.sender_node     = node_tag(granted.fteid[0].address);
   end
+
+  always_ff @(posedge clk)
+    if (ctl_write) ctl_store[ctl_tail] <= ctl_written;
 
   // the head entry stays put from its load until ctl_pop, and a full queue
   // takes no new message, so the execute and the prefetch read it in place
@@ -570,6 +597,75 @@ module table_engine
       ctl_count <= '0;
     end
   end
+
+  // key numbers: IMSI, F-TEIDs 0 to 3, header (as key_source)
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic key_t message_key(input engine_request_t r, input logic [2:0] number);
+    case (number)
+      3'd0:    return '{{4'hF, r.imsi[59:32]}, r.imsi[31:0]};
+      3'd1:    return r.fteid[0];
+      3'd2:    return r.fteid[1];
+      3'd3:    return r.fteid[2];
+      3'd4:    return r.fteid[3];
+      default: return r.key;
+    endcase
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // key store, a copy for each reader, eight words a slot. Key 0 is written in
+  // the clock of ctl_write and keys 1 to 5 from key_staged in the five clocks
+  // after it. The next ctl_write comes six clocks after this one at the
+  // earliest, because its take waits for the mix of this message.
+  (* ram_style = "block", no_rw_check *)
+  logic [63:0] key_store_execute [8*QUEUE];
+  (* ram_style = "block", no_rw_check *)
+  logic [63:0] key_store_prefetch [8*QUEUE];
+
+  logic [4:0][63:0] key_staged;
+  logic [5:1]       key_turn;       // one-hot, key 1 to 5 being written
+  logic [3:0]       key_slot;
+  logic [2:0]       key_number;
+  logic             key_writing;
+  logic             key_store_write;
+  logic [6:0]       key_store_address;
+  logic [63:0]      key_store_data;
+  logic [63:0]      key_read, key_word;     // the execute's read
+  logic             key_read_valid, key_held;
+  logic [3:0]       key_read_head;
+
+  always_ff @(posedge clk) begin
+    key_turn <= {key_turn[4:1], ctl_write};
+    if (ctl_write) begin
+      key_slot   <= ctl_tail;
+      key_number <= 3'd1;
+      for (int k = 0; k < 5; k++) key_staged[k] <= message_key(granted, 3'(k + 1));
+    end else begin
+      key_number <= key_number + 3'd1;
+    end
+    if (reset) key_turn <= '0;
+  end
+
+  assign key_writing       = key_turn != '0;
+  assign key_store_write   = ctl_write || key_writing;
+  assign key_store_address = ctl_write ? {ctl_tail, 3'd0} : {key_slot, key_number};
+
+  always_comb begin
+    key_store_data = ctl_write ? message_key(granted, 3'd0) : '0;
+    for (int k = 1; k <= 5; k++)
+      if (key_turn[k]) key_store_data = key_store_data | key_staged[k-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_store_write) begin
+      key_store_execute[key_store_address]  <= key_store_data;
+      key_store_prefetch[key_store_address] <= key_store_data;
+    end
+  end
+
+  // key of a message in the queue that is not yet in the store
+  function automatic logic key_unwritten(input logic [3:0] slot, input logic [2:0] number);
+    return key_writing && slot == key_slot && number >= key_number;
+  endfunction
 
   // prefetch of the primary buckets of the control message at the head of that
   // queue: IMSI, F-TEID 0, F-TEIDs 1 to 3, header. The header comes last,
@@ -594,9 +690,7 @@ module table_engine
   logic                         pf_next_read;  // pf_next_wanted holds the keys of that message
   logic [PREFETCH-1:0]          pf_next_wanted;
   logic [2:0]                   pf_next_key, pf_mix_key;
-  /* verilator lint_off UNUSEDSIGNAL */
-  engine_request_t              pf_message;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]                   pf_slot;       // queue slot of the message read
   logic [PREFETCH-1:0]          pf_wanted, pf_mixed, pf_dirty;
   logic [2*PREFETCH-1:0]        pf_arrived;
   logic [2*PREFETCH-1:0]        pf_bad;
@@ -612,6 +706,13 @@ module table_engine
   logic [PREFETCH-1:0]          pf_ready;
   logic [2:0]                   pf_checked;
   logic                         pf_serves, pf_arrived_clean;
+  logic                         pf_behind;     // the message served has no key left to read
+  logic                         pf_fetch_behind;
+  logic [1:0]                   pf_fetch_ahead, pf_read_ahead, pf_word_ahead;  // slots behind the head
+  logic [PREFETCH-1:0]          pf_fetch_mask;
+  logic [2:0]                   pf_fetch_from, pf_fetch_key, pf_read_key, pf_word_key;
+  logic                         pf_fetch_valid, pf_read_valid, pf_word_valid, pf_word_ready;
+  logic [63:0]                  pf_read;
 
   (* ram_style = "distributed" *)
   logic [69:0] pf_even [8];
@@ -630,6 +731,20 @@ module table_engine
     return w;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [2:0] first_wanted(input logic [PREFETCH-1:0] wanted, input logic [2:0] from);
+    logic [2:0] first;
+    first = 3'(PREFETCH);
+    for (int k = PREFETCH - 1; k >= 0; k--)
+      if (wanted[k] && 3'(k) >= from) first = 3'(k);
+    return first;
+  endfunction
+
+  (* ram_style = "distributed" *)
+  logic [PREFETCH-1:0] ctl_wanted [QUEUE];
+
+  always_ff @(posedge clk)
+    if (ctl_write) ctl_wanted[ctl_tail] <= prefetch_wanted(granted);
 
 
   // SRAM port 0: execute, then flush, then lookup reads
@@ -1737,7 +1852,7 @@ module table_engine
         key_session_full <= full_session(session_handle);
         if (create_accepted) begin
           key_value  <= '{{16'hE000, session_handle},
-                         {16'd0, ctl_has_sender ? node_tag(ctl.fteid[0].address) : 12'd0, ctl.bearer}};
+                         {16'd0, ctl_has_sender ? ctl.sender_node : 12'd0, ctl.bearer}};
           key_op     <= K_FIND;
           key_return <= X_CTL_CONNECT_FOUND;
           add_events.lookups <= 1'b1;
@@ -1745,7 +1860,7 @@ module table_engine
         end else if (delete_request) begin
           key_value       <= '{{16'hE000, session_handle}, {8'h01, ctl.sequence_number}};
           key_op          <= K_BIND;
-          bind_handle     <= {node_tag(ctl.key.address), ctl.bearer};
+          bind_handle     <= {ctl.header_node, ctl.bearer};
           bind_delete     <= 1'b1;
           key_return      <= X_CTL_STEER;
           add_events.lookups <= 1'b1;
@@ -1838,6 +1953,8 @@ module table_engine
             primary_bad      <= pf_bad[{key_source, 1'b0}] || pf_bad[{key_source, 1'b1}];
             state            <= X_KEY_SETTLE;
           end
+        end else if (key_round == 3'd0 && !key_held) begin
+          // the key is not yet in key_word
         end else if (key_round == 3'd0) begin
           key_left     <= key_chosen.address;
           key_right    <= key_chosen.teid;
@@ -2890,32 +3007,64 @@ module table_engine
     if (reset) resolve_state <= R_IDLE;
   end
 
-  // key of the head message by number. The prefetch has its own multiplexer,
-  // because it can be reading the message behind the head.
-  always_comb begin
-    case (key_source)
-      3'd0:    key_chosen = '{{4'hF, ctl.imsi[59:32]}, ctl.imsi[31:0]};
-      3'd1:    key_chosen = ctl.fteid[0];
-      3'd2:    key_chosen = ctl.fteid[1];
-      3'd3:    key_chosen = ctl.fteid[2];
-      3'd4:    key_chosen = ctl.fteid[3];
-      3'd5:    key_chosen = ctl.key;
-      default: key_chosen = key_value;
-    endcase
+  // key of the head message by number, read from the execute's copy of the
+  // key store in every clock. The word is in key_word two clocks after its
+  // address, and key_held tells whether it is still the key of key_source.
+  always_ff @(posedge clk)
+    key_read <= key_store_execute[{ctl_head, key_source}];
+
+  always_ff @(posedge clk) begin
+    key_word       <= key_read;
+    key_read_head  <= ctl_head;
+    key_read_valid <= ctl_count != '0 && !key_unwritten(ctl_head, key_source);
+    key_held       <= key_source >= 3'd6
+                   || (key_read_valid && key_source == pf_checked && ctl_head == key_read_head);
   end
+
+  assign key_chosen = (key_source >= 3'd6) ? key_value : key_word;
 
   // prefetch sequencer
 
-  always_comb begin
-    case (pf_mix_key)
-      3'd0:    pf_source = '{{4'hF, pf_message.imsi[59:32]}, pf_message.imsi[31:0]};
-      3'd1:    pf_source = pf_message.fteid[0];
-      3'd2:    pf_source = pf_message.fteid[1];
-      3'd3:    pf_source = pf_message.fteid[2];
-      3'd4:    pf_source = pf_message.fteid[3];
-      default: pf_source = pf_message.key;
-    endcase
+  always_comb
     for (int k = 0; k < PREFETCH; k++) pf_ready[k] = pf_arrived[2*k +: 2] == 2'b11;
+
+  // the store is read a key ahead of the mixer, at the next key that its
+  // message wants. Once the message served has read its last key, and before
+  // a start, the first key of the message after it is read. A read is tagged
+  // with its key and its place behind the head, which a pop moves up. In the
+  // clock after a message is written its wanted keys are not yet registered,
+  // so an idle prefetch reads key 0 then.
+  assign pf_fetch_behind = pf_next_live || (pf_live && pf_behind);
+  assign pf_fetch_ahead  = 2'(pf_ahead) + 2'(pf_fetch_behind);
+  assign pf_fetch_from   = (!pf_live || (pf_fetch_behind && !pf_next_live)) ? 3'd0
+                         : pf_mix_key + 3'(pf_round != 3'd0);
+  assign pf_fetch_mask   = (pf_live && !pf_fetch_behind) ? pf_wanted
+                         : (!pf_live && key_turn[1]) ? '1 : pf_next_wanted;
+  assign pf_fetch_key    = first_wanted(pf_fetch_mask, pf_fetch_from);
+  assign pf_fetch_valid  = ctl_count > 5'(pf_fetch_ahead) && !key_unwritten(pf_slot, pf_fetch_key);
+  assign pf_word_ready   = pf_word_valid && pf_word_key == pf_mix_key
+                        && pf_word_ahead == 2'(pf_ahead || pf_next_live);
+
+  always_ff @(posedge clk) begin
+    pf_behind <= pf_live && !pf_start && first_wanted(pf_wanted, pf_key + 3'(pf_round != 3'd0)) == 3'(PREFETCH);
+    if (reset) pf_behind <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    pf_read <= key_store_prefetch[{pf_slot, pf_fetch_key}];
+
+  always_ff @(posedge clk) begin
+    pf_source     <= pf_read;
+    pf_read_key   <= pf_fetch_key;
+    pf_word_key   <= pf_read_key;
+    pf_read_ahead <= pf_fetch_ahead - 2'(ctl_pop);
+    pf_word_ahead <= pf_read_ahead - 2'(ctl_pop);
+    pf_read_valid <= pf_fetch_valid && !(ctl_pop && pf_fetch_ahead == '0);
+    pf_word_valid <= pf_read_valid && !(ctl_pop && pf_read_ahead == '0);
+    if (reset) begin
+      pf_read_valid <= 1'b0;
+      pf_word_valid <= 1'b0;
+    end
   end
 
   // once the head message has taken its last F-TEID bucket, or is past its
@@ -2938,8 +3087,8 @@ module table_engine
                        && !ctl_pop && !flushing && !flush_request;
   assign pf_next_mixing = pf_live && pf_next_live && pf_next_read && !pf_next_done && pf_next_key < 3'(PREFETCH);
   assign pf_mix_key     = pf_next_live ? pf_next_key : pf_key;
-  assign pf_message     = ctl_store[ctl_head + 4'(pf_ahead || pf_next_live)];
-  assign pf_message_wanted = prefetch_wanted(pf_message);
+  assign pf_slot        = ctl_head + 4'(pf_fetch_ahead);
+  assign pf_message_wanted = ctl_wanted[pf_slot];
   assign pf_start_ready = (!pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
                            && !flushing && !flush_request && !pf_start) || pf_look_ready;
 
@@ -2977,6 +3126,8 @@ module table_engine
       if (pf_round == 3'd0 && !(pf_next_mixing ? pf_next_wanted[pf_next_key] : pf_wanted[pf_key])) begin
         if (pf_next_mixing) pf_next_key <= pf_next_key + 3'd1;
         else pf_key <= pf_key + 3'd1;
+      end else if (pf_round == 3'd0 && !pf_word_ready) begin
+        // the key is not yet in pf_source
       end else if (pf_round == 3'd0) begin
         pf_left     <= pf_source.address;
         pf_right    <= pf_source.teid;
@@ -3073,6 +3224,30 @@ module table_engine
     if (pf_answer && table_sram_response.tag[0]) pf_odd[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
     if (pf_answer && !table_sram_response.tag[0]) pf_even[table_sram_response.tag[3:1]] <= table_sram_response.rdata;
   end
+
+`ifndef SYNTHESIS
+  // every key taken from the store must be the key of the message as the
+  // intake gave it, from a read that met no write of its word
+  engine_request_t ctl_shadow [QUEUE];
+  logic [1:0]      key_met, pf_met;
+
+  always_ff @(posedge clk) begin
+    if (ctl_write) ctl_shadow[ctl_tail] <= granted;
+    key_met <= {key_met[0], key_store_write && key_store_address == {ctl_head, key_source}};
+    pf_met  <= {pf_met[0], key_store_write && key_store_address == {pf_slot, pf_fetch_key}};
+    if (!reset && ctl_write && key_writing)
+      $error("table_engine: control message written over the keys of the one before");
+    if (!reset && state == X_KEY_MIX && key_round == 3'd0 && pf_checked == key_source && !pf_serves
+        && key_held && key_source < 3'd6
+        && (key_met[1] || key_word != message_key(ctl_shadow[ctl_head], key_source)))
+      $error("table_engine: execute took key %0d of slot %0d wrong from the store", key_source, ctl_head);
+    if (!reset && ((pf_live && pf_key < 3'(PREFETCH)) || pf_next_mixing) && pf_round == 3'd0
+        && (pf_next_mixing ? pf_next_wanted[pf_next_key] : pf_wanted[pf_key]) && pf_word_ready
+        && (pf_met[1] || pf_source != message_key(ctl_shadow[ctl_head + 4'(pf_ahead || pf_next_live)], pf_mix_key)))
+      $error("table_engine: prefetch took key %0d of slot %0d wrong from the store", pf_mix_key,
+             ctl_head + 4'(pf_ahead || pf_next_live));
+  end
+`endif
 
   // in-flight queue bookkeeping
 
