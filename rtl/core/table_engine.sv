@@ -1147,6 +1147,12 @@ module table_engine
 
   assign fragment_lookup = state == X_START && cur_fragment == FRAG_LATER;
 
+  // the table answers in the third clock after the lookup, so X_FRAGMENT_READ
+  // lasts two clocks
+  logic fragment_read;
+
+  always_ff @(posedge clk) fragment_read <= state == X_FRAGMENT_READ && !fragment_read;
+
   fragment_table fragments (
     .clk, .reset, .clear(flushing),
     .lookup(fragment_lookup), .lookup_id(cur_fragment_id),
@@ -1471,7 +1477,7 @@ module table_engine
       end
 
       // a later fragment follows the decision of its first fragment
-      X_FRAGMENT_READ: state <= X_FRAGMENT;
+      X_FRAGMENT_READ: if (fragment_read) state <= X_FRAGMENT;
       X_FRAGMENT: begin
         if (!fragment_hit) begin
           add_events.fragment_misses <= 1'b1;
