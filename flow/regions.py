@@ -13,10 +13,11 @@ REGIONS = {
 # the core takes the rest of this box
 CORE_BOX = (15, 1, 111, 94)
 
-# block ram columns that a shell region keeps; its other block rams go to the core
+# block ram columns that a shell region keeps, one block ram a port; its other
+# block rams go to the core
 SHELL_BLOCK_RAMS = {
-    "ports_left": lambda x: x <= 6,
-    "ports_right": lambda x: x >= 118,
+    "ports_left": lambda x: x <= 4,
+    "ports_right": lambda x: x >= 120,
     "sram": lambda x: False,
     "host": lambda x: False,
 }
