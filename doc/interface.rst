@@ -236,6 +236,13 @@ to spare (run 2026-12-23-read-path). A
 transaction cut short by ``spi_cs_n`` going high has no effect, and the next
 transaction starts clean because chip select clears the shift logic.
 
+The register bus never carries requests in two consecutive core clocks. The
+host port issues at most one request a transaction, and transactions are more
+than 230 clocks apart. The table engine relies on this rule, because its
+counters keep their upper 25 bits in a distributed RAM that a single adder
+updates in the clocks without a request, and the engine stops a simulation
+that breaks it.
+
 The host changes ``spi_mosi`` on the falling edge, so at 25 MHz it is stable
 for 20 ns on each side of the rising edge that takes it. ``spi_miso`` changes
 after each falling edge and holds until the next one, and its delay plus the

@@ -1163,11 +1163,6 @@ module table_engine
     .record_analyzer({resp_disposition == DISP_DISCARD, resp_analyzer}));
 
   // counters
-  logic [31:0] count_lookups, count_hits, count_inserts, count_insert_fails, count_relocations;
-  logic [31:0] count_alternate_reads, count_allocated, count_freed, count_aged, count_map_full;
-  logic [31:0] count_moves, count_keys_moved, count_fragment_misses, count_control_drops, count_no_analyzer;
-  logic [ANALYZERS-1:0][31:0] count_fallback;
-
   // the execute counts an event into a register, and the counter adds it in
   // the next clock, so the adders' enables stay off the state decisions
   struct packed {
@@ -1175,25 +1170,149 @@ module table_engine
     logic keys_moved, fragment_misses, control_drops, no_analyzer, map_full;
   } add_events;
 
+  // A counter keeps its low COUNT_LOW bits in flip-flops and the rest in one
+  // word of count_high, with a carry flag for a wrap of the low bits that
+  // the word has not taken yet. A read adds the flag, so every counter reads
+  // exactly in every clock. Slots 0 to 15 are the counters at 0x0400 to
+  // 0x040F (slot 5, the stash level, has no counter) and slot 16 + a is the
+  // fallback count of analyzer a.
+  //
+  // The words are updated in turn, one slot a clock, read on a clock without
+  // a register request and written back on the next. Requests are at least
+  // two clocks apart (one a SPI transaction), so a carry is taken within
+  // 2 x COUNT_SLOTS + 1 clocks (45 at most). A counter takes at most two
+  // events a clock and its low bits hold at most 1 after a wrap, so its next
+  // wrap is at least 64 clocks later, and its first wrap after reset comes
+  // after the words are cleared. These bounds are checked in simulation below.
+  localparam int COUNT_LOW   = 7;
+  localparam int COUNT_SLOTS = 16 + ANALYZERS;
+
+  logic [COUNT_SLOTS-1:0][1:0]           count_events;
+  logic [COUNT_SLOTS-1:0][COUNT_LOW-1:0] count_low, count_next;
+  logic [COUNT_SLOTS-1:0]                count_wrap, count_carry, count_taken;
+  logic [31-COUNT_LOW:0]                 count_high [32];
+  logic [31-COUNT_LOW:0]                 count_word, count_update_word;
+  logic [4:0]                            count_read_slot, count_port, count_visit, count_update_slot;
+  logic                                  count_update_valid, count_update_carry, count_update_clear, count_clearing;
+  logic [31:0]                           count_answer;
+
+  always_comb begin
+    count_events = '0;
+    count_events[0]  = 2'(add_events.lookups);
+    count_events[1]  = 2'(add_events.hits);
+    count_events[2]  = 2'(add_events.inserts);
+    count_events[3]  = 2'(add_events.insert_fails);
+    count_events[4]  = 2'(add_events.relocations);
+    count_events[6]  = 2'(add_events.alternate_reads);
+    count_events[7]  = 2'(event_allocated);
+    count_events[8]  = 2'(event_freed);
+    count_events[9]  = 2'(event_aged[0]) + 2'(event_aged[1]);
+    count_events[10] = 2'(add_events.map_full);
+    count_events[11] = 2'(event_moved);
+    count_events[12] = 2'(add_events.keys_moved);
+    count_events[13] = 2'(add_events.fragment_misses);
+    count_events[14] = 2'(add_events.control_drops);
+    count_events[15] = 2'(add_events.no_analyzer);
+
+    // a record released through a reserved session counts as fallback too
+    for (int a = 0; a < ANALYZERS; a++)
+      count_events[16 + a] = 2'(state == X_RESPOND && resp_disposition == DISP_FALLBACK && resp_analyzer == 3'(a))
+                           + 2'(pending_fallback_valid && pending_fallback_analyzer == 3'(a));
+  end
+
+  // low bits and carries
+  always_comb
+    for (int c = 0; c < COUNT_SLOTS; c++) begin
+      {count_wrap[c], count_next[c]} = {1'b0, count_low[c]} + (COUNT_LOW + 1)'(count_events[c]);
+      count_taken[c]                 = count_update_valid && count_update_carry && count_update_slot == 5'(c);
+    end
+
   always_ff @(posedge clk) begin
-    count_lookups         <= count_lookups + 32'(add_events.lookups);
-    count_hits            <= count_hits + 32'(add_events.hits);
-    count_inserts         <= count_inserts + 32'(add_events.inserts);
-    count_insert_fails    <= count_insert_fails + 32'(add_events.insert_fails);
-    count_relocations     <= count_relocations + 32'(add_events.relocations);
-    count_alternate_reads <= count_alternate_reads + 32'(add_events.alternate_reads);
-    count_keys_moved      <= count_keys_moved + 32'(add_events.keys_moved);
-    count_fragment_misses <= count_fragment_misses + 32'(add_events.fragment_misses);
-    count_control_drops   <= count_control_drops + 32'(add_events.control_drops);
-    count_no_analyzer     <= count_no_analyzer + 32'(add_events.no_analyzer);
-    count_map_full        <= count_map_full + 32'(add_events.map_full);
+    for (int c = 0; c < COUNT_SLOTS; c++) begin
+      count_low[c] <= count_next[c];
+      if (count_taken[c]) count_carry[c] <= 1'b0;
+      if (count_wrap[c])  count_carry[c] <= 1'b1;
+    end
     if (reset) begin
-      count_lookups <= '0; count_hits <= '0; count_inserts <= '0; count_insert_fails <= '0;
-      count_relocations <= '0; count_alternate_reads <= '0; count_keys_moved <= '0;
-      count_fragment_misses <= '0; count_control_drops <= '0; count_no_analyzer <= '0;
-      count_map_full <= '0;
+      count_low   <= '0;
+      count_carry <= '0;
     end
   end
+
+  // high words
+  assign count_read_slot = reg_request.address[8] ? {1'b1, reg_request.address[7:4]}
+                                                  : {1'b0, reg_request.address[3:0]};
+  assign count_port      = reg_request.valid ? count_read_slot : count_visit;
+  assign count_word      = (count_clearing ? '0 : count_high[count_port]) + (32 - COUNT_LOW)'(count_carry[count_port]);
+  assign count_answer    = {count_word, count_low[count_read_slot]};
+
+  // reset clears the words in one visit of the slots, and until then every
+  // word reads as zero
+  always_ff @(posedge clk) begin
+    count_update_valid <= !reg_request.valid;
+    if (!reg_request.valid) begin
+      count_update_slot  <= count_visit;
+      count_update_word  <= count_word;
+      count_update_carry <= count_carry[count_port];
+      count_update_clear <= count_clearing;
+      count_visit        <= count_visit == 5'(COUNT_SLOTS - 1) ? '0 : count_visit + 5'd1;
+    end
+
+    if (count_update_valid && (count_update_clear || count_update_carry))
+      count_high[count_update_slot] <= count_update_word;
+    if (count_update_valid && count_update_clear && count_update_slot == 5'(COUNT_SLOTS - 1))
+      count_clearing <= 1'b0;
+
+    if (reset) begin
+      count_update_valid <= 1'b0;
+      count_visit        <= '0;
+      count_clearing     <= 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // every slot against a plain 32-bit count in every clock, and the read
+  // path on every visit and register read
+  logic [COUNT_SLOTS-1:0][31:0] count_shadow;
+  logic                         count_requested, count_started, count_read;
+
+  assign count_read = reg_request.valid && !reg_request.write
+                   && ((reg_request.address[15:4] == 12'h040 && reg_request.address[3:0] != 4'd5)
+                    || (reg_request.address[15:8] == 8'h01 && reg_request.address[3:0] == 4'd8
+                     && reg_request.address[7:4] < 4'(ANALYZERS)));
+
+  always_ff @(posedge clk) begin
+    count_requested <= reg_request.valid && !reset;
+    for (int c = 0; c < COUNT_SLOTS; c++)
+      count_shadow[c] <= count_shadow[c] + 32'(count_events[c]);
+    if (reset) begin
+      count_shadow  <= '0;
+      count_started <= 1'b1;
+    end
+
+    if (!reset && count_started) begin
+      if (reg_request.valid && count_requested)
+        $error("table_engine: register requests in consecutive clocks");
+      for (int c = 0; c < COUNT_SLOTS; c++) begin
+        if (count_wrap[c] && count_carry[c] && !count_taken[c])
+          $error("table_engine: counter slot %0d wrapped again before its high word took the carry", c);
+        if (count_wrap[c] && count_clearing)
+          $error("table_engine: counter slot %0d wrapped while the words were cleared", c);
+        if ({(count_clearing ? '0 : count_high[c]) + (32 - COUNT_LOW)'(count_carry[c]), count_low[c]}
+            != count_shadow[c])
+          $error("table_engine: counter slot %0d holds %0d, counted %0d", c,
+                 {(count_clearing ? '0 : count_high[c]) + (32 - COUNT_LOW)'(count_carry[c]), count_low[c]},
+                 count_shadow[c]);
+      end
+      if (!reg_request.valid && {count_word, count_low[count_visit]} != count_shadow[count_visit])
+        $error("table_engine: counter slot %0d visited as %0d, counted %0d", count_visit,
+               {count_word, count_low[count_visit]}, count_shadow[count_visit]);
+      if (count_read && count_answer != count_shadow[count_read_slot])
+        $error("table_engine: counter slot %0d answered %0d, counted %0d", count_read_slot, count_answer,
+               count_shadow[count_read_slot]);
+    end
+  end
+`endif
 
   // hash steering of the head entry in two steps, ready a clock after its hash is loaded
   logic [3:0] hashed, hash_index;
@@ -2849,16 +2968,6 @@ module table_engine
     end
 
 
-    // a record released through a reserved session counts as fallback too
-    for (int a = 0; a < ANALYZERS; a++)
-      count_fallback[a] <= count_fallback[a]
-                         + 32'(state == X_RESPOND && resp_disposition == DISP_FALLBACK && resp_analyzer == 3'(a))
-                         + 32'(pending_fallback_valid && pending_fallback_analyzer == 3'(a));
-    if (event_allocated) count_allocated <= count_allocated + 32'd1;
-    if (event_freed)     count_freed     <= count_freed + 32'd1;
-    count_aged <= count_aged + 32'(event_aged[0]) + 32'(event_aged[1]);
-    if (event_moved)     count_moves     <= count_moves + 32'd1;
-
     if (flushing) begin
       allocate_next <= 16'(RESERVED_SESSIONS);
       allocate_laps <= '0;
@@ -2881,8 +2990,6 @@ module table_engine
       target_checked <= 1'b0;
       allocate_next  <= 16'(RESERVED_SESSIONS);
       allocate_laps  <= '0;
-      count_allocated <= '0; count_freed <= '0; count_aged <= '0; count_moves <= '0;
-      count_fallback <= '0;
     end
   end
 
@@ -3482,29 +3589,12 @@ module table_engine
                             usable[block_analyzer], analyzer_link[block_analyzer]};
         4'd2: read_value = {15'd0, sessions[block_analyzer]};
         4'd3: read_value = {12'd0, load[block_analyzer]};
-        4'd8: read_value = count_fallback[block_analyzer];
+        4'd8: read_value = count_answer;
         default: read_hit = 1'b0;
       endcase
     end else if (address[15:4] == 12'h040) begin
-      case (address[3:0])
-        4'd0:  read_value = count_lookups;
-        4'd1:  read_value = count_hits;
-        4'd2:  read_value = count_inserts;
-        4'd3:  read_value = count_insert_fails;
-        4'd4:  read_value = count_relocations;
-        4'd5:  read_value = {27'd0, stash_used_q};
-        4'd6:  read_value = count_alternate_reads;
-        4'd7:  read_value = count_allocated;
-        4'd8:  read_value = count_freed;
-        4'd9:  read_value = count_aged;
-        4'd10: read_value = count_map_full;
-        4'd11: read_value = count_moves;
-        4'd12: read_value = count_keys_moved;
-        4'd13: read_value = count_fragment_misses;
-        4'd14: read_value = count_control_drops;
-        4'd15: read_value = count_no_analyzer;
-        default: read_hit = 1'b0;
-      endcase
+      if (address[3:0] == 4'd5) read_value = {27'd0, stash_used_q};
+      else read_value = count_answer;
     end else begin
       read_hit = 1'b0;
     end
