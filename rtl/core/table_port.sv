@@ -23,8 +23,10 @@ module table_port
   // write among the last 32 and every read still without a response, which
   // can be further back when writes follow a burst of lookup reads
   localparam int HISTORY = 64;
-  (* ram_style = "distributed" *)
+  (* ram_style = "block", no_rw_check *)
   sram_req_t  history [HISTORY];
+  (* ram_style = "distributed" *)
+  logic       history_writes [HISTORY];
   logic [5:0] history_next;
   logic [6:0] history_count;
   logic [6:0] history_reads;
@@ -34,10 +36,11 @@ module table_port
   logic [6:0] replay_left;
   logic [6:0] replay_skip;
   logic       replay_loaded;
+  logic       replay_fetched;
+  logic       replay_advance;
   sram_req_t  replay_request;
-  /* verilator lint_off UNUSEDSIGNAL */
-  sram_req_t  history_oldest;
-  /* verilator lint_on UNUSEDSIGNAL */
+  sram_req_t  history_read;
+  logic       history_oldest_write;
   logic       out_free;
   logic       issue;
 
@@ -63,8 +66,26 @@ module table_port
   assign issue          = stage_valid && out_free && !replaying && !sram_restart;
   assign request_ready  = !spare_valid;
   assign request_staged = stage_valid;
-  assign history_oldest    = history[history_next];
-  assign history_drop_read = history_count == 7'(HISTORY) && !history_oldest.write;
+  assign replay_advance = replaying && (!replay_loaded || out_free && replay_left != '0);
+
+  // the write flag of the oldest entry is needed in the clock of the issue,
+  // at an address that the issue moves, so it keeps its own copy in
+  // distributed RAM beside the block RAM
+  assign history_oldest_write = history_writes[history_next];
+  assign history_drop_read    = history_count == 7'(HISTORY) && !history_oldest_write;
+
+  // block RAM read, registered again in replay_request
+  always_ff @(posedge clk)
+    if (replay_advance) history_read <= history[replay_position];
+
+`ifndef SYNTHESIS
+  // the history has no pass-through, so a replay read must not meet a write
+  // of its address. Writes follow issues, and nothing is issued while
+  // replaying or in the clock of a restart.
+  always_ff @(posedge clk)
+    if (!reset && replay_advance && history_write && history_slot == replay_position)
+      $error("table_port: replay read met a history write");
+`endif
 
   always_ff @(posedge clk) begin
     // stage and spare
@@ -95,17 +116,23 @@ module table_port
     history_write <= issue;
     history_slot  <= history_next;
     history_entry <= stage;
-    if (history_write) history[history_slot] <= history_entry;
+    if (history_write) begin
+      history[history_slot]        <= history_entry;
+      history_writes[history_slot] <= history_entry.write;
+    end
 
     reads_outstanding <= reads_outstanding + 6'(issue && !stage.write) - 6'(sram_response_valid);
 
     // replay every write, and every read still without a response, in order.
-    // Each entry is read into replay_request a clock ahead of its use, to keep
-    // the history read off the request path, so the replay starts a clock later.
-    if (replaying && (!replay_loaded || out_free && replay_left != '0)) begin
-      replay_request  <= history[replay_position];
+    // An entry passes the block RAM output and then replay_request, and both
+    // hold while the SRAM request is not taken, so the first entry is issued
+    // in the third clock after the restart, a clock later than from a
+    // distributed RAM.
+    if (replay_advance) begin
+      replay_request  <= history_read;
       replay_position <= replay_position + 6'd1;
-      replay_loaded   <= 1'b1;
+      replay_fetched  <= 1'b1;
+      replay_loaded   <= replay_fetched;
     end
 
     if (replaying && replay_loaded && out_free) begin
@@ -126,6 +153,7 @@ module table_port
       sram_request_valid <= 1'b0;
       replaying       <= 1'b1;
       replay_position <= history_next - 6'(history_count);
+      replay_fetched  <= 1'b0;
       replay_loaded   <= 1'b0;
       replay_left     <= history_count;
       replay_skip     <= (history_reads > 7'(reads_outstanding)) ? history_reads - 7'(reads_outstanding) : '0;
