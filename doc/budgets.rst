@@ -453,21 +453,28 @@ MAC transmit FIFOs, 8 ports (receive    1         8      8
 FIFOs are in distributed RAM)
 parser lane buffers, 8 KB               4         16     8
 session map, 65,536 x 18 bits           64        64     64
-pending queue manager (queue states,    35        35     35
+pending queue manager (queue states,    36        36     36
 creation marks, staging, active set,
-head headers, replay journal)
+head headers, replay journal, drain
+answers)
+table engine (fragment table 5,         12        12     12
+control queue keys 4, SRAM port
+history 3)
 SRAM controller FIFOs, distributed RAM  0         0      0
 egress queues, 24 KB                    12        48     72
-total in synthesis (of 208)                       171    187
+total in synthesis (of 208)                       184    200
 ======================================  ========  =====  =====
 
-The table engine's stash, fragment table and in-flight tracking, and the
-host port's registers, are in distributed RAM and registers. The margins are
-37 and 21 EBRs, from synthesis of a838750. The 2x6 core needs 179 EBRs, so the floorplan hands every
-block RAM column that the shell regions do not use to the core region (187
-EBRs). The pending queue manager's 35 are those of its out-of-context synthesis
-in run 2026-12-22-pending-reads-ahead, three more than before it for the head headers
-of the active set and the wider active set. The receive FIFOs are 64 words of
+The table engine's stash and in-flight tracking, and the host port's
+registers, are in distributed RAM and registers. The engine's fragment table,
+the keys of its control queue and the replay history of its SRAM port moved
+to block RAM to relieve the core region's LUTs (run 2026-12-23-core-cuts).
+The margins are 24 and 8 EBRs, from synthesis of aa0389e (`make
+utilization`). The 2x6 core needs 192 EBRs, so each port region keeps one
+block RAM column, an EBR for each port's transmit FIFO, and the core region
+gets the other 200. The pending queue manager's 36 are 35 of its
+out-of-context synthesis in run 2026-12-22-pending-reads-ahead and one for the
+drain answer FIFO (run 2026-12-23-pending-rams). The receive FIFOs are 64 words of
 distributed RAM because a block RAM clock pin on each of the eight receive
 clocks left six clocks without a global network in nextpnr.
 
@@ -558,7 +565,7 @@ beside lookups (product)               with 1518-byte frames, 114.30M and
 (product)                              log keeps 958,464. 30.2 ms of 1517-byte
                                        records needs 943,280, so it holds
 RAM estimates of 130 and 146           the 64K x 18 session map alone needs 64
-(product), session map "about 40"      EBRs. The totals are 171 and 187 of 208
+(product), session map "about 40"      EBRs. The totals are 184 and 200 of 208
 (earlier plan)
 egress residency 0.2 ms (earlier       24,576 bytes at 1 Gb/s is 197 us
 plan)

@@ -724,9 +724,10 @@ exist yet.
        and the totals are those of synthesis of a838750, 171 and 187, with
        margins of 37 and 21.
      - budgets chapter
-     - corrected. The budgets chapter gives 171 and 187, and synthesis of
-       ac46915, whose RTL is that of 9beb111, gives 171 (4x4) and 187 (2x6)
-       DP16KD (run 2026-12-23-utilization)
+     - corrected. Synthesis of ac46915 gave 171 (4x4) and 187 (2x6) DP16KD
+       (run 2026-12-23-utilization). After the block RAM cuts of run
+       2026-12-23-core-cuts the budgets chapter gives 184 and 200, the figures
+       of ``make utilization`` on aa0389e
    * - S8
      - At a full table at least 26.4% of inserts find the primary full, and
        an insert into the alternate costs 12 to 14 words, so a key bind
