@@ -470,9 +470,9 @@ registers, are in distributed RAM and registers. The engine's fragment table,
 the keys of its control queue and the replay history of its SRAM port moved
 to block RAM to relieve the core region's LUTs (run 2026-12-23-core-cuts).
 The margins are 24 and 8 EBRs, from synthesis of aa0389e (`make
-utilization`). The 2x6 core needs 192 EBRs, so each port region keeps one
-block RAM column, an EBR for each port's transmit FIFO, and the core region
-gets the other 200. The pending queue manager's 36 are 35 of its
+utilization`). The 2x6 core needs 192 EBRs, so the port regions keep only
+11 EBRs beside their pins for the eight transmit FIFOs, and the core region
+gets the other 197. The pending queue manager's 36 are 35 of its
 out-of-context synthesis in run 2026-12-22-pending-reads-ahead and one for the
 drain answer FIFO (run 2026-12-23-pending-rams). The receive FIFOs are 64 words of
 distributed RAM because a block RAM clock pin on each of the eight receive

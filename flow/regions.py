@@ -13,13 +13,13 @@ REGIONS = {
 # the core takes the rest of this box
 CORE_BOX = (15, 1, 111, 94)
 
-# block ram columns that a shell region keeps, one block ram a port; its other
-# block rams go to the core
+# block rams that a shell region keeps, in the rows beside its ports' pins,
+# where the placer puts their transmit FIFOs; the others go to the core
 SHELL_BLOCK_RAMS = {
-    "ports_left": lambda x: x <= 4,
-    "ports_right": lambda x: x >= 120,
-    "sram": lambda x: False,
-    "host": lambda x: False,
+    "ports_left": lambda x, y: x <= 6 and (y in (22, 70) or (x, y) == (6, 46)),
+    "ports_right": lambda x, y: x >= 118 and y in (22, 70, 82),
+    "sram": lambda x, y: False,
+    "host": lambda x, y: False,
 }
 
 MEMBERS = [
@@ -60,7 +60,7 @@ def region_of_cell(name):
 def region_of_location(x, y, block_ram=False):
     for name, rectangles in REGIONS.items():
         if inside_xy(x, y, rectangles):
-            if block_ram and not SHELL_BLOCK_RAMS[name](x):
+            if block_ram and not SHELL_BLOCK_RAMS[name](x, y):
                 return "core"
             return name
     if inside_xy(x, y, [CORE_BOX]):

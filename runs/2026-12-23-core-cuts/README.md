@@ -63,12 +63,37 @@ The 2x6 intake keeps its 2-to-1 select, so the 2x6 engine with submodules is
 larger than the 4x4 one. The units sum exactly to the flattened netlist in
 every cell type in both variants, as `flow/unit_table.py` checks.
 
+## Block RAMs of the port regions
+
+The first release run of aa0389e gave each port region one block RAM column
+(x 4 and x 120), four EBRs for four transmit FIFOs. Its placements were
+stopped when the placer's estimates came out, because tx_clk fell against the
+regions of cb9e15e, where the port regions kept two columns. The placer had
+put the FIFOs of ports 0 and 1 (and 4 and 5) side by side in the row at y 22,
+beside their pins, which one column a side no longer allows. The port regions
+now keep 11 EBRs in the rows that the placements of cb9e15e used (pins and
+bank plan, Floorplan), and the core region 197. Placement alone
+(`--no-route`) of the aa0389e netlists, seed 2:
+
+| Placer estimate, MHz | cb9e15e regions, ac46915 netlist | one column a side | 11 EBRs beside the pins |
+|---|---:|---:|---:|
+| 4x4 tx_clk | 128.65 | 69.58 | 107.98 |
+| 4x4 sram_core_clk | 129.15 | 124.77 | 131.06 |
+| 4x4 core_clk | 76.40 | 60.68 | 62.76 |
+| 2x6 tx_clk | 111.72 | 81.08 | 122.77 |
+| 2x6 sram_core_clk | 125.03 | 124.97 | 113.37 |
+| 2x6 core_clk | not recorded | 72.22 | 69.29 |
+
+The other seeds of the stopped run gave tx_clk 106.55, 85.03 and 73.38 MHz
+(4x4) and 112.96, 94.87 and 77.95 MHz (2x6).
+
 ## Not checked
 
 The table engine's out-of-context figure moved by seed in each change's own
 runs (94.38 to 114.25 MHz against 102.21 to 105.08 before, none of the
-changed logic on the worst paths that were read); the figure of the whole
-integrated engine is given in the release record of aa0389e. The freedom from
+changed logic on the worst paths that were read). With every change in,
+`make table-ooc` on aa0389e gives 106.16, 103.63 and 104.98 MHz on seeds 1
+to 3, still short of 120 MHz. The freedom from
 read-write collisions of the new block RAMs rests on reasoning and on
 simulation checks that stop a run, not on a proof. The counters' rule on
 register request spacing holds for the host port and is asserted in
