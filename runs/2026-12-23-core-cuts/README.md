@@ -75,7 +75,7 @@ now keep 11 EBRs in the rows that the placements of cb9e15e used (pins and
 bank plan, Floorplan), and the core region 197. Placement alone
 (`--no-route`) of the aa0389e netlists, seed 2:
 
-| Placer estimate, MHz | cb9e15e regions, ac46915 netlist | one column a side | 11 EBRs beside the pins |
+| Placer estimate, MHz | ac46915 regions and netlist | one column a side | 11 EBRs beside the pins |
 |---|---:|---:|---:|
 | 4x4 tx_clk | 128.65 | 69.58 | 107.98 |
 | 4x4 sram_core_clk | 129.15 | 124.77 | 131.06 |
