@@ -348,8 +348,8 @@ ready are high. Because the ready is a register, the sink sets it from its own
 state after the current clock, so it promises room for one word in the next
 clock. The round trip is one clock, and a sink that stalls therefore holds
 two words: its output or input register and one skid register. The pending
-queue manager drives ``release_data``, ``release_valid`` and
-``pending_ready`` from logic, not from flip-flops.
+queue manager's ``release_data``, ``release_valid`` and ``pending_ready``
+leave flip-flops too, as ``make boundaries`` checks for every unit output.
 
 =====================  ===============================  ==============  ===========================
 Boundary               Forward signals                  Ready           Buffer at the sink
