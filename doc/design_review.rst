@@ -479,15 +479,13 @@ exist yet.
        The run records of the units list their reductions.
      - run 2026-12-22-full-size (placement), run 2026-12-21-refinement-stall,
        run 2026-12-22-core-loop (routing), out-of-context runs of the units
-     - open, and not run here. At ac46915, whose RTL is that of 9beb111, the
-       synthesis that keeps every module gives 72,643 (4x4) and 67,532 (2x6)
-       LUT4 in all, of which the table engine with its submodules is 26,986 and
-       the pending queue manager 9,215 in 4x4. Packing gives 72,777 and 68,306
-       TRELLIS_COMB, and by the region rules the core region of 1567ecc is
-       93.2% (4x4) and 86.0% (2x6) full (run 2026-12-23-utilization). Only the
-       2x6 route of 9587e23 has met every clock (core_clk 91.08 MHz, seed 1).
-       No 4x4 route has finished since 4a22f03, and the present tree has not
-       been routed (run 2026-12-23-routes)
+     - open for 4x4, met for 2x6. Six function-keeping cuts take the
+       netlist from 72,643 to 66,799 LUT4 total (4x4) and from 67,532 to
+       62,807 (2x6), and the core region's fill from 96.4% to 85.7% (4x4)
+       and from 89.0% to 80.1% (2x6), on aa0389e (run 2026-12-23-core-cuts).
+       The 2x6 routes of 8c6eb5b meet every clock on seeds 1 to 3 (core_clk
+       92.09, 90.29, 92.74 MHz). No 4x4 route of 8c6eb5b had finished after
+       about 4,200 s of router1 (run 2026-12-23-release-2)
    * - C16
      - A 1514-byte GTPv2-C message of 365 zero-length elements at 1 Gb/s
        delivers its elements in 1,051 clocks. The parser takes an element in

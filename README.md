@@ -78,7 +78,8 @@ each on its own copy of the tree.
 | `make faults` | the planted faults of tests/faults/faults.csv |
 | `make pending-faults` | planted faults of the pending queue manager, each caught by its unit case (outside CI) |
 | `make test-top-long` | the full pending store, the stash return and the full-length rate cases of a release (outside CI) |
-| `make boundaries` | every unit output of both variants traced to a register in the synthesis that keeps every module, and no combinational path from a unit input to an output (outside CI; fails today) |
+| `make boundaries` | every unit output of both variants traced to a register in the synthesis that keeps every module, and no combinational path from a unit input to an output (outside CI) |
+| `make fill` | the fill of each floorplan region after packing, both variants, counting two LUT bels for each distributed RAM write port (outside CI) |
 | `make boundaries-wrong` | the boundary check on a truncated netlist, a missing unit, a planted combinational output, an unknown cell type and bad waivers, each of which must fail |
 | `make utilization` | LUT4, flip-flops, distributed and block RAM of every unit in both variants, from a synthesis that keeps the hierarchy, beside the figures of the budgets chapter (outside CI) |
 | `make utilization-wrong` | the unit table on a truncated stat file, a missing unit, another netlist's totals and a missing file, each of which must fail |
@@ -93,12 +94,13 @@ each on its own copy of the tree.
 
 ## Status
 
-Release 1.0 is cb9e15e (see Release 1.0 below). The figures below come from
-the run records that they name, each of which names its commit, or from the
-commands named. `.ci/run` was last run on a fresh clone of 95e3188, which
-differs from cb9e15e only in CI scheduling, a test gate and documents. The RTL
-has not changed since 9d0439e, so a figure of 9d0439e, ac46915, 1567ecc or
-cb9e15e is one of the release RTL. The release run is runs/2026-12-23-release.
+Release 1.1 is 8c6eb5b and Release 1.0 was cb9e15e (see the release sections
+below). The figures below come from the run records that they name, each of
+which names its commit, or from the commands named. The RTL of 8c6eb5b is
+that of aa0389e and 97af16f, on which `.ci/run` was last run from a fresh
+clone. A figure of 9d0439e, ac46915, 1567ecc or cb9e15e is one of the RTL of
+Release 1.0, before the core cuts of run 2026-12-23-core-cuts. The release
+run of 8c6eb5b is runs/2026-12-23-release-2.
 
 ### Met
 
@@ -109,7 +111,7 @@ cb9e15e is one of the release RTL. The release run is runs/2026-12-23-release.
 | Session table RTL follows the chosen table (all six insert steps, stash return), replayed by the checker | the top-level checker replays `CHURN_OPTIONS`; six cases reach hit moves, insert step 2, guest removal, two relocations and the stash return, and a reach check fails a case that does not | runs/2026-12-23-table-steps, runs/2026-12-23-table-cases |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 124 of 126 runs pass (CI of 95e3188), and the other two are the strict expected failure freed_session_reserved (known issue 8); stash_return (`make test-top-long`) passes in both variants | `make test-top-all` in `.ci/run` |
+| Top-level testbench against the model, both variants | 124 of 126 runs pass (CI of 97af16f), and the other two are the strict expected failure freed_session_reserved (known issue 8); stash_return (`make test-top-long`) passes in both variants | `make test-top-all` in `.ci/run` |
 | Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants | `make test-top-all` |
 | Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us; passes in both variants on 9d0439e | `make test-top-long`, runs/2026-12-23-pending-lock |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 44.1 clocks an enqueue and 44.9 a released record alone; 53.9 clocks of lock a frame with both at once | `make pending-rate` (in CI), runs/2026-12-23-pending-lock |
@@ -121,22 +123,24 @@ cb9e15e is one of the release RTL. The release run is runs/2026-12-23-release.
 | Every SRAM output, tristate and input register in an I/O cell on sram_clk | 61 + 36 + 36 and the forwarding ODDRX1F | runs/2026-12-21-sram-ooc |
 | SRAM controller out of context (120 / 177 MHz) | core side 170.62, SRAM side 199.20 worst of three seeds; on its own pins 150.58 and 190.88 | runs/2026-12-23-sram-margin |
 | SRAM efficiency of the budget's mixes, combined and offered at their word rates | 88.72% to 93.75%, every 4x4 mix above its 85.73% gate and every 2x6 mix above 78.91%; strict alternation 90.91% | `make sram-rate` (in CI) |
-| sram_core_clk in the full device | 158.65 to 175.99 MHz (2x6, cb9e15e, seeds 2 to 4) | runs/2026-12-23-release |
+| core_clk at 90 MHz in the full device, 2x6, committed seed and another | 92.09 MHz on the committed seed 1, 90.29 and 92.74 on seeds 2 and 3 of 8c6eb5b, every other clock met, no hold violation, bitstreams packed | runs/2026-12-23-release-2 |
+| sram_core_clk in the full device | 172.80 to 177.34 MHz (2x6, 8c6eb5b, seeds 1 to 3) | runs/2026-12-23-release-2 |
+| Every unit output from a register | `make boundaries` passes in both variants, 23 units, none waived | `make boundaries` |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz), with registered boundaries | 133.64 and 140.45 (4 analyzers) / 140.77 (6) MHz worst of three seeds | runs/2026-12-23-boundaries |
 | Parser lane at 1 Gb/s with GTPv2-C elements of 0 and 1 bytes | 2 clocks an element; no overrun in either variant | `make lane-line-rate` (in CI), runs/2026-12-22-lane-rate |
-| Pending queue manager out of context (120 MHz) | 125.64 MHz (4x4) and 123.35 MHz (2x6) worst of seeds 1 to 3 | runs/2026-12-23-pending-lock |
+| Pending queue manager out of context (120 MHz) | 121.70 MHz (4x4) and 121.51 MHz (2x6) worst of seeds 1 to 3 | runs/2026-12-23-pending-rams |
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
 | Line coverage of the RTL by the top-level testbench (90 %) | 92.8 % of 6,489 lines on the release RTL (1567ecc) | `make coverage`, runs/2026-12-23-release |
-| Four-state run under Icarus, no unknown control output after reset | passes in both variants on 9d0439e | `make test-top-xcheck` |
+| Four-state run under Icarus, no unknown control output after reset | passes in both variants on 97af16f | `make test-top-xcheck` |
 | Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on the release RTL (1567ecc) | `make test-top-netlist`, runs/2026-12-23-release |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
-| Every asynchronous pin and clock crossing within its routed bound | 18 inputs (worst 7.85 ns), 19 outputs (worst 8.71 ns), 359 crossing nets (worst 1.69 ns), 2x6 seeds 2 to 4 of cb9e15e | runs/2026-12-23-release |
+| Every asynchronous pin and clock crossing within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 359 crossing nets (worst 1.86 ns), 2x6 seeds 1 to 3 of 8c6eb5b | runs/2026-12-23-release-2 |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
-| Full-length rate cases of a release, both variants | 18 of 18 pass on the release RTL (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s, with eight full-size routes beside it | `.ci/run` |
+| Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s, with eight full-size routes beside it; on 97af16f it passed in 1,384 s held to five cores beside eight routes | `.ci/run` |
 
 ### Open
 
@@ -144,14 +148,37 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| core_clk at 90 MHz in the full device, both variants, two seeds | 2x6: met on seeds 2, 3 and 4 of cb9e15e (90.85, 93.06, 92.39 MHz), 89.20 MHz on the committed seed 1; 4x4: no route finished (96.4% core fill), 82.05 MHz at 4a22f03 | runs/2026-12-23-release |
-| Table engine out of context (120 MHz) | 103.82 / 102.21 / 105.08 MHz on seeds 1 to 3 | runs/2026-12-23-engine-reads |
-| Every unit output from a register | 3 table engine output ports on the release RTL (pending_report_ready, scrub_sram_request and its valid); every other unit and every region's read data from a register | `make boundaries`, runs/2026-12-23-release |
-| Logic near 51,000 LUTs | 72,643 LUT4 total (4x4) and 67,532 (2x6) at ac46915; 72,777 and 68,306 TRELLIS_COMB packed | runs/2026-12-23-utilization |
+| core_clk at 90 MHz in the full device, 4x4 | no 4x4 route of 8c6eb5b had finished after 4,200 s of router1 (85.7% core fill); 82.05 MHz at 4a22f03 | runs/2026-12-23-release-2 |
+| Table engine out of context (120 MHz) | 106.16 / 103.63 / 104.98 MHz on seeds 1 to 3 of aa0389e | runs/2026-12-23-core-cuts |
+| Logic near 51,000 LUTs | 66,799 LUT4 total (4x4) and 62,807 (2x6) at aa0389e | runs/2026-12-23-core-cuts |
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
-| Release runs on four seeds | 2x6 seeds 2 to 4 meet every clock and are packed; 2x6 seed 1 89.20 MHz; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release |
+| Release runs on four seeds | 2x6 seeds 1 to 3 of 8c6eb5b meet every clock and are packed, seed 4 unfinished; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
+
+## Release 1.1
+
+Release 1.1 is commit 8c6eb5b. Its release run is `make implement` from a
+fresh clone with an empty build folder, both variants on seeds 1 to 4
+(runs/2026-12-23-release-2). It moves about 5,800 LUT4-equivalents of the
+table engine, its intake and the pending queue manager into block RAM and
+narrower logic (runs/2026-12-23-core-cuts), registers the last three engine
+boundaries and the egress queue's counter events, and keeps the port regions'
+block RAMs beside their pins.
+
+Met in the release: the 2x6 variant meets every clock, setup and hold, on the
+committed seed 1 (core_clk 92.09 MHz) and on seeds 2 and 3 (90.29 and 92.74
+MHz), with every report check passed and the bitstreams packed; every unit
+output comes from a register; the full-length rate cases (18 of 18) and the
+four-state run pass on its RTL; CI passes from a fresh clone.
+
+Open in the release, each with its best figure and cause in the known
+issues: no 4x4 route had finished when the release was recorded, although its
+core now fills 85.7% of the core region (known issue 1); the netlist smoke
+test and line coverage were not run again on its RTL; the table engine
+reaches 103.63 to 106.16 MHz out of context against 120; the worst binding
+message takes 39.3 us against 3.00 us; no SRAM mix fits the 70% floor; the
+control burst takes 495 clocks against 60.
 
 ## Release 1.0
 
@@ -174,39 +201,31 @@ control burst takes 495 clocks against 60.
 
 ## Known issues
 
-1. The 4x4 variant is too large for its floorplan to route. After packing
-   its core needs 57,143 LUTs and 1,360 distributed RAMs, each of which also
-   blocks the two LUTs of a third slice: 96.4% of the core region's 62,088
-   LUTs (2x6 89.0%), where no route above about 87% has finished. The
-   netlist is 72,643 LUT4 total (LUT4 + 2 CCU2C + 6 DPR16X4) in 4x4 and
-   67,532 in 2x6 at ac46915, against the estimate near 51,000; the table
-   engine with its submodules is 26,986 against 8,500 and the pending queue
-   manager 9,215 against 5,000 (runs/2026-12-23-utilization). The cuts that
-   keep function add up to about 4,900 of the 5,850 that 87% needs; the one
-   tried, the fragment table in block RAM (1,480), fails the engine's
-   out-of-context timing at 89.72 MHz and is kept as a patch
-   (runs/2026-12-23-engine-logic). Narrower port regions and a four-row SRAM
-   strip gave the core 93.2% but lowered the placer's estimates of tx_clk
-   and sram_core_clk to 67-134 MHz, so only the host region was shrunk.
-   Full-size placement and routing takes 40 minutes to several hours a run
-   on one thread. Synthesis puts 1 (4x4) and 3 (2x6) MULT18X18D in the
-   session map's hash index, where no unit is meant to need a multiplier.
-   Router2 diverged in every setting tried (runs/2026-12-22-routing), so the
-   flow uses router1.
-2. core_clk is met in the 2x6 variant of cb9e15e on seeds 2, 3 and 4
-   (90.85, 93.06 and 92.39 MHz, every other clock met, no hold violation,
-   5,156 to 6,853 s of router1, bitstreams packed), but not on the committed
-   seed 1 (89.20 MHz, worst path egress queue 0's reserved count to its drop
-   counter, 11.21 ns with 7.87 ns of routing). Seed 2's worst core_clk
-   path runs from a parser lane's output valid to the crossbar's release
-   busy register (11.01 ns, 8.81 ns of routing), so the margin is under 1%.
-   No 4x4 route has finished since 4a22f03 (82.05 MHz): the four 4x4 routes
-   of cb9e15e had 60,608 to 85,492 wires overused after about 9,200 s, and
-   a 4x4 route with narrower shell regions (93.2% core fill) 43,945 after
-   11,249 s (known issue 1). The table engine reaches 103.82 / 102.21 /
-   105.08 MHz out of context against 120 MHz, every seed ending in the
-   prefetch take of `X_KEY_MIX` (about 8 ns of routing); the parser lane
-   fails 120 MHz on one seed of six (119.73).
+1. The 4x4 variant has not been shown to route. Its core filled 96.4% of
+   the core region's 62,088 LUT bels at cb9e15e, where no route above about
+   87% had finished. Six function-keeping cuts (fragment table, control
+   queue keys and port history in block RAM, the intake's select, the
+   engine counters, the pending manager's small RAMs) bring it to 85.7%
+   (2x6 80.1%) and the netlist from 72,643 to 66,799 LUT4 total, against the
+   estimate near 51,000; the table engine with its submodules is 21,455
+   against 8,500 (runs/2026-12-23-core-cuts). The four 4x4 routes of
+   8c6eb5b still had 79,852 to 180,551 arcs in router1's queue after about
+   4,200 s when the release was recorded (runs/2026-12-23-release-2). The
+   2x6 core needs 192 of the 197 block RAMs of its region. Full-size
+   placement and routing takes 1 to 2 hours a run on one thread. Synthesis
+   puts 1 (4x4) and 3 (2x6) MULT18X18D in the session map's hash index,
+   where no unit is meant to need a multiplier. Router2 diverged in every
+   setting tried (runs/2026-12-22-routing), so the flow uses router1.
+2. core_clk is met in the 2x6 variant of 8c6eb5b on the committed seed 1
+   and on seeds 2 and 3 (92.09, 90.29 and 92.74 MHz), but seed 2's margin is
+   0.3%: its worst path runs from the pending queue manager's
+   `copy.offer_valid` through the crossbar's release handshake to
+   `release_busy` (11.08 ns, 9.06 ns of routing). Seed 4 had not finished.
+   No 4x4 route has finished since 4a22f03 (82.05 MHz, known issue 1). The
+   table engine reaches 106.16 / 103.63 / 104.98 MHz out of context on
+   aa0389e against 120 MHz; its worst paths move between the key mix, the
+   session map operation and the intake take from seed to seed. The parser
+   lane fails 120 MHz on one seed of six (119.73).
 3. A burst of 64 control messages a lane is not taken within 60 clocks: the
    longest lane wait is 495 clocks in 4x4 and 249 in 2x6 on 9d0439e, and a
    message of the burst takes 95 to 98 clocks to execute on average. This
@@ -304,20 +323,20 @@ control burst takes 495 clocks against 60.
     reset; the four-state run prints one error line of the SRAM model about
     an unknown CEN# in each variant, has no traffic, and samples 5 us after
     reset.
-14. Line coverage is 92.8% of 6,489 lines on cb9e15e; below 90% are the
+14. Line coverage is 92.8% of 6,489 lines on cb9e15e and was not measured
+    again on the RTL of Release 1.1; below 90% are the
     pending queue manager (89.3%), the scrubber (83.2%), the transmit MAC
     (87.1%) and npb_top (50.0%, its port-role functions are evaluated at
     elaboration).
 15. The netlist smoke test runs flow_hash and release_after_flush in both
-    variants (passed on cb9e15e). The block RAM model returns an undefined
+    variants (passed on cb9e15e, not finished on the RTL of Release 1.1). The block RAM model returns an undefined
     word when a read meets a write of the other port in one clock edge, which
     only shows when both ports share a clock; the asynchronous transmit FIFOs
     are not covered by that rule.
-16. In the release run of cb9e15e 2x6 seeds 2 to 4 meet every clock and are
-    packed, 2x6 seed 1 misses core_clk at 89.20 MHz, and the four 4x4
-    routes had not finished when it was recorded
-    (runs/2026-12-23-release). The packed bitstreams were not loaded into a
-    device.
+16. In the release run of 8c6eb5b 2x6 seeds 1 to 3 meet every clock and
+    are packed, and 2x6 seed 4 and the four 4x4 routes had not finished
+    when it was recorded (runs/2026-12-23-release-2). The packed bitstreams
+    were not loaded into a device.
 17. The SRAM read window has 0.56 ns of setup and 0.54 ns of hold margin on
     assumed datasheet figures; the two add to 1.10 ns at any phase of the
     forwarded clock (261 degrees centres them). The controller's cross-client
@@ -338,8 +357,9 @@ control burst takes 495 clocks against 60.
 21. CI does not place or route; one placement and routing takes 40 minutes
     or more, so it runs in `make implement` outside CI. `.ci/run` from a
     fresh clone of 95e3188 with an empty HOME passed in 626 s, with eight
-    full-size routes running on the same machine; it was not timed on an
-    idle machine. A pending unit run that prints 0 passed and 0 failed and
+    full-size routes running on the same machine, and on 97af16f in 1,384 s
+    held to five cores beside eight routes; it was not timed on an idle
+    machine. A pending unit run that prints 0 passed and 0 failed and
     exits 0 counts as a pass, and a planted fault that times out leaves its
     make running until it ends.
 22. The egress VLAN tag of the release after the first is not built.
@@ -364,10 +384,17 @@ control burst takes 495 clocks against 60.
     were costed. `generation_wrap` prints its allocation and refusal counts
     from the testbench's model, not the RTL; a copy of the engine without the
     seven-wrap limit fails it through the decision compare and the counters.
-26. Three table engine outputs do not come from a register in the release
-    RTL (`make boundaries` on ac46915): `pending_report_ready` (one LUT of
-    the pending manager's report valid and drain), and the scrubber's SRAM
-    request and its valid, decoded from the scrubber's state. The report
-    ready stays in the core region; the scrubber's request crosses to the
-    SRAM region through logic after its state register and lands in the
-    controller's client registers.
+26. The block RAMs of the core cuts are free of read-write collisions by
+    reasoning and by simulation checks that stop a run (fragment table,
+    control queue keys, port history, drain answers), not by proof. The
+    engine counters rely on the register bus never carrying requests in two
+    consecutive clocks, which the host port keeps and the engine asserts in
+    simulation only; their path from a register request through the
+    distributed RAM and a 25-bit carry chain has no figure of its own. The
+    intake's per-lane copies rely on the engine reading `granted` only in the
+    take clock and the next. A later fragment waits one clock more, a key
+    that the prefetch does not serve one more in `X_KEY_MIX`, the replay
+    after an SRAM restart one more, and pending reports, TX_FRAMES, TX_BYTES
+    and DROPS are taken a clock later. The pending manager's `fresh_table`
+    in block RAM (118 more) was left out for the manager's timing, and no
+    function-keeping cut of the parser lane was found.
