@@ -483,9 +483,9 @@ exist yet.
        netlist from 72,643 to 66,799 LUT4 total (4x4) and from 67,532 to
        62,807 (2x6), and the core region's fill from 96.4% to 85.7% (4x4)
        and from 89.0% to 80.1% (2x6), on aa0389e (run 2026-12-23-core-cuts).
-       The 2x6 routes of 8c6eb5b meet every clock on seeds 1 to 3 (core_clk
-       92.09, 90.29, 92.74 MHz). No 4x4 route of 8c6eb5b had finished after
-       about 4,200 s of router1 (run 2026-12-23-release-2)
+       The 2x6 routes of 8c6eb5b meet every clock on seeds 1 to 4 (core_clk
+       92.09, 90.29, 92.74, 92.41 MHz). No 4x4 route of 8c6eb5b had finished
+       after about 6,100 s of router1 (run 2026-12-23-release-2)
    * - C16
      - A 1514-byte GTPv2-C message of 365 zero-length elements at 1 Gb/s
        delivers its elements in 1,051 clocks. The parser takes an element in

@@ -123,9 +123,9 @@ run of 8c6eb5b is runs/2026-12-23-release-2.
 | Every SRAM output, tristate and input register in an I/O cell on sram_clk | 61 + 36 + 36 and the forwarding ODDRX1F | runs/2026-12-21-sram-ooc |
 | SRAM controller out of context (120 / 177 MHz) | core side 170.62, SRAM side 199.20 worst of three seeds; on its own pins 150.58 and 190.88 | runs/2026-12-23-sram-margin |
 | SRAM efficiency of the budget's mixes, combined and offered at their word rates | 88.72% to 93.75%, every 4x4 mix above its 85.73% gate and every 2x6 mix above 78.91%; strict alternation 90.91% | `make sram-rate` (in CI) |
-| core_clk at 90 MHz in the full device, 2x6, committed seed and another | 92.09 MHz on the committed seed 1, 90.29 and 92.74 on seeds 2 and 3 of 8c6eb5b, every other clock met, no hold violation, bitstreams packed | runs/2026-12-23-release-2 |
-| sram_core_clk in the full device | 172.80 to 177.34 MHz (2x6, 8c6eb5b, seeds 1 to 3) | runs/2026-12-23-release-2 |
-| Every unit output from a register | `make boundaries` passes in both variants, 23 units, none waived | `make boundaries` |
+| core_clk at 90 MHz in the full device, 2x6, committed seed and another | 92.09 MHz on the committed seed 1, 90.29, 92.74 and 92.41 on seeds 2 to 4 of 8c6eb5b, every other clock met, no hold violation, bitstreams packed | runs/2026-12-23-release-2 |
+| sram_core_clk in the full device | 172.80 to 177.97 MHz (2x6, 8c6eb5b, seeds 1 to 4) | runs/2026-12-23-release-2 |
+| Every unit output from a register | `make boundaries` passes in both variants on 97af16f, 23 units, none waived | `make boundaries` |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz), with registered boundaries | 133.64 and 140.45 (4 analyzers) / 140.77 (6) MHz worst of three seeds | runs/2026-12-23-boundaries |
 | Parser lane at 1 Gb/s with GTPv2-C elements of 0 and 1 bytes | 2 clocks an element; no overrun in either variant | `make lane-line-rate` (in CI), runs/2026-12-22-lane-rate |
@@ -136,7 +136,7 @@ run of 8c6eb5b is runs/2026-12-23-release-2.
 | Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on the release RTL (1567ecc) | `make test-top-netlist`, runs/2026-12-23-release |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
-| Every asynchronous pin and clock crossing within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 359 crossing nets (worst 1.86 ns), 2x6 seeds 1 to 3 of 8c6eb5b | runs/2026-12-23-release-2 |
+| Every asynchronous pin and clock crossing within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 359 crossing nets (worst 1.92 ns), 2x6 seeds 1 to 4 of 8c6eb5b | runs/2026-12-23-release-2 |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 | Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
@@ -148,13 +148,13 @@ Every item here is also in the known issues below.
 
 | Item | Best figure | Run |
 |---|---|---|
-| core_clk at 90 MHz in the full device, 4x4 | no 4x4 route of 8c6eb5b had finished after 4,200 s of router1 (85.7% core fill); 82.05 MHz at 4a22f03 | runs/2026-12-23-release-2 |
+| core_clk at 90 MHz in the full device, 4x4 | no 4x4 route of 8c6eb5b had finished after 6,100 s of router1 (85.7% core fill); 82.05 MHz at 4a22f03 | runs/2026-12-23-release-2 |
 | Table engine out of context (120 MHz) | 106.16 / 103.63 / 104.98 MHz on seeds 1 to 3 of aa0389e | runs/2026-12-23-core-cuts |
 | Logic near 51,000 LUTs | 66,799 LUT4 total (4x4) and 62,807 (2x6) at aa0389e | runs/2026-12-23-core-cuts |
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
-| Release runs on four seeds | 2x6 seeds 1 to 3 of 8c6eb5b meet every clock and are packed, seed 4 unfinished; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
+| Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
 
 ## Release 1.1
 
@@ -167,15 +167,15 @@ boundaries and the egress queue's counter events, and keeps the port regions'
 block RAMs beside their pins.
 
 Met in the release: the 2x6 variant meets every clock, setup and hold, on the
-committed seed 1 (core_clk 92.09 MHz) and on seeds 2 and 3 (90.29 and 92.74
-MHz), with every report check passed and the bitstreams packed; every unit
+committed seed 1 (core_clk 92.09 MHz) and on seeds 2, 3 and 4 (90.29, 92.74
+and 92.41 MHz), with every report check passed and the bitstreams packed; every unit
 output comes from a register; the full-length rate cases (18 of 18) and the
 four-state run pass on its RTL; CI passes from a fresh clone.
 
 Open in the release, each with its best figure and cause in the known
 issues: no 4x4 route had finished when the release was recorded, although its
-core now fills 85.7% of the core region (known issue 1); the netlist smoke
-test and line coverage were not run again on its RTL; the table engine
+core now fills 85.7% of the core region (known issue 1); line coverage was not
+measured again, and the netlist smoke test ran flow_hash only, on its RTL; the table engine
 reaches 103.63 to 106.16 MHz out of context against 120; the worst binding
 message takes 39.3 us against 3.00 us; no SRAM mix fits the 70% floor; the
 control burst takes 495 clocks against 60.
@@ -209,18 +209,18 @@ control burst takes 495 clocks against 60.
    (2x6 80.1%) and the netlist from 72,643 to 66,799 LUT4 total, against the
    estimate near 51,000; the table engine with its submodules is 21,455
    against 8,500 (runs/2026-12-23-core-cuts). The four 4x4 routes of
-   8c6eb5b still had 79,852 to 180,551 arcs in router1's queue after about
-   4,200 s when the release was recorded (runs/2026-12-23-release-2). The
+   8c6eb5b still had 69,127 to 180,846 arcs in router1's queue after about
+   6,100 s when the release was recorded (runs/2026-12-23-release-2). The
    2x6 core needs 192 of the 197 block RAMs of its region. Full-size
    placement and routing takes 1 to 2 hours a run on one thread. Synthesis
    puts 1 (4x4) and 3 (2x6) MULT18X18D in the session map's hash index,
    where no unit is meant to need a multiplier. Router2 diverged in every
    setting tried (runs/2026-12-22-routing), so the flow uses router1.
 2. core_clk is met in the 2x6 variant of 8c6eb5b on the committed seed 1
-   and on seeds 2 and 3 (92.09, 90.29 and 92.74 MHz), but seed 2's margin is
+   and on seeds 2 to 4 (92.09, 90.29, 92.74 and 92.41 MHz), but seed 2's margin is
    0.3%: its worst path runs from the pending queue manager's
    `copy.offer_valid` through the crossbar's release handshake to
-   `release_busy` (11.08 ns, 9.06 ns of routing). Seed 4 had not finished.
+   `release_busy` (11.08 ns, 9.06 ns of routing).
    No 4x4 route has finished since 4a22f03 (82.05 MHz, known issue 1). The
    table engine reaches 106.16 / 103.63 / 104.98 MHz out of context on
    aa0389e against 120 MHz; its worst paths move between the key mix, the
@@ -329,12 +329,13 @@ control burst takes 495 clocks against 60.
     (87.1%) and npb_top (50.0%, its port-role functions are evaluated at
     elaboration).
 15. The netlist smoke test runs flow_hash and release_after_flush in both
-    variants (passed on cb9e15e, not finished on the RTL of Release 1.1). The block RAM model returns an undefined
+    variants (passed on cb9e15e; on the RTL of Release 1.1 flow_hash passes
+    and release_after_flush had not finished). The block RAM model returns an undefined
     word when a read meets a write of the other port in one clock edge, which
     only shows when both ports share a clock; the asynchronous transmit FIFOs
     are not covered by that rule.
-16. In the release run of 8c6eb5b 2x6 seeds 1 to 3 meet every clock and
-    are packed, and 2x6 seed 4 and the four 4x4 routes had not finished
+16. In the release run of 8c6eb5b 2x6 seeds 1 to 4 meet every clock and
+    are packed, and the four 4x4 routes had not finished
     when it was recorded (runs/2026-12-23-release-2). The packed bitstreams
     were not loaded into a device.
 17. The SRAM read window has 0.56 ns of setup and 0.54 ns of hold margin on

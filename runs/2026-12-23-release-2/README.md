@@ -11,7 +11,7 @@ block RAM column a side, was stopped after placement for its tx_clk estimates
 
 ## 2x6
 
-Seeds 1, 2 and 3 meet every clock, setup and hold, pass every check of
+All four seeds meet every clock, setup and hold, pass every check of
 `flow/check_routed.py` and `flow/check_report.py`, and are packed into
 bitstreams. The committed seed 1 meets core_clk at 92.09 MHz, against 89.20
 MHz on the release run of cb9e15e.
@@ -21,7 +21,7 @@ MHz on the release run of cb9e15e.
 | 1 | 92.09 | 172.80 | 144.11 | 144.40 | 0 | 1.60 ns | 7.53 / 9.12 ns | 3,669 s |
 | 2 | 90.29 | 174.61 | 145.75 | 143.06 | 0 | 1.79 ns | 7.51 / 8.06 ns | 2,877 s |
 | 3 | 92.74 | 177.34 | 156.52 | 129.55 | 0 | 1.86 ns | 6.84 / 9.76 ns | 3,553 s |
-| 4 | routing at the time of this record | | | | | | | |
+| 4 | 92.41 | 177.97 | 139.59 | 139.65 | 0 | 1.92 ns | 7.32 / 7.97 ns | 5,635 s |
 
 Targets: core_clk 90, sram_core_clk 133.33, tx_clk and rx_clk 125 MHz, 359
 crossing nets within 8.0 ns, asynchronous pins within 11.1 ns. The design
@@ -46,8 +46,8 @@ placement-2x6-seed1.png is the placement of seed 1.
 ## 4x4
 
 No 4x4 seed had finished routing when this record was written. After about
-4,200 s of router1 the four seeds still had 79,852, 120,811, 180,551 and
-122,621 arcs in the router's queue, after placements whose estimates were
+6,100 s of router1 the four seeds still had 69,127, 109,539, 180,846 and
+109,127 arcs in the router's queue (79,852 to 180,551 after 4,200 s), after placements whose estimates were
 core_clk 62.76 to 73.32, sram_core_clk 121.94 to 131.06 and tx_clk 104.48 to
 126.63 MHz. The run of cb9e15e (96.4% core fill) had not finished after
 9,200 s either, so 85.7% fill has not yet been shown to route.
@@ -61,6 +61,8 @@ core_clk 62.76 to 73.32, sram_core_clk 121.94 to 131.06 and tx_clk 104.48 to
 | Four-state run | `make test-top-xcheck`, `VARIANT=2x6` | PASS, no unknown control output, in both variants; the SRAM model's one unknown CEN# line as before |
 | Table engine out of context | `make table-ooc` on aa0389e | 106.16, 103.63 and 104.98 MHz against 120 |
 
-Not run on this RTL: the netlist smoke test (`make test-top-netlist`, started
-but not finished when this record was written) and `make coverage`. The
+| Netlist smoke test | `make test-top-netlist`, both variants | flow_hash passes in both variants (492 and 246 frames); release_after_flush had not finished when this record was written |
+| Boundaries | `make boundaries` on 97af16f | PASS in both variants, every output of 23 units from a register, 0 waived |
+
+Not run on this RTL: `make coverage`. The
 bitstreams were not loaded into a device.
