@@ -198,8 +198,9 @@ REQ_GTPC0       create session request with a zero header TEID; ``fteid[0]``
 ==============  ============================================================
 
 For GTP requests ``flow_hash`` is the hash of ``key`` (of the sender F-TEID
-key for REQ_GTPC0). ``fteid`` holds up to four F-TEID keys in message order,
-top level first, then those inside bearer contexts. ``accepted`` is set when a
+key for REQ_GTPC0, or of the five-tuple when it has no sender). ``fteid``
+holds up to four F-TEID keys in message order, top level first, then those
+inside bearer contexts. ``accepted`` is set when a
 Cause element is present with a value from 16 to 63. ``bearer`` is the EPS
 bearer ID of a create session response's bearer context, or of a delete
 session request's linked bearer element, and ``sequence_number`` is the header's

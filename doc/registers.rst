@@ -92,11 +92,12 @@ Offset  Name             Type  Contents
 ======  ===============  ====  ================================================
 0       RX_FRAMES        RO    good frames received
 1       RX_BYTES         RO    bytes of good frames, without FCS
-2       RX_FCS_ERRORS    RO    frames with a bad FCS
-3       RX_LENGTH        RO    frames shorter than 64 or longer than 1518 bytes
+2       RX_FCS_ERRORS    RO    frames with a bad FCS or with RX_ER
+3       RX_LENGTH        RO    other frames shorter than 64 or longer than 1518
+                               bytes, whatever their FCS
 4       RX_OVERRUNS      RO    frames cut by a full receive FIFO
-5       TX_FRAMES        RO    frames sent
-6       TX_BYTES         RO    bytes sent, without FCS
+5       TX_FRAMES        RO    frames written whole into the transmit FIFO
+6       TX_BYTES         RO    their bytes, without FCS
 7       RX_PARTIAL       RO    partial frames dropped across a reset
 ======  ===============  ====  ================================================
 

@@ -76,13 +76,14 @@ IP                       IPv4 with a header length of at least 5 words, or
 IPv6 extension headers   not followed; the next-header value of the fixed
                          header is taken as the protocol
 GTP-U                    UDP destination port 2152, version 1, PT set,
-                         message G-PDU (255) or End Marker (254)
+                         message G-PDU (255) or End Marker (254), any
+                         TEID, zero included
 GTPv2-C                  UDP source or destination port 2123, version 2
 REQ_GTPC                 T flag set and header TEID not zero
 REQ_GTPC0                create session request with T flag set and header
                          TEID zero
 REQ_HASH                 everything else, including GTPv2-C without the T
-                         flag and other messages with a zero TEID
+                         flag and other GTPv2-C messages with a zero TEID
 key address              outer destination address, IPv6 folded
 reserved addresses       a key whose address is in 224.0.0.0/4 or
                          240.0.0.0/4 is never formed from a frame. Such a
@@ -91,8 +92,9 @@ sender F-TEID            the first top-level F-TEID, when its instance is 0
                          and it is kept (a first F-TEID that is not kept
                          leaves the message without a sender)
 F-TEID keys              top-level F-TEIDs in message order, then those in
-                         bearer contexts. The first four are kept and
-                         FTEID_OVERFLOW counts messages with more
+                         bearer contexts. The first four kept F-TEIDs are
+                         used, and FTEID_OVERFLOW counts messages with more
+                         than four kept F-TEIDs
 F-TEID address           IPv4 when the V4 flag is set, else the IPv6 fold.
                          an F-TEID whose address is in 224.0.0.0/4 or
                          240.0.0.0/4 is not kept
@@ -985,9 +987,10 @@ never stall it for more than 2 us, also while it discards a frame, or the
 frame is cut and counted in RX_OVERRUNS. The transmit side takes frames from
 a 2 KB transmit FIFO, adds preamble, SFD, padding to 64 bytes and a new FCS,
 and keeps a 12-byte gap. Port counters are kept in the core domain at the FIFO
-boundaries. The port's TX_FRAMES and TX_BYTES count frames written whole into
-the transmit FIFO, so a frame cut by a transmit-domain reset counts in the
-analyzer's TX_FRAMES but not in the port's.
+boundaries. The port's TX_FRAMES and TX_BYTES count every frame written whole
+into the transmit FIFO, also one that a transmit-domain reset then cuts on the
+line or empties from the FIFO. A frame whose writing such a reset cuts counts
+in the analyzer's TX_FRAMES but not in the port's.
 
 SRAM controller
 ---------------
@@ -1067,7 +1070,7 @@ lane GTPU           frames handed to the engine with a valid GTP-U header,
                     however steered
 lane GTPC           frames handed to the engine with a GTPv2-C header,
                     however steered
-lane                messages handed to the engine with more than four
+lane                messages handed to the engine with more than four kept
 FTEID_OVERFLOW      F-TEIDs
 lane OTHER          REQ_HASH frames that are not later fragments
 lane FRAGMENTS      later IPv4 fragments
