@@ -247,7 +247,38 @@ Routed delay of the crossings
 -----------------------------
 
 nextpnr times no path between unrelated clocks, so these paths have no
-routed-delay limit from the tool. A Gray pointer crossing is safe for any
-skew under one period of the faster clock (8 ns), and the place and route
-report checks the worst routed delay of each crossing net against 8 ns
-(``flow/check_report.py``).
+routed-delay limit from the tool. The place and route report check
+(``flow/check_report.py``) bounds the worst routed delay of every crossing net
+by its capture latency. A Gray pointer is safe for any skew under one period
+of the faster clock. A bit into a synchronizer is bounded by one period of its
+destination, which keeps the latencies that the interface chapter gives. Data
+that the destination takes two or more clocks after a synchronized pointer or
+toggle are bounded by two destination periods.
+
+==========================================  ==============  ==================
+Crossing nets                               Clocks          Limit
+==========================================  ==============  ==================
+receive and transmit FIFO pointers,         rx_clk[p] or    8.0 ns
+transmit frame counter                      tx_clk, core
+clock presence divider                      rx_clk[p],      8.0 ns
+                                            core
+SRAM command and reply queue pointers       core,           7.5 ns
+                                            sram_core
+receive FIFO RAM read data                  to core         22.2 ns
+SRAM command queue RAM read data            to sram_core    15.0 ns
+SRAM reply queue RAM read data              to core         22.2 ns
+SPI word                                    to core         22.2 ns
+SPI word toggle                             to core         11.1 ns
+SPI read data into the shift register       to spi_sclk     40.0 ns
+SRAM reset request and acknowledge          to sram_core    7.5 ns
+SRAM reset request and acknowledge          to core         11.1 ns
+==========================================  ==============  ==================
+
+The host port takes the SPI word two to three core clocks after the
+synchronized toggle, and the word was written on the same ``spi_sclk`` edge as
+the toggle. The SPI read data stand still from 78 ns after the rising edge of
+bit 40 until they are loaded on the falling edge after bit 32, 262 ns later,
+so one ``spi_sclk`` period is a bound well inside that. The transmit FIFO's
+data cross inside its DP16KD, so they have no routed crossing net. For the
+RAMs in distributed RAM the check takes the nets that leave the RAM, and the
+RAM's own write-to-output delay is not in the report.

@@ -13,8 +13,27 @@ ASYNC_INPUT_LIMIT = 11.1
 ASYNC_OUTPUT_LIMIT = 11.1
 ASYNC_INPUTS = re.compile(r"^(phy_link|phy_int_n|mdio)\[\d\]$")
 ASYNC_OUTPUTS = re.compile(r"^(port_led_n|phy_reset_n|status_led_n|mdc|mdio|host_irq_n)(\[\d\])?$")
-CROSSING_LIMIT = 8.0
-CROSSING_NETS = re.compile(r"\.(write_gray|read_gray|frames_gray)\[\d+\]$|presence\[\d\]\.monitor\.divider\[2\]$")
+
+# clock crossings, derived in the clocking chapter (Routed delay of the
+# crossings): a Gray pointer within one period of the faster clock, a bit into
+# a synchronizer within one period of its destination, and data sampled after
+# a synchronized pointer or toggle within two destination periods. Each entry
+# is a name, the net or driver cell pattern, the limit in ns and the fewest
+# nets a whole design has.
+CORE, SRAM, LINE, SPI = 1000 / 90, 1000 / 133.33, 8.0, 40.0
+CROSSINGS = [
+    ("port FIFO pointers", "net", r"_buffer\.(fifo\.write_gray|fifo\.read_gray|frames_gray)\[\d+\]$", LINE, 8 * 40),
+    ("SRAM queue pointers", "net", r"sram\.(command|reply)_queue\.(write_gray|read_gray)\[\d+\]$", SRAM, 16),
+    ("clock presence", "net", r"presence\[\d\]\.monitor\.divider\[2\]$", LINE, 8),
+    ("receive FIFO data", "driver", r"rx_buffer\.fifo\.memory\.\d+\.\d+\$DPRAM_COMB\d$", 2 * CORE, 8 * 36),
+    ("SRAM command queue data", "driver", r"sram\.command_queue\.storage\.\d+\.\d+\$DPRAM_COMB\d$", 2 * SRAM, 36),
+    ("SRAM reply queue data", "driver", r"sram\.reply_queue\.storage\.\d+\.\d+\$DPRAM_COMB\d$", 2 * CORE, 36),
+    ("SPI word", "net", r"(^|\.)host\.word\[\d+\]$", 2 * CORE, 32),
+    ("SPI word toggle", "net", r"(^|\.)host\.word_toggle$", CORE, 1),
+    ("SPI read data", "net", r"(^|\.)host\.read_data\[\d+\]$", SPI, 32),
+    ("SRAM reset handshake to sram_core_clk", "net", r"sram\.(bridge\.a_request|sram_reset_seen)$", SRAM, 2),
+    ("SRAM reset handshake to core_clk", "net", r"sram\.bridge\.b_(request|acknowledge)$", CORE, 2),
+]
 
 
 class ReportError(Exception):
@@ -89,13 +108,31 @@ def async_pin_delays(report, path, pads):
 
 
 def crossing_delays(report):
-    """Worst routed delay of each clock-crossing net: Gray pointers and the presence toggles."""
-    found = {}
+    """Worst routed delay of each clock-crossing net, by crossing. A net is
+    taken by its own name or by the name of its driver cell."""
+    found = {name: {} for name, *_ in CROSSINGS}
     for net in report.get("detailed_net_timings", []):
-        name = net.get("net", "")
-        if CROSSING_NETS.search(name) and net.get("endpoints"):
-            found[name] = max(worst(e) for e in net["endpoints"])
+        if not net.get("endpoints"):
+            continue
+        for name, field, pattern, _, _ in CROSSINGS:
+            if re.search(pattern, net.get(field, "")):
+                found[name][net["net"]] = max(worst(e) for e in net["endpoints"])
     return found
+
+
+def check_crossings(report, path):
+    lines, failures = [], []
+    crossings = crossing_delays(report)
+    for name, _, _, limit, fewest in CROSSINGS:
+        nets = crossings[name]
+        if len(nets) < fewest:
+            raise ReportError(f"{path}: found {len(nets)} nets of {name}, expected at least {fewest}")
+        slow = {net: delay for net, delay in nets.items() if delay > limit}
+        for net, delay in sorted(slow.items()):
+            failures.append(f"crossing net {net} routed delay {delay:.2f} ns above {limit:.2f} ns")
+        lines.append(f"  {'ok  ' if not slow else 'FAIL'} crossing {name}: {len(nets)} nets, worst "
+                     f"{max(nets.values()):.2f} ns, limit {limit:.2f} ns")
+    return lines, failures
 
 
 def check_one(path, log_path, frequency, pins, netlist_path=None):
@@ -124,14 +161,9 @@ def check_one(path, log_path, frequency, pins, netlist_path=None):
             limit = ASYNC_INPUT_LIMIT if key[0] == "in" else ASYNC_OUTPUT_LIMIT
             if delays[key] > limit:
                 failures.append(f"{key[1]} routed delay {delays[key]:.2f} ns above {limit} ns")
-        crossings = crossing_delays(report)
-        if len(crossings) < 8 * 20:
-            raise ReportError(f"{path}: found {len(crossings)} crossing nets, expected at least 160")
-        slow = {name: delay for name, delay in crossings.items() if delay > CROSSING_LIMIT}
-        for name, delay in sorted(slow.items()):
-            failures.append(f"crossing net {name} routed delay {delay:.2f} ns above {CROSSING_LIMIT} ns")
-        lines.append(f"  {'ok  ' if not slow else 'FAIL'} clock crossings: {len(crossings)} nets, worst "
-                     f"{max(crossings.values()):.2f} ns, limit {CROSSING_LIMIT} ns")
+        crossing_lines, crossing_failures = check_crossings(report, path)
+        lines += crossing_lines
+        failures += crossing_failures
         worst_in = max(delays[k] for k in inputs)
         worst_out = max(delays[k] for k in outputs)
         lines.append(f"  {'ok  ' if worst_in <= ASYNC_INPUT_LIMIT else 'FAIL'} asynchronous inputs: "

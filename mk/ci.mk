@@ -44,6 +44,12 @@ endef
 known-misses:
 	@if $(MAKE) -s table-control > $(BUILD)/known-table-control.log 2>&1; then \
 	  echo "table-control now passes: take it off the known misses"; exit 1; fi
+	@for variant in 4x4 2x6; do \
+	  $(PYTHON) tools/known_miss.py $(TABLE_BUILD)/sim$$variant/burst-1.log \
+	    --fail 'a lane waited [0-9]+ clocks, limit 60' --summary '^control FAILED: 1 failures$$' \
+	    --line '^control: 64 messages from [0-9]+ lanes taken' || \
+	  { tail -20 $(BUILD)/known-table-control.log; echo "table-control failed otherwise ($$variant)"; exit 1; }; \
+	done
 	@echo "known miss: table-control, a burst of 64 control messages a lane is not taken within 60 clocks"
 	@if $(MAKE) -s pending-lock-wait-full > $(BUILD)/known-pending-lock-wait-full.log 2>&1; then \
 	  echo "pending-lock-wait-full now passes: take it off the known misses"; exit 1; fi
