@@ -448,6 +448,12 @@ proposes each change to the engine as bucket, slot, expected contents and
 replacement. For a delete-key slot it recovers the key by inverting
 ``key_mix``, to find the session named by the key address.
 
+The scrubber starts no bucket from a core reset or a CONTROL[0] write until
+the flush ends, and its schedule runs on, so the buckets and stash checks that
+fall due in that time are skipped. A bucket already begun at the write is
+finished, and those of its changes that the engine has not applied before the
+flush starts are dropped.
+
 ==================================  =========================================
 Slot found                          Change
 ==================================  =========================================

@@ -762,7 +762,7 @@ class Model:
     def scrub_step(self):
         bucket = self.scrub_bucket_visits % BUCKETS
         self.scrub_bucket_visits += 1
-        if not self.scrubber:
+        if not self.scrubber or self.flushing():
             return
         self.scrub_bucket(bucket)
         if bucket == BUCKETS - 1:

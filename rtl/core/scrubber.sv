@@ -8,7 +8,7 @@ module scrubber
   input  logic reset,
   input  logic microsecond,
   input  logic enable,
-  input  logic hold,                 // flush in progress
+  input  logic hold,                 // flush requested or running
   input  logic [3:0]  age_limit,
   input  logic [15:0] age_period,
 

@@ -242,7 +242,7 @@ module table_engine
   slot_t       stash_read_slot;
 
   scrubber #(.CYCLES_PER_US(CYCLES_PER_US)) scrub (
-    .clk, .reset, .microsecond, .enable(scrub_enable), .hold(flushing),
+    .clk, .reset, .microsecond, .enable(scrub_enable), .hold(flush_busy),
     .age_limit, .age_period,
     .sram_request(scrub_sram_request), .sram_request_valid(scrub_sram_request_valid),
     .sram_request_ready(scrub_sram_request_ready),
@@ -1561,6 +1561,10 @@ module table_engine
           add_events.control_drops <= 1'b1;
           resp_disposition    <= disposition_t'(DISP_DISCARD);
           state               <= X_RESPOND;
+        end else if ((flushing || cur_flushed) && cur_kind == E_SCRUB) begin
+          // a change read before the flush is dropped, and it has no frame to answer
+          scrub_unchanged <= 1'b0;
+          state           <= X_SCRUB_APPLY;
         end else if (flushing || cur_flushed) begin
           state <= X_HASH;
         end else if (cur_fragment == FRAG_LATER) begin
@@ -1800,6 +1804,7 @@ module table_engine
         delete_accepted <= ctl_message == 8'd37 && ctl_accepted;
         header_unknown  <= 1'b1;
         fteid_index     <= '0;
+        fteids_done     <= 1'b0;
         key_special     <= 1'b0;
         if (ctl_kind == REQ_GTPC0) begin
           state <= X_CTL_OPEN;
@@ -2988,6 +2993,7 @@ module table_engine
       sop_return     <= X_IDLE;
       free_return    <= X_INS_FREE_P;
       target_checked <= 1'b0;
+      fteids_done    <= 1'b0;
       allocate_next  <= 16'(RESERVED_SESSIONS);
       allocate_laps  <= '0;
     end
