@@ -464,14 +464,16 @@ timeout and a binding of one queue     applied in the order the manager sees
 link loss and a lookup of a session    a lookup accepted before the loss takes
 on that analyzer                       effect steers to the old analyzer, one
                                        after rebinds the session
-host flush during traffic              frames accepted before the flush starts
-                                       follow the old table, frames during it
-                                       go by fallback, frames after it find an
-                                       empty table
+host flush during traffic              frames accepted during the queue drain
+                                       follow the old table, but a key that
+                                       misses takes no queue and goes by
+                                       fallback. Frames during the table
+                                       flush go by fallback, frames after it
+                                       find an empty table
 write of 1 to CONTROL[0] during a      one more full flush follows the
-flush, or in the clock it ends         running one. A write while a flush
-                                       still waits to start joins it
-                                       (specification, Flush)
+table flush, or in the clock it ends   running one. A write before the table
+                                       flush starts joins it (specification,
+                                       Flush)
 link loss during a flush               the flush does not delay the loss
                                        (STATE, epoch), and a rebind pass
                                        starts. The session map takes no scan

@@ -24,8 +24,8 @@ Address  Name             Type  Contents
                                 These bits hold their domain in reset while
                                 set. Bits [7:3] are stored and read back and
                                 reset nothing
-0x0003   CONTROL          RW    [0] flush table (write 1, reads 1 while busy,
-                                also after every core reset until its flush
+0x0003   CONTROL          RW    [0] flush table (write 1, reads 1 from the
+                                write or a core reset until the table flush
                                 ends), [1] scrubber enable (reset 1), loaded
                                 by every write. Age sweeps run whatever its
                                 value

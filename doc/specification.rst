@@ -603,14 +603,15 @@ From        Event                        To          Action
 unbound     G-PDU or End Marker          pending     queue allocated, pending
                                                      slot inserted, frame
                                                      queued
-unbound     G-PDU, table full or no      unbound     frame by fallback
-            queue
+unbound     G-PDU, table full, no        unbound     frame by fallback
+            queue, or flush in its
+            queue drain
 unbound     message binds the key        bound       bound slot inserted
 pending     G-PDU or End Marker          pending     frame queued
 pending     message binds the key        draining    queue takes the session
-pending     timeout, early timeout or    draining    queue takes reserved
-            flush                                    session
-                                                     ``flow_hash[5:0]``
+pending     timeout, early timeout, or   draining    queue takes reserved
+            flush walk of the                        session
+            manager                                  ``flow_hash[5:0]``
 draining    G-PDU or End Marker          draining    frame queued
 draining    message binds the key        draining    queue takes the new
                                                      session
@@ -914,10 +915,12 @@ waiting, and drains like any other queue. TIMEOUTS counts it. The key ends in
 the fallback state and stays there until a binding message names it. A
 binding within 10 us of a queue's timeout may fall on either side of it.
 
-The walk takes a step of a table flush only in a clock when neither the
-enqueue nor the release asks for the lock, so a flush does not slow the
-logging and release of pending frames. A due timeout, the tail walk and the
-allocation point keep their turns.
+The walk takes a step of a flush only in a clock when neither the enqueue
+nor the release asks for the lock. A due timeout, the tail walk and the
+allocation point keep their turns. The queues that a flush times out drain at
+the usual rate, because the table flush, which takes SRAM client 0 at full
+rate and leaves the manager no SRAM access, starts only once the manager
+holds no queue.
 
 Log full
 ~~~~~~~~
@@ -1098,31 +1101,53 @@ gives under Registers. QUEUES and LOG_USED are exact.
 Flush
 ~~~~~
 
-Writing 1 to CONTROL[0] flushes the table. Every pending queue is timed out
-(counted in TIMEOUTS) and drains to its reserved session, and at its drain end
-no slot is written. The manager times the queues out one at a time, and gives
-every other turn of its walk to a due timeout or to the log tail, so LOG_USED
-stays exact while it runs. A flush that starts while the manager still walks
-an earlier one starts its walk again from queue 0. Every bucket, the stash and
-the fragment table are cleared, the session map is cleared to zero (every
-session invalid, the reserved ones included), and every session count
-(SESSIONS) and virtual load returns to zero. No counter is cleared.
+Writing 1 to CONTROL[0] flushes the table. The flush drains every pending
+queue first and then clears the table, so the records of the timed-out queues
+leave before the table flush starts, and no frame steered by fallback during
+the table flush can overtake an earlier record of its key.
 
-The flush writes the 524,288 table pairs through SRAM client 0. Each pair
-takes two SRAM clocks, so the flush lasts 524,288 x 2 / 133.33 MHz = 7.86 ms
-(707,789 core clocks), and the session map (32,768 words, one a clock) is
-cleared within it. From the clock of the CONTROL[0] write until it ends, GTP
-frames are steered by fallback and bind nothing, REQ_HASH frames go direct as
-usual, later fragments are steered by their own flow hash, and CONTROL[0] and
-STATUS[24] read 1. A core reset starts the same flush. The session map then
-clears itself first (32,768 clocks, 0.36 ms), and the table flush starts when
-that clear ends, so a flush after a core reset ends 740,557 core clocks (8.23
-ms) after the core leaves reset.
+The queue drain starts in the clock of the write. The engine works as usual
+meanwhile, except that it opens no pending queue. A G-PDU or End Marker of an
+unbound key goes by fallback and binds nothing, as when no queue is free. Once
+no queue open is in flight, the manager starts its flush walk, which times out
+every pending queue (counted in TIMEOUTS) one at a time in queue order. Each
+drains to its reserved session as at a normal timeout. Frames of a pending or
+draining key are queued behind its records, a binding message still gives a
+queue its session, and the drain end rewrites the key's slot. The walk gives
+every other turn to a due timeout or to the log tail, so LOG_USED stays exact
+while it runs. A flush that starts while the manager still walks an earlier
+one starts its walk again from queue 0. The queue drain ends when the manager
+holds no queue (QUEUES reads 0 and no open waits), so it lasts as long as the
+last queue takes to drain. That time depends on when the walk reaches the
+queue, on egress room and on the records of other queues.
 
-A write of 1 to CONTROL[0] while a flush runs, or in the clock it ends,
-requests one more full flush, however many such writes there are, and it
-starts as soon as the running one has ended. A write while a flush still waits to start, as during the session map's
-own clear after a core reset, is taken by that flush.
+The table flush then clears every bucket, the stash and the fragment table,
+clears the session map to zero (every session invalid, the reserved ones
+included), and returns every session count (SESSIONS) and virtual load to
+zero. No counter is cleared. It writes the 524,288 table pairs through SRAM
+client 0. Each pair takes two SRAM clocks, so the table flush lasts
+524,288 x 2 / 133.33 MHz = 7.86 ms (707,789 core clocks), and the session map
+(32,768 words, one a clock) is cleared within it. While it runs, GTP frames
+are steered by fallback and bind nothing, REQ_HASH frames go direct as usual,
+and later fragments are steered by their own flow hash. CONTROL[0] and
+STATUS[24] read 1 from the write until the table flush ends.
+
+A core reset starts the same flush. The manager holds no queue after reset,
+so the queue drain ends within a few clocks. The session map then clears
+itself first (32,768 clocks, 0.36 ms), and the table flush starts when that
+clear ends, so a flush after a core reset ends 740,557 core clocks (8.23 ms)
+after the core leaves reset. The pending queue manager also clears its queue
+states and active set after a core reset, one queue a clock. Until that clear
+has ended its release chooses no record and asks the session map for no
+session, because the active set still holds the entries of the previous life.
+No session is placed before a frame or message uses it.
+
+A write of 1 to CONTROL[0] before the table flush starts, whether during the
+queue drain or during the session map's own clear after a core reset, is
+taken by that flush. A write while the table flush runs, or in the clock it
+ends, requests one more full flush, however many such writes there are. No
+queue is opened during a table flush, so the queue drain of that flush finds
+none, and its table flush starts as soon as the running one has ended.
 
 Order guarantees
 ----------------

@@ -74,7 +74,8 @@ def fragment_index(identifier):
 
 
 class Model:
-    def __init__(self, variant="4x4", links=None, control_rate=False, origin=0, flush=False, table_options=None):
+    def __init__(self, variant="4x4", links=None, control_rate=False, origin=0, flush=False, table_options=None,
+                 table_flush_time=FLUSH_TIME, drain_traced=False):
         if variant not in VARIANTS:
             raise ModelError(f"unknown variant {variant}")
         self.variant = variant
@@ -119,6 +120,9 @@ class Model:
         self.scrub_bucket_visits = 0
         self.fragments = [None] * NPB.FRAGMENT_ENTRIES
         self.flush_end = origin + RESET_FLUSH_TIME if flush else origin
+        self.table_flush_time = table_flush_time
+        self.drain_traced = drain_traced
+        self.flush_draining = False
 
         self.counters = {}
         self.output = []
@@ -350,7 +354,7 @@ class Model:
             self.core_reset()
         elif address == register_address("global", "CONTROL"):
             self.scrubber = bool(data & 2)
-            if data & 1 and not self.flushing():
+            if data & 1 and not self.flushing() and not self.flush_draining:
                 self.flush()
         elif analyzers["base"] <= address < analyzers["base"] + analyzers["stride"] * len(self.analyzers):
             number, offset = divmod(address - analyzers["base"], analyzers["stride"])
@@ -430,7 +434,7 @@ class Model:
                 self.user_frame(frame, key, flow_hash)
             return
 
-        queue = self.new_queue(key, flow_hash)
+        queue = None if self.flush_draining else self.new_queue(key, flow_hash)
         if queue is None:
             self.send(frame, choose_live(flow_hash, self.sessions.live_analyzers()), "fallback")
             return
@@ -723,6 +727,8 @@ class Model:
             self.table.update(found, handle=handle, generation=generation, state=NPB.SLOT_BOUND)
         queue.state = "done"
         del self.queues[queue.number]
+        if self.flush_draining and not self.queues and not self.drain_traced:
+            self.clear_table()
 
     # analyzer health
     def link_settled(self, number):
@@ -846,20 +852,36 @@ class Model:
         links = [analyzer.link for analyzer in self.analyzers]
         output, tx_index, now = self.output, self.tx_index, self.now
         self.__init__(self.variant, links, self.control_rate, origin=now + CORE_RESET_CYCLES * CYCLE, flush=True,
-                      table_options=self.table_options)
+                      table_options=self.table_options, table_flush_time=self.table_flush_time,
+                      drain_traced=self.drain_traced)
         self.output, self.tx_index = output, tx_index
 
     # flush
+    # every queue drains first, and the table is cleared once the last one is
+    # freed. The design frees its last queue later than the model, so a trace
+    # of a run gives that moment (drained) and the model waits for it.
     def flush(self):
+        self.flush_draining = True
         for queue in list(self.queues.values()):
             if queue.state == "pending":
                 self.time_out(queue, early=False)
+        if not self.queues and not self.drain_traced:
+            self.clear_table()
+
+    def drained(self, time):
+        self.advance(time * CYCLE)
+        if self.flush_draining:
+            self.clear_table()
+        self.release()
+
+    def clear_table(self):
+        self.flush_draining = False
         for queue in self.queues.values():
             queue.key = None
         self.table.flush()
         self.sessions.flush()
         self.fragments = [None] * NPB.FRAGMENT_ENTRIES
-        self.flush_end = self.now + FLUSH_TIME
+        self.flush_end = self.now + self.table_flush_time
 
     # registers
     def registers(self):

@@ -412,6 +412,32 @@ def test_flush_and_descriptor():
     assert sent(model)[-1]["path"] in ("timeout", "direct")
 
 
+def test_flush_queue_drain():
+    # the waiting key's record leaves ahead of its later frame, a new key takes
+    # no queue, and the table is cleared once the last queue is freed, or where
+    # a trace says so
+    for traced in (False, True):
+        model = Model("4x4", drain_traced=traced)
+        model.write(10, register_address("global", "PENDING_TIMEOUT"), 30000)
+        model.frame(100, 0, build.gtpu_frame("10.1.0.1", SGW, 0x800), "early")
+        model.write(500, register_address("global", "CONTROL"), 3)
+        assert not model.queues and register(model, "pending", "TIMEOUTS") == 1
+        assert model.flush_draining == traced and model.flushing() != traced
+        model.frame(501, 0, build.gtpu_frame("10.1.0.1", SGW, 0x800), "late")
+        model.frame(502, 1, build.gtpu_frame("10.1.0.2", SGW, 0x900), "new")
+        assert not model.queues and register(model, "pending", "ENQUEUED") == 1
+        if traced:
+            # the slot written at the drain end survives until the table flush
+            key = parse_frame(build.gtpu_frame("10.1.0.1", SGW, 0x800)).key
+            assert model.table.lookup(key, model.slot_live)[0] is not None
+            model.drained(600)
+            assert not model.flush_draining and model.flushing()
+        model.run_out()
+        order = [record["id"] for record in sent(model)]
+        assert sorted(order) == ["early", "late", "new"] and order.index("early") < order.index("late")
+        assert sum(a.sessions for a in model.analyzers) == 0
+
+
 def test_ageing():
     model = Model("4x4")
     model.write(1, register_address("global", "AGE_PERIOD"), 1)

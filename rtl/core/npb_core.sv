@@ -128,6 +128,7 @@ module npb_core
   logic        pending_fallback_valid;
   logic [2:0]  pending_fallback_analyzer;
   logic        pending_flush;
+  logic        pending_all_free;
   logic        irq_pending_overflow;
 
   logic engine_reset, pending_reset, crossbar_reset;
@@ -196,7 +197,8 @@ module npb_core
     .pending_resolve_live,
     .pending_fallback_valid,
     .pending_fallback_analyzer,
-    .pending_flush
+    .pending_flush,
+    .pending_all_free
   );
 
   // pending queue manager
@@ -260,6 +262,7 @@ module npb_core
     .pending_fallback_valid,
     .pending_fallback_analyzer,
     .pending_flush,
+    .pending_all_free,
     .sram_request         (sram_request[SRAM_PENDING]),
     .sram_request_valid   (sram_request_valid[SRAM_PENDING]),
     .sram_request_ready   (sram_request_ready[SRAM_PENDING]),

@@ -67,6 +67,7 @@ module pending_manager
   output logic [2:0]           pending_fallback_analyzer,
 
   input  logic                 pending_flush,
+  output logic                 pending_all_free,
 
   // SRAM client 1
   output sram_req_t            sram_request,
@@ -927,7 +928,8 @@ module pending_manager
       merge_ready   <= 1'b0;
     end
 
-    if (reset || scan_restart) begin
+    // the active set holds no entry until the clear after reset has ended
+    if (reset || clearing || scan_restart) begin
       scan_row      <= '0;
       merging       <= 1'b0;
       parked        <= 1'b0;
@@ -1552,10 +1554,12 @@ module pending_manager
 
   always_ff @(posedge clk) begin
     count_queues         <= count_queues + 16'(queue_opened) - 16'(queue_freed);
+    pending_all_free     <= count_queues == '0 && open_count == '0 && !queue_opened && !pending_open_valid;
     record_drop          <= walk_record_drop | release_record_drop;
     irq_pending_overflow <= walk_overflow || enqueue_drop || release_drop;
     if (reset) begin
       count_queues         <= '0;
+      pending_all_free     <= 1'b0;
       record_drop          <= '0;
       irq_pending_overflow <= 1'b0;
     end
@@ -2895,7 +2899,7 @@ module pending_manager
     if (active_write)
       session_copy[active_write_index] <= active_write_data.session;
 
-  assign ahead_load = !pending_resolve_valid && !ahead_sent && ahead_ask && !walk_asked && !release_asked;
+  assign ahead_load = !pending_resolve_valid && !ahead_sent && ahead_ask && !walk_asked && !release_asked && !clearing;
 
   always_ff @(posedge clk) begin
     logic [5:0] target;

@@ -86,7 +86,8 @@ module table_engine
   input  logic        pending_fallback_valid,
   input  logic [2:0]  pending_fallback_analyzer,
 
-  output logic        pending_flush
+  output logic        pending_flush,
+  input  logic        pending_all_free
 );
 
   localparam int LANE_BITS = (TAPS > 1) ? $clog2(TAPS) : 1;
@@ -98,6 +99,8 @@ module table_engine
   typedef enum logic [1:0] {E_HASH, E_LOOKUP, E_CONTROL, E_SCRUB} entry_kind_t;
 
   logic        flush_request;
+  logic        flush_walk_sent;
+  logic        flush_due;
   logic        flushing;
   logic        scrub_enable;
   logic [3:0]  age_limit;
@@ -801,7 +804,7 @@ module table_engine
     if (q_push) issue_bucket[q_tail] <= mix_right[17:0];
 
   assign issue_load = (!issue_valid || issue_taken) && q_valid[q_issue] && q_reads[q_issue]
-                   && q_issued[q_issue] != 2'd2 && !flushing && !flush_request;
+                   && q_issued[q_issue] != 2'd2 && !flushing && !flush_due;
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
@@ -1637,13 +1640,13 @@ module table_engine
       end
 
       // lookup of a user key: a pending or draining key queues the frame, a
-      // miss takes a queue
+      // miss takes a queue unless a flush waits
       X_LOOKUP_FOUND: begin
         if (found && found_slot.state == SLOT_PENDING) begin
           resp_disposition <= DISP_PENDING;
           resp_queue       <= found_slot.handle;
           state            <= X_RESPOND;
-        end else if (!found) begin
+        end else if (!found && !flush_request) begin
           state <= X_PEND_NEXT;
         end else begin
           state <= X_HASH;
@@ -3018,7 +3021,7 @@ module table_engine
   // a drain end is taken only between requests of the execute, and logged
   // reports behind it wait because the path is in order
   assign drain_take = report_valid && report_head.drain && drain_wanted && drain_state == D_IDLE
-                   && state == X_IDLE && !write_pending && !(flush_request && !flushing);
+                   && state == X_IDLE && !write_pending && !(flush_due && !flushing);
   assign report_take = report_logged || drain_take;
 
   // every entry position keeps its queue numbers in a small RAM addressed by
@@ -3043,7 +3046,7 @@ module table_engine
   always_ff @(posedge clk) flight_seen <= flight_hit;
 
   always_ff @(posedge clk) begin
-    drain_wanted <= report_valid && report_head.drain && !drain_take && !(flush_request && !flushing);
+    drain_wanted <= report_valid && report_head.drain && !drain_take && !(flush_due && !flushing);
 
     if (drain_take)
       for (int l = 0; l < TAPS; l++) flight_taken[l] <= flight_valid[l];
@@ -3071,7 +3074,6 @@ module table_engine
   assign pending_bind_valid   = state == X_KEY_PEND_BIND;
   assign pending_bind_queue   = found_slot.handle;
   assign pending_bind_session = bind_handle;
-  assign pending_flush        = map_flush_start;
 
   // resolve server: the session of a release through the map port. A full
   // session is moved when stale, a reserved one placed when invalid or stale.
@@ -3196,20 +3198,20 @@ module table_engine
                            && pf_checked == key_source && pf_serves && pf_arrived_clean && !write_pending
                            && (fteids_done || 3'(fteid_index) == ctl_fteid_count));
   assign pf_look_ready  = pf_live && pf_next_live && pf_head_done && pf_issue_key == 3'(PREFETCH)
-                       && !ctl_pop && !flushing && !flush_request && !pf_start;
+                       && !ctl_pop && !flushing && !flush_due && !pf_start;
   // the mixer is free once the head's keys are mixed. It then mixes the first
   // key of the message behind the head and holds the result until that
   // message takes over the prefetch, which stores it as its own first key.
   // The read address of the queue follows registers only, because a select
   // from the start conditions was the longest path.
   assign pf_next_start  = pf_live && !pf_ahead && !pf_next_live && pf_key == 3'(PREFETCH) && ctl_count > 5'd1
-                       && !ctl_pop && !flushing && !flush_request;
+                       && !ctl_pop && !flushing && !flush_due;
   assign pf_next_mixing = pf_live && pf_next_live && pf_next_read && !pf_next_done && pf_next_key < 3'(PREFETCH);
   assign pf_mix_key     = pf_next_live ? pf_next_key : pf_key;
   assign pf_slot        = ctl_head + 4'(pf_fetch_ahead);
   assign pf_message_wanted = ctl_wanted[pf_slot];
   assign pf_start_ready = (!pf_live && ctl_count != '0 && pf_outstanding == '0 && !ctl_pop
-                           && !flushing && !flush_request && !pf_start) || pf_look_ready;
+                           && !flushing && !flush_due && !pf_start) || pf_look_ready;
 
   // the start is registered, because its many resets were the longest path
   // from the flush and pop logic. A pop in the start clock wins, and a flush
@@ -3223,7 +3225,7 @@ module table_engine
     end
   end
   assign pf_issue_valid = pf_live && pf_issue_key < 3'(PREFETCH) && pf_mixed[pf_issue_key]
-                       && !flushing && !flush_request;
+                       && !flushing && !flush_due;
   assign pf_returned    = table_sram_response_valid && table_sram_response.tag[5:4] == 2'b10
                        && table_sram_response.tag[3:2] != 2'b11;
   assign pf_answer      = pf_returned && pf_discard == '0;
@@ -3335,7 +3337,7 @@ module table_engine
   always_ff @(posedge clk) begin
     pf_checked       <= key_source;
     pf_serves        <= key_source != 3'd7 && pf_live && !pf_ahead && pf_wanted[key_source] && !pf_dirty[key_source]
-                     && !flush_request;
+                     && !flush_due;
     pf_arrived_clean <= pf_ready[key_source] && !write_pending;
   end
 
@@ -3374,11 +3376,11 @@ module table_engine
     if (q_push) begin
       q_valid[q_tail]       <= 1'b1;
       q_bucket[q_tail]      <= mix_right[17:0];
-      q_reads[q_tail]       <= mix_reads && !flushing && !flush_request;
-      q_user[q_tail]        <= (mix_kind == E_LOOKUP || mix_fragment == FRAG_LATER) && !flushing && !flush_request;
+      q_reads[q_tail]       <= mix_reads && !flushing && !flush_due;
+      q_user[q_tail]        <= (mix_kind == E_LOOKUP || mix_fragment == FRAG_LATER) && !flushing && !flush_due;
       q_issued[q_tail]      <= '0;
       q_dirty[q_tail]       <= 1'b0;
-      q_flushed[q_tail]     <= flushing || flush_request;
+      q_flushed[q_tail]     <= flushing || flush_due;
       q_dropped[q_tail]     <= mix_dropped;
       q_tail                <= q_tail + 4'd1;
     end
@@ -3535,17 +3537,30 @@ module table_engine
     end
   end
 
-  // flush: every table pair, the session map, the stash and the fragment table
+  // flush: the pending queues drain first, then every table pair, the session
+  // map, the stash and the fragment table are cleared
 
   always_ff @(posedge clk) begin
     map_flush_start <= 1'b0;
+    pending_flush   <= 1'b0;
     if (reg_request.valid && reg_request.write && reg_request.address == 16'h0003 && reg_request.wdata[0])
       flush_request <= 1'b1;
 
-    if (flush_request && !flushing && state == X_IDLE && drain_state == D_IDLE && !mixing && !write_pending
+    // the manager's timeout walk starts once no queue open is in flight. A
+    // request that passed its lookup before the flush request may still open
+    // one, and it has finished when the execute is idle.
+    if (flush_request && !flush_walk_sent && state == X_IDLE) begin
+      pending_flush   <= 1'b1;
+      flush_walk_sent <= 1'b1;
+    end
+    if (flush_request && flush_walk_sent && pending_all_free) flush_due <= 1'b1;
+
+    if (flush_due && !flushing && state == X_IDLE && drain_state == D_IDLE && !mixing && !write_pending
         && !issue_valid && !port_staged && !table_sram_request_valid && !replaying && read_outstanding == '0 && !map_flush_busy
         && !burst_issue) begin
       flush_request     <= 1'b0;
+      flush_walk_sent   <= 1'b0;
+      flush_due         <= 1'b0;
       flushing          <= 1'b1;
       flush_write_valid <= 1'b1;
       flush_pair        <= '0;
@@ -3562,8 +3577,11 @@ module table_engine
     // the table in SRAM is not known after reset, so reset starts a flush
     if (reset) begin
       flush_request     <= 1'b1;
+      flush_walk_sent   <= 1'b0;
+      flush_due         <= 1'b0;
       flushing          <= 1'b0;
       flush_write_valid <= 1'b0;
+      pending_flush     <= 1'b0;
     end
   end
 

@@ -58,6 +58,7 @@ module tb_pending;
   logic                 pending_fallback_valid;
   logic [2:0]           pending_fallback_analyzer;
   logic                 pending_flush;
+  logic                 pending_all_free;
   sram_req_t            sram_request;
   logic                 sram_request_valid;
   logic                 sram_request_ready;
@@ -1225,6 +1226,7 @@ module tb_pending;
       void'(new_frame(i % TAPS, 20 + i % 3, 200 + 50 * i, $sformatf("H%0d", i), now + 10 + 30 * i));
     run_to(now + 1500);
     expect_register("QUEUES", R_QUEUES, 3);
+    check(!pending_all_free, "queues held but every queue shown free");
     for (int k = 20; k < 23; k++)
       key_flushed[k] = 1'b1;
     @(posedge clk);
@@ -1242,6 +1244,7 @@ module tb_pending;
     expect_register("TIMEOUTS", R_TIMEOUTS, 3);
     expect_register("TIMEOUT_FRAMES", R_TIMEOUT_FRAMES, frames_pending);
     expect_register("QUEUES", R_QUEUES, 0);
+    check(pending_all_free, "every queue freed but not shown free");
     for (int k = 20; k < 23; k++)
       check(key_state[k] == K_UNBOUND, "no slot written at a flushed drain end");
     check(frames[find("H0", 0)].analyzer == reserved_of(20) % ANALYZERS, "flushed queue on its reserved session");

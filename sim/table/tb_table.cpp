@@ -125,6 +125,7 @@ struct Bench {
   std::vector<Resolved> resolved;
   int fallback_pulse = -1;
   int flush_pulses = 0;
+  std::set<int> queues_held;
 
   // clocks each lane's head request waited for the engine, from its
   // presentation or the lane's previous take, whichever is later
@@ -147,6 +148,7 @@ struct Bench {
     top->pending_next_valid = 1;
     top->pending_next_state = 2;
     top->pending_bind_ready = 1;
+    top->pending_all_free = 1;
     top->eval();
     for (int i = 0; i < 4; i++) step();
     top->reset = 0;
@@ -261,6 +263,7 @@ struct Bench {
     sram_inputs(table_port, true);
     sram_inputs(scrub_port, false);
     top->analyzer_link = link_state;
+    top->pending_all_free = queues_held.empty();
     if (pending_on) {
       top->pending_next_valid = ring_hold == 0;
       top->pending_next_queue = ring_queue;
@@ -388,6 +391,7 @@ struct Bench {
       if (top->pending_open_valid) {
         opens.push_back({ring_queue, int(top->pending_open_bucket), int(top->pending_open_reserved)});
         ring_queue++;
+        queues_held.insert(ring_queue - 1);
         ring_hold = 8;
       }
       if (top->pending_early_timeout_valid) {
@@ -397,8 +401,10 @@ struct Bench {
       if (top->pending_bind_valid && top->pending_bind_ready)
         binds.push_back({int(top->pending_bind_queue), int(top->pending_bind_session)});
       if (top->pending_report_valid && top->pending_report_ready) ordered.pop_front();
-      if (top->pending_drain_answer_valid)
+      if (top->pending_drain_answer_valid) {
         drain_answers.push_back({int(top->pending_drain_answer_queue), int(top->pending_drain_answer_done)});
+        if (top->pending_drain_answer_done) queues_held.erase(int(top->pending_drain_answer_queue));
+      }
       if (top->pending_resolve_valid && top->pending_resolve_ready) resolve_asks.pop_front();
       if (top->pending_resolve_answer_valid)
         resolved.push_back({bool(top->pending_resolve_found), int(top->pending_resolve_analyzer),
@@ -1931,9 +1937,10 @@ static int test_generation_wrap(Bench &b) {
   return 0;
 }
 
-// a drain end that reaches the engine while a flush runs: the flush timed the
-// queue out or its session is gone, so no slot is written, the queue is freed,
-// and after the flush the key is unbound
+// a flush waits for the manager to free every queue: meanwhile a frame of a
+// pending key is still queued, a missed key takes no queue, and the drain ends
+// are served. The table flush then clears their slots, and after it both keys
+// are unbound.
 static int test_flush_drain(Bench &b) {
   b.reg_write(0x0003, 0);
   b.pending_on = true;
@@ -1972,18 +1979,27 @@ static int test_flush_drain(Bench &b) {
   int session = b.model.table[bound].handle;
   CHECK(b.binds.size() == 1, "%zu bindings, expected 1", b.binds.size());
 
-  // the drain ends go once the flush has passed both buckets, so a slot they
-  // wrote would survive it
+  // no table pair is written while the manager holds a queue
+  int flushes = b.flush_pulses;
+  size_t opened = b.opens.size();
   b.reg_write(0x0003, 1);
-  uint32_t last_pair = uint32_t(2 * std::max(bucket_bound, bucket_waiting) + 2);
-  uint64_t start = b.cycle;
-  while (b.top->rootp->table_engine__DOT__flush_pair < last_pair && b.cycle - start < 4000000) b.step();
-  CHECK(b.top->rootp->table_engine__DOT__flushing, "flush over before the drain ends");
+  b.run(2000);
+  CHECK(b.flush_pulses == flushes + 1, "%d flush pulses, expected 1", b.flush_pulses - flushes);
+  CHECK(!b.top->rootp->table_engine__DOT__flushing && (b.reg_read(0x0003) & 1),
+        "table flush started while queues were held");
+  Key fresh = make_subscribers(b, 1, 950)[0].sgw_user;
+  wants[waiting].push_back(1);
+  b.send(1 % TAPS, gpdu(waiting));
+  b.send(0, gpdu(fresh));
+  b.drain();
+  CHECK(b.opens.size() == opened, "%zu queues opened while the flush waited", b.opens.size() - opened);
+  b.ordered.push_back({false, 1 % TAPS, 1, 0, 0});
   b.ordered.push_back({true, 0, 0, session, bucket_bound});
   b.ordered.push_back({true, 0, 1, reserved_waiting, bucket_waiting});
-  start = b.cycle;
+  uint64_t start = b.cycle;
   while (b.drain_answers.size() < 2 && b.cycle - start < 4000000) b.step();
   bool during = b.top->rootp->table_engine__DOT__flushing;
+  CHECK(!during, "table flush started before the drain ends");
   CHECK(b.drain_answers.size() == 2, "%zu drain answers, expected 2", b.drain_answers.size());
   if (b.drain_answers.size() == 2) {
     CHECK(b.drain_answers[0] == std::make_pair(0, 1), "drain end of queue 0: queue %d done %d",
@@ -2008,7 +2024,7 @@ static int test_flush_drain(Bench &b) {
   size_t missing = 0;
   for (auto &w : wants) missing += w.second.size();
   CHECK(missing == 0, "%zu answers missing", missing);
-  std::printf("flush_drain: drain answers %s the flush, %zu queues opened\n", during ? "during" : "after",
+  std::printf("flush_drain: drain answers %s the table flush, %zu queues opened\n", during ? "during" : "before",
               b.opens.size());
   return 0;
 }

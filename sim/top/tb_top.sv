@@ -336,6 +336,15 @@ module tb_top #(
       release dut.core.pending.clear_pointer;
       $fdisplay(log_file, "X %0d %0d fast_queue_clear", now_ns(), cycle);
     end
+
+  // the end of a flush's queue drain, which the model cannot time itself
+  bit flush_due_seen = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    if (log_file != 0 && `FLUSH_PATH.flush_due && !flush_due_seen)
+      $fdisplay(log_file, "X %0d %0d queues_drained", now_ns(), cycle);
+    flush_due_seen = `FLUSH_PATH.flush_due;
+  end
 `endif
 
 `ifndef NETLIST

@@ -112,8 +112,9 @@ def flushed_queue(case):
     case.read(flush, register_address("pending", "TIMEOUTS"), label="timed_out_by_flush", value=1)
     case.poll(flush, control, 0x1, 0, 3000)
 
-    # the drain end wrote no slot, so the owner's key queues again after the
-    # flush, beside the newcomer, which takes handle 64 with generation 0 again
+    # the table flush cleared the slot that the drain end wrote, so the owner's
+    # key queues again after the flush, beside the newcomer, which takes handle
+    # 64 with generation 0 again
     time = flush + 400 * US
     time = attach(case, 0, time, [newcomer], modify=False) + 20 * US
     for round_number in range(3):

@@ -2,7 +2,7 @@ import json
 from collections import Counter, defaultdict
 
 from stimulus import CROSS_TAP_WINDOW_NS, STATUS_NAMES, TABLE_FILL
-from npbmodel.core import CYCLE, Model, ModelError
+from npbmodel.core import CYCLE, FLUSH_TIME, Model, ModelError
 from npbmodel.layout import NPB, REGISTERS, VARIANTS, register_address
 from npbmodel.table import CHURN_OPTIONS, pack_slot
 
@@ -13,7 +13,6 @@ DOMAINS = {"core": 0, "sram": 1, "tx": 2, "base": 3, **{f"rx{p}": 8 + p for p in
 CROSS_TAP_MARGIN_NS = 1000
 
 RESET_ADDRESS = register_address("global", "RESET")
-CONTROL_ADDRESS = register_address("global", "CONTROL")
 
 TIMING_REGISTERS = [("pending", "LOG_USED"), ("pending", "RECORD_DROPS"), ("pending", "EARLY_TIMEOUTS")]
 
@@ -86,8 +85,12 @@ def fill_model(model):
 
 def replay(config, body):
     """The model over one segment in trace mode, with the testbench's table fill where the log has it."""
+    # the fast flush clears the table where it starts, so the model's table
+    # flush takes no time. The manager's flush walk still runs after it, so a
+    # case sends no GTP frame until CONTROL[0] reads 0.
     model = Model(config["variant"], config["links"], control_rate=True, origin=config["start"] * CYCLE,
-                  flush=config["flush"], table_options=CHURN_OPTIONS)
+                  flush=config["flush"], table_options=CHURN_OPTIONS,
+                  table_flush_time=FLUSH_TIME if config["flush"] else 0, drain_traced=config.get("traced", False))
     end = None
     for record in body:
         kind = record["type"]
@@ -98,11 +101,8 @@ def replay(config, body):
                         record.get("status", "good"), record.get("drop"))
         elif kind == "write":
             model.write(record["time"], record["address"], record["data"])
-            # the fast flush clears the table where it starts, so the model's
-            # flush ends there too. The manager's flush walk still runs, so a
-            # case sends no GTP frame until CONTROL[0] reads 0
-            if not config["flush"] and record["address"] == CONTROL_ADDRESS and record["data"] & 1:
-                model.flush_end = model.now
+        elif kind == "drained":
+            model.drained(record["time"])
         elif kind == "link":
             model.link(record["time"], record["analyzer"], record["up"])
         elif kind == "fill":
@@ -298,7 +298,7 @@ def judge(meta, lines, directory=None):
     for number, segment in enumerate(segments):
         # with the fast flush the design's flush is over before any frame, as if it took no time
         records = [{"type": "config", "variant": variant, "links": segment["links"],
-                    "start": segment["start_cycle"], "flush": not meta["fast_flush"]}]
+                    "start": segment["start_cycle"], "flush": not meta["fast_flush"], "traced": not netlist}]
         good = defaultdict(list)
         bad = 0
         records += segment.get("frames", [])
@@ -347,6 +347,8 @@ def judge(meta, lines, directory=None):
                                     "up": bool(level)})
             elif kind == "K":
                 records.append({"type": "fill", "time": fields[1]})
+            elif kind == "X" and fields[2] == "queues_drained":
+                records.append({"type": "drained", "time": fields[1]})
         for tap, entries in good.items():
             for entry in entries:
                 if entry["state"] is None and not may_lose(entry["id"]):

@@ -12,7 +12,7 @@ import cases  # noqa: E402
 import checker  # noqa: E402
 from stimulus import BYTE_NS, FCS, PREAMBLE  # noqa: E402
 from cases_corner import RESET_BEFORE_START  # noqa: E402
-from npbmodel.core import CYCLE, MICROSECOND, Model, ModelError  # noqa: E402
+from npbmodel.core import CYCLE, FLUSH_TIME, MICROSECOND, Model, ModelError  # noqa: E402
 from npbmodel.hashing import alternate_bucket  # noqa: E402
 from npbmodel.layout import NPB  # noqa: E402
 from npbmodel.table import CHURN_OPTIONS, Table, overflow_count  # noqa: E402
@@ -99,7 +99,9 @@ class CountingModel(Model):
 # the checker's replay, with the table options given and the events counted
 def replay(config, body, options):
     model = CountingModel(config["variant"], config["links"], control_rate=True, origin=config["start"] * CYCLE,
-                          flush=config["flush"], table_options=options)
+                          flush=config["flush"], table_options=options,
+                          table_flush_time=FLUSH_TIME if config["flush"] else 0,
+                          drain_traced=config.get("traced", False))
     end = None
     for record in body:
         kind = record["type"]
@@ -108,8 +110,8 @@ def replay(config, body, options):
                         record.get("status", "good"), record.get("drop"))
         elif kind == "write":
             model.write(record["time"], record["address"], record["data"])
-            if not config["flush"] and record["address"] == checker.CONTROL_ADDRESS and record["data"] & 1:
-                model.flush_end = model.now
+        elif kind == "drained":
+            model.drained(record["time"])
         elif kind == "link":
             model.link(record["time"], record["analyzer"], record["up"])
         elif kind == "fill":

@@ -328,9 +328,12 @@ sets how many simulations run at once (3 by default).
 ## Fast flush
 
 The fast flush (`+fast_flush`) clears the session map and the table half of
-the SRAM when a flush starts and moves the flush to its last word, and the
-model is then told that no flush is running. The contents after the flush are
-the same, but the flush time itself is not simulated. A flush by CONTROL[0]
-then ends in the model where it starts, while the pending queue manager's
-flush walk still runs in the design, so a case sends no GTP frame until
-CONTROL[0] reads 0.
+the SRAM when a table flush starts and moves the flush to its last word, and
+the model's table flush then takes no time. The contents after the flush are
+the same, but the table flush time itself is not simulated. The queue drain
+before it runs in full. Its end depends on release timing that the model does
+not follow to the clock, so the testbench logs it (`X` line
+`queues_drained`) and the checker hands it to the model, which clears its
+table there. The pending queue manager's flush walk still runs after the
+table flush in the design, so a case sends no GTP frame until CONTROL[0]
+reads 0.
