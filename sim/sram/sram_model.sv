@@ -52,6 +52,17 @@ module sram_model #(
     memory[word_address][bit_index] = ~memory[word_address][bit_index];
   endtask
 
+  // arbitrary power-up contents: random words, of which about half fail their
+  // parity. A 64-bit LCG keeps the fill the same under every simulator
+  task automatic scramble(input int unsigned seed);
+    logic [63:0] state;
+    state = {32'h9E3779B9, seed};
+    for (int i = 0; i < (1 << 21); i++) begin
+      state = state * 64'd6364136223846793005 + 64'd1442695040888963407;
+      memory[i] = state[63:28];
+    end
+  endtask
+
   function automatic logic [35:0] peek(input logic [20:0] word_address);
     return memory[word_address];
   endfunction

@@ -289,8 +289,10 @@ module tb_top #(
   // every core reset starts a flush of the session map (32K words) and of all
   // 512K table pairs. +fast_flush clears both memories here and moves each
   // flush to its last word, so the contents are the same and the flush takes
-  // about 40 clocks instead of 5.8 ms
+  // about 40 clocks instead of 5.8 ms. +fast_flush_once shortens only the
+  // first flush after power-up, so that a flush by CONTROL[0] runs in full
   bit   fast_flush = 1'b0;
+  bit   fast_flush_once = 1'b0;
   event clear_map;
 
   for (genvar b = 0; b < 16; b++) begin : map_bank
@@ -316,10 +318,14 @@ module tb_top #(
       @(negedge dut.core_clk);
       release `FLUSH_PATH.flush_pair;
       $fdisplay(log_file, "X %0d %0d fast_table_flush", now_ns(), cycle);
+      if (fast_flush_once)
+        fast_flush = 1'b0;
     end
 
   // the pending queue manager clears its 45,056 queue states after reset, one
-  // a clock; +fast_flush clears them here and moves the clear to its end
+  // a clock; +fast_flush clears them here and moves the clear to its end. The
+  // same walk empties the active set, so the move waits until every active
+  // entry has been written
   event clear_queues;
 
   for (genvar b = 0; b < dut.core.pending.INFO_BANKS; b++) begin : queue_bank
@@ -329,7 +335,8 @@ module tb_top #(
   end
 
   always @(posedge dut.core_clk)
-    if (fast_flush && dut.core.pending.clearing && dut.core.pending.clear_pointer == 16'd16) begin
+    if (fast_flush && dut.core.pending.clearing
+        && dut.core.pending.clear_pointer == 16'(dut.core.pending.ACTIVE)) begin
       -> clear_queues;
       force dut.core.pending.clear_pointer = 16'(dut.core.pending.QUEUES - 1);
       @(negedge dut.core_clk);
@@ -566,7 +573,8 @@ module tb_top #(
     if (log_file == 0)
       $fatal(1, "cannot write %s", name);
 `ifndef NETLIST
-    fast_flush = $test$plusargs("fast_flush");
+    fast_flush_once = $test$plusargs("fast_flush_once");
+    fast_flush = $test$plusargs("fast_flush") || fast_flush_once;
 `endif
     port[0].phy.log_file = log_file;
     port[1].phy.log_file = log_file;
@@ -719,6 +727,12 @@ module tb_top #(
             $fatal(1, "unparsed stimulus line: %s", line);
           fill_table(even, odd, stash_mix);
           $fdisplay(log_file, "K %0d %0d table_full", now_ns(), cycle);
+        end
+        "SRAM": begin
+          if ($sscanf(line, "%s %d %d", kind, time_ns, value) != 3)
+            $fatal(1, "unparsed stimulus line: %s", line);
+          sram.scramble(value);
+          $fdisplay(log_file, "X %0d %0d sram_scrambled", now_ns(), cycle);
         end
         "N": begin
           if ($sscanf(line, "%s %d %d %s", kind, time_ns, p, text) != 4)

@@ -178,7 +178,7 @@ def simulate(variant, stimulus, log, limit_seconds, fast_flush, netlist=False):
     executable = netlist_binary(variant) if netlist else binary(variant)
     arguments = [str(executable), f"+case={stimulus}", f"+log={log}"]
     if fast_flush:
-        arguments.append("+fast_flush")
+        arguments.append("+fast_flush_once" if fast_flush == "reset" else "+fast_flush")
     if COVERAGE and not netlist:
         coverage = Path(log).parent / "coverage.dat"
         if coverage.exists():

@@ -911,8 +911,18 @@ from cases_table import TABLE_CASES  # noqa: E402
 
 CASES.update(TABLE_CASES)
 
+# state that must not outlive a reset, and power-up with arbitrary SRAM contents
+from cases_reset import RESET_CASES  # noqa: E402
+
+CASES.update(RESET_CASES)
+
 # the stash return waits 15.6 ms for the scrubber's first stash check
 STASH_RETURN = {"stash_return": CASES.pop("stash_return")}
+
+# per-key order and bindings across a timeout or a flush
+from cases_order import ORDER_CASES  # noqa: E402
+
+CASES.update(ORDER_CASES)
 
 # cases too long for every landing, run by make test-top-long
 LONG_CASES = {

@@ -90,7 +90,7 @@ def replay(config, body):
     # case sends no GTP frame until CONTROL[0] reads 0.
     model = Model(config["variant"], config["links"], control_rate=True, origin=config["start"] * CYCLE,
                   flush=config["flush"], table_options=CHURN_OPTIONS,
-                  table_flush_time=FLUSH_TIME if config["flush"] else 0, drain_traced=config.get("traced", False))
+                  table_flush_time=FLUSH_TIME if config["flush"] or config.get("host_flush") else 0, drain_traced=config.get("traced", False))
     end = None
     for record in body:
         kind = record["type"]
@@ -299,6 +299,9 @@ def judge(meta, lines, directory=None):
         # with the fast flush the design's flush is over before any frame, as if it took no time
         records = [{"type": "config", "variant": variant, "links": segment["links"],
                     "start": segment["start_cycle"], "flush": not meta["fast_flush"], "traced": not netlist}]
+        # only the flush after power-up is shortened, so a CONTROL[0] flush runs in full
+        if meta["fast_flush"] == "reset":
+            records[0]["host_flush"] = True
         good = defaultdict(list)
         bad = 0
         records += segment.get("frames", [])
@@ -410,6 +413,7 @@ def judge(meta, lines, directory=None):
             problems.append(f"traffic still flowing at the end, {fields[0]} ns")
 
     expected_tx = []
+    free = meta.get("free_analyzer", {})
     for number, output in enumerate(outputs):
         sent = defaultdict(list)
         for record in output:
@@ -419,8 +423,12 @@ def judge(meta, lines, directory=None):
         either, slack = drain_slack(output)
         info["drain_either_frames"] = info.get("drain_either_frames", 0) + len(either)
         for analyzer in range(len(analyzer_ports)):
-            problems += compare_frames(number, analyzer, sent[analyzer], observed[number][analyzer],
-                                       may_lose, arrival, either, meta.get("order_stalls", []))
+            held = [record for record in sent[analyzer] if record["id"] not in free]
+            seen = [ident for ident in observed[number][analyzer] if ident not in free]
+            problems += compare_frames(number, analyzer, held, seen, may_lose, arrival, either,
+                                       meta.get("order_stalls", []))
+        problems += free_problems(number, free, sent, observed[number], frames, may_lose)
+    problems += placement_problems(meta, observed)
     info["expected_frames"] = sum(len(records) for sent in expected_tx for records in sent.values())
     info["observed_frames"] = sum(len(idents) for group in observed for idents in group.values())
 
@@ -538,6 +546,11 @@ def judge(meta, lines, directory=None):
             if len(places) != 1 or None in places:
                 problems.append(f"case defect: the model does not send {wanted[0]} and its {len(wanted) - 1} "
                                 f"related frames all to one analyzer ({sorted(map(str, places))})")
+        elif requirement.startswith("analyzer:"):
+            _, ident, number = requirement.split(":")
+            where = [analyzer for analyzer, records in sent.items() for record in records if record["id"] == ident]
+            if where != [int(number)]:
+                problems.append(f"case defect: the model sends {ident} to analyzers {where}, not {number}")
         else:
             problems.append(f"case defect: unknown requirement {requirement}")
     return problems, info
@@ -589,6 +602,64 @@ def drain_slack(output):
                             register_address("analyzer", "RELEASED", record["analyzer"])):
                 slack[address][side] += 1
     return either, dict(slack)
+
+
+def free_problems(number, free, expected, observed, frames, may_lose):
+    """Frames that may leave any of their listed analyzers: each once, and those of one tap in arrival order."""
+    problems = []
+    where = defaultdict(list)
+    for analyzer, idents in observed.items():
+        for ident in idents:
+            if ident in free:
+                where[ident].append(analyzer)
+    wanted = {record["id"] for records in expected.values() for record in records if record["id"] in free}
+    for ident, allowed in free.items():
+        if ident not in wanted and not where[ident]:
+            continue
+        if len(where[ident]) > 1:
+            problems.append(f"segment {number}: frame {ident} left analyzers {where[ident]}")
+        elif not where[ident]:
+            if not may_lose(ident):
+                problems.append(f"segment {number}: frame {ident} expected and not sent")
+        elif where[ident][0] not in allowed:
+            problems.append(f"segment {number}: frame {ident} left analyzer {where[ident][0]}, not one of {allowed}")
+        elif ident not in wanted:
+            problems.append(f"segment {number}: frame {ident} sent and not expected")
+    for analyzer, idents in observed.items():
+        for tap in {frames[ident]["tap"] for ident in idents if ident in free}:
+            mine = [ident for ident in idents if ident in free and frames[ident]["tap"] == tap]
+            if mine != sorted(mine, key=lambda ident: frames[ident]["time"]):
+                problems.append(f"segment {number} analyzer {analyzer}: tap {tap} frames {mine} left out of "
+                                f"arrival order")
+    return problems
+
+
+def placement_problems(meta, observed):
+    """Groups of frames that must leave one analyzer port, in the order given where the case says so."""
+    problems = []
+    where = {}
+    for number, group in enumerate(observed):
+        for analyzer, idents in group.items():
+            for position, ident in enumerate(idents):
+                where.setdefault(ident, []).append((number, analyzer, position))
+    for rule in meta.get("placement", []):
+        idents = rule["ids"]
+        missing = [ident for ident in idents if len(where.get(ident, [])) != 1]
+        if missing:
+            problems.append(f"frame {missing[0]} of the group of {idents[0]} left an analyzer port "
+                            f"{len(where.get(missing[0], []))} times")
+            continue
+        ports = [where[ident][0][:2] for ident in idents]
+        if len(set(ports)) > 1:
+            problems.append(f"the group of {idents[0]} left more than one analyzer: "
+                            + ", ".join(f"{ident} on {analyzer}" for ident, (_, analyzer) in zip(idents, ports)))
+            continue
+        if rule["ordered"]:
+            order = sorted(idents, key=lambda ident: where[ident][0][2])
+            if order != idents:
+                problems.append(f"analyzer {ports[0][1]}: the group of {idents[0]} left in the order "
+                                f"{', '.join(order)}, expected {', '.join(idents)}")
+    return problems
 
 
 def compare_frames(number, analyzer, expected, observed, may_lose, arrival, either=frozenset(), stalls=()):

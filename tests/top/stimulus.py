@@ -82,6 +82,8 @@ class Case:
         self.loose = []
         self.partial_ports = []
         self.require = []
+        self.placement = []
+        self.free_analyzer = {}
         self.xfail = None
         self.meta_resets = {}
         self.allow_truncated = None
@@ -214,6 +216,14 @@ class Case:
     def within(self, ident, limit_ns):
         self.latency.append({"id": ident, "limit": limit_ns})
 
+    def together(self, idents, ordered=False):
+        """Frames that must all leave one analyzer port, and in the order given when ordered."""
+        self.placement.append({"ids": list(idents), "ordered": ordered})
+
+    def either_analyzer(self, ident, analyzers):
+        """A frame that may leave any of the given analyzers, whichever the model chose."""
+        self.free_analyzer[ident] = list(analyzers)
+
     def last_time(self):
         times = [self.free_at[port] for port in range(8)] + [time for time, _, _, _ in self.commands]
         return max(times)
@@ -250,6 +260,8 @@ class Case:
             "management": self.management,
             "pins": self.pins,
             "mdc_timing": self.mdc_timing,
+            "placement": self.placement,
+            "free_analyzer": self.free_analyzer,
         }
 
 

@@ -100,7 +100,7 @@ class CountingModel(Model):
 def replay(config, body, options):
     model = CountingModel(config["variant"], config["links"], control_rate=True, origin=config["start"] * CYCLE,
                           flush=config["flush"], table_options=options,
-                          table_flush_time=FLUSH_TIME if config["flush"] else 0,
+                          table_flush_time=FLUSH_TIME if config["flush"] or config.get("host_flush") else 0,
                           drain_traced=config.get("traced", False))
     end = None
     for record in body:

@@ -102,6 +102,15 @@ clone. A figure of 9d0439e, ac46915, 1567ecc or cb9e15e is one of the RTL of
 Release 1.0, before the core cuts of run 2026-12-23-core-cuts. The release
 run of 8c6eb5b is runs/2026-12-23-release-2.
 
+The RTL of 71b472f, which this README describes, differs from Release 1.1 by
+the mends of run 2026-12-24-defects: a binding message after a reset binds
+its F-TEIDs, the scrubber reads no bucket before the flush has written it,
+the pending manager acts on no active entry before its clear after reset has
+ended, and a flush drains every pending queue before it clears the table. That
+RTL has not been placed and routed, so every place-and-route figure below is
+of 8c6eb5b, and the crossing check that now bounds every clock crossing has
+not been run on a routed design (known issue 27).
+
 ### Met
 
 | Item | Figure | Run |
@@ -136,7 +145,7 @@ run of 8c6eb5b is runs/2026-12-23-release-2.
 | Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on the release RTL (1567ecc) | `make test-top-netlist`, runs/2026-12-23-release |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
-| Every asynchronous pin and clock crossing within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 359 crossing nets (worst 1.92 ns), 2x6 seeds 1 to 4 of 8c6eb5b | runs/2026-12-23-release-2 |
+| Every asynchronous pin within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 2x6 seeds 1 to 4 of 8c6eb5b | runs/2026-12-23-release-2 |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 | Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
@@ -154,6 +163,9 @@ Every item here is also in the known issues below.
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
+| Every clock crossing within the routed bound of its capture latency (`flow/check_report.py`, 11 crossings) | not run on a routed design; 8c6eb5b met the earlier, narrower check (359 Gray pointer and presence nets, worst 1.92 ns, all at 8.0 ns) | runs/2026-12-23-release-2 |
+| Layout of the RTL of 71b472f | not placed or routed | runs/2026-12-24-defects |
+| A binding that the manager takes after it has sent its queue's drain end | lost: the slot is written for the drain end's older session | runs/2026-12-24-defects |
 | Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
 
 ## Release 1.1
@@ -210,8 +222,9 @@ control burst takes 495 clocks against 60.
    estimate near 51,000; the table engine with its submodules is 21,455
    against 8,500 (runs/2026-12-23-core-cuts). The four 4x4 routes of
    8c6eb5b still had 69,127 to 180,846 arcs in router1's queue after about
-   6,100 s when the release was recorded (runs/2026-12-23-release-2). The
-   2x6 core needs 192 of the 197 block RAMs of its region. Full-size
+   6,100 s when the release was recorded (runs/2026-12-23-release-2), and a
+   route of a1d92aa on seed 1 still had 89,693 after 10,171 s
+   (runs/2026-12-24-defects). The 2x6 core needs 192 of the 197 block RAMs of its region. Full-size
    placement and routing takes 1 to 2 hours a run on one thread. Synthesis
    puts 1 (4x4) and 3 (2x6) MULT18X18D in the session map's hash index,
    where no unit is meant to need a multiplier. Router2 diverged in every
@@ -399,3 +412,36 @@ control burst takes 495 clocks against 60.
     and DROPS are taken a clock later. The pending manager's `fresh_table`
     in block RAM (118 more) was left out for the manager's timing, and no
     function-keeping cut of the parser lane was found.
+27. The RTL of 71b472f has not been placed and routed. A `make implement`
+    run from a fresh clone of it was stopped during synthesis for lack of
+    time, so no place-and-route figure, bitstream or report check exists for
+    the mends of run 2026-12-24-defects, and the crossing check of
+    `flow/check_report.py`, which now bounds the SPI word, toggle and read
+    data, the SRAM reset handshake and the RAM read data of every
+    asynchronous FIFO and holds the SRAM queue pointers to 7.5 ns, has been
+    run only on synthetic reports and on the net names of a placed 2x6
+    netlist of a1d92aa. The Release 1.1 figures were met under the earlier
+    check, which took only the Gray pointers and presence dividers, all at
+    8.0 ns.
+28. A binding that the pending queue manager takes after it has sent the
+    queue's drain end is lost. The drain end carries the session that the
+    active entry held when it was sent, and the engine writes that session
+    into the slot, so a binding that lands 2 to 3 us after a timeout leaves
+    the key's later frames on the reserved session's analyzer, and a
+    draining queue bound again loses the later binding the same way.
+    binding_at_timeout shows it (runs/2026-12-24-defects). Making the engine
+    wait for the manager to apply its bindings can deadlock against the
+    walk's log-full drop, which holds the lock while it waits for the report
+    path. The mend recorded in the run record has the engine ask the manager
+    for the queue's session after it decides a drain end is done, from the
+    active entry and the bindings not yet settled.
+29. The queue drain of a flush lasts as long as the last queue takes to
+    drain, which a key whose frames keep arriving at or above the release
+    rate can stretch without bound. The testbench traces the drain's end
+    when the engine starts the table flush, a few clocks after the manager
+    holds no queue, so a request in those clocks is steered by fallback in
+    the design and as usual in the model. The model takes no second flush
+    from a CONTROL[0] write while the table flush runs, which the design
+    does. The scrubber hold, now from the flush request, also delays an age
+    sweep that falls due during a flush, which the Ageing section does not
+    say.

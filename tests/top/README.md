@@ -83,6 +83,11 @@ Every case runs in both variants, with its own seeded clock offsets.
 | insert_guest_drop | insert step 2 that drops a stale guest |
 | guest_removal | a connection key in its alternate bucket removed by the delete exchange, and a stale guest cleared by the scrubber |
 | two_relocations | an insert that needs insert step 5, RELOCATIONS 2 and STASH 0 |
+| reset_during_bind | a create session request with four F-TEIDs cut by a core reset, then by a board reset, at 30 ns steps across the bind of its fourth F-TEID, each followed after the flush by a create session exchange: INSERTS 3, LOOKUPS 5 and one session, the response on the request's analyzer |
+| link_loss_after_flush | 32 pending queues timing out and draining when a board reset comes, the flush with no frame, then analyzer 0 lost: REBIND_MOVES, SESSIONS_ALLOCATED and every SESSIONS zero |
+| random_sram_power_up | power-up with arbitrary SRAM contents (about half the words with bad parity) and the full flush: PARITY_ERRORS 0, IRQ_STATUS[2] clear and status_led_n[3] dark through and after the flush |
+| binding_at_timeout | 41 keys whose pending queues time out 48 us after an 8 us tick, each bound by a create session response that ends 47 to 51 us after that tick, in 0.1 us steps: every later frame of each key on its session's analyzer |
+| records_before_flush | a pending queue of three records when CONTROL[0] is written, then two more frames of the key during the flush: the records leave first |
 | stash_return | two keys in the stash, room made by two delete exchanges, and both returned through the insert order at the scrubber's first stash check, 15.6 ms into the run, one to its primary and one to its alternate bucket, run by `make test-top-long` (outside CI) for its length |
 | pending_store_full | 1518-byte pending frames at line rate on two taps for 16 ms, the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS exact, every queue drained (`make test-top-long` only) |
 | line_rate_64 | 64-byte bound G-PDUs at line rate on every tap for 2 ms after 100 us of warm-up, spread so that every analyzer is offered at most its line, no drop of any kind (`make test-top-long` only) |
@@ -104,7 +109,9 @@ The release cases are in `cases_release.py` and take 15 s to 140 s each.
 
 The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`,
 those from inflight_overflow to delete_key_scrub in `cases_corner.py`, and
-those from hit_move_home to stash_return in `cases_table.py`.
+those from hit_move_home to stash_return in `cases_table.py`, reset_during_bind,
+link_loss_after_flush and random_sram_power_up in `cases_reset.py`, and binding_at_timeout and
+records_before_flush in `cases_order.py`.
 
 ## Table events
 
@@ -153,6 +160,7 @@ starts, and the other commands run in file order, each waiting for its time.
 | `L t port level`, `C t port running`, `Z t level` | PHY link, receive clock, board reset |
 | `G t` | start the timed frames and the time base |
 | `K t even odd mix` | fill the table half of the SRAM and the stash (see Full table) |
+| `SRAM t seed` | fill the whole SRAM with random words, about half with bad parity |
 | `I t quiet limit` | wait until every port has been idle for the quiet time |
 | `INT t port level` | PHY interrupt pin of a port (`phy_int_n`) |
 | `STALL t tap ns` | hold a tap's stream between its receive FIFO and its lane, both sides, for the given time (RTL only) |
@@ -203,6 +211,10 @@ A case fails on any of these:
   show (a frame on every analyzer, a frame by a given path, a counter that
   must not stay at zero, or a set of frames of one subscriber that must all
   go to one analyzer).
+* a group of frames that does not leave one analyzer port, or not in the
+  order that the case gives (`together`), and a frame whose analyzer the
+  case leaves free (`either_analyzer`) that leaves another analyzer, leaves
+  twice, or leaves out of arrival order against the free frames of its tap;
 * a labelled read with the wrong value, or a latency above its limit;
 * a TX_ERROR line, or a frame cut by TX_ER outside a core reset;
 * an MDIO frame on either bus that the case does not list, in its order, or
@@ -337,3 +349,7 @@ not follow to the clock, so the testbench logs it (`X` line
 table there. The pending queue manager's flush walk still runs after the
 table flush in the design, so a case sends no GTP frame until CONTROL[0]
 reads 0.
+
+A case that sets `fast_flush` to `"reset"` runs with `+fast_flush_once`, which
+shortens only the flush after power-up. A flush by CONTROL[0] then takes its
+full 7.86 ms in the design and in the model.
