@@ -106,7 +106,8 @@ The RTL of 71b472f, which this README describes, differs from Release 1.1 by
 the mends of run 2026-12-24-defects: a binding message after a reset binds
 its F-TEIDs, the scrubber reads no bucket before the flush has written it,
 the pending manager acts on no active entry before its clear after reset has
-ended, and a flush drains every pending queue before it clears the table. That
+ended, and a flush drains every pending queue before it clears the table
+(a drain that stalls when frames of the key arrive meanwhile, known issue 30). That
 RTL has not been placed and routed, so every place-and-route figure below is
 of 8c6eb5b, and the crossing check that now bounds every clock crossing has
 not been run on a routed design (known issue 27).
@@ -164,6 +165,7 @@ Every item here is also in the known issues below.
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Every clock crossing within the routed bound of its capture latency (`flow/check_report.py`, 11 crossings) | not run on a routed design; 8c6eb5b met the earlier, narrower check (359 Gray pointer and presence nets, worst 1.92 ns, all at 8.0 ns) | runs/2026-12-23-release-2 |
+| Frames of a pending key during a host flush leave behind its records | the queue drain that orders them stalls when such frames arrive: QUEUES and CONTROL[0] stay 1 (known issue 30) | runs/2026-12-24-defects |
 | Layout of the RTL of 71b472f | not placed or routed | runs/2026-12-24-defects |
 | A binding that the manager takes after it has sent its queue's drain end | lost: the slot is written for the drain end's older session | runs/2026-12-24-defects |
 | Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
@@ -445,3 +447,15 @@ control burst takes 495 clocks against 60.
     does. The scrubber hold, now from the flush request, also delays an age
     sweep that falls due during a flush, which the Ageing section does not
     say.
+30. The queue drain of a host flush does not end when frames of a pending
+    key arrive during it. In records_before_flush (three records of a
+    pending key, CONTROL[0] written, two more frames of the key 20 us later)
+    the flush walk times the queue out (TIMEOUTS 1, ENQUEUED 5), but no
+    record is released (RELEASED 0), so QUEUES and CONTROL[0] still read 1
+    12 ms after the write, the table flush never starts and the key's frames
+    stay in the log, in both variants of 71b472f. On a1d92aa the same case
+    releases the records after the flush, behind the two later frames. The
+    queue drain passed register_flush, flushed_queue, reset_core,
+    reset_board, user_before_control, pending_timeouts and drain_race; the
+    cause of the stall has not been found, and the case is a strict expected
+    failure.

@@ -1,8 +1,10 @@
 # Defects of the engine, the pending manager and the scrubber, and the sign-off checks
 
 Five faults were found at the top-level ports of both variants on the RTL of
-Release 1.1 (a1d92aa). Four are mended in 1ea4f0b and 71b472f, one is open,
-and each has a top-level case. The crossing check and one known-miss check
+Release 1.1 (a1d92aa). Three are mended in 1ea4f0b and 71b472f. The mend of
+the flush order stalls the flush when frames of the key arrive during its
+queue drain, and the drain-end binding loss is open. Each fault has a
+top-level case. The crossing check and one known-miss check
 were narrower than reported and are restored in 8c38719. Nothing of this run
 has been placed and routed.
 
@@ -13,7 +15,7 @@ has been placed and routed.
 | A binding message after a reset binds none of its F-TEIDs | `fteids_done` had no reset and was cleared only when X_CTL_BIND_FTEID was left | cleared in X_CTL_HEADER and by reset (1ea4f0b) | reset_during_bind |
 | A binding lost when the queue's drain end was sent before it | the drain end carries the session of the active entry when it was sent, and the engine writes that session | open (known issue 28) | binding_at_timeout |
 | The release sweep acts on the active set before the clear after reset | the sweep was restarted only by reset and `scan_restart`, and `ahead_load` was not held while clearing | both held until the clear ends (71b472f) | link_loss_after_flush |
-| Later frames of a pending key overtake its records during a host flush | the table flush holds SRAM client 0 at full rate for 7.86 ms, so the manager (client 1) gets no turn, and frames of the key go by fallback at once | a flush first drains every queue (the engine opens none, the manager times them out), then clears the table once the manager holds no queue (71b472f) | records_before_flush |
+| Later frames of a pending key overtake its records during a host flush | the table flush holds SRAM client 0 at full rate for 7.86 ms, so the manager (client 1) gets no turn, and frames of the key go by fallback at once | a flush first drains every queue (the engine opens none, the manager times them out), then clears the table once the manager holds no queue (71b472f); the drain stalls when frames of the key arrive during it, cause not found | records_before_flush |
 | The scrubber reads buckets before the flush after reset has written them | the scrubber was held by `flushing`, which rises 0.36 ms after the reset | held by `flush_busy`, the flush request or the flush (1ea4f0b) | random_sram_power_up |
 
 An audit of the engine's registers for state carried from one request to the
@@ -41,9 +43,9 @@ on a1d92aa is that of the case as written then.
 |---|---|---|
 | reset_during_bind | fail in both variants: INSERTS 1, LOOKUPS 3, SESSIONS_ALLOCATED 2, the response on another analyzer | pass in both variants |
 | link_loss_after_flush | fail in both variants: REBIND_MOVES 1 | pass in both variants |
-| random_sram_power_up | fail in both variants: PARITY_ERRORS 7 (4x4) and 1 (2x6), IRQ_STATUS[2] set, status_led_n[3] lit | RESULT_RS |
+| random_sram_power_up | fail in both variants: PARITY_ERRORS 7 (4x4) and 1 (2x6), IRQ_STATUS[2] set, status_led_n[3] lit | pass in both variants |
 | binding_at_timeout | fail in both variants for 8 of 41 keys: later frames of the key on the reserved session's analyzer | fail in both variants for the same 8 of 41 keys (responses ending 2.2 to 2.9 us after the timeout tick), a strict expected failure |
-| records_before_flush | fail in both variants: the two later frames leave before the three records | RESULT_RB |
+| records_before_flush | fail in both variants: the two later frames leave before the three records | fail in both variants: the flush walk times the queue out (TIMEOUTS 1, ENQUEUED 5) but no record is released, and QUEUES and CONTROL[0] still read 1 after 12 ms; a strict expected failure |
 
 The window of reset_during_bind is eight core clocks wide. Of its 30 ns
 steps, two core resets and two to four board resets fall in it on the seeds
