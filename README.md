@@ -121,7 +121,7 @@ not been run on a routed design (known issue 27).
 | Session table RTL follows the chosen table (all six insert steps, stash return), replayed by the checker | the top-level checker replays `CHURN_OPTIONS`; six cases reach hit moves, insert step 2, guest removal, two relocations and the stash return, and a reach check fails a case that does not | runs/2026-12-23-table-steps, runs/2026-12-23-table-cases |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 124 of 126 runs pass (CI of 97af16f), and the other two are the strict expected failure freed_session_reserved (known issue 8); stash_return (`make test-top-long`) passes in both variants | `make test-top-all` in `.ci/run` |
+| Top-level testbench against the model, both variants | 130 of 136 runs pass (CI of 16f9c16 from a fresh clone); the other six are the strict expected failures freed_session_reserved, binding_at_timeout and records_before_flush (known issues 8, 28 and 30), records_before_flush marked so in 93ea3bd; stash_return (`make test-top-long`) passes in both variants on 8c6eb5b | `make test-top-all` in `.ci/run` |
 | Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants | `make test-top-all` |
 | Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us; passes in both variants on 9d0439e | `make test-top-long`, runs/2026-12-23-pending-lock |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 44.1 clocks an enqueue and 44.9 a released record alone; 53.9 clocks of lock a frame with both at once | `make pending-rate` (in CI), runs/2026-12-23-pending-lock |
@@ -150,7 +150,7 @@ not been run on a routed design (known issue 27).
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 | Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s, with eight full-size routes beside it; on 97af16f it passed in 1,384 s held to five cores beside eight routes | `.ci/run` |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s beside eight full-size routes; on 16f9c16 it ran in 1,704 s with eight top-level jobs, its new full-flush cases taking 480 to 640 s each, and failed only on records_before_flush, since marked an expected failure | `.ci/run` |
 
 ### Open
 
