@@ -150,7 +150,6 @@ not been run on a routed design (known issue 27).
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 | Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s beside eight full-size routes; on 16f9c16 it ran in 1,704 s with eight top-level jobs, its new full-flush cases taking 480 to 640 s each, and failed only on records_before_flush, since marked an expected failure | `.ci/run` |
 
 ### Open
 
@@ -166,6 +165,7 @@ Every item here is also in the known issues below.
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Every clock crossing within the routed bound of its capture latency (`flow/check_report.py`, 11 crossings) | not run on a routed design; 8c6eb5b met the earlier, narrower check (359 Gray pointer and presence nets, worst 1.92 ns, all at 8.0 ns) | runs/2026-12-23-release-2 |
 | Frames of a pending key during a host flush leave behind its records | the queue drain that orders them stalls when such frames arrive: QUEUES and CONTROL[0] stay 1 (known issue 30) | runs/2026-12-24-defects |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s beside eight full-size routes; on 16f9c16 it ran in 1,704 s with eight top-level jobs, its new full-flush cases taking 480 to 640 s each, and failed only on records_before_flush, since marked an expected failure (known issue 21) | `.ci/run` |
 | Layout of the RTL of 71b472f | not placed or routed | runs/2026-12-24-defects |
 | A binding that the manager takes after it has sent its queue's drain end | lost: the slot is written for the drain end's older session | runs/2026-12-24-defects |
 | Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
@@ -378,6 +378,9 @@ control burst takes 495 clocks against 60.
     machine. A pending unit run that prints 0 passed and 0 failed and
     exits 0 counts as a pass, and a planted fault that times out leaves its
     make running until it ends.
+    CI took 1,704 s on 16f9c16, above its twenty-minute aim, with
+    random_sram_power_up and records_before_flush running the full 7.86 ms
+    flush in 480 to 640 s of wall time each.
 22. The egress VLAN tag of the release after the first is not built.
 23. Flat synthesis of the 4x4 core dropped one or two egress queues' block
     RAM in three trees of 2026-12-22 (cause not found). The egress queues are
