@@ -129,6 +129,7 @@ module npb_core
   logic [2:0]  pending_fallback_analyzer;
   logic        pending_flush;
   logic        pending_all_free;
+  logic        pending_walking;
   logic        irq_pending_overflow;
 
   logic engine_reset, pending_reset, crossbar_reset;
@@ -198,7 +199,8 @@ module npb_core
     .pending_fallback_valid,
     .pending_fallback_analyzer,
     .pending_flush,
-    .pending_all_free
+    .pending_all_free,
+    .pending_walking
   );
 
   // pending queue manager
@@ -263,6 +265,7 @@ module npb_core
     .pending_fallback_analyzer,
     .pending_flush,
     .pending_all_free,
+    .pending_walking,
     .sram_request         (sram_request[SRAM_PENDING]),
     .sram_request_valid   (sram_request_valid[SRAM_PENDING]),
     .sram_request_ready   (sram_request_ready[SRAM_PENDING]),

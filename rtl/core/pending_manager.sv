@@ -68,6 +68,7 @@ module pending_manager
 
   input  logic                 pending_flush,
   output logic                 pending_all_free,
+  output logic                 pending_walking,
 
   // SRAM client 1
   output sram_req_t            sram_request,
@@ -1554,7 +1555,9 @@ module pending_manager
 
   always_ff @(posedge clk) begin
     count_queues         <= count_queues + 16'(queue_opened) - 16'(queue_freed);
-    pending_all_free     <= count_queues == '0 && open_count == '0 && !queue_opened && !pending_open_valid;
+    // no queue is free to be opened while the queue states are cleared
+    pending_all_free     <= count_queues == '0 && open_count == '0 && !queue_opened && !pending_open_valid
+                            && !clearing;
     record_drop          <= walk_record_drop | release_record_drop;
     irq_pending_overflow <= walk_overflow || enqueue_drop || release_drop;
     if (reset) begin
@@ -2108,6 +2111,10 @@ module pending_manager
       flush_restarted <= 1'b1;
       flush_pointer   <= '0;
     end
+
+    pending_walking <= flushing || pending_flush;
+    if (reset)
+      pending_walking <= 1'b0;
 
     // opens waiting for the walk
     if (open_take)

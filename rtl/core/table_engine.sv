@@ -87,7 +87,8 @@ module table_engine
   input  logic [2:0]  pending_fallback_analyzer,
 
   output logic        pending_flush,
-  input  logic        pending_all_free
+  input  logic        pending_all_free,
+  input  logic        pending_walking
 );
 
   localparam int LANE_BITS = (TAPS > 1) ? $clog2(TAPS) : 1;
@@ -3572,7 +3573,9 @@ module table_engine
       if (flush_pair == 20'h7FFFF) flush_write_valid <= 1'b0;
     end
 
-    if (flushing && !flush_write_valid && !map_flush_start && !map_flush_busy) flushing <= 1'b0;
+    // the flush ends once the manager's flush walk has passed every queue,
+    // so the walk times out no queue opened after the flush
+    if (flushing && !flush_write_valid && !map_flush_start && !map_flush_busy && !pending_walking) flushing <= 1'b0;
 
     // the table in SRAM is not known after reset, so reset starts a flush
     if (reset) begin

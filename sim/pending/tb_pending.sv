@@ -59,6 +59,7 @@ module tb_pending;
   logic [2:0]           pending_fallback_analyzer;
   logic                 pending_flush;
   logic                 pending_all_free;
+  logic                 pending_walking;
   sram_req_t            sram_request;
   logic                 sram_request_valid;
   logic                 sram_request_ready;

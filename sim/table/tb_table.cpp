@@ -149,6 +149,7 @@ struct Bench {
     top->pending_next_state = 2;
     top->pending_bind_ready = 1;
     top->pending_all_free = 1;
+    top->pending_walking = 0;
     top->eval();
     for (int i = 0; i < 4; i++) step();
     top->reset = 0;

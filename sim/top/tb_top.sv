@@ -315,8 +315,14 @@ module tb_top #(
       for (int w = 0; w < (1 << 20); w++)
         sram.memory[w] = '0;
       force `FLUSH_PATH.flush_pair = 20'h7FFFF;
+      // the manager's flush walk has passed every queue that the flush found
+      // pending, since the table flush starts only when none is held, so it
+      // moves to its last queue as well
+      if (dut.core.pending.flushing)
+        force dut.core.pending.flush_pointer = 16'(dut.core.pending.QUEUES - 1);
       @(negedge dut.core_clk);
       release `FLUSH_PATH.flush_pair;
+      release dut.core.pending.flush_pointer;
       $fdisplay(log_file, "X %0d %0d fast_table_flush", now_ns(), cycle);
       if (fast_flush_once)
         fast_flush = 1'b0;
@@ -343,6 +349,12 @@ module tb_top #(
       release dut.core.pending.clear_pointer;
       $fdisplay(log_file, "X %0d %0d fast_queue_clear", now_ns(), cycle);
     end
+
+  // no queue is opened while the manager clears its queue states or walks a
+  // flush, which would time it out at once
+  always @(posedge dut.core_clk)
+    if (dut.core.pending.pending_open_valid && (dut.core.pending.clearing || dut.core.pending.flushing))
+      $fatal(1, "queue opened at %0d ns while the pending manager clears or walks a flush", now_ns());
 
   // the end of a flush's queue drain, which the model cannot time itself
   bit flush_due_seen = 1'b0;

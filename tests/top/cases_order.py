@@ -109,8 +109,6 @@ def binding_at_timeout(case):
 
 
 def records_before_flush(case):
-    case.xfail = ("the queue drain of the flush does not end when frames of the key arrive during it: the queue is "
-                  "timed out, its records are never released, and CONTROL[0] and QUEUES stay 1 (known issue 30)")
     case.start()
     # the flush after power-up is shortened, but this flush runs in full
     if case.fast_flush:

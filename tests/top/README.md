@@ -275,7 +275,7 @@ logs only the PHY, SPI and analyzer ports, and the checker gives the model
 the frames in arrival order, with the flush that follows power-up in full.
 A netlist case must therefore keep its frames far enough apart that the
 arrival order is the engine's order, and must send GTP frames only after the
-flush, which ends 8.23 ms after the core leaves reset. release_after_flush
+flush, which ends 8.37 ms after the core leaves reset. release_after_flush
 starts its traffic 8.6 ms after the start of the case on the netlist.
 Synthesis takes about 5 min, the build about 9 min and 3.6 GB, flow_hash
 about 90 s and release_after_flush 19 to 22 min. The build is made again
@@ -346,9 +346,12 @@ the same, but the table flush time itself is not simulated. The queue drain
 before it runs in full. Its end depends on release timing that the model does
 not follow to the clock, so the testbench logs it (`X` line
 `queues_drained`) and the checker hands it to the model, which clears its
-table there. The pending queue manager's flush walk still runs after the
-table flush in the design, so a case sends no GTP frame until CONTROL[0]
-reads 0.
+table there. The pending queue manager's queue clear after reset and its
+flush walk would take 0.5 ms and about 3.5 ms, so the fast flush moves the
+clear to its end and the walk to its last queue (the table flush does not end
+before the walk has). The testbench stops with an error if a queue is opened
+while the manager clears or walks a flush. A case sends no GTP frame until
+CONTROL[0] reads 0.
 
 A case that sets `fast_flush` to `"reset"` runs with `+fast_flush_once`, which
 shortens only the flush after power-up. A flush by CONTROL[0] then takes its
