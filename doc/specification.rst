@@ -883,11 +883,21 @@ and its write-back. It takes the queue's in-flight count at that moment and
 decides on that value, and logged reports behind it wait on the path until it
 has left.
 
-* When the count is zero, the engine rewrites the pending slot in the
-  descriptor's bucket (or the stash) for the queue's session, as a bound slot
-  or, for a reserved session, a fallback slot with a zero idle count, provided
+* When the count is zero, the engine asks the manager for the queue's
+  session as it stands then and rewrites the pending slot in the
+  descriptor's bucket (or the stash) for that session, as a bound slot or,
+  for a reserved session, a fallback slot with a zero idle count, provided
   the slot still names the queue. It answers done, and the manager frees the
-  queue.
+  queue. The drain end carries the queue's session when it was sent, which
+  misses a binding that the manager takes after that. The engine hands every
+  binding to the manager before it takes a drain end, and while it asks, the
+  manager starts no binding and finishes the one it is applying. It answers
+  with the newest binding of the queue still waiting in its binding FIFO, or
+  else with the session of the queue's active entry, so the slot takes the
+  queue's session whichever of a binding and the drain end comes first. The
+  answer takes at least four clocks, and more when a binding is being
+  applied, up to the descriptor read and write of a binding of a queue that
+  is not active.
 * Otherwise it answers busy. When a record of the queue was logged after the
   drain end was sent, the manager sends a new drain end as soon as the queue
   has no unreleased record again. Otherwise it sends one after the next record

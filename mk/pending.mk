@@ -13,11 +13,11 @@ PENDING_VERILATE := verilator --binary --timing -O2 -j $(PENDING_JOBS) -Wno-WIDT
 # 2x6 build has the full sizes
 PENDING_SMALL := -GTAPS=4 -GANALYZERS=4 -GQUEUES=64 -GLOG_SIZE=4096
 PENDING_FULL  := -GTAPS=2 -GANALYZERS=6 -GQUEUES=45056 -GLOG_SIZE=479232
-PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session flush no_analyzer parity \
+PENDING_SMALL_TESTS := basic timeout log_full pool_full pacing restart freed_session late_binding flush no_analyzer parity \
                        parity_paths release_order ring lock_wait tail_restart ahead_stale ahead_activated \
                        restart_sweep fresh_queue rebind murphi
 PENDING_RESTART_SEEDS := 2 3 4 5
-PENDING_FULL_TESTS  := basic timeout pacing restart freed_session flush flush_tail flush_restart no_analyzer \
+PENDING_FULL_TESTS  := basic timeout pacing restart freed_session late_binding flush flush_tail flush_restart no_analyzer \
                        parity parity_paths release_order rate ring tail_restart ahead_stale ahead_activated \
                        restart_sweep fresh_queue new_keys rebind murphi
 PENDING_OOC_SEEDS ?= 1 2 3
@@ -158,7 +158,7 @@ known-misses: $(PENDING_BUILD)/full/Vtb_pending
 PENDING_FAULTS := ahead_header:ahead_stale ahead_header:ahead_activated ahead_link:ahead_stale \
                   ahead_link:ahead_activated restart_sweep:restart_sweep fresh_mark:fresh_queue \
                   opening_mark:fresh_queue answer_session:rebind answer_bypass:parity_paths \
-                  answer_bypass:tail_restart
+                  answer_bypass:tail_restart drain_session:late_binding
 
 $(PENDING_BUILD)/fault-%/Vtb_pending: $(PENDING_RTL) $(PENDING_TB) $(PENDING_CASES) sim/pending/plant_fault.py
 	rm -rf $(@D)

@@ -118,6 +118,9 @@ module npb_core
   logic        pending_drain_answer_valid;
   logic [15:0] pending_drain_answer_queue;
   logic        pending_drain_answer_done;
+  logic        pending_session_ask;
+  logic        pending_session_valid;
+  logic [15:0] pending_session;
   logic        pending_resolve_valid;
   logic [15:0] pending_resolve_session;
   logic        pending_resolve_ready;
@@ -189,6 +192,9 @@ module npb_core
     .pending_drain_answer_valid,
     .pending_drain_answer_queue,
     .pending_drain_answer_done,
+    .pending_session_ask,
+    .pending_session_valid,
+    .pending_session,
     .pending_resolve_valid,
     .pending_resolve_session,
     .pending_resolve_ready,
@@ -254,6 +260,9 @@ module npb_core
     .pending_drain_answer_valid,
     .pending_drain_answer_queue,
     .pending_drain_answer_done,
+    .pending_session_ask,
+    .pending_session_valid,
+    .pending_session,
     .pending_resolve_valid,
     .pending_resolve_session,
     .pending_resolve_ready,

@@ -54,6 +54,10 @@ module pending_manager
   input  logic                 pending_drain_answer_valid,
   input  logic [15:0]          pending_drain_answer_queue,
   input  logic                 pending_drain_answer_done,
+  // the queue's session when the engine finds a drain end done
+  input  logic                 pending_session_ask,
+  output logic                 pending_session_valid,
+  output logic [15:0]          pending_session,
 
   // session of a release, through the session map port
   output logic                 pending_resolve_valid,
@@ -617,6 +621,8 @@ module pending_manager
   logic [3:0]  bind_count;
   logic        bind_pop;
   logic        bind_any;
+  logic        bind_open;
+  logic        session_hold;
 
   always_ff @(posedge clk) begin
     logic [3:0] count;
@@ -2906,6 +2912,105 @@ module pending_manager
     if (active_write)
       session_copy[active_write_index] <= active_write_data.session;
 
+  // session of the queue whose drain end the engine finds done. The drain
+  // end carries the entry's session when it was sent, and a binding that
+  // the release takes after that is not in it. While the engine asks, no
+  // binding is started, and once the one being applied has been written the
+  // answer is the newest binding of the queue still in the bind FIFO, or else
+  // the session of the queue's active entry. Drain ends are answered in the
+  // order they were sent, so the entry asked about is the head of a FIFO of
+  // the entries whose drain ends were sent. Every drain end is pushed with a
+  // write of its entry, so the entry is the active write's.
+  logic [5:0]  drain_entries [ACTIVE];
+  logic [6:0]  drain_entry_head;
+  logic [6:0]  drain_entry_tail;
+  logic [5:0]  drain_entry;
+  logic [7:0]  bind_live;
+  logic        bind_job;
+  logic [1:0]  bind_settle;
+  logic [1:0]  hold_age;
+  logic        ask_look;
+  logic [7:0]  ask_match;
+  logic [2:0]  ask_head;
+  logic [15:0] ask_copy;
+
+  assign bind_open = bind_any && !session_hold;
+
+  always_ff @(posedge clk) begin
+    if (report_push && report_push_data.drain)
+      drain_entries[drain_entry_tail[5:0]] <= active_write_index;
+    drain_entry <= drain_entries[drain_entry_head[5:0]];
+    if (reset) begin
+      drain_entry_head <= '0;
+      drain_entry_tail <= '0;
+    end else begin
+      if (report_push && report_push_data.drain)
+        drain_entry_tail <= drain_entry_tail + 7'd1;
+      if (pending_drain_answer_valid)
+        drain_entry_head <= drain_entry_head + 7'd1;
+    end
+  end
+
+  // a binding is being applied from its pop until its entry or descriptor is
+  // written and the session copy has followed
+  always_ff @(posedge clk) begin
+    if (pending_bind_valid && pending_bind_ready)
+      bind_live[bind_tail] <= 1'b1;
+    if (bind_pop)
+      bind_live[bind_head] <= 1'b0;
+    if (bind_pop)
+      bind_job <= 1'b1;
+    else if (bind_job && release_hot[R_IDLE]) begin
+      bind_job    <= 1'b0;
+      bind_settle <= 2'd3;
+    end else if (bind_settle != '0)
+      bind_settle <= bind_settle - 2'd1;
+    if (reset) begin
+      bind_live   <= '0;
+      bind_job    <= 1'b0;
+      bind_settle <= '0;
+    end
+  end
+
+  // a job chosen before the hold may still start a binding in the hold's
+  // first clock, so the answer waits two clocks and for that binding
+  always_ff @(posedge clk) begin
+    logic       found;
+    logic [2:0] newest;
+    pending_session_valid <= 1'b0;
+    ask_look              <= 1'b0;
+    if (pending_session_ask && !session_hold && !pending_session_valid) begin
+      session_hold <= 1'b1;
+      hold_age     <= '0;
+    end
+    if (session_hold && hold_age != 2'd3)
+      hold_age <= hold_age + 2'd1;
+    if (session_hold && hold_age >= 2'd2 && !bind_pop && !bind_job && bind_settle == '0 && !ask_look) begin
+      ask_look <= 1'b1;
+      for (int k = 0; k < 8; k++)
+        ask_match[k] <= bind_live[k] && bind_fifo[k][31:16] == pending_drain_answer_queue;
+      ask_head <= bind_head;
+      ask_copy <= session_copy[drain_entry];
+    end
+    if (ask_look) begin
+      found  = 1'b0;
+      newest = ask_head;
+      for (int r = 0; r < 8; r++)
+        if (ask_match[3'(ask_head + 3'(r))]) begin
+          found  = 1'b1;
+          newest = 3'(ask_head + 3'(r));
+        end
+      pending_session       <= found ? bind_fifo[newest][15:0] : ask_copy;
+      pending_session_valid <= 1'b1;
+      session_hold          <= 1'b0;
+    end
+    if (reset) begin
+      session_hold          <= 1'b0;
+      pending_session_valid <= 1'b0;
+      ask_look              <= 1'b0;
+    end
+  end
+
   assign ahead_load = !pending_resolve_valid && !ahead_sent && ahead_ask && !walk_asked && !release_asked && !clearing;
 
   always_ff @(posedge clk) begin
@@ -2980,14 +3085,14 @@ module pending_manager
     earlier = (start_any || answer_any) && report_room;
     job_start    <= start_any && report_room;
     job_answer   <= !(start_any && report_room) && answer_any && report_room;
-    job_bind     <= !earlier && bind_any;
-    job_stage    <= !earlier && !bind_any && stage;
-    job_activate <= !earlier && !bind_any && !stage && activate_possible;
+    job_bind     <= !earlier && bind_open;
+    job_stage    <= !earlier && !bind_open && stage;
+    job_activate <= !earlier && !bind_open && !stage && activate_possible;
   end
 
   assign want[RELEASE]     = release_hot[R_IDLE] && !clearing && !ring_held
                              && ((start_any && report_room)
-                                 || (answer_any && report_room) || bind_any
+                                 || (answer_any && report_room) || bind_open
                                  || stage_possible || activate_possible);
   assign release_done         = owner[RELEASE] && !grant[RELEASE] && release_hot[R_IDLE];
   assign release_advance      = release_hot[R_STAGE_POP] && key_at_tail;
@@ -3595,6 +3700,10 @@ module pending_manager
                job_stage);
       if (walk_hot[W_TAIL_FETCHED] && !tail_fetch_usable)
         $error("pending_manager: tail header used after its read became useless");
+      if (report_push && report_push_data.drain && (!active_write || clearing))
+        $error("pending_manager: drain end sent without a write of its entry");
+      if (pending_drain_answer_valid && drain_entry_head == drain_entry_tail)
+        $error("pending_manager: drain answer with no drain end outstanding");
       if (enqueue_state == E_DESCRIPTOR && !enqueue_held && descriptor_here
           && !(enqueue_early && set_desc_stale[enqueue_set])
           && !(enqueue_info.state == Q_ACTIVE || enqueue_cached

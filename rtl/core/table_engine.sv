@@ -74,6 +74,10 @@ module table_engine
   output logic        pending_drain_answer_valid,
   output logic [15:0] pending_drain_answer_queue,
   output logic        pending_drain_answer_done,
+  // the queue's session as it stands when a drain end is found done
+  output logic        pending_session_ask,
+  input  logic        pending_session_valid,
+  input  logic [15:0] pending_session,
 
   // session of a release
   input  logic        pending_resolve_valid,
@@ -1036,7 +1040,9 @@ module table_engine
   end
 
   // drain end server state, used by the execute's port and write sharing
-  typedef enum logic [3:0] {D_IDLE, D_COUNT, D_COUNTED, D_READ0, D_READ1, D_WAIT, D_MATCH, D_DECIDE, D_WRITE} drain_state_t;
+  typedef enum logic [3:0] {
+    D_IDLE, D_COUNT, D_COUNTED, D_SESSION, D_READ0, D_READ1, D_WAIT, D_MATCH, D_DECIDE, D_WRITE
+  } drain_state_t;
 
   drain_state_t drain_state;
   logic         drain_wanted;
@@ -2910,10 +2916,23 @@ module table_engine
           pending_drain_answer_done  <= 1'b1;
           drain_state <= D_IDLE;
         end else begin
-          drain_map_want   <= full_session(drain_session);
-          drain_map_done   <= !full_session(drain_session);
-          drain_generation <= '0;
-          drain_state      <= D_READ0;
+          pending_session_ask <= 1'b1;
+          drain_state         <= D_SESSION;
+        end
+      end
+
+      // the drain end carries the queue's session when it was sent, but a
+      // binding that the manager took after that is not in it. The slot
+      // takes the session that the manager gives now, with every binding
+      // that the engine has handed over applied.
+      D_SESSION: begin
+        if (pending_session_valid) begin
+          pending_session_ask <= 1'b0;
+          drain_session       <= pending_session;
+          drain_map_want      <= full_session(pending_session);
+          drain_map_done      <= !full_session(pending_session);
+          drain_generation    <= '0;
+          drain_state         <= D_READ0;
         end
       end
 
@@ -2987,6 +3006,7 @@ module table_engine
       state          <= X_IDLE;
       drain_state    <= D_IDLE;
       drain_map_want <= 1'b0;
+      pending_session_ask <= 1'b0;
       bind_pending   <= 1'b0;
       bind_delete    <= 1'b0;
       returning      <= 1'b0;

@@ -60,6 +60,15 @@ FAULTS = {
     "restart_sweep": [
         ("release_rescan || enqueue_head_moved;", "release_rescan;"),
     ],
+    # the session of a drain end found done is answered at once from the
+    # active entry, without waiting for the binding being applied or looking
+    # at the bind FIFO
+    "drain_session": [
+        ("if (session_hold && hold_age >= 2'd2 && !bind_pop && !bind_job && bind_settle == '0 && !ask_look) begin",
+         "if (session_hold && !ask_look) begin"),
+        ("pending_session       <= found ? bind_fifo[newest][15:0] : ask_copy;",
+         "pending_session       <= ask_copy;"),
+    ],
 }
 
 source, target, fault = sys.argv[1:4]

@@ -48,6 +48,9 @@ module tb_pending;
   logic                 pending_drain_answer_valid;
   logic [15:0]          pending_drain_answer_queue;
   logic                 pending_drain_answer_done;
+  logic                 pending_session_ask;
+  logic                 pending_session_valid;
+  logic [15:0]          pending_session;
   logic                 pending_resolve_valid;
   logic [15:0]          pending_resolve_session;
   logic                 pending_resolve_ready;
@@ -200,6 +203,20 @@ module tb_pending;
     output_order.push_back(id);
   endfunction
 
+  // a drain end being served, from its take to its answer, as in the engine.
+  // A drain end is taken only with no binding on its way.
+  bit   drain_serving;
+  bit   bind_outstanding;
+  bit   hold_drain_ends;
+  logic report_ready_random;
+  logic drain_take_now;
+
+  assign pending_report_ready = report_ready_random
+                                && !(pending_report_valid && pending_report_drain
+                                     && (drain_serving || pending_bind_valid || bind_outstanding
+                                         || hold_drain_ends));
+  assign drain_take_now = pending_report_valid && pending_report_ready && pending_report_drain;
+
   // stand-in engine: one request a clock, in engine order
   bit          bind_busy;
   logic [15:0] bind_queue_held;
@@ -225,7 +242,8 @@ module tb_pending;
         pending_bind_session <= 16'(bind_backlog_session[0]);
       end
 
-      if (requests.size() != 0 && requests[0].at <= now) begin
+      // the engine executes no request while its drain end server runs
+      if (requests.size() != 0 && requests[0].at <= now && !drain_serving && !drain_take_now) begin
         request_t request;
         bit       taken;
         request = requests[0];
@@ -290,19 +308,37 @@ module tb_pending;
         if (taken)
           void'(requests.pop_front());
       end
+      bind_outstanding = bind_backlog_queue.size() != 0;
     end
   end
 
-  // ordered path: logged reports and drain ends
+  // ordered path: logged reports and drain ends. Like the engine, the stand-in
+  // serves one drain end at a time and takes it only when every binding it
+  // has made is with the manager. A drain end found done asks the manager for
+  // the queue's session, which must be the key's newest binding, or its
+  // reserved session.
   int     answer_queue [$];
   bit     answer_done [$];
   longint answer_time [$];
   int     report_hold;
+  int     ask_key;
+  int     ask_queue;
+  int     ask_report_session;
+  int     session_answers;
+  int     session_late;
+  int     answers_from_fifo;
+
+  // drain sessions answered from a binding not yet applied
+  always @(posedge clk)
+    if (!reset && dut.ask_look && dut.ask_match != '0)
+      answers_from_fifo++;
 
   always @(posedge clk) begin
     pending_drain_answer_valid <= 1'b0;
     if (reset) begin
-      pending_report_ready <= 1'b0;
+      report_ready_random  <= 1'b0;
+      pending_session_ask  <= 1'b0;
+      drain_serving = 1'b0;
       report_hold = 0;
     end else begin
       if (pending_report_valid && pending_report_ready) begin
@@ -328,41 +364,73 @@ module tb_pending;
             $display("%0d drain end queue %0d session %0d", now, queue, pending_report_session);
           count = 0;
           drain_ends++;
+          drain_serving = 1'b1;
           for (int l = 0; l < TAPS; l++)
             foreach (inflight[l][i])
               if (inflight[l][i] == queue)
                 count++;
           if (count == 0) begin
+            ask_key   = -1;
+            ask_queue = queue;
             for (int k = 0; k < KEYS; k++)
               if (key_state[k] == K_PENDING && key_queue[k] == queue && key_flushed[k]) begin
                 key_state[k]   = K_UNBOUND;
                 key_flushed[k] = 1'b0;
-              end else if (key_state[k] == K_PENDING && key_queue[k] == queue) begin
-                key_state[k]   = K_BOUND;
-                key_session[k] = int'(pending_report_session);
-              end
-          end else
+              end else if (key_state[k] == K_PENDING && key_queue[k] == queue)
+                ask_key = k;
+            if (ask_key >= 0) begin
+              ask_report_session = int'(pending_report_session);
+              pending_session_ask        <= 1'b1;
+              pending_drain_answer_queue <= 16'(queue);
+            end else begin
+              answer_queue.push_back(queue);
+              answer_done.push_back(1'b1);
+              answer_time.push_back(now + 2 + longint'($urandom_range(6)));
+            end
+          end else begin
             drain_busy++;
-          answer_queue.push_back(queue);
-          answer_done.push_back(count == 0);
-          answer_time.push_back(now + 2 + longint'($urandom_range(6)));
+            answer_queue.push_back(queue);
+            answer_done.push_back(1'b0);
+            answer_time.push_back(now + 2 + longint'($urandom_range(6)));
+          end
         end
+      end
+      if (pending_session_valid) begin
+        session_answers++;
+        if (int'(pending_session) != ask_report_session)
+          session_late++;
+        if (trace)
+          $display("%0d session of queue %0d: %0d", now, ask_queue, pending_session);
+        // a queue whose session was freed goes on through a reserved session
+        check(int'(pending_session) == key_session[ask_key]
+              || (int'(pending_session) < 64 && key_session[ask_key] >= 64
+                  && !(session_valid.exists(key_session[ask_key]) && session_valid[key_session[ask_key]])),
+              $sformatf("queue %0d of key %0d drains to session %0d, its newest binding is %0d", ask_queue,
+                        ask_key, pending_session, key_session[ask_key]));
+        key_state[ask_key]   = K_BOUND;
+        key_session[ask_key] = int'(pending_session);
+        pending_session_ask <= 1'b0;
+        answer_queue.push_back(ask_queue);
+        answer_done.push_back(1'b1);
+        answer_time.push_back(now + 2 + longint'($urandom_range(6)));
       end
       if (answer_time.size() != 0 && answer_time[0] <= now) begin
         pending_drain_answer_valid <= 1'b1;
         pending_drain_answer_queue <= 16'(answer_queue.pop_front());
         pending_drain_answer_done  <= answer_done.pop_front();
         void'(answer_time.pop_front());
+        drain_serving = 1'b0;
       end
-      // a drain end waits a few clocks now and then, as behind a busy bucket
+      // a drain end waits a few clocks now and then, as behind a busy bucket,
+      // and while a drain end is served or a binding is on its way
       if (report_hold > 0) begin
         report_hold--;
-        pending_report_ready <= 1'b0;
+        report_ready_random <= 1'b0;
       end else if (pending_report_valid && pending_report_drain && $urandom_range(3) == 0) begin
         report_hold = int'($urandom_range(12));
-        pending_report_ready <= 1'b0;
+        report_ready_random <= 1'b0;
       end else
-        pending_report_ready <= $urandom_range(7) != 0;
+        report_ready_random <= $urandom_range(7) != 0;
     end
   end
 
@@ -761,6 +829,7 @@ module tb_pending;
   task automatic start_test(input string name);
     test_name = name;
     reset = 1'b1;
+    hold_drain_ends = 1'b0;
     frames.delete();
     output_order.delete();
     requests.delete();
@@ -1154,6 +1223,50 @@ module tb_pending;
     check_key_order();
     expect_register("QUEUES", R_QUEUES, 0);
     expect_register("ENQUEUED", R_ENQUEUED, 84);
+  endtask
+
+  // a binding that reaches the manager after its queue's drain end was sent:
+  // the drain end carries the reserved session of the timeout, and the slot
+  // must take the binding's session. The drain end is held on the path until
+  // the binding is with the manager, which has not applied it yet in the
+  // first round and has in the second.
+  task automatic test_late_binding();
+    int     session;
+    int     key;
+    int     late_before;
+    int     last;
+    longint limit;
+    start_test("late_binding");
+    register_write(R_TIMEOUT, 8);
+    for (int round = 0; round < 2; round++) begin
+      key = 20 + round;
+      hold_drain_ends = 1'b1;
+      void'(new_frame(0, key, 200, $sformatf("L%0d", round), now + 10));
+      limit = now + us(100);
+      while (!(pending_report_valid && pending_report_drain) && now < limit)
+        @(posedge clk);
+      check(pending_report_valid && pending_report_drain, "drain end of the timed-out queue on the path");
+      late_before = session_late;
+      session = open_session(1);
+      new_bind(key, session, now + 1);
+      // round 0 lets the drain end go in the clock after the binding is handed
+      // over, round 1 once the manager has applied it
+      if (round == 0) begin
+        run_to(now + 2);
+        while (pending_bind_valid || bind_outstanding)
+          @(posedge clk);
+      end else
+        run_to(now + 300);
+      hold_drain_ends = 1'b0;
+      run_until_idle(us(200));
+      check(session_late == late_before + 1, "the drain end takes the later binding's session");
+      check(key_state[key] == K_BOUND && key_session[key] == session, "the key is bound to the binding's session");
+      last = new_frame(0, key, 64, $sformatf("M%0d", round), now + 5);
+      run_until_idle(2000);
+      check(frames[last].analyzer == 1, "a later frame goes to the binding's analyzer");
+    end
+    check_delivery(1'b0);
+    expect_register("TIMEOUTS", R_TIMEOUTS, 2);
   endtask
 
   // the session given by a binding is freed while its queue drains
@@ -2455,6 +2568,7 @@ module tb_pending;
     if (only == "" || only == "pacing")        test_pacing();
     if (only == "" || only == "restart")       test_restart();
     if (only == "" || only == "freed_session") test_freed_session();
+    if (only == "" || only == "late_binding")  test_late_binding();
     if (only == "" || only == "flush")         test_flush();
     if (only == "" || only == "no_analyzer")   test_no_analyzer();
     if (only == "" || only == "parity")        test_parity();
@@ -2492,6 +2606,8 @@ module tb_pending;
         if (enqueue_clocks[i] != 0)
           $display("enqueue state %0d: %0d clocks", i, enqueue_clocks[i]);
     end
+    $display("drain sessions asked: %0d, of which %0d differ from their drain end and %0d came from the bind FIFO",
+             session_answers, session_late, answers_from_fifo);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0)
       $fatal(1, "pending testbench failed");

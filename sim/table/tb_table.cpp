@@ -121,6 +121,13 @@ struct Bench {
   std::vector<std::pair<int, int>> binds;          // queue, session
   std::deque<Report> ordered;
   std::vector<std::pair<int, int>> drain_answers;  // queue, done
+  // the session that the manager gives for a drain end found done: the drain
+  // end's own, unless a test names a later binding of the queue
+  int drain_taken_session = 0;
+  std::map<int, int> session_now;  // queue, session
+  int session_delay = -1;
+  int session_asks = 0;
+  bool session_answered = false;
   std::deque<int> resolve_asks;
   std::vector<Resolved> resolved;
   int fallback_pulse = -1;
@@ -281,6 +288,11 @@ struct Bench {
       top->pending_resolve_valid = !resolve_asks.empty();
       if (!resolve_asks.empty()) top->pending_resolve_session = resolve_asks.front();
       top->pending_fallback_valid = fallback_pulse >= 0;
+      top->pending_session_valid = session_delay == 0;
+      if (session_delay == 0) {
+        auto found = session_now.find(int(top->pending_drain_answer_queue));
+        top->pending_session = found != session_now.end() ? found->second : drain_taken_session;
+      }
       top->pending_fallback_analyzer = fallback_pulse < 0 ? 0 : fallback_pulse;
     }
     top->eval();
@@ -401,7 +413,18 @@ struct Bench {
       }
       if (top->pending_bind_valid && top->pending_bind_ready)
         binds.push_back({int(top->pending_bind_queue), int(top->pending_bind_session)});
-      if (top->pending_report_valid && top->pending_report_ready) ordered.pop_front();
+      if (top->pending_report_valid && top->pending_report_ready) {
+        if (top->pending_report_drain) drain_taken_session = ordered.front().session;
+        ordered.pop_front();
+      }
+      // an ask is answered once, and a new one starts after the ask has fallen
+      if (session_delay == 0) session_answered = true;
+      if (session_delay >= 0) session_delay--;
+      if (!top->pending_session_ask) session_answered = false;
+      if (top->pending_session_ask && session_delay < 0 && !session_answered) {
+        session_asks++;
+        session_delay = 3;
+      }
       if (top->pending_drain_answer_valid) {
         drain_answers.push_back({int(top->pending_drain_answer_queue), int(top->pending_drain_answer_done)});
         if (top->pending_drain_answer_done) queues_held.erase(int(top->pending_drain_answer_queue));

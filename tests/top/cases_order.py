@@ -39,8 +39,6 @@ def tick_ns(case, number):
 
 
 def binding_at_timeout(case):
-    case.xfail = ("a binding that the manager takes after it has sent the queue's drain end is lost, so the keys "
-                  "bound 2 to 3 us after their timeout stay on the reserved session's analyzer (known issue 28)")
     start_on_time_base(case)
     case.write(20 * US, global_address("PENDING_TIMEOUT"), 40)
 
