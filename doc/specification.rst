@@ -1127,12 +1127,11 @@ queue its session, and the drain end rewrites the key's slot. The walk gives
 every other turn to a due timeout or to the log tail, so LOG_USED stays exact
 while it runs. A flush that starts while the manager still walks an earlier
 one starts its walk again from queue 0. The queue drain ends when the manager
-holds no queue (QUEUES reads 0 and no open waits) and has ended its clear
-after reset, so it lasts as long as the last queue takes to drain. That time
-depends on when the walk reaches the queue, on egress room and on the records
-of other queues. The walk goes on through the table flush to its last queue,
-and the table flush does not end before the walk has, so the walk times out
-no queue opened after the flush.
+holds no queue (QUEUES reads 0 and no open waits), so it lasts as long as
+the last queue takes to drain. That time depends on when the walk reaches the
+queue, on egress room and on the records of other queues. The walk goes on
+through the table flush to its last queue, and the table flush does not end
+before the walk has, so the walk times out no queue opened after the flush.
 
 The table flush then clears every bucket, the stash and the fragment table,
 clears the session map to zero (every session invalid, the reserved ones
@@ -1145,16 +1144,18 @@ are steered by fallback and bind nothing, REQ_HASH frames go direct as usual,
 and later fragments are steered by their own flow hash. CONTROL[0] and
 STATUS[24] read 1 from the write until the table flush ends.
 
-A core reset starts the same flush. The pending queue manager clears its
-queue states and active set after a core reset, one queue a clock (45,056
-clocks, 0.50 ms), and the queue drain ends when that clear has ended, since
-the manager then holds no queue. The session map clears itself meanwhile
-(32,768 clocks, 0.36 ms), and the table flush starts when both clears have
-ended, so a flush after a core reset ends about 752,845 core clocks (8.37 ms)
-after the core leaves reset. Until the manager's clear has ended its release
-chooses no record and asks the session map for no session, because the
-active set still holds the entries of the previous life. No session is
-placed before a frame or message uses it.
+A core reset starts the same flush. The manager holds no queue after reset,
+so the queue drain ends within a few clocks. The session map then clears
+itself first (32,768 clocks, 0.36 ms), and the table flush starts when that
+clear ends, so a flush after a core reset ends 740,557 core clocks (8.23 ms)
+after the core leaves reset. The pending queue manager also clears its queue
+states and active set after a core reset, one queue a clock (45,056 clocks,
+0.50 ms), and then walks every queue for the flush. The table flush does not
+end before that clear and walk have ended, so no queue is opened before the
+queue states are known. Until the clear has ended the release chooses no
+record and asks the session map for no session, because the active set still
+holds the entries of the previous life. No session is placed before a frame
+or message uses it.
 
 A write of 1 to CONTROL[0] before the table flush starts, whether during the
 queue drain or during the session map's own clear after a core reset, is
@@ -1294,7 +1295,7 @@ core                Every core unit, the register bus, the port counters and
                     and no register request is executed until the core
                     leaves reset. The table is then flushed before binding
                     resumes, because the session map no longer matches it,
-                    so for 8.37 ms after any core reset, power-up included,
+                    so for 8.23 ms after any core reset, power-up included,
                     GTP frames are steered by fallback (see Flush).
                     The clock presence detectors, pin synchronizers, PHY
                     reset timer and LEDs keep running. Frames in the lane

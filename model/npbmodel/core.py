@@ -18,12 +18,11 @@ LINK_FILTER = NPB.LINK_FILTER_US * MICROSECOND
 TIMEOUT_TICK = NPB.TIMEOUT_TICK_US * MICROSECOND
 CORE_RESET_CYCLES = 16
 # the flush writes the table's pairs through the SRAM, two SRAM clocks a pair
-# (707,789 core clocks). After a core reset the session map clears itself,
-# one word of two sessions a core clock, and the pending queue manager its
-# queue states, one a core clock. The table flush follows the longer clear.
+# (707,789 core clocks). After a core reset the session map clears itself
+# first, one word of two sessions a core clock, and the table flush follows.
 SRAM_MHZ = Fraction(400, 3)
 FLUSH_TIME = math.ceil(2 * (2 * BUCKETS) * (MICROSECOND // CYCLE) / SRAM_MHZ) * CYCLE
-RESET_FLUSH_TIME = max(SESSIONS // 2, NPB.PENDING_QUEUES) * CYCLE + FLUSH_TIME
+RESET_FLUSH_TIME = SESSIONS // 2 * CYCLE + FLUSH_TIME
 GTP_KINDS = (NPB.REQ_GTPU, NPB.REQ_GTPC, NPB.REQ_GTPC0)
 DELETE_KEY_STATE = NPB.SLOT_SPARE
 BEARER_BITS = 4

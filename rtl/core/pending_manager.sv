@@ -1561,9 +1561,7 @@ module pending_manager
 
   always_ff @(posedge clk) begin
     count_queues         <= count_queues + 16'(queue_opened) - 16'(queue_freed);
-    // no queue is free to be opened while the queue states are cleared
-    pending_all_free     <= count_queues == '0 && open_count == '0 && !queue_opened && !pending_open_valid
-                            && !clearing;
+    pending_all_free     <= count_queues == '0 && open_count == '0 && !queue_opened && !pending_open_valid;
     record_drop          <= walk_record_drop | release_record_drop;
     irq_pending_overflow <= walk_overflow || enqueue_drop || release_drop;
     if (reset) begin
@@ -2118,7 +2116,9 @@ module pending_manager
       flush_pointer   <= '0;
     end
 
-    pending_walking <= flushing || pending_flush;
+    // the clear after reset counts as well, so that no queue is opened
+    // before the queue states are known
+    pending_walking <= flushing || pending_flush || clearing;
     if (reset)
       pending_walking <= 1'b0;
 

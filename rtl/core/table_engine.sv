@@ -3593,8 +3593,9 @@ module table_engine
       if (flush_pair == 20'h7FFFF) flush_write_valid <= 1'b0;
     end
 
-    // the flush ends once the manager's flush walk has passed every queue,
-    // so the walk times out no queue opened after the flush
+    // the flush ends once the manager has ended its clear after reset and its
+    // flush walk has passed every queue, so no queue is opened before the
+    // queue states are known and the walk times out none opened after it
     if (flushing && !flush_write_valid && !map_flush_start && !map_flush_busy && !pending_walking) flushing <= 1'b0;
 
     // the table in SRAM is not known after reset, so reset starts a flush

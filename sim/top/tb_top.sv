@@ -293,6 +293,8 @@ module tb_top #(
   // first flush after power-up, so that a flush by CONTROL[0] runs in full
   bit   fast_flush = 1'b0;
   bit   fast_flush_once = 1'b0;
+  bit   fast_table_done = 1'b0;
+  bit   fast_queue_done = 1'b0;
   event clear_map;
 
   for (genvar b = 0; b < 16; b++) begin : map_bank
@@ -324,7 +326,10 @@ module tb_top #(
       release `FLUSH_PATH.flush_pair;
       release dut.core.pending.flush_pointer;
       $fdisplay(log_file, "X %0d %0d fast_table_flush", now_ns(), cycle);
-      if (fast_flush_once)
+      // +fast_flush_once ends once both the table flush and the queue clear
+      // after power-up have been shortened
+      fast_table_done = 1'b1;
+      if (fast_flush_once && fast_queue_done)
         fast_flush = 1'b0;
     end
 
@@ -348,6 +353,9 @@ module tb_top #(
       @(negedge dut.core_clk);
       release dut.core.pending.clear_pointer;
       $fdisplay(log_file, "X %0d %0d fast_queue_clear", now_ns(), cycle);
+      fast_queue_done = 1'b1;
+      if (fast_flush_once && fast_table_done)
+        fast_flush = 1'b0;
     end
 
   // no queue is opened while the manager clears its queue states or walks a

@@ -275,7 +275,7 @@ logs only the PHY, SPI and analyzer ports, and the checker gives the model
 the frames in arrival order, with the flush that follows power-up in full.
 A netlist case must therefore keep its frames far enough apart that the
 arrival order is the engine's order, and must send GTP frames only after the
-flush, which ends 8.37 ms after the core leaves reset. release_after_flush
+flush, which ends 8.23 ms after the core leaves reset. release_after_flush
 starts its traffic 8.6 ms after the start of the case on the netlist.
 Synthesis takes about 5 min, the build about 9 min and 3.6 GB, flow_hash
 about 90 s and release_after_flush 19 to 22 min. The build is made again
@@ -349,10 +349,10 @@ not follow to the clock, so the testbench logs it (`X` line
 table there. The pending queue manager's queue clear after reset and its
 flush walk would take 0.5 ms and about 3.5 ms, so the fast flush moves the
 clear to its end and the walk to its last queue (the table flush does not end
-before the walk has). The testbench stops with an error if a queue is opened
+before the clear and the walk have). The testbench stops with an error if a queue is opened
 while the manager clears or walks a flush. A case sends no GTP frame until
 CONTROL[0] reads 0.
 
 A case that sets `fast_flush` to `"reset"` runs with `+fast_flush_once`, which
-shortens only the flush after power-up. A flush by CONTROL[0] then takes its
+shortens only the flush and the queue clear after power-up. A flush by CONTROL[0] then takes its
 full 7.86 ms in the design and in the model.
