@@ -102,15 +102,18 @@ clone. A figure of 9d0439e, ac46915, 1567ecc or cb9e15e is one of the RTL of
 Release 1.0, before the core cuts of run 2026-12-23-core-cuts. The release
 run of 8c6eb5b is runs/2026-12-23-release-2.
 
-The RTL of 71b472f, which this README describes, differs from Release 1.1 by
-the mends of run 2026-12-24-defects: a binding message after a reset binds
+The RTL of 7b4d9c7, which this README describes, differs from Release 1.1
+by the mends of run 2026-12-24-defects: a binding message after a reset binds
 its F-TEIDs, the scrubber reads no bucket before the flush has written it,
 the pending manager acts on no active entry before its clear after reset has
-ended, and a flush drains every pending queue before it clears the table
-(a drain that stalls when frames of the key arrive meanwhile, known issue 30). That
-RTL has not been placed and routed, so every place-and-route figure below is
-of 8c6eb5b, and the crossing check that now bounds every clock crossing has
-not been run on a routed design (known issue 27).
+ended, a flush drains every pending queue before it clears the table (and
+waits for the manager's clear and flush walk), and a drain end writes the
+queue's session as it stands when the engine finds it done. No route of
+that RTL had finished when this README was written (known issue 27), so
+every place-and-route figure below is of 8c6eb5b, and the crossing check
+that now bounds every clock crossing has not met a routed report of it.
+CI ran from fresh clones of 7b4d9c7 and 480d067; 480d067 differs from
+7b4d9c7 by the reset flush guard of its commit message.
 
 ### Met
 
@@ -121,8 +124,9 @@ not been run on a routed design (known issue 27).
 | Session table RTL follows the chosen table (all six insert steps, stash return), replayed by the checker | the top-level checker replays `CHURN_OPTIONS`; six cases reach hit moves, insert step 2, guest removal, two relocations and the stash return, and a reach check fails a case that does not | runs/2026-12-23-table-steps, runs/2026-12-23-table-cases |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 130 of 136 runs pass (CI of 16f9c16 from a fresh clone); the other six are the strict expected failures freed_session_reserved, binding_at_timeout and records_before_flush (known issues 8, 28 and 30), records_before_flush marked so in 93ea3bd; stash_return (`make test-top-long`) passes in both variants on 8c6eb5b | `make test-top-all` in `.ci/run` |
-| Pending queues released in order on binding, by fallback after the timeout, and across drain ends | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases pass in both variants | `make test-top-all` |
+| Top-level testbench against the model, both variants | 134 of 136 runs pass (CI of 7b4d9c7 and of 480d067 from fresh clones); the other two are the strict expected failure freed_session_reserved (known issue 8) | `make test-top-all` in `.ci/run` |
+| Defects of the engine, pending manager and scrubber found on Release 1.1 | reset_during_bind, binding_at_timeout, link_loss_after_flush, records_before_flush and random_sram_power_up fail on a1d92aa and pass in both variants on 7b4d9c7; pending unit case late_binding passes and fails on planted fault drain_session | runs/2026-12-24-defects |
+| Pending queues released in order on binding, by fallback after the timeout, across drain ends and across a host flush | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases, binding_at_timeout, records_before_flush pass in both variants | `make test-top-all` |
 | Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us; passes in both variants on 9d0439e | `make test-top-long`, runs/2026-12-23-pending-lock |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 44.1 clocks an enqueue and 44.9 a released record alone; 53.9 clocks of lock a frame with both at once | `make pending-rate` (in CI), runs/2026-12-23-pending-lock |
 | Full pending store, two taps of 1518-byte pending frames for 16 ms | passes in both variants on the release RTL, RECORD_DROPS and EARLY_TIMEOUTS exact | `make test-top-long`, runs/2026-12-23-release |
@@ -135,21 +139,21 @@ not been run on a routed design (known issue 27).
 | SRAM efficiency of the budget's mixes, combined and offered at their word rates | 88.72% to 93.75%, every 4x4 mix above its 85.73% gate and every 2x6 mix above 78.91%; strict alternation 90.91% | `make sram-rate` (in CI) |
 | core_clk at 90 MHz in the full device, 2x6, committed seed and another | 92.09 MHz on the committed seed 1, 90.29, 92.74 and 92.41 on seeds 2 to 4 of 8c6eb5b, every other clock met, no hold violation, bitstreams packed | runs/2026-12-23-release-2 |
 | sram_core_clk in the full device | 172.80 to 177.97 MHz (2x6, 8c6eb5b, seeds 1 to 4) | runs/2026-12-23-release-2 |
-| Every unit output from a register | `make boundaries` passes in both variants on 97af16f, 23 units, none waived | `make boundaries` |
+| Every unit output from a register | `make boundaries` passes in both variants on 7b4d9c7, 23 units, none waived | `make boundaries` |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz), with registered boundaries | 133.64 and 140.45 (4 analyzers) / 140.77 (6) MHz worst of three seeds | runs/2026-12-23-boundaries |
 | Parser lane at 1 Gb/s with GTPv2-C elements of 0 and 1 bytes | 2 clocks an element; no overrun in either variant | `make lane-line-rate` (in CI), runs/2026-12-22-lane-rate |
-| Pending queue manager out of context (120 MHz) | 121.70 MHz (4x4) and 121.51 MHz (2x6) worst of seeds 1 to 3 | runs/2026-12-23-pending-rams |
+| Pending queue manager out of context (120 MHz) | 122.26, 122.74 and 126.58 MHz on seeds 1 to 3 of 7b4d9c7 (4x4); 121.51 MHz (2x6) worst of seeds 1 to 3 on the RTL of Release 1.1 | `make pending-ooc`, runs/2026-12-23-pending-rams |
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
 | Line coverage of the RTL by the top-level testbench (90 %) | 92.8 % of 6,489 lines on the release RTL (1567ecc) | `make coverage`, runs/2026-12-23-release |
-| Four-state run under Icarus, no unknown control output after reset | passes in both variants on 97af16f | `make test-top-xcheck` |
+| Four-state run under Icarus, no unknown control output after reset | passes in both variants on 7b4d9c7 | `make test-top-xcheck` |
 | Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on the release RTL (1567ecc) | `make test-top-netlist`, runs/2026-12-23-release |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
 | Every asynchronous pin within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 2x6 seeds 1 to 4 of 8c6eb5b | runs/2026-12-23-release-2 |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
-| Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush) | `make test-top-long`, runs/2026-12-23-release |
+| Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush); on 7b4d9c7 16 of 18 pass and pending_store_full passes in both variants only past the 900 s wall limit (known issue 30) | `make test-top-long`, runs/2026-12-23-release |
 
 ### Open
 
@@ -164,10 +168,8 @@ Every item here is also in the known issues below.
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Every clock crossing within the routed bound of its capture latency (`flow/check_report.py`, 11 crossings) | not run on a routed design; 8c6eb5b met the earlier, narrower check (359 Gray pointer and presence nets, worst 1.92 ns, all at 8.0 ns) | runs/2026-12-23-release-2 |
-| Frames of a pending key during a host flush leave behind its records | the queue drain that orders them stalls when such frames arrive: QUEUES and CONTROL[0] stay 1 (known issue 30) | runs/2026-12-24-defects |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 95e3188 with an empty HOME passed in 626 s beside eight full-size routes; on 16f9c16 it ran in 1,704 s with eight top-level jobs, its new full-flush cases taking 480 to 640 s each, and failed only on records_before_flush, since marked an expected failure (known issue 21) | `.ci/run` |
-| Layout of the RTL of 71b472f | not placed or routed | runs/2026-12-24-defects |
-| A binding that the manager takes after it has sent its queue's drain end | lost: the slot is written for the drain end's older session | runs/2026-12-24-defects |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 7b4d9c7 with an empty HOME passed in 2,307 s, with five top-level jobs beside eight full-size routes; on 480d067, with four top-level jobs beside eight routes, its checks passed in 3,171 s (known issue 21); on 16f9c16 it took 1,704 s with eight top-level jobs; its full-flush cases take 480 to 640 s each | `.ci/run` |
+| Layout of the RTL of 480d067 | no route finished (known issue 27) | runs/2026-12-24-defects |
 | Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
 
 ## Release 1.1
@@ -262,9 +264,7 @@ control burst takes 495 clocks against 60.
    RELEASED stays 7 to 8% below ENQUEUED, and LOG_USED climbs about 4,300
    pairs a millisecond, so a run much longer than 2 ms could fail; the lock
    is busy 90.1% in `rate_mix`, which never runs short of egress room
-   (runs/2026-12-23-pending-lock). The flush walk after a core reset overlaps
-   the traffic of every top-level case, because the testbench's fast flush
-   does not shorten it. A descriptor read ahead could be stale if the
+   (runs/2026-12-23-pending-lock). A descriptor read ahead could be stale if the
    previous owner's descriptor write waits in the port's offer register more
    than about 7 clocks (found by reading, not tested), and the 1 us age rule
    of a session read ahead has no test. The lock_wait stimulus never has the
@@ -322,9 +322,8 @@ control burst takes 495 clocks against 60.
     only the chosen primary slot where the specification asks for both; one
     path of insert step 5 (a target that is the new key's own bucket) has no
     test; the stash return is checked at the top level only by stash_return
-    (`make test-top-long`); a scrubber proposal caught by a flush goes out as
-    a lane response and blocks further proposals until a reset (found by
-    reading, not tested).
+    (`make test-top-long`); the mend of a scrubber proposal caught by a flush
+    (1ea4f0b) has no test of its own.
 12. Pending queue manager weaknesses: the walk's wait for the lock is
     bounded only by the longest hold; the enqueue's wait for 258 spare pairs
     has no test of its own; the checker accepts either answer for a frame of
@@ -345,7 +344,10 @@ control burst takes 495 clocks against 60.
     elaboration).
 15. The netlist smoke test runs flow_hash and release_after_flush in both
     variants (passed on cb9e15e; on the RTL of Release 1.1 flow_hash passes
-    and release_after_flush had not finished). The block RAM model returns an undefined
+    and release_after_flush had not finished). On 7b4d9c7 flow_hash (2x6)
+    failed on the reset flush fault that 480d067 mends, and on 480d067 it
+    passes (2x6); release_after_flush and the 4x4 netlist were not run on
+    the new RTL. The block RAM model returns an undefined
     word when a read meets a write of the other port in one clock edge, which
     only shows when both ports share a clock; the asynchronous transmit FIFOs
     are not covered by that rule.
@@ -378,9 +380,15 @@ control burst takes 495 clocks against 60.
     machine. A pending unit run that prints 0 passed and 0 failed and
     exits 0 counts as a pass, and a planted fault that times out leaves its
     make running until it ends.
-    CI took 1,704 s on 16f9c16, above its twenty-minute aim, with
-    random_sram_power_up and records_before_flush running the full 7.86 ms
-    flush in 480 to 640 s of wall time each.
+    CI took 1,704 s on 16f9c16 (eight top-level jobs), 2,307 s on 7b4d9c7
+    (five top-level jobs beside eight full-size routes) and 3,171 s on
+    480d067 (four top-level jobs beside eight routes), above its
+    twenty-minute aim. On 480d067 its implementation half failed because the
+    4x4 synthesis was terminated from outside by a stop of other runs; `make
+    ci-implement` run again in the same clone with an empty HOME passed
+    (tests/impl 24 of 24, 810 s). random_sram_power_up and
+    records_before_flush run the full 7.86 ms flush in 480 to 640 s of wall
+    time each.
 22. The egress VLAN tag of the release after the first is not built.
 23. Flat synthesis of the 4x4 core dropped one or two egress queues' block
     RAM in three trees of 2026-12-22 (cause not found). The egress queues are
@@ -417,30 +425,26 @@ control burst takes 495 clocks against 60.
     and DROPS are taken a clock later. The pending manager's `fresh_table`
     in block RAM (118 more) was left out for the manager's timing, and no
     function-keeping cut of the parser lane was found.
-27. The RTL of 71b472f has not been placed and routed. A `make implement`
-    run from a fresh clone of it was stopped during synthesis for lack of
-    time, so no place-and-route figure, bitstream or report check exists for
-    the mends of run 2026-12-24-defects, and the crossing check of
-    `flow/check_report.py`, which now bounds the SPI word, toggle and read
-    data, the SRAM reset handshake and the RAM read data of every
-    asynchronous FIFO and holds the SRAM queue pointers to 7.5 ns, has been
-    run only on synthetic reports and on the net names of a placed 2x6
-    netlist of a1d92aa. The Release 1.1 figures were met under the earlier
-    check, which took only the Gray pointers and presence dividers, all at
-    8.0 ns.
-28. A binding that the pending queue manager takes after it has sent the
-    queue's drain end is lost. The drain end carries the session that the
-    active entry held when it was sent, and the engine writes that session
-    into the slot, so a binding that lands 2 to 3 us after a timeout leaves
-    the key's later frames on the reserved session's analyzer, and a
-    draining queue bound again loses the later binding the same way.
-    binding_at_timeout shows it (runs/2026-12-24-defects). Making the engine
-    wait for the manager to apply its bindings can deadlock against the
-    walk's log-full drop, which holds the lock while it waits for the report
-    path. The mend recorded in the run record has the engine ask the manager
-    for the queue's session after it decides a drain end is done, from the
-    active entry and the bindings not yet settled.
-29. The queue drain of a flush lasts as long as the last queue takes to
+27. No route of the RTL of 480d067 (or of 7b4d9c7) had finished when this
+    README was written. `make -j10 implement` from a fresh clone of 7b4d9c7
+    was started at 17:10 UTC on 2026-12-24, and its four 2x6 routes were still
+    in router1 after about 10,300 s with 21,582 to 54,480 arcs queued; its 4x4
+    routes were stopped at 19:00 UTC to free cores. `make -j6 implement
+    VARIANTS=2x6` from a fresh clone of 480d067 was started at 19:00 UTC and
+    was routing (at 20:45 UTC, 80,656 to 215,623 arcs queued after 2,750 to
+    3,264 s of router1). The routes ran beside CI and other checks, with up to
+    about 20 runnable jobs on 15 cores. So no place-and-route figure,
+    bitstream or routed report check exists for the mends of run
+    2026-12-24-defects, and the crossing check of `flow/check_report.py`,
+    which now bounds the SPI word, toggle and read data, the SRAM reset
+    handshake and the RAM read data of every asynchronous FIFO and holds the
+    SRAM queue pointers to 7.5 ns, has been run only on synthetic reports and
+    on the net names of a placed 2x6 netlist of a1d92aa. The Release 1.1
+    figures were met under the earlier check, which took only the Gray
+    pointers and presence dividers, all at 8.0 ns. The placement estimates of
+    core_clk on 7b4d9c7 (2x6) were 67.29 to 71.15 MHz. Line coverage and the
+    netlist smoke test's release_after_flush were not run on the new RTL.
+28. The queue drain of a flush lasts as long as the last queue takes to
     drain, which a key whose frames keep arriving at or above the release
     rate can stretch without bound. The testbench traces the drain's end
     when the engine starts the table flush, a few clocks after the manager
@@ -450,15 +454,19 @@ control burst takes 495 clocks against 60.
     does. The scrubber hold, now from the flush request, also delays an age
     sweep that falls due during a flush, which the Ageing section does not
     say.
-30. The queue drain of a host flush does not end when frames of a pending
-    key arrive during it. In records_before_flush (three records of a
-    pending key, CONTROL[0] written, two more frames of the key 20 us later)
-    the flush walk times the queue out (TIMEOUTS 1, ENQUEUED 5), but no
-    record is released (RELEASED 0), so QUEUES and CONTROL[0] still read 1
-    12 ms after the write, the table flush never starts and the key's frames
-    stay in the log, in both variants of 71b472f. On a1d92aa the same case
-    releases the records after the flush, behind the two later frames. The
-    queue drain passed register_flush, flushed_queue, reset_core,
-    reset_board, user_before_control, pending_timeouts and drain_race; the
-    cause of the stall has not been found, and the case is a strict expected
-    failure.
+29. The drain-end session answer of the pending queue manager: the unit
+    case late_binding reaches the answer after a binding being applied and
+    after one applied, but no run is known to reach the answer from a binding
+    still waiting in the bind FIFO (0 of the unit run's asks). The engine's
+    unit testbench answers every ask with the drain end's own session, so the
+    engine's use of a different answer is checked at the top level only
+    (binding_at_timeout). While the engine asks, the manager starts no
+    binding, which delays bindings by a few clocks a drain end; no rate case
+    measured it.
+30. `make test-top-long` failed on 7b4d9c7 (`NPB_TOP_JOBS=3`, beside eight
+    full-size routes and other checks, load about 16 on 15 cores):
+    pending_store_full ran past the 900 s wall limit of one simulation in
+    both variants. Run again alone with a 5,000 s limit on the same tree, it
+    passed in 1,093 s (4x4) and 1,439 s (2x6) of wall time, still beside the
+    routes. The other 16 long cases passed. The target was not run again on
+    an idle machine or on 480d067.
