@@ -109,8 +109,9 @@ the pending manager acts on no active entry before its clear after reset has
 ended, a flush drains every pending queue before it clears the table (and
 waits for the manager's clear and flush walk), and a drain end writes the
 queue's session as it stands when the engine finds it done. No route of
-that RTL had finished when this README was written (known issue 27), so
-every place-and-route figure below is of 8c6eb5b, and the crossing check
+that RTL had finished when this README was written, and the one finished
+route of 7b4d9c7 misses core_clk (known issue 27), so every other
+place-and-route figure below is of 8c6eb5b, and the crossing check
 that now bounds every clock crossing has not met a routed report of it.
 CI ran from fresh clones of 7b4d9c7 and 480d067; 480d067 differs from
 7b4d9c7 by the reset flush guard of its commit message.
@@ -169,7 +170,7 @@ Every item here is also in the known issues below.
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | Every clock crossing within the routed bound of its capture latency (`flow/check_report.py`, 11 crossings) | not run on a routed design; 8c6eb5b met the earlier, narrower check (359 Gray pointer and presence nets, worst 1.92 ns, all at 8.0 ns) | runs/2026-12-23-release-2 |
 | CI within its twenty-minute aim | `.ci/run` from a fresh clone of 7b4d9c7 with an empty HOME passed in 2,307 s, with five top-level jobs beside eight full-size routes; on 480d067, with four top-level jobs beside eight routes, its checks passed in 3,171 s (known issue 21); on 16f9c16 it took 1,704 s with eight top-level jobs; its full-flush cases take 480 to 640 s each | `.ci/run` |
-| Layout of the RTL of 480d067 | no route finished (known issue 27) | runs/2026-12-24-defects |
+| Layout of the RTL of 480d067 | no route finished; on 7b4d9c7 2x6 seed 2 routed with core_clk 88.96 MHz against 90 and the crossing check failing on a net name (known issue 27) | runs/2026-12-24-defects |
 | Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
 
 ## Release 1.1
@@ -425,8 +426,14 @@ control burst takes 495 clocks against 60.
     and DROPS are taken a clock later. The pending manager's `fresh_table`
     in block RAM (118 more) was left out for the manager's timing, and no
     function-keeping cut of the parser lane was found.
-27. No route of the RTL of 480d067 (or of 7b4d9c7) had finished when this
-    README was written. `make -j10 implement` from a fresh clone of 7b4d9c7
+27. No route of the RTL of 480d067 had finished when this README was
+    written, and one of 7b4d9c7 had: 2x6 seed 2 misses core_clk at 88.96
+    MHz against 90 (worst path from the SRAM controller's `sram.restart` to
+    the scrubber's SRAM request, 9.23 of 11.24 ns routing), and
+    `flow/check_report.py` fails on it because the reply queue's read
+    pointer nets carry other names in the routed netlist (15 SRAM queue
+    pointer nets against a least count of 16), so no crossing or hold figure
+    was printed (runs/2026-12-24-defects). `make -j10 implement` from a fresh clone of 7b4d9c7
     was started at 17:10 UTC on 2026-12-24, and its four 2x6 routes were still
     in router1 after about 10,300 s with 21,582 to 54,480 arcs queued; its 4x4
     routes were stopped at 19:00 UTC to free cores. `make -j6 implement

@@ -121,6 +121,30 @@ loaded machine. The widened crossing check has therefore not met a routed
 report. A 4x4 route of a1d92aa on seed 1 (placement estimate core_clk 68.12
 MHz) still had 89,693 arcs in router1's queue after 10,171 s and was stopped.
 
+One route finished just before this record was closed: 2x6 seed 2 of
+7b4d9c7, after about 12,000 s of router1 beside the other runs. It misses
+core_clk: 88.96 MHz against 90 (nextpnr exits 1). sram_core_clk 175.32,
+tx_clk 152.70, rx_clk 153.99 to 188.71 and spi_sclk 165.62 MHz pass.
+`flow/check_routed.py` passes (every cell in its region, 88 of 88 RGMII
+pins with their DDR register in the I/O cell). `flow/check_report.py` fails
+before its timing checks: it finds 15 nets of SRAM queue pointers against
+its least count of 16, because the reply queue's `read_gray` nets carry
+other names in this routed netlist, so the routed delay of that pointer is
+not bounded and no other crossing or hold figure was printed. The worst
+core_clk path, 11.24 ns with 9.23 ns of routing, runs from the SRAM
+controller's `sram.restart` register across the device into the scrubber's
+SRAM request logic (`core.engine.scrub.sram_request_valid`).
+
+```
+ERROR: Max frequency for clock '$glbnet$core_clk': 88.96 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock '$glbnet$sram_core_clk': 175.32 MHz (PASS at 133.33 MHz)
+check_routed: pass
+check_report: found 15 nets of SRAM queue pointers, expected at least 16
+```
+
+placement-2x6-seed2-7b4d9c7.png is its placement. The RTL of 480d067
+differs from 7b4d9c7 by two terms of the reset flush guard.
+
 Other checks of the new RTL: `make boundaries` (23 units, none waived) and
 `make test-top-xcheck` pass in both variants on 7b4d9c7; `make pending-ooc`
 gives 122.26, 122.74 and 126.58 MHz on seeds 1 to 3 of 7b4d9c7 against 120;
