@@ -92,9 +92,10 @@ Offset  Name             Type  Contents
 ======  ===============  ====  ================================================
 0       RX_FRAMES        RO    good frames received
 1       RX_BYTES         RO    bytes of good frames, without FCS
-2       RX_FCS_ERRORS    RO    frames with a bad FCS or with RX_ER
-3       RX_LENGTH        RO    other frames shorter than 64 or longer than 1518
-                               bytes, whatever their FCS
+2       RX_FCS_ERRORS    RO    frames with RX_ER, and other frames of 64 to
+                               1518 bytes with a bad FCS
+3       RX_LENGTH        RO    frames without RX_ER shorter than 64 or longer
+                               than 1518 bytes, whatever their FCS
 4       RX_OVERRUNS      RO    frames cut by a full receive FIFO
 5       TX_FRAMES        RO    frames written whole into the transmit FIFO
 6       TX_BYTES         RO    their bytes, without FCS
