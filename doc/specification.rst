@@ -1125,8 +1125,7 @@ drains to its reserved session as at a normal timeout. Frames of a pending or
 draining key are queued behind its records, a binding message still gives a
 queue its session, and the drain end rewrites the key's slot. The walk gives
 every other turn to a due timeout or to the log tail, so LOG_USED stays exact
-while it runs. A flush that starts while the manager still walks an earlier
-one starts its walk again from queue 0. The queue drain ends when the manager
+while it runs. The queue drain ends when the manager
 holds no queue (QUEUES reads 0 and no open waits), so it lasts as long as
 the last queue takes to drain. That time depends on when the walk reaches the
 queue, on egress room and on the records of other queues. The walk goes on
@@ -1162,7 +1161,10 @@ queue drain or during the session map's own clear after a core reset, is
 taken by that flush. A write while the table flush runs, or in the clock it
 ends, requests one more full flush, however many such writes there are. No
 queue is opened during a table flush, so the queue drain of that flush finds
-none, and its table flush starts as soon as the running one has ended.
+none, and its table flush starts a few clocks after the running one has
+ended. Its flush walk starts when the running table flush ends, after the
+walk of the running flush has ended, and ends within the new table flush, so
+the two flushes end 2 x 7.86 ms after the queue drain of the first ends.
 
 Order guarantees
 ----------------

@@ -18,14 +18,24 @@ ASYNC_OUTPUTS = re.compile(r"^(port_led_n|phy_reset_n|status_led_n|mdc|mdio|host
 # crossings): a Gray pointer within one period of the faster clock, a bit into
 # a synchronizer within one period of its destination, and data sampled after
 # a synchronized pointer or toggle within two destination periods. Each entry
-# is a name, the net or driver cell pattern, the limit in ns and the fewest
-# nets a whole design has.
+# is a name, whether the pattern is of the net, of its driver cell or of
+# either, or of the data input of its sink flip-flop, the pattern, the limit
+# in ns and the fewest nets a whole design has. The delays come from
+# crossing_delays.py, run by nextpnr after routing, because the detailed
+# timing report lists only part of the nets.
+# A register's output net may take the name of a later user after packing,
+# but its cell keeps the register's name, so the pointers match either. The
+# reply queue's read pointer does not cross, because the controller credits
+# its reads and leaves the queue's full flag unused, so synthesis removes its
+# synchronizer.
 CORE, SRAM, LINE, SPI = 1000 / 90, 1000 / 133.33, 8.0, 40.0
 CROSSINGS = [
-    ("port FIFO pointers", "net", r"_buffer\.(fifo\.write_gray|fifo\.read_gray|frames_gray)\[\d+\]$", LINE, 8 * 40),
-    ("SRAM queue pointers", "net", r"sram\.(command|reply)_queue\.(write_gray|read_gray)\[\d+\]$", SRAM, 16),
+    ("port FIFO pointers", "either",
+     r"_buffer\.(fifo\.write_gray|fifo\.read_gray|frames_gray)(\[\d+\]|_TRELLIS_FF_Q(_\d+)?)$", LINE, 8 * 40),
+    ("SRAM queue pointers", "either",
+     r"sram\.(command|reply)_queue\.(write_gray|read_gray)(\[\d+\]|_TRELLIS_FF_Q(_\d+)?)$", SRAM, 15),
     ("clock presence", "net", r"presence\[\d\]\.monitor\.divider\[2\]$", LINE, 8),
-    ("receive FIFO data", "driver", r"rx_buffer\.fifo\.memory\.\d+\.\d+\$DPRAM_COMB\d$", 2 * CORE, 8 * 36),
+    ("receive FIFO data", "sink", r"rx_buffer\.fifo\.ram_data_TRELLIS_FF_Q(_\d+)?$", 2 * CORE, 8 * 36),
     ("SRAM command queue data", "driver", r"sram\.command_queue\.storage\.\d+\.\d+\$DPRAM_COMB\d$", 2 * SRAM, 36),
     ("SRAM reply queue data", "driver", r"sram\.reply_queue\.storage\.\d+\.\d+\$DPRAM_COMB\d$", 2 * CORE, 36),
     ("SPI word", "net", r"(^|\.)host\.word\[\d+\]$", 2 * CORE, 32),
@@ -109,19 +119,28 @@ def async_pin_delays(report, path, pads):
 
 def crossing_delays(report):
     """Worst routed delay of each clock-crossing net, by crossing. A net is
-    taken by its own name or by the name of its driver cell."""
+    taken by its own name, by the name of its driver cell or by a sink."""
     found = {name: {} for name, *_ in CROSSINGS}
-    for net in report.get("detailed_net_timings", []):
+    for name, net in report["nets"].items():
+        net = dict(net, net=name)
         if not net.get("endpoints"):
             continue
         for name, field, pattern, _, _ in CROSSINGS:
-            if re.search(pattern, net.get(field, "")):
+            if field == "sink":
+                for endpoint in net["endpoints"]:
+                    if endpoint.get("port") in ("DI", "M") and re.search(pattern, endpoint.get("cell", "")):
+                        found[name][f"{net['net']} -> {endpoint['cell']}"] = worst(endpoint)
+                continue
+            fields = ("net", "driver") if field == "either" else (field,)
+            if any(re.search(pattern, net.get(each, "")) for each in fields):
                 found[name][net["net"]] = max(worst(e) for e in net["endpoints"])
     return found
 
 
 def check_crossings(report, path):
     lines, failures = [], []
+    if "nets" not in report:
+        raise ReportError(f"{path}: no nets section")
     crossings = crossing_delays(report)
     for name, _, _, limit, fewest in CROSSINGS:
         nets = crossings[name]
@@ -135,7 +154,7 @@ def check_crossings(report, path):
     return lines, failures
 
 
-def check_one(path, log_path, frequency, pins, netlist_path=None):
+def check_one(path, log_path, frequency, pins, netlist_path=None, crossings_path=None):
     report = load(path)
     failures = []
     lines = [f"report {path}"]
@@ -161,7 +180,9 @@ def check_one(path, log_path, frequency, pins, netlist_path=None):
             limit = ASYNC_INPUT_LIMIT if key[0] == "in" else ASYNC_OUTPUT_LIMIT
             if delays[key] > limit:
                 failures.append(f"{key[1]} routed delay {delays[key]:.2f} ns above {limit} ns")
-        crossing_lines, crossing_failures = check_crossings(report, path)
+        if crossings_path is None:
+            raise ReportError(f"{path}: the crossing checks need the routed delays (--crossings)")
+        crossing_lines, crossing_failures = check_crossings(load(crossings_path), crossings_path)
         lines += crossing_lines
         failures += crossing_failures
         worst_in = max(delays[k] for k in inputs)
@@ -183,6 +204,7 @@ def main():
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--log", help="nextpnr log of a single report")
     parser.add_argument("--netlist", help="routed netlist (nextpnr --write) of a single report")
+    parser.add_argument("--crossings", help="routed delays of the crossing nets (crossing_delays.py) of a single report")
     parser.add_argument("--frequency", type=float, help="one target for every clock instead of the constraints")
     parser.add_argument("--io-checks", action="store_true",
                         help="also check asynchronous pins and clock crossings (whole design)")
@@ -193,7 +215,9 @@ def main():
         for path in args.reports:
             log_path = args.log if not args.summary else str(Path(path).with_name("nextpnr.log"))
             netlist_path = args.netlist if not args.summary else str(Path(path).with_name("routed.json"))
-            lines, failures = check_one(path, log_path, args.frequency, args.io_checks, netlist_path)
+            crossings_path = args.crossings if not args.summary else str(Path(path).with_name("crossings.json"))
+            lines, failures = check_one(path, log_path, args.frequency, args.io_checks, netlist_path,
+                                        crossings_path)
             print("\n".join(lines))
             for failure in failures:
                 print(f"  failure: {failure}")

@@ -58,7 +58,8 @@ fill: $(foreach v,$(VARIANTS),$(IMPL_DIR)/$(v)/fill.txt)
 # place and route, one variant and seed
 define pnr_rule
 $(IMPL_DIR)/$(1)/seed$(2)/report.json: $(IMPL_DIR)/$(1)/npb_top.json constraints/npb.lpf \
-    flow/floorplan.py flow/regions.py flow/check_routed.py flow/check_report.py flow/placement_picture.py
+    flow/floorplan.py flow/regions.py flow/check_routed.py flow/check_report.py flow/placement_picture.py \
+    flow/crossing_delays.py
 	mkdir -p $$(@D)
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $$< --lpf constraints/npb.lpf --placer $(PLACER) --router $(ROUTER) --seed $(2) \
 	  --pre-place flow/floorplan.py \
@@ -67,8 +68,10 @@ $(IMPL_DIR)/$(1)/seed$(2)/report.json: $(IMPL_DIR)/$(1)/npb_top.json constraints
 	  echo $$$$? > $$(@D)/nextpnr.status
 	$(PYTHON) flow/placement_picture.py $$(@D)/routed.json $$(@D)/placement.png
 	$(PYTHON) flow/check_routed.py $$(@D)/routed.json
+	NPB_CROSSINGS_OUT=$$(@D)/crossings.json $(NEXTPNR) $(DEVICE_FLAGS) --json $$(@D)/routed.json --no-pack --no-place \
+	  --pre-route flow/crossing_delays.py > $$(@D)/crossings.out 2>&1 || { tail -5 $$(@D)/crossings.out; exit 1; }
 	$(PYTHON) flow/check_report.py --io-checks $$(@D)/report.tmp.json --log $$(@D)/nextpnr.log \
-	  --netlist $$(@D)/routed.json
+	  --netlist $$(@D)/routed.json --crossings $$(@D)/crossings.json
 	test "$$$$(cat $$(@D)/nextpnr.status)" = 0
 	mv $$(@D)/report.tmp.json $$@
 

@@ -192,6 +192,29 @@ module scrubber
 
   assign stash_index = stash_entry;
 
+  // The request registers take their next values from flat terms of the
+  // current state rather than from the state update below, because the
+  // restart arrives late from the sram region and the update is deep.
+  logic restart_read, restart_home;
+  logic next_reading, next_home, next_odd;
+
+  assign restart_read = sram_restart && (sweep == T_READ1 || sweep == T_RESPONSE);
+  assign restart_home = sram_restart && (sweep == T_HOME_READ1 || sweep == T_HOME_RESPONSE);
+
+  assign next_home = !reset && (restart_home || sweep == T_HOME_READ0
+                                || (sweep == T_HOME_READ1 && !sram_request_ready)
+                                || (sweep == T_PROPOSE && proposal_ready && replacement.state != SLOT_EMPTY
+                                    && !in_stash && slot.alternate)
+                                || (sweep == T_SESSION && scan_arrived && !session_gone && !in_stash
+                                    && slot.alternate));
+  assign next_reading = next_home
+                        || (!reset && (restart_read || sweep == T_READ0
+                                       || (sweep == T_READ1 && !sram_request_ready)
+                                       || (sweep == T_WAIT && behind != '0 && enable && !hold)));
+  assign next_odd = !reset && !restart_read && !restart_home
+                    && (((sweep == T_READ0 || sweep == T_HOME_READ0) && sram_request_ready)
+                        || ((sweep == T_READ1 || sweep == T_HOME_READ1) && !sram_request_ready));
+
   always_ff @(posedge clk) begin
     sweep_t sweep_next;
 
@@ -381,9 +404,15 @@ module scrubber
     end
 
     sweep              <= sweep_next;
-    sram_request_valid <= reading(sweep_next);
-    request_odd        <= sweep_next == T_READ1 || sweep_next == T_HOME_READ1;
-    request_bucket     <= (sweep_next == T_HOME_READ0 || sweep_next == T_HOME_READ1) ? mix[17:0] : bucket;
+    sram_request_valid <= next_reading;
+    request_odd        <= next_odd;
+    request_bucket     <= next_home ? mix[17:0] : bucket;
+
+`ifndef SYNTHESIS
+    if (next_reading != reading(sweep_next) || next_odd != (sweep_next == T_READ1 || sweep_next == T_HOME_READ1)
+        || next_home != (sweep_next == T_HOME_READ0 || sweep_next == T_HOME_READ1))
+      $error("scrubber: request terms differ from the next state %0d", sweep_next);
+`endif
   end
 
 endmodule

@@ -3569,8 +3569,10 @@ module table_engine
 
     // the manager's timeout walk starts once no queue open is in flight. A
     // request that passed its lookup before the flush request may still open
-    // one, and it has finished when the execute is idle.
-    if (flush_request && !flush_walk_sent && state == X_IDLE) begin
+    // one, and it has finished when the execute is idle. A flush written
+    // during a table flush starts its walk when that one ends, because a walk
+    // restarted meanwhile would hold the running table flush for 3.5 ms.
+    if (flush_request && !flush_walk_sent && !flushing && state == X_IDLE) begin
       pending_flush   <= 1'b1;
       flush_walk_sent <= 1'b1;
     end

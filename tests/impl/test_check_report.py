@@ -8,12 +8,14 @@ SPEC = importlib.util.spec_from_file_location("check_report", ROOT / "flow" / "c
 check_report = importlib.util.module_from_spec(SPEC)
 SPEC.loader.exec_module(check_report)
 
-# one net name and driver cell that each crossing pattern takes
+# one net name and driver cell that each crossing pattern takes, and the sink
+# cell of those taken at their sink
+SINKS = {"receive FIFO data": "port[{i}].unit.mac.rx_buffer.fifo.ram_data_TRELLIS_FF_Q_{i}"}
 EXAMPLES = {
     "port FIFO pointers": ("port[{i}].unit.mac.tx_buffer.fifo.write_gray[{i}]", "gray_ff"),
     "SRAM queue pointers": ("sram.command_queue.read_gray[{i}]", "gray_ff"),
     "clock presence": ("presence[{i}].monitor.divider[2]", "divider_ff"),
-    "receive FIFO data": ("port.rx_data_{i}", "port[{i}].unit.mac.rx_buffer.fifo.memory.0.{i}$DPRAM_COMB1"),
+    "receive FIFO data": ("port.rx_data_{i}", "port[{i}].unit.mac.rx_buffer.fifo.memory.0.{i}_DO_LUT4_Z"),
     "SRAM command queue data": ("command_data_{i}", "sram.command_queue.storage.0.{i}$DPRAM_COMB0"),
     "SRAM reply queue data": ("reply_data_{i}", "sram.reply_queue.storage.1.{i}$DPRAM_COMB3"),
     "SPI word": ("host.word[{i}]", "word_ff"),
@@ -25,18 +27,18 @@ EXAMPLES = {
 
 
 def report(delay_of=lambda name, limit: limit / 2, leave_out=()):
-    nets = []
+    nets = {}
     for name, _, _, limit, fewest in check_report.CROSSINGS:
         if name in leave_out:
             continue
         net, driver = EXAMPLES[name]
         for i in range(fewest):
             names = {"i": i, "k": ("request", "acknowledge")[i % 2], "a": ("bridge.a_request", "sram_reset_seen")[i % 2]}
-            nets.append({"net": net.format(**names), "driver": driver.format(**names), "port": "Q",
-                         "endpoints": [{"cell": "sink", "port": "DI",
-                                        "delay": delay_of(name, limit)},
-                                       {"cell": "local", "port": "DI", "delay": 0.5}]})
-    return {"detailed_net_timings": nets}
+            nets[net.format(**names)] = {"driver": driver.format(**names),
+                                         "endpoints": [{"cell": SINKS.get(name, "sink").format(**names), "port": "DI",
+                                                        "delay": delay_of(name, limit)},
+                                                       {"cell": "local", "port": "DI", "delay": 0.5}]}
+    return {"nets": nets}
 
 
 def test_every_crossing_in_bounds_passes():
@@ -68,3 +70,17 @@ def test_sram_pointer_limit_is_the_sram_period():
 def test_missing_crossing_cannot_pass(crossing):
     with pytest.raises(check_report.ReportError):
         check_report.check_crossings(report(leave_out=(crossing,)), "report.json")
+
+
+def test_renamed_pointer_net_is_taken_by_its_register():
+    renamed = report()
+    renamed["nets"]["sram.reply_queue.load_output_LUT4_Z_D[0]"] = {
+        "driver": "sram.reply_queue.read_gray_TRELLIS_FF_Q_2",
+        "endpoints": [{"cell": "sink", "port": "DI", "delay": 9.0}]}
+    _, failures = check_report.check_crossings(renamed, "crossings.json")
+    assert any("load_output" in failure for failure in failures)
+
+
+def test_crossings_without_nets_section_cannot_pass():
+    with pytest.raises(check_report.ReportError):
+        check_report.check_crossings({"detailed_net_timings": []}, "crossings.json")
