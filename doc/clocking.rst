@@ -249,7 +249,9 @@ Routed delay of the crossings
 nextpnr times no path between unrelated clocks, so these paths have no
 routed-delay limit from the tool. The place and route report check
 (``flow/check_report.py``) bounds the worst routed delay of every crossing net
-by its capture latency. A Gray pointer is safe for any skew under one period
+by its capture latency. The delays are read from the router's own net delays
+by ``flow/crossing_delays.py``, which nextpnr runs on the routed netlist,
+because the detailed timing report lists only part of the nets. A Gray pointer is safe for any skew under one period
 of the faster clock. A bit into a synchronizer is bounded by one period of its
 destination, which keeps the latencies that the interface chapter gives. Data
 that the destination takes two or more clocks after a synchronized pointer or
@@ -280,5 +282,12 @@ the toggle. The SPI read data stand still from 78 ns after the rising edge of
 bit 40 until they are loaded on the falling edge after bit 32, 262 ns later,
 so one ``spi_sclk`` period is a bound well inside that. The transmit FIFO's
 data cross inside its DP16KD, so they have no routed crossing net. For the
-RAMs in distributed RAM the check takes the nets that leave the RAM, and the
-RAM's own write-to-output delay is not in the report.
+SRAM queues in distributed RAM the check takes the nets that leave the RAM.
+The receive FIFO's RAM outputs pass a read multiplexer first, so the check
+takes the nets into its read register, and the nets from the RAM to the
+multiplexer are not bounded. The RAM's own write-to-output delay is not a
+routed net and is not bounded either. A register's
+output net may take the name of a later user, so the pointers are found by
+net name or by the name of the register cell. The reply queue's read pointer
+does not cross, because the controller credits its reads and leaves that
+queue's full flag unused.

@@ -8,6 +8,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import bench  # noqa: E402
+import cases  # noqa: E402
 import runner  # noqa: E402
 
 # simulations run side by side, at most three unless NPB_TOP_JOBS says otherwise
@@ -24,8 +25,12 @@ class Pool:
             for variant, error in zip(variants, builders.map(self.build, variants)):
                 if error:
                     self.builds[variant] = error
-        self.futures = {key: self.executor.submit(runner.run, *key) for key in wanted
-                        if key[1] not in self.builds}
+        self.futures = {key: self.executor.submit(runner.run, *key, limit_seconds=self.limit(key[0]))
+                        for key in wanted if key[1] not in self.builds}
+
+    @staticmethod
+    def limit(name):
+        return runner.LONG_WALL_SECONDS if name in cases.LONG_CASES else runner.WALL_SECONDS
 
     @staticmethod
     def build(variant):

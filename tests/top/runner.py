@@ -15,6 +15,8 @@ from checker import judge  # noqa: E402
 
 # wall-clock limit of one simulation; a case that runs past it fails
 WALL_SECONDS = 900
+# the full-length cases of a release simulate up to 16 ms of traffic
+LONG_WALL_SECONDS = 3600
 
 
 def run(name, variant, corrupt=None, netlist=False, limit_seconds=WALL_SECONDS):
