@@ -924,10 +924,15 @@ from cases_order import ORDER_CASES  # noqa: E402
 
 CASES.update(ORDER_CASES)
 
+# two host flushes in full, 15.8 ms: 800 s of wall time a variant alone and up
+# to 870 s beside two other runs, too close to the 900 s limit of every landing
+FLUSH_DURING_FLUSH = {"flush_during_flush": CASES.pop("flush_during_flush")}
+
 # cases too long for every landing, run by make test-top-long
 LONG_CASES = {
     "pending_store_full": pending_store_full,
     **STASH_RETURN,
+    **FLUSH_DURING_FLUSH,
 }
 
 # full-length rate runs of a release

@@ -138,7 +138,39 @@ def records_before_flush(case):
     case.finish()
 
 
+# 524,288 table pairs of two SRAM clocks each, 707,789 core clocks
+TABLE_FLUSH_NS = 7864320
+
+
+def flush_during_flush(case):
+    case.start()
+    # the flush after power-up is shortened, but both host flushes run in full
+    if case.fast_flush:
+        case.fast_flush = "reset"
+    control = global_address("CONTROL")
+
+    # no queue and no traffic, so the first flush's queue drain ends within a
+    # few clocks of the write and its table flush starts then. Each write keeps
+    # the scrubber enabled (CONTROL[1])
+    first = 20 * US
+    case.read(first - 10 * US, register_address("pending", "QUEUES"), label="queues_before", value=0)
+    case.write(first, control, 0x3)
+    # a write while that table flush runs asks for one more full flush, whose
+    # table flush starts a few clocks after the running one has ended
+    second = first + TABLE_FLUSH_NS - 352 * US
+    case.write(second, control, 0x3)
+
+    # both table flushes in full: CONTROL[0] reads 1 shortly before 2 x 7.86 ms
+    # after the first write and 0 some 70 us after the second table flush has
+    # ended (15.73 ms). A flush walk restarted by the second write would hold
+    # the first table flush 3.15 ms longer, and both would end 3.1 ms late
+    case.read(first + 15600 * US, control, label="flushing_second", value=1, mask=0x1)
+    case.read(first + 15800 * US, control, label="flushed_twice", value=0, mask=0x1)
+    case.finish()
+
+
 ORDER_CASES = {
     "binding_at_timeout": binding_at_timeout,
     "records_before_flush": records_before_flush,
+    "flush_during_flush": flush_during_flush,
 }

@@ -88,6 +88,7 @@ Every case runs in both variants, with its own seeded clock offsets.
 | random_sram_power_up | power-up with arbitrary SRAM contents (about half the words with bad parity) and the full flush: PARITY_ERRORS 0, IRQ_STATUS[2] clear and status_led_n[3] dark through and after the flush |
 | binding_at_timeout | 41 keys whose pending queues time out 48 us after an 8 us tick, each bound by a create session response that ends 47 to 51 us after that tick, in 0.1 us steps: every later frame of each key on its session's analyzer |
 | records_before_flush | a pending queue of three records when CONTROL[0] is written, then two more frames of the key during the flush: the records leave first |
+| flush_during_flush | after the flush that follows power-up (shortened), with no queue and no traffic, CONTROL[0] written, then written again 352 us before that table flush ends: one more full flush follows the running one, and CONTROL[0] reads 1 15.60 ms and 0 15.80 ms after the first write (the two end 15.73 ms after it); two full flushes, 800 s of wall time a variant alone and up to 870 s beside two other runs (`make test-top-long` only) |
 | stash_return | two keys in the stash, room made by two delete exchanges, and both returned through the insert order at the scrubber's first stash check, 15.6 ms into the run, one to its primary and one to its alternate bucket, run by `make test-top-long` (outside CI) for its length |
 | pending_store_full | 1518-byte pending frames at line rate on two taps for 16 ms, the log overflowing, RECORD_DROPS and EARLY_TIMEOUTS exact, every queue drained (`make test-top-long` only) |
 | line_rate_64 | 64-byte bound G-PDUs at line rate on every tap for 2 ms after 100 us of warm-up, spread so that every analyzer is offered at most its line, no drop of any kind (`make test-top-long` only) |
@@ -110,8 +111,8 @@ The release cases are in `cases_release.py` and take 15 s to 140 s each.
 The cases from mdio_frames to gtpc_truncated are in `cases_coverage.py`,
 those from inflight_overflow to delete_key_scrub in `cases_corner.py`, and
 those from hit_move_home to stash_return in `cases_table.py`, reset_during_bind,
-link_loss_after_flush and random_sram_power_up in `cases_reset.py`, and binding_at_timeout and
-records_before_flush in `cases_order.py`.
+link_loss_after_flush and random_sram_power_up in `cases_reset.py`, and binding_at_timeout,
+records_before_flush and flush_during_flush in `cases_order.py`.
 
 ## Table events
 
