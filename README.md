@@ -77,7 +77,7 @@ each on its own copy of the tree.
 | `make implement` | both variants at full size on four seeds (outside CI) |
 | `make faults` | the planted faults of tests/faults/faults.csv |
 | `make pending-faults` | planted faults of the pending queue manager, each caught by its unit case (outside CI) |
-| `make test-top-long` | the full pending store, the stash return and the full-length rate cases of a release (outside CI) |
+| `make test-top-long` | the full pending store, the stash return, a flush written during a flush and the full-length rate cases of a release (outside CI) |
 | `make boundaries` | every unit output of both variants traced to a register in the synthesis that keeps every module, and no combinational path from a unit input to an output (outside CI) |
 | `make fill` | the fill of each floorplan region after packing, both variants, counting two LUT bels for each distributed RAM write port (outside CI) |
 | `make boundaries-wrong` | the boundary check on a truncated netlist, a missing unit, a planted combinational output, an unknown cell type and bad waivers, each of which must fail |
@@ -102,19 +102,20 @@ clone. A figure of 9d0439e, ac46915, 1567ecc or cb9e15e is one of the RTL of
 Release 1.0, before the core cuts of run 2026-12-23-core-cuts. The release
 run of 8c6eb5b is runs/2026-12-23-release-2.
 
-The RTL of 7b4d9c7, which this README describes, differs from Release 1.1
-by the mends of run 2026-12-24-defects: a binding message after a reset binds
+The RTL of 31755d9, which this README describes, differs from Release 1.1
+by the mends of run 2026-12-24-defects (a binding message after a reset binds
 its F-TEIDs, the scrubber reads no bucket before the flush has written it,
 the pending manager acts on no active entry before its clear after reset has
-ended, a flush drains every pending queue before it clears the table (and
-waits for the manager's clear and flush walk), and a drain end writes the
-queue's session as it stands when the engine finds it done. No route of
-that RTL had finished when this README was written, and the one finished
-route of 7b4d9c7 misses core_clk (known issue 27), so every other
-place-and-route figure below is of 8c6eb5b, and the crossing check
-that now bounds every clock crossing has not met a routed report of it.
-CI ran from fresh clones of 7b4d9c7 and 480d067; 480d067 differs from
-7b4d9c7 by the reset flush guard of its commit message.
+ended, a flush drains every pending queue before it clears the table, and a
+drain end writes the queue's session as it stands when the engine finds it
+done) and by those of run 2026-12-25-layout (the walk of a flush written
+during a table flush starts when that table flush ends, and the scrubber's
+request registers take flat terms of its state). f00957f adds the case
+flush_during_flush and the wall limit of the long cases to it; CI, the long
+cases, coverage and the netlist smoke test ran on f00957f or 84bd05b.
+No route of that RTL had finished when this README was written (known issue
+27), so every place-and-route figure below is of 8c6eb5b or of the one
+finished route of 7b4d9c7, which misses core_clk.
 
 ### Met
 
@@ -125,8 +126,9 @@ CI ran from fresh clones of 7b4d9c7 and 480d067; 480d067 differs from
 | Session table RTL follows the chosen table (all six insert steps, stash return), replayed by the checker | the top-level checker replays `CHURN_OPTIONS`; six cases reach hit moves, insert step 2, guest removal, two relocations and the stash return, and a reach check fails a case that does not | runs/2026-12-23-table-steps, runs/2026-12-23-table-cases |
 | Pending log at 1 Gb/s with a 30 ms timeout | peak 470,208 of 479,232 pairs, no drop | runs/2026-12-21-model-table |
 | Model tests | 117 pass | `make test-model` |
-| Top-level testbench against the model, both variants | 134 of 136 runs pass (CI of 7b4d9c7 and of 480d067 from fresh clones); the other two are the strict expected failure freed_session_reserved (known issue 8) | `make test-top-all` in `.ci/run` |
-| Defects of the engine, pending manager and scrubber found on Release 1.1 | reset_during_bind, binding_at_timeout, link_loss_after_flush, records_before_flush and random_sram_power_up fail on a1d92aa and pass in both variants on 7b4d9c7; pending unit case late_binding passes and fails on planted fault drain_session | runs/2026-12-24-defects |
+| Top-level testbench against the model, both variants | 134 of 136 runs pass (CI of f00957f from a fresh clone); the other two are the strict expected failure freed_session_reserved (known issue 8) | `make test-top-all` in `.ci/run` |
+| Defects of the engine, pending manager and scrubber found on Release 1.1 | reset_during_bind, binding_at_timeout, link_loss_after_flush, records_before_flush and random_sram_power_up fail on a1d92aa and pass in both variants on 7b4d9c7 and f00957f; pending unit case late_binding passes and fails on planted fault drain_session | runs/2026-12-24-defects |
+| A CONTROL[0] write during a table flush adds one full flush and no more | flush_during_flush fails on d5827f8 (the first table flush ends 3.157 ms late) and passes in both variants on 31755d9 (CONTROL[0] falls 15.732 ms after the first write) | runs/2026-12-25-layout |
 | Pending queues released in order on binding, by fallback after the timeout, across drain ends and across a host flush | user_before_control, user_between_control, control_long_after_user, pending_timeouts, drain_race, many_long_releases, binding_at_timeout, records_before_flush pass in both variants | `make test-top-all` |
 | Small-frame pending mix at full length (64-byte frames at line rate on every tap, 1 Gb/s pending, control at its rate, 2 ms) | no drop, model order, every queue released, worst record life 260.6 us (4x4) and 209.4 us (2x6) against 502 us; passes in both variants on 9d0439e | `make test-top-long`, runs/2026-12-23-pending-lock |
 | Pending queue manager rate for 64-byte frames (60 clocks) | 44.1 clocks an enqueue and 44.9 a released record alone; 53.9 clocks of lock a frame with both at once | `make pending-rate` (in CI), runs/2026-12-23-pending-lock |
@@ -146,15 +148,16 @@ CI ran from fresh clones of 7b4d9c7 and 480d067; 480d067 differs from
 | Parser lane at 1 Gb/s with GTPv2-C elements of 0 and 1 bytes | 2 clocks an element; no overrun in either variant | `make lane-line-rate` (in CI), runs/2026-12-22-lane-rate |
 | Pending queue manager out of context (120 MHz) | 122.26, 122.74 and 126.58 MHz on seeds 1 to 3 of 7b4d9c7 (4x4); 121.51 MHz (2x6) worst of seeds 1 to 3 on the RTL of Release 1.1 | `make pending-ooc`, runs/2026-12-23-pending-rams |
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
-| Line coverage of the RTL by the top-level testbench (90 %) | 92.8 % of 6,489 lines on the release RTL (1567ecc) | `make coverage`, runs/2026-12-23-release |
+| Line coverage of the RTL by the top-level testbench (90 %) | 93.1 % of 6,744 lines on f00957f | `make coverage`, runs/2026-12-25-layout |
 | Four-state run under Icarus, no unknown control output after reset | passes in both variants on 7b4d9c7 | `make test-top-xcheck` |
-| Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on the release RTL (1567ecc) | `make test-top-netlist`, runs/2026-12-23-release |
+| Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on 84bd05b | `make test-top-netlist`, runs/2026-12-25-layout |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
 | Every asynchronous pin within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 2x6 seeds 1 to 4 of 8c6eb5b | runs/2026-12-23-release-2 |
+| Every clock crossing within the routed bound of its capture latency (`flow/check_report.py` on the delays of `flow/crossing_delays.py`, 11 crossings) | every crossing within its bound on 2x6 seed 2 of 7b4d9c7: Gray pointers worst 1.22 ns (8.0 ns), SRAM queue pointers 1.07 ns (7.5 ns), SPI word 1.20 ns (22.2 ns); the nets from the receive FIFO RAMs to their read multiplexers are not bounded | runs/2026-12-25-layout |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
-| Full-length rate cases of a release, both variants | 18 of 18 pass on the RTL of 8c6eb5b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush); on 7b4d9c7 16 of 18 pass and pending_store_full passes in both variants only past the 900 s wall limit (known issue 30) | `make test-top-long`, runs/2026-12-23-release |
+| Full-length rate cases of a release, both variants | 18 of 18 pass on 84bd05b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush), in 2,515 s with three jobs beside six routes; flush_during_flush, added after that run, passes in both variants | `make test-top-long`, runs/2026-12-25-layout |
 
 ### Open
 
@@ -168,9 +171,8 @@ Every item here is also in the known issues below.
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
-| Every clock crossing within the routed bound of its capture latency (`flow/check_report.py`, 11 crossings) | not run on a routed design; 8c6eb5b met the earlier, narrower check (359 Gray pointer and presence nets, worst 1.92 ns, all at 8.0 ns) | runs/2026-12-23-release-2 |
-| CI within its twenty-minute aim | `.ci/run` from a fresh clone of 7b4d9c7 with an empty HOME passed in 2,307 s, with five top-level jobs beside eight full-size routes; on 480d067, with four top-level jobs beside eight routes, its checks passed in 3,171 s (known issue 21); on 16f9c16 it took 1,704 s with eight top-level jobs; its full-flush cases take 480 to 640 s each | `.ci/run` |
-| Layout of the RTL of 480d067 | no route finished; on 7b4d9c7 2x6 seed 2 routed with core_clk 88.96 MHz against 90 and the crossing check failing on a net name (known issue 27) | runs/2026-12-24-defects |
+| CI within its twenty-minute aim | `.ci/run` from a fresh clone of f00957f with an empty HOME passed in 2,254 s, with five top-level jobs beside six to eight full-size routes; on 7b4d9c7 in 2,307 s; on 480d067, with four top-level jobs beside eight routes, its checks passed in 3,171 s (known issue 21); on 16f9c16 it took 1,704 s with eight top-level jobs; its full-flush cases take 480 to 640 s each | `.ci/run` |
+| Layout of the RTL of 31755d9 | no route finished (known issue 27); on 7b4d9c7 2x6 seed 2 routed with core_clk 88.96 MHz against 90, every other clock, hold and crossing met | runs/2026-12-25-layout |
 | Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
 
 ## Release 1.1
@@ -338,17 +340,12 @@ control burst takes 495 clocks against 60.
     reset; the four-state run prints one error line of the SRAM model about
     an unknown CEN# in each variant, has no traffic, and samples 5 us after
     reset.
-14. Line coverage is 92.8% of 6,489 lines on cb9e15e and was not measured
-    again on the RTL of Release 1.1; below 90% are the
-    pending queue manager (89.3%), the scrubber (83.2%), the transmit MAC
-    (87.1%) and npb_top (50.0%, its port-role functions are evaluated at
-    elaboration).
-15. The netlist smoke test runs flow_hash and release_after_flush in both
-    variants (passed on cb9e15e; on the RTL of Release 1.1 flow_hash passes
-    and release_after_flush had not finished). On 7b4d9c7 flow_hash (2x6)
-    failed on the reset flush fault that 480d067 mends, and on 480d067 it
-    passes (2x6); release_after_flush and the 4x4 netlist were not run on
-    the new RTL. The block RAM model returns an undefined
+14. Line coverage is 93.1% of 6,744 lines on f00957f; below 90% are the
+    scrubber (83.9%), the transmit MAC (87.1%) and npb_top (50.0%, its
+    port-role functions are evaluated at elaboration).
+15. The netlist smoke test runs flow_hash and release_after_flush; both
+    pass in both variants on 84bd05b (release_after_flush takes 3,399 s and
+    3,852 s of wall time). The block RAM model returns an undefined
     word when a read meets a write of the other port in one clock edge, which
     only shows when both ports share a clock; the asynchronous transmit FIFOs
     are not covered by that rule.
@@ -382,8 +379,9 @@ control burst takes 495 clocks against 60.
     exits 0 counts as a pass, and a planted fault that times out leaves its
     make running until it ends.
     CI took 1,704 s on 16f9c16 (eight top-level jobs), 2,307 s on 7b4d9c7
-    (five top-level jobs beside eight full-size routes) and 3,171 s on
-    480d067 (four top-level jobs beside eight routes), above its
+    (five top-level jobs beside eight full-size routes), 3,171 s on
+    480d067 (four top-level jobs beside eight routes) and 2,254 s on
+    f00957f (five top-level jobs beside six to eight routes), above its
     twenty-minute aim. On 480d067 its implementation half failed because the
     4x4 synthesis was terminated from outside by a stop of other runs; `make
     ci-implement` run again in the same clone with an empty HOME passed
@@ -426,31 +424,22 @@ control burst takes 495 clocks against 60.
     and DROPS are taken a clock later. The pending manager's `fresh_table`
     in block RAM (118 more) was left out for the manager's timing, and no
     function-keeping cut of the parser lane was found.
-27. No route of the RTL of 480d067 had finished when this README was
-    written, and one of 7b4d9c7 had: 2x6 seed 2 misses core_clk at 88.96
-    MHz against 90 (worst path from the SRAM controller's `sram.restart` to
-    the scrubber's SRAM request, 9.23 of 11.24 ns routing), and
-    `flow/check_report.py` fails on it because the reply queue's read
-    pointer nets carry other names in the routed netlist (15 SRAM queue
-    pointer nets against a least count of 16), so no crossing or hold figure
-    was printed (runs/2026-12-24-defects). `make -j10 implement` from a fresh clone of 7b4d9c7
-    was started at 17:10 UTC on 2026-12-24, and its four 2x6 routes were still
-    in router1 after about 10,300 s with 21,582 to 54,480 arcs queued; its 4x4
-    routes were stopped at 19:00 UTC to free cores. `make -j6 implement
-    VARIANTS=2x6` from a fresh clone of 480d067 was started at 19:00 UTC and
-    was routing (at 20:45 UTC, 80,656 to 215,623 arcs queued after 2,750 to
-    3,264 s of router1). The routes ran beside CI and other checks, with up to
-    about 20 runnable jobs on 15 cores. So no place-and-route figure,
-    bitstream or routed report check exists for the mends of run
-    2026-12-24-defects, and the crossing check of `flow/check_report.py`,
-    which now bounds the SPI word, toggle and read data, the SRAM reset
-    handshake and the RAM read data of every asynchronous FIFO and holds the
-    SRAM queue pointers to 7.5 ns, has been run only on synthetic reports and
-    on the net names of a placed 2x6 netlist of a1d92aa. The Release 1.1
-    figures were met under the earlier check, which took only the Gray
-    pointers and presence dividers, all at 8.0 ns. The placement estimates of
-    core_clk on 7b4d9c7 (2x6) were 67.29 to 71.15 MHz. Line coverage and the
-    netlist smoke test's release_after_flush were not run on the new RTL.
+27. No route of the RTL of 31755d9 had finished when this README was
+    written. `make -j4 implement VARIANTS=2x6` from a fresh clone of
+    31755d9 started at 01:08 UTC on 2026-12-25, with 4x4 seeds 1 and 2 and
+    2x6 seeds 5 and 6 beside it; at 04:32 UTC, after about 9,800 s of
+    router1, its four 2x6 seeds still had 32,218 to 70,724 arcs in the
+    router's queue, seeds 5 and 6 61,483 and 73,331 after about 4,000 s,
+    and the 4x4 seeds 97,026 and 121,847 (placement estimates of core_clk
+    67.29 to 72.33 MHz, 2x6). So no place-and-route figure, bitstream or
+    routed report check exists for the mends of runs 2026-12-24-defects and
+    2026-12-25-layout. The one finished route of 7b4d9c7 (2x6 seed 2)
+    missed core_clk at 88.96 MHz against 90 on a path from the SRAM
+    controller's `sram.restart` into the scrubber's request logic
+    (11.24 ns, 9.23 ns of routing), which 31755d9 flattens, and met every
+    other clock, hold and every crossing bound (runs/2026-12-25-layout).
+    That route took about 12,000 s of router1 beside other runs, against
+    2,877 to 5,635 s for the 2x6 routes of 8c6eb5b.
 28. The queue drain of a flush lasts as long as the last queue takes to
     drain, which a key whose frames keep arriving at or above the release
     rate can stretch without bound. The testbench traces the drain's end
@@ -470,10 +459,10 @@ control burst takes 495 clocks against 60.
     (binding_at_timeout). While the engine asks, the manager starts no
     binding, which delays bindings by a few clocks a drain end; no rate case
     measured it.
-30. `make test-top-long` failed on 7b4d9c7 (`NPB_TOP_JOBS=3`, beside eight
-    full-size routes and other checks, load about 16 on 15 cores):
-    pending_store_full ran past the 900 s wall limit of one simulation in
-    both variants. Run again alone with a 5,000 s limit on the same tree, it
-    passed in 1,093 s (4x4) and 1,439 s (2x6) of wall time, still beside the
-    routes. The other 16 long cases passed. The target was not run again on
-    an idle machine or on 480d067.
+30. flush_during_flush, the case of a CONTROL[0] write during a table
+    flush, runs two full flushes in 766 to 873 s of wall time a variant, so
+    it is one of the long cases of `make test-top-long` (outside CI), which
+    run under a 3,600 s wall limit; it passed in both variants in a run of
+    its own, not yet in a whole `make test-top-long`. The model takes no
+    second flush from such a write (known issue 28), so the case sends no
+    traffic during the second flush.

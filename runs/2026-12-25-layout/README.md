@@ -1,0 +1,121 @@
+# Layout of the mended RTL, the second flush's walk and the routed crossing check
+
+This run lays out the RTL of 31755d9, which adds two changes to the defect
+mends of run 2026-12-24-defects (480d067): the walk of a flush written during
+a table flush now starts when that table flush ends, and the scrubber's
+request registers take flat terms of its state. The crossing check reads the
+router's own net delays. f00957f, the commit of the figures below apart from
+the layout, adds only the top-level case flush_during_flush and the wall limit
+of the long cases.
+
+## A write during a table flush
+
+A CONTROL[0] write while a table flush ran sent `pending_flush` to the
+pending queue manager as soon as the execute was idle. The manager restarted
+its flush walk from queue 0 (45,056 steps of 7 clocks, 3.50 ms), and the
+running table flush, which does not end before the walk has, ended up to
+3.5 ms late. The engine now sends the walk of such a flush only while
+`flushing` is low, so it starts when the running table flush ends and ends
+well within the next one. The Flush section of the specification says so.
+
+| Case flush_during_flush | d5827f8 | 31755d9 |
+|---|---|---|
+| 4x4 | fail: CONTROL[0] reads 1 at T + 15.80 ms, falls at T + 18.889 ms | pass: falls at T + 15.732 ms |
+| 2x6 | fail: CONTROL[0] reads 1 at T + 15.80 ms | pass |
+
+```
+read 'flushed_twice' of 0x0003 at 15845680 ns gave 0x00000003, expected 0x00000000 under mask 0x00000001
+```
+
+The case takes 766 to 873 s of wall time a variant, so it runs in
+`make test-top-long` with the other long cases, not in CI.
+
+## core_clk path into the scrubber
+
+The one finished route of 7b4d9c7 (2x6 seed 2) missed core_clk at 88.96 MHz.
+Its worst path ran from the SRAM controller's `sram.restart` register, placed
+in the SRAM region, 3.14 ns across the device into the scrubber and then
+through eight LUT levels of the sweep's next state to
+`sram_request_valid` (11.24 ns, 9.23 ns of routing). The restart only
+changes the next state in four read states, where that state is known from
+the current one, so the scrubber's request valid, odd-word and home-bucket
+registers now take flat terms of the current state, the restart, the ready
+and the scan and proposal flags. A simulation check stops the run if the
+terms ever differ from the next state the sweep takes. The scrub and pending
+runs of the engine's unit testbench pass in both variants without it firing.
+
+## Crossing check
+
+nextpnr's detailed timing report listed 45,311 of the 128,414 routed nets of
+the 7b4d9c7 route, so the crossing check found too few nets of some
+crossings (the reply queue's read pointer, the receive FIFO RAM outputs, the
+SPI read data). `flow/crossing_delays.py` now reads the routed netlist back
+into nextpnr (`--no-pack --no-place`, as a pre-route script that ends the run)
+and writes the router's delay to every sink of each crossing net, taken by
+net name, driver cell or sink cell. The implement rule runs it before
+`flow/check_report.py`. Two patterns changed with it: a Gray pointer is
+found by its net or by its register cell, because packing may give the net a
+later user's name, and the receive FIFO data by the nets into the read
+register, because the RAM outputs pass a read multiplexer first. The reply
+queue's read pointer does not cross (the controller credits its reads and
+leaves that queue's full flag unused, so synthesis removes its synchronizer),
+so the SRAM pointers need at least 15 nets. `tests/impl/test_check_report.py`
+also fails a renamed pointer net above its limit and a delay file without
+its nets section.
+
+On the 7b4d9c7 route every crossing is within its bound:
+
+```
+  ok   crossing port FIFO pointers: 336 nets, worst 1.22 ns, limit 8.00 ns
+  ok   crossing SRAM queue pointers: 20 nets, worst 1.07 ns, limit 7.50 ns
+  ok   crossing clock presence: 8 nets, worst 1.51 ns, limit 8.00 ns
+  ok   crossing receive FIFO data: 288 nets, worst 0.12 ns, limit 22.22 ns
+  ok   crossing SRAM command queue data: 99 nets, worst 0.12 ns, limit 15.00 ns
+  ok   crossing SRAM reply queue data: 80 nets, worst 0.12 ns, limit 22.22 ns
+  ok   crossing SPI word: 49 nets, worst 1.20 ns, limit 22.22 ns
+  ok   crossing SPI word toggle: 1 nets, worst 0.52 ns, limit 11.11 ns
+  ok   crossing SPI read data: 32 nets, worst 0.87 ns, limit 40.00 ns
+  ok   crossing SRAM reset handshake to sram_core_clk: 2 nets, worst 1.10 ns, limit 7.50 ns
+  ok   crossing SRAM reset handshake to core_clk: 2 nets, worst 0.96 ns, limit 11.11 ns
+  ok   asynchronous inputs: worst 7.45 ns, limit 11.1 ns
+  ok   asynchronous outputs: worst 7.63 ns, limit 11.1 ns
+  ok   hold violations: 0
+```
+
+The nets from the receive FIFO RAMs to their read multiplexers and the
+RAMs' own write-to-output delays are not bounded.
+
+## Other checks of the RTL
+
+| Check | Commit | Result |
+|---|---|---|
+| `.ci/run`, fresh clone, empty HOME, `NPB_TOP_JOBS=5` beside six to eight routes | f00957f | passed in 2,254 s; 134 of 136 top-level runs, the other two the expected failure freed_session_reserved; tests/impl 26 of 26 |
+| `make test-top-long`, `NPB_TOP_JOBS=3` beside six routes | 84bd05b | 18 of 18 in 2,515 s; pending_store_full 1,460 s (4x4) and 1,075 s (2x6) under the new 3,600 s limit of the long cases |
+| flush_during_flush, run alone | f00957f RTL (31755d9) | pass in both variants, 800 s and 779 s |
+| `make coverage`, `NPB_TOP_JOBS=4` | f00957f | 93.1% of 6,744 lines, release figure 90% met; scrubber 83.9%, transmit MAC 87.1%, npb_top 50.0% |
+| netlist smoke test, flow_hash and release_after_flush | 84bd05b | pass in both variants (release_after_flush 3,852 s 2x6, 3,399 s 4x4) |
+| unit runs scrub and pending | 31755d9 RTL | pass in both variants |
+
+## Layout
+
+`make -j4 implement VARIANTS=2x6` was started from a fresh clone of 31755d9
+with an empty HOME at 01:08 UTC, with 4x4 seeds 1 and 2 beside it and, from
+03:00 UTC, 2x6 seeds 5 and 6. The placements estimate core_clk at 67.29 to
+72.33 MHz (2x6), as on 7b4d9c7. No route had finished when this record was
+written:
+
+| Route | router1 time | Arcs in the router's queue |
+|---|---:|---:|
+| 2x6 seed 1 | 9,808 s | 70,724 |
+| 2x6 seed 2 | 9,618 s | 57,292 |
+| 2x6 seed 3 | 9,727 s | 32,218 |
+| 2x6 seed 4 | 9,854 s | 55,009 |
+| 2x6 seed 5 | 3,618 s | 61,483 |
+| 2x6 seed 6 | 4,112 s | 73,331 |
+| 4x4 seed 1 | 8,871 s | 97,026 |
+| 4x4 seed 2 | 9,209 s | 121,847 |
+
+For long stretches seeds 1, 2 and 4 spent 500 to 1,200 s on a batch of 1,000
+arcs with about 175,000 queued, and then moved on. The routes ran beside CI,
+coverage, the long cases and the netlist runs, with a load of 8 to 22 on 15
+cores.
