@@ -97,7 +97,7 @@ each on its own copy of the tree.
 Release 1.1 is 8c6eb5b and Release 1.0 was cb9e15e (see the release sections
 below). The figures below come from the run records that they name, each of
 which names its commit, or from the commands named. The RTL of 8c6eb5b is
-that of aa0389e and 97af16f, on which `.ci/run` was last run from a fresh
+that of aa0389e and 97af16f, on which `.ci/run` was run from a fresh
 clone. A figure of 9d0439e, ac46915, 1567ecc or cb9e15e is one of the RTL of
 Release 1.0, before the core cuts of run 2026-12-23-core-cuts. The release
 run of 8c6eb5b is runs/2026-12-23-release-2.
@@ -142,14 +142,14 @@ finished route of 7b4d9c7, which misses core_clk.
 | SRAM efficiency of the budget's mixes, combined and offered at their word rates | 88.72% to 93.75%, every 4x4 mix above its 85.73% gate and every 2x6 mix above 78.91%; strict alternation 90.91% | `make sram-rate` (in CI) |
 | core_clk at 90 MHz in the full device, 2x6, committed seed and another | 92.09 MHz on the committed seed 1, 90.29, 92.74 and 92.41 on seeds 2 to 4 of 8c6eb5b, every other clock met, no hold violation, bitstreams packed | runs/2026-12-23-release-2 |
 | sram_core_clk in the full device | 172.80 to 177.97 MHz (2x6, 8c6eb5b, seeds 1 to 4) | runs/2026-12-23-release-2 |
-| Every unit output from a register | `make boundaries` passes in both variants on 7b4d9c7, 23 units, none waived | `make boundaries` |
+| Every unit output from a register | `make boundaries` passes in both variants on f00957f, 23 units, none waived | `make boundaries` |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
 | Egress queue and crossbar out of context (120 MHz), with registered boundaries | 133.64 and 140.45 (4 analyzers) / 140.77 (6) MHz worst of three seeds | runs/2026-12-23-boundaries |
 | Parser lane at 1 Gb/s with GTPv2-C elements of 0 and 1 bytes | 2 clocks an element; no overrun in either variant | `make lane-line-rate` (in CI), runs/2026-12-22-lane-rate |
 | Pending queue manager out of context (120 MHz) | 122.26, 122.74 and 126.58 MHz on seeds 1 to 3 of 7b4d9c7 (4x4); 121.51 MHz (2x6) worst of seeds 1 to 3 on the RTL of Release 1.1 | `make pending-ooc`, runs/2026-12-23-pending-rams |
 | Session map alone out of context (130 MHz) | 145.77 MHz worst seed (4 analyzers), 130.70 (6) | runs/2026-12-22-session-map |
 | Line coverage of the RTL by the top-level testbench (90 %) | 93.1 % of 6,744 lines on f00957f | `make coverage`, runs/2026-12-25-layout |
-| Four-state run under Icarus, no unknown control output after reset | passes in both variants on 7b4d9c7 | `make test-top-xcheck` |
+| Four-state run under Icarus, no unknown control output after reset | passes in both variants on f00957f | `make test-top-xcheck` |
 | Smoke test on the synthesized netlist with a case that binds, pends and releases | flow_hash and release_after_flush pass in both variants on 84bd05b | `make test-top-netlist`, runs/2026-12-25-layout |
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |

@@ -95,6 +95,8 @@ RAMs' own write-to-output delays are not bounded.
 | `make coverage`, `NPB_TOP_JOBS=4` | f00957f | 93.1% of 6,744 lines, release figure 90% met; scrubber 83.9%, transmit MAC 87.1%, npb_top 50.0% |
 | netlist smoke test, flow_hash and release_after_flush | 84bd05b | pass in both variants (release_after_flush 3,852 s 2x6, 3,399 s 4x4) |
 | unit runs scrub and pending | 31755d9 RTL | pass in both variants |
+| `make boundaries` | f00957f | passes in both variants, 23 units, none waived |
+| `make test-top-xcheck` | f00957f | passes in both variants |
 
 ## Layout
 
