@@ -113,9 +113,12 @@ during a table flush starts when that table flush ends, and the scrubber's
 request registers take flat terms of its state). f00957f adds the case
 flush_during_flush and the wall limit of the long cases to it; CI, the long
 cases, coverage and the netlist smoke test ran on f00957f or 84bd05b.
-No route of that RTL had finished when this README was written (known issue
-27), so every place-and-route figure below is of 8c6eb5b or of the one
-finished route of 7b4d9c7, which misses core_clk.
+Its layout is 2x6 seed 3 of `make implement` from a fresh clone of 31755d9
+(runs/2026-12-25-layout): every clock met (core_clk 94.62 MHz), no hold
+violation, every crossing and asynchronous pin within its bound, and the
+bitstream packed. The other seeds and the 4x4 routes of that run had not
+finished when this README was written (known issue 27), so the other
+place-and-route figures below are of 8c6eb5b.
 
 ### Met
 
@@ -141,6 +144,7 @@ finished route of 7b4d9c7, which misses core_clk.
 | SRAM controller out of context (120 / 177 MHz) | core side 170.62, SRAM side 199.20 worst of three seeds; on its own pins 150.58 and 190.88 | runs/2026-12-23-sram-margin |
 | SRAM efficiency of the budget's mixes, combined and offered at their word rates | 88.72% to 93.75%, every 4x4 mix above its 85.73% gate and every 2x6 mix above 78.91%; strict alternation 90.91% | `make sram-rate` (in CI) |
 | core_clk at 90 MHz in the full device, 2x6, committed seed and another | 92.09 MHz on the committed seed 1, 90.29, 92.74 and 92.41 on seeds 2 to 4 of 8c6eb5b, every other clock met, no hold violation, bitstreams packed | runs/2026-12-23-release-2 |
+| Layout of the mended RTL (31755d9), 2x6 | seed 3: core_clk 94.62 MHz, sram_core_clk 169.20, tx_clk 145.43, rx_clk 153.12 worst, no hold violation, asynchronous pins 7.47 / 8.00 ns, check_routed passes, bitstream packed | runs/2026-12-25-layout |
 | sram_core_clk in the full device | 172.80 to 177.97 MHz (2x6, 8c6eb5b, seeds 1 to 4) | runs/2026-12-23-release-2 |
 | Every unit output from a register | `make boundaries` passes in both variants on f00957f, 23 units, none waived | `make boundaries` |
 | MAC out of context (166 MHz, core side 120 MHz) | receive 185.2, transmit 189.3, core side 170.1 MHz | runs/2026-12-21-shell-4x4 |
@@ -154,7 +158,7 @@ finished route of 7b4d9c7, which misses core_clk.
 | Every port has a pin and the I/O standard of its bank, every clock its frequency | 205 ports, 0 errors | `make ci-constraints` |
 | Both variants synthesized and packed for the device in CI | every cell type within the device, 205 pads, 3 PLLs, every module output driven | `make ci-implement` |
 | Every asynchronous pin within its routed bound | 18 inputs (worst 7.53 ns), 19 outputs (worst 9.76 ns), 2x6 seeds 1 to 4 of 8c6eb5b | runs/2026-12-23-release-2 |
-| Every clock crossing within the routed bound of its capture latency (`flow/check_report.py` on the delays of `flow/crossing_delays.py`, 11 crossings) | every crossing within its bound on 2x6 seed 2 of 7b4d9c7: Gray pointers worst 1.22 ns (8.0 ns), SRAM queue pointers 1.07 ns (7.5 ns), SPI word 1.20 ns (22.2 ns); the nets from the receive FIFO RAMs to their read multiplexers are not bounded | runs/2026-12-25-layout |
+| Every clock crossing within the routed bound of its capture latency (`flow/check_report.py` on the delays of `flow/crossing_delays.py`, 11 crossings) | every crossing within its bound on 2x6 seed 3 of 31755d9: Gray pointers worst 1.42 ns (8.0 ns), SRAM queue pointers 1.13 ns (7.5 ns), SPI word 1.25 ns (22.2 ns), the reset handshake 0.93 ns (7.5 ns); the nets from the receive FIFO RAMs to their read multiplexers are not bounded | runs/2026-12-25-layout |
 | Pin counts of each bank and edge match the I/O database and the LPF | 68 of 72 pins on the top edge, 10 of 27 on the bottom, 64 and 63 of 80 on the sides | `make ci-constraints` |
 | Planted faults caught | 4 of 4 (one in the constraints) | `make faults` |
 | Full-length rate cases of a release, both variants | 18 of 18 pass on 84bd05b (line rate 64 and 1518 bytes, control rate with user traffic and above it, full-length rebind, 64-byte pending mix, full pending store, stash return, release after flush), in 2,515 s with three jobs beside six routes; flush_during_flush, added after that run, passes in both variants | `make test-top-long`, runs/2026-12-25-layout |
@@ -172,8 +176,7 @@ Every item here is also in the known issues below.
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | CI within its twenty-minute aim | `.ci/run` from a fresh clone of f00957f with an empty HOME passed in 2,254 s, with five top-level jobs beside six to eight full-size routes; on 7b4d9c7 in 2,307 s; on 480d067, with four top-level jobs beside eight routes, its checks passed in 3,171 s (known issue 21); on 16f9c16 it took 1,704 s with eight top-level jobs; its full-flush cases take 480 to 640 s each | `.ci/run` |
-| Layout of the RTL of 31755d9 | no route finished (known issue 27); on 7b4d9c7 2x6 seed 2 routed with core_clk 88.96 MHz against 90, every other clock, hold and crossing met | runs/2026-12-25-layout |
-| Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; 4x4 seeds 1 to 4 unfinished | runs/2026-12-23-release-2 |
+| Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; of 31755d9 2x6 seed 3 meets every clock and is packed, seeds 1, 2, 4 to 6 and 4x4 seeds 1 and 2 unfinished; 4x4 seeds of 8c6eb5b unfinished | runs/2026-12-23-release-2, runs/2026-12-25-layout |
 
 ## Release 1.1
 
@@ -424,22 +427,21 @@ control burst takes 495 clocks against 60.
     and DROPS are taken a clock later. The pending manager's `fresh_table`
     in block RAM (118 more) was left out for the manager's timing, and no
     function-keeping cut of the parser lane was found.
-27. No route of the RTL of 31755d9 had finished when this README was
-    written. `make -j4 implement VARIANTS=2x6` from a fresh clone of
-    31755d9 started at 01:08 UTC on 2026-12-25, with 4x4 seeds 1 and 2 and
-    2x6 seeds 5 and 6 beside it; at 04:32 UTC, after about 9,800 s of
-    router1, its four 2x6 seeds still had 32,218 to 70,724 arcs in the
-    router's queue, seeds 5 and 6 61,483 and 73,331 after about 4,000 s,
-    and the 4x4 seeds 97,026 and 121,847 (placement estimates of core_clk
-    67.29 to 72.33 MHz, 2x6). So no place-and-route figure, bitstream or
-    routed report check exists for the mends of runs 2026-12-24-defects and
-    2026-12-25-layout. The one finished route of 7b4d9c7 (2x6 seed 2)
-    missed core_clk at 88.96 MHz against 90 on a path from the SRAM
-    controller's `sram.restart` into the scrubber's request logic
-    (11.24 ns, 9.23 ns of routing), which 31755d9 flattens, and met every
-    other clock, hold and every crossing bound (runs/2026-12-25-layout).
-    That route took about 12,000 s of router1 beside other runs, against
-    2,877 to 5,635 s for the 2x6 routes of 8c6eb5b.
+27. The layout of 31755d9 is one seed. `make -j4 implement VARIANTS=2x6`
+    from a fresh clone of 31755d9 started at 01:08 UTC on 2026-12-25, with
+    4x4 seeds 1 and 2 and, from 03:00 UTC, 2x6 seeds 5 and 6 beside it.
+    2x6 seed 3 finished after 14,229 s of router1 and meets every check
+    (runs/2026-12-25-layout). When this README was written, after about
+    14,400 s of router1, 2x6 seeds 1, 2 and 4 still had 21,293 to 70,766
+    arcs in the router's queue, seeds 5 and 6 18,932 and 38,733 after about
+    8,600 s, and the 4x4 seeds 80,213 and 96,295, so `make implement` as a
+    whole has not passed on this RTL and no 4x4 variant of it is laid out.
+    The routes of 7b4d9c7 and 31755d9 took 12,000 s and more of router1,
+    against 2,877 to 5,635 s for the 2x6 routes of 8c6eb5b, beside other
+    runs in both cases; the cause was not found. seed 3's worst core_clk
+    path runs from the engine's `sop_request` to the session map's
+    `spare_valid` enable (10.57 ns, 8.73 ns of routing), 4.9% inside the
+    period.
 28. The queue drain of a flush lasts as long as the last queue takes to
     drain, which a key whose frames keep arriving at or above the release
     rate can stretch without bound. The testbench traces the drain's end

@@ -103,21 +103,59 @@ RAMs' own write-to-output delays are not bounded.
 `make -j4 implement VARIANTS=2x6` was started from a fresh clone of 31755d9
 with an empty HOME at 01:08 UTC, with 4x4 seeds 1 and 2 beside it and, from
 03:00 UTC, 2x6 seeds 5 and 6. The placements estimate core_clk at 67.29 to
-72.33 MHz (2x6), as on 7b4d9c7. No route had finished when this record was
-written:
+72.33 MHz (2x6), as on 7b4d9c7. 2x6 seed 3 finished after 14,229 s of
+router1 and meets every check of the implement rule, and its bitstream is
+packed:
 
-| Route | router1 time | Arcs in the router's queue |
-|---|---:|---:|
-| 2x6 seed 1 | 9,808 s | 70,724 |
-| 2x6 seed 2 | 9,618 s | 57,292 |
-| 2x6 seed 3 | 9,727 s | 32,218 |
-| 2x6 seed 4 | 9,854 s | 55,009 |
-| 2x6 seed 5 | 3,618 s | 61,483 |
-| 2x6 seed 6 | 4,112 s | 73,331 |
-| 4x4 seed 1 | 8,871 s | 97,026 |
-| 4x4 seed 2 | 9,209 s | 121,847 |
+```
+  ok   $glbnet$core_clk                            94.62 MHz  target    90.00 MHz
+  ok   $glbnet$sram_core_clk                      169.20 MHz  target   133.33 MHz
+  ok   $glbnet$tx_clk                             145.43 MHz  target   125.00 MHz
+  ok   rx_clk[1]                                  153.12 MHz  target   125.00 MHz
+  ok   hold violations: 0
+  ok   crossing port FIFO pointers: 336 nets, worst 1.42 ns, limit 8.00 ns
+  ok   crossing SRAM queue pointers: 20 nets, worst 1.13 ns, limit 7.50 ns
+  ok   crossing clock presence: 8 nets, worst 0.98 ns, limit 8.00 ns
+  ok   crossing receive FIFO data: 288 nets, worst 0.12 ns, limit 22.22 ns
+  ok   crossing SRAM command queue data: 99 nets, worst 0.12 ns, limit 15.00 ns
+  ok   crossing SRAM reply queue data: 80 nets, worst 0.12 ns, limit 22.22 ns
+  ok   crossing SPI word: 49 nets, worst 1.25 ns, limit 22.22 ns
+  ok   crossing SPI word toggle: 1 nets, worst 0.66 ns, limit 11.11 ns
+  ok   crossing SPI read data: 32 nets, worst 1.07 ns, limit 40.00 ns
+  ok   crossing SRAM reset handshake to sram_core_clk: 2 nets, worst 0.93 ns, limit 7.50 ns
+  ok   crossing SRAM reset handshake to core_clk: 2 nets, worst 1.06 ns, limit 11.11 ns
+  ok   asynchronous inputs: worst 7.47 ns, limit 11.1 ns
+  ok   asynchronous outputs: worst 8.00 ns, limit 11.1 ns
+  TRELLIS_COMB   64420 of  83640
+  TRELLIS_FF     38985 of  83640
+  DP16KD           200 of    208
+check_routed: 88 of 88 rgmii pins with their ddr register in the i/o cell
+check_routed: pass
+```
 
-For long stretches seeds 1, 2 and 4 spent 500 to 1,200 s on a batch of 1,000
-arcs with about 175,000 queued, and then moved on. The routes ran beside CI,
-coverage, the long cases and the netlist runs, with a load of 8 to 22 on 15
-cores.
+rx_clk[0] to [7] reach 153.12 to 170.56 MHz and spi_sclk 156.79 MHz. The
+worst core_clk path now runs from the engine's `sop_request` to the session
+map's `spare_valid` enable, 10.57 ns with 8.73 ns of routing; the scrubber
+path of 7b4d9c7 is gone from the top. placement-2x6-seed3-31755d9.png is its
+placement.
+
+| Route | 7b4d9c7 | 31755d9 |
+|---|---|---|
+| 2x6 seed 2 | 88.96 MHz, about 12,000 s | unfinished, 23,025 arcs queued after 14,386 s |
+| 2x6 seed 3 | unfinished | 94.62 MHz, 14,229 s |
+
+The other routes had not finished when this record was written: 2x6 seeds 1,
+2 and 4 had 70,766, 23,025 and 21,293 arcs in router1's queue after about
+14,400 s, seeds 5 and 6 18,932 and 38,733 after about 8,600 s, and 4x4 seeds
+1 and 2 80,213 and 96,295 after about 13,700 s. For long stretches seeds 1,
+2 and 4 spent 500 to 1,500 s on a batch of 1,000 arcs with about 175,000
+queued. The routes ran beside CI, coverage, the long cases and the netlist
+runs, with a load of 8 to 22 on 15 cores. So `make implement` has not passed
+as a whole on this RTL and the 4x4 variant is not laid out.
+
+## Not done
+
+The engine out of context (`make table-ooc`) was started on f00957f and had
+not finished. `make pending-ooc` was not run again, because the pending
+manager did not change. The cause of the routes' length, against 2,877 to
+5,635 s of router1 for the 2x6 routes of 8c6eb5b, was not found.
