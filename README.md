@@ -170,7 +170,7 @@ Every item here is also in the known issues below.
 | Item | Best figure | Run |
 |---|---|---|
 | core_clk at 90 MHz in the full device, 4x4 | no 4x4 route of 8c6eb5b had finished after 6,100 s of router1 (85.7% core fill); 82.05 MHz at 4a22f03 | runs/2026-12-23-release-2 |
-| Table engine out of context (120 MHz) | 106.16 / 103.63 / 104.98 MHz on seeds 1 to 3 of aa0389e | runs/2026-12-23-core-cuts |
+| Table engine out of context (120 MHz) | 105.74 / 101.01 / 104.79 MHz on seeds 1 to 3 of f00957f; 106.16 / 103.63 / 104.98 on aa0389e | `make table-ooc`, runs/2026-12-23-core-cuts |
 | Logic near 51,000 LUTs | 66,799 LUT4 total (4x4) and 62,807 (2x6) at aa0389e | runs/2026-12-23-core-cuts |
 | SRAM access budget at the 70% floor | 98.77M to 114.30M words a second against 93.33M; all fit at 119.7M | runs/2026-12-23-budgets |
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
@@ -246,7 +246,7 @@ control burst takes 495 clocks against 60.
    `release_busy` (11.08 ns, 9.06 ns of routing).
    No 4x4 route has finished since 4a22f03 (82.05 MHz, known issue 1). The
    table engine reaches 106.16 / 103.63 / 104.98 MHz out of context on
-   aa0389e against 120 MHz; its worst paths move between the key mix, the
+   aa0389e and 105.74 / 101.01 / 104.79 MHz on f00957f against 120 MHz; its worst paths move between the key mix, the
    session map operation and the intake take from seed to seed. The parser
    lane fails 120 MHz on one seed of six (119.73).
 3. A burst of 64 control messages a lane is not taken within 60 clocks: the

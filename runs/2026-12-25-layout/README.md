@@ -155,7 +155,8 @@ as a whole on this RTL and the 4x4 variant is not laid out.
 
 ## Not done
 
-The engine out of context (`make table-ooc`) was started on f00957f and had
-not finished. `make pending-ooc` was not run again, because the pending
+The table engine out of context (`make table-ooc` on f00957f) reaches
+105.74, 101.01 and 104.79 MHz on seeds 1 to 3 against 120, as before the
+scrubber change (106.16, 103.63 and 104.98 on aa0389e). `make pending-ooc` was not run again, because the pending
 manager did not change. The cause of the routes' length, against 2,877 to
 5,635 s of router1 for the 2x6 routes of 8c6eb5b, was not found.
