@@ -116,9 +116,10 @@ cases, coverage and the netlist smoke test ran on f00957f or 84bd05b.
 Its layout is 2x6 seed 3 of `make implement` from a fresh clone of 31755d9
 (runs/2026-12-25-layout): every clock met (core_clk 94.62 MHz), no hold
 violation, every crossing and asynchronous pin within its bound, and the
-bitstream packed. The other seeds and the 4x4 routes of that run had not
-finished when this README was written (known issue 27), so the other
-place-and-route figures below are of 8c6eb5b.
+bitstream packed. Seed 5 of the same netlist misses core_clk at 89.65 MHz,
+and the other seeds and the 4x4 routes of that run had not finished when
+this README was written (known issue 27), so the other place-and-route
+figures below are of 8c6eb5b.
 
 ### Met
 
@@ -176,7 +177,7 @@ Every item here is also in the known issues below.
 | Engine time of the worst binding message (3.00 us) | 3,536 to 3,543 clocks (39.3 us) measured in the unit testbench, 39.44 us derived; 70% of it session map reads | runs/2026-12-23-binding-time |
 | A burst of 64 control messages a lane within 60 clocks | 495 clocks (4x4), 249 (2x6) on 9d0439e | `make known-misses` |
 | CI within its twenty-minute aim | `.ci/run` from a fresh clone of f00957f with an empty HOME passed in 2,254 s, with five top-level jobs beside six to eight full-size routes; on 7b4d9c7 in 2,307 s; on 480d067, with four top-level jobs beside eight routes, its checks passed in 3,171 s (known issue 21); on 16f9c16 it took 1,704 s with eight top-level jobs; its full-flush cases take 480 to 640 s each | `.ci/run` |
-| Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; of 31755d9 2x6 seed 3 meets every clock and is packed, seeds 1, 2, 4 to 6 and 4x4 seeds 1 and 2 unfinished; 4x4 seeds of 8c6eb5b unfinished | runs/2026-12-23-release-2, runs/2026-12-25-layout |
+| Release runs on four seeds | 2x6 seeds 1 to 4 of 8c6eb5b meet every clock and are packed; of 31755d9 2x6 seed 3 meets every clock and is packed, seed 5 misses core_clk at 89.65 MHz, seeds 1, 2, 4 and 6 and 4x4 seeds 1 and 2 unfinished; 4x4 seeds of 8c6eb5b unfinished | runs/2026-12-23-release-2, runs/2026-12-25-layout |
 
 ## Release 1.1
 
@@ -431,11 +432,15 @@ control burst takes 495 clocks against 60.
     from a fresh clone of 31755d9 started at 01:08 UTC on 2026-12-25, with
     4x4 seeds 1 and 2 and, from 03:00 UTC, 2x6 seeds 5 and 6 beside it.
     2x6 seed 3 finished after 14,229 s of router1 and meets every check
-    (runs/2026-12-25-layout). When this README was written, after about
-    14,400 s of router1, 2x6 seeds 1, 2 and 4 still had 21,293 to 70,766
-    arcs in the router's queue, seeds 5 and 6 18,932 and 38,733 after about
-    8,600 s, and the 4x4 seeds 80,213 and 96,295, so `make implement` as a
-    whole has not passed on this RTL and no 4x4 variant of it is laid out.
+    (runs/2026-12-25-layout). Seed 5 finished after 9,137 s and misses
+    core_clk at 89.65 MHz (11.15 ns, 9.14 ns of routing, from the pending
+    manager's `front_queue` to its `set_tail_pair` enable), with every
+    other clock, hold and crossing met. When this README was written, 2x6
+    seeds 1, 2 and 4 still had 17,657 to 70,766 arcs in the router's queue
+    after about 15,000 s of router1, seed 6 32,203 after about 9,400 s, and
+    the 4x4 seeds 78,186 and 94,180, so `make implement` as a whole has not
+    passed on this RTL, core_clk is met on one of the two finished seeds
+    only, and no 4x4 variant of it is laid out.
     The routes of 7b4d9c7 and 31755d9 took 12,000 s and more of router1,
     against 2,877 to 5,635 s for the 2x6 routes of 8c6eb5b, beside other
     runs in both cases; the cause was not found. seed 3's worst core_clk

@@ -143,11 +143,19 @@ placement.
 |---|---|---|
 | 2x6 seed 2 | 88.96 MHz, about 12,000 s | unfinished, 23,025 arcs queued after 14,386 s |
 | 2x6 seed 3 | unfinished | 94.62 MHz, 14,229 s |
+| 2x6 seed 5 | not run | 89.65 MHz, 9,137 s |
+
+Seed 5 (started at 03:00 UTC) misses core_clk by 0.4% on a path from the
+pending manager's `front_queue` to its `set_tail_pair` enable (11.15 ns,
+9.14 ns of routing); sram_core_clk 177.15, tx_clk 142.21, rx_clk 140.77
+worst, no hold violation, every crossing within its bound (Gray pointers
+1.22 ns, SRAM pointers 0.93 ns) and asynchronous pins 7.51 / 7.69 ns. So
+core_clk is met on one of the two finished seeds.
 
 The other routes had not finished when this record was written: 2x6 seeds 1,
-2 and 4 had 70,766, 23,025 and 21,293 arcs in router1's queue after about
-14,400 s, seeds 5 and 6 18,932 and 38,733 after about 8,600 s, and 4x4 seeds
-1 and 2 80,213 and 96,295 after about 13,700 s. For long stretches seeds 1,
+2 and 4 had 70,766, 17,657 and 17,762 arcs in router1's queue after about
+15,000 s, seed 6 32,203 after about 9,400 s, and 4x4 seeds 1 and 2 78,186
+and 94,180 after about 14,200 s. For long stretches seeds 1,
 2 and 4 spent 500 to 1,500 s on a batch of 1,000 arcs with about 175,000
 queued. The routes ran beside CI, coverage, the long cases and the netlist
 runs, with a load of 8 to 22 on 15 cores. So `make implement` has not passed
